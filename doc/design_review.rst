@@ -1,0 +1,165 @@
+Pessac-LSU design review
+========================
+
+Before design work the plan was reviewed twice, against the requirements and
+the plan alone. Each row is a case that was shown to fail, with its severity,
+the fix now in the specification and the bench run, model or script that covers
+it. R1 to R11 come from the first review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full-line store misses on a set whose victim is dirty. It needs no
+       fill, so its one data-array cycle would have to read the victim and
+       write the new line, and the single-port 256x64 macro can do only one.
+     - serious
+     - Every allocating operation reads its dirty victim in its own D cycle.
+       Store and fill data merge in the staging entry, and a later ``STAGE``
+       operation writes the line together with its tag.
+     - ``+test=dirty``, ``model/tag_pipeline.m``
+   * - R2
+     - A 128-bit load whose 32 lanes have different offsets becomes 128 line
+       operations. Once the miss table is full, the later misses have nowhere
+       to go, and nothing after C can stop them.
+     - serious
+     - Nothing stalls after C. C releases an operation only when the replay
+       queue can take every operation that may still reach T1, and a miss
+       without an entry, an evict slot or line-out credits parks there and
+       retries.
+     - ``+test=divergent``, ``model/tag_pipeline.m``
+   * - R3
+     - Two partial stores miss and each keeps a store assembly set while its
+       fill is outstanding. A third store hits and reuses the first set, and
+       the first store later writes the third store's data into its line.
+     - serious
+     - A store that misses, or meets a line in the miss table, merges its
+       dwords into the staging entry with a dword mask. Parking (S1) and set
+       lifetime (S4) complete the fix.
+     - ``+test=masks``
+   * - R4
+     - ``ret_ready`` falls while beat 0 of a 128-bit load is in the return
+       register and beats 1 and 2 are in flight. The slices cannot be stopped
+       in time, and two beats are lost.
+     - serious
+     - A slot group is kept until the load's last beat is accepted. Beats in
+       flight while ``ret_valid`` waits are dropped and read again, so no
+       1,024-bit skid buffer is needed.
+     - ``+test=ret_stall``
+   * - R5
+     - After a core reset alone, the L1 answers a request made before the
+       reset with an id that a new miss now owns, and the new line takes the
+       old data. Credits passed as pulses at reset are lost when the two sides
+       leave reset one edge apart.
+     - serious
+     - Both credit counters reset to the receiver's depth, and no credit is
+       passed at reset. The L1 is reset by the same ``rst_n`` and drops the
+       responses to earlier requests. A fill with no open request is dropped,
+       credited and flagged.
+     - ``+test=core_reset``, ``model/line_port.m``
+   * - R6
+     - A 128-bit hit accepted right behind a 128-bit store, or behind misses
+       whose tag writes and replays take the tag port, returns beat 0 after 15
+       to 20 cycles, because the extra cycles fell on accepted operations.
+     - serious
+     - Allocation writes no tag. The tag SRAM is written only with the staging
+       entry, and the miss table masks the victim way at T1. Holes are made at
+       C by holding ``iss_ready`` low, and a load is accepted only with at most
+       two operations or holes ahead of it.
+     - ``+test=latency``, ``+test=workload``, ``model/tag_pipeline.m``
+   * - R7
+     - In a 128-bit load, lane 0 has offset 1 and the other lanes offset 0. One
+       operation on line base+1 would carry plane 0 of lane 0 and plane 1 of
+       lanes 6 and 7, which both map to transpose bank 0 in the same cycle.
+     - serious
+     - One line operation per pair of line and dword index k, and each
+       operation writes one plane.
+     - ``+test=divergent``
+   * - R8
+     - A spine register and a slice register share only the root of the clock
+       tree. The 5% OCV then acts on both full insertions of up to 595 ps, and
+       with the allowed skew the boundary paths need several hold buffers per
+       bit, beyond the top's 10% hold-buffer area.
+     - serious
+     - The spine registers that launch into or capture from a slice stand in
+       front of it and hang from that slice's tap, balanced to the slice's
+       latency and within 30 ps of its port registers.
+     - flat timing script (hold on every boundary path at SS and FF),
+       hold-buffer area script at both levels
+   * - R9
+     - In a 30 um spine, about 9,000 flip-flops and 9,000 other cells reach
+       about 60% after repair, denser than the slices, while 2,048 bits cross
+       its middle.
+     - serious
+     - The spine is 40 um tall and the die about 290 x 226 um. The long
+       west-east buses run on M6 over the slices.
+     - floorplan check script (utilization), global-route overflow of the
+       top's placement run
+   * - R10
+     - The east slices are mirrored at x = 150 in a 290 um die. Their M5 pins
+       land 8 nm off the top's tracks, and about 2,200 pins cannot be reached.
+     - minor
+     - The slice outline is a multiple of the site, row and track pitches. The
+       east column and north row are placed at the first site or row step at
+       which every pin of both their orientations lies on a top track.
+     - floorplan check script (every slice pin on a top track in all four
+       orientations)
+   * - R11
+     - The reset synchronizers need an asynchronous clear, which no ASAP7 scan
+       flip-flop has, so not every flip-flop could be on a chain.
+     - minor
+     - The synchronizer flip-flops keep their clear and reach their chain
+       through a scan mux in their wrapper. ``test_mode`` holds the clear
+       inactive.
+     - scan shift simulation through every chain
+   * - S1
+     - A store reaches a line whose miss has a load waiting for it. Held at C,
+       the store blocks the ``STAGE`` hole that the fill needs, and the
+       pipeline deadlocks.
+     - serious
+     - The store parks in the replay queue behind the load and keeps its store
+       set.
+     - ``+test=store_gap``, ``model/tag_pipeline.m``
+   * - S2
+     - A divergent load with lanes 0 and 1 in different lines writes the pair's
+       transpose word twice, and the second write overwrites the neighbouring
+       lane.
+     - serious
+     - The 64x64 register-file macro has a bit write mask, and each load
+       operation writes only its own lanes' dwords.
+     - ``+test=divergent``
+   * - S3
+     - A gap between a store's beats lets one of its operations reach D before
+       the beat that fills its plane, and a stale plane is written.
+     - serious
+     - A store's operations enter C only after its last beat. Three store
+       assembly sets keep stores streaming.
+     - ``+test=store_gap``, ``model/tag_pipeline.m``
+   * - S4
+     - A store parks while the miss table is full and its store set is freed.
+       A later store reuses the set, and the parked store writes the later
+       data when it replays.
+     - serious
+     - A set stays allocated until every operation of its store has written or
+       merged. ``iss_ready`` is low for a store's first beat while no set is
+       free.
+     - ``+test=store_gap``, ``model/tag_pipeline.m``
+   * - S5
+     - A full-line store needs no fill and frees its staging entry without a
+       ``line_in`` transfer. A credit for each freed entry then gives the L1
+       more credits than there are entries.
+     - serious
+     - One ``line_in_credit`` pulse for each ``line_in`` transfer, after its data
+       has been taken or dropped.
+     - ``+test=store_gap``, ``model/line_port.m``, ``model/tag_pipeline.m``
+
+The first review also worked through the lane and slice placement of every
+dword, the bank rotation for uniform accesses, the 9 and 12 edge hit latencies,
+the tag word against the 64x28 macro, the slice outline, the pin counts and the
+keep-out box, and found them sound.

@@ -1,0 +1,307 @@
+Pessac-LSU interface
+====================
+
+Pessac-LSU keeps the private (spill) data of 32-lane waves in a 32 KB, 4-way
+write-back cache of 128-byte lines. The operand collector issues loads and
+stores on the issue port, load data goes back to the register file on the
+return port, and lines move to and from the L1 over a credit-based line port.
+Control, status and counters sit behind an APB3 port on their own clock.
+
+This note gives everything that can be seen at the ports and registers. The
+testbench and the reference model are written from it.
+
+Clocks and resets
+-----------------
+
+=========== ===== ==================================================================
+port        dir   use
+=========== ===== ==================================================================
+``clk``     in    core clock, 1.0 GHz; every port but APB is synchronous to it
+``rst_n``   in    core reset, active low, asserted asynchronously, released inside
+                  through a two-stage synchronizer
+``pclk``    in    APB clock, 100 MHz, asynchronous to ``clk``
+``presetn`` in    APB reset, active low, asserted asynchronously, released inside
+                  through a two-stage synchronizer
+=========== ===== ==================================================================
+
+All core-domain ports are sampled and driven on the rising edge of ``clk``.
+A transfer on a valid/ready pair happens at a rising edge where both are high.
+
+Data layout
+-----------
+
+A line is 128 bytes: 32 dwords, dword ``d`` at bits ``32d+31:32d`` of every
+1,024-bit line bus. Line addresses are 33 bits (40-bit byte addresses), split
+into a 6-bit set (bits 5:0) and a 27-bit tag (bits 32:6).
+
+The cache stores per-lane data in dword planes. Lane ``l`` always sits in
+dword ``l`` of a line. An access has an element size of E dwords (E = 1, 2 or
+4 for 32, 64 or 128 bits). Dword ``k`` of lane ``l``'s element lives in dword
+``l`` of line
+
+    ``L(l, k) = (iss_base + iss_offset[l] + k) mod 2**33``
+
+where ``iss_offset[l]`` is the 12-bit unsigned dword offset of lane ``l``
+(``iss_offset[12l+11:12l]``). When all active lanes have the same offset, an
+access touches exactly E consecutive lines.
+
+Beat order
+----------
+
+Store beats and return beats are 1,024 bits. An access of element size E has
+E beats. Quarter ``q`` of a beat (bits ``256q+255:256q``) always carries lanes
+``8q`` to ``8q+7``. In beat ``b``, quarter ``q`` holds ``8/E`` lane slots of
+``32E`` bits, and slot ``i`` carries lane ``8q + (8/E)b + i``. Inside a slot,
+dword ``k`` of the element is at bits ``32k+31:32k``.
+
+=========== ======= ======================== ==============================
+size code   E       beats                    lanes in quarter q of beat b
+=========== ======= ======================== ==============================
+0           1       1                        8q .. 8q+7
+1           2       2                        8q+4b .. 8q+4b+3
+2           4       4                        8q+2b .. 8q+2b+1
+3           --      not allowed              --
+=========== ======= ======================== ==============================
+
+Issue port
+----------
+
+=============== ===== ===== ===================================================
+port            dir   bits  use
+=============== ===== ===== ===================================================
+``iss_valid``   in    1     a beat is offered
+``iss_ready``   out   1     the beat is taken at this edge if valid
+``iss_store``   in    1     1: store beat, 0: load request
+``iss_size``    in    2     element size code (0, 1, 2)
+``iss_tag``     in    6     returned with the load's beats
+``iss_mask``    in    32    lane mask, bit ``l`` for lane ``l``
+``iss_base``    in    33    line address of the wave's private segment
+``iss_offset``  in    384   12-bit dword offset of each lane
+``iss_data``    in    1024  store beat, in beat order
+=============== ===== ===== ===================================================
+
+A load is one transfer, and ``iss_data`` is ignored. A store is E transfers,
+beats 0 to E-1 in order. They need not be on consecutive cycles, and no other
+request may come between them. Every beat of a store carries the same
+``iss_store``, ``iss_size``, ``iss_tag``, ``iss_mask``, ``iss_base`` and
+``iss_offset``; the block takes these from beat 0. ``iss_mask`` must not be
+zero and ``iss_size`` must not be 3. ``iss_tag`` is opaque to the block: two
+loads in flight may share a tag.
+
+``iss_ready`` may fall and rise at any time. It is low while ``rst_n`` is
+asserted, during the 64-cycle tag clear that follows every core reset, and
+during a flush or invalidate walk. It does not depend on ``iss_valid``, but it
+may depend on ``iss_store`` in the same cycle: a load can be refused in a
+cycle in which a store beat would be taken, because a load must not queue
+behind more than two line operations.
+
+Lanes whose mask bit is 0 are not read or written. A store changes exactly the
+dwords of its masked lanes' elements. The block never writes a dword that no
+store wrote.
+
+Return port
+-----------
+
+=============== ===== ===== ===================================================
+port            dir   bits  use
+=============== ===== ===== ===================================================
+``ret_valid``   out   1     a return beat is offered
+``ret_ready``   in    1     the register file takes it at this edge
+``ret_tag``     out   6     ``iss_tag`` of the load
+``ret_beat``    out   2     beat number, 0 to E-1
+``ret_last``    out   1     the last beat of the load
+``ret_data``    out   1024  load data in beat order
+=============== ===== ===== ===================================================
+
+Every load returns exactly E beats, numbered 0 to E-1, in that order and
+with no beat of another load between them. Lanes whose mask bit is 0 return
+zeros. While ``ret_valid`` is high and ``ret_ready`` low, every return output
+holds its value. The beats of one load come on consecutive cycles while
+``ret_ready`` stays high.
+
+Loads may return in any order with respect to each other: a hit can overtake
+an earlier miss.
+
+Ordering and coherence
+----------------------
+
+Each dword behaves as if requests were performed one at a time in the order in
+which they were accepted. A load returns, for every masked lane and dword, the
+value of the last store accepted before it that wrote that dword, or the
+value last read from the L1 for that line when no such store is in the cache.
+A store accepted after a load never changes what that load returns. There is
+no other ordering rule between requests, and none between requests to
+different lines.
+
+Cache behaviour
+---------------
+
+The cache is write-back and allocates on every miss, loads and stores alike.
+It is 4-way set associative with tree pseudo-LRU replacement among the ways
+that have no allocation in flight. A set whose four ways all have an
+allocation in flight makes further misses on it wait.
+
+A miss sends a fill request for its line on the line port, unless it is a
+store that writes every dword of the line, which needs no fill. If the victim
+line is dirty it is evicted first: its evict always goes out on the line port
+before the fill request of the same miss. Fill data never overwrites dwords
+that stores have written since the miss.
+
+Which way is chosen, and when a miss, an evict or a fill request goes out, is
+free within these rules. A testbench must check data and message contents,
+not their timing.
+
+Performance
+-----------
+
+================================= ===================================================
+figure                            value
+================================= ===================================================
+hit latency                       at most 14 cycles
+line rate                         one line operation a cycle
+================================= ===================================================
+
+Hit latency counts from the rising edge that accepts a load to the rising edge
+at which ``ret_valid`` first rises with beat 0, while ``ret_ready`` is high.
+The bound holds for a coalesced load (all masked lanes share one offset) whose
+E lines are all in the cache with no miss in flight for them, whatever
+requests precede it. A load whose lanes have k distinct offsets makes k*E
+line operations and may take one more cycle for each operation past E.
+
+A line operation is the work on one line for one dword index k. All-hit
+traffic of coalesced loads and stores whose masks cover both lanes of every
+lane pair (lanes 2j and 2j+1) or neither sustains one line operation per
+cycle while ``ret_ready`` is high. A store whose mask holds exactly one lane of
+some pair takes two cycles for each of its line operations.
+
+Line port
+---------
+
+=================== ===== ===== ==================================================
+port                dir   bits  use
+=================== ===== ===== ==================================================
+``line_out_valid``  out   1     a message to the L1
+``line_out_write``  out   1     1: evict (write back), 0: fill request
+``line_out_id``     out   3     miss-table entry of a fill request, 0 for evicts
+``line_out_addr``   out   33    line address
+``line_out_data``   out   1024  evict data; zero for fill requests
+``line_out_credit`` in    1     one line-out credit returned
+``line_in_valid``   in    1     fill data for a miss-table entry
+``line_in_id``      in    3     the fill request's ``line_out_id``
+``line_in_data``    in    1024  line data
+``line_in_credit``  out   1     one line-in credit returned
+=================== ===== ===== ==================================================
+
+Both directions are valid-only and credit-based, one message a cycle at most.
+
+The block holds line-out credits. The count starts at ``LINE_OUT_CREDITS``
+(8, the L1's request buffer depth) when the core reset ends, falls by one for
+every cycle in which ``line_out_valid`` is high, and rises by one for every
+cycle in which ``line_out_credit`` is high. The block never sends without a
+credit.
+
+The L1 holds line-in credits. Its count starts at ``STAGE_DEPTH`` (4) when the
+core reset ends. The L1 sends ``line_in_valid`` only with a credit.
+``line_in_credit`` is high for one cycle for each ``line_in_valid`` transfer,
+some cycles after it, once its data has been taken or dropped. No credit is
+sent for anything else, and none at reset.
+
+For every fill request the L1 sends exactly one ``line_in`` transfer with the
+same id, in any order and after any delay. A fill whose id has no open fill
+request is dropped: its credit is still returned, and ``ERROR.fill_id`` is set.
+
+The L1 is reset by the same ``rst_n`` and drops every response to a request
+made before the reset.
+
+Evicts and fill requests go out in one ordered stream. An evict of a line
+always leaves before any later fill request for that line.
+
+APB port
+--------
+
+=================== ===== ===== ==================================================
+port                dir   bits  use
+=================== ===== ===== ==================================================
+``apb_psel``        in    1     APB3 select
+``apb_penable``     in    1     APB3 access phase
+``apb_pwrite``      in    1     1: write
+``apb_paddr``       in    12    byte address; bits 1:0 are ignored
+``apb_pwdata``      in    32    write data
+``apb_prdata``      out   32    read data, valid in the cycle with ``apb_pready``
+``apb_pready``      out   1     the access ends at this ``pclk`` edge
+``apb_pslverr``     out   1     the access failed
+=================== ===== ===== ==================================================
+
+The port follows APB3 on ``pclk``. Registers in the APB domain answer with no
+wait state. Registers in the core domain are reached through a handshake
+between the clocks, and such an access takes several ``pclk`` cycles with
+``apb_pready`` low. An access to an unmapped address ends with
+``apb_pslverr`` high, reads as zero and changes nothing. An access to a
+core-domain register while the core is in reset ends with ``apb_pslverr``
+high and changes nothing.
+
+================ ========== ====== ====== ============================================
+register         offset     domain access  contents
+================ ========== ====== ====== ============================================
+``ID``           0x000      APB    RO     0x4C53_5501
+``SCRATCH``      0x004      APB    RW     32-bit scratch value, reset 0
+``CONTROL``      0x008      core   RW     bit 0 ``flush``, bit 1 ``invalidate``;
+                                          writing 1 starts the walk; reads 1 while it
+                                          runs
+``STATUS``       0x00C      core   RO     bit 0 walk busy, bit 1 tag clear busy,
+                                          bits 6:4 miss-table entries in use
+``ERROR``        0x010      core   W1C    bit 0 ``fill_id``: a fill with no open
+                                          request was dropped; bits 6:4 its id
+``HITS``         0x014      core   RO     line operations that hit, wraps
+``MISSES``       0x018      core   RO     line operations that allocated, wraps
+``EVICTS``       0x01C      core   RO     evicts sent, wraps
+================ ========== ====== ====== ============================================
+
+A flush walk writes back every dirty line and leaves it valid and clean. An
+invalidate walk drops every line, dirty or not, with no write back. Both first
+wait until every accepted request has finished, keep ``iss_ready`` low while
+they run, and then return it. Writing both bits at once runs the flush, then
+the invalidate.
+
+Resets
+------
+
+A core reset alone (``rst_n`` asserted while ``presetn`` is not):
+
+- drops every request, line operation, miss and return beat in flight, and
+  every line, dirty or not;
+- sets ``iss_ready``, ``ret_valid``, ``line_out_valid`` and ``line_in_credit``
+  low while asserted;
+- resets the line-out credits to ``LINE_OUT_CREDITS``, the counters and
+  ``ERROR`` to zero;
+- clears every tag in a 64-cycle walk after the release, with ``iss_ready``
+  low, then raises ``iss_ready``;
+- keeps ``ID`` and ``SCRATCH``. An APB access to a core register during the
+  reset ends with ``apb_pslverr``.
+
+An APB reset alone (``presetn`` asserted while ``rst_n`` is not) returns
+``SCRATCH`` to zero and abandons any APB access in progress, with
+``apb_pready`` low while asserted. Traffic on the other ports goes on, and the
+core-domain registers keep their values.
+
+No port accepts a transfer while the logic behind it is in reset: the issue
+port through ``iss_ready``, the line-in port because the L1 is reset with the
+core and restarts with full credits, and the APB port through ``apb_pready``.
+
+Test
+----
+
+=============== ===== ===== ===================================================
+port            dir   bits  use
+=============== ===== ===== ===================================================
+``test_mode``   in    1     0 in functional use; 1 holds the synchronizer
+                            clears inactive for scan
+``scan_en``     in    1     0 in functional use; 1 shifts every chain
+``scan_in``     in    21    chain inputs
+``scan_out``    out   21    chain outputs
+=============== ===== ===== ===================================================
+
+Chains 0 to 15 run through the slices (chain ``4s+c`` is chain ``c`` of
+slice ``s``), chains 16 to 19 through the spine on ``clk``, and chain 20
+through the APB registers on ``pclk``. In the RTL the chains are not yet
+stitched and ``scan_out`` is low.

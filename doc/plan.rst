@@ -1,0 +1,670 @@
+Pessac-LSU plan
+===============
+
+Pessac-LSU is the private-memory path of a GPU load-store unit, one per compute
+unit. It keeps the spill data of 32-lane waves in a 32 KB, 4-way write-back
+cache of 128-byte lines (64 sets) and moves lines to and from the L1 over a
+1,024-bit credit-based line port. It is built in ASAP7 at 1.0 GHz at the SS
+corner (0.63 V, 100 C) as four identical hardened slices (``lsu_slice``) under a
+flat top level (``pessac_lsu``) whose standard cells form the spine. What is seen
+at the ports and registers is specified in the Pessac-LSU interface document.
+
+Data layout
+-----------
+
+A line holds one dword of each of the 32 lanes, and lane ``l`` always sits in
+dword ``l``. Dword k of a lane's element lives in line ``base + offset + k``, so
+a uniform access of E dwords (E = 1, 2 or 4) touches E consecutive lines and is
+one line operation per line.
+
+We split every line by lanes, never by address:
+
+- Slice ``s`` owns lanes ``8s`` to ``8s+7`` and keeps their 32 bytes of every
+  line in four 256x64 data SRAMs, one per lane pair. A data SRAM word holds one
+  line of one lane pair and is addressed by ``{way, set}`` (4 ways of 64 sets).
+- Quarter ``q`` of every store and return beat belongs to slice ``q``. Each
+  slice therefore has its own 256-bit bus in each direction, and no data moves
+  between slices.
+- A tag SRAM (64x28) per way holds a valid bit and the 27-bit tag of each set.
+  Dirty bits and the pseudo-LRU state are flip-flops in the spine.
+- Loads read whole planes (one dword index k of eight lanes) and a transpose
+  buffer of four 64x64 banks in each slice turns them back into per-lane
+  elements. The bank of each plane is rotated, so that a return beat reads each
+  bank once.
+
+Units
+-----
+
+======================== ======= ==========================================================
+unit                     level   contents
+======================== ======= ==========================================================
+issue                    spine   issue register, store crossbar and element-size mux into
+                                 plane order for each slice quarter, store set allocation
+coalescing               spine   leader-lane search, per-lane line addresses, one line
+                                 operation per pair of line and dword index k, insertion of
+                                 replays, holes, staging writes and walk steps at C
+tag pipeline             spine   four 64x28 tag SRAMs, compare, tree pseudo-LRU and dirty
+                                 bits, miss-table and replay match, victim masking
+miss handling            spine   miss table (``STAGE_DEPTH`` entries), replay queue, fill and
+                                 evict sequencing, tag clear, flush and invalidate walks,
+                                 line-out credits
+return control           spine   load table, 16 transpose slot groups of four slots, beat
+                                 scheduling, drop and re-read of beats, return register
+line port                spine   line-out and line-in registers, credit counters
+slice port registers     spine   every register that launches into a slice or captures
+                                 from it, about 1,100 in front of each slice
+APB registers            spine   registers on ``pclk`` and their synchronizers
+input registers          slice   every input captured at the slice edge (stage X)
+store assembly           slice   three sets of four 256-bit plane quarters
+data array               slice   four 256x64 SRAMs, read-modify-write of split lane pairs
+fill staging             slice   ``STAGE_DEPTH`` line quarters of 256 bits with a valid bit
+                                 per dword, where store data and fill data of a miss merge
+transpose buffer         slice   four 64x64 1R1W banks with bit write mask, un-rotation,
+                                 element-size mux and lane-mask zeroing
+======================== ======= ==========================================================
+
+``STAGE_DEPTH`` (planned 4, accepted 2 to 6) sets how many misses are in flight.
+The miss table and the line-in credits follow it. It does not change the hit
+rate or the hit throughput.
+
+Pipeline and hit latency
+------------------------
+
+Every line operation goes down one pipeline, one per cycle, and all four slices
+execute it in the same cycle. Edges are counted from the edge that accepts the
+issue beat.
+
+==== ===== =====================================================================
+edge stage work
+==== ===== =====================================================================
+0    I     issue register
+1    C     coalescing, line address, line operation register
+2    T0    tag SRAMs capture the set
+3    T1    tag compare and hit way, miss-table and replay match, result copied
+           into the slice port registers of each slice
+4    X     slice input registers
+5    D     data SRAM access
+6    W     rotated write into the transpose banks
+7    R     transpose bank read for the return beat (``rd_`` captured at edge 6)
+8    Q     un-rotation, size mux and mask in the slice, captured by the spine
+           register in front of the slice
+9    O     return register, ``ret_valid``
+==== ===== =====================================================================
+
+The Slice interface section counts edges from C, so its numbers are one lower
+than these.
+
+The hit latency follows from the table:
+
+- A 32-bit coalesced hit is one line operation and returns beat 0 at edge 9.
+- A 64-bit hit has two operations in C at edges 1 and 2. Beat 0 needs both
+  planes of its lanes, so its R follows the W of the second plane (edge 7) and
+  it returns at edge 10.
+- A 128-bit hit has four operations in C at edges 1 to 4, and beat 0 returns
+  at edge 12.
+- The specification's bound is 14, so the first operation of an accepted load
+  may wait at C for at most two cycles. Nothing else may delay it.
+
+Flow control
+------------
+
+Nothing stalls after C. Every wait happens at issue or at C, under these rules:
+
+- A load is accepted only when at most two operations or holes wait for C ahead
+  of it, a transpose slot group is free, and the replay queue has room for
+  every operation that may still reach T1, its own included. Its first
+  operation then enters C within two cycles.
+- A store's beats carry no latency bound. Its first beat is accepted only when a
+  store assembly set is free, and later beats are accepted while earlier
+  operations flow. ``iss_ready`` therefore depends on ``iss_store`` in the same
+  cycle (never on ``iss_valid``), and that pin-to-pin path has the 200 ps that
+  the two issue budgets leave of the cycle.
+- A store's line operations enter C only after its last beat has been
+  accepted, so no operation can write a plane that a late beat has not yet
+  filled. Three store assembly sets keep 128-bit stores streaming at one line
+  operation a cycle while the previous store's operations drain.
+- C releases an operation only when the replay queue can take every operation
+  that may still reach T1.
+- The second cycle of a read-modify-write (a store whose mask holds exactly one
+  lane of some pair in any slice) follows its store operation at once and
+  counts among the operations waiting for C.
+- Staging writes, replays, walk steps and the tag clear after reset get their
+  cycles as holes at C. A hole is made by holding ``iss_ready`` low, never by
+  delaying an accepted request.
+- Return beats are scheduled at C together with the planes that feed them, so
+  the beats of a hit never wait for another load's beats.
+- The return path never stalls the pipeline. A slot group is kept until the
+  load's last beat is accepted at the port, and beats in flight while
+  ``ret_valid`` waits for ``ret_ready`` are dropped and read again.
+
+The one bypass is from the miss table into T1. An operation to a set with an
+allocation in flight does not hit the victim way, whose tag SRAM still holds
+the old line. No data is forwarded around the tag SRAMs or the data array.
+
+Misses, ordering and the line port
+----------------------------------
+
+The cache allocates on every miss. A missing operation takes a miss-table entry
+(the staging entry with the same index), picks a victim by pseudo-LRU among the
+ways with no allocation in flight, and reads the victim in its own D cycle if it
+is dirty (``op_evict``). The evict and then the fill request leave on the line
+port in one ordered stream. A store that writes all 32 lanes of the line sends
+no fill request.
+
+The new line is assembled in the staging entry. Stores write their dwords there
+with a dword mask, and the fill writes only the dwords still invalid. One
+``STAGE`` operation then writes the entry into the data array together with the
+tag. Apart from the tag clear and the invalidate walk, this is the only tag SRAM
+write, and the flush walk changes only dirty bits.
+
+Operations that cannot complete yet are parked in the replay queue:
+
+- A miss with no free miss-table entry, no free evict slot or too few line-out
+  credits for its evict and fill request parks and retries.
+- A load to a line in the miss table or in the replay queue parks.
+- A store to a line in the miss table merges into its staging entry
+  (``MERGE``), unless a load to that line is waiting. It then parks in the
+  replay queue behind that load and keeps its store set. Holding it at C would
+  block the ``STAGE`` hole that the fill needs, and the pipeline would deadlock.
+- Any operation to a line in the replay queue parks behind it.
+
+Replays re-enter C in order. A way just filled is not chosen as a victim until
+its waiting operations have replayed. Hits to other lines go on while misses are
+outstanding and return as they complete.
+
+A store assembly set stays allocated until every operation of its store has
+written or merged its data, parked operations included. ``iss_ready`` is low
+for a store's first beat while no set is free.
+
+Both directions of the line port count credits for the receiver's buffer. The
+line-out count starts at the L1's request depth and the line-in count at
+``STAGE_DEPTH``, so no credit is passed at reset. ``line_in_credit`` is pulsed
+once for each ``line_in`` transfer, after its data has been taken or dropped.
+Freed staging entries return no credit, because a store that covered the whole
+line freed its entry without any ``line_in`` transfer. The L1 is reset by the
+same ``rst_n`` and drops every response to an earlier request. A fill whose id
+has no open request is dropped, credited and flagged in ``ERROR``.
+
+The line port and the tag pipeline are model-checked in Murphi before their RTL
+is written, at the smallest size at which two requests collide on one set. The
+models check ownership, data, order, deadlock and that an accepted hit is never
+stalled.
+
+Slice interface
+---------------
+
+``lsu_slice`` is hardened once and placed four times. Slice ``s`` owns lanes
+``8s`` to ``8s+7`` (local lanes 0 to 7) and keeps their 32 bytes of every
+line. Data SRAM ``j`` holds local lanes ``2j`` and ``2j+1`` (local pair ``j``),
+one 64-bit word per line, at address ``{way, set}``. Every input is captured
+by a register at the slice edge. Outputs come from the macro read paths
+and are captured by spine registers in front of the slice.
+
+Edges are counted from the edge at which the spine's C stage issues the line
+operation: C is edge 0, T0 edge 1, T1 edge 2, X edge 3 (slice input register),
+D edge 4 (data SRAM), W edge 5 (transpose write), and the return beat's R edge
+at 6 or later.
+
+================== ===== ===== =====================================================
+port               dir   bits  use
+================== ===== ===== =====================================================
+``clk``            in    1     core clock
+``rst_n``          in    1     synchronous reset, active low, from the spine
+``test_mode``      in    1     scan test mode
+``scan_en``        in    1     scan shift enable; opens every clock gate
+``scan_in``        in    4     chain inputs
+``scan_out``       out   4     chain outputs, low in the RTL
+``op_valid``       in    1     a line operation (captured at X)
+``op_kind``        in    3     see the table below
+``op_evict``       in    1     also read ``{op_way, op_set}`` for an evict
+``op_way``         in    2     data-array way
+``op_set``         in    6     data-array set
+``op_mask``        in    8     local lane mask of the operation
+``op_plane``       in    2     dword index k of the operation
+``op_size``        in    2     element size code of the request
+``op_slot``        in    6     transpose slot written by a load
+``op_entry``       in    3     staging entry
+``op_store_set``   in    2     store assembly set holding the store's data
+``st_valid``       in    1     a store beat quarter
+``st_set``         in    2     store assembly set to write
+``st_beat``        in    2     beat number
+``st_size``        in    2     element size code
+``st_data``        in    256   store quarter in plane order (below)
+``fill_valid``     in    1     fill data for a staging entry
+``fill_entry``     in    3     staging entry
+``fill_data``      in    256   line quarter, local lane d in dword d
+``rd_valid``       in    1     a return beat read (captured at R-1)
+``rd_slot``        in    6     first slot of the load's slot group (a multiple of 4)
+``rd_beat``        in    2     beat number
+``rd_size``        in    2     element size code
+``rd_mask``        in    8     local lane mask of the load
+``ld_data``        out   256   return quarter in beat order, valid after R
+``ev_data``        out   256   evict quarter, local lane d in dword d, valid after D
+================== ===== ===== =====================================================
+
+Line operations (``op_kind``):
+
+====== =============== ===================================================================
+code   name            work in the slice
+====== =============== ===================================================================
+0      ``NONE``        nothing but the evict read if ``op_evict``
+1      ``LOAD``        read ``{way, set}`` at D; at W write plane ``op_plane`` of the
+                       masked local lanes into transpose slot ``op_slot``
+2      ``STORE``       write plane ``op_plane`` of the masked lanes from store set
+                       ``op_store_set`` into ``{way, set}``; a pair with one masked lane
+                       is read at D and written merged at D+1
+3      ``MERGE``       write plane ``op_plane`` of the masked lanes from the store set
+                       into staging entry ``op_entry`` at D, and mark those dwords valid
+4      ``ALLOC``       clear every valid mark of staging entry ``op_entry`` at D
+5      ``ALLOC_STORE`` as ``ALLOC``, then as ``MERGE`` in the same edge
+6      ``STAGE``       write staging entry ``op_entry`` (every dword valid) into
+                       ``{way, set}`` at D
+====== =============== ===================================================================
+
+``op_evict`` may come with ``NONE``, ``ALLOC`` and ``ALLOC_STORE``. The data
+SRAMs are then read at ``{op_way, op_set}`` at D and the words appear on
+``ev_data`` until the next data SRAM access.
+
+The spine guarantees:
+
+- ``op_valid`` is low in the cycle after a ``STORE`` whose mask holds exactly
+  one lane of some pair in any slice, so the data SRAMs are free at D+1;
+- every beat of a store is presented on ``st_`` at least one edge before the
+  store's first operation reaches X, and a store set is not rewritten while
+  any operation that names it is still before D;
+- a ``STAGE`` reaches D only after its fill (if any) and every ``MERGE`` of
+  its entry have been taken;
+- a return read of slot group ``g`` comes at least one edge after the last
+  ``LOAD`` that writes ``g`` has passed W.
+
+Fill merge: ``fill_valid`` captured at edge f writes the entry at edge f+1,
+dword by dword, only where the dword is not yet valid and no ``MERGE`` writes
+it at the same edge. Every dword is valid afterwards.
+
+Store data. ``st_data`` is in plane order: dword position ``k*(8/E) + i``
+carries dword k of local lane ``(8/E)*st_beat + i``. The slice captures it at
+its edge and writes it into set ``st_set`` one edge later.
+
+Transpose buffer. Each slot holds one plane of the 8 local lanes in four
+64x64 1R1W banks. Plane k of local pair p is stored in bank
+``(p + k*4/E) mod 4`` at address ``op_slot``; the bank's bit write mask
+keeps the unmasked lanes of the slot. A load's slot group is four slots
+``g`` to ``g+3``, and plane k is in slot ``g+k``. Beat ``b`` reads each bank
+once: bank ``(p + k*4/E) mod 4`` at address ``g+k`` for every pair p and
+plane k of the beat's lanes. The read data is rotated back, arranged in beat
+order, and lanes outside ``rd_mask`` are zeroed.
+
+Clocks, resets and modes
+------------------------
+
+========= ================================== ===================
+clock     functional mode (``func``)         scan shift (``shift``)
+========= ================================== ===================
+``clk``   1.0 GHz, spine and slices          100 MHz
+``pclk``  100 MHz, asynchronous to ``clk``   100 MHz
+========= ================================== ===================
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through its own two-stage synchronizer.
+Everything else uses synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. The synchronizer flip-flops keep their asynchronous clear and
+reach their chain through a scan mux in their wrapper, and ``test_mode`` holds
+the clear inactive.
+
+- A core reset alone drops every request, miss and line in flight, dirty data
+  included, and clears the tags in a 64-cycle walk after the release with
+  ``iss_ready`` low. The core-domain registers return to zero, and ``ID`` and
+  ``SCRATCH`` keep their values.
+- An APB reset alone returns ``SCRATCH`` to zero and abandons the APB access in
+  progress. Traffic on the other ports goes on.
+- No port accepts a transfer while the logic behind it is in reset.
+
+Scan is full. Every flip-flop is on a chain, each chain stays in one clock
+domain, and the clock gates (ICG behind a wrapper) open on ``scan_en``. The
+slice has 4 chains and the spine 4 on ``clk`` and 1 on ``pclk``, which gives 21
+at the top.
+
+Partitions and floorplan
+------------------------
+
+The spine is flat logic in the top level. The outlines below are first
+estimates, and the first synthesis replaces their cell areas.
+
+Placement grid
+~~~~~~~~~~~~~~
+
+All slice pins are on M5 along the spine edge, and every one of them must lie
+on a top-level M5 track in all four orientations. Both levels use the kit's
+tracks, whose M5 grid starts 12 nm from the origin at a 48 nm pitch. A pin 12 nm
+from one side of a mirrored slice ends up 12 nm from the other side, so a
+mirrored slice placed at a whole multiple of the pitch would put every pin
+24 nm off the top's tracks. We keep to these rules:
+
+- The slice width is a multiple of 1.728 um, the least common multiple of the
+  site width (54 nm) and the pitches of M3 to M7 (36, 48 and 64 nm).
+- The slice height is a multiple of 2.16 um, the least common multiple of the
+  row height (270 nm) and the M4 pitch (48 nm).
+- The west column and the south row are placed at 0.
+- The east column and the north row are placed at the first site or row step
+  at or beyond their nominal origin at which every signal pin of both of their
+  orientations lies on a top-level track.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The macro sizes come from the kit's LEF. The cell area is an estimate from the
+kit's Liberty areas, taking every flip-flop as the scan flip-flop ``SDFHx1``
+(0.3645 um²) and 0.09 um² for an average logic cell, between ``NAND2xp5``
+(0.058 um²) and ``AO22x1`` (0.131 um²). The flip-flops are the three store
+sets (3,072), the staging entries (4 x 264), about 580 input registers and
+about 600 pipeline and control flops.
+
+=============================== ======= ================= ============
+item                            count   area each (um²)   area (um²)
+=============================== ======= ================= ============
+256x64 data SRAM                4       16.72 x 42.0      2,809
+64x64 transpose bank            4       8.36 x 28.0       936
+flip-flops                      5,300   0.3645            1,932
+other cells                     15,700  0.09              1,413
+total                                                     7,090
+=============================== ======= ================= ============
+
+At 54% utilization, counting cells and macros over the core, the core needs
+13,130 um², which is 140.3 x 93.6 um at 1.5:1. On the grid the slice is
+139.968 x 92.88 um (81 and 43 grid steps, 1.51:1), 13,000 um² and 54.5% on this
+estimate.
+
+The four data SRAMs and four transpose banks stand upright in a row along the
+outer edge, with their pins toward vertical logic channels. Together they are
+100.32 um wide, which leaves 39.6 um of channels before halos. The input
+registers and the output read paths lie along the spine edge, where all signal
+pins and the clock pin (at the middle of the edge) are.
+
+Top outline
+~~~~~~~~~~~
+
+============ ====================== ============ ===========
+instance     position (um)          orientation  location
+============ ====================== ============ ===========
+``u_slice0`` (0, 133.11)            R0           NW
+``u_slice1`` (150.12, 133.11)       MY           NE
+``u_slice2`` (0, 0)                 MX           SW
+``u_slice3`` (150.12, 0)            R180         SE
+============ ====================== ============ ===========
+
+In R0 the slice's spine edge is its south edge, so the north row is placed in
+R0 and MY and the south row in MX and R180. Every slice then faces the spine with
+the same pins.
+
+The positions follow from the planned outline. The east column's nominal origin
+is the slice width plus a 10 um channel, 149.968 um. A mirrored slice needs its
+origin at 24 nm modulo 48 nm, and the first site step past 149.968 um that meets
+this is 150.12 um. The channel is then 10.152 um, within the specification's
+12 um. The pins are all vertical, so the north row needs only the row grid, and
+the first row step past the nominal 92.88 + 40 = 132.88 um is 133.11 um. The
+die is 290.088 x 225.99 um.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine holds about 9,000 flip-flops (issue 1,500, return 1,100, line port
+2,100 and the slice port registers, 1,100 for each slice) and about 9,000 other
+cells. Nearly every register sits on a 256-bit bus, and 2,048 data bits cross
+the middle of the spine (store and return quarters of the east slices, fill and
+evict quarters of the west slices). We therefore hold the spine near 48% after
+repair, below the slices' 54%.
+
+========================================= ============
+item                                      area (um²)
+========================================= ============
+9,000 flip-flops at 0.3645 um²            3,281
+9,000 other cells at 0.09 um²             810
+repair, 25% of the cell area              1,023
+four 64x28 tag SRAMs, 14.63 x 6.0 um      351
+total                                     5,465
+========================================= ============
+
+The repair share allows hold buffers up to the 10% limit, two ``BUFx4``
+(0.102 um²) on each of the 2,048 crossing bits, which is another 10%, and 5% for
+the rest.
+
+At 48% and with the 106 um² keep-out, the band needs 11,492 um², which is
+39.6 um over the 290.088 um die width. We take 40 um, and the row grid makes it
+40.23 um (47% on this estimate). A 30 um band would reach 64%.
+
+The spine contents follow the data flow. Issue, store crossbar and return
+register are at the west end, the tag SRAMs, miss and return control and APB in
+the middle, and the line port at the east end. The slice port registers of each
+slice are placed in front of it.
+
+Pins
+~~~~
+
+Pins on the west and east edges use the horizontal layers and pins on the
+spine edge of a slice or the south edge use the vertical ones. Over a slice the
+top has only M6 and up, so the top's pins beside a slice are on M6.
+
+================ ======= =========== ======== ======
+edge             pins    layers      tracks   used
+================ ======= =========== ======== ======
+slice spine edge 1,102   M5          2,916    38%
+top west         2,519   M6 and M4   4,369    58%
+top east         2,092   M6 and M4   4,369    48%
+top south        128     M3 and M5   493      26%
+================ ======= =========== ======== ======
+
+The tracks follow from the edge lengths and the pitches of the kit's technology
+LEF. The slice edge is 139.968 um of M5 at 48 nm. The west and east edges have
+M6 at 64 nm along all 225.99 um (3,531 tracks) and M4 at 48 nm along the
+40.23 um of the spine (838 tracks). The south pins use the 10.152 um channel,
+with M3 at 36 nm (282 tracks) and M5 at 48 nm (211 tracks).
+
+The west edge carries issue and return, the east edge the line port, and the
+south edge APB, test, the resets and the clocks, all in the channel between the
+south slices. The ``clk`` pin, not counted in the table, sits on M7 at the
+channel centre under the trunk.
+
+Keep-out
+~~~~~~~~
+
+The chip's process and thermal monitor needs a 10 x 10 um box in the spine,
+30% of the die width from the west edge. Its centre is at x = 0.3 x 290.088 =
+87.03 um on the spine centre line y = (92.88 + 133.11) / 2 = 113.0 um. The box
+is widened outward to the site and row grid, so that whole rows end at its
+edges, and runs from (82.03, 107.73) to (92.07, 118.26). It carries a placement
+blockage and routing blockages on M1 to M7, and no power strap below M8 crosses
+it.
+
+Layers
+~~~~~~
+
+The slices route on M1 to M5. The top routes on M1 to M7 and runs its long
+west-east buses on M6 over the slices, which offer 1,451 M6 tracks per slice row
+for the 2,048 crossing bits. M8 and M9 carry the top's power.
+
+Clock tree
+----------
+
+A script draws an H-tree on M6 and M7 from the ``clk`` pin to one tap per slice.
+The slice clock pins are at the middle of the spine edges, at x = 69.984 um in
+the west slices and x = 220.104 um in the east slices.
+
+- The trunk rises on M7 in the channel at x = 145.044 um to the spine centre
+  line (113.0 um).
+- The arms run on M6 along the centre line, 75.06 um each way.
+- Each arm ends in M7 drops of 20.115 um to the taps at the two spine edges.
+- The west arm passes the keep-out. It steps north to 2 um beyond the box
+  (7.27 um off the centre line) from x = 80.03 to 94.07 um. The east arm takes
+  the same step at the mirror position (x = 196.02 to 210.06 um), so the arms
+  stay matched.
+
+Every tap is then 222.7 um of wire from the pin, with the same buffers, and the
+four taps carry equal loads. The tag SRAMs in the middle of the spine block only
+M1 to M4, so the tree passes over them, and its buffers at the centre sit in
+the logic channel between them. The tap arrivals must agree within the
+specification's 20 ps.
+
+Each tap drives the slice clock pin and a branch for the slice port registers
+in the spine. The branch is balanced to the slice's internal latency and holds
+those registers within 30 ps of the slice's own port registers. The rest of the
+spine hangs from the centre of the tree, where the trunk meets the arms, and is
+balanced to the same latency.
+
+=============================================== ==============
+segment (SS)                                    budget (ps)
+=============================================== ==============
+``clk`` pin to tap                              250
+tap to slice registers and slice port registers 300
+margin                                          45
+insertion limit                                 595
+=============================================== ==============
+
+Skew is held within the specification's 100 ps.
+
+Hold across the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice input is launched by a spine register and captured at the slice
+edge, so the slice boundary carries 578 registered inputs per slice (2,312 bits)
+with almost no logic. The 5% OCV derate acts on the parts of the two clock paths
+below their common point. If the slice port registers hung from the centre of
+the tree like the rest of the spine, that point would be the tree centre. With
+the branch from the tap it is the tap. FF is the worse corner, because the
+flip-flop's clock-to-output halves while the skew and uncertainty terms stay.
+The OCV terms below use the SS latencies as a bound.
+
+=================================================== ============ ===========
+term (FF, ps)                                       common point common point
+                                                    at centre    at tap
+=================================================== ============ ===========
+skew allowed between launch and capture             100          30
+hold uncertainty                                    8            8
+OCV, 5% of both branches below the common point     55           30
+hold time, ``SDFHx1``                               1            1
+clock to output, ``SDFHx1``                         -47          -47
+delay still needed                                  117          22
+``HB1xp67`` per bit, about 20 ps each               6            1 or 2
+hold buffers for 2,312 bits (um²)                   809          270
+share of the spine's 4,090 um² of cells             20%          7%
+=================================================== ============ ===========
+
+Only the tap arrangement keeps the top within the specification's 10%
+hold-buffer limit. The
+slice outputs start at a macro read (at least 196 ps with the early derate) and
+need no hold buffers.
+
+Inside the slice, the SRAM clock pins take their clock 30 ps ahead of the
+registers that drive them. The macros' 50 ps hold (55 ps with the derate) and
+the 8 ps uncertainty are then covered by the 47 ps clock-to-output at FF and the
+30 ps lead, and the read paths that follow gain the same 30 ps.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails and M3 and M5 straps, and its supply pins are
+on M5. The top grid has M8 and M9 straps over the whole die, which drop through
+M7 and M6 to the slice pins and to the spine's straps.
+
+The specification's static IR limit of 3% is shared between the levels because
+their drops add. The slice gets 1% (6.3 mV at 0.63 V) and the top 2% (12.6 mV).
+The SRAM power is estimated as follows.
+
+=================== ======= ============ ==============
+macro               count   each (mW)    total (mW)
+=================== ======= ============ ==============
+256x64 data SRAM    16      3.0          48.0
+64x64 bank          16      1.5          24.0
+64x28 tag SRAM      4       0.6          2.4
+total                                    74.4
+=================== ======= ============ ==============
+
+Each slice carries 18.0 mW of macro power, 28.6 mA at 0.63 V. The logic power
+comes from the workload's switching activity at the first power analysis.
+
+Timing budgets
+--------------
+
+The top ports get the specification's external delays, with 30 ps setup and
+8 ps hold uncertainty and 5% OCV.
+
+=========================== ==================== ====================
+interface                   input delay          output delay
+=========================== ==================== ====================
+issue (``iss_``)            400 ps               400 ps
+return (``ret_``)           500 ps               500 ps
+line port (``line_``)       550 ps               550 ps
+APB (``apb_``)              4.5 ns of 10 ns      4.5 ns of 10 ns
+scan and test ports         40% of the period    40% of the period
+=========================== ==================== ====================
+
+The slice budget splits each cycle at the slice pin. One constraint set serves
+all four placements, and every path across a slice boundary is also timed flat
+with both netlists and extracted parasitics at SS and FF.
+
+============================================= ============ ============
+slice ports                                   outside      inside
+============================================= ============ ============
+inputs ``op_``, ``st_``, ``fill_``, ``rd_``   600 ps       400 ps
+outputs ``ld_``, ``ev_``                      350 ps       650 ps
+============================================= ============ ============
+
+An input is registered at the pin, so nearly all of the path is outside. There
+it takes about 295 ps at SS, made up of 97 ps of clock to output, two hold
+buffers of 39 ps, 30 ps of wire and 90 ps of uncertainty, OCV and skew.
+
+The output paths begin at a macro read. The kit's macros have only a typical
+view, so their 218 ps read is derated by 10% to 240 ps, and the figures below are
+estimates.
+
+========================================================== ==========
+``ld_data`` path inside the slice (SS)                     ps
+========================================================== ==========
+transpose bank read with the 10% derate                    240
+un-rotation, element-size mux and lane mask, three levels  120
+about 80 um from the banks to the spine edge, buffered     150
+SRAM clock lead                                            -30
+total, against 650                                         480
+========================================================== ==========
+
+``ev_data`` leaves the data SRAM without logic and needs about 360 ps. Outside,
+each output needs about 146 ps, made up of 20 ps of wire to the spine register,
+36 ps of setup, 30 ps of uncertainty, 30 ps of OCV and 30 ps of skew.
+
+The hold margin of every boundary path is kept on the spine side. The slice is
+constrained with minimum input and output delays of 0 and needs no hold buffers
+at its inputs, while the spine adds the 22 ps worked out under Clock tree. The
+outputs have at least 196 ps from the macro read, so neither side needs hold
+buffers on them. Hold buffers inside the slice stay within the specification's
+8% of its cell area.
+
+Sizes
+-----
+
+============================= ======== ============ ===========================
+level                         cells    flip-flops   macros
+============================= ======== ============ ===========================
+``lsu_slice``, each           21,000   about 5,300  4 x 256x64, 4 x 64x64
+spine, in ``pessac_lsu``      18,000   about 9,000  4 x 64x28
+whole design                  102,000  about 30,200 36
+============================= ======== ============ ===========================
+
+These are the planned counts. The counts from the first synthesis are recorded
+here, and ``STAGE_DEPTH`` is then set within 2 to 6 to come nearest the plan.
+Each step of ``STAGE_DEPTH`` adds 264 flip-flops to each slice and one entry to
+the miss table.
+
+Names
+-----
+
+======================= =============================================================
+item                    name
+======================= =============================================================
+levels                  ``lsu_slice``, ``pessac_lsu``
+slice instances         ``u_slice0`` NW, ``u_slice1`` NE, ``u_slice2`` SW, ``u_slice3`` SE
+modes                   ``func``, ``shift``
+clocks                  ``clk``, ``pclk``
+resets                  ``rst_n``, ``presetn``
+top port prefixes       ``iss_``, ``ret_``, ``line_``, ``apb_``, ``scan_``, ``test_mode``
+slice port prefixes     ``op_``, ``st_``, ``fill_``, ``rd_``, ``ld_``, ``ev_``, ``scan_``
+sizing parameter        ``STAGE_DEPTH``
+======================= =============================================================
