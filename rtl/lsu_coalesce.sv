@@ -1,0 +1,240 @@
+// Coalescing stage C: one line operation a cycle from the head request or a hole.
+module lsu_coalesce (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // HEAD REQUEST
+  input  logic         head_valid,
+  input  logic         head_store,
+  input  logic [1:0]   head_size,
+  input  logic [31:0]  head_mask,
+  input  logic [32:0]  head_base,
+  input  logic [383:0] head_offset,
+  input  logic [3:0]   head_load,
+  input  logic [1:0]   head_store_set,
+  input  logic         head_complete,      // every beat is in
+  input  logic         head_last_arriving, // the last beat is accepted at this edge
+  input  logic         queue_has_load,
+  output logic         head_pop,
+
+  // HOLES
+  input  logic         replay_valid,
+  input  logic [32:0]  replay_line,
+  input  logic [1:0]   replay_plane,
+  input  logic [31:0]  replay_mask,
+  input  logic [1:0]   replay_size,
+  input  logic         replay_store,
+  input  logic [3:0]   replay_load,
+  input  logic [1:0]   replay_store_set,
+  input  logic         replay_split,
+  input  logic [3:0]   replay_index,
+  output logic         replay_taken,
+  input  logic         stage_valid,
+  input  logic [2:0]   stage_entry,
+  input  logic [32:0]  stage_line,
+  input  logic [1:0]   stage_way,
+  output logic         stage_taken,
+  input  logic         walk_valid,
+  input  logic         walk_flush,
+  input  logic [5:0]   walk_set,
+  input  logic [1:0]   walk_way,
+  output logic         walk_taken,
+
+  // REPLAY QUEUE ROOM
+  input  logic [4:0]   queue_free,
+  input  logic         t_valid,
+  input  logic [2:0]   t_kind,
+  input  logic         t_replay,
+
+  // LINE OPERATION REGISTER
+  output logic         c_valid,
+  output logic [2:0]   c_kind,
+  output logic [32:0]  c_line,
+  output logic [1:0]   c_plane,
+  output logic [31:0]  c_mask,
+  output logic [1:0]   c_size,
+  output logic [3:0]   c_load,
+  output logic [1:0]   c_store_set,
+  output logic         c_split,
+  output logic         c_final,
+  output logic         c_replay,
+  output logic [3:0]   c_queue_index,
+  output logic [2:0]   c_entry,
+  output logic [1:0]   c_way,
+
+  // ISSUE FLOW CONTROL
+  output logic [2:0]   ahead_after,
+  output logic [2:0]   ahead_now,
+  output logic         may_park_t,
+  output logic         may_park_c,
+  output logic         c_load_may_finish
+);
+
+  localparam logic [2:0] KIND_LOAD  = 3'd0;
+  localparam logic [2:0] KIND_STORE = 3'd1;
+  localparam logic [2:0] KIND_STAGE = 3'd2;
+  localparam logic [2:0] KIND_CLEAR = 3'd3;
+  localparam logic [2:0] KIND_FLUSH = 3'd4;
+
+  // HEAD PROGRESS
+  logic        started;
+  logic [31:0] remaining;
+  logic [1:0]  plane;
+
+  // LEADER SEARCH
+  logic [31:0] lanes;
+  logic [31:0] leader;
+  logic [11:0] leader_offset;
+  logic [31:0] group;
+  logic [31:0] rest;
+  logic        last_group;
+  logic [1:0]  last_plane;
+  logic        final_op;
+  logic        split;
+  logic [32:0] line;
+
+  assign lanes = started ? remaining : head_mask;
+
+  always_comb begin
+    leader = 32'd0;
+    for (int l = 31; l >= 0; l--) begin
+      if (lanes[l]) leader = 32'd1 << l;
+    end
+  end
+
+  always_comb begin
+    leader_offset = 12'd0;
+    for (int l = 0; l < 32; l++) begin
+      leader_offset = leader_offset | (head_offset[12*l +: 12] & {12{leader[l]}});
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 32; l++) begin
+      group[l] = lanes[l] && (head_offset[12*l +: 12] == leader_offset);
+    end
+    split = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      split = split | (group[2*p] ^ group[2*p+1]);
+    end
+  end
+
+  assign rest       = lanes & ~group;
+  assign last_group = (rest == 32'd0);
+  assign last_plane = (head_size == 2'd0) ? 2'd0 : ((head_size == 2'd1) ? 2'd1 : 2'd3);
+  assign final_op   = last_group && (plane == last_plane);
+  assign line       = head_base + {20'd0, {1'b0, leader_offset} + {11'd0, plane}};
+
+  // REPLAY QUEUE ROOM
+  // Every new operation in C or T0 may still park, so C keeps one entry free for each.
+  logic [4:0] room_needed;
+  logic       room_new;
+
+  assign may_park_t  = t_valid && !t_replay && ((t_kind == KIND_LOAD) || (t_kind == KIND_STORE));
+  assign may_park_c  = c_valid && !c_replay && ((c_kind == KIND_LOAD) || (c_kind == KIND_STORE));
+  assign room_needed = {4'd0, may_park_t} + {4'd0, may_park_c} + 5'd1;
+  assign room_new    = (queue_free >= room_needed);
+
+  // SELECTION
+  // A store hit that splits a lane pair needs the data SRAMs at D+1, so the cycle after
+  // it stays empty. Holes go ahead of the head only while no load waits in the queue, or
+  // while the head is held by the replay queue room, so that replays can drain it.
+  logic rmw_pending;
+  logic head_blocked;
+  logic hole_allowed;
+  logic head_take;
+
+  assign rmw_pending  = c_valid && (c_kind == KIND_STORE) && c_split;
+  assign head_blocked = head_valid && head_complete && !room_new;
+  assign hole_allowed = !rmw_pending && (!queue_has_load || head_blocked);
+  assign stage_taken  = hole_allowed && stage_valid;
+  assign replay_taken = hole_allowed && !stage_valid && replay_valid;
+  assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
+  assign head_take    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
+                        && head_valid && (head_complete || head_last_arriving) && room_new;
+  assign head_pop     = head_take && final_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started   <= 1'b0;
+      remaining <= 32'd0;
+      plane     <= 2'd0;
+    end else if (head_take) begin
+      started   <= !final_op;
+      remaining <= (plane == last_plane) ? rest : lanes;
+      plane     <= (plane == last_plane) ? 2'd0 : plane + 2'd1;
+    end
+  end
+
+  // LINE OPERATION REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= stage_taken || replay_taken || walk_taken || head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_replay      <= replay_taken;
+    c_queue_index <= replay_index;
+    c_entry       <= stage_entry;
+    c_final       <= head_take && final_op;
+    if (stage_taken) begin
+      c_kind  <= KIND_STAGE;
+      c_line  <= stage_line;
+      c_way   <= stage_way;
+      c_split <= 1'b0;
+    end else if (replay_taken) begin
+      c_kind      <= replay_store ? KIND_STORE : KIND_LOAD;
+      c_line      <= replay_line;
+      c_plane     <= replay_plane;
+      c_mask      <= replay_mask;
+      c_size      <= replay_size;
+      c_load      <= replay_load;
+      c_store_set <= replay_store_set;
+      c_split     <= replay_split;
+    end else if (walk_taken) begin
+      c_kind  <= walk_flush ? KIND_FLUSH : KIND_CLEAR;
+      c_line  <= {27'd0, walk_set};
+      c_way   <= walk_way;
+      c_split <= 1'b0;
+    end else begin
+      c_kind      <= head_store ? KIND_STORE : KIND_LOAD;
+      c_line      <= line;
+      c_plane     <= plane;
+      c_mask      <= group;
+      c_size      <= head_size;
+      c_load      <= head_load;
+      c_store_set <= head_store_set;
+      c_split     <= head_store && split;
+    end
+  end
+
+  assign c_load_may_finish = c_valid && (c_kind == KIND_LOAD) && (c_final || c_replay);
+
+  // SLOTS THE HEAD STILL NEEDS
+  logic [3:0] head_slots;
+  logic [2:0] planes_left;
+  logic       release_certain;
+
+  assign planes_left = {1'b0, last_plane} - {1'b0, plane} + 3'd1;
+
+  always_comb begin
+    if (!head_valid) begin
+      head_slots = 4'd0;
+    end else if (!last_group) begin
+      head_slots = 4'd7;
+    end else if (head_store && split) begin
+      head_slots = {planes_left, 1'b0};
+    end else begin
+      head_slots = {1'b0, planes_left};
+    end
+    head_slots = head_slots + {3'd0, rmw_pending};
+  end
+
+  assign ahead_now       = (head_slots > 4'd7) ? 3'd7 : head_slots[2:0];
+  assign release_certain = rmw_pending || (head_valid && head_complete && room_new);
+  assign ahead_after     = ((ahead_now != 3'd0) && release_certain) ? ahead_now - 3'd1 : ahead_now;
+
+endmodule

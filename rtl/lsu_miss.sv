@@ -1,0 +1,586 @@
+// Miss table, replay queue, line-out sequencing and the tag walks.
+module lsu_miss #(
+  parameter int STAGE_DEPTH      = 4,
+  parameter int QUEUE_DEPTH      = 12,
+  parameter int LINE_OUT_CREDITS = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // LOOKUPS FOR THE OPERATION AT T1
+  input  logic                   t_valid,
+  input  logic [2:0]             t_kind,
+  input  logic [32:0]            t_line,
+  input  logic [1:0]             t_plane,
+  input  logic [31:0]            t_mask,
+  input  logic [1:0]             t_size,
+  input  logic [3:0]             t_load,
+  input  logic [1:0]             t_store_set,
+  input  logic                   t_split,
+  input  logic                   t_replay,
+  input  logic [3:0]             t_queue_index,
+  input  logic [2:0]             t_entry,
+  output logic [QUEUE_DEPTH-1:0] queue_match,
+  output logic [STAGE_DEPTH-1:0] table_match,
+  output logic [3:0]             alloc_ways,
+  output logic [3:0]             busy_ways,
+  output logic                   entry_free,
+  output logic [2:0]             free_entry,
+  output logic                   evict_free,
+  output logic [3:0]             credits_free,
+  output logic                   stage_dirty,
+
+  // T1 DECISION
+  input  logic                   d_park,
+  input  logic                   d_wait_valid,
+  input  logic [2:0]             d_wait_entry,
+  input  logic                   d_blocked,
+  input  logic                   d_retire,
+  input  logic                   d_allocate,
+  input  logic [1:0]             d_victim,
+  input  logic                   d_fill,
+  input  logic                   d_evict,
+  input  logic [32:0]            d_evict_line,
+  input  logic                   d_merge,
+  input  logic [2:0]             d_merge_entry,
+  input  logic                   d_stage,
+
+  // HOLES OFFERED TO C
+  output logic                   replay_valid,
+  output logic [32:0]            replay_line,
+  output logic [1:0]             replay_plane,
+  output logic [31:0]            replay_mask,
+  output logic [1:0]             replay_size,
+  output logic                   replay_store,
+  output logic [3:0]             replay_load,
+  output logic [1:0]             replay_store_set,
+  output logic                   replay_split,
+  output logic [3:0]             replay_index,
+  input  logic                   replay_taken,
+  output logic                   stage_valid,
+  output logic [2:0]             stage_entry,
+  output logic [32:0]            stage_line,
+  output logic [1:0]             stage_way,
+  input  logic                   stage_taken,
+  output logic                   walk_valid,
+  output logic                   walk_flush,
+  output logic [5:0]             walk_set,
+  output logic [1:0]             walk_way,
+  input  logic                   walk_taken,
+  output logic [5:0]             probe_set,
+  input  logic [3:0]             probe_dirty,
+  output logic [4:0]             queue_free,
+
+  // LINE-OUT MESSAGES
+  output logic                   send_valid,
+  output logic                   send_write,
+  output logic [2:0]             send_id,
+  output logic [32:0]            send_line,
+  input  logic [3:0]             line_credits,
+  input  logic                   credit_returned,
+  output logic                   ev_capture,
+
+  // LINE-IN CHECK
+  input  logic                   fill_in_valid,
+  input  logic [2:0]             fill_in_id,
+  output logic                   fill_accept,
+  output logic                   fill_id_error,
+  output logic [2:0]             fill_id,
+
+  // WALK CONTROL AND STATUS
+  input  logic                   cmd_flush,
+  input  logic                   cmd_invalidate,
+  input  logic                   c_valid,
+  input  logic                   issue_idle,
+  input  logic                   return_idle,
+  input  logic                   store_idle,
+  output logic                   flush_busy,
+  output logic                   invalidate_busy,
+  output logic                   clear_busy,
+  output logic                   walk_block,
+  output logic [2:0]             entries_used
+);
+
+  localparam logic [2:0] KIND_STORE = 3'd1;
+
+  localparam logic [1:0] ENTRY_FREE   = 2'd0;
+  localparam logic [1:0] ENTRY_ALLOC  = 2'd1;
+  localparam logic [1:0] ENTRY_PINNED = 2'd2;
+
+  // MISS TABLE
+  logic [1:0]  entry_state        [STAGE_DEPTH];
+  logic [32:0] entry_line         [STAGE_DEPTH];
+  logic [1:0]  entry_way          [STAGE_DEPTH];
+  logic        entry_dirty        [STAGE_DEPTH];
+  logic        entry_fill_pending [STAGE_DEPTH];
+  logic        entry_stage_ready  [STAGE_DEPTH];
+  logic        entry_stage_issued [STAGE_DEPTH];
+
+  // REPLAY QUEUE
+  logic                   queue_valid   [QUEUE_DEPTH];
+  logic                   queue_flight  [QUEUE_DEPTH];
+  logic                   queue_waiting [QUEUE_DEPTH];
+  logic [2:0]             queue_entry   [QUEUE_DEPTH];
+  logic                   queue_blocked [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_older   [QUEUE_DEPTH];  // bit j: entry j is older
+  logic [QUEUE_DEPTH-1:0] queue_same    [QUEUE_DEPTH];  // bit j: entry j has the same line
+  logic [32:0]            queue_line    [QUEUE_DEPTH];
+  logic [1:0]             queue_plane   [QUEUE_DEPTH];
+  logic [31:0]            queue_mask    [QUEUE_DEPTH];
+  logic [1:0]             queue_size    [QUEUE_DEPTH];
+  logic                   queue_store   [QUEUE_DEPTH];
+  logic [3:0]             queue_load    [QUEUE_DEPTH];
+  logic [1:0]             queue_set     [QUEUE_DEPTH];
+  logic                   queue_split   [QUEUE_DEPTH];
+
+  logic [QUEUE_DEPTH-1:0] queue_valid_bits;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_valid_bits[i] = queue_valid[i];
+    end
+  end
+
+  // LOOKUPS
+  logic [5:0] t_set;
+
+  assign t_set = t_line[5:0];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_match[i] = queue_valid[i] && (queue_line[i] == t_line);
+    end
+    alloc_ways = 4'b0000;
+    busy_ways  = 4'b0000;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      table_match[e] = (entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line);
+      if ((entry_state[e] != ENTRY_FREE) && (entry_line[e][5:0] == t_set)) begin
+        busy_ways[entry_way[e]] = 1'b1;
+        if (entry_state[e] == ENTRY_ALLOC) alloc_ways[entry_way[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    entry_free = 1'b0;
+    free_entry = 3'd0;
+    for (int e = STAGE_DEPTH - 1; e >= 0; e--) begin
+      if (entry_state[e] == ENTRY_FREE) begin
+        entry_free = 1'b1;
+        free_entry = 3'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    stage_dirty = 1'b0;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (t_entry == 3'(e)) stage_dirty = entry_dirty[e];
+    end
+  end
+
+  // WAITERS PER ENTRY
+  // An entry stays pinned while a parked operation waits for its line, so that the way
+  // just filled is not chosen as a victim before those operations replay.
+  logic [STAGE_DEPTH-1:0] waiters;
+
+  always_comb begin
+    waiters = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        if (queue_valid[i] && queue_waiting[i] && (queue_entry[i] == 3'(e))) waiters[e] = 1'b1;
+      end
+    end
+  end
+
+  // FILL CHECK
+  always_comb begin
+    fill_accept = 1'b0;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (fill_in_valid && (fill_in_id == 3'(e)) && entry_fill_pending[e]
+          && (entry_state[e] == ENTRY_ALLOC)) begin
+        fill_accept = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_id_error <= 1'b0;
+    end else begin
+      fill_id_error <= fill_in_valid && !fill_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_id <= fill_in_id;
+  end
+
+  // STAGE CANDIDATE
+  always_comb begin
+    stage_valid = 1'b0;
+    stage_entry = 3'd0;
+    for (int e = STAGE_DEPTH - 1; e >= 0; e--) begin
+      if ((entry_state[e] == ENTRY_ALLOC) && entry_stage_ready[e] && !entry_stage_issued[e]) begin
+        stage_valid = 1'b1;
+        stage_entry = 3'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    stage_line = entry_line[0];
+    stage_way  = entry_way[0];
+    for (int e = 1; e < STAGE_DEPTH; e++) begin
+      if (stage_entry == 3'(e)) begin
+        stage_line = entry_line[e];
+        stage_way  = entry_way[e];
+      end
+    end
+  end
+
+  // MISS TABLE UPDATE
+  logic entry_released;
+
+  always_comb begin
+    entry_released = d_stage;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) entry_released = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        entry_state[e] <= ENTRY_FREE;
+      end
+    end else begin
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        if (d_allocate && (free_entry == 3'(e))) begin
+          entry_state[e] <= ENTRY_ALLOC;
+        end else if (d_stage && (t_entry == 3'(e))) begin
+          entry_state[e] <= waiters[e] ? ENTRY_PINNED : ENTRY_FREE;
+        end else if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) begin
+          entry_state[e] <= ENTRY_FREE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (d_allocate && (free_entry == 3'(e))) begin
+        entry_line[e]         <= t_line;
+        entry_way[e]          <= d_victim;
+        entry_dirty[e]        <= (t_kind == KIND_STORE);
+        entry_fill_pending[e] <= d_fill;
+        entry_stage_ready[e]  <= !d_fill;
+        entry_stage_issued[e] <= 1'b0;
+      end else begin
+        if (d_merge && (d_merge_entry == 3'(e))) entry_dirty[e] <= 1'b1;
+        if (fill_accept && (fill_in_id == 3'(e))) begin
+          entry_fill_pending[e] <= 1'b0;
+          entry_stage_ready[e]  <= 1'b1;
+        end
+        if (stage_taken && (stage_entry == 3'(e))) entry_stage_issued[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    entries_used = 3'd0;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (entry_state[e] != ENTRY_FREE) entries_used = entries_used + 3'd1;
+    end
+  end
+
+  // REPLAY SELECTION
+  // An entry replays once nothing it waits for is left and no older entry has its line.
+  logic [QUEUE_DEPTH-1:0] eligible;
+  logic [QUEUE_DEPTH-1:0] oldest;
+  logic [STAGE_DEPTH-1:0] allocated;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      allocated[e] = (entry_state[e] == ENTRY_ALLOC);
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic entry_pending;
+      entry_pending = 1'b0;
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        if (queue_entry[i] == 3'(e)) entry_pending = allocated[e];
+      end
+      eligible[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
+                    && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
+                    && !(queue_waiting[i] && entry_pending);
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      oldest[i] = eligible[i] && !(|(queue_older[i] & eligible));
+    end
+  end
+
+  always_comb begin
+    replay_valid = |oldest;
+    replay_index = 4'd0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (oldest[i]) replay_index = 4'(i);
+    end
+  end
+
+  assign replay_line      = queue_line[replay_index];
+  assign replay_plane     = queue_plane[replay_index];
+  assign replay_mask      = queue_mask[replay_index];
+  assign replay_size      = queue_size[replay_index];
+  assign replay_store     = queue_store[replay_index];
+  assign replay_load      = queue_load[replay_index];
+  assign replay_store_set = queue_set[replay_index];
+  assign replay_split     = queue_split[replay_index];
+
+  // REPLAY QUEUE UPDATE
+  logic                   park_new;
+  logic [3:0]             park_index;
+  logic                   resource_event;
+  logic                   evict_busy;
+
+  assign park_new = d_park && !t_replay;
+
+  always_comb begin
+    park_index = 4'd0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (!queue_valid[i]) park_index = 4'(i);
+    end
+  end
+
+  always_comb begin
+    queue_free = 5'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (!queue_valid[i]) queue_free = queue_free + 5'd1;
+    end
+  end
+
+  // A resource that frees in the same cycle as a park clears its blocked bit at once.
+  assign resource_event = entry_released || credit_returned || (send_valid && send_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_valid[i]  <= 1'b0;
+        queue_flight[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (park_new && (park_index == 4'(i))) begin
+          queue_valid[i]  <= 1'b1;
+          queue_flight[i] <= 1'b0;
+        end else if (t_valid && t_replay && (t_queue_index == 4'(i)) && (d_retire || d_park)) begin
+          queue_valid[i]  <= !d_retire;
+          queue_flight[i] <= 1'b0;
+        end else if (replay_taken && (replay_index == 4'(i))) begin
+          queue_flight[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (d_park && (park_new ? (park_index == 4'(i)) : (t_queue_index == 4'(i)))) begin
+        queue_waiting[i] <= d_wait_valid;
+        queue_entry[i]   <= d_wait_entry;
+        queue_blocked[i] <= d_blocked && !resource_event;
+      end else if (resource_event) begin
+        queue_blocked[i] <= 1'b0;
+      end
+      if (park_new && (park_index == 4'(i))) begin
+        queue_older[i] <= queue_valid_bits;
+        queue_same[i]  <= queue_match;
+        queue_line[i]  <= t_line;
+        queue_plane[i] <= t_plane;
+        queue_mask[i]  <= t_mask;
+        queue_size[i]  <= t_size;
+        queue_store[i] <= (t_kind == KIND_STORE);
+        queue_load[i]  <= t_load;
+        queue_set[i]   <= t_store_set;
+        queue_split[i] <= t_split;
+      end else if (park_new) begin
+        queue_older[i][park_index] <= 1'b0;
+      end
+    end
+  end
+
+  // LINE-OUT MESSAGE QUEUE
+  // Credits are taken when a miss allocates, so a queued message never waits for one.
+  localparam int MESSAGE_DEPTH = LINE_OUT_CREDITS;
+  localparam int POINTER_WIDTH = $clog2(MESSAGE_DEPTH);
+
+  logic                     message_write [MESSAGE_DEPTH];
+  logic [2:0]               message_id    [MESSAGE_DEPTH];
+  logic [32:0]              message_line  [MESSAGE_DEPTH];
+  logic [POINTER_WIDTH-1:0] message_head;
+  logic [POINTER_WIDTH-1:0] message_tail;
+  logic [3:0]               message_count;
+  logic [POINTER_WIDTH-1:0] fill_slot;
+  logic                     push_fill;
+  logic [1:0]               push_count;
+  logic                     evict_ready;
+  logic [2:0]               evict_stage;
+
+  assign push_fill  = d_allocate && d_fill;
+  assign push_count = {1'b0, d_evict} + {1'b0, push_fill};
+  assign fill_slot  = d_evict ? message_tail + POINTER_WIDTH'(1) : message_tail;
+
+  assign send_valid   = (message_count != 4'd0) && (!message_write[message_head] || evict_ready);
+  assign send_write   = message_write[message_head];
+  assign send_id      = message_write[message_head] ? 3'd0 : message_id[message_head];
+  assign send_line    = message_line[message_head];
+  assign credits_free = line_credits - message_count;
+  assign evict_free   = !evict_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_head  <= '0;
+      message_tail  <= '0;
+      message_count <= 4'd0;
+    end else begin
+      message_tail  <= message_tail + POINTER_WIDTH'(push_count);
+      message_head  <= message_head + POINTER_WIDTH'(send_valid);
+      message_count <= message_count + 4'(push_count) - 4'(send_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_evict) begin
+      message_write[message_tail] <= 1'b1;
+      message_id[message_tail]    <= 3'd0;
+      message_line[message_tail]  <= d_evict_line;
+    end
+    if (push_fill) begin
+      message_write[fill_slot] <= 1'b0;
+      message_id[fill_slot]    <= free_entry;
+      message_line[fill_slot]  <= t_line;
+    end
+  end
+
+  // EVICT SLOT
+  // The victim is read at D, two edges after T1, and held in the slice ports from the
+  // third edge until its message is sent.
+  assign ev_capture = evict_stage[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_busy  <= 1'b0;
+      evict_ready <= 1'b0;
+      evict_stage <= 3'b000;
+    end else begin
+      evict_stage <= {evict_stage[1:0], d_evict};
+      if (d_evict) begin
+        evict_busy <= 1'b1;
+      end else if (send_valid && send_write) begin
+        evict_busy <= 1'b0;
+      end
+      if (evict_stage[2]) begin
+        evict_ready <= 1'b1;
+      end else if (send_valid && send_write) begin
+        evict_ready <= 1'b0;
+      end
+    end
+  end
+
+  // WALKS
+  localparam logic [1:0] WALK_NONE  = 2'd0;
+  localparam logic [1:0] WALK_FLUSH = 2'd1;
+  localparam logic [1:0] WALK_DRAIN = 2'd2;
+  localparam logic [1:0] WALK_CLEAR = 2'd3;
+
+  logic [1:0] walk_mode;
+  logic [7:0] walk_pointer;
+  logic       clear_active;
+  logic       flush_pending;
+  logic       invalidate_pending;
+  logic       invalidate_running;
+  logic       idle;
+  logic       flush_step_due;
+  logic       flush_resources;
+  logic       last_position;
+
+  assign idle = issue_idle && return_idle && store_idle && !c_valid && !t_valid
+                && (queue_valid_bits == '0) && (entries_used == 3'd0)
+                && (message_count == 4'd0) && !evict_busy && !send_valid;
+
+  assign walk_set  = (walk_mode == WALK_FLUSH) ? walk_pointer[7:2] : walk_pointer[5:0];
+  assign walk_way  = walk_pointer[1:0];
+  assign probe_set = walk_pointer[7:2];
+
+  // One flush step at a time, so that the evict slot and credit checks here stay exact.
+  assign flush_resources = !evict_busy && !c_valid && !t_valid
+                           && (credits_free != 4'd0) && (message_count == 4'd0);
+  assign flush_step_due  = (walk_mode == WALK_FLUSH) && probe_dirty[walk_pointer[1:0]];
+  assign walk_flush      = (walk_mode == WALK_FLUSH);
+  assign walk_valid      = (clear_active || (walk_mode == WALK_CLEAR))
+                           || (flush_step_due && flush_resources);
+  assign last_position   = (walk_mode == WALK_FLUSH) ? (walk_pointer == 8'd255)
+                                                     : (walk_pointer == 8'd63);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_mode          <= WALK_NONE;
+      walk_pointer       <= 8'd0;
+      clear_active       <= 1'b1;
+      flush_pending      <= 1'b0;
+      invalidate_pending <= 1'b0;
+      invalidate_running <= 1'b0;
+    end else begin
+      if (cmd_flush) flush_pending <= 1'b1;
+      if (cmd_invalidate) invalidate_pending <= 1'b1;
+
+      if (clear_active) begin
+        if (walk_taken) begin
+          walk_pointer <= walk_pointer + 8'd1;
+          if (walk_pointer == 8'd63) begin
+            clear_active <= 1'b0;
+            walk_pointer <= 8'd0;
+          end
+        end
+      end else begin
+        case (walk_mode)
+          WALK_NONE: begin
+            if (idle && flush_pending) begin
+              walk_mode     <= WALK_FLUSH;
+              walk_pointer  <= 8'd0;
+              flush_pending <= cmd_flush;
+            end else if (idle && invalidate_pending) begin
+              walk_mode          <= WALK_CLEAR;
+              walk_pointer       <= 8'd0;
+              invalidate_pending <= cmd_invalidate;
+              invalidate_running <= 1'b1;
+            end
+          end
+          WALK_FLUSH: begin
+            if (walk_taken || !flush_step_due) begin
+              walk_pointer <= walk_pointer + 8'd1;
+              if (last_position) walk_mode <= WALK_DRAIN;
+            end
+          end
+          WALK_DRAIN: begin
+            if (idle) walk_mode <= WALK_NONE;
+          end
+          default: begin
+            if (walk_taken) begin
+              walk_pointer <= walk_pointer + 8'd1;
+              if (last_position) begin
+                walk_mode          <= WALK_NONE;
+                invalidate_running <= 1'b0;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  assign clear_busy      = clear_active;
+  assign flush_busy      = flush_pending || (walk_mode == WALK_FLUSH) || (walk_mode == WALK_DRAIN);
+  assign invalidate_busy = invalidate_pending || invalidate_running;
+  assign walk_block      = clear_active || flush_pending || invalidate_pending || (walk_mode != WALK_NONE);
+
+endmodule

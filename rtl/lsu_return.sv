@@ -1,0 +1,287 @@
+// Return path: load table, ready loads, beat reads and the return register.
+module lsu_return (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // LOAD TABLE ALLOCATION
+  output logic          load_free,
+  output logic [3:0]    load_free_id,
+  input  logic          load_allocate,
+  input  logic [5:0]    load_tag,
+  input  logic [1:0]    load_size,
+  input  logic [31:0]   load_mask,
+
+  // OPERATIONS AT C AND T1
+  input  logic          c_valid,
+  input  logic [2:0]    c_kind,
+  input  logic          c_replay,
+  input  logic          c_final,
+  input  logic [3:0]    c_load,
+  input  logic          d_load_done,
+  input  logic [3:0]    t_load,
+
+  // BEAT READS TO THE SLICE PORTS
+  output logic          rd_valid_next,
+  output logic [5:0]    rd_slot_next,
+  output logic [1:0]    rd_beat_next,
+  output logic [1:0]    rd_size_next,
+  output logic [31:0]   rd_mask_next,
+  output logic          ld_capture,
+  input  logic [1023:0] ld_held,
+
+  // RETURN PORT
+  output logic          ret_valid,
+  input  logic          ret_ready,
+  output logic [5:0]    ret_tag,
+  output logic [1:0]    ret_beat,
+  output logic          ret_last,
+  output logic [1023:0] ret_data,
+
+  // ISSUE FLOW CONTROL
+  output logic [6:0]    beats_waiting,
+  output logic [2:0]    beats_finishing,
+  output logic          return_idle
+);
+
+  localparam logic [2:0] KIND_LOAD = 3'd0;
+
+  // LOAD TABLE
+  logic [15:0] load_valid;
+  logic [15:0] load_generated;
+  logic [5:0]  load_tags        [16];
+  logic [1:0]  load_sizes       [16];
+  logic [31:0] load_masks       [16];
+  logic [7:0]  load_outstanding [16];
+
+  always_comb begin
+    load_free    = 1'b0;
+    load_free_id = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (!load_valid[i]) begin
+        load_free    = 1'b1;
+        load_free_id = 4'(i);
+      end
+    end
+  end
+
+  assign return_idle = (load_valid == 16'd0);
+
+  logic load_op_issued;
+  logic load_finished;
+  logic release_load;
+  logic [3:0] release_id;
+
+  assign load_op_issued = c_valid && !c_replay && (c_kind == KIND_LOAD);
+  assign load_finished  = d_load_done && load_generated[t_load] && (load_outstanding[t_load] == 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid     <= 16'd0;
+      load_generated <= 16'd0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (load_allocate && (load_free_id == 4'(i))) begin
+          load_valid[i]     <= 1'b1;
+          load_generated[i] <= 1'b0;
+        end else begin
+          if (release_load && (release_id == 4'(i))) load_valid[i] <= 1'b0;
+          if (load_op_issued && c_final && (c_load == 4'(i))) load_generated[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (load_allocate && (load_free_id == 4'(i))) begin
+        load_tags[i]        <= load_tag;
+        load_sizes[i]       <= load_size;
+        load_masks[i]       <= load_mask;
+        load_outstanding[i] <= 8'd0;
+      end else begin
+        load_outstanding[i] <= load_outstanding[i]
+                               + {7'd0, load_op_issued && (c_load == 4'(i))}
+                               - {7'd0, d_load_done && (t_load == 4'(i))};
+      end
+    end
+  end
+
+  // FINISHED LOADS
+  // A load joins the ready queue one edge after its last plane passed T1, so that its
+  // first read is captured by the slice after that plane's transpose write.
+  logic       finishing_valid;
+  logic [3:0] finishing_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finishing_valid <= 1'b0;
+    end else begin
+      finishing_valid <= load_finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finishing_id <= t_load;
+  end
+
+  assign beats_finishing = finishing_valid ? (3'd1 << load_sizes[finishing_id]) : 3'd0;
+
+  // READY QUEUE
+  logic [3:0] ready_id [16];
+  logic [4:0] launch_pointer;
+  logic [4:0] tail_pointer;
+  logic [1:0] launch_beat;
+
+  always_ff @(posedge clk) begin
+    if (finishing_valid) ready_id[tail_pointer[3:0]] <= finishing_id;
+  end
+
+  // BEAT LAUNCH
+  logic       hold;
+  logic       launch;
+  logic [3:0] launch_id;
+  logic [1:0] launch_size;
+  logic [1:0] launch_last_beat;
+  logic       epoch;
+
+  assign launch_id        = ready_id[launch_pointer[3:0]];
+  assign launch_size      = load_sizes[launch_id];
+  assign launch_last_beat = (launch_size == 2'd0) ? 2'd0 : ((launch_size == 2'd1) ? 2'd1 : 2'd3);
+  assign launch           = (launch_pointer != tail_pointer) && !hold;
+
+  assign rd_valid_next = launch;
+  assign rd_slot_next  = {launch_id, 2'b00};
+  assign rd_beat_next  = launch_beat;
+  assign rd_size_next  = launch_size;
+  assign rd_mask_next  = load_masks[launch_id];
+
+  // BEATS IN FLIGHT
+  // Stage 1 is the read launch, stage 3 the bank read, and the last stage matches the
+  // data held in the slice ports.
+  logic       flight_valid [4];
+  logic       flight_epoch [4];
+  logic [4:0] flight_pointer [4];
+  logic [1:0] flight_beat  [4];
+  logic       flight_last  [4];
+  logic [3:0] flight_id    [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        flight_valid[s] <= 1'b0;
+      end
+    end else begin
+      flight_valid[0] <= launch;
+      for (int s = 1; s < 4; s++) begin
+        flight_valid[s] <= flight_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_epoch[0]   <= epoch;
+    flight_pointer[0] <= launch_pointer;
+    flight_beat[0]    <= launch_beat;
+    flight_last[0]    <= (launch_beat == launch_last_beat);
+    flight_id[0]      <= launch_id;
+    for (int s = 1; s < 4; s++) begin
+      flight_epoch[s]   <= flight_epoch[s-1];
+      flight_pointer[s] <= flight_pointer[s-1];
+      flight_beat[s]    <= flight_beat[s-1];
+      flight_last[s]    <= flight_last[s-1];
+      flight_id[s]      <= flight_id[s-1];
+    end
+  end
+
+  assign ld_capture = flight_valid[2];
+
+  // RETURN REGISTER
+  // A beat that arrives while the register waits for ret_ready is dropped, and the reads
+  // restart from it under a new epoch. Older beats still in flight are then ignored.
+  logic       arrived;
+  logic       register_free;
+  logic       take;
+  logic       drop;
+  logic [3:0] ret_id;
+  logic [2:0] current_in_flight;
+  logic       data_clock;
+
+  assign arrived       = flight_valid[3] && (flight_epoch[3] == epoch);
+  assign register_free = !ret_valid || ret_ready;
+  assign take          = arrived && register_free;
+  assign drop          = arrived && !register_free;
+  assign release_load  = ret_valid && ret_ready && ret_last;
+  assign release_id    = ret_id;
+
+  always_comb begin
+    current_in_flight = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (flight_valid[s] && (flight_epoch[s] == epoch)) current_in_flight = current_in_flight + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= 1'b0;
+      hold      <= 1'b0;
+    end else begin
+      ret_valid <= take || (ret_valid && !ret_ready);
+      hold      <= ret_valid && !ret_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      ret_tag  <= load_tags[flight_id[3]];
+      ret_beat <= flight_beat[3];
+      ret_last <= flight_last[3];
+      ret_id   <= flight_id[3];
+    end
+  end
+
+  cell_icg u_data_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    ret_data <= ld_held;
+  end
+
+  // POINTERS AND WAITING BEATS
+  logic [6:0] pushed_beats;
+
+  assign pushed_beats = finishing_valid ? {4'd0, beats_finishing} : 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_pointer <= 5'd0;
+      tail_pointer   <= 5'd0;
+      launch_beat    <= 2'd0;
+      epoch          <= 1'b0;
+      beats_waiting  <= 7'd0;
+    end else begin
+      tail_pointer <= tail_pointer + {4'd0, finishing_valid};
+      if (drop) begin
+        epoch          <= !epoch;
+        launch_pointer <= flight_pointer[3];
+        launch_beat    <= flight_beat[3];
+        beats_waiting  <= beats_waiting + pushed_beats + {4'd0, current_in_flight};
+      end else begin
+        beats_waiting <= beats_waiting + pushed_beats - {6'd0, launch};
+        if (launch) begin
+          if (launch_beat == launch_last_beat) begin
+            launch_pointer <= launch_pointer + 5'd1;
+            launch_beat    <= 2'd0;
+          end else begin
+            launch_beat <= launch_beat + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
