@@ -148,7 +148,9 @@ module lsu_return (
   assign launch_id        = ready_id[launch_pointer[3:0]];
   assign launch_size      = load_sizes[launch_id];
   assign launch_last_beat = (launch_size == 2'd0) ? 2'd0 : ((launch_size == 2'd1) ? 2'd1 : 2'd3);
-  assign launch           = (launch_pointer != tail_pointer) && !hold;
+  // A stall at the port holds back only the first beat of a load. The later beats of a load that
+  // has started keep launching, so that they reach the port on consecutive cycles.
+  assign launch           = (launch_pointer != tail_pointer) && !(hold && (launch_beat == 2'd0));
 
   assign rd_valid_next = launch;
   assign rd_slot_next  = {launch_id, 2'b00};

@@ -1,8 +1,5 @@
 // One slice of the private-memory path, which keeps eight lanes of every line.
-module lsu_slice #(
-  parameter int STAGE_DEPTH = 4,
-  parameter int STORE_SETS  = 3
-) (
+module lsu_slice (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -43,6 +40,9 @@ module lsu_slice #(
   output logic [255:0] ld_data,
   output logic [255:0] ev_data
 );
+
+  localparam int STAGE_DEPTH = lsu_pkg::STAGE_DEPTH;
+  localparam int STORE_SETS  = 3;
 
   // SCAN
   // Chains are stitched after synthesis, so the RTL ties the outputs low.

@@ -1,8 +1,5 @@
 // Pessac-LSU top level: the spine and four slices.
-module pessac_lsu #(
-  parameter int STAGE_DEPTH      = 4,
-  parameter int LINE_OUT_CREDITS = 8
-) (
+module pessac_lsu (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          pclk,
@@ -58,6 +55,9 @@ module pessac_lsu #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [20:0]   scan_out
 );
+
+  localparam int STAGE_DEPTH      = lsu_pkg::STAGE_DEPTH;
+  localparam int LINE_OUT_CREDITS = lsu_pkg::LINE_OUT_CREDITS;
 
   localparam int QUEUE_DEPTH = 12;
 
@@ -731,9 +731,7 @@ module pessac_lsu #(
     .ev_held           (ev_held[256*0 +: 256])
   );
 
-  lsu_slice #(
-    .STAGE_DEPTH (STAGE_DEPTH)
-  ) u_slice0 (
+  lsu_slice u_slice0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -856,9 +854,7 @@ module pessac_lsu #(
     .ev_held           (ev_held[256*1 +: 256])
   );
 
-  lsu_slice #(
-    .STAGE_DEPTH (STAGE_DEPTH)
-  ) u_slice1 (
+  lsu_slice u_slice1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -981,9 +977,7 @@ module pessac_lsu #(
     .ev_held           (ev_held[256*2 +: 256])
   );
 
-  lsu_slice #(
-    .STAGE_DEPTH (STAGE_DEPTH)
-  ) u_slice2 (
+  lsu_slice u_slice2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -1106,9 +1100,7 @@ module pessac_lsu #(
     .ev_held           (ev_held[256*3 +: 256])
   );
 
-  lsu_slice #(
-    .STAGE_DEPTH (STAGE_DEPTH)
-  ) u_slice3 (
+  lsu_slice u_slice3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
