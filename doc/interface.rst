@@ -200,7 +200,7 @@ every cycle in which ``line_out_valid`` is high, and rises by one for every
 cycle in which ``line_out_credit`` is high. The block never sends without a
 credit.
 
-The L1 holds line-in credits. Its count starts at ``STAGE_DEPTH`` (4) when the
+The L1 holds line-in credits. Its count starts at ``STAGE_DEPTH`` (5) when the
 core reset ends. The L1 sends ``line_in_valid`` only with a credit.
 ``line_in_credit`` is high for one cycle for each ``line_in_valid`` transfer,
 some cycles after it, once its data has been taken or dropped. No credit is
@@ -233,7 +233,7 @@ port                dir   bits  use
 =================== ===== ===== ==================================================
 
 The port follows APB3 on ``pclk``. Registers in the APB domain answer with no
-wait state. Registers in the core domain are reached through a handshake
+wait state, except right after an APB reset (see Resets). Registers in the core domain are reached through a handshake
 between the clocks, and such an access takes several ``pclk`` cycles with
 ``apb_pready`` low. An access to an unmapped address ends with
 ``apb_pslverr`` high, reads as zero and changes nothing. An access to a
@@ -283,6 +283,12 @@ An APB reset alone (``presetn`` asserted while ``rst_n`` is not) returns
 ``SCRATCH`` to zero and abandons any APB access in progress, with
 ``apb_pready`` low while asserted. Traffic on the other ports goes on, and the
 core-domain registers keep their values.
+
+The APB port leaves reset at the second rising ``pclk`` edge after
+``presetn`` rises, when its synchronizer releases. Until that edge
+``apb_pready`` stays low, so an access whose setup phase falls in the first
+two ``pclk`` cycles after the release ends with one or two wait states, even
+on an APB-domain register. It is then answered normally.
 
 No port accepts a transfer while the logic behind it is in reset: the issue
 port through ``iss_ready``, the line-in port because the L1 is reset with the

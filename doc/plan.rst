@@ -648,10 +648,32 @@ spine, in ``pessac_lsu``      18,000   about 9,000  4 x 64x28
 whole design                  102,000  about 30,200 36
 ============================= ======== ============ ===========================
 
-These are the planned counts. The counts from the first synthesis are recorded
-here, and ``STAGE_DEPTH`` is then set within 2 to 6 to come nearest the plan.
-Each step of ``STAGE_DEPTH`` adds 264 flip-flops to each slice and one entry to
-the miss table.
+These are the planned counts. Each step of ``STAGE_DEPTH`` adds 264
+flip-flops to each slice and one entry to the miss table.
+
+The first synthesis of each level (ORFS Yosys at the WC corner, before scan
+and placement) gave these counts. The spine is the top netlist with the four
+slices as black boxes.
+
+============== ============ ============ ==============================
+``STAGE_DEPTH`` slice cells  spine cells  whole design (4 slices + spine)
+============== ============ ============ ==============================
+3              18,512       48,731       122,779
+4              20,002       49,305       129,313
+5              21,169       50,671       135,347
+6              22,501       50,237       140,241
+============== ============ ============ ==============================
+
+We set ``STAGE_DEPTH`` to 5, which brings the slice within 1% of its planned
+21,000 cells. The spine cannot be brought near its 18,000 by this parameter,
+since it moves by less than 2,000 cells over the whole range. At
+``STAGE_DEPTH`` = 4 the spine holds 13,377 flip-flops, against about 9,000
+planned, and 9,248 inverters. The extra flip-flops are the load table, the
+replay queue and the miss table, which synthesis builds from flip-flops. The
+inverters come from the scan-friendly flop set, whose flip-flops have only a
+``QN`` output. The spine count stands as an open item: it fits the
+specification's bar of 1.5 times the planned cells of the top, but not the
+plan's estimate.
 
 Names
 -----
