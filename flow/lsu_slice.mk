@@ -1,0 +1,63 @@
+include flow/common/dont_use.mk
+
+NUM_CORES ?= 8
+SLICE := build/lsu_slice
+SLICE_ORFS_RESULTS := $(SLICE)/orfs/results/asap7/lsu_slice/base
+SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lsu_slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(SLICE)/orfs \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+SLICE_SESSION := flow/common/session.tcl flow/lsu_slice/lsu_slice.sdc
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-congestion slice-check slice-views slice-picture
+
+slice-synth: $(SLICE)/1_synth.odb
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-scan: $(SLICE)/3_scan.odb
+slice-place: $(SLICE)/4_place.odb
+slice-views: $(SLICE)/views/lsu_slice.lef
+
+# SYNTHESIS
+$(SLICE)/1_synth.odb: $(wildcard rtl/*.sv) flow/lsu_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $(SLICE)/1_synth.v
+	cp $(SLICE_ORFS_RESULTS)/1_synth.odb $@
+
+# OPENROAD STAGES
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb flow/lsu_slice/floorplan.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/lsu_slice/pdn.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+
+$(SLICE)/3_scan.odb: $(SLICE)/3_pdn.odb flow/lsu_slice/scan.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/scan.tcl RUN_LOG_NAME_STEM=3_scan
+
+$(SLICE)/4_place.odb: $(SLICE)/3_scan.odb flow/lsu_slice/place.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/place.tcl RUN_LOG_NAME_STEM=4_place
+
+# CONGESTION
+slice-congestion: $(SLICE)/4_place.odb flow/lsu_slice/congestion.tcl
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/congestion.tcl RUN_LOG_NAME_STEM=4_congestion
+
+# FLOORPLAN CHECK
+slice-check: $(SLICE)/4_place.odb scripts/check_floorplan.py
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_LEVEL=lsu_slice CHECK_DB=$(CURDIR)/$(SLICE)/4_place.odb
+
+# ABSTRACT AND TIMING VIEWS
+# Each corner's timing model is written in a session of its own, so that the fast view keeps its
+# own clock-to-output times. The abstract comes last, so that it is older than the database
+# until every view has been written.
+$(SLICE)/views/lsu_slice.lef: $(SLICE)/4_place.odb flow/lsu_slice/views.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW=slow
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW=fast
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW=typical
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef
+
+# LAYOUT PICTURE
+slice-picture: $(SLICE)/4_place.odb flow/lsu_slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/picture.tcl RUN_LOG_NAME_STEM=picture

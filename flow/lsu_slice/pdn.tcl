@@ -1,0 +1,30 @@
+source flow/common/session.tcl
+read_db build/lsu_slice/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M5 straps are the slice's supply pins, which the top reaches from its M6 straps. The rails
+# climb to M5 through via stacks. M3 straps are left out, because pdngen joins parallel M3 and M5
+# straps with an M4 bar along the whole strap, which would cut every M4 track.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars across each macro, which the M5 straps cross.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_supplies
+
+write_db build/lsu_slice/3_pdn.odb
