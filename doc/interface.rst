@@ -171,8 +171,15 @@ line operations and may take one more cycle for each operation past E.
 A line operation is the work on one line for one dword index k. All-hit
 traffic of coalesced loads and stores whose masks cover both lanes of every
 lane pair (lanes 2j and 2j+1) or neither sustains one line operation per
-cycle while ``ret_ready`` is high. A store whose mask holds exactly one lane of
-some pair takes two cycles for each of its line operations.
+cycle while ``ret_ready`` is high and no miss is outstanding. A store whose
+mask holds exactly one lane of some pair takes two cycles for each of its line
+operations.
+
+Hits go on while misses are outstanding, at a lower rate. ``iss_ready`` is
+held low until the replay queue has room for every operation that may still
+reach the tag compare, and each fill adds a ``STAGE`` operation at C, so hits
+wait at issue more often while the miss table is full or operations are
+parked. The order and data rules below hold in every case.
 
 Line port
 ---------

@@ -1,0 +1,260 @@
+Pessac-LSU verification
+=======================
+
+We verify ``pessac_lsu`` at its ports against the interface specification, with
+a self-checking SystemVerilog testbench (``tb/pessac_lsu_tb.sv``) and a Python
+reference model (``model/lsu_ref.py``). Both were written from the
+specification alone. The model turns each run's request sequence into one
+stimulus file in ``tests/cases/``, with the expected beats of every load, and
+the bench reads that file with ``$readmemh``. The bench itself holds an L1
+model, drives the APB port, checks every port rule that the specification
+states, and prints ``BENCH PASS`` only when all of them held.
+
+Testbench
+---------
+
+The top is instantiated as ``dut`` with its default parameters. ``clk`` comes
+from ``+period_ns`` (1.0 ns), and ``pclk`` runs at 10.01 ns from an odd phase,
+so that the two clocks slide against each other. Static ``always`` blocks
+sample the ports at each rising edge, and the issue driver and APB master only
+read those samples.
+
+The issue driver offers the requests of the stimulus file in order, with the
+idle cycles that the file asks for before a request and between store beats.
+It allocates load tags itself, so that exactly one load per tag is in flight.
+Inputs that carry no transfer are driven with random values, as are the
+offsets of unmasked lanes and ``iss_data`` of loads.
+
+The L1 model keeps a memory image that starts from a hash of line and dword,
+which the model computes the same way. It buffers up to 8 line-out messages
+and returns one credit per message after a random service time. A fill request
+is answered with the image as it stands when the request arrives, after a
+random delay, in random order among the answers that are due, and only with a
+line-in credit. It starts from ``STAGE_DEPTH`` (5) line-in credits after every
+core reset. The run selects the delays, so that some runs keep the block short
+of credits for long stretches.
+
+The bench also keeps, for every dword that a store wrote, the L1 value and each
+stored value in order. An evicted dword must equal one of these values, no
+older than the last one evicted for it, and a flush must leave the latest value
+in the L1. When a load is accepted, the model's expected beats are compared
+with this history before they are used, so the two models check each other.
+
+Checks
+------
+
+=================================== ==================================================================
+check                               fails when
+=================================== ==================================================================
+return data                         a beat differs from the expected beat, unmasked lanes included
+return order                        a beat number, ``ret_last`` or tag is out of order, a tag has no
+                                    load in flight, or another load's beat comes between two beats
+return stability                    any return output changes while ``ret_valid`` is high and
+                                    ``ret_ready`` low
+consecutive beats                   a load's beats have a gap while ``ret_ready`` has been high since
+                                    its beat 0 was offered
+hit latency                         a timed hit takes more than 14 cycles
+line rate                           all-hit traffic in ``workload`` reaches less than 95 percent of
+                                    one line operation a cycle
+line-out credits                    a message arrives while the L1 holds 8 uncredited messages
+line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
+line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
+                                    id that is still open, or a line that another open request has
+evict before fill                   a line is evicted while a fill request for it is open
+evict data                          an evicted dword matches no version since its last evict
+pinned lines                        a fill request names a line that must still be in the cache
+flush                               after a flush walk, an L1 dword differs from the last store to it
+invalidate                          an invalidate walk on a quiet block writes anything back
+core reset                          ``iss_ready``, ``ret_valid``, ``line_out_valid`` or
+                                    ``line_in_credit`` is high from the second edge of a reset,
+                                    ``iss_ready`` rises earlier than 64 or later than 80 cycles after
+                                    the release, a core register read during the reset ends without
+                                    ``apb_pslverr``, or ``STATUS`` read right after the release shows
+                                    neither ``apb_pslverr`` nor the tag clear
+APB reset                           ``apb_pready`` is high from the second ``pclk`` edge of a reset
+APB registers                       a read value, ``apb_pslverr`` or a counter differs, or an
+                                    APB-domain register takes a wait state (up to two are allowed
+                                    when the setup phase ends at the first or second ``pclk`` edge
+                                    after ``presetn`` rises)
+liveness                            no transfer happens for 20,000 cycles, a quiet point is not
+                                    reached in 20,000 cycles, or an APB access waits 64 ``pclk``
+                                    cycles
+=================================== ==================================================================
+
+Pinned lines are brought in by 128-bit loads, one way of every set after the
+other, with a quiet point between ways. Tree pseudo-LRU then places the four
+lines of a set in four ways, and they stay while no other line uses the set.
+Runs that time hits keep their miss traffic in the other sets. A core reset or
+an invalidate walk ends the pinning.
+
+After a core reset the cached data is lost, so the model marks every dword
+whose L1 copy the bench cannot know (a dirty dword outside the pinned lines)
+and never loads it again. The bench restarts its history from its L1 image at
+the reset.
+
+Runs
+----
+
+Each run is one ``+test=NAME``. The review cases R1 to R11 and S1 to S5 are those
+of the design review.
+
+============== ================================================================== ==============
+run            contents                                                           review cases
+============== ================================================================== ==============
+``workload``   Warm-up that fills all 256 lines, then 2,400 line operations of    R6
+               back-to-back coalesced hits, loads and stores of every size with
+               pair masks. Measures the line rate and hit latency, and gives the
+               switching activity for power.
+``latency``    Coalesced hits right behind store hits of every size, store misses R6, S1
+               with dirty victims, load misses and their fills, full-line stores,
+               a store to a line whose load miss waits, and divergent loads. Then
+               200 128-bit loads back to back, one in ten a miss, so that
+               replayed loads and hits finish together.
+``dirty``      Partial and full-line stores over many lines of eight sets, with   R1
+               slow fills and slow line-out credits, then loads of every line and
+               a flush.
+``divergent``  Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
+               operations each, lanes 0 and 1 always in different lines, lines
+               wrapping past the top of the address space, few credits. Also lane
+               0 one line above the other lanes at 128 bits, a 32-bit load with
+               lane 0 at offset 0 and lane 1 at offset 1 on two lines that hit,
+               and bursts of loads and stores over a few neighbouring lines
+               behind a full miss table, which park and fill the replay queue,
+               including a load and a younger store to one line. Last, a load
+               waiting for its fill and a younger store to the same line, with 0
+               to 10 operations parked ahead of the load.
+``masks``      Three partial stores with split pairs, two of them missing, then   R3, S2
+               loads of all three. Single-lane stores and sparse loads on hits,
+               and the 32-bit load with lanes 0 and 1 one line apart.
+``ret_stall``  Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
+               to 90 percent of the time.
+``store_gap``  Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
+               before its last beat, stores behind a waiting load miss, a full
+               miss table with a store that parks, a hit store and a third store,
+               then full-mask stores that need no fill followed by load misses.
+``apb``        Every register, address bits 1:0 ignored, unmapped addresses,      R5
+               ``STATUS`` with three misses held and with the miss table full,
+               unrequested fills and ``ERROR``, counters, flush and invalidate
+               walks under traffic and both bits at once, with loads offered
+               while the flushes run.
+``core_reset`` Core reset with misses and evicts in flight, APB accesses during   R5
+               the reset, the first request offered from the release, then a
+               second reset with return beats in flight.
+``apb_reset``  Three APB resets in mid-traffic, each cutting a core register      none
+               access short. The first access after the release has its setup
+               phase in the ``pclk`` cycle of the release (``ERROR``, then
+               ``SCRATCH``) or in the next one (``ID``).
+``mix``        Random sizes, masks, offsets, gaps, ``ret_ready`` and L1 delays,   R2, R3, R4
+               crowded lines, and two flushes, one with loads offered during it.
+============== ================================================================== ==============
+
+Every run ends at a quiet point, where all loads have returned and the L1 holds
+all its line-in credits and has returned all line-out credits.
+
+Each reset is followed by an access at the first chance. The issue driver
+offers its next request from the release of ``rst_n`` on, so it is taken in the
+first cycle of ``iss_ready`` after the tag clear, and ``STATUS`` is read from the
+first ``pclk`` cycle after a core reset. After the first release of ``presetn``,
+``apb``, ``core_reset`` and ``apb_reset`` start an APB access in the ``pclk``
+cycle after that of the release, and ``apb_reset`` starts one in the cycle of
+the release too.
+
+Review cases
+------------
+
+These cases of the design review each have a directed part of a run. Each part
+was also run on a copy of the RTL with the fix taken out, and the check in the
+last column failed there. S1 has no such copy, because its fix is not one local
+change. For S1 we confirmed instead that the store parks in the replay queue
+behind the waiting load and that the hit after it is timed.
+
+==== ============================================== ============================ ========================
+case directed part                                  check that fails             copy of the RTL
+==== ============================================== ============================ ========================
+S1   ``store_gap``: a load miss held by slow fills, liveness (no progress, no    none
+     two stores to its line, a hit to another line, quiet point) and hit latency
+     then a load of the first line. ``latency``     of the hit
+     repeats it at the end.
+S2   ``masks``, last part: 32-bit loads with lane 0 return data                  transpose write mask
+     at offset 0 and lane 1 at offset 1, on two                                  forced to all ones
+     pinned lines. ``divergent`` starts with the
+     same load once both lines are in.
+S3   ``store_gap``: 128-bit stores, on hits and     return data of the load that operations released to C
+     misses, with 3, 8 and 20 idle cycles before    follows                      before the last beat
+     their last beat.
+S4   ``store_gap``: six load misses fill the miss   return data of the loads     store set freed when its
+     table, store S1 misses and parks, S2 hits and  that follow                  operation parks
+     S3 follows, for every size.
+S5   ``store_gap``, last part: full-mask stores     line-in credits              a credit for each freed
+     that miss, then load misses.                                                staging entry
+S5   ``apb``, ``core_reset`` and ``apb_reset``:     liveness (the quiet point    no credit for a dropped
+     fills with no open request.                    needs every credit back)     fill
+==== ============================================== ============================ ========================
+
+Figures
+-------
+
+``FIGURE hit_latency_cycles`` is the largest latency of the timed hits of a
+run. A load is timed when it is coalesced, its lines are pinned, and
+``ret_ready`` has been high from its acceptance to its beat 0. When other loads
+were in flight at its acceptance, ``ret_ready`` must also have been high for the
+300 cycles before, so that beats queued by earlier stalls have drained. The
+latency counts from the accepting edge to the edge after which ``ret_valid`` is
+high with beat 0 of its tag.
+
+``FIGURE line_rate_pct`` comes from the ``workload`` run. The model writes the
+number of line operations of each request into the stimulus file (one per
+unique pair of line and dword index). Over the window, the figure is 100 times
+the operations of the requests accepted in it, divided by the cycles from the
+first of them to the acceptance of the request that follows. The driver
+offers the window's requests back to back, so only ``iss_ready`` can open gaps.
+
+Running
+-------
+
+``python3 model/lsu_ref.py`` rebuilds the stimulus files from fixed seeds, and
+``make sim`` builds the bench with Verilator and runs every test. One run
+takes well under a second of Verilator time on the RTL.
+
+Mutants
+-------
+
+The sign-off mutant check runs every bench run on each mutant. Slice mutants
+run through the top-level bench, so a change inside a slice counts only where it
+reaches the top ports. The survivors below are left because no check written
+from the specification can see them.
+
+========================================== ==========================================================
+survivor                                   why no run catches it
+========================================== ==========================================================
+``lsu_miss``: the park condition of replay The entry keeps the flags of its previous user, so a
+queue entry 5 inverted                     parked operation may retry before its resource is free, or
+                                           its filled way may be chosen again. Both only cost cycles
+                                           or a second fill request for the line, which the
+                                           specification allows.
+``cell_sync``: the core reset state seen   A core-register access during a core reset then goes
+in ``pclk`` stuck at running               through the handshake. It still ends with ``apb_pslverr``,
+                                           only after more wait states, and the specification gives
+                                           no count.
+``lsu_tag_pipe``: one tag bit of the clear The bit is written with the valid bit clear, and the tag
+walk set                                   of an invalid way is never read.
+``lsu_slice``: extra data SRAM reads (the  The reads change ``ev_data`` only after the spine has
+read enable forced on for a lane pair, for captured the evict quarter, and nothing else uses them.
+every load or for every operation)
+``slice_transpose``: a load writes the     The bank write mask is zero for those lanes, so the write
+banks of unmasked lane pairs               changes nothing.
+========================================== ==========================================================
+
+Not checked
+-----------
+
+The way that a miss takes, and the time at which a miss, evict or fill request
+goes out, are free in the specification and not checked. The bench does not
+check that ``iss_ready`` is low during a walk, only that the loads offered
+meanwhile return the right data. ``STATUS`` is checked at rest and with
+misses held, not during a walk or the tag clear. The number of wait states of a
+core-register access is not checked, nor is hit throughput while misses are
+outstanding, because the specification gives no figure for either. ``MISSES`` is
+compared with the fill requests only on traffic without full-line stores,
+because the bench cannot tell whether such a store missed. Scan is not
+exercised.

@@ -1,0 +1,946 @@
+#!/usr/bin/env python3
+import pathlib
+import random
+
+LANES = 32
+LINE_MASK = (1 << 33) - 1
+WORD_BITS = 1024
+STIMULUS_DEPTH = 16384
+OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Item kinds, shared with the testbench
+LOAD = 1
+STORE = 2
+END = 3
+WAIT = 16
+BARRIER = 17
+L1_MODE = 18
+FILL_HOLD = 19
+RET_MODE = 20
+PIN = 21
+WINDOW_START = 22
+WINDOW_END = 23
+APB_WRITE = 24
+APB_READ = 25
+WALK = 26
+BOGUS_FILL = 27
+CORE_RESET = 28
+APB_RESET = 29
+APB_WAIT = 30
+
+# APB read expectations
+LITERAL = 0
+EVICT_COUNT = 1
+FILL_COUNT = 2
+HITS_DELTA = 3
+HITS_SAVE = 4
+
+# Register map
+ID = 0x000
+SCRATCH = 0x004
+CONTROL = 0x008
+STATUS = 0x00C
+ERROR = 0x010
+HITS = 0x014
+MISSES = 0x018
+EVICTS = 0x01C
+ID_VALUE = 0x4C535501
+
+FLUSH = 1
+INVALIDATE = 2
+
+FULL_MASK = (1 << LANES) - 1
+STAGE_DEPTH = 5
+PARKING_MISSES = STAGE_DEPTH + 1   # one more miss than the table holds, so that the last one parks
+
+
+def initial_word(line, dword):
+    z = ((line << 5) | dword) + 0x9E3779B97F4A7C15
+    z &= (1 << 64) - 1
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & ((1 << 64) - 1)
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & ((1 << 64) - 1)
+    z ^= z >> 31
+    return z & 0xFFFFFFFF
+
+
+def beats_of(size):
+    return 1 << size
+
+
+def slot_bit(size, lane, k):
+    """Beat number and bit position of dword k of a lane's element."""
+    elements = beats_of(size)
+    per_quarter = 8 // elements
+    quarter, local = divmod(lane, 8)
+    beat, slot = divmod(local, per_quarter)
+    return beat, 256 * quarter + 32 * elements * slot + 32 * k
+
+
+def lanes_of(mask):
+    return [lane for lane in range(LANES) if mask >> lane & 1]
+
+
+def line_of(base, offsets, lane, k):
+    return (base + offsets[lane] + k) & LINE_MASK
+
+
+def line_operations(base, offsets, size, mask):
+    return len({(line_of(base, offsets, lane, k), k) for lane in lanes_of(mask) for k in range(beats_of(size))})
+
+
+class Reference:
+    """Sequential per-dword memory behind the cache, with what the L1 is known to hold."""
+
+    def __init__(self):
+        self.current = {}
+        self.memory = {}
+        self.used = {}
+        self.pin_tags = range(0)
+        self.pin_sets = range(0)
+
+    def memory_word(self, line, dword):
+        words = self.memory.get(line)
+        return initial_word(line, dword) if words is None else words[dword]
+
+    def word(self, line, dword):
+        words = self.current.get(line)
+        return self.memory_word(line, dword) if words is None else words[dword]
+
+    def pinned(self, line):
+        return (line >> 6) in self.pin_tags and (line & 63) in self.pin_sets
+
+    def check_line(self, line):
+        if (line & 63) in self.pin_sets and not self.pinned(line):
+            raise ValueError(f"line {line:09x} would evict from a pinned set")
+
+    def fresh_value(self, rng, line, dword):
+        used = self.used.setdefault((line, dword), {initial_word(line, dword)})
+        while True:
+            value = rng.getrandbits(32)
+            if value not in used:
+                used.add(value)
+                return value
+
+    def store(self, base, offsets, size, mask, beats):
+        for lane in lanes_of(mask):
+            for k in range(beats_of(size)):
+                line = line_of(base, offsets, lane, k)
+                self.check_line(line)
+                beat, bit = slot_bit(size, lane, k)
+                value = beats[beat] >> bit & 0xFFFFFFFF
+                words = self.current.setdefault(line, [self.memory_word(line, d) for d in range(LANES)])
+                words[lane] = value
+                if not self.pinned(line):
+                    # The dirty line may be evicted at any time, so the L1 copy is no longer known.
+                    self.memory.setdefault(line, [initial_word(line, d) for d in range(LANES)])[lane] = None
+
+    def load(self, base, offsets, size, mask):
+        beats = [0] * beats_of(size)
+        for lane in lanes_of(mask):
+            for k in range(beats_of(size)):
+                line = line_of(base, offsets, lane, k)
+                self.check_line(line)
+                value = self.word(line, lane)
+                if value is None:
+                    raise ValueError(f"load reads line {line:09x} dword {lane}, whose value is unknown")
+                beat, bit = slot_bit(size, lane, k)
+                beats[beat] |= value << bit
+        return beats
+
+    def fresh_store_beats(self, rng, base, offsets, size, mask):
+        beats = [rng.getrandbits(WORD_BITS) for _ in range(beats_of(size))]
+        for lane in lanes_of(mask):
+            for k in range(beats_of(size)):
+                line = line_of(base, offsets, lane, k)
+                beat, bit = slot_bit(size, lane, k)
+                beats[beat] &= ~(0xFFFFFFFF << bit)
+                beats[beat] |= self.fresh_value(rng, line, lane) << bit
+        return beats
+
+    def flush(self):
+        for line, words in self.current.items():
+            self.memory[line] = list(words)
+
+    def drop(self):
+        self.current.clear()
+        self.pin_tags = range(0)
+        self.pin_sets = range(0)
+
+    def known(self, line, size):
+        lines = [(line + k) & LINE_MASK for k in range(beats_of(size))]
+        return all(self.word(each, d) is not None for each in lines for d in range(LANES))
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = Reference()
+        self.words = []
+        self.notes = []
+        self.timed_loads = 0
+        self.window = False
+        self.scratch = 0
+
+    # ENCODING
+    def emit(self, note, header, *payload):
+        self.notes.append((len(self.words), note))
+        self.words.append(header)
+        self.words.extend(payload)
+
+    def control(self, kind, *args, note=None):
+        header = kind
+        for i, value in enumerate(args):
+            header |= (value & 0xFFFFFFFF) << (160 + 32 * i)
+        self.emit(note or CONTROL_NAMES[kind], header)
+
+    def request_header(self, kind, size, mask, base, offsets, gap, beat_gaps, timed):
+        header = kind | size << 8 | int(timed) << 12 | gap << 16
+        for i, value in enumerate(beat_gaps):
+            header |= value << (32 + 8 * i)
+        header |= line_operations(base, offsets, size, mask) << 56
+        header |= mask << 64 | base << 96
+        for lane, offset in enumerate(offsets):
+            header |= offset << (384 + 12 * lane)
+        return header
+
+    # REQUESTS
+    def load(self, base, offsets, size, mask, gap=0):
+        offsets = self.fill_offsets(offsets, mask)
+        expected = self.model.load(base, offsets, size, mask)
+        shared = {offsets[lane] for lane in lanes_of(mask)}
+        lines = {line_of(base, offsets, lanes_of(mask)[0], k) for k in range(beats_of(size))}
+        timed = len(shared) == 1 and all(self.model.pinned(line) for line in lines)
+        self.timed_loads += timed
+        header = self.request_header(LOAD, size, mask, base, offsets, gap, (0, 0, 0), timed)
+        self.emit(f"load size {size} base {base:09x}", header, *expected)
+
+    def store(self, base, offsets, size, mask, gap=0, beat_gaps=(0, 0, 0)):
+        offsets = self.fill_offsets(offsets, mask)
+        beats = self.model.fresh_store_beats(self.rng, base, offsets, size, mask)
+        self.model.store(base, offsets, size, mask, beats)
+        header = self.request_header(STORE, size, mask, base, offsets, gap, beat_gaps, False)
+        self.emit(f"store size {size} base {base:09x}", header, *beats)
+
+    def fill_offsets(self, offsets, mask):
+        """A single offset becomes a coalesced access. Unmasked lanes get random offsets, which must be ignored."""
+        if isinstance(offsets, int):
+            offsets = [offsets] * LANES
+        return [offsets[lane] if mask >> lane & 1 else self.rng.getrandbits(12) for lane in range(LANES)]
+
+    def access(self, kind, line, size, mask, gap=0, beat_gaps=(0, 0, 0)):
+        """Coalesced access whose first line is `line`, split into base and a random common offset."""
+        offset = self.rng.randrange(0, 1 << 12)
+        base = (line - offset) & LINE_MASK
+        if kind == LOAD:
+            self.load(base, offset, size, mask, gap)
+        else:
+            self.store(base, offset, size, mask, gap, beat_gaps)
+
+    # CONTROL
+    def barrier(self, quiet=32):
+        self.control(BARRIER, quiet)
+
+    def wait(self, cycles):
+        self.control(WAIT, cycles)
+
+    def l1_mode(self, fill_min, fill_max, service_min, service_max):
+        self.control(L1_MODE, fill_min, fill_max, service_min, service_max)
+
+    def ret_mode(self, percent):
+        self.control(RET_MODE, percent)
+
+    def apb_write(self, address, data, error=0):
+        if (address & ~3) == SCRATCH and not error:
+            self.scratch = data
+        self.control(APB_WRITE, address, data, error)
+
+    def apb_read(self, address, expected=0, error=0, source=LITERAL, mask=0xFFFFFFFF):
+        self.control(APB_READ, address, expected, error, source, mask)
+
+    def walk(self, value, quiet_before=False, loads_follow=False):
+        """With loads_follow, the loads after a walk that flushes are offered while it runs."""
+        assert not loads_follow or value & FLUSH
+        if quiet_before:
+            self.barrier()
+        self.control(WALK, value, int(quiet_before) | int(loads_follow) << 1)
+        if value & FLUSH:
+            self.model.flush()
+        if value & INVALIDATE:
+            self.model.drop()
+
+    def core_reset(self, wait_cycles, hold_cycles):
+        self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch)
+        self.model.drop()
+
+    def warm(self, first_tag, tags, first_set, sets, gap=0):
+        """Bring in every pinned line, one way of every set after the other, so that tree
+        pseudo-LRU places the four lines of a set in four different ways."""
+        assert sets % 4 == 0 and first_set % 4 == 0 and tags <= 4
+        for tag in range(first_tag, first_tag + tags):
+            for set_index in range(first_set, first_set + sets, 4):
+                line = (tag << 6 | set_index) & LINE_MASK
+                self.access(LOAD, line, 2, FULL_MASK, gap)
+            self.barrier()
+        self.model.pin_tags = range(first_tag, first_tag + tags)
+        self.model.pin_sets = range(first_set, first_set + sets)
+        self.control(PIN, first_tag, tags, first_set, sets)
+
+    def end(self, window=False):
+        self.control(END, 1 if self.timed_loads else 0, int(window))
+
+    # RANDOM CHOICES
+    def pair_mask(self, density=0.75):
+        mask = 0
+        while mask == 0:
+            for pair in range(16):
+                if self.rng.random() < density:
+                    mask |= 3 << 2 * pair
+        return mask
+
+    def any_mask(self, density=0.5):
+        mask = 0
+        while mask == 0:
+            mask = sum(1 << lane for lane in range(LANES) if self.rng.random() < density)
+        return mask
+
+    def split_mask(self):
+        """At least one pair with exactly one lane."""
+        while True:
+            mask = self.any_mask()
+            if any((mask >> 2 * p & 3) in (1, 2) for p in range(16)):
+                return mask
+
+    def pinned_line(self, size):
+        tag = self.rng.choice(self.model.pin_tags)
+        first = self.model.pin_sets.start
+        set_index = self.rng.randrange(first, self.model.pin_sets.stop - beats_of(size) + 1)
+        return (tag << 6 | set_index) & LINE_MASK
+
+    def free_line(self, tags, size, sets=range(32, 64)):
+        """A line in the sets outside the pinned region, chosen among a few tags so that sets fill up."""
+        tag = self.rng.choice(tags)
+        set_index = self.rng.randrange(sets.start, sets.stop - beats_of(size) + 1)
+        return (tag << 6 | set_index) & LINE_MASK
+
+    def size(self):
+        return self.rng.randrange(3)
+
+    def crowded(self, count, first_set, tags=6):
+        """Requests whose lanes spread over a few lines of a few sets, so that operations wait
+        behind misses to the same lines and the miss table and replay queue fill up."""
+        first_tag = self.rng.randrange(1 << 27)
+        base = (first_tag << 6 | first_set) & LINE_MASK
+        for _ in range(count):
+            size = self.size()
+            choices = [64 * self.rng.randrange(tags) + self.rng.randrange(4) for _ in range(self.rng.randrange(1, 5))]
+            offsets = [self.rng.choice(choices) for _ in range(LANES)]
+            mask = self.rng.choice((FULL_MASK, self.any_mask(), self.pair_mask()))
+            if self.rng.random() < 0.5:
+                self.load(base, offsets, size, mask)
+            else:
+                self.store(base, offsets, size, mask, beat_gaps=(0, self.rng.choice((0, 2)), 0))
+
+    # OUTPUT
+    def write(self):
+        assert len(self.words) <= STIMULUS_DEPTH, f"{self.name}: {len(self.words)} words"
+        notes = dict(self.notes)
+        lines = [f"// Generated by python3 model/lsu_ref.py (seed {self.seed}); do not edit."]
+        for index, word in enumerate(self.words):
+            if index in notes:
+                lines.append(f"// {index}: {notes[index]}")
+            lines.append(f"{word:x}")
+        (OUTPUT / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+
+
+CONTROL_NAMES = {
+    END: "end", WAIT: "wait", BARRIER: "barrier", L1_MODE: "L1 mode", FILL_HOLD: "fill hold",
+    RET_MODE: "ret_ready mode", PIN: "pin", WINDOW_START: "window start", WINDOW_END: "window end",
+    APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
+    CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done",
+}
+
+
+# RUNS
+def workload():
+    run = Run("workload", 101)
+    run.l1_mode(2, 6, 1, 2)
+    first_tag = run.rng.randrange(1 << 20, (1 << 27) - 4)
+    run.warm(first_tag, 4, 0, 64)
+    run.control(WINDOW_START)
+    operations = 0
+    while operations < 2400:
+        size = run.size()
+        line = (first_tag << 6) + run.rng.randrange(0, 256 - beats_of(size) + 1)
+        kind = LOAD if run.rng.random() < 0.5 else STORE
+        mask = run.pair_mask()
+        offset = run.rng.randrange(0, 1 << 12)
+        base = (line - offset) & LINE_MASK
+        # Unmasked lanes share the offset here, so that the line count is the same for any reading of the mask.
+        if kind == LOAD:
+            run.load(base, [offset] * LANES, size, mask)
+        else:
+            run.store(base, [offset] * LANES, size, mask)
+        operations += beats_of(size)
+    run.control(WINDOW_END)
+    run.access(LOAD, first_tag << 6, 0, FULL_MASK)
+    run.end(window=True)
+    return run
+
+
+def latency():
+    run = Run("latency", 202)
+    run.l1_mode(4, 30, 1, 4)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(8)]
+    for round_index in range(36):
+        size = round_index % 3
+        case = round_index // 3 % 6
+        if case == 0:
+            # hit right behind a store hit of every size
+            for before in range(3):
+                run.access(STORE, run.pinned_line(before), before, run.any_mask())
+                run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        elif case == 1:
+            # hit behind store misses with dirty victims
+            for _ in range(3):
+                run.access(STORE, run.free_line(miss_tags, size), size, run.pair_mask())
+            run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        elif case == 2:
+            # hit behind load misses, then behind their fills
+            for _ in range(4):
+                run.access(LOAD, run.free_line(miss_tags, 2), 2, run.any_mask())
+            run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+            run.wait(run.rng.randrange(5, 40))
+            run.access(LOAD, run.pinned_line(2), 2, FULL_MASK)
+        elif case == 3:
+            # hit behind full-line stores that need no fill and evict dirty lines
+            run.access(STORE, run.free_line(miss_tags, 2), 2, FULL_MASK)
+            run.access(LOAD, run.pinned_line(size), size, FULL_MASK)
+        elif case == 4:
+            # store to a line whose load miss waits, a hit to another line, then the fill
+            line = run.free_line(miss_tags, 0)
+            run.access(LOAD, line, 0, run.any_mask())
+            run.access(STORE, line, 0, run.any_mask())
+            run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        else:
+            # hit behind a divergent load on pinned lines
+            base = run.pinned_line(2)
+            offsets = [run.rng.randrange(2) for _ in range(LANES)]
+            run.load(base, offsets, 1, FULL_MASK)
+            run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        # back-to-back hits of every size and a 128-bit hit right behind a 128-bit store
+        run.access(STORE, run.pinned_line(2), 2, run.pair_mask())
+        run.access(LOAD, run.pinned_line(2), 2, run.pair_mask())
+        run.access(LOAD, run.pinned_line(size), size, run.any_mask(), gap=run.rng.choice((0, 0, 3)))
+    # 128-bit hits back to back among load misses, so that replayed and hit loads finish together
+    run.l1_mode(5, 30, 1, 4)
+    for _ in range(200):
+        gap = run.rng.choice((0, 0, 1))
+        line = run.free_line(miss_tags, 2) if run.rng.random() < 0.1 else run.pinned_line(2)
+        run.access(LOAD, line, 2, run.any_mask(), gap)
+    run.l1_mode(40, 60, 1, 2)
+    for size in range(3):
+        line = run.free_line(miss_tags, 0)
+        run.access(LOAD, line, 0, FULL_MASK)
+        run.access(STORE, line, 0, run.any_mask())
+        run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        run.access(LOAD, line, 0, FULL_MASK)
+    run.barrier()
+    run.end()
+    return run
+
+
+def dirty():
+    run = Run("dirty", 303)
+    run.l1_mode(10, 60, 8, 30)
+    tags = [run.rng.randrange(1 << 27) for _ in range(10)]
+    sets = range(8, 16)
+    touched = set()
+
+    def line_in(size):
+        line = run.free_line(tags, size, sets)
+        touched.update(line + k for k in range(beats_of(size)))
+        return line
+
+    for _ in range(60):
+        size = run.size()
+        run.access(STORE, line_in(size), size, run.any_mask())
+        if run.rng.random() < 0.2:
+            run.access(LOAD, line_in(size), size, run.any_mask())
+    # full-line stores over dirty lines need no fill but still evict
+    for _ in range(30):
+        size = run.size()
+        run.access(STORE, line_in(size), size, FULL_MASK)
+        if run.rng.random() < 0.3:
+            run.access(STORE, line_in(size), size, run.split_mask())
+    run.l1_mode(20, 80, 20, 40)
+    for _ in range(20):
+        size = run.size()
+        run.access(STORE, line_in(size), size, run.pair_mask())
+        run.access(STORE, line_in(2), 2, FULL_MASK)
+    run.l1_mode(5, 40, 4, 20)
+    for line in sorted(touched, key=lambda _: run.rng.random()):
+        run.access(LOAD, line, 0, FULL_MASK)
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
+def divergent():
+    run = Run("divergent", 404)
+    run.l1_mode(10, 80, 10, 40)
+    # 32-bit load with lane 0 at offset 0 and lane 1 at offset 1, both lines hit
+    line = run.rng.randrange(1 << 33)
+    run.access(LOAD, line, 1, FULL_MASK)
+    run.barrier()
+    run.load(line, [0, 1] + [run.rng.randrange(2) for _ in range(LANES - 2)], 0, FULL_MASK)
+    stored = []
+    for index in range(14):
+        size = index % 3
+        kind = STORE if index % 2 == 0 else LOAD
+        base = run.rng.randrange(1 << 33)
+        if index == 6:
+            base = LINE_MASK - 40        # lines wrap past the top of the address space
+        spread = run.rng.choice((4096, 4096, 64, 3))
+        offsets = [run.rng.randrange(spread) for _ in range(LANES)]
+        offsets[1] = (offsets[0] + 1 + run.rng.randrange(spread - 1)) % spread
+        mask = run.any_mask(0.8) | 3
+        if kind == STORE:
+            run.store(base, offsets, size, mask)
+            stored.append((base, offsets, size, mask))
+        else:
+            run.load(base, offsets, size, mask)
+        # read back an earlier store, with its lanes spread over other lines
+        if stored and index % 3 == 2:
+            base, offsets, size, mask = run.rng.choice(stored)
+            run.load(base, offsets, size, mask)
+    # lane 0 one line above the rest, as loads and stores of 128 bits
+    base = run.rng.randrange(1 << 33)
+    offsets = [1] + [0] * (LANES - 1)
+    run.store(base, offsets, 2, FULL_MASK)
+    run.load(base, offsets, 2, FULL_MASK)
+    run.load(base, offsets, 2, run.any_mask())
+    for base, offsets, size, mask in stored:
+        run.load(base, offsets, size, mask)
+    # operations parked behind misses to the same lines, with the miss table full
+    run.l1_mode(40, 100, 2, 20)
+    run.crowded(60, run.rng.randrange(56))
+    # a full miss table, then requests over neighbouring lines that fill the replay queue
+    for burst in range(24):
+        run.l1_mode(run.rng.randrange(20, 150), 200, 2, run.rng.randrange(3, 20))
+        for _ in range(PARKING_MISSES):
+            run.access(LOAD, run.rng.randrange(1 << 33), 0, FULL_MASK)
+        base = run.rng.randrange(1 << 33)
+        spread = run.rng.choice((2, 2, 3, 4, 8))
+        for _ in range(12):
+            size = run.rng.choice((0, 0, 1, 2))
+            offsets = [run.rng.randrange(spread) for _ in range(LANES)]
+            if run.rng.random() < 0.5:
+                run.load(base, offsets, size, run.any_mask(0.7))
+            else:
+                run.store(base, offsets, size, run.any_mask(0.7))
+    # a load and a younger store to one line deep in the replay queue, behind a full miss table
+    for depth in (8, 7, 9, 8, 10, 8, 6, 11):
+        run.l1_mode(60, 120, 2, 6)
+        for _ in range(PARKING_MISSES):
+            run.access(LOAD, run.rng.randrange(1 << 33), 0, FULL_MASK)
+        for _ in range(depth):
+            run.access(LOAD, run.rng.randrange(1 << 33), 0, run.any_mask())
+        line = run.rng.randrange(1 << 33)
+        run.access(LOAD, line, 0, FULL_MASK)
+        run.access(STORE, line, 0, FULL_MASK)
+        run.access(LOAD, line, 0, run.any_mask())
+    # a load waiting for its fill and a younger store to its line, at every replay queue depth
+    for depth in range(11):
+        run.l1_mode(200, 300, 1, 4)
+        base = run.rng.randrange(1 << 27) << 6
+        line = base + 20
+        # Five partial store misses fill the miss table without parking: the load's line and the
+        # four lines of a 128-bit store.
+        run.access(STORE, line, 0, 0x3)
+        run.access(STORE, base + 32, 2, run.pair_mask(0.5) & ~0xF | 0xC)
+        run.wait(30)
+        # A 128-bit store that merges holds the issue head while the load and the store behind it
+        # are accepted. The load's first lanes miss without an entry and park ahead of its lane on
+        # the waiting line.
+        run.access(STORE, base + 32, 2, run.pair_mask(0.5))
+        offsets = [40 + lane if lane < depth else 20 for lane in range(LANES)]
+        run.load(base, offsets, 0, FULL_MASK)
+        run.store(line, 0, 0, FULL_MASK & ~0xFFF)
+        run.barrier()
+        run.load(base, offsets, 0, FULL_MASK)
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
+def masks():
+    run = Run("masks", 505)
+    run.l1_mode(20, 60, 2, 6)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    # three partial stores, two of them missing, then loads of all three
+    for size in (0, 1, 2, 2, 1, 0):
+        lines = [run.free_line(miss_tags, size), run.free_line(miss_tags, size), run.pinned_line(size)]
+        order = run.rng.sample(range(3), 3)
+        stores = [(lines[i], run.split_mask()) for i in order]
+        for line, mask in stores:
+            run.access(STORE, line, size, mask)
+        for line, _ in stores:
+            run.access(LOAD, line, size, FULL_MASK)
+    # split-pair stores on hits, read back with other masks
+    for _ in range(40):
+        size = run.size()
+        line = run.pinned_line(size)
+        run.access(STORE, line, size, run.split_mask())
+        if run.rng.random() < 0.5:
+            run.access(STORE, line, size, 1 << run.rng.randrange(LANES))
+        run.access(LOAD, line, size, run.any_mask(0.3))
+        run.access(LOAD, line, size, FULL_MASK)
+    # 32-bit load with lane 0 at offset 0 and lane 1 at offset 1, both lines hit
+    for _ in range(4):
+        line = run.pinned_line(1)
+        offsets = [0, 1] + [run.rng.randrange(2) for _ in range(LANES - 2)]
+        run.load(line, offsets, 0, FULL_MASK)
+        run.load(line, offsets, 0, 3)
+        run.store(line, offsets, 0, run.split_mask() | 3)
+        run.load(line, offsets, 0, FULL_MASK)
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
+def ret_stall():
+    run = Run("ret_stall", 606)
+    run.l1_mode(5, 30, 1, 4)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    for percent in (50, 10, 90, 30):
+        run.ret_mode(percent)
+        for _ in range(40):
+            size = run.size()
+            choice = run.rng.random()
+            if choice < 0.6:
+                run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+            elif choice < 0.8:
+                run.access(LOAD, run.free_line(miss_tags, size), size, run.any_mask())
+            else:
+                line = run.pinned_line(size) if run.rng.random() < 0.5 else run.free_line(miss_tags, size)
+                run.access(STORE, line, size, run.any_mask())
+    # timed hits once the port has drained
+    run.ret_mode(100)
+    run.barrier()
+    run.wait(300)
+    for _ in range(12):
+        size = run.size()
+        run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+    run.end()
+    return run
+
+
+def store_gap():
+    run = Run("store_gap", 707)
+    run.l1_mode(5, 30, 1, 4)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    # gaps between the beats of stores that hit and miss
+    for _ in range(30):
+        size = run.rng.randrange(1, 3)
+        gaps = tuple(run.rng.randrange(0, 7) for _ in range(3))
+        line = run.pinned_line(size) if run.rng.random() < 0.6 else run.free_line(miss_tags, size)
+        run.access(STORE, line, size, run.any_mask(), beat_gaps=gaps)
+        run.access(LOAD, line, size, FULL_MASK)
+    # 128-bit stores with a long gap before the last beat
+    for gap in (3, 8, 20):
+        line = run.pinned_line(2)
+        run.access(STORE, line, 2, FULL_MASK, beat_gaps=(0, 0, gap))
+        run.access(LOAD, line, 2, FULL_MASK)
+        line = run.free_line(miss_tags, 2)
+        run.access(STORE, line, 2, run.pair_mask(), beat_gaps=(0, 0, gap))
+        run.access(LOAD, line, 2, FULL_MASK)
+    # store to a line whose load miss waits, then a hit to another line, then the fill
+    run.l1_mode(40, 60, 1, 2)
+    for size in range(3):
+        line = run.free_line(miss_tags, size)
+        run.access(LOAD, line, size, run.any_mask())
+        run.access(STORE, line, size, run.any_mask(), beat_gaps=(2, 0, 1))
+        run.access(STORE, line, size, run.any_mask())
+        run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+        run.access(LOAD, line, size, FULL_MASK)
+    run.barrier()
+    # every miss-table entry busy, S1 misses and parks, S2 hits, S3 arrives
+    run.l1_mode(60, 100, 1, 2)
+    for size in range(3):
+        for _ in range(PARKING_MISSES):
+            run.access(LOAD, run.free_line(miss_tags, 0), 0, FULL_MASK)
+        first = run.free_line(miss_tags, size)
+        second = run.pinned_line(size)
+        third = run.free_line(miss_tags, size) if size != 1 else run.pinned_line(size)
+        run.access(STORE, first, size, run.any_mask(), beat_gaps=(1, 1, 1))
+        run.access(STORE, second, size, run.any_mask())
+        run.access(STORE, third, size, run.split_mask(), beat_gaps=(0, 3, 0))
+        for line in (first, second, third):
+            run.access(LOAD, line, size, FULL_MASK)
+        run.barrier()
+    # full-mask stores that need no fill, then load misses
+    run.l1_mode(10, 40, 1, 4)
+    for size in range(3):
+        for _ in range(PARKING_MISSES):
+            run.access(STORE, run.free_line(miss_tags, size), size, FULL_MASK, beat_gaps=(0, 1, 0))
+        for _ in range(PARKING_MISSES):
+            run.access(LOAD, run.free_line(miss_tags, size), size, run.any_mask())
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
+def apb():
+    run = Run("apb", 808)
+    run.l1_mode(5, 20, 1, 4)
+    # APB-domain registers and decoding
+    run.apb_read(ID, ID_VALUE)
+    run.apb_read(SCRATCH, 0)
+    for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000001, 0x80000000):
+        run.apb_write(SCRATCH, value)
+        run.apb_read(SCRATCH, value)
+    run.apb_write(SCRATCH | 3, 0x13572468)
+    run.apb_read(SCRATCH | 2, 0x13572468)
+    run.apb_read(SCRATCH | 1, 0x13572468)
+    run.apb_write(ID, 0)
+    run.apb_read(ID | 3, ID_VALUE)
+    for address in (0x020, 0x024, 0x03C, 0x040, 0x104, 0x800, 0xFFC):
+        run.apb_read(address, 0, error=1)
+        run.apb_write(address, 0xFFFFFFFF, error=1)
+    run.apb_read(SCRATCH, 0x13572468)
+    # core-domain registers at rest
+    for address in (CONTROL, STATUS, ERROR, HITS, MISSES, EVICTS):
+        run.apb_read(address, 0)
+    # miss-table entries in use, with the fills held back
+    pin_tag = run.rng.randrange(1 << 26)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    run.control(FILL_HOLD, 1)
+    lines = [(miss_tags[0] << 6 | set_index) & LINE_MASK for set_index in (40, 44, 48)]
+    for line in lines:
+        run.access(LOAD, line, 0, FULL_MASK)
+    run.wait(100)
+    run.apb_read(STATUS, 3 << 4)
+    run.apb_read(CONTROL, 0)
+    for set_index in range(52, 52 + 4 * (PARKING_MISSES - len(lines)), 4):
+        run.access(LOAD, (miss_tags[1] << 6 | set_index) & LINE_MASK, 0, FULL_MASK)
+    run.wait(100)
+    run.apb_read(STATUS, STAGE_DEPTH << 4)
+    run.control(FILL_HOLD, 0)
+    run.barrier()
+    run.apb_read(STATUS, 0)
+    # a fill with no open request
+    run.control(BOGUS_FILL, 6)
+    run.barrier()
+    run.apb_read(ERROR, 1 | 6 << 4)
+    run.apb_write(ERROR, 0)
+    run.apb_read(ERROR, 1 | 6 << 4)
+    run.control(BOGUS_FILL, 7)
+    run.barrier()
+    run.apb_read(ERROR, 1, mask=1)
+    run.apb_write(ERROR, 1)
+    run.apb_read(ERROR, 0)
+    # hit, miss and evict counters
+    run.warm(pin_tag, 4, 0, 32)
+    run.apb_read(HITS, source=HITS_SAVE)
+    hit_operations = 0
+    for _ in range(20):
+        size = run.size()
+        kind = run.rng.choice((LOAD, STORE))
+        run.access(kind, run.pinned_line(size), size, run.any_mask())
+        hit_operations += beats_of(size)
+    run.barrier()
+    run.apb_read(HITS, hit_operations, source=HITS_DELTA)
+    run.apb_read(MISSES, source=FILL_COUNT)
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+
+    # MISSES is checked against the fill requests, so no store here covers a whole line.
+    def partial_pair_mask():
+        mask = FULL_MASK
+        while mask == FULL_MASK:
+            mask = run.pair_mask()
+        return mask
+
+    def traffic(count, tags):
+        for _ in range(count):
+            size = run.size()
+            kind = run.rng.choice((LOAD, STORE))
+            if run.model.pin_tags and run.rng.random() < 0.5:
+                line = run.pinned_line(size)
+            else:
+                line = run.free_line(tags, size)
+            if kind == LOAD and not run.model.known(line, size):
+                kind = STORE
+            run.access(kind, line, size, run.any_mask() if kind == LOAD else partial_pair_mask())
+
+    # flush under traffic: every dirty line reaches the L1, lines stay valid
+    traffic(40, miss_tags)
+    run.walk(FLUSH, loads_follow=True)
+    for _ in range(10):
+        size = run.size()
+        run.access(LOAD, run.pinned_line(size), size, FULL_MASK)
+    run.apb_read(CONTROL, 0)
+    run.apb_read(STATUS, 0)
+    # invalidate drops dirty pinned lines, so loads see the flushed copies again
+    for _ in range(12):
+        size = run.size()
+        run.access(STORE, run.pinned_line(size), size, run.pair_mask())
+    run.walk(INVALIDATE, quiet_before=True)
+    for _ in range(12):
+        size = run.size()
+        line = (pin_tag + run.rng.randrange(4)) << 6 | run.rng.randrange(0, 32 - beats_of(size) + 1)
+        run.access(LOAD, line, size, FULL_MASK)
+    # both bits: flush, then invalidate, under traffic
+    traffic(30, miss_tags + [pin_tag])
+    run.walk(FLUSH | INVALIDATE, loads_follow=True)
+    for _ in range(12):
+        size = run.size()
+        line = (pin_tag + run.rng.randrange(4)) << 6 | run.rng.randrange(0, 32 - beats_of(size) + 1)
+        run.access(LOAD, line, size, FULL_MASK)
+    run.barrier()
+    run.apb_read(MISSES, source=FILL_COUNT)
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+    run.apb_read(SCRATCH, run.scratch)
+    run.end()
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", 909)
+    run.l1_mode(20, 60, 10, 30)
+    run.apb_write(SCRATCH, 0x600DF00D)
+    run.control(BOGUS_FILL, 5)
+    run.barrier()
+    run.apb_read(ERROR, 1 | 5 << 4)
+    clean_tag = run.rng.randrange(1 << 27)
+    dirty_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    clean_lines = [(clean_tag << 6 | s) & LINE_MASK for s in range(0, 60, 4)]
+    for line in clean_lines[:6]:
+        run.access(LOAD, line, 2, FULL_MASK)
+    # misses and evicts in flight when the reset comes
+    for _ in range(40):
+        size = run.size()
+        run.access(STORE, run.free_line(dirty_tags, size, range(0, 64)), size, run.pair_mask())
+        if run.rng.random() < 0.3:
+            run.access(LOAD, run.rng.choice(clean_lines), 2, run.any_mask())
+    run.core_reset(3, 40)
+    # first access as soon as the tag clear ends, and no walk from the write during the reset
+    run.access(LOAD, clean_lines[0], 2, FULL_MASK)
+    run.apb_read(CONTROL, 0)
+    run.apb_read(ERROR, 0)
+    run.apb_read(SCRATCH, 0x600DF00D)
+    run.apb_read(ID, ID_VALUE)
+    run.l1_mode(5, 20, 1, 4)
+    fresh_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    for _ in range(40):
+        size = run.size()
+        line = run.free_line(fresh_tags, size, range(0, 64))
+        run.access(STORE, line, size, run.any_mask())
+        run.access(LOAD, line, size, FULL_MASK)
+        run.access(LOAD, run.rng.choice(clean_lines), 2, run.any_mask())
+    run.barrier()
+    run.apb_read(MISSES, source=FILL_COUNT)
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+    # a second reset with return beats in flight and ret_ready toggling
+    run.ret_mode(40)
+    for _ in range(12):
+        run.access(LOAD, run.rng.choice(clean_lines), 2, FULL_MASK)
+    run.core_reset(2, 12)
+    run.ret_mode(100)
+    for line in clean_lines:
+        run.access(LOAD, line, 2, FULL_MASK)
+    run.barrier()
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+    run.end()
+    return run
+
+
+def apb_reset():
+    run = Run("apb_reset", 1010)
+    run.l1_mode(5, 30, 1, 6)
+    run.apb_write(SCRATCH, 0xC0FFEE11)
+    run.control(BOGUS_FILL, 3)
+    run.barrier()
+    run.apb_read(ERROR, 1 | 3 << 4)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    # Each reset cuts a core register access short. The first access after it has its setup phase
+    # in the pclk cycle of the release (edge 1) or in the next one (edge 2).
+    for scratch_after, first, first_edge in ((0x0BADCAFE, ERROR, 1), (0x7E57AB1E, SCRATCH, 1), (0x31415927, ID, 2)):
+        run.control(APB_RESET, 3, 6, scratch_after, 1 | 3 << 4, first, first_edge)
+        run.scratch = scratch_after
+        for _ in range(60):
+            size = run.size()
+            line = run.pinned_line(size) if run.rng.random() < 0.7 else run.free_line(miss_tags, size)
+            kind = LOAD if run.rng.random() < 0.6 else STORE
+            run.access(kind, line, size, run.any_mask())
+        run.control(APB_WAIT)
+        run.apb_read(SCRATCH, scratch_after)
+        run.apb_read(ID, ID_VALUE)
+        run.apb_read(ERROR, 1 | 3 << 4)
+    run.barrier()
+    run.apb_read(MISSES, source=FILL_COUNT)
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+    run.end()
+    return run
+
+
+def mix():
+    run = Run("mix", 1111)
+    pin_tag = run.rng.randrange(1 << 26)
+    run.l1_mode(1, 40, 1, 10)
+    run.warm(pin_tag, 4, 0, 32)
+    miss_tags = [run.rng.randrange(1 << 27) for _ in range(7)]
+    for phase in range(6):
+        run.ret_mode(run.rng.choice((100, 70, 40)))
+        run.l1_mode(run.rng.randrange(1, 10), run.rng.randrange(10, 90), 1, run.rng.randrange(2, 30))
+        if phase % 2:
+            run.crowded(30, run.rng.randrange(32, 56))
+        for _ in range(80):
+            size = run.size()
+            pinned = run.rng.random() < 0.5
+            line = run.pinned_line(size) if pinned else run.free_line(miss_tags, size)
+            kind = LOAD if run.rng.random() < 0.5 else STORE
+            mask = run.rng.choice((run.any_mask(), run.pair_mask(), FULL_MASK, run.split_mask()))
+            gap = run.rng.choice((0, 0, 0, 1, 5))
+            gaps = tuple(run.rng.choice((0, 0, 1, 4)) for _ in range(3))
+            if run.rng.random() < 0.1 and (line & 63) not in (31 - beats_of(size), 63 - beats_of(size)):
+                base = line
+                offsets = [run.rng.randrange(2) for _ in range(LANES)]
+                if kind == LOAD:
+                    run.load(base, offsets, size, mask, gap)
+                else:
+                    run.store(base, offsets, size, mask, gap, gaps)
+            else:
+                run.access(kind, line, size, mask, gap, gaps)
+        if phase in (1, 3):
+            run.walk(FLUSH, loads_follow=phase == 3)
+            for _ in range(8):
+                size = run.size()
+                run.access(LOAD, run.pinned_line(size), size, run.any_mask())
+    run.ret_mode(100)
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
+def main():
+    OUTPUT.mkdir(parents=True, exist_ok=True)
+    for build in (workload, latency, dirty, divergent, masks, ret_stall, store_gap, apb, core_reset, apb_reset, mix):
+        run = build()
+        run.write()
+        print(f"{run.name}: {len(run.words)} words, {run.timed_loads} timed loads")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1104 @@
+`timescale 1ns/1ps
+
+module pessac_lsu_tb;
+
+  // CONSTANTS
+  localparam int STAGE_DEPTH = 5;
+  localparam int LINE_OUT_CREDITS = 8;
+  localparam int HIT_LATENCY_LIMIT = 14;
+  localparam int LINE_RATE_MIN = 95;        // percent of one line operation a cycle
+  localparam int TAG_CLEAR_CYCLES = 64;
+  localparam int TAG_CLEAR_SLACK = 16;      // synchronizer and pipeline cycles around the walk
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int RUN_LIMIT_CYCLES = 2000000;
+  localparam int APB_TIMEOUT = 64;
+  localparam int POLL_LIMIT = 500;
+  localparam int DRAIN_CYCLES = 300;        // longer than 64 loads of four beats
+  localparam logic [31:0] ID_VALUE = 32'h4C53_5501;
+
+  localparam int LOAD = 1;
+  localparam int STORE = 2;
+  localparam int END = 3;
+  localparam int WAIT = 16;
+  localparam int BARRIER = 17;
+  localparam int L1_MODE = 18;
+  localparam int FILL_HOLD = 19;
+  localparam int RET_MODE = 20;
+  localparam int PIN = 21;
+  localparam int WINDOW_START = 22;
+  localparam int WINDOW_END = 23;
+  localparam int APB_WRITE = 24;
+  localparam int APB_READ = 25;
+  localparam int WALK = 26;
+  localparam int BOGUS_FILL = 27;
+  localparam int CORE_RESET = 28;
+  localparam int APB_RESET = 29;
+  localparam int APB_WAIT = 30;
+
+  localparam int EVICT_COUNT = 1;
+  localparam int FILL_COUNT = 2;
+  localparam int HITS_DELTA = 3;
+  localparam int HITS_SAVE = 4;
+
+  localparam logic [11:0] SCRATCH = 12'h004;
+  localparam logic [11:0] CONTROL = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] ERROR = 12'h010;
+  localparam logic [11:0] HITS = 12'h014;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock is a little off 10 ns and starts at an odd phase, so that it slides across clk.
+  initial begin
+    #3.7;
+    forever #5.005 pclk = ~pclk;
+  end
+
+  // DEVICE UNDER TEST
+  logic          iss_valid;
+  logic          iss_ready;
+  logic          iss_store;
+  logic [1:0]    iss_size;
+  logic [5:0]    iss_tag;
+  logic [31:0]   iss_mask;
+  logic [32:0]   iss_base;
+  logic [383:0]  iss_offset;
+  logic [1023:0] iss_data;
+  logic          ret_valid;
+  logic          ret_ready;
+  logic [5:0]    ret_tag;
+  logic [1:0]    ret_beat;
+  logic          ret_last;
+  logic [1023:0] ret_data;
+  logic          line_out_valid;
+  logic          line_out_write;
+  logic [2:0]    line_out_id;
+  logic [32:0]   line_out_addr;
+  logic [1023:0] line_out_data;
+  logic          line_out_credit;
+  logic          line_in_valid;
+  logic [2:0]    line_in_id;
+  logic [1023:0] line_in_data;
+  logic          line_in_credit;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [20:0]   scan_out;
+
+  pessac_lsu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_store       (iss_store),
+    .iss_size        (iss_size),
+    .iss_tag         (iss_tag),
+    .iss_mask        (iss_mask),
+    .iss_base        (iss_base),
+    .iss_offset      (iss_offset),
+    .iss_data        (iss_data),
+    .ret_valid       (ret_valid),
+    .ret_ready       (ret_ready),
+    .ret_tag         (ret_tag),
+    .ret_beat        (ret_beat),
+    .ret_last        (ret_last),
+    .ret_data        (ret_data),
+    .line_out_valid  (line_out_valid),
+    .line_out_write  (line_out_write),
+    .line_out_id     (line_out_id),
+    .line_out_addr   (line_out_addr),
+    .line_out_data   (line_out_data),
+    .line_out_credit (line_out_credit),
+    .line_in_valid   (line_in_valid),
+    .line_in_id      (line_in_id),
+    .line_in_data    (line_in_data),
+    .line_in_credit  (line_in_credit),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (21'd0),
+    .scan_out        (scan_out)
+  );
+
+  // STIMULUS
+  string test;
+  logic [1023:0] stimulus [STIMULUS_DEPTH];
+
+  function automatic int kind_of(int index);
+    return int'(stimulus[index][7:0]);
+  endfunction
+
+  function automatic int size_of(int index);
+    return int'(stimulus[index][9:8]);
+  endfunction
+
+  function automatic int beats_of(int index);
+    return 1 << size_of(index);
+  endfunction
+
+  function automatic logic [31:0] argument(int index, int position);
+    return stimulus[index][160 + 32 * position +: 32];
+  endfunction
+
+  function automatic logic [11:0] offset_of(int index, int lane);
+    return stimulus[index][384 + 12 * lane +: 12];
+  endfunction
+
+  function automatic logic [32:0] line_of(int index, int lane, int k);
+    return stimulus[index][128:96] + 33'(offset_of(index, lane)) + 33'(k);
+  endfunction
+
+  // Bit position of dword k of a lane's element in its beat.
+  function automatic int slot_bit(int size, int lane, int k, output int beat);
+    int elements = 1 << size;
+    int per_quarter = 8 / elements;
+    beat = (lane % 8) / per_quarter;
+    return 256 * (lane / 8) + 32 * elements * ((lane % 8) % per_quarter) + 32 * k;
+  endfunction
+
+  function automatic logic [1023:0] random_word();
+    logic [1023:0] word;
+    for (int i = 0; i < 32; i++)
+      word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  // RUN STATE
+  longint cycle = 0;
+  longint last_progress = 0;
+  bit     finished = 1'b0;
+  int     item = 0;
+  int     loads_issued = 0;
+  int     stores_issued = 0;
+  int     beats_checked = 0;
+  int     evicts_checked = 0;
+
+  task automatic fail(string message);
+    if (finished)
+      return;
+    $display("BENCH FAIL %s: cycle %0d, item %0d: %s", test, cycle, item, message);
+    finished = 1'b1;
+    $fatal(1, "stopped at the first failure");
+  endtask
+
+  // MEMORY IMAGE AND STORE HISTORY
+  // The L1 starts from a hash of line and dword. The history keeps, for every dword that a store
+  // wrote since the last core reset or invalidate, its L1 value followed by every stored value.
+  logic [1023:0] l1_memory [logic [32:0]];
+  logic [31:0]   history [logic [37:0]][$];
+  int            evict_floor [logic [37:0]];
+
+  function automatic logic [31:0] initial_word(logic [32:0] line, int dword);
+    logic [63:0] z;
+    z = {26'd0, line, 5'(dword)} + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[31:0];
+  endfunction
+
+  function automatic logic [31:0] l1_word(logic [32:0] line, int dword);
+    if (l1_memory.exists(line))
+      return l1_memory[line][32 * dword +: 32];
+    return initial_word(line, dword);
+  endfunction
+
+  function automatic logic [1023:0] l1_line(logic [32:0] line);
+    logic [1023:0] words;
+    for (int d = 0; d < 32; d++)
+      words[32 * d +: 32] = l1_word(line, d);
+    return words;
+  endfunction
+
+  function automatic logic [31:0] latest_word(logic [32:0] line, int dword);
+    logic [37:0] key = {line, 5'(dword)};
+    if (history.exists(key))
+      return history[key][$];
+    return l1_word(line, dword);
+  endfunction
+
+  task automatic record_store(int index);
+    int beat;
+    int position;
+    logic [37:0] key;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (!stimulus[index][64 + lane])
+        continue;
+      for (int k = 0; k < beats_of(index); k++) begin
+        position = slot_bit(size_of(index), lane, k, beat);
+        key = {line_of(index, lane, k), 5'(lane)};
+        if (!history.exists(key)) begin
+          history[key].push_back(l1_word(line_of(index, lane, k), lane));
+          evict_floor[key] = 0;
+        end
+        history[key].push_back(stimulus[index + 1 + beat][position +: 32]);
+      end
+    end
+  endtask
+
+  // The reference model's expected beats must agree with the store history before they are used.
+  task automatic check_expected(int index);
+    logic [1023:0] expected [4];
+    int beat;
+    int position;
+    for (int b = 0; b < 4; b++)
+      expected[b] = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (!stimulus[index][64 + lane])
+        continue;
+      for (int k = 0; k < beats_of(index); k++) begin
+        position = slot_bit(size_of(index), lane, k, beat);
+        expected[beat][position +: 32] = latest_word(line_of(index, lane, k), lane);
+      end
+    end
+    for (int b = 0; b < beats_of(index); b++)
+      if (expected[b] !== stimulus[index + 1 + b])
+        fail($sformatf("reference model and store history disagree on beat %0d of this load", b));
+  endtask
+
+  task automatic check_evict(logic [32:0] line, logic [1023:0] data);
+    logic [37:0] key;
+    logic [31:0] value;
+    int found;
+    for (int d = 0; d < 32; d++) begin
+      key = {line, 5'(d)};
+      value = data[32 * d +: 32];
+      if (history.exists(key)) begin
+        found = -1;
+        for (int i = history[key].size() - 1; i >= evict_floor[key]; i--)
+          if (history[key][i] == value) begin
+            found = i;
+            break;
+          end
+        if (found < 0)
+          fail($sformatf("evict of line %09h: dword %0d is %08h, which is no version since the last one evicted (latest %08h)",
+                         line, d, value, history[key][$]));
+        evict_floor[key] = found;
+      end
+      else if (value != l1_word(line, d))
+        fail($sformatf("evict of line %09h: dword %0d is %08h, expected %08h, as no store wrote it",
+                       line, d, value, l1_word(line, d)));
+    end
+    l1_memory[line] = data;
+    evicts_checked++;
+  endtask
+
+  task automatic check_flushed();
+    logic [32:0] line;
+    int dword;
+    foreach (history[key]) begin
+      line = key[37:5];
+      dword = int'(key[4:0]);
+      if (l1_word(line, dword) != history[key][$])
+        fail($sformatf("after the flush the L1 holds %08h in line %09h dword %0d, the last store wrote %08h",
+                       l1_word(line, dword), line, dword, history[key][$]));
+      history[key] = '{history[key][$]};
+      evict_floor[key] = 0;
+    end
+  endtask
+
+  // PINNED LINES
+  // Lines brought in one way at a time stay in the cache under tree pseudo-LRU while no other
+  // line uses their sets, so a fill request for one of them means the cache lost it.
+  logic [26:0] pin_tag = '0;
+  int          pin_tags = 0;
+  int          pin_set = 0;
+  int          pin_sets = 0;
+
+  function automatic bit pinned(logic [32:0] line);
+    return line[32:6] - pin_tag < 27'(pin_tags) && int'(line[5:0]) - pin_set < pin_sets && int'(line[5:0]) >= pin_set;
+  endfunction
+
+  // L1 MODEL
+  typedef struct packed {
+    logic          write;
+    logic [2:0]    id;
+    logic [32:0]   line;
+    longint        ready;
+  } message_t;
+
+  typedef struct packed {
+    logic [2:0]    id;
+    logic [1023:0] data;
+    logic          scheduled;             // the request has left the L1's buffer
+    longint        ready;
+  } fill_t;
+
+  message_t    l1_queue [$];
+  fill_t       fills [$];
+  int          l1_held = 0;                  // messages whose line-out credit has not been returned
+  int          credits_to_return = 0;
+  int          l1_credits = STAGE_DEPTH;     // line-in credits held by the L1
+  bit          fill_open [8];
+  logic [32:0] fill_line [8];
+  int          fill_min = 2;
+  int          fill_max = 10;
+  int          service_min = 1;
+  int          service_max = 4;
+  bit          fill_hold = 1'b0;
+  bit          bogus_pending = 1'b0;
+  logic [2:0]  bogus_id;
+  int          evicts_seen = 0;
+  int          fill_requests_seen = 0;
+
+  function automatic bit l1_idle();
+    bit open = 1'b0;
+    for (int i = 0; i < 8; i++)
+      open |= fill_open[i];
+    return l1_queue.size() == 0 && fills.size() == 0 && !open && credits_to_return == 0 && l1_held == 0
+           && l1_credits == STAGE_DEPTH && !bogus_pending;
+  endfunction
+
+  task automatic l1_receive();
+    longint ready;
+    if (line_out_credit)
+      l1_held--;
+    if (!line_out_valid)
+      return;
+    last_progress = cycle;
+    if (l1_held >= LINE_OUT_CREDITS)
+      fail("line_out_valid with no line-out credit left");
+    l1_held++;
+    if (line_out_write) begin
+      if (line_out_id != 3'd0)
+        fail($sformatf("evict of line %09h with line_out_id %0d", line_out_addr, line_out_id));
+      for (int i = 0; i < 8; i++)
+        if (fill_open[i] && fill_line[i] == line_out_addr)
+          fail($sformatf("evict of line %09h after its fill request (id %0d)", line_out_addr, i));
+      check_evict(line_out_addr, line_out_data);
+      evicts_seen++;
+    end
+    else begin
+      if (line_out_data != '0)
+        fail($sformatf("fill request for line %09h with nonzero line_out_data", line_out_addr));
+      if (fill_open[line_out_id])
+        fail($sformatf("fill request id %0d reused while its fill is still open", line_out_id));
+      for (int i = 0; i < 8; i++)
+        if (fill_open[i] && fill_line[i] == line_out_addr)
+          fail($sformatf("second fill request for line %09h while id %0d is open", line_out_addr, i));
+      if (pin_tags != 0 && pinned(line_out_addr))
+        fail($sformatf("fill request for line %09h, which was brought in earlier and must have stayed", line_out_addr));
+      fill_open[line_out_id] = 1'b1;
+      fill_line[line_out_id] = line_out_addr;
+      fill_requests_seen++;
+      fills.push_back('{id: line_out_id, data: l1_line(line_out_addr), scheduled: 1'b0, ready: 0});
+    end
+    ready = cycle + longint'($urandom_range(service_max, service_min));
+    if (l1_queue.size() != 0 && l1_queue[$].ready > ready)
+      ready = l1_queue[$].ready;
+    l1_queue.push_back('{write: line_out_write, id: line_out_id, line: line_out_addr, ready: ready});
+  endtask
+
+  task automatic l1_service();
+    message_t message;
+    if (l1_queue.size() != 0 && l1_queue[0].ready <= cycle) begin
+      message = l1_queue.pop_front();
+      if (!message.write)
+        for (int i = 0; i < fills.size(); i++)
+          if (fills[i].id == message.id && !fills[i].scheduled) begin
+            fills[i].scheduled = 1'b1;
+            fills[i].ready = cycle + longint'($urandom_range(fill_max, fill_min));
+          end
+      credits_to_return++;
+    end
+    line_out_credit <= credits_to_return != 0;
+    if (credits_to_return != 0)
+      credits_to_return--;
+  endtask
+
+  task automatic l1_send();
+    int ready [$];
+    int pick;
+    line_in_valid <= 1'b0;
+    line_in_id <= 3'($urandom);
+    line_in_data <= random_word();
+    if (line_in_credit) begin
+      l1_credits++;
+      if (l1_credits > STAGE_DEPTH)
+        fail($sformatf("line_in_credit raises the L1's line-in credits to %0d", l1_credits));
+    end
+    if (l1_credits == 0)
+      return;
+    if (bogus_pending) begin
+      if (fill_open[bogus_id])
+        fail("bench: the id for the unrequested fill is open");
+      line_in_valid <= 1'b1;
+      line_in_id <= bogus_id;
+      l1_credits--;
+      bogus_pending = 1'b0;
+      return;
+    end
+    if (fill_hold)
+      return;
+    for (int i = 0; i < fills.size(); i++)
+      if (fills[i].scheduled && fills[i].ready <= cycle)
+        ready.push_back(i);
+    if (ready.size() == 0)
+      return;
+    pick = ready[$urandom_range(ready.size() - 1)];
+    line_in_valid <= 1'b1;
+    line_in_id <= fills[pick].id;
+    line_in_data <= fills[pick].data;
+    fill_open[fills[pick].id] = 1'b0;
+    fills.delete(pick);
+    l1_credits--;
+    last_progress = cycle;
+  endtask
+
+  // LOAD TABLE AND RETURN CHECKER
+  bit     tag_busy [64];
+  int     tag_item [64];
+  int     tag_load [64];
+  int     tag_next [64];
+  longint tag_accept [64];
+  bit     tag_timed [64];
+  bit     tag_started [64];
+  bit     tag_alone [64];               // no other load was in flight when it was accepted
+  longint tag_first_beat [64];          // edge at which beat 0 was first offered
+  int     loads_outstanding = 0;
+  int     current_tag = -1;
+  bit     beat_followed = 1'b0;         // a non-last beat was taken at the previous edge
+  bit     return_held = 1'b0;           // ret_valid was high and ret_ready low at the previous edge
+  logic [5:0]    held_tag;
+  logic [1:0]    held_beat;
+  logic          held_last;
+  logic [1023:0] held_data;
+  int     ret_percent = 100;
+  longint ready_low_cycle = -1;
+  int     latency_count = 0;
+  int     latency_max = 0;
+
+  function automatic string lane_difference(int index, int beat, logic [1023:0] got);
+    int elements = beats_of(index);
+    int per_quarter = 8 / elements;
+    logic [1023:0] expected = stimulus[index + 1 + beat];
+    for (int position = 0; position < 32; position++)
+      if (got[32 * position +: 32] != expected[32 * position +: 32])
+        return $sformatf("lane %0d dword %0d is %08h, expected %08h",
+                         8 * (position / 8) + per_quarter * beat + (position % 8) / elements,
+                         (position % 8) % elements, got[32 * position +: 32], expected[32 * position +: 32]);
+    return "";
+  endfunction
+
+  task automatic check_return();
+    int tag;
+    int latency;
+    if (return_held) begin
+      if (!ret_valid || ret_tag != held_tag || ret_beat != held_beat || ret_last != held_last || ret_data != held_data)
+        fail("return outputs changed while ret_valid was high and ret_ready low");
+    end
+    if (beat_followed && ret_ready && !ret_valid && ready_low_cycle < tag_first_beat[current_tag])
+      fail($sformatf("gap in the beats of tag %0d while ret_ready stayed high", current_tag));
+    beat_followed = 1'b0;
+    return_held = ret_valid && !ret_ready;
+    held_tag = ret_tag;
+    held_beat = ret_beat;
+    held_last = ret_last;
+    held_data = ret_data;
+    if (!ret_valid)
+      return;
+    tag = int'(ret_tag);
+    if (!tag_busy[tag])
+      fail($sformatf("return beat %0d with tag %0d, which has no load in flight", ret_beat, tag));
+    if (current_tag >= 0 && tag != current_tag)
+      fail($sformatf("beat of tag %0d between the beats of tag %0d", tag, current_tag));
+    if (int'(ret_beat) != tag_next[tag])
+      fail($sformatf("tag %0d returned beat %0d, expected beat %0d", tag, ret_beat, tag_next[tag]));
+    if (ret_last != (int'(ret_beat) == beats_of(tag_item[tag]) - 1))
+      fail($sformatf("tag %0d beat %0d has ret_last %0d", tag, ret_beat, ret_last));
+    if (ret_beat == 2'd0 && !tag_started[tag]) begin
+      tag_started[tag] = 1'b1;
+      tag_first_beat[tag] = cycle;
+      latency = int'(cycle - 1 - tag_accept[tag]);
+      // Beats that waited for ret_ready may still be queued ahead of a hit, so a hit is timed only
+      // when ret_ready stayed high from its acceptance and the port had time to drain before.
+      if (tag_timed[tag] && ready_low_cycle < tag_accept[tag]
+          && (tag_alone[tag] || ready_low_cycle + DRAIN_CYCLES < tag_accept[tag])) begin
+        if (latency > HIT_LATENCY_LIMIT)
+          fail($sformatf("hit latency of load %0d (tag %0d) is %0d cycles", tag_load[tag], tag, latency));
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+    end
+    if (!ret_ready)
+      return;
+    last_progress = cycle;
+    if (ret_data != stimulus[tag_item[tag] + 1 + int'(ret_beat)])
+      fail($sformatf("load %0d (item %0d, tag %0d) beat %0d: %s", tag_load[tag], tag_item[tag], tag, ret_beat,
+                     lane_difference(tag_item[tag], int'(ret_beat), ret_data)));
+    beats_checked++;
+    tag_next[tag]++;
+    if (ret_last) begin
+      tag_busy[tag] = 1'b0;
+      loads_outstanding--;
+      current_tag = -1;
+    end
+    else begin
+      current_tag = tag;
+      beat_followed = 1'b1;
+    end
+  endtask
+
+  // CORE CLOCK MONITOR
+  int     reset_edges = -2;             // the first edges come before the reset has acted
+  longint release_cycle = 0;
+  bit     tag_clear_pending = 1'b0;
+  int     quiet_cycles = 0;
+
+  // Coroutines wait for this event and read the samples below, never the ports, because a
+  // resumed coroutine may run after the flip-flops of the same edge have been updated.
+  event   clk_sampled;
+  longint edge_cycle = 0;
+  bit     sampled_accept = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    edge_cycle = cycle;
+    sampled_accept = iss_valid && iss_ready && rst_n;
+    ret_ready <= $urandom_range(99) < ret_percent;
+    if (!ret_ready)
+      ready_low_cycle = cycle;
+    if (!finished && cycle - last_progress > WATCHDOG_CYCLES)
+      fail($sformatf("no progress for %0d cycles (%0d loads in flight, %0d L1 messages, %0d fills pending, %0d line-in credits)",
+                     WATCHDOG_CYCLES, loads_outstanding, l1_queue.size(), fills.size(), l1_credits));
+    if (!finished && cycle > RUN_LIMIT_CYCLES)
+      fail("run limit reached");
+    if (!rst_n) begin
+      reset_edges++;
+      line_in_valid <= 1'b0;
+      line_out_credit <= 1'b0;
+      quiet_cycles = 0;
+      if (reset_edges >= 2 && (iss_ready || ret_valid || line_out_valid || line_in_credit))
+        fail($sformatf("iss_ready %0d ret_valid %0d line_out_valid %0d line_in_credit %0d while rst_n is asserted",
+                       iss_ready, ret_valid, line_out_valid, line_in_credit));
+    end
+    else begin
+      if (reset_edges != 0) begin
+        reset_edges = 0;
+        release_cycle = cycle;
+        tag_clear_pending = 1'b1;
+      end
+      if (tag_clear_pending) begin
+        if (iss_ready) begin
+          if (cycle - release_cycle < TAG_CLEAR_CYCLES)
+            fail($sformatf("iss_ready rose %0d cycles after the core reset, before the tag clear", cycle - release_cycle));
+          tag_clear_pending = 1'b0;
+        end
+        else if (cycle - release_cycle > TAG_CLEAR_CYCLES + TAG_CLEAR_SLACK)
+          fail($sformatf("iss_ready still low %0d cycles after the core reset", cycle - release_cycle));
+      end
+      check_return();
+      l1_receive();
+      l1_service();
+      l1_send();
+      if (loads_outstanding == 0 && l1_idle() && !ret_valid && !line_out_valid && !line_in_credit)
+        quiet_cycles++;
+      else
+        quiet_cycles = 0;
+    end
+    -> clk_sampled;
+  end
+
+  task automatic drop_core_state();
+    for (int t = 0; t < 64; t++)
+      tag_busy[t] = 1'b0;
+    for (int i = 0; i < 8; i++)
+      fill_open[i] = 1'b0;
+    loads_outstanding = 0;
+    current_tag = -1;
+    beat_followed = 1'b0;
+    return_held = 1'b0;
+    l1_queue.delete();
+    fills.delete();
+    l1_held = 0;
+    credits_to_return = 0;
+    l1_credits = STAGE_DEPTH;
+    bogus_pending = 1'b0;
+    evicts_seen = 0;
+    fill_requests_seen = 0;
+    history.delete();
+    evict_floor.delete();
+    pin_tags = 0;
+  endtask
+
+  // APB MASTER
+  int preset_edges = -2;
+  longint pclk_edge = 0;
+  longint release_edge = 0;                 // first pclk edge that samples presetn high
+  bit apb_busy = 1'b0;
+  bit apb_scenario_done = 1'b1;
+  logic [31:0] hits_saved;
+
+  event        pclk_sampled;
+  bit          sampled_pready;
+  bit          sampled_pslverr;
+  logic [31:0] sampled_prdata;
+
+  always @(posedge pclk) begin
+    pclk_edge++;
+    if (!presetn) begin
+      preset_edges++;
+      if (preset_edges >= 2 && apb_pready)
+        fail("apb_pready high while presetn is asserted");
+    end
+    else begin
+      if (preset_edges != 0)
+        release_edge = pclk_edge;
+      preset_edges = 0;
+    end
+    sampled_pready = apb_pready;
+    sampled_pslverr = apb_pslverr;
+    sampled_prdata = apb_prdata;
+    -> pclk_sampled;
+  end
+
+  task automatic apb_idle();
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom);
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
+  endtask
+
+  // APB-domain registers answer with no wait state. The one exception is an access whose setup
+  // phase ends at the first or second pclk edge after presetn rises, while the synchronizer still
+  // holds the port in reset, and it may take up to two.
+  function automatic bit apb_domain(logic [11:0] address);
+    return address[11:2] <= 10'd1;
+  endfunction
+
+  // With at_once the setup phase starts in the current pclk cycle, so the caller must have just
+  // seen pclk_sampled.
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, input bit at_once = 1'b0);
+    int waited = 0;
+    int allowed;
+    longint setup_edge;
+    while (apb_busy)
+      @(pclk_sampled);
+    apb_busy = 1'b1;
+    if (!at_once)
+      @(pclk_sampled);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(pclk_sampled);
+    setup_edge = pclk_edge;
+    apb_penable <= 1'b1;
+    forever begin
+      @(pclk_sampled);
+      if (sampled_pready)
+        break;
+      waited++;
+      if (waited > APB_TIMEOUT)
+        fail($sformatf("APB access to %03h gets no apb_pready", address));
+    end
+    allowed = setup_edge >= release_edge && setup_edge - release_edge <= 1 ? 2 : 0;
+    if (apb_domain(address) && waited > allowed)
+      fail($sformatf("APB access to %03h takes %0d wait states, its setup phase ending at pclk edge %0d after the APB reset",
+                     address, waited, setup_edge - release_edge + 1));
+    rdata = sampled_prdata;
+    error = sampled_pslverr;
+    apb_idle();
+    apb_busy = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  task automatic apb_check(bit write, logic [11:0] address, logic [31:0] value, bit expect_error, bit check_data,
+                           bit at_once = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    apb_transfer(write, address, value, rdata, error, at_once);
+    if (error != expect_error)
+      fail($sformatf("APB %s of %03h ends with apb_pslverr %0d", write ? "write" : "read", address, error));
+    if (!write && check_data && rdata != value)
+      fail($sformatf("APB read of %03h returns %08h, expected %08h", address, rdata, value));
+  endtask
+
+  task automatic apb_read_item(int index);
+    logic [11:0] address = 12'(argument(index, 0));
+    logic [31:0] expected = argument(index, 1);
+    logic [31:0] rdata;
+    bit error;
+    apb_transfer(1'b0, address, '0, rdata, error);
+    if (error != argument(index, 2)[0])
+      fail($sformatf("APB read of %03h ends with apb_pslverr %0d", address, error));
+    case (int'(argument(index, 3)))
+      EVICT_COUNT: expected = 32'(evicts_seen);
+      FILL_COUNT: expected = 32'(fill_requests_seen);
+      HITS_DELTA: expected = hits_saved + expected;
+      HITS_SAVE: begin
+        hits_saved = rdata;
+        return;
+      end
+      default: ;
+    endcase
+    if ((rdata & argument(index, 4)) != (expected & argument(index, 4)))
+      fail($sformatf("APB read of %03h returns %08h, expected %08h under mask %08h", address, rdata, expected,
+                     argument(index, 4)));
+  endtask
+
+  task automatic apb_reset_scenario(int lead, int hold, logic [31:0] value, logic [31:0] error_value,
+                                    logic [11:0] first, int first_edge);
+    apb_scenario_done = 1'b0;
+    apb_busy = 1'b1;
+    repeat (lead) @(pclk_sampled);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= HITS;
+    @(pclk_sampled);
+    apb_penable <= 1'b1;
+    @(pclk_sampled);
+    #3.1;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (hold) @(pclk_sampled);
+    #4.3;
+    presetn = 1'b1;
+    apb_busy = 1'b0;
+
+    // The first access has its setup phase in the pclk cycle of the release (first_edge 1) or in
+    // the next one. A core-domain access may find the handshake still busy with the access that
+    // the reset cut short.
+    case (first)
+      ERROR: apb_check(1'b0, ERROR, error_value, 1'b0, 1'b1, first_edge == 1);
+      SCRATCH: apb_check(1'b0, SCRATCH, 32'd0, 1'b0, 1'b1, first_edge == 1);
+      default: apb_check(1'b0, 12'h000, ID_VALUE, 1'b0, 1'b1, first_edge == 1);
+    endcase
+
+    // then answered normally
+    if (first != ERROR)
+      apb_check(1'b0, ERROR, error_value, 1'b0, 1'b1);
+    apb_check(1'b0, SCRATCH, 32'd0, 1'b0, 1'b1);
+    apb_check(1'b1, SCRATCH, value, 1'b0, 1'b0);
+    apb_check(1'b0, SCRATCH, value, 1'b0, 1'b1);
+    apb_check(1'b0, 12'h000, ID_VALUE, 1'b0, 1'b1);
+    apb_scenario_done = 1'b1;
+  endtask
+
+  // ISSUE DRIVER
+  int     next_tag = 0;
+  bit     window_open = 1'b0;
+  bit     window_closing = 1'b0;
+  bit     window_done = 1'b0;
+  longint window_start = -1;
+  int     window_operations = 0;
+  int     line_rate = 0;
+
+  task automatic issue_idle();
+    iss_valid <= 1'b0;
+    iss_store <= 1'($urandom);
+    iss_size <= 2'($urandom);
+    iss_tag <= 6'($urandom);
+    iss_mask <= $urandom;
+    iss_base <= {1'($urandom), $urandom};
+    iss_offset <= random_word()[383:0];
+    iss_data <= random_word();
+  endtask
+
+  task automatic drive_beat(int index, int beat, logic [5:0] tag);
+    iss_valid <= 1'b1;
+    iss_store <= kind_of(index) == STORE;
+    iss_size <= 2'(size_of(index));
+    iss_tag <= tag;
+    iss_mask <= stimulus[index][95:64];
+    iss_base <= stimulus[index][128:96];
+    iss_offset <= stimulus[index][767:384];
+    iss_data <= kind_of(index) == STORE ? stimulus[index + 1 + beat] : random_word();
+  endtask
+
+  task automatic wait_accept(output longint accepted);
+    forever begin
+      @(clk_sampled);
+      if (sampled_accept)
+        break;
+    end
+    accepted = edge_cycle;
+    last_progress = edge_cycle;
+  endtask
+
+  function automatic int free_tag();
+    for (int i = 0; i < 64; i++)
+      if (!tag_busy[(next_tag + i) % 64])
+        return (next_tag + i) % 64;
+    return -1;
+  endfunction
+
+  task automatic count_window(int index, longint accepted);
+    if (window_closing) begin
+      line_rate = int'(100 * longint'(window_operations) / (accepted - window_start));
+      window_closing = 1'b0;
+      window_done = 1'b1;
+      $display("line rate: %0d line operations in %0d cycles", window_operations, accepted - window_start);
+    end
+    if (window_open) begin
+      if (window_start < 0)
+        window_start = accepted;
+      window_operations += int'(stimulus[index][63:56]);
+    end
+  endtask
+
+  task automatic issue_request(int index);
+    int tag = 0;
+    longint accepted;
+    if (int'(stimulus[index][31:16]) != 0) begin
+      issue_idle();
+      repeat (int'(stimulus[index][31:16])) @(clk_sampled);
+    end
+    if (kind_of(index) == LOAD) begin
+      tag = free_tag();
+      while (tag < 0) begin
+        issue_idle();
+        @(clk_sampled);
+        tag = free_tag();
+      end
+      next_tag = (tag + 1) % 64;
+      drive_beat(index, 0, 6'(tag));
+      wait_accept(accepted);
+      check_expected(index);
+      tag_busy[tag] = 1'b1;
+      tag_item[tag] = index;
+      tag_load[tag] = loads_issued;
+      tag_next[tag] = 0;
+      tag_accept[tag] = accepted;
+      tag_timed[tag] = stimulus[index][12];
+      tag_started[tag] = 1'b0;
+      tag_alone[tag] = loads_outstanding == 0;
+      loads_outstanding++;
+      loads_issued++;
+      count_window(index, accepted);
+      return;
+    end
+    tag = int'($urandom_range(63));
+    for (int beat = 0; beat < beats_of(index); beat++) begin
+      if (beat != 0 && stimulus[index][32 + 8 * (beat - 1) +: 8] != 0) begin
+        issue_idle();
+        repeat (int'(stimulus[index][32 + 8 * (beat - 1) +: 8])) @(clk_sampled);
+      end
+      drive_beat(index, beat, 6'(tag));
+      wait_accept(accepted);
+      if (beat == 0) begin
+        record_store(index);
+        count_window(index, accepted);
+      end
+    end
+    stores_issued++;
+  endtask
+
+  task automatic barrier(int quiet, bit own_port = 1'b1);
+    longint start = edge_cycle;
+    if (own_port)
+      issue_idle();
+    while (quiet_cycles < quiet) begin
+      @(clk_sampled);
+      if (edge_cycle - start > WATCHDOG_CYCLES)
+        fail($sformatf("no quiet point: %0d loads in flight, %0d L1 messages, %0d fills pending, %0d line-in credits",
+                       loads_outstanding, l1_queue.size(), fills.size(), l1_credits));
+    end
+  endtask
+
+  bit walk_running = 1'b0;
+
+  task automatic walk(logic [1:0] value, bit quiet);
+    int evicts_before = evicts_seen;
+    logic [31:0] rdata;
+    bit error;
+    int polls = 0;
+    walk_running = 1'b1;
+    if (value[1])
+      pin_tags = 0;
+    apb_check(1'b1, CONTROL, 32'(value), 1'b0, 1'b0);
+    do begin
+      apb_transfer(1'b0, CONTROL, '0, rdata, error);
+      if (error)
+        fail("CONTROL read ends with apb_pslverr during a walk");
+      polls++;
+      if (polls > POLL_LIMIT)
+        fail("the walk does not end");
+    end while (rdata[1:0] != 2'b00);
+    barrier(32, 1'b0);
+    if (quiet && value == 2'b10 && evicts_seen != evicts_before)
+      fail($sformatf("the invalidate walk wrote back %0d lines", evicts_seen - evicts_before));
+    if (value[0])
+      check_flushed();
+    if (value[1]) begin
+      history.delete();
+      evict_floor.delete();
+    end
+    walk_running = 1'b0;
+  endtask
+
+  task automatic core_reset(int wait_cycles, int hold_cycles, logic [31:0] scratch);
+    issue_idle();
+    repeat (wait_cycles) @(clk_sampled);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    drop_core_state();
+    apb_check(1'b0, STATUS, '0, 1'b1, 1'b0);
+    apb_check(1'b0, 12'h000, ID_VALUE, 1'b0, 1'b1);
+    apb_check(1'b0, SCRATCH, scratch, 1'b0, 1'b1);
+    apb_check(1'b0, HITS, '0, 1'b1, 1'b0);
+    apb_check(1'b1, CONTROL, 32'd3, 1'b1, 1'b0);
+    repeat (hold_cycles) @(clk_sampled);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    fork
+      status_after_reset();
+    join_none
+  endtask
+
+  // Right after the release the core is either still in reset for the APB port or in its tag clear.
+  task automatic status_after_reset();
+    logic [31:0] rdata;
+    bit error;
+    apb_transfer(1'b0, STATUS, '0, rdata, error);
+    if (!error && !rdata[1])
+      fail($sformatf("STATUS reads %08h right after the core reset, without the tag clear bit", rdata));
+  endtask
+
+  task automatic finish_run(int index);
+    barrier(32);
+    if (argument(index, 0) != 0 && latency_count == 0)
+      fail("no hit latency was measured");
+    if (argument(index, 1) != 0 && !window_done)
+      fail("the line-rate window was not closed");
+    $display("checked in %0d cycles: %0d loads, %0d stores, %0d return beats, %0d evicts, %0d fill requests",
+             edge_cycle, loads_issued, stores_issued, beats_checked, evicts_checked, fill_requests_seen);
+    if (latency_count != 0) begin
+      $display("hit latency: %0d hits timed", latency_count);
+      $display("FIGURE hit_latency_cycles %0d", latency_max);
+    end
+    if (window_done) begin
+      $display("FIGURE line_rate_pct %0d", line_rate);
+      if (line_rate < LINE_RATE_MIN)
+        fail($sformatf("line rate of %0d percent on all-hit traffic", line_rate));
+    end
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic run_control(int index);
+    issue_idle();
+    case (kind_of(index))
+      WAIT: repeat (int'(argument(index, 0))) @(clk_sampled);
+      BARRIER: barrier(int'(argument(index, 0)));
+      L1_MODE: begin
+        fill_min = int'(argument(index, 0));
+        fill_max = int'(argument(index, 1));
+        service_min = int'(argument(index, 2));
+        service_max = int'(argument(index, 3));
+      end
+      FILL_HOLD: fill_hold = argument(index, 0)[0];
+      RET_MODE: ret_percent = int'(argument(index, 0));
+      PIN: begin
+        pin_tag = argument(index, 0)[26:0];
+        pin_tags = int'(argument(index, 1));
+        pin_set = int'(argument(index, 2));
+        pin_sets = int'(argument(index, 3));
+      end
+      WINDOW_START: window_open = 1'b1;
+      WINDOW_END: begin
+        window_open = 1'b0;
+        window_closing = 1'b1;
+      end
+      APB_WRITE: apb_check(1'b1, 12'(argument(index, 0)), argument(index, 1), argument(index, 2)[0], 1'b0);
+      APB_READ: apb_read_item(index);
+      // A flush leaves every value as it was, so the loads that follow may be offered while it runs.
+      WALK: if (argument(index, 1)[1])
+        fork
+          walk(argument(index, 0)[1:0], 1'b0);
+        join_none
+      else
+        walk(argument(index, 0)[1:0], argument(index, 1)[0]);
+      BOGUS_FILL: begin
+        bogus_id = argument(index, 0)[2:0];
+        bogus_pending = 1'b1;
+        while (bogus_pending)
+          @(clk_sampled);
+      end
+      CORE_RESET: core_reset(int'(argument(index, 0)), int'(argument(index, 1)), argument(index, 2));
+      APB_RESET: fork
+        apb_reset_scenario(int'(argument(index, 0)), int'(argument(index, 1)), argument(index, 2), argument(index, 3),
+                           12'(argument(index, 4)), int'(argument(index, 5)));
+      join_none
+      APB_WAIT: wait (apb_scenario_done);
+      END: finish_run(index);
+      default: fail($sformatf("unknown item kind %0d", kind_of(index)));
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    iss_valid = 1'b0;
+    ret_ready = 1'b1;
+    line_in_valid = 1'b0;
+    line_in_id = '0;
+    line_in_data = '0;
+    line_out_credit = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    issue_idle();
+    drop_core_state();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $readmemh({"tests/cases/", test, ".hex"}, stimulus);
+    if (kind_of(0) == 0)
+      fail($sformatf("no stimulus in tests/cases/%s.hex", test));
+    #(period_ns * 10.3);
+    rst_n = 1'b1;
+    #(period_ns * 7.6);
+    presetn = 1'b1;
+    while (!finished) begin
+      if (kind_of(item) != LOAD && walk_running) begin
+        issue_idle();
+        wait (!walk_running);
+      end
+      if (kind_of(item) == LOAD || kind_of(item) == STORE)
+        issue_request(item);
+      else
+        run_control(item);
+      if (kind_of(item) == LOAD || kind_of(item) == STORE)
+        item += 1 + beats_of(item);
+      else
+        item += 1;
+      if (item >= STIMULUS_DEPTH)
+        fail("stimulus ends without an end item");
+    end
+  end
+
+endmodule
