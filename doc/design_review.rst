@@ -62,7 +62,7 @@ it. R1 to R11 come from the first review and S1 to S5 from the second.
        passed at reset. The L1 is reset by the same ``rst_n`` and drops the
        responses to earlier requests. A fill with no open request is dropped,
        credited and flagged.
-     - ``+test=core_reset``, ``model/line_port.m``
+     - ``+test=core_reset``, ``+test=apb``, ``model/line_port.m``
    * - R6
      - A 128-bit hit accepted right behind a 128-bit store, or behind misses
        whose tag writes and replays take the tag port, returns beat 0 after 15
@@ -125,7 +125,7 @@ it. R1 to R11 come from the first review and S1 to S5 from the second.
      - serious
      - The store parks in the replay queue behind the load and keeps its store
        set.
-     - ``+test=store_gap``, ``model/tag_pipeline.m``
+     - ``+test=store_gap``, ``+test=latency``, ``model/tag_pipeline.m``
    * - S2
      - A divergent load with lanes 0 and 1 in different lines writes the pair's
        transpose word twice, and the second write overwrites the neighbouring
@@ -133,7 +133,7 @@ it. R1 to R11 come from the first review and S1 to S5 from the second.
      - serious
      - The 64x64 register-file macro has a bit write mask, and each load
        operation writes only its own lanes' dwords.
-     - ``+test=divergent``
+     - ``+test=divergent``, ``+test=masks``
    * - S3
      - A gap between a store's beats lets one of its operations reach D before
        the beat that fills its plane, and a stale plane is written.

@@ -166,7 +166,15 @@ Operations that cannot complete yet are parked in the replay queue:
   (``MERGE``), unless a load to that line is waiting. It then parks in the
   replay queue behind that load and keeps its store set. Holding it at C would
   block the ``STAGE`` hole that the fill needs, and the pipeline would deadlock.
-- Any operation to a line in the replay queue parks behind it.
+- Any operation to a line in the replay queue parks behind it. A replayed
+  operation keeps its queue entry until it has passed T1, so an operation
+  that meets it on the way to T1 still parks behind it.
+- A load that allocates parks at once and replays when its fill has been
+  written. An operation that parks again keeps its place in the queue.
+
+A store that hits sets the line's dirty bit at T1, in the same cycle as the
+pseudo-LRU update, so that a miss right behind it sees the line dirty when it
+picks a victim.
 
 Replays re-enter C in order. A way just filled is not chosen as a victim until
 its waiting operations have replayed. Hits to other lines go on while misses are
