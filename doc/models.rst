@@ -239,10 +239,10 @@ switch                         model     error reported                         
                                          before its beat"
 ``SET_FREED_ON_PARK``          pipeline  assertion "store set reused before its  163,101   24    ``store_gap``
                                          store wrote"
-``DIRTY_AT_D``                 pipeline  invariant "L1 holds the last value of   4,519,727 31    none (see Open)
+``DIRTY_AT_D``                 pipeline  invariant "L1 holds the last value of   4,519,727 31    ``dirty``      
                                          every line the block does not own"
                                          failed
-``REPLAY_MATCH_QUEUE_ONLY``    pipeline  assertion "load returns a value other   336,129   19    none (see Open)
+``REPLAY_MATCH_QUEUE_ONLY``    pipeline  assertion "load returns a value other   336,129   19    ``store_gap``  
                                          than the last store before it"
 ============================== ========= ======================================= ========= ===== ===============
 
@@ -291,42 +291,32 @@ hits at T1, and a load miss on line B reaches T1 in the next cycle and takes
 A's way as its victim. The way still looks clean, so no evict is sent. The
 store then writes the way, the STAGE of B overwrites it, and the L1 keeps the
 old A. The model lets the miss take any free way. In the RTL, tree pseudo-LRU
-points away from a way that has just hit, so a bench case has to leave A's way
-as the only one free.
+points away from a way that has just hit, so the last part of the ``dirty`` run
+leaves A's way as the only one free. In each of 16 sets it holds three load
+misses with their fills, stores to A, sends a load miss to a fifth line 0 to 3
+cycles later, and then checks A's contents in the L1 model.
 
 ``REPLAY_MATCH_QUEUE_ONLY`` (pipeline). A load of A misses and parks, and its
 fill arrives. A store to A is accepted just behind the STAGE of the fill, and
 the load is launched from the replay queue while the store is at T1. The store
 finds the replay queue empty, hits, and writes A before the older load reads
-it, so the load returns the store's data.
+it, so the load returns the store's data. The last part of the ``store_gap``
+run fixes the L1's delays and sweeps the gap between the load miss and the
+store from 0 to 16 cycles, across the cycle in which the load replays.
 
-Open
-----
+Decisions outside the plan
+--------------------------
 
-Two counterexamples have no bench run aimed at them. The crowded traffic of
-the ``divergent`` and ``mix`` runs may meet them, but nothing shows that it
-does.
+The plan (Misses, ordering and the line port) now states that a replayed
+operation keeps its queue entry until it has passed T1, that an allocating
+load parks until its fill is written, that an operation which parks again
+keeps its place, and that a store hit sets the dirty bit at T1. These came
+from the model:
 
-- ``DIRTY_AT_D`` needs three allocations in flight in one set, a partial store
-  hit on a clean line in the fourth way, and at once a load miss to a fifth
-  line of that set, followed by a flush or a load of the stored line. Tree
-  pseudo-LRU then has to pick the stored way, because the other three are
-  masked.
-- ``REPLAY_MATCH_QUEUE_ONLY`` needs a load miss on A and a store to A that is
-  accepted just before the load's replay is launched, right after the STAGE of
-  the fill. A bench case would fix the L1's fill delay and sweep the gap
-  between the load and the store across it.
-
-Several of the decisions above are not stated in the Pessac-LSU plan (Misses,
-ordering and the line port), and one of them changes what it says:
-
-- The plan parks an operation behind a line in the replay queue. The model
-  also parks it behind a replayed operation to that line that has left the
-  queue but not yet passed T1, and ``REPLAY_MATCH_QUEUE_ONLY`` shows that the
-  plan's rule alone returns a younger store's data to a load.
-- The plan does not say when a store hit sets the dirty bit. ``DIRTY_AT_D``
-  shows that it must be set at T1, where the next miss reads it.
-- The plan does not state that one replayed operation is in flight at a time,
-  that an operation which parks again returns to the head of the queue, that
-  an allocating load parks itself until its fill is written, or that a STAGE
-  writes the tag at T0 and stops matching at T1.
+- ``REPLAY_MATCH_QUEUE_ONLY`` shows that parking only behind operations still
+  waiting in the queue returns a younger store's data to a load.
+- ``DIRTY_AT_D`` shows that the dirty bit must be set at T1, where the next
+  miss reads it.
+- The model launches one replayed operation at a time and has a STAGE write
+  the tag at T0 and stop matching at T1. The plan does not state these, and
+  the RTL has not been compared with them.

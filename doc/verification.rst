@@ -34,6 +34,10 @@ line-in credit. It starts from ``STAGE_DEPTH`` (5) line-in credits after every
 core reset. The run selects the delays, so that some runs keep the block short
 of credits for long stretches.
 
+A barrier waits for 32 quiet cycles, all of them after the barrier starts, so
+that a load accepted just before it is waited for. Quiet means no load in
+flight, no line-port message and an L1 holding all its credits.
+
 The bench also keeps, for every dword that a store wrote, the L1 value and each
 stored value in order. An evicted dword must equal one of these values, no
 older than the last one evicted for it, and a flush must leave the latest value
@@ -64,6 +68,8 @@ evict before fill                   a line is evicted while a fill request for i
 evict data                          an evicted dword matches no version since its last evict
 pinned lines                        a fill request names a line that must still be in the cache
 flush                               after a flush walk, an L1 dword differs from the last store to it
+L1 contents                         at an L1 check of a line, one of its L1 dwords differs from the
+                                    last store to it
 invalidate                          an invalidate walk on a quiet block writes anything back
 core reset                          ``iss_ready``, ``ret_valid``, ``line_out_valid`` or
                                     ``line_in_credit`` is high from the second edge of a reset,
@@ -112,7 +118,8 @@ run            contents                                                         
                replayed loads and hits finish together.
 ``dirty``      Partial and full-line stores over many lines of eight sets, with   R1
                slow fills and slow line-out credits, then loads of every line and
-               a flush.
+               a flush. Then, in 16 other sets, a store hit right in front of a
+               miss that must take the stored way (``DIRTY_AT_D`` below).
 ``divergent``  Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
                operations each, lanes 0 and 1 always in different lines, lines
                wrapping past the top of the address space, few credits. Also lane
@@ -132,6 +139,8 @@ run            contents                                                         
                before its last beat, stores behind a waiting load miss, a full
                miss table with a store that parks, a hit store and a third store,
                then full-mask stores that need no fill followed by load misses.
+               Last, a store that meets the replay of a load miss to its line
+               (``REPLAY_MATCH_QUEUE_ONLY`` below).
 ``apb``        Every register, address bits 1:0 ignored, unmapped addresses,      R5
                ``STATUS`` with three misses held and with the miss table full,
                unrequested fills and ``ERROR``, counters, flush and invalidate
@@ -191,6 +200,63 @@ S5   ``apb``, ``core_reset`` and ``apb_reset``:     liveness (the quiet point   
      fills with no open request.                    needs every credit back)     fill
 ==== ============================================== ============================ ========================
 
+Model counterexamples
+---------------------
+
+Every counterexample of the protocol models has a bench part. Six of them are
+review cases or rules of the L1, covered as listed above and in the model
+document. The other two have parts of their own, and each part was run on a
+copy of the RTL with the fix taken out.
+
+============================== ============================ ======================== =========================
+counterexample                 directed part                check that fails         copy of the RTL
+============================== ============================ ======================== =========================
+``DIRTY_AT_D``                 ``dirty``, last part         L1 contents              dirty bit of a store hit
+                                                                                     set one cycle after T1
+``REPLAY_MATCH_QUEUE_ONLY``    ``store_gap``, last part     return data of the first a replayed operation
+                                                            load                     leaves the queue match
+                                                                                     when it is launched
+============================== ============================ ======================== =========================
+
+``DIRTY_AT_D``. Each of sets 16 to 31 first gets a clean line A from a load
+miss. With the fills held back, load misses to three other lines of the set
+then take the other three ways, because tree pseudo-LRU points away from A's
+way, which was touched last. A partial store hits A, and a load miss to a
+fifth line follows it by 0 to 3 idle cycles (four sets each). Its only way
+with no allocation in flight is A's, so A must be evicted with the store's
+data. Once the fills are released and the block is quiet, an L1 check of A and
+a load of A, which is filled from the L1, must both show the store's data. A
+flush ends the run. The L1 check relies on the replacement rule of the
+interface (pseudo-LRU among the ways with no allocation in flight). Any way
+choice that broke it would fail there, not in the data checks.
+
+A trace of the tag pipeline on the RTL shows the intended order in all 16
+sets. The store hits at T1, the miss reaches T1 1 to 4 cycles later (one cycle
+for no idle cycles), takes A's way with the dirty bit set, and sends the evict.
+On the copy, ``dirty`` fails at the L1 check of the first set (the miss one
+cycle behind the store) with ``the L1 holds f7737cb5 in line 1030fb350 dword
+0, the last store wrote 56609d2e``. The other ten runs pass on that copy, so
+this part is the only one that covers the rule.
+
+``REPLAY_MATCH_QUEUE_ONLY``. After its flush, ``store_gap`` sends 17 rounds,
+each on a fresh line A in sets 32 to 48. A 32-bit load misses on A, and a
+partial 32-bit store to A is offered 0 to 16 idle cycles after the load is
+accepted. A second load of A follows 30 cycles later, because a load queued
+behind the store would hold the replay back until both had passed C. The L1
+takes one cycle for a request and two for the fill, so the fill arrives 9
+cycles after the load is accepted and the load replays 5 cycles after that.
+With 10 or 11 idle cycles, the trace shows the store accepted in the cycle
+after the ``STAGE`` hole takes C, entering C just ahead of the replay, and
+reaching T1 while the replayed load is at T0, where it parks on the load's
+queue entry. With fewer idle cycles the store parks behind the waiting load,
+and with more it follows the load through C.
+
+On the copy, ``store_gap`` fails in the round with 10 idle cycles with ``load
+142 (item 828, tag 14) beat 0: lane 0 dword 0 is da0b077b, expected 277b2c40``,
+where ``da0b077b`` is the younger store's value. ``divergent`` fails on the
+same copy, so its crowded bursts already met this case, although nothing
+showed it before.
+
 Figures
 -------
 
@@ -224,11 +290,26 @@ run through the top-level bench, so a change inside a slice counts only where it
 reaches the top ports. The survivors below are left because no check written
 from the specification can see them.
 
+The last run of ``signoff run -j 4 signoff/pessac_lsu.toml --only
+lock,design,bench,mutants`` took 372 s, of which the mutants took 370 s.
+
+================= ========== ========== ======= ===================================
+mutants           caught     share      bar     left out
+================= ========== ========== ======= ===================================
+all modules       27 of 30   90 %       85 %    1 proved equivalent, 1 set aside
+control logic     20 of 20   100 %      70 %    1 proved equivalent, 1 set aside
+================= ========== ========== ======= ===================================
+
+Its three survivors are the first three rows below. The last two rows did not
+come up in that draw.
+
 ========================================== ==========================================================
 survivor                                   why no run catches it
 ========================================== ==========================================================
-``lsu_miss``: the park condition of replay The entry keeps the flags of its previous user, so a
-queue entry 5 inverted                     parked operation may retry before its resource is free, or
+``lsu_miss``: the park condition of the    A parked entry keeps the flags of its previous user, and
+replay queue flags inverted (in one draw   an operation that does not park rewrites the flags of
+for entry 5 alone)                         whichever entry its unused queue index names. A parked
+                                           operation may then retry before its resource is free, or
                                            its filled way may be chosen again. Both only cost cycles
                                            or a second fill request for the line, which the
                                            specification allows.

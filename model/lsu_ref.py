@@ -27,6 +27,7 @@ BOGUS_FILL = 27
 CORE_RESET = 28
 APB_RESET = 29
 APB_WAIT = 30
+L1_CHECK = 31
 
 # APB read expectations
 LITERAL = 0
@@ -270,6 +271,10 @@ class Run:
         if value & INVALIDATE:
             self.model.drop()
 
+    def l1_check(self, line):
+        """At a quiet point, the L1 must hold the last stored value of every dword of the line."""
+        self.control(L1_CHECK, line, line >> 32)
+
     def core_reset(self, wait_cycles, hold_cycles):
         self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch)
         self.model.drop()
@@ -297,6 +302,12 @@ class Run:
             for pair in range(16):
                 if self.rng.random() < density:
                     mask |= 3 << 2 * pair
+        return mask
+
+    def partial_pair_mask(self):
+        mask = FULL_MASK
+        while mask == FULL_MASK:
+            mask = self.pair_mask()
         return mask
 
     def any_mask(self, density=0.5):
@@ -358,7 +369,7 @@ CONTROL_NAMES = {
     END: "end", WAIT: "wait", BARRIER: "barrier", L1_MODE: "L1 mode", FILL_HOLD: "fill hold",
     RET_MODE: "ret_ready mode", PIN: "pin", WINDOW_START: "window start", WINDOW_END: "window end",
     APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
-    CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done",
+    CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
 }
 
 
@@ -485,8 +496,38 @@ def dirty():
     for line in sorted(touched, key=lambda _: run.rng.random()):
         run.access(LOAD, line, 0, FULL_MASK)
     run.walk(FLUSH)
+    dirty_victim(run)
+    run.walk(FLUSH)
     run.end()
     return run
+
+
+def dirty_victim(run):
+    """A store hit on a clean line, then at once a load miss whose only free victim is that line."""
+    run.l1_mode(5, 20, 1, 4)
+    for index in range(16):
+        set_index = 16 + index
+        gap = index % 4
+        tags = run.rng.sample(range(1 << 27), 5)
+        stored, first, second, third, missing = [(tag << 6 | set_index) & LINE_MASK for tag in tags]
+        run.access(LOAD, stored, 0, FULL_MASK)
+        run.barrier()
+
+        # Three allocations in flight, placed by pseudo-LRU away from the stored line's way
+        run.control(FILL_HOLD, 1)
+        for line in (first, second, third):
+            run.access(LOAD, line, 0, FULL_MASK)
+        run.wait(30)
+
+        # The store hit marks its way dirty at T1, where the miss behind it picks that way.
+        mask = run.partial_pair_mask() if index < 8 else run.pair_mask(0.25)
+        run.access(STORE, stored, 0, mask)
+        run.access(LOAD, missing, 0, FULL_MASK, gap=gap)
+        run.wait(30)
+        run.control(FILL_HOLD, 0)
+        run.barrier()
+        run.l1_check(stored)
+        run.access(LOAD, stored, 0, FULL_MASK)
 
 
 def divergent():
@@ -696,8 +737,23 @@ def store_gap():
         for _ in range(PARKING_MISSES):
             run.access(LOAD, run.free_line(miss_tags, size), size, run.any_mask())
     run.walk(FLUSH)
+    store_at_replay(run)
+    run.walk(FLUSH)
     run.end()
     return run
+
+
+def store_at_replay(run):
+    """A load miss and a younger store to its line, with the store swept across the load's replay."""
+    # The L1 timing is fixed, so that the replay comes about 14 cycles after the load is accepted.
+    run.l1_mode(2, 2, 1, 1)
+    for gap in range(17):
+        line = (run.rng.randrange(1 << 27) << 6 | 32 + gap) & LINE_MASK
+        run.barrier()
+        run.access(LOAD, line, 0, FULL_MASK)
+        run.access(STORE, line, 0, run.partial_pair_mask(), gap=gap)
+        # A load queued behind the store would hold the replay back until both had passed C.
+        run.access(LOAD, line, 0, FULL_MASK, gap=30)
 
 
 def apb():
@@ -764,12 +820,6 @@ def apb():
     run.apb_read(EVICTS, source=EVICT_COUNT)
 
     # MISSES is checked against the fill requests, so no store here covers a whole line.
-    def partial_pair_mask():
-        mask = FULL_MASK
-        while mask == FULL_MASK:
-            mask = run.pair_mask()
-        return mask
-
     def traffic(count, tags):
         for _ in range(count):
             size = run.size()
@@ -780,7 +830,7 @@ def apb():
                 line = run.free_line(tags, size)
             if kind == LOAD and not run.model.known(line, size):
                 kind = STORE
-            run.access(kind, line, size, run.any_mask() if kind == LOAD else partial_pair_mask())
+            run.access(kind, line, size, run.any_mask() if kind == LOAD else run.partial_pair_mask())
 
     # flush under traffic: every dirty line reaches the L1, lines stay valid
     traffic(40, miss_tags)

@@ -35,6 +35,7 @@ module pessac_lsu_tb;
   localparam int CORE_RESET = 28;
   localparam int APB_RESET = 29;
   localparam int APB_WAIT = 30;
+  localparam int L1_CHECK = 31;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -321,6 +322,14 @@ module pessac_lsu_tb;
       history[key] = '{history[key][$]};
       evict_floor[key] = 0;
     end
+  endtask
+
+  // A line that was evicted with nothing stored since must reach the L1 with its last stored values.
+  task automatic check_l1_line(logic [32:0] line);
+    for (int d = 0; d < 32; d++)
+      if (l1_word(line, d) != latest_word(line, d))
+        fail($sformatf("the L1 holds %08h in line %09h dword %0d, the last store wrote %08h",
+                       l1_word(line, d), line, d, latest_word(line, d)));
   endtask
 
   // PINNED LINES
@@ -916,11 +925,13 @@ module pessac_lsu_tb;
     stores_issued++;
   endtask
 
+  // The quiet cycles are counted after the barrier starts, because a load accepted at the last
+  // edge is not yet in the count and a store hit never shows in it.
   task automatic barrier(int quiet, bit own_port = 1'b1);
     longint start = edge_cycle;
     if (own_port)
       issue_idle();
-    while (quiet_cycles < quiet) begin
+    while (quiet_cycles < quiet || edge_cycle - start < longint'(quiet)) begin
       @(clk_sampled);
       if (edge_cycle - start > WATCHDOG_CYCLES)
         fail($sformatf("no quiet point: %0d loads in flight, %0d L1 messages, %0d fills pending, %0d line-in credits",
@@ -1054,6 +1065,7 @@ module pessac_lsu_tb;
                            12'(argument(index, 4)), int'(argument(index, 5)));
       join_none
       APB_WAIT: wait (apb_scenario_done);
+      L1_CHECK: check_l1_line({argument(index, 1)[0], argument(index, 0)});
       END: finish_run(index);
       default: fail($sformatf("unknown item kind %0d", kind_of(index)));
     endcase
