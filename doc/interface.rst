@@ -165,8 +165,10 @@ Hit latency counts from the rising edge that accepts a load to the rising edge
 at which ``ret_valid`` first rises with beat 0, while ``ret_ready`` is high.
 The bound holds for a coalesced load (all masked lanes share one offset) whose
 E lines are all in the cache with no miss in flight for them, whatever
-requests precede it. A load whose lanes have k distinct offsets makes k*E
-line operations and may take one more cycle for each operation past E.
+requests precede it. A request whose masked lanes have k distinct offsets
+makes k*E line operations. Its groups of lanes that share an offset are found
+one at a time, which adds two cycles before the first group and one before each
+later group.
 
 A line operation is the work on one line for one dword index k. All-hit
 traffic of coalesced loads and stores whose masks cover both lanes of every
@@ -277,8 +279,9 @@ A core reset alone (``rst_n`` asserted while ``presetn`` is not):
 
 - drops every request, line operation, miss and return beat in flight, and
   every line, dirty or not;
-- sets ``iss_ready``, ``ret_valid``, ``line_out_valid`` and ``line_in_credit``
-  low while asserted;
+- sets ``iss_ready`` low at once, and ``ret_valid``, ``line_out_valid`` and
+  ``line_in_credit`` low from the first ``clk`` edge after the assertion, for
+  as long as it is asserted;
 - resets the line-out credits to ``LINE_OUT_CREDITS``, the counters and
   ``ERROR`` to zero;
 - clears every tag in a 64-cycle walk after the release, with ``iss_ready``

@@ -105,6 +105,18 @@ The hit latency follows from the table:
 - The specification's bound is 14, so the first operation of an accepted load
   may wait at C for at most two cycles. Nothing else may delay it.
 
+Coalescing at C must finish within one cycle for a coalesced request, which
+has a single group of lanes. The issue register therefore records, as each
+request is accepted, whether all its masked lanes share one offset and which
+offset that is. Each offset bit is tested for being 1 in every masked lane or 0
+in every masked lane, a flat AND per bit that fits the input budget. A
+coalesced request then leaves C with its mask as its group, and no lane search
+lies on the path into the line operation register, the request queue or
+``iss_ready``. A request with several offsets finds its groups one at a time
+over two registered steps (the leader lane's offset, then the lanes that share
+it), which costs two cycles before its first group and one before each later
+group. Such a request carries no latency bound.
+
 Flow control
 ------------
 
@@ -411,6 +423,35 @@ this is 150.12 um. The channel is then 10.152 um, within the specification's
 12 um. The pins are all vertical, so the north row needs only the row grid, and
 the first row step past the nominal 92.88 + 40 = 132.88 um is 133.11 um. The
 die is 290.088 x 225.99 um.
+
+Outlines after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at ``STAGE_DEPTH`` = 5 gave 21,169 slice cells. In a
+first outline of 145.368 x 95.04 um the placed slice reached 55.5%, and that
+width is not a whole number of 1.728 um steps. We widened the slice to
+148.608 um (86 steps of 1.728 um) and kept 95.04 um of height (44 row-grid
+steps), which gives 54.6% after placement and 1.56:1. The top follows by the
+same rules.
+
+============================ ===========================
+item                         value
+============================ ===========================
+slice outline                148.608 x 95.04 um
+``u_slice0`` NW, R0          (0, 135.27)
+``u_slice1`` NE, MY          (158.76, 135.27)
+``u_slice2`` SW, MX          (0, 0)
+``u_slice3`` SE, R180        (158.76, 0)
+channel between columns      10.152 um
+spine band                   40.23 um
+die                          307.368 x 230.31 um
+keep-out                     (87.21, 109.89) to (97.254, 120.42)
+============================ ===========================
+
+The figures in the rest of this section are the first estimates, from the
+planned outline. The spine came out of synthesis with 50,671 cells, and the
+first placement filled its band to 72%, against the 47% planned here. Both
+stand as open items in the records of the runs.
 
 Spine height
 ~~~~~~~~~~~~

@@ -12,6 +12,8 @@ module lsu_coalesce (
   input  logic [383:0] head_offset,
   input  logic [3:0]   head_load,
   input  logic [1:0]   head_store_set,
+  input  logic         head_uniform,       // every masked lane has the same offset
+  input  logic [11:0]  head_uniform_offset,
   input  logic         head_complete,      // every beat is in
   input  logic         head_last_arriving, // the last beat is accepted at this edge
   input  logic         queue_has_load,
@@ -77,53 +79,100 @@ module lsu_coalesce (
   localparam logic [2:0] KIND_FLUSH = 3'd4;
 
   // HEAD PROGRESS
-  logic        started;
-  logic [31:0] remaining;
   logic [1:0]  plane;
+  logic [1:0]  last_plane;
 
-  // LEADER SEARCH
+  assign last_plane = (head_size == 2'd0) ? 2'd0 : ((head_size == 2'd1) ? 2'd1 : 2'd3);
+
+  // UNIFORM HEAD
+  // Issue flags a request whose masked lanes share one offset. Its one group is the mask
+  // itself, so it leaves C with no search.
+  logic uniform_split;
+
+  always_comb begin
+    uniform_split = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      uniform_split = uniform_split | (head_mask[2*p] ^ head_mask[2*p+1]);
+    end
+  end
+
+  // DIVERGENT HEAD
+  // The groups of a request with several offsets are found over two cycles, the leader's
+  // offset in one and the lanes that share it in the next. Each group is registered before
+  // its operations leave, so that C and the issue flow control read flip-flops only.
+  typedef enum logic [1:0] {
+    FIND_OFFSET,
+    FIND_GROUP,
+    EMIT
+  } phase_t;
+
+  phase_t      phase;
+  logic        divergent_started;
+  logic [31:0] remaining;
   logic [31:0] lanes;
   logic [31:0] leader;
   logic [11:0] leader_offset;
   logic [31:0] group;
-  logic [31:0] rest;
-  logic        last_group;
-  logic [1:0]  last_plane;
-  logic        final_op;
-  logic        split;
-  logic [32:0] line;
+  logic        group_split;
+  logic [11:0] divergent_offset;
+  logic [31:0] divergent_group;
+  logic        divergent_last;
+  logic        divergent_split;
+  logic [31:0] next_lanes;
+  logic [31:0] next_leader;
+  logic [11:0] next_offset;
 
-  assign lanes = started ? remaining : head_mask;
+  assign lanes      = divergent_started ? remaining : head_mask;
+  assign next_lanes = lanes & ~divergent_group;
 
   always_comb begin
     leader = 32'd0;
     for (int l = 31; l >= 0; l--) begin
       if (lanes[l]) leader = 32'd1 << l;
     end
+    next_leader = 32'd0;
+    for (int l = 31; l >= 0; l--) begin
+      if (next_lanes[l]) next_leader = 32'd1 << l;
+    end
   end
 
   always_comb begin
     leader_offset = 12'd0;
+    next_offset   = 12'd0;
     for (int l = 0; l < 32; l++) begin
       leader_offset = leader_offset | (head_offset[12*l +: 12] & {12{leader[l]}});
+      next_offset   = next_offset | (head_offset[12*l +: 12] & {12{next_leader[l]}});
     end
   end
 
   always_comb begin
     for (int l = 0; l < 32; l++) begin
-      group[l] = lanes[l] && (head_offset[12*l +: 12] == leader_offset);
+      group[l] = lanes[l] && (head_offset[12*l +: 12] == divergent_offset);
     end
-    split = 1'b0;
+    group_split = 1'b0;
     for (int p = 0; p < 16; p++) begin
-      split = split | (group[2*p] ^ group[2*p+1]);
+      group_split = group_split | (group[2*p] ^ group[2*p+1]);
     end
   end
 
-  assign rest       = lanes & ~group;
-  assign last_group = (rest == 32'd0);
-  assign last_plane = (head_size == 2'd0) ? 2'd0 : ((head_size == 2'd1) ? 2'd1 : 2'd3);
-  assign final_op   = last_group && (plane == last_plane);
-  assign line       = head_base + {20'd0, {1'b0, leader_offset} + {11'd0, plane}};
+  // CURRENT GROUP
+  logic        fast;
+  logic        group_ready;
+  logic [31:0] current_group;
+  logic [11:0] current_offset;
+  logic        current_last;
+  logic        current_split;
+  logic        final_op;
+  logic [32:0] line;
+
+  assign fast           = head_uniform;
+  assign group_ready    = fast || (phase == EMIT);
+  assign current_group  = fast ? head_mask : divergent_group;
+  assign current_offset = fast ? head_uniform_offset : divergent_offset;
+  assign current_last   = fast || divergent_last;
+  assign current_split  = fast ? uniform_split : divergent_split;
+  assign final_op       = current_last && (plane == last_plane);
+  assign line           = head_base + {20'd0, {1'b0, current_offset} + {11'd0, plane}};
 
   // REPLAY QUEUE ROOM
   // Every new operation in C or T0 may still park, so C keeps one entry free for each.
@@ -145,24 +194,61 @@ module lsu_coalesce (
   logic head_take;
 
   assign rmw_pending  = c_valid && (c_kind == KIND_STORE) && c_split;
-  assign head_blocked = head_valid && head_complete && !room_new;
+  assign head_blocked = head_valid && head_complete && group_ready && !room_new;
   assign hole_allowed = !rmw_pending && (!queue_has_load || head_blocked);
   assign stage_taken  = hole_allowed && stage_valid;
   assign replay_taken = hole_allowed && !stage_valid && replay_valid;
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
   assign head_take    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
-                        && head_valid && (head_complete || head_last_arriving) && room_new;
+                        && head_valid && group_ready && (head_complete || head_last_arriving) && room_new;
   assign head_pop     = head_take && final_op;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started   <= 1'b0;
-      remaining <= 32'd0;
-      plane     <= 2'd0;
+      plane <= 2'd0;
     end else if (head_take) begin
-      started   <= !final_op;
-      remaining <= (plane == last_plane) ? rest : lanes;
-      plane     <= (plane == last_plane) ? 2'd0 : plane + 2'd1;
+      plane <= (plane == last_plane) ? 2'd0 : plane + 2'd1;
+    end
+  end
+
+  logic group_done;
+
+  assign group_done = (phase == EMIT) && head_take && (plane == last_plane);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase             <= FIND_OFFSET;
+      divergent_started <= 1'b0;
+    end else if (head_pop) begin
+      phase             <= FIND_OFFSET;
+      divergent_started <= 1'b0;
+    end else if (head_valid && !fast) begin
+      case (phase)
+        FIND_OFFSET: phase <= FIND_GROUP;
+        FIND_GROUP:  phase <= EMIT;
+        default: begin
+          if (group_done) begin
+            phase             <= FIND_GROUP;
+            divergent_started <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == FIND_OFFSET) begin
+      divergent_offset <= leader_offset;
+    end else if (group_done) begin
+      divergent_offset <= next_offset;
+    end
+    if (phase == FIND_GROUP) begin
+      divergent_group <= group;
+      divergent_last  <= ((lanes & ~group) == 32'd0);
+      divergent_split <= group_split;
+    end
+    if (group_done) begin
+      remaining <= next_lanes;
     end
   end
 
@@ -203,11 +289,11 @@ module lsu_coalesce (
       c_kind      <= head_store ? KIND_STORE : KIND_LOAD;
       c_line      <= line;
       c_plane     <= plane;
-      c_mask      <= group;
+      c_mask      <= current_group;
       c_size      <= head_size;
       c_load      <= head_load;
       c_store_set <= head_store_set;
-      c_split     <= head_store && split;
+      c_split     <= head_store && current_split;
     end
   end
 
@@ -223,9 +309,9 @@ module lsu_coalesce (
   always_comb begin
     if (!head_valid) begin
       head_slots = 4'd0;
-    end else if (!last_group) begin
+    end else if (!group_ready || !current_last) begin
       head_slots = 4'd7;
-    end else if (head_store && split) begin
+    end else if (head_store && current_split) begin
       head_slots = {planes_left, 1'b0};
     end else begin
       head_slots = {1'b0, planes_left};
@@ -234,7 +320,7 @@ module lsu_coalesce (
   end
 
   assign ahead_now       = (head_slots > 4'd7) ? 3'd7 : head_slots[2:0];
-  assign release_certain = rmw_pending || (head_valid && head_complete && room_new);
+  assign release_certain = rmw_pending || (head_valid && head_complete && group_ready && room_new);
   assign ahead_after     = ((ahead_now != 3'd0) && release_certain) ? ahead_now - 3'd1 : ahead_now;
 
 endmodule

@@ -24,6 +24,8 @@ module lsu_issue (
   output logic [383:0]  head_offset,
   output logic [3:0]    head_load,
   output logic [1:0]    head_store_set,
+  output logic          head_uniform,
+  output logic [11:0]   head_uniform_offset,
   output logic          head_complete,
   output logic          head_last_arriving,
   output logic          queue_has_load,
@@ -88,6 +90,28 @@ module lsu_issue (
   logic [383:0] entry_offset [ENTRIES];
   logic [3:0]   entry_load   [ENTRIES];
   logic [1:0]   entry_set    [ENTRIES];
+  logic         entry_uniform [ENTRIES];
+  logic [11:0]  entry_uniform_offset [ENTRIES];
+
+  // OFFSET UNIFORMITY
+  // A bit of the offset is uniform when it is 1 in every masked lane or 0 in every masked
+  // lane. A flat AND per bit keeps this short enough for the input path.
+  logic [11:0] bit_all_ones;
+  logic [11:0] bit_all_zeros;
+  logic        uniform;
+
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      bit_all_ones[b]  = 1'b1;
+      bit_all_zeros[b] = 1'b1;
+      for (int l = 0; l < 32; l++) begin
+        bit_all_ones[b]  = bit_all_ones[b] & (iss_offset[12*l + b] | !iss_mask[l]);
+        bit_all_zeros[b] = bit_all_zeros[b] & (!iss_offset[12*l + b] | !iss_mask[l]);
+      end
+    end
+  end
+
+  assign uniform = &(bit_all_ones | bit_all_zeros);
 
   // STORE IN PROGRESS
   logic         receiving;     // a store has beats still to come
@@ -200,6 +224,8 @@ module lsu_issue (
         entry_offset[e] <= iss_offset;
         entry_load[e]   <= load_free_id;
         entry_set[e]    <= free_set;
+        entry_uniform[e] <= uniform;
+        entry_uniform_offset[e] <= bit_all_ones;
       end else if (head_pop && (e + 1 < ENTRIES)) begin
         entry_store[e]  <= entry_store[e + 1];
         entry_size[e]   <= entry_size[e + 1];
@@ -208,6 +234,8 @@ module lsu_issue (
         entry_offset[e] <= entry_offset[e + 1];
         entry_load[e]   <= entry_load[e + 1];
         entry_set[e]    <= entry_set[e + 1];
+        entry_uniform[e] <= entry_uniform[e + 1];
+        entry_uniform_offset[e] <= entry_uniform_offset[e + 1];
       end
     end
   end
@@ -220,6 +248,8 @@ module lsu_issue (
   assign head_offset    = entry_offset[0];
   assign head_load      = entry_load[0];
   assign head_store_set = entry_set[0];
+  assign head_uniform   = entry_uniform[0];
+  assign head_uniform_offset = entry_uniform_offset[0];
   always_comb begin
     queue_has_load = 1'b0;
     last_valid     = entry_valid[0];

@@ -80,7 +80,7 @@ module lsu_line_port #(
     line_out_data <= send_write ? ev_held : 1024'd0;
   end
 
-  assign line_out_valid = rst_n && out_valid;
+  assign line_out_valid = out_valid;
 
   // LINE-IN REGISTER
   logic in_clock;
@@ -114,7 +114,7 @@ module lsu_line_port #(
   end
 
   // A dropped fill returns its credit like a taken one.
-  assign line_in_credit  = rst_n && credit_pending;
+  assign line_in_credit  = credit_pending;
   assign fill_valid_next = fill_in_valid && fill_accept;
   assign fill_entry_next = fill_in_id;
   assign fill_data_next  = in_data;

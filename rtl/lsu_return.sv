@@ -258,6 +258,29 @@ module lsu_return (
 
   assign pushed_beats = finishing_valid ? {4'd0, beats_finishing} : 7'd0;
 
+  // Both outcomes of the port handshake are formed from flip-flops, and ret_ready, which
+  // arrives late in the cycle, only selects between them.
+  logic [6:0] waiting_if_drop;
+  logic [6:0] waiting_if_kept;
+  logic [4:0] pointer_if_kept;
+  logic [1:0] beat_if_kept;
+
+  assign waiting_if_drop = beats_waiting + pushed_beats + {4'd0, current_in_flight};
+  assign waiting_if_kept = beats_waiting + pushed_beats - {6'd0, launch};
+
+  always_comb begin
+    pointer_if_kept = launch_pointer;
+    beat_if_kept    = launch_beat;
+    if (launch) begin
+      if (launch_beat == launch_last_beat) begin
+        pointer_if_kept = launch_pointer + 5'd1;
+        beat_if_kept    = 2'd0;
+      end else begin
+        beat_if_kept = launch_beat + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_pointer <= 5'd0;
@@ -271,17 +294,11 @@ module lsu_return (
         epoch          <= !epoch;
         launch_pointer <= flight_pointer[3];
         launch_beat    <= flight_beat[3];
-        beats_waiting  <= beats_waiting + pushed_beats + {4'd0, current_in_flight};
+        beats_waiting  <= waiting_if_drop;
       end else begin
-        beats_waiting <= beats_waiting + pushed_beats - {6'd0, launch};
-        if (launch) begin
-          if (launch_beat == launch_last_beat) begin
-            launch_pointer <= launch_pointer + 5'd1;
-            launch_beat    <= 2'd0;
-          end else begin
-            launch_beat <= launch_beat + 2'd1;
-          end
-        end
+        launch_pointer <= pointer_if_kept;
+        launch_beat    <= beat_if_kept;
+        beats_waiting  <= waiting_if_kept;
       end
     end
   end

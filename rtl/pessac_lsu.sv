@@ -95,6 +95,8 @@ module pessac_lsu (
   logic [383:0]  head_offset;
   logic [3:0]    head_load;
   logic [1:0]    head_store_set;
+  logic          head_uniform;
+  logic [11:0]   head_uniform_offset;
   logic          head_complete;
   logic          head_last_arriving;
   logic          queue_has_load;
@@ -279,6 +281,8 @@ module pessac_lsu (
     .head_offset        (head_offset),
     .head_load          (head_load),
     .head_store_set     (head_store_set),
+    .head_uniform       (head_uniform),
+    .head_uniform_offset (head_uniform_offset),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
     .queue_has_load     (queue_has_load),
@@ -330,6 +334,8 @@ module pessac_lsu (
     .head_offset        (head_offset),
     .head_load          (head_load),
     .head_store_set     (head_store_set),
+    .head_uniform       (head_uniform),
+    .head_uniform_offset (head_uniform_offset),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
     .queue_has_load     (queue_has_load),
