@@ -38,6 +38,13 @@ A barrier waits for 32 quiet cycles, all of them after the barrier starts, so
 that a load accepted just before it is waited for. Quiet means no load in
 flight, no line-port message and an L1 holding all its credits.
 
+A walk is started by a ``CONTROL`` write, and the bench then reads ``STATUS`` and
+``CONTROL`` in turn until ``CONTROL`` reads zero. A ``CONTROL`` read that still
+shows the walk proves that it ran at every point since the write, so the
+``STATUS`` read just before it must show walk busy, and no load or first store
+beat may have been accepted between the write and the start of that ``STATUS``
+read. The later beats of a store that started earlier may still be taken.
+
 The bench also keeps, for every dword that a store wrote, the L1 value and each
 stored value in order. An evicted dword must equal one of these values, no
 older than the last one evicted for it, and a flush must leave the latest value
@@ -71,6 +78,11 @@ flush                               after a flush walk, an L1 dword differs from
 L1 contents                         at an L1 check of a line, one of its L1 dwords differs from the
                                     last store to it
 invalidate                          an invalidate walk on a quiet block writes anything back
+walks                               a request is accepted during a walk, ``CONTROL`` shows a bit that
+                                    was not written or had cleared, or the flush still running after
+                                    the invalidate, ``STATUS`` lacks walk busy before a ``CONTROL``
+                                    read that shows the walk, shows the tag clear or (on a quiet
+                                    block) a miss-table entry, or is not idle after the walk
 core reset                          ``iss_ready``, ``ret_valid``, ``line_out_valid`` or
                                     ``line_in_credit`` is high from the second edge of a reset,
                                     ``iss_ready`` rises earlier than 64 or later than 80 cycles after
@@ -129,7 +141,8 @@ run            contents                                                         
                behind a full miss table, which park and fill the replay queue,
                including a load and a younger store to one line. Last, a load
                waiting for its fill and a younger store to the same line, with 0
-               to 10 operations parked ahead of the load.
+               to 10 operations parked ahead of the load, and nine more rounds
+               with 7 to 9 ahead and fills of 100 to 500 cycles.
 ``masks``      Three partial stores with split pairs, two of them missing, then   R3, S2
                loads of all three. Single-lane stores and sparse loads on hits,
                and the 32-bit load with lanes 0 and 1 one line apart.
@@ -143,9 +156,12 @@ run            contents                                                         
                (``REPLAY_MATCH_QUEUE_ONLY`` below).
 ``apb``        Every register, address bits 1:0 ignored, unmapped addresses,      R5
                ``STATUS`` with three misses held and with the miss table full,
-               unrequested fills and ``ERROR``, counters, flush and invalidate
+               unrequested fills and ``ERROR`` (writes of 0 and of every bit
+               but bit 0 keep it), counters, writes to the read-only core
+               registers and a ``CONTROL`` write of 0, flush and invalidate
                walks under traffic and both bits at once, with loads offered
-               while the flushes run.
+               while the flushes run. Last, an invalidate walk on a clean cache
+               with loads of its lines offered while it runs.
 ``core_reset`` Core reset with misses and evicts in flight, APB accesses during   R5
                the reset, the first request offered from the release, then a
                second reset with return beats in flight.
@@ -282,6 +298,72 @@ Running
 ``make sim`` builds the bench with Verilator and runs every test. One run
 takes well under a second of Verilator time on the RTL.
 
+Coverage
+--------
+
+Line and branch coverage comes from the sign-off coverage check, which runs all
+eleven runs on the RTL. A module's instances count as one, so the slice figures
+are those of the four slices together, reached through the top-level bench.
+
+=============== ======================= ======================= =======
+level           lines                   branches                bar
+=============== ======================= ======================= =======
+``pessac_lsu``  1,021 of 1,023 (99.8 %) 409 of 413 (99.0 %)     90 %
+``lsu_slice``   175 of 175 (100 %)      47 of 48 (97.9 %)       90 %
+=============== ======================= ======================= =======
+
+The figures come from ``signoff run -j 4 signoff/pessac_lsu.toml --only
+lock,design,bench,coverage`` and the same command on ``signoff/lsu_slice.toml``.
+The walk and register parts of ``apb`` reached no new point. They add checks on
+code that other runs already reached.
+
+No exclusion is used. An exclusion matches the text of a line, so it would take
+out both arms of a decision, the arm that runs included. The points below stay
+in the count and in the list of the check.
+
+=============================== =====================================================
+point not reached               reason
+=============================== =====================================================
+``cell_reset_sync``, line 22,   The bench holds ``scan_en`` and ``test_mode`` low, as
+``scan_en`` arm of the scan mux in functional use, and scan is not exercised. This is
+(both levels)                   the one point that an input can reach.
+``lsu_miss``, lines 537 and     The tag clear and the invalidate walk start only when
+568, walk step not taken        C, T1, the miss table, the replay queue and the issue
+                                queue are empty, and ``iss_ready`` stays low until
+                                they end. C then has nothing to take ahead of a walk
+                                step, so no input reaches it.
+``lsu_apb_port``, lines 91 to   A core access finds the handshake still open only after
+94, the ``QUEUED`` state        an APB reset has cut the previous access short. The
+                                handshake closes at the second ``pclk`` edge after its
+                                launch, and a port reset after the launch takes a new
+                                access at the third edge at the earliest, so at the
+                                specified clocks no input reaches it.
+=============================== =====================================================
+
+The ``QUEUED`` case was also swept with a one-off bench that is not kept. It
+launched a core-register read, cut it with an APB reset pulse 0 to 10 ns after
+the launch and 0.3 to 10.2 ns long, and set up the next core access at the
+release, 480 times. The port never entered ``QUEUED`` with ``clk`` at 1 ns, and
+did enter it with ``clk`` slowed to 12 ns.
+
+Each new check was run once on a copy of the RTL that breaks it, and failed
+there:
+
+======================== ========================================= ===================================================
+check                    copy of the RTL                           first failure
+======================== ========================================= ===================================================
+walks                    walks do not hold ``iss_ready`` low       ``apb``: a request was accepted at cycle 6098,
+                                                                   during the walk
+walks                    walks hold ``iss_ready`` low only while   ``mix``: a request was accepted at cycle 6860,
+                         they wait to start                        during the walk
+walks                    ``STATUS`` bit 0 forced low               ``apb``: STATUS reads 00000000, without walk busy,
+                                                                   before CONTROL reads 00000001
+walks                    a pending invalidate taken ahead of a     ``apb``: CONTROL shows the flush still running after
+                         pending flush                             the invalidate
+APB registers            ``ERROR`` cleared by bit 1 of the write   ``apb``: APB read of 010 returns 00000000, expected
+                         instead of bit 0                          00000061 under mask ffffffff
+======================== ========================================= ===================================================
+
 Mutants
 -------
 
@@ -291,7 +373,7 @@ reaches the top ports. The survivors below are left because no check written
 from the specification can see them.
 
 The last run of ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants`` took 372 s, of which the mutants took 370 s.
+lock,design,bench,mutants`` took 423 s, of which the mutants took 388 s.
 
 ================= ========== ========== ======= ===================================
 mutants           caught     share      bar     left out
@@ -299,6 +381,17 @@ mutants           caught     share      bar     left out
 all modules       27 of 30   90 %       85 %    1 proved equivalent, 1 set aside
 control logic     20 of 20   100 %      70 %    1 proved equivalent, 1 set aside
 ================= ========== ========== ======= ===================================
+
+One caught mutant is weak. It inverts one bit of the same-line mask of the
+replay queue (``lsu_miss``, line 314), so that an operation may replay ahead
+of an older one to its line. It shows as a wrong dword in lane 12, the first
+lane of the younger store, in a load that waits for its fill while that store
+is parked behind it. Only the last part of ``divergent`` reaches that order, and
+whether a round does depends on the L1 delays, which come from the bench's
+random stream. Every change to the bench moves that stream. After the walk
+checks were added, the first eleven rounds no longer caught it, and the nine
+added rounds do, in one round, with the seed of the sign-off runs. With bench
+seeds 2 to 6 the mutant survives, and with seed 7 it is caught.
 
 Its three survivors are the first three rows below. The last two rows did not
 come up in that draw.
@@ -330,10 +423,12 @@ Not checked
 -----------
 
 The way that a miss takes, and the time at which a miss, evict or fill request
-goes out, are free in the specification and not checked. The bench does not
-check that ``iss_ready`` is low during a walk, only that the loads offered
-meanwhile return the right data. ``STATUS`` is checked at rest and with
-misses held, not during a walk or the tag clear. The number of wait states of a
+goes out, are free in the specification and not checked. The end of a walk is
+not seen exactly, so a request accepted between the start of the last ``STATUS``
+read that precedes a busy ``CONTROL`` read and the read that shows zero is not
+checked. ``STATUS`` is checked right after a core reset only for the tag clear
+bit, and the ``apb_pslverr`` of a write to a read-only core register is not
+checked, because the specification gives none. The number of wait states of a
 core-register access is not checked, nor is hit throughput while misses are
 outstanding, because the specification gives no figure for either. ``MISSES`` is
 compared with the fill requests only on traffic without full-line stores,

@@ -167,6 +167,9 @@ class Reference:
         self.pin_tags = range(0)
         self.pin_sets = range(0)
 
+    def clean(self):
+        return all(words == [self.memory_word(line, d) for d in range(LANES)] for line, words in self.current.items())
+
     def known(self, line, size):
         lines = [(line + k) & LINE_MASK for k in range(beats_of(size))]
         return all(self.word(each, d) is not None for each in lines for d in range(LANES))
@@ -252,17 +255,19 @@ class Run:
     def ret_mode(self, percent):
         self.control(RET_MODE, percent)
 
-    def apb_write(self, address, data, error=0):
+    def apb_write(self, address, data, error=0, error_checked=True):
         if (address & ~3) == SCRATCH and not error:
             self.scratch = data
-        self.control(APB_WRITE, address, data, error)
+        self.control(APB_WRITE, address, data, error | int(not error_checked) << 1)
 
     def apb_read(self, address, expected=0, error=0, source=LITERAL, mask=0xFFFFFFFF):
         self.control(APB_READ, address, expected, error, source, mask)
 
     def walk(self, value, quiet_before=False, loads_follow=False):
-        """With loads_follow, the loads after a walk that flushes are offered while it runs."""
-        assert not loads_follow or value & FLUSH
+        """With loads_follow, the loads after the walk are offered while it runs. They may be
+        accepted before it starts, so the walk must not change what they return: it flushes, or
+        no line is dirty."""
+        assert not loads_follow or value & FLUSH or self.model.clean()
         if quiet_before:
             self.barrier()
         self.control(WALK, value, int(quiet_before) | int(loads_follow) << 1)
@@ -594,9 +599,12 @@ def divergent():
         run.access(LOAD, line, 0, FULL_MASK)
         run.access(STORE, line, 0, FULL_MASK)
         run.access(LOAD, line, 0, run.any_mask())
-    # a load waiting for its fill and a younger store to its line, at every replay queue depth
-    for depth in range(11):
-        run.l1_mode(200, 300, 1, 4)
+    # a load waiting for its fill and a younger store to its line, at every replay queue depth,
+    # then again around the middle of the queue with other fill delays
+    rounds = [(depth, 200, 300) for depth in range(11)]
+    rounds += [(depth, fill_min, fill_min + 100) for fill_min in (100, 300, 400) for depth in (7, 8, 9)]
+    for depth, fill_min, fill_max in rounds:
+        run.l1_mode(fill_min, fill_max, 1, 4)
         base = run.rng.randrange(1 << 27) << 6
         line = base + 20
         # Five partial store misses fill the miss table without parking: the load's line and the
@@ -800,6 +808,8 @@ def apb():
     run.apb_read(ERROR, 1 | 6 << 4)
     run.apb_write(ERROR, 0)
     run.apb_read(ERROR, 1 | 6 << 4)
+    run.apb_write(ERROR, 0xFFFFFFFE)
+    run.apb_read(ERROR, 1 | 6 << 4)
     run.control(BOGUS_FILL, 7)
     run.barrier()
     run.apb_read(ERROR, 1, mask=1)
@@ -818,6 +828,15 @@ def apb():
     run.apb_read(HITS, hit_operations, source=HITS_DELTA)
     run.apb_read(MISSES, source=FILL_COUNT)
     run.apb_read(EVICTS, source=EVICT_COUNT)
+    # writes to read-only core registers and a CONTROL write of zero change nothing
+    for address in (STATUS, HITS, MISSES, EVICTS):
+        run.apb_write(address, 0xFFFFFFFF, error_checked=False)
+    run.apb_write(CONTROL, 0)
+    run.apb_read(HITS, hit_operations, source=HITS_DELTA)
+    run.apb_read(MISSES, source=FILL_COUNT)
+    run.apb_read(EVICTS, source=EVICT_COUNT)
+    run.apb_read(CONTROL, 0)
+    run.apb_read(STATUS, 0)
 
     # MISSES is checked against the fill requests, so no store here covers a whole line.
     def traffic(count, tags):
@@ -856,6 +875,17 @@ def apb():
         size = run.size()
         line = (pin_tag + run.rng.randrange(4)) << 6 | run.rng.randrange(0, 32 - beats_of(size) + 1)
         run.access(LOAD, line, size, FULL_MASK)
+    # invalidate with loads offered while it runs, on lines that no store has changed since
+    run.barrier()
+    lines = []
+    for _ in range(16):
+        size = run.size()
+        line = (pin_tag + run.rng.randrange(4)) << 6 | run.rng.randrange(0, 32 - beats_of(size) + 1)
+        lines.append((line, size))
+        run.access(LOAD, line, size, FULL_MASK)
+    run.walk(INVALIDATE, loads_follow=True)
+    for line, size in lines:
+        run.access(LOAD, line, size, run.any_mask())
     run.barrier()
     run.apb_read(MISSES, source=FILL_COUNT)
     run.apb_read(EVICTS, source=EVICT_COUNT)

@@ -753,6 +753,18 @@ module pessac_lsu_tb;
       fail($sformatf("APB read of %03h returns %08h, expected %08h", address, rdata, value));
   endtask
 
+  // The specification gives no apb_pslverr for a write to a read-only core register, so such
+  // writes leave it unchecked.
+  task automatic apb_write_item(int index);
+    logic [31:0] rdata;
+    bit error;
+    if (argument(index, 2)[1]) begin
+      apb_transfer(1'b1, 12'(argument(index, 0)), argument(index, 1), rdata, error);
+      return;
+    end
+    apb_check(1'b1, 12'(argument(index, 0)), argument(index, 1), argument(index, 2)[0], 1'b0);
+  endtask
+
   task automatic apb_read_item(int index);
     logic [11:0] address = 12'(argument(index, 0));
     logic [31:0] expected = argument(index, 1);
@@ -818,6 +830,9 @@ module pessac_lsu_tb;
 
   // ISSUE DRIVER
   int     next_tag = 0;
+  bit     walk_running = 1'b0;
+  longint walk_started = RUN_LIMIT_CYCLES;   // clk edge at which the CONTROL write of a walk ended
+  longint walk_accept = -1;                  // first new request accepted after that edge
   bit     window_open = 1'b0;
   bit     window_closing = 1'b0;
   bit     window_done = 1'b0;
@@ -878,6 +893,13 @@ module pessac_lsu_tb;
     end
   endtask
 
+  // The beats of a store that has started may still be taken during a walk, so only loads and
+  // first store beats count as new requests.
+  task automatic note_request(longint accepted);
+    if (walk_running && walk_accept < 0 && accepted > walk_started)
+      walk_accept = accepted;
+  endtask
+
   task automatic issue_request(int index);
     int tag = 0;
     longint accepted;
@@ -895,6 +917,7 @@ module pessac_lsu_tb;
       next_tag = (tag + 1) % 64;
       drive_beat(index, 0, 6'(tag));
       wait_accept(accepted);
+      note_request(accepted);
       check_expected(index);
       tag_busy[tag] = 1'b1;
       tag_item[tag] = index;
@@ -918,6 +941,7 @@ module pessac_lsu_tb;
       drive_beat(index, beat, 6'(tag));
       wait_accept(accepted);
       if (beat == 0) begin
+        note_request(accepted);
         record_store(index);
         count_window(index, accepted);
       end
@@ -939,25 +963,55 @@ module pessac_lsu_tb;
     end
   endtask
 
-  bit walk_running = 1'b0;
-
+  // A CONTROL read that shows the walk running also shows that it ran at every earlier point
+  // since the write, so the STATUS read before it must show walk busy, and no new request may
+  // have been accepted before that read started.
   task automatic walk(logic [1:0] value, bit quiet);
     int evicts_before = evicts_seen;
-    logic [31:0] rdata;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [1:0] running = value;
+    longint poll_start;
     bit error;
     int polls = 0;
     walk_running = 1'b1;
+    walk_started = RUN_LIMIT_CYCLES;
+    walk_accept = -1;
     if (value[1])
       pin_tags = 0;
     apb_check(1'b1, CONTROL, 32'(value), 1'b0, 1'b0);
+    walk_started = edge_cycle;
+
+    // polls
     do begin
-      apb_transfer(1'b0, CONTROL, '0, rdata, error);
+      poll_start = edge_cycle;
+      apb_transfer(1'b0, STATUS, '0, status, error);
+      if (error)
+        fail("STATUS read ends with apb_pslverr during a walk");
+      apb_transfer(1'b0, CONTROL, '0, control, error);
       if (error)
         fail("CONTROL read ends with apb_pslverr during a walk");
+      if (control[31:2] != '0 || (control[1:0] & ~running) != 2'b00)
+        fail($sformatf("CONTROL reads %08h during a walk started with %0d, after %02b", control, value, running));
+      if (value == 2'b11 && control[1:0] == 2'b01)
+        fail("CONTROL shows the flush still running after the invalidate");
+      running = control[1:0];
+      if (status[1])
+        fail($sformatf("STATUS reads %08h during a walk, with the tag clear bit", status));
+      if (quiet && status[6:4] != 3'd0)
+        fail($sformatf("STATUS reads %08h during a walk on a quiet block", status));
+      if (running != 2'b00 && !status[0])
+        fail($sformatf("STATUS reads %08h, without walk busy, before CONTROL reads %08h", status, control));
+      if (running != 2'b00 && walk_accept >= 0 && walk_accept <= poll_start)
+        fail($sformatf("a request was accepted at cycle %0d, during the walk", walk_accept));
       polls++;
       if (polls > POLL_LIMIT)
         fail("the walk does not end");
-    end while (rdata[1:0] != 2'b00);
+    end while (running != 2'b00);
+    apb_transfer(1'b0, STATUS, '0, status, error);
+    if (error || status[1:0] != 2'b00)
+      fail($sformatf("STATUS reads %08h with apb_pslverr %0d after the walk", status, error));
+
     barrier(32, 1'b0);
     if (quiet && value == 2'b10 && evicts_seen != evicts_before)
       fail($sformatf("the invalidate walk wrote back %0d lines", evicts_seen - evicts_before));
@@ -1044,9 +1098,10 @@ module pessac_lsu_tb;
         window_open = 1'b0;
         window_closing = 1'b1;
       end
-      APB_WRITE: apb_check(1'b1, 12'(argument(index, 0)), argument(index, 1), argument(index, 2)[0], 1'b0);
+      APB_WRITE: apb_write_item(index);
       APB_READ: apb_read_item(index);
-      // A flush leaves every value as it was, so the loads that follow may be offered while it runs.
+      // A flush, or an invalidate of a clean cache, leaves every value as it was, so the loads that
+      // follow may be offered while it runs.
       WALK: if (argument(index, 1)[1])
         fork
           walk(argument(index, 0)[1:0], 1'b0);
