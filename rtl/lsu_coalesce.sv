@@ -201,7 +201,15 @@ module lsu_coalesce (
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
   assign head_take    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
                         && head_valid && group_ready && (head_complete || head_last_arriving) && room_new;
-  assign head_pop     = head_take && final_op;
+  // The operation taken with a store's last beat is never its final one, because a store of
+  // several beats has several planes, so the pop waits for no input.
+  assign head_pop     = head_take && final_op && head_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && head_take && final_op) begin
+      assert (head_complete);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -214,9 +214,11 @@ module lsu_issue (
     end
   end
 
+  // The free entry takes the issue inputs in every cycle and becomes valid only with a first
+  // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (first_beat && append_at[e]) begin
+      if (append_at[e]) begin
         entry_store[e]  <= iss_store;
         entry_size[e]   <= iss_size;
         entry_mask[e]   <= iss_mask;

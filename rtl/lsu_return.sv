@@ -92,9 +92,11 @@ module lsu_return (
     end
   end
 
+  // The first free slot takes the issue inputs in every cycle and becomes valid only when a
+  // load is accepted, which keeps the issue handshake off these registers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (load_allocate && (load_free_id == 4'(i))) begin
+      if (!load_valid[i] && (load_free_id == 4'(i))) begin
         load_tags[i]        <= load_tag;
         load_sizes[i]       <= load_size;
         load_masks[i]       <= load_mask;
