@@ -14,6 +14,7 @@ module lsu_coalesce (
   input  logic [1:0]   head_store_set,
   input  logic         head_uniform,       // every masked lane has the same offset
   input  logic [11:0]  head_uniform_offset,
+  input  logic         head_uniform_split, // the mask splits a lane pair
   input  logic         head_complete,      // every beat is in
   input  logic         head_last_arriving, // the last beat is accepted at this edge
   input  logic         queue_has_load,
@@ -87,15 +88,6 @@ module lsu_coalesce (
   // UNIFORM HEAD
   // Issue flags a request whose masked lanes share one offset. Its one group is the mask
   // itself, so it leaves C with no search.
-  logic uniform_split;
-
-  always_comb begin
-    uniform_split = 1'b0;
-    for (int p = 0; p < 16; p++) begin
-      uniform_split = uniform_split | (head_mask[2*p] ^ head_mask[2*p+1]);
-    end
-  end
-
   // DIVERGENT HEAD
   // The groups of a request with several offsets are found over two cycles, the leader's
   // offset in one and the lanes that share it in the next. Each group is registered before
@@ -170,7 +162,7 @@ module lsu_coalesce (
   assign current_group  = fast ? head_mask : divergent_group;
   assign current_offset = fast ? head_uniform_offset : divergent_offset;
   assign current_last   = fast || divergent_last;
-  assign current_split  = fast ? uniform_split : divergent_split;
+  assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
   assign line           = head_base + {20'd0, {1'b0, current_offset} + {11'd0, plane}};
 

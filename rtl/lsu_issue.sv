@@ -26,6 +26,7 @@ module lsu_issue (
   output logic [1:0]    head_store_set,
   output logic          head_uniform,
   output logic [11:0]   head_uniform_offset,
+  output logic          head_uniform_split,
   output logic          head_complete,
   output logic          head_last_arriving,
   output logic          queue_has_load,
@@ -92,6 +93,7 @@ module lsu_issue (
   logic [1:0]   entry_set    [ENTRIES];
   logic         entry_uniform [ENTRIES];
   logic [11:0]  entry_uniform_offset [ENTRIES];
+  logic         entry_split  [ENTRIES];
 
   // OFFSET UNIFORMITY
   // A bit of the offset is uniform when it is 1 in every masked lane or 0 in every masked
@@ -112,6 +114,16 @@ module lsu_issue (
   end
 
   assign uniform = &(bit_all_ones | bit_all_zeros);
+
+  // LANE PAIRS SPLIT BY THE MASK
+  logic mask_split;
+
+  always_comb begin
+    mask_split = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      mask_split = mask_split | (iss_mask[2*p] ^ iss_mask[2*p+1]);
+    end
+  end
 
   // STORE IN PROGRESS
   logic         receiving;     // a store has beats still to come
@@ -228,6 +240,7 @@ module lsu_issue (
         entry_set[e]    <= free_set;
         entry_uniform[e] <= uniform;
         entry_uniform_offset[e] <= bit_all_ones;
+        entry_split[e]  <= mask_split;
       end else if (head_pop && (e + 1 < ENTRIES)) begin
         entry_store[e]  <= entry_store[e + 1];
         entry_size[e]   <= entry_size[e + 1];
@@ -238,6 +251,7 @@ module lsu_issue (
         entry_set[e]    <= entry_set[e + 1];
         entry_uniform[e] <= entry_uniform[e + 1];
         entry_uniform_offset[e] <= entry_uniform_offset[e + 1];
+        entry_split[e]  <= entry_split[e + 1];
       end
     end
   end
@@ -252,6 +266,7 @@ module lsu_issue (
   assign head_store_set = entry_set[0];
   assign head_uniform   = entry_uniform[0];
   assign head_uniform_offset = entry_uniform_offset[0];
+  assign head_uniform_split  = entry_split[0];
   always_comb begin
     queue_has_load = 1'b0;
     last_valid     = entry_valid[0];

@@ -97,6 +97,7 @@ module pessac_lsu (
   logic [1:0]    head_store_set;
   logic          head_uniform;
   logic [11:0]   head_uniform_offset;
+  logic          head_uniform_split;
   logic          head_complete;
   logic          head_last_arriving;
   logic          queue_has_load;
@@ -283,6 +284,7 @@ module pessac_lsu (
     .head_store_set     (head_store_set),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
+    .head_uniform_split (head_uniform_split),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
     .queue_has_load     (queue_has_load),
@@ -336,6 +338,7 @@ module pessac_lsu (
     .head_store_set     (head_store_set),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
+    .head_uniform_split (head_uniform_split),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
     .queue_has_load     (queue_has_load),
