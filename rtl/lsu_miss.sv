@@ -351,10 +351,30 @@ module lsu_miss #(
     end
   end
 
+  // FREE QUEUE ENTRIES
+  // The count is registered and so one cycle old. At most one operation parks in a cycle, so
+  // the count less one never exceeds the entries that are free now. This keeps the count off
+  // the paths through C and into iss_ready.
+  logic [4:0] free_now;
+
   always_comb begin
-    queue_free = 5'd0;
+    free_now = 5'd0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (!queue_valid[i]) queue_free = queue_free + 5'd1;
+      if (!queue_valid[i]) free_now = free_now + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_free <= 5'(QUEUE_DEPTH - 1);
+    end else begin
+      queue_free <= (free_now == 5'd0) ? 5'd0 : free_now - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_free <= free_now);
     end
   end
 
