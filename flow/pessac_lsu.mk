@@ -1,0 +1,55 @@
+include flow/common/dont_use.mk
+
+NUM_CORES ?= 8
+TOP := build/pessac_lsu
+TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/pessac_lsu/base
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/pessac_lsu/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc
+TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-image top-check
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-congestion: $(TOP)/reports/4_place_congestion.rpt
+top-image: runs/pessac_lsu_place.png
+
+# SYNTHESIS
+# Only the netlist is made here, because ORFS's own database of it would already need the
+# slice's abstract. Yosys lists the slice's localparams on each black-box instance, and the
+# OpenROAD netlist reader takes no parameters, so the lists are dropped. The slice has no
+# parameter ports, so nothing is overridden.
+$(TOP)/1_synth.v: $(wildcard rtl/*.sv) flow/pessac_lsu/config.mk flow/pessac_lsu/pessac_lsu.sdc flow/common/platform.mk flow/common/dont_use.mk
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(CURDIR)/$(TOP_ORFS_RESULTS)/1_2_yosys.v
+	perl -0pe 's/lsu_slice #\((?:[^()]|\([^()]*\))*\)\s*/lsu_slice /g' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
+
+# OPENROAD STAGES
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_SLICE_VIEWS) flow/pessac_lsu/floorplan.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pessac_lsu/pdn.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/pessac_lsu/place.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/place.tcl RUN_LOG_NAME_STEM=4_place
+
+# CONGESTION
+$(TOP)/reports/4_place_congestion.rpt: $(TOP)/4_place.odb flow/pessac_lsu/congestion.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/congestion.tcl RUN_LOG_NAME_STEM=4_congestion
+
+# PICTURE
+# The placed top as drawn by the OpenROAD window, without a display.
+runs/pessac_lsu_place.png: $(TOP)/4_place.odb flow/pessac_lsu/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/pessac_lsu/image.tcl
+
+# FLOORPLAN CHECK
+top-check: $(TOP)/4_place.odb scripts/check_floorplan.py
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_LEVEL=pessac_lsu CHECK_DB=$(CURDIR)/$(TOP)/4_place.odb

@@ -1,0 +1,383 @@
+source flow/common/session.tcl
+read_corners
+read_db build/pessac_lsu/3_pdn.odb
+read_constraints flow/pessac_lsu/pessac_lsu.sdc
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROW AT THE DIE EDGE
+# The legalizer indexes rows by their coordinates. The floorplan leaves no row at y = 0, so it
+# maps the south slices one row too high and finds them on the cells of the first spine row. A
+# single site under u_slice2 supplies that coordinate and takes no cell.
+set first_row [lindex [$block getRows] 0]
+odb::dbRow_create $block edge_probe [$first_row getSite] 0 0 [$first_row getOrient] HORIZONTAL 1 \
+  [[$first_row getSite] getWidth]
+
+# SCAN FLOPS
+# Each DFFHQN becomes the SDFH of the same drive and flavour under the same name, as in the
+# slice, because swapMaster refuses a master with more pins. The two reset synchronizers keep
+# their DFFASRHQN, which reaches the chain through the mux in its wrapper.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $name -> drive flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavour}"]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 40 "$name has no scan twin"
+  }
+  set inst_name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+utl::info FLW 41 "$swapped flops replaced by scan flops"
+
+set plain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain] > 0} {
+  utl::error FLW 42 "[llength $plain] flops have no scan input, first [lindex $plain 0]"
+}
+global_connect
+
+# Synthesis bars the scan flops, and repair may size them from here on.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+# PORT REGISTER REGIONS
+# The spine registers that launch into a slice or capture from it are drawn into a band along
+# that slice's spine edge, so that the boundary paths stay short and hang from its tap. The
+# placer fences a region off from all other cells, so the band is kept to 6 um, which the port
+# cells of a slice fill to about half.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_height [expr {(6 * $dbu / $row_height) * $row_height}]
+foreach slice {0 1 2 3} {
+  set box [[$block findInst u_slice$slice] getBBox]
+  if {[$box yMin] > 0} {
+    set y1 [expr {[$box yMin] - $band_height}]
+    set y2 [$box yMin]
+  } else {
+    set y1 [$box yMax]
+    set y2 [expr {[$box yMax] + $band_height}]
+  }
+  set region [odb::dbRegion_create $block port$slice]
+  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+  set group [odb::dbGroup_create $region port$slice]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_port$slice\[./\]" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 43 "no instance under u_port$slice"
+  }
+  utl::info FLW 44 "port$slice holds $members cells"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The legalizer rejects a region that ends inside the rows, so the regions steer global
+# placement only and are removed before repair.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# SCAN ENABLE TREE
+# The timing-driven placer buffers the 13,500 loads of scan_en as one chain of about 70 buffers,
+# which arrives 4.5 ns after the port. That chain is removed, and the loads are grouped by
+# location into a three-level tree instead: one buffer for each 5 um square of loads, one for
+# each 40 x 20 um field of those, and the port drives the fields.
+# The chain is taken apart in the database, because remove_buffers stripped every buffer of the
+# design when given the chain.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chain {}
+set sinks {}
+set nets [list $scan_enable]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach inst $chain {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+set removed [llength $chain]
+utl::info FLW 52 "$removed placer buffers removed from scan_en"
+estimate_parasitics -placement
+
+proc buffer_by_area {net_name width height cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    dict lappend groups "[expr {$x / int($width * $dbu)}] [expr {$y / int($height * $dbu)}]" [list $pin $x $y]
+  }
+  set count 0
+  dict for {key loads} $groups {
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]) / $dbu}]
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list $x $y] -buffer_name ${name}_$count -net_name ${name}_$count
+    incr count
+  }
+  return $count
+}
+
+set scan_enable_net [[[$block findBTerm scan_en] getNet] getName]
+set leaves [buffer_by_area $scan_enable_net 5 5 BUFx4f_ASAP7_75t_R scan_en_leaf]
+set fields [buffer_by_area $scan_enable_net 40 20 BUFx12f_ASAP7_75t_R scan_en_field]
+utl::info FLW 53 "scan_en drives $fields field buffers over $leaves leaf buffers"
+
+# SCAN CHAINS
+# Chains 16 to 19 take the clk flops of the spine in four bands from west to east, and chain 20
+# takes the pclk flops. Each chain runs out along the south half of its band, away from its pins
+# in the south channel, and back along the north half, column by column in alternating
+# directions. Chains 16 and 20 start behind their reset synchronizer, whose second flop is fed
+# from the chain's scan input by the wrapper.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set source [[$driver getInst] findITerm CLK]
+        if {$source eq "NULL"} {
+          set source [[$driver getInst] findITerm A]
+        }
+      }
+    }
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set net [$source getNet]
+  }
+  return ""
+}
+
+proc serpentine {flops toward_west} {
+  set column [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [expr {[lindex $flop 1] / $column}] $flop
+  }
+  set order {}
+  set sense -increasing
+  foreach group [lsort -integer [expr {$toward_west ? "-decreasing" : "-increasing"}] [dict keys $groups]] {
+    lappend order {*}[lsort -integer $sense -index 2 [dict get $groups $group]]
+    set sense [expr {$sense eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[[$iterm getInst] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set domains {clk {} pclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $port]} {
+    utl::error FLW 45 "[$inst getName] is clocked from '$port', not clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $port [list $inst $x $y]
+}
+
+set pin_x [[[lindex [[$block findBTerm "scan_out\[16\]"] getBPins] 0] getBBox] xMin]
+set chains {}
+set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+set length [expr {int(ceil([llength $clk_flops] / 4.0))}]
+for {set c 0} {$c < 4} {incr c} {
+  dict set chains [expr {16 + $c}] [lrange $clk_flops [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
+}
+dict set chains 20 [dict get $domains pclk]
+set sync_outputs {}
+foreach inst [$block getInsts] {
+  foreach {chain pattern} {16 {^u_core_reset\.rst_n_out} 20 {^u_apb_reset\.rst_n_out}} {
+    if {[regexp $pattern [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+      dict set sync_outputs $chain [[$inst findITerm QN] getNet]
+    }
+  }
+}
+if {[dict size $sync_outputs] != 2} {
+  utl::error FLW 47 "the second flops of both reset synchronizers were not found"
+}
+
+dict for {chain flops} $chains {
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set toward_west [expr {[tcl::mathfunc::max {*}$xs] < $pin_x}]
+  set south {}
+  set north {}
+  foreach flop $flops {
+    if {[lindex $flop 2] < $middle} {
+      lappend south $flop
+    } else {
+      lappend north $flop
+    }
+  }
+  set order [concat [serpentine $south $toward_west] [serpentine $north [expr {!$toward_west}]]]
+
+  if {[dict exists $sync_outputs $chain]} {
+    set previous [dict get $sync_outputs $chain]
+  } else {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN]]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  $scan_out connect $previous
+  utl::info FLW 46 "scan chain $chain holds [llength $order] flops"
+}
+
+# The globally placed and stitched database is kept for a rerun of the steps below.
+write_db build/pessac_lsu/4_1_global_place.odb
+
+# TIE CELLS
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 0 [lindex [get_lib_pins */$cell/$port] 0]
+}
+
+# PORT BUFFERS AND DESIGN RULES
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# A buffer that the timing-driven placer drops on a net into a channel must leave the whole
+# channel, which is deeper than the default vertical reach.
+detailed_placement -max_displacement {100 100}
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  write_db build/pessac_lsu/4_place_illegal.odb
+  utl::error FLW 51 "placement is not legal, see 4_place_illegal.odb: $message"
+}
+check_macros
+global_connect
+check_supplies
+
+# TIMING AT SS AND FF
+# Clocks are still ideal. The derates and the uncertainty come from the constraints.
+estimate_parasitics -placement
+check_constrained
+set reports build/pessac_lsu/reports
+file mkdir $reports
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/4_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/4_place_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
+report_design_area
+
+# FIGURES
+# The spine band lies between the slice rows, and the channels between the slice columns.
+set spine_bottom [[[$block findInst u_slice2] getBBox] yMax]
+set spine_top [[[$block findInst u_slice0] getBBox] yMin]
+set regions {spine {0 0} channels {0 0}}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set region [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top ? "spine" : "channels"}]
+  dict set regions $region [list [expr {[lindex [dict get $regions $region] 0] + [$box area] / 1e6}] 0]
+}
+set cells 0
+set cell_area 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  lassign [$inst getLocation] x y
+  set region [expr {$y >= $spine_bottom && $y < $spine_top ? "spine" : "channels"}]
+  lassign [dict get $regions $region] free used
+  dict set regions $region [list $free [expr {$used + $area}]]
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+dict for {region figures} $regions {
+  lassign $figures free used
+  utl::info FLW 48 [format "%s: %.0f um2 of cells on %.0f um2 of rows, utilization %.1f%%" \
+    $region $used $free [expr {100.0 * $used / $free}]]
+}
+set setup_wns [sta::worst_slack -corner slow -max]
+set setup_tns [sta::total_negative_slack -corner slow -max]
+set hold_wns [sta::worst_slack -corner fast -min]
+utl::info FLW 49 [format "placed: %d cells, %.0f um2 of cells, SLVT %.1f%%" \
+  $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+utl::info FLW 50 [format "placed at SS: WNS %.1f ps, TNS %.0f ps; hold at FF with ideal clocks %.1f ps" \
+  [expr {min(0, $setup_wns)}] $setup_tns $hold_wns]
+
+write_db build/pessac_lsu/4_place.odb

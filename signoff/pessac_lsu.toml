@@ -1,0 +1,69 @@
+include = "signoff/pessac_lsu.limits.toml"
+design = "designs/pessac_lsu.json"
+patience = 4
+
+[files]
+synth = "build/pessac_lsu/1_synth.v"
+odb = "build/pessac_lsu/6_final.odb"
+gds = "build/pessac_lsu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pessac_lsu/pessac_lsu.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pessac_lsu/pessac_lsu.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "lsu_slice"
+lef = "build/lsu_slice/views/lsu_slice.lef"
+gds = "build/lsu_slice/6_final.gds"
+lib = { slow = "build/lsu_slice/views/lsu_slice_slow.lib", fast = "build/lsu_slice/views/lsu_slice_fast.lib", typical = "build/lsu_slice/views/lsu_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_port.request_toggle", "u_apb.u_core.ack_toggle"]
+reason = "request and acknowledge toggles of the handshake that reaches the core-domain registers from the APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_port.request_index", "u_apb.u_port.request_write", "u_apb.u_port.request_data"]
+reason = "held in pclk registers while the request toggle is open, and used in clk only while the synchronized toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core.read_data", "u_apb.u_core.read_error"]
+reason = "loaded with the acknowledge toggle, and read in pclk only after the synchronized acknowledge matches the request"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts a transfer on psel and answers in the access phase, so the phase strobe carries no information it needs"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
