@@ -191,11 +191,15 @@ module lsu_coalesce (
   assign stage_taken  = hole_allowed && stage_valid;
   assign replay_taken = hole_allowed && !stage_valid && replay_valid;
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
-  assign head_take    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
-                        && head_valid && group_ready && (head_complete || head_last_arriving) && room_new;
+  logic head_free;
+
+  assign head_free    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
+                        && head_valid && group_ready && room_new;
+  assign head_take    = head_free && (head_complete || head_last_arriving);
   // The operation taken with a store's last beat is never its final one, because a store of
-  // several beats has several planes, so the pop waits for no input.
-  assign head_pop     = head_take && final_op && head_complete;
+  // several beats has several planes. The pop is therefore formed without the last beat's
+  // handshake, which keeps iss_valid off the request entries.
+  assign head_pop     = head_free && head_complete && final_op;
 
   always_ff @(posedge clk) begin
     if (rst_n && head_take && final_op) begin
