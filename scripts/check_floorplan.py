@@ -255,8 +255,10 @@ def sinks_through_repeaters(net):
 
 def next_in_chain(net, visited):
     loads, ports = sinks_through_repeaters(net)
-    if ports:
-        return "port", ports[0]
+    # A flop on a chain may also drive a functional output, so only a scan output ends it.
+    scan_ports = [p for p in ports if p.getName().startswith("scan_out[")]
+    if scan_ports:
+        return "port", scan_ports[0]
     ranked = []
     for iterm in loads:
         inst = iterm.getInst()
