@@ -1,0 +1,10 @@
+run,date,commit,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,note
+slice_place_sd5_a,2026-12-22,36dd0c3,lsu_slice,4_place,-13.5,-25,2.1,,,7442,22504,"145.368 x 95.04 um outline; 55.5% utilization; floorplan check failed on width grid and utilization; ideal clocks"
+slice_place_sd5_b,2026-12-22,eae70bb,lsu_slice,4_place,0.0,0,2.1,0,,7484,22584,"148.608 x 95.04 um outline; 54.6% utilization; worst setup +56.9 ps; overflow from global route estimate; ideal clocks"
+top_place_sd5_a,2026-12-22,00c6454,pessac_lsu,4_place,,,,,,,,"stopped in check_placement: DPL-0011 padding on u_slice2 and u_slice3, no row at y = 0"
+top_place_sd5_b,2026-12-22,00c6454,pessac_lsu,4_place,,,,,,,,"stopped in check_supplies: PSM-0069, 12 cells under the keep-out without a rail"
+top_place_sd5_c,2026-12-22,00c6454,pessac_lsu,4_place,-3914.2,-26795135,4.0,472474,,66427,62702,"design area includes the four slices; 307.368 x 230.31 um die; spine band 72.0%; scan_en buffered as a chain (-1082.9 ps without it, RTL path from u_coalesce.started); overflow after 5 extra global route iterations, M6 at 112%; ideal clocks"
+top_place_sd5_d,2026-12-22,00c6454,pessac_lsu,4_place,-1295.2,-3061028,4.1,465984,,66323,62737,"design area includes the four slices; scan_en rebuilt as a three-level tree; worst paths: slice scan_en budget (-1295.2 ps) and RTL path u_coalesce.started to iss_ready (-1081.9 ps); spine band 71.2%; overflow after 5 extra global route iterations; ideal clocks"
+top_place_rtl_fa3782a,2026-12-22,fa3782a,pessac_lsu,4_place,-1277.5,-862636,3.5,,,66172,60177,"scratch copy with the top flow scripts of 03:20, before the scan_en tree; worst functional path iss_store to iss_ready -684.7 ps (scan_en aside, separate timing session); spine band 70.4%; ideal clocks"
+top_place_sd5_e,2026-12-22,90f16f6,pessac_lsu,4_place,-1354.3,-1462761,4.2,,,,59623,"worst paths are the slices' scan_en pins; worst functional path u_issue.entry_uniform to iss_ready -642.8 ps and iss_valid into the request entries -526.9 ps (scan_en aside); spine band 70.1%; overflow not measured; ideal clocks"
+top_place_sd5_f,2026-12-22,a31cc69,pessac_lsu,4_place,-1318.3,-728304,4.9,,,66160,59870,"worst paths are the slices' scan_en pins; worst functional path iss_store to iss_ready -711.0 ps, then line_out_data and ret_data outputs -283 and -244 ps, ret_ready -280 ps, C into the request entries -247 ps, T1 into the replay queue -163 ps (scan_en aside); spine band 70.5%; overflow not measured; ideal clocks"
