@@ -11,16 +11,22 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SESSION := flow/common/session.tcl flow/lsu_slice/lsu_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-congestion slice-check slice-views slice-picture
+.PHONY: slice-cts slice-route slice-final
 
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
 slice-scan: $(SLICE)/3_scan.odb
 slice-place: $(SLICE)/4_place.odb
+slice-cts: $(SLICE)/5_cts.odb
+slice-route: $(SLICE)/6_route.odb
+slice-final: $(SLICE)/6_final.gds
 slice-views: $(SLICE)/views/lsu_slice.lef
 
 # SYNTHESIS
-$(SLICE)/1_synth.odb: $(wildcard rtl/*.sv) flow/lsu_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk
+# The slice is rebuilt only when its own sources change, which the slice's design file lists.
+SLICE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lsu_slice.json"))["files"]))')
+$(SLICE)/1_synth.odb: $(SLICE_RTL) flow/lsu_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk
 	$(SLICE_ORFS) clean_synth
 	$(SLICE_ORFS) synth
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $(SLICE)/1_synth.v
@@ -38,6 +44,22 @@ $(SLICE)/3_scan.odb: $(SLICE)/3_pdn.odb flow/lsu_slice/scan.tcl $(SLICE_SESSION)
 
 $(SLICE)/4_place.odb: $(SLICE)/3_scan.odb flow/lsu_slice/place.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/place.tcl RUN_LOG_NAME_STEM=4_place
+
+$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/lsu_slice/cts.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/cts.tcl RUN_LOG_NAME_STEM=5_cts
+
+$(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/lsu_slice/route.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/route.tcl RUN_LOG_NAME_STEM=6_route
+
+# FINAL DATABASE AND GDS
+# The final stage writes its DEF among the ORFS results, where the GDS merge finds the LEFs, and
+# draws runs/lsu_slice_route.png without a display. The transpose banks have no layout, like the
+# data SRAMs, so the merge must accept both as empty. The setting is made here because every
+# stage from synthesis on depends on the configuration file.
+$(SLICE)/6_final.gds: $(SLICE)/6_route.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
+	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/final.tcl RUN_LOG_NAME_STEM=6_final
+	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 
 # CONGESTION
 slice-congestion: $(SLICE)/4_place.odb flow/lsu_slice/congestion.tcl

@@ -8,3 +8,6 @@ top_place_sd5_d,2026-12-22,00c6454,pessac_lsu,4_place,-1295.2,-3061028,4.1,46598
 top_place_rtl_fa3782a,2026-12-22,fa3782a,pessac_lsu,4_place,-1277.5,-862636,3.5,,,66172,60177,"scratch copy with the top flow scripts of 03:20, before the scan_en tree; worst functional path iss_store to iss_ready -684.7 ps (scan_en aside, separate timing session); spine band 70.4%; ideal clocks"
 top_place_sd5_e,2026-12-22,90f16f6,pessac_lsu,4_place,-1354.3,-1462761,4.2,,,,59623,"worst paths are the slices' scan_en pins; worst functional path u_issue.entry_uniform to iss_ready -642.8 ps and iss_valid into the request entries -526.9 ps (scan_en aside); spine band 70.1%; overflow not measured; ideal clocks"
 top_place_sd5_f,2026-12-22,a31cc69,pessac_lsu,4_place,-1318.3,-728304,4.9,,,66160,59870,"worst paths are the slices' scan_en pins; worst functional path iss_store to iss_ready -711.0 ps, then line_out_data and ret_data outputs -283 and -244 ps, ret_ready -280 ps, C into the request entries -247 ps, T1 into the replay queue -163 ps (scan_en aside); spine band 70.5%; overflow not measured; ideal clocks"
+slice_cts_sd5,2026-12-22,90f16f6,lsu_slice,5_cts,0.0,0,0.2,,,7981,26948,"insertion 338.4 ps and skew 68.3 ps over 5205 registers at SS; SRAM clock pins lead the mean register by 21.2 to 43.5 ps; 2967 hold cells 302.8 um2; placement parasitics"
+slice_groute_sd5,2026-12-22,90f16f6,lsu_slice,6_groute,-71.7,,-3.8,381,,8010,27229,"after repair on global routes; overflow of the first global route after 3 congestion passes, kept with -allow_congestion; 3244 hold cells 331.1 um2, 7.8% of cell area; global route parasitics"
+slice_route_sd5_a,2026-12-22,90f16f6,lsu_slice,6_route,,,,381,514,,27229,"stopped in detailed routing after iteration 8 (21363, 7014, 6185, 1749, 1020, 753, 611, 563, 514 router violations); no routed database; global route overflow kept with -allow_congestion; M5 carries 35 mm of wire against 116 mm on M3"

@@ -1,5 +1,8 @@
 include = "signoff/lsu_slice.limits.toml"
 design = "designs/lsu_slice.json"
+# Every time-out is raised fourfold, because the routed slice holds about 28,000 cells and
+# 32,000 fillers.
+patience = 4
 
 [files]
 synth = "build/lsu_slice/1_synth.v"

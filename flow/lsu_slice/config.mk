@@ -6,7 +6,8 @@ export DESIGN_NAME = lsu_slice
 export DESIGN_NICKNAME = lsu_slice
 
 # SOURCES
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The slice's own sources, as its design file lists them.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/lsu_slice.json"))["files"]))'))
 export SDC_FILE = $(PROJECT_ROOT)/flow/lsu_slice/lsu_slice.sdc
 
 # LAYERS

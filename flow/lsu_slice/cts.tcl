@@ -1,0 +1,373 @@
+source flow/common/session.tcl
+read_corners
+read_db build/lsu_slice/4_place.odb
+read_constraints flow/lsu_slice/lsu_slice.sdc
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 and M5 at about
+# 20 ohm/um, so the builder is given the wire of those layers.
+set_wire_rc -clock -layers {M4 M5}
+
+# SRAM CLOCK PINS
+# The builder would put the twelve macro clock pins on a macro tree of their own, balanced to the
+# registers. They are taken off clk here and joined to the register tree after it is built.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+utl::info FLW 40 "[llength $sram_pins] SRAM clock pins taken off clk"
+
+# TREE
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+set ::clock_tree_built 1
+read_constraints flow/lsu_slice/lsu_slice.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc clock_arrival {pin {corner slow}} {
+  if {$corner eq "slow"} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+  }
+  get_property [get_pins $pin] arrival_min_rise
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mean_arrival {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival [iterm_name $iterm] $corner]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# UNGATED REGISTERS
+# The registers on the ungated tree are found by walking it from clk through buffers. Every other
+# register sits behind a clock gate.
+set ungated {}
+set tree_nets {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend ungated $iterm
+    } elseif {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {[lsearch -exact $ungated $iterm] < 0} {
+      lappend gated $iterm
+    }
+  }
+}
+
+# UNGATED BRANCH BALANCE
+# The builder delays the ungated registers with a chain of buffers to meet the gated ones. Buffers
+# of that chain are bypassed from the clk end while that narrows the worse of the two corners'
+# gaps between the mean arrivals of both groups.
+set gaps {}
+foreach corner {slow fast} {
+  lappend gaps [expr {[mean_arrival $ungated $corner] - [mean_arrival $gated $corner]}]
+}
+set chain {}
+set iterm [lindex $ungated 0]
+while {1} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  set output [$driver getNet]
+  if {[llength [$output getITerms]] == 2 && [string match BUF* [[$inst getMaster] getName]]} {
+    set load [lindex [lsearch -all -inline -not [$output getITerms] $driver] 0]
+    if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set input [$inst findITerm A]
+      set delays {}
+      foreach corner {slow fast} {
+        lappend delays [expr {[clock_arrival [iterm_name $driver] $corner] - [clock_arrival [iterm_name $input] $corner]}]
+      }
+      set chain [linsert $chain 0 [list $inst $delays]]
+    }
+  }
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    break
+  }
+}
+set bypassed {}
+foreach link $chain {
+  lassign $link inst delays
+  set now [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  set next [lmap gap $gaps delay $delays {expr {$gap - $delay}}]
+  if {[tcl::mathfunc::max {*}[lmap gap $next {expr {abs($gap)}}]] >= $now} {
+    break
+  }
+  set gaps $next
+  lappend bypassed $inst
+}
+foreach inst $bypassed {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output_net getITerms] [$inst findITerm Y]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  utl::info FLW 46 [format "%s: ungated registers %.1f ps, gated %.1f ps, %d chain buffers bypassed" \
+    $corner [mean_arrival $ungated $corner] [mean_arrival $gated $corner] [llength $bypassed]]
+}
+
+# REGISTER LATENCY
+set registers [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set arrivals {}
+foreach pin $registers {
+  lappend arrivals [clock_arrival [get_full_name $pin]]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# SRAM BRANCHES
+# Each macro takes its clock 30 ps ahead of the mean register arrival at SS, which covers its
+# 50 ps hold on the registers that write it and gives its read paths the same 30 ps. The clock
+# pins of a macro pair face one channel near the outer edge, and the channel has no rows. The only
+# rows near the pins are in the pocket under the shorter macro of the pair, so every clock pin
+# gets a buffer there of its own, because a 25 fF macro pin at the end of 30 um of wire would
+# break the clock slew limit if two shared a driver. The buffer input joins the ungated net of
+# the tree whose arrival, plus the branch delay, lands nearest the target. Two further passes
+# correct the branch delay by what the pass before measured.
+set lead 30.0
+set target [expr {$register_mean - $lead}]
+set candidates {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+  if {$net ne $clock_net} {
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net [clock_arrival $pin] $x $y]
+  }
+}
+
+set channels {}
+set previous_x -1e9
+foreach iterm [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $sram_pins] {
+  set x [lindex [$iterm getAvgXY] 1]
+  if {$x - $previous_x > 15000} {
+    lappend channels {}
+  }
+  lset channels end [concat [lindex $channels end] [list $iterm]]
+  set previous_x $x
+}
+
+set branch_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set branch_delay 50.0
+set branches {}
+foreach pins $channels {
+  set pocket_y 0
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    if {[$box yMin] > $pocket_y} {
+      set pocket_x [$box xMin]
+      set pocket_y [$box yMin]
+    }
+  }
+  foreach iterm $pins {
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {[^A-Za-z0-9]+} $name _ name
+    set buffer [odb::dbInst_create $block $branch_buffer "clkbuf_sram_$name"]
+    $buffer setLocation [expr {$pocket_x - 2000}] [expr {$pocket_y - 3000}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend branches [list $buffer [list $iterm] $branch_delay]
+  }
+}
+detailed_placement -max_displacement {500 200}
+
+proc nearest_source {buffer delay} {
+  global candidates target
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+    set cost [expr {abs($arrival + $delay - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc join_branch {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+proc branch_arrival {pins} {
+  set arrivals {}
+  foreach iterm $pins {
+    lappend arrivals [clock_arrival [iterm_name $iterm]]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set best_sources {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set sources {}
+  foreach branch $branches {
+    lassign $branch buffer pins delay
+    set source [nearest_source $buffer $delay]
+    join_branch $buffer [lindex $source 0]
+    lappend sources $source
+  }
+  estimate_parasitics -placement
+  set corrected {}
+  foreach branch $branches source $sources {
+    lassign $branch buffer pins delay
+    lassign $source net source_arrival
+    set arrival [branch_arrival $pins]
+    set error [expr {abs($arrival - $target)}]
+    if {![dict exists $best_sources $buffer] || $error < [lindex [dict get $best_sources $buffer] 1]} {
+      dict set best_sources $buffer [list $net $error]
+    }
+    lappend corrected [list $buffer $pins [expr {$arrival - $source_arrival}]]
+  }
+  set branches $corrected
+}
+foreach branch $branches {
+  lassign $branch buffer pins
+  join_branch $buffer [lindex [dict get $best_sources $buffer] 0]
+}
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch buffer pins
+  utl::info FLW 41 [format "%s from %s, %.1f ps at the macro against %.1f ps" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [branch_arrival $pins] $target]
+}
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each. The hold
+# margin covers the few picoseconds by which flat timing at the top reads worse than the block.
+# Hold repair may use the RVT delay cells, which give about twice the delay of a BUFx2 for less
+# area, so that the scan chains and registered inputs fit the hold buffer budget.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+
+# LEGALIZATION
+detailed_placement -max_displacement {500 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+check_constrained
+file mkdir build/lsu_slice/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > build/lsu_slice/reports/5_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+  > build/lsu_slice/reports/5_cts_hold.rpt
+report_clock_skew > build/lsu_slice/reports/5_cts_skew.rpt
+report_clock_latency > build/lsu_slice/reports/5_cts_latency.rpt
+
+# FIGURES
+set arrivals {}
+foreach pin $registers {
+  lappend arrivals [clock_arrival [get_full_name $pin]]
+}
+set insertion [tcl::mathfunc::max {*}$arrivals]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach iterm $sram_pins {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  utl::info FLW 42 [format "%s leads the mean register by %.1f ps" $pin \
+    [expr {$register_mean - [clock_arrival $pin]}]]
+}
+
+set cell_area 0
+set hold_area 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr buffers
+  }
+}
+utl::info FLW 43 [format "clock at SS: insertion %.1f ps, skew %.1f ps over %d registers" \
+  $insertion $skew [llength $registers]]
+utl::info FLW 44 [format "hold buffers: %d, %.1f um2, %.1f%% of %.0f um2 of cells" \
+  $buffers $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+utl::info FLW 45 [format "after the tree: WNS %.1f ps, TNS %.0f ps at SS; hold %.1f ps at FF" \
+  [expr {min(0, [sta::worst_slack -corner slow -max])}] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min]]
+
+write_db build/lsu_slice/5_cts.odb

@@ -1,0 +1,161 @@
+Slice clock tree and routing
+============================
+
+The slice was taken from the placed database at ``STAGE_DEPTH`` 5 (22,584
+cells, 54.6% utilization) through the clock tree and global routing into
+detailed routing by ``make slice-route NUM_CORES=6``. Each stage is one
+OpenROAD session (``cts.tcl``, ``route.tcl``) with the slow and fast corners
+loaded, the SDC read again once the tree is built, 5% derates (10%
+on the SRAMs' typical views), 30 ps setup and 8 ps hold uncertainty. Two runs
+of the chain were started again from synthesis because the spine RTL changed
+under them. The slice netlist did not change and every stage gave the same
+figures again.
+
+Clock tree
+----------
+
+The tree builder splits ``clk`` into a tree for the 55 clock gates and one for
+the 213 ungated registers, and builds a tree below every gate. It then balances
+the two with 19 delay buffers. The clock wire model is set to M4 and M5, at
+about 20 ohm/um, in place of the platform's 51 ohm/um.
+
+The twelve SRAM clock pins are taken off ``clk`` before the tree is built. Each
+macro pair has its pins in one channel near the outer edge, which holds no rows,
+so the only cells near them are in the pocket under the transpose bank. Every
+pin gets a ``BUFx8`` there, whose input joins the ungated net of the tree that
+lands nearest 30 ps ahead of the mean register arrival. Three passes correct
+the branch delay by what the pass before measured, and the best pass is kept.
+
+The ungated registers ended 15 ps later than the gated ones at SS and 14 ps at
+FF, less than one delay buffer, so the balance step bypassed none.
+
+Diagnosis and fixes
+-------------------
+
+- The first attempt hung every macro on the ungated net nearest the target
+  arrival. All eight landed on one leaf net across 140 um, and setup after the
+  tree read -457.6 ps on ``ld_data``.
+- With one ``BUFx4`` at the mouth of each channel, 45 um below three 25 fF
+  pins, the macros' clock arrived 137 ps after the buffer with a slew of
+  349 ps::
+
+       3   85.61  291.99  106.89  162.85 ^ sram_clock_buffer_0/Y (BUFx4_ASAP7_75t_L)
+                  349.15  137.17  300.02 ^ u_data_array.g_sram[0].u_sram.u_macro/clk (fakeram_256x64)
+
+  One buffer for each pin, in the pocket 28 um below the pins, fixed both.
+- Hold repair with the plain buffers and a 10 ps margin stopped after 5,046
+  buffers with 18 ps still missing::
+
+       [INFO RSZ-0032] Inserted 5046 hold buffers.
+       [ERROR RSZ-0060] Max buffer count reached.
+
+  Before repair, 3,613 scan inputs and 582 data inputs had less than 10 ps of
+  hold slack. The repair now may use the RVT delay cells (``HB*``), which the
+  flow otherwise bars, with a 5 ps margin for flat timing at the top. It then
+  needed 2,967 cells.
+- Global routing did not converge. After 50 congestion passes the router took
+  the non-default rule off one clock net and started 50 more, and it had done so
+  twice after about 25 minutes. About 200 gcells stayed one track over, in the middle
+  of the slice and where nets join the logic pockets of two neighbouring banks
+  across the data SRAM between them::
+
+       violation type: Horizontal congestion
+         srcs: net:net1331
+         comment: capacity:0 usage:1 overflow:1
+         bbox = (82.6500, 61.5600) - (83.2200, 62.1300) on Layer -
+
+  The global routes are now kept after three passes with the overflow, which
+  is left to the detailed router.
+- The detailed router refused its layer options
+  (``[ERROR DRT-0509] -bottom_routing_layer is deprecated``). It now takes the
+  layers from the global route settings, M2 to M5.
+
+Results
+-------
+
+Timing below is setup at SS and hold at FF, the worst over both corners where
+the stage reports one figure. Placement and global route figures rest on
+estimated parasitics.
+
+=============================== ============ ============ ==================
+figure                          placed       clock tree   global route
+=============================== ============ ============ ==================
+cells (no taps or fillers)      22,584       26,948       27,229
+cell area (um²)                 3,703        4,235        4,265
+design area with macros (um²)   7,448        7,981        8,010
+setup WNS                       0            0            -71.7 ps
+setup TNS                       0            0            not reported
+hold WNS                        +2.1 ps      +0.2 ps      -3.8 ps
+insertion at SS                 ideal        338.4 ps     not measured
+register skew at SS             ideal        68.3 ps      not measured
+hold cells                      0            2,967        3,244
+hold cell area                  0            302.8 um²    331.1 um² (7.8%)
+global route overflow           0            not run      381
+=============================== ============ ============ ==================
+
+The clock stage's own lines::
+
+    [INFO FLW-0043] clock at SS: insertion 338.4 ps, skew 68.3 ps over 5205 registers
+    [INFO FLW-0044] hold buffers: 2967, 302.8 um2, 7.1% of 4271 um2 of cells
+    [INFO FLW-0045] after the tree: WNS 0.0 ps, TNS 0 ps at SS; hold 0.2 ps at FF
+
+The 7.1% counts the taps, and the 7.8% after global routing does not. The
+SRAM clock pins lead the mean register arrival at SS by 21.2 to 43.5 ps, with
+a target of 30 ps.
+
+============================= ========== ==========
+macro                         clock pin  lead (ps)
+============================= ========== ==========
+data SRAM 0                   ``clk``    22.4
+data SRAM 1                   ``clk``    30.5
+data SRAM 2                   ``clk``    39.1
+data SRAM 3                   ``clk``    21.2
+transpose bank 0              ``wclk``   35.7
+transpose bank 0              ``rclk``   30.1
+transpose bank 1              ``wclk``   43.5
+transpose bank 1              ``rclk``   37.9
+transpose bank 2              ``wclk``   23.4
+transpose bank 2              ``rclk``   26.3
+transpose bank 3              ``wclk``   27.0
+transpose bank 3              ``rclk``   21.4
+============================= ========== ==========
+
+Global routing ended as follows after three congestion passes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              263466        134618           51.10%             3 /  1 / 237
+    M3              357644        200687           56.11%             1 /  2 / 20
+    M4              275260        132098           47.99%             2 /  0 / 121
+    M5              260801         52575           20.16%             1 /  1 /  3
+    Total          1157171        519978           44.94%             7 /  4 / 381
+
+Repair on the global routes worked on 81 setup endpoints and added 277 hold cells,
+and the setup estimate after the incremental reroute read -71.7 ps.
+
+The detailed router was slow to converge. Its optimization iterations 0 to 8
+left 21,363, 7,014, 6,185, 1,749, 1,020, 753, 611, 563 and 514 violations,
+falling by less than a tenth an iteration at the end. Iteration 0 took
+19 minutes on six threads and the last ones 3 to 4 minutes. M5 carries
+34.7 mm of wire against 115.9 mm on M3, so the vertical demand is left on M3.
+Iteration 6 left these, two fifths of them shorts::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0     18      0     10      0
+    EOL                 14      0     14      0     15      0      3
+    Metal Spacing       17      0     23      0     39      0      4
+    Short               77     10     65      1    112      0      4
+    eolKeepOut          54      0     61      0     61      0      9
+
+Not checked
+-----------
+
+- The detailed router was stopped in iteration 9, at 514 violations after
+  iteration 8, because it was converging too slowly to finish. There is no
+  routed database, extraction, GDS, picture or final timing yet, the views are
+  still those of the placed database, and the sign-off run has not been made.
+- The comments of the clock tree and route scripts were corrected after this
+  run, so the next ``make slice-final`` builds both stages again.
+- Setup and hold after extraction, clock slew at TT and port skew have not
+  been measured.
+- The SRAM timing rests on typical-only views, so every SRAM figure is an
+  estimate.

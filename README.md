@@ -22,7 +22,8 @@ The design is not signed off. Both levels are synthesized at full size and
 placed on the designed floorplan. The slice meets its placed timing with ideal
 clocks. The top misses setup at placement, because several spine paths are
 still too deep for one cycle, and its global route overflows (see Open items).
-No level has a finished clock tree, routing or GDS yet.
+The slice has a clock tree and a global route, but no level is routed or has
+a GDS yet.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -86,9 +87,16 @@ They are listed in `signoff/pending` with their figures.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
   twice the requirements' estimates (21,000 and 18,000). The size check is run
   against the locked figures as they stand.
-- Not built yet: clock trees, the H-tree script, routing, GDS, the whole
-  sign-off run, flat timing, coverage in CI and the target scripts that
-  `signoff` does not cover.
+- Slice clock tree and routing (`runs/lsu_slice_route.rst`). The tree has
+  338.4 ps of insertion and 68.3 ps of skew at SS over 5,205 registers, with
+  the SRAM clock pins 21 to 44 ps ahead of the registers and hold cells at 7.8%
+  of cell area after global routing (runs `slice_cts_sd5`, `slice_groute_sd5`,
+  commit 90f16f6). Setup reads -71.7 ps on global-route parasitics. Detailed
+  routing was stopped at 514 violations after nine iterations, so there is no
+  routed slice, GDS or whole sign-off run yet.
+- Not built yet: the top's clock tree and the H-tree script, top routing, GDS,
+  the whole sign-off runs, flat timing, coverage in CI and the target scripts
+  that `signoff` does not cover.
 
 ## Tools
 
