@@ -105,9 +105,10 @@ module lsu_issue (
   // cycle until such a request is accepted, and is held until that request pops.
   logic [383:0] offset;
   logic         offset_held;
+  logic         offset_keep;
 
   always_ff @(posedge clk) begin
-    if (!offset_held) begin
+    if (!offset_keep) begin
       offset <= iss_offset;
     end
   end
@@ -140,6 +141,20 @@ module lsu_issue (
     for (int p = 0; p < 16; p++) begin
       mask_split = mask_split | (iss_mask[2*p] ^ iss_mask[2*p+1]);
     end
+  end
+
+  // TEST RESULT REGISTER
+  // The test of the port is registered beside it in every cycle, and the entry that took the
+  // request at that edge reads the register until it copies it at the next edge. The issue
+  // pins then reach one flip-flop through the test, and not the three entries.
+  logic        accepted_uniform;
+  logic [11:0] accepted_offset;
+  logic        accepted_split;
+
+  always_ff @(posedge clk) begin
+    accepted_uniform <= uniform;
+    accepted_offset  <= bit_all_ones;
+    accepted_split   <= mask_split;
   end
 
   // STORE IN PROGRESS
@@ -282,9 +297,6 @@ module lsu_issue (
         entry_base[e]   <= iss_base;
         entry_load[e]   <= load_free_id;
         entry_set[e]    <= free_set;
-        entry_uniform[e] <= uniform;
-        entry_uniform_offset[e] <= bit_all_ones;
-        entry_split[e]  <= mask_split;
       end else if (head_pop && (e + 1 < ENTRIES)) begin
         entry_store[e]  <= entry_store[e + 1];
         entry_size[e]   <= entry_size[e + 1];
@@ -292,9 +304,47 @@ module lsu_issue (
         entry_base[e]   <= entry_base[e + 1];
         entry_load[e]   <= entry_load[e + 1];
         entry_set[e]    <= entry_set[e + 1];
-        entry_uniform[e] <= entry_uniform[e + 1];
-        entry_uniform_offset[e] <= entry_uniform_offset[e + 1];
-        entry_split[e]  <= entry_split[e + 1];
+      end
+    end
+  end
+
+  // FRESH ENTRIES
+  logic [ENTRIES-1:0] fresh;   // took the request at the last edge
+  logic               fresh_divergent;
+  logic               checked_uniform        [ENTRIES];
+  logic [11:0]        checked_uniform_offset [ENTRIES];
+  logic               checked_split          [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        fresh[e] <= first_beat && append_at[e];
+      end
+    end
+  end
+
+  assign fresh_divergent = (fresh != '0) && !accepted_uniform;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      checked_uniform[e]        = fresh[e] ? accepted_uniform : entry_uniform[e];
+      checked_uniform_offset[e] = fresh[e] ? accepted_offset : entry_uniform_offset[e];
+      checked_split[e]          = fresh[e] ? accepted_split : entry_split[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (head_pop && (e + 1 < ENTRIES)) begin
+        entry_uniform[e]        <= checked_uniform[e + 1];
+        entry_uniform_offset[e] <= checked_uniform_offset[e + 1];
+        entry_split[e]          <= checked_split[e + 1];
+      end else begin
+        entry_uniform[e]        <= checked_uniform[e];
+        entry_uniform_offset[e] <= checked_uniform_offset[e];
+        entry_split[e]          <= checked_split[e];
       end
     end
   end
@@ -307,9 +357,9 @@ module lsu_issue (
   assign head_offset    = offset;
   assign head_load      = entry_load[0];
   assign head_store_set = entry_set[0];
-  assign head_uniform   = entry_uniform[0];
-  assign head_uniform_offset = entry_uniform_offset[0];
-  assign head_uniform_split  = entry_split[0];
+  assign head_uniform   = checked_uniform[0];
+  assign head_uniform_offset = checked_uniform_offset[0];
+  assign head_uniform_split  = checked_split[0];
   always_comb begin
     queue_has_load = 1'b0;
     last_valid     = entry_valid[0];
@@ -432,17 +482,18 @@ module lsu_issue (
   logic port_open;
 
   // A new head from the port is taken as uniform below. A divergent one holds the port
-  // through offset_held instead.
-  assign port_open       = rst_n && !(offset_held && !receiving);
+  // from the cycle after its acceptance, through offset_keep.
+  assign offset_keep     = offset_held || fresh_divergent;
+  assign port_open       = rst_n && !(offset_keep && !receiving);
   assign iss_ready       = port_open && (iss_store ? ready_store : ready_load);
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_held <= 1'b0;
-    end else if (first_beat && !uniform) begin
+    end else if (fresh_divergent) begin
       offset_held <= 1'b1;
-    end else if (head_pop && !entry_uniform[0]) begin
+    end else if (head_pop && !checked_uniform[0]) begin
       offset_held <= 1'b0;
     end
   end
@@ -476,7 +527,7 @@ module lsu_issue (
 
   assign head_beats   = (entry_valid[0] && !entry_store[0]) ? planes_of(entry_size[0]) : 3'd0;
   assign second_beats = !entry_store[1] ? planes_of(entry_size[1]) : 3'd0;
-  assign second_slots = slots_of(entry_uniform[1], entry_store[1] && entry_split[1], entry_size[1]);
+  assign second_slots = slots_of(checked_uniform[1], entry_store[1] && checked_split[1], entry_size[1]);
   assign beats_c      = c_load_may_finish ? planes_of(c_size) : 3'd0;
   assign beats_t      = t_load_may_finish ? planes_of(t_size) : 3'd0;
 
@@ -571,13 +622,13 @@ module lsu_issue (
 
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
-                                 head_split_op || (release_room_taken && entry_valid[1] && entry_uniform[1]),
+                                 head_split_op || (release_room_taken && entry_valid[1] && checked_uniform[1]),
                                  entry_valid[2], 1'b0, load_free, set_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                 head_split_op || (release_room_taken && entry_uniform[0]),
+                                 head_split_op || (release_room_taken && checked_uniform[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
   assign idle_alone = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                 entry_valid[0] && release_room_idle && entry_uniform[0],
+                                 entry_valid[0] && release_room_idle && checked_uniform[0],
                                  entry_valid[1], entry_valid[2], load_free, set_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
@@ -593,13 +644,13 @@ module lsu_issue (
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_op || (release_room_taken && entry_uniform[1]),
+                                          head_split_op || (release_room_taken && checked_uniform[1]),
                                           1'b1, entry_valid[2], load_slot, set_slot);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_op || (release_room_taken && entry_uniform[0]),
+                                          head_split_op || (release_room_taken && checked_uniform[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
     assign idle_behind[kind] = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                          release_room_idle && entry_uniform[0],
+                                          release_room_idle && checked_uniform[0],
                                           1'b1, entry_valid[1], load_slot, set_slot);
   end
 
