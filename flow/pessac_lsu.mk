@@ -11,7 +11,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc
 TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-route top-final top-congestion top-image top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-route top-final top-congestion top-image top-check top-functional
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -68,6 +68,11 @@ $(TOP)/6_final.gds: $(TOP)/6_route.odb build/lsu_slice/6_final.gds flow/pessac_l
 # CONGESTION
 $(TOP)/reports/4_place_congestion.rpt: $(TOP)/4_place.odb flow/pessac_lsu/congestion.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/congestion.tcl RUN_LOG_NAME_STEM=4_congestion
+
+# FUNCTIONAL PATHS
+# Placed setup at SS with the scan enable set aside, and the failing endpoints grouped by family.
+top-functional: $(TOP)/4_place.odb flow/pessac_lsu/functional_paths.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/functional_paths.tcl RUN_LOG_NAME_STEM=4_functional
 
 # PICTURE
 # The placed top as drawn by the OpenROAD window, without a display.
