@@ -202,31 +202,24 @@ module lsu_issue (
         set_count[s] <= 4'd0;
       end
     end else begin
-      // Both counts and their zero tests are formed before the T1 decision, and d_store_done,
-      // which follows the tag compare, only selects.
+      // Every register of a set is formed for both outcomes at T before the T1 decision, and
+      // d_store_done, which follows the tag compare, only selects.
       for (int s = 0; s < 3; s++) begin
         logic [3:0] count_kept;
         logic [3:0] count_done;
-        logic       done;
-        logic [3:0] count_next;
-        logic       empty_next;
+        logic       claim;
         logic       generated_next;
+        logic       release_kept;
+        logic       release_done;
         count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
-        count_done     = count_kept - 4'd1;
-        done           = d_store_done && (t_store_set == 2'(s));
-        count_next     = done ? count_done : count_kept;
-        empty_next     = done ? (count_done == 4'd0) : (count_kept == 4'd0);
+        count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
+        claim          = first_beat && iss_store && (free_set == 2'(s));
         generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
-        set_count[s]   <= count_next;
-        if (first_beat && iss_store && (free_set == 2'(s))) begin
-          set_busy[s]      <= 1'b1;
-          set_generated[s] <= 1'b0;
-        end else if (set_busy[s] && generated_next && empty_next) begin
-          set_busy[s]      <= 1'b0;
-          set_generated[s] <= 1'b0;
-        end else begin
-          set_generated[s] <= generated_next;
-        end
+        release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
+        release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
+        set_count[s]     <= d_store_done ? count_done : count_kept;
+        set_busy[s]      <= claim || (set_busy[s] && !(d_store_done ? release_done : release_kept));
+        set_generated[s] <= !claim && generated_next && !(d_store_done ? release_done : release_kept);
       end
     end
   end

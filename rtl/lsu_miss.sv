@@ -102,6 +102,7 @@ module lsu_miss #(
   output logic [2:0]             entries_used
 );
 
+  localparam logic [2:0] KIND_LOAD  = 3'd0;
   localparam logic [2:0] KIND_STORE = 3'd1;
 
   localparam logic [1:0] ENTRY_FREE   = 2'd0;
@@ -390,6 +391,20 @@ module lsu_miss #(
   // A resource that frees in the same cycle as a park clears its blocked bit at once.
   assign resource_event = entry_released || credit_returned || (send_valid && send_write);
 
+  // The entry that the operation at T parks in is known before the T1 decision: its own entry
+  // for a replay, which parks again or retires, and else the first free one. That entry takes
+  // the decision in every cycle, so that the decision drives data inputs only. A free entry
+  // that stays free, and a retiring replay, keep fields that are never read.
+  logic       park_replay;
+  logic       park_slot_free;
+  logic [3:0] park_target;
+  logic       park_target_open;
+
+  assign park_replay      = t_valid && t_replay;
+  assign park_slot_free   = !queue_valid_bits[park_index];
+  assign park_target      = park_replay ? t_queue_index : park_index;
+  assign park_target_open = park_replay || park_slot_free;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -398,11 +413,8 @@ module lsu_miss #(
       end
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (park_new && (park_index == 4'(i))) begin
-          queue_valid[i]  <= 1'b1;
-          queue_flight[i] <= 1'b0;
-        end else if (t_valid && t_replay && (t_queue_index == 4'(i)) && (d_retire || d_park)) begin
-          queue_valid[i]  <= !d_retire;
+        if (park_target_open && (park_target == 4'(i))) begin
+          queue_valid[i]  <= d_park;
           queue_flight[i] <= 1'b0;
         end else if (replay_taken && (replay_index == 4'(i))) begin
           queue_flight[i] <= 1'b1;
@@ -414,19 +426,18 @@ module lsu_miss #(
   // The first free entry takes the operation at T in every cycle and becomes valid only when
   // it parks, so that the T1 decision drives the valid and wait bits alone. Every entry
   // drops its older bit for that free entry, which no valid entry is younger than.
-  logic park_slot_free;
-
-  assign park_slot_free = !queue_valid_bits[park_index];
-
   always_ff @(posedge clk) begin
     if (rst_n && park_new) begin
       assert (park_slot_free);
+    end
+    if (rst_n && park_replay) begin
+      assert ((t_kind == KIND_LOAD) || (t_kind == KIND_STORE));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (d_park && (park_new ? (park_index == 4'(i)) : (t_queue_index == 4'(i)))) begin
+      if (park_target_open && (park_target == 4'(i))) begin
         queue_waiting[i] <= d_wait_valid;
         queue_entry[i]   <= d_wait_entry;
         queue_blocked[i] <= d_blocked && !resource_event;
