@@ -400,3 +400,116 @@ Open
 - A mutant that inverts bit 8 of the replay queue's same-line mask survives the
   last draw. It needs a directed test that fills the queue to entry 8 in a
   known order, which is not written.
+
+Registered uniform-offset test and the T1 write enables
+-------------------------------------------------------
+
+At ``top_place_rtl_c`` the worst path ran from ``iss_mask`` through the
+uniform-offset test, the entry select and about 90 ps of wire into the three
+``entry_uniform`` flip-flops, 344 ps late. The T1 decision also reached the
+write enables of the replay-queue flags and the store-set registers.
+
+Changes (commits 4b56314 and 82e2dc3):
+
+- The test's result, its offset and the split flag are registered beside the
+  pins in every cycle (``accepted_uniform``, ``accepted_offset``,
+  ``accepted_split``). The entry that took the request at the last edge reads
+  that register until it copies it at the next edge, and ``offset_held`` is set
+  one edge later, with the port held by the registered result in between. C
+  sees the same values in the same cycles as before, so all eleven runs give the
+  same counts (2,401 line operations in 2,503 cycles, hit latency 14).
+- The replay-queue entry that the operation at T would park in (its own entry
+  for a replay, else the first free one) takes the T1 decision in every cycle,
+  so the decision drives the data inputs of the valid, wait, entry and blocked
+  flags and no enables. An assertion checks that every replay at T is a load or
+  a store.
+- Every store-set register is formed for both outcomes at T, and
+  ``d_store_done`` only selects.
+
+A version that made C wait one cycle for a head accepted at the last edge, and
+tested the offsets from registers, brought the workload's line rate to 91%, so
+it was dropped before placement.
+
+Results
+~~~~~~~
+
+``make top-place NUM_CORES=4`` from synthesis with ideal clocks, the slice views
+of the main build copied into this tree (make was told to take them as up to
+date). The functional figures come from the new ``make top-functional``, which
+sets ``scan_en`` aside in its own session and lists the failing endpoints by
+family. On the database of ``top_place_rtl_c`` it reproduces that run's
+figures.
+
+=================================== ============== ==============
+figure                              top_place_     top_place_
+                                    rtl_c          rtl_u
+=================================== ============== ==============
+commit                              f8e308b        82e2dc3
+spine cells, flat synthesis         46,847         47,064
+flip-flops                          12,823         12,840
+functional worst setup, placed      -344.2 ps      -337.7 ps
+functional TNS, placed              -137,607 ps    -160,607 ps
+violating functional endpoints      1,207          1,522
+setup WNS with scan_en, placed      -1,273.1 ps    -1,303.5 ps
+cells placed                        56,478         57,806
+spine band utilization              67.2%          71.0%
+=================================== ============== ==============
+
+The families that these changes aimed at::
+
+    family                                    rtl_c      rtl_u
+    iss_mask -> entry_uniform / accepted_uniform  -344.2     -56.9
+    iss_mask -> offset_held                   -288.7     (from pins: gone)
+    T1 -> queue_waiting                       -244.3    -156.0
+    T1 -> queue_entry                         -243.7    -191.0
+    T1 -> queue_blocked                       -234.8     -95.9
+    T1 -> queue_valid                         -226.3    -111.3
+    T1 -> set_busy                            -239.4    -245.3
+    T1 -> set_count                           -228.2    -251.0
+
+Worst functional endpoints by family of ``top_place_rtl_u``::
+
+    -337.7    32 u_miss.queue_valid[][] -> u_coalesce.c_mask[]
+    -313.5     2 u_miss.queue_valid[][] -> u_coalesce.c_store_set[]
+    -298.0     1 iss_store -> iss_ready
+    -275.9     3 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_port2.op_entry[]
+    -269.6    64 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_return.load_outstanding[][]
+    -262.9   283 u_return.ret_data[] -> ret_data[]
+    -251.0    12 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_issue.set_count[][]
+
+The uniform-offset test now misses by 57 ps from the pins into one flip-flop.
+The replay-queue flags gained 50 to 140 ps, but the store-set registers did
+not, and the replay selection (valid bits through the eligible and oldest
+search into the C register and the request entries) became the worst family at
+-337.7 ps. It was not in the list of ``top_place_rtl_c`` and its logic did not
+change, so it is placement spread around the valid bits, whose inputs now come
+from T1. TNS grew by 23,000 ps.
+
+Function checks: ``signoff run -j 4 signoff/pessac_lsu.toml --only
+lock,design,bench,mutants,coverage --out build/fn_top`` on 82e2dc3 passed:
+15 of 15 bench items, lines 100% and branches 99.4%, mutants 27 of 30 and 19 of
+20. Survivors: the core-state synchronizer stuck at 1, a constant bit of the
+tag clear data, bit 8 of entry 9's same-line mask, and a constant bit of the
+new park-target compare in the blocked-flag logic.
+
+The same-line mutant
+~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts entry 9's view of entry 8 in the same-line mask. A scratch
+build that printed every park showed why no run catches it. The issue room rule
+keeps four entries for each accepted request, so a request's first operation
+parks at entry 8 at the deepest. Entries 8 and 9 can share a line only as two
+operations of one request, on different dwords of the line, whose replay order
+the specification leaves free. Across requests the divergent run puts a store
+at entry 8 behind a waiting load at entry 7, but never at 9. A directed test
+that parked a 128-bit load in entries 5 to 8 and a younger store to its last
+line was tried and dropped, because the store was only accepted once the fills
+had freed entries, and it then parked at entries 0 to 5. No test was added.
+
+Open
+----
+
+- Functional setup WNS -337.7 ps (run ``top_place_rtl_u``) against about -50 ps.
+  The replay selection into C, the T1 store-set registers and
+  ``iss_store`` to ``iss_ready`` lead.
+- Mutants: the same-line survivor stays, for the reason above.

@@ -15,3 +15,4 @@ top_place_rtl_base,2026-12-22,a31cc69,pessac_lsu,4_place,-1318.3,-728304,4.9,,,6
 top_place_rtl_ready,2026-12-22,ba13f2a,pessac_lsu,4_place,-1285.1,-496433,4.2,,,65681,57548,"working-copy RTL on ba13f2a: registered readiness per request kind, one offset register, 4-bit outstanding counts, replay-queue payload written into the free entry; 46754 spine cells at synthesis; functional worst -347.5 ps iss_offset to entry_uniform, iss_store to iss_ready -338.0 ps, functional TNS -387428 ps (scan_en aside); spine band 67.5%; overflow not measured; ideal clocks"
 top_place_rtl_t1,2026-12-22,1a4fc36,pessac_lsu,4_place,-1357.8,-498718,4.0,,,65813,57292,"registered T1 writes (dirty and pseudo-LRU rows, miss-table entry, line-out messages), load table written from its own input register, four-phase APB handshake; 47148 spine cells at synthesis; slice views rebuilt in this tree; functional worst -295.2 ps line_out_data outputs, then iss_mask to entry_uniform -272.1 ps and iss_store to iss_ready -263.2 ps, functional TNS -150190 ps over 1358 endpoints (scan_en aside); spine band 69.8%; ideal clocks"
 top_place_rtl_c,2026-12-22,f8e308b,pessac_lsu,4_place,-1273.1,-216636,4.0,,,65645,56478,"as top_place_rtl_t1 with the replay-queue room test and split-store flag registered at C and the T1 results selecting precomputed load and store-set counts; 46847 spine cells at synthesis; functional worst -344.2 ps iss_mask to entry_uniform, then line_out_data -281.2 ps, T1 kind into the issue readiness and replay-queue flags -259 to -226 ps, ret_data -252.9 ps, iss_store to iss_ready -246.8 ps; functional TNS -137607 ps over 1207 endpoints (scan_en aside); spine band 67.2%; ideal clocks"
+top_place_rtl_u,2026-12-22,82e2dc3,pessac_lsu,4_place,-1303.5,-286050,4.4,,,65889,57806,"uniform-offset test registered beside the pins, T1 decision on replay-queue data inputs, store-set registers selected by d_store_done; 47064 spine cells at synthesis; functional worst -337.7 ps queue_valid to the C register, iss_mask to accepted_uniform -56.9 ps, iss_store to iss_ready -298.0 ps; functional TNS -160607 ps over 1522 endpoints (make top-functional); spine band 71.0%; ideal clocks"
