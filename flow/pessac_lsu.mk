@@ -72,7 +72,6 @@ $(TOP)/reports/4_place_congestion.rpt: $(TOP)/4_place.odb flow/pessac_lsu/conges
 # FUNCTIONAL PATHS
 # Placed setup at SS with the scan enable set aside, and the failing endpoints grouped by family.
 # It reads the placed database as it stands and never rebuilds it.
-# It reads the placed database as it stands and never rebuilds it.
 top-functional: flow/pessac_lsu/functional_paths.tcl $(TOP_SESSION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/functional_paths.tcl RUN_LOG_NAME_STEM=4_functional
 
