@@ -11,7 +11,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SESSION := flow/common/session.tcl flow/lsu_slice/lsu_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-congestion slice-check slice-views slice-picture
-.PHONY: slice-cts slice-route slice-final
+.PHONY: slice-cts slice-groute slice-route slice-final slice-early-views
 
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -19,6 +19,7 @@ slice-pdn: $(SLICE)/3_pdn.odb
 slice-scan: $(SLICE)/3_scan.odb
 slice-place: $(SLICE)/4_place.odb
 slice-cts: $(SLICE)/5_cts.odb
+slice-groute: $(SLICE)/6_groute.odb
 slice-route: $(SLICE)/6_route.odb
 slice-final: $(SLICE)/6_final.gds
 slice-views: $(SLICE)/views/lsu_slice.lef
@@ -48,7 +49,10 @@ $(SLICE)/4_place.odb: $(SLICE)/3_scan.odb flow/lsu_slice/place.tcl $(SLICE_SESSI
 $(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/lsu_slice/cts.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/cts.tcl RUN_LOG_NAME_STEM=5_cts
 
-$(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/lsu_slice/route.tcl $(SLICE_SESSION)
+$(SLICE)/6_groute.odb: $(SLICE)/5_cts.odb flow/lsu_slice/groute.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/groute.tcl RUN_LOG_NAME_STEM=6_groute
+
+$(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/route.tcl RUN_LOG_NAME_STEM=6_route
 
 # FINAL DATABASE AND GDS
@@ -83,3 +87,12 @@ $(SLICE)/views/lsu_slice.lef: $(SLICE)/6_final.gds flow/lsu_slice/views.tcl $(SL
 # LAYOUT PICTURE
 slice-picture: $(SLICE)/4_place.odb flow/lsu_slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/picture.tcl RUN_LOG_NAME_STEM=picture
+
+# EARLY TIMING VIEWS
+# Timing views of the global-routed slice, with estimated parasitics, let the top build its tree
+# before the slice is routed. They overwrite the routed views, so the top's final stage and
+# sign-off must run after slice-views again.
+slice-early-views: $(SLICE)/6_groute.odb flow/lsu_slice/views.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_early_slow VIEW=slow VIEW_SOURCE=groute
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_early_fast VIEW=fast VIEW_SOURCE=groute
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/views.tcl RUN_LOG_NAME_STEM=views_early_typical VIEW=typical VIEW_SOURCE=groute

@@ -11,7 +11,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc
 TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-route top-final top-congestion top-image top-check top-functional
+.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-final top-congestion top-image top-check top-functional
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -19,6 +19,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-htree: $(TOP)/5_1_htree.odb
 top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
 top-route: $(TOP)/6_route.odb
 top-final: $(TOP)/6_final.gds
 top-congestion: $(TOP)/reports/4_place_congestion.rpt
@@ -54,7 +55,10 @@ $(TOP)/5_cts.odb: $(TOP)/5_1_htree.odb $(TOP_SLICE_VIEWS) flow/pessac_lsu/cts.tc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/cts.tcl RUN_LOG_NAME_STEM=5_2_cts
 
 # ROUTING
-$(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/pessac_lsu/route.tcl $(TOP_SESSION)
+$(TOP)/6_groute.odb: $(TOP)/5_cts.odb flow/pessac_lsu/groute.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/groute.tcl RUN_LOG_NAME_STEM=6_groute
+
+$(TOP)/6_route.odb: $(TOP)/6_groute.odb flow/pessac_lsu/route.tcl $(TOP_SESSION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/route.tcl RUN_LOG_NAME_STEM=6_route
 
 # FINAL DATABASE AND GDS

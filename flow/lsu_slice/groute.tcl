@@ -1,0 +1,50 @@
+source flow/common/session.tcl
+read_corners
+read_db build/lsu_slice/5_cts.odb
+set ::clock_tree_built 1
+read_constraints flow/lsu_slice/lsu_slice.sdc
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+set_wire_rc -clock -layers {M4 M5}
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+# GLOBAL ROUTE
+# About 200 gcells stay one track over, in the middle of the slice and where nets between the
+# logic pockets under two transpose banks cross the data SRAM between them. Fifty congestion
+# passes did not clear them, so the global routes are kept as they are and left to the detailed
+# router, which sees the real tracks.
+file mkdir build/lsu_slice/reports
+pin_access
+global_route -verbose -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file build/lsu_slice/reports/6_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+# Hold repair takes the same delay cells and margin as after the tree.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+global_route -start_incremental
+detailed_placement -max_displacement {500 200}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/lsu_slice/reports/6_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# FILLERS
+# Fillers and decaps go in before the detailed router, which then keeps its wires clear of their
+# M1 shapes.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+
+# The database is kept before the detailed router, which then starts from it.
+write_db build/lsu_slice/6_groute.odb
