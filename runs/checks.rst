@@ -28,6 +28,8 @@ check                     called in              bad input                      
 ``layout_targets.py``     ``make targets``       see the record of the target scripts below              exit 1, 2
 ``tap_spread.py``         ``make targets``       see the record of the target scripts below              exit 1, 2
 ``flat_timing.py``        ``make flat-timing``   see the record of the target scripts below              exit 1
+``drc_nets``              slice route            a router report naming a net that the database lacks,   FLW-0054,
+                                                 then a report path that does not exist                  FLW-0053
 ``signoff.sh``            ``make signoff``       see the record of the target scripts below              exit 1
 ========================= ====================== ======================================================= ===========
 
@@ -419,5 +421,19 @@ their nets had the same names::
     %Error: .../level.v:183587:22: Unsupported in C: Instance has the same name as variable: 'scan_en_field_018783'
     scan-sim pessac_lsu: FAIL in 26 s
 
-The place stage now names those nets apart from their buffers. The top has not
-been placed and simulated again since.
+The place stage now names those nets apart from their buffers. With the top
+placed again at commit 9fdf064 (run ``top_route_a``), ``make scan-sim-top``
+with that database and the placed slice passed::
+
+    verilator build 581 s, shift of 4216 cycles 2 s
+    chain  traced inverted shifted inverted
+       16    3191        0    3191        0
+       17    3189        1    3189        1
+       18    3189        1    3189        1
+       19    3188        0    3188        0
+       20      83        0      83        0
+    33660 registers on chains, 33660 in the netlist
+    scan-sim pessac_lsu: PASS in 607 s
+
+The sixteen slice chains read as in the slice's own run. No routed netlist of
+either level has been simulated yet.

@@ -20,10 +20,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
-# The flow times scan_en as a free input, so that shift paths get their hold repair in the same
-# runs. Only the sign-off modes tie it.
+# Sign-off holds scan_en at its mode's value, 0 in func and 1 in shift.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free, so that shift paths get their hold repair in the same runs as
+  # the functional ones. The tester changes scan_en only between shift and capture and holds it
+  # for a whole shift period before the edge that uses it, so it gets the ten core cycles of that
+  # period, as in the slice.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # Its hold check stays on the launch edge.
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 # test_mode only keeps the reset synchronizer clears off during scan.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
