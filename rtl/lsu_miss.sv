@@ -8,6 +8,7 @@ module lsu_miss #(
   input  logic                   rst_n,
 
   // LOOKUPS FOR THE OPERATION AT T1
+  input  logic [32:0]            c_line,
   input  logic                   t_valid,
   input  logic [2:0]             t_kind,
   input  logic [32:0]            t_line,
@@ -144,24 +145,19 @@ module lsu_miss #(
   end
 
   // LOOKUPS
-  logic [5:0] t_set;
+  // The lookups of the operation at T1 are made one cycle ahead, against the line at C, and
+  // registered as it moves on. The tables as they stand compare with the line at C. The
+  // entries that the T1 decision writes at the same edge compare with the line at T1, and
+  // the decision only selects, so that no 33-bit compare lies on the T1 paths.
+  logic [5:0]  t_set;
+  logic [5:0]  c_set;
+  logic        line_same;   // the operations at T1 and at C have one line
+  logic        set_same;
 
-  assign t_set = t_line[5:0];
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_match[i] = queue_valid[i] && (queue_line[i] == t_line);
-    end
-    alloc_ways = 4'b0000;
-    busy_ways  = 4'b0000;
-    for (int e = 0; e < STAGE_DEPTH; e++) begin
-      table_match[e] = (entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line);
-      if ((entry_state[e] != ENTRY_FREE) && (entry_line[e][5:0] == t_set)) begin
-        busy_ways[entry_way[e]] = 1'b1;
-        if (entry_state[e] == ENTRY_ALLOC) alloc_ways[entry_way[e]] = 1'b1;
-      end
-    end
-  end
+  assign t_set     = t_line[5:0];
+  assign c_set     = c_line[5:0];
+  assign line_same = (t_line == c_line);
+  assign set_same  = (t_set == c_set);
 
   always_comb begin
     entry_free = 1'b0;
@@ -242,6 +238,19 @@ module lsu_miss #(
   end
 
   // MISS TABLE UPDATE
+  logic [1:0] state_kept [STAGE_DEPTH];  // the next state of an entry that does not allocate
+
+  always_comb begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      state_kept[e] = entry_state[e];
+      if (d_stage && (t_entry == 3'(e))) begin
+        state_kept[e] = waiters[e] ? ENTRY_PINNED : ENTRY_FREE;
+      end else if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) begin
+        state_kept[e] = ENTRY_FREE;
+      end
+    end
+  end
+
   logic entry_released;
 
   always_comb begin
@@ -258,13 +267,7 @@ module lsu_miss #(
       end
     end else begin
       for (int e = 0; e < STAGE_DEPTH; e++) begin
-        if (d_allocate && (free_entry == 3'(e))) begin
-          entry_state[e] <= ENTRY_ALLOC;
-        end else if (d_stage && (t_entry == 3'(e))) begin
-          entry_state[e] <= waiters[e] ? ENTRY_PINNED : ENTRY_FREE;
-        end else if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) begin
-          entry_state[e] <= ENTRY_FREE;
-        end
+        entry_state[e] <= (d_allocate && (free_entry == 3'(e))) ? ENTRY_ALLOC : state_kept[e];
       end
     end
   end
@@ -334,14 +337,28 @@ module lsu_miss #(
     end
   end
 
-  assign replay_line      = queue_line[replay_index];
-  assign replay_plane     = queue_plane[replay_index];
-  assign replay_mask      = queue_mask[replay_index];
-  assign replay_size      = queue_size[replay_index];
-  assign replay_store     = queue_store[replay_index];
-  assign replay_load      = queue_load[replay_index];
-  assign replay_store_set = queue_set[replay_index];
-  assign replay_split     = queue_split[replay_index];
+  // The fields of the oldest entry are gathered by its one-hot bit rather than through the
+  // index, which keeps the encoder and the index decode off the paths into C.
+  always_comb begin
+    replay_line      = '0;
+    replay_plane     = '0;
+    replay_mask      = '0;
+    replay_size      = '0;
+    replay_store     = 1'b0;
+    replay_load      = '0;
+    replay_store_set = '0;
+    replay_split     = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      replay_line      = replay_line | (queue_line[i] & {33{oldest[i]}});
+      replay_plane     = replay_plane | (queue_plane[i] & {2{oldest[i]}});
+      replay_mask      = replay_mask | (queue_mask[i] & {32{oldest[i]}});
+      replay_size      = replay_size | (queue_size[i] & {2{oldest[i]}});
+      replay_store     = replay_store | (queue_store[i] && oldest[i]);
+      replay_load      = replay_load | (queue_load[i] & {4{oldest[i]}});
+      replay_store_set = replay_store_set | (queue_set[i] & {2{oldest[i]}});
+      replay_split     = replay_split | (queue_split[i] && oldest[i]);
+    end
+  end
 
   // REPLAY QUEUE UPDATE
   logic                   park_new;
@@ -385,6 +402,7 @@ module lsu_miss #(
     if (rst_n) begin
       assert (queue_free <= free_now);
       assert (!replay_valid || (|oldest));
+      assert ($onehot0(oldest));
     end
   end
 
@@ -404,6 +422,79 @@ module lsu_miss #(
   assign park_slot_free   = !queue_valid_bits[park_index];
   assign park_target      = park_replay ? t_queue_index : park_index;
   assign park_target_open = park_replay || park_slot_free;
+
+  // REGISTERED LOOKUPS
+  logic [QUEUE_DEPTH-1:0] queue_match_next;
+  logic [STAGE_DEPTH-1:0] table_match_next;
+  logic [3:0]             alloc_ways_next;
+  logic [3:0]             busy_ways_next;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (park_target_open && (park_target == 4'(i))) begin
+        queue_match_next[i] = d_park && line_same;
+      end else begin
+        queue_match_next[i] = queue_valid[i] && (queue_line[i] == c_line);
+      end
+    end
+    alloc_ways_next = 4'b0000;
+    busy_ways_next  = 4'b0000;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (d_allocate && (free_entry == 3'(e))) begin
+        table_match_next[e] = line_same;
+        if (set_same) begin
+          busy_ways_next[d_victim]  = 1'b1;
+          alloc_ways_next[d_victim] = 1'b1;
+        end
+      end else begin
+        table_match_next[e] = (state_kept[e] == ENTRY_ALLOC) && (entry_line[e] == c_line);
+        if ((state_kept[e] != ENTRY_FREE) && (entry_line[e][5:0] == c_set)) begin
+          busy_ways_next[entry_way[e]] = 1'b1;
+          if (state_kept[e] == ENTRY_ALLOC) alloc_ways_next[entry_way[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_match <= '0;
+      table_match <= '0;
+      alloc_ways  <= 4'b0000;
+      busy_ways   <= 4'b0000;
+    end else begin
+      queue_match <= queue_match_next;
+      table_match <= table_match_next;
+      alloc_ways  <= alloc_ways_next;
+      busy_ways   <= busy_ways_next;
+    end
+  end
+
+  // Each registered lookup must equal the lookup of the tables as they now stand.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        assert (queue_match[i] == (queue_valid[i] && (queue_line[i] == t_line)));
+      end
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        assert (table_match[e] == ((entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line)));
+      end
+      for (int w = 0; w < 4; w++) begin
+        logic busy_now;
+        logic alloc_now;
+        busy_now  = 1'b0;
+        alloc_now = 1'b0;
+        for (int e = 0; e < STAGE_DEPTH; e++) begin
+          if ((entry_state[e] != ENTRY_FREE) && (entry_line[e][5:0] == t_set) && (entry_way[e] == 2'(w))) begin
+            busy_now = 1'b1;
+            if (entry_state[e] == ENTRY_ALLOC) alloc_now = 1'b1;
+          end
+        end
+        assert (busy_ways[w] == busy_now);
+        assert (alloc_ways[w] == alloc_now);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

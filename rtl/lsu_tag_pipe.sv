@@ -173,6 +173,7 @@ module lsu_tag_pipe #(
   logic [3:0] dirty [64];
   logic [2:0] lru   [64];
   logic [5:0] t_set;
+  logic [5:0] c_set;
   logic [3:0] dirty_row;
   logic [2:0] lru_row;
   logic       update_valid;
@@ -183,10 +184,9 @@ module lsu_tag_pipe #(
   logic       update_probe;
 
   assign t_set        = t_line[5:0];
+  assign c_set        = c_line[5:0];
   assign update_t     = update_valid && (update_set == t_set);
   assign update_probe = update_valid && (update_set == probe_set);
-  assign dirty_row    = update_t ? update_dirty : dirty[t_set];
-  assign lru_row      = update_t ? update_lru : lru[t_set];
   assign probe_dirty  = update_probe ? update_dirty : dirty[probe_set];
 
   // T1: TAG COMPARE
@@ -322,25 +322,26 @@ module lsu_tag_pipe #(
 
   // T1: LINE OPERATION FOR THE SLICES
   always_comb begin
-    op_kind_next  = OP_NONE;
-    op_way_next   = hit_way;
-    op_entry_next = table_entry;
+    op_kind_next = OP_NONE;
     if (take_hit) begin
       op_kind_next = is_store ? OP_STORE : OP_LOAD;
     end else if (take_merge) begin
       op_kind_next = OP_MERGE;
     end else if (take_allocate) begin
-      op_kind_next  = is_store ? OP_ALLOC_STORE : OP_ALLOC;
-      op_way_next   = victim;
-      op_entry_next = free_entry;
+      op_kind_next = is_store ? OP_ALLOC_STORE : OP_ALLOC;
     end else if (d_stage) begin
-      op_kind_next  = OP_STAGE;
-      op_way_next   = t_way;
-      op_entry_next = t_entry;
-    end else if (flush_evict) begin
-      op_way_next = t_way;
+      op_kind_next = OP_STAGE;
     end
   end
+
+  // The way and the entry are chosen by the operation's kind and the lookups, not by the
+  // decision. They differ from the decision's only for an operation that the slice does not
+  // execute, or for a way or entry that its kind does not read.
+  logic own_way;
+
+  assign own_way       = (t_kind == KIND_STAGE) || (t_kind == KIND_FLUSH);
+  assign op_way_next   = own_way ? t_way : (hit ? hit_way : victim);
+  assign op_entry_next = (t_kind == KIND_STAGE) ? t_entry : (in_table ? table_entry : free_entry);
 
   assign op_valid_next     = (op_kind_next != OP_NONE) || d_evict;
   assign op_evict_next     = d_evict;
@@ -408,6 +409,33 @@ module lsu_tag_pipe #(
     update_set   <= t_set;
     update_dirty <= row_clear ? 4'b0000 : dirty_next;
     update_lru   <= row_clear ? 3'b000 : lru_next;
+  end
+
+  // ROW OF THE NEXT OPERATION
+  // The row of the operation at C is read as it moves to T1, so that the set decode of the
+  // 64 rows lies before T1. A row that T1 or the update register writes at that edge is
+  // taken from the value being written, and the T1 outcome only selects.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty_row <= 4'b0000;
+      lru_row   <= 3'b000;
+    end else if ((row_write || row_clear) && (t_set == c_set)) begin
+      dirty_row <= row_clear ? 4'b0000 : dirty_next;
+      lru_row   <= row_clear ? 3'b000 : lru_next;
+    end else if (update_valid && (update_set == c_set)) begin
+      dirty_row <= update_dirty;
+      lru_row   <= update_lru;
+    end else begin
+      dirty_row <= dirty[c_set];
+      lru_row   <= lru[c_set];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (dirty_row == (update_t ? update_dirty : dirty[t_set]));
+      assert (lru_row == (update_t ? update_lru : lru[t_set]));
+    end
   end
 
   always_ff @(posedge clk) begin

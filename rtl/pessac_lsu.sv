@@ -482,6 +482,7 @@ module pessac_lsu (
   ) u_miss (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .c_line             (c_line),
     .t_valid            (t_valid),
     .t_kind             (t_kind),
     .t_line             (t_line),
