@@ -72,7 +72,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=mix"
+      "+test=mix",
+      "+test=replay_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1025,9 +1025,31 @@ def mix():
     return run
 
 
+def replay_order():
+    run = Run("replay_order", 1212)
+    # A full miss table, then loads and stores over two or three neighbouring offsets with dense
+    # masks, so that loads and younger stores of one line and lane park deep in the replay queue.
+    for burst in range(120):
+        run.l1_mode(run.rng.randrange(10, 150), 200, 2, run.rng.randrange(3, 20))
+        for _ in range(PARKING_MISSES):
+            run.access(LOAD, run.rng.randrange(1 << 33), 0, FULL_MASK)
+        base = run.rng.randrange(1 << 33)
+        spread = run.rng.choice((2, 2, 3))
+        for _ in range(12):
+            size = run.rng.choice((0, 0, 1, 2))
+            offsets = [run.rng.randrange(spread) for _ in range(LANES)]
+            if run.rng.random() < 0.5:
+                run.load(base, offsets, size, run.any_mask(0.9))
+            else:
+                run.store(base, offsets, size, run.any_mask(0.9))
+    run.walk(FLUSH)
+    run.end()
+    return run
+
+
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
-    for build in (workload, latency, dirty, divergent, masks, ret_stall, store_gap, apb, core_reset, apb_reset, mix):
+    for build in (workload, latency, dirty, divergent, masks, ret_stall, store_gap, apb, core_reset, apb_reset, mix, replay_order):
         run = build()
         run.write()
         print(f"{run.name}: {len(run.words)} words, {run.timed_loads} timed loads")
