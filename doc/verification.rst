@@ -118,66 +118,71 @@ Runs
 Each run is one ``+test=NAME``. The review cases R1 to R11 and S1 to S5 are those
 of the design review.
 
-============== ================================================================== ==============
-run            contents                                                           review cases
-============== ================================================================== ==============
-``workload``   Warm-up that fills all 256 lines, then 2,400 line operations of    R6
-               back-to-back coalesced hits, loads and stores of every size with
-               pair masks. Measures the line rate and hit latency, and gives the
-               switching activity for power.
-``latency``    Coalesced hits right behind store hits of every size, store misses R6, S1
-               with dirty victims, load misses and their fills, full-line stores,
-               a store to a line whose load miss waits, and divergent loads. Then
-               200 128-bit loads back to back, one in ten a miss, so that
-               replayed loads and hits finish together.
-``dirty``      Partial and full-line stores over many lines of eight sets, with   R1
-               slow fills and slow line-out credits, then loads of every line and
-               a flush. Then, in 16 other sets, a store hit right in front of a
-               miss that must take the stored way (``DIRTY_AT_D`` below).
-``divergent``  Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
-               operations each, lanes 0 and 1 always in different lines, lines
-               wrapping past the top of the address space, few credits. Also lane
-               0 one line above the other lanes at 128 bits, a 32-bit load with
-               lane 0 at offset 0 and lane 1 at offset 1 on two lines that hit,
-               and bursts of loads and stores over a few neighbouring lines
-               behind a full miss table, which park and fill the replay queue,
-               including a load and a younger store to one line. Last, a load
-               waiting for its fill and a younger store to the same line, with 0
-               to 10 operations parked ahead of the load, and nine more rounds
-               with 7 to 9 ahead and fills of 100 to 500 cycles.
-``masks``      Three partial stores with split pairs, two of them missing, then   R3, S2
-               loads of all three. Single-lane stores and sparse loads on hits,
-               and the 32-bit load with lanes 0 and 1 one line apart.
-``ret_stall``  Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
-               to 90 percent of the time.
-``store_gap``  Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
-               before its last beat, stores behind a waiting load miss, a full
-               miss table with a store that parks, a hit store and a third store,
-               then full-mask stores that need no fill followed by load misses.
-               Last, a store that meets the replay of a load miss to its line
-               (``REPLAY_MATCH_QUEUE_ONLY`` below).
-``apb``        Every register, address bits 1:0 ignored, unmapped addresses,      R5
-               ``STATUS`` with three misses held and with the miss table full,
-               unrequested fills and ``ERROR`` (writes of 0 and of every bit
-               but bit 0 keep it), counters, writes to the read-only core
-               registers and a ``CONTROL`` write of 0, flush and invalidate
-               walks under traffic and both bits at once, with loads offered
-               while the flushes run. Last, an invalidate walk on a clean cache
-               with loads of its lines offered while it runs.
-``core_reset`` Core reset with misses and evicts in flight and a ``HITS`` read in   R5
-               its access phase, APB accesses during the reset, the first
-               request offered from the release, then a second reset with
-               return beats in flight.
-``apb_reset``  Three APB resets in mid-traffic, each cutting a core register      none
-               access short. The first access after the release has its setup
-               phase in the ``pclk`` cycle of the release (``ERROR``, then
-               ``SCRATCH``) or in the next one (``ID``). Then two resets with no
-               access in flight, each after an answered ``ERROR`` clear and a
-               new fill error, which the ``ERROR`` read from the release must
-               still show.
-``mix``        Random sizes, masks, offsets, gaps, ``ret_ready`` and L1 delays,   R2, R3, R4
-               crowded lines, and two flushes, one with loads offered during it.
-============== ================================================================== ==============
+================ ================================================================== ==============
+run              contents                                                           review cases
+================ ================================================================== ==============
+``workload``     Warm-up that fills all 256 lines, then 2,400 line operations of    R6
+                 back-to-back coalesced hits, loads and stores of every size with
+                 pair masks. Measures the line rate and hit latency, and gives the
+                 switching activity for power.
+``latency``      Coalesced hits right behind store hits of every size, store misses R6, S1
+                 with dirty victims, load misses and their fills, full-line stores,
+                 a store to a line whose load miss waits, and divergent loads. Then
+                 200 128-bit loads back to back, one in ten a miss, so that
+                 replayed loads and hits finish together.
+``dirty``        Partial and full-line stores over many lines of eight sets, with   R1
+                 slow fills and slow line-out credits, then loads of every line and
+                 a flush. Then, in 16 other sets, a store hit right in front of a
+                 miss that must take the stored way (``DIRTY_AT_D`` below).
+``divergent``    Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
+                 operations each, lanes 0 and 1 always in different lines, lines
+                 wrapping past the top of the address space, few credits. Also lane
+                 0 one line above the other lanes at 128 bits, a 32-bit load with
+                 lane 0 at offset 0 and lane 1 at offset 1 on two lines that hit,
+                 and bursts of loads and stores over a few neighbouring lines
+                 behind a full miss table, which park and fill the replay queue,
+                 including a load and a younger store to one line. Last, a load
+                 waiting for its fill and a younger store to the same line, with 0
+                 to 10 operations parked ahead of the load, and nine more rounds
+                 with 7 to 9 ahead and fills of 100 to 500 cycles.
+``masks``        Three partial stores with split pairs, two of them missing, then   R3, S2
+                 loads of all three. Single-lane stores and sparse loads on hits,
+                 and the 32-bit load with lanes 0 and 1 one line apart.
+``ret_stall``    Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
+                 to 90 percent of the time.
+``store_gap``    Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
+                 before its last beat, stores behind a waiting load miss, a full
+                 miss table with a store that parks, a hit store and a third store,
+                 then full-mask stores that need no fill followed by load misses.
+                 Last, a store that meets the replay of a load miss to its line
+                 (``REPLAY_MATCH_QUEUE_ONLY`` below).
+``apb``          Every register, address bits 1:0 ignored, unmapped addresses,      R5
+                 ``STATUS`` with three misses held and with the miss table full,
+                 unrequested fills and ``ERROR`` (writes of 0 and of every bit
+                 but bit 0 keep it), counters, writes to the read-only core
+                 registers and a ``CONTROL`` write of 0, flush and invalidate
+                 walks under traffic and both bits at once, with loads offered
+                 while the flushes run. Last, an invalidate walk on a clean cache
+                 with loads of its lines offered while it runs.
+``core_reset``   Core reset with misses and evicts in flight and a ``HITS`` read in   R5
+                 its access phase, APB accesses during the reset, the first
+                 request offered from the release, then a second reset with
+                 return beats in flight.
+``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
+                 access short. The first access after the release has its setup
+                 phase in the ``pclk`` cycle of the release (``ERROR``, then
+                 ``SCRATCH``) or in the next one (``ID``). Then two resets with no
+                 access in flight, each after an answered ``ERROR`` clear and a
+                 new fill error, which the ``ERROR`` read from the release must
+                 still show.
+``mix``          Random sizes, masks, offsets, gaps, ``ret_ready`` and L1 delays,   R2, R3, R4
+                 crowded lines, and two flushes, one with loads offered during it.
+``replay_order`` 120 bursts, each behind a full miss table: twelve loads and        none
+                 stores with masks of about 90 % of the lanes, over two or three
+                 neighbouring offsets of one base, so that loads and younger
+                 stores of one line and lane park deep in the replay queue and
+                 must replay in order.
+================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
 all its line-in credits and has returned all line-out credits.
@@ -308,7 +313,7 @@ Coverage
 --------
 
 Line and branch coverage comes from the sign-off coverage check, which runs all
-eleven runs on the RTL. A module's instances count as one, so the slice figures
+twelve runs on the RTL. A module's instances count as one, so the slice figures
 are those of the four slices together, reached through the top-level bench.
 
 =============== ======================= ======================= =======

@@ -56,13 +56,21 @@ module lsu_return (
   logic [31:0] load_masks       [16];
   logic [3:0]  load_outstanding [16];  // at most 14: one at C, one at T, twelve parked
 
+  // A slot becomes valid one edge after its load is accepted, from the registered inputs
+  // below, so that the issue pins drive no decode of the table. The slot taken at the last
+  // edge counts as used meanwhile.
+  logic        accepted_valid;
+  logic [3:0]  accepted_id;
+  logic [15:0] slot_used;
+
   always_comb begin
     int free_slots;
+    slot_used    = load_valid | (accepted_valid ? (16'd1 << accepted_id) : 16'd0);
     load_free    = 1'b0;
     load_free_id = 4'd0;
     free_slots   = 0;
     for (int i = 15; i >= 0; i--) begin
-      if (!load_valid[i]) begin
+      if (!slot_used[i]) begin
         load_free    = 1'b1;
         load_free_id = 4'(i);
         free_slots   = free_slots + 1;
@@ -71,7 +79,7 @@ module lsu_return (
     load_free_two = (free_slots >= 2);
   end
 
-  assign return_idle = (load_valid == 16'd0);
+  assign return_idle = (load_valid == 16'd0) && !accepted_valid;
 
   logic load_op_issued;
   logic load_finished;
@@ -87,7 +95,7 @@ module lsu_return (
       load_generated <= 16'd0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (load_allocate && (load_free_id == 4'(i))) begin
+        if (accepted_valid && (accepted_id == 4'(i))) begin
           load_valid[i]     <= 1'b1;
           load_generated[i] <= 1'b0;
         end else begin
@@ -102,9 +110,8 @@ module lsu_return (
   // The issue inputs are registered here and written into the slot one edge after the load
   // was accepted. The issue pins then drive one flip-flop each in this unit, and the mask
   // pins stay short for the uniform-offset test. Nothing reads a slot before its load has
-  // passed T1.
-  logic        accepted_valid;
-  logic [3:0]  accepted_id;
+  // passed T1, and C gives a load its first operation at the earliest one edge after its
+  // acceptance, so that load_generated is set only after the slot is.
   logic [5:0]  accepted_tag;
   logic [1:0]  accepted_size;
   logic [31:0] accepted_mask;
@@ -164,6 +171,7 @@ module lsu_return (
       for (int i = 0; i < 16; i++) begin
         assert (!load_valid[i] || (load_outstanding[i] <= 4'd14));
       end
+      assert (!(accepted_valid && load_op_issued && (c_load == accepted_id)));
     end
   end
 
@@ -208,7 +216,6 @@ module lsu_return (
   logic [1:0] launch_last_beat;
   logic       epoch;
 
-  assign launch_id        = ready_id[launch_pointer[3:0]];
   assign launch_size      = load_sizes[launch_id];
   assign launch_last_beat = (launch_size == 2'd0) ? 2'd0 : ((launch_size == 2'd1) ? 2'd1 : 2'd3);
   // A stall at the port holds back only the first beat of a load. The later beats of a load that
@@ -347,6 +354,28 @@ module lsu_return (
       end else begin
         beat_if_kept = launch_beat + 2'd1;
       end
+    end
+  end
+
+  // HEAD OF THE READY QUEUE
+  // The id at the launch pointer is registered, so that the slice reads start from a flip-flop
+  // rather than from the queue's 16-way select. It is formed for both outcomes of the port
+  // handshake, and an id written into the queue at the same edge is taken directly.
+  logic [3:0] id_if_kept;
+  logic [3:0] id_if_dropped;
+
+  assign id_if_kept    = (finishing_valid && (tail_pointer[3:0] == pointer_if_kept[3:0]))
+                         ? finishing_id : ready_id[pointer_if_kept[3:0]];
+  assign id_if_dropped = (finishing_valid && (tail_pointer[3:0] == flight_pointer[3][3:0]))
+                         ? finishing_id : ready_id[flight_pointer[3][3:0]];
+
+  always_ff @(posedge clk) begin
+    launch_id <= drop ? id_if_dropped : id_if_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (launch_pointer != tail_pointer)) begin
+      assert (launch_id == ready_id[launch_pointer[3:0]]);
     end
   end
 

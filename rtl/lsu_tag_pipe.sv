@@ -438,8 +438,24 @@ module lsu_tag_pipe #(
     end
   end
 
+  // The rows take their reset from a copy registered here, one edge behind, so that their 448
+  // flip-flops hang from a short local tree instead of the end of the core reset tree. No row
+  // is written in the first cycle after the release, and the tag clear walk rewrites every
+  // row after each reset.
+  logic rows_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rows_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !rows_rst_n) begin
+      assert (!update_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rows_rst_n) begin
       for (int s = 0; s < 64; s++) begin
         dirty[s] <= 4'b0000;
         lru[s]   <= 3'b000;

@@ -74,7 +74,7 @@ database.
   every counterexample switch reporting its error and covered by a bench run
   (`doc/models.rst`).
 - Full RTL at full size: four `lsu_slice` instances and 36 SRAMs.
-- Self-checking testbench with eleven runs, written from the interface
+- Self-checking testbench with twelve runs, written from the interface
   document, against vectors from the reference model (`model/lsu_ref.py`).
 - `STAGE_DEPTH` = 5, chosen from the first synthesis counts.
 - Slice flow through placement with its checks, function checks with mutants
