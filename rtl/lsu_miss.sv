@@ -302,8 +302,11 @@ module lsu_miss #(
   end
 
   // REPLAY SELECTION
-  // An entry replays once nothing it waits for is left and no older entry has its line.
+  // An entry replays once nothing it waits for is left and no older entry has its line. The
+  // eligible bits are registered (see below), and eligible_now is the same test on the
+  // entries as they stand.
   logic [QUEUE_DEPTH-1:0] eligible;
+  logic [QUEUE_DEPTH-1:0] eligible_now;
   logic [QUEUE_DEPTH-1:0] oldest;
   logic [STAGE_DEPTH-1:0] allocated;
 
@@ -317,9 +320,9 @@ module lsu_miss #(
       for (int e = 0; e < STAGE_DEPTH; e++) begin
         if (queue_entry[i] == 3'(e)) entry_pending = allocated[e];
       end
-      eligible[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
-                    && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
-                    && !(queue_waiting[i] && entry_pending);
+      eligible_now[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
+                        && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
+                        && !(queue_waiting[i] && entry_pending);
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       oldest[i] = eligible[i] && !(|(queue_older[i] & eligible));
@@ -424,6 +427,61 @@ module lsu_miss #(
   assign park_target_open = park_replay || park_slot_free;
 
   // REGISTERED LOOKUPS
+  // REGISTERED ELIGIBILITY
+  // The eligible bits are formed a cycle ahead from the next state of every entry, so that
+  // the replay offer, C and the head's pop start from flip-flops. An operation that parks at
+  // T1 is never eligible in its first cycle, except a blocked one whose resource frees in the
+  // same cycle. An entry held by the line of the replay at T1 is released when that replay
+  // retires, and the T1 decision only selects.
+  logic [QUEUE_DEPTH-1:0] eligible_next;
+  logic [QUEUE_DEPTH-1:0] replay_onehot;
+
+  assign replay_onehot = park_replay ? (QUEUE_DEPTH'(1) << t_queue_index) : '0;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [QUEUE_DEPTH-1:0] blockers;
+      logic                   replay_blocks;
+      logic                   pending_next;
+      blockers      = queue_same[i] & queue_older[i] & queue_valid_bits & ~replay_onehot;
+      replay_blocks = |(queue_same[i] & queue_older[i] & replay_onehot);
+      pending_next  = 1'b0;
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        if (queue_entry[i] == 3'(e)) pending_next = (state_kept[e] == ENTRY_ALLOC);
+      end
+      if (park_target_open && (park_target == 4'(i))) begin
+        eligible_next[i] = d_blocked && resource_event;
+      end else begin
+        eligible_next[i] = queue_valid[i] && !queue_flight[i] && !(replay_taken && oldest[i])
+                           && !(queue_blocked[i] && !resource_event) && !(|blockers)
+                           && !(replay_blocks && d_park) && !(queue_waiting[i] && pending_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      eligible <= eligible_next;
+    end
+  end
+
+  // A waiting entry keeps its miss-table entry pinned, so the entry it waits for is never
+  // free and cannot be allocated again under it.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (eligible == eligible_now);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_valid[i] && queue_waiting[i]) begin
+          for (int e = 0; e < STAGE_DEPTH; e++) begin
+            if (queue_entry[i] == 3'(e)) assert (entry_state[e] != ENTRY_FREE);
+          end
+        end
+      end
+    end
+  end
+
   logic [QUEUE_DEPTH-1:0] queue_match_next;
   logic [STAGE_DEPTH-1:0] table_match_next;
   logic [3:0]             alloc_ways_next;

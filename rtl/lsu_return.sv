@@ -189,6 +189,9 @@ module lsu_return (
     end
   end
 
+  // Synthesis would merge these flip-flops with the slice ports' copies of t_load, which stand
+  // in front of the slices, so they are kept apart to stay beside the return logic.
+  (* keep *)
   always_ff @(posedge clk) begin
     finishing_id <= t_load;
   end

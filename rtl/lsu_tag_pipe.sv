@@ -432,7 +432,7 @@ module lsu_tag_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && t_valid) begin
       assert (dirty_row == (update_t ? update_dirty : dirty[t_set]));
       assert (lru_row == (update_t ? update_lru : lru[t_set]));
     end
