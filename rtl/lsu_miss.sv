@@ -654,10 +654,41 @@ module lsu_miss #(
   assign push_count = {1'b0, push_evict} + {1'b0, push_fill};
   assign fill_slot  = push_evict ? message_tail + POINTER_WIDTH'(1) : message_tail;
 
-  assign send_valid   = (message_count != 4'd0) && (!message_write[message_head] || evict_ready);
-  assign send_write   = message_write[message_head];
-  assign send_id      = message_write[message_head] ? 3'd0 : message_id[message_head];
-  assign send_line    = message_line[message_head];
+  // HEAD OF THE QUEUE
+  // The kind and line of the message at the head are registered from the queue as it will
+  // stand after this edge, so that the select of the 1,024 line_out_data bits and the
+  // line_out_addr register start from flip-flops. A message pushed at the new head is taken
+  // directly.
+  logic                     head_write;
+  logic [32:0]              head_line;
+  logic [POINTER_WIDTH-1:0] head_next;
+
+  assign head_next = message_head + POINTER_WIDTH'(send_valid);
+
+  always_ff @(posedge clk) begin
+    if (push_fill && (fill_slot == head_next)) begin
+      head_write <= 1'b0;
+      head_line  <= push_fill_line;
+    end else if (push_evict && (message_tail == head_next)) begin
+      head_write <= 1'b1;
+      head_line  <= push_evict_line;
+    end else begin
+      head_write <= message_write[head_next];
+      head_line  <= message_line[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (message_count != 4'd0)) begin
+      assert (head_write == message_write[message_head]);
+      assert (head_line == message_line[message_head]);
+    end
+  end
+
+  assign send_valid   = (message_count != 4'd0) && (!head_write || evict_ready);
+  assign send_write   = head_write;
+  assign send_id      = head_write ? 3'd0 : message_id[message_head];
+  assign send_line    = head_line;
   assign credits_free = line_credits - message_count - {2'd0, push_count};
   assign evict_free   = !evict_busy;
 
