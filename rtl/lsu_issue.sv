@@ -164,12 +164,22 @@ module lsu_issue (
   logic [1:0]   store_set;
 
   // HANDSHAKE
-  logic accept;
-  logic first_beat;
-  logic last_beat;
+  // Each flow-control register is formed for a store and for a load at the port, and
+  // iss_store selects last (first_kind, accept_kind).
+  logic       ready_load;      // iss_ready for a load in this cycle
+  logic       ready_store;     // iss_ready for a store beat
+  logic       port_open;
+  logic       accept;
+  logic       first_beat;
+  logic       last_beat;
+  logic [1:0] accept_kind;     // bit 1: the request is a store
+  logic [1:0] first_kind;
 
-  assign accept     = iss_valid && iss_ready;
-  assign first_beat = accept && !receiving;
+  assign accept         = iss_valid && iss_ready;
+  assign first_beat     = accept && !receiving;
+  assign accept_kind[0] = iss_valid && port_open && ready_load;
+  assign accept_kind[1] = iss_valid && port_open && ready_store;
+  assign first_kind     = accept_kind & {2{!receiving}};
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
   // STORE SETS
@@ -374,13 +384,24 @@ module lsu_issue (
   // STORE BEAT COUNT
   logic receiving_next;
 
+  logic [1:0] receiving_kind;
+
   always_comb begin
-    if (first_beat) begin
-      receiving_next = iss_store && (iss_size != 2'd0);
-    end else if (accept) begin
-      receiving_next = !last_beat;
-    end else begin
-      receiving_next = receiving;
+    receiving_kind[0] = receiving && !(accept_kind[0] && last_beat);
+    receiving_kind[1] = receiving ? !(accept_kind[1] && last_beat) : (first_kind[1] && (iss_size != 2'd0));
+  end
+
+  assign receiving_next = iss_store ? receiving_kind[1] : receiving_kind[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (first_beat) begin
+        assert (receiving_next == (iss_store && (iss_size != 2'd0)));
+      end else if (accept) begin
+        assert (receiving_next == !last_beat);
+      end else begin
+        assert (receiving_next == receiving);
+      end
     end
   end
 
@@ -470,15 +491,12 @@ module lsu_issue (
   // whatever C, the port and the return register do now. The candidates are formed from
   // flip-flops for each outcome, and the late signals (the head's take and pop, the first
   // beat, ret_ready, the store outcome at T) only select.
-  logic ready_load;      // iss_ready for a load in this cycle
-  logic ready_store;     // iss_ready for a store beat
-  logic port_open;
 
   // A new head from the port is taken as uniform below. A divergent one holds the port
   // from the cycle after its acceptance, through offset_keep.
   assign offset_keep     = offset_held || fresh_divergent;
   assign port_open       = rst_n && !(offset_keep && !receiving);
-  assign iss_ready       = port_open && (iss_store ? ready_store : ready_load);
+  assign iss_ready       = iss_store ? (port_open && ready_store) : (port_open && ready_load);
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   always_ff @(posedge clk) begin
@@ -678,29 +696,43 @@ module lsu_issue (
   end
 
   // LATE SELECT
-  logic [2:0] new_class;
-  logic [3:0] with_new;
+  // The outcome is formed for a store and for a load at the port, each with its own first
+  // beat, and iss_store selects last. It then reaches the two flip-flops through one select
+  // instead of through iss_ready and the handshake.
+  logic [3:0] with_new_kind [2];
+  logic [3:0] outcome_kind  [2];
   logic [3:0] without_new;
   logic [3:0] outcome_now;
   logic       drop_now;
 
-  assign new_class = {iss_store, iss_size};
-
   always_comb begin
     if (head_pop) begin
       without_new = pop_alone;
-      with_new    = entry_valid[1] ? pop_behind[iss_store] : pop_new[new_class];
     end else if (head_take) begin
       without_new = take_alone;
-      with_new    = take_behind[iss_store];
     end else begin
       without_new = idle_alone;
-      with_new    = entry_valid[0] ? idle_behind[iss_store] : idle_new[new_class];
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      if (head_pop) begin
+        with_new_kind[kind] = entry_valid[1] ? pop_behind[kind] : pop_new[{1'(kind), iss_size}];
+      end else if (head_take) begin
+        with_new_kind[kind] = take_behind[kind];
+      end else begin
+        with_new_kind[kind] = entry_valid[0] ? idle_behind[kind] : idle_new[{1'(kind), iss_size}];
+      end
+      outcome_kind[kind] = first_kind[kind] ? with_new_kind[kind] : without_new;
     end
   end
 
-  assign outcome_now = first_beat ? with_new : without_new;
+  assign outcome_now = iss_store ? outcome_kind[1] : outcome_kind[0];
   assign drop_now    = drop_possible && !ret_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (outcome_now == (first_beat ? with_new_kind[iss_store] : without_new));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
