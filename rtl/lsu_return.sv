@@ -372,8 +372,11 @@ module lsu_return (
   assign id_if_dropped = (finishing_valid && (tail_pointer[3:0] == flight_pointer[3][3:0]))
                          ? finishing_id : ready_id[flight_pointer[3][3:0]];
 
+  // The select is written as an AND-OR, because Yosys shares the two queue reads of a plain
+  // select into one read behind a select of the pointers, which puts ret_ready in front of the
+  // 16-way read.
   always_ff @(posedge clk) begin
-    launch_id <= drop ? id_if_dropped : id_if_kept;
+    launch_id <= (id_if_dropped & {4{drop}}) | (id_if_kept & {4{!drop}});
   end
 
   always_ff @(posedge clk) begin
