@@ -319,12 +319,12 @@ are those of the four slices together, reached through the top-level bench.
 =============== ======================= ======================= =======
 level           lines                   branches                bar
 =============== ======================= ======================= =======
-``pessac_lsu``  1,229 of 1,229 (100 %)   528 of 531 (99.4 %)     90 %
+``pessac_lsu``  1,379 of 1,379 (100 %)  606 of 611 (99.2 %)     90 %
 ``lsu_slice``   175 of 175 (100 %)      47 of 48 (97.9 %)       90 %
 =============== ======================= ======================= =======
 
 The top figures come from ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit f8e308b. The slice
+lock,design,bench,mutants,coverage`` on the RTL of commit aa3f155. The slice
 figures come from the same command on ``signoff/lsu_slice.toml`` before that,
 and the slice RTL has not changed since.
 The walk and register parts of ``apb`` reached no new point. They add checks on
@@ -382,22 +382,55 @@ reaches the top ports. The survivors below are left because no check written
 from the specification can see them.
 
 The last run of ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` (RTL of commit f8e308b) took the mutants
-565 s.
+lock,design,bench,mutants,coverage`` (RTL of commit aa3f155) took the mutants
+550 s and missed the bar for all modules.
 
 ================= ========== ========== ======= ===================================
 mutants           caught     share      bar     left out
 ================= ========== ========== ======= ===================================
-all modules       26 of 30   87 %       85 %    1 proved equivalent, 1 set aside
-control logic     20 of 20   100 %      70 %    1 proved equivalent, 1 set aside
+all modules       25 of 30   83 %       85 %    1 proved equivalent, 1 set aside
+control logic     18 of 20   90 %       70 %    1 proved equivalent, 1 set aside
 ================= ========== ========== ======= ===================================
 
-The four survivors of that draw are the first four rows below. Three of them
-survived earlier draws as well. The last two rows did not come up in this draw.
+The survivors of that draw are the rows below that name a draw of aa3f155.
+Those in the registered lookups and eligibility, the row write and the replay
+split flag have no directed run yet, and the miss of the bar stays listed
+until they do.
+
+The same-line mutant of earlier draws (bit 8 of entry 9's same-line mask
+inverted) is caught by ``replay_order``. On a copy of the RTL with that bit
+inverted the run fails with ``load 743 (item 3026, tag 39) beat 0: lane 4
+dword 0 is e985579d, expected 2afdf574``. A trace of the parks at entries 8
+and above in ``divergent`` had shown a store at entry 8 and a younger load of
+the same line and lanes at entry 9, so the two entries can hold different
+requests of one line once lower entries have freed.
 
 ========================================== ==========================================================
 survivor                                   why no run catches it
 ========================================== ==========================================================
+``lsu_miss``: a constant bit of the park-  Entry 1 is then never marked blocked, so a blocked
+target compare of the blocked flags        operation there replays at every chance. It finds the
+(aa3f155 and 82e2dc3)                      resource still missing and parks again, or takes a
+                                           resource before an older blocked operation of another
+                                           line. Entry 1 still waits for every older entry of its
+                                           line, so same-line order holds. Only the timing and order
+                                           of misses, evicts and fill requests change, which the
+                                           specification leaves free. On a copy of the RTL
+                                           ``divergent`` ran 52,304 cycles with 585 evicts and 1,613
+                                           fill requests against 52,244, 581 and 1,603, with the same
+                                           return data.
+``lsu_miss``: the allocated way of the     The next operation of the set may then take the way of
+registered busy ways dropped (aa3f155)     the allocation in flight as its victim. Pseudo-LRU points
+                                           away from that way, so this needs every other way busy.
+                                           No run is written for it yet.
+``lsu_miss``: a constant bit of the entry  An entry's wait may then follow another miss-table entry
+compare in the registered eligibility      for one cycle, which delays or advances one replay. Not
+(aa3f155)                                  yet analysed against the specification.
+``lsu_tag_pipe``: the row write enable     Rows are then written back unchanged after operations
+held on (aa3f155)                          that neither hit nor allocate, which changes no value.
+``lsu_miss``: the split flag of the replay A replayed store is then taken as splitting lane pairs,
+select held on (aa3f155)                   which costs a hole at C and a read-modify-write that
+                                           writes the same data.
 ``lsu_miss``: the park condition of the    A parked entry keeps the flags of its previous user, and
 replay queue flags inverted (line 429)     an operation that does not park rewrites the flags of
                                            whichever entry its unused queue index names. A parked
@@ -405,14 +438,6 @@ replay queue flags inverted (line 429)     an operation that does not park rewri
                                            its filled way may be chosen again. Both only cost cycles
                                            or a second fill request for the line, which the
                                            specification allows.
-``lsu_miss``: bit 8 of the same-line mask  An operation may then replay ahead of an older one to its
-of the replay queue inverted (line 317)    line. It shows only when queue entry 8 holds an older
-                                           operation of the same line as a parked store that meets a
-                                           load waiting for its fill. Earlier draws caught this kind
-                                           of mutant in one round of ``divergent``, depending on the
-                                           L1 delays of the bench's random stream, and this draw does
-                                           not. A directed test that fills the queue to entry 8 in a
-                                           known order is still to be written.
 ``cell_sync``: the core reset state seen   A core-register access during a core reset then goes
 in ``pclk`` stuck at running               through the handshake. It still ends with ``apb_pslverr``,
                                            only after more wait states, and the specification gives

@@ -513,3 +513,205 @@ Open
   The replay selection into C, the T1 store-set registers and
   ``iss_store`` to ``iss_ready`` lead.
 - Mutants: the same-line survivor stays, for the reason above.
+
+Registered lookups, replay eligibility and port selects (2026-12-23)
+--------------------------------------------------------------------
+
+The main build placed the merged RTL of the last section (commit 9fdf064) on
+the 80 um spine. ``make top-functional`` on a copy of that database gives a
+functional WNS of -214.6 ps over 687 endpoints, so the 40 um list of
+``top_place_rtl_u`` no longer applies. Its families::
+
+    -214.6     1 iss_store -> iss_ready
+    -192.0     1 u_tag_pipe.t_line[] -> u_port1.op_valid
+    -173.8     3 u_tag_pipe.t_line[] -> u_port2.op_entry[]
+    -170.7    27 u_tag_pipe.t_line[] -> u_miss.push_evict_line[]
+    -167.9    12 u_tag_pipe.t_line[] -> u_issue.set_count[][]
+    -155.2    33 u_miss.queue_valid[][] -> u_coalesce.c_line[]
+    -133.0     3 u_miss.entry_state[][] -> u_coalesce.c_mask[]
+    -114.4    99 u_miss.queue_valid[][] -> u_issue.entry_base[][]
+    -114.4     1 u_port2.op_slot[] -> u_issue.ready_load
+    -109.3     7 _73488_ -> u_port3.rd_mask[]
+     -89.9     1 iss_mask[] -> u_issue.accepted_uniform
+     -73.9     2 ret_ready -> u_return.ret_beat[]
+
+Most of the T1 families start at ``t_line``, not at the tag SRAMs. The line
+at T1 fans out to the twelve replay-queue compares, the five miss-table
+compares, the busy-way compares and the 64-row select of the dirty and
+pseudo-LRU bits, so its buffer tree alone reaches 320 ps, and the 33-bit
+compares end at about 640 ps, 140 ps after the tag compare::
+
+    u_tag_pipe.t_line[0]$_DFF_P_/QN (SDFHx1)           96.4
+    place17758/Y (BUFx2)          fanout 11            320.1
+    ...                      (six compare levels)
+    _39933_/Y (OA31x2)                                 642.9
+    ...                      (T1 decision)
+    u_port1.op_valid$_SDFF_PN0_/D                     1134.3   slack -192.0
+
+The replay families run from the queue flags through the eligibility test
+(same-line mask, wait, the miss-table state of the entry waited for), the
+oldest search and a 12-way select by a 4-bit index, into the C register and,
+through the hole decision, into the head's pop and the request entries.
+
+Changes
+~~~~~~~
+
+- The lookups of the operation at T1 (replay-queue and miss-table match,
+  busy and allocated ways) are made a cycle ahead against the line at C and
+  registered as it moves on. The entries that the T1 decision writes at the
+  same edge compare with the line at T1, and the decision only selects
+  (``lsu_miss.sv``). The dirty and pseudo-LRU row of the operation at C is
+  read into a row register the same way, taking the value being written when
+  T1 or the update register writes that set (``lsu_tag_pipe.sv``).
+- The replay eligibility is formed a cycle ahead from the next state of
+  every entry. An operation that parks is never eligible in its first cycle,
+  except a blocked one whose resource frees in the same cycle, and an entry
+  held by the line of the replay at T1 is released by its retirement, which
+  the T1 decision only selects. The replay fields are gathered by the oldest
+  entry's one-hot bit instead of through the index (``lsu_miss.sv``).
+- The slice way and staging entry are chosen by the operation's kind and the
+  lookups, not by the decision (``lsu_tag_pipe.sv``).
+- The id at the head of the return ready queue is registered for both
+  outcomes of the port handshake, so that the slice reads start from a
+  flip-flop instead of a 16-way select (``lsu_return.sv``). A load-table slot
+  becomes valid one edge after acceptance, from the registered issue inputs,
+  and counts as used meanwhile.
+- The kind and line of the line-out message at the head are registered from
+  the queue as it will stand, so that the select of the 1,024
+  ``line_out_data`` bits starts from a flip-flop (``lsu_miss.sv``).
+- The issue flow-control registers (readiness outcome, store beat count) are
+  formed for a store and for a load at the port, and ``iss_store`` selects
+  last (``lsu_issue.sv``).
+- The dirty and pseudo-LRU rows take their synchronous reset from a local
+  registered copy of the core reset, one edge behind. No row is written in
+  the first cycle after the release, and the tag clear walk rewrites every
+  row after a reset anyway.
+- Synthesis merged the return unit's ``finishing_id`` with the slice ports'
+  copies of ``t_load``, so its readiness path started at a register in front
+  of slice 2. It is kept apart with a ``keep`` attribute.
+
+Every registered value has an assertion that holds it to the old expression
+in every cycle of every run. On copies of the RTL with one bypass removed
+(the park target of the queue match, the T1 write of the row register, the
+taken entry in the eligibility, the pushed id of the ready queue, the pushed
+kind of the line-out head), every run of ``make sim`` stopped at the matching
+assertion. With the final RTL all twelve runs pass with exactly the cycle
+counts of the RTL before these changes (``workload`` 2,401 line operations in
+2,503 cycles, hit latency 14), so the behaviour at the ports is unchanged.
+``make xcheck-sim-rtl`` passes, and ``make xcheck-sim-netlist`` passes on
+the synthesized netlist of 572b5f5 with the slice netlist of the main build
+(0 of 30 outputs unknown in each of the three phases).
+
+The synthesized netlist still merges the four slice ports' copies of the
+operation registers (kind, way, set, slot, entry) into one register each,
+so one flip-flop feeds all four slices. That suits the T1 paths, but the
+plan wants a copy in front of each slice, and it is left for the clock and
+placement work.
+
+Results
+~~~~~~~
+
+Both placements are the stages of ``make top-place`` run one by one at 4
+threads (``make top-synth NUM_CORES=4``, then floorplan, power grid and place
+through the ORFS makefile), with the slice views of the main build and ideal
+clocks, then ``make top-functional NUM_CORES=4``. ``top_place_rtl3_a`` is
+commit f83564f (the T1 lookups, the row register, the one-hot replay select
+and the way and entry choice), ``top_place_rtl3_b`` is commit 572b5f5 (all
+changes above but the last). The baseline is the main build's database of
+9fdf064, read by the same target.
+
+=================================== ============== ============== ==============
+figure                              9fdf064        top_place_     top_place_
+                                    (main build)   rtl3_a         rtl3_b
+=================================== ============== ============== ==============
+spine cells, flat synthesis         47,064         46,303         46,602
+flip-flops                          12,840         not counted    12,893
+functional worst setup, placed      -214.6 ps      -181.4 ps      -177.5 ps
+functional TNS, placed              -58,155 ps     -25,271 ps     -10,120 ps
+violating functional endpoints      687            657            350
+setup WNS with scan_en, placed      -1,368.0 ps    -1,368.7 ps    -1,376.6 ps
+hold at FF, ideal clocks            -7.5 ps        +3.1 ps        +2.9 ps
+cells placed                        57,098         55,582         55,443
+spine band utilization              35.2%          34.8%          34.6%
+=================================== ============== ============== ==============
+
+The families that the changes aimed at, worst slack in ps::
+
+    family                                  9fdf064   rtl3_a   rtl3_b
+    t_line -> slice op registers             -192.0    (gone)   (gone)
+    t_line -> set_count, set_busy, ready     -167.9    (gone)   (gone)
+    tag SRAM -> load_outstanding             -135.2     -40.9    -72.8
+    queue_valid -> C register                -155.2     -31.3   (gone)
+    entry_state -> C, request entries        -133.0     -67.1   (gone)
+    queue_valid -> request entries           -114.4   (gone)    (gone)
+    op_slot (merged) -> ready_load           -114.4   (gone)    (gone)
+    ready queue -> rd_mask                   -109.3     -81.9    -25.9
+    message_head -> line_out_data             -20.2    -102.1   (gone)
+    iss_store -> ready_store, load table       -23.3    -177.5   (gone)
+
+Worst functional endpoints by family of ``top_place_rtl3_b``::
+
+    -177.5     4 ret_ready -> u_return.launch_id[]
+    -132.5     1 iss_store -> iss_ready
+     -95.8     5 ret_ready -> u_return.beats_waiting[]
+     -72.8    47 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_return.load_outstanding[][]
+     -62.9     1 iss_mask[] -> u_issue.accepted_uniform
+     -59.5     1 ret_ready -> u_issue.ready_load
+     -55.5     2 ret_ready -> u_return.launch_pointer[]
+     -44.9    99 u_issue.fresh[] -> u_issue.entry_base[][]
+
+The ready-queue head register brought a new worst path. Synthesis shared its
+two queue reads (kept and dropped) into one read behind a select of the
+pointers, so ``ret_ready`` now runs through the 16-way read::
+
+    ret_ready (in)                                     502.2
+    _39214_/Y (OR2x2)            14.2 fF               621.9
+    ...                     (drop and the pointer select)
+    place10958/Y (BUFx6f)        fanout 16             864.6
+    ...                     (the 16-way read)
+    u_return.launch_id[2]$_DFF_P_/D                   1123.7   slack -177.5
+
+Commit aa3f155 writes that select as an AND-OR, which Yosys does not share,
+and the cone from ``ret_ready`` to ``launch_id`` in a stand-alone synthesis
+of the unit falls from 300 to 154 objects. It was not placed.
+
+``iss_store`` to ``iss_ready`` is not logic depth. The path is the input
+buffer, three gates and the output buffer, and 146 ps of its 349 ps are the
+two buffers, the input one driving 20 fF to six loads with a 165 ps slew
+(``top_place_rtl3_a``)::
+
+    iss_store (in)                                     402.2
+    input19600/Y (BUFx2)         fanout 6, 20.1 fF     482.5
+    _38919_/Y (NAND2x1)                                523.3
+    _38920_/Y (OA211x2)                                594.8
+    _38921_/Y (OA21x2)                                 640.9
+    place7198/Y (BUFx6f)                               684.5
+    output20688/Y (BUFx2)                              750.2
+    iss_ready (out)                                    751.4   slack -181.4
+
+The two issue budgets leave 170 ps, so the select must sit at the pins. The
+other ``ret_ready`` families (``beats_waiting`` -95.8 ps, -29.3 ps in
+``top_place_rtl3_a``) have two or three gates after the pin and move with the
+placement of the return unit against the west pins.
+
+Open
+~~~~
+
+- Functional setup WNS -177.5 ps (``top_place_rtl3_b``) against about -50 ps.
+  The worst path is the ready-queue head select, whose fix (aa3f155) is not
+  placed. ``iss_store`` to ``iss_ready`` (-132.5 ps) and the other
+  ``ret_ready`` paths are placement at the west pins. The tag SRAM read to
+  the load-table counts (-72.8 ps) and the uniform-offset test from the pins
+  (-62.9 ps) are the remaining logic paths over the target.
+- The slice ports' copies of the operation registers are merged by synthesis,
+  as noted above.
+- Function checks on aa3f155: ``signoff run -j 4 signoff/pessac_lsu.toml --only
+  lock,design,bench,mutants,coverage --out build/so_function`` ends in SIGNOFF
+  FAIL on the mutant bar. Bench 16 of 16 items, lines 100% (1,379 of 1,379),
+  branches 99.2% (606 of 611), control mutants 18 of 20 (bar 70%), but all
+  modules 25 of 30 (83.3% against 85%, 27 of 30 on 82e2dc3). The survivors of
+  this draw are listed in the verification document. Four of them sit in the
+  logic added here (the allocating way of the registered busy ways, the
+  entry compare of the registered eligibility, the row write enable, the split
+  flag of the one-hot replay select), and no run has yet been written for
+  them. This is a listed miss.

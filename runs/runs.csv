@@ -21,3 +21,5 @@ slice_route_sd5_b,2026-12-22,b0b40fb,lsu_slice,6_route,-54.5,,-8.0,467,6377,,,"r
 top_place_m80,2026-12-22,82a72a9,pessac_lsu,4_place,-1366.1,-486614,-6.8,5355,,65473,56498,"merged RTL of top_place_rtl_c and the 80.19 um spine of top_place_h80; slice views of the first slice placement; functional worst -297.0 ps iss_mask to u_issue.offset_held, then entry_uniform -274.9 ps, ready_store -189.6 ps, T1 into the issue set counts and the replay queue -140 to -178 ps; functional TNS -36744 ps (scan_en aside, separate timing session); spine 35.0%; overflow after 5 extra iterations, 1389 spine horizontal and 3426 over the two west slices; floorplan check 74 of 74; ideal clocks"
 slice_route_sd5_c,2026-12-22,9e0cd24,lsu_slice,6_route,-14.7,,-0.2,71,38,,,"soft placement blockages over the pockets under the transpose banks; 22586 cells placed; tree 349.2 ps insertion and 67.6 ps skew, 2489 hold cells (6.0%); WNS and hold at global route after repair; detailed routing stopped in iteration 12 (stubborn tiles) with 38 violations after 11 iterations; no routed database"
 top_place_rtl_u,2026-12-22,82e2dc3,pessac_lsu,4_place,-1303.5,-286050,4.4,,,65889,57806,"uniform-offset test registered beside the pins, T1 decision on replay-queue data inputs, store-set registers selected by d_store_done; 47064 spine cells at synthesis; functional worst -337.7 ps queue_valid to the C register, iss_mask to accepted_uniform -56.9 ps, iss_store to iss_ready -298.0 ps; functional TNS -160607 ps over 1522 endpoints (make top-functional); spine band 71.0%; ideal clocks"
+top_place_rtl3_a,2026-12-23,f83564f,pessac_lsu,4_place,-1368.7,-496093,3.1,,,8577,55582,"T1 lookups and the dirty and pseudo-LRU row registered a cycle ahead from the line at C, one-hot replay select, slice way and entry chosen by kind; 80 um spine; 46303 spine cells at synthesis; functional worst -181.4 ps iss_store to iss_ready, T1 families within -44.7 ps, line_out_data -102.1 ps, rd_mask -81.9 ps; functional TNS -25271 ps over 657 endpoints (make top-functional); spine band 34.8%; ideal clocks"
+top_place_rtl3_b,2026-12-23,572b5f5,pessac_lsu,4_place,-1376.6,-543016,2.9,,,8539,55443,"as top_place_rtl3_a with the replay eligibility registered, the return ready-queue head and line-out head registered, load-table slots set one edge after acceptance, iss_store selecting last in the issue flow control and the rows reset from a local copy; 46602 spine cells and 12893 flip-flops at synthesis; functional worst -177.5 ps ret_ready to u_return.launch_id (synthesis shared the two queue reads), iss_store to iss_ready -132.5 ps, ret_ready to beats_waiting -95.8 ps, tag SRAM to load_outstanding -72.8 ps; functional TNS -10120 ps over 350 endpoints against -58155 ps over 687 for 9fdf064 in the main build; spine band 34.6%; ideal clocks"
