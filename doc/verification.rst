@@ -118,66 +118,71 @@ Runs
 Each run is one ``+test=NAME``. The review cases R1 to R11 and S1 to S5 are those
 of the design review.
 
-============== ================================================================== ==============
-run            contents                                                           review cases
-============== ================================================================== ==============
-``workload``   Warm-up that fills all 256 lines, then 2,400 line operations of    R6
-               back-to-back coalesced hits, loads and stores of every size with
-               pair masks. Measures the line rate and hit latency, and gives the
-               switching activity for power.
-``latency``    Coalesced hits right behind store hits of every size, store misses R6, S1
-               with dirty victims, load misses and their fills, full-line stores,
-               a store to a line whose load miss waits, and divergent loads. Then
-               200 128-bit loads back to back, one in ten a miss, so that
-               replayed loads and hits finish together.
-``dirty``      Partial and full-line stores over many lines of eight sets, with   R1
-               slow fills and slow line-out credits, then loads of every line and
-               a flush. Then, in 16 other sets, a store hit right in front of a
-               miss that must take the stored way (``DIRTY_AT_D`` below).
-``divergent``  Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
-               operations each, lanes 0 and 1 always in different lines, lines
-               wrapping past the top of the address space, few credits. Also lane
-               0 one line above the other lanes at 128 bits, a 32-bit load with
-               lane 0 at offset 0 and lane 1 at offset 1 on two lines that hit,
-               and bursts of loads and stores over a few neighbouring lines
-               behind a full miss table, which park and fill the replay queue,
-               including a load and a younger store to one line. Last, a load
-               waiting for its fill and a younger store to the same line, with 0
-               to 10 operations parked ahead of the load, and nine more rounds
-               with 7 to 9 ahead and fills of 100 to 500 cycles.
-``masks``      Three partial stores with split pairs, two of them missing, then   R3, S2
-               loads of all three. Single-lane stores and sparse loads on hits,
-               and the 32-bit load with lanes 0 and 1 one line apart.
-``ret_stall``  Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
-               to 90 percent of the time.
-``store_gap``  Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
-               before its last beat, stores behind a waiting load miss, a full
-               miss table with a store that parks, a hit store and a third store,
-               then full-mask stores that need no fill followed by load misses.
-               Last, a store that meets the replay of a load miss to its line
-               (``REPLAY_MATCH_QUEUE_ONLY`` below).
-``apb``        Every register, address bits 1:0 ignored, unmapped addresses,      R5
-               ``STATUS`` with three misses held and with the miss table full,
-               unrequested fills and ``ERROR`` (writes of 0 and of every bit
-               but bit 0 keep it), counters, writes to the read-only core
-               registers and a ``CONTROL`` write of 0, flush and invalidate
-               walks under traffic and both bits at once, with loads offered
-               while the flushes run. Last, an invalidate walk on a clean cache
-               with loads of its lines offered while it runs.
-``core_reset`` Core reset with misses and evicts in flight and a ``HITS`` read in   R5
-               its access phase, APB accesses during the reset, the first
-               request offered from the release, then a second reset with
-               return beats in flight.
-``apb_reset``  Three APB resets in mid-traffic, each cutting a core register      none
-               access short. The first access after the release has its setup
-               phase in the ``pclk`` cycle of the release (``ERROR``, then
-               ``SCRATCH``) or in the next one (``ID``). Then two resets with no
-               access in flight, each after an answered ``ERROR`` clear and a
-               new fill error, which the ``ERROR`` read from the release must
-               still show.
-``mix``        Random sizes, masks, offsets, gaps, ``ret_ready`` and L1 delays,   R2, R3, R4
-               crowded lines, and two flushes, one with loads offered during it.
-============== ================================================================== ==============
+================ ================================================================== ==============
+run              contents                                                           review cases
+================ ================================================================== ==============
+``workload``     Warm-up that fills all 256 lines, then 2,400 line operations of    R6
+                 back-to-back coalesced hits, loads and stores of every size with
+                 pair masks. Measures the line rate and hit latency, and gives the
+                 switching activity for power.
+``latency``      Coalesced hits right behind store hits of every size, store misses R6, S1
+                 with dirty victims, load misses and their fills, full-line stores,
+                 a store to a line whose load miss waits, and divergent loads. Then
+                 200 128-bit loads back to back, one in ten a miss, so that
+                 replayed loads and hits finish together.
+``dirty``        Partial and full-line stores over many lines of eight sets, with   R1
+                 slow fills and slow line-out credits, then loads of every line and
+                 a flush. Then, in 16 other sets, a store hit right in front of a
+                 miss that must take the stored way (``DIRTY_AT_D`` below).
+``divergent``    Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
+                 operations each, lanes 0 and 1 always in different lines, lines
+                 wrapping past the top of the address space, few credits. Also lane
+                 0 one line above the other lanes at 128 bits, a 32-bit load with
+                 lane 0 at offset 0 and lane 1 at offset 1 on two lines that hit,
+                 and bursts of loads and stores over a few neighbouring lines
+                 behind a full miss table, which park and fill the replay queue,
+                 including a load and a younger store to one line. Last, a load
+                 waiting for its fill and a younger store to the same line, with 0
+                 to 10 operations parked ahead of the load, and nine more rounds
+                 with 7 to 9 ahead and fills of 100 to 500 cycles.
+``masks``        Three partial stores with split pairs, two of them missing, then   R3, S2
+                 loads of all three. Single-lane stores and sparse loads on hits,
+                 and the 32-bit load with lanes 0 and 1 one line apart.
+``ret_stall``    Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
+                 to 90 percent of the time.
+``store_gap``    Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
+                 before its last beat, stores behind a waiting load miss, a full
+                 miss table with a store that parks, a hit store and a third store,
+                 then full-mask stores that need no fill followed by load misses.
+                 Last, a store that meets the replay of a load miss to its line
+                 (``REPLAY_MATCH_QUEUE_ONLY`` below).
+``apb``          Every register, address bits 1:0 ignored, unmapped addresses,      R5
+                 ``STATUS`` with three misses held and with the miss table full,
+                 unrequested fills and ``ERROR`` (writes of 0 and of every bit
+                 but bit 0 keep it), counters, writes to the read-only core
+                 registers and a ``CONTROL`` write of 0, flush and invalidate
+                 walks under traffic and both bits at once, with loads offered
+                 while the flushes run. Last, an invalidate walk on a clean cache
+                 with loads of its lines offered while it runs.
+``core_reset``   Core reset with misses and evicts in flight and a ``HITS`` read in   R5
+                 its access phase, APB accesses during the reset, the first
+                 request offered from the release, then a second reset with
+                 return beats in flight.
+``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
+                 access short. The first access after the release has its setup
+                 phase in the ``pclk`` cycle of the release (``ERROR``, then
+                 ``SCRATCH``) or in the next one (``ID``). Then two resets with no
+                 access in flight, each after an answered ``ERROR`` clear and a
+                 new fill error, which the ``ERROR`` read from the release must
+                 still show.
+``mix``          Random sizes, masks, offsets, gaps, ``ret_ready`` and L1 delays,   R2, R3, R4
+                 crowded lines, and two flushes, one with loads offered during it.
+``replay_order`` 120 bursts, each behind a full miss table: twelve loads and        none
+                 stores with masks of about 90 % of the lanes, over two or three
+                 neighbouring offsets of one base, so that loads and younger
+                 stores of one line and lane park deep in the replay queue and
+                 must replay in order.
+================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
 all its line-in credits and has returned all line-out credits.
@@ -308,18 +313,18 @@ Coverage
 --------
 
 Line and branch coverage comes from the sign-off coverage check, which runs all
-eleven runs on the RTL. A module's instances count as one, so the slice figures
+twelve runs on the RTL. A module's instances count as one, so the slice figures
 are those of the four slices together, reached through the top-level bench.
 
 =============== ======================= ======================= =======
 level           lines                   branches                bar
 =============== ======================= ======================= =======
-``pessac_lsu``  1,229 of 1,229 (100 %)   528 of 531 (99.4 %)     90 %
+``pessac_lsu``  1,379 of 1,379 (100 %)  606 of 611 (99.2 %)     90 %
 ``lsu_slice``   175 of 175 (100 %)      47 of 48 (97.9 %)       90 %
 =============== ======================= ======================= =======
 
 The top figures come from ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit f8e308b. The slice
+lock,design,bench,mutants,coverage`` on the RTL of commit aa3f155. The slice
 figures come from the same command on ``signoff/lsu_slice.toml`` before that,
 and the slice RTL has not changed since.
 The walk and register parts of ``apb`` reached no new point. They add checks on
@@ -377,22 +382,55 @@ reaches the top ports. The survivors below are left because no check written
 from the specification can see them.
 
 The last run of ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` (RTL of commit f8e308b) took the mutants
-565 s.
+lock,design,bench,mutants,coverage`` (RTL of commit aa3f155) took the mutants
+550 s and missed the bar for all modules.
 
 ================= ========== ========== ======= ===================================
 mutants           caught     share      bar     left out
 ================= ========== ========== ======= ===================================
-all modules       26 of 30   87 %       85 %    1 proved equivalent, 1 set aside
-control logic     20 of 20   100 %      70 %    1 proved equivalent, 1 set aside
+all modules       25 of 30   83 %       85 %    1 proved equivalent, 1 set aside
+control logic     18 of 20   90 %       70 %    1 proved equivalent, 1 set aside
 ================= ========== ========== ======= ===================================
 
-The four survivors of that draw are the first four rows below. Three of them
-survived earlier draws as well. The last two rows did not come up in this draw.
+The survivors of that draw are the rows below that name a draw of aa3f155.
+Those in the registered lookups and eligibility, the row write and the replay
+split flag have no directed run yet, and the miss of the bar stays listed
+until they do.
+
+The same-line mutant of earlier draws (bit 8 of entry 9's same-line mask
+inverted) is caught by ``replay_order``. On a copy of the RTL with that bit
+inverted the run fails with ``load 743 (item 3026, tag 39) beat 0: lane 4
+dword 0 is e985579d, expected 2afdf574``. A trace of the parks at entries 8
+and above in ``divergent`` had shown a store at entry 8 and a younger load of
+the same line and lanes at entry 9, so the two entries can hold different
+requests of one line once lower entries have freed.
 
 ========================================== ==========================================================
 survivor                                   why no run catches it
 ========================================== ==========================================================
+``lsu_miss``: a constant bit of the park-  Entry 1 is then never marked blocked, so a blocked
+target compare of the blocked flags        operation there replays at every chance. It finds the
+(aa3f155 and 82e2dc3)                      resource still missing and parks again, or takes a
+                                           resource before an older blocked operation of another
+                                           line. Entry 1 still waits for every older entry of its
+                                           line, so same-line order holds. Only the timing and order
+                                           of misses, evicts and fill requests change, which the
+                                           specification leaves free. On a copy of the RTL
+                                           ``divergent`` ran 52,304 cycles with 585 evicts and 1,613
+                                           fill requests against 52,244, 581 and 1,603, with the same
+                                           return data.
+``lsu_miss``: the allocated way of the     The next operation of the set may then take the way of
+registered busy ways dropped (aa3f155)     the allocation in flight as its victim. Pseudo-LRU points
+                                           away from that way, so this needs every other way busy.
+                                           No run is written for it yet.
+``lsu_miss``: a constant bit of the entry  An entry's wait may then follow another miss-table entry
+compare in the registered eligibility      for one cycle, which delays or advances one replay. Not
+(aa3f155)                                  yet analysed against the specification.
+``lsu_tag_pipe``: the row write enable     Rows are then written back unchanged after operations
+held on (aa3f155)                          that neither hit nor allocate, which changes no value.
+``lsu_miss``: the split flag of the replay A replayed store is then taken as splitting lane pairs,
+select held on (aa3f155)                   which costs a hole at C and a read-modify-write that
+                                           writes the same data.
 ``lsu_miss``: the park condition of the    A parked entry keeps the flags of its previous user, and
 replay queue flags inverted (line 429)     an operation that does not park rewrites the flags of
                                            whichever entry its unused queue index names. A parked
@@ -400,14 +438,6 @@ replay queue flags inverted (line 429)     an operation that does not park rewri
                                            its filled way may be chosen again. Both only cost cycles
                                            or a second fill request for the line, which the
                                            specification allows.
-``lsu_miss``: bit 8 of the same-line mask  An operation may then replay ahead of an older one to its
-of the replay queue inverted (line 317)    line. It shows only when queue entry 8 holds an older
-                                           operation of the same line as a parked store that meets a
-                                           load waiting for its fill. Earlier draws caught this kind
-                                           of mutant in one round of ``divergent``, depending on the
-                                           L1 delays of the bench's random stream, and this draw does
-                                           not. A directed test that fills the queue to entry 8 in a
-                                           known order is still to be written.
 ``cell_sync``: the core reset state seen   A core-register access during a core reset then goes
 in ``pclk`` stuck at running               through the handshake. It still ends with ``apb_pslverr``,
                                            only after more wait states, and the specification gives

@@ -8,6 +8,7 @@ module lsu_miss #(
   input  logic                   rst_n,
 
   // LOOKUPS FOR THE OPERATION AT T1
+  input  logic [32:0]            c_line,
   input  logic                   t_valid,
   input  logic [2:0]             t_kind,
   input  logic [32:0]            t_line,
@@ -144,24 +145,19 @@ module lsu_miss #(
   end
 
   // LOOKUPS
-  logic [5:0] t_set;
+  // The lookups of the operation at T1 are made one cycle ahead, against the line at C, and
+  // registered as it moves on. The tables as they stand compare with the line at C. The
+  // entries that the T1 decision writes at the same edge compare with the line at T1, and
+  // the decision only selects, so that no 33-bit compare lies on the T1 paths.
+  logic [5:0]  t_set;
+  logic [5:0]  c_set;
+  logic        line_same;   // the operations at T1 and at C have one line
+  logic        set_same;
 
-  assign t_set = t_line[5:0];
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_match[i] = queue_valid[i] && (queue_line[i] == t_line);
-    end
-    alloc_ways = 4'b0000;
-    busy_ways  = 4'b0000;
-    for (int e = 0; e < STAGE_DEPTH; e++) begin
-      table_match[e] = (entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line);
-      if ((entry_state[e] != ENTRY_FREE) && (entry_line[e][5:0] == t_set)) begin
-        busy_ways[entry_way[e]] = 1'b1;
-        if (entry_state[e] == ENTRY_ALLOC) alloc_ways[entry_way[e]] = 1'b1;
-      end
-    end
-  end
+  assign t_set     = t_line[5:0];
+  assign c_set     = c_line[5:0];
+  assign line_same = (t_line == c_line);
+  assign set_same  = (t_set == c_set);
 
   always_comb begin
     entry_free = 1'b0;
@@ -242,6 +238,19 @@ module lsu_miss #(
   end
 
   // MISS TABLE UPDATE
+  logic [1:0] state_kept [STAGE_DEPTH];  // the next state of an entry that does not allocate
+
+  always_comb begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      state_kept[e] = entry_state[e];
+      if (d_stage && (t_entry == 3'(e))) begin
+        state_kept[e] = waiters[e] ? ENTRY_PINNED : ENTRY_FREE;
+      end else if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) begin
+        state_kept[e] = ENTRY_FREE;
+      end
+    end
+  end
+
   logic entry_released;
 
   always_comb begin
@@ -258,13 +267,7 @@ module lsu_miss #(
       end
     end else begin
       for (int e = 0; e < STAGE_DEPTH; e++) begin
-        if (d_allocate && (free_entry == 3'(e))) begin
-          entry_state[e] <= ENTRY_ALLOC;
-        end else if (d_stage && (t_entry == 3'(e))) begin
-          entry_state[e] <= waiters[e] ? ENTRY_PINNED : ENTRY_FREE;
-        end else if ((entry_state[e] == ENTRY_PINNED) && !waiters[e]) begin
-          entry_state[e] <= ENTRY_FREE;
-        end
+        entry_state[e] <= (d_allocate && (free_entry == 3'(e))) ? ENTRY_ALLOC : state_kept[e];
       end
     end
   end
@@ -299,8 +302,11 @@ module lsu_miss #(
   end
 
   // REPLAY SELECTION
-  // An entry replays once nothing it waits for is left and no older entry has its line.
+  // An entry replays once nothing it waits for is left and no older entry has its line. The
+  // eligible bits are registered (see below), and eligible_now is the same test on the
+  // entries as they stand.
   logic [QUEUE_DEPTH-1:0] eligible;
+  logic [QUEUE_DEPTH-1:0] eligible_now;
   logic [QUEUE_DEPTH-1:0] oldest;
   logic [STAGE_DEPTH-1:0] allocated;
 
@@ -314,9 +320,9 @@ module lsu_miss #(
       for (int e = 0; e < STAGE_DEPTH; e++) begin
         if (queue_entry[i] == 3'(e)) entry_pending = allocated[e];
       end
-      eligible[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
-                    && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
-                    && !(queue_waiting[i] && entry_pending);
+      eligible_now[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
+                        && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
+                        && !(queue_waiting[i] && entry_pending);
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       oldest[i] = eligible[i] && !(|(queue_older[i] & eligible));
@@ -334,14 +340,28 @@ module lsu_miss #(
     end
   end
 
-  assign replay_line      = queue_line[replay_index];
-  assign replay_plane     = queue_plane[replay_index];
-  assign replay_mask      = queue_mask[replay_index];
-  assign replay_size      = queue_size[replay_index];
-  assign replay_store     = queue_store[replay_index];
-  assign replay_load      = queue_load[replay_index];
-  assign replay_store_set = queue_set[replay_index];
-  assign replay_split     = queue_split[replay_index];
+  // The fields of the oldest entry are gathered by its one-hot bit rather than through the
+  // index, which keeps the encoder and the index decode off the paths into C.
+  always_comb begin
+    replay_line      = '0;
+    replay_plane     = '0;
+    replay_mask      = '0;
+    replay_size      = '0;
+    replay_store     = 1'b0;
+    replay_load      = '0;
+    replay_store_set = '0;
+    replay_split     = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      replay_line      = replay_line | (queue_line[i] & {33{oldest[i]}});
+      replay_plane     = replay_plane | (queue_plane[i] & {2{oldest[i]}});
+      replay_mask      = replay_mask | (queue_mask[i] & {32{oldest[i]}});
+      replay_size      = replay_size | (queue_size[i] & {2{oldest[i]}});
+      replay_store     = replay_store | (queue_store[i] && oldest[i]);
+      replay_load      = replay_load | (queue_load[i] & {4{oldest[i]}});
+      replay_store_set = replay_store_set | (queue_set[i] & {2{oldest[i]}});
+      replay_split     = replay_split | (queue_split[i] && oldest[i]);
+    end
+  end
 
   // REPLAY QUEUE UPDATE
   logic                   park_new;
@@ -385,6 +405,7 @@ module lsu_miss #(
     if (rst_n) begin
       assert (queue_free <= free_now);
       assert (!replay_valid || (|oldest));
+      assert ($onehot0(oldest));
     end
   end
 
@@ -404,6 +425,134 @@ module lsu_miss #(
   assign park_slot_free   = !queue_valid_bits[park_index];
   assign park_target      = park_replay ? t_queue_index : park_index;
   assign park_target_open = park_replay || park_slot_free;
+
+  // REGISTERED LOOKUPS
+  // REGISTERED ELIGIBILITY
+  // The eligible bits are formed a cycle ahead from the next state of every entry, so that
+  // the replay offer, C and the head's pop start from flip-flops. An operation that parks at
+  // T1 is never eligible in its first cycle, except a blocked one whose resource frees in the
+  // same cycle. An entry held by the line of the replay at T1 is released when that replay
+  // retires, and the T1 decision only selects.
+  logic [QUEUE_DEPTH-1:0] eligible_next;
+  logic [QUEUE_DEPTH-1:0] replay_onehot;
+
+  assign replay_onehot = park_replay ? (QUEUE_DEPTH'(1) << t_queue_index) : '0;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [QUEUE_DEPTH-1:0] blockers;
+      logic                   replay_blocks;
+      logic                   pending_next;
+      blockers      = queue_same[i] & queue_older[i] & queue_valid_bits & ~replay_onehot;
+      replay_blocks = |(queue_same[i] & queue_older[i] & replay_onehot);
+      pending_next  = 1'b0;
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        if (queue_entry[i] == 3'(e)) pending_next = (state_kept[e] == ENTRY_ALLOC);
+      end
+      if (park_target_open && (park_target == 4'(i))) begin
+        eligible_next[i] = d_blocked && resource_event;
+      end else begin
+        eligible_next[i] = queue_valid[i] && !queue_flight[i] && !(replay_taken && oldest[i])
+                           && !(queue_blocked[i] && !resource_event) && !(|blockers)
+                           && !(replay_blocks && d_park) && !(queue_waiting[i] && pending_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      eligible <= eligible_next;
+    end
+  end
+
+  // A waiting entry keeps its miss-table entry pinned, so the entry it waits for is never
+  // free and cannot be allocated again under it.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (eligible == eligible_now);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_valid[i] && queue_waiting[i]) begin
+          for (int e = 0; e < STAGE_DEPTH; e++) begin
+            if (queue_entry[i] == 3'(e)) assert (entry_state[e] != ENTRY_FREE);
+          end
+        end
+      end
+    end
+  end
+
+  logic [QUEUE_DEPTH-1:0] queue_match_next;
+  logic [STAGE_DEPTH-1:0] table_match_next;
+  logic [3:0]             alloc_ways_next;
+  logic [3:0]             busy_ways_next;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (park_target_open && (park_target == 4'(i))) begin
+        queue_match_next[i] = d_park && line_same;
+      end else begin
+        queue_match_next[i] = queue_valid[i] && (queue_line[i] == c_line);
+      end
+    end
+    alloc_ways_next = 4'b0000;
+    busy_ways_next  = 4'b0000;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (d_allocate && (free_entry == 3'(e))) begin
+        table_match_next[e] = line_same;
+        if (set_same) begin
+          busy_ways_next[d_victim]  = 1'b1;
+          alloc_ways_next[d_victim] = 1'b1;
+        end
+      end else begin
+        table_match_next[e] = (state_kept[e] == ENTRY_ALLOC) && (entry_line[e] == c_line);
+        if ((state_kept[e] != ENTRY_FREE) && (entry_line[e][5:0] == c_set)) begin
+          busy_ways_next[entry_way[e]] = 1'b1;
+          if (state_kept[e] == ENTRY_ALLOC) alloc_ways_next[entry_way[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_match <= '0;
+      table_match <= '0;
+      alloc_ways  <= 4'b0000;
+      busy_ways   <= 4'b0000;
+    end else begin
+      queue_match <= queue_match_next;
+      table_match <= table_match_next;
+      alloc_ways  <= alloc_ways_next;
+      busy_ways   <= busy_ways_next;
+    end
+  end
+
+  // Each registered lookup must equal the lookup of the tables as they now stand.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        assert (queue_match[i] == (queue_valid[i] && (queue_line[i] == t_line)));
+      end
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        assert (table_match[e] == ((entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line)));
+      end
+      for (int w = 0; w < 4; w++) begin
+        logic busy_now;
+        logic alloc_now;
+        busy_now  = 1'b0;
+        alloc_now = 1'b0;
+        for (int e = 0; e < STAGE_DEPTH; e++) begin
+          if ((entry_state[e] != ENTRY_FREE) && (entry_line[e][5:0] == t_set) && (entry_way[e] == 2'(w))) begin
+            busy_now = 1'b1;
+            if (entry_state[e] == ENTRY_ALLOC) alloc_now = 1'b1;
+          end
+        end
+        assert (busy_ways[w] == busy_now);
+        assert (alloc_ways[w] == alloc_now);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -505,10 +654,41 @@ module lsu_miss #(
   assign push_count = {1'b0, push_evict} + {1'b0, push_fill};
   assign fill_slot  = push_evict ? message_tail + POINTER_WIDTH'(1) : message_tail;
 
-  assign send_valid   = (message_count != 4'd0) && (!message_write[message_head] || evict_ready);
-  assign send_write   = message_write[message_head];
-  assign send_id      = message_write[message_head] ? 3'd0 : message_id[message_head];
-  assign send_line    = message_line[message_head];
+  // HEAD OF THE QUEUE
+  // The kind and line of the message at the head are registered from the queue as it will
+  // stand after this edge, so that the select of the 1,024 line_out_data bits and the
+  // line_out_addr register start from flip-flops. A message pushed at the new head is taken
+  // directly.
+  logic                     head_write;
+  logic [32:0]              head_line;
+  logic [POINTER_WIDTH-1:0] head_next;
+
+  assign head_next = message_head + POINTER_WIDTH'(send_valid);
+
+  always_ff @(posedge clk) begin
+    if (push_fill && (fill_slot == head_next)) begin
+      head_write <= 1'b0;
+      head_line  <= push_fill_line;
+    end else if (push_evict && (message_tail == head_next)) begin
+      head_write <= 1'b1;
+      head_line  <= push_evict_line;
+    end else begin
+      head_write <= message_write[head_next];
+      head_line  <= message_line[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (message_count != 4'd0)) begin
+      assert (head_write == message_write[message_head]);
+      assert (head_line == message_line[message_head]);
+    end
+  end
+
+  assign send_valid   = (message_count != 4'd0) && (!head_write || evict_ready);
+  assign send_write   = head_write;
+  assign send_id      = head_write ? 3'd0 : message_id[message_head];
+  assign send_line    = head_line;
   assign credits_free = line_credits - message_count - {2'd0, push_count};
   assign evict_free   = !evict_busy;
 
