@@ -8,20 +8,20 @@ source $::env(FASTROUTE_TCL)
 
 # DETAILED ROUTE
 # The router takes its layers, M2 to M5 for signals and M4 and M5 for clocks, from the platform's
-# global route settings. Its last iterations work on a few dozen stubborn tiles at up to three
-# quarters of an hour each, so the run is stopped after eighteen and the rest is left to the
-# repair rounds below.
+# global route settings. From its fifteenth iteration on it works on the stubborn tiles of about
+# twenty violations at nearly an hour an iteration, so it is stopped after fourteen and the rest
+# is left to the repair rounds below.
 detailed_route \
   -output_drc build/lsu_slice/reports/6_route_drc.rpt \
   -output_maze build/lsu_slice/reports/6_route_maze.log \
-  -droute_end_iter 18 \
+  -droute_end_iter 14 \
   -verbose 1
 write_db build/lsu_slice/6_route_first.odb
 
 # REPAIR ROUNDS
 # Each round takes the nets named in the router's violations, removes their wires and routes
 # them again around the wires that are clean.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set violations [detailed_route_num_drvs]
   utl::info FLW 51 "round $round starts with $violations violations"
   if {$violations == 0} {
@@ -39,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc build/lsu_slice/reports/6_route_drc.rpt \
-    -droute_end_iter 18 \
+    -droute_end_iter 14 \
     -verbose 1
 }
 check_antennas -report_file build/lsu_slice/reports/6_route_antennas.rpt
