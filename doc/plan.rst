@@ -524,16 +524,20 @@ the top has only M6 and M7, so a pin beside a slice must be on M6, and its wire
 must drop on M7 across the slice's spine edge. M7 has 15.6 tracks per um, about
 10 after the router's 25% adjustment and the straps, so 500 such wires fill the
 M7 of about 50 um of slice width, where the crossing buses also climb to M6.
-Each um of spine edge instead takes 24.3 pins on two of every three M4 and M6
-tracks. The side pins therefore fill the spine's stretch of the edge first, and
-only the rest go beside the slices on M6, nearest the spine first.
+Each um of spine edge instead takes 36.5 pins on every M4 and M6 track. The
+side pins therefore fill the spine's stretch of the edge first, and only the
+rest would go beside the slices on M6, nearest the spine first. With two of
+every three tracks, 571 west pins stood beside the slices, and their wires
+overflowed the M6 and M7 over the west slices by about 9,000 gcells at global
+route (run ``top_route_a``). On every track they all fit in the stretch, and
+that overflow fell to about 1,700 (run ``top_route_b``).
 
 ================ ======= ================ ========================
 edge             pins    spine stretch    beside the slices (M6)
 ================ ======= ================ ========================
 slice spine edge 1,102   M5, 38% of 2,916 none
-top west         2,519   1,948 on M4, M6  571
-top east         2,092   1,948 on M4, M6  144
+top west         2,519   2,923 on M4, M6  none
+top east         2,092   2,923 on M4, M6  none
 top south        128     M3 and M5        none
 ================ ======= ================ ========================
 

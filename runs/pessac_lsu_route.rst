@@ -98,3 +98,39 @@ Fixes for the next run
   registers and their hold cells over about twice the width.
 - ``scan_en`` gets the ten core cycles of a shift period in the top's flow
   SDC, as in the slice's. The sign-off modes still tie it by case analysis.
+
+Run ``top_route_b``
+-------------------
+
+The same RTL and stages, on a working copy of cafdc89 with the first and third
+fixes. The wider edge bands were tried first (run ``top_place_px_a``), and the
+global placer diverged in its timing-driven iterations::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+We did not find the cause in the time, so the bands stayed at 55%. The pin
+change is committed as part of the floorplan script.
+
+=============================== =============== ===============
+figure                          ``top_route_a`` ``top_route_b``
+=============================== =============== ===============
+west and east pins beside slices 571 and 144    0 and 0
+placed WNS, TNS at SS (flow SDC) -1,368.0 ps,   -230.4 ps,
+                                -560.5 ns       -90.0 ns
+after the tree, WNS and TNS     -1,263.8 ps,    -54.6 ps,
+                                -5.0 ns         -0.8 ns
+after the tree, hold at FF      -47.1 ps        -30.0 ps
+hold cells                      2,913 (3.2%)    2,907 (3.1%)
+insertion and skew at SS        458.4, 92.1 ps  458.4, 92.1 ps
+global-route overflow           32,227          20,114
+over the west slices            8,936           1,698
+spine, x below 30 um            17,706          13,935
+spine, x above 270 um           4,030           3,606
+=============================== =============== ===============
+
+The over-slice overflow is nearly gone. What is left sits in the spine's
+stretch of each side edge, mostly horizontal on M2 (7,679) and M4 (5,836),
+where about 2,300 side wires and the wiring of the 21 um edge band share the
+same 80 um of height. Spreading the edge registers over a wider band is the
+next step, once the placer's divergence with wide bands is understood.
+Detailed routing was not started on this overflow either.

@@ -264,8 +264,8 @@ tapcell \
 # PINS
 # Issue and return enter on the west edge and the line port on the east edge. Over a slice the
 # top can only reach a pin on M6 and must drop every such wire on M7 into the spine, so the
-# pins fill the spine's stretch of each edge first, on two of every three M4 and M6 tracks, and
-# only the rest go beside the slices on M6, nearest the spine first. The narrow controls and
+# pins fill the spine's stretch of each edge first, on every M4 and M6 track, and only the rest
+# go beside the slices on M6, nearest the spine first. The narrow controls and
 # the lane offsets take the middle of the stretch. The data quarters of the north slices fill
 # outward to the north and those of the south slices to the south, outputs before inputs,
 # because an output register has the shorter budget. APB, test, the resets and pclk leave on M5
@@ -286,8 +286,8 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Tracks of a horizontal layer at least half a pitch inside low and high, two of every three,
-# as {position layer} pairs.
+# Tracks of a horizontal layer at least half a pitch inside low and high, as {position layer}
+# pairs.
 proc edge_slots {layer_name low high} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   lassign [$grid getGridPatternY 0] origin count step
@@ -295,9 +295,7 @@ proc edge_slots {layer_name low high} {
   set last [expr {($high - $step / 2 - $origin) / $step}]
   set slots {}
   for {set track $first} {$track <= $last} {incr track} {
-    if {$track % 3 != 2} {
-      lappend slots [list [expr {$origin + $track * $step}] $layer_name]
-    }
+    lappend slots [list [expr {$origin + $track * $step}] $layer_name]
   }
   return $slots
 }
