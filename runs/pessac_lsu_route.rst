@@ -125,7 +125,7 @@ insertion and skew at SS        458.4, 92.1 ps  458.4, 92.1 ps
 global-route overflow           32,227          20,114
 over the west slices            8,936           1,698
 spine, x below 30 um            17,706          13,935
-spine, x above 270 um           4,030           3,606
+spine, x above 270 um           4,102           3,613
 =============================== =============== ===============
 
 The over-slice overflow is nearly gone. What is left sits in the spine's

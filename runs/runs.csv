@@ -25,4 +25,4 @@ top_place_rtl3_a,2026-12-23,f83564f,pessac_lsu,4_place,-1368.7,-496093,3.1,,,857
 top_place_rtl3_b,2026-12-23,572b5f5,pessac_lsu,4_place,-1376.6,-543016,2.9,,,8539,55443,"as top_place_rtl3_a with the replay eligibility registered, the return ready-queue head and line-out head registered, load-table slots set one edge after acceptance, iss_store selecting last in the issue flow control and the rows reset from a local copy; 46602 spine cells and 12893 flip-flops at synthesis; functional worst -177.5 ps ret_ready to u_return.launch_id (synthesis shared the two queue reads), iss_store to iss_ready -132.5 ps, ret_ready to beats_waiting -95.8 ps, tag SRAM to load_outstanding -72.8 ps; functional TNS -10120 ps over 350 endpoints against -58155 ps over 687 for 9fdf064 in the main build; spine band 34.6%; ideal clocks"
 top_route_a,2026-12-23,9fdf064,pessac_lsu,6_groute,-1918.7,,-187.9,32227,,,57098,"merged RTL of 9fdf064 on the 80.19 um spine; placed functional WNS -214.6 ps, TNS -58200 ps over 688 endpoints (make top-functional); H-tree taps within 1.2 ps at SS and 1.1 ps at FF; leaf trees on the early views of the global-routed slice: insertion 458.4 ps and skew 92.1 ps at SS, 2913 hold cells (3.2%), hold -47.1 ps at FF after the tree; global route after 5 extra iterations with overflow at x below 30 um (16365 spine, 8936 over the west slices) and above 270 um; WNS and hold at global route before repair (scan_en timed at one cycle); repair stopped, no detailed routing"
 top_place_px_a,2026-12-23,cafdc89,pessac_lsu,4_place,,,,,,,,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice), edge bands at 30% density (38.9 um wide) and the scan_en multicycle in the flow SDC; global placement diverged (GPL-0305) in its timing-driven iterations; no database"
-top_route_b,2026-12-23,cafdc89,pessac_lsu,6_groute,-397.8,,-191.2,20114,,,57549,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice, committed in the floorplan script since) and the scan_en multicycle of 47af831 in the flow SDC; placed at SS with the flow SDC -230.4 ps, TNS -90040 ps; after the tree -54.6 ps, TNS -823 ps, hold -30.0 ps at FF, 2907 hold cells (3.1%), insertion 458.4 ps and skew 92.1 ps on the early slice views; global route after 5 extra iterations, overflow 1698 over the west slices, 13935 in the spine below x = 30 um and 3606 above 270 um; WNS and hold at global route before repair; no detailed routing"
+top_route_b,2026-12-23,cafdc89,pessac_lsu,6_groute,-397.8,,-191.2,20114,,,57549,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice, committed in the floorplan script since) and the scan_en multicycle of 47af831 in the flow SDC; placed at SS with the flow SDC -230.4 ps, TNS -90040 ps; after the tree -54.6 ps, TNS -823 ps, hold -30.0 ps at FF, 2907 hold cells (3.1%), insertion 458.4 ps and skew 92.1 ps on the early slice views; global route after 5 extra iterations, overflow 1698 over the west slices, 13935 in the spine below x = 30 um and 3613 above 270 um; WNS and hold at global route before repair; no detailed routing"
