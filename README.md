@@ -21,37 +21,39 @@ of port registers at the west and east ends.
 
 The design is not signed off, and no whole sign-off run has been made at
 either level. Both levels are synthesized at full size and placed on the
-designed floorplan. The slice has a clock tree and a global route, and its detailed routing came down to 38 violations before it was stopped, so it has no routed database, GDS or views from layout yet. The top is placed on an 80 um spine and
-misses setup at placement by 297 ps on functional paths, and its global route
-still overflows (see Open items). The top has no clock tree, routing or GDS
-from its current floorplan yet.
+designed floorplan. The slice has a clock tree and a global route, and its detailed routing is being finished (see Open items). The top is placed on an 80 um spine, and
+its H-tree and leaf trees are built, but its global route overflows at the two
+side edges, so its detailed routing was not started (see Open items).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | f8e308b |
-| line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | f8e308b |
-| bench runs | all pass | 11 of 11 pass | `make sim` | f8e308b |
-| RTL coverage, top | 90% of lines and branches | 100% and 99.4% | `signoff run ... --only coverage` | f8e308b |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run ... --only mutants` | f8e308b |
+| hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 93a466e |
+| line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 93a466e |
+| bench runs | all pass | 12 of 12 pass | `signoff run ... --only bench` | 93a466e |
+| RTL coverage, top | 90% of lines and branches | 100% and 99.2% | `signoff run ... --only coverage` | 93a466e |
+| mutants, top | 85% of all, 85% of control | 25 of 30 (open), 18 of 20 | `signoff run ... --only mutants` | 93a466e |
 | RTL coverage and mutants, slice | as above | 100% and 97.9%; 27 of 30, 17 of 20 | `signoff run ... --only coverage,mutants` | 1283c53, 4d853fe |
-| function checks in CI, both levels | pass | pass | `.ci/run` on a clean clone, 4 cores | eb3fbbd |
+| function checks in CI, both levels | pass | pass, top open on its mutants | `.ci/run` on a clean clone, 4 cores | bab4f34 |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
-| spine cells at synthesis | about 18,000 | 46,847 (open) | `top_place_rtl_c` | f8e308b |
-| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | f8e308b |
-| H-tree tap spread | at most 20 ps | 0.6 ps at SS, 0.5 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` (40 um spine) | c6f9a03 |
+| spine cells at synthesis | about 18,000 | 46,602 (open) | `top_place_rtl3_b` | 572b5f5 |
+| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
+| H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.1 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | cafdc89 |
 | slice utilization | 54% | 54.6% placed, 58.1% after the clock tree (open) | `slice_route_sd5_c`, `make target-utilization` | 9e0cd24 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.56:1 | `slice_route_sd5_c` | 9e0cd24 |
 | slice clock insertion and skew at SS | at most 595 and 100 ps | 349.2 and 67.6 ps (slice alone, after the tree) | `slice_route_sd5_c` | 9e0cd24 |
 | slice hold cells | under 8% of cell area | 6.0% after the tree | `slice_route_sd5_c` | 9e0cd24 |
 | slice setup and hold on global-route parasitics | met | -14.7 ps and -0.2 ps | `slice_route_sd5_c` | 9e0cd24 |
 | slice global-route overflow | none | 71 | `slice_route_sd5_c` | 9e0cd24 |
-| slice detailed routing | no violation | 38 left when stopped in iteration 12 (open) | `slice_route_sd5_c` | 9e0cd24 |
-| SLVT cells | at most 25% | 0% (slice and top) | `slice_route_sd5_c`, `top_place_m80` | 9e0cd24, 82a72a9 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -297.0 ps (open) | `top_place_m80` | 82a72a9 |
-| top setup with the slices' `scan_en` pins | as above | -1,366 ps (open) | `top_place_m80` | 82a72a9 |
-| top hold at placement, FF, ideal clocks | met | -6.8 ps (open) | `top_place_m80` | 82a72a9 |
-| spine band utilization after placement | 47% planned | 35.0% on an 80 um band | `top_place_m80` | 82a72a9 |
-| top global-route overflow | none | 5,355 (open) | `top_place_m80` | 82a72a9 |
+| slice detailed routing | no violation | 21 left after 14 iterations in an earlier run of the same database (open) | `slice_route_sd5_d` | 2b83a18 |
+| SLVT cells | at most 25% | 0% (slice and top) | `slice_route_sd5_c`, `top_route_a` | 9e0cd24, 9fdf064 |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -177.5 ps (open) | `top_place_rtl3_b` | 572b5f5 |
+| top setup after the tree, SS, flow SDC | met | -54.6 ps, TNS -0.8 ns; -230.4 ps placed (open) | `top_route_b` | cafdc89 with the side pins on every track |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 458.4 and 92.1 ps, on early slice views | `top_route_a` | 9fdf064 |
+| top hold cells | under 10% of cell area | 3.2% after the tree | `top_route_a` | 9fdf064 |
+| top hold after the tree, FF | met | -47.1 ps (open) | `top_route_a` | 9fdf064 |
+| spine band utilization after placement | 47% planned | 35.2% on an 80 um band | `top_route_a` | 9fdf064 |
+| top global-route overflow | none | 32,227, then 20,114 with the side pins on every track (open) | `top_route_a`, `top_route_b` | 9fdf064, cafdc89 |
+| scan shift simulation | every chain shifts | placed slice, 4 chains; placed top, 21 chains, 33,660 registers | `make scan-sim` on placed databases | 9e0cd24, 9fdf064 |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on a placed top | 819568e |
@@ -62,8 +64,9 @@ parasitics, the specification's 5% derates, 30 ps setup and 8 ps hold
 uncertainty, and the scan flip-flops and clock gates of the netlist. The SRAMs
 have typical views only, so every figure that includes an SRAM arc is an
 estimate with the 10% derate of the specification. The top's functional
-figures set `scan_en` aside in a separate timing session on the placed
-database.
+figures at placement set `scan_en` aside in a separate timing session on the
+placed database. The top's tree figures rest on timing views of the
+global-routed slice, not of a routed one.
 
 ### Closed
 
@@ -81,7 +84,8 @@ database.
   and coverage on both levels, and early sign-off, in CI.
 - The APB handshake into the core-domain registers is four-phase, and the
   four-state reset simulation passes on the RTL and the synthesized netlists.
-- The H-tree script regenerates the tree from nothing (`make top-htree`).
+- The H-tree script regenerates the tree from nothing (`make top-htree`), and
+  its tap report on the 80 um spine is committed.
 - Target scripts for what `signoff` does not measure, flat timing and the
   `make signoff` sequence exist, each seen to fail on a bad input
   (`runs/checks.rst`).
@@ -90,37 +94,31 @@ database.
 
 They are listed in `signoff/pending` with their figures.
 
-- The spine synthesizes to 46,847 cells against the planned 18,000. The load
+- The spine synthesizes to 46,602 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
-- Top placement timing (`runs/pessac_lsu_rtl_paths.rst`,
-  `runs/pessac_lsu_place.rst`). The worst functional paths are the
-  uniform-offset test from the issue pins (-297 ps), the issue unit's set
-  bookkeeping and the replay queue behind T1. `iss_ready` still depends on
-  `iss_store`, because a common readiness costs the workload 4 points of line
-  rate. The slices' views ask for `scan_en` long before the clock, because the
-  slice flow buffers its enable as a chain.
-- The top's global route overflows by 5,355 gcells, mostly over the two west
-  slices, which still have 571 pins beside them, and horizontally in the spine.
-- Slice detailed routing (`runs/lsu_slice_route.rst`) was stopped in its twelfth
-  iteration with 38 violations, so there is no routed slice, GDS, extraction,
-  routed views or whole sign-off run. The slice utilization reads 58.1% after
-  the clock tree, against 54%.
-- The top's clock tree and routing stages ran only on a placement of the
-  40 um spine with placed slice views, whose clock path of 767 ps made the tree
-  balance to the wrong latency. Top routing, GDS and both whole sign-off runs,
-  flat timing with extracted parasitics and the flat clock figures are not
-  done.
-- The scan shift simulation passes on the placed slice netlist (5,205
-  registers on four chains, commit 9e0cd24), now that the stitching removes
-  the RTL's tie on each `scan_out` net. On the placed top netlist of 82a72a9 it
-  failed to build, because the `scan_en` buffers and their nets shared names,
-  which Verilator refuses. The nets are renamed, and the top has not been
-  placed again since. No routed netlist has been simulated.
+- Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
+  aside, the placed top misses by 177.5 ps (`ret_ready` into the ready-queue
+  head, rewritten in aa3f155 and not yet placed), then `iss_store` to
+  `iss_ready` and `ret_ready` at the west pins, which are bound by wire, and
+  the tag SRAM read into the load-table counts.
+- The top mutant draw catches 25 of 30 against the bar of 85%. Four survivors
+  sit in logic added by the last timing round and have no directed run yet.
+- The top's global route (`runs/pessac_lsu_route.rst`) overflows at the two
+  side edges, where every side signal crosses beside its edge register band.
+  Pins on every track took the overflow from 32,227 to 20,114 gcells. What is left lies in the spine within about 30 um of each side edge, mostly on M2 and M4.
+- Slice detailed routing (`runs/lsu_slice_route.rst`) leaves about 20 violations after fourteen iterations, and its later stubborn-tile passes take nearly an hour each. The slice utilization reads 58.1% after the clock tree, against
+  54%.
+- The top was not routed, so there is no top GDS, no whole sign-off run of
+  either level, no flat timing with extracted parasitics, no flat clock figures
+  and no scan shift simulation of routed netlists.
+- The flow SDCs of both levels give `scan_en` ten core cycles, for the test
+  program's timing, without a proof or a testbench assertion yet. Sign-off ties
+  `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
   twice the requirements' estimates (21,000 and 18,000). The size check is run
   against the locked figures as they stand.
-- RTL freeze is not declared, because the top's timing still calls for RTL
-  changes.
+- RTL freeze is not declared, because the top's placed timing still calls for
+  RTL changes.
 
 ## Tools
 
@@ -147,9 +145,12 @@ check of the placed slice, the top's synthesis and `signoff run --early` on the
 top's netlist. It prints `N passed, N failed` at the end.
 
 Other targets: `make sim` (bench runs), `make model`, `make slice-place`,
-`make slice-route`, `make slice-final` (GDS), `make slice-views` (abstract and
-one timing view per corner from the routed slice), `make top-synth`,
-`make top-place`, `make top-congestion`, `make top-htree`, `make top-cts`,
+`make slice-groute`, `make slice-route`, `make slice-final` (GDS),
+`make slice-views` (abstract and one timing view per corner from the routed
+slice), `make slice-early-views` (timing views of the global-routed slice, so
+that the top's tree can start early), `make top-synth`, `make top-place`,
+`make top-functional` (placed setup with `scan_en` set aside),
+`make top-congestion`, `make top-htree`, `make top-cts`, `make top-groute`,
 `make top-route`, `make top-final` (GDS), `make slice-check`,
 `make top-check`, `make targets` (the targets that `signoff` does not measure,
 flat timing included) and `make signoff` (every level to GDS, sign-off and the
