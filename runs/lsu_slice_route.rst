@@ -235,3 +235,32 @@ Not checked
   finish, which at this rate takes well over an hour past iteration 12.
 - Setup and hold after extraction, clock slew and port skew have not been
   measured.
+
+Stopping ahead of the stubborn tiles
+------------------------------------
+
+The route stage was split at ``build/lsu_slice/6_groute.odb`` (``make
+slice-groute``), and run ``slice_route_sd5_d`` (commit 2b83a18,
+``NUM_CORES=8``) started the detailed router again from the global-routed
+database of ``slice_route_sd5_c``, with ``-droute_end_iter 14`` and two
+rerouting rounds for the nets named in the violations left. Its iterations
+left::
+
+    20073 5920 5440 964 439 234 162 60 45 42 38 32 21 21
+
+Iterations 0 to 2 took about 20 minutes each with other runs on the machine,
+the later ones 4 to 7. The router runs the last iteration given as well, so
+iteration 14 was its first stubborn-tiles pass, which reached 40% in 12
+minutes with 21 violations left. After iteration 13 they were::
+
+    Viol/Layer          M2     M3     M4     V4
+    CutSpcTbl            0      0      0      1
+    EOL                  0      0      1      0
+    Metal Spacing        2      3      5      0
+    Short                5      0      4      0
+
+The run was stopped to land within the
+session's time, so again no routed database was written. The stage now stops
+after iteration 13, where the count was 21, and writes
+``6_route_first.odb`` before its rerouting rounds. Neither the rounds nor
+the final stage have run yet.

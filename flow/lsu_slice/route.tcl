@@ -9,12 +9,12 @@ source $::env(FASTROUTE_TCL)
 # DETAILED ROUTE
 # The router takes its layers, M2 to M5 for signals and M4 and M5 for clocks, from the platform's
 # global route settings. From its fifteenth iteration on it works on the stubborn tiles of about
-# twenty violations at nearly an hour an iteration, so it is stopped after fourteen and the rest
-# is left to the repair rounds below.
+# twenty violations at nearly an hour an iteration, so it is stopped after fourteen (iterations
+# 0 to 13, since the last iteration given is run) and the rest is left to the repair rounds below.
 detailed_route \
   -output_drc build/lsu_slice/reports/6_route_drc.rpt \
   -output_maze build/lsu_slice/reports/6_route_maze.log \
-  -droute_end_iter 14 \
+  -droute_end_iter 13 \
   -verbose 1
 write_db build/lsu_slice/6_route_first.odb
 
@@ -39,7 +39,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc build/lsu_slice/reports/6_route_drc.rpt \
-    -droute_end_iter 14 \
+    -droute_end_iter 13 \
     -verbose 1
 }
 check_antennas -report_file build/lsu_slice/reports/6_route_antennas.rpt

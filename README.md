@@ -21,7 +21,7 @@ of port registers at the west and east ends.
 
 The design is not signed off, and no whole sign-off run has been made at
 either level. Both levels are synthesized at full size and placed on the
-designed floorplan. The slice has a clock tree and a global route, and its detailed routing is being finished (see Open items). The top is placed on an 80 um spine, and
+designed floorplan. The slice has a clock tree and a global route, and its detailed routing reached 21 violations before it was stopped, so it has no routed database, GDS or views from layout yet. The top is placed on an 80 um spine, and
 its H-tree and leaf trees are built, but its global route overflows at the two
 side edges, so its detailed routing was not started (see Open items).
 
@@ -44,7 +44,7 @@ side edges, so its detailed routing was not started (see Open items).
 | slice hold cells | under 8% of cell area | 6.0% after the tree | `slice_route_sd5_c` | 9e0cd24 |
 | slice setup and hold on global-route parasitics | met | -14.7 ps and -0.2 ps | `slice_route_sd5_c` | 9e0cd24 |
 | slice global-route overflow | none | 71 | `slice_route_sd5_c` | 9e0cd24 |
-| slice detailed routing | no violation | 21 left after 14 iterations in an earlier run of the same database (open) | `slice_route_sd5_d` | 2b83a18 |
+| slice detailed routing | no violation | 21 left after 14 iterations, stopped in the stubborn-tiles pass (open) | `slice_route_sd5_d` | 2b83a18 |
 | SLVT cells | at most 25% | 0% (slice and top) | `slice_route_sd5_c`, `top_route_a` | 9e0cd24, 9fdf064 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -177.5 ps (open) | `top_place_rtl3_b` | 572b5f5 |
 | top setup after the tree, SS, flow SDC | met | -54.6 ps, TNS -0.8 ns; -230.4 ps placed (open) | `top_route_b` | cafdc89 with the side pins on every track |
@@ -106,7 +106,7 @@ They are listed in `signoff/pending` with their figures.
 - The top's global route (`runs/pessac_lsu_route.rst`) overflows at the two
   side edges, where every side signal crosses beside its edge register band.
   Pins on every track took the overflow from 32,227 to 20,114 gcells. What is left lies in the spine within about 30 um of each side edge, mostly on M2 and M4.
-- Slice detailed routing (`runs/lsu_slice_route.rst`) leaves about 20 violations after fourteen iterations, and its later stubborn-tile passes take nearly an hour each. The slice utilization reads 58.1% after the clock tree, against
+- Slice detailed routing (`runs/lsu_slice_route.rst`) leaves 21 violations after fourteen iterations, and its later stubborn-tile passes take nearly an hour each, so the run was stopped and there is no routed slice, GDS, extraction or routed views. The stage now stops after iteration 13 and reroutes the nets of the violations left; that has not run yet. The slice utilization reads 58.1% after the clock tree, against
   54%.
 - The top was not routed, so there is no top GDS, no whole sign-off run of
   either level, no flat timing with extracted parasitics, no flat clock figures
