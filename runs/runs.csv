@@ -26,4 +26,4 @@ top_place_rtl3_b,2026-12-23,572b5f5,pessac_lsu,4_place,-1376.6,-543016,2.9,,,853
 top_route_a,2026-12-23,9fdf064,pessac_lsu,6_groute,-1918.7,,-187.9,32227,,,57098,"merged RTL of 9fdf064 on the 80.19 um spine; placed functional WNS -214.6 ps, TNS -58200 ps over 688 endpoints (make top-functional); H-tree taps within 1.2 ps at SS and 1.1 ps at FF; leaf trees on the early views of the global-routed slice: insertion 458.4 ps and skew 92.1 ps at SS, 2913 hold cells (3.2%), hold -47.1 ps at FF after the tree; global route after 5 extra iterations with overflow at x below 30 um (16365 spine, 8936 over the west slices) and above 270 um; WNS and hold at global route before repair (scan_en timed at one cycle); repair stopped, no detailed routing"
 top_place_px_a,2026-12-23,cafdc89,pessac_lsu,4_place,,,,,,,,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice), edge bands at 30% density (38.9 um wide) and the scan_en multicycle in the flow SDC; global placement diverged (GPL-0305) in its timing-driven iterations; no database"
 top_route_b,2026-12-23,cafdc89,pessac_lsu,6_groute,-397.8,,-191.2,20114,,,57549,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice, committed in the floorplan script since) and the scan_en multicycle of 47af831 in the flow SDC; placed at SS with the flow SDC -230.4 ps, TNS -90040 ps; after the tree -54.6 ps, TNS -823 ps, hold -30.0 ps at FF, 2907 hold cells (3.1%), insertion 458.4 ps and skew 92.1 ps on the early slice views; global route after 5 extra iterations, overflow 1698 over the west slices, 13935 in the spine below x = 30 um and 3613 above 270 um; WNS and hold at global route before repair; no detailed routing"
-slice_route_sd5_d,2026-12-23,2b83a18,lsu_slice,6_route,,,,71,21,,,"detailed route from the global-routed database of slice_route_sd5_c, NUM_CORES=8, -droute_end_iter 14; 21 violations after iterations 12 and 13; stopped at 40% of the stubborn-tiles iteration 14 to land in time; no routed database; the stage now stops after iteration 13"
+slice_route_sd5_d,2026-12-23,2b83a18,lsu_slice,6_route,,,,71,21,,,"detailed route from the global-routed database of slice_route_sd5_c, NUM_CORES=8, -droute_end_iter 14; 21 violations after iterations 12 and 13; stopped at 40% of the stubborn-tiles iteration 14; no routed database; the stage now stops after iteration 13"
