@@ -259,8 +259,7 @@ minutes with 21 violations left. After iteration 13 they were::
     Metal Spacing        2      3      5      0
     Short                5      0      4      0
 
-The run was stopped to land within the
-session's time, so again no routed database was written. The stage now stops
+The run was stopped there, so again no routed database was written. The stage now stops
 after iteration 13, where the count was 21, and writes
 ``6_route_first.odb`` before its rerouting rounds. Neither the rounds nor
 the final stage have run yet.
