@@ -353,3 +353,9 @@ Chains 0 to 15 run through the slices (chain ``4s+c`` is chain ``c`` of
 slice ``s``), chains 16 to 19 through the spine on ``clk``, and chain 20
 through the APB registers on ``pclk``. In the RTL the chains are not yet
 stitched and ``scan_out`` is low.
+
+A tester must change ``scan_en`` only while the clocks run at the 100 MHz
+shift rate or are stopped, and at least one shift period (10 ns) before the
+next rising edge of ``clk`` and of ``pclk``, which shifts chain 20. The capture
+edge therefore comes at least 10 ns after ``scan_en`` falls. Paths from
+``scan_en`` are timed against this period and not against the 1 ns core cycle.
