@@ -477,6 +477,18 @@ passes when every chain's delay equals its traced length, with the same
 inversion. The trace alone would miss a clock gate that stays closed, and the
 shift alone would accept a chain that skips a flip-flop.
 
+Halfway through the shift the bench stops the clock low, lowers ``scan_en``
+for one shift period, raises it again and restarts the clock one period later.
+No edge comes while ``scan_en`` is low, so every chain must keep its contents
+across the stop, and the scan muxes and clock gates must follow ``scan_en``
+back. A monitor (``scan_enable_check``) prints a ``SCAN FAIL`` line for every
+rising clock edge that comes less than 10 ns after a change of ``scan_en``,
+which is the tester rule of the interface's test section and the reason for the
+multicycle path from ``scan_en`` in the flow constraints. The script fails on
+such a line, and also when the monitor's summary is missing or counts fewer
+than two changes. With ``--scan-en-setup 1`` the clock restarts 1 ns after the
+rise, and the run must fail.
+
 ``scripts/xcheck_sim.py`` runs a four-state simulation of the top in Icarus
 Verilog (``tb/xcheck``). Every register and SRAM word starts unknown, the clocks
 run (``clk`` at 1 ns, ``pclk`` at 10.01 ns), and every input is held idle

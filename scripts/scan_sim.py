@@ -228,8 +228,8 @@ def registers(modules, cells, name, path=""):
 # SIMULATION
 def build_bench(level, sources, out, threads):
     log = os.path.join(out, "build.log")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", str(threads), "--top-module", f"{level}_scan_tb",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads), "--top-module", f"{level}_scan_tb",
                "--Mdir", os.path.join(out, "obj"), "-o", "../scan_bench"] + sources
     # Verilator's own make must not inherit the flags of a make that called this script.
     environment = {key: value for key, value in os.environ.items()
@@ -242,12 +242,14 @@ def build_bench(level, sources, out, threads):
     return bench
 
 
-def run_bench(bench, cycles, out):
+def run_bench(bench, cycles, scan_en_setup, out):
     log = os.path.join(out, "shift.log")
+    command = [bench, f"+cycles={cycles}"]
+    if scan_en_setup is not None:
+        command.append(f"+scan_en_setup={scan_en_setup}")
     with open(log, "w") as handle:
         try:
-            result = subprocess.run([bench, f"+cycles={cycles}"], stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=BENCH_SECONDS)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=BENCH_SECONDS)
         except subprocess.TimeoutExpired:
             raise ChainError(f"the shift run took over {BENCH_SECONDS} s, see {log}")
     with open(log) as handle:
@@ -255,13 +257,27 @@ def run_bench(bench, cycles, out):
     if result.returncode != 0 or not any(line.startswith("SCAN DONE") for line in lines):
         raise ChainError(f"the shift run ended without SCAN DONE, see {log}")
     measured = {}
+    enable = None
+    problems = []
     for line in lines:
-        match = re.fullmatch(r"chain (\d+) delay (\d+) inverted ([01])", line)
-        if match:
-            measured[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        delay = re.fullmatch(r"chain (\d+) delay (\d+) inverted ([01])", line)
+        summary = re.fullmatch(r"scan_en changes (\d+), clock edges (\d+), nearest edge ([-\d.]+) ns after a change",
+                               line)
+        if delay:
+            measured[int(delay.group(1))] = (int(delay.group(2)), int(delay.group(3)))
         elif re.fullmatch(r"chain (\d+) no delay", line):
             measured[int(line.split()[1])] = None
-    return measured
+        elif summary:
+            enable = (int(summary.group(1)), int(summary.group(2)), float(summary.group(3)))
+        elif line.startswith("SCAN FAIL"):
+            problems.append(line[len("SCAN FAIL "):])
+
+    # The shift must have lowered and raised scan_en, or its timing went unchecked.
+    if enable is None:
+        problems.append(f"no scan_en summary in {log}")
+    elif enable[0] < 2:
+        problems.append(f"scan_en changed {enable[0]} times in the shift, not twice")
+    return measured, enable, problems
 
 
 def main():
@@ -271,6 +287,8 @@ def main():
     parser.add_argument("--slice-netlist", help="the slice netlist under the top")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--scan-en-setup", type=int,
+                        help="ns from the scan_en rise to the next clock edge (the bench gives 10)")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     start = time.time()
@@ -358,15 +376,19 @@ def main():
         measured = {}
         if traced:
             sources = [models] + own_models + macro_models + paths + [
-                "tb/scan/scan_check.sv", f"tb/scan/{arguments.level}_scan_tb.sv"]
+                "tb/scan/scan_check.sv", "tb/scan/scan_enable_check.sv", f"tb/scan/{arguments.level}_scan_tb.sv"]
             build_start = time.time()
             bench = build_bench(arguments.level, sources, arguments.out, arguments.threads)
             build_seconds = time.time() - build_start
             cycles = max(len(stages) for stages, _ in traced.values()) + COMPARED_CYCLES + 1
             run_start = time.time()
-            measured = run_bench(bench, cycles, arguments.out)
+            measured, enable, problems = run_bench(bench, cycles, arguments.scan_en_setup, arguments.out)
             run_seconds = time.time() - run_start
             print(f"verilator build {build_seconds:.0f} s, shift of {cycles} cycles {run_seconds:.0f} s")
+            if enable is not None:
+                print(f"scan_en changed {enable[0]} times, {enable[1]} clock edges, nearest edge "
+                      f"{enable[2]:.3f} ns after a change")
+            failures.extend(f"scan_en: {problem}" for problem in problems)
 
         # RESULTS
         print(f"{'chain':>5} {'traced':>7} {'inverted':>8} {'shifted':>7} {'inverted':>8}")

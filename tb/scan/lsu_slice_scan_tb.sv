@@ -1,16 +1,15 @@
 // Scan shift of the slice netlist in shift mode, with every functional input held low.
 module lsu_slice_scan_tb;
 
-  logic       clock = 0;
+  logic       clock;
+  logic       scan_enable;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
-
-  always #5 clock = ~clock;
 
   lsu_slice dut (
     .clk          (clock),
     .rst_n        (1'b1),
-    .scan_en      (1'b1),
+    .scan_en      (scan_enable),
     .test_mode    (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
@@ -43,9 +42,15 @@ module lsu_slice_scan_tb;
   );
 
   scan_check #(.CHAINS(4)) u_check (
-    .clk      (clock),
     .scan_out (scan_out),
+    .clk      (clock),
+    .scan_en  (scan_enable),
     .scan_in  (scan_in)
+  );
+
+  scan_enable_check u_enable_check (
+    .clk     (clock),
+    .scan_en (scan_enable)
   );
 
 endmodule

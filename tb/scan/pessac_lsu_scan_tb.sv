@@ -1,11 +1,10 @@
 // Scan shift of the top netlist and its four slices, with clk and pclk as one shift clock.
 module pessac_lsu_scan_tb;
 
-  logic        clock = 0;
+  logic        clock;
+  logic        scan_enable;
   logic [20:0] scan_in;
   logic [20:0] scan_out;
-
-  always #5 clock = ~clock;
 
   pessac_lsu dut (
     .clk             (clock),
@@ -46,15 +45,21 @@ module pessac_lsu_scan_tb;
     .apb_pready      (),
     .apb_pslverr     (),
     .test_mode       (1'b1),
-    .scan_en         (1'b1),
+    .scan_en         (scan_enable),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
 
   scan_check #(.CHAINS(21)) u_check (
-    .clk      (clock),
     .scan_out (scan_out),
+    .clk      (clock),
+    .scan_en  (scan_enable),
     .scan_in  (scan_in)
+  );
+
+  scan_enable_check u_enable_check (
+    .clk     (clock),
+    .scan_en (scan_enable)
   );
 
 endmodule
