@@ -23,7 +23,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # The flow leaves scan_en free, so that shift paths get their hold repair in the same runs as
   # the functional ones. scan_en settles for a whole shift period before the edge that uses it,
-  # so it gets the ten core cycles of that period.
+  # so it gets the ten core cycles of that period. The scan shift simulation fails on any clock
+  # edge that comes less than a shift period after a scan_en change.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # Its hold check stays on the launch edge.
   set_multicycle_path -hold 9 -from [get_ports scan_en]

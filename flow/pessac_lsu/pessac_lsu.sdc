@@ -27,7 +27,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # The flow leaves scan_en free, so that shift paths get their hold repair in the same runs as
   # the functional ones. The tester changes scan_en only between shift and capture and holds it
   # for a whole shift period before the edge that uses it, so it gets the ten core cycles of that
-  # period, as in the slice.
+  # period, as in the slice. The scan shift simulation fails on any clock edge that comes less
+  # than a shift period after a scan_en change.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # Its hold check stays on the launch edge.
   set_multicycle_path -hold 9 -from [get_ports scan_en]
