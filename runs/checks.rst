@@ -437,3 +437,37 @@ with that database and the placed slice passed::
 
 The sixteen slice chains read as in the slice's own run. No routed netlist of
 either level has been simulated yet.
+
+Scan enable timing
+------------------
+
+The bench now stops the shift clock low halfway through, lowers ``scan_en``
+for 10 ns, raises it and restarts the clock 10 ns later. The monitor
+``scan_enable_check`` prints a ``SCAN FAIL`` line for any rising edge that
+comes less than 10 ns after a change of ``scan_en``. The runs used copies of
+the placed slice database of 9e0cd24 and of the placed top of run
+``top_route_b``, at commit a211de4.
+
+============================== ======= ===================== ====== ========
+run                            chains  nearest edge after a  result total
+                                       ``scan_en`` change
+============================== ======= ===================== ====== ========
+``make scan-sim-slice``        4       10.000 ns             pass   184 s
+``make scan-sim-top``          21      10.000 ns             pass   1,020 s
+slice, ``--scan-en-setup 1``   4       1.000 ns              fail   209 s
+============================== ======= ===================== ====== ========
+
+Every chain came out of the stop with its traced length and inversion, so no
+register lost its contents while ``scan_en`` was low. The bad input restarts
+the clock 1 ns after ``scan_en`` rises, and the run exited with status 1::
+
+    python3 scripts/scan_sim.py --level lsu_slice --netlist build/lsu_slice/4_place.odb \
+        --out build/scan/lsu_slice_early --threads 2 --scan-en-setup 1
+    FAIL scan_en: clock rises at 11651.000 ns, 1.000 ns after scan_en changed to 1, less than 10 ns
+    scan-sim lsu_slice: FAIL in 209 s
+
+The four slice chains still shifted correctly in that run, because the cell
+models have no delays, so only the monitor sees the short setup. The top's
+bench, run directly with ``+scan_en_setup=1``, printed the same line at
+21101.000 ns. A script run on the top with the option was not made, and
+capture in scan mode is still not simulated.

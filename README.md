@@ -53,7 +53,7 @@ side edges, so its detailed routing was not started (see Open items).
 | top hold after the tree, FF | met | -47.1 ps (open) | `top_route_a` | 9fdf064 |
 | spine band utilization after placement | 47% planned | 35.2% on an 80 um band | `top_route_a` | 9fdf064 |
 | top global-route overflow | none | 32,227, then 20,114 with the side pins on every track (open) | `top_route_a`, `top_route_b` | 9fdf064, cafdc89 |
-| scan shift simulation | every chain shifts | placed slice, 4 chains; placed top, 21 chains, 33,660 registers | `make scan-sim` on placed databases | 9e0cd24, 9fdf064 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | placed slice, 4 chains; placed top, 21 chains, 33,660 registers; through one `scan_en` toggle with the clock stopped, nearest edge 10.0 ns after it | `make scan-sim` on placed databases (`slice_route_sd5_c`, `top_route_b`) | 9e0cd24, cafdc89 with the side pins on every track |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on a placed top | 819568e |
@@ -112,8 +112,10 @@ They are listed in `signoff/pending` with their figures.
   either level, no flat timing with extracted parasitics, no flat clock figures
   and no scan shift simulation of routed netlists.
 - The flow SDCs of both levels give `scan_en` ten core cycles, for the test
-  program's timing, without a proof or a testbench assertion yet. Sign-off ties
-  `scan_en` in both modes.
+  program's timing. The scan shift simulation lowers and raises `scan_en` once
+  in mid-shift with the clock stopped, and fails on any clock edge less than
+  10 ns after a change. Capture is not simulated, so no capture edge has been
+  checked against that rule. Sign-off ties `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
   twice the requirements' estimates (21,000 and 18,000). The size check is run
   against the locked figures as they stand.
