@@ -23,15 +23,15 @@ module scan_enable_check (
   end
 
   always @(posedge clk) begin
-    realtime lead;
-    lead = $realtime - changed;
+    realtime margin;
+    margin = $realtime - changed;
     edges++;
-    if (lead < SETUP) begin
+    if (margin < SETUP) begin
       $display("SCAN FAIL clock rises at %0.3f ns, %0.3f ns after scan_en changed to %b, less than %0.0f ns",
-               $realtime, lead, scan_en, SETUP);
+               $realtime, margin, scan_en, SETUP);
     end
-    if (nearest < 0 || lead < nearest) begin
-      nearest = lead;
+    if (nearest < 0 || margin < nearest) begin
+      nearest = margin;
     end
   end
 
