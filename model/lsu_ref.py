@@ -280,8 +280,10 @@ class Run:
         """At a quiet point, the L1 must hold the last stored value of every dword of the line."""
         self.control(L1_CHECK, line, line >> 32)
 
-    def core_reset(self, wait_cycles, hold_cycles):
-        self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch)
+    def core_reset(self, wait_cycles, hold_cycles, late_read=False):
+        """With late_read, the release comes just after a STATUS read has started, which must
+        still end with apb_pslverr."""
+        self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch, int(late_read))
         self.model.drop()
 
     def warm(self, first_tag, tags, first_set, sets, gap=0):
@@ -934,7 +936,7 @@ def core_reset():
     run.ret_mode(40)
     for _ in range(12):
         run.access(LOAD, run.rng.choice(clean_lines), 2, FULL_MASK)
-    run.core_reset(2, 12)
+    run.core_reset(2, 12, late_read=True)
     run.ret_mode(100)
     for line in clean_lines:
         run.access(LOAD, line, 2, FULL_MASK)

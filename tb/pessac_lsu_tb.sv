@@ -1029,7 +1029,10 @@ module pessac_lsu_tb;
 
   // The reset comes a few cycles into the access phase of a HITS read, around the cycle in which
   // the core takes it. The read may end either way, but it must end.
-  task automatic core_reset(int wait_cycles, int hold_cycles, logic [31:0] scratch);
+  // With late_read, rst_n is released 10 ps after the pclk edge that ends the setup phase of a
+  // STATUS read, so that the read starts while the core is in reset and must end with
+  // apb_pslverr, although the core is out of reset before the request could reach it.
+  task automatic core_reset(int wait_cycles, int hold_cycles, logic [31:0] scratch, bit late_read);
     issue_idle();
     fork
       begin
@@ -1049,7 +1052,16 @@ module pessac_lsu_tb;
     apb_check(1'b0, HITS, '0, 1'b1, 1'b0);
     apb_check(1'b1, CONTROL, 32'd3, 1'b1, 1'b0);
     repeat (hold_cycles) @(clk_sampled);
-    #(period_ns * 0.41);
+    if (late_read) begin
+      fork
+        apb_check(1'b0, STATUS, '0, 1'b1, 1'b0);
+      join_none
+      @(posedge apb_psel);
+      @(posedge pclk);
+      #0.01;
+    end
+    else
+      #(period_ns * 0.41);
     rst_n = 1'b1;
     fork
       status_after_reset();
@@ -1127,7 +1139,8 @@ module pessac_lsu_tb;
         while (bogus_pending)
           @(clk_sampled);
       end
-      CORE_RESET: core_reset(int'(argument(index, 0)), int'(argument(index, 1)), argument(index, 2));
+      CORE_RESET: core_reset(int'(argument(index, 0)), int'(argument(index, 1)), argument(index, 2),
+                             argument(index, 3)[0]);
       // The scenario is marked as running before it is forked, so that an APB_WAIT right after it
       // waits for it.
       APB_RESET: begin
