@@ -28,6 +28,7 @@ CORE_RESET = 28
 APB_RESET = 29
 APB_WAIT = 30
 L1_CHECK = 31
+HOLD_LINE = 32
 
 # APB read expectations
 LITERAL = 0
@@ -249,8 +250,13 @@ class Run:
     def wait(self, cycles):
         self.control(WAIT, cycles)
 
-    def l1_mode(self, fill_min, fill_max, service_min, service_max):
-        self.control(L1_MODE, fill_min, fill_max, service_min, service_max)
+    def l1_mode(self, fill_min, fill_max, service_min, service_max, in_order=False):
+        """With in_order, the L1 sends the oldest fill that is due first, else a random one."""
+        self.control(L1_MODE, fill_min, fill_max, service_min, service_max, int(in_order))
+
+    def hold_line(self, line, hold=True):
+        """The L1 keeps back the fill of one line until it is released."""
+        self.control(HOLD_LINE, line, line >> 32, int(hold))
 
     def ret_mode(self, percent):
         self.control(RET_MODE, percent)
@@ -377,6 +383,7 @@ CONTROL_NAMES = {
     RET_MODE: "ret_ready mode", PIN: "pin", WINDOW_START: "window start", WINDOW_END: "window end",
     APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
     CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
+    HOLD_LINE: "hold line",
 }
 
 
@@ -505,6 +512,8 @@ def dirty():
     run.walk(FLUSH)
     dirty_victim(run)
     run.walk(FLUSH)
+    busy_victim(run)
+    run.walk(FLUSH)
     run.end()
     return run
 
@@ -535,6 +544,45 @@ def dirty_victim(run):
         run.barrier()
         run.l1_check(stored)
         run.access(LOAD, stored, 0, FULL_MASK)
+
+
+def busy_victim(run):
+    """Two store misses to one set, one right behind the other at T1, when the first takes the
+    last way of the set that has no allocation in flight. The second must not take that way."""
+    for index in range(6):
+        held_set = 32 + index
+        tags = run.rng.sample(range(1 << 27), 7)
+        held = [(tag << 6 | held_set) & LINE_MASK for tag in tags[:3]]
+        first, second = [(tag << 6 | held_set) & LINE_MASK for tag in tags[3:5]]
+        waited = (tags[5] << 6 | 40 + index) & LINE_MASK
+        other = (tags[6] << 6 | 48 + index) & LINE_MASK
+
+        # Three load misses take three ways of the set, a load miss elsewhere and a store miss
+        # fill the table, and the two stores park with no free entry.
+        run.barrier()
+        run.l1_mode(5, 20, 1, 4, in_order=True)
+        run.control(FILL_HOLD, 1)
+        for line in held:
+            run.access(LOAD, line, 0, FULL_MASK)
+        run.access(LOAD, waited, 0, FULL_MASK)
+        run.access(STORE, other, 0, run.partial_pair_mask())
+        run.access(STORE, first, 0, run.partial_pair_mask())
+        run.access(STORE, second, 0, run.partial_pair_mask())
+        run.wait(60)
+
+        # The fill of the waiting load comes just ahead of that of the store miss. The freed
+        # entries wake the two stores, which replay right behind the waiting load, so that the
+        # first takes the freed entry and the last way, and the second finds the entry that the
+        # load leaves.
+        for line in held:
+            run.hold_line(line)
+        run.control(FILL_HOLD, 0)
+        run.wait(200)
+        for line in held:
+            run.hold_line(line, False)
+        run.barrier()
+        for line in (first, second, waited, other):
+            run.access(LOAD, line, 0, FULL_MASK)
 
 
 def divergent():

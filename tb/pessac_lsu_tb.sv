@@ -36,6 +36,7 @@ module pessac_lsu_tb;
   localparam int APB_RESET = 29;
   localparam int APB_WAIT = 30;
   localparam int L1_CHECK = 31;
+  localparam int HOLD_LINE = 32;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -354,6 +355,7 @@ module pessac_lsu_tb;
 
   typedef struct packed {
     logic [2:0]    id;
+    logic [32:0]   line;
     logic [1023:0] data;
     logic          scheduled;             // the request has left the L1's buffer
     longint        ready;
@@ -371,6 +373,8 @@ module pessac_lsu_tb;
   int          service_min = 1;
   int          service_max = 4;
   bit          fill_hold = 1'b0;
+  bit          fill_in_order = 1'b0;         // the oldest fill that is due goes first
+  bit          held_lines [logic [32:0]];    // fills held back line by line
   bit          bogus_pending = 1'b0;
   logic [2:0]  bogus_id;
   int          evicts_seen = 0;
@@ -416,7 +420,7 @@ module pessac_lsu_tb;
       fill_open[line_out_id] = 1'b1;
       fill_line[line_out_id] = line_out_addr;
       fill_requests_seen++;
-      fills.push_back('{id: line_out_id, data: l1_line(line_out_addr), scheduled: 1'b0, ready: 0});
+      fills.push_back('{id: line_out_id, line: line_out_addr, data: l1_line(line_out_addr), scheduled: 1'b0, ready: 0});
     end
     ready = cycle + longint'($urandom_range(service_max, service_min));
     if (l1_queue.size() != 0 && l1_queue[$].ready > ready)
@@ -466,11 +470,11 @@ module pessac_lsu_tb;
     if (fill_hold)
       return;
     for (int i = 0; i < fills.size(); i++)
-      if (fills[i].scheduled && fills[i].ready <= cycle)
+      if (fills[i].scheduled && fills[i].ready <= cycle && !held_lines.exists(fills[i].line))
         ready.push_back(i);
     if (ready.size() == 0)
       return;
-    pick = ready[$urandom_range(ready.size() - 1)];
+    pick = fill_in_order ? ready[0] : ready[$urandom_range(ready.size() - 1)];
     line_in_valid <= 1'b1;
     line_in_id <= fills[pick].id;
     line_in_data <= fills[pick].data;
@@ -650,6 +654,7 @@ module pessac_lsu_tb;
     credits_to_return = 0;
     l1_credits = STAGE_DEPTH;
     bogus_pending = 1'b0;
+    held_lines.delete();
     evicts_seen = 0;
     fill_requests_seen = 0;
     history.delete();
@@ -1109,8 +1114,13 @@ module pessac_lsu_tb;
         fill_max = int'(argument(index, 1));
         service_min = int'(argument(index, 2));
         service_max = int'(argument(index, 3));
+        fill_in_order = argument(index, 4)[0];
       end
       FILL_HOLD: fill_hold = argument(index, 0)[0];
+      HOLD_LINE: if (argument(index, 2)[0])
+        held_lines[{argument(index, 1)[0], argument(index, 0)}] = 1'b1;
+      else
+        held_lines.delete({argument(index, 1)[0], argument(index, 0)});
       RET_MODE: ret_percent = int'(argument(index, 0));
       PIN: begin
         pin_tag = argument(index, 0)[26:0];
