@@ -30,9 +30,11 @@ which the model computes the same way. It buffers up to 8 line-out messages
 and returns one credit per message after a random service time. A fill request
 is answered with the image as it stands when the request arrives, after a
 random delay, in random order among the answers that are due, and only with a
-line-in credit. It starts from ``STAGE_DEPTH`` (5) line-in credits after every
-core reset. The run selects the delays, so that some runs keep the block short
-of credits for long stretches.
+line-in credit. A run may instead ask for the oldest answer that is due first,
+and it may hold back the fills of single lines until it releases them. The L1
+starts from ``STAGE_DEPTH`` (5) line-in credits after every core reset. The run
+selects the delays, so that some runs keep the block short of credits for long
+stretches.
 
 A barrier waits for 32 quiet cycles, all of them after the barrier starts, so
 that a load accepted just before it is waited for. Quiet means no load in
@@ -86,7 +88,8 @@ walks                               a request is accepted during a walk, ``CONTR
 core reset                          ``iss_ready``, ``ret_valid``, ``line_out_valid`` or
                                     ``line_in_credit`` is high from the second edge of a reset,
                                     ``iss_ready`` rises earlier than 64 or later than 80 cycles after
-                                    the release, a core register read during the reset ends without
+                                    the release, a core register read during the reset (its setup
+                                    phase ending while ``rst_n`` is asserted) ends without
                                     ``apb_pslverr``, ``STATUS`` read right after the release shows
                                     neither ``apb_pslverr`` nor the tag clear, or ``CONTROL`` shows a
                                     walk after the release (a write taken again)
@@ -133,7 +136,9 @@ run              contents                                                       
 ``dirty``        Partial and full-line stores over many lines of eight sets, with   R1
                  slow fills and slow line-out credits, then loads of every line and
                  a flush. Then, in 16 other sets, a store hit right in front of a
-                 miss that must take the stored way (``DIRTY_AT_D`` below).
+                 miss that must take the stored way (``DIRTY_AT_D`` below). Last,
+                 in six sets, two store misses that replay back to back while
+                 the first takes the set's last way with no allocation in flight.
 ``divergent``    Loads and stores with random per-lane offsets up to 128 line       R2, R7, S2
                  operations each, lanes 0 and 1 always in different lines, lines
                  wrapping past the top of the address space, few credits. Also lane
@@ -167,7 +172,8 @@ run              contents                                                       
 ``core_reset``   Core reset with misses and evicts in flight and a ``HITS`` read in   R5
                  its access phase, APB accesses during the reset, the first
                  request offered from the release, then a second reset with
-                 return beats in flight.
+                 return beats in flight, released 10 ps after the setup phase
+                 of a ``STATUS`` read.
 ``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
                  access short. The first access after the release has its setup
                  phase in the ``pclk`` cycle of the release (``ERROR``, then
@@ -324,7 +330,8 @@ level           lines                   branches                bar
 =============== ======================= ======================= =======
 
 The top figures come from ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit aa3f155. The slice
+lock,design,bench,mutants,coverage`` on the RTL of commit aa3f155, and the run
+with the busy way and late core reset parts gave the same figures. The slice
 figures come from the same command on ``signoff/lsu_slice.toml`` before that,
 and the slice RTL has not changed since.
 The walk and register parts of ``apb`` reached no new point. They add checks on
@@ -340,11 +347,16 @@ point not reached               reason
 ``cell_reset_sync``, line 22,   The bench holds ``scan_en`` and ``test_mode`` low, as
 ``scan_en`` arm of the scan mux in functional use, and scan is not exercised. This is
 (both levels)                   the one point that an input can reach.
-``lsu_miss``, lines 622 and     The tag clear and the invalidate walk start only when
-653, walk step not taken        C, T1, the miss table, the replay queue and the issue
+``lsu_miss``, lines 813 and     The tag clear and the invalidate walk start only when
+844, walk step not taken        C, T1, the miss table, the replay queue and the issue
                                 queue are empty, and ``iss_ready`` stays low until
                                 they end. C then has nothing to take ahead of a walk
                                 step, so no input reaches it.
+``lsu_tag_pipe``, lines 423 and A clear step at T1 is followed at C by the next step,
+424, row clear arm of the T1    whose set is one higher. Behind the last step C is
+bypass                          empty and holds a line formed from the last request,
+                                so the sets are equal only when that line is in set
+                                63, which no run arranges.
 =============================== =====================================================
 
 The ``QUEUED`` state of the APB port is reached now. With the four-phase
@@ -381,21 +393,55 @@ run through the top-level bench, so a change inside a slice counts only where it
 reaches the top ports. The survivors below are left because no check written
 from the specification can see them.
 
-The last run of ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` (RTL of commit aa3f155) took the mutants
-550 s and missed the bar for all modules.
+The last run of ``signoff run -j 3 signoff/pessac_lsu.toml --only
+lock,design,bench,mutants,coverage`` (RTL of commit aa3f155, with the bench
+parts for the busy way and the late core reset read) took the mutants 771 s
+and met both bars. The run before those parts, on the same RTL and the same
+draw, caught 25 of 30 over all modules.
 
 ================= ========== ========== ======= ===================================
 mutants           caught     share      bar     left out
 ================= ========== ========== ======= ===================================
-all modules       25 of 30   83 %       85 %    1 proved equivalent, 1 set aside
+all modules       27 of 30   90 %       85 %    1 proved equivalent, 1 set aside
 control logic     18 of 20   90 %       70 %    1 proved equivalent, 1 set aside
 ================= ========== ========== ======= ===================================
 
-The survivors of that draw are the rows below that name a draw of aa3f155.
-Those in the registered lookups and eligibility, the row write and the replay
-split flag have no directed run yet, and the miss of the bar stays listed
-until they do.
+The survivors of that draw are the rows below that name aa3f155. Two survivors
+of the run before now have directed parts, and each part fails on its mutant
+(signoff's mutated netlist, run with the bench's own plusargs).
+
+==================================== =============== ==============================================
+mutant                               directed part   first failure
+==================================== =============== ==============================================
+core reset state in ``pclk`` running ``core_reset``  ``APB read of 00c ends with apb_pslverr 0``
+busy way of an allocation dropped    ``dirty``       ``load 193 (item 1077, tag 1) beat 0: lane 0
+                                                     dword 0 is e1ba6d26, expected fcb31bdc``
+==================================== =============== ==============================================
+
+Late core reset read. The APB port answers a core-register access with
+``apb_pslverr`` at once when its own copy of the core reset, synchronized into
+``pclk``, shows the core in reset. The second reset of ``core_reset`` is
+released 10 ps after the ``pclk`` edge that ends the setup phase of a
+``STATUS`` read, so the read starts in reset and must end with
+``apb_pslverr``. With that copy stuck at running, the port passes the request
+on, and the core, out of reset two ``clk`` edges later, takes it and answers it
+normally. The bench counts an access as made during the reset when its setup
+phase ends while ``rst_n`` is asserted.
+
+Busy way. The mutant drops the victim way of an allocation into miss-table
+entry 4 from the busy ways of the operation right behind it, so that operation
+must be a miss to the same set, one cycle behind, while the set's other ways
+all have allocations in flight. Each of sets 32 to 37 gets three load misses
+whose fills the L1 holds, and they take three ways. A load miss in another set
+(entry 3) and a partial store miss in a third (entry 4) fill the table, and two
+partial stores to new lines of the first set park with no free entry. The L1
+then keeps the three lines back and sends the other two fills oldest first.
+The two ``STAGE`` operations pass C back to back and wake the load and both
+stores, which replay in that order. The first store takes entry 4 and the last
+way. The second reaches T1 one cycle later, when the load's entry has just
+freed, and must find every way busy and park again. On the mutant it takes the
+same way, so one of the two lines is overwritten when the second fill is
+written, and its load returns the L1 value. The first set already fails.
 
 The same-line mutant of earlier draws (bit 8 of entry 9's same-line mask
 inverted) is caught by ``replay_order``. On a copy of the RTL with that bit
@@ -410,7 +456,7 @@ survivor                                   why no run catches it
 ========================================== ==========================================================
 ``lsu_miss``: a constant bit of the park-  Entry 1 is then never marked blocked, so a blocked
 target compare of the blocked flags        operation there replays at every chance. It finds the
-(aa3f155 and 82e2dc3)                      resource still missing and parks again, or takes a
+(aa3f155, 82e2dc3)                         resource still missing and parks again, or takes a
                                            resource before an older blocked operation of another
                                            line. Entry 1 still waits for every older entry of its
                                            line, so same-line order holds. Only the timing and order
@@ -419,18 +465,31 @@ target compare of the blocked flags        operation there replays at every chan
                                            ``divergent`` ran 52,304 cycles with 585 evicts and 1,613
                                            fill requests against 52,244, 581 and 1,603, with the same
                                            return data.
-``lsu_miss``: the allocated way of the     The next operation of the set may then take the way of
-registered busy ways dropped (aa3f155)     the allocation in flight as its victim. Pseudo-LRU points
-                                           away from that way, so this needs every other way busy.
-                                           No run is written for it yet.
-``lsu_miss``: a constant bit of the entry  An entry's wait may then follow another miss-table entry
-compare in the registered eligibility      for one cycle, which delays or advances one replay. Not
-(aa3f155)                                  yet analysed against the specification.
+``lsu_miss``: a constant bit of the entry  Queue entry 9 then never finds its wait for miss-table
+compare in the registered eligibility      entry 4 pending, so an operation there that waits for
+(aa3f155)                                  entry 4 replays at once and at every chance after. It
+                                           misses at T1 on the line that entry 4 still allocates and
+                                           parks again, until the fill is written. Only the number
+                                           of replays changes. A trace of the RTL shows such a wait
+                                           for 1,100 cycles in ``divergent`` and 1,171 in
+                                           ``replay_order``. On the mutant their cycle counts move
+                                           from 52,354 to 52,524 and from 56,458 to 56,648, and
+                                           every check passes.
 ``lsu_tag_pipe``: the row write enable     Rows are then written back unchanged after operations
 held on (aa3f155)                          that neither hit nor allocate, which changes no value.
-``lsu_miss``: the split flag of the replay A replayed store is then taken as splitting lane pairs,
-select held on (aa3f155)                   which costs a hole at C and a read-modify-write that
-                                           writes the same data.
+                                           The row that T1 holds is read with the bypasses of every
+                                           write decided before it, so it always equals the row as
+                                           it will stand. The mutated netlist gives the same cycle
+                                           count as the RTL in every run.
+``lsu_miss``: the split flag of the replay A replayed store from queue entry 11 is then taken as
+select held on (aa3f155)                   splitting lane pairs, which costs a hole at C behind it.
+                                           The slices find split pairs from the mask themselves, so
+                                           the data are unchanged. A trace of the RTL shows 91 and
+                                           38 such replays in ``divergent`` and ``replay_order``, and
+                                           the mutant gives the same cycle count in every run, so
+                                           the hole has delayed nothing there. Where it does, it
+                                           costs one cycle, and the specification gives no rate
+                                           while misses are outstanding.
 ``lsu_miss``: the park condition of the    A parked entry keeps the flags of its previous user, and
 replay queue flags inverted (line 429)     an operation that does not park rewrites the flags of
                                            whichever entry its unused queue index names. A parked
@@ -438,12 +497,10 @@ replay queue flags inverted (line 429)     an operation that does not park rewri
                                            its filled way may be chosen again. Both only cost cycles
                                            or a second fill request for the line, which the
                                            specification allows.
-``cell_sync``: the core reset state seen   A core-register access during a core reset then goes
-in ``pclk`` stuck at running               through the handshake. It still ends with ``apb_pslverr``,
-                                           only after more wait states, and the specification gives
-                                           no count.
 ``lsu_tag_pipe``: one tag bit of the clear The bit is written with the valid bit clear, and the tag
-walk set                                   of an invalid way is never read.
+walk set (aa3f155)                         of an invalid way is never read. The tag compare needs
+                                           the valid bit, and an evict line is read only for a dirty
+                                           way, which is valid.
 ``lsu_slice``: extra data SRAM reads (the  The reads change ``ev_data`` only after the spine has
 read enable forced on for a lane pair, for captured the evict quarter, and nothing else uses them.
 every load or for every operation)
