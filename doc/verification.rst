@@ -395,7 +395,7 @@ from the specification can see them.
 
 The last run of ``signoff run -j 3 signoff/pessac_lsu.toml --only
 lock,design,bench,mutants,coverage`` (RTL of commit aa3f155, with the bench
-parts for the busy way and the late core reset read) took the mutants 771 s
+parts for the busy way and the late core reset read) took the mutants 800 s
 and met both bars. The run before those parts, on the same RTL and the same
 draw, caught 25 of 30 over all modules.
 
