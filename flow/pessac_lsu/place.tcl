@@ -232,6 +232,63 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# PIN-TO-PIN SELECT
+# iss_ready is a select by iss_store, and the two issue budgets leave that path 170 ps of the
+# cycle. Its other inputs come from a cone too large for the edge band, so the placer puts the
+# select beside them, 60 um into the spine. The cells that lie on both the fan-out of iss_store
+# and the fan-in of iss_ready are moved beside the two pins, and the legalizer spreads them there.
+proc port_cone {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set cone {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock] || [is_register $inst]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      lappend cone $inst
+      foreach other [$inst getITerms] {
+        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+set select_cells {}
+set behind [port_cone iss_ready]
+foreach inst [port_cone iss_store] {
+  if {$inst in $behind} {
+    lappend select_cells $inst
+  }
+}
+if {[llength $select_cells] == 0} {
+  utl::error FLW 55 "no cell lies between iss_store and iss_ready"
+}
+set pin_ys {}
+foreach port {iss_store iss_ready} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set select_x [expr {[$die xMin] + 2 * $dbu}]
+set select_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys 1]) / 2}]
+foreach inst $select_cells {
+  $inst setLocation $select_x $select_y
+}
+utl::info FLW 56 [format "%d select cells moved beside iss_store and iss_ready at (%.2f, %.2f) um" \
+  [llength $select_cells] [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}]]
+
 # SCAN ENABLE TREE
 # The timing-driven placer buffers the 13,500 loads of scan_en as one chain of about 70 buffers,
 # which arrives 4.5 ns after the port. That chain is removed, and the loads are grouped by
