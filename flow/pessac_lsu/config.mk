@@ -47,3 +47,4 @@ export PLACE_DENSITY = 0.62
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/pessac_lsu/fastroute.tcl
