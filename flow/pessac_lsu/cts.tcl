@@ -17,6 +17,14 @@ set spine_net [$block findNet clk_spine]
 # the builder buffer them for a wire three times as resistive.
 set_wire_rc -clock -layers {M4 M5}
 
+# PARASITICS
+# Every net is estimated from placement, the drawn tree nets included. Reading the extracted SPEF
+# of the drawn nets after the estimate left every other net with its pin loads only, so the
+# timing and the repairs of this stage saw no wire at all.
+proc update_parasitics {} {
+  estimate_parasitics -placement
+}
+
 # PORT REGISTERS
 # The registers that launch into a slice or capture from it sit in the port module of that slice,
 # together with the clock gates of their wide buses. They move from the spine root to the tap of
@@ -102,10 +110,7 @@ foreach iterm $sram_pins {
 detailed_placement -max_displacement {50 10}
 set ::clock_tree_built 1
 read_constraints flow/pessac_lsu/pessac_lsu.sdc
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner build/pessac_lsu/5_1_htree.spef
-}
+update_parasitics
 
 # SLICE LATENCY
 # The slice's timing view gives the clock tree path from its clk pin to its registers, the least
@@ -215,12 +220,6 @@ proc mean_arrival {iterms {corner slow}} {
   expr {$sum / [llength $iterms]}
 }
 
-proc update_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner build/pessac_lsu/5_1_htree.spef
-  }
-}
 
 proc move_branch {iterm net} {
   if {[$iterm getNet] ne $net} {
@@ -378,9 +377,9 @@ check_placement -verbose
 update_parasitics
 
 # TIMING REPAIR
-# Hold is repaired at FF with the RVT delay cells, as in the slice. Setup is not repaired here,
-# because the top still misses it by far on paths that the clock tree does not change.
+# Setup is repaired first, then hold at FF with the RVT delay cells, as in the slice.
 repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
