@@ -32,6 +32,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # Its hold check stays on the launch edge.
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # scan_en is timed on clk, so its paths into the pclk registers fall under the one-period bound
+  # of the clock crossings below, which overrides the multicycle. They get the same shift period.
+  set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks pclk]
 }
 # test_mode only keeps the reset synchronizer clears off during scan.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
