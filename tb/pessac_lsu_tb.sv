@@ -53,8 +53,16 @@ module pessac_lsu_tb;
   real period_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  // Both resets fall 1 ps after time zero, so that the synchronizers' asynchronous clears see an
+  // edge before the first clock edge, whatever state the registers power up in.
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
