@@ -53,3 +53,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice port list carries the test controls of the plan, and no slice register has an asynchronous clear for test_mode to hold"
