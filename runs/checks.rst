@@ -28,8 +28,6 @@ check                     called in              bad input                      
 ``layout_targets.py``     ``make targets``       see the record of the target scripts below              exit 1, 2
 ``tap_spread.py``         ``make targets``       see the record of the target scripts below              exit 1, 2
 ``flat_timing.py``        ``make flat-timing``   see the record of the target scripts below              exit 1
-``drc_nets``              slice route            a router report naming a net that the database lacks,   FLW-0054,
-                                                 then a report path that does not exist                  FLW-0053
 ``signoff.sh``            ``make signoff``       see the record of the target scripts below              exit 1
 ========================= ====================== ======================================================= ===========
 

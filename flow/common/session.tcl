@@ -149,29 +149,3 @@ proc connect_scan_out {bterm net} {
   }
   $bterm connect $net
 }
-
-# ROUTING VIOLATIONS
-# The router's report names each violation's sources as net:NAME, inst:NAME or obs. Supply nets
-# are left out, since their wires are special and are never routed again.
-proc drc_nets {report} {
-  if {![file exists $report]} {
-    utl::error FLW 53 "$report does not exist."
-  }
-  set block [ord::get_db_block]
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
-  set nets {}
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL"} {
-      utl::error FLW 54 "$report names $name, which is not in the database."
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lappend nets $net
-  }
-  return $nets
-}

@@ -10,38 +10,12 @@ source $::env(FASTROUTE_TCL)
 # The router takes its layers, M2 to M5 for signals and M4 and M5 for clocks, from the platform's
 # global route settings. From its fifteenth iteration on it works on the stubborn tiles of about
 # twenty violations at nearly an hour an iteration, so it is stopped after fourteen (iterations
-# 0 to 13, since the last iteration given is run) and the rest is left to the repair rounds below.
+# 0 to 13, since the last iteration given is run) with the violations that are left.
 detailed_route \
   -output_drc build/lsu_slice/reports/6_route_drc.rpt \
   -output_maze build/lsu_slice/reports/6_route_maze.log \
   -droute_end_iter 13 \
   -verbose 1
-write_db build/lsu_slice/6_route_first.odb
-
-# REPAIR ROUNDS
-# Each round takes the nets named in the router's violations, removes their wires and routes
-# them again around the wires that are clean.
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [detailed_route_num_drvs]
-  utl::info FLW 51 "round $round starts with $violations violations"
-  if {$violations == 0} {
-    break
-  }
-  set nets [drc_nets build/lsu_slice/reports/6_route_drc.rpt]
-  utl::info FLW 52 "round $round reroutes [llength $nets] nets"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route \
-    -output_drc build/lsu_slice/reports/6_route_drc.rpt \
-    -droute_end_iter 13 \
-    -verbose 1
-}
 check_antennas -report_file build/lsu_slice/reports/6_route_antennas.rpt
 
 # FIGURES
