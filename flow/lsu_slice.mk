@@ -62,6 +62,7 @@ $(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SES
 # stage from synthesis on depends on the configuration file.
 $(SLICE)/6_final.gds: $(SLICE)/6_route.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/final.tcl RUN_LOG_NAME_STEM=6_final
+	convert runs/lsu_slice_route.png -colors 64 runs/lsu_slice_route.png
 	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 

@@ -263,3 +263,46 @@ The run was stopped there, so again no routed database was written. The stage no
 after iteration 13, where the count was 21, and writes
 ``6_route_first.odb`` before its rerouting rounds. Neither the rounds nor
 the final stage have run yet.
+
+The first routed slice
+----------------------
+
+Run ``slice_route_sd5_e`` (commit 7a19dd2, ``NUM_CORES=8``) routed the same
+global-routed database through iterations 0 to 13, with the same counts as
+``slice_route_sd5_d``, and ended with 21 violations::
+
+    20073 5920 5440 964 439 234 162 60 45 42 38 32 21 21
+
+They fall in four places. Seven shorts and one cut spacing sit in one spot
+of about 0.5 x 0.6 um at (81.6, 18.2) um among the store data inputs. One M4
+wire runs 16.6 um along the top edge of data SRAM 2 (``net4533`` at y =
+58.9 um) and shorts to its obstruction and to VSS. Five wires on M2 to M4 come
+too close to the left edge of the same SRAM at x = 74.3 um. Three clock nets
+with the tree's double-spacing rule lie too near VDD straps on M4, and two
+transpose read data wires too near VSS on M3.
+
+The first rerouting round removed the wires of the 23 nets named in these
+violations and ran the global and detailed routers again. Its first iteration
+left 889 violations, which we did not trace further, and at about ten minutes
+an iteration the round would have taken about as long as the first pass. It was stopped, and the rounds
+are removed from the stage, which now writes ``6_route.odb`` after iteration
+13. The 21 violations stay open for a scripted repair of their own.
+
+The final stage then extracted the slice, wrote the DEF, netlist, SPEF and
+GDS, and the four views were written one session each::
+
+    [INFO FLW-0061] extracted: insertion 352.2 ps, skew 73.3 ps at SS
+    [INFO FLW-0063] hold buffers: 2751, 280.8 um2, 6.7% of 4213 um2 of cells
+    [INFO FLW-0062] extracted: WNS -42.6 ps, TNS -552 ps at SS; hold -0.8 ps at FF, 12.8 ps at SS
+
+=============================== ================== ==================
+figure                          global route       extracted
+=============================== ================== ==================
+setup WNS at SS                 -14.7 ps           -42.6 ps
+setup TNS at SS                                    -552 ps
+hold at FF                      -0.2 ps            -0.8 ps
+insertion, skew at SS           349.2, 67.6 ps     352.2, 73.3 ps
+router violations                                  21
+=============================== ================== ==================
+
+The routed picture is ``runs/lsu_slice_route.png``.

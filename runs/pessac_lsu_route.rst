@@ -134,3 +134,70 @@ where about 2,300 side wires and the wiring of the 21 um edge band share the
 same 80 um of height. Spreading the edge registers over a wider band is the
 next step, once the placer's divergence with wide bands is understood.
 Detailed routing was not started on this overflow either.
+
+Run ``top_route_c``
+-------------------
+
+The RTL of aa3f155 (the ready-queue head written as an AND-OR) was placed with
+three flow changes: the select between ``iss_store`` and ``iss_ready`` is moved
+beside its two pins after global placement, M4, M6 and M7 keep a global-route
+reserve of 10% instead of 25%, and the tree stage estimates every net from
+placement and repairs setup. The stages ran at 4 threads.
+
+Placement
+~~~~~~~~~
+
+The placer had put the select 60 um into the spine, beside the other inputs
+of its cone, and the path read -132.5 ps in ``top_place_rtl3_b``. The place
+script now moves the cells that lie on both the fan-out of ``iss_store`` and
+the fan-in of ``iss_ready`` beside the two pins::
+
+    [INFO FLW-0056] 3 select cells moved beside iss_store and iss_ready at (2.00, 129.23) um
+    [INFO FLW-0050] placed at SS: WNS -139.8 ps, TNS -30320 ps; hold at FF with ideal clocks 2.7 ps
+
+With ``scan_en`` set aside (``make top-functional``) the families are::
+
+    -139.8    99 u_issue.fresh[] -> u_issue.entry_base[][]
+    -138.3     1 u_core_reset.rst_n_out -> u_issue.ready_load
+    -133.2    96 u_issue.fresh[] -> u_issue.entry_mask[][]
+    -108.2    11 u_miss.push_fill -> u_coalesce.divergent_offset[]
+     -93.2    54 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_return.load_outstanding[][]
+     -87.2    19 u_issue.accepted_uniform -> u_coalesce.c_line[]
+
+The ``ret_ready`` families and ``iss_store`` to ``iss_ready`` are gone. The
+request entries' loads from ``u_issue.fresh`` (about 17 levels, through the
+placer's buffers for a fanout of about 250) and the core reset into the
+readiness registers lead now. Both are logic depth, and they go back to the RTL.
+
+Tree stage parasitics
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage estimated the nets from placement and then read the extracted
+SPEF of the three drawn H-tree nets. The second read left every other net
+with its pin loads only, so single-fanout nets showed 0.53 fF. The stage's
+figures of ``top_route_a`` and ``top_route_b`` (-54.6 ps after the tree) and
+its hold repair therefore saw no wire at all. Timed again with the estimate
+alone, the tree database of this run read -239.7 ps at ``u_issue.ready_load``
+instead of -14.5 ps. The stage now estimates every net, the drawn ones
+included, and repairs setup ahead of hold.
+
+========================== ====================== ======================
+figure after the tree      pin loads only (wrong) estimated wires
+========================== ====================== ======================
+setup WNS, TNS at SS       -14.5 ps, -53 ps       -48.0 ps, -1,017 ps
+hold at FF                 -32.7 ps               +1.2 ps
+hold cells                 3,073 (3.4%)           5,241 (5.6%)
+insertion at SS            458.4 ps               545.1 ps
+skew at SS, flat           92.1 ps                111.4 ps
+skew at SS, spine alone    39.2 ps                99.1 ps
+========================== ====================== ======================
+
+Setup repair took the tree database from -199.1 ps to -33.7 ps over 84
+endpoints. With real wires the skew is over the specification's 100 ps. The
+registers behind the APB counters' clock gates arrive last (543 to 545 ps), then
+the trees below ``u_issue.data_clock``, ``u_return.data_clock`` and
+``u_line_port.in_clock`` (522 to 533 ps), and the earliest are the
+``u_port1.fill_clock`` registers (446 ps). The tag SRAM clock pins arrive at
+489 ps, 37 ps later than the 30 ps lead that their registers need. The balance
+step placed each branch from arrivals that had no wire load in the earlier
+runs, and its spread has not been studied on real estimates yet.
