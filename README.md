@@ -11,52 +11,56 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_place_m80` in `runs/runs.csv`
-(commit 82a72a9): the 80 um spine band between the two rows of slices (the
+The picture is the placed top of run `top_route_c` in `runs/runs.csv`
+(commit 5696bcf): the 80 um spine band between the two rows of slices (the
 slices themselves are drawn black), the channel between the columns, the four
 tag SRAMs at the centre, the keep-out box at 30% of the die width and the bands
 of port registers at the west and east ends.
 
 ## Status
 
-The design is not signed off, and no whole sign-off run has been made at
-either level. Both levels are synthesized at full size and placed on the
-designed floorplan. The slice has a clock tree and a global route, and its detailed routing reached 21 violations before it was stopped, so it has no routed database, GDS or views from layout yet. The top is placed on an 80 um spine, and
-its H-tree and leaf trees are built, but its global route overflows at the two
-side edges, so its detailed routing was not started (see Open items).
+The design is not signed off. The slice is routed to GDS with 21 router
+violations left and has had whole sign-off runs, which fail on the layout
+checks (routing, LVS shorts, DRC, slack, slew, clock slew and IR drop) and pass
+the other twenty. The top is placed on an 80 um spine and its H-tree and leaf
+trees are built, but its global route overflows in the two side edge bands, so
+it has not been detail-routed and has had no whole sign-off run (see Open
+items).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 93a466e |
-| line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 93a466e |
-| bench runs | all pass | 12 of 12 pass | `signoff run ... --only bench` | 93a466e |
-| RTL coverage, top | 90% of lines and branches | 100% and 99.2% | `signoff run ... --only coverage` | 93a466e |
-| mutants, top | 85% of all, 85% of control | 25 of 30 (open), 18 of 20 | `signoff run ... --only mutants` | 93a466e |
-| RTL coverage and mutants, slice | as above | 100% and 97.9%; 27 of 30, 17 of 20 | `signoff run ... --only coverage,mutants` | 1283c53, 4d853fe |
-| function checks in CI, both levels | pass | pass, top open on its mutants | `.ci/run` on a clean clone, 4 cores | bab4f34 |
+| hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
+| line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
+| bench runs | all pass | 12 of 12 pass | `make sim` | 8c261a7 |
+| RTL coverage, top | 90% of lines and branches | 100% and 99.2% | `signoff run ... --only coverage` | 932c8d5 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 18 of 20 | `signoff run ... --only mutants` | 932c8d5 |
+| RTL coverage and mutants, slice | as above | pass | `slice_signoff_b` | 51f207f |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5696bcf |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 7 fail (open) | `slice_signoff_b`, `runs/lsu_slice_signoff.rst` | 51f207f |
+| slice detailed routing | no violation | 21 after iterations 0 to 13 (open) | `slice_route_sd5_e` | 7a19dd2 |
+| slice setup and hold, extracted | met | -42.6 ps at SS (40 endpoints), -1.1 ps at FF (open) | `slice_signoff_b` | 51f207f |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_b` | 51f207f |
+| slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_b` | 51f207f |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 18,000 | 46,602 (open) | `top_place_rtl3_b` | 572b5f5 |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
 | H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.1 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | cafdc89 |
-| slice utilization | 54% | 54.6% placed, 58.1% after the clock tree (open) | `slice_route_sd5_c`, `make target-utilization` | 9e0cd24 |
-| slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.56:1 | `slice_route_sd5_c` | 9e0cd24 |
-| slice clock insertion and skew at SS | at most 595 and 100 ps | 349.2 and 67.6 ps (slice alone, after the tree) | `slice_route_sd5_c` | 9e0cd24 |
-| slice hold cells | under 8% of cell area | 6.0% after the tree | `slice_route_sd5_c` | 9e0cd24 |
-| slice setup and hold on global-route parasitics | met | -14.7 ps and -0.2 ps | `slice_route_sd5_c` | 9e0cd24 |
-| slice global-route overflow | none | 71 | `slice_route_sd5_c` | 9e0cd24 |
-| slice detailed routing | no violation | 21 left after 14 iterations, stopped in the stubborn-tiles pass (open) | `slice_route_sd5_d` | 2b83a18 |
-| SLVT cells | at most 25% | 0% (slice and top) | `slice_route_sd5_c`, `top_route_a` | 9e0cd24, 9fdf064 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -177.5 ps (open) | `top_place_rtl3_b` | 572b5f5 |
-| top setup after the tree, SS, flow SDC | met | -54.6 ps, TNS -0.8 ns; -230.4 ps placed (open) | `top_route_b` | cafdc89 with the side pins on every track |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 458.4 and 92.1 ps, on early slice views | `top_route_a` | 9fdf064 |
-| top hold cells | under 10% of cell area | 3.2% after the tree | `top_route_a` | 9fdf064 |
-| top hold after the tree, FF | met | -47.1 ps (open) | `top_route_a` | 9fdf064 |
-| spine band utilization after placement | 47% planned | 35.2% on an 80 um band | `top_route_a` | 9fdf064 |
-| top global-route overflow | none | 32,227, then 20,114 with the side pins on every track (open) | `top_route_a`, `top_route_b` | 9fdf064, cafdc89 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | placed slice, 4 chains; placed top, 21 chains, 33,660 registers; through one `scan_en` toggle with the clock stopped, nearest edge 10.0 ns after it | `make scan-sim` on placed databases (`slice_route_sd5_c`, `top_route_b`) | 9e0cd24, cafdc89 with the side pins on every track |
+| slice utilization | 54% | 58.34% routed (open) | `slice_route_sd5_e`, `make target-slice-utilization` | 7a19dd2 |
+| slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 7a19dd2 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.2 and 73.3 ps (slice alone) | `slice_route_sd5_e` | 7a19dd2 |
+| slice hold cells | under 8% of cell area | 6.66% routed | `make target-hold-slice` | 7a19dd2 |
+| SLVT cells | at most 25% | 0.01% slice, 0.03% top | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, 5696bcf |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -139.8 ps, TNS -30.3 ns (open) | `top_route_c` | 5696bcf |
+| top setup after the tree, SS, flow SDC | met | -48.0 ps, TNS -1.0 ns (open) | `top_route_c` | 5696bcf |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 545.1 and 111.4 ps, on early slice views (skew open) | `top_route_c` | 5696bcf |
+| top hold after the tree, FF | met | +1.2 ps | `top_route_c` | 5696bcf |
+| top hold cells | under 10% of cell area | 5.66% after the tree | `make target-hold-top` on the tree database | 5696bcf |
+| spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
+| top global-route overflow | none | 38,795 (open) | `top_route_c` | 5696bcf |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top, 21 chains, 33,660 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_b`) | 7a19dd2, cafdc89 |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
-| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on a placed top | 819568e |
+| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on the tree database | 5696bcf |
 
 Figures come from the run named in each row, at the commit given, and are
 recorded in `runs/`. Timing at placement and global route uses estimated
@@ -66,7 +70,9 @@ have typical views only, so every figure that includes an SRAM arc is an
 estimate with the 10% derate of the specification. The top's functional
 figures at placement set `scan_en` aside in a separate timing session on the
 placed database. The top's tree figures rest on timing views of the
-global-routed slice, not of a routed one.
+global-routed slice, not of the routed one. Earlier tree figures of the top
+(runs `top_route_a` and `top_route_b`) were read with no wire load on any net
+but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 ### Closed
 
@@ -81,14 +87,20 @@ global-routed slice, not of a routed one.
   document, against vectors from the reference model (`model/lsu_ref.py`).
 - `STAGE_DEPTH` = 5, chosen from the first synthesis counts.
 - Slice flow through placement with its checks, function checks with mutants
-  and coverage on both levels, and early sign-off, in CI.
+  and coverage on both levels, and early sign-off, in CI. Both mutant draws
+  pass their bars.
 - The APB handshake into the core-domain registers is four-phase, and the
   four-state reset simulation passes on the RTL and the synthesized netlists.
 - The H-tree script regenerates the tree from nothing (`make top-htree`), and
   its tap report on the 80 um spine is committed.
+- The slice is routed to GDS, extracted, and has an abstract and one timing
+  view per corner, each written in a session of its own (`make slice-views`).
 - Target scripts for what `signoff` does not measure, flat timing and the
   `make signoff` sequence exist, each seen to fail on a bad input
   (`runs/checks.rst`).
+- The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
+  scan shift simulation lowers and raises `scan_en` once in mid-shift with the
+  clock stopped, and fails on any clock edge less than 10 ns after a change.
 
 ### Open items
 
@@ -96,26 +108,26 @@ They are listed in `signoff/pending` with their figures.
 
 - The spine synthesizes to 46,602 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
-- Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
-  aside, the placed top misses by 177.5 ps (`ret_ready` into the ready-queue
-  head, rewritten in aa3f155 and not yet placed), then `iss_store` to
-  `iss_ready` and `ret_ready` at the west pins, which are bound by wire, and
-  the tag SRAM read into the load-table counts.
-- The top mutant draw catches 25 of 30 against the bar of 85%. Four survivors
-  sit in logic added by the last timing round and have no directed run yet.
-- The top's global route (`runs/pessac_lsu_route.rst`) overflows at the two
-  side edges, where every side signal crosses beside its edge register band.
-  Pins on every track took the overflow from 32,227 to 20,114 gcells. What is left lies in the spine within about 30 um of each side edge, mostly on M2 and M4.
-- Slice detailed routing (`runs/lsu_slice_route.rst`) leaves 21 violations after fourteen iterations, and its later stubborn-tile passes take nearly an hour each, so the run was stopped and there is no routed slice, GDS, extraction or routed views. The stage now stops after iteration 13 and reroutes the nets of the violations left; that has not run yet. The slice utilization reads 58.1% after the clock tree, against
-  54%.
-- The top was not routed, so there is no top GDS, no whole sign-off run of
-  either level, no flat timing with extracted parasitics, no flat clock figures
-  and no scan shift simulation of routed netlists.
-- The flow SDCs of both levels give `scan_en` ten core cycles, for the test
-  program's timing. The scan shift simulation lowers and raises `scan_en` once
-  in mid-shift with the clock stopped, and fails on any clock edge less than
-  10 ns after a change. Capture is not simulated, so no capture edge has been
-  checked against that rule. Sign-off ties `scan_en` in both modes.
+- Top placement timing (`runs/pessac_lsu_route.rst`, `runs/pessac_lsu_rtl_paths.rst`).
+  With `scan_en` set aside the placed top misses by 139.8 ps: the request
+  entries' loads from `u_issue.fresh`, the core reset into the readiness
+  registers, `push_fill` into the coalescer and the tag SRAM read into the
+  load-table counts. After the tree and its repair the top reads -48.0 ps.
+- The top's global route overflows by 38,795 gcells, nearly all in the 21 um
+  edge bands at the two side edges, where 4,642 of the 5,241 hold cells of the
+  tree stage stand (input registers whose clock arrives after the ports' mean
+  reference). The top clock skew reads 111.4 ps at SS against 100, and the tag
+  SRAM clocks land 37 ps later than planned.
+- The slice keeps 21 router violations, so sign-off fails on routing, LVS
+  shorts and DRC. The routed slice has had no repair after extraction, so
+  setup (-42.6 ps), hold (-1.1 ps), slew (62 pins) and clock slew (one pin)
+  fail too, and its VDD drop reads 1.14% against 1%. The slice utilization reads
+  58.34% against 54%.
+- The top was not routed, so there is no top GDS, no whole sign-off run of the
+  top, no flat timing with extracted parasitics, no flat clock figures and no
+  scan shift simulation of the routed top.
+- Capture in scan mode is not simulated, so no capture edge has been checked
+  against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
   twice the requirements' estimates (21,000 and 18,000). The size check is run
   against the locked figures as they stand.
