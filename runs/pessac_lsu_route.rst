@@ -201,3 +201,48 @@ the trees below ``u_issue.data_clock``, ``u_return.data_clock`` and
 489 ps, 37 ps later than the 30 ps lead that their registers need. The balance
 step placed each branch from arrivals that had no wire load in the earlier
 runs, and its spread has not been studied on real estimates yet.
+
+Global route
+~~~~~~~~~~~~
+
+With five extra congestion iterations the global route ended with more
+overflow than ``top_route_b``, although the reserve on M4, M6 and M7 is lower::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              665671        425111           63.86%             8 /  1 / 14218
+    M4              799616        588762           73.63%             7 /  0 / 9397
+    M6             1078772        470834           43.65%             7 /  0 / 11118
+    Total          5952455       2195290           36.88%            25 / 27 / 38795
+
+========================== ============ ============
+x (um), spine, horizontal  top_route_b  top_route_c
+========================== ============ ============
+0 to 5                     4,071        2,272
+5 to 10                    5,348        6,771
+10 to 15                   2,476        8,251
+15 to 20                   751          6,318
+290 to 305                 3,291        4,665
+========================== ============ ============
+
+The first gcells at the west pins are better, and the rest of the 21 um band
+is far worse. With wire loads in the tree stage, hold repair put in 5,241
+cells instead of 3,073, and 4,642 of them stand in the two edge bands (2,574
+west, 2,068 east, 474 um2 together). They sit on the paths from the side input
+pins to their edge registers: the ports are timed from the mean clock arrival,
+so every edge register whose clock arrives later than the mean needs a hold
+delay on its input. The band is sized for its registers at 55% density, and
+the hold cells fill it.
+
+Repair on the global routes then took setup from -96.6 ps to -20.9 ps and
+hold from -76.1 ps to -14.2 ps, but legalization moved cells by 1.3 um on
+average and up to 46 um, the wire length grew by 7%, and after the second
+global route the top read -198.3 ps. No detailed routing was started.
+
+Next steps, not run:
+
+- room for the hold cells in the edge bands, for example padding the band's
+  registers in global placement so that the band is sized with its hold cells,
+  or a clock for the input registers of the bands that arrives ahead of the
+  ports' reference, within the skew budget;
+- a study of the balance step on real estimates, for the skew of 111.4 ps and
+  the late tag SRAM clocks.

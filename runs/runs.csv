@@ -27,6 +27,6 @@ top_route_a,2026-12-23,9fdf064,pessac_lsu,6_groute,-1918.7,,-187.9,32227,,,57098
 top_place_px_a,2026-12-23,cafdc89,pessac_lsu,4_place,,,,,,,,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice), edge bands at 30% density (38.9 um wide) and the scan_en multicycle in the flow SDC; global placement diverged (GPL-0305) in its timing-driven iterations; no database"
 top_route_b,2026-12-23,cafdc89,pessac_lsu,6_groute,-397.8,,-191.2,20114,,,57549,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice, committed in the floorplan script since) and the scan_en multicycle of 47af831 in the flow SDC; placed at SS with the flow SDC -230.4 ps, TNS -90040 ps; after the tree -54.6 ps, TNS -823 ps, hold -30.0 ps at FF, 2907 hold cells (3.1%), insertion 458.4 ps and skew 92.1 ps on the early slice views; global route after 5 extra iterations, overflow 1698 over the west slices, 13935 in the spine below x = 30 um and 3613 above 270 um; WNS and hold at global route before repair; no detailed routing"
 slice_route_sd5_d,2026-12-23,2b83a18,lsu_slice,6_route,,,,71,21,,,"detailed route from the global-routed database of slice_route_sd5_c, NUM_CORES=8, -droute_end_iter 14; 21 violations after iterations 12 and 13; stopped at 40% of the stubborn-tiles iteration 14; no routed database; the stage now stops after iteration 13"
-top_route_c,2026-12-23,5696bcf,pessac_lsu,6_groute,-96.6,,-76.1,38795,,9561,,"RTL of aa3f155 with the select between iss_store and iss_ready moved beside its pins, a 10% global-route reserve on M4, M6 and M7, and the tree stage estimating every net (it had read the drawn tree's SPEF over the estimate, which left all other nets with pin loads only); placed -139.8 ps, TNS -30320 ps over 509 endpoints (functional, scan_en aside, the same); after the tree with setup and hold repair -48.0 ps, TNS -1017 ps, hold +1.2 ps at FF, 5241 hold cells (5.6%), insertion 545.1 ps and skew 111.4 ps at SS on early slice views; 4642 hold cells in the two edge bands; global route overflow 38795, nearly all in the edge bands; WNS and hold at global route before repair; no detailed routing"
+top_route_c,2026-12-23,5696bcf,pessac_lsu,6_groute,-96.6,,-76.1,38795,,9561,,"RTL of aa3f155 with the select between iss_store and iss_ready moved beside its pins, a 10% global-route reserve on M4, M6 and M7, and the tree stage estimating every net (it had read the drawn tree's SPEF over the estimate, which left all other nets with pin loads only); placed -139.8 ps, TNS -30320 ps over 509 endpoints (functional, scan_en aside, the same); after the tree with setup and hold repair -48.0 ps, TNS -1017 ps, hold +1.2 ps at FF, 5241 hold cells (5.6%), insertion 545.1 ps and skew 111.4 ps at SS on early slice views; 4642 hold cells in the two edge bands; global route overflow 38795, nearly all in the edge bands; WNS and hold at global route before repair; after repair and a second global route -198.3 ps and hold -14.2 ps, legalization having moved cells up to 46 um (wire length +7%); no detailed routing"
 slice_route_sd5_e,2026-12-23,7a19dd2,lsu_slice,6_final,-42.6,-552,-0.8,71,21,4213,,"detailed route from the global-routed database of slice_route_sd5_c, NUM_CORES=8, iterations 0 to 13: 21 violations; a rerouting round of the 23 nets named took the count to 889 and was stopped; final stage on the first pass: extracted insertion 352.2 ps and skew 73.3 ps at SS, hold cells 2751 (6.7%); GDS and four views written; area is cell area without fillers"
 slice_signoff_b,2026-12-23,51f207f,lsu_slice,signoff,-42.6,-552,-1.1,,21,4213,,"whole sign-off of slice_route_sd5_e: SIGNOFF FAIL with routing, ir, drc, lvs, slack, clocks and electrical failing, 20 checks passing; the first run (slice_signoff_a) also failed gatesim (bench resets without an edge) and structure (test_mode unread), both fixed"
