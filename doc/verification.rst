@@ -15,7 +15,11 @@ Testbench
 
 The top is instantiated as ``dut`` with its default parameters. ``clk`` comes
 from ``+period_ns`` (1.0 ns), and ``pclk`` runs at 10.01 ns from an odd phase,
-so that the two clocks slide against each other. Static ``always`` blocks
+so that the two clocks slide against each other. Both resets fall 1 ps after
+time zero, so that the reset synchronizers' asynchronous clears see an edge
+before the first clock edge. The gate simulations of sign-off power the
+registers up at random, and without that edge the core reset output kept a
+random 1 until the first clock edge. Static ``always`` blocks
 sample the ports at each rising edge, and the issue driver and APB master only
 read those samples.
 
