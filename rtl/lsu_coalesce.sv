@@ -153,7 +153,6 @@ module lsu_coalesce (
   logic        fast;
   logic        group_ready;
   logic [31:0] current_group;
-  logic [11:0] current_offset;
   logic        current_last;
   logic        current_split;
   logic        final_op;
@@ -162,11 +161,16 @@ module lsu_coalesce (
   assign fast           = head_uniform;
   assign group_ready    = fast || (phase == EMIT);
   assign current_group  = fast ? head_mask : divergent_group;
-  assign current_offset = fast ? head_uniform_offset : divergent_offset;
   assign current_last   = fast || divergent_last;
   assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
-  assign line           = head_base + {20'd0, {1'b0, current_offset} + {11'd0, plane}};
+  // The line is summed for both kinds of head, and the uniform flag selects after the adders.
+  logic [32:0] uniform_line;
+  logic [32:0] divergent_line;
+
+  assign uniform_line   = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
+  assign divergent_line = head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
+  assign line           = fast ? uniform_line : divergent_line;
 
   // REPLAY QUEUE ROOM
   // Every new operation in C or T0 may still park, so C keeps one entry free for each. The
@@ -224,13 +228,31 @@ module lsu_coalesce (
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
   logic head_free;
 
-  assign head_free    = !rmw_pending && !stage_taken && !replay_taken && !walk_taken
-                        && head_valid && group_ready && room_new;
-  assign head_take    = head_free && (head_complete || head_last_arriving);
+  // The head is free when no hole goes first. With room for the head, head_blocked is low,
+  // so a hole goes first only when no load waits and issue may not accept. The head is
+  // formed from that, and not from the hole takes, so that the uniform flag reaches the
+  // pop in a few gates.
+  logic hole_first;
+  logic head_ready;
+  logic head_final;
+
+  assign hole_first = !accept_possible && !queue_has_load && (stage_valid || replay_valid || walk_valid);
+  assign head_ready = !rmw_pending && head_valid && room_new && !hole_first;
+  assign head_final = (plane == last_plane) && (fast || ((phase == EMIT) && divergent_last));
+  assign head_free  = head_ready && group_ready;
+  assign head_take  = head_free && (head_complete || head_last_arriving);
   // The operation taken with a store's last beat is never its final one, because a store of
   // several beats has several planes. The pop is therefore formed without the last beat's
   // handshake, which keeps iss_valid off the request entries.
-  assign head_pop     = head_free && head_complete && final_op;
+  assign head_pop   = head_ready && head_complete && head_final;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (head_free == (!rmw_pending && !stage_taken && !replay_taken && !walk_taken
+                            && head_valid && group_ready && room_new));
+      assert (head_pop == (head_free && head_complete && final_op));
+    end
+  end
   assign head_split_op = head_store && current_split;
 
   always_ff @(posedge clk) begin

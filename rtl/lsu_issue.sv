@@ -2,6 +2,7 @@
 module lsu_issue (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,        // core reset as synchronized, for the port alone
   input  logic          scan_en,
 
   // ISSUE PORT
@@ -169,13 +170,17 @@ module lsu_issue (
   logic       ready_load;      // iss_ready for a load in this cycle
   logic       ready_store;     // iss_ready for a store beat
   logic       port_open;
+  logic       port_ready;
   logic       accept;
   logic       first_beat;
   logic       last_beat;
   logic [1:0] accept_kind;     // bit 1: the request is a store
   logic [1:0] first_kind;
 
-  assign accept         = iss_valid && iss_ready;
+  // The unit's own logic sees the port without the core reset gate. It is in reset itself
+  // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
+  // request that only the unit sees then is dropped at the next edge.
+  assign accept         = iss_valid && port_ready;
   assign first_beat     = accept && !receiving;
   assign accept_kind[0] = iss_valid && port_open && ready_load;
   assign accept_kind[1] = iss_valid && port_open && ready_store;
@@ -260,16 +265,16 @@ module lsu_issue (
   end
 
   // QUEUE UPDATE
-  logic [ENTRIES-1:0] append_at;
+  // Every entry is formed for a pop and for no pop, and head_pop, which comes late from C,
+  // selects last in front of each flip-flop.
+  logic [ENTRIES-1:0] append_pop;    // takes the issue inputs if the head pops
+  logic [ENTRIES-1:0] append_hold;   // takes the issue inputs if it does not
   logic               last_valid;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (head_pop) begin
-        append_at[e] = !((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0) && ((e == 0) || entry_valid[e]);
-      end else begin
-        append_at[e] = !entry_valid[e] && ((e == 0) || entry_valid[e - 1]);
-      end
+      append_pop[e]  = !((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0) && ((e == 0) || entry_valid[e]);
+      append_hold[e] = !entry_valid[e] && ((e == 0) || entry_valid[e - 1]);
     end
   end
 
@@ -280,34 +285,52 @@ module lsu_issue (
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (first_beat && append_at[e]) begin
-          entry_valid[e] <= 1'b1;
-        end else if (head_pop) begin
-          entry_valid[e] <= (e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0;
-        end
+        entry_valid[e] <= head_pop ? ((first_beat && append_pop[e]) || ((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0))
+                                   : ((first_beat && append_hold[e]) || entry_valid[e]);
       end
     end
   end
 
   // The free entry takes the issue inputs in every cycle and becomes valid only with a first
   // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
+  typedef struct packed {
+    logic        store;
+    logic [1:0]  size;
+    logic [31:0] mask;
+    logic [32:0] base;
+    logic [3:0]  load;
+    logic [1:0]  set;
+  } request_t;
+
+  request_t arriving;
+  request_t held   [ENTRIES];
+  request_t popped [ENTRIES];
+  request_t kept   [ENTRIES];
+
+  assign arriving = '{store: iss_store, size: iss_size, mask: iss_mask, base: iss_base,
+                      load: load_free_id, set: free_set};
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      held[e] = '{store: entry_store[e], size: entry_size[e], mask: entry_mask[e], base: entry_base[e],
+                  load: entry_load[e], set: entry_set[e]};
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      popped[e] = append_pop[e] ? arriving : ((e + 1 < ENTRIES) ? held[(e + 1) % ENTRIES] : held[e]);
+      kept[e]   = append_hold[e] ? arriving : held[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (append_at[e]) begin
-        entry_store[e]  <= iss_store;
-        entry_size[e]   <= iss_size;
-        entry_mask[e]   <= iss_mask;
-        entry_base[e]   <= iss_base;
-        entry_load[e]   <= load_free_id;
-        entry_set[e]    <= free_set;
-      end else if (head_pop && (e + 1 < ENTRIES)) begin
-        entry_store[e]  <= entry_store[e + 1];
-        entry_size[e]   <= entry_size[e + 1];
-        entry_mask[e]   <= entry_mask[e + 1];
-        entry_base[e]   <= entry_base[e + 1];
-        entry_load[e]   <= entry_load[e + 1];
-        entry_set[e]    <= entry_set[e + 1];
-      end
+      request_t next;
+      next = head_pop ? popped[e] : kept[e];
+      entry_store[e] <= next.store;
+      entry_size[e]  <= next.size;
+      entry_mask[e]  <= next.mask;
+      entry_base[e]  <= next.base;
+      entry_load[e]  <= next.load;
+      entry_set[e]   <= next.set;
     end
   end
 
@@ -323,7 +346,7 @@ module lsu_issue (
       fresh <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        fresh[e] <= first_beat && append_at[e];
+        fresh[e] <= first_beat && (head_pop ? append_pop[e] : append_hold[e]);
       end
     end
   end
@@ -495,8 +518,9 @@ module lsu_issue (
   // A new head from the port is taken as uniform below. A divergent one holds the port
   // from the cycle after its acceptance, through offset_keep.
   assign offset_keep     = offset_held || fresh_divergent;
-  assign port_open       = rst_n && !(offset_keep && !receiving);
-  assign iss_ready       = iss_store ? (port_open && ready_store) : (port_open && ready_load);
+  assign port_open       = !(offset_keep && !receiving);
+  assign port_ready      = iss_store ? (port_open && ready_store) : (port_open && ready_load);
+  assign iss_ready       = port_rst_n && port_ready;
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   always_ff @(posedge clk) begin

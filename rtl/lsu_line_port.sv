@@ -4,6 +4,7 @@ module lsu_line_port #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,        // core reset as synchronized, for the port valids
   input  logic          scan_en,
 
   // LINE-OUT MESSAGE FROM THE MISS TABLE
@@ -53,8 +54,10 @@ module lsu_line_port #(
   logic          out_valid;
   logic          out_clock;
 
+  // The port's valid bits fall at the first edge of a core reset, one edge before the unit's
+  // own reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= send_valid;
@@ -95,10 +98,16 @@ module lsu_line_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_in_valid  <= 1'b0;
+      fill_in_valid <= 1'b0;
+    end else begin
+      fill_in_valid <= line_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
       credit_pending <= 1'b0;
     end else begin
-      fill_in_valid  <= line_in_valid;
       credit_pending <= fill_in_valid;
     end
   end

@@ -787,8 +787,30 @@ module lsu_miss #(
   end
 
   // One flush step at a time, so that the evict slot and credit checks here stay exact.
-  assign flush_resources = !evict_busy && !c_valid && !t_valid
+  // The checks are registered, so that the push register and the credit sum stay off the
+  // paths into C. A step then waits one cycle longer. With no operation at C or T and no
+  // message queued at the last edge, nothing can have taken the evict slot or a credit since,
+  // as long as C is still empty now.
+  logic flush_clear;
+  logic flush_clear_now;
+
+  assign flush_clear_now = !evict_busy && !c_valid && !t_valid
                            && (credits_free != 4'd0) && (message_count == 4'd0) && (push_count == 2'd0);
+  assign flush_resources = flush_clear && !c_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_clear <= 1'b0;
+    end else begin
+      flush_clear <= flush_clear_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && flush_resources) begin
+      assert (flush_clear_now);
+    end
+  end
   assign flush_step_due  = (walk_mode == WALK_FLUSH) && probe_row[walk_pointer[1:0]];
   assign set_advance     = (walk_pointer[1:0] == 2'd3) && (walk_taken || !flush_step_due);
   assign walk_flush      = (walk_mode == WALK_FLUSH);

@@ -2,6 +2,7 @@
 module lsu_return (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,        // core reset as synchronized, for ret_valid
   input  logic          scan_en,
 
   // LOAD TABLE ALLOCATION
@@ -156,13 +157,12 @@ module lsu_return (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (!load_valid[i] && (load_free_id == 4'(i))) begin
-        load_outstanding[i] <= 4'd0;
-      end else if (d_load_done && (t_load == 4'(i))) begin
-        load_outstanding[i] <= outstanding_done[i];
-      end else begin
-        load_outstanding[i] <= outstanding_kept[i];
-      end
+      logic [3:0] count_kept;
+      logic [3:0] count_done;
+      count_kept = (!load_valid[i] && (load_free_id == 4'(i))) ? 4'd0 : outstanding_kept[i];
+      count_done = (!load_valid[i] && (load_free_id == 4'(i))) ? 4'd0
+                 : ((t_load == 4'(i)) ? outstanding_done[i] : outstanding_kept[i]);
+      load_outstanding[i] <= d_load_done ? count_done : count_kept;
     end
   end
 
@@ -298,11 +298,18 @@ module lsu_return (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= ret_valid && !ret_ready;
+    end
+  end
+
+  // ret_valid falls at the first edge of a core reset, one edge before the unit's own reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
       ret_valid <= 1'b0;
-      hold      <= 1'b0;
     end else begin
       ret_valid <= take || (ret_valid && !ret_ready);
-      hold      <= ret_valid && !ret_ready;
     end
   end
 

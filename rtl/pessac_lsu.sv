@@ -83,6 +83,56 @@ module pessac_lsu (
     .rst_n_out (apb_rst_n)
   );
 
+  // UNIT RESETS
+  // Every spine unit takes its synchronous reset from its own copy of the core reset, one edge
+  // behind, so that each unit hangs from a short local tree. Synthesis would merge the copies,
+  // so they are kept apart. The issue port's gate and the port valid bits of the return and
+  // line ports also take the synchronized reset itself, so that they close at once.
+  logic       issue_rst_n;
+  logic       coalesce_rst_n;
+  logic       tag_rst_n;
+  logic       miss_rst_n;
+  logic       return_rst_n;
+  logic       line_rst_n;
+  logic [3:0] slice_port_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    issue_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    coalesce_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tag_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    miss_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    return_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    line_rst_n <= core_rst_n;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_port_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_port_rst_n[q] <= core_rst_n;
+    end
+  end
+
   // Slice chains come out of the slices, and the spine chains are stitched after synthesis.
   assign scan_out[20:16] = 5'd0;
 
@@ -267,7 +317,8 @@ module pessac_lsu (
   // ISSUE
   lsu_issue u_issue (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (issue_rst_n),
+    .port_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .iss_valid          (iss_valid),
     .iss_ready          (iss_ready),
@@ -335,7 +386,7 @@ module pessac_lsu (
   // C STAGE
   lsu_coalesce u_coalesce (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (coalesce_rst_n),
     .head_valid         (head_valid),
     .head_store         (head_store),
     .head_size          (head_size),
@@ -405,7 +456,7 @@ module pessac_lsu (
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_tag_pipe (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (tag_rst_n),
     .c_valid            (c_valid),
     .c_kind             (c_kind),
     .c_line             (c_line),
@@ -481,7 +532,7 @@ module pessac_lsu (
     .LINE_OUT_CREDITS (LINE_OUT_CREDITS)
   ) u_miss (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (miss_rst_n),
     .c_line             (c_line),
     .t_valid            (t_valid),
     .t_kind             (t_kind),
@@ -570,7 +621,8 @@ module pessac_lsu (
   // RETURN
   lsu_return u_return (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (return_rst_n),
+    .port_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .load_free          (load_free),
     .load_free_two      (load_free_two),
@@ -610,7 +662,8 @@ module pessac_lsu (
     .LINE_OUT_CREDITS (LINE_OUT_CREDITS)
   ) u_line_port (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (line_rst_n),
+    .port_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .send_valid         (send_valid),
     .send_write         (send_write),
@@ -696,7 +749,7 @@ module pessac_lsu (
 
   lsu_slice_port u_port0 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_port_rst_n[0]),
     .scan_en           (scan_en),
     .op_valid_next     (op_valid_next),
     .op_kind_next      (op_kind_next),
@@ -819,7 +872,7 @@ module pessac_lsu (
 
   lsu_slice_port u_port1 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_port_rst_n[1]),
     .scan_en           (scan_en),
     .op_valid_next     (op_valid_next),
     .op_kind_next      (op_kind_next),
@@ -942,7 +995,7 @@ module pessac_lsu (
 
   lsu_slice_port u_port2 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_port_rst_n[2]),
     .scan_en           (scan_en),
     .op_valid_next     (op_valid_next),
     .op_kind_next      (op_kind_next),
@@ -1065,7 +1118,7 @@ module pessac_lsu (
 
   lsu_slice_port u_port3 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_port_rst_n[3]),
     .scan_en           (scan_en),
     .op_valid_next     (op_valid_next),
     .op_kind_next      (op_kind_next),
