@@ -56,6 +56,7 @@ module lsu_return (
   logic [1:0]  load_sizes       [16];
   logic [31:0] load_masks       [16];
   logic [3:0]  load_outstanding [16];  // at most 14: one at C, one at T, twelve parked
+  logic [3:0]  outstanding_now  [16];  // less a done operation not yet taken off
 
   // A slot becomes valid one edge after its load is accepted, from the registered inputs
   // below, so that the issue pins drive no decode of the table. The slot taken at the last
@@ -88,7 +89,7 @@ module lsu_return (
   logic [3:0] release_id;
 
   assign load_op_issued = c_valid && !c_replay && (c_kind == KIND_LOAD);
-  assign load_finished  = d_load_done && load_generated[t_load] && (load_outstanding[t_load] == 4'd1);
+  assign load_finished  = d_load_done && load_generated[t_load] && (outstanding_now[t_load] == 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,26 +144,39 @@ module lsu_return (
   end
 
   // OUTSTANDING OPERATIONS
-  // Both counts are formed before the T1 decision, and d_load_done, which follows the tag
-  // compare, only selects between them.
+  // An operation done at T1 comes off its load's count one edge later, from a register, so
+  // that d_load_done, which follows the tag compare, drives one flip-flop instead of the 64
+  // count bits. Every read of a count subtracts the operation still pending.
+  logic       done_valid;
+  logic [3:0] done_load;
   logic [3:0] outstanding_kept [16];
-  logic [3:0] outstanding_done [16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= d_load_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_load <= t_load;
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      outstanding_kept[i] = load_outstanding[i] + {3'd0, load_op_issued && (c_load == 4'(i))};
-      outstanding_done[i] = outstanding_kept[i] - 4'd1;
+      outstanding_now[i]  = load_outstanding[i] - {3'd0, done_valid && (done_load == 4'(i))};
+      outstanding_kept[i] = outstanding_now[i] + {3'd0, load_op_issued && (c_load == 4'(i))};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      logic [3:0] count_kept;
-      logic [3:0] count_done;
-      count_kept = (!load_valid[i] && (load_free_id == 4'(i))) ? 4'd0 : outstanding_kept[i];
-      count_done = (!load_valid[i] && (load_free_id == 4'(i))) ? 4'd0
-                 : ((t_load == 4'(i)) ? outstanding_done[i] : outstanding_kept[i]);
-      load_outstanding[i] <= d_load_done ? count_done : count_kept;
+      if (!load_valid[i] && (load_free_id == 4'(i))) begin
+        load_outstanding[i] <= 4'd0;
+      end else begin
+        load_outstanding[i] <= outstanding_kept[i];
+      end
     end
   end
 
@@ -171,6 +185,7 @@ module lsu_return (
       for (int i = 0; i < 16; i++) begin
         assert (!load_valid[i] || (load_outstanding[i] <= 4'd14));
       end
+      assert (!done_valid || (load_valid[done_load] && (load_outstanding[done_load] != 4'd0)));
       assert (!(accepted_valid && load_op_issued && (c_load == accepted_id)));
     end
   end
