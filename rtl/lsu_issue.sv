@@ -170,6 +170,7 @@ module lsu_issue (
   logic       ready_load;      // iss_ready for a load in this cycle
   logic       ready_store;     // iss_ready for a store beat
   logic       port_open;
+  logic       port_free;
   logic       port_ready;
   logic       accept;
   logic       first_beat;
@@ -182,8 +183,8 @@ module lsu_issue (
   // request that only the unit sees then is dropped at the next edge.
   assign accept         = iss_valid && port_ready;
   assign first_beat     = accept && !receiving;
-  assign accept_kind[0] = iss_valid && port_open && ready_load;
-  assign accept_kind[1] = iss_valid && port_open && ready_store;
+  assign accept_kind[0] = iss_valid && port_free && ready_load;
+  assign accept_kind[1] = iss_valid && port_free && ready_store;
   assign first_kind     = accept_kind & {2{!receiving}};
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
@@ -518,9 +519,15 @@ module lsu_issue (
   // A new head from the port is taken as uniform below. A divergent one holds the port
   // from the cycle after its acceptance, through offset_keep.
   assign offset_keep     = offset_held || fresh_divergent;
-  assign port_open       = !(offset_keep && !receiving);
-  assign port_ready      = iss_store ? (port_open && ready_store) : (port_open && ready_load);
-  assign iss_ready       = port_rst_n && port_ready;
+  // iss_store selects first, so that the port and the unit share one select and iss_store
+  // meets only that select and the gate on its way to iss_ready.
+  logic ready_kind;
+
+  assign ready_kind      = iss_store ? ready_store : ready_load;
+  assign port_free       = !(offset_keep && !receiving);
+  assign port_open       = port_rst_n && port_free;
+  assign port_ready      = port_free && ready_kind;
+  assign iss_ready       = port_open && ready_kind;
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   always_ff @(posedge clk) begin
