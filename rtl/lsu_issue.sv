@@ -294,44 +294,30 @@ module lsu_issue (
 
   // The free entry takes the issue inputs in every cycle and becomes valid only with a first
   // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
-  typedef struct packed {
-    logic        store;
-    logic [1:0]  size;
-    logic [31:0] mask;
-    logic [32:0] base;
-    logic [3:0]  load;
-    logic [1:0]  set;
-  } request_t;
+  localparam int REQUEST_BITS = 74;
 
-  request_t arriving;
-  request_t held   [ENTRIES];
-  request_t popped [ENTRIES];
-  request_t kept   [ENTRIES];
+  logic [REQUEST_BITS-1:0] arriving;
+  logic [REQUEST_BITS-1:0] held         [ENTRIES];
+  logic [REQUEST_BITS-1:0] next_request [ENTRIES];
 
-  assign arriving = '{store: iss_store, size: iss_size, mask: iss_mask, base: iss_base,
-                      load: load_free_id, set: free_set};
+  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, free_set};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      held[e] = '{store: entry_store[e], size: entry_size[e], mask: entry_mask[e], base: entry_base[e],
-                  load: entry_load[e], set: entry_set[e]};
+      held[e] = {entry_store[e], entry_size[e], entry_mask[e], entry_base[e], entry_load[e], entry_set[e]};
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      popped[e] = append_pop[e] ? arriving : ((e + 1 < ENTRIES) ? held[(e + 1) % ENTRIES] : held[e]);
-      kept[e]   = append_hold[e] ? arriving : held[e];
+      if (head_pop) begin
+        next_request[e] = append_pop[e] ? arriving : ((e + 1 < ENTRIES) ? held[(e + 1) % ENTRIES] : held[e]);
+      end else begin
+        next_request[e] = append_hold[e] ? arriving : held[e];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      request_t next;
-      next = head_pop ? popped[e] : kept[e];
-      entry_store[e] <= next.store;
-      entry_size[e]  <= next.size;
-      entry_mask[e]  <= next.mask;
-      entry_base[e]  <= next.base;
-      entry_load[e]  <= next.load;
-      entry_set[e]   <= next.set;
+      {entry_store[e], entry_size[e], entry_mask[e], entry_base[e], entry_load[e], entry_set[e]} <= next_request[e];
     end
   end
 
