@@ -355,6 +355,14 @@ the clear inactive.
   progress. Traffic on the other ports goes on.
 - No port accepts a transfer while the logic behind it is in reset.
 
+The synchronized core reset drives the slices, the APB core side, the gate of
+``iss_ready`` and the valid bits of the return and line ports. Every other spine
+unit (issue, coalescing, tag pipeline, miss handling, return control, line port
+and each slice port) takes its synchronous reset from its own flip-flop copy of
+it, one edge behind, so that each unit hangs from a short local tree. A unit
+therefore enters and leaves reset one cycle after the slices. The ports still
+close at once, and the tag clear walk starts one cycle later.
+
 Scan is full. Every flip-flop is on a chain, each chain stays in one clock
 domain, and the clock gates (ICG behind a wrapper) open on ``scan_en``. The
 slice has 4 chains and the spine 4 on ``clk`` and 1 on ``pclk``, which gives 21

@@ -325,13 +325,15 @@ are those of the four slices together, reached through the top-level bench.
 =============== ======================= ======================= =======
 level           lines                   branches                bar
 =============== ======================= ======================= =======
-``pessac_lsu``  1,379 of 1,379 (100 %)  606 of 611 (99.2 %)     90 %
+``pessac_lsu``  1,410 of 1,410 (100 %)  617 of 622 (99.2 %)     90 %
 ``lsu_slice``   175 of 175 (100 %)      47 of 48 (97.9 %)       90 %
 =============== ======================= ======================= =======
 
 The top figures come from ``signoff run -j 4 signoff/pessac_lsu.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit aa3f155, and the run
-with the busy way and late core reset parts gave the same figures. The slice
+lock,design,bench,mutants,coverage`` on the RTL of commit 40ffbe7, which has
+the local reset copies and the registered count decrement. The points not
+reached are those of aa3f155, where the same command gave 1,379 of 1,379 lines
+and 606 of 611 branches. The slice
 figures come from the same command on ``signoff/lsu_slice.toml`` before that,
 and the slice RTL has not changed since.
 The walk and register parts of ``apb`` reached no new point. They add checks on
@@ -347,8 +349,8 @@ point not reached               reason
 ``cell_reset_sync``, line 22,   The bench holds ``scan_en`` and ``test_mode`` low, as
 ``scan_en`` arm of the scan mux in functional use, and scan is not exercised. This is
 (both levels)                   the one point that an input can reach.
-``lsu_miss``, lines 813 and     The tag clear and the invalidate walk start only when
-844, walk step not taken        C, T1, the miss table, the replay queue and the issue
+``lsu_miss``, lines 835 and     The tag clear and the invalidate walk start only when
+866, walk step not taken        C, T1, the miss table, the replay queue and the issue
                                 queue are empty, and ``iss_ready`` stays low until
                                 they end. C then has nothing to take ahead of a walk
                                 step, so no input reaches it.
@@ -406,7 +408,9 @@ all modules       27 of 30   90 %       85 %    1 proved equivalent, 1 set aside
 control logic     18 of 20   90 %       70 %    1 proved equivalent, 1 set aside
 ================= ========== ========== ======= ===================================
 
-The survivors of that draw are the rows below that name aa3f155. Two survivors
+The survivors of that draw are the rows below that name aa3f155. The same
+command on the RTL of commit 40ffbe7 took the mutants 610 s and caught 27 of 30
+and 18 of 20 again, with the same five survivors. Two survivors
 of the run before now have directed parts, and each part fails on its mutant
 (signoff's mutated netlist, run with the bench's own plusargs).
 

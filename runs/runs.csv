@@ -27,3 +27,4 @@ top_route_a,2026-12-23,9fdf064,pessac_lsu,6_groute,-1918.7,,-187.9,32227,,,57098
 top_place_px_a,2026-12-23,cafdc89,pessac_lsu,4_place,,,,,,,,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice), edge bands at 30% density (38.9 um wide) and the scan_en multicycle in the flow SDC; global placement diverged (GPL-0305) in its timing-driven iterations; no database"
 top_route_b,2026-12-23,cafdc89,pessac_lsu,6_groute,-397.8,,-191.2,20114,,,57549,"working copy of cafdc89 with side pins on every M4 and M6 track of the spine stretch (none beside a slice, committed in the floorplan script since) and the scan_en multicycle of 47af831 in the flow SDC; placed at SS with the flow SDC -230.4 ps, TNS -90040 ps; after the tree -54.6 ps, TNS -823 ps, hold -30.0 ps at FF, 2907 hold cells (3.1%), insertion 458.4 ps and skew 92.1 ps on the early slice views; global route after 5 extra iterations, overflow 1698 over the west slices, 13935 in the spine below x = 30 um and 3613 above 270 um; WNS and hold at global route before repair; no detailed routing"
 slice_route_sd5_d,2026-12-23,2b83a18,lsu_slice,6_route,,,,71,21,,,"detailed route from the global-routed database of slice_route_sd5_c, NUM_CORES=8, -droute_end_iter 14; 21 violations after iterations 12 and 13; stopped at 40% of the stubborn-tiles iteration 14; no routed database; the stage now stops after iteration 13"
+top_place_rtl4,2026-12-23,40ffbe7,pessac_lsu,4_place,-201.2,-2496,2.2,,,8604,56148,"spine units reset from their own registered copies of the core reset, head pop formed without the hole takes and selecting the request entries last, flush resource test registered, load-table decrement registered, C line summed for both kinds of head; 80 um spine; 46946 spine cells at synthesis, 12913 scan flops; functional worst -201.2 ps iss_store to iss_ready (iss_store buffered to ten loads and the shared select loaded 60 um into the spine), iss_store to ready_load -145.3 ps, divergent_offset to c_line -70.4 ps, tag SRAM to set_count -62.8 ps; functional TNS -2496 ps over 86 endpoints (make top-functional) against -30320 ps over 509 for aa3f155 in the main build; spine band 34.9%; ideal clocks"
