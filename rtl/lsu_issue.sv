@@ -2,6 +2,7 @@
 module lsu_issue (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,        // core reset as synchronized, for the port alone
   input  logic          scan_en,
 
   // ISSUE PORT
@@ -169,16 +170,21 @@ module lsu_issue (
   logic       ready_load;      // iss_ready for a load in this cycle
   logic       ready_store;     // iss_ready for a store beat
   logic       port_open;
+  logic       port_free;
+  logic       port_ready;
   logic       accept;
   logic       first_beat;
   logic       last_beat;
   logic [1:0] accept_kind;     // bit 1: the request is a store
   logic [1:0] first_kind;
 
-  assign accept         = iss_valid && iss_ready;
+  // The unit's own logic sees the port without the core reset gate. It is in reset itself
+  // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
+  // request that only the unit sees then is dropped at the next edge.
+  assign accept         = iss_valid && port_ready;
   assign first_beat     = accept && !receiving;
-  assign accept_kind[0] = iss_valid && port_open && ready_load;
-  assign accept_kind[1] = iss_valid && port_open && ready_store;
+  assign accept_kind[0] = iss_valid && port_free && ready_load;
+  assign accept_kind[1] = iss_valid && port_free && ready_store;
   assign first_kind     = accept_kind & {2{!receiving}};
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
@@ -260,16 +266,16 @@ module lsu_issue (
   end
 
   // QUEUE UPDATE
-  logic [ENTRIES-1:0] append_at;
+  // Every entry is formed for a pop and for no pop, and head_pop, which comes late from C,
+  // selects last in front of each flip-flop.
+  logic [ENTRIES-1:0] append_pop;    // takes the issue inputs if the head pops
+  logic [ENTRIES-1:0] append_hold;   // takes the issue inputs if it does not
   logic               last_valid;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (head_pop) begin
-        append_at[e] = !((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0) && ((e == 0) || entry_valid[e]);
-      end else begin
-        append_at[e] = !entry_valid[e] && ((e == 0) || entry_valid[e - 1]);
-      end
+      append_pop[e]  = !((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0) && ((e == 0) || entry_valid[e]);
+      append_hold[e] = !entry_valid[e] && ((e == 0) || entry_valid[e - 1]);
     end
   end
 
@@ -280,34 +286,38 @@ module lsu_issue (
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (first_beat && append_at[e]) begin
-          entry_valid[e] <= 1'b1;
-        end else if (head_pop) begin
-          entry_valid[e] <= (e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0;
-        end
+        entry_valid[e] <= head_pop ? ((first_beat && append_pop[e]) || ((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0))
+                                   : ((first_beat && append_hold[e]) || entry_valid[e]);
       end
     end
   end
 
   // The free entry takes the issue inputs in every cycle and becomes valid only with a first
   // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
+  localparam int REQUEST_BITS = 74;
+
+  logic [REQUEST_BITS-1:0] arriving;
+  logic [REQUEST_BITS-1:0] held         [ENTRIES];
+  logic [REQUEST_BITS-1:0] next_request [ENTRIES];
+
+  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, free_set};
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      held[e] = {entry_store[e], entry_size[e], entry_mask[e], entry_base[e], entry_load[e], entry_set[e]};
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (head_pop) begin
+        next_request[e] = append_pop[e] ? arriving : ((e + 1 < ENTRIES) ? held[(e + 1) % ENTRIES] : held[e]);
+      end else begin
+        next_request[e] = append_hold[e] ? arriving : held[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (append_at[e]) begin
-        entry_store[e]  <= iss_store;
-        entry_size[e]   <= iss_size;
-        entry_mask[e]   <= iss_mask;
-        entry_base[e]   <= iss_base;
-        entry_load[e]   <= load_free_id;
-        entry_set[e]    <= free_set;
-      end else if (head_pop && (e + 1 < ENTRIES)) begin
-        entry_store[e]  <= entry_store[e + 1];
-        entry_size[e]   <= entry_size[e + 1];
-        entry_mask[e]   <= entry_mask[e + 1];
-        entry_base[e]   <= entry_base[e + 1];
-        entry_load[e]   <= entry_load[e + 1];
-        entry_set[e]    <= entry_set[e + 1];
-      end
+      {entry_store[e], entry_size[e], entry_mask[e], entry_base[e], entry_load[e], entry_set[e]} <= next_request[e];
     end
   end
 
@@ -323,7 +333,7 @@ module lsu_issue (
       fresh <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        fresh[e] <= first_beat && append_at[e];
+        fresh[e] <= first_beat && (head_pop ? append_pop[e] : append_hold[e]);
       end
     end
   end
@@ -495,8 +505,15 @@ module lsu_issue (
   // A new head from the port is taken as uniform below. A divergent one holds the port
   // from the cycle after its acceptance, through offset_keep.
   assign offset_keep     = offset_held || fresh_divergent;
-  assign port_open       = rst_n && !(offset_keep && !receiving);
-  assign iss_ready       = iss_store ? (port_open && ready_store) : (port_open && ready_load);
+  // iss_store selects first, so that the port and the unit share one select and iss_store
+  // meets only that select and the gate on its way to iss_ready.
+  logic ready_kind;
+
+  assign ready_kind      = iss_store ? ready_store : ready_load;
+  assign port_free       = !(offset_keep && !receiving);
+  assign port_open       = port_rst_n && port_free;
+  assign port_ready      = port_free && ready_kind;
+  assign iss_ready       = port_open && ready_kind;
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   always_ff @(posedge clk) begin
