@@ -289,6 +289,42 @@ foreach inst $select_cells {
 utl::info FLW 56 [format "%d select cells moved beside iss_store and iss_ready at (%.2f, %.2f) um" \
   [llength $select_cells] [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}]]
 
+# Synthesis lets the select's nets feed other loads as well, up to 74 um into the spine, and the
+# select then drives their wire. Those loads get a buffer of their own among them.
+set select_names [lmap inst $select_cells {$inst getName}]
+set select_nets [list [[$block findBTerm iss_store] getNet]]
+foreach inst $select_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend select_nets [$iterm getNet]
+    }
+  }
+}
+set split 0
+foreach net $select_nets {
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $select_names} {
+      continue
+    }
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -load_pins $loads \
+    -location [list $x $y] -buffer_name select_split_$split -net_name select_split_net_$split
+  incr split
+}
+utl::info FLW 57 "$split select nets give their other loads a buffer of their own"
+
 # SCAN ENABLE TREE
 # The timing-driven placer buffers the 13,500 loads of scan_en as one chain of about 70 buffers,
 # which arrives 4.5 ns after the port. That chain is removed, and the loads are grouped by
