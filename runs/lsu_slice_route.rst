@@ -306,3 +306,31 @@ router violations                                  21
 =============================== ================== ==================
 
 The routed picture is ``runs/lsu_slice_route.png``.
+
+Repair after extraction
+-----------------------
+
+Run ``slice_eco_a`` (``flow/lsu_slice/eco.tcl``, ``NUM_CORES=8``) read the
+routed slice with the extracted SPEF of its final stage at both corners, which
+gave sign-off's figures again (``worst slack max -42.59``, ``min -1.08``). It
+removed the fillers, repaired slew, setup and hold, legalized, took the wires
+off the 745 nets of every new, resized or moved cell and routed them again::
+
+    [INFO RSZ-0038] Inserted 7 buffers in 6 nets.
+    [INFO RSZ-0051] Resized 31 instances: 7 up, 0 up match, 0 down, 24 VT
+    [INFO RSZ-0032] Inserted 80 hold buffers.
+    [INFO FLW-0095] 745 nets of changed cells routed again
+
+After the repair, on the SPEF with the changed nets estimated, setup read
++5.7 ps and hold +5.0 ps. The design-rule repair found 6 slew violations, not
+the 62 that sign-off reports against its 320 ps limit, so the limit that
+repair works to must be set to sign-off's. The detailed router left 9,708
+violations after its first iteration and 1,469 after its second, and stopped
+in its third::
+
+    [ERROR DRT-1231] Pin u_store_assembly.g_set\[1\].g_pair\[3\].pair_word\[212\]$_DFF_P_/SI does not have access point
+
+That pin's net was not among the 745. A moved neighbour can take the only
+access point of an untouched pin, so the nets of the cells beside every moved
+cell must lose their wires as well. No repaired database was written, and the
+final stage still reads the routed database of ``slice_route_sd5_e``.
