@@ -32,3 +32,4 @@ slice_route_sd5_e,2026-12-23,7a19dd2,lsu_slice,6_final,-42.6,-552,-0.8,71,21,421
 slice_signoff_b,2026-12-23,51f207f,lsu_slice,signoff,-42.6,-552,-1.1,,21,4213,,"whole sign-off of slice_route_sd5_e: SIGNOFF FAIL with routing, ir, drc, lvs, slack, clocks and electrical failing, 20 checks passing; the first run (slice_signoff_a) also failed gatesim (bench resets without an edge) and structure (test_mode unread), both fixed"
 top_place_rtl4,2026-12-23,40ffbe7,pessac_lsu,4_place,-201.2,-2496,2.2,,,8604,56148,"spine units reset from their own registered copies of the core reset, head pop formed without the hole takes and selecting the request entries last, flush resource test registered, load-table decrement registered, C line summed for both kinds of head; 80 um spine; 46946 spine cells at synthesis, 12913 scan flops; functional worst -201.2 ps iss_store to iss_ready (iss_store buffered to ten loads and the shared select loaded 60 um into the spine), iss_store to ready_load -145.3 ps, divergent_offset to c_line -70.4 ps, tag SRAM to set_count -62.8 ps; functional TNS -2496 ps over 86 endpoints (make top-functional) against -30320 ps over 509 for aa3f155 in the main build; spine band 34.9%; ideal clocks"
 slice_eco_a,2026-12-23,eeb7ef9,lsu_slice,6_eco,5.7,,5.0,,1469,,,"repair after extraction on the routed slice of slice_route_sd5_e with its SPEF: 7 slew buffers, 31 resized cells, 80 hold buffers, 745 nets rerouted; WNS and hold after the repair on the SPEF with the changed nets estimated; detailed router 9708 then 1469 violations, stopped in iteration 2 by DRT-1231 on an untouched pin; no database written"
+top_place_rtl4_b,2026-12-23,5215f74,pessac_lsu,4_place,-189.1,-4564,2.9,,,8603,56156,"RTL of 40ffbe7 with the select's other loads split off by a buffer placed among them; functional -189.1 ps (iss_store to iss_ready), TNS -4564 ps over 136 endpoints, against -201.2 ps and -2496 ps over 86 in top_place_rtl4; the split buffers stand among their far loads, so the select still drives 14 fF of wire to them, and the output buffer of iss_ready is not at its pin; tag SRAM read to the slice ports' op_valid -93.5 ps and divergent_offset to c_line -90.0 ps follow"

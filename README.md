@@ -50,14 +50,14 @@ items).
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.2 and 73.3 ps (slice alone) | `slice_route_sd5_e` | 7a19dd2 |
 | slice hold cells | under 8% of cell area | 6.66% routed | `make target-hold-slice` | 7a19dd2 |
 | SLVT cells | at most 25% | 0.01% slice, 0.03% top | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, 5696bcf |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -139.8 ps, TNS -30.3 ns (open) | `top_route_c` | 5696bcf |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -189.1 ps, TNS -4.6 ns (open); -139.8 ps, TNS -30.3 ns for the RTL of aa3f155 | `top_place_rtl4_b`, `top_route_c` | 5215f74, 5696bcf |
 | top setup after the tree, SS, flow SDC | met | -48.0 ps, TNS -1.0 ns (open) | `top_route_c` | 5696bcf |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 545.1 and 111.4 ps, on early slice views (skew open) | `top_route_c` | 5696bcf |
 | top hold after the tree, FF | met | +1.2 ps | `top_route_c` | 5696bcf |
 | top hold cells | under 10% of cell area | 5.66% after the tree | `make target-hold-top` on the tree database | 5696bcf |
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
 | top global-route overflow | none | 38,795 (open) | `top_route_c` | 5696bcf |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top, 21 chains, 33,660 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_b`) | 7a19dd2, cafdc89 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top with routed slices, 21 chains, 33,713 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_c`) | 7a19dd2, 5696bcf |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on the tree database | 5696bcf |
@@ -108,11 +108,13 @@ They are listed in `signoff/pending` with their figures.
 
 - The spine synthesizes to 46,602 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
-- Top placement timing (`runs/pessac_lsu_route.rst`, `runs/pessac_lsu_rtl_paths.rst`).
-  With `scan_en` set aside the placed top misses by 139.8 ps: the request
-  entries' loads from `u_issue.fresh`, the core reset into the readiness
-  registers, `push_fill` into the coalescer and the tag SRAM read into the
-  load-table counts. After the tree and its repair the top reads -48.0 ps.
+- Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
+  aside the placed top of the current RTL misses by 189.1 ps (TNS -4.6 ns), on
+  `iss_store` to `iss_ready` and to the readiness registers, whose buffers the
+  place script does not yet put beside the pins, then the tag SRAM read into the
+  slice ports' `op_valid` and `divergent_offset` into `c_line` (about -90 ps).
+  The tree and global route of the top were run on the RTL of aa3f155, which
+  read -48.0 ps after the tree and its repair.
 - The top's global route overflows by 38,795 gcells, nearly all in the 21 um
   edge bands at the two side edges, where 4,642 of the 5,241 hold cells of the
   tree stage stand (input registers whose clock arrives after the ports' mean
