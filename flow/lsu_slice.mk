@@ -11,7 +11,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SESSION := flow/common/session.tcl flow/lsu_slice/lsu_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-congestion slice-check slice-views slice-picture
-.PHONY: slice-cts slice-groute slice-route slice-final slice-early-views slice-eco
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-final slice-early-views
 
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -60,18 +60,18 @@ $(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SES
 # draws runs/lsu_slice_route.png without a display. The transpose banks have no layout, like the
 # data SRAMs, so the merge must accept both as empty. The setting is made here because every
 # stage from synthesis on depends on the configuration file.
-$(SLICE)/6_final.gds: $(SLICE)/6_route.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
+$(SLICE)/6_final.gds: $(SLICE)/6_eco.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/final.tcl RUN_LOG_NAME_STEM=6_final
 	convert runs/lsu_slice_route.png -colors 64 runs/lsu_slice_route.png
 	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 
 # REPAIR AFTER EXTRACTION
-# Slew, setup and hold are repaired on the extracted parasitics of the final stage, and the
-# changed nets are routed again. The final stage does not read its result yet.
+# The routed database is extracted, slew, setup and hold are repaired on those parasitics, and
+# the changed nets are routed again. The final stage starts from its result.
 slice-eco: $(SLICE)/6_eco.odb
 
-$(SLICE)/6_eco.odb: $(SLICE)/6_final.gds flow/lsu_slice/eco.tcl $(SLICE_SESSION)
+$(SLICE)/6_eco.odb: $(SLICE)/6_route.odb flow/lsu_slice/eco.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 # CONGESTION

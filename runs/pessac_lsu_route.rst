@@ -246,3 +246,72 @@ Next steps, not run:
   ports' reference, within the skew budget;
 - a study of the balance step on real estimates, for the skew of 111.4 ps and
   the late tag SRAM clocks.
+
+Branch drivers and an early clock for the input registers
+---------------------------------------------------------
+
+Run ``top_route_d`` took the placed database of ``top_place_rtl4_b`` (RTL of
+40ffbe7, place script of 5215f74) through the H-tree, the leaf trees and global
+routing at 8 threads, now on the timing views of the routed slice. Two changes
+went into the tree stage.
+
+The first attempt added only an early clock for the registers that take their
+D straight from the ports (1,024 behind ``u_issue.u_data_gate`` and 1,024
+behind ``u_line_port.u_in_gate``, found by walking back from D through port
+buffers). Its figures were far worse than ``top_route_c``::
+
+    [INFO FLW-0080] clock at slow: insertion 645.2 ps, skew 217.9 ps ...
+    3   58.76  194.15  100.47  270.34 ^ clk_spine_delay1/Y (BUFx4_ASAP7_75t_L)
+    3   58.82  196.19  127.32  397.66 ^ clk_spine_delay2/Y (BUFx4_ASAP7_75t_L)
+
+The balance chain at the spine root drove the wires to the far clock gates
+itself. A node that took two gates at the side edges carried 59 fF and took
+100 to 127 ps, so every move of a branch changed the arrival of every later
+node, and the three balance passes could not converge. The run was stopped
+after the tree stage.
+
+In the second attempt each branch gets a BUFx12 of its own beside the chain,
+which drives the branch's wire, and the chain nodes see only buffer inputs.
+The two input gates end 30 ps ahead of the spine target, inside the 50 ps that
+sign-off allows a port register from the mean arrival.
+
+========================== ============== ============== ==============
+after the tree             ``top_route_c`` first attempt  ``top_route_d``
+========================== ============== ============== ==============
+insertion at SS            545.1 ps       645.2 ps       527.1 ps
+skew at SS, flat           111.4 ps       217.9 ps       100.3 ps
+skew at SS, spine alone    99.1 ps        201.5 ps       81.6 ps
+tag SRAM clocks at SS      489 ps         587 to 590 ps  434 to 442 ps
+setup at SS                -48.0 ps       -117.0 ps      -44.7 ps
+TNS at SS                  -1,017 ps      -2,894 ps      -105 ps
+hold at FF                 +1.2 ps        +1.9 ps        +1.6 ps
+hold cells                 5,241 (5.6%)   4,800 (5.1%)   4,050 (4.4%)
+========================== ============== ============== ==============
+
+The slice views of ``top_route_c`` were the early ones, so its targets were
+about 68 ps earlier. The tag SRAM clocks now lead their registers (target
+450 ps), and the input gates' registers arrive at 429.6 and 450.5 ps against a
+spine mean of 460.0 ps. Skew is 0.3 ps over the specification's 100 ps at
+this stage.
+
+Global route overflow fell from 38,795 to 10,845::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              655770        406914           62.05%             7 /  1 / 3698
+    M4              789256        572322           72.51%             6 /  0 / 2680
+    M6             1073592        450442           41.96%             5 /  0 / 2841
+    Total          5905680       2067052           35.00%            18 / 21 / 10845
+
+Summed by place from the congestion report, 16,546 of 18,260 overflowing
+track-gcells lie at x below 30 um (13,844 in the spine, 2,702 over the west
+slices) and 1,706 above 270 um. The east band is nearly clear. The west band
+is bound by its pins: 2,519 issue and return signals enter an 80 um edge that
+has about 2,900 M4 and M6 tracks.
+
+Repair on the global routes took setup from -157.2 ps to -16.5 ps and hold
+from -50.3 ps to +5.0 ps (123 hold cells), but legalization moved cells up to
+43 um again, and after the second global route the top read -78.2 ps and hold
+-33.0 ps. The database of this route went on to detailed routing as it stands,
+so that the top reaches GDS and sign-off once. Legalization after repair at
+global route must keep cells in place (a smaller displacement, with room left
+in the bands), and the west pins need more edge than the spine gives them.

@@ -240,6 +240,7 @@ proc move_branch {iterm net} {
 set slice_middle [expr {([lindex $slow_latency 0] + [lindex $slow_latency 1]) / 2}]
 set sram_lead 30.0
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 set targets {}
 set spine_target 0.0
@@ -289,6 +290,27 @@ dict for {name net} $groups {
   }
 
   lassign [[[driver $net] getInst] getLocation] x y
+
+  # Each branch gets a driver of its own beside the chain, which drives the branch's wire. Chain
+  # nodes that drove the wires to far clock gates themselves carried up to 59 fF, took 100 ps a
+  # stage and moved with every branch that was attached to them.
+  set wrapped {}
+  foreach iterm $branches {
+    set index [llength $wrapped]
+    set buffer [odb::dbInst_create $block $branch_master ${name}_branch$index]
+    $buffer setLocation [expr {$x + ($index + 2) * 2 * [$branch_master getWidth]}] \
+      [expr {$y + 2 * [$branch_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_branch_node$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    lappend wrapped [$buffer findITerm A]
+  }
+  set branches $wrapped
+
   set length [expr {$name eq "clk_spine" ? 24 : 16}]
   set nodes [list $net]
   for {set stage 0} {$stage < $length} {incr stage} {
@@ -307,11 +329,77 @@ dict for {name net} $groups {
 detailed_placement -max_displacement {50 10}
 update_parasitics
 
+# INPUT CAPTURE GATES
+# The issue data and line-in data registers take their D straight from the ports, through the
+# port buffers only. Their hold against the port's zero minimum delay is short by the OCV of the
+# whole insertion, which took two delay cells an input in the edge bands. Their clock gates end
+# 30 ps ahead of the spine target, inside the 50 ps that the port registers may stand from the
+# mean arrival, and the paths that they launch into the spine gain the same.
+set input_lead 30.0
+
+proc from_port {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set source [driver $net]
+    set inst [$source getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc captures_inputs {iterm} {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set iterm [lindex $loads 0]
+  }
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  set registers [registers_below $iterm]
+  set inputs 0
+  foreach register $registers {
+    set data [[$register getInst] findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL" && [from_port [$data getNet]]} {
+      incr inputs
+    }
+  }
+  expr {2 * $inputs > [llength $registers]}
+}
+
+set input_gates {}
+dict for {name chain} $chains {
+  foreach iterm [lindex $chain 1] {
+    if {[captures_inputs $iterm]} {
+      lappend input_gates $iterm
+      utl::info FLW 87 "[iterm_name $iterm] captures inputs and leads by $input_lead ps"
+    }
+  }
+}
+if {[llength $input_gates] == 0} {
+  utl::error FLW 88 "no clock gate of input registers found"
+}
+
 proc branch_target {name iterm} {
-  global targets sram_lead
+  global targets sram_lead input_lead input_gates
   set target [dict get $targets $name]
   if {[[[[lindex [registers_below $iterm] 0] getInst] getMaster] isBlock]} {
     set target [expr {$target - $sram_lead}]
+  } elseif {$iterm in $input_gates} {
+    set target [expr {$target - $input_lead}]
   }
   return $target
 }
@@ -431,6 +519,11 @@ dict for {name net} $groups {
   set registers [lindex [sinks_below $net] 0]
   utl::info FLW 81 [format "%s: %d sinks, mean %.1f ps at SS against %.1f, %.1f ps at FF" $name \
     [llength $registers] [mean_arrival $registers] [dict get $targets $name] [mean_arrival $registers fast]]
+}
+foreach iterm $input_gates {
+  set registers [registers_below $iterm]
+  utl::info FLW 89 [format "%s: %d registers, mean %.1f ps at SS, %.1f ps at FF" [iterm_name $iterm] \
+    [llength $registers] [mean_arrival $registers] [mean_arrival $registers fast]]
 }
 foreach iterm $sram_pins {
   utl::info FLW 82 [format "%s at %.1f ps at SS" [iterm_name $iterm] [arrival [iterm_name $iterm]]]

@@ -7,12 +7,12 @@ source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 
 # DETAILED ROUTE
-# The global route still overflows over the west slices and in the spine, so the router is
-# stopped after twelve iterations and the database is kept with whatever violations are left.
+# The global route still overflows in the side edge bands, so the router is stopped after six
+# iterations and the database is kept with whatever violations are left.
 detailed_route \
   -output_drc build/pessac_lsu/reports/6_route_drc.rpt \
   -output_maze build/pessac_lsu/reports/6_route_maze.log \
-  -droute_end_iter 12 \
+  -droute_end_iter 6 \
   -verbose 1
 check_antennas -report_file build/pessac_lsu/reports/6_route_antennas.rpt
 
