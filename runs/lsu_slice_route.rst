@@ -334,3 +334,40 @@ That pin's net was not among the 745. A moved neighbour can take the only
 access point of an untouched pin, so the nets of the cells beside every moved
 cell must lose their wires as well. No repaired database was written, and the
 final stage still reads the routed database of ``slice_route_sd5_e``.
+
+Repair stage, second run
+------------------------
+
+Run ``slice_eco_b`` repeated the repair after extraction with four changes:
+register clock pins more than 30 um from their leaf buffer move to the nearest
+leaf of the same tree (``fill_data_q[20]``, whose 87.3 ps clock slew at TT
+failed sign-off, and three others), slew is repaired with a 25% margin because
+the resizer estimates the nets it works on and read the worst extracted net
+(380.5 ps) under the limit, the nets of every cell within a micron of a
+changed cell lose their wires as well, and the router is started again on the
+net of a pin named by DRT-1231::
+
+    [INFO RSZ-0034] Found 61 slew violations.
+    [INFO RSZ-0038] Inserted 64 buffers in 60 nets.
+    final | ... |    6.052 | ... | u_data_array.g_sram\[1\].u_sram.u_macro/wd_in[23]
+    [INFO RSZ-0032] Inserted 85 hold buffers.
+    [INFO FLW-0099] 690 cells changed, 3332 beside them
+    [INFO FLW-0095] 6851 nets of changed cells routed again
+    [INFO DRT-0199]   Number of violations = 31754.
+    [INFO DRT-0199]   Number of violations = 4608.
+    [ERROR DRT-1231] Pin u_store_assembly.g_set\[1\].g_pair\[3\].pair_word\[212\]$_DFF_P_/SI does not have access point
+
+The repair reached +6.1 ps of setup and +5.0 ps of hold on the extracted
+parasitics with the changed nets estimated, and now found the 61 slew misses
+that sign-off reports. The router stopped in its third iteration on the same
+scan input as in ``slice_eco_a``, so taking the wires off the neighbours' nets
+did not give that pin an access point. The second start of the router took up
+the whole design again (35,654 violations after its first iteration, 35
+minutes at 6 threads), and the run was stopped to free the cores for the top's
+router. No repaired database was written.
+
+The pin is a cell's neighbour in both runs, and the repair is repeatable, so
+the new hold cell beside it is the likely cause. The stage now keeps a free
+site on each side of every new and resized cell during legalization, and
+writes the placed database before the router (``6_eco_placed.odb``), so that
+a pin without access can be looked at. Not run yet.

@@ -33,4 +33,5 @@ slice_signoff_b,2026-12-23,51f207f,lsu_slice,signoff,-42.6,-552,-1.1,,21,4213,,"
 top_place_rtl4,2026-12-23,40ffbe7,pessac_lsu,4_place,-201.2,-2496,2.2,,,8604,56148,"spine units reset from their own registered copies of the core reset, head pop formed without the hole takes and selecting the request entries last, flush resource test registered, load-table decrement registered, C line summed for both kinds of head; 80 um spine; 46946 spine cells at synthesis, 12913 scan flops; functional worst -201.2 ps iss_store to iss_ready (iss_store buffered to ten loads and the shared select loaded 60 um into the spine), iss_store to ready_load -145.3 ps, divergent_offset to c_line -70.4 ps, tag SRAM to set_count -62.8 ps; functional TNS -2496 ps over 86 endpoints (make top-functional) against -30320 ps over 509 for aa3f155 in the main build; spine band 34.9%; ideal clocks"
 slice_eco_a,2026-12-23,eeb7ef9,lsu_slice,6_eco,5.7,,5.0,,1469,,,"repair after extraction on the routed slice of slice_route_sd5_e with its SPEF: 7 slew buffers, 31 resized cells, 80 hold buffers, 745 nets rerouted; WNS and hold after the repair on the SPEF with the changed nets estimated; detailed router 9708 then 1469 violations, stopped in iteration 2 by DRT-1231 on an untouched pin; no database written"
 top_place_rtl4_b,2026-12-23,5215f74,pessac_lsu,4_place,-189.1,-4564,2.9,,,8603,56156,"RTL of 40ffbe7 with the select's other loads split off by a buffer placed among them; functional -189.1 ps (iss_store to iss_ready), TNS -4564 ps over 136 endpoints, against -201.2 ps and -2496 ps over 86 in top_place_rtl4; the split buffers stand among their far loads, so the select still drives 14 fF of wire to them, and the output buffer of iss_ready is not at its pin; tag SRAM read to the slice ports' op_valid -93.5 ps and divergent_offset to c_line -90.0 ps follow"
-top_route_d,2026-12-23,WORKTREE,pessac_lsu,6_groute,-78.2,,-33.0,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree stage with a BUFx12 driver for every branch of the balance chains and the two clock gates of the port-fed input registers 30 ps ahead of the spine target; routed slice views; after the tree insertion 527.1 ps and skew 100.3 ps at SS, -44.7 ps, TNS -105 ps, hold +1.6 ps at FF, 4050 hold cells (4.4%); global route overflow 10845, 16546 of 18260 overflowing track-gcells at x below 30 um; repair at global route -157.2 to -16.5 ps and hold -50.3 to +5.0 ps, then -78.2 ps and hold -33.0 ps after legalization (up to 43 um) and the second global route; a first attempt with the early clock alone read insertion 645.2 ps and skew 217.9 ps and was stopped after the tree"
+top_route_d,2026-12-23,14fabb7,pessac_lsu,6_groute,-78.2,,-33.0,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree stage with a BUFx12 driver for every branch of the balance chains and the two clock gates of the port-fed input registers 30 ps ahead of the spine target; routed slice views; after the tree insertion 527.1 ps and skew 100.3 ps at SS, -44.7 ps, TNS -105 ps, hold +1.6 ps at FF, 4050 hold cells (4.4%); global route overflow 10845, 16546 of 18260 overflowing track-gcells at x below 30 um; repair at global route -157.2 to -16.5 ps and hold -50.3 to +5.0 ps, then -78.2 ps and hold -33.0 ps after legalization (up to 43 um) and the second global route; a first attempt with the early clock alone read insertion 645.2 ps and skew 217.9 ps and was stopped after the tree"
+slice_eco_b,2026-12-23,14fabb7,lsu_slice,6_eco,6.1,,5.0,,,,,"repair after extraction on the routed slice of slice_route_sd5_e with far clock sinks moved (4), slew repaired with a 25% margin (61 misses found, 64 buffers), 31 setup endpoints and 85 hold buffers; 690 changed cells and 3332 beside them, 6851 nets rerouted; router 31754 then 4608 violations, stopped in iteration 2 by DRT-1231 on the same scan input as slice_eco_a; the restarted router read 35654 after its first iteration and was stopped; no database written"

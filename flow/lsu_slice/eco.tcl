@@ -96,7 +96,24 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+
+# New and resized cells keep a site free on each side, so that the pins of the untouched cells
+# beside them keep their access points. Without it the router stopped twice on the same scan
+# input beside a new hold cell (DRT-1231).
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend padded $inst
+  }
+}
+foreach inst $padded {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement -max_displacement {50 10}
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 
 # CHANGED NETS
 # Every net on a new, resized or moved cell loses its wires, so that both routers take it again.
@@ -168,6 +185,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_supplies
+write_db build/lsu_slice/6_eco_placed.odb
+
 # A pin that still finds no access point stops the router with DRT-1231. Its net loses its
 # wires and the router starts again, at most four times.
 for {set attempt 1} {1} {incr attempt} {
