@@ -315,3 +315,35 @@ from -50.3 ps to +5.0 ps (123 hold cells), but legalization moved cells up to
 so that the top reaches GDS and sign-off once. Legalization after repair at
 global route must keep cells in place (a smaller displacement, with room left
 in the bands), and the west pins need more edge than the spine gives them.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The global-routed database of ``top_route_d`` went to the detailed router at 8
+threads. Each iteration took about half an hour, and a run of six would not
+have ended inside the working window, so the router was restarted with two::
+
+    [INFO DRT-0199]   Number of violations = 137514.
+    [INFO DRT-0199]   Number of violations = 89759.
+    [INFO FLW-0092] detailed route left 89759 violations
+
+The router's report lists 43,581 of them (it stops at 10,000 a kind): 33,626
+lie at x below 30 um, 8,782 above 270 um and 1,173 in the 240 um between. By
+kind they are shorts, end-of-line keep-outs and metal spacing on M2 to M4,
+then cut spacing. The middle of the spine routes nearly clean. The west band
+is where the global route overflows, so the first fix is the same as for the
+overflow: more edge for the 2,519 west signals.
+
+The final stage then found the drawn west arm of the H-tree without any
+wire::
+
+    [WARNING ODB-0232] Net clk_arm_west is not routed.
+    [ERROR FLW-0093] the top has unrouted nets
+
+The wire was there when the global-route stage started (FLW-0091 lists it) and
+was gone in its database, so the repair at global route took it off. The
+detailed router leaves fixed nets alone and never routed it. The cause has
+not been found. The global-route stage now stops when a drawn tree net has lost
+its wires (FLW-0103, not yet seen to fail on a run), and the final stage now
+reports unrouted nets as a warning, so that this database reaches GDS and
+sign-off, which fail on the open.

@@ -9,8 +9,10 @@ source $::env(SET_RC_TCL)
 global_connect
 check_supplies
 check_placement -verbose
+# An unrouted net is reported and the stage goes on, so that a routed database with violations
+# still reaches GDS and sign-off, which fails on every open.
 if {![design_is_routed -verbose]} {
-  utl::error FLW 93 "the top has unrouted nets"
+  utl::warn FLW 93 "the top has unrouted nets"
 }
 
 # DATABASE, DEF AND NETLIST

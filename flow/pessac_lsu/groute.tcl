@@ -51,6 +51,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The drawn tree must come through the repair with its wires. In run top_route_d the west arm
+# lost its wiring here, and the detailed router, which leaves fixed nets alone, never routed it.
+foreach name $tree_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    utl::error FLW 103 "the drawn tree net $name lost its wires in the repair"
+  }
+}
+
 # FILLERS
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

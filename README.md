@@ -22,10 +22,12 @@ of port registers at the west and east ends.
 The design is not signed off. The slice is routed to GDS with 21 router
 violations left and has had whole sign-off runs, which fail on the layout
 checks (routing, LVS shorts, DRC, slack, slew, clock slew and IR drop) and pass
-the other twenty. The top is placed on an 80 um spine and its H-tree and leaf
-trees are built, but its global route overflows in the two side edge bands, so
-it has not been detail-routed and has had no whole sign-off run (see Open
-items).
+the other twenty. The top is placed on an 80 um spine, its H-tree and leaf
+trees are built, and it has been through two iterations of the detailed router
+(run `top_route_d`), which leave 89,759 violations, most of them at the west
+edge where the global route overflows. The west arm of the H-tree lost its
+wiring in the repair at global route. The top has had no whole sign-off run
+(see Open items).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -51,12 +53,13 @@ items).
 | slice hold cells | under 8% of cell area | 6.66% routed | `make target-hold-slice` | 7a19dd2 |
 | SLVT cells | at most 25% | 0.01% slice, 0.03% top | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, 5696bcf |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -189.1 ps, TNS -4.6 ns (open); -139.8 ps, TNS -30.3 ns for the RTL of aa3f155 | `top_place_rtl4_b`, `top_route_c` | 5215f74, 5696bcf |
-| top setup after the tree, SS, flow SDC | met | -48.0 ps, TNS -1.0 ns (open) | `top_route_c` | 5696bcf |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 545.1 and 111.4 ps, on early slice views (skew open) | `top_route_c` | 5696bcf |
-| top hold after the tree, FF | met | +1.2 ps | `top_route_c` | 5696bcf |
-| top hold cells | under 10% of cell area | 5.66% after the tree | `make target-hold-top` on the tree database | 5696bcf |
+| top setup after the tree, SS, flow SDC | met | -44.7 ps, TNS -105 ps (open) | `top_route_d` | 14fabb7 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 527.1 and 100.3 ps after the tree, on the routed slice views (skew open) | `top_route_d` | 14fabb7 |
+| top hold after the tree, FF | met | +1.6 ps | `top_route_d` | 14fabb7 |
+| top hold cells | under 10% of cell area | 4.4% after the tree (the tree stage's own count) | `top_route_d` | 14fabb7 |
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
-| top global-route overflow | none | 38,795 (open) | `top_route_c` | 5696bcf |
+| top global-route overflow | none | 10,845, nearly all at the west edge (open) | `top_route_d` | 14fabb7 |
+| top detailed routing | no violation | 89,759 after two iterations, 77% of those listed at x below 30 um; west H-tree arm unrouted (open) | `top_route_d` | 14fabb7 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top with routed slices, 21 chains, 33,713 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_c`) | 7a19dd2, 5696bcf |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
@@ -113,21 +116,28 @@ They are listed in `signoff/pending` with their figures.
   `iss_store` to `iss_ready` and to the readiness registers, whose buffers the
   place script does not yet put beside the pins, then the tag SRAM read into the
   slice ports' `op_valid` and `divergent_offset` into `c_line` (about -90 ps).
-  The tree and global route of the top were run on the RTL of aa3f155, which
-  read -48.0 ps after the tree and its repair.
-- The top's global route overflows by 38,795 gcells, nearly all in the 21 um
-  edge bands at the two side edges, where 4,642 of the 5,241 hold cells of the
-  tree stage stand (input registers whose clock arrives after the ports' mean
-  reference). The top clock skew reads 111.4 ps at SS against 100, and the tag
-  SRAM clocks land 37 ps later than planned.
+  After the tree (run `top_route_d`) the same RTL reads -44.7 ps (TNS
+  -105 ps).
+- The top's global route overflows by 10,845 gcells (run `top_route_d`),
+  nearly all at the west edge, where 2,519 issue and return signals enter an
+  80 um edge with about 2,900 M4 and M6 tracks. The port-fed input registers
+  now take an early clock, which removed most hold cells from the edge bands.
+  The top clock skew reads 100.3 ps at SS after the tree against 100. After
+  repair at global route, legalization moved cells up to 43 um and the top
+  read -78.2 ps and hold -33.0 ps.
+- The top's detailed route stops after two iterations with 89,759
+  violations, and the west arm of the H-tree has no wire, because the repair at
+  global route took it off and the router leaves drawn nets alone. The global
+  route stage now stops on that.
 - The slice keeps 21 router violations, so sign-off fails on routing, LVS
-  shorts and DRC. The routed slice has had no repair after extraction, so
+  shorts and DRC. The routed slice has no repaired database yet, so
   setup (-42.6 ps), hold (-1.1 ps), slew (62 pins) and clock slew (one pin)
-  fail too, and its VDD drop reads 1.14% against 1%. The slice utilization reads
+  fail too (the repair stage reached +6.1 and +5.0 ps before its router stopped
+  on a pin without access, run `slice_eco_b`), and its VDD drop reads 1.14% against 1%. The slice utilization reads
   58.34% against 54%.
-- The top was not routed, so there is no top GDS, no whole sign-off run of the
-  top, no flat timing with extracted parasitics, no flat clock figures and no
-  scan shift simulation of the routed top.
+- The top has had no whole sign-off run, no flat timing with extracted
+  parasitics, no flat clock figures and no scan shift simulation of the routed
+  netlist.
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
