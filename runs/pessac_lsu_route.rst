@@ -347,3 +347,13 @@ not been found. The global-route stage now stops when a drawn tree net has lost
 its wires (FLW-0103, not yet seen to fail on a run), and the final stage now
 reports unrouted nets as a warning, so that this database reaches GDS and
 sign-off, which fail on the open.
+
+With that, the final stage wrote the database, netlist, SPEF and the merged
+GDS of the top, and the routed picture ``runs/pessac_lsu_route.png``::
+
+    [INFO FLW-0094] hold buffers: 5075, 517.9 um2, 5.5% of 9493 um2 of cells
+    [INFO FLW-0095] extracted: WNS -66.9 ps, TNS -1344 ps at SS; hold -37.7 ps at FF, -5.6 ps at SS
+
+These figures rest on a layout with 89,759 router violations and an unwired
+west arm, whose taps the extraction sees without the arm's wire, so they say
+little about a clean route of the same placement.
