@@ -338,7 +338,9 @@ final stage still reads the routed database of ``slice_route_sd5_e``.
 Repair stage, second run
 ------------------------
 
-Run ``slice_eco_b`` repeated the repair after extraction with four changes:
+Run ``slice_eco_b`` read the SPEF that the final stage had written for the
+same routed database (the committed stage now extracts it in its own session)
+and repeated the repair after extraction with four changes:
 register clock pins more than 30 um from their leaf buffer move to the nearest
 leaf of the same tree (``fill_data_q[20]``, whose 87.3 ps clock slew at TT
 failed sign-off, and three others), slew is repaired with a 25% margin because

@@ -357,3 +357,39 @@ GDS of the top, and the routed picture ``runs/pessac_lsu_route.png``::
 These figures rest on a layout with 89,759 router violations and an unwired
 west arm, whose taps the extraction sees without the arm's wire, so they say
 little about a clean route of the same placement.
+
+First sign-off of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/pessac_lsu.toml --only timing,layout`` ran on that
+database (run ``top_signoff_d``). It was stopped after 35 minutes, before the
+clocks, sdc, constrained and exceptions checks had reported, and drc, lvs and
+the function and logic checks were left out. What it reported:
+
+============ ======= ==========================================================
+check        result  figure
+============ ======= ==========================================================
+placement    pass    4 of 4
+grid         pass    7 of 7
+macros       pass    11 of 11
+corners      pass    11 of 11
+power        pass    4 of 4 (each slice at 57.94 mW of its own run)
+parasitics   fail    clk, clk_arm_west and clk_arm_east have no parasitics
+routing      fail    the three drawn tree nets open, 660 cut shorts on V2 and more
+slack        fail    setup -66.9 ps at SS (59 endpoints), output -17.2 ps, hold -24.2 ps at TT
+electrical   fail    822 slew pins over 320 ps at SS, worst 563.7 ps at a port buffer
+ir           fail    VDD 59.5% and VSS 40.7% at the west and east die edges
+============ ======= ==========================================================
+
+The drawn H-tree is open in all three of its nets::
+
+    fail opens: 3 of 67946 signal nets open: clk (htree_arm_west/A on M1 at
+    151.875 135.135 um does not reach port clk), clk_arm_west (htree_tap2/A on
+    M1 at 73.683 95.715 um does not reach htree_tap0/A), clk_arm_east
+
+So its M6 and M7 wires do not reach the M1 pins of the tree buffers, in the
+east arm as well, where the wire was still present. No stage had checked the
+drawn tree's connectivity before, and no earlier run had gone past global
+route. The timing figures above rest on an open clock trunk. The IR drop
+peaks sit at cells on the die edges, which suggests rows that the grid does
+not reach there; that has not been looked at.

@@ -59,6 +59,7 @@ wiring in the repair at global route. The top has had no whole sign-off run
 | top hold cells | under 10% of cell area | 4.4% after the tree (the tree stage's own count) | `top_route_d` | 14fabb7 |
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
 | top global-route overflow | none | 10,845, nearly all at the west edge (open) | `top_route_d` | 14fabb7 |
+| top sign-off, timing and layout checks | SIGNOFF PASS | placement, grid, macros, corners, power pass; parasitics, routing, slack, electrical, ir fail; H-tree open (open) | `top_signoff_d` | c915904 |
 | top detailed routing | no violation | 89,759 after two iterations, 77% of those listed at x below 30 um; west H-tree arm unrouted (open) | `top_route_d` | 14fabb7 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top with routed slices, 21 chains, 33,713 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_c`) | 7a19dd2, 5696bcf |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
@@ -135,9 +136,13 @@ They are listed in `signoff/pending` with their figures.
   fail too (the repair stage reached +6.1 and +5.0 ps before its router stopped
   on a pin without access, run `slice_eco_b`), and its VDD drop reads 1.14% against 1%. The slice utilization reads
   58.34% against 54%.
-- The top has had no whole sign-off run, no flat timing with extracted
-  parasitics, no flat clock figures and no scan shift simulation of the routed
-  netlist.
+- The top has had one partial sign-off run (`top_signoff_d`, timing and
+  layout checks): the three nets of the drawn H-tree are open, because their
+  M6 and M7 wires do not reach the tree buffers' M1 pins, so parasitics,
+  routing, slack (-66.9 ps setup, -24.2 ps hold), slew and IR drop fail on a
+  layout with an open clock trunk. It has had no whole sign-off run, no flat
+  timing with extracted parasitics, no flat clock figures and no scan shift
+  simulation of the routed netlist.
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
