@@ -51,11 +51,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The drawn tree must come through the repair with its wires. In run top_route_d the west arm
-# lost its wiring here, and the detailed router, which leaves fixed nets alone, never routed it.
+# The drawn tree is written again as drawn. In run top_route_d the west arm lost its wiring in
+# this repair, and the detailed router, which leaves fixed nets alone, never routed it.
+source flow/pessac_lsu/tree_wires.tcl
+foreach name [redraw_tree_wires build/pessac_lsu/5_1_htree_wires.tcl] {
+  utl::warn FLW 103 "the drawn tree net $name lost its wires in the repair and is drawn again"
+}
 foreach name $tree_nets {
   if {[[$block findNet $name] getWire] eq "NULL"} {
-    utl::error FLW 103 "the drawn tree net $name lost its wires in the repair"
+    utl::error FLW 106 "the drawn tree net $name has no wires"
   }
 }
 

@@ -363,31 +363,24 @@ proc add_via {name x y {iterm ""}} {
   }
 }
 
+# Each net is encoded from its list of paths, which is also kept for the later stages.
+source flow/pessac_lsu/tree_wires.tcl
+set drawn_wires {}
+
 proc write_wire {net {bterm ""}} {
-  global paths tech
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  foreach path $paths {
-    if {[lindex $path 0] eq "segment"} {
-      lassign $path kind layer_name x1 y1 x2 y2 extension
-      $encoder newPath [$tech findLayer $layer_name] FIXED
-      $encoder addPoint $x1 $y1 $extension
-      if {$bterm ne "" && $x1 == [lindex $bterm 1] && $y1 == [lindex $bterm 2]} {
-        $encoder addBTerm [lindex $bterm 0]
-      }
-      $encoder addPoint $x2 $y2 $extension
+  global paths drawn_wires
+  set items [lmap path $paths {
+    if {[lindex $path 0] eq "via" && [lindex $path 4] ne ""} {
+      lreplace $path 4 4 "[[[lindex $path 4] getInst] getName]/[[[lindex $path 4] getMTerm] getName]"
     } else {
-      lassign $path kind name x y iterm
-      set via [$tech findVia $name]
-      $encoder newPath [$via getBottomLayer] FIXED
-      $encoder addPoint $x $y
-      if {$iterm ne ""} {
-        $encoder addITerm $iterm
-      }
-      $encoder addTechVia $via
+      set path
     }
+  }]
+  if {$bterm ne ""} {
+    set bterm [lreplace $bterm 0 0 [[lindex $bterm 0] getName]]
   }
-  $encoder end
+  encode_tree_wire $net $items $bterm
+  dict set drawn_wires [$net getName] [list $bterm $items]
   set paths {}
 }
 
@@ -553,5 +546,9 @@ utl::info FLW 67 [format "tap spread %.1f ps at SS and %.1f ps at FF" $slow_spre
 if {$slow_spread > 20 || $fast_spread > 20} {
   utl::error FLW 68 "tap arrivals spread over more than the specification's 20 ps"
 }
+
+# Extraction has ordered the drawn wires into long paths, so they are written again as drawn.
+save_tree_wires build/pessac_lsu/5_1_htree_wires.tcl $drawn_wires
+redraw_tree_wires build/pessac_lsu/5_1_htree_wires.tcl
 
 write_db build/pessac_lsu/5_1_htree.odb
