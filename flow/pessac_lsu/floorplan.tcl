@@ -185,6 +185,16 @@ foreach row [$block getRows] {
   }
 }
 
+# The spine rows that abut a slice carry their outer rail on the slice edge, where the die grid's
+# M5 straps end. That rail got vias only in the channel (7 against 172 on the next rail) and read
+# up to 36% of static drop, so those two rows are removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $spine_bottom || [$box yMax] == $spine_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # KEEP-OUT
 # The monitor box is widened outward to the site and row grid, so that whole rows end at its edges.
 set keepout_x [expr {round(0.3 * $die_width)}]
