@@ -51,6 +51,23 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The legalization above moved cells up to 43 um in run top_route_d, which took setup from -16.5
+# to -78.2 ps and hold to -33.0 ps. A second, smaller round repairs that, with short moves only.
+# Slew is repaired with a margin, because sign-off then found 822 pins over the limit at SS, many
+# of them hold cells that the legalization had moved away from their loads.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+global_route -start_incremental
+detailed_placement -max_displacement {100 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/pessac_lsu/reports/6_route_congestion_repair2.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # The drawn tree is written again as drawn. In run top_route_d the west arm lost its wiring in
 # this repair, and the detailed router, which leaves fixed nets alone, never routed it.
 source flow/pessac_lsu/tree_wires.tcl
