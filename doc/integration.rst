@@ -41,7 +41,10 @@ Placement in the compute unit
   spot in every copy of the block, 30% of the die width from the west edge on
   the spine centre line. It is free of cells and of metal from M1 to M7.
 - The block uses M1 to M7 for signals and M8 and M9 for its power straps,
-  which the chip's grid must reach.
+  which the chip's grid must reach. Its IR-drop figures assume that the chip's
+  grid meets each M9 strap of a rail wherever it crosses an M8 strap of the same
+  rail, every 21.6 um along it (the feed points of the top's sign-off
+  configuration).
 - Issue and return pins are on the west edge, the line port on the east edge,
   and APB, test, resets and clocks on the south edge.
 

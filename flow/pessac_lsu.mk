@@ -70,6 +70,12 @@ $(TOP)/6_final.gds: $(TOP)/6_route.odb build/lsu_slice/6_final.gds flow/pessac_l
 	$(TOP_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' GDS_MERGE=1
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
 
+# SUPPLY FEED POINTS
+# Sign-off feeds the top's rails where the chip's grid meets them, written from the power grid.
+.PHONY: top-sources
+top-sources: $(TOP)/3_pdn.odb scripts/power_sources.py
+	openroad -python -no_splash -exit scripts/power_sources.py $(TOP)/3_pdn.odb signoff/pessac_lsu.sources.toml
+
 # CONGESTION
 $(TOP)/reports/4_place_congestion.rpt: $(TOP)/4_place.odb flow/pessac_lsu/congestion.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/congestion.tcl RUN_LOG_NAME_STEM=4_congestion

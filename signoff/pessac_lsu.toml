@@ -1,4 +1,4 @@
-include = "signoff/pessac_lsu.limits.toml"
+include = ["signoff/pessac_lsu.limits.toml", "signoff/pessac_lsu.sources.toml"]
 design = "designs/pessac_lsu.json"
 patience = 4
 
@@ -57,10 +57,20 @@ scheme = "qualified"
 from = ["u_apb.u_core.read_data", "u_apb.u_core.read_error"]
 reason = "loaded in the cycle in which the acknowledge rises, and read in pclk only once the synchronized acknowledge is high, while the request that it answers is still held"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n_out"]
+reason = "the released core reset is read in pclk as the core-running status bit, through its own two-flop synchronizer"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave starts a transfer on psel and answers in the access phase, so the phase strobe carries no information it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32 bits wide and word aligned, so the byte offset of the APB address is ignored, as the interface document states"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
