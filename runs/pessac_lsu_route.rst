@@ -393,3 +393,105 @@ drawn tree's connectivity before, and no earlier run had gone past global
 route. The timing figures above rest on an open clock trunk. The IR drop
 peaks sit at cells on the die edges, which suggests rows that the grid does
 not reach there; that has not been looked at.
+
+Open tree nets, edge rails and feed points
+------------------------------------------
+
+Why the tree was open
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage writes every segment and via of the drawn nets as a path of its
+own. Its extraction for the tap report then orders each net's wires into long
+paths, and the database is saved in that form. ``write_def`` takes the layer
+after a second via on a path from the layer that the path began on, so the M5
+riser under ``htree_arm_west`` came out on M6 in the DEF that sign-off reads:
+
+    + FIXED M7 ( 153680 35 27 ) ( * 134992 27 )
+    NEW M6 ( 151875 134992 27 ) ( 153680 * )
+    NEW M6 ( 151875 134992 ) ( * 135085 0 )
+
+The database itself decodes to M5 there, so no flow report showed it. Counted
+in the DEF, 3 of the 142 segments of the three nets lay on a layer against its
+direction (1 in ``clk``, 2 in ``clk_arm_east``). The tree stage now saves its
+list of paths and writes the wires again after the extraction; the global-route
+stage draws them again after its repair. On the placed database of
+``top_place_rtl4_b`` the new DEF has none of the 142 off, and the tap spread is
+unchanged (1.2 ps SS, 1.1 ps FF).
+
+The west arm lost its wiring in the repair at global route again in run
+``top_route_e``, and the stage drew it again::
+
+    [WARNING FLW-0103] the drawn tree net clk_arm_west lost its wires in the repair and is drawn again
+
+Which command takes it off has not been found.
+
+Rails on the slice edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR peaks of ``top_signoff_d`` sit on one rail each: VDD at y = 175.23 um
+and VSS at y = 95.04 um, the two spine rails that lie on a slice edge. The die
+grid's M5 straps end at the slice, so the M2-to-M5 stacks on those rails are
+dropped. Counted on the power grid database::
+
+    rail                     vias
+    VDD at 175.23 um         7 (channel only)
+    VSS at 174.96 um         172
+    VSS at 95.04 um          10 (channel only)
+    VDD at 95.31 um          172
+
+The floorplan now removes the two spine rows that abut a slice. On the new
+floorplan and grid both rails next to a slice have 172 vias. The placement of
+``top_route_e`` is older and still has those rows.
+
+Feed points
+~~~~~~~~~~~
+
+Sign-off fed the grid over its block pins, which are the M8 strap ends on the
+west and east die edges, so 0.27 W entered at 26 points on two edges. The
+top's configuration now names feed points where the chip's grid is taken to
+meet the block, at every crossing of an M9 strap with an M8 strap of the same
+rail (182 a rail, ``scripts/power_sources.py``); the integration notes state
+that assumption. A probe with sign-off's own VDD script of ``top_signoff_d`` and
+those points (not a sign-off run) read:
+
+=============================== ============== ==============
+VDD figure                      edge pins      M9 crossings
+=============================== ============== ==============
+worst drop                      59.5%          35.7% (the slice-edge rail)
+worst drop off that rail        not read       8.0% (at the slice instances)
+average drop                    110 mV         not read
+nodes over 2% off that rail     not read       8 of 174,518
+=============================== ============== ==============
+
+A bump-like pattern at 43.2 um (49 points) read 36.4% worst and 7 mV average.
+The drop at the four slice instances (7 to 8%) and at tag SRAM 3 (4 to 5.5%)
+has not been explained yet.
+
+Edge pins beside the slices, again
+----------------------------------
+
+The pins of the side edges were spread to every second M4 and M6 track, which
+puts 529 pins on each side of the west edge and 316 on each side of the east
+edge beside the slices on M6, with the current floorplan and netlist (run
+``top_place_pins2``, scratch copy, not committed). Global route right after
+placement, against the same estimate on the placement of ``top_place_rtl4_b``:
+
+=============================== ============== ==============
+figure                          every track    every second
+=============================== ============== ==============
+overflow after placement        593            6,918
+over the slices                 1              6,066
+spine                           591            852
+=============================== ============== ==============
+
+Pins beside the slices move the overflow onto the slices, as in
+``top_route_a``, so the pin plan stays. The same estimate shows that the
+placement itself overflows by only 593: the 10,845 of ``top_route_d`` arise
+with the tree, its 4,050 hold cells and the repairs, most of them in the west
+edge band.
+
+First whole sign-off of the top
+-------------------------------
+
+``signoff run -j 3 signoff/pessac_lsu.toml`` ran on a copy of the routed top of
+``top_route_d`` (run ``top_signoff_e``), with every check.
