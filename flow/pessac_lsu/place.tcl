@@ -276,6 +276,34 @@ foreach inst [port_cone iss_store] {
 if {[llength $select_cells] == 0} {
   utl::error FLW 55 "no cell lies between iss_store and iss_ready"
 }
+
+# The buffers of the cone only carried its nets into the spine, so they are taken out before
+# the select moves.
+set gates {}
+set removed 0
+foreach inst $select_cells {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+set select_cells $gates
+
 set pin_ys {}
 foreach port {iss_store iss_ready} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -286,11 +314,12 @@ set select_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys 1]) / 2}]
 foreach inst $select_cells {
   $inst setLocation $select_x $select_y
 }
-utl::info FLW 56 [format "%d select cells moved beside iss_store and iss_ready at (%.2f, %.2f) um" \
-  [llength $select_cells] [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}]]
+utl::info FLW 56 [format "%d select cells moved beside iss_store and iss_ready at (%.2f, %.2f) um, %d buffers removed" \
+  [llength $select_cells] [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}] $removed]
 
-# Synthesis lets the select's nets feed other loads as well, up to 74 um into the spine, and the
-# select then drives their wire. Those loads get a buffer of their own among them.
+# Synthesis lets the select's nets feed other loads as well, up to 74 um into the spine. Those
+# loads get a buffer of their own beside the select, which then drives their wire instead of
+# the select.
 set select_names [lmap inst $select_cells {$inst getName}]
 set select_nets [list [[$block findBTerm iss_store] getNet]]
 foreach inst $select_cells {
@@ -303,27 +332,21 @@ foreach inst $select_cells {
 set split 0
 foreach net $select_nets {
   set loads {}
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $select_names} {
       continue
     }
     lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
   }
   if {[llength $loads] == 0} {
     continue
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -load_pins $loads \
-    -location [list $x $y] -buffer_name select_split_$split -net_name select_split_net_$split
+    -location [list [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}]] \
+    -buffer_name select_split_$split -net_name select_split_net_$split
   incr split
 }
-utl::info FLW 57 "$split select nets give their other loads a buffer of their own"
+utl::info FLW 57 "$split select nets give their other loads a buffer of their own beside the select"
 
 # SCAN ENABLE TREE
 # The timing-driven placer buffers the 13,500 loads of scan_en as one chain of about 70 buffers,
@@ -526,6 +549,24 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# OUTPUT BUFFER OF iss_ready
+# The constraints load every output with 10 fF, which the port buffer drives in 60 ps. The one
+# of iss_ready is made stronger and stands at its pin, since its path has no other slack.
+set ready_bterm [$block findBTerm iss_ready]
+set ready_buffer NULL
+foreach iterm [[$ready_bterm getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set ready_buffer [$iterm getInst]
+  }
+}
+if {$ready_buffer eq "NULL" || ![string match BUF* [[$ready_buffer getMaster] getName]]} {
+  utl::error FLW 58 "iss_ready is not driven by a port buffer"
+}
+$ready_buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_R]
+set box [[lindex [$ready_bterm getBPins] 0] getBBox]
+$ready_buffer setLocation [$die xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+utl::info FLW 59 "[$ready_buffer getName] drives iss_ready as BUFx6f at its pin"
 
 # LEGALIZATION
 # A buffer that the timing-driven placer drops on a net into a channel must leave the whole
