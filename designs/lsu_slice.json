@@ -34,6 +34,7 @@
       "rtl/lsu_apb_port.sv",
       "rtl/lsu_apb_core.sv",
       "rtl/lsu_apb.sv",
+      "rtl/lsu_late_select.sv",
       "rtl/lsu_issue.sv",
       "rtl/lsu_coalesce.sv",
       "rtl/lsu_tag_pipe.sv",

@@ -165,12 +165,27 @@ module lsu_coalesce (
   assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
   // The line is summed for both kinds of head, and the uniform flag selects after the adders.
+  // A group's line is summed from its offset while its lanes are found, and steps by one
+  // plane with each take, so that a divergent head reads it from a register.
   logic [32:0] uniform_line;
   logic [32:0] divergent_line;
 
-  assign uniform_line   = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
-  assign divergent_line = head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
-  assign line           = fast ? uniform_line : divergent_line;
+  assign uniform_line = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
+  assign line         = fast ? uniform_line : divergent_line;
+
+  always_ff @(posedge clk) begin
+    if (phase == FIND_GROUP) begin
+      divergent_line <= head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
+    end else if (head_take) begin
+      divergent_line <= divergent_line + 33'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid && !fast && (phase == EMIT)) begin
+      assert (divergent_line == head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}});
+    end
+  end
 
   // REPLAY QUEUE ROOM
   // Every new operation in C or T0 may still park, so C keeps one entry free for each. The

@@ -210,6 +210,47 @@ module lsu_issue (
 
   assign store_op_issued = c_valid && !c_replay && (c_kind == KIND_STORE);
 
+  // Every register of a set is formed for both outcomes at T before the T1 decision, and
+  // d_store_done, which follows the tag compare, selects in a module of its own. Synthesis
+  // otherwise folds it into the decrement, six gates from the flip-flops.
+  localparam int SET_BITS = 6;
+
+  logic [3*SET_BITS-1:0] sets_kept;
+  logic [3*SET_BITS-1:0] sets_done;
+  logic [3*SET_BITS-1:0] sets_next;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      logic [3:0] count_kept;
+      logic [3:0] count_done;
+      logic       claim;
+      logic       generated_next;
+      logic       release_kept;
+      logic       release_done;
+      count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
+      count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
+      claim          = first_beat && iss_store && (free_set == 2'(s));
+      generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
+      release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
+      release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
+      sets_kept[SET_BITS*s +: SET_BITS] = {count_kept,
+                                           claim || (set_busy[s] && !release_kept),
+                                           !claim && generated_next && !release_kept};
+      sets_done[SET_BITS*s +: SET_BITS] = {count_done,
+                                           claim || (set_busy[s] && !release_done),
+                                           !claim && generated_next && !release_done};
+    end
+  end
+
+  lsu_late_select #(
+    .WIDTH (3 * SET_BITS)
+  ) u_set_select (
+    .select    (d_store_done),
+    .when_low  (sets_kept),
+    .when_high (sets_done),
+    .result    (sets_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_busy      <= 3'b000;
@@ -218,24 +259,8 @@ module lsu_issue (
         set_count[s] <= 4'd0;
       end
     end else begin
-      // Every register of a set is formed for both outcomes at T before the T1 decision, and
-      // d_store_done, which follows the tag compare, only selects.
       for (int s = 0; s < 3; s++) begin
-        logic [3:0] count_kept;
-        logic [3:0] count_done;
-        logic       claim;
-        logic       generated_next;
-        logic       release_kept;
-        logic       release_done;
-        count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
-        count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
-        claim          = first_beat && iss_store && (free_set == 2'(s));
-        generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
-        release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
-        release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
-        set_count[s]     <= d_store_done ? count_done : count_kept;
-        set_busy[s]      <= claim || (set_busy[s] && !(d_store_done ? release_done : release_kept));
-        set_generated[s] <= !claim && generated_next && !(d_store_done ? release_done : release_kept);
+        {set_count[s], set_busy[s], set_generated[s]} <= sets_next[SET_BITS*s +: SET_BITS];
       end
     end
   end
@@ -713,14 +738,17 @@ module lsu_issue (
   end
 
   // LATE SELECT
-  // The outcome is formed for a store and for a load at the port, each with its own first
-  // beat, and iss_store selects last. It then reaches the two flip-flops through one select
-  // instead of through iss_ready and the handshake.
+  // The outcome is formed for a store and for a load at the port, each with and without its
+  // first beat. The first beat and then iss_store select last, each in a module of its own,
+  // because synthesis otherwise moves these two late inputs deep into the outcome logic.
   logic [3:0] with_new_kind [2];
   logic [3:0] outcome_kind  [2];
   logic [3:0] without_new;
-  logic [3:0] outcome_now;
+  logic [1:0] ready_kind_next [2];   // bit 1: ready_store, bit 0: ready_load
+  logic [1:0] ready_next;
   logic       drop_now;
+
+  assign drop_now = drop_possible && !ret_ready;
 
   always_comb begin
     if (head_pop) begin
@@ -738,16 +766,40 @@ module lsu_issue (
       end else begin
         with_new_kind[kind] = entry_valid[0] ? idle_behind[kind] : idle_new[{1'(kind), iss_size}];
       end
-      outcome_kind[kind] = first_kind[kind] ? with_new_kind[kind] : without_new;
     end
   end
 
-  assign outcome_now = iss_store ? outcome_kind[1] : outcome_kind[0];
-  assign drop_now    = drop_possible && !ret_ready;
+  for (genvar kind = 0; kind < 2; kind++) begin : g_late
+    lsu_late_select #(
+      .WIDTH (4)
+    ) u_first_select (
+      .select    (first_kind[kind]),
+      .when_low  (without_new),
+      .when_high (with_new_kind[kind]),
+      .result    (outcome_kind[kind])
+    );
+
+    assign ready_kind_next[kind][1] = receiving_kind[kind]
+                                      || (d_store_done ? outcome_kind[kind][3] : outcome_kind[kind][2]);
+    assign ready_kind_next[kind][0] = receiving_kind[kind]
+                                      || (drop_now ? outcome_kind[kind][1] : outcome_kind[kind][0]);
+  end
+
+  lsu_late_select #(
+    .WIDTH (2)
+  ) u_kind_select (
+    .select    (iss_store),
+    .when_low  (ready_kind_next[0]),
+    .when_high (ready_kind_next[1]),
+    .result    (ready_next)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (outcome_now == (first_beat ? with_new_kind[iss_store] : without_new));
+      logic [3:0] outcome_now;
+      outcome_now = first_beat ? with_new_kind[iss_store] : without_new;
+      assert (ready_next == {receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]),
+                             receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])});
     end
   end
 
@@ -756,8 +808,8 @@ module lsu_issue (
       ready_load  <= 1'b0;
       ready_store <= 1'b0;
     end else begin
-      ready_load  <= receiving_next || (drop_now ? outcome_now[1] : outcome_now[0]);
-      ready_store <= receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]);
+      ready_load  <= ready_next[0];
+      ready_store <= ready_next[1];
     end
   end
 

@@ -5,7 +5,9 @@ module lsu_slice_port (
   input  logic         scan_en,
 
   // LINE OPERATION FROM T1
-  input  logic         op_valid_next,
+  input  logic         op_hit_next,
+  input  logic         op_valid_hit_next,
+  input  logic         op_valid_miss_next,
   input  logic [2:0]   op_kind_next,
   input  logic         op_evict_next,
   input  logic [1:0]   op_way_next,
@@ -74,19 +76,35 @@ module lsu_slice_port (
 );
 
   // VALID BITS
+  // op_valid is registered for a hit and for a miss, and the registered hit selects on the
+  // way into the slice, whose input budget has room for the one gate.
+  logic op_hit;
+  logic op_valid_hit;
+  logic op_valid_miss;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_valid   <= 1'b0;
-      st_valid   <= 1'b0;
-      fill_valid <= 1'b0;
-      rd_valid   <= 1'b0;
+      op_valid_hit  <= 1'b0;
+      op_valid_miss <= 1'b0;
+      st_valid      <= 1'b0;
+      fill_valid    <= 1'b0;
+      rd_valid      <= 1'b0;
     end else begin
-      op_valid   <= op_valid_next;
-      st_valid   <= st_valid_next;
-      fill_valid <= fill_valid_next;
-      rd_valid   <= rd_valid_next;
+      op_valid_hit  <= op_valid_hit_next;
+      op_valid_miss <= op_valid_miss_next;
+      st_valid      <= st_valid_next;
+      fill_valid    <= fill_valid_next;
+      rd_valid      <= rd_valid_next;
     end
   end
+
+  // Each port keeps its own copy of the hit, which synthesis would otherwise merge into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    op_hit <= op_hit_next;
+  end
+
+  assign op_valid = op_hit ? op_valid_hit : op_valid_miss;
 
   // CONTROL FIELDS
   always_ff @(posedge clk) begin

@@ -68,7 +68,9 @@ module lsu_tag_pipe #(
   output logic                   miss_event,
 
   // LINE OPERATION TO THE SLICE PORTS
-  output logic                   op_valid_next,
+  output logic                   op_hit_next,
+  output logic                   op_valid_hit_next,
+  output logic                   op_valid_miss_next,
   output logic [2:0]             op_kind_next,
   output logic                   op_evict_next,
   output logic [1:0]             op_way_next,
@@ -343,7 +345,21 @@ module lsu_tag_pipe #(
   assign op_way_next   = own_way ? t_way : (hit ? hit_way : victim);
   assign op_entry_next = (t_kind == KIND_STAGE) ? t_entry : (in_table ? table_entry : free_entry);
 
-  assign op_valid_next     = (op_kind_next != OP_NONE) || d_evict;
+  // The slice ports register the hit beside the operation's validity for each outcome, and
+  // select after the registers. The tag compare then reaches them without the decision.
+  logic reach_slice;
+
+  assign reach_slice        = d_stage || flush_evict;
+  assign op_hit_next        = hit;
+  assign op_valid_hit_next  = reach_slice || (is_request && !in_queue);
+  assign op_valid_miss_next = reach_slice || (is_request && !in_queue && (in_table ? is_store : can_allocate));
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (((op_kind_next != OP_NONE) || d_evict) == (hit ? op_valid_hit_next : op_valid_miss_next));
+    end
+  end
+
   assign op_evict_next     = d_evict;
   assign op_set_next       = t_set;
   assign op_mask_next      = t_mask;
