@@ -205,6 +205,17 @@ it. R1 to R11 come from the first review and S1 to S5 from the second.
        register still holds takes the register, and the messages' credits are
        counted from T1, so no decision sees a stale value.
      - ``+test=dirty``, ``+test=store_gap``, ``+test=mix``
+   * - S10
+     - At the top placement of 40ffbe7 the tag compare reached the four
+       slices' ``op_valid`` registers through the T1 decision and the wire to
+       all four port bands, 58 to 94 ps late.
+     - moderate
+     - Each slice port registers the hit and the operation's validity for a
+       hit and for a miss, and selects after the registers, so ``op_valid``
+       crosses to the slice through one gate. The slice input budget keeps
+       600 ps outside the slice for it. An assertion holds the two registered
+       values to the decision in every cycle.
+     - every ``make sim`` run, ``top_place_rtl5``
 
 The first review also worked through the lane and slice placement of every
 dword, the bank rotation for uniform accesses, the 9 and 12 edge hit latencies,

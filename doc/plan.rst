@@ -241,6 +241,13 @@ operation: C is edge 0, T0 edge 1, T1 edge 2, X edge 3 (slice input register),
 D edge 4 (data SRAM), W edge 5 (transpose write), and the return beat's R edge
 at 6 or later.
 
+``op_valid`` is the one slice input with a gate after the spine register. Each
+slice port registers the T1 hit beside the operation's validity for a hit and
+for a miss, and the registered hit selects between the two on the way to the
+slice pin. The tag compare then reaches the port without the T1 decision, and
+the select uses a little of the 600 ps that the slice input budget leaves
+outside the slice.
+
 ================== ===== ===== =====================================================
 port               dir   bits  use
 ================== ===== ===== =====================================================
