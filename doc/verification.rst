@@ -418,6 +418,11 @@ and 18 of 20 again, with the same five survivors. Two survivors
 of the run before now have directed parts, and each part fails on its mutant
 (signoff's mutated netlist, run with the bench's own plusargs).
 
+On the RTL of commit adcc097 the mutants took 534 s and caught 28 of 30 and 18
+of 20. Its four survivors are rows of the last table below: the entry compare
+of the registered eligibility, the clear walk's tag bit, the park-target compare
+and the replay split flag.
+
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
 ==================================== =============== ==============================================
