@@ -33,3 +33,4 @@ slice_signoff_b,2026-12-23,51f207f,lsu_slice,signoff,-42.6,-552,-1.1,,21,4213,,"
 top_place_rtl4,2026-12-23,40ffbe7,pessac_lsu,4_place,-201.2,-2496,2.2,,,8604,56148,"spine units reset from their own registered copies of the core reset, head pop formed without the hole takes and selecting the request entries last, flush resource test registered, load-table decrement registered, C line summed for both kinds of head; 80 um spine; 46946 spine cells at synthesis, 12913 scan flops; functional worst -201.2 ps iss_store to iss_ready (iss_store buffered to ten loads and the shared select loaded 60 um into the spine), iss_store to ready_load -145.3 ps, divergent_offset to c_line -70.4 ps, tag SRAM to set_count -62.8 ps; functional TNS -2496 ps over 86 endpoints (make top-functional) against -30320 ps over 509 for aa3f155 in the main build; spine band 34.9%; ideal clocks"
 slice_eco_a,2026-12-23,eeb7ef9,lsu_slice,6_eco,5.7,,5.0,,1469,,,"repair after extraction on the routed slice of slice_route_sd5_e with its SPEF: 7 slew buffers, 31 resized cells, 80 hold buffers, 745 nets rerouted; WNS and hold after the repair on the SPEF with the changed nets estimated; detailed router 9708 then 1469 violations, stopped in iteration 2 by DRT-1231 on an untouched pin; no database written"
 top_place_rtl4_b,2026-12-23,5215f74,pessac_lsu,4_place,-189.1,-4564,2.9,,,8603,56156,"RTL of 40ffbe7 with the select's other loads split off by a buffer placed among them; functional -189.1 ps (iss_store to iss_ready), TNS -4564 ps over 136 endpoints, against -201.2 ps and -2496 ps over 86 in top_place_rtl4; the split buffers stand among their far loads, so the select still drives 14 fF of wire to them, and the output buffer of iss_ready is not at its pin; tag SRAM read to the slice ports' op_valid -93.5 ps and divergent_offset to c_line -90.0 ps follow"
+top_place_rtl5,2026-12-23,adcc097,pessac_lsu,4_place,-233.4,-5154,1.9,,,8651,56490,"RTL of adcc097 (late selects kept as modules in front of the readiness and store-set registers, registered T1 hit and op_valid select in each slice port, registered divergent line) with the place script of 9fd9c4e (select buffers removed, split buffers beside the select, iss_ready driven by a BUFx6f at its pin); 47311 spine cells at synthesis, 12954 scan flops; functional -233.4 ps finishing_id to ready_load, TNS -5154 ps over 145 endpoints (make top-functional) against -189.1 ps and -4564 ps over 136 in top_place_rtl4_b; iss_store to iss_ready -34.8 ps, tag read to op_valid, divergent_offset to c_line and to lru_row and dirty_row gone, set_count -19.6 ps; the kept first-beat select put the whole outcome logic in front of the readiness registers (-233.4 and -217.5 ps) and the divergent line step brought iss_valid into its carry chain (-147.0 ps); spine band 35.1%; ideal clocks"
