@@ -173,11 +173,24 @@ module lsu_coalesce (
   assign uniform_line = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
   assign line         = fast ? uniform_line : divergent_line;
 
+  // The take selects in a module of its own, because synthesis otherwise adds it as the carry
+  // into the step.
+  logic [32:0] divergent_line_taken;
+
+  lsu_late_select #(
+    .WIDTH (33)
+  ) u_step_select (
+    .select    (head_take),
+    .when_low  (divergent_line),
+    .when_high (divergent_line + 33'd1),
+    .result    (divergent_line_taken)
+  );
+
   always_ff @(posedge clk) begin
     if (phase == FIND_GROUP) begin
       divergent_line <= head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
-    end else if (head_take) begin
-      divergent_line <= divergent_line + 33'd1;
+    end else begin
+      divergent_line <= divergent_line_taken;
     end
   end
 

@@ -739,8 +739,9 @@ module lsu_issue (
 
   // LATE SELECT
   // The outcome is formed for a store and for a load at the port, each with and without its
-  // first beat. The first beat and then iss_store select last, each in a module of its own,
-  // because synthesis otherwise moves these two late inputs deep into the outcome logic.
+  // first beat, and iss_store selects last in a module of its own, because synthesis otherwise
+  // moves it deep into the outcome logic. The first beat is left to synthesis, since a select of
+  // its own puts the whole outcome logic in front of it.
   logic [3:0] with_new_kind [2];
   logic [3:0] outcome_kind  [2];
   logic [3:0] without_new;
@@ -770,14 +771,7 @@ module lsu_issue (
   end
 
   for (genvar kind = 0; kind < 2; kind++) begin : g_late
-    lsu_late_select #(
-      .WIDTH (4)
-    ) u_first_select (
-      .select    (first_kind[kind]),
-      .when_low  (without_new),
-      .when_high (with_new_kind[kind]),
-      .result    (outcome_kind[kind])
-    );
+    assign outcome_kind[kind] = first_kind[kind] ? with_new_kind[kind] : without_new;
 
     assign ready_kind_next[kind][1] = receiving_kind[kind]
                                       || (d_store_done ? outcome_kind[kind][3] : outcome_kind[kind][2]);
