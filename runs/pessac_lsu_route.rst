@@ -246,3 +246,150 @@ Next steps, not run:
   ports' reference, within the skew budget;
 - a study of the balance step on real estimates, for the skew of 111.4 ps and
   the late tag SRAM clocks.
+
+Branch drivers and an early clock for the input registers
+---------------------------------------------------------
+
+Run ``top_route_d`` took the placed database of ``top_place_rtl4_b`` (RTL of
+40ffbe7, place script of 5215f74) through the H-tree, the leaf trees and global
+routing at 8 threads, now on the timing views of the routed slice. Two changes
+went into the tree stage.
+
+The first attempt added only an early clock for the registers that take their
+D straight from the ports (1,024 behind ``u_issue.u_data_gate`` and 1,024
+behind ``u_line_port.u_in_gate``, found by walking back from D through port
+buffers). Its figures were far worse than ``top_route_c``::
+
+    [INFO FLW-0080] clock at slow: insertion 645.2 ps, skew 217.9 ps ...
+    3   58.76  194.15  100.47  270.34 ^ clk_spine_delay1/Y (BUFx4_ASAP7_75t_L)
+    3   58.82  196.19  127.32  397.66 ^ clk_spine_delay2/Y (BUFx4_ASAP7_75t_L)
+
+The balance chain at the spine root drove the wires to the far clock gates
+itself. A node that took two gates at the side edges carried 59 fF and took
+100 to 127 ps, so every move of a branch changed the arrival of every later
+node, and the three balance passes could not converge. The run was stopped
+after the tree stage.
+
+In the second attempt each branch gets a BUFx12 of its own beside the chain,
+which drives the branch's wire, and the chain nodes see only buffer inputs.
+The two input gates end 30 ps ahead of the spine target, inside the 50 ps that
+sign-off allows a port register from the mean arrival.
+
+========================== ============== ============== ==============
+after the tree             ``top_route_c`` first attempt  ``top_route_d``
+========================== ============== ============== ==============
+insertion at SS            545.1 ps       645.2 ps       527.1 ps
+skew at SS, flat           111.4 ps       217.9 ps       100.3 ps
+skew at SS, spine alone    99.1 ps        201.5 ps       81.6 ps
+tag SRAM clocks at SS      489 ps         587 to 590 ps  434 to 442 ps
+setup at SS                -48.0 ps       -117.0 ps      -44.7 ps
+TNS at SS                  -1,017 ps      -2,894 ps      -105 ps
+hold at FF                 +1.2 ps        +1.9 ps        +1.6 ps
+hold cells                 5,241 (5.6%)   4,800 (5.1%)   4,050 (4.4%)
+========================== ============== ============== ==============
+
+The slice views of ``top_route_c`` were the early ones, so its targets were
+about 68 ps earlier. The tag SRAM clocks now lead their registers (target
+450 ps), and the input gates' registers arrive at 429.6 and 450.5 ps against a
+spine mean of 460.0 ps. Skew is 0.3 ps over the specification's 100 ps at
+this stage.
+
+Global route overflow fell from 38,795 to 10,845::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              655770        406914           62.05%             7 /  1 / 3698
+    M4              789256        572322           72.51%             6 /  0 / 2680
+    M6             1073592        450442           41.96%             5 /  0 / 2841
+    Total          5905680       2067052           35.00%            18 / 21 / 10845
+
+Summed by place from the congestion report, 16,546 of 18,260 overflowing
+track-gcells lie at x below 30 um (13,844 in the spine, 2,702 over the west
+slices) and 1,706 above 270 um. The east band is nearly clear. The west band
+is bound by its pins: 2,519 issue and return signals enter an 80 um edge that
+has about 2,900 M4 and M6 tracks.
+
+Repair on the global routes took setup from -157.2 ps to -16.5 ps and hold
+from -50.3 ps to +5.0 ps (123 hold cells), but legalization moved cells up to
+43 um again, and after the second global route the top read -78.2 ps and hold
+-33.0 ps. The database of this route went on to detailed routing as it stands,
+so that the top reaches GDS and sign-off once. Legalization after repair at
+global route must keep cells in place (a smaller displacement, with room left
+in the bands), and the west pins need more edge than the spine gives them.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The global-routed database of ``top_route_d`` went to the detailed router at 8
+threads. Each iteration took about half an hour, and a run of six would not
+have ended inside the working window, so the router was restarted with two::
+
+    [INFO DRT-0199]   Number of violations = 137514.
+    [INFO DRT-0199]   Number of violations = 89759.
+    [INFO FLW-0092] detailed route left 89759 violations
+
+The router's report lists 43,581 of them (it stops at 10,000 a kind): 33,626
+lie at x below 30 um, 8,782 above 270 um and 1,173 in the 240 um between. By
+kind they are shorts, end-of-line keep-outs and metal spacing on M2 to M4,
+then cut spacing. The middle of the spine routes nearly clean. The west band
+is where the global route overflows, so the first fix is the same as for the
+overflow: more edge for the 2,519 west signals.
+
+The final stage then found the drawn west arm of the H-tree without any
+wire::
+
+    [WARNING ODB-0232] Net clk_arm_west is not routed.
+    [ERROR FLW-0093] the top has unrouted nets
+
+The wire was there when the global-route stage started (FLW-0091 lists it) and
+was gone in its database, so the repair at global route took it off. The
+detailed router leaves fixed nets alone and never routed it. The cause has
+not been found. The global-route stage now stops when a drawn tree net has lost
+its wires (FLW-0103, not yet seen to fail on a run), and the final stage now
+reports unrouted nets as a warning, so that this database reaches GDS and
+sign-off, which fail on the open.
+
+With that, the final stage wrote the database, netlist, SPEF and the merged
+GDS of the top, and the routed picture ``runs/pessac_lsu_route.png``::
+
+    [INFO FLW-0094] hold buffers: 5075, 517.9 um2, 5.5% of 9493 um2 of cells
+    [INFO FLW-0095] extracted: WNS -66.9 ps, TNS -1344 ps at SS; hold -37.7 ps at FF, -5.6 ps at SS
+
+These figures rest on a layout with 89,759 router violations and an unwired
+west arm, whose taps the extraction sees without the arm's wire, so they say
+little about a clean route of the same placement.
+
+First sign-off of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/pessac_lsu.toml --only timing,layout`` ran on that
+database (run ``top_signoff_d``). It was stopped after 35 minutes, before the
+clocks, sdc, constrained and exceptions checks had reported, and drc, lvs and
+the function and logic checks were left out. What it reported:
+
+============ ======= ==========================================================
+check        result  figure
+============ ======= ==========================================================
+placement    pass    4 of 4
+grid         pass    7 of 7
+macros       pass    11 of 11
+corners      pass    11 of 11
+power        pass    4 of 4 (each slice at 57.94 mW of its own run)
+parasitics   fail    clk, clk_arm_west and clk_arm_east have no parasitics
+routing      fail    the three drawn tree nets open, 660 cut shorts on V2 and more
+slack        fail    setup -66.9 ps at SS (59 endpoints), output -17.2 ps, hold -24.2 ps at TT
+electrical   fail    822 slew pins over 320 ps at SS, worst 563.7 ps at a port buffer
+ir           fail    VDD 59.5% and VSS 40.7% at the west and east die edges
+============ ======= ==========================================================
+
+The drawn H-tree is open in all three of its nets::
+
+    fail opens: 3 of 67946 signal nets open: clk (htree_arm_west/A on M1 at
+    151.875 135.135 um does not reach port clk), clk_arm_west (htree_tap2/A on
+    M1 at 73.683 95.715 um does not reach htree_tap0/A), clk_arm_east
+
+So its M6 and M7 wires do not reach the M1 pins of the tree buffers, in the
+east arm as well, where the wire was still present. No stage had checked the
+drawn tree's connectivity before, and no earlier run had gone past global
+route. The timing figures above rest on an open clock trunk. The IR drop
+peaks sit at cells on the die edges, which suggests rows that the grid does
+not reach there; that has not been looked at.
