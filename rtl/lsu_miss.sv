@@ -381,8 +381,11 @@ module lsu_miss #(
   // FREE QUEUE ENTRIES
   // The count is registered and so one cycle old. At most one operation parks in a cycle, so
   // the count less one never exceeds the entries that are free now. This keeps the count off
-  // the paths through C and into iss_ready.
+  // the paths through C and into iss_ready. The entries free now are counted by a register
+  // that follows the park and the replay at T, because a sum of the valid bits put the whole
+  // queue in front of the issue readiness.
   logic [4:0] free_now;
+  logic [4:0] free_count;
 
   always_comb begin
     free_now = 5'd0;
@@ -391,7 +394,23 @@ module lsu_miss #(
     end
   end
 
-  assign queue_free_next = (free_now == 5'd0) ? 5'd0 : free_now - 5'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 5'(QUEUE_DEPTH);
+    end else if (t_valid && t_replay && !d_park) begin
+      free_count <= free_count + 5'd1;
+    end else if (!(t_valid && t_replay) && (free_count != 5'd0) && d_park) begin
+      free_count <= free_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (free_count == free_now);
+    end
+  end
+
+  assign queue_free_next = (free_count == 5'd0) ? 5'd0 : free_count - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -758,10 +777,30 @@ module lsu_miss #(
   logic       flush_step_due;
   logic       flush_resources;
   logic       last_position;
+  logic       walk_block;
 
   assign idle = issue_idle && return_idle && store_idle && !c_valid && !t_valid
                 && (queue_valid_bits == '0) && (entries_used == 3'd0)
                 && (message_count == 4'd0) && (push_count == 2'd0) && !evict_busy && !send_valid;
+
+  // The walk states read the idle test of the last cycle, so that the wide test stays off the
+  // pointer and mode registers. It counts only from a cycle in which a walk held issue and
+  // offered no step, because then nothing can have entered the pipeline at the edge since.
+  logic idle_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_settled <= 1'b0;
+    end else begin
+      idle_settled <= idle && walk_block && !walk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && idle_settled) begin
+      assert (idle);
+    end
+  end
 
   assign walk_set  = (walk_mode == WALK_FLUSH) ? walk_pointer[7:2] : walk_pointer[5:0];
   assign walk_way  = walk_pointer[1:0];
@@ -842,11 +881,11 @@ module lsu_miss #(
       end else begin
         case (walk_mode)
           WALK_NONE: begin
-            if (idle && flush_pending) begin
+            if (idle_settled && flush_pending) begin
               walk_mode     <= WALK_FLUSH;
               walk_pointer  <= 8'd0;
               flush_pending <= cmd_flush;
-            end else if (idle && invalidate_pending) begin
+            end else if (idle_settled && invalidate_pending) begin
               walk_mode          <= WALK_CLEAR;
               walk_pointer       <= 8'd0;
               invalidate_pending <= cmd_invalidate;
@@ -860,7 +899,7 @@ module lsu_miss #(
             end
           end
           WALK_DRAIN: begin
-            if (idle) walk_mode <= WALK_NONE;
+            if (idle_settled) walk_mode <= WALK_NONE;
           end
           default: begin
             if (walk_taken) begin
@@ -879,8 +918,6 @@ module lsu_miss #(
   assign clear_busy      = clear_active;
   assign flush_busy      = flush_pending || (walk_mode == WALK_FLUSH) || (walk_mode == WALK_DRAIN);
   assign invalidate_busy = invalidate_pending || invalidate_running;
-  logic walk_block;
-
   assign walk_block      = clear_active || flush_pending || invalidate_pending || (walk_mode != WALK_NONE);
   assign walk_block_ahead = walk_block || cmd_flush || cmd_invalidate;
 

@@ -211,10 +211,23 @@ module lsu_return (
     finishing_id <= t_load;
   end
 
+  // The beat count is looked up at T, so that the issue readiness, which counts the waiting
+  // beats, starts from a register and not from the load table's read.
+  logic [2:0] finishing_beats;
   logic [2:0] beats_finishing;
   logic [6:0] beats_waiting;
 
-  assign beats_finishing = finishing_valid ? (3'd1 << load_sizes[finishing_id]) : 3'd0;
+  always_ff @(posedge clk) begin
+    finishing_beats <= 3'd1 << load_sizes[t_load];
+  end
+
+  assign beats_finishing = finishing_valid ? finishing_beats : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && finishing_valid) begin
+      assert (finishing_beats == (3'd1 << load_sizes[finishing_id]));
+    end
+  end
 
   // READY QUEUE
   logic [3:0] ready_id [16];
