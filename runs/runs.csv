@@ -39,3 +39,4 @@ slice_eco_b,2026-12-23,14fabb7,lsu_slice,6_eco,6.1,,5.0,,,,,"repair after extrac
 top_route_d_final,2026-12-23,b387f31,pessac_lsu,6_final,-66.9,-1344,-37.7,,89759,9493,,"detailed route of the global-routed database of top_route_d, two iterations at 8 threads (137514 then 89759 violations; 33626 of the 43581 listed at x below 30 um, 8782 above 270 um); the west H-tree arm clk_arm_west has no wire (taken off in the repair at global route); final stage with extraction and merged GDS: WNS and hold from the flow's extraction on that layout, 5075 hold cells (5.5%); area is cell area without fillers"
 top_signoff_d,2026-12-23,c915904,pessac_lsu,signoff,-66.9,,-24.2,,89759,,,"signoff run --only timing,layout on the routed top of top_route_d, stopped after 35 minutes before clocks, sdc, constrained and exceptions reported; placement, grid, macros, corners and power pass; parasitics and routing fail (clk, clk_arm_west and clk_arm_east open: the drawn tree does not reach the buffers' M1 pins), slack -66.9 ps setup at SS (59 endpoints), -24.2 ps hold at TT, 822 slew pins at SS, IR 59.5% VDD and 40.7% VSS at the die edges"
 top_place_rtl5_b,2026-12-23,4a78a3e,pessac_lsu,4_place,-150.0,-4863,1.8,,,8664,56633,"RTL of 4a78a3e (first beat left to synthesis in front of the readiness registers, divergent line step through a kept select) with the place script of 9fd9c4e, tree of fc59316; 47340 spine cells at synthesis, 12954 scan flops; functional -150.0 ps finishing_id to ready_load, -147.7 ps queue_valid to ready_store, TNS -4863 ps over 230 endpoints (make top-functional) against -233.4 ps and -5154 ps over 145 in top_place_rtl5; iss_valid to divergent_line -76.2 ps, accepted_uniform to c_line -55.3 ps (47 endpoints), message_count to walk_pointer -47.5 ps; ret_ready to ret_last, launch_id, send_write and the store-set family gone; spine band 35.1%; ideal clocks"
+top_place_rtl5_c,2026-12-23,8f48eb9,pessac_lsu,4_place,-123.4,-4324,2.3,,,,,"RTL of 8f48eb9 (finishing load beat count registered at T, replay queue free count in a register, walk states read the idle test one cycle late), floorplan and place scripts of fc59316; functional -123.4 ps over 140 endpoints (iss_valid to ready_store, ret_ready to ready_load -121.5, iss_valid to the divergent line -106.7 over 33)"
