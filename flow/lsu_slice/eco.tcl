@@ -19,7 +19,7 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
-# PLACEMENT BEFORE THE REPAIR
+# PLACEMENT AND CONNECTIONS BEFORE THE REPAIR
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -31,9 +31,24 @@ proc driver_of {net} {
   }
   utl::error FLW 98 "[$net getName] has no driver"
 }
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # FAR CLOCK SINKS
@@ -77,11 +92,6 @@ foreach move $moved_sinks {
   lassign $move iterm old new
   $iterm disconnect
   $iterm connect $new
-  foreach net [list $old $new] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   utl::info FLW 97 "[[$iterm getInst] getName]/CLK moves from [$old getName] to [$new getName]"
 }
 
@@ -97,15 +107,21 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 
-# New and resized cells keep a site free on each side, so that the pins of the untouched cells
-# beside them keep their access points. Without it the router stopped twice on the same scan
-# input beside a new hold cell (DRT-1231).
+# LEGALIZATION
+# Only new and resized cells move. Every other placed cell is locked, so that the wires of
+# untouched nets stay valid. The cells that move keep a free site on each side.
 set padded {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
     lappend padded $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
   }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
 }
 foreach inst $padded {
   dpl::set_padding_inst $inst 1 1
@@ -114,54 +130,20 @@ detailed_placement -max_displacement {50 10}
 foreach inst $padded {
   dpl::set_padding_inst $inst 0 0
 }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires, so that both routers take it again.
-# So does every net on the cells beside them, within a micron in the row and one row up or down,
-# because a pin whose neighbour has changed can lose every access point that its old wire used
-# (DRT-1231 in the first run of this stage).
-set bucket [expr {2 * $dbu}]
-set grid {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
-    dict lappend grid $column $inst
-  }
-}
-set changed_cells {}
+# A net loses its wires when its pins changed or one of its cells was replaced or moved.
+set changed_cells 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
-  dict set changed_cells $name $inst
-}
-set margin_x $dbu
-set margin_y [expr {$dbu * 3 / 10}]
-set touched $changed_cells
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin_x}]
-  set x1 [expr {[$box xMax] + $margin_x}]
-  set y0 [expr {[$box yMin] - $margin_y}]
-  set y1 [expr {[$box yMax] + $margin_y}]
-  for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-    if {![dict exists $grid $column]} {
-      continue
-    }
-    foreach other [dict get $grid $column] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-        dict set touched [$other getName] $other
-      }
-    }
-  }
-}
-set changed {}
-dict for {name inst} $touched {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
+  incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -169,55 +151,145 @@ dict for {name inst} $touched {
     }
   }
 }
-utl::info FLW 99 "[dict size $changed_cells] cells changed, [expr {[dict size $touched] - [dict size $changed_cells]}] beside them"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+utl::info FLW 99 "$changed_cells cells new, resized or moved, [llength $locked] locked"
+
+# WIRES ENDING IN A PIN ON A GCELL LINE
+# The database splits a wire where a router tile ended. A piece that starts on a gcell line
+# inside a pin of its own net makes the router count that pin in the tile beyond the line, where
+# the pin may have no access point (DRT-1231 on pair_word[212]/SI in two runs). Such nets are
+# routed again.
+set gcells [$block getGCellGrid]
+set grid_x {}
+set grid_y {}
+foreach x [$gcells getGridX] {
+  dict set grid_x $x 1
+}
+foreach y [$gcells getGridY] {
+  dict set grid_y $y 1
+}
+
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  lassign [[$inst getTransform] getOffset] x_offset y_offset
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      set corners {}
+      foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        switch [$inst getOrient] {
+          R0 {lappend corners $x $y}
+          MX {lappend corners $x [expr {-$y}]}
+          MY {lappend corners [expr {-$x}] $y}
+          R180 {lappend corners [expr {-$x}] [expr {-$y}]}
+          default {utl::error FLW 104 "[$inst getName] has orientation [$inst getOrient]"}
+        }
+      }
+      lassign $corners x0 y0 x1 y1
+      lappend boxes [list [[$box getTechLayer] getName] \
+        [expr {min($x0, $x1) + $x_offset}] [expr {min($y0, $y1) + $y_offset}] \
+        [expr {max($x0, $x1) + $x_offset}] [expr {max($y0, $y1) + $y_offset}]]
+    }
+  }
+  return $boxes
+}
+
+set decoder [odb::dbWireDecoder]
+set split_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set points {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+          $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $grid_x $x] || [dict exists $grid_y $y]} {
+        lappend points [list [[$decoder getLayer] getName] $x $y]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$points eq ""} {
+      break
+    }
+    set bbox [$iterm getBBox]
+    foreach point $points {
+      lassign $point layer x y
+      if {$x < [$bbox xMin] || $x > [$bbox xMax] || $y < [$bbox yMin] || $y > [$bbox yMax]} {
+        continue
+      }
+      foreach box [pin_boxes $iterm] {
+        lassign $box pin_layer x0 y0 x1 y1
+        if {$pin_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          dict set changed [$net getName] $net
+          dict set split_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+        }
+      }
+    }
+  }
+}
+utl::info FLW 105 "[dict size $split_pins] pins under a wire split on a gcell line"
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 95 "[dict size $changed] nets of changed cells routed again"
+utl::info FLW 95 "[dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/lsu_slice/reports/6_eco_congestion.rpt
 
-# FILLERS AND DETAILED ROUTE
+# FILLERS
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_supplies
 write_db build/lsu_slice/6_eco_placed.odb
 
-# A pin that still finds no access point stops the router with DRT-1231. Its net loses its
-# wires and the router starts again, at most four times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc build/lsu_slice/reports/6_eco_drc.rpt \
-      -droute_end_iter 13 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# PIN ACCESS
+# Every standard-cell pin on a signal net needs an access point before the router starts, since a
+# pin without one stops it with DRT-1231 after an hour or more.
+pin_access
+set no_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
-    utl::error FLW 100 "detailed route stopped: $message"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      incr no_access
+      puts "no access point: [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+    }
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    regsub -all {\\} $pin_name {} pin_name
-    set iterm [$block findITerm $pin_name]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 101 "no net found on $pin_name after DRT-1231"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::info FLW 102 "[$net getName] on $pin_name routed again after DRT-1231"
 }
+if {$no_access > 0} {
+  utl::error FLW 100 "$no_access standard-cell pins have no access point"
+}
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc build/lsu_slice/reports/6_eco_drc.rpt \
+  -droute_end_iter 13 \
+  -verbose 1
 
 # FIGURES
 set violations [detailed_route_num_drvs]
