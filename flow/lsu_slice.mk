@@ -68,11 +68,16 @@ $(SLICE)/6_final.gds: $(SLICE)/6_eco.odb flow/lsu_slice/final.tcl $(SLICE_SESSIO
 
 # REPAIR AFTER EXTRACTION
 # The routed database is extracted, slew, setup and hold are repaired on those parasitics, and
-# the changed nets are routed again. The final stage starts from its result.
+# the changed nets lose their wires. Pin access is checked in a session of its own before the
+# changed nets are routed again. The final stage starts from the result.
 slice-eco: $(SLICE)/6_eco.odb
 
-$(SLICE)/6_eco.odb: $(SLICE)/6_route.odb flow/lsu_slice/eco.tcl $(SLICE_SESSION)
+$(SLICE)/6_eco_placed.odb: $(SLICE)/6_route.odb flow/lsu_slice/eco.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(SLICE)/6_eco.odb: $(SLICE)/6_eco_placed.odb flow/lsu_slice/eco_access.tcl flow/lsu_slice/eco_route.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/eco_access.tcl RUN_LOG_NAME_STEM=6_eco_access
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 
 # CONGESTION
 slice-congestion: $(SLICE)/4_place.odb flow/lsu_slice/congestion.tcl

@@ -260,38 +260,3 @@ check_placement -verbose
 global_connect
 check_supplies
 write_db build/lsu_slice/6_eco_placed.odb
-
-# PIN ACCESS
-# Every standard-cell pin on a signal net needs an access point before the router starts, since a
-# pin without one stops it with DRT-1231 after an hour or more.
-pin_access
-set no_access 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      incr no_access
-      puts "no access point: [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
-    }
-  }
-}
-if {$no_access > 0} {
-  utl::error FLW 100 "$no_access standard-cell pins have no access point"
-}
-
-# DETAILED ROUTE
-detailed_route \
-  -output_drc build/lsu_slice/reports/6_eco_drc.rpt \
-  -droute_end_iter 13 \
-  -verbose 1
-
-# FIGURES
-set violations [detailed_route_num_drvs]
-utl::info FLW 96 "the repair left $violations router violations"
-write_db build/lsu_slice/6_eco.odb
