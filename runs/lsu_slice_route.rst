@@ -373,3 +373,108 @@ the new hold cell beside it is the likely cause. The stage now keeps a free
 site on each side of every new and resized cell during legalization, and
 writes the placed database before the router (``6_eco_placed.odb``), so that
 a pin without access can be looked at. Not run yet.
+
+Repair stage, the scan input without access (2026-12-23)
+--------------------------------------------------------
+
+The scan input that stopped ``slice_eco_a`` and ``slice_eco_b`` belongs to an
+``SDFHx1`` at (48.438, 7.560) um in row R0. Its ``SI`` pin is an M2 bar from
+x = 48.905 to 49.028 um, driven by ``hold6620`` in the row above. No cell
+beside it had changed. The routed database holds this wire of its net
+``net6615``, read back with ``odb::dbWireDecoder``::
+
+    M2 path (49005, 7677) ext -> (49020, 7677)
+    M2 path (49020, 7677)     -> (49401, 7677)  via to M3
+
+The router had split the wire on the gcell line at x = 49.020 um, which falls
+8 nm inside the pin. In a later session the detailed router reads the second
+piece as a wire that ends on the pin, so a tile whose left edge lies on that
+line counts ``SI`` among its pins. Every access point of the pin lies left of
+the line, none falls inside the tile, and the router stops with DRT-1231 (the
+check that raises it takes only access points inside the tile). The tiles
+are laid out alike in every run, which fits both runs stopping in the same
+iteration on the same pin. Taking the wires off the neighbours' nets
+(``slice_eco_b``) could not help, since ``net6615`` was untouched in both
+runs.
+
+We found 48 nets of the routed slice with a wire vertex on a gcell line inside
+a pin of their own net, ``net6615`` among them, most on scan and data inputs of
+the store assembly and on the macros' M4 pins. The stage now changes these
+things:
+
+- Every net with such a split loses its wires and is routed again (36 pins
+  after the repair, the rest were on nets that lost their wires anyway).
+- Only new and resized cells move in legalization. Every other placed cell is
+  locked during ``detailed_placement`` and placed again after it, and the
+  moving cells keep a free site on each side.
+- A net loses its wires when its pin list changed or one of its cells was
+  new, resized or moved. The neighbour rule is removed.
+- ``pin_access`` is run on the placed database before the router, and the stage
+  stops (``FLW-0100``) if a standard-cell pin on a signal net has no access
+  point. On ``5_cts.odb``, which has never been routed, the check stops with
+  ``[ERROR FLW-0100] 95811 standard-cell pins have no access point``.
+- The restart of the router after DRT-1231 is removed, because each restart
+  took up the whole slice again.
+
+Slew repair with a 25% margin found 61 misses, inserted 64 buffers in 60 nets
+and resized 4 cells, so the margin moves each repair's target but adds no
+cells beyond the misses. It stays.
+
+Runs ``slice_eco_c`` and ``slice_eco_d``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slice_eco_c`` (commit 1fc43ac, ``NUM_CORES=4``) repeated the repair of
+``slice_eco_b`` with the same figures and then changed far fewer cells and
+nets::
+
+    [INFO RSZ-0034] Found 61 slew violations.
+    [INFO RSZ-0038] Inserted 64 buffers in 60 nets.
+    [INFO RSZ-0032] Inserted 85 hold buffers.
+    [INFO FLW-0099] 173 cells new, resized or moved, 26709 locked
+    [INFO FLW-0105] 36 pins under a wire split on a gcell line
+    [INFO FLW-0095] 381 nets routed again
+    #stdCellPinNoAp        = 0
+
+Pin access took 7 minutes on four threads and every pin had an access point.
+The detailed router in the same session then counted 734,830 violations at 30%
+of its first iteration and 1,162,858 at 60%, against 8,978 and 16,096 in
+``slice_eco_b``, and was stopped.
+
+The stage was split at ``6_eco_placed.odb`` so that the check and the router
+each have a session (commit a64e6ea). ``slice_eco_d`` ran both on the placed
+database of ``slice_eco_c``. The check passed again
+(``FLW-0106``), and the router gave exactly the same counts, so pin access in
+the session was not the cause. Its first iteration took 49 minutes and ended at
+1,875,882 violations. The log lists 1,151 markers that the router could not
+cost, each of a single net and a few tens of nanometres across on M3. The router then reported broken
+connectivity on 1,292 nets, most of them untouched (``_00001_`` on
+``rd_beat_q[1]``, the transpose banks' read data), 133 zero-length segments
+(``Error2: bp.y() >= ep.y()``), and crashed::
+
+    Error: checkConnectivity break, net fill_data[178]
+    Segmentation fault      openroad ... eco_route.tcl
+
+No ``6_eco.odb`` was written. DRT-1231 did not occur.
+
+================================ ============= ============= =============
+figure                           slice_eco_b   slice_eco_c   slice_eco_d
+================================ ============= ============= =============
+cells new, resized or moved      690           173           173
+cells beside them                3,332         none          none
+nets without wires               6,851         381           381
+pins without access point        not checked   0             0
+violations at 30% of iteration 0 8,978         734,830       734,830
+violations after iteration 0     31,754        stopped       1,875,882
+end                              DRT-1231      stopped       crash
+================================ ============= ============= =============
+
+Not checked
+~~~~~~~~~~~
+
+- The cause of the violations in the first iteration is open. The same
+  database state without the neighbour rule and without locking
+  (``slice_eco_a``) gave 9,708 violations after the first iteration, so the
+  locked legalization is the first suspect.
+- With no repaired database, ``make slice-final``, ``make slice-views`` and the
+  whole sign-off run were not made. The final stage, views and sign-off figures
+  are still those of ``slice_route_sd5_e`` and ``slice_signoff_b``.
