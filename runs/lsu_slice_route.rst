@@ -471,10 +471,15 @@ end                              DRT-1231      stopped       crash
 Not checked
 ~~~~~~~~~~~
 
-- The cause of the violations in the first iteration is open. The same
-  database state without the neighbour rule and without locking
-  (``slice_eco_a``) gave 9,708 violations after the first iteration, so the
-  locked legalization is the first suspect.
+- The cause of the violations in the first iteration is open. A probe
+  (``slice_eco_e``, the stage of commit a64e6ea with the locking taken out, not
+  committed) moved 760 cells, found 35 split pins and took the wires off 1,589
+  nets. It too passed pin access and read 652,439 violations at 30% of the
+  first iteration, so the locked legalization is not the cause. It was
+  stopped there. ``slice_eco_a``, with neither the neighbour rule nor the
+  locking, read 9,708 after the whole first iteration. The changes since then
+  that remain suspect are the rerouted split nets (macro pins and clock nets
+  among them), the rule on changed pin lists and the padding.
 - With no repaired database, ``make slice-final``, ``make slice-views`` and the
   whole sign-off run were not made. The final stage, views and sign-off figures
   are still those of ``slice_route_sd5_e`` and ``slice_signoff_b``.

@@ -37,5 +37,6 @@ top_route_d,2026-12-23,14fabb7,pessac_lsu,6_groute,-78.2,,-33.0,10845,,,,"placed
 slice_eco_b,2026-12-23,14fabb7,lsu_slice,6_eco,6.1,,5.0,,,,,"repair after extraction on the routed slice of slice_route_sd5_e with far clock sinks moved (4), slew repaired with a 25% margin (61 misses found, 64 buffers), 31 setup endpoints and 85 hold buffers; 690 changed cells and 3332 beside them, 6851 nets rerouted; router 31754 then 4608 violations, stopped in iteration 2 by DRT-1231 on the same scan input as slice_eco_a; the restarted router read 35654 after its first iteration and was stopped; no database written"
 slice_eco_c,2026-12-23,1fc43ac,lsu_slice,6_eco,6.1,,5.0,,,,,"repair after extraction on the routed slice of slice_route_sd5_e, NUM_CORES=4: same repair as slice_eco_b (61 slew misses, 64 buffers, 22 resized, 2 cloned, 85 hold buffers); unchanged cells locked in legalization, 173 cells changed, 36 pins under a wire split on a gcell line, 381 nets rerouted; pin_access found an access point for every pin; the detailed router in the same session read 734830 violations at 30% and 1162858 at 60% of iteration 0 and was stopped; no database written"
 slice_eco_d,2026-12-23,a64e6ea,lsu_slice,6_eco,,,,,1875882,,,"pin access check and detailed route in sessions of their own on the placed database of slice_eco_c, NUM_CORES=4: check passed; router 734830 violations at 30% of iteration 0 as in slice_eco_c, 1875882 after it (49 minutes), then broken connectivity on 1292 nets and a segmentation fault; no DRT-1231; no database written"
+slice_eco_e,2026-12-23,a64e6ea,lsu_slice,6_eco,,,,,652439,,,"probe: the repair stage of a64e6ea with the locking in legalization taken out (not committed), NUM_CORES=4: 760 cells changed, 35 split pins, 1589 nets rerouted, every pin with an access point; router 652439 violations at 30% of iteration 0, stopped; no database written"
 top_route_d_final,2026-12-23,b387f31,pessac_lsu,6_final,-66.9,-1344,-37.7,,89759,9493,,"detailed route of the global-routed database of top_route_d, two iterations at 8 threads (137514 then 89759 violations; 33626 of the 43581 listed at x below 30 um, 8782 above 270 um); the west H-tree arm clk_arm_west has no wire (taken off in the repair at global route); final stage with extraction and merged GDS: WNS and hold from the flow's extraction on that layout, 5075 hold cells (5.5%); area is cell area without fillers"
 top_signoff_d,2026-12-23,c915904,pessac_lsu,signoff,-66.9,,-24.2,,89759,,,"signoff run --only timing,layout on the routed top of top_route_d, stopped after 35 minutes before clocks, sdc, constrained and exceptions reported; placement, grid, macros, corners and power pass; parasitics and routing fail (clk, clk_arm_west and clk_arm_east open: the drawn tree does not reach the buffers' M1 pins), slack -66.9 ps setup at SS (59 endpoints), -24.2 ps hold at TT, 822 slew pins at SS, IR 59.5% VDD and 40.7% VSS at the die edges"
