@@ -4,8 +4,7 @@ source $::env(FASTROUTE_TCL)
 # PIN ACCESS
 # Every standard-cell pin on a signal net needs an access point before the router starts, since a
 # pin without one stops it with DRT-1231 an hour or more later. The check has a session of its
-# own, because a detailed_route after pin_access in one session found about a million
-# violations in the first half of its first iteration.
+# own, so that the router's session reads the placed database exactly as the repair wrote it.
 pin_access
 set no_access 0
 foreach inst [[ord::get_db_block] getInsts] {
