@@ -495,3 +495,104 @@ First whole sign-off of the top
 
 ``signoff run -j 3 signoff/pessac_lsu.toml`` ran on a copy of the routed top of
 ``top_route_d`` (run ``top_signoff_e``), with every check.
+The copy was taken at 6a89c6d, whose RTL is that of the layout (40ffbe7). The
+verdict was ``SIGNOFF FAIL pessac_lsu (not signed off): 16 passed``.
+
+============ ======= ==========================================================
+check        result  figure
+============ ======= ==========================================================
+size         pass    2 of 2
+placement    pass    4 of 4
+design       pass    14 of 14
+equiv        pass    6 of 6, against the synthesized netlist
+macros       pass    11 of 11
+corners      pass    11 of 11
+power        pass    4 of 4, 37.7 mW
+coverage     pass    3 of 3
+bench        pass    16 of 16
+gatesim      pass    24 of 24, on the routed netlist
+exceptions   pass    3 of 3
+constrained  pass    19 of 19
+sdc          pass    23 of 23
+mutants      pass    2 of 2
+goals        pass    hit latency 14, line rate 95
+grid         pass    7 of 7
+structure    fail    ``apb_paddr[0]`` and ``[1]`` unread and not listed
+crossings    fail    ``u_core_reset.rst_n_out`` into the core-running synchronizer not listed
+rtl          fail    3,470 of 11,658 registers' next states differ from the RTL, 145 macro inputs
+routing      fail    the three tree nets open, cut shorts and spacing on V2 to V6 and more
+lvs          fail    639 shorts, the three tree nets open
+parasitics   fail    the three tree nets have none
+slack        fail    setup -66.9 ps at SS (59 endpoints), output -17.2 ps, hold -37.7 ps at FF (389)
+clocks       fail    port skew 52.4 ps against 50 (29 of 4,919 port registers)
+electrical   fail    822 slew pins at SS (worst 563.7 ps), one capacitance
+ir           fail    VDD 40.7%, VSS 22.6%, fed at the M8 strap ends on the die edges
+drc          fail    M4.S.2 3,689, M4.AUX.3 1,921, M5.S.2 1,671 and 16 more rules, on 174 of 868 windows
+levels       fail    ``lsu_slice`` has no passing run of its own on this GDS
+record       error   ``runs/signoff.csv`` has no row for ``pessac_lsu``
+============ ======= ==========================================================
+
+The structure and crossing findings were listed in the configuration with
+their reasons; both are in the interface document. The ``rtl`` failure is not
+understood: the same netlist is equivalent to the synthesized one and passes
+the gate-level bench, so the mismatch lies between the RTL and synthesis as
+the check reads them. Most of the unmatched points are the replay queue's
+entries and the inputs of ``u_slice3``. It has not been looked into further.
+
+Flat timing of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.py`` read the netlists and extracted parasitics of
+``top_signoff_e`` and of the routed slice's ``slice_signoff_b``, all four slice
+instances linked, one corner a session (33 minutes):
+
+=========================== ============ ============ ============ ============
+figure                      func SS      shift SS     func FF      shift FF
+=========================== ============ ============ ============ ============
+setup                       -109.8 ps    +364.3 ps    +73.9 ps     +672.3 ps
+hold                        -18.3 ps     -18.3 ps     -38.2 ps     -38.2 ps
+boundary setup              -109.8 ps    +5,422.7 ps  +223.5 ps    +5,623.5 ps
+boundary hold               +126.6 ps    +126.6 ps    +47.0 ps     +47.0 ps
+=========================== ============ ============ ============ ============
+
+Over all 33,654 flip-flops of the design, ``clk`` has 456.9 ps of insertion
+and 121.1 ps of skew at SS, against 595 and 100. The three drawn tree nets
+have no parasitics in this layout, so the tree's own wire is missing from
+these figures. Every boundary bit is timed (4,388 of 4,404; 4 unloaded,
+8 constant, 4 untimed by the mode).
+
+The scan shift simulation passes on the routed top netlist with the routed
+slice netlists: 21 chains, 33,737 registers (1,049 s).
+
+Run ``top_route_e``
+-------------------
+
+The same placement (``top_place_rtl4_b``) went through the stages again with
+the tree drawn one path per segment and via, and a second repair round at
+global route. The tree stage gave the same figures as ``top_route_d``. The first
+repair round and its legalization ended at -33.6 ps and hold -31.1 ps. The
+second round then found 526 slew misses with the 20% margin and inserted 639
+buffers, which the legalization moved up to 48 um in the edge bands::
+
+    max displacement           48.0 u
+    worst slack max -78.70
+    worst slack min -4.25
+    [WARNING FLW-0103] the drawn tree net clk_arm_west lost its wires in the repair and is drawn again
+
+The router's two iterations left 151,522 and then 102,398 violations; of the
+46,453 listed, 34,779 lie at x below 30 um and 10,507 above 270 um.
+
+=============================== ================ ================
+figure                          ``top_route_d``  ``top_route_e``
+=============================== ================ ================
+after repair at global route    -78.2 ps, -33.0  -78.7 ps, -4.3
+router violations               89,759           102,398
+extracted WNS at SS (flow)      -66.9 ps         -127.3 ps
+extracted TNS at SS (flow)      -1,344 ps        -879 ps
+hold at FF (flow)               -37.7 ps         -23.9 ps
+hold cells                      5,075 (5.5%)     5,262 (5.6%)
+=============================== ================ ================
+
+The second round helped hold and hurt setup, because its buffers land in the
+full edge bands and are moved far from their nets. The edge bands need room
+before any more repair is tried there.

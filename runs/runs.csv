@@ -43,3 +43,9 @@ top_route_d_final,2026-12-23,b387f31,pessac_lsu,6_final,-66.9,-1344,-37.7,,89759
 top_signoff_d,2026-12-23,c915904,pessac_lsu,signoff,-66.9,,-24.2,,89759,,,"signoff run --only timing,layout on the routed top of top_route_d, stopped after 35 minutes before clocks, sdc, constrained and exceptions reported; placement, grid, macros, corners and power pass; parasitics and routing fail (clk, clk_arm_west and clk_arm_east open: the drawn tree does not reach the buffers' M1 pins), slack -66.9 ps setup at SS (59 endpoints), -24.2 ps hold at TT, 822 slew pins at SS, IR 59.5% VDD and 40.7% VSS at the die edges"
 top_place_rtl5_b,2026-12-23,4a78a3e,pessac_lsu,4_place,-150.0,-4863,1.8,,,8664,56633,"RTL of 4a78a3e (first beat left to synthesis in front of the readiness registers, divergent line step through a kept select) with the place script of 9fd9c4e, tree of fc59316; 47340 spine cells at synthesis, 12954 scan flops; functional -150.0 ps finishing_id to ready_load, -147.7 ps queue_valid to ready_store, TNS -4863 ps over 230 endpoints (make top-functional) against -233.4 ps and -5154 ps over 145 in top_place_rtl5; iss_valid to divergent_line -76.2 ps, accepted_uniform to c_line -55.3 ps (47 endpoints), message_count to walk_pointer -47.5 ps; ret_ready to ret_last, launch_id, send_write and the store-set family gone; spine band 35.1%; ideal clocks"
 top_place_rtl5_c,2026-12-23,8f48eb9,pessac_lsu,4_place,-123.4,-4324,2.3,,,,,"RTL of 8f48eb9 (finishing load beat count registered at T, replay queue free count in a register, walk states read the idle test one cycle late), floorplan and place scripts of fc59316; functional -123.4 ps over 140 endpoints (iss_valid to ready_store, ret_ready to ready_load -121.5, iss_valid to the divergent line -106.7 over 33)"
+top_place_pins2,2026-12-23,16ebb73,pessac_lsu,4_place,-179.9,-6146,4.1,6918,,,,"trial, not committed: side pins on every second M4 and M6 track, 529 west and 316 east pins on each side beside the slices; flow SDC figure of the place stage; global route estimate after placement 6918 (6066 over the slices) against 593 on the placement of top_place_rtl4_b; rejected"
+top_signoff_e,2026-12-23,6a89c6d,pessac_lsu,signoff,-66.9,,-37.7,,89759,9493,,"first whole sign-off run of the top, on a copy of the routed top of top_route_d (-j 3, 2 h 50 min): SIGNOFF FAIL, 16 checks pass; fail rtl, structure, crossings, routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels, record; gatesim 24 of 24 and bench 16 of 16 on the routed netlist; drc on 174 of 868 windows"
+flat_timing_e,2026-12-23,d6b5758,pessac_lsu,flat,-109.8,,-38.2,,,,,"flat timing of the routed top of top_signoff_e with the routed slice of slice_signoff_b, extracted both levels: func SS setup -109.8 ps, hold -18.3 ps; FF setup +73.9 ps, hold -38.2 ps; boundary setup -109.8 ps SS, boundary hold +47.0 ps FF over 4388 bits; clk insertion 456.9 ps and skew 121.1 ps over 33654 flip-flops; the three tree nets have no parasitics"
+scan_top_routed_d,2026-12-23,d6b5758,pessac_lsu,scan_sim,,,,,,,,"scan shift simulation of the routed top netlist of top_route_d with the routed slice netlist: 21 chains, 33737 registers, PASS in 1049 s"
+top_route_e,2026-12-23,bd2f288,pessac_lsu,6_groute,-78.7,,-4.3,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree drawn one path per segment and via; tree stage as top_route_d (insertion 527.1 ps, skew 100.3 ps at SS); repair at global route then a second round with slew margin 20%: first round -33.6 ps and hold -31.1 ps after legalization, second round 526 slew misses and 639 buffers, legalization up to 48 um, -78.7 ps and hold -4.3 ps; clk_arm_west lost its wires again in the repair and was drawn again (FLW-0103)"
+top_route_e_final,2026-12-23,bd2f288,pessac_lsu,6_final,-127.3,-879,-23.9,,102398,9616,,"two detailed-router iterations (151522 then 102398 violations; 34779 of the 46453 listed at x below 30 um and 10507 above 270 um); flow extraction WNS -127.3 ps, TNS -879 ps at SS, hold -23.9 ps at FF; 5262 hold cells (5.6%); merged GDS"
