@@ -12,59 +12,62 @@ miss handling, return control, the line port and the APB registers.
 ![Placed top level](runs/pessac_lsu_place.png)
 
 The picture is the placed top of run `top_route_c` in `runs/runs.csv`
-(commit 5696bcf): the 80 um spine band between the two rows of slices (the
+(commit 5696bcf; the routed top of `top_route_e` is `runs/pessac_lsu_route.png`): the 80 um spine band between the two rows of slices (the
 slices themselves are drawn black), the channel between the columns, the four
 tag SRAMs at the centre, the keep-out box at 30% of the die width and the bands
 of port registers at the west and east ends.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS with 21 router
-violations left and has had whole sign-off runs, which fail on the layout
-checks (routing, LVS shorts, DRC, slack, slew, clock slew and IR drop) and pass
-the other twenty. The top is placed on an 80 um spine, its H-tree and leaf
-trees are built, and it has been through two iterations of the detailed router
-(run `top_route_d`), which leave 89,759 violations, most of them at the west
-edge where the global route overflows. The west arm of the H-tree lost its
-wiring in the repair at global route. The top has had no whole sign-off run
-(see Open items).
+The design is not signed off. Both levels are routed to GDS and have had whole
+sign-off runs, which fail. The slice keeps 21 router violations and fails on
+the layout checks (routing, LVS shorts, DRC, slack, slew, clock slew and IR
+drop). The top (run `top_route_e`) leaves 102,398 router violations after two
+iterations, nearly all at the side edges where the global route overflows;
+its drawn H-tree is now connected at sign-off. The top's first whole sign-off
+run (`top_signoff_e`, on the earlier layout of `top_route_d`) passed 16 checks,
+flat timing and the scan shift simulation ran on the routed top, and the
+layout checks of `top_route_e` were run again (`top_signoff_f`). RTL freeze is
+not declared (see Open items).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
 | line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
-| bench runs | all pass | 12 of 12 pass | `make sim` | 8c261a7 |
-| RTL coverage, top | 90% of lines and branches | 100% and 99.2% | `signoff run ... --only coverage` | 932c8d5 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 18 of 20 | `signoff run ... --only mutants` | 932c8d5 |
+| bench runs | all pass | 12 of 12 pass | `make sim` | 8f48eb9 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,459 of 1,459) and 99.2% (637 of 642) | `signoff run ... --only coverage` | 8f48eb9 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 18 of 20 | `signoff run ... --only mutants` | 8f48eb9 |
 | RTL coverage and mutants, slice | as above | pass | `slice_signoff_b` | 51f207f |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5696bcf |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5d1ac45 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 7 fail (open) | `slice_signoff_b`, `runs/lsu_slice_signoff.rst` | 51f207f |
 | slice detailed routing | no violation | 21 after iterations 0 to 13 (open) | `slice_route_sd5_e` | 7a19dd2 |
 | slice setup and hold, extracted | met | -42.6 ps at SS (40 endpoints), -1.1 ps at FF (open) | `slice_signoff_b` | 51f207f |
 | slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_b` | 51f207f |
 | slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_b` | 51f207f |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
-| spine cells at synthesis | about 18,000 | 46,602 (open) | `top_place_rtl3_b` | 572b5f5 |
+| spine cells at synthesis | about 18,000 | 47,261 (open) | `top_place_rtl5_c` | 8f48eb9 |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
 | H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.1 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | cafdc89 |
 | slice utilization | 54% | 58.34% routed (open) | `slice_route_sd5_e`, `make target-slice-utilization` | 7a19dd2 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 7a19dd2 |
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.2 and 73.3 ps (slice alone) | `slice_route_sd5_e` | 7a19dd2 |
 | slice hold cells | under 8% of cell area | 6.66% routed | `make target-hold-slice` | 7a19dd2 |
-| SLVT cells | at most 25% | 0.01% slice, 0.03% top | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, 5696bcf |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -189.1 ps, TNS -4.6 ns (open); -139.8 ps, TNS -30.3 ns for the RTL of aa3f155 | `top_place_rtl4_b`, `top_route_c` | 5215f74, 5696bcf |
-| top setup after the tree, SS, flow SDC | met | -44.7 ps, TNS -105 ps (open) | `top_route_d` | 14fabb7 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 527.1 and 100.3 ps after the tree, on the routed slice views (skew open) | `top_route_d` | 14fabb7 |
-| top hold after the tree, FF | met | +1.6 ps | `top_route_d` | 14fabb7 |
-| top hold cells | under 10% of cell area | 4.4% after the tree (the tree stage's own count) | `top_route_d` | 14fabb7 |
+| SLVT cells | at most 25% | 0.01% slice, 0.04% top (routed) | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, d6b5758 |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -123.4 ps, TNS -4.3 ns over 140 endpoints (open) | `top_place_rtl5_c` | 8f48eb9 |
+| top setup after the tree, SS, flow SDC | met | -44.7 ps, TNS -105 ps, RTL of 40ffbe7 (open) | `top_route_d`, `top_route_e` | 14fabb7, bd2f288 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 527.1 and 100.3 ps after the tree (estimated wires); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, without the tree nets' own wire (skew open) | `top_route_e`, `flat_timing_e` | bd2f288, d6b5758 |
+| top hold, FF | met | +1.6 ps after the tree; -23.9 ps routed, flow extraction (open) | `top_route_d`, `top_route_e_final` | 14fabb7, bd2f288 |
+| top hold cells | under 10% of cell area | 5.6% routed (5,262 cells) | `top_route_e_final` | bd2f288 |
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
-| top global-route overflow | none | 10,845, nearly all at the west edge (open) | `top_route_d` | 14fabb7 |
-| top sign-off, timing and layout checks | SIGNOFF PASS | placement, grid, macros, corners, power pass; parasitics, routing, slack, electrical, ir fail; H-tree open (open) | `top_signoff_d` | c915904 |
-| top detailed routing | no violation | 89,759 after two iterations, 77% of those listed at x below 30 um; west H-tree arm unrouted (open) | `top_route_d` | 14fabb7 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; placed top with routed slices, 21 chains, 33,713 registers | `make scan-sim` (`slice_route_sd5_e`, `top_route_c`) | 7a19dd2, 5696bcf |
+| top global-route overflow | none | 10,845 after the tree, nearly all at the west edge; 593 estimated right after placement (open) | `top_route_e` | bd2f288 |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
+| top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
+| flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
+| top detailed routing | no violation | 102,398 after two iterations, 75% of those listed at x below 30 um (open) | `top_route_e` | bd2f288 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; routed top with routed slices, 21 chains, 33,737 registers | `make scan-sim` (`slice_route_sd5_e`, `scan_top_routed_d`) | 7a19dd2, d6b5758 |
 | floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
-| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion | `make targets` on the tree database | 5696bcf |
+| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make targets` on the routed top of `top_route_d` | d6b5758 |
 
 Figures come from the run named in each row, at the commit given, and are
 recorded in `runs/`. Timing at placement and global route uses estimated
@@ -102,6 +105,11 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - Target scripts for what `signoff` does not measure, flat timing and the
   `make signoff` sequence exist, each seen to fail on a bad input
   (`runs/checks.rst`).
+- Both levels are routed to GDS and have been through a whole sign-off run
+  (`slice_signoff_b`, `top_signoff_e`); flat timing, the target scripts and the
+  scan shift simulation have run on the routed top with the routed slices.
+- The drawn H-tree is connected at sign-off (run `top_signoff_f`: parasitics
+  pass, no open).
 - The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
   scan shift simulation lowers and raises `scan_en` once in mid-shift with the
   clock stopped, and fails on any clock edge less than 10 ns after a change.
@@ -110,39 +118,40 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- The spine synthesizes to 46,602 cells against the planned 18,000. The load
-  table, replay queue and miss table are built from flip-flops.
 - Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
-  aside the placed top of the current RTL misses by 189.1 ps (TNS -4.6 ns), on
-  `iss_store` to `iss_ready` and to the readiness registers, whose buffers the
-  place script does not yet put beside the pins, then the tag SRAM read into the
-  slice ports' `op_valid` and `divergent_offset` into `c_line` (about -90 ps).
-  After the tree (run `top_route_d`) the same RTL reads -44.7 ps (TNS
-  -105 ps).
-- The top's global route overflows by 10,845 gcells (run `top_route_d`),
-  nearly all at the west edge, where 2,519 issue and return signals enter an
-  80 um edge with about 2,900 M4 and M6 tracks. The port-fed input registers
-  now take an early clock, which removed most hold cells from the edge bands.
-  The top clock skew reads 100.3 ps at SS after the tree against 100. After
-  repair at global route, legalization moved cells up to 43 um and the top
-  read -78.2 ps and hold -33.0 ps.
-- The top's detailed route stops after two iterations with 89,759
-  violations, and the west arm of the H-tree has no wire, because the repair at
-  global route took it off and the router leaves drawn nets alone. The global
-  route stage now stops on that.
+  aside the placed top of the current RTL misses by 123.4 ps (TNS -4.3 ns, run
+  `top_place_rtl5_c`), from `iss_valid` and `ret_ready` into the issue
+  readiness registers and from `iss_valid` into the divergent line. The routed
+  top of `top_route_e` is of the earlier RTL (40ffbe7).
+- The spine synthesizes to 47,261 cells against the planned 18,000. The load
+  table, replay queue and miss table are built from flip-flops.
+- The top's global route overflows by 10,845 gcells after the tree, nearly all
+  in the west edge band, where 2,519 issue and return signals enter an 80 um
+  edge. Right after placement the estimate is 593, so the overflow comes with
+  the tree's hold cells and the repairs in that band. Moving pins beside the
+  slices made it worse (6,918, trial `top_place_pins2`).
+- The top's detailed route stops after two iterations with 102,398
+  violations, so routing, LVS (583 shorts) and DRC fail at sign-off. The
+  drawn H-tree is connected; the west arm still loses its wiring in the repair
+  at global route, and the stage draws it again.
+- Top timing at sign-off (`top_signoff_f`): setup -127.9 ps at SS, hold
+  -26.2 ps at FF, 158 slew pins. Flat timing of the routed top
+  (`flat_timing_e`): setup -109.8 ps, hold -38.2 ps, and a flat skew of
+  121.1 ps over all flip-flops against 100.
+- Top IR drop 38.1% (VDD) with the feed points of the integration notes, on
+  the spine rails that lie on a slice edge. The floorplan now removes those
+  rows, but no placement has been made with it. The drop at the slice
+  instances (about 8% in a probe) is not explained yet.
 - The slice keeps 21 router violations, so sign-off fails on routing, LVS
-  shorts and DRC. The routed slice has no repaired database yet, so
-  setup (-42.6 ps), hold (-1.1 ps), slew (62 pins) and clock slew (one pin)
-  fail too (the repair stage reached +6.1 and +5.0 ps before its router stopped
-  on a pin without access, run `slice_eco_b`), and its VDD drop reads 1.14% against 1%. The slice utilization reads
-  58.34% against 54%.
-- The top has had one partial sign-off run (`top_signoff_d`, timing and
-  layout checks): the three nets of the drawn H-tree are open, because their
-  M6 and M7 wires do not reach the tree buffers' M1 pins, so parasitics,
-  routing, slack (-66.9 ps setup, -24.2 ps hold), slew and IR drop fail on a
-  layout with an open clock trunk. It has had no whole sign-off run, no flat
-  timing with extracted parasitics, no flat clock figures and no scan shift
-  simulation of the routed netlist.
+  shorts and DRC. Its repair stage now finds the pin that stopped it
+  (a wire split on a gcell line inside the pin), but its router then diverges
+  in the first iteration (runs `slice_eco_c` to `slice_eco_e`), so setup
+  (-42.6 ps), hold (-1.1 ps), slew (62 pins) and clock slew (one pin) still
+  fail. Its VDD drop reads 1.14% against 1% and its utilization 58.34%
+  against 54%.
+- The top's `rtl` check fails on 3,470 registers, though the same netlist is
+  equivalent to the synthesized one and passes the gate-level bench. The
+  cause has not been found.
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
