@@ -596,3 +596,28 @@ hold cells                      5,075 (5.5%)     5,262 (5.6%)
 The second round helped hold and hurt setup, because its buffers land in the
 full edge bands and are moved far from their nets. The edge bands need room
 before any more repair is tried there.
+
+Layout checks of ``top_route_e``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/pessac_lsu.toml --only
+structure,crossings,routing,lvs,parasitics,slack,electrical,clocks,ir --record``
+ran on a copy of the routed top of ``top_route_e`` at d6b5758, whose RTL is
+that of the layout (run ``top_signoff_f``):
+
+============ ======= ==========================================================
+check        result  figure
+============ ======= ==========================================================
+structure    pass    7 of 7, with the APB byte offset listed
+crossings    pass    7 of 7, with the core-running synchronizer listed
+parasitics   pass    3 of 3: every loaded net, the three tree nets included
+lvs          fail    583 shorts from the router violations; no open
+routing      fail    no open; cut spacing on V3 2,945, V4 2,568, cut shorts on V2 662 and more
+slack        fail    setup -127.9 ps at SS (40 endpoints, ``line_in_data`` into the line port), output -40.1 ps, hold -26.2 ps at FF (79)
+electrical   fail    158 slew pins at SS (worst 528 ps at a port buffer), 3 at TT
+ir           fail    VDD 38.1%, VSS 19.6% at the 182 feed points, on the slice-edge rails
+============ ======= ==========================================================
+
+The drawn tree is connected. The IR peaks stay on the rails that lie on a slice
+edge, because this placement was made before the floorplan removed those rows.
+The slew misses fell from 822 to 158 with the second repair round.

@@ -49,3 +49,4 @@ flat_timing_e,2026-12-23,d6b5758,pessac_lsu,flat,-109.8,,-38.2,,,,,"flat timing 
 scan_top_routed_d,2026-12-23,d6b5758,pessac_lsu,scan_sim,,,,,,,,"scan shift simulation of the routed top netlist of top_route_d with the routed slice netlist: 21 chains, 33737 registers, PASS in 1049 s"
 top_route_e,2026-12-23,bd2f288,pessac_lsu,6_groute,-78.7,,-4.3,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree drawn one path per segment and via; tree stage as top_route_d (insertion 527.1 ps, skew 100.3 ps at SS); repair at global route then a second round with slew margin 20%: first round -33.6 ps and hold -31.1 ps after legalization, second round 526 slew misses and 639 buffers, legalization up to 48 um, -78.7 ps and hold -4.3 ps; clk_arm_west lost its wires again in the repair and was drawn again (FLW-0103)"
 top_route_e_final,2026-12-23,bd2f288,pessac_lsu,6_final,-127.3,-879,-23.9,,102398,9616,,"two detailed-router iterations (151522 then 102398 violations; 34779 of the 46453 listed at x below 30 um and 10507 above 270 um); flow extraction WNS -127.3 ps, TNS -879 ps at SS, hold -23.9 ps at FF; 5262 hold cells (5.6%); merged GDS"
+top_signoff_f,2026-12-23,d6b5758,pessac_lsu,signoff,-127.9,,-26.2,,102398,,,"signoff run --only structure,crossings,routing,lvs,parasitics,slack,electrical,clocks,ir on the routed top of top_route_e: structure, crossings and parasitics pass (the drawn tree connected); lvs 583 shorts and no open; slack -127.9 ps setup at SS, hold -26.2 ps at FF; 158 slew pins at SS; IR 38.1% VDD, 19.6% VSS at 182 feed points a rail"
