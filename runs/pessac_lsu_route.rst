@@ -616,6 +616,7 @@ routing      fail    no open; cut spacing on V3 2,945, V4 2,568, cut shorts on V
 slack        fail    setup -127.9 ps at SS (40 endpoints, ``line_in_data`` into the line port), output -40.1 ps, hold -26.2 ps at FF (79)
 electrical   fail    158 slew pins at SS (worst 528 ps at a port buffer), 3 at TT
 ir           fail    VDD 38.1%, VSS 19.6% at the 182 feed points, on the slice-edge rails
+clocks       pass    16 of 16, port skew within 50 ps
 ============ ======= ==========================================================
 
 The drawn tree is connected. The IR peaks stay on the rails that lie on a slice

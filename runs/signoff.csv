@@ -13,3 +13,7 @@ lsu_slice,setup_slack_ns,-0.042591
 lsu_slice,synth_cells,21161
 lsu_slice,timed_endpoints,23654
 lsu_slice,wire_length_um,302656
+pessac_lsu,hold_slack_ns,-0.026238
+pessac_lsu,period_ns,1
+pessac_lsu,setup_slack_ns,-0.127931
+pessac_lsu,wire_length_um,1.25106e+06

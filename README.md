@@ -61,7 +61,7 @@ not declared (see Open items).
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
 | top global-route overflow | none | 10,845 after the tree, nearly all at the west edge; 593 estimated right after placement (open) | `top_route_e` | bd2f288 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
-| top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
+| top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics, clocks pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
 | top detailed routing | no violation | 102,398 after two iterations, 75% of those listed at x below 30 um (open) | `top_route_e` | bd2f288 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; routed top with routed slices, 21 chains, 33,737 registers | `make scan-sim` (`slice_route_sd5_e`, `scan_top_routed_d`) | 7a19dd2, d6b5758 |
