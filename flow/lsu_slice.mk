@@ -56,11 +56,13 @@ $(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SES
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/route.tcl RUN_LOG_NAME_STEM=6_route
 
 # FINAL DATABASE AND GDS
+# The final stage starts from the routed database. The repair stage after extraction is not in
+# this chain, because its router has not yet written a database (see slice-eco below).
 # The final stage writes its DEF among the ORFS results, where the GDS merge finds the LEFs, and
 # draws runs/lsu_slice_route.png without a display. The transpose banks have no layout, like the
 # data SRAMs, so the merge must accept both as empty. The setting is made here because every
 # stage from synthesis on depends on the configuration file.
-$(SLICE)/6_final.gds: $(SLICE)/6_eco.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
+$(SLICE)/6_final.gds: $(SLICE)/6_route.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/final.tcl RUN_LOG_NAME_STEM=6_final
 	convert runs/lsu_slice_route.png -colors 64 runs/lsu_slice_route.png
 	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
@@ -69,7 +71,8 @@ $(SLICE)/6_final.gds: $(SLICE)/6_eco.odb flow/lsu_slice/final.tcl $(SLICE_SESSIO
 # REPAIR AFTER EXTRACTION
 # The routed database is extracted, slew, setup and hold are repaired on those parasitics, and
 # the changed nets lose their wires. Pin access is checked in a session of its own before the
-# changed nets are routed again. The final stage starts from the result.
+# changed nets are routed again. Its router diverges in a session of its own, so the final stage
+# does not start from it yet.
 slice-eco: $(SLICE)/6_eco.odb
 
 $(SLICE)/6_eco_placed.odb: $(SLICE)/6_route.odb flow/lsu_slice/eco.tcl $(SLICE_SESSION)

@@ -24,11 +24,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
-# Hold repair takes the same delay cells and margin as after the tree.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Hold repair takes the same delay cells as after the tree. The margins cover what extraction
+# added to the global-route figures of the first routed slice: about 28 ps of setup, 1 ps of
+# hold and up to 60 ps of slew on long nets.
+repair_design -slew_margin 25
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 global_route -start_incremental
 detailed_placement -max_displacement {500 200}
