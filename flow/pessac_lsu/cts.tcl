@@ -464,6 +464,38 @@ detailed_placement -max_displacement {50 10}
 check_placement -verbose
 update_parasitics
 
+# PORT BUFFERS AS DELAY CELLS
+# An input that goes straight to a register is launched at the mean arrival and captured on a
+# late clock at FF, so hold repair put one delay cell beside nearly every port buffer of the issue
+# and line-in data (1,024 east and 944 west in run top_route_s9_b), and the edge bands filled up.
+# Where the input has setup slack to spare, the port buffer itself becomes the smallest delay cell
+# that meets hold, so the delay costs no cell of its own.
+set delay_masters [lmap size {1 2 3 4} {[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R}]
+set port_delays 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set output [get_pins [$buffer getName]/Y]
+  if {[get_property $output slack_min] >= 5 || [get_property $output slack_max] < 200} {
+    continue
+  }
+  foreach master $delay_masters {
+    $buffer swapMaster $master
+    if {[get_property $output slack_min] >= 5} {
+      break
+    }
+  }
+  incr port_delays
+}
+utl::info FLW 107 "$port_delays port buffers made delay cells"
+update_parasitics
+
 # TIMING REPAIR
 # Setup is repaired first, then hold at FF with the RVT delay cells, as in the slice.
 repair_design

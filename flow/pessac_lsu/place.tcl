@@ -171,9 +171,9 @@ proc output_cone {net limit} {
   return $cone
 }
 
-# The bands are sized at 40% density, because the tree's hold cells and the repair buffers of
-# the later stages land among these cells, and at 55% the legalizer moved them up to 48 um.
-set edge_band_density 0.40
+# At 40% the two wider bands left the rest of the spine at exactly the placer's target density,
+# and global placement diverged (run top_place_s9_a), so the bands stay at 55%.
+set edge_band_density 0.55
 set spine_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set spine_top [[[$block findInst u_slice0] getBBox] yMin]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
