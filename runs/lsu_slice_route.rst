@@ -483,3 +483,47 @@ Not checked
 - With no repaired database, ``make slice-final``, ``make slice-views`` and the
   whole sign-off run were not made. The final stage, views and sign-off figures
   are still those of ``slice_route_sd5_e`` and ``slice_signoff_b``.
+
+Margins at global route instead of a repair after extraction
+------------------------------------------------------------
+
+The repair stage after extraction has not written a database, so the final
+stage now starts from the routed database again, and the repair stage is a
+make target of its own outside that chain. The repair at global route takes
+instead the margins that extraction took from the global-route figures of
+``slice_route_sd5_e`` (28 ps of setup, about 1 ps of hold, and the 61 slew
+misses that a 25% margin found)::
+
+    repair_design -slew_margin 25
+    repair_timing -setup -setup_margin 30 -repair_tns 100
+    repair_timing -hold -hold_margin 8
+
+Run ``slice_route_sd5_f`` (commit 499a6d5, ``NUM_CORES=8``) rebuilt the slice
+from synthesis on a new machine. Placement and the tree gave the same figures
+as before (insertion 349.2 ps, skew 67.6 ps at SS). At global route the repair
+went from -68.1 ps to +20.8 ps of setup with the 30 ps margin, and inserted
+739 hold buffers, after which hold read -2.4 ps on the rerouted nets. The
+detailed router then converged further than before::
+
+    20461 6560 5532 1069 460 265 147 125 62 46 29 6 6 1
+
+The one violation left is M2 metal spacing to the obstruction of data SRAM 2,
+at its left edge near (74.29, 59.81) um, where ``slice_route_sd5_e`` also had
+five wires too close.
+
+=============================== ================== ==================
+figure                          slice_route_sd5_e  slice_route_sd5_f
+=============================== ================== ==================
+router violations               21                 1
+setup at SS, extracted          -42.6 ps           -25.4 ps
+setup TNS at SS, extracted      -552 ps            -204 ps
+hold at FF, extracted           -0.8 ps            +0.7 ps
+insertion, skew at SS           352.2, 73.3 ps     353.7, 76.2 ps
+hold cells                      6.66%              7.73% (limit 8%)
+utilization                     58.34%             58.72%
+=============================== ================== ==================
+
+The hold margin costs about 1% of cell area in hold cells, which leaves little
+room under the 8% limit. Setup still misses after extraction by 25.4 ps. The
+sign-off run of this layout is ``slice_signoff_c`` in
+``runs/lsu_slice_signoff.rst``.

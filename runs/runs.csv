@@ -50,3 +50,6 @@ scan_top_routed_d,2026-12-23,d6b5758,pessac_lsu,scan_sim,,,,,,,,"scan shift simu
 top_route_e,2026-12-23,bd2f288,pessac_lsu,6_groute,-78.7,,-4.3,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree drawn one path per segment and via; tree stage as top_route_d (insertion 527.1 ps, skew 100.3 ps at SS); repair at global route then a second round with slew margin 20%: first round -33.6 ps and hold -31.1 ps after legalization, second round 526 slew misses and 639 buffers, legalization up to 48 um, -78.7 ps and hold -4.3 ps; clk_arm_west lost its wires again in the repair and was drawn again (FLW-0103)"
 top_route_e_final,2026-12-23,bd2f288,pessac_lsu,6_final,-127.3,-879,-23.9,,102398,9616,,"two detailed-router iterations (151522 then 102398 violations; 34779 of the 46453 listed at x below 30 um and 10507 above 270 um); flow extraction WNS -127.3 ps, TNS -879 ps at SS, hold -23.9 ps at FF; 5262 hold cells (5.6%); merged GDS"
 top_signoff_f,2026-12-23,d6b5758,pessac_lsu,signoff,-127.9,,-26.2,,102398,,,"signoff run --only structure,crossings,routing,lvs,parasitics,slack,electrical,clocks,ir on the routed top of top_route_e: structure, crossings and parasitics pass (the drawn tree connected); lvs 583 shorts and no open; slack -127.9 ps setup at SS, hold -26.2 ps at FF; 158 slew pins at SS; IR 38.1% VDD, 19.6% VSS at 182 feed points a rail"
+slice_route_sd5_f,2026-12-24,499a6d5,lsu_slice,6_final,-25.4,-204,0.7,71,1,4264,27221,"slice rebuilt from synthesis on a new machine, NUM_CORES=8; repair at global route with a 25% slew margin, 30 ps setup and 8 ps hold margins (global route figures +20.8 ps and -2.4 ps); detailed route iterations 0 to 13 left 1 violation (M2 spacing at the left edge of data SRAM 2); extracted insertion 353.7 ps, skew 76.2 ps; hold cells 7.73%; utilization 58.72%"
+top_place_rtl5_d,2026-12-24,499a6d5,pessac_lsu,4_place,,,,,,,,"RTL of 8f48eb9 on the floorplan without the spine rows that abut the slices, edge bands at 40% density, early slice views of slice_route_sd5_f, NUM_CORES=4: global placement diverged (GPL-0305) after 3,710 iterations with its overflow between 0.78 and 0.90 from iteration 640 on; the rest of the spine was left at exactly the target density"
+top_place_rtl5_e,2026-12-24,7cd7410,pessac_lsu,4_place,-109.7,-3770,2.2,,,8633,56359,"as top_place_rtl5_d with the edge bands at 55%: converged; spine utilization 35.3%; functional setup at SS -109.7 ps (u_tag_pipe.t_valid to u_issue.ready_load, 22 logic levels), TNS -3.77 ns over 208 endpoints"

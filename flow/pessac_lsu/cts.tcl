@@ -467,7 +467,7 @@ update_parasitics
 # PORT BUFFERS AS DELAY CELLS
 # An input that goes straight to a register is launched at the mean arrival and captured on a
 # late clock at FF, so hold repair put one delay cell beside nearly every port buffer of the issue
-# and line-in data (1,024 east and 944 west in run top_route_s9_b), and the edge bands filled up.
+# and line-in data (1,024 east and 944 west in run top_route_f), and the edge bands filled up.
 # Where the input has setup slack to spare, the port buffer itself becomes the smallest delay cell
 # that meets hold, so the delay costs no cell of its own.
 set delay_masters [lmap size {1 2 3 4} {[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R}]

@@ -172,7 +172,7 @@ proc output_cone {net limit} {
 }
 
 # At 40% the two wider bands left the rest of the spine at exactly the placer's target density,
-# and global placement diverged (run top_place_s9_a), so the bands stay at 55%.
+# and global placement diverged (run top_place_rtl5_d), so the bands stay at 55%.
 set edge_band_density 0.55
 set spine_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set spine_top [[[$block findInst u_slice0] getBBox] yMin]
