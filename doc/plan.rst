@@ -134,9 +134,10 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 - The readiness for each kind of request is registered. Each flip-flop is set
   only when the limits above are certain to hold in the next cycle, whatever C,
   the return register and the store operation at T do in this one. The
-  candidates are formed from flip-flops for every outcome, and the head's take
-  and pop, the first beat, ``ret_ready`` and the store's outcome at T only
-  select. ``iss_ready`` is then a select by ``iss_store`` between the two
+  candidates are formed from flip-flops for every outcome of C and for each
+  state of the port (no request, a load, a store). The port, ``ret_ready`` and
+  the store's outcome at T then only choose among them, right at the two
+  flip-flops. ``iss_ready`` is a select by ``iss_store`` between the two
   flip-flops. A new request that becomes the head is counted as uniform, and a
   store as splitting lane pairs.
 - A request whose masked lanes have more than one offset is the last request

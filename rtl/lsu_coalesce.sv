@@ -20,6 +20,7 @@ module lsu_coalesce (
   input  logic         queue_has_load,
   output logic         head_pop,
   output logic         head_take,
+  output logic         head_free,          // the head may take an operation if its beats allow
   output logic         head_split_op,      // the head's operation is a split store
 
   // HOLES
@@ -165,34 +166,35 @@ module lsu_coalesce (
   assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
   // The line is summed for both kinds of head, and the uniform flag selects after the adders.
-  // A group's line is summed from its offset while its lanes are found, and steps by one
-  // plane with each take, so that a divergent head reads it from a register.
   logic [32:0] uniform_line;
   logic [32:0] divergent_line;
 
   assign uniform_line = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
   assign line         = fast ? uniform_line : divergent_line;
 
-  // The take selects in a module of its own, because synthesis otherwise adds it as the carry
-  // into the step.
-  logic [32:0] divergent_line_taken;
+  // GROUP LINE
+  // A group's line is summed from its offset while its lanes are found, once as it stands and
+  // once with four planes added to the upper bits. The plane then picks the upper bits by the
+  // carry out of the low two, so the take, which can follow iss_valid in its cycle, reaches
+  // only the plane and not the 33 line bits.
+  logic [32:0] group_line;
+  logic [30:0] group_upper;
+  logic [30:0] group_upper_ahead;
+  logic [1:0]  group_low;
+  logic [2:0]  low_sum;
 
-  lsu_late_select #(
-    .WIDTH (33)
-  ) u_step_select (
-    .select    (head_take),
-    .when_low  (divergent_line),
-    .when_high (divergent_line + 33'd1),
-    .result    (divergent_line_taken)
-  );
+  assign group_line = head_base + {21'd0, divergent_offset};
 
   always_ff @(posedge clk) begin
     if (phase == FIND_GROUP) begin
-      divergent_line <= head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
-    end else begin
-      divergent_line <= divergent_line_taken;
+      group_upper       <= group_line[32:2];
+      group_upper_ahead <= group_line[32:2] + 31'd1;
+      group_low         <= group_line[1:0];
     end
   end
+
+  assign low_sum        = {1'b0, group_low} + {1'b0, plane};
+  assign divergent_line = {low_sum[2] ? group_upper_ahead : group_upper, low_sum[1:0]};
 
   always_ff @(posedge clk) begin
     if (rst_n && head_valid && !fast && (phase == EMIT)) begin
@@ -254,7 +256,6 @@ module lsu_coalesce (
   assign stage_taken  = hole_allowed && stage_valid;
   assign replay_taken = hole_allowed && !stage_valid && replay_valid;
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
-  logic head_free;
 
   // The head is free when no hole goes first. With room for the head, head_blocked is low,
   // so a hole goes first only when no load waits and issue may not accept. The head is
@@ -283,6 +284,21 @@ module lsu_coalesce (
   end
   assign head_split_op = head_store && current_split;
 
+  // TAKE ON THE LAST BEAT
+  // A take in the cycle in which the head's last beat arrives is the first take of a store of
+  // two or four beats, so it is never the last plane of a group. The group step and the final
+  // flag are therefore formed from the head's completion alone, which keeps iss_valid off the
+  // group registers.
+  logic take_complete;
+
+  assign take_complete = head_free && head_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && head_take && !head_complete) begin
+      assert ((plane == 2'd0) && (last_plane != 2'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && head_take && final_op) begin
       assert (head_complete);
@@ -299,7 +315,7 @@ module lsu_coalesce (
 
   logic group_done;
 
-  assign group_done = (phase == EMIT) && head_take && (plane == last_plane);
+  assign group_done = (phase == EMIT) && take_complete && (plane == last_plane);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +367,7 @@ module lsu_coalesce (
     c_replay      <= replay_taken;
     c_queue_index <= replay_index;
     c_entry       <= stage_entry;
-    c_final       <= head_take && final_op;
+    c_final       <= take_complete && final_op;
     if (stage_taken) begin
       c_kind  <= KIND_STAGE;
       c_line  <= stage_line;

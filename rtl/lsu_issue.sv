@@ -57,6 +57,7 @@ module lsu_issue (
   // FLOW CONTROL INPUTS
   input  logic [2:0]    ahead_now,
   input  logic          head_take,
+  input  logic          head_free,         // head_take without the arriving last beat
   input  logic          head_split_op,     // the head's operation at C is a split store
   output logic          accept_possible,   // C must not take a hole in this cycle
   input  logic [4:0]    queue_free_next,
@@ -166,7 +167,7 @@ module lsu_issue (
 
   // HANDSHAKE
   // Each flow-control register is formed for a store and for a load at the port, and
-  // iss_store selects last (first_kind, accept_kind).
+  // iss_store selects last (accept_kind).
   logic       ready_load;      // iss_ready for a load in this cycle
   logic       ready_store;     // iss_ready for a store beat
   logic       port_open;
@@ -176,7 +177,6 @@ module lsu_issue (
   logic       first_beat;
   logic       last_beat;
   logic [1:0] accept_kind;     // bit 1: the request is a store
-  logic [1:0] first_kind;
 
   // The unit's own logic sees the port without the core reset gate. It is in reset itself
   // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
@@ -185,7 +185,6 @@ module lsu_issue (
   assign first_beat     = accept && !receiving;
   assign accept_kind[0] = iss_valid && port_free && ready_load;
   assign accept_kind[1] = iss_valid && port_free && ready_store;
-  assign first_kind     = accept_kind & {2{!receiving}};
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
   // STORE SETS
@@ -423,7 +422,7 @@ module lsu_issue (
 
   always_comb begin
     receiving_kind[0] = receiving && !(accept_kind[0] && last_beat);
-    receiving_kind[1] = receiving ? !(accept_kind[1] && last_beat) : (first_kind[1] && (iss_size != 2'd0));
+    receiving_kind[1] = receiving ? !(accept_kind[1] && last_beat) : (accept_kind[1] && (iss_size != 2'd0));
   end
 
   assign receiving_next = iss_store ? receiving_kind[1] : receiving_kind[0];
@@ -738,31 +737,42 @@ module lsu_issue (
   end
 
   // LATE SELECT
-  // The outcome is formed for a store and for a load at the port, each with and without its
-  // first beat, and iss_store selects last in a module of its own, because synthesis otherwise
-  // moves it deep into the outcome logic. The first beat is left to synthesis, since a select of
-  // its own puts the whole outcome logic in front of it.
+  // The outcome is formed for each state of the port (no request, a load, a store), and the
+  // port, the store outcome at T and, for the load readiness, ret_ready then choose by a one-hot
+  // code in a module of its own. Synthesis otherwise moves these signals deep into the outcome
+  // logic, because it does not see that they arrive late, and a chain of two-way selects puts
+  // a gate for each of them behind the outcomes. The core reset clears the code.
+  logic       last_due;          // the head's last beat arrives if iss_valid is high
+  logic       take_idle;         // head_take with iss_valid low
+  logic       take_valid;        // head_take with iss_valid high
+  logic [3:0] without_idle;
+  logic [3:0] without_valid;
+  logic [1:0] accept_valid;      // accept_kind with iss_valid high
+  logic [1:0] first_valid;
   logic [3:0] with_new_kind [2];
   logic [3:0] outcome_kind  [2];
-  logic [3:0] without_new;
-  logic [1:0] ready_kind_next [2];   // bit 1: ready_store, bit 0: ready_load
-  logic [1:0] ready_next;
-  logic       drop_now;
+  logic [1:0] receiving_valid;
 
-  assign drop_now = drop_possible && !ret_ready;
+  assign last_due   = receiving && last_valid && last_beat;
+  assign take_idle  = head_free && head_complete;
+  assign take_valid = head_free && (head_complete || last_due);
+
+  assign accept_valid[0] = port_free && ready_load;
+  assign accept_valid[1] = port_free && ready_store;
+  assign first_valid     = accept_valid & {2{!receiving}};
 
   always_comb begin
     if (head_pop) begin
-      without_new = pop_alone;
-    end else if (head_take) begin
-      without_new = take_alone;
+      without_idle  = pop_alone;
+      without_valid = pop_alone;
     end else begin
-      without_new = idle_alone;
+      without_idle  = take_idle ? take_alone : idle_alone;
+      without_valid = take_valid ? take_alone : idle_alone;
     end
     for (int kind = 0; kind < 2; kind++) begin
       if (head_pop) begin
         with_new_kind[kind] = entry_valid[1] ? pop_behind[kind] : pop_new[{1'(kind), iss_size}];
-      end else if (head_take) begin
+      end else if (take_valid) begin
         with_new_kind[kind] = take_behind[kind];
       end else begin
         with_new_kind[kind] = entry_valid[0] ? idle_behind[kind] : idle_new[{1'(kind), iss_size}];
@@ -770,41 +780,95 @@ module lsu_issue (
     end
   end
 
-  for (genvar kind = 0; kind < 2; kind++) begin : g_late
-    assign outcome_kind[kind] = first_kind[kind] ? with_new_kind[kind] : without_new;
+  assign receiving_valid[0] = receiving && !(accept_valid[0] && last_beat);
+  assign receiving_valid[1] = receiving ? !(accept_valid[1] && last_beat) : (first_valid[1] && (iss_size != 2'd0));
 
-    assign ready_kind_next[kind][1] = receiving_kind[kind]
-                                      || (d_store_done ? outcome_kind[kind][3] : outcome_kind[kind][2]);
-    assign ready_kind_next[kind][0] = receiving_kind[kind]
-                                      || (drop_now ? outcome_kind[kind][1] : outcome_kind[kind][0]);
+  for (genvar kind = 0; kind < 2; kind++) begin : g_late
+    assign outcome_kind[kind] = first_valid[kind] ? with_new_kind[kind] : without_valid;
   end
 
-  lsu_late_select #(
-    .WIDTH (2)
-  ) u_kind_select (
-    .select    (iss_store),
-    .when_low  (ready_kind_next[0]),
-    .when_high (ready_kind_next[1]),
-    .result    (ready_next)
+  // CHOICES
+  // Ways, lowest first: no request, a load, a store, each for the low value of the late
+  // signal and then for the high one.
+  logic [2:0] port_code;
+  logic [5:0] store_code;
+  logic [5:0] load_code;
+  logic [2:0] store_not_done;
+  logic [2:0] store_done;
+  logic [2:0] load_waiting;
+  logic [2:0] load_taken;
+  logic       ready_store_next;
+  logic       ready_load_next;
+
+  assign port_code  = {3{rst_n}} & {iss_valid && iss_store, iss_valid && !iss_store, !iss_valid};
+  assign store_code = {port_code & {3{d_store_done}}, port_code & {3{!d_store_done}}};
+  assign load_code  = {port_code & {3{ret_ready}}, port_code & {3{!ret_ready}}};
+
+  assign store_not_done = {receiving_valid[1] || outcome_kind[1][2],
+                           receiving_valid[0] || outcome_kind[0][2],
+                           receiving || without_idle[2]};
+  assign store_done     = {receiving_valid[1] || outcome_kind[1][3],
+                           receiving_valid[0] || outcome_kind[0][3],
+                           receiving || without_idle[3]};
+  assign load_waiting   = {receiving_valid[1] || (drop_possible ? outcome_kind[1][1] : outcome_kind[1][0]),
+                           receiving_valid[0] || (drop_possible ? outcome_kind[0][1] : outcome_kind[0][0]),
+                           receiving || (drop_possible ? without_idle[1] : without_idle[0])};
+  assign load_taken     = {receiving_valid[1] || outcome_kind[1][0],
+                           receiving_valid[0] || outcome_kind[0][0],
+                           receiving || without_idle[0]};
+
+  lsu_one_hot_select #(
+    .WAYS (6)
+  ) u_store_select (
+    .select  (store_code),
+    .choices ({store_done, store_not_done}),
+    .result  (ready_store_next)
   );
+
+  lsu_one_hot_select #(
+    .WAYS (6)
+  ) u_load_select (
+    .select  (load_code),
+    .choices ({load_taken, load_waiting}),
+    .result  (ready_load_next)
+  );
+
+  // The outcome as the port, C and the return register resolve it in this cycle
+  logic       drop_now;
+  logic [3:0] outcome_now;
+
+  assign drop_now = drop_possible && !ret_ready;
+
+  always_comb begin
+    logic [3:0] without_now;
+    logic [3:0] with_now;
+    logic [2:0] class_now;
+    class_now = {iss_store, iss_size};
+    if (head_pop) begin
+      without_now = pop_alone;
+      with_now    = entry_valid[1] ? pop_behind[iss_store] : pop_new[class_now];
+    end else if (head_take) begin
+      without_now = take_alone;
+      with_now    = take_behind[iss_store];
+    end else begin
+      without_now = idle_alone;
+      with_now    = entry_valid[0] ? idle_behind[iss_store] : idle_new[class_now];
+    end
+    outcome_now = first_beat ? with_now : without_now;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      logic [3:0] outcome_now;
-      outcome_now = first_beat ? with_new_kind[iss_store] : without_new;
-      assert (ready_next == {receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]),
-                             receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])});
+      assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
+      assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
+    end else begin
+      assert (!ready_store_next && !ready_load_next);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_load  <= 1'b0;
-      ready_store <= 1'b0;
-    end else begin
-      ready_load  <= ready_next[0];
-      ready_store <= ready_next[1];
-    end
+    ready_load  <= ready_load_next;
+    ready_store <= ready_store_next;
   end
 
 endmodule

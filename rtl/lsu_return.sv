@@ -91,18 +91,45 @@ module lsu_return (
   assign load_op_issued = c_valid && !c_replay && (c_kind == KIND_LOAD);
   assign load_finished  = d_load_done && load_generated[t_load] && (outstanding_now[t_load] == 4'd1);
 
+  // The valid bits are formed with and without the release of the load whose last beat waits
+  // at the port, and ret_ready selects between them in the launch select below.
+  logic [15:0] valid_kept;
+  logic [15:0] valid_released;
+  logic [15:0] valid_next;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      valid_kept[i]     = (accepted_valid && (accepted_id == 4'(i))) || load_valid[i];
+      valid_released[i] = (accepted_valid && (accepted_id == 4'(i)))
+                          || (load_valid[i] && !(ret_valid && ret_last && (release_id == 4'(i))));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid     <= 16'd0;
       load_generated <= 16'd0;
     end else begin
+      load_valid <= valid_next;
       for (int i = 0; i < 16; i++) begin
         if (accepted_valid && (accepted_id == 4'(i))) begin
-          load_valid[i]     <= 1'b1;
           load_generated[i] <= 1'b0;
+        end else if (load_op_issued && c_final && (c_load == 4'(i))) begin
+          load_generated[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        if (accepted_valid && (accepted_id == 4'(i))) begin
+          assert (valid_next[i]);
+        end else if (release_load && (release_id == 4'(i))) begin
+          assert (!valid_next[i]);
         end else begin
-          if (release_load && (release_id == 4'(i))) load_valid[i] <= 1'b0;
-          if (load_op_issued && c_final && (c_load == 4'(i))) load_generated[i] <= 1'b1;
+          assert (valid_next[i] == load_valid[i]);
         end
       end
     end
@@ -312,7 +339,6 @@ module lsu_return (
 
   assign arrived       = flight_valid[3] && (flight_epoch[3] == epoch);
   assign register_free = !ret_valid || ret_ready;
-  assign take          = arrived && register_free;
   assign drop          = arrived && !register_free;
   assign release_load  = ret_valid && ret_ready && ret_last;
   assign release_id    = ret_id;
@@ -324,11 +350,55 @@ module lsu_return (
     end
   end
 
+  // PORT SELECT
+  // Every register that follows the return handshake is formed for ret_ready high and for
+  // ret_ready low, and ret_ready selects right at the registers, in one select for each group
+  // of them, so that the pin drives no gate of the unit but those selects.
+  localparam int OUTPUT_BITS = 16;
+
+  logic                   waiting_beat;
+  logic [12:0]            beat_fields;
+  logic [12:0]            held_fields;
+  logic [OUTPUT_BITS-1:0] output_ready;
+  logic [OUTPUT_BITS-1:0] output_waiting;
+  logic [OUTPUT_BITS-1:0] output_next;
+  logic                   ret_valid_next;
+  logic                   hold_next;
+  logic [12:0]            fields_next;
+
+  assign waiting_beat = arrived && !ret_valid;
+  assign beat_fields  = {load_tags[flight_id[3]], flight_beat[3], flight_id[3], flight_last[3]};
+  assign held_fields  = {ret_tag, ret_beat, ret_id, ret_last};
+
+  assign output_ready   = {arrived, arrived, 1'b0,
+                           arrived ? beat_fields : held_fields};
+  assign output_waiting = {waiting_beat, arrived || ret_valid, ret_valid,
+                           waiting_beat ? beat_fields : held_fields};
+
+  lsu_late_select #(
+    .WIDTH (OUTPUT_BITS)
+  ) u_output_select (
+    .select    (ret_ready),
+    .when_low  (output_waiting),
+    .when_high (output_ready),
+    .result    (output_next)
+  );
+
+  assign {take, ret_valid_next, hold_next, fields_next} = output_next;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (take == (arrived && register_free));
+      assert (hold_next == (ret_valid && !ret_ready));
+      assert (ret_valid_next == (take || (ret_valid && !ret_ready)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
     end else begin
-      hold <= ret_valid && !ret_ready;
+      hold <= hold_next;
     end
   end
 
@@ -337,24 +407,20 @@ module lsu_return (
     if (!rst_n || !port_rst_n) begin
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= take || (ret_valid && !ret_ready);
+      ret_valid <= ret_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      ret_tag  <= load_tags[flight_id[3]];
-      ret_beat <= flight_beat[3];
-      ret_id   <= flight_id[3];
-    end
+    {ret_tag, ret_beat, ret_id} <= fields_next[12:1];
   end
 
   // ret_last is a control output, so it is known from reset on
   always_ff @(posedge clk) begin
     if (!rst_n)
       ret_last <= 1'b0;
-    else if (take)
-      ret_last <= flight_last[3];
+    else
+      ret_last <= fields_next[0];
   end
 
   cell_icg u_data_gate (
@@ -407,11 +473,53 @@ module lsu_return (
   assign id_if_dropped = (finishing_valid && (tail_pointer[3:0] == flight_pointer[3][3:0]))
                          ? finishing_id : ready_id[flight_pointer[3][3:0]];
 
-  // The select is written as an AND-OR, because Yosys shares the two queue reads of a plain
-  // select into one read behind a select of the pointers, which puts ret_ready in front of the
-  // 16-way read.
+  // LAUNCH SELECT
+  // The launch state and the load table's valid bits are formed for both outcomes of the
+  // handshake as well. A beat is dropped only when one arrives while ret_valid waits.
+  localparam int LAUNCH_BITS = 19;
+
+  logic [LAUNCH_BITS-1:0] launch_kept;
+  logic [LAUNCH_BITS-1:0] launch_dropped;
+  logic [LAUNCH_BITS-1:0] launch_waiting;
+  logic [LAUNCH_BITS-1:0] launch_next;
+  logic                   epoch_next;
+  logic [4:0]             launch_pointer_next;
+  logic [1:0]             launch_beat_next;
+  logic [6:0]             beats_waiting_next;
+  logic [3:0]             launch_id_next;
+
+  assign launch_kept    = {epoch, pointer_if_kept, beat_if_kept, waiting_kept, id_if_kept};
+  assign launch_dropped = {!epoch, flight_pointer[3], flight_beat[3], waiting_dropped, id_if_dropped};
+  assign launch_waiting = drop_possible ? launch_dropped : launch_kept;
+
+  lsu_late_select #(
+    .WIDTH (LAUNCH_BITS)
+  ) u_launch_select (
+    .select    (ret_ready),
+    .when_low  (launch_waiting),
+    .when_high (launch_kept),
+    .result    (launch_next)
+  );
+
+  lsu_late_select #(
+    .WIDTH (16)
+  ) u_release_select (
+    .select    (ret_ready),
+    .when_low  (valid_kept),
+    .when_high (valid_released),
+    .result    (valid_next)
+  );
+
+  assign {epoch_next, launch_pointer_next, launch_beat_next, beats_waiting_next, launch_id_next} = launch_next;
+
   always_ff @(posedge clk) begin
-    launch_id <= (id_if_dropped & {4{drop}}) | (id_if_kept & {4{!drop}});
+    if (rst_n) begin
+      assert (launch_next == (drop ? launch_dropped : launch_kept));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    launch_id <= launch_id_next;
   end
 
   always_ff @(posedge clk) begin
@@ -428,17 +536,11 @@ module lsu_return (
       epoch          <= 1'b0;
       beats_waiting  <= 7'd0;
     end else begin
-      tail_pointer <= tail_pointer + {4'd0, finishing_valid};
-      if (drop) begin
-        epoch          <= !epoch;
-        launch_pointer <= flight_pointer[3];
-        launch_beat    <= flight_beat[3];
-        beats_waiting  <= waiting_dropped;
-      end else begin
-        launch_pointer <= pointer_if_kept;
-        launch_beat    <= beat_if_kept;
-        beats_waiting  <= waiting_kept;
-      end
+      tail_pointer   <= tail_pointer + {4'd0, finishing_valid};
+      epoch          <= epoch_next;
+      launch_pointer <= launch_pointer_next;
+      launch_beat    <= launch_beat_next;
+      beats_waiting  <= beats_waiting_next;
     end
   end
 

@@ -179,6 +179,7 @@ module pessac_lsu (
   logic [1:0]    c_way;
   logic [2:0]    ahead_now;
   logic          head_take;
+  logic          head_free;
   logic          head_split_op;
   logic          accept_possible;
   logic          may_park_c;
@@ -365,6 +366,7 @@ module pessac_lsu (
     .t_load_may_finish  (t_load_may_finish),
     .ahead_now          (ahead_now),
     .head_take          (head_take),
+    .head_free          (head_free),
     .head_split_op      (head_split_op),
     .accept_possible    (accept_possible),
     .queue_free_next    (queue_free_next),
@@ -405,6 +407,7 @@ module pessac_lsu (
     .queue_has_load     (queue_has_load),
     .head_pop           (head_pop),
     .head_take          (head_take),
+    .head_free          (head_free),
     .head_split_op      (head_split_op),
     .replay_valid       (replay_valid),
     .replay_line        (replay_line),
