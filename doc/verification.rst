@@ -423,6 +423,12 @@ of 20. Its four survivors are rows of the last table below: the entry compare
 of the registered eligibility, the clear walk's tag bit, the park-target compare
 and the replay split flag.
 
+On the RTL of commit a93d623, which adds the one-hot readiness select, the
+mutants took 628 s and caught 27 of 30 and 18 of 20. The draw now takes one
+mutant from that select, which survives (last table below), and the other four
+survivors are those of adcc097. Lines are covered 1,491 of 1,491 and branches
+652 of 657.
+
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
 ==================================== =============== ==============================================
@@ -514,6 +520,12 @@ replay queue flags inverted (line 429)     an operation that does not park rewri
 walk set (aa3f155)                         of an invalid way is never read. The tag compare needs
                                            the valid bit, and an evict line is read only for a dirty
                                            way, which is valid.
+``lsu_issue``: the load readiness choice   ``iss_ready`` for a load is then low in every cycle that
+for a load at the port with ``ret_ready``  follows one in which a load was offered while
+low held off (a93d623)                     ``ret_ready`` was low. Only the acceptance rate changes,
+                                           and the specification gives the line rate only while
+                                           ``ret_ready`` is high. No request is accepted that the
+                                           unchanged RTL would refuse.
 ``lsu_slice``: extra data SRAM reads (the  The reads change ``ev_data`` only after the spine has
 read enable forced on for a lane pair, for captured the evict quarter, and nothing else uses them.
 every load or for every operation)
