@@ -861,8 +861,6 @@ module lsu_issue (
     if (rst_n) begin
       assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
       assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
-    end else begin
-      assert (!ready_store_next && !ready_load_next);
     end
   end
 

@@ -512,9 +512,11 @@ module lsu_return (
 
   assign {epoch_next, launch_pointer_next, launch_beat_next, beats_waiting_next, launch_id_next} = launch_next;
 
+  // The ready queue's ids are unknown until written, so the launch state is compared with its
+  // unknown bits in the four-state simulation.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (launch_next == (drop ? launch_dropped : launch_kept));
+      assert (launch_next === (drop ? launch_dropped : launch_kept));
     end
   end
 
