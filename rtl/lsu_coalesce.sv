@@ -14,6 +14,8 @@ module lsu_coalesce (
   input  logic [1:0]   head_store_set,
   input  logic         head_uniform,       // every masked lane has the same offset
   input  logic [11:0]  head_uniform_offset,
+  input  logic         head_fresh,          // the head took its request at the last edge
+  input  logic [11:0]  fresh_uniform_offset,
   input  logic         head_uniform_split, // the mask splits a lane pair
   input  logic         head_complete,      // every beat is in
   input  logic         head_last_arriving, // the last beat is accepted at this edge
@@ -73,7 +75,7 @@ module lsu_coalesce (
   input  logic         accept_possible,    // issue may accept a request in this cycle
   output logic [2:0]   ahead_now,
   output logic         may_park_c,
-  output logic         c_load_may_finish
+  output logic [2:0]   c_finish_beats       // beats of a load whose operation at C may be its last
 );
 
   localparam logic [2:0] KIND_LOAD  = 3'd0;
@@ -166,11 +168,24 @@ module lsu_coalesce (
   assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
   // The line is summed for both kinds of head, and the uniform flag selects after the adders.
+  // The offset of a head that took its request at the last edge is still in the issue test's
+  // register, so its line is summed from there. Such a head takes its first plane in this cycle.
   logic [32:0] uniform_line;
+  logic [32:0] entry_line;
+  logic [32:0] fresh_line;
   logic [32:0] divergent_line;
 
-  assign uniform_line = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
-  assign line         = fast ? uniform_line : divergent_line;
+  assign entry_line   = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
+  assign fresh_line   = head_base + {21'd0, fresh_uniform_offset};
+  assign uniform_line = head_fresh ? fresh_line : entry_line;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid && head_fresh) begin
+      assert (plane == 2'd0);
+    end
+  end
+
+  assign line = fast ? uniform_line : divergent_line;
 
   // GROUP LINE
   // A group's line is summed from its offset while its lanes are found, once as it stands and
@@ -399,7 +414,34 @@ module lsu_coalesce (
     end
   end
 
+  // FINISHING BEATS
+  // The beats of a load whose operation at C may be its last are registered with the
+  // operation, so that the issue readiness counts them from a flip-flop.
+  function automatic logic [2:0] planes_of(logic [1:0] size);
+    planes_of = (size == 2'd0) ? 3'd1 : ((size == 2'd1) ? 3'd2 : 3'd4);
+  endfunction
+
+  logic c_load_may_finish;
+
   assign c_load_may_finish = c_valid && (c_kind == KIND_LOAD) && (c_final || c_replay);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_finish_beats <= 3'd0;
+    end else if (replay_taken) begin
+      c_finish_beats <= replay_store ? 3'd0 : planes_of(replay_size);
+    end else if (take_complete && final_op && !head_store) begin
+      c_finish_beats <= planes_of(head_size);
+    end else begin
+      c_finish_beats <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (c_finish_beats == (c_load_may_finish ? planes_of(c_size) : 3'd0));
+    end
+  end
 
   // SLOTS THE HEAD STILL NEEDS
   logic [3:0] head_slots;

@@ -26,7 +26,9 @@ module lsu_issue (
   output logic [3:0]    head_load,
   output logic [1:0]    head_store_set,
   output logic          head_uniform,
-  output logic [11:0]   head_uniform_offset,
+  output logic [11:0]   head_uniform_offset,  // as the head's entry holds it
+  output logic          head_fresh,           // the head took its request at the last edge
+  output logic [11:0]   fresh_uniform_offset, // the offset of a request taken at the last edge
   output logic          head_uniform_split,
   output logic          head_complete,
   output logic          head_last_arriving,
@@ -47,8 +49,7 @@ module lsu_issue (
   input  logic          c_replay,
   input  logic          c_final,
   input  logic [1:0]    c_store_set,
-  input  logic [1:0]    c_size,
-  input  logic          c_load_may_finish,
+  input  logic [2:0]    c_finish_beats,
   input  logic          d_store_done,
   input  logic [1:0]    t_store_set,
   input  logic [1:0]    t_size,
@@ -364,6 +365,38 @@ module lsu_issue (
 
   assign fresh_divergent = (fresh != '0) && !accepted_uniform;
 
+  // FRESH COPY
+  // C and the readiness read the flags of the first two entries from a copy of their own. The
+  // flags themselves stand near the issue pins, because they also hold the port through the
+  // offset hold, and the copy stands with the logic that reads it.
+  logic [1:0] fresh_copy;
+  logic       uniform_seen [2];
+  logic       split_seen   [2];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_copy <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        fresh_copy[e] <= first_beat && (head_pop ? append_pop[e] : append_hold[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fresh_copy == fresh[1:0]);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      uniform_seen[e] = fresh_copy[e] ? accepted_uniform : entry_uniform[e];
+      split_seen[e]   = fresh_copy[e] ? accepted_split : entry_split[e];
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       checked_uniform[e]        = fresh[e] ? accepted_uniform : entry_uniform[e];
@@ -394,9 +427,11 @@ module lsu_issue (
   assign head_offset    = offset;
   assign head_load      = entry_load[0];
   assign head_store_set = entry_set[0];
-  assign head_uniform   = checked_uniform[0];
-  assign head_uniform_offset = checked_uniform_offset[0];
-  assign head_uniform_split  = checked_split[0];
+  assign head_uniform   = uniform_seen[0];
+  assign head_uniform_offset  = entry_uniform_offset[0];
+  assign head_fresh           = fresh_copy[0];
+  assign fresh_uniform_offset = accepted_offset;
+  assign head_uniform_split   = split_seen[0];
   always_comb begin
     queue_has_load = 1'b0;
     last_valid     = entry_valid[0];
@@ -569,6 +604,7 @@ module lsu_issue (
   logic [2:0] second_slots;
   logic [2:0] beats_c;
   logic [2:0] beats_t;
+  logic [2:0] t_finish_beats;
   logic [3:0] tail_limit_kept;
   logic [3:0] tail_limit_dropped;
   logic       tail_open_kept;
@@ -579,9 +615,25 @@ module lsu_issue (
 
   assign head_beats   = (entry_valid[0] && !entry_store[0]) ? planes_of(entry_size[0]) : 3'd0;
   assign second_beats = !entry_store[1] ? planes_of(entry_size[1]) : 3'd0;
-  assign second_slots = slots_of(checked_uniform[1], entry_store[1] && checked_split[1], entry_size[1]);
-  assign beats_c      = c_load_may_finish ? planes_of(c_size) : 3'd0;
-  assign beats_t      = t_load_may_finish ? planes_of(t_size) : 3'd0;
+  assign second_slots = slots_of(uniform_seen[1], entry_store[1] && split_seen[1], entry_size[1]);
+  assign beats_c      = c_finish_beats;
+  assign beats_t      = t_finish_beats;
+
+  // The beats of a load that may finish at T follow those at C by one edge, because every
+  // operation at C moves to T.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_finish_beats <= 3'd0;
+    end else begin
+      t_finish_beats <= c_finish_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (t_finish_beats == (t_load_may_finish ? planes_of(t_size) : 3'd0));
+    end
+  end
 
   // The beats at C and at the head together may be at most the tail limit.
   always_comb begin
@@ -674,13 +726,13 @@ module lsu_issue (
 
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
-                                 head_split_op || (release_room_taken && entry_valid[1] && checked_uniform[1]),
+                                 head_split_op || (release_room_taken && entry_valid[1] && uniform_seen[1]),
                                  entry_valid[2], 1'b0, load_free, set_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                 head_split_op || (release_room_taken && checked_uniform[0]),
+                                 head_split_op || (release_room_taken && uniform_seen[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
   assign idle_alone = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                 entry_valid[0] && release_room_idle && checked_uniform[0],
+                                 entry_valid[0] && release_room_idle && uniform_seen[0],
                                  entry_valid[1], entry_valid[2], load_free, set_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
@@ -696,13 +748,13 @@ module lsu_issue (
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_op || (release_room_taken && checked_uniform[1]),
+                                          head_split_op || (release_room_taken && uniform_seen[1]),
                                           1'b1, entry_valid[2], load_slot, set_slot);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_op || (release_room_taken && checked_uniform[0]),
+                                          head_split_op || (release_room_taken && uniform_seen[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
     assign idle_behind[kind] = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                          release_room_idle && checked_uniform[0],
+                                          release_room_idle && uniform_seen[0],
                                           1'b1, entry_valid[1], load_slot, set_slot);
   end
 

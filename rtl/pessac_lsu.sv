@@ -183,7 +183,9 @@ module pessac_lsu (
   logic          head_split_op;
   logic          accept_possible;
   logic          may_park_c;
-  logic          c_load_may_finish;
+  logic [2:0]    c_finish_beats;
+  logic          head_fresh;
+  logic [11:0]   fresh_uniform_offset;
 
   // T0 REGISTER
   logic          t_valid;
@@ -342,6 +344,8 @@ module pessac_lsu (
     .head_store_set     (head_store_set),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
+    .head_fresh         (head_fresh),
+    .fresh_uniform_offset (fresh_uniform_offset),
     .head_uniform_split (head_uniform_split),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
@@ -358,8 +362,7 @@ module pessac_lsu (
     .c_replay           (c_replay),
     .c_final            (c_final),
     .c_store_set        (c_store_set),
-    .c_size             (c_size),
-    .c_load_may_finish  (c_load_may_finish),
+    .c_finish_beats     (c_finish_beats),
     .d_store_done       (d_store_done),
     .t_store_set        (t_store_set),
     .t_size             (t_size),
@@ -401,6 +404,8 @@ module pessac_lsu (
     .head_store_set     (head_store_set),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
+    .head_fresh         (head_fresh),
+    .fresh_uniform_offset (fresh_uniform_offset),
     .head_uniform_split (head_uniform_split),
     .head_complete      (head_complete),
     .head_last_arriving (head_last_arriving),
@@ -452,7 +457,7 @@ module pessac_lsu (
     .accept_possible    (accept_possible),
     .ahead_now          (ahead_now),
     .may_park_c         (may_park_c),
-    .c_load_may_finish  (c_load_may_finish)
+    .c_finish_beats     (c_finish_beats)
   );
 
   // TAG PIPELINE
