@@ -50,3 +50,5 @@ scan_top_routed_d,2026-12-23,d6b5758,pessac_lsu,scan_sim,,,,,,,,"scan shift simu
 top_route_e,2026-12-23,bd2f288,pessac_lsu,6_groute,-78.7,,-4.3,10845,,,,"placed database of top_place_rtl4_b (RTL of 40ffbe7); tree drawn one path per segment and via; tree stage as top_route_d (insertion 527.1 ps, skew 100.3 ps at SS); repair at global route then a second round with slew margin 20%: first round -33.6 ps and hold -31.1 ps after legalization, second round 526 slew misses and 639 buffers, legalization up to 48 um, -78.7 ps and hold -4.3 ps; clk_arm_west lost its wires again in the repair and was drawn again (FLW-0103)"
 top_route_e_final,2026-12-23,bd2f288,pessac_lsu,6_final,-127.3,-879,-23.9,,102398,9616,,"two detailed-router iterations (151522 then 102398 violations; 34779 of the 46453 listed at x below 30 um and 10507 above 270 um); flow extraction WNS -127.3 ps, TNS -879 ps at SS, hold -23.9 ps at FF; 5262 hold cells (5.6%); merged GDS"
 top_signoff_f,2026-12-23,d6b5758,pessac_lsu,signoff,-127.9,,-26.2,,102398,,,"signoff run --only structure,crossings,routing,lvs,parasitics,slack,electrical,clocks,ir on the routed top of top_route_e: structure, crossings and parasitics pass (the drawn tree connected); lvs 583 shorts and no open; slack -127.9 ps setup at SS, hold -26.2 ps at FF; 158 slew pins at SS; IR 38.1% VDD, 19.6% VSS at 182 feed points a rail"
+top_place_rtl7_a,2026-12-24,a93d623,pessac_lsu,4_place,-156.6,-5542,2.4,,,8701,56952,"RTL of a93d623 (issue port, ret_ready and the store outcome at T choose last at the readiness registers by a one-hot code; ret_ready selects last at the return registers, launch state and load valid bits; divergent line held as upper bits, upper plus one and low bits) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -156.6 ps over 118 endpoints: fresh to c_line (25), c_final to ready_load -137.1, fresh to ready_store -91.8, tag read to the replay queue match -81.7; iss_valid and ret_ready families gone (worst pin slack +61.0 and +80.7 ps); spine band 35.6%"
+top_place_rtl7_b,2026-12-24,479b63a,pessac_lsu,4_place,-105.4,-3680,2.1,,,8690,56793,"RTL of 479b63a (a93d623 plus a kept copy of the fresh flags for C and the readiness, a fresh head's line summed from the test register, the finishing beats registered at C and at T) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -105.4 ps over 228 endpoints: c_valid to ready_load, iss_store to fresh_copy -98.0, accepted_uniform to ready_store -86.9, iss_store to iss_ready -51.4, send_write to line_out_data -47.2 (46); fresh to c_line, c_final to ready_load and fresh to ready_store gone, tag read to queue_match -11.7; worst pin slack iss_valid +55.3, ret_ready +70.3 ps; spine band 35.5%"
