@@ -429,6 +429,11 @@ mutant from that select, which survives (last table below), and the other four
 survivors are those of adcc097. Lines are covered 1,491 of 1,491 and branches
 652 of 657.
 
+On the RTL of commit 479b63a, which registers the finishing beats at C, the
+mutants took 681 s and caught 27 of 30 and 17 of 20, and lines are covered
+1,526 of 1,526 and branches 676 of 681. The survivors are those of a93d623 and
+one in the finishing beats of a head load (last table below).
+
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
 ==================================== =============== ==============================================
@@ -526,6 +531,16 @@ low held off (a93d623)                     ``ret_ready`` was low. Only the accep
                                            and the specification gives the line rate only while
                                            ``ret_ready`` is high. No request is accepted that the
                                            unchanged RTL would refuse.
+``lsu_coalesce``: bit 0 of the finishing   A 64-bit or 128-bit load whose last operation is at C
+beats of a head load held at 1 (479b63a)   then counts 3 or 5 beats instead of 2 or 4 toward the
+                                           limits that hold ``iss_ready``, for the one cycle in
+                                           which it is at C. The readiness can only be lower, so
+                                           only the acceptance rate can change. The register's own
+                                           assertion fails on it, but the mutant check runs without
+                                           assertions. Without them ``workload`` runs 2,401 line
+                                           operations in 2,503 cycles on the mutant, as on the RTL.
+                                           A run that measures the rate of a stream of wide loads
+                                           against an exact figure would catch it.
 ``lsu_slice``: extra data SRAM reads (the  The reads change ``ev_data`` only after the spine has
 read enable forced on for a lane pair, for captured the evict quarter, and nothing else uses them.
 every load or for every operation)
