@@ -14,12 +14,15 @@ module lsu_coalesce (
   input  logic [1:0]   head_store_set,
   input  logic         head_uniform,       // every masked lane has the same offset
   input  logic [11:0]  head_uniform_offset,
+  input  logic         head_fresh,          // the head took its request at the last edge
+  input  logic [11:0]  fresh_uniform_offset,
   input  logic         head_uniform_split, // the mask splits a lane pair
   input  logic         head_complete,      // every beat is in
   input  logic         head_last_arriving, // the last beat is accepted at this edge
   input  logic         queue_has_load,
   output logic         head_pop,
   output logic         head_take,
+  output logic         head_free,          // the head may take an operation if its beats allow
   output logic         head_split_op,      // the head's operation is a split store
 
   // HOLES
@@ -72,7 +75,7 @@ module lsu_coalesce (
   input  logic         accept_possible,    // issue may accept a request in this cycle
   output logic [2:0]   ahead_now,
   output logic         may_park_c,
-  output logic         c_load_may_finish
+  output logic [2:0]   c_finish_beats       // beats of a load whose operation at C may be its last
 );
 
   localparam logic [2:0] KIND_LOAD  = 3'd0;
@@ -165,34 +168,48 @@ module lsu_coalesce (
   assign current_split  = fast ? head_uniform_split : divergent_split;
   assign final_op       = current_last && (plane == last_plane);
   // The line is summed for both kinds of head, and the uniform flag selects after the adders.
-  // A group's line is summed from its offset while its lanes are found, and steps by one
-  // plane with each take, so that a divergent head reads it from a register.
+  // The offset of a head that took its request at the last edge is still in the issue test's
+  // register, so its line is summed from there. Such a head takes its first plane in this cycle.
   logic [32:0] uniform_line;
+  logic [32:0] entry_line;
+  logic [32:0] fresh_line;
   logic [32:0] divergent_line;
 
-  assign uniform_line = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
-  assign line         = fast ? uniform_line : divergent_line;
+  assign entry_line   = head_base + {20'd0, {1'b0, head_uniform_offset} + {11'd0, plane}};
+  assign fresh_line   = head_base + {21'd0, fresh_uniform_offset};
+  assign uniform_line = head_fresh ? fresh_line : entry_line;
 
-  // The take selects in a module of its own, because synthesis otherwise adds it as the carry
-  // into the step.
-  logic [32:0] divergent_line_taken;
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid && head_fresh) begin
+      assert (plane == 2'd0);
+    end
+  end
 
-  lsu_late_select #(
-    .WIDTH (33)
-  ) u_step_select (
-    .select    (head_take),
-    .when_low  (divergent_line),
-    .when_high (divergent_line + 33'd1),
-    .result    (divergent_line_taken)
-  );
+  assign line = fast ? uniform_line : divergent_line;
+
+  // GROUP LINE
+  // A group's line is summed from its offset while its lanes are found, once as it stands and
+  // once with four planes added to the upper bits. The plane then picks the upper bits by the
+  // carry out of the low two, so the take, which can follow iss_valid in its cycle, reaches
+  // only the plane and not the 33 line bits.
+  logic [32:0] group_line;
+  logic [30:0] group_upper;
+  logic [30:0] group_upper_ahead;
+  logic [1:0]  group_low;
+  logic [2:0]  low_sum;
+
+  assign group_line = head_base + {21'd0, divergent_offset};
 
   always_ff @(posedge clk) begin
     if (phase == FIND_GROUP) begin
-      divergent_line <= head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}};
-    end else begin
-      divergent_line <= divergent_line_taken;
+      group_upper       <= group_line[32:2];
+      group_upper_ahead <= group_line[32:2] + 31'd1;
+      group_low         <= group_line[1:0];
     end
   end
+
+  assign low_sum        = {1'b0, group_low} + {1'b0, plane};
+  assign divergent_line = {low_sum[2] ? group_upper_ahead : group_upper, low_sum[1:0]};
 
   always_ff @(posedge clk) begin
     if (rst_n && head_valid && !fast && (phase == EMIT)) begin
@@ -254,7 +271,6 @@ module lsu_coalesce (
   assign stage_taken  = hole_allowed && stage_valid;
   assign replay_taken = hole_allowed && !stage_valid && replay_valid;
   assign walk_taken   = hole_allowed && !stage_valid && !replay_valid && walk_valid;
-  logic head_free;
 
   // The head is free when no hole goes first. With room for the head, head_blocked is low,
   // so a hole goes first only when no load waits and issue may not accept. The head is
@@ -283,6 +299,21 @@ module lsu_coalesce (
   end
   assign head_split_op = head_store && current_split;
 
+  // TAKE ON THE LAST BEAT
+  // A take in the cycle in which the head's last beat arrives is the first take of a store of
+  // two or four beats, so it is never the last plane of a group. The group step and the final
+  // flag are therefore formed from the head's completion alone, which keeps iss_valid off the
+  // group registers.
+  logic take_complete;
+
+  assign take_complete = head_free && head_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && head_take && !head_complete) begin
+      assert ((plane == 2'd0) && (last_plane != 2'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && head_take && final_op) begin
       assert (head_complete);
@@ -299,7 +330,7 @@ module lsu_coalesce (
 
   logic group_done;
 
-  assign group_done = (phase == EMIT) && head_take && (plane == last_plane);
+  assign group_done = (phase == EMIT) && take_complete && (plane == last_plane);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +382,7 @@ module lsu_coalesce (
     c_replay      <= replay_taken;
     c_queue_index <= replay_index;
     c_entry       <= stage_entry;
-    c_final       <= head_take && final_op;
+    c_final       <= take_complete && final_op;
     if (stage_taken) begin
       c_kind  <= KIND_STAGE;
       c_line  <= stage_line;
@@ -383,7 +414,34 @@ module lsu_coalesce (
     end
   end
 
+  // FINISHING BEATS
+  // The beats of a load whose operation at C may be its last are registered with the
+  // operation, so that the issue readiness counts them from a flip-flop.
+  function automatic logic [2:0] planes_of(logic [1:0] size);
+    planes_of = (size == 2'd0) ? 3'd1 : ((size == 2'd1) ? 3'd2 : 3'd4);
+  endfunction
+
+  logic c_load_may_finish;
+
   assign c_load_may_finish = c_valid && (c_kind == KIND_LOAD) && (c_final || c_replay);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_finish_beats <= 3'd0;
+    end else if (replay_taken) begin
+      c_finish_beats <= replay_store ? 3'd0 : planes_of(replay_size);
+    end else if (take_complete && final_op && !head_store) begin
+      c_finish_beats <= planes_of(head_size);
+    end else begin
+      c_finish_beats <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (c_finish_beats == (c_load_may_finish ? planes_of(c_size) : 3'd0));
+    end
+  end
 
   // SLOTS THE HEAD STILL NEEDS
   logic [3:0] head_slots;

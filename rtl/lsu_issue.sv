@@ -26,7 +26,9 @@ module lsu_issue (
   output logic [3:0]    head_load,
   output logic [1:0]    head_store_set,
   output logic          head_uniform,
-  output logic [11:0]   head_uniform_offset,
+  output logic [11:0]   head_uniform_offset,  // as the head's entry holds it
+  output logic          head_fresh,           // the head took its request at the last edge
+  output logic [11:0]   fresh_uniform_offset, // the offset of a request taken at the last edge
   output logic          head_uniform_split,
   output logic          head_complete,
   output logic          head_last_arriving,
@@ -47,8 +49,7 @@ module lsu_issue (
   input  logic          c_replay,
   input  logic          c_final,
   input  logic [1:0]    c_store_set,
-  input  logic [1:0]    c_size,
-  input  logic          c_load_may_finish,
+  input  logic [2:0]    c_finish_beats,
   input  logic          d_store_done,
   input  logic [1:0]    t_store_set,
   input  logic [1:0]    t_size,
@@ -57,6 +58,7 @@ module lsu_issue (
   // FLOW CONTROL INPUTS
   input  logic [2:0]    ahead_now,
   input  logic          head_take,
+  input  logic          head_free,         // head_take without the arriving last beat
   input  logic          head_split_op,     // the head's operation at C is a split store
   output logic          accept_possible,   // C must not take a hole in this cycle
   input  logic [4:0]    queue_free_next,
@@ -166,7 +168,7 @@ module lsu_issue (
 
   // HANDSHAKE
   // Each flow-control register is formed for a store and for a load at the port, and
-  // iss_store selects last (first_kind, accept_kind).
+  // iss_store selects last (accept_kind).
   logic       ready_load;      // iss_ready for a load in this cycle
   logic       ready_store;     // iss_ready for a store beat
   logic       port_open;
@@ -176,7 +178,6 @@ module lsu_issue (
   logic       first_beat;
   logic       last_beat;
   logic [1:0] accept_kind;     // bit 1: the request is a store
-  logic [1:0] first_kind;
 
   // The unit's own logic sees the port without the core reset gate. It is in reset itself
   // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
@@ -185,7 +186,6 @@ module lsu_issue (
   assign first_beat     = accept && !receiving;
   assign accept_kind[0] = iss_valid && port_free && ready_load;
   assign accept_kind[1] = iss_valid && port_free && ready_store;
-  assign first_kind     = accept_kind & {2{!receiving}};
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
   // STORE SETS
@@ -365,6 +365,38 @@ module lsu_issue (
 
   assign fresh_divergent = (fresh != '0) && !accepted_uniform;
 
+  // FRESH COPY
+  // C and the readiness read the flags of the first two entries from a copy of their own. The
+  // flags themselves stand near the issue pins, because they also hold the port through the
+  // offset hold, and the copy stands with the logic that reads it.
+  logic [1:0] fresh_copy;
+  logic       uniform_seen [2];
+  logic       split_seen   [2];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_copy <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        fresh_copy[e] <= first_beat && (head_pop ? append_pop[e] : append_hold[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fresh_copy == fresh[1:0]);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      uniform_seen[e] = fresh_copy[e] ? accepted_uniform : entry_uniform[e];
+      split_seen[e]   = fresh_copy[e] ? accepted_split : entry_split[e];
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       checked_uniform[e]        = fresh[e] ? accepted_uniform : entry_uniform[e];
@@ -395,9 +427,11 @@ module lsu_issue (
   assign head_offset    = offset;
   assign head_load      = entry_load[0];
   assign head_store_set = entry_set[0];
-  assign head_uniform   = checked_uniform[0];
-  assign head_uniform_offset = checked_uniform_offset[0];
-  assign head_uniform_split  = checked_split[0];
+  assign head_uniform   = uniform_seen[0];
+  assign head_uniform_offset  = entry_uniform_offset[0];
+  assign head_fresh           = fresh_copy[0];
+  assign fresh_uniform_offset = accepted_offset;
+  assign head_uniform_split   = split_seen[0];
   always_comb begin
     queue_has_load = 1'b0;
     last_valid     = entry_valid[0];
@@ -423,7 +457,7 @@ module lsu_issue (
 
   always_comb begin
     receiving_kind[0] = receiving && !(accept_kind[0] && last_beat);
-    receiving_kind[1] = receiving ? !(accept_kind[1] && last_beat) : (first_kind[1] && (iss_size != 2'd0));
+    receiving_kind[1] = receiving ? !(accept_kind[1] && last_beat) : (accept_kind[1] && (iss_size != 2'd0));
   end
 
   assign receiving_next = iss_store ? receiving_kind[1] : receiving_kind[0];
@@ -570,6 +604,7 @@ module lsu_issue (
   logic [2:0] second_slots;
   logic [2:0] beats_c;
   logic [2:0] beats_t;
+  logic [2:0] t_finish_beats;
   logic [3:0] tail_limit_kept;
   logic [3:0] tail_limit_dropped;
   logic       tail_open_kept;
@@ -580,9 +615,25 @@ module lsu_issue (
 
   assign head_beats   = (entry_valid[0] && !entry_store[0]) ? planes_of(entry_size[0]) : 3'd0;
   assign second_beats = !entry_store[1] ? planes_of(entry_size[1]) : 3'd0;
-  assign second_slots = slots_of(checked_uniform[1], entry_store[1] && checked_split[1], entry_size[1]);
-  assign beats_c      = c_load_may_finish ? planes_of(c_size) : 3'd0;
-  assign beats_t      = t_load_may_finish ? planes_of(t_size) : 3'd0;
+  assign second_slots = slots_of(uniform_seen[1], entry_store[1] && split_seen[1], entry_size[1]);
+  assign beats_c      = c_finish_beats;
+  assign beats_t      = t_finish_beats;
+
+  // The beats of a load that may finish at T follow those at C by one edge, because every
+  // operation at C moves to T.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_finish_beats <= 3'd0;
+    end else begin
+      t_finish_beats <= c_finish_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (t_finish_beats == (t_load_may_finish ? planes_of(t_size) : 3'd0));
+    end
+  end
 
   // The beats at C and at the head together may be at most the tail limit.
   always_comb begin
@@ -675,13 +726,13 @@ module lsu_issue (
 
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
-                                 head_split_op || (release_room_taken && entry_valid[1] && checked_uniform[1]),
+                                 head_split_op || (release_room_taken && entry_valid[1] && uniform_seen[1]),
                                  entry_valid[2], 1'b0, load_free, set_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                 head_split_op || (release_room_taken && checked_uniform[0]),
+                                 head_split_op || (release_room_taken && uniform_seen[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
   assign idle_alone = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                 entry_valid[0] && release_room_idle && checked_uniform[0],
+                                 entry_valid[0] && release_room_idle && uniform_seen[0],
                                  entry_valid[1], entry_valid[2], load_free, set_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
@@ -697,13 +748,13 @@ module lsu_issue (
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_op || (release_room_taken && checked_uniform[1]),
+                                          head_split_op || (release_room_taken && uniform_seen[1]),
                                           1'b1, entry_valid[2], load_slot, set_slot);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_op || (release_room_taken && checked_uniform[0]),
+                                          head_split_op || (release_room_taken && uniform_seen[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
     assign idle_behind[kind] = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                          release_room_idle && checked_uniform[0],
+                                          release_room_idle && uniform_seen[0],
                                           1'b1, entry_valid[1], load_slot, set_slot);
   end
 
@@ -738,31 +789,42 @@ module lsu_issue (
   end
 
   // LATE SELECT
-  // The outcome is formed for a store and for a load at the port, each with and without its
-  // first beat, and iss_store selects last in a module of its own, because synthesis otherwise
-  // moves it deep into the outcome logic. The first beat is left to synthesis, since a select of
-  // its own puts the whole outcome logic in front of it.
+  // The outcome is formed for each state of the port (no request, a load, a store), and the
+  // port, the store outcome at T and, for the load readiness, ret_ready then choose by a one-hot
+  // code in a module of its own. Synthesis otherwise moves these signals deep into the outcome
+  // logic, because it does not see that they arrive late, and a chain of two-way selects puts
+  // a gate for each of them behind the outcomes. The core reset clears the code.
+  logic       last_due;          // the head's last beat arrives if iss_valid is high
+  logic       take_idle;         // head_take with iss_valid low
+  logic       take_valid;        // head_take with iss_valid high
+  logic [3:0] without_idle;
+  logic [3:0] without_valid;
+  logic [1:0] accept_valid;      // accept_kind with iss_valid high
+  logic [1:0] first_valid;
   logic [3:0] with_new_kind [2];
   logic [3:0] outcome_kind  [2];
-  logic [3:0] without_new;
-  logic [1:0] ready_kind_next [2];   // bit 1: ready_store, bit 0: ready_load
-  logic [1:0] ready_next;
-  logic       drop_now;
+  logic [1:0] receiving_valid;
 
-  assign drop_now = drop_possible && !ret_ready;
+  assign last_due   = receiving && last_valid && last_beat;
+  assign take_idle  = head_free && head_complete;
+  assign take_valid = head_free && (head_complete || last_due);
+
+  assign accept_valid[0] = port_free && ready_load;
+  assign accept_valid[1] = port_free && ready_store;
+  assign first_valid     = accept_valid & {2{!receiving}};
 
   always_comb begin
     if (head_pop) begin
-      without_new = pop_alone;
-    end else if (head_take) begin
-      without_new = take_alone;
+      without_idle  = pop_alone;
+      without_valid = pop_alone;
     end else begin
-      without_new = idle_alone;
+      without_idle  = take_idle ? take_alone : idle_alone;
+      without_valid = take_valid ? take_alone : idle_alone;
     end
     for (int kind = 0; kind < 2; kind++) begin
       if (head_pop) begin
         with_new_kind[kind] = entry_valid[1] ? pop_behind[kind] : pop_new[{1'(kind), iss_size}];
-      end else if (head_take) begin
+      end else if (take_valid) begin
         with_new_kind[kind] = take_behind[kind];
       end else begin
         with_new_kind[kind] = entry_valid[0] ? idle_behind[kind] : idle_new[{1'(kind), iss_size}];
@@ -770,41 +832,93 @@ module lsu_issue (
     end
   end
 
-  for (genvar kind = 0; kind < 2; kind++) begin : g_late
-    assign outcome_kind[kind] = first_kind[kind] ? with_new_kind[kind] : without_new;
+  assign receiving_valid[0] = receiving && !(accept_valid[0] && last_beat);
+  assign receiving_valid[1] = receiving ? !(accept_valid[1] && last_beat) : (first_valid[1] && (iss_size != 2'd0));
 
-    assign ready_kind_next[kind][1] = receiving_kind[kind]
-                                      || (d_store_done ? outcome_kind[kind][3] : outcome_kind[kind][2]);
-    assign ready_kind_next[kind][0] = receiving_kind[kind]
-                                      || (drop_now ? outcome_kind[kind][1] : outcome_kind[kind][0]);
+  for (genvar kind = 0; kind < 2; kind++) begin : g_late
+    assign outcome_kind[kind] = first_valid[kind] ? with_new_kind[kind] : without_valid;
   end
 
-  lsu_late_select #(
-    .WIDTH (2)
-  ) u_kind_select (
-    .select    (iss_store),
-    .when_low  (ready_kind_next[0]),
-    .when_high (ready_kind_next[1]),
-    .result    (ready_next)
+  // CHOICES
+  // Ways, lowest first: no request, a load, a store, each for the low value of the late
+  // signal and then for the high one.
+  logic [2:0] port_code;
+  logic [5:0] store_code;
+  logic [5:0] load_code;
+  logic [2:0] store_not_done;
+  logic [2:0] store_done;
+  logic [2:0] load_waiting;
+  logic [2:0] load_taken;
+  logic       ready_store_next;
+  logic       ready_load_next;
+
+  assign port_code  = {3{rst_n}} & {iss_valid && iss_store, iss_valid && !iss_store, !iss_valid};
+  assign store_code = {port_code & {3{d_store_done}}, port_code & {3{!d_store_done}}};
+  assign load_code  = {port_code & {3{ret_ready}}, port_code & {3{!ret_ready}}};
+
+  assign store_not_done = {receiving_valid[1] || outcome_kind[1][2],
+                           receiving_valid[0] || outcome_kind[0][2],
+                           receiving || without_idle[2]};
+  assign store_done     = {receiving_valid[1] || outcome_kind[1][3],
+                           receiving_valid[0] || outcome_kind[0][3],
+                           receiving || without_idle[3]};
+  assign load_waiting   = {receiving_valid[1] || (drop_possible ? outcome_kind[1][1] : outcome_kind[1][0]),
+                           receiving_valid[0] || (drop_possible ? outcome_kind[0][1] : outcome_kind[0][0]),
+                           receiving || (drop_possible ? without_idle[1] : without_idle[0])};
+  assign load_taken     = {receiving_valid[1] || outcome_kind[1][0],
+                           receiving_valid[0] || outcome_kind[0][0],
+                           receiving || without_idle[0]};
+
+  lsu_one_hot_select #(
+    .WAYS (6)
+  ) u_store_select (
+    .select  (store_code),
+    .choices ({store_done, store_not_done}),
+    .result  (ready_store_next)
   );
+
+  lsu_one_hot_select #(
+    .WAYS (6)
+  ) u_load_select (
+    .select  (load_code),
+    .choices ({load_taken, load_waiting}),
+    .result  (ready_load_next)
+  );
+
+  // The outcome as the port, C and the return register resolve it in this cycle
+  logic       drop_now;
+  logic [3:0] outcome_now;
+
+  assign drop_now = drop_possible && !ret_ready;
+
+  always_comb begin
+    logic [3:0] without_now;
+    logic [3:0] with_now;
+    logic [2:0] class_now;
+    class_now = {iss_store, iss_size};
+    if (head_pop) begin
+      without_now = pop_alone;
+      with_now    = entry_valid[1] ? pop_behind[iss_store] : pop_new[class_now];
+    end else if (head_take) begin
+      without_now = take_alone;
+      with_now    = take_behind[iss_store];
+    end else begin
+      without_now = idle_alone;
+      with_now    = entry_valid[0] ? idle_behind[iss_store] : idle_new[class_now];
+    end
+    outcome_now = first_beat ? with_now : without_now;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      logic [3:0] outcome_now;
-      outcome_now = first_beat ? with_new_kind[iss_store] : without_new;
-      assert (ready_next == {receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]),
-                             receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])});
+      assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
+      assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_load  <= 1'b0;
-      ready_store <= 1'b0;
-    end else begin
-      ready_load  <= ready_next[0];
-      ready_store <= ready_next[1];
-    end
+    ready_load  <= ready_load_next;
+    ready_store <= ready_store_next;
   end
 
 endmodule

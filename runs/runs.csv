@@ -53,3 +53,5 @@ top_signoff_f,2026-12-23,d6b5758,pessac_lsu,signoff,-127.9,,-26.2,,102398,,,"sig
 slice_route_sd5_f,2026-12-24,499a6d5,lsu_slice,6_final,-25.4,-204,0.7,71,1,4264,27221,"slice rebuilt from synthesis on a new machine, NUM_CORES=8; repair at global route with a 25% slew margin, 30 ps setup and 8 ps hold margins (global route figures +20.8 ps and -2.4 ps); detailed route iterations 0 to 13 left 1 violation (M2 spacing at the left edge of data SRAM 2); extracted insertion 353.7 ps, skew 76.2 ps; hold cells 7.73%; utilization 58.72%"
 top_place_rtl5_d,2026-12-24,499a6d5,pessac_lsu,4_place,,,,,,,,"RTL of 8f48eb9 on the floorplan without the spine rows that abut the slices, edge bands at 40% density, early slice views of slice_route_sd5_f, NUM_CORES=4: global placement diverged (GPL-0305) after 3,710 iterations with its overflow between 0.78 and 0.90 from iteration 640 on; the rest of the spine was left at exactly the target density"
 top_place_rtl5_e,2026-12-24,7cd7410,pessac_lsu,4_place,-109.7,-3770,2.2,,,8633,56359,"as top_place_rtl5_d with the edge bands at 55%: converged; spine utilization 35.3%; functional setup at SS -109.7 ps (u_tag_pipe.t_valid to u_issue.ready_load, 22 logic levels), TNS -3.77 ns over 208 endpoints"
+top_place_rtl7_a,2026-12-24,a93d623,pessac_lsu,4_place,-156.6,-5542,2.4,,,8701,56952,"RTL of a93d623 (issue port, ret_ready and the store outcome at T choose last at the readiness registers by a one-hot code; ret_ready selects last at the return registers, launch state and load valid bits; divergent line held as upper bits, upper plus one and low bits) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -156.6 ps over 118 endpoints: fresh to c_line (25), c_final to ready_load -137.1, fresh to ready_store -91.8, tag read to the replay queue match -81.7; iss_valid and ret_ready families gone (worst pin slack +61.0 and +80.7 ps); spine band 35.6%"
+top_place_rtl7_b,2026-12-24,479b63a,pessac_lsu,4_place,-105.4,-3680,2.1,,,8690,56793,"RTL of 479b63a (a93d623 plus a kept copy of the fresh flags for C and the readiness, a fresh head's line summed from the test register, the finishing beats registered at C and at T) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -105.4 ps over 228 endpoints: c_valid to ready_load, iss_store to fresh_copy -98.0, accepted_uniform to ready_store -86.9, iss_store to iss_ready -51.4, send_write to line_out_data -47.2 (46); fresh to c_line, c_final to ready_load and fresh to ready_store gone, tag read to queue_match -11.7; worst pin slack iss_valid +55.3, ret_ready +70.3 ps; spine band 35.5%"
