@@ -60,3 +60,49 @@ The project's own checks on the same database: scan shift simulation of the
 routed netlist passes on all four chains (5,205 registers), slice
 utilization 58.34% against 54% (miss), outline 1.564:1, SLVT 0.01%, hold
 cells 6.66% of cell area against 8%.
+
+Sign-off of the rebuilt slice
+-----------------------------
+
+``signoff run -j 4 signoff/lsu_slice.toml --record`` (run ``slice_signoff_c``,
+commit 7cd7410) ran every check on the routed slice of ``slice_route_sd5_f``::
+
+    SIGNOFF FAIL lsu_slice (not signed off): 19 passed; failed: gatesim, drc, lvs; open: routing, ir, slack, clocks, electrical
+
+DRC and LVS failed only because their pending rows had nothing left under
+them: the deck finds no marker outside the stock rules on its 36 windows, and
+LVS finds no short. Both rows are removed.
+
+================ ======================================================================
+check            result of ``slice_signoff_c``
+================ ======================================================================
+routing          1 router violation, M2 spacing at the left edge of data SRAM 2
+lvs, drc         pass (pending rows removed)
+slack            setup -25.4 ps at SS over 22 endpoints (``op_store_set_q[0]`` to the
+                 write data of data SRAM 0); hold passes
+electrical       2 pins over the 320 ps slew limit, worst 336.5 ps
+clocks           clock slew 86.6 ps at TT at ``fill_data_q[20]``
+ir               VDD drop 1.14% at transpose bank 1, unchanged
+gatesim          0 of 22 (new, see below)
+equiv, rtl       pass
+bench, coverage, pass
+mutants
+================ ======================================================================
+
+The worst setup path starts at a register whose clock arrives at 327 ps and
+ends at data SRAM 0, whose clock arrives at 226 ps, since the tree puts the
+SRAM clocks ahead for their hold. The select of the store set fans out to 38
+loads on the way. Both are for the next round.
+
+The gate simulation failed every run at its first clock edge, from every
+random start, on an assertion of the spine's RTL::
+
+    [1000] %Error: lsu_miss.sv:409: Assertion failed in pessac_lsu_tb.dut.u_miss: 'assert' failed.
+
+The slice is simulated as its netlist and the spine as its RTL. Each spine
+unit takes a registered copy of the core reset, which powers up at random,
+and the unit's assertions trust that copy in the first cycle. The RTL bench
+starts with unknown values and never sees this. The units have taken
+registered reset copies since the fourth RTL round, and no gate simulation
+with the spine as RTL had run since then, so the failure lies in the assertions and not in the
+slice. It stands in ``signoff/pending`` under ``lsu_slice:gatesim``.
