@@ -35,6 +35,7 @@
       "rtl/lsu_apb_core.sv",
       "rtl/lsu_apb.sv",
       "rtl/lsu_late_select.sv",
+      "rtl/lsu_one_hot_select.sv",
       "rtl/lsu_issue.sv",
       "rtl/lsu_coalesce.sv",
       "rtl/lsu_tag_pipe.sv",

@@ -361,3 +361,42 @@ issue unit's set bookkeeping and the replay queue behind T1. The overflow is
 1,389 horizontal in the spine and 3,426 over the two west slices, as in
 ``top_place_h80``. The clock tree, routing and extraction of this placement
 were not run in this round, because the slice's routed views did not exist yet.
+
+Placement on the floorplan without the edge rows
+------------------------------------------------
+
+The floorplan now leaves out the spine rows that abut the slices, whose rails
+had few vias and carried the worst IR drop. Two placements were made of the
+RTL of 8f48eb9 on it, on a new machine, with the early views of the
+global-routed slice of ``slice_route_sd5_f`` and ``NUM_CORES=4``.
+
+``top_place_rtl5_d`` sized the west and east edge bands at 40% density
+instead of 55%, to leave room for the tree's hold cells and the later repair
+buffers. The bands grew from 21.4 to 29.4 um, and the rest of the spine was
+left with exactly as much white space as the placer's target density asks
+for::
+
+    [INFO GPL-0059] Movable instances area:      11788.974 um^2 (+0.00%)
+    [INFO GPL-0063] New Target Density:             0.6435
+
+Its overflow stayed between 0.78 and 0.90 from iteration 640 on, and global
+placement stopped after 3,710 iterations::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+``top_place_rtl5_e`` kept the bands at 55% and converged. Its functional
+setup (``make top-functional``) is -109.7 ps, TNS -3.77 ns over 208 endpoints,
+against -123.4 ps for ``top_place_rtl5_c`` on the older floorplan::
+
+    -109.7     1 u_tag_pipe.t_valid -> u_issue.ready_load
+     -62.8     2 ret_ready -> u_return.ret_beat[]
+     -61.7     1 u_miss.push_fill -> u_issue.ready_store
+     -44.7     5 u_tag_pipe.g_way[].u_tag.u_macro/rd_out[] -> u_miss.free_count[]
+     -43.5     6 ret_ready -> u_return.ret_tag[]
+     -39.0    19 u_issue.fresh[] -> u_coalesce.c_line[]
+
+The worst path runs through 22 logic levels from the T1 valid bit to the load
+readiness register, which is work for the RTL (``runs/pessac_lsu_rtl_paths.rst``).
+The placed top holds 56,359 cells and 8,633 um² of cells, and the spine band
+is at 35.3% utilization. The tree and global route of this placement are in
+``runs/pessac_lsu_route.rst`` (``top_route_f``).
