@@ -622,3 +622,88 @@ clocks       pass    16 of 16, port skew within 50 ps
 The drawn tree is connected. The IR peaks stay on the rails that lie on a slice
 edge, because this placement was made before the floorplan removed those rows.
 The slew misses fell from 822 to 158 with the second repair round.
+
+Tree and global route on the new floorplan
+------------------------------------------
+
+Run ``top_route_f`` (scripts of commit 499a6d5, ``NUM_CORES=4``) took the
+placed top of ``top_place_rtl5_e`` (RTL of 8f48eb9, floorplan without the
+spine rows on the slice edges) through the H-tree, the leaf trees and global
+routing. The slice was not yet routed when the tree started, so the tree read
+the early views of the global-routed slice of ``slice_route_sd5_f``::
+
+    [INFO FLW-0080] clock at slow: insertion 534.0 ps, skew 100.3 ps over 12884 spine registers and the four slices (spine alone 534.0 and 98.1 ps)
+    [INFO FLW-0083] hold buffers: 3177, 324.2 um2, 3.5% of 9369 um2 of cells
+    [INFO FLW-0084] after the tree: WNS -49.9 ps, TNS -108 ps at SS; hold 1.7 ps at FF
+
+The H-tree taps agree within 1.2 ps at SS and 1.0 ps at FF
+(``runs/pessac_lsu_taps.rpt``).
+
+Global route after the tree ended with 6,644 gcells of overflow, against
+10,845 in ``top_route_e``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              665222        401972           60.43%             8 /  1 / 2563
+    M3              928918        393309           42.34%             0 /  6 / 538
+    M4              799616        566747           70.88%             5 /  0 / 1507
+    M6             1078771        436542           40.47%             6 /  0 / 1433
+    Total          5952008       2005773           33.70%            19 / 16 / 6644
+
+Summed by place from the congestion report, 5,970 lie in the spine at x below
+30 um, 130 over the west slices there and 520 at the east end. The same
+global route run on the placed database (``make top-congestion``) reads 752,
+645 of them in the same west stretch, with a total demand of 1,868,031
+against 2,005,773 after the tree. A 7% rise in demand thus multiplies the
+overflow by nine, so the west end of the spine is at its horizontal capacity:
+each of the 2,519 issue and return signals crosses every vertical cut between
+the west pins and its slice once, as a pin wire or as its edge register's
+output, whatever the layout of the edge band. M7 carries 2% of its capacity
+and the M6 over the west slices little, because the router does not lift
+these wires over the slices.
+
+Where the hold cells stood
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe of the tree database counted the hold cells by the source of their
+path: 1,024 on ``line_in_data``, 582 on ``iss_data`` and 362 on
+``iss_offset``, one cell for each input, nearly all in the two edge bands. The
+input is launched at the mean clock arrival and captured on a late clock at
+FF. For ``line_in_data[7]`` the capture clock arrives 18 ps after the
+reference, and the delay cell then gave 42 ps more than needed::
+
+    261.56   line_in_data[7] (in)
+    311.18   hold23570/Y (HB4xp67_ASAP7_75t_R)
+    332.03   input19821/Y (BUFx2_ASAP7_75t_R)
+    278.56   u_line_port.fill_data_next[7]/CLK
+    290.23   library hold time
+     42.45   slack (MET)
+
+The tree stage now makes the port buffer itself the smallest delay cell that
+meets hold where the input has 200 ps of setup to spare (commit 7cd7410). Run
+``top_route_g`` repeated the tree and global route of ``top_route_f`` with it::
+
+    [INFO FLW-0089] 1620 port buffers made delay cells
+    [INFO FLW-0083] hold buffers: 1557, 158.9 um2, 1.7% of 9203 um2 of cells
+    [INFO FLW-0084] after the tree: WNS -49.9 ps, TNS -108 ps at SS; hold 1.8 ps at FF
+
+The hold cells after the tree fell from 3,177 to 1,557, but the global route
+overflow did not fall (6,997), and on global-route wires hold repair worked
+through the issue data registers again (``u_issue.data[931]/D`` at -48.7 ps).
+Whether the design-rule repair before it gave the port delay cells their
+buffers back was not checked. The hold cells are therefore not the cause of
+the overflow.
+
+=============================== ================ ================
+figure                          ``top_route_f``  ``top_route_g``
+=============================== ================ ================
+hold cells after the tree       3,177 (3.5%)     1,557 (1.7%)
+insertion, skew at SS           534.0, 100.3 ps  534.0, 100.3 ps
+global route overflow           6,644            6,997
+setup, hold before repair       -106.4, -53.7 ps -171.6, -60.9 ps
+=============================== ================ ================
+
+Next steps, not run:
+
+- More horizontal capacity at the west end: a taller spine, or route guides
+  that lift the east-bound buses onto M6 over the west slices.
+- The detailed router waits for a global route without overflow.

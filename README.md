@@ -11,55 +11,58 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_route_c` in `runs/runs.csv`
-(commit 5696bcf; the routed top of `top_route_e` is `runs/pessac_lsu_route.png`): the 80 um spine band between the two rows of slices (the
-slices themselves are drawn black), the channel between the columns, the four
-tag SRAMs at the centre, the keep-out box at 30% of the die width and the bands
-of port registers at the west and east ends.
+The picture is the placed top of run `top_place_rtl5_e` in `runs/runs.csv`
+(commit 7cd7410; the routed top of `top_route_e` is `runs/pessac_lsu_route.png`):
+the 80 um spine band between the two rows of slices (the slices themselves
+are drawn black), the channel between the columns, the four tag SRAMs at the
+centre, the keep-out box at 30% of the die width and the bands of port
+registers at the west and east ends.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have had whole
-sign-off runs, which fail. The slice keeps 21 router violations and fails on
-the layout checks (routing, LVS shorts, DRC, slack, slew, clock slew and IR
-drop). The top (run `top_route_e`) leaves 102,398 router violations after two
-iterations, nearly all at the side edges where the global route overflows;
-its drawn H-tree is now connected at sign-off. The top's first whole sign-off
-run (`top_signoff_e`, on the earlier layout of `top_route_d`) passed 16 checks,
-flat timing and the scan shift simulation ran on the routed top, and the
-layout checks of `top_route_e` were run again (`top_signoff_f`). RTL freeze is
-not declared (see Open items).
+The design is not signed off. On a new machine, the slice and the top's
+placement, tree and global route were built again from the committed files
+in runs of 2026-12-24. The slice is routed with one
+router violation left (run `slice_route_sd5_f`), and its whole sign-off run
+(`slice_signoff_c`) passes 19 checks, DRC and LVS among them. It still fails
+on setup (-25.4 ps), two slew pins, one clock slew pin, IR drop (1.14%
+against 1%), that router violation and the gate simulation, whose failure
+lies in a spine assertion. The top was placed again on the current floorplan
+and taken through the tree and global route (`top_route_f`); it has not been
+routed in detail again, so its detailed-route, final and sign-off figures
+below are those of `top_route_e` and `top_signoff_f`, of the earlier RTL and
+floorplan. RTL freeze is not declared (see Open items).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
 | line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
-| bench runs | all pass | 12 of 12 pass | `make sim` | 8f48eb9 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,459 of 1,459) and 99.2% (637 of 642) | `signoff run ... --only coverage` | 8f48eb9 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 18 of 20 | `signoff run ... --only mutants` | 8f48eb9 |
-| RTL coverage and mutants, slice | as above | pass | `slice_signoff_b` | 51f207f |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only bench` | 479b63a |
+| RTL coverage, top | 90% of lines and branches | 100% (1,526 of 1,526) and 99.3% (676 of 681) | `signoff run ... --only coverage` | 479b63a |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 17 of 20 | `signoff run ... --only mutants` | 479b63a |
+| RTL coverage and mutants, slice | as above | pass | `slice_signoff_c` | 7cd7410 |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5d1ac45 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 7 fail (open) | `slice_signoff_b`, `runs/lsu_slice_signoff.rst` | 51f207f |
-| slice detailed routing | no violation | 21 after iterations 0 to 13 (open) | `slice_route_sd5_e` | 7a19dd2 |
-| slice setup and hold, extracted | met | -42.6 ps at SS (40 endpoints), -1.1 ps at FF (open) | `slice_signoff_b` | 51f207f |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_b` | 51f207f |
-| slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_b` | 51f207f |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, DRC and LVS among them (open) | `slice_signoff_c`, `runs/lsu_slice_signoff.rst` | 7cd7410 |
+| slice detailed routing | no violation | 1 after iterations 0 to 13 (open) | `slice_route_sd5_f` | 499a6d5 |
+| slice setup and hold, extracted | met | -25.4 ps at SS (22 endpoints, open); hold met | `slice_signoff_c` | 7cd7410 |
+| slice gate simulation, synthesized and routed | all runs pass | 0 of 22: a spine assertion fires at the first edge of random starts (open) | `slice_signoff_c` | 7cd7410 |
+| slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_c` | 7cd7410 |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
-| spine cells at synthesis | about 18,000 | 47,261 (open) | `top_place_rtl5_c` | 8f48eb9 |
+| spine cells at synthesis | about 18,000 | 47,907 (open) | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
-| H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.1 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | cafdc89 |
-| slice utilization | 54% | 58.34% routed (open) | `slice_route_sd5_e`, `make target-slice-utilization` | 7a19dd2 |
-| slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 7a19dd2 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.2 and 73.3 ps (slice alone) | `slice_route_sd5_e` | 7a19dd2 |
-| slice hold cells | under 8% of cell area | 6.66% routed | `make target-hold-slice` | 7a19dd2 |
-| SLVT cells | at most 25% | 0.01% slice, 0.04% top (routed) | `make target-slvt-slice`, `target-slvt-top` | 7a19dd2, d6b5758 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -123.4 ps, TNS -4.3 ns over 140 endpoints (open) | `top_place_rtl5_c` | 8f48eb9 |
-| top setup after the tree, SS, flow SDC | met | -44.7 ps, TNS -105 ps, RTL of 40ffbe7 (open) | `top_route_d`, `top_route_e` | 14fabb7, bd2f288 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 527.1 and 100.3 ps after the tree (estimated wires); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, without the tree nets' own wire (skew open) | `top_route_e`, `flat_timing_e` | bd2f288, d6b5758 |
-| top hold, FF | met | +1.6 ps after the tree; -23.9 ps routed, flow extraction (open) | `top_route_d`, `top_route_e_final` | 14fabb7, bd2f288 |
-| top hold cells | under 10% of cell area | 5.6% routed (5,262 cells) | `top_route_e_final` | bd2f288 |
+| H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.0 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | 499a6d5 |
+| slice utilization | 54% | 58.72% routed (open) | `slice_route_sd5_f`, `make target-slice-utilization` | 499a6d5 |
+| slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 353.7 and 76.2 ps (slice alone) | `slice_route_sd5_f` | 499a6d5 |
+| slice hold cells | under 8% of cell area | 7.73% routed | `make target-hold-slice` | 499a6d5 |
+| SLVT cells | at most 25% | 0.01% slice (`slice_route_sd5_f`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 499a6d5, d6b5758 |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -105.4 ps, TNS -3.7 ns over 228 endpoints (open) | `top_place_rtl7_b` | 479b63a |
+| top setup after the tree, SS, flow SDC | met | -49.9 ps, TNS -108 ps, RTL of 8f48eb9 (open) | `top_route_f` | 499a6d5 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 534.0 and 100.3 ps after the tree (estimated wires, early slice views, `top_route_f`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, without the tree nets' own wire (`flat_timing_e`; skew open) | `top_route_f`, `flat_timing_e` | 499a6d5, d6b5758 |
+| top hold, FF | met | +1.7 ps after the tree (`top_route_f`); -23.9 ps routed, flow extraction (`top_route_e_final`, open) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
+| top hold cells | under 10% of cell area | 3.5% after the tree (3,177 cells, `top_route_f`); 5.6% routed (`top_route_e_final`) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
 | spine band utilization after placement | 47% planned | 34.9% on an 80 um band | `top_route_c` | 5696bcf |
-| top global-route overflow | none | 10,845 after the tree, nearly all at the west edge; 593 estimated right after placement (open) | `top_route_e` | bd2f288 |
+| top global-route overflow | none | 6,644 after the tree, 5,970 of it in the spine at x below 30 um; 752 estimated right after placement (open) | `top_route_f`, `top_place_rtl5_e` | 499a6d5, 7cd7410 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
 | top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics, clocks pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
@@ -119,36 +122,43 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 They are listed in `signoff/pending` with their figures.
 
 - Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
-  aside the placed top of the current RTL misses by 123.4 ps (TNS -4.3 ns, run
-  `top_place_rtl5_c`), from `iss_valid` and `ret_ready` into the issue
-  readiness registers and from `iss_valid` into the divergent line. The routed
-  top of `top_route_e` is of the earlier RTL (40ffbe7).
-- The spine synthesizes to 47,261 cells against the planned 18,000. The load
+  aside the placed top of the current RTL misses by 105.4 ps (TNS -3.7 ns, run
+  `top_place_rtl7_b`). Every path from `iss_valid` and `ret_ready` now passes,
+  and the worst paths run between C and the issue readiness registers. The
+  routed top of `top_route_e` is of the earlier RTL (40ffbe7).
+- The spine synthesizes to 47,907 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
-- The top's global route overflows by 10,845 gcells after the tree, nearly all
-  in the west edge band, where 2,519 issue and return signals enter an 80 um
-  edge. Right after placement the estimate is 593, so the overflow comes with
-  the tree's hold cells and the repairs in that band. Moving pins beside the
-  slices made it worse (6,918, trial `top_place_pins2`).
-- The top's detailed route stops after two iterations with 102,398
-  violations, so routing, LVS (583 shorts) and DRC fail at sign-off. The
-  drawn H-tree is connected; the west arm still loses its wiring in the repair
-  at global route, and the stage draws it again.
+- The top's global route overflows by 6,644 gcells after the tree
+  (`top_route_f`), 5,970 of them in the spine at x below 30 um, where 2,519
+  issue and return signals enter an 80 um edge. Right after placement the
+  estimate is 752, and the tree adds only 7% to the demand, so the west end of
+  the spine is at its horizontal capacity. Moving pins beside the slices made
+  it worse (6,918, trial `top_place_pins2`). Making the port buffers delay
+  cells halved the hold cells after the tree (`top_route_g`) but did not lower
+  the overflow.
+- The top's detailed route (run `top_route_e`, earlier placement) stops after
+  two iterations with 102,398 violations, so routing, LVS (583 shorts) and DRC
+  fail at sign-off. The drawn H-tree is connected; the west arm still loses its
+  wiring in the repair at global route, and the stage draws it again.
 - Top timing at sign-off (`top_signoff_f`): setup -127.9 ps at SS, hold
   -26.2 ps at FF, 158 slew pins. Flat timing of the routed top
   (`flat_timing_e`): setup -109.8 ps, hold -38.2 ps, and a flat skew of
   121.1 ps over all flip-flops against 100.
 - Top IR drop 38.1% (VDD) with the feed points of the integration notes, on
-  the spine rails that lie on a slice edge. The floorplan now removes those
-  rows, but no placement has been made with it. The drop at the slice
+  the spine rails that lie on a slice edge (`top_signoff_f`). The floorplan now
+  removes those rows, and the placement of `top_place_rtl5_e` uses it, but that
+  placement has not been routed and measured yet. The drop at the slice
   instances (about 8% in a probe) is not explained yet.
-- The slice keeps 21 router violations, so sign-off fails on routing, LVS
-  shorts and DRC. Its repair stage now finds the pin that stopped it
-  (a wire split on a gcell line inside the pin), but its router then diverges
-  in the first iteration (runs `slice_eco_c` to `slice_eco_e`), so setup
-  (-42.6 ps), hold (-1.1 ps), slew (62 pins) and clock slew (one pin) still
-  fail. Its VDD drop reads 1.14% against 1% and its utilization 58.34%
-  against 54%.
+- The slice keeps one router violation (M2 spacing at the left edge of data
+  SRAM 2), a setup miss of 25.4 ps into the write data of data SRAM 0, two slew
+  pins, one register clock pin at 86.6 ps of clock slew, and a VDD drop of
+  1.14% against 1% (`slice_signoff_c`). Its repair stage after extraction is
+  outside the build chain, because its router diverges in a session of its
+  own. Its utilization is 58.72% against 54%, and its hold cells 7.73% against
+  8%.
+- The slice's gate simulation fails 0 of 22: it simulates the spine as RTL,
+  and the spine's assertions fire at the first clock edge of a random start,
+  because each unit's registered copy of the core reset powers up at random.
 - The top's `rtl` check fails on 3,470 registers, though the same netlist is
   equivalent to the synthesized one and passes the gate-level bench. The
   cause has not been found.
