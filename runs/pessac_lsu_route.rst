@@ -661,6 +661,18 @@ output, whatever the layout of the edge band. M7 carries 2% of its capacity
 and the M6 over the west slices little, because the router does not lift
 these wires over the slices.
 
+The repair at global route then took setup from -106.4 to -38.0 ps and hold
+from -53.7 to -14.4 ps in its first round. The second round found 666 slew
+misses with its 20% margin and inserted 857 buffers, and legalization moved
+cells by up to 40.6 um, so the stage ended at -86.0 ps of setup and -10.5 ps
+of hold, as in ``top_route_e``. The east arm of the tree lost its wiring in
+the repair and was drawn again::
+
+    [WARNING FLW-0103] the drawn tree net clk_arm_east lost its wires in the repair and is drawn again
+
+The incremental global routes print no overflow, so the overflow after the
+repairs was not read.
+
 Where the hold cells stood
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
