@@ -113,6 +113,8 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   scan shift simulation have run on the routed top with the routed slices.
 - The drawn H-tree is connected at sign-off (run `top_signoff_f`: parasitics
   pass, no open).
+- The slice passes DRC and LVS at sign-off (run `slice_signoff_c`), and its
+  whole chain from synthesis to GDS and views runs under `make`.
 - The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
   scan shift simulation lowers and raises `scan_en` once in mid-shift with the
   clock stopped, and fails on any clock edge less than 10 ns after a change.
