@@ -75,6 +75,7 @@ module lsu_coalesce (
   input  logic         accept_possible,    // issue may accept a request in this cycle
   output logic [2:0]   ahead_now,
   output logic         may_park_c,
+  output logic         may_park_copy,      // may_park_c from a flip-flop, for the issue readiness
   output logic [2:0]   c_finish_beats       // beats of a load whose operation at C may be its last
 );
 
@@ -240,6 +241,25 @@ module lsu_coalesce (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (room_new == (queue_free >= room_needed));
+    end
+  end
+
+  // PARK COPY FOR ISSUE
+  // Only a request operation can park at C, and it enters C exactly when the head is taken,
+  // so the issue readiness reads the flag from a flip-flop of its own, set by head_take. The
+  // flip-flop is kept so that it stands with the readiness and not with C.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      may_park_copy <= 1'b0;
+    end else begin
+      may_park_copy <= head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (may_park_copy == may_park_c);
     end
   end
 

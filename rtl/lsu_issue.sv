@@ -368,18 +368,43 @@ module lsu_issue (
   // FRESH COPY
   // C and the readiness read the flags of the first two entries from a copy of their own. The
   // flags themselves stand near the issue pins, because they also hold the port through the
-  // offset hold, and the copy stands with the logic that reads it.
+  // offset hold, and the copy stands with the logic that reads it. Its next state is formed
+  // for a load and for a store at the port, and iss_store selects at the flip-flops.
   logic [1:0] fresh_copy;
+  logic [1:0] fresh_load;
+  logic [1:0] fresh_store;
+  logic [1:0] fresh_copy_next;
   logic       uniform_seen [2];
   logic       split_seen   [2];
+  logic       uniform_ready [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      fresh_load[e]  = iss_valid && !receiving && port_free && ready_load
+                       && (head_pop ? append_pop[e] : append_hold[e]);
+      fresh_store[e] = iss_valid && !receiving && port_free && ready_store
+                       && (head_pop ? append_pop[e] : append_hold[e]);
+    end
+  end
+
+  lsu_late_select #(
+    .WIDTH (2)
+  ) u_fresh_select (
+    .select    (iss_store),
+    .when_low  (fresh_load & {2{rst_n}}),
+    .when_high (fresh_store & {2{rst_n}}),
+    .result    (fresh_copy_next)
+  );
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh_copy <= 2'b00;
-    end else begin
+    fresh_copy <= fresh_copy_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       for (int e = 0; e < 2; e++) begin
-        fresh_copy[e] <= first_beat && (head_pop ? append_pop[e] : append_hold[e]);
+        assert (fresh_copy_next[e] == (first_beat && (head_pop ? append_pop[e] : append_hold[e])));
       end
     end
   end
@@ -394,6 +419,16 @@ module lsu_issue (
     for (int e = 0; e < 2; e++) begin
       uniform_seen[e] = fresh_copy[e] ? accepted_uniform : entry_uniform[e];
       split_seen[e]   = fresh_copy[e] ? accepted_split : entry_split[e];
+    end
+  end
+
+  // The readiness takes a fresh entry as uniform, so that accepted_uniform, which stands at the
+  // issue pins, stays off its path. A divergent entry closes the port in the next cycle through
+  // offset_held unless a store beat is due, which sets the readiness anyway. The readiness
+  // formed then only keeps holes out of C for that one cycle.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      uniform_ready[e] = fresh_copy[e] || entry_uniform[e];
     end
   end
 
@@ -615,7 +650,7 @@ module lsu_issue (
 
   assign head_beats   = (entry_valid[0] && !entry_store[0]) ? planes_of(entry_size[0]) : 3'd0;
   assign second_beats = !entry_store[1] ? planes_of(entry_size[1]) : 3'd0;
-  assign second_slots = slots_of(uniform_seen[1], entry_store[1] && split_seen[1], entry_size[1]);
+  assign second_slots = slots_of(uniform_ready[1], entry_store[1] && split_seen[1], entry_size[1]);
   assign beats_c      = c_finish_beats;
   assign beats_t      = t_finish_beats;
 
@@ -726,13 +761,13 @@ module lsu_issue (
 
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
-                                 head_split_op || (release_room_taken && entry_valid[1] && uniform_seen[1]),
+                                 head_split_op || (release_room_taken && entry_valid[1] && uniform_ready[1]),
                                  entry_valid[2], 1'b0, load_free, set_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                 head_split_op || (release_room_taken && uniform_seen[0]),
+                                 head_split_op || (release_room_taken && uniform_ready[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
   assign idle_alone = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                 entry_valid[0] && release_room_idle && uniform_seen[0],
+                                 entry_valid[0] && release_room_idle && uniform_ready[0],
                                  entry_valid[1], entry_valid[2], load_free, set_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
@@ -748,13 +783,13 @@ module lsu_issue (
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_op || (release_room_taken && uniform_seen[1]),
+                                          head_split_op || (release_room_taken && uniform_ready[1]),
                                           1'b1, entry_valid[2], load_slot, set_slot);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_op || (release_room_taken && uniform_seen[0]),
+                                          head_split_op || (release_room_taken && uniform_ready[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
     assign idle_behind[kind] = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
-                                          release_room_idle && uniform_seen[0],
+                                          release_room_idle && uniform_ready[0],
                                           1'b1, entry_valid[1], load_slot, set_slot);
   end
 

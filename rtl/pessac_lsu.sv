@@ -183,6 +183,7 @@ module pessac_lsu (
   logic          head_split_op;
   logic          accept_possible;
   logic          may_park_c;
+  logic          may_park_copy;
   logic [2:0]    c_finish_beats;
   logic          head_fresh;
   logic [11:0]   fresh_uniform_offset;
@@ -373,7 +374,7 @@ module pessac_lsu (
     .head_split_op      (head_split_op),
     .accept_possible    (accept_possible),
     .queue_free_next    (queue_free_next),
-    .c_may_park         (may_park_c),
+    .c_may_park         (may_park_copy),
     .load_free_two      (load_free_two),
     .waiting_kept       (waiting_kept),
     .waiting_dropped    (waiting_dropped),
@@ -457,6 +458,7 @@ module pessac_lsu (
     .accept_possible    (accept_possible),
     .ahead_now          (ahead_now),
     .may_park_c         (may_park_c),
+    .may_park_copy      (may_park_copy),
     .c_finish_beats     (c_finish_beats)
   );
 
