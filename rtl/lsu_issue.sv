@@ -610,6 +610,14 @@ module lsu_issue (
   assign iss_ready       = port_open && ready_kind;
   assign accept_possible = !receiving && (ready_load || ready_store);
 
+  // While the offset hold closes the port, a store beat that is still due sets both readiness
+  // flip-flops, so the readiness formed with a divergent fresh entry as uniform is never used.
+  always_ff @(posedge clk) begin
+    if (rst_n && offset_held) begin
+      assert (!port_free || (ready_load && ready_store));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_held <= 1'b0;
