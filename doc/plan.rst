@@ -139,7 +139,10 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   the store's outcome at T then only choose among them, right at the two
   flip-flops. ``iss_ready`` is a select by ``iss_store`` between the two
   flip-flops. A new request that becomes the head is counted as uniform, and a
-  store as splitting lane pairs.
+  store as splitting lane pairs. A request taken at the last edge is also
+  counted as uniform. If it is divergent, the port is closed in the next cycle
+  unless a store beat is still due, and that beat sets both flip-flops anyway,
+  so only the hole test at C sees the difference, for that one cycle.
 - A request whose masked lanes have more than one offset is the last request
   accepted until it leaves the queue. ``iss_ready`` is low for every new
   request while it waits, so its lane offsets are held in one register instead

@@ -434,6 +434,15 @@ mutants took 681 s and caught 27 of 30 and 17 of 20, and lines are covered
 1,526 of 1,526 and branches 676 of 681. The survivors are those of a93d623 and
 one in the finishing beats of a head load (last table below).
 
+On the RTL of commit 9fdd9c0, which gives the readiness its own park flag and
+takes a fresh entry as uniform there, ``signoff run -j 2 signoff/pessac_lsu.toml
+--only mutants,coverage`` took the mutants 1,168 s and caught 27 of 30 and 17 of
+20, and lines are covered 1,546 of 1,546 and branches 682 of 687. The six
+survivors are all of kinds in the last table below: the clear walk's tag bit
+(bit 10 this time), the load readiness choice with ``ret_ready`` low, the entry
+compare of the registered eligibility, bit 0 of a head load's finishing beats,
+the park-target compare and the replay split flag.
+
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
 ==================================== =============== ==============================================
