@@ -55,4 +55,4 @@ top_place_rtl5_d,2026-12-24,499a6d5,pessac_lsu,4_place,,,,,,,,"RTL of 8f48eb9 on
 top_place_rtl5_e,2026-12-24,7cd7410,pessac_lsu,4_place,-109.7,-3770,2.2,,,8633,56359,"as top_place_rtl5_d with the edge bands at 55%: converged; spine utilization 35.3%; functional setup at SS -109.7 ps (u_tag_pipe.t_valid to u_issue.ready_load, 22 logic levels), TNS -3.77 ns over 208 endpoints"
 top_place_rtl7_a,2026-12-24,a93d623,pessac_lsu,4_place,-156.6,-5542,2.4,,,8701,56952,"RTL of a93d623 (issue port, ret_ready and the store outcome at T choose last at the readiness registers by a one-hot code; ret_ready selects last at the return registers, launch state and load valid bits; divergent line held as upper bits, upper plus one and low bits) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -156.6 ps over 118 endpoints: fresh to c_line (25), c_final to ready_load -137.1, fresh to ready_store -91.8, tag read to the replay queue match -81.7; iss_valid and ret_ready families gone (worst pin slack +61.0 and +80.7 ps); spine band 35.6%"
 top_place_rtl7_b,2026-12-24,479b63a,pessac_lsu,4_place,-105.4,-3680,2.1,,,8690,56793,"RTL of 479b63a (a93d623 plus a kept copy of the fresh flags for C and the readiness, a fresh head's line summed from the test register, the finishing beats registered at C and at T) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -105.4 ps over 228 endpoints: c_valid to ready_load, iss_store to fresh_copy -98.0, accepted_uniform to ready_store -86.9, iss_store to iss_ready -51.4, send_write to line_out_data -47.2 (46); fresh to c_line, c_final to ready_load and fresh to ready_store gone, tag read to queue_match -11.7; worst pin slack iss_valid +55.3, ret_ready +70.3 ps; spine band 35.5%"
-top_place_rtl8_a,2026-12-24,81bff29,pessac_lsu,4_place,-65.5,-726,2.0,,,8690,56729,"RTL of 81bff29 (park flag of C for the readiness from a kept flip-flop set by head_take, fresh copy selected by iss_store at its flip-flops, fresh entry counted as uniform in the readiness) with the routed slice views; make top-place NUM_CORES=4, 86 min on a shared machine, ideal clocks; figures from FLW-0050; worst paths in 4_place_setup.rpt: iss_size to ready_store -65.5, iss_store to set_busy -61.4, iss_store to entry_valid -53.8, accepted_uniform to ready_load -46.1; c_valid to ready_load, iss_store to fresh_copy and accepted_uniform to ready_store no longer worst; spine band 35.5%"
+top_place_rtl8_a,2026-12-24,81bff29,pessac_lsu,4_place,-65.5,-726,2.0,,,8690,56729,"RTL of 81bff29 (park flag of C for the readiness from a kept flip-flop set by head_take, fresh copy selected by iss_store at its flip-flops, fresh entry counted as uniform in the readiness) with the routed slice views; make top-place NUM_CORES=4, 86 min on a shared machine, ideal clocks; make top-functional: 20 violating endpoints; iss_size to ready_store -65.5, iss_store to set_busy -61.4, iss_store to entry_valid -53.8, accepted_uniform to ready_load -46.1; c_valid to ready_load, iss_store to fresh_copy and accepted_uniform to ready_store no longer worst; spine band 35.5%"
