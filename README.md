@@ -37,9 +37,9 @@ floorplan. RTL freeze is not declared (see Open items).
 |---|---|---|---|---|
 | hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
 | line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only bench` | 479b63a |
-| RTL coverage, top | 90% of lines and branches | 100% (1,526 of 1,526) and 99.3% (676 of 681) | `signoff run ... --only coverage` | 479b63a |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 17 of 20 | `signoff run ... --only mutants` | 479b63a |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only bench` | 81bff29 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,546 of 1,546) and 99.3% (682 of 687) | `signoff run ... --only coverage` | 9fdd9c0 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 17 of 20 | `signoff run ... --only mutants` | 9fdd9c0 |
 | RTL coverage and mutants, slice | as above | pass | `slice_signoff_c` | 7cd7410 |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5d1ac45 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, DRC and LVS among them (open) | `slice_signoff_c`, `runs/lsu_slice_signoff.rst` | 7cd7410 |
@@ -56,7 +56,7 @@ floorplan. RTL freeze is not declared (see Open items).
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 353.7 and 76.2 ps (slice alone) | `slice_route_sd5_f` | 499a6d5 |
 | slice hold cells | under 8% of cell area | 7.73% routed | `make target-hold-slice` | 499a6d5 |
 | SLVT cells | at most 25% | 0.01% slice (`slice_route_sd5_f`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 499a6d5, d6b5758 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -105.4 ps, TNS -3.7 ns over 228 endpoints (open) | `top_place_rtl7_b` | 479b63a |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -65.5 ps, TNS -0.73 ns over 20 endpoints (open) | `top_place_rtl8_a` | 81bff29 |
 | top setup after the tree, SS, flow SDC | met | -49.9 ps, TNS -108 ps, RTL of 8f48eb9 (open) | `top_route_f` | 499a6d5 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 534.0 and 100.3 ps after the tree (estimated wires, early slice views, `top_route_f`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, without the tree nets' own wire (`flat_timing_e`; skew open) | `top_route_f`, `flat_timing_e` | 499a6d5, d6b5758 |
 | top hold, FF | met | +1.7 ps after the tree (`top_route_f`); -23.9 ps routed, flow extraction (`top_route_e_final`, open) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
@@ -124,10 +124,11 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 They are listed in `signoff/pending` with their figures.
 
 - Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
-  aside the placed top of the current RTL misses by 105.4 ps (TNS -3.7 ns, run
-  `top_place_rtl7_b`). Every path from `iss_valid` and `ret_ready` now passes,
-  and the worst paths run between C and the issue readiness registers. The
-  routed top of `top_route_e` is of the earlier RTL (40ffbe7).
+  aside the placed top of the current RTL misses by 65.5 ps (TNS -0.73 ns over
+  20 endpoints, run `top_place_rtl8_a`), on paths from `iss_size` and
+  `iss_store` into the issue readiness and request bookkeeping. The routed top
+  of `top_route_e` is of the earlier RTL (40ffbe7), and the tree and global
+  route of `top_route_f` of the RTL of 8f48eb9.
 - The spine synthesizes to 47,907 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
 - The top's global route overflows by 6,644 gcells after the tree
