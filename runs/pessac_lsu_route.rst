@@ -700,7 +700,8 @@ meets hold where the input has 200 ps of setup to spare (commit 7cd7410). Run
 
 The hold cells after the tree fell from 3,177 to 1,557, but the global route
 overflow did not fall (6,997), and on global-route wires hold repair worked
-through the issue data registers again (``u_issue.data[931]/D`` at -48.7 ps).
+through the issue data registers again (``u_issue.data[931]/D`` at -48.7 ps),
+and the stage was stopped during that repair.
 Whether the design-rule repair before it gave the port delay cells their
 buffers back was not checked. The hold cells are therefore not the cause of
 the overflow.

@@ -57,5 +57,5 @@ top_place_rtl7_a,2026-12-24,a93d623,pessac_lsu,4_place,-156.6,-5542,2.4,,,8701,5
 top_place_rtl7_b,2026-12-24,479b63a,pessac_lsu,4_place,-105.4,-3680,2.1,,,8690,56793,"RTL of 479b63a (a93d623 plus a kept copy of the fresh flags for C and the readiness, a fresh head's line summed from the test register, the finishing beats registered at C and at T) with the early slice views and the scripts of 8220bb2; make top-place and make top-functional at 4 threads, ideal clocks; functional -105.4 ps over 228 endpoints: c_valid to ready_load, iss_store to fresh_copy -98.0, accepted_uniform to ready_store -86.9, iss_store to iss_ready -51.4, send_write to line_out_data -47.2 (46); fresh to c_line, c_final to ready_load and fresh to ready_store gone, tag read to queue_match -11.7; worst pin slack iss_valid +55.3, ret_ready +70.3 ps; spine band 35.5%"
 slice_signoff_c,2026-12-24,7cd7410,lsu_slice,signoff,-25.4,-204,0.7,,1,4264,,"whole sign-off of slice_route_sd5_f with --record, -j 4: SIGNOFF FAIL, 19 checks pass; drc and lvs pass (their pending rows removed); open routing (1), slack, electrical (2 pins), clocks (86.6 ps at TT), ir (1.14%); gatesim fails 0 of 22 on a spine assertion at the first edge of random starts"
 top_route_f,2026-12-24,499a6d5,pessac_lsu,6_groute,-49.9,-108,1.7,6644,,9369,,"placed database of top_place_rtl5_e (RTL of 8f48eb9); tree on the early views of slice_route_sd5_f: insertion 534.0 ps, skew 100.3 ps at SS, 3,177 hold cells (3.5%); global route after the tree 6,644 overflow, 5,970 in the spine at x below 30 um (752 estimated on the placed database); figures in WNS/TNS/hold are after the tree; after the two repair rounds at global route setup -86.0 ps and hold -10.5 ps (the second round inserted 857 slew buffers and legalization moved cells up to 40.6 um; FLW-0103 drew clk_arm_east again)"
-top_route_g,2026-12-24,7cd7410,pessac_lsu,6_groute,-49.9,-108,1.8,6997,,9203,,"as top_route_f with 1,620 port buffers made delay cells in the tree stage: 1,557 hold cells after the tree (1.7%); global route after the tree 6,997 overflow; hold repair at global route again worked through the issue data registers (-48.7 ps); figures in WNS/TNS/hold are after the tree"
+top_route_g,2026-12-24,7cd7410,pessac_lsu,6_groute,-49.9,-108,1.8,6997,,9203,,"as top_route_f with 1,620 port buffers made delay cells in the tree stage: 1,557 hold cells after the tree (1.7%); global route after the tree 6,997 overflow; hold repair at global route again worked through the issue data registers (-48.7 ps) and the stage was stopped there; figures in WNS/TNS/hold are after the tree"
 top_place_rtl8_a,2026-12-24,81bff29,pessac_lsu,4_place,-65.5,-726,2.0,,,8690,56729,"RTL of 81bff29 (park flag of C for the readiness from a kept flip-flop set by head_take, fresh copy selected by iss_store at its flip-flops, fresh entry counted as uniform in the readiness) with the routed slice views; make top-place NUM_CORES=4, 86 min on a shared machine, ideal clocks; make top-functional: 20 violating endpoints; iss_size to ready_store -65.5, iss_store to set_busy -61.4, iss_store to entry_valid -53.8, accepted_uniform to ready_load -46.1; c_valid to ready_load, iss_store to fresh_copy and accepted_uniform to ready_store no longer worst; spine band 35.5%"
