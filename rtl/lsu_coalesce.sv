@@ -180,11 +180,28 @@ module lsu_coalesce (
   assign fresh_line   = head_base + {21'd0, fresh_uniform_offset};
   assign uniform_line = head_fresh ? fresh_line : entry_line;
 
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit's reset is a flip-flop copy that powers up at random, so the assertions are
+  // checked only after that reset has been asserted once. Synthesis never sees the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && head_valid && head_fresh) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && head_valid && head_fresh) begin
       assert (plane == 2'd0);
     end
   end
+`endif
 
   assign line = fast ? uniform_line : divergent_line;
 
@@ -212,11 +229,13 @@ module lsu_coalesce (
   assign low_sum        = {1'b0, group_low} + {1'b0, plane};
   assign divergent_line = {low_sum[2] ? group_upper_ahead : group_upper, low_sum[1:0]};
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && head_valid && !fast && (phase == EMIT)) begin
+    if (rst_n && reset_seen && head_valid && !fast && (phase == EMIT)) begin
       assert (divergent_line == head_base + {20'd0, {1'b0, divergent_offset} + {11'd0, plane}});
     end
   end
+`endif
 
   // REPLAY QUEUE ROOM
   // Every new operation in C or T0 may still park, so C keeps one entry free for each. The
@@ -238,11 +257,13 @@ module lsu_coalesce (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (room_new == (queue_free >= room_needed));
     end
   end
+`endif
 
   // PARK COPY FOR ISSUE
   // Only a request operation can park at C, and it enters C exactly when the head is taken,
@@ -257,11 +278,13 @@ module lsu_coalesce (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (may_park_copy == may_park_c);
     end
   end
+`endif
 
   // SELECTION
   // A store hit that splits a lane pair needs the data SRAMs at D+1, so the cycle after
@@ -280,11 +303,13 @@ module lsu_coalesce (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (rmw_pending == (c_valid && (c_kind == KIND_STORE) && c_split));
     end
   end
+`endif
 
   assign head_blocked = head_valid && head_complete && group_ready && !room_new;
   assign hole_allowed = !rmw_pending && !accept_possible && (!queue_has_load || head_blocked);
@@ -310,13 +335,15 @@ module lsu_coalesce (
   // handshake, which keeps iss_valid off the request entries.
   assign head_pop   = head_ready && head_complete && head_final;
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (head_free == (!rmw_pending && !stage_taken && !replay_taken && !walk_taken
                             && head_valid && group_ready && room_new));
       assert (head_pop == (head_free && head_complete && final_op));
     end
   end
+`endif
   assign head_split_op = head_store && current_split;
 
   // TAKE ON THE LAST BEAT
@@ -328,17 +355,19 @@ module lsu_coalesce (
 
   assign take_complete = head_free && head_complete;
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && head_take && !head_complete) begin
+    if (rst_n && reset_seen && head_take && !head_complete) begin
       assert ((plane == 2'd0) && (last_plane != 2'd0));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && head_take && final_op) begin
+    if (rst_n && reset_seen && head_take && final_op) begin
       assert (head_complete);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -457,11 +486,13 @@ module lsu_coalesce (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (c_finish_beats == (c_load_may_finish ? planes_of(c_size) : 3'd0));
     end
   end
+`endif
 
   // SLOTS THE HEAD STILL NEEDS
   logic [3:0] head_slots;

@@ -267,13 +267,30 @@ module lsu_issue (
 
   assign store_idle = (set_busy == 3'b000);
 
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit's reset is a flip-flop copy that powers up at random, so the assertions are
+  // checked only after that reset has been asserted once. Synthesis never sees the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int s = 0; s < 3; s++) begin
         assert (set_count[s] <= 4'd14);
       end
     end
   end
+`endif
 
   // The set of the store operation at T frees in this cycle if that operation completes
   // there and is the last one of its store.
@@ -401,8 +418,9 @@ module lsu_issue (
     fresh_copy <= fresh_copy_next;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int e = 0; e < 2; e++) begin
         assert (fresh_copy_next[e] == (first_beat && (head_pop ? append_pop[e] : append_hold[e])));
       end
@@ -410,10 +428,11 @@ module lsu_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (fresh_copy == fresh[1:0]);
     end
   end
+`endif
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -497,8 +516,9 @@ module lsu_issue (
 
   assign receiving_next = iss_store ? receiving_kind[1] : receiving_kind[0];
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (first_beat) begin
         assert (receiving_next == (iss_store && (iss_size != 2'd0)));
       end else if (accept) begin
@@ -508,6 +528,7 @@ module lsu_issue (
       end
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -612,11 +633,13 @@ module lsu_issue (
 
   // While the offset hold closes the port, a store beat that is still due sets both readiness
   // flip-flops, so the readiness formed with a divergent fresh entry as uniform is never used.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && offset_held) begin
+    if (rst_n && reset_seen && offset_held) begin
       assert (!port_free || (ready_load && ready_store));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -672,11 +695,13 @@ module lsu_issue (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (t_finish_beats == (t_load_may_finish ? planes_of(t_size) : 3'd0));
     end
   end
+`endif
 
   // The beats at C and at the head together may be at most the tail limit.
   always_comb begin
@@ -952,12 +977,14 @@ module lsu_issue (
     outcome_now = first_beat ? with_now : without_now;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
       assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     ready_load  <= ready_load_next;

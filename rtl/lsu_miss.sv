@@ -404,11 +404,28 @@ module lsu_miss #(
     end
   end
 
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit's reset is a flip-flop copy that powers up at random, so the assertions are
+  // checked only after that reset has been asserted once. Synthesis never sees the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (free_count == free_now);
     end
   end
+`endif
 
   assign queue_free_next = (free_count == 5'd0) ? 5'd0 : free_count - 5'd1;
 
@@ -420,13 +437,15 @@ module lsu_miss #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (queue_free <= free_now);
       assert (!replay_valid || (|oldest));
       assert ($onehot0(oldest));
     end
   end
+`endif
 
   // A resource that frees in the same cycle as a park clears its blocked bit at once.
   assign resource_event = entry_released || credit_returned || (send_valid && send_write);
@@ -488,8 +507,9 @@ module lsu_miss #(
 
   // A waiting entry keeps its miss-table entry pinned, so the entry it waits for is never
   // free and cannot be allocated again under it.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (eligible == eligible_now);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_valid[i] && queue_waiting[i]) begin
@@ -500,6 +520,7 @@ module lsu_miss #(
       end
     end
   end
+`endif
 
   logic [QUEUE_DEPTH-1:0] queue_match_next;
   logic [STAGE_DEPTH-1:0] table_match_next;
@@ -548,8 +569,9 @@ module lsu_miss #(
   end
 
   // Each registered lookup must equal the lookup of the tables as they now stand.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         assert (queue_match[i] == (queue_valid[i] && (queue_line[i] == t_line)));
       end
@@ -572,6 +594,7 @@ module lsu_miss #(
       end
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -594,14 +617,16 @@ module lsu_miss #(
   // The first free entry takes the operation at T in every cycle and becomes valid only when
   // it parks, so that the T1 decision drives the valid and wait bits alone. Every entry
   // drops its older bit for that free entry, which no valid entry is younger than.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && park_new) begin
+    if (rst_n && reset_seen && park_new) begin
       assert (park_slot_free);
     end
-    if (rst_n && park_replay) begin
+    if (rst_n && reset_seen && park_replay) begin
       assert ((t_kind == KIND_LOAD) || (t_kind == KIND_STORE));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -697,12 +722,14 @@ module lsu_miss #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && (message_count != 4'd0)) begin
+    if (rst_n && reset_seen && (message_count != 4'd0)) begin
       assert (head_write == message_write[message_head]);
       assert (head_line == message_line[message_head]);
     end
   end
+`endif
 
   assign send_valid   = (message_count != 4'd0) && (!head_write || evict_ready);
   assign send_write   = head_write;
@@ -796,11 +823,13 @@ module lsu_miss #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && idle_settled) begin
+    if (rst_n && reset_seen && idle_settled) begin
       assert (idle);
     end
   end
+`endif
 
   assign walk_set  = (walk_mode == WALK_FLUSH) ? walk_pointer[7:2] : walk_pointer[5:0];
   assign walk_way  = walk_pointer[1:0];
@@ -845,11 +874,13 @@ module lsu_miss #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && flush_resources) begin
+    if (rst_n && reset_seen && flush_resources) begin
       assert (flush_clear_now);
     end
   end
+`endif
   assign flush_step_due  = (walk_mode == WALK_FLUSH) && probe_row[walk_pointer[1:0]];
   assign set_advance     = (walk_pointer[1:0] == 2'd3) && (walk_taken || !flush_step_due);
   assign walk_flush      = (walk_mode == WALK_FLUSH);

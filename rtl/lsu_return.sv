@@ -121,8 +121,24 @@ module lsu_return (
     end
   end
 
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit's reset is a flip-flop copy that powers up at random, so the assertions are
+  // checked only after that reset has been asserted once. Synthesis never sees the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < 16; i++) begin
         if (accepted_valid && (accepted_id == 4'(i))) begin
           assert (valid_next[i]);
@@ -134,6 +150,7 @@ module lsu_return (
       end
     end
   end
+`endif
 
   // ACCEPTED LOAD
   // The issue inputs are registered here and written into the slot one edge after the load
@@ -207,8 +224,9 @@ module lsu_return (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < 16; i++) begin
         assert (!load_valid[i] || (load_outstanding[i] <= 4'd14));
       end
@@ -216,6 +234,7 @@ module lsu_return (
       assert (!(accepted_valid && load_op_issued && (c_load == accepted_id)));
     end
   end
+`endif
 
   // FINISHED LOADS
   // A load joins the ready queue one edge after its last plane passed T1, so that its
@@ -250,11 +269,13 @@ module lsu_return (
 
   assign beats_finishing = finishing_valid ? finishing_beats : 3'd0;
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && finishing_valid) begin
+    if (rst_n && reset_seen && finishing_valid) begin
       assert (finishing_beats == (3'd1 << load_sizes[finishing_id]));
     end
   end
+`endif
 
   // READY QUEUE
   logic [3:0] ready_id [16];
@@ -386,13 +407,15 @@ module lsu_return (
 
   assign {take, ret_valid_next, hold_next, fields_next} = output_next;
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (take == (arrived && register_free));
       assert (hold_next == (ret_valid && !ret_ready));
       assert (ret_valid_next == (take || (ret_valid && !ret_ready)));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -514,21 +537,25 @@ module lsu_return (
 
   // The ready queue's ids are unknown until written, so the launch state is compared with its
   // unknown bits in the four-state simulation.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (launch_next === (drop ? launch_dropped : launch_kept));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     launch_id <= launch_id_next;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && (launch_pointer != tail_pointer)) begin
+    if (rst_n && reset_seen && (launch_pointer != tail_pointer)) begin
       assert (launch_id == ready_id[launch_pointer[3:0]]);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -354,11 +354,28 @@ module lsu_tag_pipe #(
   assign op_valid_hit_next  = reach_slice || (is_request && !in_queue);
   assign op_valid_miss_next = reach_slice || (is_request && !in_queue && (in_table ? is_store : can_allocate));
 
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit's reset is a flip-flop copy that powers up at random, so the assertions are
+  // checked only after that reset has been asserted once. Synthesis never sees the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (((op_kind_next != OP_NONE) || d_evict) == (hit ? op_valid_hit_next : op_valid_miss_next));
     end
   end
+`endif
 
   assign op_evict_next     = d_evict;
   assign op_set_next       = t_set;
@@ -447,12 +464,14 @@ module lsu_tag_pipe #(
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && t_valid) begin
+    if (rst_n && reset_seen && t_valid) begin
       assert (dirty_row == (update_t ? update_dirty : dirty[t_set]));
       assert (lru_row == (update_t ? update_lru : lru[t_set]));
     end
   end
+`endif
 
   // The rows take their reset from a copy registered here, one edge behind, so that their 448
   // flip-flops hang from a short local tree instead of the end of the core reset tree. No row
@@ -464,11 +483,13 @@ module lsu_tag_pipe #(
     rows_rst_n <= rst_n;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && !rows_rst_n) begin
+    if (rst_n && reset_seen && !rows_rst_n) begin
       assert (!update_valid);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rows_rst_n) begin
