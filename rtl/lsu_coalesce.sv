@@ -21,9 +21,6 @@ module lsu_coalesce (
   input  logic         head_last_arriving, // the last beat is accepted at this edge
   input  logic         queue_has_load,
   output logic         head_pop,
-  output logic         head_take,
-  output logic         head_free,          // the head may take an operation if its beats allow
-  output logic         head_split_op,      // the head's operation is a split store
 
   // HOLES
   input  logic         replay_valid,
@@ -73,7 +70,11 @@ module lsu_coalesce (
 
   // ISSUE FLOW CONTROL
   input  logic         accept_possible,    // issue may accept a request in this cycle
-  output logic [2:0]   ahead_now,
+  input  logic         head_uniform_ready, // the head's uniform flag with a fresh head taken as uniform
+  output logic [2:0]   ahead_ready,
+  output logic         head_free_ready,
+  output logic         head_pop_ready,
+  output logic         head_split_ready,
   output logic         may_park_c,
   output logic         may_park_copy,      // may_park_c from a flip-flop, for the issue readiness
   output logic [2:0]   c_finish_beats       // beats of a load whose operation at C may be its last
@@ -324,6 +325,9 @@ module lsu_coalesce (
   logic hole_first;
   logic head_ready;
   logic head_final;
+  logic head_free;        // the head may take an operation if its beats allow
+  logic head_take;
+  logic head_split_op;    // the head's operation is a split store
 
   assign hole_first = !accept_possible && !queue_has_load && (stage_valid || replay_valid || walk_valid);
   assign head_ready = !rmw_pending && head_valid && room_new && !hole_first;
@@ -495,24 +499,55 @@ module lsu_coalesce (
 `endif
 
   // SLOTS THE HEAD STILL NEEDS
-  logic [3:0] head_slots;
+  function automatic logic [2:0] slots_ahead(logic valid, logic uniform_head, logic emitting, logic last_group,
+                                             logic split_store, logic [2:0] planes, logic rmw);
+    logic [3:0] slots;
+    if (!valid) begin
+      slots = 4'd0;
+    end else if (!(uniform_head || emitting) || !(uniform_head || last_group)) begin
+      slots = 4'd7;
+    end else if (split_store) begin
+      slots = {planes, 1'b0};
+    end else begin
+      slots = {1'b0, planes};
+    end
+    slots       = slots + {3'd0, rmw};
+    slots_ahead = (slots > 4'd7) ? 3'd7 : slots[2:0];
+  endfunction
+
   logic [2:0] planes_left;
+  logic [2:0] ahead_now;
 
   assign planes_left = {1'b0, last_plane} - {1'b0, plane} + 3'd1;
+  assign ahead_now   = slots_ahead(head_valid, fast, phase == EMIT, divergent_last, head_split_op, planes_left,
+                                   rmw_pending);
 
-  always_comb begin
-    if (!head_valid) begin
-      head_slots = 4'd0;
-    end else if (!group_ready || !current_last) begin
-      head_slots = 4'd7;
-    end else if (head_store && current_split) begin
-      head_slots = {planes_left, 1'b0};
-    end else begin
-      head_slots = {1'b0, planes_left};
+  // READINESS VIEW
+  // The issue readiness takes a fresh head as uniform, so that the issue test's register, which
+  // stands at the issue pins, stays off its path. Its copies of the take, the pop, the split and
+  // the slots are formed here from that flag. They differ from the real ones only for a fresh
+  // divergent head, and the offset hold then closes the port in the next cycle.
+  logic ready_fast;
+  logic ready_split;
+
+  assign ready_fast       = head_uniform_ready;
+  assign ready_split      = ready_fast ? head_uniform_split : divergent_split;
+  assign head_free_ready  = head_ready && (ready_fast || (phase == EMIT));
+  assign head_pop_ready   = head_ready && head_complete && (plane == last_plane)
+                            && (ready_fast || ((phase == EMIT) && divergent_last));
+  assign head_split_ready = head_store && ready_split;
+  assign ahead_ready      = slots_ahead(head_valid, ready_fast, phase == EMIT, divergent_last, head_split_ready,
+                                        planes_left, rmw_pending);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && !(head_valid && head_fresh && !head_uniform)) begin
+      assert (head_free_ready == head_free);
+      assert (head_pop_ready == head_pop);
+      assert (head_split_ready == head_split_op);
+      assert (ahead_ready == ahead_now);
     end
-    head_slots = head_slots + {3'd0, rmw_pending};
   end
-
-  assign ahead_now = (head_slots > 4'd7) ? 3'd7 : head_slots[2:0];
+`endif
 
 endmodule

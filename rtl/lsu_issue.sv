@@ -56,10 +56,12 @@ module lsu_issue (
   input  logic          t_load_may_finish,
 
   // FLOW CONTROL INPUTS
-  input  logic [2:0]    ahead_now,
-  input  logic          head_take,
-  input  logic          head_free,         // head_take without the arriving last beat
-  input  logic          head_split_op,     // the head's operation at C is a split store
+  // The head as the readiness sees it, with a fresh head taken as uniform
+  input  logic [2:0]    ahead_ready,
+  input  logic          head_free_ready,   // the take without the arriving last beat
+  input  logic          head_pop_ready,
+  input  logic          head_split_ready,  // the head's operation at C is a split store
+  output logic          head_uniform_ready,
   output logic          accept_possible,   // C must not take a hole in this cycle
   input  logic [4:0]    queue_free_next,
   input  logic          c_may_park,
@@ -210,45 +212,59 @@ module lsu_issue (
 
   assign store_op_issued = c_valid && !c_replay && (c_kind == KIND_STORE);
 
-  // Every register of a set is formed for both outcomes at T before the T1 decision, and
-  // d_store_done, which follows the tag compare, selects in a module of its own. Synthesis
-  // otherwise folds it into the decrement, six gates from the flip-flops.
+  // Every register of a set is formed for both outcomes at T before the T1 decision, and for a
+  // claim by a store beat at the port and for none. d_store_done, which follows the tag compare,
+  // and the port's store valid then select by a one-hot code in a module of its own. Synthesis
+  // otherwise folds them into the decrement and the claim, six gates from the flip-flops.
   localparam int SET_BITS = 6;
 
-  logic [3*SET_BITS-1:0] sets_kept;
-  logic [3*SET_BITS-1:0] sets_done;
+  logic                  claim_ready;     // a store beat at the port would be a first beat
+  logic                  store_arriving;
+  logic [3:0]            set_code;
+  logic [3*SET_BITS-1:0] sets_kept     [2];   // index: a store beat arrives
+  logic [3*SET_BITS-1:0] sets_done     [2];
   logic [3*SET_BITS-1:0] sets_next;
 
+  assign claim_ready    = port_free && ready_store && !receiving;
+  assign store_arriving = iss_valid && iss_store;
+
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      logic [3:0] count_kept;
-      logic [3:0] count_done;
-      logic       claim;
-      logic       generated_next;
-      logic       release_kept;
-      logic       release_done;
-      count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
-      count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
-      claim          = first_beat && iss_store && (free_set == 2'(s));
-      generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
-      release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
-      release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
-      sets_kept[SET_BITS*s +: SET_BITS] = {count_kept,
-                                           claim || (set_busy[s] && !release_kept),
-                                           !claim && generated_next && !release_kept};
-      sets_done[SET_BITS*s +: SET_BITS] = {count_done,
-                                           claim || (set_busy[s] && !release_done),
-                                           !claim && generated_next && !release_done};
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < 3; s++) begin
+        logic [3:0] count_kept;
+        logic [3:0] count_done;
+        logic       claim;
+        logic       generated_next;
+        logic       release_kept;
+        logic       release_done;
+        count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
+        count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
+        claim          = (c == 1) && claim_ready && (free_set == 2'(s));
+        generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
+        release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
+        release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
+        sets_kept[c][SET_BITS*s +: SET_BITS] = {count_kept,
+                                                claim || (set_busy[s] && !release_kept),
+                                                !claim && generated_next && !release_kept};
+        sets_done[c][SET_BITS*s +: SET_BITS] = {count_done,
+                                                claim || (set_busy[s] && !release_done),
+                                                !claim && generated_next && !release_done};
+      end
     end
   end
 
-  lsu_late_select #(
+  assign set_code = {store_arriving && d_store_done,
+                     store_arriving && !d_store_done,
+                     !store_arriving && d_store_done,
+                     !store_arriving && !d_store_done};
+
+  lsu_one_hot_select #(
+    .WAYS  (4),
     .WIDTH (3 * SET_BITS)
   ) u_set_select (
-    .select    (d_store_done),
-    .when_low  (sets_kept),
-    .when_high (sets_done),
-    .result    (sets_next)
+    .select  (set_code),
+    .choices ({sets_done[1], sets_kept[1], sets_done[0], sets_kept[0]}),
+    .result  (sets_next)
   );
 
   always_ff @(posedge clk) begin
@@ -290,6 +306,25 @@ module lsu_issue (
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int s = 0; s < 3; s++) begin
+        logic       claim;
+        logic       generated;
+        logic       release_now;
+        logic [3:0] count_next;
+        claim       = first_beat && iss_store && (free_set == 2'(s));
+        generated   = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
+        count_next  = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))}
+                      - {3'd0, d_store_done && (t_store_set == 2'(s))};
+        release_now = !claim && set_busy[s] && generated && (count_next == 4'd0);
+        assert (sets_next[SET_BITS*s +: SET_BITS] == {count_next,
+                                                     claim || (set_busy[s] && !release_now),
+                                                     !claim && generated && !release_now});
+      end
+    end
+  end
 `endif
 
   // The set of the store operation at T frees in this cycle if that operation completes
@@ -321,6 +356,41 @@ module lsu_issue (
     end
   end
 
+  // The valid bits are formed for each state of the port (no request, a load, a store) with a
+  // pop and without, and the port and head_pop select by a one-hot code at the flip-flops.
+  logic [1:0]           first_ready;      // a load or a store at the port would be a first beat
+  logic [2:0]           port_kind;        // store, load, no request
+  logic [5:0]           queue_code;
+  logic [ENTRIES-1:0]   valid_pop  [3];   // index: no request, a load, a store
+  logic [ENTRIES-1:0]   valid_hold [3];
+  logic [ENTRIES-1:0]   valid_next;
+
+  assign first_ready[0] = port_free && ready_load && !receiving;
+  assign first_ready[1] = port_free && ready_store && !receiving;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic taken;
+        taken            = (k != 0) && first_ready[k - 1];
+        valid_pop[k][e]  = (taken && append_pop[e]) || ((e + 1 < ENTRIES) ? entry_valid[(e + 1) % ENTRIES] : 1'b0);
+        valid_hold[k][e] = (taken && append_hold[e]) || entry_valid[e];
+      end
+    end
+  end
+
+  assign port_kind  = {iss_valid && iss_store, iss_valid && !iss_store, !iss_valid};
+  assign queue_code = {port_kind & {3{head_pop}}, port_kind & {3{!head_pop}}};
+
+  lsu_one_hot_select #(
+    .WAYS  (6),
+    .WIDTH (ENTRIES)
+  ) u_queue_select (
+    .select  (queue_code),
+    .choices ({valid_pop[2], valid_pop[1], valid_pop[0], valid_hold[2], valid_hold[1], valid_hold[0]}),
+    .result  (valid_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -328,11 +398,21 @@ module lsu_issue (
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_valid[e] <= head_pop ? ((first_beat && append_pop[e]) || ((e + 1 < ENTRIES) ? entry_valid[e + 1] : 1'b0))
-                                   : ((first_beat && append_hold[e]) || entry_valid[e]);
+        entry_valid[e] <= valid_next[e];
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (valid_next[e] == (head_pop ? ((first_beat && append_pop[e]) || ((e + 1 < ENTRIES) ? entry_valid[(e + 1) % ENTRIES] : 1'b0))
+                                           : ((first_beat && append_hold[e]) || entry_valid[e])));
+      end
+    end
+  end
+`endif
 
   // The free entry takes the issue inputs in every cycle and becomes valid only with a first
   // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
@@ -482,6 +562,7 @@ module lsu_issue (
   assign head_load      = entry_load[0];
   assign head_store_set = entry_set[0];
   assign head_uniform   = uniform_seen[0];
+  assign head_uniform_ready = uniform_ready[0];
   assign head_uniform_offset  = entry_uniform_offset[0];
   assign head_fresh           = fresh_copy[0];
   assign fresh_uniform_offset = accepted_offset;
@@ -789,17 +870,17 @@ module lsu_issue (
   logic [3:0] head_after_take;
   logic [3:0] head_after_pop;
 
-  assign head_after_take = (ahead_now == 3'd7) ? 4'd7 : {1'b0, ahead_now} - 4'd1;
-  assign head_after_pop  = entry_valid[1] ? {1'b0, second_slots} + {3'd0, head_split_op} : {3'd0, head_split_op};
+  assign head_after_take = (ahead_ready == 3'd7) ? 4'd7 : {1'b0, ahead_ready} - 4'd1;
+  assign head_after_pop  = entry_valid[1] ? {1'b0, second_slots} + {3'd0, head_split_ready} : {3'd0, head_split_ready};
 
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
-                                 head_split_op || (release_room_taken && entry_valid[1] && uniform_ready[1]),
+                                 head_split_ready || (release_room_taken && entry_valid[1] && uniform_ready[1]),
                                  entry_valid[2], 1'b0, load_free, set_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                 head_split_op || (release_room_taken && uniform_ready[0]),
+                                 head_split_ready || (release_room_taken && uniform_ready[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
-  assign idle_alone = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
+  assign idle_alone = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
                                  entry_valid[0] && release_room_idle && uniform_ready[0],
                                  entry_valid[1], entry_valid[2], load_free, set_one);
 
@@ -816,12 +897,12 @@ module lsu_issue (
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_op || (release_room_taken && uniform_ready[1]),
+                                          head_split_ready || (release_room_taken && uniform_ready[1]),
                                           1'b1, entry_valid[2], load_slot, set_slot);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_op || (release_room_taken && uniform_ready[0]),
+                                          head_split_ready || (release_room_taken && uniform_ready[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
-    assign idle_behind[kind] = outcome_ok({1'b0, ahead_now}, {1'b0, ahead_now}, 3'd0, head_beats,
+    assign idle_behind[kind] = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
                                           release_room_idle && uniform_ready[0],
                                           1'b1, entry_valid[1], load_slot, set_slot);
   end
@@ -845,100 +926,115 @@ module lsu_issue (
     logic [1:0] set_slot;
 
     assign slots        = {1'b0, slots_of(1'b1, STORE, SIZE)};
-    assign slots_popped = (slots + {3'd0, head_split_op} > 4'd7) ? 4'd7 : slots + {3'd0, head_split_op};
+    assign slots_popped = (slots + {3'd0, head_split_ready} > 4'd7) ? 4'd7 : slots + {3'd0, head_split_ready};
     assign beats        = STORE ? 3'd0 : planes_of(SIZE);
     assign load_slot    = STORE ? load_free : load_free_two;
     assign set_slot     = STORE ? set_two : set_one;
 
     assign pop_new[class_index]  = outcome_ok(slots_popped, slots_popped + 4'd1, head_beats, beats,
-                                              head_split_op || release_room_taken, 1'b0, 1'b0, load_slot, set_slot);
+                                              head_split_ready || release_room_taken, 1'b0, 1'b0, load_slot, set_slot);
     assign idle_new[class_index] = outcome_ok(slots, slots, 3'd0, beats, release_room_idle,
                                               1'b0, 1'b0, load_slot, set_slot);
   end
 
   // LATE SELECT
-  // The outcome is formed for each state of the port (no request, a load, a store), and the
-  // port, the store outcome at T and, for the load readiness, ret_ready then choose by a one-hot
-  // code in a module of its own. Synthesis otherwise moves these signals deep into the outcome
-  // logic, because it does not see that they arrive late, and a chain of two-way selects puts
-  // a gate for each of them behind the outcomes. The core reset clears the code.
+  // The outcome is formed for each state of the port (no request, a load or a store of each
+  // size), and the port, the store outcome at T and, for the load readiness, ret_ready then
+  // choose by a one-hot code in a module of its own. Synthesis otherwise moves these signals
+  // deep into the outcome logic, because it does not see that they arrive late, and a chain of
+  // two-way selects puts a gate for each of them behind the outcomes.
   logic       last_due;          // the head's last beat arrives if iss_valid is high
-  logic       take_idle;         // head_take with iss_valid low
-  logic       take_valid;        // head_take with iss_valid high
+  logic       take_idle;         // the take with iss_valid low
+  logic       take_valid;        // the take with iss_valid high
   logic [3:0] without_idle;
   logic [3:0] without_valid;
-  logic [1:0] accept_valid;      // accept_kind with iss_valid high
-  logic [1:0] first_valid;
-  logic [3:0] with_new_kind [2];
-  logic [3:0] outcome_kind  [2];
-  logic [1:0] receiving_valid;
+  logic [1:0] first_open;        // a load or a store would be a first beat through a free port
+  logic [3:0] outcome_class   [6];
+  logic       receiving_class [6];
 
   assign last_due   = receiving && last_valid && last_beat;
-  assign take_idle  = head_free && head_complete;
-  assign take_valid = head_free && (head_complete || last_due);
+  assign take_idle  = head_free_ready && head_complete;
+  assign take_valid = head_free_ready && (head_complete || last_due);
 
-  assign accept_valid[0] = port_free && ready_load;
-  assign accept_valid[1] = port_free && ready_store;
-  assign first_valid     = accept_valid & {2{!receiving}};
+  assign first_open[0] = ready_load && !receiving;
+  assign first_open[1] = ready_store && !receiving;
 
   always_comb begin
-    if (head_pop) begin
+    if (head_pop_ready) begin
       without_idle  = pop_alone;
       without_valid = pop_alone;
     end else begin
       without_idle  = take_idle ? take_alone : idle_alone;
       without_valid = take_valid ? take_alone : idle_alone;
     end
-    for (int kind = 0; kind < 2; kind++) begin
-      if (head_pop) begin
-        with_new_kind[kind] = entry_valid[1] ? pop_behind[kind] : pop_new[{1'(kind), iss_size}];
+  end
+
+  // SIZE CLASSES
+  // Index: 3 * store + class, with the classes 32, 64 and 128 bits. A size of 3 falls in the
+  // last class, whose outcomes and beats it shares.
+  for (genvar class_index = 0; class_index < 6; class_index++) begin : g_class
+    localparam int         KIND = class_index / 3;
+    localparam logic [1:0] SIZE = 2'(class_index % 3);
+
+    logic [3:0] with_new;
+
+    always_comb begin
+      if (head_pop_ready) begin
+        with_new = entry_valid[1] ? pop_behind[KIND] : pop_new[{1'(KIND), SIZE}];
       end else if (take_valid) begin
-        with_new_kind[kind] = take_behind[kind];
+        with_new = take_behind[KIND];
       end else begin
-        with_new_kind[kind] = entry_valid[0] ? idle_behind[kind] : idle_new[{1'(kind), iss_size}];
+        with_new = entry_valid[0] ? idle_behind[KIND] : idle_new[{1'(KIND), SIZE}];
       end
+    end
+
+    assign outcome_class[class_index] = first_open[KIND] ? with_new : without_valid;
+
+    if (KIND == 1) begin : g_store
+      assign receiving_class[class_index] = receiving ? !(ready_store && last_beat) : (first_open[1] && (SIZE != 2'd0));
+    end else begin : g_load
+      assign receiving_class[class_index] = receiving && !(ready_load && last_beat);
     end
   end
 
-  assign receiving_valid[0] = receiving && !(accept_valid[0] && last_beat);
-  assign receiving_valid[1] = receiving ? !(accept_valid[1] && last_beat) : (first_valid[1] && (iss_size != 2'd0));
+  // CHOICES
+  // Ways, lowest first: no request, then a load and a store of each size class, each for the
+  // low value of the late signal and then for the high one. A request that the offset hold
+  // turns away takes the first way, because the port is free whenever a store beat is due. The
+  // core reset clears the code.
+  logic [6:0]  port_code;
+  logic [13:0] store_code;
+  logic [13:0] load_code;
+  logic [2:0]  size_class;
+  logic [6:0]  store_not_done;
+  logic [6:0]  store_done;
+  logic [6:0]  load_waiting;
+  logic [6:0]  load_taken;
+  logic        ready_store_next;
+  logic        ready_load_next;
 
-  for (genvar kind = 0; kind < 2; kind++) begin : g_late
-    assign outcome_kind[kind] = first_valid[kind] ? with_new_kind[kind] : without_valid;
+  assign size_class = {iss_size[1], iss_size == 2'd1, iss_size == 2'd0};
+  assign port_code  = {7{rst_n}} & {{3{iss_valid && port_free && iss_store}} & size_class,
+                                    {3{iss_valid && port_free && !iss_store}} & size_class,
+                                    !(iss_valid && port_free)};
+  assign store_code = {port_code & {7{d_store_done}}, port_code & {7{!d_store_done}}};
+  assign load_code  = {port_code & {7{ret_ready}}, port_code & {7{!ret_ready}}};
+
+  always_comb begin
+    store_not_done[0] = receiving || without_idle[2];
+    store_done[0]     = receiving || without_idle[3];
+    load_waiting[0]   = receiving || (drop_possible ? without_idle[1] : without_idle[0]);
+    load_taken[0]     = receiving || without_idle[0];
+    for (int c = 0; c < 6; c++) begin
+      store_not_done[c + 1] = receiving_class[c] || outcome_class[c][2];
+      store_done[c + 1]     = receiving_class[c] || outcome_class[c][3];
+      load_waiting[c + 1]   = receiving_class[c] || (drop_possible ? outcome_class[c][1] : outcome_class[c][0]);
+      load_taken[c + 1]     = receiving_class[c] || outcome_class[c][0];
+    end
   end
 
-  // CHOICES
-  // Ways, lowest first: no request, a load, a store, each for the low value of the late
-  // signal and then for the high one.
-  logic [2:0] port_code;
-  logic [5:0] store_code;
-  logic [5:0] load_code;
-  logic [2:0] store_not_done;
-  logic [2:0] store_done;
-  logic [2:0] load_waiting;
-  logic [2:0] load_taken;
-  logic       ready_store_next;
-  logic       ready_load_next;
-
-  assign port_code  = {3{rst_n}} & {iss_valid && iss_store, iss_valid && !iss_store, !iss_valid};
-  assign store_code = {port_code & {3{d_store_done}}, port_code & {3{!d_store_done}}};
-  assign load_code  = {port_code & {3{ret_ready}}, port_code & {3{!ret_ready}}};
-
-  assign store_not_done = {receiving_valid[1] || outcome_kind[1][2],
-                           receiving_valid[0] || outcome_kind[0][2],
-                           receiving || without_idle[2]};
-  assign store_done     = {receiving_valid[1] || outcome_kind[1][3],
-                           receiving_valid[0] || outcome_kind[0][3],
-                           receiving || without_idle[3]};
-  assign load_waiting   = {receiving_valid[1] || (drop_possible ? outcome_kind[1][1] : outcome_kind[1][0]),
-                           receiving_valid[0] || (drop_possible ? outcome_kind[0][1] : outcome_kind[0][0]),
-                           receiving || (drop_possible ? without_idle[1] : without_idle[0])};
-  assign load_taken     = {receiving_valid[1] || outcome_kind[1][0],
-                           receiving_valid[0] || outcome_kind[0][0],
-                           receiving || without_idle[0]};
-
   lsu_one_hot_select #(
-    .WAYS (6)
+    .WAYS (14)
   ) u_store_select (
     .select  (store_code),
     .choices ({store_done, store_not_done}),
@@ -946,7 +1042,7 @@ module lsu_issue (
   );
 
   lsu_one_hot_select #(
-    .WAYS (6)
+    .WAYS (14)
   ) u_load_select (
     .select  (load_code),
     .choices ({load_taken, load_waiting}),
@@ -964,10 +1060,10 @@ module lsu_issue (
     logic [3:0] with_now;
     logic [2:0] class_now;
     class_now = {iss_store, iss_size};
-    if (head_pop) begin
+    if (head_pop_ready) begin
       without_now = pop_alone;
       with_now    = entry_valid[1] ? pop_behind[iss_store] : pop_new[class_now];
-    end else if (head_take) begin
+    end else if (head_free_ready && (head_complete || head_last_arriving)) begin
       without_now = take_alone;
       with_now    = take_behind[iss_store];
     end else begin

@@ -177,10 +177,11 @@ module pessac_lsu (
   logic [3:0]    c_queue_index;
   logic [2:0]    c_entry;
   logic [1:0]    c_way;
-  logic [2:0]    ahead_now;
-  logic          head_take;
-  logic          head_free;
-  logic          head_split_op;
+  logic [2:0]    ahead_ready;
+  logic          head_free_ready;
+  logic          head_pop_ready;
+  logic          head_split_ready;
+  logic          head_uniform_ready;
   logic          accept_possible;
   logic          may_park_c;
   logic          may_park_copy;
@@ -368,10 +369,11 @@ module pessac_lsu (
     .t_store_set        (t_store_set),
     .t_size             (t_size),
     .t_load_may_finish  (t_load_may_finish),
-    .ahead_now          (ahead_now),
-    .head_take          (head_take),
-    .head_free          (head_free),
-    .head_split_op      (head_split_op),
+    .ahead_ready        (ahead_ready),
+    .head_free_ready    (head_free_ready),
+    .head_pop_ready     (head_pop_ready),
+    .head_split_ready   (head_split_ready),
+    .head_uniform_ready (head_uniform_ready),
     .accept_possible    (accept_possible),
     .queue_free_next    (queue_free_next),
     .c_may_park         (may_park_copy),
@@ -412,9 +414,6 @@ module pessac_lsu (
     .head_last_arriving (head_last_arriving),
     .queue_has_load     (queue_has_load),
     .head_pop           (head_pop),
-    .head_take          (head_take),
-    .head_free          (head_free),
-    .head_split_op      (head_split_op),
     .replay_valid       (replay_valid),
     .replay_line        (replay_line),
     .replay_plane       (replay_plane),
@@ -456,7 +455,11 @@ module pessac_lsu (
     .c_entry            (c_entry),
     .c_way              (c_way),
     .accept_possible    (accept_possible),
-    .ahead_now          (ahead_now),
+    .head_uniform_ready (head_uniform_ready),
+    .ahead_ready        (ahead_ready),
+    .head_free_ready    (head_free_ready),
+    .head_pop_ready     (head_pop_ready),
+    .head_split_ready   (head_split_ready),
     .may_park_c         (may_park_c),
     .may_park_copy      (may_park_copy),
     .c_finish_beats     (c_finish_beats)
