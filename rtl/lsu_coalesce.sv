@@ -156,6 +156,9 @@ module lsu_coalesce (
 
   // CURRENT GROUP
   logic        fast;
+  logic        head_free;       // the head may take an operation if its beats allow
+  logic        head_take;
+  logic        head_split_op;   // the head's operation is a split store
   logic        group_ready;
   logic [31:0] current_group;
   logic        current_last;
@@ -325,9 +328,6 @@ module lsu_coalesce (
   logic hole_first;
   logic head_ready;
   logic head_final;
-  logic head_free;        // the head may take an operation if its beats allow
-  logic head_take;
-  logic head_split_op;    // the head's operation is a split store
 
   assign hole_first = !accept_possible && !queue_has_load && (stage_valid || replay_valid || walk_valid);
   assign head_ready = !rmw_pending && head_valid && room_new && !hole_first;
