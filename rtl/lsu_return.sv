@@ -66,20 +66,42 @@ module lsu_return (
   logic [15:0] slot_used;
 
   always_comb begin
-    int free_slots;
     slot_used    = load_valid | (accepted_valid ? (16'd1 << accepted_id) : 16'd0);
-    load_free    = 1'b0;
     load_free_id = 4'd0;
-    free_slots   = 0;
     for (int i = 15; i >= 0; i--) begin
       if (!slot_used[i]) begin
-        load_free    = 1'b1;
         load_free_id = 4'(i);
-        free_slots   = free_slots + 1;
       end
     end
-    load_free_two = (free_slots >= 2);
   end
+
+  // FREE SLOT COUNT
+  // The issue readiness counts free slots from the valid bits alone, in a tree that saturates
+  // at three, and takes one off for the slot taken at the last edge, which is never valid yet.
+  // The decode of accepted_id then stays off the readiness path.
+  function automatic logic [1:0] sum_saturated(logic [1:0] a, logic [1:0] b);
+    logic [2:0] sum;
+    sum           = {1'b0, a} + {1'b0, b};
+    sum_saturated = sum[2] ? 2'd3 : sum[1:0];
+  endfunction
+
+  logic [1:0] free_valid;   // slots that are not valid, up to three
+
+  always_comb begin
+    logic [1:0] level [16];
+    for (int i = 0; i < 16; i++) begin
+      level[i] = {1'b0, !load_valid[i]};
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level[i] = sum_saturated(level[2*i], level[2*i + 1]);
+      end
+    end
+    free_valid = level[0];
+  end
+
+  assign load_free     = accepted_valid ? (free_valid >= 2'd2) : (free_valid != 2'd0);
+  assign load_free_two = accepted_valid ? (free_valid == 2'd3) : (free_valid >= 2'd2);
 
   assign return_idle = (load_valid == 16'd0) && !accepted_valid;
 
@@ -134,6 +156,14 @@ module lsu_return (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!accepted_valid || !load_valid[accepted_id]);
+      assert (load_free == ($countones(~slot_used) >= 1));
+      assert (load_free_two == ($countones(~slot_used) >= 2));
     end
   end
 
@@ -305,7 +335,6 @@ module lsu_return (
   assign rd_slot_next  = {launch_id, 2'b00};
   assign rd_beat_next  = launch_beat;
   assign rd_size_next  = launch_size;
-  assign rd_mask_next  = load_masks[launch_id];
 
   // BEATS IN FLIGHT
   // Stage 1 is the read launch, stage 3 the bank read, and the last stage matches the
@@ -549,10 +578,44 @@ module lsu_return (
     launch_id <= launch_id_next;
   end
 
+  // PORT COPIES OF THE LAUNCH ID
+  // Each slice port reads its quarter of the mask table with a copy of launch_id of its own,
+  // formed by a select of its own, so that the copy can stand with that quarter's table select.
+  // The one launch_id drove about 250 select inputs through a buffer chain of 700 ps.
+  logic [3:0] port_id [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_port_id
+    logic [3:0] id_next;
+
+    lsu_late_select #(
+      .WIDTH (4)
+    ) u_id_select (
+      .select    (ret_ready),
+      .when_low  (launch_waiting[3:0]),
+      .when_high (id_if_kept),
+      .result    (id_next)
+    );
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_id[q] <= id_next;
+    end
+
+    assign rd_mask_next[8*q +: 8] = load_masks[port_id[q]][8*q +: 8];
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && (launch_pointer != tail_pointer)) begin
       assert (launch_id == ready_id[launch_pointer[3:0]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (port_id[q] === launch_id);
+      end
     end
   end
 `endif
