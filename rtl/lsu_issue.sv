@@ -334,13 +334,25 @@ module lsu_issue (
   always_comb begin
     set_release_done = 1'b0;
     for (int s = 0; s < 3; s++) begin
+      logic issued;
+      logic count_one;
+      issued    = store_op_issued && (c_store_set == 2'(s));
+      count_one = issued ? (set_count[s] == 4'd0) : (set_count[s] == 4'd1);
       if (t_store_set == 2'(s)) begin
-        set_release_done = set_busy[s]
-                           && (set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s))))
-                           && ((set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))}) == 4'd1);
+        set_release_done = set_busy[s] && (set_generated[s] || (issued && c_final)) && count_one;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (set_release_done == ((t_store_set != 2'd3) && set_busy[t_store_set]
+                                   && (set_generated[t_store_set] || (store_op_issued && c_final && (c_store_set == t_store_set)))
+                                   && ((set_count[t_store_set] + {3'd0, store_op_issued && (c_store_set == t_store_set)}) == 4'd1)));
+    end
+  end
+`endif
 
   // QUEUE UPDATE
   // Every entry is formed for a pop and for no pop, and head_pop, which comes late from C,
@@ -701,15 +713,23 @@ module lsu_issue (
   // A new head from the port is taken as uniform below. A divergent one holds the port
   // from the cycle after its acceptance, through offset_keep.
   assign offset_keep     = offset_held || fresh_divergent;
-  // iss_store selects first, so that the port and the unit share one select and iss_store
-  // meets only that select and the gate on its way to iss_ready.
+  // iss_ready has a select of its own, with the port gate ahead of it, so that iss_store meets
+  // only that select on its way to iss_ready. The unit's own select shares no gate with it.
   logic ready_kind;
 
   assign ready_kind      = iss_store ? ready_store : ready_load;
   assign port_free       = !(offset_keep && !receiving);
   assign port_open       = port_rst_n && port_free;
   assign port_ready      = port_free && ready_kind;
-  assign iss_ready       = port_open && ready_kind;
+
+  lsu_late_select #(
+    .WIDTH (1)
+  ) u_ready_select (
+    .select    (iss_store),
+    .when_low  (port_open && ready_load),
+    .when_high (port_open && ready_store),
+    .result    (iss_ready)
+  );
   assign accept_possible = !receiving && (ready_load || ready_store);
 
   // While the offset hold closes the port, a store beat that is still due sets both readiness
