@@ -135,14 +135,16 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   only when the limits above are certain to hold in the next cycle, whatever C,
   the return register and the store operation at T do in this one. The
   candidates are formed from flip-flops for every outcome of C and for each
-  state of the port (no request, a load, a store). The port, ``ret_ready`` and
-  the store's outcome at T then only choose among them, right at the two
-  flip-flops. ``iss_ready`` is a select by ``iss_store`` between the two
-  flip-flops. A new request that becomes the head is counted as uniform, and a
-  store as splitting lane pairs. A request taken at the last edge is also
-  counted as uniform. If it is divergent, the port is closed in the next cycle
-  unless a store beat is still due, and that beat sets both flip-flops anyway,
-  so only the hole test at C sees the difference, for that one cycle.
+  state of the port (no request, or a load or a store of each size). The
+  port, ``ret_ready`` and the store's outcome at T then only choose among them,
+  right at the two flip-flops. A request that the offset hold turns away
+  counts as no request. ``iss_ready`` is a select by ``iss_store`` between the
+  two flip-flops. A new request that becomes the head is counted as uniform,
+  and a store as splitting lane pairs. A request taken at the last edge is also
+  counted as uniform, both in the queue and in C's take, pop and slot count as
+  the readiness reads them. If it is divergent, the port is closed in the next
+  cycle unless a store beat is still due, and that beat sets both flip-flops
+  anyway, so only the hole test at C sees the difference, for that one cycle.
 - A request whose masked lanes have more than one offset is the last request
   accepted until it leaves the queue. ``iss_ready`` is low for every new
   request while it waits, so its lane offsets are held in one register instead

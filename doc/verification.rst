@@ -19,7 +19,11 @@ so that the two clocks slide against each other. Both resets fall 1 ps after
 time zero, so that the reset synchronizers' asynchronous clears see an edge
 before the first clock edge. The gate simulations of sign-off power the
 registers up at random, and without that edge the core reset output kept a
-random 1 until the first clock edge. Static ``always`` blocks
+random 1 until the first clock edge. Each spine unit also takes its reset from
+a registered copy of the core reset, which powers up at random as well, so the
+RTL's assertions in every spine unit are checked only after that unit has seen
+its copy asserted once. The flag that records this is simulation code beside
+the assertions, which synthesis does not read. Static ``always`` blocks
 sample the ports at each rising edge, and the issue driver and APB master only
 read those samples.
 
@@ -442,6 +446,17 @@ survivors are all of kinds in the last table below: the clear walk's tag bit
 (bit 10 this time), the load readiness choice with ``ret_ready`` low, the entry
 compare of the registered eligibility, bit 0 of a head load's finishing beats,
 the park-target compare and the replay split flag.
+
+On the RTL of commit 902950c, which adds the size classes and the offset hold
+to the readiness's one-hot code and C's view of the head for the readiness,
+the same command took the mutants 1,124 s and caught 28 of 30 and 17 of 20,
+and lines are covered 1,614 of 1,614 and branches 698 of 703. On commit
+c9128fc, which adds the ports' own launch ids and the saturating free-slot
+count, it took 1,060 s with the same counts, and lines are covered 1,641 of
+1,641 and branches 712 of 717. The five survivors of both runs are kinds in the
+last table below (the clear walk's tag bit, the entry compare of the registered
+eligibility, bit 0 of a head load's finishing beats, the park-target compare
+and the replay split flag), so no row is added.
 
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
