@@ -10,6 +10,7 @@ module lsu_line_port #(
   // LINE-OUT MESSAGE FROM THE MISS TABLE
   input  logic          send_valid,
   input  logic          send_write,
+  input  logic [7:0]    send_write_copy,
   input  logic [2:0]    send_id,
   input  logic [32:0]   send_line,
   input  logic [1023:0] ev_held,
@@ -86,8 +87,10 @@ module lsu_line_port #(
     .gclk    (out_clock)
   );
 
-  always_ff @(posedge out_clock) begin
-    line_out_data <= send_write ? ev_held : 1024'd0;
+  for (genvar e = 0; e < 8; e++) begin : g_out_data
+    always_ff @(posedge out_clock) begin
+      line_out_data[128*e +: 128] <= send_write_copy[e] ? ev_held[128*e +: 128] : 128'd0;
+    end
   end
 
   assign line_out_valid = out_valid;

@@ -76,6 +76,7 @@ module lsu_miss #(
   // LINE-OUT MESSAGES
   output logic                   send_valid,
   output logic                   send_write,
+  output logic [7:0]             send_write_copy,   // send_write for each eighth of the data
   output logic [2:0]             send_id,
   output logic [32:0]            send_line,
   input  logic [3:0]             line_credits,
@@ -707,18 +708,39 @@ module lsu_miss #(
   logic [32:0]              head_line;
   logic [POINTER_WIDTH-1:0] head_next;
 
+  logic                     head_write_next;
+
   assign head_next = message_head + POINTER_WIDTH'(send_valid);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (push_fill && (fill_slot == head_next)) begin
-      head_write <= 1'b0;
-      head_line  <= push_fill_line;
+      head_write_next = 1'b0;
     end else if (push_evict && (message_tail == head_next)) begin
-      head_write <= 1'b1;
-      head_line  <= push_evict_line;
+      head_write_next = 1'b1;
     end else begin
-      head_write <= message_write[head_next];
-      head_line  <= message_line[head_next];
+      head_write_next = message_write[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_write <= head_write_next;
+    if (push_fill && (fill_slot == head_next)) begin
+      head_line <= push_fill_line;
+    end else if (push_evict && (message_tail == head_next)) begin
+      head_line <= push_evict_line;
+    end else begin
+      head_line <= message_line[head_next];
+    end
+  end
+
+  // LINE-OUT DATA COPIES
+  // Each eighth of the line-out data selects with a copy of head_write of its own, kept so
+  // that it can stand beside its 128 data flip-flops. The one head_write drove the select of
+  // all 1,024 bits through a buffer chain of 700 ps.
+  for (genvar e = 0; e < 8; e++) begin : g_write_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      send_write_copy[e] <= head_write_next;
     end
   end
 
@@ -727,6 +749,12 @@ module lsu_miss #(
     if (rst_n && reset_seen && (message_count != 4'd0)) begin
       assert (head_write == message_write[message_head]);
       assert (head_line == message_line[message_head]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (send_write_copy === {8{head_write}});
     end
   end
 `endif

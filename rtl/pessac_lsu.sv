@@ -277,6 +277,7 @@ module pessac_lsu (
   // LINE PORT
   logic          send_valid;
   logic          send_write;
+  logic [7:0]    send_write_copy;
   logic [2:0]    send_id;
   logic [32:0]   send_line;
   logic [3:0]    line_credits;
@@ -612,6 +613,7 @@ module pessac_lsu (
     .queue_free_next    (queue_free_next),
     .send_valid         (send_valid),
     .send_write         (send_write),
+    .send_write_copy    (send_write_copy),
     .send_id            (send_id),
     .send_line          (send_line),
     .line_credits       (line_credits),
@@ -684,6 +686,7 @@ module pessac_lsu (
     .scan_en            (scan_en),
     .send_valid         (send_valid),
     .send_write         (send_write),
+    .send_write_copy    (send_write_copy),
     .send_id            (send_id),
     .send_line          (send_line),
     .ev_held            (ev_held),
