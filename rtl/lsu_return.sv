@@ -384,7 +384,6 @@ module lsu_return (
   logic       take;
   logic       drop;
   logic [3:0] ret_id;
-  logic [2:0] current_in_flight;
   logic       data_clock;
 
   assign arrived       = flight_valid[3] && (flight_epoch[3] == epoch);
@@ -392,13 +391,6 @@ module lsu_return (
   assign drop          = arrived && !register_free;
   assign release_load  = ret_valid && ret_ready && ret_last;
   assign release_id    = ret_id;
-
-  always_comb begin
-    current_in_flight = 3'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (flight_valid[s] && (flight_epoch[s] == epoch)) current_in_flight = current_in_flight + 3'd1;
-    end
-  end
 
   // PORT SELECT
   // Every register that follows the return handshake is formed for ret_ready high and for
@@ -488,6 +480,7 @@ module lsu_return (
 
   // POINTERS AND WAITING BEATS
   logic [6:0] pushed_beats;
+  logic [6:0] waiting_in_flight;
 
   assign pushed_beats = finishing_valid ? {4'd0, beats_finishing} : 7'd0;
 
@@ -496,7 +489,7 @@ module lsu_return (
   logic [4:0] pointer_if_kept;
   logic [1:0] beat_if_kept;
 
-  assign waiting_dropped = beats_waiting + pushed_beats + {4'd0, current_in_flight};
+  assign waiting_dropped = waiting_in_flight + pushed_beats;
   assign waiting_kept    = beats_waiting + pushed_beats - {6'd0, launch};
   assign drop_possible   = arrived && ret_valid;
 
@@ -563,6 +556,48 @@ module lsu_return (
   );
 
   assign {epoch_next, launch_pointer_next, launch_beat_next, beats_waiting_next, launch_id_next} = launch_next;
+
+  // BEATS WAITING OR IN FLIGHT
+  // The waiting beats and the beats of the current epoch in flight are counted together in a
+  // register, so that the issue readiness reads no epoch compare. A drop leaves the sum as it
+  // is, since every beat in flight is then launched again, and a taken beat leaves it.
+  logic [6:0] in_flight_taken;
+  logic [6:0] in_flight_waiting;
+  logic [6:0] in_flight_next;
+
+  assign in_flight_taken   = waiting_dropped - {6'd0, arrived};
+  assign in_flight_waiting = waiting_dropped - {6'd0, waiting_beat};
+
+  lsu_late_select #(
+    .WIDTH (7)
+  ) u_in_flight_select (
+    .select    (ret_ready),
+    .when_low  (in_flight_waiting),
+    .when_high (in_flight_taken),
+    .result    (in_flight_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_in_flight <= 7'd0;
+    end else begin
+      waiting_in_flight <= in_flight_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      logic [6:0] current_in_flight;
+      current_in_flight = 7'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (flight_valid[s] && (flight_epoch[s] == epoch)) current_in_flight = current_in_flight + 7'd1;
+      end
+      assert (waiting_in_flight == beats_waiting + current_in_flight);
+      assert (in_flight_next == waiting_dropped - {6'd0, take});
+    end
+  end
+`endif
 
   // The ready queue's ids are unknown until written, so the launch state is compared with its
   // unknown bits in the four-state simulation.
