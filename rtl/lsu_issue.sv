@@ -213,16 +213,18 @@ module lsu_issue (
   assign store_op_issued = c_valid && !c_replay && (c_kind == KIND_STORE);
 
   // Every register of a set is formed for both outcomes at T before the T1 decision, and for a
-  // claim by a store beat at the port and for none. d_store_done, which follows the tag compare,
-  // and the port's store valid then select by a one-hot code in a module of its own. Synthesis
-  // otherwise folds them into the decrement and the claim, six gates from the flip-flops.
+  // claim by a store beat at the port and for none. The port's store valid selects first, and
+  // d_store_done, which follows the tag compare, selects last, right at the flip-flops. Both
+  // selects are modules of their own, since synthesis otherwise folds them into the decrement
+  // and the claim, six gates from the flip-flops.
   localparam int SET_BITS = 6;
 
   logic                  claim_ready;     // a store beat at the port would be a first beat
   logic                  store_arriving;
-  logic [3:0]            set_code;
   logic [3*SET_BITS-1:0] sets_kept     [2];   // index: a store beat arrives
   logic [3*SET_BITS-1:0] sets_done     [2];
+  logic [3*SET_BITS-1:0] sets_port_kept;
+  logic [3*SET_BITS-1:0] sets_port_done;
   logic [3*SET_BITS-1:0] sets_next;
 
   assign claim_ready    = port_free && ready_store && !receiving;
@@ -253,18 +255,31 @@ module lsu_issue (
     end
   end
 
-  assign set_code = {store_arriving && d_store_done,
-                     store_arriving && !d_store_done,
-                     !store_arriving && d_store_done,
-                     !store_arriving && !d_store_done};
+  lsu_late_select #(
+    .WIDTH (3 * SET_BITS)
+  ) u_set_port_kept (
+    .select    (store_arriving),
+    .when_low  (sets_kept[0]),
+    .when_high (sets_kept[1]),
+    .result    (sets_port_kept)
+  );
 
-  lsu_one_hot_select #(
-    .WAYS  (4),
+  lsu_late_select #(
+    .WIDTH (3 * SET_BITS)
+  ) u_set_port_done (
+    .select    (store_arriving),
+    .when_low  (sets_done[0]),
+    .when_high (sets_done[1]),
+    .result    (sets_port_done)
+  );
+
+  lsu_late_select #(
     .WIDTH (3 * SET_BITS)
   ) u_set_select (
-    .select  (set_code),
-    .choices ({sets_done[1], sets_kept[1], sets_done[0], sets_kept[0]}),
-    .result  (sets_next)
+    .select    (d_store_done),
+    .when_low  (sets_port_kept),
+    .when_high (sets_port_done),
+    .result    (sets_next)
   );
 
   always_ff @(posedge clk) begin
@@ -1018,18 +1033,20 @@ module lsu_issue (
   end
 
   // CHOICES
-  // Ways, lowest first: no request, then a load and a store of each size class, each for the
-  // low value of the late signal and then for the high one. A request that the offset hold
-  // turns away takes the first way, because the port is free whenever a store beat is due. The
-  // core reset clears the code.
+  // Ways, lowest first: no request, then a load and a store of each size class. The load code
+  // repeats them for each value of ret_ready, and the store readiness selects by the seven ways
+  // once for each value of d_store_done. A request that the offset hold turns away takes the
+  // first way, because the port is free whenever a store beat is due. The core reset clears the
+  // code.
   logic [6:0]  port_code;
-  logic [13:0] store_code;
   logic [13:0] load_code;
   logic [2:0]  size_class;
   logic [6:0]  store_not_done;
   logic [6:0]  store_done;
   logic [6:0]  load_waiting;
   logic [6:0]  load_taken;
+  logic        ready_store_kept;
+  logic        ready_store_done;
   logic        ready_store_next;
   logic        ready_load_next;
 
@@ -1037,7 +1054,6 @@ module lsu_issue (
   assign port_code  = {7{rst_n}} & {{3{iss_valid && port_free && iss_store}} & size_class,
                                     {3{iss_valid && port_free && !iss_store}} & size_class,
                                     !(iss_valid && port_free)};
-  assign store_code = {port_code & {7{d_store_done}}, port_code & {7{!d_store_done}}};
   assign load_code  = {port_code & {7{ret_ready}}, port_code & {7{!ret_ready}}};
 
   always_comb begin
@@ -1053,12 +1069,28 @@ module lsu_issue (
     end
   end
 
+  // d_store_done follows the tag compare, so it selects last, behind the port's code.
   lsu_one_hot_select #(
-    .WAYS (14)
-  ) u_store_select (
-    .select  (store_code),
-    .choices ({store_done, store_not_done}),
-    .result  (ready_store_next)
+    .WAYS (7)
+  ) u_store_kept_select (
+    .select  (port_code),
+    .choices (store_not_done),
+    .result  (ready_store_kept)
+  );
+
+  lsu_one_hot_select #(
+    .WAYS (7)
+  ) u_store_done_select (
+    .select  (port_code),
+    .choices (store_done),
+    .result  (ready_store_done)
+  );
+
+  lsu_late_select u_store_select (
+    .select    (d_store_done),
+    .when_low  (ready_store_kept),
+    .when_high (ready_store_done),
+    .result    (ready_store_next)
   );
 
   lsu_one_hot_select #(
