@@ -61,3 +61,4 @@ top_route_g,2026-12-24,7cd7410,pessac_lsu,6_groute,-49.9,-108,1.8,6997,,9203,,"a
 top_place_rtl8_a,2026-12-24,81bff29,pessac_lsu,4_place,-65.5,-726,2.0,,,8690,56729,"RTL of 81bff29 (park flag of C for the readiness from a kept flip-flop set by head_take, fresh copy selected by iss_store at its flip-flops, fresh entry counted as uniform in the readiness) with the routed slice views; make top-place NUM_CORES=4, 86 min on a shared machine, ideal clocks; make top-functional: 20 violating endpoints; iss_size to ready_store -65.5, iss_store to set_busy -61.4, iss_store to entry_valid -53.8, accepted_uniform to ready_load -46.1; c_valid to ready_load, iss_store to fresh_copy and accepted_uniform to ready_store no longer worst; spine band 35.5%"
 top_place_rtl9_a,2026-12-24,0f855f6,pessac_lsu,4_place,-143.8,-1363,2.3,,,8706,57009,"RTL of 0f855f6 (iss_size and the offset hold in the readiness's one-hot code, store-set and queue-valid registers selected by the port at their flip-flops, C's view of the head for the readiness with a fresh head taken as uniform) with the routed slice views; make top-place NUM_CORES=4, 79 min, ideal clocks; make top-functional: 47 violating endpoints; launch_id to port2 rd_mask -143.8, accepted_id to ready_load -119.7, c_valid to ready_store -93.4, iss_store to iss_ready -63.6, launch_id to port0 rd_mask -41.8; worst pin slack iss_valid +129.3, iss_size +97.2, ret_ready +66.7; iss_size to ready_store and iss_store to set_busy and entry_valid no longer among the worst paths of their endpoints; spine band 35.6%"
 top_place_rtl9_b,2026-12-24,c9128fc,pessac_lsu,4_place,-178.2,-6615,2.7,,,8711,56792,"RTL of c9128fc (rtl9_a plus a kept launch id for each slice port, a saturating free-slot count for the readiness, iss_ready on a select of its own and a direct release decode of the store set at T) with the routed slice views; make top-place NUM_CORES=4, 80 min, ideal clocks; make top-functional: 81 violating endpoints; send_write to line_out_data -178.2 (49), epoch to ready_load -116.2, tag read to ready_store -75.6 and to set_count -65.3 (through d_store_done in the one-hot codes), launch_id to port_id -12.6; iss_store to iss_ready +36.2, launch_id to rd_mask, accepted_id and c_valid to the readiness no longer among the worst; worst pin slack iss_valid +44.0, iss_store +23.8, iss_size +63.0, ret_ready +44.4; spine band 35.6%"
+top_place_rtl10_a,2026-12-24,2dd627d,pessac_lsu,4_place,-88.5,-201,2.5,,,8732,57169,"RTL of 2dd627d (kept send_write copies for each eighth of line_out_data, a registered sum of the waiting beats and the current epoch's beats in flight for waiting_dropped, d_store_done last in a two-way select at the store readiness and set flip-flops) with the routed slice views; make top-place NUM_CORES=4, 78 min, ideal clocks; figures from the placement log (make top-functional not run): 3 violating endpoints, ready_load -88.5, ready_store -84.0, accepted_uniform -28.4; line_out_data, set_count and port_id no longer violate; spine band 35.7%"
