@@ -447,6 +447,17 @@ survivors are all of kinds in the last table below: the clear walk's tag bit
 compare of the registered eligibility, bit 0 of a head load's finishing beats,
 the park-target compare and the replay split flag.
 
+On the RTL of commit 902950c, which adds the size classes and the offset hold
+to the readiness's one-hot code and C's view of the head for the readiness,
+the same command took the mutants 1,124 s and caught 28 of 30 and 17 of 20,
+and lines are covered 1,614 of 1,614 and branches 698 of 703. On commit
+c9128fc, which adds the ports' own launch ids and the saturating free-slot
+count, it took 1,060 s with the same counts, and lines are covered 1,641 of
+1,641 and branches 712 of 717. The five survivors of both runs are kinds in the
+last table below (the clear walk's tag bit, the entry compare of the registered
+eligibility, bit 0 of a head load's finishing beats, the park-target compare
+and the replay split flag), so no row is added.
+
 ==================================== =============== ==============================================
 mutant                               directed part   first failure
 ==================================== =============== ==============================================

@@ -66,20 +66,42 @@ module lsu_return (
   logic [15:0] slot_used;
 
   always_comb begin
-    int free_slots;
     slot_used    = load_valid | (accepted_valid ? (16'd1 << accepted_id) : 16'd0);
-    load_free    = 1'b0;
     load_free_id = 4'd0;
-    free_slots   = 0;
     for (int i = 15; i >= 0; i--) begin
       if (!slot_used[i]) begin
-        load_free    = 1'b1;
         load_free_id = 4'(i);
-        free_slots   = free_slots + 1;
       end
     end
-    load_free_two = (free_slots >= 2);
   end
+
+  // FREE SLOT COUNT
+  // The issue readiness counts free slots from the valid bits alone, in a tree that saturates
+  // at three, and takes one off for the slot taken at the last edge, which is never valid yet.
+  // The decode of accepted_id then stays off the readiness path.
+  function automatic logic [1:0] sum_saturated(logic [1:0] a, logic [1:0] b);
+    logic [2:0] sum;
+    sum           = {1'b0, a} + {1'b0, b};
+    sum_saturated = sum[2] ? 2'd3 : sum[1:0];
+  endfunction
+
+  logic [1:0] free_valid;   // slots that are not valid, up to three
+
+  always_comb begin
+    logic [1:0] level [16];
+    for (int i = 0; i < 16; i++) begin
+      level[i] = {1'b0, !load_valid[i]};
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level[i] = sum_saturated(level[2*i], level[2*i + 1]);
+      end
+    end
+    free_valid = level[0];
+  end
+
+  assign load_free     = accepted_valid ? (free_valid >= 2'd2) : (free_valid != 2'd0);
+  assign load_free_two = accepted_valid ? (free_valid == 2'd3) : (free_valid >= 2'd2);
 
   assign return_idle = (load_valid == 16'd0) && !accepted_valid;
 
@@ -134,6 +156,14 @@ module lsu_return (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!accepted_valid || !load_valid[accepted_id]);
+      assert (load_free == ($countones(~slot_used) >= 1));
+      assert (load_free_two == ($countones(~slot_used) >= 2));
     end
   end
 
@@ -305,7 +335,6 @@ module lsu_return (
   assign rd_slot_next  = {launch_id, 2'b00};
   assign rd_beat_next  = launch_beat;
   assign rd_size_next  = launch_size;
-  assign rd_mask_next  = load_masks[launch_id];
 
   // BEATS IN FLIGHT
   // Stage 1 is the read launch, stage 3 the bank read, and the last stage matches the
@@ -355,7 +384,6 @@ module lsu_return (
   logic       take;
   logic       drop;
   logic [3:0] ret_id;
-  logic [2:0] current_in_flight;
   logic       data_clock;
 
   assign arrived       = flight_valid[3] && (flight_epoch[3] == epoch);
@@ -363,13 +391,6 @@ module lsu_return (
   assign drop          = arrived && !register_free;
   assign release_load  = ret_valid && ret_ready && ret_last;
   assign release_id    = ret_id;
-
-  always_comb begin
-    current_in_flight = 3'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (flight_valid[s] && (flight_epoch[s] == epoch)) current_in_flight = current_in_flight + 3'd1;
-    end
-  end
 
   // PORT SELECT
   // Every register that follows the return handshake is formed for ret_ready high and for
@@ -459,6 +480,7 @@ module lsu_return (
 
   // POINTERS AND WAITING BEATS
   logic [6:0] pushed_beats;
+  logic [6:0] waiting_in_flight;
 
   assign pushed_beats = finishing_valid ? {4'd0, beats_finishing} : 7'd0;
 
@@ -467,7 +489,7 @@ module lsu_return (
   logic [4:0] pointer_if_kept;
   logic [1:0] beat_if_kept;
 
-  assign waiting_dropped = beats_waiting + pushed_beats + {4'd0, current_in_flight};
+  assign waiting_dropped = waiting_in_flight + pushed_beats;
   assign waiting_kept    = beats_waiting + pushed_beats - {6'd0, launch};
   assign drop_possible   = arrived && ret_valid;
 
@@ -535,6 +557,48 @@ module lsu_return (
 
   assign {epoch_next, launch_pointer_next, launch_beat_next, beats_waiting_next, launch_id_next} = launch_next;
 
+  // BEATS WAITING OR IN FLIGHT
+  // The waiting beats and the beats of the current epoch in flight are counted together in a
+  // register, so that the issue readiness reads no epoch compare. A drop leaves the sum as it
+  // is, since every beat in flight is then launched again, and a taken beat leaves it.
+  logic [6:0] in_flight_taken;
+  logic [6:0] in_flight_waiting;
+  logic [6:0] in_flight_next;
+
+  assign in_flight_taken   = waiting_dropped - {6'd0, arrived};
+  assign in_flight_waiting = waiting_dropped - {6'd0, waiting_beat};
+
+  lsu_late_select #(
+    .WIDTH (7)
+  ) u_in_flight_select (
+    .select    (ret_ready),
+    .when_low  (in_flight_waiting),
+    .when_high (in_flight_taken),
+    .result    (in_flight_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_in_flight <= 7'd0;
+    end else begin
+      waiting_in_flight <= in_flight_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      logic [6:0] current_in_flight;
+      current_in_flight = 7'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (flight_valid[s] && (flight_epoch[s] == epoch)) current_in_flight = current_in_flight + 7'd1;
+      end
+      assert (waiting_in_flight == beats_waiting + current_in_flight);
+      assert (in_flight_next == waiting_dropped - {6'd0, take});
+    end
+  end
+`endif
+
   // The ready queue's ids are unknown until written, so the launch state is compared with its
   // unknown bits in the four-state simulation.
 `ifndef SYNTHESIS
@@ -549,10 +613,44 @@ module lsu_return (
     launch_id <= launch_id_next;
   end
 
+  // PORT COPIES OF THE LAUNCH ID
+  // Each slice port reads its quarter of the mask table with a copy of launch_id of its own,
+  // formed by a select of its own, so that the copy can stand with that quarter's table select.
+  // The one launch_id drove about 250 select inputs through a buffer chain of 700 ps.
+  logic [3:0] port_id [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_port_id
+    logic [3:0] id_next;
+
+    lsu_late_select #(
+      .WIDTH (4)
+    ) u_id_select (
+      .select    (ret_ready),
+      .when_low  (launch_waiting[3:0]),
+      .when_high (id_if_kept),
+      .result    (id_next)
+    );
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_id[q] <= id_next;
+    end
+
+    assign rd_mask_next[8*q +: 8] = load_masks[port_id[q]][8*q +: 8];
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && (launch_pointer != tail_pointer)) begin
       assert (launch_id == ready_id[launch_pointer[3:0]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (port_id[q] === launch_id);
+      end
     end
   end
 `endif
