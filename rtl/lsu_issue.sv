@@ -745,7 +745,14 @@ module lsu_issue (
     .when_high (port_open && ready_store),
     .result    (iss_ready)
   );
-  assign accept_possible = !receiving && (ready_load || ready_store);
+  // C reads the readiness from kept copies of its three flip-flops, which stand beside the
+  // hole logic. The flip-flops themselves stand at the issue pins, and the path from there
+  // through the hole choice at C back into the readiness was the longest of the spine.
+  logic ready_load_copy;
+  logic ready_store_copy;
+  logic receiving_copy;
+
+  assign accept_possible = !receiving_copy && (ready_load_copy || ready_store_copy);
 
   // While the offset hold closes the port, a store beat that is still due sets both readiness
   // flip-flops, so the readiness formed with a divergent fresh entry as uniform is never used.
@@ -1138,5 +1145,31 @@ module lsu_issue (
     ready_load  <= ready_load_next;
     ready_store <= ready_store_next;
   end
+
+  // READINESS COPIES FOR C
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ready_load_copy  <= ready_load_next;
+    ready_store_copy <= ready_store_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving_copy <= 1'b0;
+    end else begin
+      receiving_copy <= receiving_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (ready_load_copy === ready_load);
+      assert (ready_store_copy === ready_store);
+      assert (receiving_copy === receiving);
+    end
+  end
+`endif
 
 endmodule
