@@ -232,6 +232,57 @@ module lsu_slice (
   assign stage_op = op_valid_q && op_kind_q == KIND_STAGE;
   assign evict_op = op_valid_q && op_evict_q;
 
+  // STAGING ENTRY SELECT
+  // The write enables of the staging clock gates were decoded from op_entry_q, which also
+  // selects the entry read across 256 bits, and missed setup at a staging clock gate. Each
+  // entry's merge and allocation are therefore decoded ahead of the input edge into registers
+  // of their own.
+  logic [STAGE_DEPTH-1:0] merge_entry;
+  logic [STAGE_DEPTH-1:0] alloc_entry;
+  logic [STAGE_DEPTH-1:0] merge_entry_q;
+  logic [STAGE_DEPTH-1:0] alloc_entry_q;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      merge_entry[e] = op_valid && (op_kind == KIND_MERGE || op_kind == KIND_ALLOC_STORE) && int'(op_entry) == e;
+      alloc_entry[e] = op_valid && (op_kind == KIND_ALLOC || op_kind == KIND_ALLOC_STORE) && int'(op_entry) == e;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_entry_q <= '0;
+      alloc_entry_q <= '0;
+    end else begin
+      merge_entry_q <= merge_entry;
+      alloc_entry_q <= alloc_entry;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The assertions wait for the first reset, because the registers power up at random.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      for (int e = 0; e < STAGE_DEPTH; e++) begin
+        assert (merge_entry_q[e] == (merge_op && int'(op_entry_q) == e));
+        assert (alloc_entry_q[e] == (alloc_op && int'(op_entry_q) == e));
+      end
+    end
+  end
+`endif
+
   // STORE ASSEMBLY
   logic [255:0] store_plane;
 
@@ -257,8 +308,8 @@ module lsu_slice (
   ) u_staging (
     .clk        (clk),
     .scan_en    (scan_en),
-    .merge_op   (merge_op),
-    .alloc_op   (alloc_op),
+    .merge_entry (merge_entry_q),
+    .alloc_entry (alloc_entry_q),
     .op_entry   (op_entry_q),
     .op_mask    (op_mask_q),
     .store_data (store_plane),

@@ -5,8 +5,8 @@ module slice_staging #(
   input  logic         clk,
   input  logic         scan_en,
 
-  input  logic         merge_op,     // MERGE or ALLOC_STORE
-  input  logic         alloc_op,     // ALLOC or ALLOC_STORE
+  input  logic [STAGE_DEPTH-1:0] merge_entry,   // MERGE or ALLOC_STORE, one-hot by entry
+  input  logic [STAGE_DEPTH-1:0] alloc_entry,   // ALLOC or ALLOC_STORE, one-hot by entry
   input  logic [2:0]   op_entry,
   input  logic [7:0]   op_mask,
   input  logic [255:0] store_data,
@@ -29,8 +29,8 @@ module slice_staging #(
     logic [7:0] merge_write;
     logic [7:0] fill_write;
 
-    assign merge_here = merge_op && int'(op_entry) == entry;
-    assign alloc_here = alloc_op && int'(op_entry) == entry;
+    assign merge_here = merge_entry[entry];
+    assign alloc_here = alloc_entry[entry];
     assign fill_here  = fill_valid && int'(fill_entry) == entry;
 
     // VALID MARKS
