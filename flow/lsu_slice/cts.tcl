@@ -238,12 +238,27 @@ foreach pins $channels {
 }
 detailed_placement -max_displacement {500 200}
 
+# A source is taken only from drivers within 20 um across of the branch buffer, so that no branch
+# net runs along the macro row past a neighbouring macro. A net that did (delaynet_9_clk, from
+# x = 54 um to the pockets at 27, 64 and 101 um) left router shorts across data SRAM 2, whose
+# obstruction covers M4. Farther drivers are used only when none is that near.
+set source_reach 20000
+
 proc nearest_source {buffer delay} {
-  global candidates target
+  global candidates target source_reach
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  set near {}
+  foreach candidate $candidates {
+    if {abs([lindex $candidate 2] - $buffer_x) <= $source_reach} {
+      lappend near $candidate
+    }
+  }
+  if {[llength $near] == 0} {
+    set near $candidates
+  }
   set best ""
   set best_cost 1e9
-  foreach candidate $candidates {
+  foreach candidate $near {
     lassign $candidate net arrival x y
     set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
     set cost [expr {abs($arrival + $delay - $target) + 0.1 * $distance}]
