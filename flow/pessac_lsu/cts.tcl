@@ -525,12 +525,39 @@ report_clock_latency > $reports/5_cts_latency.rpt
 # clk pin through the least and the greatest clock tree path of the slice view.
 foreach {corner latency} [list slow $slow_latency fast $fast_latency] {
   set arrivals {}
+  set named {}
   dict for {name net} $groups {
     foreach iterm [lindex [sinks_below $net] 0] {
       if {[is_register_clock $iterm]} {
-        lappend arrivals [arrival [iterm_name $iterm] $corner]
+        set register_arrival [arrival [iterm_name $iterm] $corner]
+        lappend arrivals $register_arrival
+        lappend named [list $register_arrival $iterm]
       }
     }
+  }
+
+  # The earliest and latest registers and their branches, which set the skew.
+  set named [lsort -real -index 0 $named]
+  foreach entry [concat [lrange $named 0 4] [lrange $named end-4 end]] {
+    lassign $entry register_arrival iterm
+    set branch [iterm_name [driver [$iterm getNet]]]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set source [[driver $net] getInst]
+      if {[string match ICG* [[$source getMaster] getName]] || [string match clk_*_branch* [$source getName]]} {
+        set branch [$source getName]
+        break
+      }
+      set input [$source findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    utl::info FLW 90 [format "%s: %s at %.1f ps below %s" $corner [iterm_name $iterm] $register_arrival $branch]
   }
   set spine_registers [llength $arrivals]
   set spine_insertion [tcl::mathfunc::max {*}$arrivals]
