@@ -114,17 +114,24 @@ module lsu_slice (
     end
   end
 
+`ifndef SYNTHESIS
+  // Icarus does not elaborate a variable index into a packed array of two dimensions.
+  logic [4*STORE_SELECTS-1:0] store_select_flat;
+
+  assign store_select_flat = store_select_q;
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int p = 0; p < 4; p++) begin
         for (int t = 0; t < STORE_SETS; t++) begin
           for (int k = 0; k < 4; k++) begin
-            assert (store_select_q[p][4*t + k] == (int'(op_store_set_q) == t && int'(op_plane_q) == k));
+            assert (store_select_flat[STORE_SELECTS*p + 4*t + k] == (int'(op_store_set_q) == t && int'(op_plane_q) == k));
           end
         end
       end
     end
   end
+`endif
 
   // STORE BEAT INPUT REGISTERS
   logic         st_valid_q;

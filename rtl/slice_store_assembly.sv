@@ -71,12 +71,18 @@ module slice_store_assembly #(
   end
 
   // PLANE READ
+  // The select is read through a flat copy, because Icarus does not elaborate a variable index
+  // into a packed array of two dimensions.
+  logic [16*STORE_SETS-1:0] select_flat;
+
+  assign select_flat = read_select;
+
   always_comb begin
     read_data = '0;
     for (int t = 0; t < STORE_SETS; t++) begin
       for (int k = 0; k < 4; k++) begin
         for (int p = 0; p < 4; p++) begin
-          read_data[64*p +: 64] |= {64{read_select[p][4*t + k]}} & stored[1024*t + 256*p + 64*k +: 64];
+          read_data[64*p +: 64] |= {64{select_flat[4*STORE_SETS*p + 4*t + k]}} & stored[1024*t + 256*p + 64*k +: 64];
         end
       end
     end
