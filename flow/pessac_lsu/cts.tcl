@@ -72,10 +72,67 @@ dict for {name net} $groups {
 }
 utl::info FLW 72 "[dict size $slice_pins] slice and [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# CHANNEL REGISTERS
+# The reset synchronizer and the APB core's clk registers stand in the south channel near their
+# pins, about 100 um from the spine's tree, and at its leaves they ended 50 to 70 ps after its
+# mean (546 to 566 ps at SS after the tree of run top_place_rtl11_a). Every clk register outside
+# the spine band therefore gets a tree of its own below one buffer, which the balance hangs from
+# the spine's chain like a clock gate. Clock gates there stay branches of their own.
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lsu_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set channel_pins {}
+foreach iterm [$spine_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+      || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $south_top || $y > $north_bottom} {
+    lappend channel_pins $iterm
+  }
+}
+if {[llength $channel_pins] > 0} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $channel_pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set channel_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_channel]
+  $channel_buffer setLocation [expr {$sum_x / [llength $channel_pins]}] [expr {$sum_y / [llength $channel_pins]}]
+  $channel_buffer setPlacementStatus PLACED
+  set channel_net [odb::dbNet_create $block clk_channel]
+  $channel_net setSigType CLOCK
+  [$channel_buffer findITerm A] connect $spine_net
+  [$channel_buffer findITerm Y] connect $channel_net
+  foreach iterm $channel_pins {
+    $iterm disconnect
+    $iterm connect $channel_net
+  }
+}
+utl::info FLW 91 [format "%d clk registers outside the spine band (y below %.2f or above %.2f um) on a tree of their own" \
+  [llength $channel_pins] [expr {$south_top / 1000.0}] [expr {$north_bottom / 1000.0}]]
+
 # TREES
 # Only the nets below the H-tree are built. A net behind a clock gate gets a tree only if it is
 # listed, so every gated net of both clocks is named.
 set clock_nets [list [$block findNet pclk] {*}[dict values $groups]]
+if {[llength $channel_pins] > 0} {
+  lappend clock_nets $channel_net
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend clock_nets [[$inst findITerm GCLK] getNet]
