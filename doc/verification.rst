@@ -395,6 +395,37 @@ liveness                 four-phase handshake whose acknowledge    ``core_reset`
                          a core reset clears                       ``apb_pready``
 ======================== ========================================= ===================================================
 
+Kept copies for timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Several registers have kept copies that stand beside the logic they feed, so
+that one flip-flop does not drive a long buffer chain. Each copy has an
+assertion in the RTL that it equals its original, or the decode of it, in
+every cycle after the unit's reset. The bench runs with assertions on, and the
+mutant check runs without them.
+
+============================== ================================= ===========================================
+copy                           original                          copy of the RTL on which the assertion failed
+============================== ================================= ===========================================
+``fresh_copy``                 the first two ``fresh`` flags     none recorded
+``send_write_copy`` (eight)    ``head_write`` of the miss table  none recorded; a copy that skipped the head
+                                                                 bypass for one eighth failed ``dirty`` and
+                                                                 ``mix``
+``port_id`` (four)             ``launch_id`` of the return unit  none recorded
+``ready_load_copy``,           the issue readiness and           ``ready_store_copy`` loaded from
+``ready_store_copy``,          ``receiving``                     ``ready_load_next``: the runs fail at the
+``receiving_copy``                                               assertion
+``store_select_q`` (four)      decode of ``op_store_set_q`` and  the copy of one data SRAM never loaded: no
+                               ``op_plane_q`` in the slice       run passes, every one failing at the
+                                                                 assertion
+``ready_receiving``            ``receiving_next``                the select without its ``receiving`` term:
+                                                                 ``divergent``, ``store_gap`` and ``mix`` fail
+                                                                 at the assertion
+``merge_entry_q``,             decode of the registered          allocation without ``ALLOC_STORE``: 5 of 16
+``alloc_entry_q``              operation in the slice            bench items pass, the runs fail at the
+                                                                 assertion
+============================== ================================= ===========================================
+
 Mutants
 -------
 

@@ -763,3 +763,45 @@ All three runs place the netlist of RTL 8f48eb9. The floorplan of
 ps in the spine alone) is over the 100 ps budget and was not traced. The repair
 rounds at global route, the detailed route and sign-off of this floorplan did
 not run before the session ended, and the current RTL has not been placed on it.
+
+Skew traced to the channel registers (2026-12-24)
+-------------------------------------------------
+
+The tree stage now lists the five earliest and the five latest registers at
+each corner with the clock gate or branch above them (``FLW-0090``). Run
+``top_cts_rtl11_a`` built the tree on the placement of ``top_place_rtl11_a``
+(commit 1fe1c8d)::
+
+    [INFO FLW-0090] slow: u_line_port.fill_data_next[148]$_DFF_P_/CLK at 453.4 ps below u_line_port.u_in_gate.u_icg
+    [INFO FLW-0090] slow: u_core_reset.rst_n_out$_DFF_PN0_/CLK at 546.2 ps below clkbuf_leaf_547_clk_spine_regs/Y
+    [INFO FLW-0090] slow: u_apb.u_request_sync.first_stage$_DFF_P_/CLK at 565.7 ps below clkbuf_leaf_550_clk_spine_regs/Y
+    [INFO FLW-0080] clock at slow: insertion 565.7 ps, skew 112.3 ps over 12953 spine registers and the four slices
+
+The earliest registers are the line-in capture registers, whose clock gate
+leads the spine by 30 ps on purpose. The latest are the core reset
+synchronizer and the APB core's ``clk`` registers, which stand in the south
+channel near their pins, about 100 um from the spine's tree, and hang from its
+leaves at the end of that wire. Every ``clk`` register outside the spine band
+now gets a tree of its own below one buffer, which the balance hangs from the
+spine's chain like a clock gate (commit 7536604, 11 registers on this
+placement). Run ``top_cts_rtl11_b`` repeated the tree stage with it on the
+same placement::
+
+    [INFO FLW-0091] 11 clk registers outside the spine band (y below 95.04 or above 195.21 um) on a tree of their own
+    [INFO FLW-0080] clock at slow: insertion 533.5 ps, skew 82.8 ps over 12953 spine registers and the four slices (spine alone 533.5 and 82.8 ps)
+    [INFO FLW-0080] clock at fast: insertion 316.9 ps, skew 73.8 ps over 12953 spine registers and the four slices (spine alone 295.0 and 51.9 ps)
+
+================================ ==================== ====================
+figure after the tree            ``top_cts_rtl11_a``  ``top_cts_rtl11_b``
+================================ ==================== ====================
+insertion at SS                  565.7 ps             533.5 ps
+skew at SS                       112.3 ps             82.8 ps
+skew at FF                       78.0 ps              73.8 ps
+setup WNS at SS, flow SDC        -10.3 ps             -8.9 ps
+hold WNS at FF                   -1.0 ps              -0.7 ps
+hold buffers                     1,688 (1.8%)         1,399 (1.5%)
+================================ ==================== ====================
+
+These figures rest on estimated wires and on the timing views of the slice of
+``slice_route_sd5_g``. The spine's mean arrival now ends 17.5 ps ahead of its
+target (481.8 against 499.3 ps). Global route was not run on these trees.

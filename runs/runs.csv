@@ -68,3 +68,5 @@ top_route_h,2026-12-24,c862a47,pessac_lsu,6_groute,-22.0,-47,-0.9,3559,,9334,569
 top_route_i,2026-12-24,46cfdc2,pessac_lsu,6_groute,-19.7,-34,-0.6,3,,9235,,"as top_route_h with the side pins spread evenly over the whole spine stretch (69% of the west tracks, 57% of the east); placed -101.1 ps (flow SDC, against -109.7 ps for the same netlist on 80 um); after the tree insertion 571.4 ps, skew 125.6 ps at SS (spine alone 120.6 ps, open), 1,603 hold cells (1.8%); global route after the tree 3 overflow; WNS/TNS/hold are after the tree; the repair rounds at global route did not finish before the session ended"
 top_place_rtl10_a,2026-12-24,2dd627d,pessac_lsu,4_place,-88.5,-201,2.5,,,8732,57169,"RTL of 2dd627d (kept send_write copies for each eighth of line_out_data, a registered sum of the waiting beats and the current epoch's beats in flight for waiting_dropped, d_store_done last in a two-way select at the store readiness and set flip-flops) with the routed slice views; make top-place NUM_CORES=4, 78 min, ideal clocks; figures from the placement log (make top-functional not run): 3 violating endpoints, ready_load -88.5, ready_store -84.0, accepted_uniform -28.4; line_out_data, set_count and port_id no longer violate; spine band 35.7%"
 top_place_rtl11_a,2026-12-24,d6f70b7,pessac_lsu,4_place,-64.0,-482,2.6,,,8746,57153,"RTL of the tenth round with kept copies of ready_load, ready_store and receiving for the hole choice at C, on the 100 um spine with spread side pins, routed slice views of slice_route_sd5_g; make top-place NUM_CORES=4, 70 min, ideal clocks; make top-functional: 22 violating endpoints; miss-table stage and replay flags through base_ok into ready_load_copy -64.0 and ready_store_copy -44.5, tag read to queue_match -29.5 and set_count -21.9, iss_mask to accepted_uniform -28.0; the ready_load loop of rtl10_a (-88.5) is gone; spine band 28.4%"
+top_cts_rtl11_a,2026-12-24,1fe1c8d,pessac_lsu,5_cts,-10.3,-10,-1.0,,,9341,,"tree stage on the placement of top_place_rtl11_a with the earliest and latest registers listed; insertion 565.7 ps, skew 112.3 ps at SS (latest: core reset synchronizer and APB core clk registers in the south channel, 546 to 566 ps; earliest: line-in capture, 453.4 ps, 30 ps lead by design); 1,688 hold buffers (1.8%); estimated wires"
+top_cts_rtl11_b,2026-12-24,7536604,pessac_lsu,5_cts,-8.9,-9,-0.7,,,9287,,"as top_cts_rtl11_a with the 11 clk registers outside the spine band on a tree of their own, hung from the spine chain; insertion 533.5 ps, skew 82.8 ps at SS, 73.8 ps at FF; 1,399 hold buffers (1.5%); estimated wires"
