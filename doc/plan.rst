@@ -636,7 +636,10 @@ Each tap drives the slice clock pin and a branch for the slice port registers
 in the spine. The branch is balanced to the slice's internal latency and holds
 those registers within 30 ps of the slice's own port registers. The rest of the
 spine hangs from the centre of the tree, where the trunk meets the arms, and is
-balanced to the same latency.
+balanced to the same latency. The few ``clk`` registers outside the spine band
+(the core reset synchronizer and the APB core, in the south channel beside
+their pins) get a subtree of their own below one buffer, which is balanced like
+a clock gate. At the end of the spine's leaves they came 50 to 70 ps late.
 
 =============================================== ==============
 segment (SS)                                    budget (ps)
