@@ -880,9 +880,7 @@ module lsu_issue (
   end
 
   // Holes are kept out of C while a request may be accepted, and a hole wanted now holds
-  // the port in the next cycle, so that holes wait at most one cycle. Both come from the miss
-  // table and the walks across the spine, so they select last at the readiness flip-flops
-  // (see LATE SELECT) and no outcome below reads them.
+  // the port in the next cycle, so that holes wait at most one cycle.
   assign base_ok = !walk_block_ahead && !hole_wanted;
 
   // ONE OUTCOME
@@ -897,7 +895,7 @@ module lsu_issue (
     logic       store_ok;
     after      = (releasing && (ahead != 4'd0)) ? ahead - 4'd1 : ahead;
     tail       = {1'b0, beats_c_next} + {1'b0, beats_head_next};
-    room_ok    = room_open && ({1'b0, at_c} <= room_limit);
+    room_ok    = base_ok && room_open && ({1'b0, at_c} <= room_limit);
     load_ok    = room_ok && load_slot && !second_next && (after <= 4'd2)
                  && (({1'b0, beats_head_next} + after) <= 4'd6);
     store_ok   = room_ok && !third_next;
@@ -1095,43 +1093,10 @@ module lsu_issue (
     .result  (ready_store_done)
   );
 
-  // Without base_ok every outcome fails, and only a store beat still due sets the readiness.
-  // That case is selected by base_ok behind the outcomes, and d_store_done stays last.
-  logic [6:0] receiving_only;
-  logic       ready_receiving;
-  logic       ready_store_kept_open;
-  logic       ready_store_done_open;
-  logic       ready_load_open;
-
-  assign receiving_only = {receiving_class[5], receiving_class[4], receiving_class[3],
-                           receiving_class[2], receiving_class[1], receiving_class[0], receiving};
-
-  lsu_one_hot_select #(
-    .WAYS (7)
-  ) u_receiving_select (
-    .select  (port_code),
-    .choices (receiving_only),
-    .result  (ready_receiving)
-  );
-
-  lsu_late_select u_store_kept_open (
-    .select    (base_ok),
-    .when_low  (ready_receiving),
-    .when_high (ready_store_kept),
-    .result    (ready_store_kept_open)
-  );
-
-  lsu_late_select u_store_done_open (
-    .select    (base_ok),
-    .when_low  (ready_receiving),
-    .when_high (ready_store_done),
-    .result    (ready_store_done_open)
-  );
-
   lsu_late_select u_store_select (
     .select    (d_store_done),
-    .when_low  (ready_store_kept_open),
-    .when_high (ready_store_done_open),
+    .when_low  (ready_store_kept),
+    .when_high (ready_store_done),
     .result    (ready_store_next)
   );
 
@@ -1140,14 +1105,7 @@ module lsu_issue (
   ) u_load_select (
     .select  (load_code),
     .choices ({load_taken, load_waiting}),
-    .result  (ready_load_open)
-  );
-
-  lsu_late_select u_load_open (
-    .select    (base_ok),
-    .when_low  (ready_receiving),
-    .when_high (ready_load_open),
-    .result    (ready_load_next)
+    .result  (ready_load_next)
   );
 
   // The outcome as the port, C and the return register resolve it in this cycle
@@ -1177,9 +1135,8 @@ module lsu_issue (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (ready_store_next == (receiving_next || (base_ok && (d_store_done ? outcome_now[3] : outcome_now[2]))));
-      assert (ready_load_next == (receiving_next || (base_ok && (drop_now ? outcome_now[1] : outcome_now[0]))));
-      assert (ready_receiving == receiving_next);
+      assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
+      assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
     end
   end
 `endif
