@@ -552,6 +552,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Setup is repaired on the placement with ideal clocks, as it is again after the tree, so that
+# the placed figures show what the netlist can reach and not the placer's first sizing.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
 # OUTPUT BUFFER OF iss_ready
 # The constraints load every output with 10 fF, which the port buffer drives in 60 ps. The one
 # of iss_ready is made stronger and stands at its pin, since its path has no other slack.
