@@ -70,3 +70,4 @@ top_place_rtl10_a,2026-12-24,2dd627d,pessac_lsu,4_place,-88.5,-201,2.5,,,8732,57
 top_place_rtl11_a,2026-12-24,d6f70b7,pessac_lsu,4_place,-64.0,-482,2.6,,,8746,57153,"RTL of the tenth round with kept copies of ready_load, ready_store and receiving for the hole choice at C, on the 100 um spine with spread side pins, routed slice views of slice_route_sd5_g; make top-place NUM_CORES=4, 70 min, ideal clocks; make top-functional: 22 violating endpoints; miss-table stage and replay flags through base_ok into ready_load_copy -64.0 and ready_store_copy -44.5, tag read to queue_match -29.5 and set_count -21.9, iss_mask to accepted_uniform -28.0; the ready_load loop of rtl10_a (-88.5) is gone; spine band 28.4%"
 top_cts_rtl11_a,2026-12-24,1fe1c8d,pessac_lsu,5_cts,-10.3,-10,-1.0,,,9341,,"tree stage on the placement of top_place_rtl11_a with the earliest and latest registers listed; insertion 565.7 ps, skew 112.3 ps at SS (latest: core reset synchronizer and APB core clk registers in the south channel, 546 to 566 ps; earliest: line-in capture, 453.4 ps, 30 ps lead by design); 1,688 hold buffers (1.8%); estimated wires"
 top_cts_rtl11_b,2026-12-24,7536604,pessac_lsu,5_cts,-8.9,-9,-0.7,,,9287,,"as top_cts_rtl11_a with the 11 clk registers outside the spine band on a tree of their own, hung from the spine chain; insertion 533.5 ps, skew 82.8 ps at SS, 73.8 ps at FF; 1,399 hold buffers (1.5%); estimated wires"
+top_place_rtl12_a,2026-12-24,bb43a60,pessac_lsu,4_place,-156.6,-4720,2.7,,,8733,57079,"rtl11_a plus base_ok as a late two-way select at each readiness flip-flop; make top-place NUM_CORES=4, 73 min, ideal clocks, figures from the placement log; c_valid through the store-set bookkeeping and u_store_done_open to ready_store_copy -156.6, finishing_valid to ready_load_copy -140.9, ready_load_copy to divergent_offset -122.1, tag read to set_busy -91.4; the serial selects add about 50 ps behind every outcome and the placement stretched the c_valid nets (12.75 fF, 165 ps slew); reverted"
