@@ -786,14 +786,14 @@ The first synthesis of each level (ORFS Yosys at the WC corner, before scan
 and placement) gave these counts. The spine is the top netlist with the four
 slices as black boxes.
 
-============== ============ ============ ==============================
+=============== ============ ============ ===============================
 ``STAGE_DEPTH`` slice cells  spine cells  whole design (4 slices + spine)
-============== ============ ============ ==============================
-3              18,512       48,731       122,779
-4              20,002       49,305       129,313
-5              21,169       50,671       135,347
-6              22,501       50,237       140,241
-============== ============ ============ ==============================
+=============== ============ ============ ===============================
+3               18,512       48,731       122,779
+4               20,002       49,305       129,313
+5               21,169       50,671       135,347
+6               22,501       50,237       140,241
+=============== ============ ============ ===============================
 
 We set ``STAGE_DEPTH`` to 5, which brings the slice within 1% of its planned
 21,000 cells. The spine cannot be brought near its 18,000 by this parameter,

@@ -111,22 +111,22 @@ global placer diverged in its timing-driven iterations::
 We did not find the cause in the time, so the bands stayed at 55%. The pin
 change is committed as part of the floorplan script.
 
-=============================== =============== ===============
-figure                          ``top_route_a`` ``top_route_b``
-=============================== =============== ===============
-west and east pins beside slices 571 and 144    0 and 0
-placed WNS, TNS at SS (flow SDC) -1,368.0 ps,   -230.4 ps,
-                                -560.5 ns       -90.0 ns
-after the tree, WNS and TNS     -1,263.8 ps,    -54.6 ps,
-                                -5.0 ns         -0.8 ns
-after the tree, hold at FF      -47.1 ps        -30.0 ps
-hold cells                      2,913 (3.2%)    2,907 (3.1%)
-insertion and skew at SS        458.4, 92.1 ps  458.4, 92.1 ps
-global-route overflow           32,227          20,114
-over the west slices            8,936           1,698
-spine, x below 30 um            17,706          13,935
-spine, x above 270 um           4,102           3,613
-=============================== =============== ===============
+================================= =============== ===============
+figure                            ``top_route_a`` ``top_route_b``
+================================= =============== ===============
+west and east pins beside slices  571 and 144     0 and 0
+placed WNS, TNS at SS (flow SDC)  -1,368.0 ps,    -230.4 ps,
+                                  -560.5 ns       -90.0 ns
+after the tree, WNS and TNS       -1,263.8 ps,    -54.6 ps,
+                                  -5.0 ns         -0.8 ns
+after the tree, hold at FF        -47.1 ps        -30.0 ps
+hold cells                        2,913 (3.2%)    2,907 (3.1%)
+insertion and skew at SS          458.4, 92.1 ps  458.4, 92.1 ps
+global-route overflow             32,227          20,114
+over the west slices              8,936           1,698
+spine, x below 30 um              17,706          13,935
+spine, x above 270 um             4,102           3,613
+================================= =============== ===============
 
 The over-slice overflow is nearly gone. What is left sits in the spine's
 stretch of each side edge, mostly horizontal on M2 (7,679) and M4 (5,836),
@@ -275,18 +275,18 @@ which drives the branch's wire, and the chain nodes see only buffer inputs.
 The two input gates end 30 ps ahead of the spine target, inside the 50 ps that
 sign-off allows a port register from the mean arrival.
 
-========================== ============== ============== ==============
-after the tree             ``top_route_c`` first attempt  ``top_route_d``
-========================== ============== ============== ==============
-insertion at SS            545.1 ps       645.2 ps       527.1 ps
-skew at SS, flat           111.4 ps       217.9 ps       100.3 ps
-skew at SS, spine alone    99.1 ps        201.5 ps       81.6 ps
-tag SRAM clocks at SS      489 ps         587 to 590 ps  434 to 442 ps
-setup at SS                -48.0 ps       -117.0 ps      -44.7 ps
-TNS at SS                  -1,017 ps      -2,894 ps      -105 ps
-hold at FF                 +1.2 ps        +1.9 ps        +1.6 ps
-hold cells                 5,241 (5.6%)   4,800 (5.1%)   4,050 (4.4%)
-========================== ============== ============== ==============
+========================== =============== =============== ===============
+after the tree             ``top_route_c`` first attempt   ``top_route_d``
+========================== =============== =============== ===============
+insertion at SS            545.1 ps        645.2 ps        527.1 ps
+skew at SS, flat           111.4 ps        217.9 ps        100.3 ps
+skew at SS, spine alone    99.1 ps         201.5 ps        81.6 ps
+tag SRAM clocks at SS      489 ps          587 to 590 ps   434 to 442 ps
+setup at SS                -48.0 ps        -117.0 ps       -44.7 ps
+TNS at SS                  -1,017 ps       -2,894 ps       -105 ps
+hold at FF                 +1.2 ps         +1.9 ps         +1.6 ps
+hold cells                 5,241 (5.6%)    4,800 (5.1%)    4,050 (4.4%)
+========================== =============== =============== ===============
 
 The slice views of ``top_route_c`` were the early ones, so its targets were
 about 68 ps earlier. The tag SRAM clocks now lead their registers (target
