@@ -806,6 +806,19 @@ inverters come from the scan-friendly flop set, whose flip-flops have only a
 specification's bar of 1.5 times the planned cells of the top, but not the
 plan's estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 713a78c. At that commit the bench passes every
+run, coverage is 100% of lines and 99.3% of branches, and the placed top meets
+setup at SS with ideal clocks once the placement stage has repaired setup
+(run ``top_place_rtl11_r``). The figures of each run are in ``runs/``.
+
+From the freeze on, an RTL change needs a reason from a report, a review row or
+a failing test, and its commit message gives that reason. A change asked for
+as an ECO leaves the frozen RTL and scripts as they are and comes as a script
+on the routed database, with any RTL or test change as a patch in ``eco/``.
+
 Names
 -----
 

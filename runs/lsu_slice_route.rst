@@ -622,3 +622,50 @@ Not checked
 - ``slice_signoff_d`` ran only the layout checks. DRC, LVS, gate simulation and
   the function checks were not run on this layout, and the shorts above will
   fail LVS.
+
+Staging enables and SRAM branch sources (2026-12-24)
+----------------------------------------------------
+
+Run ``slice_route_sd5_h`` (commit 14c9954) made two changes against
+``slice_route_sd5_g``:
+
+- The merge and allocation of each staging entry are decoded from the
+  operation ahead of the input edge into registers of their own
+  (``merge_entry_q``, ``alloc_entry_q``), so that the clock-gate enables of the
+  staging dwords no longer decode ``op_entry_q``, which also selects the entry
+  read over 256 bits. Assertions hold both equal to the decode of the
+  registered operation.
+- An SRAM branch buffer takes its source only from tree drivers within 20 um
+  across of it. In ``slice_route_sd5_g`` one delay net (``delaynet_9_clk``,
+  driven from x = 54 um) fed five branch buffers in the pockets at x = 27, 64
+  and 101 um, and its wires crossed data SRAM 2 on M4, where the router left
+  its shorts. Every branch now has a source of its own side::
+
+    [INFO FLW-0041] clkbuf_sram_u_data_array_g_sram_2_u_sram_u_macro_clk from delaynet_0_clk, 254.8 ps at the macro against 254.3 ps
+    [INFO FLW-0041] clkbuf_sram_u_data_array_g_sram_3_u_sram_u_macro_clk from clknet_leaf_9_clk, 275.3 ps at the macro against 254.3 ps
+
+The router converged in eight iterations (13,569, 3,315, 2,850, 307, 55, 26,
+26 and 0 violations, 1 h 43 min at 8 threads). The final stage reads::
+
+    [INFO FLW-0061] extracted: insertion 308.4 ps, skew 51.6 ps at SS
+    [INFO FLW-0063] hold buffers: 3056, 311.9 um2, 7.7% of 4075 um2 of cells
+    [INFO FLW-0062] extracted: WNS 0.0 ps, TNS 0 ps at SS; hold 2.6 ps at FF, 16.2 ps at SS
+
+=============================== ================== ==================
+figure                          slice_route_sd5_g  slice_route_sd5_h
+=============================== ================== ==================
+router violations               8 (M4 shorts)      0
+setup at SS, extracted          -22.6 ps, 1 end    0.0 ps
+hold at FF, extracted           +3.8 ps            +2.6 ps
+insertion, skew at SS           339.6, 62.6 ps     308.4, 51.6 ps
+hold cells                      8.45%              7.65%
+utilization                     57.67%             57.33%
+=============================== ================== ==================
+
+The SRAM branch arrivals at placement spread from 239.7 to 275.3 ps against
+the 254.3 ps target (leads of 44.6 to 9.0 ps against the planned 30), because
+fewer sources lie within reach. The hold cells still fell below the 8% limit.
+The utilization is 57.33% against 54%, and the grid at the transpose banks is
+unchanged. The slice RTL of the later commit b988230 differs only in how the
+store select is indexed for Icarus. The slice's sign-off run below checks the
+netlist of this run against that RTL.

@@ -71,3 +71,4 @@ top_place_rtl11_a,2026-12-24,d6f70b7,pessac_lsu,4_place,-64.0,-482,2.6,,,8746,57
 top_cts_rtl11_a,2026-12-24,1fe1c8d,pessac_lsu,5_cts,-10.3,-10,-1.0,,,9341,,"tree stage on the placement of top_place_rtl11_a with the earliest and latest registers listed; insertion 565.7 ps, skew 112.3 ps at SS (latest: core reset synchronizer and APB core clk registers in the south channel, 546 to 566 ps; earliest: line-in capture, 453.4 ps, 30 ps lead by design); 1,688 hold buffers (1.8%); estimated wires"
 top_cts_rtl11_b,2026-12-24,7536604,pessac_lsu,5_cts,-8.9,-9,-0.7,,,9287,,"as top_cts_rtl11_a with the 11 clk registers outside the spine band on a tree of their own, hung from the spine chain; insertion 533.5 ps, skew 82.8 ps at SS, 73.8 ps at FF; 1,399 hold buffers (1.5%); estimated wires"
 top_place_rtl12_a,2026-12-24,bb43a60,pessac_lsu,4_place,-156.6,-4720,2.7,,,8733,57079,"rtl11_a plus base_ok as a late two-way select at each readiness flip-flop; make top-place NUM_CORES=4, 73 min, ideal clocks, figures from the placement log; c_valid through the store-set bookkeeping and u_store_done_open to ready_store_copy -156.6, finishing_valid to ready_load_copy -140.9, ready_load_copy to divergent_offset -122.1, tag read to set_busy -91.4; the serial selects add about 50 ps behind every outcome and the placement stretched the c_valid nets (12.75 fF, 165 ps slew); reverted"
+slice_route_sd5_h,2026-12-24,14c9954,lsu_slice,6_final,0.0,0,2.6,,0,4075,25452,"staging merge and allocation decoded into registers of their own per entry, and SRAM branch buffers take their source only from drivers within 20 um across; make slice-route, slice-final and slice-views NUM_CORES=8, 2 h 22 min; detailed route 13,569, 3,315, 2,850, 307, 55, 26, 26, 0 violations (1 h 43 min); extracted WNS 0.0 ps at SS, hold +2.6 ps at FF; insertion 308.4 ps, skew 51.6 ps at SS; hold cells 7.65% (3,056 cells); utilization 57.33%; SRAM branch arrivals at placement 239.7 to 275.3 ps against a 254.3 ps target"
