@@ -812,7 +812,7 @@ RTL freeze
 The RTL is frozen at commit 713a78c. At that commit the bench passes every
 run, coverage is 100% of lines and 99.3% of branches, and the placed top meets
 setup at SS with ideal clocks once the placement stage has repaired setup
-(run ``top_place_rtl11_r``). The figures of each run are in ``runs/``.
+(run ``top_place_rtl11_b``). The figures of each run are in ``runs/``.
 
 From the freeze on, an RTL change needs a reason from a report, a review row or
 a failing test, and its commit message gives that reason. A change asked for

@@ -136,3 +136,41 @@ mutants, equiv
 
 The run wrote its figures to ``runs/signoff.csv``. The layout now fails only
 where the router left shorts, on one setup endpoint and on the bank's IR drop.
+
+Sign-off of the converged slice
+-------------------------------
+
+``signoff run -j 4 signoff/lsu_slice.toml --record`` (run ``slice_signoff_f``)
+ran every check on the routed slice of ``slice_route_sd5_h`` with the RTL of
+commit 288a7ba, whose slice differs from the routed netlist's only in how the
+store select is indexed::
+
+    SIGNOFF FAIL lsu_slice (not signed off): 23 passed; failed: routing, lvs, slack; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Routing, LVS and slack failed only on their pending rows, under which nothing
+failed any more::
+
+    fail pending/*: nothing fails under the pending row lsu_slice:lvs: remove the row
+
+The rows ``lsu_slice:routing``, ``lsu_slice:lvs``, ``lsu_slice:slack``,
+``slice_detailed_route`` and ``hold_buffer_pct_lsu_slice`` were removed, and
+``signoff run -j 4 signoff/lsu_slice.toml --only routing,lvs,slack`` (run
+``slice_signoff_g``) then passed all three (setup slack +1.4 ps at SS, hold
++3.6 ps).
+
+================ ======================================================================
+check            result of ``slice_signoff_f`` and ``slice_signoff_g``
+================ ======================================================================
+routing          pass (was 10 markers and 5 shorts)
+lvs              pass, no short and no open (was 1 short)
+slack            pass, setup +1.4 ps at SS, hold +3.6 ps (was -22.6 ps)
+equiv            pass, 6 of 6, netlist of 14c9954 against the RTL of 288a7ba
+gatesim, bench,  pass; 22 of 22 gate-level items
+coverage,
+mutants, drc
+ir               VDD drop 1.14% at transpose bank 1 against 1%, unchanged (open)
+================ ======================================================================
+
+The slice now misses only its IR share. Its whole run was not repeated after
+the pending rows were removed, so no single run of the slice reads
+``SIGNOFF OPEN`` yet.

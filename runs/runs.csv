@@ -72,3 +72,7 @@ top_cts_rtl11_a,2026-12-24,1fe1c8d,pessac_lsu,5_cts,-10.3,-10,-1.0,,,9341,,"tree
 top_cts_rtl11_b,2026-12-24,7536604,pessac_lsu,5_cts,-8.9,-9,-0.7,,,9287,,"as top_cts_rtl11_a with the 11 clk registers outside the spine band on a tree of their own, hung from the spine chain; insertion 533.5 ps, skew 82.8 ps at SS, 73.8 ps at FF; 1,399 hold buffers (1.5%); estimated wires"
 top_place_rtl12_a,2026-12-24,bb43a60,pessac_lsu,4_place,-156.6,-4720,2.7,,,8733,57079,"rtl11_a plus base_ok as a late two-way select at each readiness flip-flop; make top-place NUM_CORES=4, 73 min, ideal clocks, figures from the placement log; c_valid through the store-set bookkeeping and u_store_done_open to ready_store_copy -156.6, finishing_valid to ready_load_copy -140.9, ready_load_copy to divergent_offset -122.1, tag read to set_busy -91.4; the serial selects add about 50 ps behind every outcome and the placement stretched the c_valid nets (12.75 fF, 165 ps slew); reverted"
 slice_route_sd5_h,2026-12-24,14c9954,lsu_slice,6_final,0.0,0,2.6,,0,4075,25452,"staging merge and allocation decoded into registers of their own per entry, and SRAM branch buffers take their source only from drivers within 20 um across; make slice-route, slice-final and slice-views NUM_CORES=8, 2 h 22 min; detailed route 13,569, 3,315, 2,850, 307, 55, 26, 26, 0 violations (1 h 43 min); extracted WNS 0.0 ps at SS, hold +2.6 ps at FF; insertion 308.4 ps, skew 51.6 ps at SS; hold cells 7.65% (3,056 cells); utilization 57.33%; SRAM branch arrivals at placement 239.7 to 275.3 ps against a 254.3 ps target"
+slice_signoff_f,2026-12-24,288a7ba,lsu_slice,signoff,1.4,0,3.6,,0,4075,,"whole sign-off of slice_route_sd5_h with --record, -j 4, 24 min: SIGNOFF FAIL, 23 checks pass; routing, lvs and slack fail only because their pending rows no longer cover a failure; ir open (1.14% at transpose bank 1); equiv passes against the RTL of 288a7ba"
+slice_signoff_g,2026-12-24,288a7ba,lsu_slice,signoff,1.4,0,3.6,,0,,,"--only routing,lvs,slack on slice_route_sd5_h after the stale pending rows were removed: all three pass"
+top_place_rtl11_p,2026-12-24,713a78c,pessac_lsu,4_place,2.8,0,,,,,,"probe outside the build chain: repair_timing -setup -setup_margin 5 -repair_tns 100 and legalization on the database of top_place_rtl11_a, 3 threads; WNS -64.0 to +2.8 ps, TNS -482 to 0"
+top_place_rtl11_b,2026-12-24,fd447d0,pessac_lsu,4_place,0.0,0,2.6,,,8746,57152,"RTL of 713a78c (as top_place_rtl11_a) with setup repaired in the placement stage; make top-place NUM_CORES=4, 73 min, ideal clocks; before the repair -67.3 ps over 26 endpoints, after it +5.1 ps with the 5 ps margin (96 cells resized, 88 of them to LVT, 1 buffer removed); make top-functional: 0 violating endpoints; spine band 28.4%"
