@@ -11,57 +11,55 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_place_rtl5_e` in `runs/runs.csv`
-(commit 7cd7410; the routed top of `top_route_e` is `runs/pessac_lsu_route.png`):
-the 80 um spine band between the two rows of slices (the slices themselves
-are drawn black), the channel between the columns, the four tag SRAMs at the
-centre, the keep-out box at 30% of the die width and the bands of port
-registers at the west and east ends.
+The picture is the placed top of run `top_place_rtl11_b` in `runs/runs.csv`
+(commit fd447d0, RTL of the freeze; the routed top of the earlier `top_route_e`
+is `runs/pessac_lsu_route.png`): the 100 um spine band between the two rows of
+slices (the slices themselves are drawn black), the channel between the
+columns, the four tag SRAMs at the centre, the keep-out box at 30% of the die
+width and the bands of port registers at the west and east ends.
 
 ## Status
 
-The design is not signed off. The slice was rebuilt with a registered
-one-hot store select for each data SRAM and with far register clock pins moved
-to a nearer leaf (run `slice_route_sd5_g`, commit 0130df1). Its whole sign-off
-run (`slice_signoff_e`) passes 23 checks, among them DRC, gate simulation,
-clocks and electrical. It fails LVS on one short and stays open on routing
-(8 router shorts across data SRAM 2), setup (-22.6 ps at one endpoint) and
-IR drop (1.14% against 1%). The top's floorplan now has a 100 um spine with the
-side pins spread over its whole stretch, and global route after the tree
-overflows by 3 gcells (run `top_route_i`, against 6,644 on the 80 um spine).
-The top has not been routed in detail on it, so its detailed-route, final and
-sign-off figures below are still those of `top_route_e` and `top_signoff_f`, of
-earlier RTL and floorplan. Two further RTL rounds on the issue readiness
-(branches `rtl9` and `rtl10`) placed worse than the eighth round and were not
-merged, except the qualification of the spine's assertions. RTL freeze is not
-declared (see Open items).
+The design is not signed off. RTL freeze is declared at commit 713a78c (see
+`doc/plan.rst`, RTL freeze). On the frozen RTL the placed top meets setup at SS
+with ideal clocks once the placement stage repairs setup (run
+`top_place_rtl11_b`; -64.0 ps before that repair in `top_place_rtl11_a`), and
+its clock tree on the same RTL ends with a skew of 82.8 ps at SS after the
+channel registers got a subtree of their own (`top_cts_rtl11_b`). The slice was
+rebuilt with registered staging enables and SRAM clock branches fed from their
+own side (`slice_route_sd5_h`): the router converges to no violation, and its
+whole sign-off run (`slice_signoff_f`, with `slice_signoff_g` after the stale
+pending rows were removed) passes every check but its IR drop (1.14% against
+its 1% share). The top has not been routed on the 100 um spine or with the
+frozen RTL, so its detailed-route, final and sign-off figures below are still
+those of `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
 | line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only bench` | 81bff29 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,546 of 1,546) and 99.3% (682 of 687) | `signoff run ... --only coverage` | 9fdd9c0 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30, 17 of 20 | `signoff run ... --only mutants` | 9fdd9c0 |
-| RTL coverage and mutants, slice | as above | pass | `slice_signoff_c` | 7cd7410 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only design,bench` | d6f70b7 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,708 of 1,708) and 99.3% (733 of 738) | `signoff run ... --only coverage` | d6f70b7 (same spine RTL as the freeze) |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20 | `signoff run ... --only mutants` | d6f70b7 |
+| RTL coverage and mutants, slice | as above | pass | `slice_signoff_f` | 288a7ba |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5d1ac45 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; LVS fails on 1 short (open) | `slice_signoff_e`, `runs/lsu_slice_signoff.rst` | 2888a2e |
-| slice detailed routing | no violation | 8 M4 shorts across data SRAM 2 (open) | `slice_route_sd5_g` | 0130df1 |
-| slice setup and hold, extracted | met | -22.6 ps at SS (1 endpoint, open); hold met | `slice_signoff_e` | 2888a2e |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_e` | 2888a2e |
-| slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_e` | 2888a2e |
+| whole sign-off, slice | SIGNOFF PASS | 23 checks pass and IR is open; routing, LVS and slack failed only on stale pending rows and pass once they are removed | `slice_signoff_f`, `slice_signoff_g`, `runs/lsu_slice_signoff.rst` | 288a7ba |
+| slice detailed routing | no violation | 0 after 8 iterations | `slice_route_sd5_h` | 14c9954 |
+| slice setup and hold, extracted | met | setup +1.4 ps at SS, hold +3.6 ps | `slice_signoff_g` | 288a7ba |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_f` | 288a7ba |
+| slice static IR drop | 1% of the 3% share | 1.14% on VDD (open) | `slice_signoff_f` | 288a7ba |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 18,000 | 47,907 (open) | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
-| H-tree tap spread | at most 20 ps | 1.2 ps at SS, 1.0 ps at FF | `make top-htree`, `runs/pessac_lsu_taps.rpt` | 499a6d5 |
-| slice utilization | 54% | 57.67% routed (open) | `slice_route_sd5_g`, `make target-slice-utilization` | 0130df1 |
+| H-tree tap spread | at most 20 ps | 1.7 ps at SS, 1.4 ps at FF (100 um spine) | `make top-htree`, `runs/pessac_lsu_taps.rpt` | c9d52ad |
+| slice utilization | 54% | 57.33% routed (open) | `slice_route_sd5_h`, `make target-slice-utilization` | 14c9954 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 339.6 and 62.6 ps (slice alone) | `slice_route_sd5_g` | 0130df1 |
-| slice hold cells | under 8% of cell area | 8.45% routed (open) | `make target-hold-slice` on `slice_route_sd5_g` | 0130df1 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 308.4 and 51.6 ps (slice alone) | `slice_route_sd5_h` | 14c9954 |
+| slice hold cells | under 8% of cell area | 7.65% routed | `make target-hold-slice` on `slice_route_sd5_h` | 14c9954 |
 | SLVT cells | at most 25% | 0.01% slice (`slice_route_sd5_f`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 499a6d5, d6b5758 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -65.5 ps, TNS -0.73 ns over 20 endpoints (open) | `top_place_rtl8_a` | 81bff29 |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
 | top setup after the tree, SS, flow SDC | met | -49.9 ps, TNS -108 ps, RTL of 8f48eb9 (open) | `top_route_f` | 499a6d5 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 534.0 and 100.3 ps after the tree (estimated wires, early slice views, `top_route_f`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, without the tree nets' own wire (`flat_timing_e`; skew open) | `top_route_f`, `flat_timing_e` | 499a6d5, d6b5758 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 533.5 and 82.8 ps after the tree on the frozen RTL (estimated wires, `top_cts_rtl11_b`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`; open until the top is routed again) | `top_cts_rtl11_b`, `flat_timing_e` | 7536604, d6b5758 |
 | top hold, FF | met | +1.7 ps after the tree (`top_route_f`); -23.9 ps routed, flow extraction (`top_route_e_final`, open) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
 | top hold cells | under 10% of cell area | 3.5% after the tree (3,177 cells, `top_route_f`); 5.6% routed (`top_route_e_final`) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
@@ -105,7 +103,7 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - The APB handshake into the core-domain registers is four-phase, and the
   four-state reset simulation passes on the RTL and the synthesized netlists.
 - The H-tree script regenerates the tree from nothing (`make top-htree`), and
-  its tap report on the 80 um spine is committed.
+  its tap report on the 100 um spine is committed.
 - The slice is routed to GDS, extracted, and has an abstract and one timing
   view per corner, each written in a session of its own (`make slice-views`).
 - Target scripts for what `signoff` does not measure, flat timing and the
@@ -116,8 +114,13 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   scan shift simulation have run on the routed top with the routed slices.
 - The drawn H-tree is connected at sign-off (run `top_signoff_f`: parasitics
   pass, no open).
-- The slice passes DRC and LVS at sign-off (run `slice_signoff_c`), and its
-  whole chain from synthesis to GDS and views runs under `make`.
+- The slice passes DRC and LVS at sign-off (runs `slice_signoff_c` and
+  `slice_signoff_f`), and its whole chain from synthesis to GDS and views runs
+  under `make`. Its router converges to no violation (`slice_route_sd5_h`).
+- RTL freeze is declared at commit 713a78c, with coverage and mutants in CI.
+- The top's placement meets setup at SS with ideal clocks
+  (`top_place_rtl11_b`), and its tree on the frozen RTL ends within the skew
+  and insertion budgets at both corners on estimated wires (`top_cts_rtl11_b`).
 - The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
   scan shift simulation lowers and raises `scan_en` once in mid-shift with the
   clock stopped, and fails on any clock edge less than 10 ns after a change.
@@ -126,24 +129,18 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- Top placement timing (`runs/pessac_lsu_rtl_paths.rst`). With `scan_en` set
-  aside the placed top of the current RTL misses by 65.5 ps (TNS -0.73 ns over
-  20 endpoints, run `top_place_rtl8_a`), on paths from `iss_size` and
-  `iss_store` into the issue readiness and request bookkeeping. The routed top
-  of `top_route_e` is of the earlier RTL (40ffbe7), and the tree and global
-  route of `top_route_f` of the RTL of 8f48eb9.
-  The -65.5 ps figure is from the 80 um spine. Two more rounds, kept on the branches
-  `rtl9` and `rtl10`, closed every path from the issue pins but placed at
-  -178.2 ps (`top_place_rtl9_b`) and -88.5 ps (`top_place_rtl10_a`, with
-  `ready_load` and `ready_store` still failing), so they were not merged.
+- Routing the top on the frozen RTL. The placement of `top_place_rtl11_b`
+  and its tree have not been taken through global route, detailed route,
+  the final stage or sign-off. The placed figure of `top_place_rtl11_b` rests
+  on the placement stage's setup repair; without it the same netlist places
+  at -64.0 ps (`top_place_rtl11_a`), on paths from the miss table's stage and
+  replay flags into the issue readiness (`runs/pessac_lsu_rtl_paths.rst`).
 - The spine synthesizes to 47,907 cells against the planned 18,000. The load
   table, replay queue and miss table are built from flip-flops.
 - The top's global route after the tree overflows by 3 gcells on the 100 um
-  spine with spread side pins (`top_route_i`, against 6,644 on the 80 um
-  spine). Its clock skew after the tree is 125.6 ps at SS, over the 100 ps
-  budget, and was not traced. The repair rounds at global route, the detailed
-  route and sign-off have not run on this floorplan, and the current RTL has
-  not been placed on it.
+  spine with spread side pins (`top_route_i`, netlist of RTL 8f48eb9, against
+  6,644 on the 80 um spine). The repair rounds at global route, the detailed
+  route and sign-off have not run on this floorplan.
 - The top's detailed route (run `top_route_e`, earlier placement) stops after
   two iterations with 102,398 violations, so routing, LVS (583 shorts) and DRC
   fail at sign-off. The drawn H-tree is connected; the west arm still loses its
@@ -157,15 +154,12 @@ They are listed in `signoff/pending` with their figures.
   removes those rows, and the placement of `top_place_rtl5_e` uses it, but that
   placement has not been routed and measured yet. The drop at the slice
   instances (about 8% in a probe) is not explained yet.
-- The slice has 8 router shorts across data SRAM 2, where two read-data nets
-  and the SRAM branch clock net `delaynet_9_clk` cross the macro, which also
-  gives LVS one short. Setup misses by 22.6 ps at one staging clock-gate
-  enable, the VDD drop is 1.14% against 1% at transpose bank 1, where one strap
-  crosses the bank's bars, and the hold cells are 8.45% against 8%, because the
-  data SRAM clocks lead by 12 to 27 ps instead of 30 (`slice_signoff_e`,
-  `runs/lsu_slice_route.rst`). Its repair stage after extraction is outside
-  the build chain, because its router diverges in a session of its own. Its
-  utilization is 57.67% against 54%.
+- The slice's VDD drop is 1.14% against its 1% share at transpose bank 1,
+  where one M5 strap crosses the bank's bars (`slice_signoff_f`,
+  `runs/lsu_slice_route.rst`). Its utilization is 57.33% against 54%. Its
+  repair stage after extraction is outside the build chain, because its router
+  diverges in a session of its own. No single whole run of the slice reads
+  `SIGNOFF OPEN` yet, because the stale pending rows were removed after it.
 - The top's `rtl` check fails on 3,470 registers, though the same netlist is
   equivalent to the synthesized one and passes the gate-level bench. The
   cause has not been found.
@@ -174,8 +168,6 @@ They are listed in `signoff/pending` with their figures.
 - The locked `cells` figures (42,000 for the slice, 36,000 for the top) are
   twice the requirements' estimates (21,000 and 18,000). The size check is run
   against the locked figures as they stand.
-- RTL freeze is not declared, because the top's placed timing still calls for
-  RTL changes.
 
 ## Tools
 
