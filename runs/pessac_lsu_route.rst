@@ -760,9 +760,9 @@ hold cells after the tree       3,177          1,861          1,603
 
 All three runs place the netlist of RTL 8f48eb9. The floorplan of
 ``top_route_i`` is merged. Its clock skew after the tree (125.6 ps at SS, 120.6
-ps in the spine alone) is over the 100 ps budget and was not traced. The repair
-rounds at global route, the detailed route and sign-off of this floorplan did
-not run before the session ended, and the current RTL has not been placed on it.
+ps in the spine alone) is over the 100 ps budget; it is traced in the next
+section. The repair rounds at global route, the detailed route and sign-off of
+this floorplan were not run.
 
 Skew traced to the channel registers (2026-12-24)
 -------------------------------------------------

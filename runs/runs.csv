@@ -65,7 +65,7 @@ top_place_rtl9_a,2026-12-24,0f855f6,pessac_lsu,4_place,-143.8,-1363,2.3,,,8706,5
 top_place_rtl9_b,2026-12-24,c9128fc,pessac_lsu,4_place,-178.2,-6615,2.7,,,8711,56792,"RTL of c9128fc (rtl9_a plus a kept launch id for each slice port, a saturating free-slot count for the readiness, iss_ready on a select of its own and a direct release decode of the store set at T) with the routed slice views; make top-place NUM_CORES=4, 80 min, ideal clocks; make top-functional: 81 violating endpoints; send_write to line_out_data -178.2 (49), epoch to ready_load -116.2, tag read to ready_store -75.6 and to set_count -65.3 (through d_store_done in the one-hot codes), launch_id to port_id -12.6; iss_store to iss_ready +36.2, launch_id to rd_mask, accepted_id and c_valid to the readiness no longer among the worst; worst pin slack iss_valid +44.0, iss_store +23.8, iss_size +63.0, ret_ready +44.4; spine band 35.6%"
 slice_signoff_e,2026-12-24,2888a2e,lsu_slice,signoff,-22.6,-23,3.8,,10,4121,,"whole sign-off of slice_route_sd5_g with --record, -j 4, 29 min: SIGNOFF FAIL, 23 checks pass; gatesim 22 of 22 with the spine's assertions qualified; drc passes; lvs fails on 1 short from the router shorts over data SRAM 2 (pending row added); open routing, ir (1.14%), slack (-22.6 ps at one endpoint)"
 top_route_h,2026-12-24,c862a47,pessac_lsu,6_groute,-22.0,-47,-0.9,3559,,9334,56981,"trial on branch top100: 100 um spine (100.17 um, die 307.368 x 290.25) with the netlist of top_route_f (RTL 8f48eb9), routed slice views of slice_route_sd5_f, 4 threads; placed -141.8 ps (flow SDC); after the tree insertion 545.1 ps, skew 99.2 ps, tap spread 1.7 ps, 1,861 hold cells (2.0%); global route after the tree 3,559 overflow (6,644 on 80 um), 3,022 of it within 6 um of the west edge and 531 at the east edge; WNS/TNS/hold are after the tree; stopped after the first global route"
-top_route_i,2026-12-24,46cfdc2,pessac_lsu,6_groute,-19.7,-34,-0.6,3,,9235,,"as top_route_h with the side pins spread evenly over the whole spine stretch (69% of the west tracks, 57% of the east); placed -101.1 ps (flow SDC, against -109.7 ps for the same netlist on 80 um); after the tree insertion 571.4 ps, skew 125.6 ps at SS (spine alone 120.6 ps, open), 1,603 hold cells (1.8%); global route after the tree 3 overflow; WNS/TNS/hold are after the tree; the repair rounds at global route did not finish before the session ended"
+top_route_i,2026-12-24,46cfdc2,pessac_lsu,6_groute,-19.7,-34,-0.6,3,,9235,,"as top_route_h with the side pins spread evenly over the whole spine stretch (69% of the west tracks, 57% of the east); placed -101.1 ps (flow SDC, against -109.7 ps for the same netlist on 80 um); after the tree insertion 571.4 ps, skew 125.6 ps at SS (spine alone 120.6 ps, open), 1,603 hold cells (1.8%); global route after the tree 3 overflow; WNS/TNS/hold are after the tree; the repair rounds at global route were stopped before they finished"
 top_place_rtl10_a,2026-12-24,2dd627d,pessac_lsu,4_place,-88.5,-201,2.5,,,8732,57169,"RTL of 2dd627d (kept send_write copies for each eighth of line_out_data, a registered sum of the waiting beats and the current epoch's beats in flight for waiting_dropped, d_store_done last in a two-way select at the store readiness and set flip-flops) with the routed slice views; make top-place NUM_CORES=4, 78 min, ideal clocks; figures from the placement log (make top-functional not run): 3 violating endpoints, ready_load -88.5, ready_store -84.0, accepted_uniform -28.4; line_out_data, set_count and port_id no longer violate; spine band 35.7%"
 top_place_rtl11_a,2026-12-24,d6f70b7,pessac_lsu,4_place,-64.0,-482,2.6,,,8746,57153,"RTL of the tenth round with kept copies of ready_load, ready_store and receiving for the hole choice at C, on the 100 um spine with spread side pins, routed slice views of slice_route_sd5_g; make top-place NUM_CORES=4, 70 min, ideal clocks; make top-functional: 22 violating endpoints; miss-table stage and replay flags through base_ok into ready_load_copy -64.0 and ready_store_copy -44.5, tag read to queue_match -29.5 and set_count -21.9, iss_mask to accepted_uniform -28.0; the ready_load loop of rtl10_a (-88.5) is gone; spine band 28.4%"
 top_cts_rtl11_a,2026-12-24,1fe1c8d,pessac_lsu,5_cts,-10.3,-10,-1.0,,,9341,,"tree stage on the placement of top_place_rtl11_a with the earliest and latest registers listed; insertion 565.7 ps, skew 112.3 ps at SS (latest: core reset synchronizer and APB core clk registers in the south channel, 546 to 566 ps; earliest: line-in capture, 453.4 ps, 30 ps lead by design); 1,688 hold buffers (1.8%); estimated wires"
