@@ -404,7 +404,7 @@ The tree stage writes every segment and via of the drawn nets as a path of its
 own. Its extraction for the tap report then orders each net's wires into long
 paths, and the database is saved in that form. ``write_def`` takes the layer
 after a second via on a path from the layer that the path began on, so the M5
-riser under ``htree_arm_west`` came out on M6 in the DEF that sign-off reads:
+riser under ``htree_arm_west`` came out on M6 in the DEF that sign-off reads::
 
     + FIXED M7 ( 153680 35 27 ) ( * 134992 27 )
     NEW M6 ( 151875 134992 27 ) ( 153680 * )
@@ -748,15 +748,15 @@ gcells::
     M4              971973        570706           58.72%             1 /  0 /  2
     Total          6893563       1854412           26.90%             2 /  0 /  3
 
-=============================== ============== ============== ==============
+=============================== =============== =============== ===============
 figure                          ``top_route_f`` ``top_route_h`` ``top_route_i``
-                                80 um          100 um         100 um, spread
-=============================== ============== ============== ==============
-placed WNS, flow SDC            -109.7 ps      -141.8 ps      -101.1 ps
-global route overflow, tree     6,644          3,559          3
-insertion, skew at SS           534.0, 100.3   545.1, 99.2    571.4, 125.6
-hold cells after the tree       3,177          1,861          1,603
-=============================== ============== ============== ==============
+                                80 um           100 um          100 um, spread
+=============================== =============== =============== ===============
+placed WNS, flow SDC            -109.7 ps       -141.8 ps       -101.1 ps
+global route overflow, tree     6,644           3,559           3
+insertion, skew at SS           534.0, 100.3    545.1, 99.2     571.4, 125.6
+hold cells after the tree       3,177           1,861           1,603
+=============================== =============== =============== ===============
 
 All three runs place the netlist of RTL 8f48eb9. The floorplan of
 ``top_route_i`` is merged. Its clock skew after the tree (125.6 ps at SS, 120.6
@@ -805,3 +805,16 @@ hold buffers                     1,688 (1.8%)         1,399 (1.5%)
 These figures rest on estimated wires and on the timing views of the slice of
 ``slice_route_sd5_g``. The spine's mean arrival now ends 17.5 ps ahead of its
 target (481.8 against 499.3 ps). Global route was not run on these trees.
+
+Run ``top_cts_rtl11_c`` built the tree on the placement of the frozen RTL
+(``top_place_rtl11_b``), with the channel subtree::
+
+    [INFO FLW-0080] clock at slow: insertion 533.5 ps, skew 72.3 ps over 12953 spine registers and the four slices (spine alone 533.5 and 70.3 ps)
+    [INFO FLW-0080] clock at fast: insertion 316.9 ps, skew 71.2 ps over 12953 spine registers and the four slices (spine alone 295.0 and 49.3 ps)
+    [INFO FLW-0083] hold buffers: 1284, 131.0 um2, 1.4% of 9294 um2 of cells
+    [INFO FLW-0084] after the tree: WNS 0.0 ps, TNS 0 ps at SS; hold -2.0 ps at FF
+
+The earliest registers are the line-in capture registers (463.2 ps at SS,
+behind their clock gate's 30 ps lead) and the latest the ``send_write`` copies
+of the miss table (533.5 ps). Global route of this tree was started, but its
+figures were not read before these records were written.
