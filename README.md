@@ -24,8 +24,9 @@ The design is not signed off. RTL freeze is declared at commit 713a78c (see
 `doc/plan.rst`, RTL freeze). On the frozen RTL the placed top meets setup at SS
 with ideal clocks once the placement stage repairs setup (run
 `top_place_rtl11_b`; -64.0 ps before that repair in `top_place_rtl11_a`), and
-its clock tree on the same RTL ends with a skew of 82.8 ps at SS after the
-channel registers got a subtree of their own (`top_cts_rtl11_b`). The slice was
+its clock tree on that placement ends at 533.5 ps insertion and 72.3 ps skew
+at SS, with setup met, after the channel registers got a subtree of their own
+(`top_cts_rtl11_c`; 112.3 ps skew without it in `top_cts_rtl11_a`). The slice was
 rebuilt with registered staging enables and SRAM clock branches fed from their
 own side (`slice_route_sd5_h`): the router converges to no violation, and its
 whole sign-off run (`slice_signoff_f`, with `slice_signoff_g` after the stale
@@ -56,12 +57,12 @@ those of `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan.
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 308.4 and 51.6 ps (slice alone) | `slice_route_sd5_h` | 14c9954 |
 | slice hold cells | under 8% of cell area | 7.65% routed | `make target-hold-slice` on `slice_route_sd5_h` | 14c9954 |
-| SLVT cells | at most 25% | 0.01% slice (`slice_route_sd5_f`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 499a6d5, d6b5758 |
+| SLVT cells | at most 25% | 0.0% slice (`slice_route_sd5_h`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 14c9954, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
-| top setup after the tree, SS, flow SDC | met | -49.9 ps, TNS -108 ps, RTL of 8f48eb9 (open) | `top_route_f` | 499a6d5 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 533.5 and 82.8 ps after the tree on the frozen RTL (estimated wires, `top_cts_rtl11_b`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`; open until the top is routed again) | `top_cts_rtl11_b`, `flat_timing_e` | 7536604, d6b5758 |
-| top hold, FF | met | +1.7 ps after the tree (`top_route_f`); -23.9 ps routed, flow extraction (`top_route_e_final`, open) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
-| top hold cells | under 10% of cell area | 3.5% after the tree (3,177 cells, `top_route_f`); 5.6% routed (`top_route_e_final`) | `top_route_f`, `top_route_e_final` | 499a6d5, bd2f288 |
+| top setup after the tree, SS, flow SDC | met | 0.0 ps, TNS 0, frozen RTL (estimated wires) | `top_cts_rtl11_c` | 2ca4e6a |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 533.5 and 72.3 ps after the tree on the frozen RTL, 71.2 ps skew at FF (estimated wires, `top_cts_rtl11_c`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`; open until the top is routed again) | `top_cts_rtl11_c`, `flat_timing_e` | 2ca4e6a, d6b5758 |
+| top hold, FF | met | -2.0 ps after the tree on the frozen RTL (`top_cts_rtl11_c`, open); -23.9 ps routed, flow extraction, earlier RTL (`top_route_e_final`, open) | `top_cts_rtl11_c`, `top_route_e_final` | 2ca4e6a, bd2f288 |
+| top hold cells | under 10% of cell area | 1.4% after the tree on the frozen RTL (1,284 cells, `top_cts_rtl11_c`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_rtl11_c`, `top_route_e_final` | 2ca4e6a, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
 | top global-route overflow | none | 3 after the tree on the 100 um spine, netlist of RTL 8f48eb9 (open) | `top_route_i` | 46cfdc2 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
@@ -120,7 +121,7 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - RTL freeze is declared at commit 713a78c, with coverage and mutants in CI.
 - The top's placement meets setup at SS with ideal clocks
   (`top_place_rtl11_b`), and its tree on the frozen RTL ends within the skew
-  and insertion budgets at both corners on estimated wires (`top_cts_rtl11_b`).
+  and insertion budgets at both corners on estimated wires (`top_cts_rtl11_c`).
 - The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
   scan shift simulation lowers and raises `scan_en` once in mid-shift with the
   clock stopped, and fails on any clock edge less than 10 ns after a change.
