@@ -40,10 +40,10 @@ those of `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan.
 | hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits | 8c261a7 |
 | line rate, all-hit workload | at least 95% | 95% | bench `+test=workload` | 8c261a7 |
 | bench runs | all pass | 12 of 12 pass (16 of 16 bench items) | `signoff run ... --only design,bench` | d6f70b7 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,708 of 1,708) and 99.3% (733 of 738) | `signoff run ... --only coverage` | d6f70b7 (same spine RTL as the freeze) |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20 | `signoff run ... --only mutants` | d6f70b7 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,708 of 1,708) and 99.3% (733 of 738) | `signoff run ... --only coverage` in the CI rehearsal | 2284f52 (RTL of the freeze) |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20 | `signoff run ... --only mutants` in the CI rehearsal | 2284f52 |
 | RTL coverage and mutants, slice | as above | pass | `slice_signoff_f` | 288a7ba |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass | `.ci/run` on a clean clone, 4 cores | 5d1ac45 |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 25 min | `.ci/run` on a clean clone, empty HOME, 8 cores | 2284f52 |
 | whole sign-off, slice | SIGNOFF PASS | 23 checks pass and IR is open; routing, LVS and slack failed only on stale pending rows and pass once they are removed | `slice_signoff_f`, `slice_signoff_g`, `runs/lsu_slice_signoff.rst` | 288a7ba |
 | slice detailed routing | no violation | 0 after 8 iterations | `slice_route_sd5_h` | 14c9954 |
 | slice setup and hold, extracted | met | setup +1.4 ps at SS, hold +3.6 ps | `slice_signoff_g` | 288a7ba |
