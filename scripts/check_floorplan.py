@@ -26,7 +26,7 @@ SLICE_PLACES = {
     "u_slice2": ("MX", "west", "south"),
     "u_slice3": ("R180", "east", "south"),
 }
-SPINE_UM = 80.0
+SPINE_UM = 100.0
 CHANNEL_UM = 10.0
 CHANNEL_MAX_UM = 12.0
 KEEPOUT_UM = 10.0
