@@ -77,3 +77,4 @@ slice_signoff_g,2026-12-24,288a7ba,lsu_slice,signoff,1.4,0,3.6,,0,,,"--only rout
 top_place_rtl11_p,2026-12-24,713a78c,pessac_lsu,4_place,2.8,0,,,,,,"probe outside the build chain: repair_timing -setup -setup_margin 5 -repair_tns 100 and legalization on the database of top_place_rtl11_a, 3 threads; WNS -64.0 to +2.8 ps, TNS -482 to 0"
 top_place_rtl11_b,2026-12-24,fd447d0,pessac_lsu,4_place,0.0,0,2.6,,,8746,57152,"RTL of 713a78c (as top_place_rtl11_a) with setup repaired in the placement stage; make top-place NUM_CORES=4, 73 min, ideal clocks; before the repair -67.3 ps over 26 endpoints, after it +5.1 ps with the 5 ps margin (96 cells resized, 88 of them to LVT, 1 buffer removed); make top-functional: 0 violating endpoints; spine band 28.4%"
 top_cts_rtl11_c,2026-12-24,2ca4e6a,pessac_lsu,5_cts,0.0,0,-2.0,,,9294,,"make top-cts NUM_CORES=4 on the placement of top_place_rtl11_b (RTL of the freeze) with the channel subtree (11 registers); tap inputs 185.9 to 186.5 ps at SS; insertion 533.5 ps, skew 72.3 ps at SS, 71.2 ps at FF; earliest the line-in capture registers (463.2 ps, 30 ps lead by design), latest the send_write copies of the miss table (533.5 ps); 1,284 hold buffers (1.4%); hold -2.0 ps at FF before routing; estimated wires"
+top_check_rtl11_b,2026-12-24,2dc733b,pessac_lsu,4_place,,,,,,,,"make top-check on the placement of top_place_rtl11_b: first 71 of 74 items, failing on the north slice origins and the spine height because the check still held the 80 um spine; with the check set to the 100 um spine of the plan, 74 of 74 pass (13,036 of 13,036 flip-flops on a chain)"

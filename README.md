@@ -70,7 +70,7 @@ those of `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan.
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
 | top detailed routing | no violation | 102,398 after two iterations, 75% of those listed at x below 30 um (open) | `top_route_e` | bd2f288 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; routed top with routed slices, 21 chains, 33,737 registers | `make scan-sim` (`slice_route_sd5_e`, `scan_top_routed_d`) | 7a19dd2, d6b5758 |
-| floorplan check of the placed top | all items | 74 of 74 | `top_place_m80` | 82a72a9 |
+| floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make targets` on the routed top of `top_route_d` | d6b5758 |
 
