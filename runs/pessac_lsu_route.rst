@@ -768,7 +768,9 @@ Skew traced to the channel registers (2026-12-24)
 -------------------------------------------------
 
 The tree stage now lists the five earliest and the five latest registers at
-each corner with the clock gate or branch above them (``FLW-0090``). Run
+each corner with the clock gate or branch above them (``FLW-0090`` in the runs
+below; the message and the channel subtree's ``FLW-0091`` were renumbered 108
+and 109 afterwards, because the global-route stage already uses 90 and 91). Run
 ``top_cts_rtl11_a`` built the tree on the placement of ``top_place_rtl11_a``
 (commit 1fe1c8d)::
 

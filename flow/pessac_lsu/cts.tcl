@@ -123,7 +123,7 @@ if {[llength $channel_pins] > 0} {
     $iterm connect $channel_net
   }
 }
-utl::info FLW 91 [format "%d clk registers outside the spine band (y below %.2f or above %.2f um) on a tree of their own" \
+utl::info FLW 109 [format "%d clk registers outside the spine band (y below %.2f or above %.2f um) on a tree of their own" \
   [llength $channel_pins] [expr {$south_top / 1000.0}] [expr {$north_bottom / 1000.0}]]
 
 # TREES
@@ -614,7 +614,7 @@ foreach {corner latency} [list slow $slow_latency fast $fast_latency] {
       }
       set net [$input getNet]
     }
-    utl::info FLW 90 [format "%s: %s at %.1f ps below %s" $corner [iterm_name $iterm] $register_arrival $branch]
+    utl::info FLW 108 [format "%s: %s at %.1f ps below %s" $corner [iterm_name $iterm] $register_arrival $branch]
   }
   set spine_registers [llength $arrivals]
   set spine_insertion [tcl::mathfunc::max {*}$arrivals]
