@@ -818,5 +818,17 @@ Run ``top_cts_rtl11_c`` built the tree on the placement of the frozen RTL
 
 The earliest registers are the line-in capture registers (463.2 ps at SS,
 behind their clock gate's 30 ps lead) and the latest the ``send_write`` copies
-of the miss table (533.5 ps). Global route of this tree was started, but its
-figures were not read before these records were written.
+of the miss table (533.5 ps).
+
+Run ``top_route_j`` took this tree into the global-route stage. The first
+global route overflows by 48 gcells (15 on M2, 14 on M4, the rest spread over
+M3, M5, M6 and M7), against 3 for the netlist of ``top_route_i``::
+
+    Total          6888368       1893174           27.48%             5 /  6 / 48
+    worst slack max -53.86
+    worst slack min -39.98
+
+The stage's setup repair brought setup to +5.3 ps (105 cells resized). Its hold
+repair over 3,395 endpoints was still running when the run was stopped, so the
+stage wrote no database, and the repair rounds, the detailed route and sign-off
+of the frozen RTL have not run.

@@ -78,3 +78,4 @@ top_place_rtl11_p,2026-12-24,713a78c,pessac_lsu,4_place,2.8,0,,,,,,"probe outsid
 top_place_rtl11_b,2026-12-24,fd447d0,pessac_lsu,4_place,0.0,0,2.6,,,8746,57152,"RTL of 713a78c (as top_place_rtl11_a) with setup repaired in the placement stage; make top-place NUM_CORES=4, 73 min, ideal clocks; before the repair -67.3 ps over 26 endpoints, after it +5.1 ps with the 5 ps margin (96 cells resized, 88 of them to LVT, 1 buffer removed); make top-functional: 0 violating endpoints; spine band 28.4%"
 top_cts_rtl11_c,2026-12-24,2ca4e6a,pessac_lsu,5_cts,0.0,0,-2.0,,,9294,,"make top-cts NUM_CORES=4 on the placement of top_place_rtl11_b (RTL of the freeze) with the channel subtree (11 registers); tap inputs 185.9 to 186.5 ps at SS; insertion 533.5 ps, skew 72.3 ps at SS, 71.2 ps at FF; earliest the line-in capture registers (463.2 ps, 30 ps lead by design), latest the send_write copies of the miss table (533.5 ps); 1,284 hold buffers (1.4%); hold -2.0 ps at FF before routing; estimated wires"
 top_check_rtl11_b,2026-12-24,2dc733b,pessac_lsu,4_place,,,,,,,,"make top-check on the placement of top_place_rtl11_b: first 71 of 74 items, failing on the north slice origins and the spine height because the check still held the 80 um spine; with the check set to the 100 um spine of the plan, 74 of 74 pass (13,036 of 13,036 flip-flops on a chain)"
+top_route_j,2026-12-24,2ca4e6a,pessac_lsu,6_groute,5.3,0,-40.0,48,,,,"make top-groute NUM_CORES=4 on the tree of top_cts_rtl11_c (frozen RTL, 100 um spine); first global route 48 overflow (M2 15, M4 14, M3 6, M6 5, M7 5, M5 3), 1,210,552 um; before repair setup -53.9 ps and hold -40.0 ps on global-route parasitics; design rules repaired (228 buffers), setup repaired to +5.3 ps (105 cells resized); hold repair over 3,395 endpoints was still running when the run was stopped, so no database was written; the WNS column is after the setup repair and the hold column before the hold repair"

@@ -130,9 +130,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- Routing the top on the frozen RTL. The placement of `top_place_rtl11_b`
-  and its tree have not been taken through global route, detailed route,
-  the final stage or sign-off. The placed figure of `top_place_rtl11_b` rests
+- Routing the top on the frozen RTL. The first global route of the tree of
+  `top_cts_rtl11_c` overflows by 48 gcells, and its setup repairs to +5.3 ps
+  (`top_route_j`), but that stage was stopped during its hold repair, and the
+  detailed route, the final stage and sign-off have not run. The placed figure of `top_place_rtl11_b` rests
   on the placement stage's setup repair; without it the same netlist places
   at -64.0 ps (`top_place_rtl11_a`), on paths from the miss table's stage and
   replay flags into the issue readiness (`runs/pessac_lsu_rtl_paths.rst`).
