@@ -378,7 +378,13 @@ those two acceptances. Both sign-off configurations name them as the window of
 the power check, so the power and IR figures rest on the activity of the 2,400
 back-to-back hit operations alone, and not on the 64 warm-up misses, the
 barriers and the drain at the end of the run. In ``build/so_bench_power`` the
-window runs from 1,496 to 3,999 ns.
+window runs from 1,496 to 3,999 ns. On the slice's layout of
+``slice_route_frozen_a`` the power check reads ``activity is counted from 1496
+to 3999 ns of the run's 4042.5``, and the window raises the standard cells'
+switching power from 3.40 to 4.37 mW and the total from 57.27 to 58.82 mW
+(``so_power_slice_before`` and ``so_power_slice``, recorded with the slice's
+sign-off runs). The top has no routed database of the frozen RTL, so its power
+check has not read the window yet.
 
 Running
 -------

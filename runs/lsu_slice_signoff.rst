@@ -193,7 +193,7 @@ layout, the configuration of commit 4aa2b3f, 43 min)::
             fail shorts: 2 shorts: VDD to net3603 to net4037, VSS to net3598 to u_data_array.address[7]
     SIGNOFF FAIL lsu_slice (not signed off): 24 passed; failed: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=============== ===============================================================
+=============== ========================================================
 check           result of ``slice_signoff_h``
 =============== ===============================================================
 ir              pass, VDD 0.58% (1.14% on the older grid)
@@ -210,3 +210,57 @@ The run wrote its 16 figures to ``runs/signoff.csv``. The four failures are
 listed in ``signoff/pending``, so the slice would read ``SIGNOFF OPEN`` on
 this layout. The layout of ``slice_route_sd5_h`` (older grid) remains the one
 that passes everything but the drop.
+=======
+Power from the sustained workload
+---------------------------------
+
+Sign-off's power check had taken its activity from the whole ``workload`` run,
+the default when no window is given. That run starts with 64 load misses of
+warm-up and their barriers and ends with an idle drain, so only about 62% of
+it is the sustained all-hit traffic that the specification asks to give the
+activity for power. The bench now prints the window of the 2,400 back-to-back
+operations (``FIGURE sustained_start_ns`` and ``sustained_end_ns``), and both
+configurations name it under ``[power]`` (commit 835f831).
+
+Both runs read the same layout, a rebuild of the slice from the placement of
+the CI run on 835f831 (``make slice-final NUM_CORES=3``, run
+``slice_route_frozen_a``, 5 h 4 min). Its router converged to no violation
+after 12 iterations, and the final stage reads::
+
+    [INFO FLW-0061] extracted: insertion 319.0 ps, skew 63.6 ps at SS
+    [INFO FLW-0063] hold buffers: 3165, 323.0 um2, 7.9% of 4081 um2 of cells
+    [INFO FLW-0062] extracted: WNS -29.0 ps, TNS -54 ps at SS; hold 2.1 ps at FF, 17.6 ps at SS
+
+The same sources gave 0.0 ps and 7.65% hold cells at eight threads
+(``slice_route_sd5_h``), so the flow's result moves with the thread count. We
+did not look further, since this layout only serves the power comparison.
+
+``signoff run -j 3 signoff/lsu_slice.toml --only power,ir`` with the
+configuration before the change (``so_power_slice_before``) and after it
+(``so_power_slice``)::
+
+    note: activity is counted from 1496 to 3999 ns of the run's 4042.5
+    fail drop/VDD: 1.1408 % (at most 1), 7.19 mV at u_transpose.g_bank[1].u_bank.u_macro (70.124, 79.872)
+
+==================== ============================ ============================
+figure               whole run                    sustained window
+==================== ============================ ============================
+window               4,042.5 ns                   2,503 ns (1,496 to 3,999)
+power                57.27 mW                     58.82 mW
+switching            3.40 mW                      4.37 mW
+combinational        2.88 mW                      3.75 mW
+sequential           1.24 mW                      1.58 mW
+clock                1.11 mW                      1.20 mW
+macros               52.04 mW                     52.28 mW
+VDD drop             1.1383% (7.17 mV)            1.1408% (7.19 mV)
+==================== ============================ ============================
+
+The standard cells' switching power rises by 29% in the window. The total
+moves by 2.7%, because the macros' power is mostly their Liberty clock power
+and the stated estimates, which no workload changes. This layout has the grid
+before the bank straps, so its drop at transpose bank 1 is that grid's; the
+bank straps brought it to 0.58% (``slice_signoff_h`` above, with the window). Both figures are estimates, since the
+SRAMs have typical views only.
+
+The top's power and IR checks were not run. The top has not been routed on the
+frozen RTL, so there is no final database for them to read.

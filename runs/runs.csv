@@ -92,3 +92,6 @@ top_rtl_c,2026-12-24,baa4db4,pessac_lsu,signoff,,,,,,,,"as top_rtl_b with -nofsm
 top_place_rtl11_c,2026-12-25,baa4db4,pessac_lsu,4_place,0.0,0,2.5,,,8766,57337,"frozen RTL with the synthesis settings of baa4db4; make top-place NUM_CORES=2, about 65 min, ideal clocks; before the stage's setup repair -70.7 ps over 34 endpoints (u_issue.ready_load_copy), after it 0.0 ps; make top-functional: 0 violating endpoints; spine band 28.5%"
 top_rtl_d,2026-12-25,baa4db4,pessac_lsu,signoff,,,,,,,,"signoff run --only rtl -j 1 on the placement of top_place_rtl11_c (scan flops in) with the pessac_lsu:rtl pending row removed: PASS, 7 of 7 items, the same 11 points on random cycles; 583 s"
 slice_route_sd5_i,2026-12-24,c77b58f,lsu_slice,6_final,-5.4,-10,1.7,19,9,,,"make slice-groute, slice-route, slice-final, slice-views NUM_CORES=8 from the power-grid stage with M5 pairs at half the pitch over the transpose banks; global route overflow 19; the router stopped after 14 iterations with 9 violations (M4 shorts of two nets across data SRAM 2 beside bank 1); extracted insertion 304.9 ps, skew 56.9 ps at SS; hold cells 8.16% (limit 8%); utilization 53.42% placed, 57.47% routed; static VDD drop 0.58% at sign-off"
+slice_route_frozen_a,2026-12-25,835f831,lsu_slice,6_final,-29.0,-54,2.1,,0,4081,,"make slice-final NUM_CORES=3 from the placement of the CI run on 835f831 (slice RTL unchanged since 14c9954), 5 h 4 min; detailed route 14,035, 3,396, 2,984, 296, 85, 45, 44, 44, 1, 1, 1, 0 violations; extracted WNS -29.0 ps at SS against 0.0 ps for slice_route_sd5_h at eight threads; insertion 319.0 ps, skew 63.6 ps; hold cells 7.9%; built only for the power comparison"
+so_power_slice_before,2026-12-25,835f831,lsu_slice,signoff,,,,,,,,"--only power,ir on slice_route_frozen_a with the configuration of 4913ffc (activity of the whole workload run, 4,042.5 ns): power 57.27 mW, switching 3.40 mW; VDD drop 1.1383% (open)"
+so_power_slice,2026-12-25,835f831,lsu_slice,signoff,,,,,,,,"--only power,ir on slice_route_frozen_a with the sustained window of 835f831 (1,496 to 3,999 ns): power 58.82 mW, switching 4.37 mW; VDD drop 1.1408% (open)"
