@@ -154,6 +154,151 @@ foreach corner {slow fast} {
     $corner [mean_arrival $ungated $corner] [mean_arrival $gated $corner] [llength $bypassed]]
 }
 
+# CLOCK GATE BALANCE
+# The builder hangs each clock gate from a leaf of the ungated tree as if it were a register, so
+# the registers behind a gate arrive later than the ungated ones by the gate and its own subtree,
+# and by how much depends on the leaf that the gate landed on. On the placement of
+# slice_route_sd5_k the staging dword gates' registers arrived at 326 to 356 ps against 301 ps
+# for the ungated ones, and the tree's skew was 90 ps. Each gate whose registers miss the
+# ungated mean by more than 10 ps at SS is moved to the net of the ungated tree, within 25 um of
+# it, whose arrival plus the gate's own delay to its registers lands nearest that mean. Two
+# further passes correct that delay by what the pass before measured, and each gate keeps its
+# best net.
+proc gate_registers {inst} {
+  set registers {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+set gate_target [mean_arrival $ungated slow]
+set tree_sources {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend tree_sources [list $net [clock_arrival [iterm_name $driver]] $x $y]
+  }
+}
+
+set gate_branches {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [gate_registers $inst]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [mean_arrival $registers slow]
+  if {abs($arrival - $gate_target) <= 10.0} {
+    continue
+  }
+  lappend gate_branches [list $inst $registers \
+    [expr {$arrival - [clock_arrival [iterm_name $clock_pin]]}] $arrival]
+}
+utl::info FLW 49 [format "%d clock gates miss the ungated mean of %.1f ps by more than 10 ps" \
+  [llength $gate_branches] $gate_target]
+
+proc gate_source {inst delay} {
+  global tree_sources gate_target
+  lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+  set near {}
+  foreach source $tree_sources {
+    if {abs([lindex $source 2] - $gate_x) + abs([lindex $source 3] - $gate_y) <= 25000} {
+      lappend near $source
+    }
+  }
+  if {[llength $near] == 0} {
+    set near $tree_sources
+  }
+  set best ""
+  set best_cost 1e9
+  foreach source $near {
+    lassign $source net arrival x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+    set cost [expr {abs($arrival + $delay - $gate_target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $source
+    }
+  }
+  return $best
+}
+
+proc join_gate {inst net} {
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne $net} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+}
+
+set best_gate_sources {}
+foreach branch $gate_branches {
+  lassign $branch inst registers delay arrival
+  dict set best_gate_sources $inst [list [[$inst findITerm CLK] getNet] [expr {abs($arrival - $gate_target)}]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set sources {}
+  foreach branch $gate_branches {
+    lassign $branch inst registers delay
+    set source [gate_source $inst $delay]
+    join_gate $inst [lindex $source 0]
+    lappend sources $source
+  }
+  estimate_parasitics -placement
+  set corrected {}
+  foreach branch $gate_branches source $sources {
+    lassign $branch inst registers delay
+    set arrival [mean_arrival $registers slow]
+    set error [expr {abs($arrival - $gate_target)}]
+    if {$error < [lindex [dict get $best_gate_sources $inst] 1]} {
+      dict set best_gate_sources $inst [list [lindex $source 0] $error]
+    }
+    lappend corrected [list $inst $registers [expr {$arrival - [lindex $source 1]}]]
+  }
+  set gate_branches $corrected
+}
+set worst 0.0
+dict for {inst choice} $best_gate_sources {
+  join_gate $inst [lindex $choice 0]
+  set worst [expr {max($worst, [lindex $choice 1])}]
+}
+estimate_parasitics -placement
+utl::info FLW 51 [format "clock gates rebalanced: worst gap %.1f ps; ungated %.1f ps, gated %.1f ps at SS" \
+  $worst [mean_arrival $ungated slow] [mean_arrival $gated slow]]
+
 # REGISTER LATENCY
 set registers [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set arrivals {}
@@ -319,6 +464,76 @@ foreach branch $branches {
   utl::info FLW 41 [format "%s from %s, %.1f ps at the macro against %.1f ps" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [branch_arrival $pins] $target]
 }
+
+# CHANNEL DRIVERS
+# Each macro pair faces one channel, and horizontal layers cannot cross the macro row, so a net
+# that has macro pins in two channels must leave one channel downward, run below the row and
+# climb the other. The placement's buffers of the shared address and write-address nets drive
+# two or more channels each, and global route then took the short way across the data SRAM
+# between them on M4, which the macro covers (bank write addresses across data SRAM 1 on the
+# placements of slice_route_sd5_j and slice_route_sd5_k, 29 gcells of no capacity for one net;
+# router shorts across data SRAM 2 in slice_route_sd5_i). Such a net therefore gets one buffer for
+# each channel, at the channel's mouth below the macro row, which drives that channel's pins, so
+# that only the buffers' inputs remain on the net and it stays below the row.
+proc macro_channel {inst} {
+  if {[regexp {g_sram\\?\[([0-9])\\?\]} [$inst getName] -> index] ||
+      [regexp {g_bank\\?\[([0-9])\\?\]} [$inst getName] -> index]} {
+    return $index
+  }
+  utl::error FLW 52 "macro [$inst getName] belongs to no channel"
+}
+
+set mouths {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set channel [macro_channel $inst]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    dict set mouths $channel west [$box xMax]
+    dict set mouths $channel bottom [$box yMin]
+  } else {
+    dict set mouths $channel east [$box xMin]
+  }
+}
+set channel_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set split_nets 0
+set channel_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend pins [macro_channel [$iterm getInst]] $iterm
+    }
+  }
+  if {[dict size $pins] < 2} {
+    continue
+  }
+  incr split_nets
+  dict for {channel iterms} $pins {
+    set name [string map {[ _ ] _ . _ / _ \\ {}} "[$net getName]_$channel"]
+    set buffer [odb::dbInst_create $block $channel_buffer "chanbuf_$name"]
+    set x [expr {([dict get $mouths $channel west] + [dict get $mouths $channel east]) / 2}]
+    set y [expr {[dict get $mouths $channel bottom] - 3000}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "channet_$name"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr channel_buffers
+  }
+}
+global_connect
+detailed_placement -max_displacement {500 200}
+utl::info FLW 53 "$split_nets nets with macro pins in two or more channels get $channel_buffers channel buffers"
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each. The hold

@@ -74,13 +74,18 @@ foreach name [concat $data_srams $tpose_banks] {
 # The rows under each transpose bank form a pocket that opens only to the south, between two
 # macros that horizontal layers cannot cross. Left to the global placer, it fills with the write
 # select of the transpose banks, whose inputs come from all four data SRAMs, and those nets then
-# overflow over the macros. A soft blockage keeps the placer out, while the clock tree stage can
-# still put the SRAM clock buffers there.
+# overflow over the macros. A soft blockage kept the placer out, but the repair buffers of the
+# later stages still went in, among them the drivers of write addresses shared by two banks. Their
+# nets then crossed the data SRAM beside the pocket on M4: the first global route overflowed on
+# 60 gcells of no capacity over data SRAMs 1 and 2, and the router left shorts across data SRAM
+# 2 (runs slice_route_sd5_i and slice_route_sd5_j). The pockets are therefore closed to every
+# stage: blocked for the global placer here and left without rows below.
 for {set j 0} {$j < 4} {incr j} {
   set box [[$block findInst [lindex $tpose_banks $j]] getBBox]
-  create_blockage -soft -region [list \
+  lappend pockets [list \
     [expr {[$box xMin] / 1000.0 - $halo_x}] [expr {$data_y - $halo_y}] \
     [expr {min($die_width - $core_x, [$box xMax] / 1000.0 + $halo_x)}] [expr {[$box yMin] / 1000.0}]]
+  create_blockage -region [lindex $pockets end]
 }
 
 # PINS
@@ -157,6 +162,22 @@ if {$placed != $ports} {
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set pocket_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach pocket $pockets {
+    lassign [lmap value $pocket {expr {round($value * 1000)}}] x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      odb::dbRow_destroy $row
+      incr pocket_rows
+      break
+    }
+  }
+}
+if {$pocket_rows == 0} {
+  utl::error FLW 13 "no row lies in the pockets under the transpose banks"
+}
+utl::info FLW 14 "$pocket_rows rows removed from the pockets under the transpose banks"
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME)
