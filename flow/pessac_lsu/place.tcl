@@ -64,38 +64,6 @@ global_connect
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
-# PORT REGISTER REGIONS
-# The spine registers that launch into a slice or capture from it are drawn into a band along
-# that slice's spine edge, so that the boundary paths stay short and hang from its tap. The
-# placer fences a region off from all other cells, so the band is kept to 6 um, which the port
-# cells of a slice fill to about half.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_height [expr {(6 * $dbu / $row_height) * $row_height}]
-foreach slice {0 1 2 3} {
-  set box [[$block findInst u_slice$slice] getBBox]
-  if {[$box yMin] > 0} {
-    set y1 [expr {[$box yMin] - $band_height}]
-    set y2 [$box yMin]
-  } else {
-    set y1 [$box yMax]
-    set y2 [expr {[$box yMax] + $band_height}]
-  }
-  set region [odb::dbRegion_create $block port$slice]
-  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
-  set group [odb::dbGroup_create $region port$slice]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_port$slice\[./\]" [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    utl::error FLW 43 "no instance under u_port$slice"
-  }
-  utl::info FLW 44 "port$slice holds $members cells"
-}
-
 # EDGE REGISTERS
 # The register behind every issue, return and line-port pin, with the few gates between them,
 # is drawn into a band at its edge of the spine, so that the port budget covers only the pin
@@ -174,6 +142,10 @@ proc output_cone {net limit} {
 # At 40% the two wider bands left the rest of the spine at exactly the placer's target density,
 # and global placement diverged (run top_place_rtl5_d), so the bands stay at 55%.
 set edge_band_density 0.55
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_height [expr {(6 * $dbu / $row_height) * $row_height}]
+set edge_slices(west) {0 2}
+set edge_slices(east) {1 3}
 set spine_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set spine_top [[[$block findInst u_slice0] getBBox] yMin]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -202,8 +174,44 @@ foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
-  set y1 [expr {$spine_bottom + $band_height}]
-  set y2 [expr {$spine_top - $band_height}]
+  # The band spans the whole stretch of the edge, since the pins do. A band that stopped 6 um
+  # short of each slice drew the cones of the outermost pins to its ends, and their wires ran
+  # along the edge into the corners, where the first global route overflowed (19 gcells of
+  # the north-west corner on the placement of top_place_rtl11_c, 48 after the tree in
+  # top_route_j). The slice port registers whose slice pins stand over the band's corners join
+  # it, so that they stay beside their pins as well.
+  set y1 $spine_bottom
+  set y2 $spine_top
+  set width [expr {int(ceil($area / $edge_band_density / ($y2 - $y1) / $site_width)) * $site_width}]
+  set corner {}
+  foreach slice $edge_slices($edge) {
+    set slice_inst [$block findInst u_slice$slice]
+    foreach iterm [$slice_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      if {($edge eq "west" && $pin_x >= [$die xMin] + $width) ||
+          ($edge eq "east" && $pin_x <= [$die xMax] - $width)} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[regexp "^u_port$slice\[./\]" [$inst getName]] && $inst ni $members} {
+          lappend corner $inst
+        }
+      }
+    }
+  }
+  set corner [lsort -unique $corner]
+  set corner_area 0
+  foreach inst $corner {
+    set master [$inst getMaster]
+    set corner_area [expr {$corner_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  lappend members {*}$corner
+  set area [expr {$area + $corner_area}]
   set width [expr {int(ceil($area / $edge_band_density / ($y2 - $y1) / $site_width)) * $site_width}]
   if {$edge eq "west"} {
     set x1 [$die xMin]
@@ -212,15 +220,52 @@ foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
     set x2 [$die xMax]
     set x1 [expr {$x2 - $width}]
   }
+  dict set edge_x1 $edge $x1
+  dict set edge_x2 $edge $x2
   set region [odb::dbRegion_create $block ${edge}_edge]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region ${edge}_edge]
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 54 [format "%s edge band %.2f um wide holds %d cells of %d ports, %.0f um2" \
-    $edge [expr {$width / double($dbu)}] [llength $members] $ports [expr {$area / $dbu / $dbu}]]
+  utl::info FLW 54 [format "%s edge band %.2f um wide holds %d cells of %d ports and %d slice port cells, %.0f um2" \
+    $edge [expr {$width / double($dbu)}] [llength $members] $ports [llength $corner] [expr {$area / $dbu / $dbu}]]
 }
+
+# PORT REGISTER REGIONS
+# The spine registers that launch into a slice or capture from it are drawn into a band along
+# that slice's spine edge, so that the boundary paths stay short and hang from its tap. The
+# placer fences a region off from all other cells, so the band is kept to 6 um, which the port
+# cells of a slice fill to about half. The band stops at the edge band of its side, whose corner
+# already holds the registers of the slice pins there.
+foreach slice {0 1 2 3} {
+  set box [[$block findInst u_slice$slice] getBBox]
+  if {[$box yMin] > 0} {
+    set y1 [expr {[$box yMin] - $band_height}]
+    set y2 [$box yMin]
+  } else {
+    set y1 [$box yMax]
+    set y2 [expr {[$box yMax] + $band_height}]
+  }
+  set x1 [expr {max([$box xMin], [dict get $edge_x2 west])}]
+  set x2 [expr {min([$box xMax], [dict get $edge_x1 east])}]
+  set region [odb::dbRegion_create $block port$slice]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region port$slice]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_port$slice\[./\]" [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 43 "no instance under u_port$slice"
+  }
+  utl::info FLW 44 [format "port%d holds %d cells from %.2f to %.2f um" $slice $members \
+    [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
