@@ -407,7 +407,23 @@ place_side_pins right $east_controls \
   [concat [bus_bits line_out_data 0 511] [bus_bits line_in_data 0 511]] \
   [concat [bus_bits line_out_data 512 1023] [bus_bits line_in_data 512 1023]]
 
-place_south_pins clk M7 $slice_width $east_x
+# The die grid's M7 strap pairs (two 1.088 um straps 0.128 um apart, at a 5.4 um pitch from 2.7
+# um, in the power grid stage) cover 43% of M7, and the one nearest the channel's middle came
+# within 0.2 um of clk, so that the trunk could not rise from the pin (FLW-0066 in the tree stage
+# of the grid of commit cae9617). clk takes the middle of the free gap between two pairs that lies
+# nearest the channel's middle.
+set channel_middle [expr {($slice_width + $east_x) / 2}]
+set pair_width [expr {round((2 * 1.088 + 0.128) * $dbu)}]
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set strap_offset [expr {round(2.7 * $dbu)}]
+set gap_centre_offset [expr {$strap_offset + $pair_width + ($strap_pitch - $pair_width) / 2}]
+set gap [expr {round(double($channel_middle - $gap_centre_offset) / $strap_pitch)}]
+set gap_low [expr {$strap_offset + $gap * $strap_pitch + $pair_width}]
+set gap_high [expr {$strap_offset + ($gap + 1) * $strap_pitch}]
+if {$gap_low < $slice_width || $gap_high > $east_x} {
+  utl::error FLW 34 "the M7 gap for clk from [microns $gap_low] to [microns $gap_high] um leaves the channel"
+}
+place_south_pins clk M7 $gap_low $gap_high
 place_south_pins $south_pins M5 $slice_width $east_x
 
 set unplaced {}
