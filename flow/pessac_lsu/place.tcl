@@ -593,7 +593,42 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 
 # PORT BUFFERS AND DESIGN RULES
+# The side pins take 86% of the M4 and M6 tracks at the edge, so everything else that runs
+# across the first gcells must use M2. The output port buffers stood at their pins, and each one's
+# input came from its register deeper in the band on M2: after the tree, global route overflowed
+# by 130 gcells within 10 um of the west edge, and by 2 with those buffers removed (probes on the
+# placement of top_place_l). The outputs of the side edges are therefore driven by their registers'
+# logic, over the pin's own track, except iss_ready, whose buffer is sized below.
 buffer_ports
+set removed_buffers 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getName] eq "iss_ready" ||
+      ([$box xMin] > [$die xMin] && [$box xMax] < [$die xMax])} {
+    continue
+  }
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$port_net getITerms]] != 1 ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  if {[llength [$input_net getBTerms]] > 0} {
+    continue
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm [$input_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $input_net
+  incr removed_buffers
+}
+utl::info FLW 39 "$removed_buffers output port buffers of the side edges removed"
 estimate_parasitics -placement
 repair_design
 
