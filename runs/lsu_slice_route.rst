@@ -741,3 +741,72 @@ setup miss and a hold-cell share over the limit, so this slice is not the one
 the top is built on yet. The extra straps over bank 1 sit beside the two nets
 that the router could not place, which points at the M5 room in the pocket
 under that bank; we have not checked that.
+
+Shorts at the macro row (2026-12-25)
+------------------------------------
+
+The two nets that ``slice_route_sd5_i`` ran across data SRAM 2 were not the
+router's doing. Global route had already put them there, over gcells of no
+capacity, because it could not find a cheaper way out of the macro row. Its
+congestion report lists 29 gcells of ``u_data_array.address[7]`` at y = 66.12
+um and 29 of ``net4037`` at y = 66.69 um across the macro, for example::
+
+    violation type: Horizontal congestion
+        srcs: net:u_data_array.address\[7\]
+        comment: capacity:0 usage:1 overflow:1
+
+Horizontal layers cannot cross the row, and each channel between a data SRAM
+and its transpose bank is a dead end. Two kinds of driver sent nets across it:
+repair buffers in the pocket under each bank (24 cells under bank 1, placed
+there in spite of its soft blockage), and the placement's buffers of the shared
+SRAM and bank addresses, each of which drove the pins of two channels. We made
+three runs from the placement stage on, at 8 threads, each judged at its first
+global route:
+
+* ``slice_route_sd5_j``: the extra bank straps lose their via stacks below the
+  banks (4,864 vias and pads), which cut M3 and M4 in the bank columns. Global
+  route overflowed by 34, with new crossings from the pockets (``net2405``, the
+  write address of banks 0 and 1 from a buffer under bank 1, across data SRAM
+  1, and ``net6084`` across data SRAM 2). Stopped there.
+* ``slice_route_sd5_k``: the pockets lose their 208 rows and get a hard
+  blockage. 42 overflow, 29 of it on one net (``net2502``, the write address of
+  banks 0 and 1 from a buffer below data SRAM 2) across data SRAM 1. The tree's
+  skew rose to 90.0 ps, because the staging dword gates' registers came 30 to 55
+  ps after the ungated ones. Stopped there.
+* ``slice_route_sd5_l`` (commit 37e8f8d): each net with macro pins in two or
+  more channels gets one buffer per channel at the channel's mouth (24 nets, 48
+  buffers), and every clock gate whose registers miss the ungated mean by more
+  than 10 ps moves to the ungated tree net that brings them nearest it (31
+  gates). Global route overflowed by 16 gcells, one of them at the corner of
+  data SRAM 2, and the router converged::
+
+      [INFO FLW-0051] clock gates rebalanced: worst gap 17.3 ps; ungated 317.7 ps, gated 303.2 ps at SS
+      [INFO FLW-0053] 24 nets with macro pins in two or more channels get 48 channel buffers
+      [INFO FLW-0043] clock at SS: insertion 334.3 ps, skew 54.6 ps over 5261 registers
+      [INFO FLW-0050] detailed route left 0 violations
+      [INFO FLW-0061] extracted: insertion 331.3 ps, skew 53.8 ps at SS
+      [INFO FLW-0063] hold buffers: 3611, 368.5 um2, 8.9% of 4138 um2 of cells
+      [INFO FLW-0062] extracted: WNS 0.0 ps, TNS 0 ps at SS; hold 0.5 ps at FF, 17.7 ps at SS
+
+  The router took 8 iterations (14,103, 3,399, 2,935, 249, 35, 4, 4 and 0
+  violations, 81 min).
+
+=============================== ================ ================ ================
+figure                          sd5_i            sd5_k            sd5_l
+=============================== ================ ================ ================
+first global route overflow     19               42               16
+nets routed over a macro        2                1                none (1 gcell
+                                                                  at a corner)
+skew at SS after the tree       56.9 ps          90.0 ps          54.6 ps
+router violations               9                not run          0
+extracted WNS at SS             -5.4 ps          not run          0.0 ps
+hold cells                      8.2%             not run          8.9%
+=============================== ================ ================ ================
+
+The hold cells rose to 8.9% against the 8% target. 2,901 of the 3,611 hold
+cells sit on scan inputs (a probe that follows each hold chain to its load;
+2,447 of 3,056 on ``slice_route_sd5_h``). The gate move aimed at the ungated
+mean before any gate moved, but the moved gates load the ungated tree, which
+then arrived 14.5 ps after the gated registers. The shift paths from gated to
+ungated registers paid for that gap. Run ``slice_route_sd5_m`` aims every pass
+at the mean that the pass before left (below).

@@ -264,3 +264,38 @@ SRAMs have typical views only.
 
 The top's power and IR checks were not run. The top has not been routed on the
 frozen RTL, so there is no final database for them to read.
+
+Whole run reading SIGNOFF PASS (2026-12-25)
+-------------------------------------------
+
+Run ``slice_signoff_i`` is one whole ``signoff run -j 3 signoff/lsu_slice.toml
+--record`` on the layout of ``slice_route_sd5_l`` (commit 37e8f8d, 24 min),
+after the four ``lsu_slice:`` pending rows of ``slice_signoff_h`` were removed::
+
+    PASS  lvs          7 of 7 items passed, 104 s
+    PASS  routing      6 of 6 items passed, 438 s
+    PASS  electrical   13 of 13 items passed, 606 s
+    PASS  slack        36 of 36 items passed, 606 s
+    PASS  ir           2 of 2 items passed, 842 s
+    PASS  drc          3 of 3 items passed, 1411 s
+    PASS  mutants      2 of 2 items passed, 1449 s
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================== ==========================================================
+check               figure
+=================== ==========================================================
+setup, SS           +7.6 ps (``op_store_set[1]`` to ``store_select_q[27]``)
+hold, SS            +17.7 ps (scan input of a store assembly word)
+hold, FF            +1.1 ps
+VDD and VSS drop    0.58% and 0.53% at transpose bank 1 (1% share)
+port register skew  20.3 ps at SS over 692 port registers (50 ps allowed)
+clock slew, TT      24.9 ps (60 ps allowed)
+power               58.84 mW, sustained window
+=================== ==========================================================
+
+``runs/signoff.csv`` holds the 16 recorded figures of this run. The project's
+own target scripts on the same layout: placed utilization 53.33% (57.71% routed,
+reported), outline 1.564:1, one SLVT cell of 26,066, all pass; hold cells
+8.91% fail against 8% and stay on their pending row. The figures rest on the
+typical-only SRAM models and the stated SRAM power, so the slack near the
+macros and the drop are estimates.

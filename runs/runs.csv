@@ -95,3 +95,7 @@ slice_route_sd5_i,2026-12-24,c77b58f,lsu_slice,6_final,-5.4,-10,1.7,19,9,,,"make
 slice_route_frozen_a,2026-12-25,835f831,lsu_slice,6_final,-29.0,-54,2.1,,0,4081,,"make slice-final NUM_CORES=3 from the placement of the CI run on 835f831 (slice RTL unchanged since 14c9954), 5 h 4 min; detailed route 14,035, 3,396, 2,984, 296, 85, 45, 44, 44, 1, 1, 1, 0 violations; extracted WNS -29.0 ps at SS against 0.0 ps for slice_route_sd5_h at eight threads; insertion 319.0 ps, skew 63.6 ps; hold cells 7.9%; built only for the power comparison"
 so_power_slice_before,2026-12-25,835f831,lsu_slice,signoff,,,,,,,,"--only power,ir on slice_route_frozen_a with the configuration of 4913ffc (activity of the whole workload run, 4,042.5 ns): power 57.27 mW, switching 3.40 mW; VDD drop 1.1383% (open)"
 so_power_slice,2026-12-25,835f831,lsu_slice,signoff,,,,,,,,"--only power,ir on slice_route_frozen_a with the sustained window of 835f831 (1,496 to 3,999 ns): power 58.82 mW, switching 4.37 mW; VDD drop 1.1408% (open)"
+slice_route_sd5_j,2026-12-25,37e8f8d,lsu_slice,6_groute,,,,34,,,,"make slice-views NUM_CORES=8 from the power-grid stage with the extra bank straps' via stacks removed below the banks (4,864 vias and pads); first global route 34 overflow with nets from the pocket under bank 1 across data SRAMs 1 and 2 (net2405, net6084); stopped at global route; the flow files of this run were not committed on their own, commit 37e8f8d holds this change with those of sd5_k and sd5_l"
+slice_route_sd5_k,2026-12-25,37e8f8d,lsu_slice,6_groute,0.0,0,4.1,42,,3959,,"as sd5_j with the pocket rows removed (208 rows) and a hard blockage; after the tree insertion 363.6 ps, skew 90.0 ps at SS (staging dword gates' registers 326 to 356 ps against 301.5 ps ungated), hold cells 4.4%; first global route 42 overflow, 29 of it one net (net2502, bank write address) across data SRAM 1; stopped at global route"
+slice_route_sd5_l,2026-12-25,37e8f8d,lsu_slice,6_final,0.0,0,0.5,16,0,4138,26066,"make slice-views NUM_CORES=8 from the floorplan with no pocket rows, via stacks removed below the banks, 31 clock gates moved to the ungated tree, 24 nets given 48 channel buffers; after the tree insertion 334.3 ps, skew 54.6 ps; first global route 16 overflow (one gcell at a macro corner); router 14,103, 3,399, 2,935, 249, 35, 4, 4, 0 violations (81 min); extracted insertion 331.3 ps, skew 53.8 ps at SS, WNS 0.0 ps, hold +0.5 ps at FF; hold cells 8.91% (over 8%); placed utilization 53.33%"
+slice_signoff_i,2026-12-25,37e8f8d,lsu_slice,signoff,7.6,0,1.1,,0,4138,,"whole sign-off of slice_route_sd5_l with --record, -j 3, 24 min: SIGNOFF PASS, 28 checks pass; VDD 0.58%, VSS 0.53%; power 58.84 mW; runs/signoff.csv 16 figures"

@@ -310,10 +310,10 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 # SRAM BRANCHES
 # Each macro takes its clock 30 ps ahead of the mean register arrival at SS, which covers its
 # 50 ps hold on the registers that write it and gives its read paths the same 30 ps. The clock
-# pins of a macro pair face one channel near the outer edge, and the channel has no rows. The only
-# rows near the pins are in the pocket under the shorter macro of the pair, so every clock pin
-# gets a buffer there of its own, because a 25 fF macro pin at the end of 30 um of wire would
-# break the clock slew limit if two shared a driver. The buffer input joins the ungated net of
+# pins of a macro pair face one channel near the outer edge, and neither the channel nor the
+# pocket under the shorter macro has rows, so every clock pin gets a buffer of its own at the
+# channel's mouth, because a 25 fF macro pin at the end of 30 um of wire would break the clock
+# slew limit if two shared a driver. The buffer input joins the ungated net of
 # the tree whose arrival, plus the branch delay, lands nearest the target. Two further passes
 # correct the branch delay by what the pass before measured.
 set lead 30.0

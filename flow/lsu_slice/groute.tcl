@@ -11,10 +11,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
 # GLOBAL ROUTE
-# About 200 gcells stay one track over, in the middle of the slice and where nets between the
-# logic pockets under two transpose banks cross the data SRAM between them. Fifty congestion
-# passes did not clear them, so the global routes are kept as they are and left to the detailed
-# router, which sees the real tracks.
+# A few gcells stay one track over below data SRAM 2, where the read data of all four banks
+# meet (16 in slice_route_sd5_l). More congestion passes did not clear such gcells, so the
+# global routes are kept as they are and left to the detailed router, which sees the real
+# tracks and has cleared them.
 file mkdir build/lsu_slice/reports
 pin_access
 global_route -verbose -congestion_iterations 3 -allow_congestion \
