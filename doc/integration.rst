@@ -47,7 +47,7 @@ line port (``line_``)               east    M4, M6  2,092  y = 95.12 to 195.15
 APB (``apb_``)                      south   M5      81     x = 148.67 to 155.00
 ``pclk``, ``presetn``, ``rst_n``    south   M5      3      x = 155.05 to 155.24
 test (``scan_``, ``test_mode``)     south   M5      44     x = 155.29 to 158.70
-``clk``                             south   M7      1      x = 153.68
+``clk``                             south   M7      1      x = 152.34
 =================================== ======= ======= ====== =========================
 
 Along each side edge the narrow controls sit at the middle of the spine band,
@@ -63,7 +63,8 @@ supply pins.
 Clock pin and tree
 ------------------
 
-``clk`` enters on M7 at the middle of the channel on the south edge. The
+``clk`` enters on M7 on the south edge, in the gap between the two M7 supply
+strap pairs nearest the middle of the channel. The
 block's own H-tree starts right at the pin (Pessac-LSU plan, Clock tree). The
 pin drives an M7 trunk of about 145 um up the channel to the spine centre,
 where three buffers take it, one for each arm and one for the spine. Each arm

@@ -99,3 +99,10 @@ slice_route_sd5_j,2026-12-25,37e8f8d,lsu_slice,6_groute,,,,34,,,,"make slice-vie
 slice_route_sd5_k,2026-12-25,37e8f8d,lsu_slice,6_groute,0.0,0,4.1,42,,3959,,"as sd5_j with the pocket rows removed (208 rows) and a hard blockage; after the tree insertion 363.6 ps, skew 90.0 ps at SS (staging dword gates' registers 326 to 356 ps against 301.5 ps ungated), hold cells 4.4%; first global route 42 overflow, 29 of it one net (net2502, bank write address) across data SRAM 1; stopped at global route"
 slice_route_sd5_l,2026-12-25,37e8f8d,lsu_slice,6_final,0.0,0,0.5,16,0,4138,26066,"make slice-views NUM_CORES=8 from the floorplan with no pocket rows, via stacks removed below the banks, 31 clock gates moved to the ungated tree, 24 nets given 48 channel buffers; after the tree insertion 334.3 ps, skew 54.6 ps; first global route 16 overflow (one gcell at a macro corner); router 14,103, 3,399, 2,935, 249, 35, 4, 4, 0 violations (81 min); extracted insertion 331.3 ps, skew 53.8 ps at SS, WNS 0.0 ps, hold +0.5 ps at FF; hold cells 8.91% (over 8%); placed utilization 53.33%"
 slice_signoff_i,2026-12-25,37e8f8d,lsu_slice,signoff,7.6,0,1.1,,0,4138,,"whole sign-off of slice_route_sd5_l with --record, -j 3, 24 min: SIGNOFF PASS, 28 checks pass; VDD 0.58%, VSS 0.53%; power 58.84 mW; runs/signoff.csv 16 figures"
+top_place_l,2026-12-25,45fb1ff,pessac_lsu,4_place,-6.1,-8,2.6,1,,8817,57785,"make top-place NUM_CORES=4, 78 min, frozen RTL with the synthesis of baa4db4, grid of cae9617, slice views of slice_route_sd5_i; edge bands over the whole stretch with 66 and 68 corner slice port cells; make top-congestion 1 overflow (19 on top_place_rtl11_c); the tree stage then stopped on FLW-0066 (clk pin beside an M7 strap pair)"
+top_cts_l_probe,2026-12-25,45fb1ff,pessac_lsu,probe,-39.8,-94,-2.3,130,,9385,,"probe: top_place_l with the clk pin moved to the M7 gap of commit 80cc187, make top-groute NUM_CORES=3; tap spread 0.3 ps; insertion 429.4 ps, skew 88.9 ps at SS, 65.0 ps at FF; first global route after the tree 130 overflow, all within 10 um of the west edge; the stage stopped there"
+top_groute_l_probe,2026-12-25,45fb1ff,pessac_lsu,probe,,,,2,,,,"probe: the tree of top_cts_l_probe with the 2,098 output port buffers of the side edges removed; global route with 5 extra iterations and congestion allowed: 2 overflow (M4 1, M6 1)"
+top_place_m,2026-12-25,a240bfc,pessac_lsu,4_place,-6.1,-8,1.9,,,8664,55688,"make top-place NUM_CORES=6 from the floorplan with the clk pin in the M7 gap (x = 152.336 um) and the output port buffers of the side edges removed (2,097); ideal clocks"
+top_cts_m,2026-12-25,a240bfc,pessac_lsu,5_cts,-39.8,-84,-6.0,,,9234,,"make top-cts NUM_CORES=6 on top_place_m; tap spread 0.3 ps at SS, 0.2 ps at FF; insertion 429.4 ps, skew 88.9 ps at SS, 245.5 and 65.0 ps at FF; earliest the line-in capture registers (340.6 ps), latest send_write_copy and slice_port_rst_n (429.4 ps); 1,505 hold buffers (1.7%); estimated wires"
+top_route_m,2026-12-25,a240bfc,pessac_lsu,6_groute,,,,22,,,,"make top-groute NUM_CORES=6 on top_cts_m, 11 min: first global route 22 overflow (M2 5, M4 5, M6 4, M3 3, M5 3, M7 2), all within 5.2 um of the west edge at y 98 to 107 and 182 to 193 um, mostly iss_data wires and their port buffer nets; the stage stopped on the overflow, as it must; no database"
+top_groute_m_probe,2026-12-25,a240bfc,pessac_lsu,probe,,,,0,,,,"probe: the tree of top_cts_m with the 2,513 input port buffers of the side edges removed as well; global route with 5 extra iterations and congestion allowed: no overflow; hold not repaired"

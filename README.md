@@ -11,40 +11,39 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_place_rtl11_b` in `runs/runs.csv`
-(commit fd447d0, RTL of the freeze; the routed top of the earlier `top_route_e`
+The picture is the placed top of run `top_place_m` in `runs/runs.csv`
+(commit a240bfc, RTL of the freeze; the routed top of the earlier `top_route_e`
 is `runs/pessac_lsu_route.png`): the 100 um spine band between the two rows of
 slices (the slices themselves are drawn black), the channel between the
 columns, the four tag SRAMs at the centre, the keep-out box at 30% of the die
-width and the bands of port registers at the west and east ends.
+width and the edge bands of port registers over the whole height of the band
+at the west and east ends. The routed slice is `runs/lsu_slice_route.png`.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 713a78c (see
-`doc/plan.rst`, RTL freeze).
+The slice is signed off; the top is not, so the design is not signed off.
+RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 
-- Slice. A grid with extra M5 pairs over the transpose banks (commit c77b58f)
-  brings the slice's static drop to 0.58% at sign-off, against 1.14% and its
-  1% share (`slice_route_sd5_i`). On that grid the router stopped with 9
-  violations beside bank 1, setup is -24.1 ps at SS at sign-off (-5.4 ps in
-  the flow's own extraction), 5 pins miss the slew limit and the hold cells
-  are 8.16% against 8%, so that slice is not signed off (whole sign-off
-  `slice_signoff_h`, SIGNOFF FAIL with 24 checks passing). The previous slice (`slice_route_sd5_h`, the older grid)
-  passes every check but its drop.
-- Top. The hold misses that appeared between the tree and global route
-  (-40.0 ps over 3,395 endpoints, `top_route_j`) came from the drawn tree nets,
-  which the global-route estimate left without wire, and from port budgets
-  counted from a register picked before the parasitics. With both fixed
-  (commits 57e1bb2, f4ae253, 7147ad4), hold at the first global route is
-  -2.8 ps over 8 endpoints (`top_route_k` probe). The global route still
-  overflows at the corners of the side edges (48 in `top_route_j`), so the
-  top has not reached the detailed router on the frozen RTL, and its
+- Slice. One whole sign-off run reads SIGNOFF PASS, 28 checks, on the layout
+  of `slice_route_sd5_l` (run `slice_signoff_i`, commit 37e8f8d): setup +7.6 ps
+  at SS, hold +1.1 ps at FF, static drop 0.58% on VDD. The router's shorts of
+  `slice_route_sd5_i` came from nets that global route had taken across the
+  data SRAMs. The pockets under the transpose banks lost their rows, each net
+  with macro pins in two channels got a buffer per channel, and the clock gates
+  were balanced to the ungated tree. The hold cells are 8.91% of the cell area
+  against 8%, a target of the project's own scripts, which stays open.
+- Top. The frozen RTL with the synthesis of commit baa4db4 is placed and has
+  its tree on the grid of commit cae9617 (`top_place_m`, `top_cts_m`). The edge
+  bands now span the whole stretch of each side edge, and the outputs of the
+  side edges lost their port buffers, whose inputs crossed the edge on M2. The
+  first global route after the tree overflows by 22 gcells, all within 5.2 um
+  of the west edge (48 in `top_route_j`, 130 on a probe of the new bands with
+  the output buffers), and the global-route stage stops on any overflow, so
+  the top has not reached the detailed router on the frozen RTL. Its
   detailed-route, final and sign-off figures below are still those of
-  `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan. A new top
-  grid (commit cae9617) brings the drop at the slice instances from 6.79% to
-  1.57% in a probe of our own; no layout has been built on it yet. The top's
-  `rtl` check passes once synthesis keeps every flip-flop's RTL name and
-  encoding (commit baa4db4, `top_rtl_d` on its placement).
+  `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan. The tree is
+  within the budgets on estimated wires: insertion 429.4 ps, skew 88.9 ps at
+  SS. The top's `rtl` check passes (`top_rtl_d`).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -54,35 +53,35 @@ The design is not signed off. RTL freeze is declared at commit 713a78c (see
 | RTL coverage, top | 90% of lines and branches | 100% (1,708 of 1,708) and 99.3% (733 of 738) | CI run (`build/ci/top_function`) | 835f831 (RTL of the freeze) |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20; the five survivors are argued from the RTL in `doc/verification.rst` | CI run (`build/ci/top_function`), `build/so_mut_pessac_lsu_2` | 835f831, 4913ffc |
 | RTL coverage and mutants, slice | as above | 100% (209 of 209) and 98.2% (55 of 56); mutants 28 of 30, 17 of 20, five survivors that change nothing at the ports | CI run (`build/ci/slice_function`) | 835f831 |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 29 min on 8 cores, with the top's new synthesis and the slice's new grid | `.ci/run` on a clean clone, an empty environment and HOME, 8 cores | 4aa2b3f |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the grid with bank straps: 24 checks pass, IR among them (0.58%); routing, LVS (the router's 9 violations), slack (-24.1 ps at SS) and slew (5 pins) fail (open); the older grid's layout passed all but IR (`slice_signoff_f`, `slice_signoff_g`) | `slice_signoff_h`, `runs/lsu_slice_signoff.rst` | c77b58f, eaf8fa9 |
-| slice detailed routing | no violation | 9 after 14 iterations on the grid with bank straps (open); 0 after 8 iterations on the older grid (`slice_route_sd5_h`, 14c9954) | `slice_route_sd5_i` | c77b58f |
-| slice setup and hold, extracted | met | setup -24.1 ps at SS over 2 endpoints, hold +4.6 ps (open); +1.4 and +3.6 ps on the older grid (`slice_signoff_g`) | `slice_signoff_h` | c77b58f |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_h` | c77b58f |
-| slice static IR drop | 1% of the 3% share | 0.58% on VDD (1.14% on the older grid, `slice_signoff_f`) | `slice_signoff_h` | c77b58f |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 34 min on 3 cores, with the slice's pockets closed | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 9e63cc4 |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_i` on `slice_route_sd5_l`, `runs/lsu_slice_signoff.rst` | 37e8f8d |
+| slice detailed routing | no violation | 0 after 8 iterations | `slice_route_sd5_l` | 37e8f8d |
+| slice setup and hold, extracted | met | setup +7.6 ps at SS, hold +1.1 ps at FF | `slice_signoff_i` | 37e8f8d |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_i` | 37e8f8d |
+| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_i` | 37e8f8d |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
 | H-tree tap spread | at most 20 ps | 1.7 ps at SS, 1.4 ps at FF (100 um spine) | `make top-htree`, `runs/pessac_lsu_taps.rpt` | c9d52ad |
-| slice utilization, placed | 54 +- 1% | 53.42% placed (57.47% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd5_i` | c77b58f |
+| slice utilization, placed | 54 +- 1% | 53.33% placed (57.71% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd5_l` | 37e8f8d |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 304.9 and 56.9 ps (slice alone) | `slice_route_sd5_i` | c77b58f |
-| slice hold cells | under 8% of cell area | 8.16% routed (open); 7.65% on the older grid (`slice_route_sd5_h`, 14c9954) | `make target-hold-slice` on `slice_route_sd5_i` | c77b58f |
-| SLVT cells | at most 25% | 0.0% slice (`slice_route_sd5_h`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 14c9954, d6b5758 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 331.3 and 53.8 ps (slice alone) | `slice_route_sd5_l` | 37e8f8d |
+| slice hold cells | under 8% of cell area | 8.91% routed (open), 2,901 of 3,611 hold cells on scan inputs; 7.65% on `slice_route_sd5_h` | `make target-hold-slice` on `slice_route_sd5_l` | 37e8f8d |
+| SLVT cells | at most 25% | 0.0% slice (1 of 26,066 cells, `slice_route_sd5_l`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 37e8f8d, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
-| top setup after the tree, SS, flow SDC | met | -12.4 ps at one endpoint with the drawn nets' extraction (`top_cts_k`, open); 0.0 ps with the earlier estimate (`top_cts_rtl11_c`) | `top_cts_k` | f4ae253 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 440.9 and 105.5 ps after the tree with the drawn nets' extraction (`top_cts_k`, estimated wires, open), 67.5 ps skew at FF; 533.5 and 72.3 ps with the earlier estimate (`top_cts_rtl11_c`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`) | `top_cts_k`, `top_cts_rtl11_c`, `flat_timing_e` | f4ae253, 2ca4e6a, d6b5758 |
-| top hold, FF | met | +1.3 ps after the tree and -2.8 ps over 8 endpoints at the first global route on the frozen RTL (estimated wires, open until routed); -40.0 ps over 3,395 endpoints before the fixes (`top_route_j`) | `top_cts_k`, `top_route_k` probe | f4ae253, 7147ad4 |
-| top hold cells | under 10% of cell area | 1.4% after the tree on the frozen RTL (1,253 cells, `top_cts_k`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_k`, `top_route_e_final` | f4ae253, bd2f288 |
+| top setup after the tree, SS, flow SDC | met | -39.8 ps, TNS -84 ps (slice 0 `scan_out[0]` to the port, `iss_offset` into `accepted_uniform`), before the repair at global route (open) | `top_cts_m` | a240bfc |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 429.4 and 88.9 ps after the tree, 245.5 and 65.0 ps at FF (estimated wires, `top_cts_m`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_m`, `flat_timing_e` | a240bfc, d6b5758 |
+| top hold, FF | met | -6.0 ps after the tree, before the repair at global route (`top_cts_m`, estimated wires, open until routed); -2.8 ps over 8 endpoints at the first global route of `top_route_k` | `top_cts_m`, `top_route_k` probe | a240bfc, 7147ad4 |
+| top hold cells | under 10% of cell area | 1.7% after the tree (1,505 cells, `top_cts_m`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_m`, `top_route_e_final` | a240bfc, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
-| top global-route overflow | none | 48 on the frozen RTL, all at the corners of the side edges (open); 305 with the port bands stopped at the edge bands, reverted | `top_route_j`, `top_route_k` | 2ca4e6a, f4ae253 |
-| top static IR drop | 2% of the 3% share | 6.79% at the slice instances on the placed top with the floorplan's grid, 1.57% with the grid of cae9617, in a probe of our own with the check's resistances (open until measured by sign-off) | `top_ir_probe_a` | cae9617 |
+| top global-route overflow | none | 22 after the tree, all within 5.2 um of the west edge (open); 48 in `top_route_j`; 1 at placement (`top_place_l`, edge bands over the whole stretch) | `top_route_m` | a240bfc |
+| top static IR drop | 2% of the 3% share | 6.79% at the slice instances on the placed top with the floorplan's grid, 1.57% with the grid of cae9617, in a probe of our own with the check's resistances (open until measured by sign-off; `top_place_m` is built on that grid) | `top_ir_probe_a` | cae9617 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
 | top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics, clocks pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
 | top detailed routing | no violation | 102,398 after two iterations, 75% of those listed at x below 30 um (open) | `top_route_e` | bd2f288 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains; routed top with routed slices, 21 chains, 33,737 registers | `make scan-sim` (`slice_route_sd5_e`, `scan_top_routed_d`) | 7a19dd2, d6b5758 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd5_l`); routed top with routed slices, 21 chains, 33,737 registers (`scan_top_routed_d`, earlier layout) | `make scan-sim-slice`, `make scan-sim` | 37e8f8d, d6b5758 |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make targets` on the routed top of `top_route_d` | d6b5758 |
@@ -138,8 +137,12 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - Hand-off targets for both levels (`make handoff`). The slice's views are
   built from its routed database.
 - The slice's static drop is within its share on the grid with bank straps
-  (0.58% at sign-off, `slice_route_sd5_i`), and its utilization is judged on
-  the placed slice as the outline is derived (53.42%).
+  (0.58% at sign-off), and its utilization is judged on the placed slice as
+  the outline is derived (53.33% on `slice_route_sd5_l`).
+- The slice is signed off: one whole sign-off run on the layout of
+  `slice_route_sd5_l` reads SIGNOFF PASS (`slice_signoff_i`, 28 checks, with
+  `runs/signoff.csv` recorded), and the scan shift simulation passes on its
+  final netlist.
 - The plan's size table carries the corrected spine (48,000 cells), and the
   locked cell counts stand as the size check's bars.
 - The hold shift between the top's tree and its global route is explained and
@@ -157,23 +160,22 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- The slice on the grid with bank straps (`slice_route_sd5_i`): 9 router
-  violations beside bank 1, setup -5.4 ps at SS and hold cells at 8.16%
-  against 8%. Its drop (0.58%) is met. A second route of the four nets in
-  violation, tried on the routed database, stopped on a pin without access
-  point (DRT-1231) after 30 min.
-- Routing the top on the frozen RTL. The first global route overflows by 48
-  at the corners of the side edges (`top_route_j`), and the global-route stage
-  now stops on any overflow, so the repair rounds, the detailed route, the
-  final stage and sign-off have not run on this RTL. Stopping the port register
-  bands at the edge bands made it worse (305, `top_route_k`), and was reverted.
-  The trees of `top_cts_rtl11_c` and `top_cts_k` hold the netlist of the
-  earlier synthesis settings. The synthesis that keeps the RTL's register
-  names (commit baa4db4) places with setup met after the stage's repair
-  (`top_place_rtl11_c`), but has no tree yet.
-- The top tree's skew after the tree is 105.5 ps at SS with the drawn nets'
-  extraction (`top_cts_k`), against 100: the `iss_data` capture registers end
-  51 ps ahead of the spine's mean, where the plan asks for 30.
+- Slice hold cells: 8.91% against 8% (`slice_route_sd5_l`). Most sit on
+  scan inputs, between gated and ungated registers whose means the gate move
+  left 14.5 ps apart. Run `slice_route_sd5_m` aims the move at the moving
+  mean (gap 3.5 ps after the tree), but was stopped in the router when this
+  landing was made.
+- Routing the top on the frozen RTL. The first global route after the tree
+  overflows by 22 gcells at the west edge (`top_route_m`), on the input pins'
+  wires and the nets from their port buffers, which stand at the pins and
+  whose outputs cross the edge on M2. With those buffers also taken out, a
+  probe's global route did not overflow (`top_groute_m_probe`), but the hold
+  delay that they carry has not been moved in front of the registers yet. The
+  global-route stage stops on any overflow, so the repair rounds, the detailed
+  route, the final stage and sign-off have not run on this RTL. The tree is built on the views of
+  `slice_route_sd5_i`, not of the signed-off slice.
+- Top setup after the tree: -39.8 ps at SS before the repair at global route
+  (`top_cts_m`).
 - The top's detailed route (run `top_route_e`, earlier placement) stops after
   two iterations with 102,398 violations, so routing, LVS (583 shorts) and DRC
   fail at sign-off. The drawn H-tree is connected.
@@ -184,9 +186,8 @@ They are listed in `signoff/pending` with their figures.
 - Top IR drop: 38.1% (VDD) on the old layout (`top_signoff_f`). A probe of our
   own on the placed top read 6.79% at the slice instances, because the check
   puts a slice's power at the middle of its M5 pins, 1.24 um from the nearest
-  M6 strap. The grid of commit cae9617 reads 1.57% in the same probe, but no
-  layout has been built on it, and its M7 straps take 43% of the M7 tracks on
-  which the side pins beside the slices drop into the spine.
+  M6 strap. The grid of commit cae9617 reads 1.57% in the same probe. The top
+  is now placed on it (`top_place_m`), but the check has not measured it.
 - The line-in port loses a fill with no open request that is sampled at one
   of the first three `clk` edges after `rst_n` rises: no credit comes back
   and `ERROR` stays clear (`line_in_after_core_reset`). The interface lets the
