@@ -106,3 +106,4 @@ top_place_m,2026-12-25,a240bfc,pessac_lsu,4_place,-6.1,-8,1.9,,,8664,55688,"make
 top_cts_m,2026-12-25,a240bfc,pessac_lsu,5_cts,-39.8,-84,-6.0,,,9234,,"make top-cts NUM_CORES=6 on top_place_m; tap spread 0.3 ps at SS, 0.2 ps at FF; insertion 429.4 ps, skew 88.9 ps at SS, 245.5 and 65.0 ps at FF; earliest the line-in capture registers (340.6 ps), latest send_write_copy and slice_port_rst_n (429.4 ps); 1,505 hold buffers (1.7%); estimated wires"
 top_route_m,2026-12-25,a240bfc,pessac_lsu,6_groute,,,,22,,,,"make top-groute NUM_CORES=6 on top_cts_m, 11 min: first global route 22 overflow (M2 5, M4 5, M6 4, M3 3, M5 3, M7 2), all within 5.2 um of the west edge at y 98 to 107 and 182 to 193 um, mostly iss_data wires and their port buffer nets; the stage stopped on the overflow, as it must; no database"
 top_groute_m_probe,2026-12-25,a240bfc,pessac_lsu,probe,,,,0,,,,"probe: the tree of top_cts_m with the 2,513 input port buffers of the side edges removed as well; global route with 5 extra iterations and congestion allowed: no overflow; hold not repaired"
+handoff_slice_b,2026-12-25,37e8f8d,lsu_slice,handoff,,,,,,,,"make handoff-slice NUM_CORES=4 on the signed-off slice of slice_route_sd5_l, 10 min 20 s: GDS, abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at three corners, SDC of func and shift (each SDC reads back with its clock)"

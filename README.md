@@ -142,7 +142,8 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - The slice is signed off: one whole sign-off run on the layout of
   `slice_route_sd5_l` reads SIGNOFF PASS (`slice_signoff_i`, 28 checks, with
   `runs/signoff.csv` recorded), and the scan shift simulation passes on its
-  final netlist.
+  final netlist. Its hand-off views build from that layout (`make
+  handoff-slice`, run `handoff_slice_b`).
 - The plan's size table carries the corrected spine (48,000 cells), and the
   locked cell counts stand as the size check's bars.
 - The hold shift between the top's tree and its global route is explained and
