@@ -807,6 +807,22 @@ The hold cells rose to 8.9% against the 8% target. 2,901 of the 3,611 hold
 cells sit on scan inputs (a probe that follows each hold chain to its load;
 2,447 of 3,056 on ``slice_route_sd5_h``). The gate move aimed at the ungated
 mean before any gate moved, but the moved gates load the ungated tree, which
-then arrived 14.5 ps after the gated registers. The shift paths from gated to
-ungated registers paid for that gap. Run ``slice_route_sd5_m`` aims every pass
-at the mean that the pass before left (below).
+then arrived 14.5 ps after the gated registers. We took the shift paths from gated to ungated registers to pay for that gap.
+
+Run ``slice_route_sd5_m`` tested that. From the same placement, at 6 threads,
+its tree stage aimed every pass of the gate move at the ungated mean that the
+pass before left, and moved every gate more than 5 ps off::
+
+    [INFO FLW-0049] clock gate pass 2: 23 of 55 gates moved toward 306.7 ps; ungated 306.7 ps, gated 310.2 ps, worst gate 21.9 ps off at SS
+    [INFO FLW-0043] clock at SS: insertion 332.7 ps, skew 61.0 ps over 5261 registers
+    [INFO FLW-0061] extracted: insertion 328.4 ps, skew 60.1 ps at SS
+    [INFO FLW-0063] hold buffers: 3748, 382.5 um2, 9.2% of 4150 um2 of cells
+    [INFO FLW-0062] extracted: WNS 0.0 ps, TNS 0 ps at SS; hold 2.0 ps at FF, 17.5 ps at SS
+
+The gap between the two means fell from 14.5 to 3.5 ps, but the hold cells
+rose to 9.2%, 3,148 of them on scan inputs. The gap was therefore not the
+cause, and the change was not kept: the flow stays at commit 37e8f8d, whose
+slice is the signed-off one. The router converged (14,223, 3,805, 3,150, 306,
+18, 7, 7 and 0 violations). The scan inputs' hold cells remain open; the
+chain order against the clock leaves and the 8 ps hold margin of the
+global-route stage have not been examined.

@@ -107,3 +107,4 @@ top_cts_m,2026-12-25,a240bfc,pessac_lsu,5_cts,-39.8,-84,-6.0,,,9234,,"make top-c
 top_route_m,2026-12-25,a240bfc,pessac_lsu,6_groute,,,,22,,,,"make top-groute NUM_CORES=6 on top_cts_m, 11 min: first global route 22 overflow (M2 5, M4 5, M6 4, M3 3, M5 3, M7 2), all within 5.2 um of the west edge at y 98 to 107 and 182 to 193 um, mostly iss_data wires and their port buffer nets; the stage stopped on the overflow, as it must; no database"
 top_groute_m_probe,2026-12-25,a240bfc,pessac_lsu,probe,,,,0,,,,"probe: the tree of top_cts_m with the 2,513 input port buffers of the side edges removed as well; global route with 5 extra iterations and congestion allowed: no overflow; hold not repaired"
 handoff_slice_b,2026-12-25,37e8f8d,lsu_slice,handoff,,,,,,,,"make handoff-slice NUM_CORES=4 on the signed-off slice of slice_route_sd5_l, 10 min 20 s: GDS, abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at three corners, SDC of func and shift (each SDC reads back with its clock)"
+slice_route_sd5_m,2026-12-25,37e8f8d,lsu_slice,6_final,0.0,0,2.0,13,0,4150,,"as slice_route_sd5_l from its placement, NUM_CORES=6, with the gate move aimed at the ungated mean left by each pass (working tree of 37e8f8d, not committed): means 306.7 and 310.2 ps after the tree, skew 61.0 ps; first global route 13 overflow; router 8 iterations to 0; extracted WNS 0.0 ps, hold +2.0 ps at FF; hold cells 9.2% (3,148 of 3,748 on scan inputs), so the change was dropped"

@@ -161,11 +161,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- Slice hold cells: 8.91% against 8% (`slice_route_sd5_l`). Most sit on
-  scan inputs, between gated and ungated registers whose means the gate move
-  left 14.5 ps apart. Run `slice_route_sd5_m` aims the move at the moving
-  mean (gap 3.5 ps after the tree), but was stopped in the router when this
-  landing was made.
+- Slice hold cells: 8.91% against 8% (`slice_route_sd5_l`), 2,901 of the
+  3,611 on scan inputs. Balancing the gated and ungated means to 3.5 ps did
+  not help (9.2% in `slice_route_sd5_m`, not kept). The chain order against
+  the clock leaves and the hold margin at global route are next.
 - Routing the top on the frozen RTL. The first global route after the tree
   overflows by 22 gcells at the west edge (`top_route_m`), on the input pins'
   wires and the nets from their port buffers, which stand at the pins and
