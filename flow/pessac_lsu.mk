@@ -42,8 +42,13 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_SLICE_VIEWS) flow/pessac_lsu/floo
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pessac_lsu/pdn.tcl $(TOP_SESSION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/pessac_lsu/place.tcl $(TOP_SESSION)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/place.tcl RUN_LOG_NAME_STEM=4_place
+# Placement is two stages, so that a change to the repair after global placement reruns only
+# the second.
+$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb flow/pessac_lsu/place.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/place.tcl RUN_LOG_NAME_STEM=4_1_place
+
+$(TOP)/4_place.odb: $(TOP)/4_1_global_place.odb flow/pessac_lsu/place_repair.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/place_repair.tcl RUN_LOG_NAME_STEM=4_place
 
 # CLOCK TREE
 # The H-tree stage also writes runs/pessac_lsu_taps.rpt and the list of its drawn wires, which
