@@ -535,6 +535,109 @@ global_connect
 detailed_placement -max_displacement {500 200}
 utl::info FLW 53 "$split_nets nets with macro pins in two or more channels get $channel_buffers channel buffers"
 
+# SCAN CHAIN ORDER
+# The chains were stitched by position before the tree existed. On slice_route_sd5_l every one
+# of the 2,918 hold cells on a scan input sat between two flops on different clock nets, and
+# none between two flops of one net, whose common path reaches the leaf. Each chain therefore
+# keeps its flops and its ports, and the flops of each clock net become consecutive. The nets
+# follow the mean position of their flops along the placed chain, and the flops of one net keep
+# their placed order.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set scan_flops {}
+set heads {}
+set next {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+foreach inst $scan_flops {
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]]} {
+    dict set next [$source getName] $inst
+  } else {
+    lappend heads $inst
+  }
+}
+if {[llength $heads] != 4} {
+  utl::error FLW 54 "[llength $heads] scan chain heads found, 4 expected"
+}
+set linked 0
+foreach head $heads {
+  set chain [list $head]
+  while {[dict exists $next [[lindex $chain end] getName]]} {
+    lappend chain [dict get $next [[lindex $chain end] getName]]
+  }
+  incr linked [llength $chain]
+
+  set tail_input NULL
+  foreach iterm [[[lindex $chain end] findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          set tail_input $iterm
+        }
+      }
+    }
+  }
+  if {$tail_input eq "NULL"} {
+    utl::error FLW 55 "the chain of [$head getName] reaches no scan_out port buffer"
+  }
+
+  set groups {}
+  set index 0
+  foreach inst $chain {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    incr index
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $clock]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    foreach member [dict get $groups [lindex $group 1]] {
+      lappend order [lindex $member 1]
+    }
+  }
+
+  set previous [[$head findITerm SI] getNet]
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail_input disconnect
+  $tail_input connect $previous
+  utl::info FLW 56 [format "scan chain of %s: %d flops on %d clock nets" \
+    [$head getName] [llength $order] [dict size $groups]]
+}
+if {$linked != [llength $scan_flops]} {
+  utl::error FLW 57 "$linked of [llength $scan_flops] scan flops lie on a chain"
+}
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each. The hold
 # margin covers the few picoseconds by which flat timing at the top reads worse than the block.
