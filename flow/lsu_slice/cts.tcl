@@ -585,7 +585,7 @@ foreach head $heads {
   incr linked [llength $chain]
 
   set tail_input NULL
-  foreach iterm [[[lindex $chain end] findITerm QN] getNet] getITerms] {
+  foreach iterm [[[[lindex $chain end] findITerm QN] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
       foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
