@@ -8,6 +8,7 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -95,6 +96,54 @@ foreach bterm [$block getBTerms] {
   incr moved_buffers
 }
 utl::info FLW 112 "$moved_buffers input port buffers of the side edges moved to their loads"
+
+# SLICE SCAN OUTPUTS
+# The slice drives each scan_out pin through a BUFx2, and the top's wire to the port on the
+# south edge is 170 to 270 um long. With the placer's repeaters far from the pin, that BUFx2
+# drove 19 fF at a slew of 155 ps, and u_slice0/scan_out[0] reached its port 52 ps late at the
+# first global route after the tree (probe top_groute_n_probe). Each of these pins gets a
+# BUFx16f beside it on the spine side, so that the slice drives only that input, and repair
+# buffers the wire from there.
+set pin_buffer_master [$db findMaster BUFx16f_ASAP7_75t_R]
+set pin_buffers 0
+foreach slice {0 1 2 3} {
+  set slice_inst [$block findInst u_slice$slice]
+  set north [expr {[[$slice_inst getBBox] yMin] > 0}]
+  foreach iterm [$slice_inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$north ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
+    set name "u_slice${slice}_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
+    set buffer [odb::dbInst_create $block $pin_buffer_master "scanbuf_$name"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "scannet_$name"]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    incr pin_buffers
+  }
+}
+global_connect
+utl::info FLW 113 "$pin_buffers slice scan outputs buffered at their pins"
+
 estimate_parasitics -placement
 repair_design
 
