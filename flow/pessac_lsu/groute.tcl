@@ -95,5 +95,33 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# REPORTS
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  > build/pessac_lsu/reports/6_groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+  > build/pessac_lsu/reports/6_groute_hold.rpt
+
+# FIGURES
+# Hold cells are the repair's hold<N> cells and every HB delay cell, port buffers made delay
+# cells included, as the hold target counts them.
+set cell_area 0
+set hold_area 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+utl::info FLW 114 [format "at global route: WNS %.1f ps, TNS %.0f ps at SS; hold %.1f ps at FF; %d hold cells, %.1f%% of %.0f um2 of cells" \
+  [expr {min(0, [sta::worst_slack -corner slow -max])}] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] $hold_cells [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
 # The database is kept before the detailed router, which then starts from it.
 write_db build/pessac_lsu/6_groute.odb
