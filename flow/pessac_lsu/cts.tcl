@@ -306,6 +306,7 @@ dict for {name iterm} $slice_pins {
 dict set targets clk_spine $spine_target
 
 set chains {}
+set gate_drivers 0
 dict for {name net} $groups {
   set gates [lindex [sinks_below $net 0] 1]
   foreach iterm $gates {
@@ -362,6 +363,26 @@ dict for {name net} $groups {
     [$buffer findITerm Y] connect $output
     [$buffer findITerm A] connect $net
     lappend wrapped [$buffer findITerm A]
+
+    # A clock gate more than 20 um from the chain gets a second driver beside its pin. The
+    # line-in gate at the east edge took its clock at a slew of 170 ps over 20 fF of wire, which
+    # raised its enable setup time to 98 ps, and its enable from line_in_valid missed by 17 ps
+    # (probe top_groute_n_probe).
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found gate_x gate_y
+      if {abs($gate_x - $x) + abs($gate_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+        set gate_buffer [odb::dbInst_create $block $branch_master ${name}_gate$index]
+        $gate_buffer setLocation $gate_x $gate_y
+        $gate_buffer setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block ${name}_gate_node$index]
+        $gate_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $gate_net
+        [$gate_buffer findITerm Y] connect $gate_net
+        [$gate_buffer findITerm A] connect $output
+        incr gate_drivers
+      }
+    }
   }
   set branches $wrapped
 
@@ -380,6 +401,7 @@ dict for {name net} $groups {
   dict set chains $name [list $nodes $branches]
   utl::info FLW 77 "$name: [llength $branches] branches, [llength $gates] of them clock gates"
 }
+utl::info FLW 115 "$gate_drivers clock gates far from their chain get a driver beside their pin"
 detailed_placement -max_displacement {50 10}
 update_parasitics
 
@@ -408,7 +430,7 @@ proc from_port {net} {
 
 proc captures_inputs {iterm} {
   set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
     set loads {}
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
       if {![$load isOutputSignal]} {
@@ -419,6 +441,7 @@ proc captures_inputs {iterm} {
       return 0
     }
     set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
   }
   if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     return 0
