@@ -150,9 +150,16 @@ set spine_bottom [[[$block findInst u_slice2] getBBox] yMax]
 set spine_top [[[$block findInst u_slice0] getBBox] yMin]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set die [$block getDieArea]
+# Each input port's buffer joins the band after placement, and the tree stage makes most of them
+# HB4 delay cells. Without room for them the west band went from 56% at global placement to 70%
+# after the tree, and the first global route overflowed there by 16 gcells (top_route_n), so the
+# band is sized for one HB4 an input.
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
+set delay_area [expr {[$delay_master getWidth] * double([$delay_master getHeight])}]
 foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
   set members {}
   set ports 0
+  set delay_cells 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string range $name 0 [string first _ $name]] ni $prefixes || [$bterm getNet] eq "NULL"} {
@@ -160,6 +167,9 @@ foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
     }
     if {[$bterm getIoType] eq "INPUT"} {
       set cone [input_cone [$bterm getNet]]
+      if {[llength $cone] > 0} {
+        incr delay_cells
+      }
     } else {
       set cone [output_cone [$bterm getNet] 24]
     }
@@ -169,7 +179,7 @@ foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
     lappend members {*}$cone
   }
   set members [lsort -unique $members]
-  set area 0
+  set area [expr {$delay_cells * $delay_area}]
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
@@ -228,8 +238,8 @@ foreach {edge prefixes} {west {iss_ ret_} east {line_}} {
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 54 [format "%s edge band %.2f um wide holds %d cells of %d ports and %d slice port cells, %.0f um2" \
-    $edge [expr {$width / double($dbu)}] [llength $members] $ports [llength $corner] [expr {$area / $dbu / $dbu}]]
+  utl::info FLW 54 [format "%s edge band %.2f um wide holds %d cells of %d ports and %d slice port cells, %.0f um2 with room for %d delay cells" \
+    $edge [expr {$width / double($dbu)}] [llength $members] $ports [llength $corner] [expr {$area / $dbu / $dbu}] $delay_cells]
 }
 
 # PORT REGISTER REGIONS
