@@ -46,10 +46,10 @@ $(SLICE)/3_scan.odb: $(SLICE)/3_pdn.odb flow/lsu_slice/scan.tcl $(SLICE_SESSION)
 $(SLICE)/4_place.odb: $(SLICE)/3_scan.odb flow/lsu_slice/place.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/place.tcl RUN_LOG_NAME_STEM=4_place
 
-$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/lsu_slice/cts.tcl $(SLICE_SESSION)
+$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/lsu_slice/cts.tcl flow/lsu_slice/clock_sinks.tcl flow/lsu_slice/macro_hold.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/cts.tcl RUN_LOG_NAME_STEM=5_cts
 
-$(SLICE)/6_groute.odb: $(SLICE)/5_cts.odb flow/lsu_slice/groute.tcl $(SLICE_SESSION)
+$(SLICE)/6_groute.odb: $(SLICE)/5_cts.odb flow/lsu_slice/groute.tcl flow/lsu_slice/clock_sinks.tcl flow/lsu_slice/macro_hold.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/groute.tcl RUN_LOG_NAME_STEM=6_groute
 
 $(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SESSION)

@@ -649,6 +649,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+source flow/lsu_slice/macro_hold.tcl
+move_macro_hold_cells
 
 # LEGALIZATION
 detailed_placement -max_displacement {500 200}

@@ -26,12 +26,15 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 # Hold repair takes the same delay cells as after the tree. The margins cover what extraction
 # added to the global-route figures of the first routed slice: about 28 ps of setup, 1 ps of
-# hold and up to 60 ps of slew on long nets.
-repair_design -slew_margin 25
+# hold and up to 60 ps of slew on long nets. A 114 um net of a BUFx2 reached 327 ps routed in
+# slice_route_sd5_n, against 320, so slew keeps a margin of 35%.
+repair_design -slew_margin 35
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+source flow/lsu_slice/macro_hold.tcl
+move_macro_hold_cells
 global_route -start_incremental
 detailed_placement -max_displacement {500 200}
 source flow/lsu_slice/clock_sinks.tcl
