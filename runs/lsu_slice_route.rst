@@ -826,3 +826,54 @@ slice is the signed-off one. The router converged (14,223, 3,805, 3,150, 306,
 18, 7, 7 and 0 violations). The scan inputs' hold cells remain open; the
 chain order against the clock leaves and the 8 ps hold margin of the
 global-route stage have not been examined.
+
+Scan chain order against the clock nets
+---------------------------------------
+
+A probe of our own followed every scan input of ``slice_route_sd5_l`` back
+to the flop that drives it and compared the two flops' clock nets::
+
+    same clock net,      no hold cell      972
+    different clock net, no hold cell    1,367
+    different clock net, hold cells      2,918
+    same clock net,      hold cells          0
+
+Every hold cell on a scan input sat between two flops on different clock
+nets, whose common clock path ends above the leaves, so the 5% derates act on
+both leaf branches. None sat between two flops of one net. The chains had been
+stitched by position after global placement, before any clock net existed, so
+that 4,285 of the 5,257 links crossed between nets. The tree stage now takes
+each chain apart after the tree is built and links it again, with its flops
+and ports unchanged: the flops of one clock net become consecutive, the nets
+follow the mean position of their flops along the placed chain, and the flops
+of one net keep their placed order (commit 3346f2e). A chain now crosses
+between nets only 174 to 205 times, once at each change of net.
+
+Run ``slice_route_sd5_n`` took the placement of ``slice_route_sd5_l`` through
+the new tree stage and on to GDS (8 threads, shared with two top runs)::
+
+    [INFO FLW-0056] scan chain of op_slot_q\[0\]$_DFF_P_: 1316 flops on 206 clock nets
+    [INFO FLW-0044] hold buffers: 809, 82.6 um2, 2.1% of 3872 um2 of cells
+    [INFO FLW-0061] extracted: insertion 331.0 ps, skew 55.2 ps at SS
+    [INFO FLW-0063] hold buffers: 974, 99.3 um2, 2.6% of 3870 um2 of cells
+    [INFO FLW-0062] extracted: WNS -42.0 ps, TNS -120 ps at SS; hold 4.3 ps at FF, 19.6 ps at SS
+
+The router converged in ten iterations (16,213, 4,102, 3,987, 378, 91, 44,
+27, 26, 26 and 0 violations), and ``make target-hold-slice`` read 2.57%
+against the 8% target (974 hold cells), from 8.91%. The layout had two new
+faults, however:
+
+* Setup -42.0 ps at SS into the write data of data SRAM 3
+  (``wd_in[11]``). The path ends in an HB4 delay cell of the SRAM's 50 ps
+  hold, which the repair had left 26 um from the pin, at the driver's end
+  of the net. It drove the whole wire at a slew of 178 ps and took 190 ps.
+* Two pins 5 and 7 ps over the 320 ps slew limit, both loads of one 114 um
+  net driven by a BUFx2 of the placement. Global route had it within the
+  25% margin of the repair.
+
+Both are faults of the flow that the scan order only uncovered, since the
+same placement routed without them. Every chain of hold cells that ends on a
+macro input is now moved beside that pin after each hold repair, so that the
+logic before it drives the long wire, and the repair at global route keeps a
+slew margin of 35% (commit 36e922b). Run ``slice_route_sd5_o`` takes the same
+placement through these changes.
