@@ -8,7 +8,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(TOP)/orfs \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(ASAP7_DONT_USE)"
-TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc
+TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc flow/pessac_lsu/fastroute.tcl
 TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-final top-congestion top-image top-check top-functional
