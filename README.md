@@ -32,18 +32,22 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
   with macro pins in two channels got a buffer per channel, and the clock gates
   were balanced to the ungated tree. The hold cells are 8.91% of the cell area
   against 8%, a target of the project's own scripts, which stays open.
-- Top. The frozen RTL with the synthesis of commit baa4db4 is placed and has
-  its tree on the grid of commit cae9617 (`top_place_m`, `top_cts_m`). The edge
-  bands now span the whole stretch of each side edge, and the outputs of the
-  side edges lost their port buffers, whose inputs crossed the edge on M2. The
-  first global route after the tree overflows by 22 gcells, all within 5.2 um
-  of the west edge (48 in `top_route_j`, 130 on a probe of the new bands with
-  the output buffers), and the global-route stage stops on any overflow, so
-  the top has not reached the detailed router on the frozen RTL. Its
-  detailed-route, final and sign-off figures below are still those of
-  `top_route_e` and `top_signoff_f`, of earlier RTL and floorplan. The tree is
-  within the budgets on estimated wires: insertion 429.4 ps, skew 88.9 ps at
-  SS. The top's `rtl` check passes (`top_rtl_d`).
+- Top. The frozen RTL with the synthesis of commit baa4db4 is placed on the
+  views of the signed-off slice and has its tree (`top_place_o`, `top_cts_o`,
+  commit 81f80c6): setup -3.2 ps and hold +3.5 ps after the tree, insertion
+  451.4 ps and skew 84.3 ps at SS, on estimated wires. The input port buffers
+  of the side edges now stand at their registers, and the edge bands have
+  room for the delay cells that they become. The first global route after the
+  tree still overflows by 2 gcells, one on M4 and one on M6 among the side
+  pins' own wires within 9 um of the west edge (`top_route_o`; 16 in
+  `top_route_n`), and the global-route stage stops on any overflow, so the top
+  has not reached the detailed router in a make run on the frozen RTL. A probe
+  on an older placement that routed globally with no overflow took the
+  detailed router from 28,957 to 2,045 violations in three iterations
+  (`top_groute_n_probe`, stopped there). The top's detailed-route, final and
+  sign-off figures below are still those of `top_route_e` and
+  `top_signoff_f`, of earlier RTL and floorplan. The top's `rtl` check passes
+  (`top_rtl_d`).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -69,18 +73,18 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 | slice hold cells | under 8% of cell area | 8.91% routed (open), 2,901 of 3,611 hold cells on scan inputs; 7.65% on `slice_route_sd5_h` | `make target-hold-slice` on `slice_route_sd5_l` | 37e8f8d |
 | SLVT cells | at most 25% | 0.0% slice (1 of 26,066 cells, `slice_route_sd5_l`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 37e8f8d, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
-| top setup after the tree, SS, flow SDC | met | -39.8 ps, TNS -84 ps (slice 0 `scan_out[0]` to the port, `iss_offset` into `accepted_uniform`), before the repair at global route (open) | `top_cts_m` | a240bfc |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 429.4 and 88.9 ps after the tree, 245.5 and 65.0 ps at FF (estimated wires, `top_cts_m`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_m`, `flat_timing_e` | a240bfc, d6b5758 |
-| top hold, FF | met | -6.0 ps after the tree, before the repair at global route (`top_cts_m`, estimated wires, open until routed); -2.8 ps over 8 endpoints at the first global route of `top_route_k` | `top_cts_m`, `top_route_k` probe | a240bfc, 7147ad4 |
-| top hold cells | under 10% of cell area | 1.7% after the tree (1,505 cells, `top_cts_m`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_m`, `top_route_e_final` | a240bfc, bd2f288 |
+| top setup after the tree, SS, flow SDC | met | -3.2 ps, TNS -3 ps, before the repair at global route (0.0 ps on `top_cts_n`) | `top_cts_o` | 81f80c6 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 451.4 and 84.3 ps after the tree, 263.5 and 66.6 ps at FF (estimated wires, `top_cts_o`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_o`, `flat_timing_e` | 81f80c6, d6b5758 |
+| top hold, FF | met | +3.5 ps after the tree, before the repair at global route (`top_cts_o`, estimated wires, open until routed); +4.0 ps after the repair at global route on the probe `top_groute_n_probe` | `top_cts_o`, `top_groute_n_probe` | 81f80c6, eabd5e7 |
+| top hold cells | under 10% of cell area | 4.26% after the tree, 3,933 cells with the port buffers made delay cells (`python3 scripts/layout_targets.py hold_buffers --level pessac_lsu` on the tree of `top_cts_o`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_o`, `top_route_e_final` | 81f80c6, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
-| top global-route overflow | none | 22 after the tree, all within 5.2 um of the west edge (open); 48 in `top_route_j`; 1 at placement (`top_place_l`, edge bands over the whole stretch) | `top_route_m` | a240bfc |
+| top global-route overflow | none | 2 after the tree, one gcell on M4 and one on M6 within 9 um of the west edge (open); 16 in `top_route_n`; 0 on the probe `top_groute_n_probe` of an older placement | `top_route_o` | 81f80c6 |
 | top static IR drop | 2% of the 3% share | 6.79% at the slice instances on the placed top with the floorplan's grid, 1.57% with the grid of cae9617, in a probe of our own with the check's resistances (open until measured by sign-off; `top_place_m` is built on that grid) | `top_ir_probe_a` | cae9617 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
 | top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics, clocks pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
-| top detailed routing | no violation | 102,398 after two iterations, 75% of those listed at x below 30 um (open) | `top_route_e` | bd2f288 |
+| top detailed routing | no violation | no make run on the frozen RTL has reached it; the probe `top_groute_n_probe` went from 28,957 to 3,398 and 2,045 violations in three iterations and was stopped; 102,398 after two iterations on the earlier floorplan (`top_route_e`) (open) | `top_groute_n_probe`, `top_route_e` | eabd5e7, bd2f288 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd5_l`); routed top with routed slices, 21 chains, 33,737 registers (`scan_top_routed_d`, earlier layout) | `make scan-sim-slice`, `make scan-sim` | 37e8f8d, d6b5758 |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
