@@ -26,11 +26,13 @@ utl::info FLW 91 "[llength $tree_nets] drawn tree nets kept: $tree_nets"
 
 # GLOBAL ROUTE
 # The stage stops on any overflow, so that the detailed router never starts on one. The
-# congestion report is written first. Past five extra iterations the overflow grew on this
-# design (305 after 5, 1,818 after 20, in a probe and in run top_route_k on one placement).
+# congestion report is written first. On the placement of top_route_k the overflow grew past
+# five extra iterations (305 after 5, 1,818 after 20). With the edge bands sized for their delay
+# cells, five left 2 gcells among the side pins' wires (top_route_o) and ten left none (probe
+# on the same tree), so the router takes ten.
 file mkdir build/pessac_lsu/reports
 pin_access
-global_route -verbose -congestion_iterations 5 \
+global_route -verbose -congestion_iterations 10 \
   -congestion_report_file build/pessac_lsu/reports/6_route_congestion.rpt
 estimate_with_tree global_routing
 
