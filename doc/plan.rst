@@ -379,7 +379,11 @@ close at once, and the tag clear walk starts one cycle later.
 Scan is full. Every flip-flop is on a chain, each chain stays in one clock
 domain, and the clock gates (ICG behind a wrapper) open on ``scan_en``. The
 slice has 4 chains and the spine 4 on ``clk`` and 1 on ``pclk``, which gives 21
-at the top.
+at the top. The slice's chains are stitched by position after global placement
+and linked again after the clock tree, so that the flops of each clock net
+follow one another. A scan link between two flops of one net needs no hold
+cell, and one between two nets often does, because the derates act on both
+leaf branches.
 
 Partitions and floorplan
 ------------------------
