@@ -877,3 +877,32 @@ macro input is now moved beside that pin after each hold repair, so that the
 logic before it drives the long wire, and the repair at global route keeps a
 slew margin of 35% (commit 36e922b). Run ``slice_route_sd5_o`` takes the same
 placement through these changes.
+
+Run ``slice_route_sd5_o`` took the placement of ``slice_route_sd5_l`` through
+the changed tree, global-route and route stages (commit 36e922b, 7 threads,
+101 min in the router)::
+
+    [INFO FLW-0064] 5 hold cells of macro inputs moved beside their pins
+    [INFO FLW-0044] hold buffers: 809, 82.6 um2, 2.1% of 3872 um2 of cells
+    [INFO FLW-0050] detailed route left 0 violations
+    [INFO FLW-0061] extracted: insertion 331.2 ps, skew 55.1 ps at SS
+    [INFO FLW-0063] hold buffers: 959, 97.7 um2, 2.5% of 3880 um2 of cells
+    [INFO FLW-0062] extracted: WNS -2.7 ps, TNS -4 ps at SS; hold 2.9 ps at FF, 20.2 ps at SS
+
+The router converged in ten iterations (16,013, 4,318, 3,946, 475, 103, 40,
+32, 18, 18 and 0), no pin is over the slew limit, and ``make
+target-hold-slice`` reads 2.52% (959 hold cells) against 8%. The write data
+path into data SRAM 3 is still the worst, now at -2.7 ps in the flow's own
+extracted timing. It starts at ``op_entry_q[0]``, an SDFHx1 that drives a
+fanout of ten at a slew of 206 ps into two BUFx5 stages of the placement.
+
+=============================== ================ ================ ================
+figure                          sd5_l            sd5_n            sd5_o
+=============================== ================ ================ ================
+scan links across clock nets    4,285 of 5,257   about 760        about 760
+hold cells after the tree       1,655 (4.3%)     809 (2.1%)       809 (2.1%)
+router iterations to 0          8                10               10
+extracted WNS at SS (flow)      0.0 ps           -42.0 ps         -2.7 ps
+pins over the slew limit        0                2                0
+hold cells, routed (target)     8.91%            2.57%            2.52%
+=============================== ================ ================ ================
