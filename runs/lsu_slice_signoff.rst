@@ -299,3 +299,31 @@ reported), outline 1.564:1, one SLVT cell of 26,066, all pass; hold cells
 8.91% fail against 8% and stay on their pending row. The figures rest on the
 typical-only SRAM models and the stated SRAM power, so the slack near the
 macros and the drop are estimates.
+
+Sign-off of slice_route_sd5_o
+-----------------------------
+
+``signoff run -j 5 signoff/lsu_slice.toml --record`` on the layout of
+``slice_route_sd5_o`` (scan chains linked by clock net, commit 36e922b; run
+``slice_signoff_j``, 22 min) passed 27 checks and failed one::
+
+    FAIL  slack        35 of 36 items passed, 316 s
+            fail setup/func/SS: -0.007445 ns (at least 0), op_plane[0] to store_select_q[40]$_DFF_P_/D; 8 of 11429 endpoints miss, by 0.03262 ns in all
+    PASS  ir           2 of 2 items passed, 1021 s
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL lsu_slice (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The failing path is an input. ``op_plane[0]`` arrives 600 ps after the mean
+clock arrival and passes two hold cells (an HB4 of 106 ps and a BUFx4 of 38
+ps) before the store select logic, and the capture register's clock is 40 ps
+earlier than the launch reference. The flow's own extracted timing of this
+layout read -2.7 ps on a write data path into data SRAM 3 and met this one,
+so sign-off is about 7 ps harder on input paths than the flow here. Hold is
++3.7 ps, the drop 0.58% on VDD, and the hold cells are 2.52% of the cell area
+(959 cells, against 8.91% on ``slice_route_sd5_l``).
+
+This layout is not signed off. The signed-off slice stays the one of
+``slice_route_sd5_l`` (``slice_signoff_i``, commit 37e8f8d), and
+``runs/signoff.csv`` keeps that run's figures. The command wrote this run's
+16 figures into the working tree, and they were not committed. A repair after
+extraction on this layout has not been tried.
