@@ -315,7 +315,7 @@ Sign-off of slice_route_sd5_o
 
 The failing path is an input. ``op_plane[0]`` arrives 600 ps after the mean
 clock arrival and passes two hold cells (an HB4 of 106 ps and a BUFx4 of 38
-ps) before the store select logic, and the capture register's clock is 40 ps
+ps) before the store select logic, and the capture register's clock is 34 ps
 earlier than the launch reference. The flow's own extracted timing of this
 layout read -2.7 ps on a write data path into data SRAM 3 and met this one,
 so sign-off is about 7 ps harder on input paths than the flow here. Hold is
