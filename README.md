@@ -31,7 +31,14 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
   data SRAMs. The pockets under the transpose banks lost their rows, each net
   with macro pins in two channels got a buffer per channel, and the clock gates
   were balanced to the ungated tree. The hold cells are 8.91% of the cell area
-  against 8%, a target of the project's own scripts, which stays open.
+  against 8%, a target of the project's own scripts, which stays open on that
+  layout. Every one of its hold cells on a scan input sat between flops of
+  different clock nets, so the flow now links the chains again after the tree,
+  by clock net (commit 3346f2e), and moves the hold cells of macro inputs to
+  their pins (commit 36e922b). Its layout, `slice_route_sd5_o`, has 2.52% hold
+  cells, but its sign-off fails setup by 7.4 ps at SS on an input path through
+  two hold cells (`slice_signoff_j`, 27 checks pass). The current flow
+  therefore does not give a signed-off slice yet.
 - Top. The frozen RTL with the synthesis of commit baa4db4 is placed on the
   views of the signed-off slice and has its tree (`top_place_o`, `top_cts_o`,
   commit 81f80c6): setup -3.2 ps and hold +3.5 ps after the tree, insertion
@@ -70,7 +77,7 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 | slice utilization, placed | 54 +- 1% | 53.33% placed (57.71% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd5_l` | 37e8f8d |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 331.3 and 53.8 ps (slice alone) | `slice_route_sd5_l` | 37e8f8d |
-| slice hold cells | under 8% of cell area | 8.91% routed (open), 2,901 of 3,611 hold cells on scan inputs; 7.65% on `slice_route_sd5_h` | `make target-hold-slice` on `slice_route_sd5_l` | 37e8f8d |
+| slice hold cells | under 8% of cell area | 8.91% on the signed-off `slice_route_sd5_l`, 2,901 of 3,611 hold cells on scan inputs; 2.52% (959 cells) on `slice_route_sd5_o`, whose sign-off fails setup by 7.4 ps (`slice_signoff_j`) (open) | `make target-hold-slice` on `slice_route_sd5_l` and `slice_route_sd5_o` | 37e8f8d, 36e922b |
 | SLVT cells | at most 25% | 0.0% slice (1 of 26,066 cells, `slice_route_sd5_l`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 37e8f8d, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
 | top setup after the tree, SS, flow SDC | met | -3.2 ps, TNS -3 ps, before the repair at global route (0.0 ps on `top_cts_n`) | `top_cts_o` | 81f80c6 |
@@ -165,21 +172,22 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- Slice hold cells: 8.91% against 8% (`slice_route_sd5_l`), 2,901 of the
-  3,611 on scan inputs. Balancing the gated and ungated means to 3.5 ps did
-  not help (9.2% in `slice_route_sd5_m`, not kept). The chain order against
-  the clock leaves and the hold margin at global route are next.
-- Routing the top on the frozen RTL. The first global route after the tree
-  overflows by 22 gcells at the west edge (`top_route_m`), on the input pins'
-  wires and the nets from their port buffers, which stand at the pins and
-  whose outputs cross the edge on M2. With those buffers also taken out, a
-  probe's global route did not overflow (`top_groute_m_probe`), but the hold
-  delay that they carry has not been moved in front of the registers yet. The
-  global-route stage stops on any overflow, so the repair rounds, the detailed
-  route, the final stage and sign-off have not run on this RTL. The tree is built on the views of
-  `slice_route_sd5_i`, not of the signed-off slice.
-- Top setup after the tree: -39.8 ps at SS before the repair at global route
-  (`top_cts_m`).
+- Slice hold cells and setup. The signed-off layout (`slice_route_sd5_l`) has
+  8.91% hold cells against 8%. The flow now links the scan chains by clock net
+  after the tree, and its layout (`slice_route_sd5_o`) has 2.52%, but its
+  sign-off fails setup by 7.4 ps at SS on `op_plane[0]` into `store_select_q`
+  through two hold cells (`slice_signoff_j`). A repair after extraction on that
+  layout has not been tried.
+- Routing the top on the frozen RTL. With the input port buffers at their
+  registers and room in the edge bands for their delay cells, the first global
+  route after the tree overflowed by 2 gcells among the side pins' wires
+  (`top_route_o`), and by none with ten extra iterations in a probe on the same
+  tree (`top_grt_o_iter_probe`), which the stage now takes (commit c609ac3).
+  The repair rounds at global route, the detailed route, the final stage and
+  sign-off have not completed in a make run on the frozen RTL. The top is
+  built on the views of `slice_route_sd5_l`. A probe on an older placement
+  took the detailed router to 2,045 violations in three iterations
+  (`top_groute_n_probe`).
 - The top's detailed route (run `top_route_e`, earlier placement) stops after
   two iterations with 102,398 violations, so routing, LVS (583 shorts) and DRC
   fail at sign-off. The drawn H-tree is connected.
