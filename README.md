@@ -11,8 +11,8 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_place_m` in `runs/runs.csv`
-(commit a240bfc, RTL of the freeze; the routed top of the earlier `top_route_e`
+The picture is the placed top of run `top_place_o` in `runs/runs.csv`
+(commit 81f80c6, RTL of the freeze; the routed top of the earlier `top_route_e`
 is `runs/pessac_lsu_route.png`): the 100 um spine band between the two rows of
 slices (the slices themselves are drawn black), the channel between the
 columns, the four tag SRAMs at the centre, the keep-out box at 30% of the die
