@@ -49,7 +49,7 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
   iterations (`top_route_o`; 16 in `top_route_n`) and by none with ten
   (`top_route_o_c`, commit c609ac3), after whose first repair round setup was
   +5.2 ps and hold +5.0 ps. That stage had not finished at the end of the
-  session, so the top has not reached the detailed router in a make run on the
+  working window, so the top has not reached the detailed router in a make run on the
   frozen RTL. A probe
   on an older placement that routed globally with no overflow took the
   detailed router from 28,957 to 2,045 violations in three iterations
@@ -87,7 +87,7 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 | top hold, FF | met | +3.5 ps after the tree, before the repair at global route (`top_cts_o`, estimated wires, open until routed); +4.0 ps after the repair at global route on the probe `top_groute_n_probe` | `top_cts_o`, `top_groute_n_probe` | 81f80c6, eabd5e7 |
 | top hold cells | under 10% of cell area | 4.26% after the tree, 3,933 cells with the port buffers made delay cells (`python3 scripts/layout_targets.py hold_buffers --level pessac_lsu` on the tree of `top_cts_o`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_o`, `top_route_e_final` | 81f80c6, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
-| top global-route overflow | none | 0 at the first global route after the tree with ten extra iterations (`top_route_o_c`), then setup +5.2 ps and hold +5.0 ps after the first repair round; the stage had not finished at the end of the session (open); 2 with five iterations (`top_route_o`) | `top_route_o_c`, `top_route_o` | c609ac3, 81f80c6 |
+| top global-route overflow | none | 0 at the first global route after the tree with ten extra iterations (`top_route_o_c`), then setup +5.2 ps and hold +5.0 ps after the first repair round; the stage had not finished at the end of the working window (open); 2 with five iterations (`top_route_o`) | `top_route_o_c`, `top_route_o` | c609ac3, 81f80c6 |
 | top static IR drop | 2% of the 3% share | 6.79% at the slice instances on the placed top with the floorplan's grid, 1.57% with the grid of cae9617, in a probe of our own with the check's resistances (open until measured by sign-off; `top_place_m` is built on that grid) | `top_ir_probe_a` | cae9617 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass, 13 fail (open) | `top_signoff_e`, layout of `top_route_d` | 6a89c6d |
