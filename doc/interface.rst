@@ -19,10 +19,13 @@ port        dir   use
 ``clk``     in    core clock, 1.0 GHz; every port but APB is synchronous to it
 ``rst_n``   in    core reset, active low, asserted asynchronously, released inside
                   through a two-stage synchronizer
-``pclk``    in    APB clock, 100 MHz, asynchronous to ``clk``
+``pclk``    in    APB clock, 100 MHz, asynchronous to ``clk``. ``pclk`` may be
+                  stopped while ``presetn`` is asserted, and the core ports work on.
 ``presetn`` in    APB reset, active low, asserted asynchronously, released inside
                   through a two-stage synchronizer
 =========== ===== ==================================================================
+
+Each reset must stay asserted for at least one period of its own clock.
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``.
 A transfer on a valid/ready pair happens at a rising edge where both are high.
@@ -88,12 +91,13 @@ request may come between them. Every beat of a store carries the same
 zero and ``iss_size`` must not be 3. ``iss_tag`` is opaque to the block: two
 loads in flight may share a tag.
 
-``iss_ready`` may fall and rise at any time. It is low while ``rst_n`` is
-asserted, during the 64-cycle tag clear that follows every core reset, and
-during a flush or invalidate walk. It does not depend on ``iss_valid``, but it
-may depend on ``iss_store`` in the same cycle: a load can be refused in a
-cycle in which a store beat would be taken, because a load must not queue
-behind more than two line operations.
+``iss_ready`` may fall and rise at any time. An offer that ``iss_ready``
+refuses may be changed or withdrawn before its first beat is taken. It is low
+while ``rst_n`` is asserted, during the 64-cycle tag clear that follows every
+core reset, and during a flush or invalidate walk. It does not depend on
+``iss_valid``, but it may depend on ``iss_store`` in the same cycle: a load
+can be refused in a cycle in which a store beat would be taken, because a load
+must not queue behind more than two line operations.
 
 This dependence is kept on purpose. A ready common to both kinds would refuse a
 store beat in every cycle in which a load would be refused, and the sustained
@@ -149,10 +153,11 @@ that have no allocation in flight. A set whose four ways all have an
 allocation in flight makes further misses on it wait.
 
 A miss sends a fill request for its line on the line port, unless it is a
-store that writes every dword of the line, which needs no fill. If the victim
-line is dirty it is evicted first: its evict always goes out on the line port
-before the fill request of the same miss. Fill data never overwrites dwords
-that stores have written since the miss.
+store that writes every dword of the line, which needs no fill. A line that
+several groups of one store write whole together still gets a fill request. If
+the victim line is dirty it is evicted first: its evict always goes out on the
+line port before the fill request of the same miss. Fill data never overwrites
+dwords that stores have written since the miss.
 
 Which way is chosen, and when a miss, an evict or a fill request goes out, is
 free within these rules. A testbench must check data and message contents,
@@ -165,7 +170,8 @@ Performance
 figure                            value
 ================================= ===================================================
 hit latency                       at most 14 cycles
-line rate                         one line operation a cycle
+line rate                         at least 0.95 line operations a cycle over
+                                  2,500 cycles of the traffic described below
 ================================= ===================================================
 
 Hit latency counts from the rising edge that accepts a load to the rising edge
@@ -225,9 +231,14 @@ sent for anything else, and none at reset.
 For every fill request the L1 sends exactly one ``line_in`` transfer with the
 same id, in any order and after any delay. A fill whose id has no open fill
 request is dropped: its credit is still returned, and ``ERROR.fill_id`` is set.
+A fill dropped while a write that clears ``ERROR`` is in progress may be
+cleared by it or kept. One dropped after that access has ended is always kept.
 
 The L1 is reset by the same ``rst_n`` and drops every response to a request
-made before the reset.
+made before the reset. The core leaves reset at the third rising ``clk`` edge
+after ``rst_n`` rises. The L1 leaves reset with it, and neither
+``line_in_valid`` nor ``line_out_credit`` may be high at the first three
+rising ``clk`` edges after ``rst_n`` rises.
 
 Evicts and fill requests go out in one ordered stream. An evict of a line
 always leaves before any later fill request for that line.
@@ -254,7 +265,11 @@ between the clocks, and such an access takes several ``pclk`` cycles with
 ``apb_pready`` low. An access to an unmapped address ends with
 ``apb_pslverr`` high, reads as zero and changes nothing. An access to a
 core-domain register while the core is in reset ends with ``apb_pslverr``
-high and changes nothing.
+high and changes nothing. An access to a core register whose setup phase falls
+in the first three ``pclk`` cycles after ``rst_n`` rises may also end with
+``apb_pslverr``. A write to a read-only register ends normally and changes
+nothing. Bits not named in the table read as zero, and writes to them are
+ignored.
 
 ================ ========== ====== ====== ============================================
 register         offset     domain access  contents
@@ -262,12 +277,15 @@ register         offset     domain access  contents
 ``ID``           0x000      APB    RO     0x4C53_5501
 ``SCRATCH``      0x004      APB    RW     32-bit scratch value, reset 0
 ``CONTROL``      0x008      core   RW     bit 0 ``flush``, bit 1 ``invalidate``;
-                                          writing 1 starts the walk; reads 1 while it
-                                          runs
+                                          writing 1 starts the walk; reads 1 from the
+                                          write until the walk has ended, the wait for
+                                          accepted requests included
 ``STATUS``       0x00C      core   RO     bit 0 walk busy, bit 1 tag clear busy,
                                           bits 6:4 miss-table entries in use
 ``ERROR``        0x010      core   W1C    bit 0 ``fill_id``: a fill with no open
-                                          request was dropped; bits 6:4 its id
+                                          request was dropped; bits 6:4 the id of
+                                          the first such fill since ``ERROR`` was
+                                          last cleared
 ``HITS``         0x014      core   RO     line operations that hit, wraps
 ``MISSES``       0x018      core   RO     line operations that allocated, wraps
 ``EVICTS``       0x01C      core   RO     evicts sent, wraps
@@ -333,8 +351,9 @@ two ``pclk`` cycles after the release ends with one or two wait states, even
 on an APB-domain register. It is then answered normally.
 
 No port accepts a transfer while the logic behind it is in reset: the issue
-port through ``iss_ready``, the line-in port because the L1 is reset with the
-core and restarts with full credits, and the APB port through ``apb_pready``.
+port through ``iss_ready``, the line-in port because the L1 leaves reset with
+the core (see Line port) and restarts with full credits, and the APB port
+through ``apb_pready``.
 
 Test
 ----

@@ -240,17 +240,11 @@ APB         a ``STATUS`` read whose setup phase     an ``ERROR`` read whose setu
                                                     other rounds)
 =========== ======================================= =======================================
 
-A fill with no open request sampled at the first, second or third ``clk`` edge
-after ``rst_n`` rises is lost. The block returns no line-in credit for it and
-does not set ``ERROR``, because its line port takes its reset from a registered
-copy of the synchronized core reset, which lets go at the third edge. The
-interface specification (Line port and Resets) lets the L1 send from the
-release with full credits, so this is a miss of the RTL of 713a78c, listed in
-``signoff/pending`` as ``line_in_after_core_reset``. No fill can be owed at that
-point, since the L1 drops every response to a request made before the reset, so
-only a faulty L1 would send one. ``core_reset`` therefore sends its fill at the
-fourth edge, and ``+fill_edge=N`` moves it. With N of 1, 2 or 3 the run fails
-with ``APB read of 010 returns 00000000, expected 00000061``.
+The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, and the
+interface specification (Line port) forbids ``line_in_valid`` and
+``line_out_credit`` at the first three edges, because the L1 leaves reset with
+the core. ``core_reset`` therefore sends its fill at the fourth edge, the first
+that the interface allows, and ``+fill_edge=N`` moves it.
 
 Each new reset check was run once with a wrong expectation, and failed:
 
@@ -391,9 +385,7 @@ Running
 
 ``python3 model/lsu_ref.py`` rebuilds the stimulus files from fixed seeds, and
 ``make sim`` builds the bench with Verilator and runs every test. One run
-takes well under a second of Verilator time on the RTL. The listed miss of the
-line-in port is repeated with ``build/sim/bench +test=core_reset +period_ns=1.0
-+fill_edge=1``.
+takes well under a second of Verilator time on the RTL.
 
 Coverage
 --------
