@@ -642,12 +642,15 @@ estimate_parasitics -placement
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one pass each. The hold
 # margin covers the few picoseconds by which flat timing at the top reads worse than the block.
 # Hold repair may use the RVT delay cells, which give about twice the delay of a BUFx2 for less
-# area, so that the scan chains and registered inputs fit the hold buffer budget.
+# area, so that the scan chains and registered inputs fit the hold buffer budget. Hold repair
+# keeps the setup margin of the setup pass: a hold cell on an input path that also ends at a
+# setup-critical register must not take the slack that extraction later removes (the sign-off
+# of slice_route_sd5_o failed setup by 7.4 ps through two hold cells on op_plane[0]).
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 source flow/lsu_slice/macro_hold.tcl
 move_macro_hold_cells

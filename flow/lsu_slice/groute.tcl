@@ -27,11 +27,12 @@ report_worst_slack -min
 # Hold repair takes the same delay cells as after the tree. The margins cover what extraction
 # added to the global-route figures of the first routed slice: about 28 ps of setup, 1 ps of
 # hold and up to 60 ps of slew on long nets. A 114 um net of a BUFx2 reached 327 ps routed in
-# slice_route_sd5_n, against 320, so slew keeps a margin of 35%.
+# slice_route_sd5_n, against 320, so slew keeps a margin of 35%. Hold repair keeps 25 ps of
+# the setup margin, for the same reason as after the tree.
 repair_design -slew_margin 35
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 25 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 source flow/lsu_slice/macro_hold.tcl
 move_macro_hold_cells
