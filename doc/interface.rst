@@ -286,8 +286,15 @@ register         offset     domain access  contents
                                           request was dropped; bits 6:4 the id of
                                           the first such fill since ``ERROR`` was
                                           last cleared
-``HITS``         0x014      core   RO     line operations that hit, wraps
-``MISSES``       0x018      core   RO     line operations that allocated, wraps
+``HITS``         0x014      core   RO     load and store line operations that did
+                                          not allocate, wraps. An operation that
+                                          meets its line's miss in flight counts
+                                          here (a store merged into the miss, or a
+                                          load or store that waits for the fill).
+``MISSES``       0x018      core   RO     line operations that allocated, wraps.
+                                          Every line operation counts once, in
+                                          ``HITS`` or here, and its replay is not
+                                          counted again.
 ``EVICTS``       0x01C      core   RO     evicts sent, wraps
 ================ ========== ====== ====== ============================================
 

@@ -114,6 +114,10 @@ APB registers                       a read value, ``apb_pslverr`` or a counter d
                                     APB-domain register takes a wait state (up to two are allowed
                                     when the setup phase ends at the first or second ``pclk`` edge
                                     after ``presetn`` rises)
+counters                            at the end of a run, ``HITS`` and ``MISSES`` do not add up to the
+                                    line operations accepted since the last core reset, or ``MISSES``
+                                    differs from the fill requests in ``apb``, ``core_reset`` and
+                                    ``apb_reset``
 liveness                            no transfer happens for 20,000 cycles, a quiet point is not
                                     reached in 20,000 cycles, or an APB access waits 64 ``pclk``
                                     cycles
@@ -189,7 +193,9 @@ run              contents                                                       
                  request offered from the release and a fill with no open
                  request at the fourth ``clk`` edge after it, then a second
                  reset with return beats in flight, released 10 ps after the
-                 setup phase of a ``STATUS`` read. Each reset is asserted
+                 setup phase of a ``STATUS`` read. Last, a third reset and a
+                 coalesced 64-bit load of all lanes on two lines, after which
+                 ``MISSES`` must read 2 and ``HITS`` 0. Each reset is asserted
                  while a load is offered.
 ``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
                  access short. The first access after the release has its setup
@@ -211,17 +217,20 @@ run              contents                                                       
 ================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
-all its line-in credits and has returned all line-out credits.
+all its line-in credits and has returned all line-out credits. There the bench
+reads ``HITS`` and ``MISSES`` for the counters check. The model counts the line
+operations of every request since the last core reset, as for the line rate.
 
 Resets
 ~~~~~~
 
-Each reset is asserted alone in mid-traffic. Both core resets of
-``core_reset`` come while misses, evicts or return beats are in flight, and a
-load with random fields is offered from the edge before the assertion and held
-through the reset, so ``iss_ready`` must refuse it from the first edge. Four of
-the six APB resets of ``apb_reset`` come while requests flow at the issue port,
-three of them in the access phase of a core-register read.
+Each reset is asserted alone, most of them in mid-traffic. The first two core
+resets of ``core_reset`` come while misses, evicts or return beats are in
+flight, and the third on a quiet block. At each of them a load with random
+fields is offered from the edge before the assertion and held through the
+reset, so ``iss_ready`` must refuse it from the first edge. Four of the six APB
+resets of ``apb_reset`` come while requests flow at the issue port, three of
+them in the access phase of a core-register read.
 
 Every port of both domains then gets a transfer as early as it can take one.
 The table gives the first transfer at each port after the release.

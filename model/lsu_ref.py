@@ -30,6 +30,7 @@ APB_WAIT = 30
 L1_CHECK = 31
 HOLD_LINE = 32
 APB_RELEASED = 33
+COUNTERS = 34
 
 # APB read expectations
 LITERAL = 0
@@ -188,6 +189,7 @@ class Run:
         self.timed_loads = 0
         self.window = False
         self.scratch = 0
+        self.operations = 0
 
     # ENCODING
     def emit(self, note, header, *payload):
@@ -215,6 +217,7 @@ class Run:
     def load(self, base, offsets, size, mask, gap=0):
         offsets = self.fill_offsets(offsets, mask)
         expected = self.model.load(base, offsets, size, mask)
+        self.operations += line_operations(base, offsets, size, mask)
         shared = {offsets[lane] for lane in lanes_of(mask)}
         lines = {line_of(base, offsets, lanes_of(mask)[0], k) for k in range(beats_of(size))}
         timed = len(shared) == 1 and all(self.model.pinned(line) for line in lines)
@@ -226,6 +229,7 @@ class Run:
         offsets = self.fill_offsets(offsets, mask)
         beats = self.model.fresh_store_beats(self.rng, base, offsets, size, mask)
         self.model.store(base, offsets, size, mask, beats)
+        self.operations += line_operations(base, offsets, size, mask)
         header = self.request_header(STORE, size, mask, base, offsets, gap, beat_gaps, False)
         self.emit(f"store size {size} base {base:09x}", header, *beats)
 
@@ -294,6 +298,7 @@ class Run:
         fill = 0 if release_fill is None else 8 | release_fill
         self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch, int(late_read), fill, fill_edge)
         self.model.drop()
+        self.operations = 0
 
     def apb_reset(self, lead, hold, scratch_after, error_value, first, first_edge, cut, release_fill=None):
         """Start an APB reset beside the traffic that follows. With release_fill, the L1 sends a fill
@@ -315,7 +320,14 @@ class Run:
         self.model.pin_sets = range(first_set, first_set + sets)
         self.control(PIN, first_tag, tags, first_set, sets)
 
-    def end(self, window=False):
+    def counters(self, fills_checked=False):
+        """At a quiet point, HITS and MISSES must add up to the line operations since the last core
+        reset. With fills_checked, MISSES must also equal the fill requests."""
+        self.barrier()
+        self.control(COUNTERS, self.operations, int(fills_checked))
+
+    def end(self, window=False, fills_checked=False):
+        self.counters(fills_checked)
         self.control(END, 1 if self.timed_loads else 0, int(window))
 
     # RANDOM CHOICES
@@ -393,7 +405,7 @@ CONTROL_NAMES = {
     RET_MODE: "ret_ready mode", PIN: "pin", WINDOW_START: "window start", WINDOW_END: "window end",
     APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
     CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
-    HOLD_LINE: "hold line", APB_RELEASED: "APB reset released",
+    HOLD_LINE: "hold line", APB_RELEASED: "APB reset released", COUNTERS: "counters",
 }
 
 
@@ -950,7 +962,7 @@ def apb():
     run.apb_read(MISSES, source=FILL_COUNT)
     run.apb_read(EVICTS, source=EVICT_COUNT)
     run.apb_read(SCRATCH, run.scratch)
-    run.end()
+    run.end(fills_checked=True)
     return run
 
 
@@ -1004,7 +1016,14 @@ def core_reset():
         run.access(LOAD, line, 2, FULL_MASK)
     run.barrier()
     run.apb_read(EVICTS, source=EVICT_COUNT)
-    run.end()
+    # After a third reset, a coalesced 64-bit load on two lines allocates both. Their replays must
+    # not count as hits.
+    run.core_reset(3, 20)
+    run.access(LOAD, run.rng.randrange(1 << 27) << 6 | 20, 1, FULL_MASK)
+    run.barrier()
+    run.apb_read(MISSES, run.operations)
+    run.apb_read(HITS, 0)
+    run.end(fills_checked=True)
     return run
 
 
@@ -1065,7 +1084,7 @@ def apb_reset():
     run.barrier()
     run.apb_read(MISSES, source=FILL_COUNT)
     run.apb_read(EVICTS, source=EVICT_COUNT)
-    run.end()
+    run.end(fills_checked=True)
     return run
 
 

@@ -30,6 +30,7 @@ module lsu_miss #(
   output logic                   evict_free,
   output logic [3:0]             credits_free,
   output logic                   stage_dirty,
+  output logic                   replay_allocated,  // the replay at T1 allocated on an earlier pass
 
   // T1 DECISION
   input  logic                   d_park,
@@ -126,6 +127,7 @@ module lsu_miss #(
   logic                   queue_waiting [QUEUE_DEPTH];
   logic [2:0]             queue_entry   [QUEUE_DEPTH];
   logic                   queue_blocked [QUEUE_DEPTH];
+  logic                   queue_allocated [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_older   [QUEUE_DEPTH];  // bit j: entry j is older
   logic [QUEUE_DEPTH-1:0] queue_same    [QUEUE_DEPTH];  // bit j: entry j has the same line
   logic [32:0]            queue_line    [QUEUE_DEPTH];
@@ -175,6 +177,13 @@ module lsu_miss #(
     stage_dirty = 1'b0;
     for (int e = 0; e < STAGE_DEPTH; e++) begin
       if (t_entry == 3'(e)) stage_dirty = entry_dirty[e];
+    end
+  end
+
+  always_comb begin
+    replay_allocated = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (t_queue_index == 4'(i)) replay_allocated = queue_allocated[i];
     end
   end
 
@@ -635,6 +644,7 @@ module lsu_miss #(
         queue_waiting[i] <= d_wait_valid;
         queue_entry[i]   <= d_wait_entry;
         queue_blocked[i] <= d_blocked && !resource_event;
+        queue_allocated[i] <= d_allocate || (park_replay && queue_allocated[i]);
       end else if (resource_event) begin
         queue_blocked[i] <= 1'b0;
       end

@@ -47,6 +47,7 @@ module lsu_tag_pipe #(
   input  logic                   evict_free,
   input  logic [3:0]             credits_free,
   input  logic                   stage_dirty,
+  input  logic                   replay_allocated,
 
   // T1 DECISION
   output logic                   d_park,
@@ -319,8 +320,23 @@ module lsu_tag_pipe #(
   assign d_merge_entry = table_entry;
   assign d_load_done   = take_hit && !is_store;
   assign d_store_done  = is_store && (take_hit || take_merge || take_allocate);
-  assign hit_event     = take_hit;
-  assign miss_event    = take_allocate;
+
+  // T1: EVENT COUNTERS
+  // A load or store line operation counts once, in MISSES when it allocates and in HITS
+  // otherwise, so a replay counts only when its earlier passes parked without allocating. The
+  // tag compare selects last, so that it reaches the counters through one select.
+  logic counted;
+
+  assign counted = is_request && !in_queue && !(t_replay && replay_allocated);
+
+  lsu_late_select #(
+    .WIDTH (2)
+  ) u_event_select (
+    .select    (hit),
+    .when_low  ({counted && in_table && is_store, is_request && !in_queue && !in_table && can_allocate}),
+    .when_high ({counted, 1'b0}),
+    .result    ({hit_event, miss_event})
+  );
 
   // T1: LINE OPERATION FOR THE SLICES
   always_comb begin
@@ -373,6 +389,9 @@ module lsu_tag_pipe #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (((op_kind_next != OP_NONE) || d_evict) == (hit ? op_valid_hit_next : op_valid_miss_next));
+      assert (hit_event == ((take_hit || take_merge) && !(t_replay && replay_allocated)));
+      assert (miss_event == take_allocate);
+      assert (!(t_replay && replay_allocated && take_allocate));
     end
   end
 `endif

@@ -214,6 +214,7 @@ module pessac_lsu (
   logic          evict_free;
   logic [3:0]    credits_free;
   logic          stage_dirty;
+  logic          replay_allocated;
   logic          d_park;
   logic          d_wait_valid;
   logic [2:0]    d_wait_entry;
@@ -509,6 +510,7 @@ module pessac_lsu (
     .evict_free         (evict_free),
     .credits_free       (credits_free),
     .stage_dirty        (stage_dirty),
+    .replay_allocated   (replay_allocated),
     .d_park             (d_park),
     .d_wait_valid       (d_wait_valid),
     .d_wait_entry       (d_wait_entry),
@@ -573,6 +575,7 @@ module pessac_lsu (
     .evict_free         (evict_free),
     .credits_free       (credits_free),
     .stage_dirty        (stage_dirty),
+    .replay_allocated   (replay_allocated),
     .d_park             (d_park),
     .d_wait_valid       (d_wait_valid),
     .d_wait_entry       (d_wait_entry),

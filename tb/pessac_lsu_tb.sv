@@ -38,6 +38,7 @@ module pessac_lsu_tb;
   localparam int L1_CHECK = 31;
   localparam int HOLD_LINE = 32;
   localparam int APB_RELEASED = 33;
+  localparam int COUNTERS = 34;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -49,6 +50,7 @@ module pessac_lsu_tb;
   localparam logic [11:0] STATUS = 12'h00C;
   localparam logic [11:0] ERROR = 12'h010;
   localparam logic [11:0] HITS = 12'h014;
+  localparam logic [11:0] MISSES = 12'h018;
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -1140,6 +1142,26 @@ module pessac_lsu_tb;
       fail($sformatf("STATUS reads %08h right after the core reset, without the tag clear bit", rdata));
   endtask
 
+  // Every load or store line operation counts once, in MISSES when it allocated and in HITS
+  // otherwise. The model gives the operations accepted since the last core reset.
+  task automatic check_counters(int operations, bit fills_checked);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    bit hits_error;
+    bit misses_error;
+    apb_transfer(1'b0, HITS, '0, hits, hits_error);
+    apb_transfer(1'b0, MISSES, '0, misses, misses_error);
+    if (hits_error || misses_error)
+      fail("HITS or MISSES read ends with apb_pslverr");
+    $display("counters: HITS %0d, MISSES %0d, %0d line operations, %0d fill requests", hits, misses, operations,
+             fill_requests_seen);
+    if (fills_checked && misses != 32'(fill_requests_seen))
+      fail($sformatf("MISSES reads %0d after %0d fill requests", misses, fill_requests_seen));
+    if (hits + misses != 32'(operations))
+      fail($sformatf("HITS reads %0d and MISSES %0d, which add up to %0d, for %0d line operations", hits, misses,
+                     hits + misses, operations));
+  endtask
+
   task automatic finish_run(int index);
     barrier(32);
     if (argument(index, 0) != 0 && latency_count == 0)
@@ -1232,6 +1254,7 @@ module pessac_lsu_tb;
         wait (apb_releases >= apb_release_due);
       end
       L1_CHECK: check_l1_line({argument(index, 1)[0], argument(index, 0)});
+      COUNTERS: check_counters(int'(argument(index, 0)), argument(index, 1)[0]);
       END: finish_run(index);
       default: fail($sformatf("unknown item kind %0d", kind_of(index)));
     endcase
