@@ -146,9 +146,11 @@ it. R1 to R11 come from the first review and S1 to S5 from the second.
        A later store reuses the set, and the parked store writes the later
        data when it replays.
      - serious
-     - A set stays allocated until every operation of its store has written or
-       merged. ``iss_ready`` is low for a store's first beat while no set is
-       free.
+     - A set stays allocated until every operation of its store has completed
+       at T1, or until its last operation is at C and certain to complete, so
+       that this operation reads its plane at D no later than a new beat
+       lands. A first beat whose set is not yet freed waits in the issue
+       register, with ``iss_ready`` low, until it is.
      - ``+test=store_gap``, ``model/tag_pipeline.m``
    * - S5
      - A full-line store needs no fill and frees its staging entry without a

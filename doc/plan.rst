@@ -127,24 +127,25 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   every operation that may still reach T1, its own included. Its first
   operation then enters C within two cycles.
 - A store's beats carry no latency bound. Its first beat is accepted only when a
-  store assembly set is free, and later beats are accepted while earlier
-  operations flow. ``iss_ready`` therefore depends on ``iss_store`` in the same
-  cycle (never on ``iss_valid``), and that pin-to-pin path has the 200 ps that
-  the two issue budgets leave of the cycle.
+  store assembly set is free or is freed at that edge, and later beats are
+  accepted while earlier operations flow. ``iss_ready`` therefore depends on
+  ``iss_store`` in the same cycle (never on ``iss_valid``), and that pin-to-pin
+  path has the 200 ps that the two issue budgets leave of the cycle.
 - The readiness for each kind of request is registered. Each flip-flop is set
   only when the limits above are certain to hold in the next cycle, whatever C,
   the return register and the store operation at T do in this one. The
   candidates are formed from flip-flops for every outcome of C and for each
   state of the port (no request, or a load or a store of each size). The
-  port, ``ret_ready`` and the store's outcome at T then only choose among them,
-  right at the two flip-flops. A request that the offset hold turns away
+  port, ``ret_ready``, the store's outcome at T and whether the operation at T1
+  parks or evicts then only choose among them, right at the two flip-flops. A request that the offset hold turns away
   counts as no request. ``iss_ready`` is a select by ``iss_store`` between the
   two flip-flops. A new request that becomes the head is counted as uniform,
   and a store as splitting lane pairs. A request taken at the last edge is also
   counted as uniform, both in the queue and in C's take, pop and slot count as
   the readiness reads them. If it is divergent, the port is closed in the next
   cycle unless a store beat is still due, and that beat sets both flip-flops
-  anyway, so only the hole test at C sees the difference, for that one cycle.
+  anyway (once a waiting first beat has its set), so only the hole test at C
+  sees the difference, for that one cycle.
 - A request whose masked lanes have more than one offset is the last request
   accepted until it leaves the queue. ``iss_ready`` is low for every new
   request while it waits, so its lane offsets are held in one register instead
@@ -154,8 +155,23 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   therefore waits at most one cycle for the port.
 - A store's line operations enter C only after its last beat has been
   accepted, so no operation can write a plane that a late beat has not yet
-  filled. Three store assembly sets keep 128-bit stores streaming at one line
-  operation a cycle while the previous store's operations drain.
+  filled.
+- A first beat may take a set that is freed at the same edge. This is the set
+  whose last operation completes at T1 in that cycle, or else the set whose
+  last operation is at C. That operation reads the set at D, at the edge at
+  which the new beat is written, so the set behind C is taken only while the
+  operation is certain to complete at T1: the replay queue and the miss table
+  are empty, the evict slot is free, at least three line-out credits are left
+  and the operation at T1 neither parks nor evicts. The readiness counts a set
+  one cycle ahead, when its last operation enters C or is at C. If the claim
+  then fails, the set is taken all the same, and the first beat is held in the
+  issue data register, with ``iss_ready`` low, until every operation of the
+  set's previous store has completed at T1.
+- With these claims three store assembly sets keep 32-bit stores streaming at
+  one line operation a cycle. Stores of mixed sizes reach about 97% of it,
+  because the operations of a 128-bit store wait at C for its last beat, so
+  that C runs up to three cycles behind the port and the sets of the stores
+  that follow stay busy for those cycles.
 - C releases an operation only when the replay queue can take every operation
   that may still reach T1.
 - The second cycle of a read-modify-write (a store whose mask holds exactly one
@@ -215,8 +231,10 @@ its waiting operations have replayed. Hits to other lines go on while misses are
 outstanding and return as they complete.
 
 A store assembly set stays allocated until every operation of its store has
-written or merged its data, parked operations included. ``iss_ready`` is low
-for a store's first beat while no set is free.
+completed at T1, parked operations included, or until its last operation is at
+C under the rule in Flow control. A new store's beat is never written into it
+before then. ``iss_ready`` is low for a store's first beat while no set is free
+or freed at the next edge.
 
 Both directions of the line port count credits for the receiver's buffer. The
 line-out count starts at the L1's request depth and the line-in count at
@@ -319,8 +337,9 @@ The spine guarantees:
 - ``op_valid`` is low in the cycle after a ``STORE`` whose mask holds exactly
   one lane of some pair in any slice, so the data SRAMs are free at D+1;
 - every beat of a store is presented on ``st_`` at least one edge before the
-  store's first operation reaches X, and a store set is not rewritten while
-  any operation that names it is still before D;
+  store's first operation reaches X, and a new store's beat is written into a
+  set no earlier than the edge at which the last operation of the set's
+  previous store reaches D, so that this operation still takes the old plane;
 - a ``STAGE`` reaches D only after its fill (if any) and every ``MERGE`` of
   its entry have been taken;
 - a return read of slot group ``g`` comes at least one edge after the last

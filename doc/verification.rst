@@ -77,8 +77,8 @@ return stability                    any return output changes while ``ret_valid`
 consecutive beats                   a load's beats have a gap while ``ret_ready`` has been high since
                                     its beat 0 was offered
 hit latency                         a timed hit takes more than 14 cycles
-line rate                           all-hit traffic in ``workload`` reaches less than 95 percent of
-                                    one line operation a cycle
+line rate                           any of the three windows of all-hit traffic in ``workload``
+                                    reaches less than 95 percent of one line operation a cycle
 line-out credits                    a message arrives while the L1 holds 8 uncredited messages
 line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
 line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
@@ -142,7 +142,10 @@ run              contents                                                       
 ``workload``     Warm-up that fills all 256 lines, then 2,400 line operations of    R6
                  back-to-back coalesced hits, loads and stores of every size with
                  pair masks. Measures the line rate and hit latency, and gives the
-                 switching activity for power.
+                 switching activity for power. Then 2,400 line operations each of
+                 back-to-back 32-bit stores and of stores of every size, on the
+                 same lines with full or pair masks, and a 128-bit load of every
+                 line.
 ``latency``      Coalesced hits right behind store hits of every size, store misses R6, S1
                  with dirty victims, load misses and their fills, full-line stores,
                  a store to a line whose load miss waits, and divergent loads. Then
@@ -174,8 +177,9 @@ run              contents                                                       
                  before its last beat, stores behind a waiting load miss, a full
                  miss table with a store that parks, a hit store and a third store,
                  then full-mask stores that need no fill followed by load misses.
-                 Last, a store that meets the replay of a load miss to its line
-                 (``REPLAY_MATCH_QUEUE_ONLY`` below).
+                 Then a store that meets the replay of a load miss to its line
+                 (``REPLAY_MATCH_QUEUE_ONLY`` below). Last, store streams with a
+                 load miss in them, whose store set claims fail (below).
 ``apb``          Every register, address bits 1:0 ignored, unmapped addresses,      R5
                  ``STATUS`` with three misses held and with the miss table full,
                  unrequested fills and ``ERROR`` (writes of 0 and of every bit
@@ -349,6 +353,30 @@ where ``da0b077b`` is the younger store's value. ``divergent`` fails on the
 same copy, so its crowded bursts already met this case, although nothing
 showed it before.
 
+Store set claims
+----------------
+
+A first store beat may take a store assembly set that is freed at the same
+edge, either by the store operation at T1 or, one cycle earlier, by the set's
+last operation at C (the plan, Flow control). In a trace of ``workload`` the
+first kind is taken 2,578 times and the second 302 times, and no claim fails.
+
+The last part of ``store_gap`` makes claims fail. In each of twelve rounds, a
+64-bit and a 128-bit store (in either order) are followed by a load miss and
+eight stores on pinned lines. The fourth store behind the load takes the set
+behind C while the load parks at T1, so its claim fails and its first beat
+(32, 64 or 128 bits) waits in the issue register. In half of the rounds the
+store right behind the load writes the load's line, so the operation at C
+parks as well and frees its set only after its replay. A trace shows all
+twelve claims failing, with waits of 2 cycles and of 36 to 56 cycles. Loads of
+every stored line follow.
+
+The top level checks at slice 0 that no operation of a set's previous store
+reads the set at D after a new beat has been written into it. On a copy of the
+RTL that ignores the T1 test, this assertion fails in ``store_gap`` at
+6,503 ns, and with the assertions removed the run fails with ``load 169 (item
+958, tag 41) beat 0: lane 0 dword 0 is 4b5cbfee, expected 908d746a``.
+
 Figures
 -------
 
@@ -367,8 +395,15 @@ the operations of the requests accepted in it, divided by the cycles from the
 first of them to the acceptance of the request that follows. The driver
 offers the window's requests back to back, so only ``iss_ready`` can open gaps.
 
+``FIGURE store_rate_pct`` and ``FIGURE store_mix_rate_pct`` are measured the
+same way over the two later windows of ``workload``: back-to-back 32-bit
+stores, and stores of all three sizes. Both are all-hit traffic of the kind
+that the interface specification (Performance) holds to one line operation a
+cycle, so the run fails below 95 on either. Each window is closed by one more
+store of its stream.
+
 ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns`` are the times of
-those two acceptances. Both sign-off configurations name them as the window of
+the two acceptances that bound the first window. Both sign-off configurations name them as the window of
 the power check, so the power and IR figures rest on the activity of the 2,400
 back-to-back hit operations alone, and not on the 64 warm-up misses, the
 barriers and the drain at the end of the run. In ``build/so_bench_power`` the

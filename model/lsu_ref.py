@@ -31,6 +31,11 @@ L1_CHECK = 31
 HOLD_LINE = 32
 APB_RELEASED = 33
 
+# Line-rate windows of the workload run
+LINE_WINDOW = 0
+STORE_WINDOW = 1
+STORE_MIX_WINDOW = 2
+
 # APB read expectations
 LITERAL = 0
 EVICT_COUNT = 1
@@ -403,7 +408,7 @@ def workload():
     run.l1_mode(2, 6, 1, 2)
     first_tag = run.rng.randrange(1 << 20, (1 << 27) - 4)
     run.warm(first_tag, 4, 0, 64)
-    run.control(WINDOW_START)
+    run.control(WINDOW_START, LINE_WINDOW)
     operations = 0
     while operations < 2400:
         size = run.size()
@@ -418,8 +423,28 @@ def workload():
         else:
             run.store(base, [offset] * LANES, size, mask)
         operations += beats_of(size)
-    run.control(WINDOW_END)
+    run.control(WINDOW_END, LINE_WINDOW)
     run.access(LOAD, first_tag << 6, 0, FULL_MASK)
+
+    # Store streams on the same lines, first 32-bit stores alone and then stores of every size.
+    # Each window is closed by one more store of its stream.
+    for window, sizes in ((STORE_WINDOW, (0,)), (STORE_MIX_WINDOW, (0, 1, 2))):
+        run.barrier()
+        run.control(WINDOW_START, window)
+        operations = 0
+        while operations < 2400:
+            size = run.rng.choice(sizes)
+            line = (first_tag << 6) + run.rng.randrange(0, 256 - beats_of(size) + 1)
+            mask = run.rng.choice((FULL_MASK, run.pair_mask()))
+            run.access(STORE, line, size, mask)
+            operations += beats_of(size)
+        run.control(WINDOW_END, window)
+        run.access(STORE, first_tag << 6, 0, FULL_MASK)
+
+    # loads of every line
+    run.barrier()
+    for line in range(first_tag << 6, (first_tag << 6) + 256, 4):
+        run.access(LOAD, line, 2, FULL_MASK)
     run.end(window=True)
     return run
 
@@ -807,6 +832,8 @@ def store_gap():
     run.walk(FLUSH)
     store_at_replay(run)
     run.walk(FLUSH)
+    store_stream_miss(run)
+    run.walk(FLUSH)
     run.end()
     return run
 
@@ -822,6 +849,30 @@ def store_at_replay(run):
         run.access(STORE, line, 0, run.partial_pair_mask(), gap=gap)
         # A load queued behind the store would hold the replay back until both had passed C.
         run.access(LOAD, line, 0, FULL_MASK, gap=30)
+
+
+def store_stream_miss(run):
+    """Stores back to back on pinned lines with a load miss among them. The first beat four
+    stores behind the load takes the set whose last operation is at C while the load parks at
+    T1, so its claim fails and the beat waits for the set. When the store right behind the load
+    writes the load's line, the operation at C parks as well, and the set is freed only by
+    its replay."""
+    run.l1_mode(20, 40, 1, 2)
+    for first in ((2, 1), (1, 2)):
+        for waiting in range(3):
+            for same_line in (False, True):
+                run.barrier()
+                missing = (run.rng.randrange(1 << 27) << 6 | run.rng.randrange(32, 64)) & LINE_MASK
+                stored = []
+                for index, size in enumerate(list(first) + [None, 0, 0, 0, waiting, 0, 0, 0]):
+                    if size is None:
+                        run.access(LOAD, missing, 0, FULL_MASK)
+                        continue
+                    line = missing if same_line and index == len(first) + 1 else run.pinned_line(size)
+                    stored.append((line, size))
+                    run.access(STORE, line, size, run.rng.choice((FULL_MASK, run.pair_mask())))
+                for line, size in stored:
+                    run.access(LOAD, line, size, FULL_MASK)
 
 
 def apb():

@@ -1,5 +1,7 @@
 // Issue stage: issue register, request queue, store beat path and issue flow control.
-module lsu_issue (
+module lsu_issue #(
+  parameter int QUEUE_DEPTH = 12
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          port_rst_n,        // core reset as synchronized, for the port alone
@@ -54,6 +56,14 @@ module lsu_issue (
   input  logic [1:0]    t_store_set,
   input  logic [1:0]    t_size,
   input  logic          t_load_may_finish,
+
+  // MISS STATE FOR A CLAIM BEHIND C
+  input  logic [2:0]    entries_used,
+  input  logic          evict_free,
+  input  logic [3:0]    credits_free,
+  input  logic          d_park,
+  input  logic          d_evict,
+  input  logic          d_allocate,
 
   // FLOW CONTROL INPUTS
   // The head as the readiness sees it, with a fresh head taken as uniform
@@ -212,6 +222,88 @@ module lsu_issue (
 
   assign store_op_issued = c_valid && !c_replay && (c_kind == KIND_STORE);
 
+  // CLAIM OF A BUSY SET
+  // With no set free, a first beat takes a set that is freed at this edge: the set of the store
+  // operation at T if that operation completes and is the last one of its set, or else the set
+  // whose last operation is at C. The operation at C reads its set at D, at the edge at which
+  // the beat is written, so it must not park at T1. It completes for certain while the replay
+  // queue and the miss table are empty, the evict slot is free, three line-out credits are
+  // left and the operation now at T1 neither parks nor evicts. The set is taken in either case,
+  // but a beat whose claim fails waits in the issue data register (beat_waiting), with the port
+  // closed, until every operation of the set's previous store has passed T1. Every flag below
+  // comes from a flip-flop, so that C's outputs stay off these paths.
+  logic       miss_quiet;      // no parked operation, miss or evict, three credits left
+  logic       t_quiet;         // the operation at T1 neither parks nor evicts
+  logic [2:0] last_at_c;       // the operation at C is the last one of the set's store
+  logic [2:0] last_only_kept;  // and the set waits for no other one after this edge
+  logic [2:0] last_only_done;  // the same after a completion at T
+  logic [2:0] release_at_t;    // the operation at T is the last one the set waits for
+  logic       release_busy;
+  logic [1:0] release_set;
+  logic [1:0] behind_set;
+  logic       behind_kept;
+  logic       behind_done;
+  logic [1:0] claim_set;
+  logic       claim_busy;      // a first beat now takes a busy set
+  logic       claim_behind;    // that set is the one behind C
+  logic       claim_holds;     // the claim of a busy set holds, late
+  logic       claim_fail;
+  logic       beat_waiting;
+  logic       wait_claim;
+
+  // The state is registered from the state of this cycle and the T1 decision, which alone can
+  // take a queue entry, a miss-table entry, the evict slot or credits at this edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_quiet <= 1'b0;
+    end else begin
+      miss_quiet <= (queue_free_next == 5'(QUEUE_DEPTH - 1)) && (entries_used == 3'd0) && evict_free
+                    && (credits_free >= 4'd3) && !d_park && !d_evict && !d_allocate;
+    end
+  end
+
+  assign t_quiet = !d_park && !d_evict;
+
+  // A set that a first beat takes behind C now is no longer freed at T.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      last_at_c[s]    <= rst_n && head_pop && entry_store[0] && (entry_set[0] == 2'(s));
+      release_at_t[s] <= rst_n && (d_store_done ? last_only_done[s] : last_only_kept[s])
+                         && !(first_beat && iss_store && claim_behind && (behind_set == 2'(s)));
+    end
+  end
+
+  always_comb begin
+    release_set = 2'd0;
+    behind_set  = 2'd0;
+    for (int s = 0; s < 3; s++) begin
+      last_only_kept[s] = last_at_c[s] && (set_count[s] == 4'd0);
+      last_only_done[s] = last_at_c[s] && (set_count[s] == {3'd0, t_store_set == 2'(s)});
+      if (release_at_t[s]) release_set = 2'(s);
+      if (last_at_c[s]) behind_set = 2'(s);
+    end
+  end
+
+  assign release_busy = release_at_t != 3'b000;
+  assign behind_kept  = miss_quiet && (last_only_kept != 3'b000);
+  assign behind_done  = miss_quiet && (last_only_done != 3'b000);
+  assign claim_busy   = !set_free;
+  assign claim_behind = claim_busy && !release_busy;
+  assign claim_set    = set_free ? free_set : (release_busy ? release_set : behind_set);
+  assign claim_holds  = claim_behind ? (t_quiet && (d_store_done ? behind_done : behind_kept)) : d_store_done;
+  assign claim_fail   = first_beat && iss_store && claim_busy && !claim_holds;
+  assign wait_claim   = beat_waiting && (set_count[store_set] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_waiting <= 1'b0;
+    end else if (claim_fail) begin
+      beat_waiting <= 1'b1;
+    end else if (wait_claim) begin
+      beat_waiting <= 1'b0;
+    end
+  end
+
   // Every register of a set is formed for both outcomes at T before the T1 decision, and for a
   // claim by a store beat at the port and for none. The port's store valid selects first, and
   // d_store_done, which follows the tag compare, selects last, right at the flip-flops. Both
@@ -241,7 +333,7 @@ module lsu_issue (
         logic       release_done;
         count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
         count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
-        claim          = (c == 1) && claim_ready && (free_set == 2'(s));
+        claim          = (c == 1) && claim_ready && (claim_set == 2'(s));
         generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
         release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
         release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
@@ -329,7 +421,7 @@ module lsu_issue (
         logic       generated;
         logic       release_now;
         logic [3:0] count_next;
-        claim       = first_beat && iss_store && (free_set == 2'(s));
+        claim       = first_beat && iss_store && (claim_set == 2'(s));
         generated   = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
         count_next  = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))}
                       - {3'd0, d_store_done && (t_store_set == 2'(s))};
@@ -365,6 +457,37 @@ module lsu_issue (
       assert (set_release_done == ((t_store_set != 2'd3) && set_busy[t_store_set]
                                    && (set_generated[t_store_set] || (store_op_issued && c_final && (c_store_set == t_store_set)))
                                    && ((set_count[t_store_set] + {3'd0, store_op_issued && (c_store_set == t_store_set)}) == 4'd1)));
+    end
+  end
+
+  // A set taken behind C is given up by its last operation at T1 in the next cycle, and a set
+  // taken at T by the operation there. The readiness counts a busy set only when one of the two
+  // is there to take.
+  logic       taken_behind;
+  logic [1:0] taken_set;
+
+  always_ff @(posedge clk) begin
+    taken_behind <= rst_n && first_beat && iss_store && claim_behind && !claim_fail;
+    taken_set    <= claim_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      if (taken_behind) begin
+        assert (d_store_done && (t_store_set == taken_set));
+      end
+      if (first_beat && iss_store && claim_busy && !claim_behind && !claim_fail) begin
+        assert (set_release_done && (t_store_set == release_set));
+      end
+      if (first_beat && iss_store && claim_behind) begin
+        assert (last_at_c != 3'b000);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && beat_waiting) begin
+      assert (!ready_load && !ready_store);
     end
   end
 `endif
@@ -449,7 +572,7 @@ module lsu_issue (
   logic [REQUEST_BITS-1:0] held         [ENTRIES];
   logic [REQUEST_BITS-1:0] next_request [ENTRIES];
 
-  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, free_set};
+  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, claim_set};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -607,10 +730,10 @@ module lsu_issue (
 
   assign issue_idle     = !entry_valid[0] && !receiving;
 
-  // The store being received is the last request in the queue, so it is the head only
-  // when the head is the one request there.
-  assign head_complete      = !(receiving && last_valid);
-  assign head_last_arriving = receiving && last_valid && iss_valid && last_beat;
+  // The store being received, or whose first beat waits, is the last request in the queue, so
+  // it is the head only when the head is the one request there.
+  assign head_complete      = !((receiving || beat_waiting) && last_valid);
+  assign head_last_arriving = receiving && !beat_waiting && last_valid && iss_valid && last_beat;
 
   // STORE BEAT COUNT
   logic receiving_next;
@@ -655,7 +778,7 @@ module lsu_issue (
   always_ff @(posedge clk) begin
     if (first_beat) begin
       store_size <= iss_size;
-      store_set  <= free_set;
+      store_set  <= claim_set;
     end
   end
 
@@ -677,14 +800,14 @@ module lsu_issue (
     if (!rst_n) begin
       data_valid <= 1'b0;
     end else begin
-      data_valid <= accept && (receiving || iss_store);
+      data_valid <= (accept && (receiving || iss_store) && !claim_fail) || wait_claim;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_beat <= receiving ? next_beat : 2'd0;
-    data_size <= receiving ? store_size : iss_size;
-    data_set  <= receiving ? store_set : free_set;
+    data_beat <= (receiving && !beat_waiting) ? next_beat : 2'd0;
+    data_size <= (receiving || beat_waiting) ? store_size : iss_size;
+    data_set  <= (receiving || beat_waiting) ? store_set : claim_set;
   end
 
   cell_icg u_data_gate (
@@ -759,7 +882,7 @@ module lsu_issue (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && offset_held) begin
-      assert (!port_free || (ready_load && ready_store));
+      assert (!port_free || beat_waiting || (ready_load && ready_store));
     end
   end
 `endif
@@ -862,21 +985,39 @@ module lsu_issue (
   assign release_room_taken = (queue_free_next >= 5'(c_may_park) + 5'd2);
   assign release_room_idle  = (queue_free_next >= 5'(c_may_park) + 5'd1);
 
-  // free sets in the next cycle, without and with a release at T
+  // Sets for a first beat in the next cycle, without and with a release at T. A set whose last
+  // operation is at C counts, because it is freed at T1 in the next cycle, and so does a store
+  // head's set when the head pops, because its last operation is then at C. These are distinct
+  // sets, so each set is marked open on its own and the marks are counted flat. A store taken
+  // now takes one of the sets counted.
   logic [1:0] set_one;
   logic [1:0] set_two;
+  logic [1:0] set_one_pop;
+  logic [1:0] set_two_pop;
+
+  function automatic logic two_of(logic [2:0] marks);
+    two_of = (marks[0] && marks[1]) || (marks[0] && marks[2]) || (marks[1] && marks[2]);
+  endfunction
 
   always_comb begin
-    int free_sets;
-    int free_sets_done;
-    free_sets = 0;
+    logic [2:0] open_kept;
+    logic [2:0] open_done;
+    logic [2:0] open_kept_pop;
+    logic [2:0] open_done_pop;
     for (int s = 0; s < 3; s++) begin
-      if (!set_busy[s]) free_sets = free_sets + 1;
+      logic free_now;
+      logic head_here;
+      free_now         = !set_busy[s];
+      head_here        = miss_quiet && entry_valid[0] && entry_store[0] && (entry_set[0] == 2'(s)) && set_busy[s];
+      open_kept[s]     = free_now || (miss_quiet && last_only_kept[s]);
+      open_done[s]     = free_now || (set_release_done && (t_store_set == 2'(s))) || (miss_quiet && last_only_done[s]);
+      open_kept_pop[s] = open_kept[s] || (head_here && (set_count[s] == 4'd0));
+      open_done_pop[s] = open_done[s] || (head_here && (set_count[s] == {3'd0, t_store_set == 2'(s)}));
     end
-    free_sets_done = free_sets;
-    if (set_release_done) free_sets_done = free_sets + 1;
-    set_one = {free_sets_done >= 1, free_sets >= 1};
-    set_two = {free_sets_done >= 2, free_sets >= 2};
+    set_one     = {|open_done, |open_kept};
+    set_two     = {two_of(open_done), two_of(open_kept)};
+    set_one_pop = {|open_done_pop, |open_kept_pop};
+    set_two_pop = {two_of(open_done_pop), two_of(open_kept_pop)};
   end
 
   // Holes are kept out of C while a request may be accepted, and a hole wanted now holds
@@ -918,7 +1059,7 @@ module lsu_issue (
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
                                  head_split_ready || (release_room_taken && entry_valid[1] && uniform_ready[1]),
-                                 entry_valid[2], 1'b0, load_free, set_one);
+                                 entry_valid[2], 1'b0, load_free, set_one_pop);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                  head_split_ready || (release_room_taken && uniform_ready[0]),
                                  entry_valid[1], entry_valid[2], load_free, set_one);
@@ -935,12 +1076,14 @@ module lsu_issue (
   for (genvar kind = 0; kind < 2; kind++) begin : g_behind
     logic       load_slot;
     logic [1:0] set_slot;
+    logic [1:0] set_slot_pop;
 
     assign load_slot         = (kind == 1) ? load_free : load_free_two;
     assign set_slot          = (kind == 1) ? set_two : set_one;
+    assign set_slot_pop      = (kind == 1) ? set_two_pop : set_one_pop;
     assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
                                           head_split_ready || (release_room_taken && uniform_ready[1]),
-                                          1'b1, entry_valid[2], load_slot, set_slot);
+                                          1'b1, entry_valid[2], load_slot, set_slot_pop);
     assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                           head_split_ready || (release_room_taken && uniform_ready[0]),
                                           1'b1, entry_valid[1], load_slot, set_slot);
@@ -966,15 +1109,17 @@ module lsu_issue (
     logic [2:0] beats;
     logic       load_slot;
     logic [1:0] set_slot;
+    logic [1:0] set_slot_pop;
 
     assign slots        = {1'b0, slots_of(1'b1, STORE, SIZE)};
     assign slots_popped = (slots + {3'd0, head_split_ready} > 4'd7) ? 4'd7 : slots + {3'd0, head_split_ready};
     assign beats        = STORE ? 3'd0 : planes_of(SIZE);
     assign load_slot    = STORE ? load_free : load_free_two;
     assign set_slot     = STORE ? set_two : set_one;
+    assign set_slot_pop = STORE ? set_two_pop : set_one_pop;
 
     assign pop_new[class_index]  = outcome_ok(slots_popped, slots_popped + 4'd1, head_beats, beats,
-                                              head_split_ready || release_room_taken, 1'b0, 1'b0, load_slot, set_slot);
+                                              head_split_ready || release_room_taken, 1'b0, 1'b0, load_slot, set_slot_pop);
     assign idle_new[class_index] = outcome_ok(slots, slots, 3'd0, beats, release_room_idle,
                                               1'b0, 1'b0, load_slot, set_slot);
   end
@@ -994,7 +1139,7 @@ module lsu_issue (
   logic [3:0] outcome_class   [6];
   logic       receiving_class [6];
 
-  assign last_due   = receiving && last_valid && last_beat;
+  assign last_due   = receiving && !beat_waiting && last_valid && last_beat;
   assign take_idle  = head_free_ready && head_complete;
   assign take_valid = head_free_ready && (head_complete || last_due);
 
@@ -1041,19 +1186,23 @@ module lsu_issue (
 
   // CHOICES
   // Ways, lowest first: no request, then a load and a store of each size class. The load code
-  // repeats them for each value of ret_ready, and the store readiness selects by the seven ways
-  // once for each value of d_store_done. A request that the offset hold turns away takes the
-  // first way, because the port is free whenever a store beat is due. The core reset clears the
-  // code.
+  // repeats them for each value of ret_ready. The store readiness selects by the seven ways once
+  // for each value of d_store_done and of a quiet T1, which choose last. A request that the
+  // offset hold turns away takes the first way, because the port is free whenever a store beat
+  // is due. The core reset clears the code. A store that takes a busy set keeps the store way
+  // open only if its claim holds, and the load way shut, because a failed claim closes the port
+  // in the next cycle. A waiting beat shuts both until the cycle after its claim, so that a due
+  // beat is always taken, which the take on the last beat relies on.
   logic [6:0]  port_code;
   logic [13:0] load_code;
   logic [2:0]  size_class;
-  logic [6:0]  store_not_done;
-  logic [6:0]  store_done;
+  logic        port_hold;
+  logic        busy_open;          // a store taken now would take a busy set
+  logic [6:0]  store_choices [4];  // index: {d_store_done, quiet T1}
   logic [6:0]  load_waiting;
   logic [6:0]  load_taken;
-  logic        ready_store_kept;
-  logic        ready_store_done;
+  logic [3:0]  ready_store_ways;
+  logic [1:0]  ready_store_quiet;  // index: d_store_done
   logic        ready_store_next;
   logic        ready_load_next;
 
@@ -1062,41 +1211,56 @@ module lsu_issue (
                                     {3{iss_valid && port_free && !iss_store}} & size_class,
                                     !(iss_valid && port_free)};
   assign load_code  = {port_code & {7{ret_ready}}, port_code & {7{!ret_ready}}};
+  assign port_hold  = beat_waiting && !wait_claim;
+  assign busy_open  = first_open[1] && claim_busy;
 
   always_comb begin
-    store_not_done[0] = receiving || without_idle[2];
-    store_done[0]     = receiving || without_idle[3];
-    load_waiting[0]   = receiving || (drop_possible ? without_idle[1] : without_idle[0]);
-    load_taken[0]     = receiving || without_idle[0];
+    for (int v = 0; v < 4; v++) begin
+      store_choices[v][0] = !port_hold && (receiving || without_idle[(v >= 2) ? 3 : 2]);
+    end
+    load_waiting[0] = !port_hold && (receiving || (drop_possible ? without_idle[1] : without_idle[0]));
+    load_taken[0]   = !port_hold && (receiving || without_idle[0]);
     for (int c = 0; c < 6; c++) begin
-      store_not_done[c + 1] = receiving_class[c] || outcome_class[c][2];
-      store_done[c + 1]     = receiving_class[c] || outcome_class[c][3];
-      load_waiting[c + 1]   = receiving_class[c] || (drop_possible ? outcome_class[c][1] : outcome_class[c][0]);
-      load_taken[c + 1]     = receiving_class[c] || outcome_class[c][0];
+      logic busy;
+      logic holds [4];
+      busy     = (c >= 3) && busy_open;
+      holds[0] = 1'b0;
+      holds[1] = claim_behind && behind_kept;
+      holds[2] = !claim_behind;
+      holds[3] = !claim_behind || behind_done;
+      for (int v = 0; v < 4; v++) begin
+        store_choices[v][c + 1] = !port_hold && (receiving_class[c] || outcome_class[c][(v >= 2) ? 3 : 2])
+                                  && !(busy && !holds[v]);
+      end
+      load_waiting[c + 1] = !port_hold && !busy && (receiving_class[c] || (drop_possible ? outcome_class[c][1] : outcome_class[c][0]));
+      load_taken[c + 1]   = !port_hold && !busy && (receiving_class[c] || outcome_class[c][0]);
     end
   end
 
-  // d_store_done follows the tag compare, so it selects last, behind the port's code.
-  lsu_one_hot_select #(
-    .WAYS (7)
-  ) u_store_kept_select (
-    .select  (port_code),
-    .choices (store_not_done),
-    .result  (ready_store_kept)
-  );
+  // The late signals of T1 select last, behind the port's code.
+  for (genvar v = 0; v < 4; v++) begin : g_store_ways
+    lsu_one_hot_select #(
+      .WAYS (7)
+    ) u_store_way_select (
+      .select  (port_code),
+      .choices (store_choices[v]),
+      .result  (ready_store_ways[v])
+    );
+  end
 
-  lsu_one_hot_select #(
-    .WAYS (7)
-  ) u_store_done_select (
-    .select  (port_code),
-    .choices (store_done),
-    .result  (ready_store_done)
-  );
+  for (genvar v = 0; v < 2; v++) begin : g_store_quiet
+    lsu_late_select u_store_quiet_select (
+      .select    (t_quiet),
+      .when_low  (ready_store_ways[2 * v]),
+      .when_high (ready_store_ways[2 * v + 1]),
+      .result    (ready_store_quiet[v])
+    );
+  end
 
   lsu_late_select u_store_select (
     .select    (d_store_done),
-    .when_low  (ready_store_kept),
-    .when_high (ready_store_done),
+    .when_low  (ready_store_quiet[0]),
+    .when_high (ready_store_quiet[1]),
     .result    (ready_store_next)
   );
 
@@ -1135,8 +1299,12 @@ module lsu_issue (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (ready_store_next == (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2])));
-      assert (ready_load_next == (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0])));
+      logic busy_now;
+      busy_now = first_beat && iss_store && claim_busy;
+      assert (ready_store_next == (!port_hold && !claim_fail
+                                   && (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]))));
+      assert (ready_load_next == (!port_hold && !busy_now
+                                  && (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0]))));
     end
   end
 `endif

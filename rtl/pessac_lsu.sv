@@ -323,7 +323,9 @@ module pessac_lsu (
   logic          drop_possible;
 
   // ISSUE
-  lsu_issue u_issue (
+  lsu_issue #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_issue (
     .clk                (clk),
     .rst_n              (issue_rst_n),
     .port_rst_n         (core_rst_n),
@@ -370,6 +372,12 @@ module pessac_lsu (
     .t_store_set        (t_store_set),
     .t_size             (t_size),
     .t_load_may_finish  (t_load_may_finish),
+    .entries_used       (entries_used),
+    .evict_free         (evict_free),
+    .credits_free       (credits_free),
+    .d_park             (d_park),
+    .d_evict            (d_evict),
+    .d_allocate         (d_allocate),
     .ahead_ready        (ahead_ready),
     .head_free_ready    (head_free_ready),
     .head_pop_ready     (head_pop_ready),
@@ -1238,4 +1246,74 @@ module pessac_lsu (
     .ld_data      (ld_data_3),
     .ev_data      (ev_data_3)
   );
+
+`ifndef SYNTHESIS
+  // ASSERTION START
+  // The unit resets are flip-flop copies that power up at random, so the assertions are
+  // checked only after the issue unit's reset has been asserted once. Synthesis never sees
+  // the flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!issue_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // STORE SET READS
+  // Seen at slice 0, a set is written two edges after its beat leaves the slice port, and read
+  // at D, one edge after the operation leaves it. When a store's first beat enters the issue
+  // data register, the operations that the set still owes to earlier stores are counted, and
+  // every one of them must be read by the edge at which the beat is written.
+  localparam logic [2:0] KIND_STORE     = 3'd1;   // at C
+  localparam logic [2:0] OP_STORE       = 3'd2;   // at the slice
+  localparam logic [2:0] OP_MERGE       = 3'd3;
+  localparam logic [2:0] OP_ALLOC_STORE = 3'd5;
+
+  logic [2:0] set_written;          // written at the next edge
+  logic [2:0] set_read;             // read at D at the next edge
+  logic [4:0] set_unread [3];       // issued at C and not yet read
+  logic [4:0] set_owed   [3];       // the same, for the stores before the set's present one
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      set_written[s] <= st_valid_0 && (st_set_0 == 2'(s));
+      set_read[s]    <= op_valid_0 && (op_store_set_0 == 2'(s))
+                        && ((op_kind_0 == OP_STORE) || (op_kind_0 == OP_MERGE) || (op_kind_0 == OP_ALLOC_STORE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!issue_rst_n || !slice_port_rst_n[0]) begin
+      for (int s = 0; s < 3; s++) begin
+        set_unread[s] <= 5'd0;
+        set_owed[s]   <= 5'd0;
+      end
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        logic [4:0] unread;
+        logic [4:0] owed;
+        unread = set_unread[s] + 5'(c_valid && !c_replay && (c_kind == KIND_STORE) && (c_store_set == 2'(s)))
+                 - 5'(set_read[s]);
+        owed   = (set_owed[s] == 5'd0) ? 5'd0 : set_owed[s] - 5'(set_read[s]);
+        set_unread[s] <= unread;
+        set_owed[s]   <= (st_valid_next && (st_beat_next == 2'd0) && (st_set_next == 2'(s))) ? unread : owed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_rst_n && slice_port_rst_n[0] && reset_seen) begin
+      for (int s = 0; s < 3; s++) begin
+        if (set_written[s]) begin
+          assert (set_owed[s] == 5'(set_read[s]));
+        end
+      end
+    end
+  end
+`endif
 endmodule

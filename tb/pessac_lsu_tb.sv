@@ -876,14 +876,27 @@ module pessac_lsu_tb;
   bit     walk_running = 1'b0;
   longint walk_started = RUN_LIMIT_CYCLES;   // clk edge at which the CONTROL write of a walk ended
   longint walk_accept = -1;                  // first new request accepted after that edge
-  bit     window_open = 1'b0;
-  bit     window_closing = 1'b0;
-  bit     window_done = 1'b0;
-  longint window_start = -1;
-  int     window_operations = 0;
-  int     line_rate = 0;
+  // Window 0 is the load and store window that also gives the activity for power, 1 and 2 the
+  // store streams.
+  localparam int WINDOWS = 3;
+
+  bit     window_used [WINDOWS];
+  bit     window_open [WINDOWS];
+  bit     window_closing [WINDOWS];
+  bit     window_done [WINDOWS];
+  longint window_start [WINDOWS] = '{default: -1};
+  int     window_operations [WINDOWS];
+  int     line_rate [WINDOWS];
   realtime window_start_time;
   realtime window_end_time;
+
+  function automatic string window_figure(int window);
+    case (window)
+      0: return "line_rate_pct";
+      1: return "store_rate_pct";
+      default: return "store_mix_rate_pct";
+    endcase
+  endfunction
 
   task automatic issue_idle();
     iss_valid <= 1'b0;
@@ -925,19 +938,24 @@ module pessac_lsu_tb;
   endfunction
 
   task automatic count_window(int index, longint accepted);
-    if (window_closing) begin
-      window_end_time = $realtime;
-      line_rate = int'(100 * longint'(window_operations) / (accepted - window_start));
-      window_closing = 1'b0;
-      window_done = 1'b1;
-      $display("line rate: %0d line operations in %0d cycles", window_operations, accepted - window_start);
-    end
-    if (window_open) begin
-      if (window_start < 0) begin
-        window_start = accepted;
-        window_start_time = $realtime;
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (window_closing[w]) begin
+        if (w == 0)
+          window_end_time = $realtime;
+        line_rate[w] = int'(100 * longint'(window_operations[w]) / (accepted - window_start[w]));
+        window_closing[w] = 1'b0;
+        window_done[w] = 1'b1;
+        $display("%s: %0d line operations in %0d cycles", window_figure(w), window_operations[w],
+                 accepted - window_start[w]);
       end
-      window_operations += int'(stimulus[index][63:56]);
+      if (window_open[w]) begin
+        if (window_start[w] < 0) begin
+          window_start[w] = accepted;
+          if (w == 0)
+            window_start_time = $realtime;
+        end
+        window_operations[w] += int'(stimulus[index][63:56]);
+      end
     end
   endtask
 
@@ -1144,8 +1162,10 @@ module pessac_lsu_tb;
     barrier(32);
     if (argument(index, 0) != 0 && latency_count == 0)
       fail("no hit latency was measured");
-    if (argument(index, 1) != 0 && !window_done)
-      fail("the line-rate window was not closed");
+    if (argument(index, 1) != 0)
+      for (int w = 0; w < WINDOWS; w++)
+        if ((w == 0 || window_used[w]) && !window_done[w])
+          fail($sformatf("the %s window was not closed", window_figure(w)));
     $display("checked in %0d cycles: %0d loads, %0d stores, %0d return beats, %0d evicts, %0d fill requests",
              edge_cycle, loads_issued, stores_issued, beats_checked, evicts_checked, fill_requests_seen);
     if (latency_count != 0) begin
@@ -1153,13 +1173,16 @@ module pessac_lsu_tb;
       $display("FIGURE hit_latency_cycles %0d", latency_max);
     end
     // Sign-off's power check takes its activity from the sustained window alone.
-    if (window_done) begin
-      $display("FIGURE line_rate_pct %0d", line_rate);
+    if (window_done[0]) begin
       $display("FIGURE sustained_start_ns %0d", longint'(window_start_time));
       $display("FIGURE sustained_end_ns %0d", longint'(window_end_time));
-      if (line_rate < LINE_RATE_MIN)
-        fail($sformatf("line rate of %0d percent on all-hit traffic", line_rate));
     end
+    for (int w = 0; w < WINDOWS; w++)
+      if (window_done[w])
+        $display("FIGURE %s %0d", window_figure(w), line_rate[w]);
+    for (int w = 0; w < WINDOWS; w++)
+      if (window_done[w] && line_rate[w] < LINE_RATE_MIN)
+        fail($sformatf("%s %0d on all-hit traffic, below %0d", window_figure(w), line_rate[w], LINE_RATE_MIN));
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -1189,10 +1212,13 @@ module pessac_lsu_tb;
         pin_set = int'(argument(index, 2));
         pin_sets = int'(argument(index, 3));
       end
-      WINDOW_START: window_open = 1'b1;
+      WINDOW_START: begin
+        window_used[argument(index, 0)] = 1'b1;
+        window_open[argument(index, 0)] = 1'b1;
+      end
       WINDOW_END: begin
-        window_open = 1'b0;
-        window_closing = 1'b1;
+        window_open[argument(index, 0)] = 1'b0;
+        window_closing[argument(index, 0)] = 1'b1;
       end
       APB_WRITE: apb_write_item(index);
       APB_READ: apb_read_item(index);
