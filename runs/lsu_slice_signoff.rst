@@ -327,3 +327,40 @@ This layout is not signed off. The signed-off slice stays the one of
 ``runs/signoff.csv`` keeps that run's figures. The command wrote this run's
 16 figures into the working tree, and they were not committed. A repair after
 extraction on this layout has not been tried.
+
+Sign-off of slice_route_sd6_a
+-----------------------------
+
+The first sign-off of the layout of ``slice_route_sd6_a`` (``slice_signoff_k``,
+RTL before the spine repairs of the counters and the store sets) failed only
+because nothing failed under the pending row ``lsu_slice:slack`` any more::
+
+    FAIL  slack        36 of 37 items passed, 79 s
+            fail pending/*: nothing fails under the pending row lsu_slice:slack: remove the row
+
+That row and the hold-cell row were removed. ``signoff run -j 6
+signoff/lsu_slice.toml --record`` on the same layout with the RTL of commit
+b2567e5 (``slice_signoff_l``, 9 min) then read::
+
+    PASS  slack        36 of 36 items passed, 77 s
+    PASS  ir           2 of 2 items passed, 463 s
+    PASS  gatesim      22 of 22 items passed, 466 s
+    PASS  drc          3 of 3 items passed, 494 s
+    PASS  mutants      2 of 2 items passed, 504 s
+    SIGNOFF PASS lsu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ============================================
+figure                          ``slice_signoff_l``
+=============================== ============================================
+setup at SS                     +14.8 ps (store_select_q[12] to the write
+                                data of data SRAM 1), output +9.4 ps
+hold at FF                      +5.5 ps (a scan input of the store assembly)
+static drop                     0.58% on VDD, 0.53% on VSS, at transpose bank 1
+mutants                         28 of 30 and 17 of 20
+coverage                        100% of lines (209), 98.2% of branches (55 of 56)
+power                           58.96 mW (typical SRAM views and stated power)
+=============================== ============================================
+
+The lock check reads N/A because the run was made in a working copy without
+the lock folder. The run wrote its 18 figures to ``runs/signoff.csv``, which
+now holds them in place of those of ``slice_signoff_i``.
