@@ -178,7 +178,14 @@ Hit latency counts from the rising edge that accepts a load to the rising edge
 at which ``ret_valid`` first rises with beat 0, while ``ret_ready`` is high.
 The bound holds for a coalesced load (all masked lanes share one offset) whose
 E lines are all in the cache with no miss in flight for them, whatever
-requests precede it. A request whose masked lanes have k distinct offsets
+requests precede it. A miss is in flight from the acceptance of the request
+that misses until the first rising edge after the one at which
+``line_in_credit`` returns the credit of its fill. A store that writes every
+dword of a line misses without a fill, and its miss is in flight until the
+return port first offers beat 0 of a load of that line accepted after the
+store.
+
+A request whose masked lanes have k distinct offsets
 makes k*E line operations. Its groups of lanes that share an offset are found
 one at a time, which adds two cycles before the first group and one before each
 later group.
@@ -225,8 +232,9 @@ credit.
 The L1 holds line-in credits. Its count starts at ``STAGE_DEPTH`` (5) when the
 core reset ends. The L1 sends ``line_in_valid`` only with a credit.
 ``line_in_credit`` is high for one cycle for each ``line_in_valid`` transfer,
-some cycles after it, once its data has been taken or dropped. No credit is
-sent for anything else, and none at reset.
+some cycles after it, once its data has been taken or dropped, and the credits
+come back in the order of the transfers. No credit is sent for anything else,
+and none at reset.
 
 For every fill request the L1 sends exactly one ``line_in`` transfer with the
 same id, in any order and after any delay. A fill whose id has no open fill

@@ -152,6 +152,11 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 - Holes are not taken at C in a cycle in which issue may accept a new request,
   and a hole that is wanted holds ``iss_ready`` low in the next cycle. A hole
   therefore waits at most one cycle for the port.
+- An operation that parks at T1 behind its line's queue entries or its line's
+  miss also holds ``iss_ready`` low in the next cycle, because its entry can
+  replay only from that cycle on. A load let in then would reach C ahead of
+  the replay and park behind it. A line in the miss table never hits, so this
+  test needs no tag compare.
 - A store's line operations enter C only after its last beat has been
   accepted, so no operation can write a plane that a late beat has not yet
   filled. Three store assembly sets keep 128-bit stores streaming at one line
@@ -199,20 +204,29 @@ Operations that cannot complete yet are parked in the replay queue:
   (``MERGE``), unless a load to that line is waiting. It then parks in the
   replay queue behind that load and keeps its store set. Holding it at C would
   block the ``STAGE`` hole that the fill needs, and the pipeline would deadlock.
-- Any operation to a line in the replay queue parks behind it. A replayed
-  operation keeps its queue entry until it has passed T1, so an operation
-  that meets it on the way to T1 still parks behind it.
-- A load that allocates parks at once and replays when its fill has been
-  written. An operation that parks again keeps its place in the queue.
+- A new operation to a line in the replay queue parks behind the line's
+  entries. A replayed operation keeps its queue entry until it has passed T1,
+  so a new operation that meets it on the way to T1 still parks behind it.
+- A replayed operation parks again behind an older entry of its line that is
+  back in the queue, which happens when that entry parked again ahead of it.
+  Its T1 lookup holds only the entries older than itself.
+- A load that allocates parks at once and replays right behind the ``STAGE``
+  that writes its fill. An operation that parks again keeps its place in the
+  queue.
 
 A store that hits sets the line's dirty bit at T1, in the same cycle as the
 pseudo-LRU update, so that a miss right behind it sees the line dirty when it
 picks a victim. The updated row is written into the row flip-flops one edge
 later from a register, and a T1 read of that set takes the register.
 
-Replays re-enter C in order. A way just filled is not chosen as a victim until
-its waiting operations have replayed. Hits to other lines go on while misses are
-outstanding and return as they complete.
+Replays re-enter C oldest first. An entry may replay once nothing that it
+waits for is left and every older entry of its line has been taken into C, so
+the operations of one line leave the queue in consecutive cycles. An entry that
+waits for a miss-table entry may replay from the cycle after the ``STAGE`` of
+that entry has been taken into C, which then passes T1 ahead of it. A way just
+filled is not chosen as a victim until its waiting operations have replayed.
+Hits to other lines go on while misses are outstanding and return as they
+complete.
 
 A store assembly set stays allocated until every operation of its store has
 written or merged its data, parked operations included. ``iss_ready`` is low
@@ -231,6 +245,38 @@ The line port and the tag pipeline are model-checked in Murphi before their RTL
 is written, at the smallest size at which two requests collide on one set. The
 models check ownership, data, order, deadlock and that an accepted hit is never
 stalled.
+
+Hits after a fill
+~~~~~~~~~~~~~~~~~
+
+The interface specification bounds the latency of a hit whose lines have no
+miss in flight, and a miss with a fill stops being in flight one edge after
+its ``line_in_credit``. The figure follows from the replay queue:
+
+- A fill sampled at edge f sets its entry ready for the ``STAGE`` at edge
+  f+1, and its credit is sampled at edge f+2. The ``STAGE`` hole is wanted from
+  edge f+1, so ``iss_ready`` is low at edge f+3.
+- A hole stays wanted until the last operation parked on the line has been
+  taken into C. The ``STAGE`` waits for its hole. The entries that wait for it
+  may replay from the next cycle, and each later entry of the line in the cycle
+  after the one ahead of it. An operation that parks on the line on its way
+  holds the port for the one cycle before its entry may replay.
+- ``iss_ready`` therefore rises after edge f+2 only when the line has nothing
+  left in the queue, and a load accepted then reaches T1 behind every operation
+  of its line and hits. A load accepted at edge f+2 may still reach C ahead of
+  the ``STAGE`` and wait for it.
+
+A store that writes the whole line allocates without a fill, and no edge at the
+ports marks its ``STAGE``. A load of the line accepted after the store reaches
+T1 behind the store's operation, parks behind it while it is parked, and hits
+only once the line's ``STAGE`` has passed T1. The port is then held as above
+until the line's queue is empty, so a load accepted after the first beat of
+that load finds nothing of the line in the queue. A count of cycles from the
+store's last beat would not hold. The store's operations on lines whose victims
+are dirty take the single evict slot one after another, so a 128-bit store can
+allocate its last line more than 20 cycles after its last beat, and a miss
+accepted behind it can take the miss-table entry that a parked operation of the
+store waits for.
 
 Slice interface
 ---------------

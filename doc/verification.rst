@@ -29,6 +29,8 @@ read those samples.
 
 The issue driver offers the requests of the stimulus file in order, with the
 idle cycles that the file asks for before a request and between store beats.
+A part of a run can instead give each request the cycle at which it is first
+offered, counted from the part's first request.
 It allocates load tags itself, so that exactly one load per tag is in flight.
 Inputs that carry no transfer are driven with random values, as are the
 offsets of unmasked lanes and ``iss_data`` of loads.
@@ -39,7 +41,8 @@ and returns one credit per message after a random service time. A fill request
 is answered with the image as it stands when the request arrives, after a
 random delay, in random order among the answers that are due, and only with a
 line-in credit. A run may instead ask for the oldest answer that is due first,
-and it may hold back the fills of single lines until it releases them. The L1
+and it may hold back the fills of single lines until it releases them, or
+answer the fill of a line at a given cycle of a part. The L1
 starts from ``STAGE_DEPTH`` (5) line-in credits after every core reset. The run
 selects the delays, so that some runs keep the block short of credits for long
 stretches. After a reset the L1 can also send one fill with no open request,
@@ -207,7 +210,9 @@ run              contents                                                       
                  stores with masks of about 90 % of the lanes, over two or three
                  neighbouring offsets of one base, so that loads and younger
                  stores of one line and lane park deep in the replay queue and
-                 must replay in order.
+                 must replay in order. Then the three parts of Hits after a
+                 fill below, which time hits to lines from their misses to
+                 about 60 cycles after their fills.
 ================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
@@ -297,8 +302,8 @@ Model counterexamples
 
 Every counterexample of the protocol models has a bench part. Six of them are
 review cases or rules of the L1, covered as listed above and in the model
-document. The other two have parts of their own, and each part was run on a
-copy of the RTL with the fix taken out.
+document. The other three are covered as below, and each was run on a copy of
+the RTL with the fix taken out.
 
 ============================== ============================ ======================== =========================
 counterexample                 directed part                check that fails         copy of the RTL
@@ -308,7 +313,14 @@ counterexample                 directed part                check that fails    
 ``REPLAY_MATCH_QUEUE_ONLY``    ``store_gap``, last part     return data of the first a replayed operation
                                                             load                     leaves the queue match
                                                                                      when it is launched
+``REPLAY_IGNORES_QUEUE``       ``replay_order``, bursts     return data              a replayed operation
+                               behind a full miss table                              ignores the queue at T1
 ============================== ============================ ======================== =========================
+
+``REPLAY_IGNORES_QUEUE`` has no part of its own. On the copy, ``replay_order``
+fails in its bursts with ``load 223 (item 941, tag 31) beat 0: lane 1 dword 0
+is 96132c44, expected d80de5e5``, and ``dirty``, ``divergent`` and ``mix`` fail
+on return data as well.
 
 ``DIRTY_AT_D``. Each of sets 16 to 31 first gets a clean line A from a load
 miss. With the fills held back, load misses to three other lines of the set
@@ -349,12 +361,61 @@ where ``da0b077b`` is the younger store's value. ``divergent`` fails on the
 same copy, so its crowded bursts already met this case, although nothing
 showed it before.
 
+Hits after a fill
+-----------------
+
+``replay_order`` ends with three parts that time hits to lines just brought in,
+by the rule of the interface specification (Performance) for misses in flight.
+Each request is offered at a fixed cycle of its part, and the L1 answers some
+fills at fixed cycles too.
+
+- ``late_hit``. Lines X to X+4 start out of the cache. A store to X and loads
+  of X to X+3 are offered at cycles 0, 1, 2, 4, 5 and 7, so that loads park
+  behind the misses, and the L1 answers the fills of X to X+3 in cycles 25,
+  30, 20 and 28, which the block samples one edge later. A 128-bit load of X+1
+  to X+4 follows at 37 (X+4 misses, answered at 67), a 64-bit store of X and
+  X+1 at 46, and loads at 53, 57, 58, 63 and 64. The load at 64 reads X to
+  X+3 in lane 1 only, 34 cycles after the last of their fills.
+- Seven rounds in which a store misses on line Y, whose fill is sampled at
+  cycle 24, a load of Y is offered at 22 to 28 and a 128-bit load of the three
+  lines below Y and Y three cycles later. One of them has the load of Y reach
+  T1 as the ``STAGE`` of Y enters C, with nothing parked on Y before it.
+- 24 rounds on four lines: a store miss with loads parked behind it and a
+  128-bit load that brings in the other lines, or in every other round a
+  128-bit store of all lanes, and a load miss elsewhere, then loads and stores
+  of every size two to six cycles apart until about 60 cycles after the fills.
+  Every fourth round first fills the four ways of the sets with dirty lines.
+
+On the frozen RTL ``replay_order`` fails with ``hit latency of load 1442 (tag
+34) is 16 cycles``, the load offered at cycle 53 of ``late_hit``. With the
+limit raised the three parts give these latencies on the two RTLs.
+
+=================================== ============================= =============================
+timed loads                         frozen RTL                    repaired RTL
+=================================== ============================= =============================
+``late_hit``, offered at 53, 57,    16, 9, 21, 22 (accepted at    9, 9, 10, 13
+58 and 64                           54, 58, 59 and 65)
+the seven rounds, 128-bit loads     17, 17, 17, 12, 12            12, 12, 12, 12, 12
+the 24 rounds                       210 loads, 15 above 14, up    209 loads, at most 14
+                                    to 29
+=================================== ============================= =============================
+
+The seven rounds also fail on a copy of the repaired RTL without the hole that
+an operation parking on its line asks for (``hit latency of load 1462 (tag 54)
+is 16 cycles``). The frozen RTL is the one of commit 713a78c, run with this
+bench.
+
 Figures
 -------
 
 ``FIGURE hit_latency_cycles`` is the largest latency of the timed hits of a
 run. A load is timed when it is coalesced, its lines are pinned, and
-``ret_ready`` has been high from its acceptance to its beat 0. When other loads
+``ret_ready`` has been high from its acceptance to its beat 0. In the parts that
+follow misses, a load of lines that an earlier request of the part brought in
+is timed instead when no miss of its lines is in flight at its acceptance, by
+the rule of the interface specification (Performance). The bench takes the
+first request of the part that touches a line as its miss, and pairs each
+``line_in_credit`` with the fills in the order in which it sent them. When other loads
 were in flight at its acceptance, ``ret_ready`` must also have been high for the
 300 cycles before, so that beats queued by earlier stalls have drained. The
 latency counts from the accepting edge to the edge after which ``ret_valid`` is

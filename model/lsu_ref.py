@@ -30,6 +30,9 @@ APB_WAIT = 30
 L1_CHECK = 31
 HOLD_LINE = 32
 APB_RELEASED = 33
+SCHEDULE = 34
+FILL_AT = 35
+SETTLE = 36
 
 # APB read expectations
 LITERAL = 0
@@ -201,8 +204,12 @@ class Run:
             header |= (value & 0xFFFFFFFF) << (160 + 32 * i)
         self.emit(note or CONTROL_NAMES[kind], header)
 
-    def request_header(self, kind, size, mask, base, offsets, gap, beat_gaps, timed):
-        header = kind | size << 8 | int(timed) << 12 | gap << 16
+    def request_header(self, kind, size, mask, base, offsets, gap, beat_gaps, timed, at=None, settle=False):
+        """With at, the request is offered at that cycle of the schedule. A load with settle is timed
+        once the misses of its lines are no longer in flight."""
+        if at is not None:
+            gap = at
+        header = kind | size << 8 | int(timed) << 12 | int(at is not None) << 13 | int(settle) << 14 | gap << 16
         for i, value in enumerate(beat_gaps):
             header |= value << (32 + 8 * i)
         header |= line_operations(base, offsets, size, mask) << 56
@@ -212,21 +219,21 @@ class Run:
         return header
 
     # REQUESTS
-    def load(self, base, offsets, size, mask, gap=0):
+    def load(self, base, offsets, size, mask, gap=0, at=None, settle=False):
         offsets = self.fill_offsets(offsets, mask)
         expected = self.model.load(base, offsets, size, mask)
         shared = {offsets[lane] for lane in lanes_of(mask)}
         lines = {line_of(base, offsets, lanes_of(mask)[0], k) for k in range(beats_of(size))}
         timed = len(shared) == 1 and all(self.model.pinned(line) for line in lines)
-        self.timed_loads += timed
-        header = self.request_header(LOAD, size, mask, base, offsets, gap, (0, 0, 0), timed)
+        self.timed_loads += timed or settle
+        header = self.request_header(LOAD, size, mask, base, offsets, gap, (0, 0, 0), timed, at, settle)
         self.emit(f"load size {size} base {base:09x}", header, *expected)
 
-    def store(self, base, offsets, size, mask, gap=0, beat_gaps=(0, 0, 0)):
+    def store(self, base, offsets, size, mask, gap=0, beat_gaps=(0, 0, 0), at=None):
         offsets = self.fill_offsets(offsets, mask)
         beats = self.model.fresh_store_beats(self.rng, base, offsets, size, mask)
         self.model.store(base, offsets, size, mask, beats)
-        header = self.request_header(STORE, size, mask, base, offsets, gap, beat_gaps, False)
+        header = self.request_header(STORE, size, mask, base, offsets, gap, beat_gaps, False, at)
         self.emit(f"store size {size} base {base:09x}", header, *beats)
 
     def fill_offsets(self, offsets, mask):
@@ -235,14 +242,14 @@ class Run:
             offsets = [offsets] * LANES
         return [offsets[lane] if mask >> lane & 1 else self.rng.getrandbits(12) for lane in range(LANES)]
 
-    def access(self, kind, line, size, mask, gap=0, beat_gaps=(0, 0, 0)):
+    def access(self, kind, line, size, mask, gap=0, beat_gaps=(0, 0, 0), at=None, settle=False):
         """Coalesced access whose first line is `line`, split into base and a random common offset."""
         offset = self.rng.randrange(0, 1 << 12)
         base = (line - offset) & LINE_MASK
         if kind == LOAD:
-            self.load(base, offset, size, mask, gap)
+            self.load(base, offset, size, mask, gap, at, settle)
         else:
-            self.store(base, offset, size, mask, gap, beat_gaps)
+            self.store(base, offset, size, mask, gap, beat_gaps, at)
 
     # CONTROL
     def barrier(self, quiet=32):
@@ -261,6 +268,18 @@ class Run:
 
     def ret_mode(self, percent):
         self.control(RET_MODE, percent)
+
+    def schedule(self, start=True):
+        """Cycles of requests offered with `at` and of fills count from the first request of the schedule."""
+        self.control(SCHEDULE, int(start))
+
+    def fill_at(self, line, cycle):
+        """The L1 answers the fill request of the line so that its fill is sampled at that cycle."""
+        self.control(FILL_AT, line, line >> 32, cycle)
+
+    def settle(self, on=True):
+        """The bench follows the misses of the lines that requests bring in from here on."""
+        self.control(SETTLE, int(on))
 
     def apb_write(self, address, data, error=0, error_checked=True):
         if (address & ~3) == SCRATCH and not error:
@@ -393,7 +412,8 @@ CONTROL_NAMES = {
     RET_MODE: "ret_ready mode", PIN: "pin", WINDOW_START: "window start", WINDOW_END: "window end",
     APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
     CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
-    HOLD_LINE: "hold line", APB_RELEASED: "APB reset released",
+    HOLD_LINE: "hold line", APB_RELEASED: "APB reset released", SCHEDULE: "schedule", FILL_AT: "fill at",
+    SETTLE: "settle",
 }
 
 
@@ -1126,8 +1146,98 @@ def replay_order():
             else:
                 run.store(base, offsets, size, run.any_mask(0.9))
     run.walk(FLUSH)
+    late_hit(run)
+    settled_traffic(run)
+    run.walk(FLUSH)
     run.end()
     return run
+
+
+def late_hit(run):
+    """Misses on lines X to X+3 with loads and stores parked behind them, then hits to those lines
+    about 30 cycles after their fills, each request and fill at a fixed cycle."""
+    run.l1_mode(2, 6, 1, 2)
+    line = run.rng.randrange(1 << 27) << 6 | 24
+    run.barrier()
+    run.settle()
+    run.schedule()
+    # The L1 answers in cycles 25, 30, 20, 28 and 67, and the block samples each fill at the next edge.
+    for k, cycle in enumerate((26, 31, 21, 29, 68)):
+        run.fill_at(line + k, cycle)
+    run.access(STORE, line, 0, 0x00402880, at=0)
+    run.access(LOAD, line, 0, FULL_MASK, at=1)
+    run.access(LOAD, line, 0, FULL_MASK, at=2)
+    run.access(LOAD, line, 1, FULL_MASK, at=4)
+    run.access(LOAD, line, 1, FULL_MASK, at=5)
+    run.access(LOAD, line, 2, 0x01800021, at=7)
+    run.access(LOAD, line + 1, 2, FULL_MASK, at=37)
+    run.access(STORE, line, 1, 0xFFFFFEFF, at=46)
+    for first, size, mask, cycle in ((0, 0, 0x77FC2F9F, 53), (3, 0, FULL_MASK, 57), (0, 1, 0x40020000, 58),
+                                     (3, 1, FULL_MASK, 63), (0, 2, 0x00000002, 64)):
+        run.access(LOAD, line + first, size, mask, at=cycle, settle=True)
+    run.barrier()
+    run.schedule(False)
+    run.settle(False)
+    # A store miss on line Y, a load of Y that reaches T1 as the STAGE of Y enters C, with nothing
+    # parked on Y before it, and three cycles later a 128-bit load of the lines up to Y, swept
+    # across the fill.
+    for cycle in range(22, 29):
+        line = run.rng.randrange(1 << 27) << 6 | 4 * cycle - 60
+        run.barrier()
+        run.settle()
+        run.schedule()
+        for k, fill in enumerate((14, 15, 16, 24)):
+            run.fill_at(line + k, fill)
+        run.access(LOAD, line, 1, FULL_MASK, at=0)
+        run.access(LOAD, line + 2, 0, FULL_MASK, at=1)
+        run.access(STORE, line + 3, 0, run.partial_pair_mask(), at=2)
+        run.access(LOAD, line + 3, 0, run.any_mask(), at=cycle, settle=True)
+        run.access(LOAD, line, 2, run.any_mask(), at=cycle + 3, settle=True)
+        run.barrier()
+        run.schedule(False)
+        run.settle(False)
+
+
+def settled_traffic(run):
+    """Rounds on four lines X to X+3: a store miss and loads parked behind it, a 128-bit load that
+    brings in the other lines and a load miss elsewhere, then loads and stores of every size, two to
+    six cycles apart, until about 60 cycles after the fills. Each load is timed once the misses of
+    its lines are no longer in flight. Every other round brings the lines in with a 128-bit store of
+    all lanes, which needs no fill, and every fourth round first fills the four ways of their sets
+    with dirty lines, so that the store's operations wait for the evict slot in turn."""
+    for round_index in range(24):
+        line = run.rng.randrange(1 << 27) << 6 | run.rng.randrange(0, 48)
+        other = run.rng.randrange(1 << 27) << 6 | run.rng.randrange(56, 64)
+        run.l1_mode(5, 20, 1, 2)
+        if round_index % 4 == 3:
+            for _ in range(4):
+                run.access(STORE, run.rng.randrange(1 << 27) << 6 | line & 63, 2, run.pair_mask())
+        run.barrier()
+        run.settle()
+        run.schedule()
+        if round_index % 2 == 0:
+            run.access(STORE, line, 0, run.any_mask(), at=0)
+            run.access(LOAD, line, 0, run.any_mask(), at=1)
+            run.access(LOAD, line, 1, run.any_mask(), at=4)
+            run.access(LOAD, line, 2, run.any_mask(), at=7)
+            end = 100
+        else:
+            run.access(STORE, line, 2, FULL_MASK, at=0)
+            end = 70
+        run.access(LOAD, other, 0, FULL_MASK, at=run.rng.randrange(9, 12))
+        cycle = 12
+        while cycle < end:
+            cycle += run.rng.randrange(2, 7)
+            size = run.size()
+            first = line + run.rng.randrange(0, 4 - beats_of(size) + 1)
+            mask = run.rng.choice((FULL_MASK, run.any_mask(), run.pair_mask(), run.split_mask()))
+            if run.rng.random() < 0.6:
+                run.access(LOAD, first, size, mask, at=cycle, settle=True)
+            else:
+                run.access(STORE, first, size, mask, at=cycle)
+        run.barrier()
+        run.schedule(False)
+        run.settle(False)
 
 
 def main():

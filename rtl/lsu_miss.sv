@@ -9,6 +9,8 @@ module lsu_miss #(
 
   // LOOKUPS FOR THE OPERATION AT T1
   input  logic [32:0]            c_line,
+  input  logic                   c_replay,
+  input  logic [3:0]             c_queue_index,
   input  logic                   t_valid,
   input  logic [2:0]             t_kind,
   input  logic [32:0]            t_line,
@@ -303,26 +305,32 @@ module lsu_miss #(
   end
 
   // REPLAY SELECTION
-  // An entry replays once nothing it waits for is left and no older entry has its line. The
-  // eligible bits are registered (see below), and eligible_now is the same test on the
-  // entries as they stand.
+  // An entry replays once nothing it waits for is left and every older entry of its line is on
+  // its way down the pipeline, so that the operations of one line leave in consecutive cycles. A
+  // waiting entry is released when the STAGE of its entry is taken into C, because the STAGE then
+  // passes T1 ahead of it. The eligible bits are registered (see below), and eligible_now is the
+  // same test on the entries as they stand.
   logic [QUEUE_DEPTH-1:0] eligible;
   logic [QUEUE_DEPTH-1:0] eligible_now;
   logic [QUEUE_DEPTH-1:0] oldest;
-  logic [STAGE_DEPTH-1:0] allocated;
+  logic [QUEUE_DEPTH-1:0] queue_flight_bits;
+  logic [STAGE_DEPTH-1:0] pending;
 
   always_comb begin
     for (int e = 0; e < STAGE_DEPTH; e++) begin
-      allocated[e] = (entry_state[e] == ENTRY_ALLOC);
+      pending[e] = (entry_state[e] == ENTRY_ALLOC) && !entry_stage_issued[e];
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_flight_bits[i] = queue_flight[i];
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic entry_pending;
       entry_pending = 1'b0;
       for (int e = 0; e < STAGE_DEPTH; e++) begin
-        if (queue_entry[i] == 3'(e)) entry_pending = allocated[e];
+        if (queue_entry[i] == 3'(e)) entry_pending = pending[e];
       end
       eligible_now[i] = queue_valid[i] && !queue_flight[i] && !queue_blocked[i]
-                        && !(|(queue_same[i] & queue_older[i] & queue_valid_bits))
+                        && !(|(queue_same[i] & queue_older[i] & queue_valid_bits & ~queue_flight_bits))
                         && !(queue_waiting[i] && entry_pending);
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -465,35 +473,58 @@ module lsu_miss #(
   assign park_target      = park_replay ? t_queue_index : park_index;
   assign park_target_open = park_replay || park_slot_free;
 
-  // REGISTERED LOOKUPS
   // REGISTERED ELIGIBILITY
   // The eligible bits are formed a cycle ahead from the next state of every entry, so that
-  // the replay offer, C and the head's pop start from flip-flops. An operation that parks at
-  // T1 is never eligible in its first cycle, except a blocked one whose resource frees in the
-  // same cycle. An entry held by the line of the replay at T1 is released when that replay
-  // retires, and the T1 decision only selects.
+  // the replay offer, C and the head's pop start from flip-flops. An older entry of the line
+  // holds an entry back only while it waits in the queue, so the entry taken into C in this
+  // cycle no longer does, and the replay at T1 does again only if it parks.
   logic [QUEUE_DEPTH-1:0] eligible_next;
   logic [QUEUE_DEPTH-1:0] replay_onehot;
+  logic [QUEUE_DEPTH-1:0] taken_onehot;
+  logic [STAGE_DEPTH-1:0] pending_next;
 
   assign replay_onehot = park_replay ? (QUEUE_DEPTH'(1) << t_queue_index) : '0;
+  assign taken_onehot  = replay_taken ? oldest : '0;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      pending_next[e] = (state_kept[e] == ENTRY_ALLOC) && !entry_stage_issued[e]
+                        && !(stage_taken && (stage_entry == 3'(e)));
+    end
+  end
+
+  // The operation that parks at T1 is held by the older entries of its line that its lookup
+  // found, and a waiting one by its entry, which is pending from its allocation on.
+  logic [QUEUE_DEPTH-1:0] target_blockers;
+  logic                   wait_pending;
+
+  assign target_blockers = queue_match & ~queue_flight_bits & ~taken_onehot;
+
+  always_comb begin
+    wait_pending = 1'b0;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (d_wait_entry == 3'(e)) wait_pending = pending_next[e];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic [QUEUE_DEPTH-1:0] blockers;
       logic                   replay_blocks;
-      logic                   pending_next;
-      blockers      = queue_same[i] & queue_older[i] & queue_valid_bits & ~replay_onehot;
+      logic                   entry_pending;
+      blockers      = queue_same[i] & queue_older[i] & queue_valid_bits & ~queue_flight_bits & ~taken_onehot;
       replay_blocks = |(queue_same[i] & queue_older[i] & replay_onehot);
-      pending_next  = 1'b0;
+      entry_pending = 1'b0;
       for (int e = 0; e < STAGE_DEPTH; e++) begin
-        if (queue_entry[i] == 3'(e)) pending_next = (state_kept[e] == ENTRY_ALLOC);
+        if (queue_entry[i] == 3'(e)) entry_pending = pending_next[e];
       end
       if (park_target_open && (park_target == 4'(i))) begin
-        eligible_next[i] = d_blocked && resource_event;
+        eligible_next[i] = d_park && !(d_blocked && !resource_event) && !(|target_blockers)
+                           && !(d_wait_valid && (d_allocate || wait_pending));
       end else begin
-        eligible_next[i] = queue_valid[i] && !queue_flight[i] && !(replay_taken && oldest[i])
+        eligible_next[i] = queue_valid[i] && !queue_flight[i] && !taken_onehot[i]
                            && !(queue_blocked[i] && !resource_event) && !(|blockers)
-                           && !(replay_blocks && d_park) && !(queue_waiting[i] && pending_next);
+                           && !(replay_blocks && d_park) && !(queue_waiting[i] && entry_pending);
       end
     end
   end
@@ -523,17 +554,28 @@ module lsu_miss #(
   end
 `endif
 
+  // REGISTERED LOOKUPS
+  // A replay matches only the entries older than itself. A new operation that parks at T1 is
+  // younger than every entry.
   logic [QUEUE_DEPTH-1:0] queue_match_next;
+  logic [QUEUE_DEPTH-1:0] c_older;
   logic [STAGE_DEPTH-1:0] table_match_next;
   logic [3:0]             alloc_ways_next;
   logic [3:0]             busy_ways_next;
 
   always_comb begin
+    c_older = '1;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (c_replay && (c_queue_index == 4'(i))) c_older = queue_older[i];
+    end
+  end
+
+  always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (park_target_open && (park_target == 4'(i))) begin
-        queue_match_next[i] = d_park && line_same;
+        queue_match_next[i] = d_park && line_same && (park_replay ? c_older[i] : !c_replay);
       end else begin
-        queue_match_next[i] = queue_valid[i] && (queue_line[i] == c_line);
+        queue_match_next[i] = queue_valid[i] && (queue_line[i] == c_line) && c_older[i];
       end
     end
     alloc_ways_next = 4'b0000;
@@ -574,7 +616,8 @@ module lsu_miss #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        assert (queue_match[i] == (queue_valid[i] && (queue_line[i] == t_line)));
+        assert (queue_match[i] == (queue_valid[i] && (queue_line[i] == t_line)
+                                   && (!t_replay || queue_older[t_queue_index][i])));
       end
       for (int e = 0; e < STAGE_DEPTH; e++) begin
         assert (table_match[e] == ((entry_state[e] == ENTRY_ALLOC) && (entry_line[e] == t_line)));

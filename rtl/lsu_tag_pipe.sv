@@ -50,6 +50,7 @@ module lsu_tag_pipe #(
 
   // T1 DECISION
   output logic                   d_park,
+  output logic                   d_park_line,   // parks behind its line's queue or its miss
   output logic                   d_wait_valid,
   output logic [2:0]             d_wait_entry,
   output logic                   d_blocked,
@@ -273,8 +274,8 @@ module lsu_tag_pipe #(
   assign can_allocate   = entry_free && victim_found && (evict_free || !victim_dirty)
                           && (credits_free >= credits_needed);
 
-  // A replay is the oldest operation of its line, so it ignores the queue.
-  assign in_queue = !t_replay && (|queue_match);
+  // A replay's lookup holds only the entries older than itself.
+  assign in_queue = |queue_match;
   assign in_table = |table_match;
 
   always_comb begin
@@ -304,6 +305,8 @@ module lsu_tag_pipe #(
 
   assign d_park        = (is_request && in_queue) || take_wait || take_block
                          || (take_allocate && !is_store);
+  // A line in the miss table never hits, so this is known before the tag compare.
+  assign d_park_line   = is_request && (in_queue || (in_table && !is_store));
   assign d_wait_valid  = take_wait || take_allocate;
   assign d_wait_entry  = take_allocate ? free_entry : table_entry;
   assign d_blocked     = take_block;

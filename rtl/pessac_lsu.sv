@@ -215,6 +215,7 @@ module pessac_lsu (
   logic [3:0]    credits_free;
   logic          stage_dirty;
   logic          d_park;
+  logic          d_park_line;
   logic          d_wait_valid;
   logic [2:0]    d_wait_entry;
   logic          d_blocked;
@@ -383,7 +384,7 @@ module pessac_lsu (
     .waiting_dropped    (waiting_dropped),
     .drop_possible      (drop_possible),
     .ret_ready          (ret_ready),
-    .hole_wanted        (stage_valid || replay_valid),
+    .hole_wanted        (stage_valid || replay_valid || d_park_line),
     .walk_block_ahead   (walk_block_ahead),
     .st_valid_next      (st_valid_next),
     .st_set_next        (st_set_next),
@@ -510,6 +511,7 @@ module pessac_lsu (
     .credits_free       (credits_free),
     .stage_dirty        (stage_dirty),
     .d_park             (d_park),
+    .d_park_line        (d_park_line),
     .d_wait_valid       (d_wait_valid),
     .d_wait_entry       (d_wait_entry),
     .d_blocked          (d_blocked),
@@ -552,6 +554,8 @@ module pessac_lsu (
     .clk                (clk),
     .rst_n              (miss_rst_n),
     .c_line             (c_line),
+    .c_replay           (c_replay),
+    .c_queue_index      (c_queue_index),
     .t_valid            (t_valid),
     .t_kind             (t_kind),
     .t_line             (t_line),

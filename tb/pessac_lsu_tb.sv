@@ -15,6 +15,7 @@ module pessac_lsu_tb;
   localparam int APB_TIMEOUT = 64;
   localparam int POLL_LIMIT = 500;
   localparam int DRAIN_CYCLES = 300;        // longer than 64 loads of four beats
+  localparam int FILL_SETTLE_CYCLES = 1;    // a miss is in flight until this many edges after its credit
   localparam logic [31:0] ID_VALUE = 32'h4C53_5501;
 
   localparam int LOAD = 1;
@@ -38,6 +39,9 @@ module pessac_lsu_tb;
   localparam int L1_CHECK = 31;
   localparam int HOLD_LINE = 32;
   localparam int APB_RELEASED = 33;
+  localparam int SCHEDULE = 34;
+  localparam int FILL_AT = 35;
+  localparam int SETTLE = 36;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -354,6 +358,92 @@ module pessac_lsu_tb;
     return line[32:6] - pin_tag < 27'(pin_tags) && int'(line[5:0]) - pin_set < pin_sets && int'(line[5:0]) >= pin_set;
   endfunction
 
+  // LINES WITH A MISS IN FLIGHT
+  // While a part follows them, the first request to touch a line is taken as its miss. A miss with
+  // a fill stays in flight until FILL_SETTLE_CYCLES edges after the line_in_credit of its fill. A
+  // uniform store of every lane misses without a fill, and its miss stays in flight until beat 0 of
+  // a load of the line accepted after it is first offered. A miss still in flight has edge -1.
+  bit     settle_on = 1'b0;
+  longint settle_from [logic [32:0]];
+  longint store_last [logic [32:0]];      // last beat of the store of the whole line, -1 until taken
+
+  function automatic int leader_lane(int index);
+    for (int lane = 0; lane < 32; lane++)
+      if (stimulus[index][64 + lane])
+        return lane;
+    return 0;
+  endfunction
+
+  function automatic bit uniform(int index);
+    for (int lane = 0; lane < 32; lane++)
+      if (stimulus[index][64 + lane] && offset_of(index, lane) != offset_of(index, leader_lane(index)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit whole_store(int index);
+    return kind_of(index) == STORE && stimulus[index][95:64] == '1 && uniform(index);
+  endfunction
+
+  task automatic note_touch(int index);
+    logic [32:0] line;
+    if (!settle_on)
+      return;
+    for (int lane = 0; lane < 32; lane++)
+      for (int k = 0; k < beats_of(index); k++) begin
+        line = line_of(index, lane, k);
+        if (stimulus[index][64 + lane] && !settle_from.exists(line)) begin
+          settle_from[line] = -1;
+          if (whole_store(index))
+            store_last[line] = -1;
+        end
+      end
+  endtask
+
+  task automatic note_whole_store(int index, longint last_beat);
+    logic [32:0] line;
+    if (!settle_on || !whole_store(index))
+      return;
+    for (int k = 0; k < beats_of(index); k++) begin
+      line = line_of(index, leader_lane(index), k);
+      if (store_last.exists(line) && store_last[line] < 0)
+        store_last[line] = last_beat;
+    end
+  endtask
+
+  task automatic note_credit(logic [32:0] line);
+    if (settle_on && settle_from.exists(line) && settle_from[line] < 0 && !store_last.exists(line))
+      settle_from[line] = cycle + FILL_SETTLE_CYCLES;
+  endtask
+
+  task automatic note_first_beat(int index, longint accepted);
+    logic [32:0] line;
+    if (!settle_on)
+      return;
+    for (int lane = 0; lane < 32; lane++)
+      for (int k = 0; k < beats_of(index); k++) begin
+        line = line_of(index, lane, k);
+        if (stimulus[index][64 + lane] && store_last.exists(line) && store_last[line] >= 0
+            && store_last[line] < accepted && settle_from[line] < 0)
+          settle_from[line] = cycle + 1;
+      end
+  endtask
+
+  // A load marked for it is timed when every line it reads has no miss in flight at its acceptance.
+  task automatic check_settled(int index, longint accepted, output bit timed);
+    logic [32:0] line;
+    timed = 1'b1;
+    if (!uniform(index))
+      fail("bench: a load timed after its misses has several offsets");
+    for (int k = 0; k < beats_of(index); k++) begin
+      line = line_of(index, leader_lane(index), k);
+      if (!settle_from.exists(line))
+        fail($sformatf("bench: a load timed after its misses reads line %09h, which no request brought in", line));
+      if (settle_from[line] < 0 || settle_from[line] > accepted)
+        timed = 1'b0;
+    end
+  endtask
+
   // L1 MODEL
   typedef struct packed {
     logic          write;
@@ -388,6 +478,13 @@ module pessac_lsu_tb;
   logic [2:0]  bogus_id;
   int          evicts_seen = 0;
   int          fill_requests_seen = 0;
+  logic [33:0] credit_lines [$];             // line_in transfers not yet credited, bit 33 for a requested line
+
+  // SCHEDULED PARTS
+  // A schedule counts cycles from its mark, the edge at which its first request can be taken. The
+  // fill of each line named for it is sampled at exactly its cycle.
+  longint      schedule_mark = -1;
+  int          fill_at [logic [32:0]];
 
   function automatic bit l1_idle();
     bit open = 1'b0;
@@ -454,9 +551,30 @@ module pessac_lsu_tb;
       credits_to_return--;
   endtask
 
+  // The fill whose schedule cycle is the next edge, or -1.
+  task automatic scheduled_fill(output int pick);
+    pick = -1;
+    if (schedule_mark < 0)
+      return;
+    foreach (fill_at[line])
+      if (pick < 0 && schedule_mark + longint'(fill_at[line]) == cycle + 1) begin
+        for (int i = 0; i < fills.size(); i++)
+          if (fills[i].line == line && fills[i].scheduled)
+            pick = i;
+        if (pick < 0)
+          fail($sformatf("bench: the fill of line %09h is due at cycle %0d of the schedule before its request",
+                         line, fill_at[line]));
+        if (l1_credits == 0)
+          fail($sformatf("bench: no line-in credit for the fill of line %09h at cycle %0d of the schedule",
+                         line, fill_at[line]));
+        fill_at.delete(line);
+      end
+  endtask
+
   task automatic l1_send();
     int ready [$];
     int pick;
+    logic [33:0] credited;
     line_in_valid <= 1'b0;
     line_in_id <= 3'($urandom);
     line_in_data <= random_word();
@@ -464,7 +582,13 @@ module pessac_lsu_tb;
       l1_credits++;
       if (l1_credits > STAGE_DEPTH)
         fail($sformatf("line_in_credit raises the L1's line-in credits to %0d", l1_credits));
+      if (credit_lines.size() != 0) begin
+        credited = credit_lines.pop_front();
+        if (credited[33])
+          note_credit(credited[32:0]);
+      end
     end
+    scheduled_fill(pick);
     if (l1_credits == 0)
       return;
     if (bogus_pending) begin
@@ -474,19 +598,24 @@ module pessac_lsu_tb;
       line_in_id <= bogus_id;
       l1_credits--;
       bogus_pending = 1'b0;
+      credit_lines.push_back('0);
       return;
     end
-    if (fill_hold)
-      return;
-    for (int i = 0; i < fills.size(); i++)
-      if (fills[i].scheduled && fills[i].ready <= cycle && !held_lines.exists(fills[i].line))
-        ready.push_back(i);
-    if (ready.size() == 0)
-      return;
-    pick = fill_in_order ? ready[0] : ready[$urandom_range(ready.size() - 1)];
+    if (pick < 0) begin
+      if (fill_hold)
+        return;
+      for (int i = 0; i < fills.size(); i++)
+        if (fills[i].scheduled && fills[i].ready <= cycle && !held_lines.exists(fills[i].line)
+            && !fill_at.exists(fills[i].line))
+          ready.push_back(i);
+      if (ready.size() == 0)
+        return;
+      pick = fill_in_order ? ready[0] : ready[$urandom_range(ready.size() - 1)];
+    end
     line_in_valid <= 1'b1;
     line_in_id <= fills[pick].id;
     line_in_data <= fills[pick].data;
+    credit_lines.push_back({1'b1, fills[pick].line});
     fill_open[fills[pick].id] = 1'b0;
     fills.delete(pick);
     l1_credits--;
@@ -506,6 +635,7 @@ module pessac_lsu_tb;
     line_in_id <= id;
     line_in_data <= random_word();
     l1_credits--;
+    credit_lines.push_back('0);
   endtask
 
   // LOAD TABLE AND RETURN CHECKER
@@ -517,6 +647,7 @@ module pessac_lsu_tb;
   bit     tag_timed [64];
   bit     tag_started [64];
   bit     tag_alone [64];               // no other load was in flight when it was accepted
+  bit     tag_settle [64];              // timed by the lines' misses, reported
   longint tag_first_beat [64];          // edge at which beat 0 was first offered
   int     loads_outstanding = 0;
   int     current_tag = -1;
@@ -573,6 +704,10 @@ module pessac_lsu_tb;
       tag_started[tag] = 1'b1;
       tag_first_beat[tag] = cycle;
       latency = int'(cycle - 1 - tag_accept[tag]);
+      note_first_beat(tag_item[tag], tag_accept[tag]);
+      if (tag_settle[tag])
+        $display("load %0d accepted at cycle %0d of the schedule: beat 0 after %0d cycles%s", tag_load[tag],
+                 tag_accept[tag] - schedule_mark, latency, tag_timed[tag] ? ", timed" : "");
       // Beats that waited for ret_ready may still be queued ahead of a hit, so a hit is timed only
       // when ret_ready stayed high from its acceptance and the port had time to drain before.
       if (tag_timed[tag] && ready_low_cycle < tag_accept[tag]
@@ -682,6 +817,8 @@ module pessac_lsu_tb;
     l1_credits = STAGE_DEPTH;
     bogus_pending = 1'b0;
     held_lines.delete();
+    credit_lines.delete();
+    settle_on = 1'b0;
     evicts_seen = 0;
     fill_requests_seen = 0;
     history.delete();
@@ -951,7 +1088,13 @@ module pessac_lsu_tb;
   task automatic issue_request(int index);
     int tag = 0;
     longint accepted;
-    if (int'(stimulus[index][31:16]) != 0) begin
+    bit lines_settled;
+    if (stimulus[index][13]) begin
+      issue_idle();
+      while (edge_cycle + 1 < schedule_mark + longint'(stimulus[index][31:16]))
+        @(clk_sampled);
+    end
+    else if (int'(stimulus[index][31:16]) != 0) begin
       issue_idle();
       repeat (int'(stimulus[index][31:16])) @(clk_sampled);
     end
@@ -973,6 +1116,12 @@ module pessac_lsu_tb;
       tag_next[tag] = 0;
       tag_accept[tag] = accepted;
       tag_timed[tag] = stimulus[index][12];
+      tag_settle[tag] = stimulus[index][14];
+      if (stimulus[index][14]) begin
+        check_settled(index, accepted, lines_settled);
+        tag_timed[tag] |= lines_settled;
+      end
+      note_touch(index);
       tag_started[tag] = 1'b0;
       tag_alone[tag] = loads_outstanding == 0;
       loads_outstanding++;
@@ -992,8 +1141,10 @@ module pessac_lsu_tb;
         note_request(accepted);
         record_store(index);
         count_window(index, accepted);
+        note_touch(index);
       end
     end
+    note_whole_store(index, accepted);
     stores_issued++;
   endtask
 
@@ -1232,6 +1383,22 @@ module pessac_lsu_tb;
         wait (apb_releases >= apb_release_due);
       end
       L1_CHECK: check_l1_line({argument(index, 1)[0], argument(index, 0)});
+      // The first request of a schedule is offered at once, and can be taken at its mark.
+      SCHEDULE: if (argument(index, 0)[0]) begin
+        schedule_mark = edge_cycle + 1;
+        fill_at.delete();
+      end
+      else begin
+        if (fill_at.size() != 0)
+          fail("bench: the schedule ends before all its fills were sent");
+        schedule_mark = -1;
+      end
+      FILL_AT: fill_at[{argument(index, 1)[0], argument(index, 0)}] = int'(argument(index, 2));
+      SETTLE: begin
+        settle_on = argument(index, 0)[0];
+        settle_from.delete();
+        store_last.delete();
+      end
       END: finish_run(index);
       default: fail($sformatf("unknown item kind %0d", kind_of(index)));
     endcase
