@@ -106,11 +106,12 @@ The model follows the rules of the Pessac-LSU plan, with these decisions:
   take every load or store that is in the wait queue, C, T0 or T1, together
   with the new request. Holes enter the wait queue behind accepted
   operations, so C never waits for anything but the wait queue.
-- T1 parks an operation in the replay queue if an older operation to its line
-  is in the replay queue or is a replayed operation still before T1 (in the
-  wait queue, C or T0). A load also parks if its line has a miss-table entry
-  that is not yet closing. A store to such a line merges into the staging
-  entry instead.
+- T1 parks a new operation in the replay queue if an older operation to its
+  line is in the replay queue or is a replayed operation still before T1 (in
+  the wait queue, C or T0). A replayed operation parks again only behind an
+  older operation to its line that was replayed ahead of it and parked again.
+  A load also parks if its line has a miss-table entry that is not yet
+  closing. A store to such a line merges into the staging entry instead.
 - A store behind a waiting load to its line parks in the replay queue behind
   the load and keeps its store set. It is not held at C.
 - A store hit sets the dirty bit at T1, where the next miss reads it to decide
@@ -126,10 +127,13 @@ The model follows the rules of the Pessac-LSU plan, with these decisions:
   matching, so operations ahead of it still merge or park and operations
   behind it hit the new tag. It writes the staging data into the way at D,
   and only then is the entry free for another miss.
-- One replayed operation is in flight at a time. The head of the replay queue
-  is launched once its line has no open miss-table entry and it can hit or
-  find a free entry. A replayed operation that parks again goes back to the
-  head of the queue.
+- The head of the replay queue is launched once the STAGE of its line, if its
+  line has a miss-table entry, has left for C, and it can hit or find a free
+  entry. Operations are launched in consecutive cycles, those of one line
+  included, so several replayed operations can be in flight. A replayed
+  operation that parks again goes back in front of every operation that has
+  not been replayed, behind those that parked again before it, so that the
+  queue stays in age order.
 - A store's operation enters the wait queue with its last beat, and its store
   set is freed at D, when the data has been written to the way or the
   staging entry.
@@ -182,67 +186,72 @@ What the pipeline model leaves out
   dword and leaves an untracked dword to the fill.
 - Tree pseudo-LRU. The victim is any way that the rules allow, which covers
   every pseudo-LRU choice.
+- The choice among lines in the replay queue. The model launches only the
+  head of its queue, while the RTL launches the oldest entry that may replay,
+  so an entry of another line can pass one that waits.
+- The hole that the RTL wants for one cycle after an operation parks at T1 on
+  its line. It only keeps requests out, so the model accepts requests in every
+  cycle in which the RTL does, and in some more.
 
 Results
 -------
 
-The figures below come from one ``time make model`` run on the shared 15-core
-machine. The times are the verifiers' own, and compiling the pipeline model
-adds about ten seconds. Both models report ``No error found``, and the whole
-run took 3 min 47 s.
+The figures below come from the runs of ``make -C model`` on the shared
+15-core machine with the verifiers generated for two threads (``RUMUR_FLAGS``
+with ``--threads 2`` and a longer ``TIME_LIMIT`` on the command line). The
+times are the verifiers' own, and compiling the pipeline model adds about 50
+seconds. Both models report ``No error found``.
 
 ================ ============ ============ ============== =======
 model            states       rules fired  verifier time  threads
 ================ ============ ============ ============== =======
-``line_port``    9,465        61,482       under 1 s      4
-``tag_pipeline`` 28,076,460   54,163,275   216 s          4
+``line_port``    9,465        61,482       1 s            2
+``tag_pipeline`` 26,387,910   52,210,152   411 s          2
 ================ ============ ============ ============== =======
 
-With four threads the pipeline model first took 259 to 277 s in four runs, too
-close to the 300 s limit. Every edge was then fired once for each way as the
-preferred victim, although the choice only matters when a load or store at T1
-finds both ways free. The second firing is now offered only in that case. The
-state count did not change, so the same behaviour is explored. The run time
-depends on the other jobs on the machine (189 s and 216 s for the same
-verifier).
+With two threads the pipeline model runs past the Makefile's 300 s time-out.
+Since replays of one line go back to back it has not been timed with the four
+threads that the Makefile generates. Before that change it had 28,076,460
+states and took 189 to 216 s with four threads.
 
-============================ ============ ============ ==============
-pipeline model               states       rules fired  verifier time
-============================ ============ ============ ==============
-victim way on every edge     28,076,460   98,809,372   261 s
-victim choice only at a miss 28,076,460   54,163,275   216 s
-============================ ============ ============ ==============
+Every edge is fired twice, once with each way as the preferred victim, only
+when a load or store at T1 finds both ways free, because the choice matters
+only then. Firing every edge twice gave the same states with 98,809,372 rules
+instead of 54,163,275, on the model before back-to-back replays.
 
 Counterexamples
 ---------------
 
 Each rule below was first written as the plan stated it, or as a simpler
 choice. The model rejects it, and the switch of that name in the model
-restores it. ``make -C model counterexamples`` ran all eight in 1 min 22 s,
-and each reported its error. The four threads search in parallel, so the
-states explored before the error and the trace found differ a little from run
-to run. The table gives those of this run, with the number of steps in the
-trace.
+restores it. ``make -C model counterexamples`` ran all nine in 3 min 47 s
+with two threads, and each reported its error. The threads search in parallel,
+so the states explored before the error and the trace found differ a little
+from run to run. The table gives those of this run, with the number of steps in
+the trace.
 
 ============================== ========= ======================================= ========= ===== ===============
 switch                         model     error reported                          states    steps bench run
 ============================== ========= ======================================= ========= ===== ===============
 ``CREDIT_PER_FREED_ENTRY``     line port invariant "line-in credits within       18        2     ``store_gap``
                                          STAGE_DEPTH" failed
-``L1_KEEPS_OLD_RESPONSES``     line port error "fill for an entry with no open   202       6     ``core_reset``
+``L1_KEEPS_OLD_RESPONSES``     line port error "fill for an entry with no open   150       4     ``core_reset``
                                          request"
-``HOLD_STORE_AT_C``            pipeline  deadlock                                6,874     9     ``store_gap``,
+``HOLD_STORE_AT_C``            pipeline  deadlock                                56,372    22    ``store_gap``,
                                                                                                  ``latency``
-``CREDIT_PER_FREED_ENTRY``     pipeline  assertion "line-in credit above         68,806    14    ``store_gap``
+``CREDIT_PER_FREED_ENTRY``     pipeline  assertion "line-in credit above         137,337   14    ``store_gap``
                                          STAGE_DEPTH"
-``STORE_OPS_AFTER_FIRST_BEAT`` pipeline  assertion "store operation read a plane 89        8     ``store_gap``
+``STORE_OPS_AFTER_FIRST_BEAT`` pipeline  assertion "store operation read a plane 71        17    ``store_gap``
                                          before its beat"
-``SET_FREED_ON_PARK``          pipeline  assertion "store set reused before its  163,101   24    ``store_gap``
+``SET_FREED_ON_PARK``          pipeline  assertion "store set reused before its  344,624   17    ``store_gap``
                                          store wrote"
-``DIRTY_AT_D``                 pipeline  invariant "L1 holds the last value of   4,519,727 31    ``dirty``      
+``DIRTY_AT_D``                 pipeline  invariant "L1 holds the last value of   7,602,979 28    ``dirty``
                                          every line the block does not own"
                                          failed
-``REPLAY_MATCH_QUEUE_ONLY``    pipeline  assertion "load returns a value other   336,129   19    ``store_gap``  
+``REPLAY_MATCH_QUEUE_ONLY``    pipeline  invariant "L1 holds the last value of   162,135   15    ``store_gap``
+                                         every line the block does not own"
+                                         failed
+``REPLAY_IGNORES_QUEUE``       pipeline  assertion "load returns a value other   4,198,833 31    ``replay_order``
                                          than the last store before it"
 ============================== ========= ======================================= ========= ===== ===============
 
@@ -297,26 +306,41 @@ misses with their fills, stores to A, sends a load miss to a fifth line 0 to 3
 cycles later, and then checks A's contents in the L1 model.
 
 ``REPLAY_MATCH_QUEUE_ONLY`` (pipeline). A load of A misses and parks, and its
-fill arrives. A store to A is accepted just behind the STAGE of the fill, and
-the load is launched from the replay queue while the store is at T1. The store
-finds the replay queue empty, hits, and writes A before the older load reads
-it, so the load returns the store's data. The last part of the ``store_gap``
-run fixes the L1's delays and sweeps the gap between the load miss and the
-store from 0 to 16 cycles, across the cycle in which the load replays.
+fill arrives. A store to A enters C just ahead of the STAGE of the fill, and
+the load is launched from the replay queue right behind the STAGE. The store
+reaches T1 while the load is still before T1, finds the replay queue empty and
+merges into the staging entry after the STAGE has set the way clean at T0. The
+way then holds the store's value with no dirty bit, which the L1 check
+reports, and the older load would return the store's data. The last part of
+the ``store_gap`` run fixes the L1's delays and sweeps the gap between the load
+miss and the store from 0 to 16 cycles, across the cycle in which the load
+replays.
+
+``REPLAY_IGNORES_QUEUE`` (pipeline). Two store misses fill the miss table. A
+load of A misses with no free entry and parks, and a store to A parks behind
+it. When an entry frees, the load is launched, allocates and parks again to
+wait for its fill, and the store, launched in the next cycle, reaches T1 one
+cycle behind it. If a replayed operation ignored the queue, the store would
+merge into A's staging entry ahead of the older load, which then returns the
+store's data. A replayed operation therefore parks behind an older one of its
+line that has parked again. ``replay_order`` meets this in its bursts behind a
+full miss table.
 
 Decisions outside the plan
 --------------------------
 
 The plan (Misses, ordering and the line port) now states that a replayed
-operation keeps its queue entry until it has passed T1, that an allocating
-load parks until its fill is written, that an operation which parks again
-keeps its place, and that a store hit sets the dirty bit at T1. These came
-from the model:
+operation keeps its queue entry until it has passed T1, that it parks again
+only behind older entries of its line, that an allocating load parks until
+the STAGE of its fill, that an operation which parks again keeps its place,
+and that a store hit sets the dirty bit at T1. These came from the model:
 
 - ``REPLAY_MATCH_QUEUE_ONLY`` shows that parking only behind operations still
   waiting in the queue returns a younger store's data to a load.
+- ``REPLAY_IGNORES_QUEUE`` shows that once the operations of one line replay
+  in consecutive cycles, a replayed operation must still look for older
+  entries of its line in the queue.
 - ``DIRTY_AT_D`` shows that the dirty bit must be set at T1, where the next
   miss reads it.
-- The model launches one replayed operation at a time and has a STAGE write
-  the tag at T0 and stop matching at T1. The plan does not state these, and
-  the RTL has not been compared with them.
+- The model has a STAGE write the tag at T0 and stop matching at T1. The plan
+  does not state this, and the RTL has not been compared with it.

@@ -17,7 +17,7 @@ tag_pipeline_DEADLOCK := stuttering
 
 line_port_SWITCHES := CREDIT_PER_FREED_ENTRY L1_KEEPS_OLD_RESPONSES
 tag_pipeline_SWITCHES := HOLD_STORE_AT_C CREDIT_PER_FREED_ENTRY STORE_OPS_AFTER_FIRST_BEAT \
-                         SET_FREED_ON_PARK DIRTY_AT_D REPLAY_MATCH_QUEUE_ONLY
+                         SET_FREED_ON_PARK DIRTY_AT_D REPLAY_MATCH_QUEUE_ONLY REPLAY_IGNORES_QUEUE
 
 COUNTEREXAMPLES := $(foreach m,$(MODELS),$(foreach s,$($(m)_SWITCHES),$(m)-$(s)))
 

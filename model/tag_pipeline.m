@@ -17,6 +17,7 @@ const
   SET_FREED_ON_PARK: false;         -- a parked store gives up its store set
   DIRTY_AT_D: false;                -- a store hit sets the dirty bit at D, not at T1
   REPLAY_MATCH_QUEUE_ONLY: false;   -- T1 ignores replayed operations still before T1
+  REPLAY_IGNORES_QUEUE: false;      -- a replayed operation at T1 ignores the replay queue
 
 type
   line_t: scalarset(LINE_COUNT);
@@ -152,6 +153,21 @@ begin
   end;
 end;
 
+-- The line's STAGE has not yet been taken towards C.
+function line_pending(l: line_t): boolean;
+begin
+  return exists i: entry_t do
+    (entries[i].phase = WAIT_FILL | entries[i].phase = FILLED) & entries[i].line = l
+  end;
+end;
+
+function line_staging(l: line_t): boolean;
+begin
+  return exists i: entry_t do
+    (entries[i].phase = ISSUED | entries[i].phase = CLOSING) & entries[i].line = l
+  end;
+end;
+
 function way_masked(w: way_t): boolean;
 begin
   return exists i: entry_t do
@@ -167,14 +183,6 @@ begin
   end;
 end;
 
-function replay_in_flight(): boolean;
-begin
-  return (exists k: wait_index_t do k < waiting_count & parkable(waiting[k]) & waiting[k].replayed end)
-       | (parkable(stage_c) & stage_c.replayed)
-       | (parkable(stage_t0) & stage_t0.replayed)
-       | (parkable(stage_t1) & stage_t1.replayed);
-end;
-
 -- Replayed operations that are older than the one at T1 but behind it.
 function replayed_before_t1(l: line_t): boolean;
 begin
@@ -188,6 +196,15 @@ end;
 function queued_for_line(l: line_t): boolean;
 begin
   return exists k: replay_index_t do k < replay_count & replay_queue[k].line = l end;
+end;
+
+-- Replayed operations that parked again stand at the head of the queue. They were launched
+-- ahead of every replayed operation still before T1, so they are older.
+function requeued_for_line(l: line_t): boolean;
+begin
+  return exists k: replay_index_t do
+    k < replay_count & replay_queue[k].replayed & replay_queue[k].line = l
+  end;
 end;
 
 function load_waits_for_line(l: line_t): boolean;
@@ -269,12 +286,20 @@ begin
   return o;
 end;
 
+-- The head of the replay queue is launched once the STAGE of its line has been taken and it
+-- can hit or find a free entry. Operations of one line may follow each other in consecutive
+-- cycles.
+function replay_ready(): boolean;
+begin
+  return replay_count > 0
+       & !line_pending(replay_queue[0].line)
+       & (is_hit(replay_queue[0].line) | line_staging(replay_queue[0].line)
+          | exists i: entry_t do entries[i].phase = FREE end);
+end;
+
 function hole_wanted(): boolean;
 begin
-  return (exists i: entry_t do entries[i].phase = FILLED end)
-       | (replay_count > 0 & !replay_in_flight()
-          & !matching_entry(replay_queue[0].line)
-          & (is_hit(replay_queue[0].line) | exists i: entry_t do entries[i].phase = FREE end));
+  return (exists i: entry_t do entries[i].phase = FILLED end) | replay_ready();
 end;
 
 -- iss_ready for a request that brings the given number of operations.
@@ -294,6 +319,7 @@ end;
 
 procedure park(o: op_t);
 var p: op_t;
+var place: replay_count_t;
 begin
   assert replay_count < REPLAY_DEPTH "replay queue overflow";
   p := o;
@@ -307,15 +333,22 @@ begin
     undefine store_sets[p.store_set];
     store_sets[p.store_set].busy := false;
   end;
-  -- A replayed operation that parks again goes back to the head, so that
-  -- younger operations to its line stay behind it.
+  -- A replayed operation that parks again goes back in front of every operation that has not
+  -- been replayed, behind those that parked again before it, so that the queue stays in age
+  -- order.
   if o.replayed then
+    place := 0;
     for k: replay_index_t do
-      if REPLAY_DEPTH - 1 - k >= 1 & REPLAY_DEPTH - 1 - k <= replay_count then
+      if k < replay_count & replay_queue[k].replayed then
+        place := k + 1;
+      end;
+    end;
+    for k: replay_index_t do
+      if REPLAY_DEPTH - 1 - k > place & REPLAY_DEPTH - 1 - k <= replay_count then
         replay_queue[REPLAY_DEPTH - 1 - k] := replay_queue[REPLAY_DEPTH - 2 - k];
       end;
     end;
-    replay_queue[0] := p;
+    replay_queue[place] := p;
   else
     replay_queue[replay_count] := p;
   end;
@@ -455,11 +488,16 @@ begin
     return o;
   end;
 
-  -- A replayed operation was the head of the queue, so everything queued
-  -- is younger than it.
-  older_queued := !o.replayed & queued_for_line(o.line);
-  if !REPLAY_MATCH_QUEUE_ONLY & !o.replayed then
-    older_queued := older_queued | replayed_before_t1(o.line);
+  -- A new operation is younger than everything queued or replayed. A replayed operation is
+  -- older than every operation behind it, and younger only than those of the queue that were
+  -- replayed ahead of it and parked again.
+  if o.replayed then
+    older_queued := !REPLAY_IGNORES_QUEUE & requeued_for_line(o.line);
+  else
+    older_queued := queued_for_line(o.line);
+    if !REPLAY_MATCH_QUEUE_ONLY then
+      older_queued := older_queued | replayed_before_t1(o.line);
+    end;
   end;
 
   if older_queued | (o.kind = LOAD & matching_entry(o.line)) then
@@ -615,9 +653,7 @@ begin
       found := true;
     end;
   end;
-  if !found & replay_count > 0 & !replay_in_flight() & waiting_count < WAIT_DEPTH
-     & !matching_entry(replay_queue[0].line)
-     & (is_hit(replay_queue[0].line) | exists i: entry_t do entries[i].phase = FREE end) then
+  if !found & waiting_count < WAIT_DEPTH & replay_ready() then
     o := replay_queue[0];
     o.replayed := true;
     for k: replay_index_t do
