@@ -216,6 +216,7 @@ module pessac_lsu (
   logic          stage_dirty;
   logic          replay_allocated;
   logic          d_park;
+  logic          d_park_line;
   logic          d_wait_valid;
   logic [2:0]    d_wait_entry;
   logic          d_blocked;
@@ -392,7 +393,7 @@ module pessac_lsu (
     .waiting_dropped    (waiting_dropped),
     .drop_possible      (drop_possible),
     .ret_ready          (ret_ready),
-    .hole_wanted        (stage_valid || replay_valid),
+    .hole_wanted        (stage_valid || replay_valid || d_park_line),
     .walk_block_ahead   (walk_block_ahead),
     .st_valid_next      (st_valid_next),
     .st_set_next        (st_set_next),
@@ -520,6 +521,7 @@ module pessac_lsu (
     .stage_dirty        (stage_dirty),
     .replay_allocated   (replay_allocated),
     .d_park             (d_park),
+    .d_park_line        (d_park_line),
     .d_wait_valid       (d_wait_valid),
     .d_wait_entry       (d_wait_entry),
     .d_blocked          (d_blocked),
@@ -562,6 +564,8 @@ module pessac_lsu (
     .clk                (clk),
     .rst_n              (miss_rst_n),
     .c_line             (c_line),
+    .c_replay           (c_replay),
+    .c_queue_index      (c_queue_index),
     .t_valid            (t_valid),
     .t_kind             (t_kind),
     .t_line             (t_line),
