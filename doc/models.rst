@@ -196,23 +196,23 @@ What the pipeline model leaves out
 Results
 -------
 
-The figures below come from the runs of ``make -C model`` on the shared
-15-core machine with the verifiers generated for two threads (``RUMUR_FLAGS``
-with ``--threads 2`` and a longer ``TIME_LIMIT`` on the command line). The
-times are the verifiers' own, and compiling the pipeline model adds about 50
-seconds. Both models report ``No error found``.
+The figures below come from ``make model`` on commit 730df92, with the four
+threads that the Makefile generates, on the 15-core machine while a top
+placement and two function checks shared it. The times are the verifiers'
+own, and compiling the pipeline model adds about 50 seconds. Both models
+report ``No error found``.
 
 ================ ============ ============ ============== =======
 model            states       rules fired  verifier time  threads
 ================ ============ ============ ============== =======
-``line_port``    9,465        61,482       1 s            2
-``tag_pipeline`` 26,387,910   52,210,152   411 s          2
+``line_port``    9,465        61,482       0 s            4
+``tag_pipeline`` 26,387,910   52,210,152   185 s          4
 ================ ============ ============ ============== =======
 
-With two threads the pipeline model runs past the Makefile's 300 s time-out.
-Since replays of one line go back to back it has not been timed with the four
-threads that the Makefile generates. Before that change it had 28,076,460
-states and took 189 to 216 s with four threads.
+With two threads the pipeline model took 411 s, past the 300 s time-out, so
+the thread count in the Makefile stays at four. Before replays of one line
+went back to back it had 28,076,460 states and took 189 to 216 s with four
+threads.
 
 Every edge is fired twice, once with each way as the preferred victim, only
 when a load or store at T1 finds both ways free, because the choice matters

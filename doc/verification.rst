@@ -476,14 +476,12 @@ store of its stream.
 the two acceptances that bound the first window. Both sign-off configurations name them as the window of
 the power check, so the power and IR figures rest on the activity of the 2,400
 back-to-back hit operations alone, and not on the 64 warm-up misses, the
-barriers and the drain at the end of the run. In ``build/so_bench_power`` the
-window runs from 1,496 to 3,999 ns. On the slice's layout of
-``slice_route_frozen_a`` the power check reads ``activity is counted from 1496
-to 3999 ns of the run's 4042.5``, and the window raises the standard cells'
-switching power from 3.40 to 4.37 mW and the total from 57.27 to 58.82 mW
-(``so_power_slice_before`` and ``so_power_slice``, recorded with the slice's
-sign-off runs). The top has no routed database of the frozen RTL, so its power
-check has not read the window yet.
+barriers and the drain at the end of the run. In the sign-off runs on commit
+730df92 (``top_function_f17`` and ``slice_signoff_m``) the window runs from
+1,472 to 3,953 ns, and on the slice's layout of ``slice_route_sd6_a`` the power
+check reads ``activity is counted from 1472 to 3953 ns of the run's 9379.5``
+and 58.96 mW. The top has no routed database of this RTL, so its power check
+has not read the window yet.
 
 Running
 -------
@@ -502,16 +500,12 @@ are those of the four slices together, reached through the top-level bench.
 =============== ======================= ======================= =======
 level           lines                   branches                bar
 =============== ======================= ======================= =======
-``pessac_lsu``  1,708 of 1,708 (100 %)  733 of 738 (99.3 %)     90 %
+``pessac_lsu``  1,828 of 1,828 (100 %)  779 of 784 (99.4 %)     90 %
 ``lsu_slice``   209 of 209 (100 %)      55 of 56 (98.2 %)       90 %
 =============== ======================= ======================= =======
 
-The figures come from the CI run on commit 835f831, the frozen RTL of 713a78c
-with the reset parts of the bench (``build/ci/top_function`` and
-``build/ci/slice_function``). The points not reached are the same as on
-aa3f155, at the line numbers of the frozen RTL. The walk and register parts of
-``apb`` and the new reset parts reached no new point. They add checks on code
-that other runs already reached.
+The figures come from the sign-off runs on commit 730df92, the RTL with the
+three repairs after the freeze (``top_function_f17`` and ``slice_signoff_m``).
 
 No exclusion is used. An exclusion matches the text of a line, so it would take
 out both arms of a decision, the arm that runs included. The points below stay
@@ -523,13 +517,13 @@ point not reached               reason
 ``cell_reset_sync``, line 22,   The bench holds ``scan_en`` and ``test_mode`` low, as
 ``scan_en`` arm of the scan mux in functional use, and scan is not exercised. This is
 (both levels)                   the one point that an input can reach.
-``lsu_miss``, lines 933 and     The tag clear and the invalidate walk start only when
-964, walk step not taken        C, T1, the miss table, the replay queue and the issue
+``lsu_miss``, lines 986 and     The tag clear and the invalidate walk start only when
+1017, walk step not taken       C, T1, the miss table, the replay queue and the issue
                                 queue are empty, and ``iss_ready`` stays low until
                                 they end. C then has nothing to take ahead of a walk
                                 step, so no input reaches it.
-``lsu_tag_pipe``, lines 456 and A clear step at T1 is followed at C by the next step,
-457, row clear arm of the T1    whose set is one higher. Behind the last step C is
+``lsu_tag_pipe``, lines 478 and A clear step at T1 is followed at C by the next step,
+479, row clear arm of the T1    whose set is one higher. Behind the last step C is
 bypass                          empty and holds a line formed from the last request,
                                 so the sets are equal only when that line is in set
                                 63, which no run arranges.

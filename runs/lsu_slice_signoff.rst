@@ -361,6 +361,11 @@ coverage                        100% of lines (209), 98.2% of branches (55 of 56
 power                           58.96 mW (typical SRAM views and stated power)
 =============================== ============================================
 
-The lock check reads N/A because the run was made in a working copy without
-the lock folder. The run wrote its 18 figures to ``runs/signoff.csv``, which
-now holds them in place of those of ``slice_signoff_i``.
+The same command with three threads on the RTL of commit 730df92, which adds
+the replay repair of the spine (``slice_signoff_m``, 20 min), read SIGNOFF PASS
+with 27 checks again and the same layout figures. Its bench figures are those
+of the repaired RTL (line rate 96%, store rate 100%, store mix 97%, hit
+latency 14), and the power check counts the activity from 1,472 to 3,953 ns of
+``workload``. The lock check reads N/A in both runs because they were made in
+a working copy without the lock folder. ``runs/signoff.csv`` holds the 18
+figures of ``slice_signoff_m`` in place of those of ``slice_signoff_i``.

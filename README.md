@@ -22,65 +22,52 @@ at the west and east ends. The routed slice is `runs/lsu_slice_route.png`.
 ## Status
 
 The slice is signed off; the top is not, so the design is not signed off.
-RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 
-- Slice. One whole sign-off run reads SIGNOFF PASS, 28 checks, on the layout
-  of `slice_route_sd5_l` (run `slice_signoff_i`, commit 37e8f8d): setup +7.6 ps
-  at SS, hold +1.1 ps at FF, static drop 0.58% on VDD. The router's shorts of
-  `slice_route_sd5_i` came from nets that global route had taken across the
-  data SRAMs. The pockets under the transpose banks lost their rows, each net
-  with macro pins in two channels got a buffer per channel, and the clock gates
-  were balanced to the ungated tree. The hold cells are 8.91% of the cell area
-  against 8%, a target of the project's own scripts, which stays open on that
-  layout. Every one of its hold cells on a scan input sat between flops of
-  different clock nets, so the flow now links the chains again after the tree,
-  by clock net (commit 3346f2e), and moves the hold cells of macro inputs to
-  their pins (commit 36e922b). Its layout, `slice_route_sd5_o`, has 2.52% hold
-  cells, but its sign-off fails setup by 7.4 ps at SS on an input path through
-  two hold cells (`slice_signoff_j`, 27 checks pass). The current flow
-  therefore does not give a signed-off slice yet.
-- Top. The frozen RTL with the synthesis of commit baa4db4 is placed on the
-  views of the signed-off slice and has its tree (`top_place_o`, `top_cts_o`,
-  commit 81f80c6): setup -3.2 ps and hold +3.5 ps after the tree, insertion
-  451.4 ps and skew 84.3 ps at SS, on estimated wires. The input port buffers
-  of the side edges now stand at their registers, and the edge bands have
-  room for the delay cells that they become. The first global route after the
-  tree overflowed by 2 gcells among the side pins' own wires with five extra
-  iterations (`top_route_o`; 16 in `top_route_n`) and by none with ten
-  (`top_route_o_c`, commit c609ac3), after whose first repair round setup was
-  +5.2 ps and hold +5.0 ps. That stage had not finished at the end of the
-  working window, so the top has not reached the detailed router in a make run on the
-  frozen RTL. A probe
-  on an older placement that routed globally with no overflow took the
-  detailed router from 28,957 to 2,045 violations in three iterations
-  (`top_groute_n_probe`, stopped there). The top's detailed-route, final and
-  sign-off figures below are still those of `top_route_e` and
-  `top_signoff_f`, of earlier RTL and floorplan. The top's `rtl` check passes
-  (`top_rtl_d`).
+- RTL. The RTL was frozen at commit 713a78c. Three faults of the spine found
+  after the freeze are mended: `HITS` counted the replay of a load that had
+  allocated a second time (commit 11fd21c), a stream of 32-bit stores ran at
+  0.75 line operations a cycle because a store held its store assembly set
+  until after its operation had passed T1 (b613500), and a hit waited behind
+  same-line replays long after its line's fill (71707de). Each has a bench
+  part that fails on the frozen RTL and passes now, and the three are merged
+  at 730df92. The slice RTL is unchanged.
+- Slice. One whole sign-off run reads SIGNOFF PASS, 27 checks, on the layout
+  of `slice_route_sd6_a` with the RTL of 730df92 (run `slice_signoff_m`):
+  setup +14.8 ps at SS, hold +5.5 ps at FF, static drop 0.58% on VDD, and
+  2.29% hold cells against 8%. Hold repair now keeps the setup margin of the
+  setup pass (commit e48acd9), which removed the 7.4 ps setup failure of the
+  earlier layout with few hold cells.
+- Top. The top is built again from the synthesis of the repaired RTL on the
+  views of `slice_route_sd6_a` (run `top_place_t17`, commit 730df92); see the
+  table for how far. No top of the repaired RTL has been routed. The top's
+  tree, route, sign-off and flat-timing figures below are of the frozen RTL
+  (`top_cts_o`) or of earlier RTL and floorplan (`top_route_e`,
+  `top_signoff_f`, `flat_timing_e`), and stay open.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles | 14 cycles | bench, every run that times hits (`build/ci/top_function`) | 835f831 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 95%, over the window of 1,496 to 3,999 ns that also gives the activity for power | bench `+test=workload` (`build/ci/top_function`) | 835f831 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), with each reset alone in mid-traffic and a transfer at every port after it | `signoff run ... --only lock,design,bench` (`build/so_bench_reset`, `build/ci/top_function`) | 4913ffc, 835f831 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,708 of 1,708) and 99.3% (733 of 738) | CI run (`build/ci/top_function`) | 835f831 (RTL of the freeze) |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, 287 timed loads in `replay_order` among them, hits right after fills included | bench, `top_function_f17` | 730df92 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 96%, over the window of 1,472 to 3,953 ns that also gives the activity for power | bench `+test=workload`, `top_function_f17` | 730df92 |
+| line rate, all-hit stores | at least 0.95, as above, for stores whose masks cover whole lane pairs | 100% for 32-bit stores, 97% for stores of all sizes (2,400 line operations each) | bench `+test=workload`, `top_function_f17` | 730df92 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only design,bench,coverage,mutants` (`top_function_f17`) | 730df92 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,828 of 1,828) and 99.4% (779 of 784) | `top_function_f17` | 730df92 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20; the five survivors are argued from the RTL in `doc/verification.rst` | CI run (`build/ci/top_function`), `build/so_mut_pessac_lsu_2` | 835f831, 4913ffc |
-| RTL coverage and mutants, slice | as above | 100% (209 of 209) and 98.2% (55 of 56); mutants 28 of 30, 17 of 20, five survivors that change nothing at the ports | CI run (`build/ci/slice_function`) | 835f831 |
+| RTL coverage and mutants, slice | as above | 100% (209 of 209) and 98.2% (55 of 56); mutants 28 of 30, 17 of 20, five survivors that change nothing at the ports | `slice_signoff_m` | 730df92 |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 34 min on 3 cores, with the slice's pockets closed | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 9e63cc4 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_i` on `slice_route_sd5_l`, `runs/lsu_slice_signoff.rst` | 37e8f8d |
-| slice detailed routing | no violation | 0 after 8 iterations | `slice_route_sd5_l` | 37e8f8d |
-| slice setup and hold, extracted | met | setup +7.6 ps at SS, hold +1.1 ps at FF | `slice_signoff_i` | 37e8f8d |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_i` | 37e8f8d |
-| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_i` | 37e8f8d |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_m` on `slice_route_sd6_a`, `runs/lsu_slice_signoff.rst` | 730df92 |
+| slice detailed routing | no violation | 0 after 12 iterations | `slice_route_sd6_a` | e48acd9 |
+| slice setup and hold, extracted | met | setup +14.8 ps (output +9.4 ps) at SS, hold +5.5 ps at FF | `slice_signoff_m` | 730df92 |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_m` | 730df92 |
+| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_m` | 730df92 |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
 | H-tree tap spread | at most 20 ps | 1.7 ps at SS, 1.4 ps at FF (100 um spine) | `make top-htree`, `runs/pessac_lsu_taps.rpt` | c9d52ad |
-| slice utilization, placed | 54 +- 1% | 53.33% placed (57.71% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd5_l` | 37e8f8d |
+| slice utilization, placed | 54 +- 1% | 53.29% placed (55.73% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd6_a` | e48acd9 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 331.3 and 53.8 ps (slice alone) | `slice_route_sd5_l` | 37e8f8d |
-| slice hold cells | under 8% of cell area | 8.91% on the signed-off `slice_route_sd5_l`, 2,901 of 3,611 hold cells on scan inputs; 2.52% (959 cells) on `slice_route_sd5_o`, whose sign-off fails setup by 7.4 ps (`slice_signoff_j`) (open) | `make target-hold-slice` on `slice_route_sd5_l` and `slice_route_sd5_o` | 37e8f8d, 36e922b |
-| SLVT cells | at most 25% | 0.0% slice (1 of 26,066 cells, `slice_route_sd5_l`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | 37e8f8d, d6b5758 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 343.5 and 56.6 ps (slice alone) | `slice_route_sd6_a` | e48acd9 |
+| slice hold cells | under 8% of cell area | 2.29% (869 cells) | `make target-hold-slice` on `slice_route_sd6_a` | e48acd9 |
+| SLVT cells | at most 25% | 0.0% slice (0 of 22,969 cells, `slice_route_sd6_a`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | e48acd9, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
 | top setup after the tree, SS, flow SDC | met | -3.2 ps, TNS -3 ps, before the repair at global route (0.0 ps on `top_cts_n`) | `top_cts_o` | 81f80c6 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 451.4 and 84.3 ps after the tree, 263.5 and 66.6 ps at FF (estimated wires, `top_cts_o`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_o`, `flat_timing_e` | 81f80c6, d6b5758 |
@@ -94,7 +81,7 @@ RTL freeze is declared at commit 713a78c (see `doc/plan.rst`, RTL freeze).
 | top sign-off of the layout checks | SIGNOFF PASS | structure, crossings, parasitics, clocks pass; routing, lvs (583 shorts, no open), slack (-127.9 ps SS, -26.2 ps FF), slew (158 pins), IR (38.1%) fail (open) | `top_signoff_f`, layout of `top_route_e` | d6b5758 |
 | flat timing, routed top and slices | met at SS and FF | setup -109.8 ps SS, hold -38.2 ps FF, boundary hold +47.0 ps FF (open) | `make flat-timing` (`flat_timing_e`) | d6b5758 |
 | top detailed routing | no violation | no make run on the frozen RTL has reached it; the probe `top_groute_n_probe` went from 28,957 to 3,398 and 2,045 violations in three iterations and was stopped; 102,398 after two iterations on the earlier floorplan (`top_route_e`) (open) | `top_groute_n_probe`, `top_route_e` | eabd5e7, bd2f288 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd5_l`); routed top with routed slices, 21 chains, 33,737 registers (`scan_top_routed_d`, earlier layout) | `make scan-sim-slice`, `make scan-sim` | 37e8f8d, d6b5758 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd6_a`); routed top with routed slices, 21 chains, 33,737 registers (`scan_top_routed_d`, earlier layout) | `make scan-sim-slice`, `make scan-sim` | e48acd9, d6b5758 |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make targets` on the routed top of `top_route_d` | d6b5758 |
@@ -151,12 +138,16 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   built from its routed database.
 - The slice's static drop is within its share on the grid with bank straps
   (0.58% at sign-off), and its utilization is judged on the placed slice as
-  the outline is derived (53.33% on `slice_route_sd5_l`).
+  the outline is derived (53.29% on `slice_route_sd6_a`).
 - The slice is signed off: one whole sign-off run on the layout of
-  `slice_route_sd5_l` reads SIGNOFF PASS (`slice_signoff_i`, 28 checks, with
-  `runs/signoff.csv` recorded), and the scan shift simulation passes on its
-  final netlist. Its hand-off views build from that layout (`make
-  handoff-slice`, run `handoff_slice_b`).
+  `slice_route_sd6_a` with the RTL of 730df92 reads SIGNOFF PASS
+  (`slice_signoff_m`, 27 checks, with `runs/signoff.csv` recorded), with
+  2.29% hold cells against 8%.
+- Three faults of the spine RTL found after the freeze are mended (`HITS`
+  counting, the rate of 32-bit stores, hits after a fill behind same-line
+  replays), each with a bench part that fails on the frozen RTL
+  (`runs/rtl_hit_counters.rst`, `runs/rtl_store_rate.rst`,
+  `runs/rtl_replay_latency.rst`).
 - The plan's size table carries the corrected spine (48,000 cells), and the
   locked cell counts stand as the size check's bars.
 - The hold shift between the top's tree and its global route is explained and
@@ -174,12 +165,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 They are listed in `signoff/pending` with their figures.
 
-- Slice hold cells and setup. The signed-off layout (`slice_route_sd5_l`) has
-  8.91% hold cells against 8%. The flow now links the scan chains by clock net
-  after the tree, and its layout (`slice_route_sd5_o`) has 2.52%, but its
-  sign-off fails setup by 7.4 ps at SS on `op_plane[0]` into `store_select_q`
-  through two hold cells (`slice_signoff_j`). A repair after extraction on that
-  layout has not been tried.
+- The top of the repaired RTL. It is synthesized and placed on the views of
+  `slice_route_sd6_a` (`top_place_t17`, commit 730df92); its tree, routes,
+  sign-off and flat timing have not run. The figures of the top's tree and
+  routes below are of the frozen RTL or earlier.
 - Routing the top on the frozen RTL. With the input port buffers at their
   registers and room in the edge bands for their delay cells, the first global
   route after the tree overflowed by 2 gcells among the side pins' wires
