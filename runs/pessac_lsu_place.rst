@@ -400,3 +400,31 @@ readiness register, which is work for the RTL (``runs/pessac_lsu_rtl_paths.rst``
 The placed top holds 56,359 cells and 8,633 um² of cells, and the spine band
 is at 35.3% utilization. The tree and global route of this placement are in
 ``runs/pessac_lsu_route.rst`` (``top_route_f``).
+
+Placement of the repaired RTL
+-----------------------------
+
+The spine RTL changed after the freeze (the counter, store-set and replay
+repairs, merged at 730df92), so the top was synthesized and placed again on
+the views of ``slice_route_sd6_a`` (run ``top_place_t17``, 8 threads). The
+stage's setup repair left one endpoint::
+
+    [INFO FLW-0049] placed: 56431 cells, 8752 um2 of cells, SLVT 0.0%
+    [INFO FLW-0050] placed at SS: WNS -39.1 ps, TNS -39 ps; hold at FF with ideal clocks 1.7 ps
+
+Before the repair the worst path was -205.1 ps over 267 endpoints, all into
+the issue readiness (``u_issue.ready_load_copy``), against -67.3 ps over 22
+endpoints on the frozen RTL (``top_place_rtl11_b``). ``make top-functional``
+gives one family::
+
+    -39.1     1 u_return.launch_pointer[] -> u_issue.ready_load_copy
+
+It runs through 21 logic levels, from the return's launch pointer through the
+slot count into the readiness choices and the late select of the load
+readiness. A probe with only the counter and store-set repairs
+(``top_place_t17a``, commit a853a94) was at -149.0 ps over 110 endpoints
+before the repair (into ``u_issue.ready_store_copy``) and at 0.0 ps after it,
+so the replay repair, which adds the hole of a parked operation to the
+readiness, costs the last 39 ps. The tree stage repairs setup again; a change
+of the readiness's RTL has not been made. The tap report of this run reads a
+spread of 0.3 ps at SS and 0.2 ps at FF (``runs/pessac_lsu_taps.rpt``).
