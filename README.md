@@ -11,13 +11,14 @@ miss handling, return control, the line port and the APB registers.
 
 ![Placed top level](runs/pessac_lsu_place.png)
 
-The picture is the placed top of run `top_place_o` in `runs/runs.csv`
-(commit 81f80c6, RTL of the freeze; the routed top of the earlier `top_route_e`
+The picture is the placed top of run `top_place_t17` in `runs/runs.csv`
+(commit 730df92, the repaired RTL; the routed top of the earlier `top_route_e`
 is `runs/pessac_lsu_route.png`): the 100 um spine band between the two rows of
 slices (the slices themselves are drawn black), the channel between the
 columns, the four tag SRAMs at the centre, the keep-out box at 30% of the die
 width and the edge bands of port registers over the whole height of the band
-at the west and east ends. The routed slice is `runs/lsu_slice_route.png`.
+at the west and east ends. The routed slice of `slice_route_sd6_a` is
+`runs/lsu_slice_route.png`.
 
 ## Status
 
@@ -62,13 +63,13 @@ The slice is signed off; the top is not, so the design is not signed off.
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
-| H-tree tap spread | at most 20 ps | 1.7 ps at SS, 1.4 ps at FF (100 um spine) | `make top-htree`, `runs/pessac_lsu_taps.rpt` | c9d52ad |
+| H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
 | slice utilization, placed | 54 +- 1% | 53.29% placed (55.73% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd6_a` | e48acd9 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 343.5 and 56.6 ps (slice alone) | `slice_route_sd6_a` | e48acd9 |
 | slice hold cells | under 8% of cell area | 2.29% (869 cells) | `make target-hold-slice` on `slice_route_sd6_a` | e48acd9 |
 | SLVT cells | at most 25% | 0.0% slice (0 of 22,969 cells, `slice_route_sd6_a`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | e48acd9, d6b5758 |
-| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | 0.0 ps, no violating endpoint, with the stage's setup repair (-64.0 ps, TNS -482 ps over 22 endpoints before it, `top_place_rtl11_a`) | `top_place_rtl11_b` | fd447d0 |
+| top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | -3.2 ps, TNS -3 ps, before the repair at global route (0.0 ps on `top_cts_n`) | `top_cts_o` | 81f80c6 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 451.4 and 84.3 ps after the tree, 263.5 and 66.6 ps at FF (estimated wires, `top_cts_o`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_o`, `flat_timing_e` | 81f80c6, d6b5758 |
 | top hold, FF | met | +3.5 ps after the tree, before the repair at global route (`top_cts_o`, estimated wires, open until routed); +4.0 ps after the repair at global route on the probe `top_groute_n_probe` | `top_cts_o`, `top_groute_n_probe` | 81f80c6, eabd5e7 |
