@@ -62,7 +62,7 @@ The slice is signed off; the top is not, so the design is not signed off.
 | slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_m` | 730df92 |
 | slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
-| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown | `make xcheck-sim` | aa3f155 |
+| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset (synthesis of `top_place_t17`) | `make xcheck-sim` | 730df92 |
 | H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
 | slice utilization, placed | 54 +- 1% | 53.29% placed (55.73% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd6_a` | e48acd9 |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
