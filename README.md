@@ -164,12 +164,18 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 ### Open items
 
-They are listed in `signoff/pending` with their figures.
+The misses of sign-off checks and target scripts are listed in `signoff/pending` with their figures.
 
+- Review of the repairs. The three repairs after the freeze change rules of
+  the plan (store set claims, replay order, when a miss stops being in
+  flight). They have not had the review of the plan by reviewers outside it
+  that the requirements ask for when the architecture changes.
 - The top of the repaired RTL. It is synthesized and placed on the views of
   `slice_route_sd6_a` (`top_place_t17`, commit 730df92); its tree, routes,
-  sign-off and flat timing have not run. The figures of the top's tree and
-  routes below are of the frozen RTL or earlier.
+  sign-off and flat timing have not run. Its placed setup is -39.1 ps at one
+  endpoint after the stage's repair, on a path of 21 logic levels into the
+  load readiness that the replay repair lengthened. The figures of the top's
+  tree and routes below are of the frozen RTL or earlier.
 - Routing the top on the frozen RTL. With the input port buffers at their
   registers and room in the edge bands for their delay cells, the first global
   route after the tree overflowed by 2 gcells among the side pins' wires
