@@ -186,7 +186,8 @@ run              contents                                                       
                  then full-mask stores that need no fill followed by load misses.
                  Then a store that meets the replay of a load miss to its line
                  (``REPLAY_MATCH_QUEUE_ONLY`` below). Last, store streams with a
-                 load miss in them, whose store set claims fail (below).
+                 load miss or a dirty victim in them, whose store set claims
+                 fail (Store set claims below).
 ``apb``          Every register, address bits 1:0 ignored, unmapped addresses,      R5
                  ``STATUS`` with three misses held and with the miss table full,
                  unrequested fills and ``ERROR`` (writes of 0 and of every bit
@@ -382,15 +383,37 @@ edge, either by the store operation at T1 or, one cycle earlier, by the set's
 last operation at C (the plan, Flow control). In a trace of ``workload`` the
 first kind is taken 2,578 times and the second 302 times, and no claim fails.
 
-The last part of ``store_gap`` makes claims fail. In each of twelve rounds, a
-64-bit and a 128-bit store (in either order) are followed by a load miss and
-eight stores on pinned lines. The fourth store behind the load takes the set
-behind C while the load parks at T1, so its claim fails and its first beat
-(32, 64 or 128 bits) waits in the issue register. In half of the rounds the
-store right behind the load writes the load's line, so the operation at C
-parks as well and frees its set only after its replay. A trace shows all
-twelve claims failing, with waits of 2 cycles and of 36 to 56 cycles. Loads of
-every stored line follow.
+The last three parts of ``store_gap`` make claims fail. In each of twelve
+rounds of the first, a 64-bit and a 128-bit store (in either order) are
+followed by a load miss and eight stores on pinned lines. The fourth store
+behind the load takes the set behind C while the load parks at T1, so its
+claim fails and its first beat (32, 64 or 128 bits) waits in the issue
+register. In half of the rounds the store right behind the load writes the
+load's line, so the operation at C parks as well and frees its set only after
+its replay. A trace shows all twelve claims failing, with waits of 2 cycles
+and of 36 to 56 cycles. Loads of every stored line follow, here and in the
+next two parts.
+
+In the second part a claim behind C fails although T1 is quiet. A 64-bit or
+128-bit load whose second-to-last line misses is followed by a partial store to
+that line and five stores on pinned lines, and the other lines of the load are
+brought in first. The miss is at T1 one cycle before the store's operation is
+at C, and in that cycle the fourth store takes the store's set while the load's
+last operation hits at T1. The claim fails only because the miss table is no
+longer empty, and the operation at C then parks behind the miss. A trace shows
+this in all six rounds, with fourth stores of 32, 64 and 128 bits. Had the
+claim held, the new beat would be in the set before the parked store replays,
+and the replay would write the new store's data into the missed line.
+
+In the third part a claim behind C fails while the operation at T1 completes.
+Each of six rounds first fills the four ways of a set with dirty lines. A
+128-bit store, alone or with a 64-bit one, is followed by a partial 64-bit
+store whose first line misses in that set, two 32-bit stores and a 128-bit
+store with back-to-back beats. The first operation of the 64-bit store
+allocates and evicts at T1 while its last one is at C, and the 128-bit store
+takes that set. A trace shows the claim failing in all six rounds. The port
+must then refuse the second beat, because the first still waits in the issue
+data register.
 
 The top level checks at slice 0 that no operation of a set's previous store
 reads the set at D after a new beat has been written into it. On a copy of the
@@ -691,7 +714,37 @@ mutant                               directed part   first failure
 core reset state in ``pclk`` running ``core_reset``  ``APB read of 00c ends with apb_pslverr 0``
 busy way of an allocation dropped    ``dirty``       ``load 193 (item 1077, tag 1) beat 0: lane 0
                                                      dword 0 is e1ba6d26, expected fcb31bdc``
+store readiness after a failed claim ``store_gap``   ``load 334 (item 1743, tag 14) beat 0: lane 0
+                                                     dword 0 is 1ed30ee5, expected 954bd51d``
+claim behind C with a miss in flight ``store_gap``   ``load 278 (item 1495, tag 22) beat 0: lane 0
+                                                     dword 0 is 03c8c4ca, expected 1daf2266``
 ==================================== =============== ==============================================
+
+Store set claims. The mutant check on the RTL of commit 730df92 caught 27 of
+30 and 16 of 20, and two of its survivors were in the claim of a set behind C.
+Both change data at the ports, so each has a part of ``store_gap`` (Store set
+claims above), and neither survives it on signoff's mutated netlist or on a
+copy of the RTL with the line changed by hand. With the bench before these
+parts both pass every run.
+
+- The first holds ``busy_open`` at 0 where the store readiness closes the port
+  after a failed claim (``lsu_issue`` line 1233). In the netlist this is only
+  the way of a 128-bit first beat while the operation at T1 completes and does
+  not stay quiet, which only the third part reaches. The port then takes the
+  second beat while the first still waits in the issue data register, and the
+  second overwrites it. A copy that holds it at 0 in every way of the line
+  fails earlier, in the first claim part (``load 162 (item 917, tag 34) beat
+  0: lane 0 dword 0 is ddd0fec4, expected d4bd01b3``).
+- The second inverts ``miss_quiet`` in ``behind_kept`` (``lsu_issue`` line
+  288), so a claim behind C holds while a miss is outstanding and T1 is quiet.
+  The new beat is written into the set of the store at C, which then parks
+  behind the miss and, when it replays, writes the new store's data into the
+  missed line.
+
+With the RTL's assertions on, the copies stop at an assertion of ``lsu_issue``
+first: the store readiness (line 1304) on the first, and on the second the
+check that a set taken behind C is given up at T1 in the next cycle (line
+477).
 
 Late core reset read. The APB port answers a core-register access with
 ``apb_pslverr`` at once when its own copy of the core reset, synchronized into

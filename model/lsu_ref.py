@@ -866,6 +866,10 @@ def store_gap():
     run.walk(FLUSH)
     store_stream_miss(run)
     run.walk(FLUSH)
+    claim_after_miss(run)
+    run.walk(FLUSH)
+    claim_at_evict(run)
+    run.walk(FLUSH)
     run.end()
     return run
 
@@ -905,6 +909,62 @@ def store_stream_miss(run):
                     run.access(STORE, line, size, run.rng.choice((FULL_MASK, run.pair_mask())))
                 for line, size in stored:
                     run.access(LOAD, line, size, FULL_MASK)
+
+
+def claim_after_miss(run):
+    """A 64-bit or 128-bit load whose second-to-last line misses, then a store to that line and
+    five more stores. The fourth store takes the set of the one at C one cycle after the miss,
+    while the load's last operation hits at T1, so the claim fails because a miss is now
+    outstanding. The store at C then parks behind the miss, and its replay must still write its
+    own data."""
+    run.l1_mode(20, 40, 1, 2)
+    for size, missing_index in ((1, 0), (2, 2)):
+        for waiting in range(3):
+            line = (run.rng.randrange(1 << 27) << 6 | run.rng.randrange(32, 60)) & LINE_MASK
+            missing = line + missing_index
+            run.barrier()
+            for k in range(beats_of(size)):
+                if line + k != missing:
+                    run.access(LOAD, line + k, 0, FULL_MASK)
+            run.barrier()
+            run.access(LOAD, line, size, FULL_MASK)
+            run.access(STORE, missing, 0, run.pair_mask())
+            stored = [(missing, 0)]
+            for store_size in (0, 0, waiting, 0, 0):
+                other = run.pinned_line(store_size)
+                stored.append((other, store_size))
+                run.access(STORE, other, store_size, FULL_MASK)
+            for other, store_size in stored:
+                run.access(LOAD, other, store_size, FULL_MASK)
+
+
+def claim_at_evict(run):
+    """A 64-bit store whose first line misses on a set of dirty lines, behind a 128-bit store and
+    ahead of two more stores and a 128-bit store with back-to-back beats. Its first operation
+    evicts at T1 while its last one is at C, where the 128-bit store takes its set. The claim
+    fails, and the beats that follow must wait until the first beat has its set."""
+    run.l1_mode(20, 40, 1, 2)
+    for first in ((2,), (2, 1), (1, 2)):
+        for _ in range(2):
+            set_index = run.rng.randrange(32, 63)
+            run.barrier()
+            for _ in range(4):
+                run.access(STORE, (run.rng.randrange(1 << 27) << 6 | set_index) & LINE_MASK, 0, FULL_MASK)
+            run.barrier()
+            stored = []
+            for size in first:
+                line = run.pinned_line(size)
+                stored.append((line, size))
+                run.access(STORE, line, size, run.rng.choice((FULL_MASK, run.pair_mask())))
+            missing = (run.rng.randrange(1 << 27) << 6 | set_index) & LINE_MASK
+            run.access(STORE, missing, 1, run.pair_mask())
+            stored.append((missing, 1))
+            for size in (0, 0, 2, 0, 0, 0):
+                line = run.pinned_line(size)
+                stored.append((line, size))
+                run.access(STORE, line, size, run.rng.choice((FULL_MASK, run.pair_mask())))
+            for line, size in stored:
+                run.access(LOAD, line, size, FULL_MASK)
 
 
 def apb():
