@@ -782,40 +782,55 @@ requests of one line once lower entries have freed.
 ========================================== ==========================================================
 survivor                                   why no run catches it
 ========================================== ==========================================================
-``lsu_miss``: a constant bit of the park-  The blocked flag of entry 1 (``lsu_miss`` line 634) is
-target compare of the blocked flags        then loaded when an operation parks in entry 0, not in
-(aa3f155, 82e2dc3, 713a78c)                entry 1. A blocked operation in entry 1 therefore
-                                           replays at every chance. It finds the resource still
-                                           missing and parks again, or takes a resource before an
-                                           older blocked operation of another line. A flag set on
-                                           entry 1 by a park in entry 0 holds it only until the
-                                           next resource event, which always comes, because a
-                                           blocked park means that a miss in flight holds the
-                                           resource. Same-line order comes from the older and
+``lsu_miss``: a constant bit of the park-  On aa3f155 to 713a78c the blocked flag of entry 1 was then
+target compare of the blocked flags        loaded when an operation parked in entry 0, not in entry
+(aa3f155, 82e2dc3, 713a78c, 730df92)       1. On 730df92 the mutant turns the hold of that flag into
+                                           a clear (``lsu_miss`` line 686), so a park in entry 1
+                                           leaves the flag low. A blocked operation in entry 1
+                                           therefore replays at every chance. It finds the resource
+                                           still missing and parks again, or takes a resource before
+                                           an older blocked operation of another line. On the older
+                                           RTL a flag set on entry 1 by a park in entry 0 held it
+                                           only until the next resource event, which always comes,
+                                           because a blocked park means that a miss in flight holds
+                                           the resource. Same-line order comes from the older and
                                            same-line masks, which the flag does not enter. Only the
                                            timing and order of misses, evicts and fill requests
-                                           change, which the specification leaves free. On a copy
-                                           of the RTL ``divergent`` ran 52,304 cycles with 585
-                                           evicts and 1,613 fill requests against 52,244, 581 and
-                                           1,603, with the same return data. On the mutant of
-                                           713a78c every run passes, and nine change their cycle
-                                           count (``divergent`` 51,994 to 52,314).
+                                           change, which the specification leaves free. On a copy of
+                                           the RTL ``divergent`` ran 52,304 cycles with 585 evicts
+                                           and 1,613 fill requests against 52,244, 581 and 1,603,
+                                           with the same return data. On the mutant of 713a78c every
+                                           run passes, and nine change their cycle count
+                                           (``divergent`` 51,994 to 52,314). On that of 730df92 every
+                                           run passes, with every timed hit after a fill in
+                                           ``replay_order`` within 14 cycles, and nine change their
+                                           cycle count (``divergent`` 51,751 to 51,912, ``mix``
+                                           11,391 to 11,551).
 ``lsu_miss``: a constant bit of the entry  Queue entry 9 then never finds its wait for miss-table
-compare in the registered eligibility      entry 4 pending (``lsu_miss`` line 489), so an operation
-(aa3f155, 713a78c)                         there that waits for entry 4 replays at once and at
-                                           every chance after. It misses at T1 on the line that
-                                           entry 4 still allocates and parks again, until the fill
-                                           is written. The eligibility only decides when a parked
-                                           operation is offered, and T1 judges every replay again
-                                           from the tags, the miss table and the same-line order,
-                                           so only the number of replays changes. A trace of the
-                                           RTL shows such a wait for 1,100 cycles in ``divergent``
-                                           and 1,171 in ``replay_order``. On the mutant their cycle
-                                           counts move from 52,354 to 52,524 and from 56,458 to
-                                           56,648, and every check passes. On the mutant of
-                                           713a78c every run passes, and nine change their cycle
-                                           count (``divergent`` 51,994 to 51,583,
-                                           ``replay_order`` 56,668 to 56,959).
+compare in the registered eligibility      entry 4 pending (``lsu_miss`` line 528), so an operation
+(aa3f155, 713a78c, 730df92)                there that waits for entry 4 replays at once and at every
+                                           chance after. It misses at T1 on the line that entry 4
+                                           still allocates and parks again. On 730df92 the RTL offers
+                                           such an operation from the cycle after entry 4's ``STAGE``
+                                           has been taken into C, and a replay is never taken at C
+                                           ahead of a ``STAGE`` that is ready (``lsu_coalesce`` line
+                                           321), so the two differ only before that cycle. The
+                                           eligibility only decides when a parked operation is
+                                           offered, and T1 judges every replay again from the tags,
+                                           the miss table and the same-line order, so only the number
+                                           of replays changes, and with it the cycles in which a
+                                           wanted replay holds ``iss_ready`` low while the miss is
+                                           outstanding. A trace of the RTL shows such a wait for
+                                           1,100 cycles in ``divergent`` and 1,171 in
+                                           ``replay_order``. On the mutant their cycle counts move
+                                           from 52,354 to 52,524 and from 56,458 to 56,648, and every
+                                           check passes. On the mutant of 713a78c every run passes,
+                                           and nine change their cycle count (``divergent`` 51,994 to
+                                           51,583, ``replay_order`` 56,668 to 56,959). On that of
+                                           730df92 every run passes, with every timed hit after a
+                                           fill in ``replay_order`` within 14 cycles, and nine change
+                                           their cycle count (``divergent`` 51,751 to 51,401,
+                                           ``replay_order`` 63,783 to 63,693).
 ``lsu_tag_pipe``: the row write enable     Rows are then written back unchanged after operations
 held on (aa3f155)                          that neither hit nor allocate, which changes no value.
                                            The row that T1 holds is read with the bypasses of every
