@@ -725,7 +725,12 @@ Store set claims. The mutant check on the RTL of commit 730df92 caught 27 of
 Both change data at the ports, so each has a part of ``store_gap`` (Store set
 claims above), and neither survives it on signoff's mutated netlist or on a
 copy of the RTL with the line changed by hand. With the bench before these
-parts both pass every run.
+parts both pass every run. With them, ``signoff run -j 2 signoff/pessac_lsu.toml
+--only mutants`` on the same RTL took the mutants 807 s and caught 28 of 30 and
+17 of 20. Its five survivors (the clear walk's tag bit, the entry compare of
+the registered eligibility, bit 0 of a head load's finishing beats, the
+park-target compare and the replay split flag) are rows of the last table
+below.
 
 - The first holds ``busy_open`` at 0 where the store readiness closes the port
   after a failed claim (``lsu_issue`` line 1233). In the netlist this is only
