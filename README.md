@@ -52,7 +52,7 @@ The slice is signed off; the top is not, so the design is not signed off.
 | line rate, all-hit stores | at least 0.95, as above, for stores whose masks cover whole lane pairs | 100% for 32-bit stores, 97% for stores of all sizes (2,400 line operations each) | bench `+test=workload`, `top_function_f17` | 730df92 |
 | bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only design,bench,coverage,mutants` (`top_function_f17`) | 730df92 |
 | RTL coverage, top | 90% of lines and branches | 100% (1,828 of 1,828) and 99.4% (779 of 784) | `top_function_f17` | 730df92 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20; the five survivors are argued from the RTL in `doc/verification.rst` | CI run (`build/ci/top_function`), `build/so_mut_pessac_lsu_2` | 835f831, 4913ffc |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20; the five survivors are argued from the RTL in `doc/verification.rst` (27 of 30 and 16 of 20 in `top_function_f17`, before the two `store_gap` parts for the store set claims) | `top_mutants_a`, `top_function_f17` | c79d4ee, 730df92 |
 | RTL coverage and mutants, slice | as above | 100% (209 of 209) and 98.2% (55 of 56); mutants 28 of 30, 17 of 20, five survivors that change nothing at the ports | `slice_signoff_m` | 730df92 |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 34 min on 3 cores, with the slice's pockets closed | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 9e63cc4 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_m` on `slice_route_sd6_a`, `runs/lsu_slice_signoff.rst` | 730df92 |
