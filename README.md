@@ -39,8 +39,8 @@ The slice is signed off; the top is not, so the design is not signed off.
   setup pass (commit e48acd9), which removed the 7.4 ps setup failure of the
   earlier layout with few hold cells.
 - Top. The top is built again from the synthesis of the repaired RTL on the
-  views of `slice_route_sd6_a` (run `top_place_t17`, commit 730df92); see the
-  table for how far. No top of the repaired RTL has been routed. The top's
+  views of `slice_route_sd6_a` through its clock tree (runs `top_place_t17`
+  and `top_cts_t17`, commit 730df92). No top of the repaired RTL has been routed. The top's
   tree, route, sign-off and flat-timing figures below are of the frozen RTL
   (`top_cts_o`) or of earlier RTL and floorplan (`top_route_e`,
   `top_signoff_f`, `flat_timing_e`), and stay open.
@@ -70,10 +70,10 @@ The slice is signed off; the top is not, so the design is not signed off.
 | slice hold cells | under 8% of cell area | 2.29% (869 cells) | `make target-hold-slice` on `slice_route_sd6_a` | e48acd9 |
 | SLVT cells | at most 25% | 0.0% slice (0 of 22,969 cells, `slice_route_sd6_a`), 0.04% top (`top_route_e`) | `make target-slvt-slice`, `target-slvt-top` | e48acd9, d6b5758 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
-| top setup after the tree, SS, flow SDC | met | -3.2 ps, TNS -3 ps, before the repair at global route (0.0 ps on `top_cts_n`) | `top_cts_o` | 81f80c6 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 451.4 and 84.3 ps after the tree, 263.5 and 66.6 ps at FF (estimated wires, `top_cts_o`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_o`, `flat_timing_e` | 81f80c6, d6b5758 |
-| top hold, FF | met | +3.5 ps after the tree, before the repair at global route (`top_cts_o`, estimated wires, open until routed); +4.0 ps after the repair at global route on the probe `top_groute_n_probe` | `top_cts_o`, `top_groute_n_probe` | 81f80c6, eabd5e7 |
-| top hold cells | under 10% of cell area | 4.26% after the tree, 3,933 cells with the port buffers made delay cells (`python3 scripts/layout_targets.py hold_buffers --level pessac_lsu` on the tree of `top_cts_o`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_o`, `top_route_e_final` | 81f80c6, bd2f288 |
+| top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 465.7 and 88.2 ps after the tree, 270.8 and 66.6 ps at FF (estimated wires, `top_cts_t17`); 456.9 and 121.1 ps flat over 33,654 flip-flops, extracted, on the earlier routed top (`flat_timing_e`, open until the top is routed again) | `top_cts_t17`, `flat_timing_e` | 730df92, d6b5758 |
+| top hold, FF | met | +3.1 ps after the tree, before the repair at global route (`top_cts_t17`, estimated wires, open until routed) | `top_cts_t17` | 730df92 |
+| top hold cells | under 10% of cell area | 3.85% after the tree, 3,621 cells with the port buffers made delay cells (`python3 scripts/layout_targets.py hold_buffers --level pessac_lsu` on the tree of `top_cts_t17`); 5.6% routed, earlier RTL (`top_route_e_final`) | `top_cts_t17`, `top_route_e_final` | 730df92, bd2f288 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
 | top global-route overflow | none | 0 at the first global route after the tree with ten extra iterations (`top_route_o_c`), then setup +5.2 ps and hold +5.0 ps after the first repair round; the stage had not finished at the end of the working window (open); 2 with five iterations (`top_route_o`) | `top_route_o_c`, `top_route_o` | c609ac3, 81f80c6 |
 | top static IR drop | 2% of the 3% share | 6.79% at the slice instances on the placed top with the floorplan's grid, 1.57% with the grid of cae9617, in a probe of our own with the check's resistances (open until measured by sign-off; `top_place_m` is built on that grid) | `top_ir_probe_a` | cae9617 |
@@ -170,9 +170,10 @@ The misses of sign-off checks and target scripts are listed in `signoff/pending`
   the plan (store set claims, replay order, when a miss stops being in
   flight). They have not had the review of the plan by reviewers outside it
   that the requirements ask for when the architecture changes.
-- The top of the repaired RTL. It is synthesized and placed on the views of
-  `slice_route_sd6_a` (`top_place_t17`, commit 730df92); its tree, routes,
-  sign-off and flat timing have not run. Its placed setup is -39.1 ps at one
+- The top of the repaired RTL. It is synthesized, placed and has its tree on
+  the views of `slice_route_sd6_a` (`top_place_t17`, `top_cts_t17`, commit
+  730df92): setup 0.0 ps and hold +3.1 ps after the tree, on estimated wires.
+  Its routes, sign-off and flat timing have not run. Its placed setup is -39.1 ps at one
   endpoint after the stage's repair, on a path of 21 logic levels into the
   load readiness that the replay repair lengthened. The figures of the top's
   tree and routes below are of the frozen RTL or earlier.
