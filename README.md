@@ -37,7 +37,10 @@ The slice is signed off; the top is not, so the design is not signed off.
   setup +14.8 ps at SS, hold +5.5 ps at FF, static drop 0.58% on VDD, and
   2.29% hold cells against 8%. Hold repair now keeps the setup margin of the
   setup pass (commit e48acd9), which removed the 7.4 ps setup failure of the
-  earlier layout with few hold cells.
+  earlier layout with few hold cells. The slice's repair after extraction
+  (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) is not needed by this layout
+  and is outside its chain and CI; it last ran at commit a64e6ea (runs
+  `slice_eco_d` and `slice_eco_e`), where its router did not converge.
 - Top. The top is built again from the synthesis of the repaired RTL on the
   views of `slice_route_sd6_a` through its clock tree (runs `top_place_t17`
   and `top_cts_t17`, commit 730df92). No top of the repaired RTL has been routed. The top's
