@@ -43,10 +43,11 @@ The slice is signed off; the top is not, so the design is not signed off.
   `slice_eco_d` and `slice_eco_e`), where its router did not converge.
 - Top. The top is built again from the synthesis of the repaired RTL on the
   views of `slice_route_sd6_a` through its clock tree (runs `top_place_t17`
-  and `top_cts_t17`, commit 730df92). No top of the repaired RTL has been routed. The top's
-  tree, route, sign-off and flat-timing figures below are of the frozen RTL
-  (`top_cts_o`) or of earlier RTL and floorplan (`top_route_e`,
-  `top_signoff_f`, `flat_timing_e`), and stay open.
+  and `top_cts_t17`, commit 730df92): setup 0.0 ps and hold +3.1 ps after
+  the tree. No top of the repaired RTL has been routed. The top's route,
+  sign-off and flat-timing figures below are of the frozen RTL or of earlier
+  RTL and floorplan (`top_route_o_c`, `top_route_e`, `top_signoff_f`,
+  `flat_timing_e`), and stay open.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
