@@ -168,7 +168,8 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 
 ### Open items
 
-The misses of sign-off checks and target scripts are listed in `signoff/pending` with their figures.
+The misses of sign-off checks and target scripts are listed in
+`signoff/pending` with their figures.
 
 - Review of the repairs. The three repairs after the freeze change rules of
   the plan (store set claims, replay order, when a miss stops being in
@@ -182,8 +183,8 @@ The misses of sign-off checks and target scripts are listed in `signoff/pending`
   hold -0.9 ps at FF (`top_route_t17`), so detailed routing was not started.
   Sign-off and flat timing have not run. Its placed setup is -39.1 ps at one
   endpoint after the stage's repair, on a path of 21 logic levels into the
-  load readiness that the replay repair lengthened. The figures of the top's
-  tree and routes below are of the frozen RTL or earlier.
+  load readiness that the replay repair lengthened. The items below on the
+  top's routes, sign-off, IR and flat timing are of the frozen RTL or earlier.
 - Routing the top on the frozen RTL. With the input port buffers at their
   registers and room in the edge bands for their delay cells, the first global
   route after the tree overflowed by 2 gcells among the side pins' wires
