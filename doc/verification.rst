@@ -30,7 +30,9 @@ read those samples.
 The issue driver offers the requests of the stimulus file in order, with the
 idle cycles that the file asks for before a request and between store beats.
 A part of a run can instead give each request the cycle at which it is first
-offered, counted from the part's first request.
+offered, counted from the part's first request. A part can also have a block of
+requests offered a given number of times in a row. The model checks that every
+load of the block returns the same data in every pass.
 It allocates load tags itself, so that exactly one load per tag is in flight.
 Inputs that carry no transfer are driven with random values, as are the
 offsets of unmasked lanes and ``iss_data`` of loads.
@@ -42,7 +44,9 @@ is answered with the image as it stands when the request arrives, after a
 random delay, in random order among the answers that are due, and only with a
 line-in credit. A run may instead ask for the oldest answer that is due first,
 and it may hold back the fills of single lines until it releases them, or
-answer the fill of a line at a given cycle of a part. The L1
+answer the fill of a line at a given cycle of a part. A run may also have the
+L1 keep back the line-out credits of its next few messages, and it must have
+kept exactly that many when the run returns them. The L1
 starts from ``STAGE_DEPTH`` (5) line-in credits after every core reset. The run
 selects the delays, so that some runs keep the block short of credits for long
 stretches. After a reset the L1 can also send one fill with no open request,
@@ -51,7 +55,8 @@ edge after the release.
 
 A barrier waits for 32 quiet cycles, all of them after the barrier starts, so
 that a load accepted just before it is waited for. Quiet means no load in
-flight, no line-port message and an L1 holding all its credits.
+flight, no line-port message and an L1 holding all its credits, apart from
+line-out credits that it keeps back.
 
 A walk is started by a ``CONTROL`` write, and the bench then reads ``STATUS`` and
 ``CONTROL`` in turn until ``CONTROL`` reads zero. A ``CONTROL`` read that still
@@ -80,8 +85,10 @@ return stability                    any return output changes while ``ret_valid`
 consecutive beats                   a load's beats have a gap while ``ret_ready`` has been high since
                                     its beat 0 was offered
 hit latency                         a timed hit takes more than 14 cycles
-line rate                           any of the three windows of all-hit traffic in ``workload``
-                                    reaches less than 95 percent of one line operation a cycle
+line rate                           any window of all-hit traffic (three windows and every repeated
+                                    mix in ``workload``, every count of kept line-out credits in
+                                    ``core_reset``) reaches less than 95 percent of one line
+                                    operation a cycle
 line-out credits                    a message arrives while the L1 holds 8 uncredited messages
 line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
 line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
@@ -151,7 +158,8 @@ run              contents                                                       
                  pair masks. Measures the line rate and hit latency, and gives the
                  switching activity for power. Then 2,400 line operations each of
                  back-to-back 32-bit stores and of stores of every size, on the
-                 same lines with full or pair masks, and a 128-bit load of every
+                 same lines with full or pair masks. Then repeated mixes of sizes
+                 and kinds (Repeated mixes below), and a 128-bit load of every
                  line.
 ``latency``      Coalesced hits right behind store hits of every size, store misses R6, S1
                  with dirty victims, load misses and their fills, full-line stores,
@@ -204,7 +212,8 @@ run              contents                                                       
                  setup phase of a ``STATUS`` read. Last, a third reset and a
                  coalesced 64-bit load of all lanes on two lines, after which
                  ``MISSES`` must read 2 and ``HITS`` 0. Each reset is asserted
-                 while a load is offered.
+                 while a load is offered. The run ends with store hits while the
+                 L1 keeps line-out credits (Kept line-out credits below).
 ``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
                  access short. The first access after the release has its setup
                  phase in the ``pclk`` cycle of the release (``ERROR``, then
@@ -465,6 +474,75 @@ an operation parking on its line asks for (``hit latency of load 1462 (tag 54)
 is 16 cycles``). The frozen RTL is the one of commit 713a78c, run with this
 bench.
 
+Repeated mixes
+--------------
+
+The line rate of the interface specification (Performance) holds for any order
+of sizes and kinds in all-hit traffic, so ``workload`` ends with one window for
+each repeating mix on its warm lines:
+
+- every repeating order of one to three requests drawn from loads and stores of
+  32, 64 and 128 bits, each counted once over its rotations (91 mixes)
+- a 128-bit store followed by three 32-bit requests, loads or stores, in every
+  order (8 mixes)
+- the 44 mixes with a 128-bit store once more, with random pair masks instead
+  of all 32 lanes.
+
+Each mix is a block of 12 requests on random lines, which the driver offers
+back to back until the window holds at least 2,500 line operations. Stores
+write the first two tags of the warm lines and loads read the other two, so
+that the block can be repeated. A barrier comes before each window, and one
+more request of the mix closes it. The log gives the operations and cycles of
+every mix, and the run fails below 95 percent on the worst. The loads are
+timed hits, so the hit latency is checked in these windows too.
+
+On the RTL of commit 455d6d1 ``workload`` fails with ``line_rate_mix_min_pct 75
+on all-hit traffic (store 128, load 32, load 32 with full masks), below 95``.
+The 16 mixes below 0.95 there are listed below, each with the same figure
+under both kinds of mask. Every other mix reaches 1.000.
+
+======================================== =======================
+mix                                      line operations a cycle
+======================================== =======================
+store 128, load 32, load 32              0.750
+store 128, store 32, load 32             0.750
+store 128, load 32, load 32, load 32     0.778
+store 128, load 32, load 32, store 32    0.778
+store 128, load 32, store 32, load 32    0.778
+store 128, store 32, load 32, load 32    0.778
+store 128, store 32, load 32, store 32   0.778
+store 128, store 32, store 32, load 32   0.778
+store 128, load 32, store 32             0.857
+store 128, store 32, store 32            0.857
+store 128, load 32, load 64              0.875
+store 128, load 64, load 32              0.875
+store 128, store 32, load 64             0.875
+store 128, store 64, load 32             0.875
+store 128, load 32, store 32, store 32   0.875
+store 128, store 32, store 32, store 32  0.875
+======================================== =======================
+
+Kept line-out credits
+---------------------
+
+All-hit traffic needs no line-out credit, so the rate of store hits must not
+depend on how many credits the L1 holds. ``core_reset`` ends, after its third
+reset, with 64 warm lines in sets 32 to 47 and an L1 that answers every fill
+request within four cycles. Each of three rounds has the L1 keep the credits of
+the next 6, 7 and then 8 messages. As many coalesced 32-bit loads of new lines
+in sets 48 to 55 miss, and their fill requests take those credits, which leaves
+the block 2, 1 and 0. Once the fills are in and the loads have returned, 32-bit
+stores with full or pair masks to the warm lines are offered back to back for
+2,500 line operations, and the L1 then returns the credits. A 128-bit load of
+every warm line ends the part.
+
+On the RTL of commit 455d6d1 every round takes three stores in four (0.750),
+and ``core_reset`` fails with ``store_rate_credits_min_pct 75 on all-hit
+traffic (32-bit stores with 6 line-out credits kept), below 95``. A trial of
+the same rounds with 0, 4 and 5 credits kept gave 1.000. A scratch build of
+the bench and RTL with ``STAGE_DEPTH`` = 2 gives the same figures in both
+parts, every mix included.
+
 Figures
 -------
 
@@ -495,6 +573,11 @@ that the interface specification (Performance) holds to one line operation a
 cycle, so the run fails below 95 on either. Each window is closed by one more
 store of its stream.
 
+``FIGURE line_rate_mix_min_pct`` is the worst of the repeated mixes of
+``workload``, and ``FIGURE store_rate_credits_min_pct`` the worst round of kept
+line-out credits in ``core_reset``. Each window is measured as above, and the
+run fails below 95 on either figure.
+
 ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns`` are the times of
 the two acceptances that bound the first window. Both sign-off configurations name them as the window of
 the power check, so the power and IR figures rest on the activity of the 2,400
@@ -510,8 +593,10 @@ Running
 -------
 
 ``python3 model/lsu_ref.py`` rebuilds the stimulus files from fixed seeds, and
-``make sim`` builds the bench with Verilator and runs every test. One run
-takes well under a second of Verilator time on the RTL.
+``make sim`` builds the bench with Verilator and runs every test. On the RTL
+``workload`` takes 13 to 16 s, most of it in the repeated mixes, every other
+run under 3 s, and all twelve 18 to 24 s. Sign-off's own build runs
+``workload`` in about 6 s.
 
 Coverage
 --------

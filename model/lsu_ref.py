@@ -5,7 +5,7 @@ import random
 LANES = 32
 LINE_MASK = (1 << 33) - 1
 WORD_BITS = 1024
-STIMULUS_DEPTH = 16384
+STIMULUS_DEPTH = 32768
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # Item kinds, shared with the testbench
@@ -34,11 +34,15 @@ COUNTERS = 34
 SCHEDULE = 35
 FILL_AT = 36
 SETTLE = 37
+REPEAT = 38
+KEEP_CREDITS = 39
 
 # Line-rate windows of the workload run
 LINE_WINDOW = 0
 STORE_WINDOW = 1
 STORE_MIX_WINDOW = 2
+MIX_WINDOW = 3
+KEPT_CREDITS_WINDOW = 4
 
 # APB read expectations
 LITERAL = 0
@@ -286,6 +290,34 @@ class Run:
         """The L1 answers the fill request of the line so that its fill is sampled at that cycle."""
         self.control(FILL_AT, line, line >> 32, cycle)
 
+    def repeat(self, passes, block):
+        """The requests that block() writes are offered `passes` times in a row. Every pass must
+        return the same data, so no load of the block may read a dword that a later store of the
+        block writes."""
+        self.control(REPEAT, 0, passes)
+        header = len(self.words) - 1
+        operations = self.operations
+        block()
+        self.words[header] |= (len(self.words) - header - 1) << 160
+        self.operations += (self.operations - operations) * (passes - 1)
+
+        # every load of the block read again after a whole pass
+        index = header + 1
+        while index < len(self.words):
+            word = self.words[index]
+            size = word >> 8 & 3
+            if word & 0xFF == LOAD:
+                offsets = [word >> 384 + 12 * lane & 0xFFF for lane in range(LANES)]
+                again = self.model.load(word >> 96 & LINE_MASK, offsets, size, word >> 64 & FULL_MASK)
+                assert again == self.words[index + 1:index + 1 + beats_of(size)], \
+                    f"{self.name}: a load of a repeated block reads what the block stores"
+            index += 1 + beats_of(size) if word & 0xFF in (LOAD, STORE) else 1
+
+    def keep_credits(self, count):
+        """The L1 keeps back the line-out credits of the next `count` messages. With 0 it returns
+        them, and it must have kept as many as were asked for."""
+        self.control(KEEP_CREDITS, count)
+
     def settle(self, on=True):
         """The bench follows the misses of the lines that requests bring in from here on."""
         self.control(SETTLE, int(on))
@@ -430,7 +462,7 @@ CONTROL_NAMES = {
     APB_WRITE: "APB write", APB_READ: "APB read", WALK: "walk", BOGUS_FILL: "fill with no request",
     CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
     HOLD_LINE: "hold line", APB_RELEASED: "APB reset released", COUNTERS: "counters",
-    SCHEDULE: "schedule", FILL_AT: "fill at", SETTLE: "settle",
+    SCHEDULE: "schedule", FILL_AT: "fill at", SETTLE: "settle", REPEAT: "repeat", KEEP_CREDITS: "keep credits",
 }
 
 
@@ -473,12 +505,66 @@ def workload():
         run.control(WINDOW_END, window)
         run.access(STORE, first_tag << 6, 0, FULL_MASK)
 
+    repeated_mixes(run, first_tag)
+
     # loads of every line
     run.barrier()
     for line in range(first_tag << 6, (first_tag << 6) + 256, 4):
         run.access(LOAD, line, 2, FULL_MASK)
     run.end(window=True)
     return run
+
+
+# Requests of a repeated mix, coded 1 to 3 for loads of 32 to 128 bits and 4 to 6 for stores
+MIX_KINDS = [(LOAD, 0), (LOAD, 1), (LOAD, 2), (STORE, 0), (STORE, 1), (STORE, 2)]
+MIX_OPERATIONS = 2500
+MIX_BLOCK = 12
+
+
+def mix_patterns():
+    """Every repeating order of one to three requests, and of a 128-bit store with three 32-bit
+    requests. A pattern is written from its greatest rotation, so a 128-bit store comes first."""
+    patterns = []
+    for length in (1, 2, 3):
+        for number in range(6 ** length):
+            codes = tuple(1 + number // 6 ** i % 6 for i in range(length))
+            rotations = [codes[i:] + codes[:i] for i in range(length)]
+            if codes == max(rotations) and len(set(rotations)) == length:
+                patterns.append(codes)
+    for number in range(8):
+        codes = (6,) + tuple(4 if number >> i & 1 else 1 for i in range(3))
+        if all(codes[i:] + codes[:i] not in patterns for i in range(4)):
+            patterns.append(codes)
+    return patterns
+
+
+def repeated_mixes(run, first_tag):
+    """Every mix is offered back to back for at least 2,500 line operations on the warm lines, in its
+    own opening of the mix window, with full masks. The mixes with a 128-bit store follow again
+    with pair masks. Stores write the first two tags and loads read the other two, so that a
+    block of requests can be repeated."""
+    for masks in (0, 1):
+        for codes in mix_patterns():
+            if masks and 6 not in codes:
+                continue
+            requests = [MIX_KINDS[codes[i % len(codes)] - 1] for i in range(MIX_BLOCK)]
+            operations = sum(beats_of(size) for _, size in requests)
+            passes = -(-MIX_OPERATIONS // operations)
+
+            def block():
+                for kind, size in requests:
+                    tag = first_tag + run.rng.randrange(2) + (2 if kind == LOAD else 0)
+                    line = tag << 6 | run.rng.randrange(0, 64 - beats_of(size) + 1)
+                    run.access(kind, line, size, run.pair_mask() if masks else FULL_MASK)
+
+            pattern = sum(code << 4 * i for i, code in enumerate(codes))
+            run.barrier()
+            run.control(WINDOW_START, MIX_WINDOW, pattern, masks)
+            run.repeat(passes, block)
+            run.control(WINDOW_END, MIX_WINDOW)
+            kind, size = requests[0]
+            tag = first_tag + (2 if kind == LOAD else 0)
+            run.access(kind, tag << 6, size, FULL_MASK)
 
 
 def latency():
@@ -1154,8 +1240,39 @@ def core_reset():
     run.barrier()
     run.apb_read(MISSES, run.operations)
     run.apb_read(HITS, 0)
+    kept_credits(run)
     run.end(fills_checked=True)
     return run
+
+
+def kept_credits(run):
+    """Store hits while the L1 keeps 6, 7 and then all 8 line-out credits. Each round sends one
+    coalesced 32-bit load miss for every credit kept, in sets that the warm lines do not use, and
+    the L1 answers their fills within four cycles. Once the misses are done, 32-bit stores to the
+    warm lines are offered back to back for 2,500 line operations."""
+    run.l1_mode(1, 2, 1, 2)
+    warm_tag = run.rng.randrange(1 << 26)
+    run.warm(warm_tag, 4, 32, 16)
+    for kept in (6, 7, 8):
+        miss_tag = run.rng.randrange(1 << 26, 1 << 27)
+        run.keep_credits(kept)
+        for index in range(kept):
+            run.access(LOAD, miss_tag << 6 | 48 + index, 0, FULL_MASK)
+        run.barrier()
+
+        def block():
+            for _ in range(50):
+                run.access(STORE, run.pinned_line(0), 0, run.rng.choice((FULL_MASK, run.pair_mask())))
+
+        run.control(WINDOW_START, KEPT_CREDITS_WINDOW, kept)
+        run.repeat(50, block)
+        run.control(WINDOW_END, KEPT_CREDITS_WINDOW)
+        run.access(STORE, run.pinned_line(0), 0, FULL_MASK)
+        run.keep_credits(0)
+        run.barrier()
+    for tag in range(warm_tag, warm_tag + 4):
+        for first in range(32, 48, 4):
+            run.access(LOAD, tag << 6 | first, 2, FULL_MASK)
 
 
 def apb_reset():

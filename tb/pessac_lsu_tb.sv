@@ -9,7 +9,7 @@ module pessac_lsu_tb;
   localparam int LINE_RATE_MIN = 95;        // percent of one line operation a cycle
   localparam int TAG_CLEAR_CYCLES = 64;
   localparam int TAG_CLEAR_SLACK = 16;      // synchronizer and pipeline cycles around the walk
-  localparam int STIMULUS_DEPTH = 16384;
+  localparam int STIMULUS_DEPTH = 32768;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int RUN_LIMIT_CYCLES = 2000000;
   localparam int APB_TIMEOUT = 64;
@@ -43,6 +43,8 @@ module pessac_lsu_tb;
   localparam int SCHEDULE = 35;
   localparam int FILL_AT = 36;
   localparam int SETTLE = 37;
+  localparam int REPEAT = 38;
+  localparam int KEEP_CREDITS = 39;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -466,6 +468,8 @@ module pessac_lsu_tb;
   fill_t       fills [$];
   int          l1_held = 0;                  // messages whose line-out credit has not been returned
   int          credits_to_return = 0;
+  int          credits_to_keep = 0;          // line-out credits still to be kept back
+  int          credits_kept = 0;             // line-out credits kept back until released
   int          l1_credits = STAGE_DEPTH;     // line-in credits held by the L1
   bit          fill_open [8];
   logic [32:0] fill_line [8];
@@ -492,7 +496,7 @@ module pessac_lsu_tb;
     bit open = 1'b0;
     for (int i = 0; i < 8; i++)
       open |= fill_open[i];
-    return l1_queue.size() == 0 && fills.size() == 0 && !open && credits_to_return == 0 && l1_held == 0
+    return l1_queue.size() == 0 && fills.size() == 0 && !open && credits_to_return == 0 && l1_held == credits_kept
            && l1_credits == STAGE_DEPTH && !bogus_pending;
   endfunction
 
@@ -546,7 +550,12 @@ module pessac_lsu_tb;
             fills[i].scheduled = 1'b1;
             fills[i].ready = cycle + longint'($urandom_range(fill_max, fill_min));
           end
-      credits_to_return++;
+      if (credits_to_keep != 0) begin
+        credits_to_keep--;
+        credits_kept++;
+      end
+      else
+        credits_to_return++;
     end
     line_out_credit <= credits_to_return != 0;
     if (credits_to_return != 0)
@@ -816,6 +825,8 @@ module pessac_lsu_tb;
     fills.delete();
     l1_held = 0;
     credits_to_return = 0;
+    credits_to_keep = 0;
+    credits_kept = 0;
     l1_credits = STAGE_DEPTH;
     bogus_pending = 1'b0;
     held_lines.delete();
@@ -1016,8 +1027,9 @@ module pessac_lsu_tb;
   longint walk_started = RUN_LIMIT_CYCLES;   // clk edge at which the CONTROL write of a walk ended
   longint walk_accept = -1;                  // first new request accepted after that edge
   // Window 0 is the load and store window that also gives the activity for power, 1 and 2 the
-  // store streams.
-  localparam int WINDOWS = 3;
+  // store streams. Windows 3 and 4 are opened again for every repeated mix and for every count of
+  // kept line-out credits, and keep their worst figure.
+  localparam int WINDOWS = 5;
 
   bit     window_used [WINDOWS];
   bit     window_open [WINDOWS];
@@ -1026,6 +1038,8 @@ module pessac_lsu_tb;
   longint window_start [WINDOWS] = '{default: -1};
   int     window_operations [WINDOWS];
   int     line_rate [WINDOWS];
+  string  window_label [WINDOWS];
+  string  worst_label [WINDOWS];
   realtime window_start_time;
   realtime window_end_time;
 
@@ -1033,8 +1047,21 @@ module pessac_lsu_tb;
     case (window)
       0: return "line_rate_pct";
       1: return "store_rate_pct";
-      default: return "store_mix_rate_pct";
+      2: return "store_mix_rate_pct";
+      3: return "line_rate_mix_min_pct";
+      default: return "store_rate_credits_min_pct";
     endcase
+  endfunction
+
+  // One nibble a request, 1 to 3 for loads of 32 to 128 bits and 4 to 6 for stores.
+  function automatic string mix_label(logic [31:0] pattern, logic [31:0] masks);
+    string label = "";
+    int element;
+    for (int i = 0; i < 8 && pattern[4 * i +: 4] != 0; i++) begin
+      element = int'(pattern[4 * i +: 4]) - 1;
+      label = {label, i != 0 ? ", " : "", element >= 3 ? "store " : "load ", $sformatf("%0d", 32 << (element % 3))};
+    end
+    return {label, masks[0] ? " with pair masks" : " with full masks"};
   endfunction
 
   task automatic issue_idle();
@@ -1077,15 +1104,25 @@ module pessac_lsu_tb;
   endfunction
 
   task automatic count_window(int index, longint accepted);
+    int rate;
     for (int w = 0; w < WINDOWS; w++) begin
       if (window_closing[w]) begin
         if (w == 0)
           window_end_time = $realtime;
-        line_rate[w] = int'(100 * longint'(window_operations[w]) / (accepted - window_start[w]));
+        rate = int'(100 * longint'(window_operations[w]) / (accepted - window_start[w]));
+        if (!window_done[w] || rate < line_rate[w]) begin
+          line_rate[w] = rate;
+          worst_label[w] = window_label[w];
+        end
         window_closing[w] = 1'b0;
         window_done[w] = 1'b1;
-        $display("%s: %0d line operations in %0d cycles", window_figure(w), window_operations[w],
-                 accepted - window_start[w]);
+        if (w < 3)
+          $display("%s: %0d line operations in %0d cycles", window_figure(w), window_operations[w],
+                   accepted - window_start[w]);
+        else
+          $display("line rate of %s: %0d line operations in %0d cycles, %0.3f a cycle", window_label[w],
+                   window_operations[w], accepted - window_start[w],
+                   real'(window_operations[w]) / real'(accepted - window_start[w]));
       end
       if (window_open[w]) begin
         if (window_start[w] < 0) begin
@@ -1337,7 +1374,7 @@ module pessac_lsu_tb;
       fail("no hit latency was measured");
     if (argument(index, 1) != 0)
       for (int w = 0; w < WINDOWS; w++)
-        if ((w == 0 || window_used[w]) && !window_done[w])
+        if ((w == 0 || window_used[w]) && (!window_done[w] || window_open[w] || window_closing[w]))
           fail($sformatf("the %s window was not closed", window_figure(w)));
     $display("checked in %0d cycles: %0d loads, %0d stores, %0d return beats, %0d evicts, %0d fill requests",
              edge_cycle, loads_issued, stores_issued, beats_checked, evicts_checked, fill_requests_seen);
@@ -1350,16 +1387,25 @@ module pessac_lsu_tb;
       $display("FIGURE sustained_start_ns %0d", longint'(window_start_time));
       $display("FIGURE sustained_end_ns %0d", longint'(window_end_time));
     end
+    for (int w = 3; w < WINDOWS; w++)
+      if (window_done[w])
+        $display("%s: worst is %s", window_figure(w), worst_label[w]);
     for (int w = 0; w < WINDOWS; w++)
       if (window_done[w])
         $display("FIGURE %s %0d", window_figure(w), line_rate[w]);
     for (int w = 0; w < WINDOWS; w++)
       if (window_done[w] && line_rate[w] < LINE_RATE_MIN)
-        fail($sformatf("%s %0d on all-hit traffic, below %0d", window_figure(w), line_rate[w], LINE_RATE_MIN));
+        fail($sformatf("%s %0d on all-hit traffic%s, below %0d", window_figure(w), line_rate[w],
+                       w < 3 ? "" : {" (", worst_label[w], ")"}, LINE_RATE_MIN));
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
   endtask
+
+  int repeat_first = 0;
+  int repeat_end = -1;
+  int repeat_left = 0;
+  int credits_asked = 0;
 
   task automatic run_control(int index);
     issue_idle();
@@ -1388,6 +1434,12 @@ module pessac_lsu_tb;
       WINDOW_START: begin
         window_used[argument(index, 0)] = 1'b1;
         window_open[argument(index, 0)] = 1'b1;
+        window_start[argument(index, 0)] = -1;
+        window_operations[argument(index, 0)] = 0;
+        if (argument(index, 0) == 3)
+          window_label[3] = mix_label(argument(index, 1), argument(index, 2));
+        else if (argument(index, 0) == 4)
+          window_label[4] = $sformatf("32-bit stores with %0d line-out credits kept", argument(index, 1));
       end
       WINDOW_END: begin
         window_open[argument(index, 0)] = 1'b0;
@@ -1448,6 +1500,23 @@ module pessac_lsu_tb;
         settle_from.delete();
         store_last.delete();
       end
+      // The block of words that follows is offered again until it has run the given number of times.
+      REPEAT: begin
+        repeat_first = index + 1;
+        repeat_end = index + 1 + int'(argument(index, 0));
+        repeat_left = int'(argument(index, 1)) - 1;
+      end
+      KEEP_CREDITS: if (argument(index, 0) != 0) begin
+        credits_to_keep = int'(argument(index, 0));
+        credits_asked = credits_to_keep;
+      end
+      else begin
+        if (credits_kept != credits_asked)
+          fail($sformatf("bench: the L1 kept %0d line-out credits, %0d were asked for", credits_kept, credits_asked));
+        credits_to_return += credits_kept;
+        credits_to_keep = 0;
+        credits_kept = 0;
+      end
       END: finish_run(index);
       default: fail($sformatf("unknown item kind %0d", kind_of(index)));
     endcase
@@ -1490,6 +1559,10 @@ module pessac_lsu_tb;
         item += 1 + beats_of(item);
       else
         item += 1;
+      if (item == repeat_end && repeat_left > 0) begin
+        item = repeat_first;
+        repeat_left--;
+      end
       if (item >= STIMULUS_DEPTH)
         fail("stimulus ends without an end item");
     end
