@@ -12,6 +12,7 @@ module lsu_coalesce (
   input  logic [383:0] head_offset,
   input  logic [3:0]   head_load,
   input  logic [1:0]   head_store_set,
+  input  logic         head_store_small,   // the one-plane set of a 32-bit store in set 3
   input  logic         head_uniform,       // every masked lane has the same offset
   input  logic [11:0]  head_uniform_offset,
   input  logic         head_fresh,          // the head took its request at the last edge
@@ -458,7 +459,7 @@ module lsu_coalesce (
     end else begin
       c_kind      <= head_store ? KIND_STORE : KIND_LOAD;
       c_line      <= line;
-      c_plane     <= plane;
+      c_plane     <= (head_store && (head_store_set == 2'd3)) ? {1'b0, head_store_small} : plane;
       c_mask      <= current_group;
       c_size      <= head_size;
       c_load      <= head_load;

@@ -27,6 +27,7 @@ module lsu_issue #(
   output logic [383:0]  head_offset,
   output logic [3:0]    head_load,
   output logic [1:0]    head_store_set,
+  output logic          head_store_small,     // set 3 names the one-plane set that this bit picks
   output logic          head_uniform,
   output logic [11:0]   head_uniform_offset,  // as the head's entry holds it
   output logic          head_fresh,           // the head took its request at the last edge
@@ -51,9 +52,11 @@ module lsu_issue #(
   input  logic          c_replay,
   input  logic          c_final,
   input  logic [1:0]    c_store_set,
+  input  logic          c_store_small,
   input  logic [2:0]    c_finish_beats,
   input  logic          d_store_done,
   input  logic [1:0]    t_store_set,
+  input  logic          t_store_small,
   input  logic [1:0]    t_size,
   input  logic          t_load_may_finish,
 
@@ -97,10 +100,10 @@ module lsu_issue #(
   localparam logic [2:0] KIND_STORE = 3'd1;
 
   // REQUEST QUEUE
-  // The head is coalesced at C. A load is taken only into the entry behind the head,
-  // a store first beat also into the last one, so that stores can queue up while
-  // earlier operations drain.
-  localparam int ENTRIES = 3;
+  // The head is coalesced at C. A load is taken into one of the two entries behind the head,
+  // and a store first beat also into the last one, so that requests can queue up while the
+  // operations of a 128-bit store drain.
+  localparam int ENTRIES = 4;
 
   logic         entry_valid  [ENTRIES];
   logic         entry_store  [ENTRIES];
@@ -108,7 +111,7 @@ module lsu_issue #(
   logic [31:0]  entry_mask   [ENTRIES];
   logic [32:0]  entry_base   [ENTRIES];
   logic [3:0]   entry_load   [ENTRIES];
-  logic [1:0]   entry_set    [ENTRIES];
+  logic [2:0]   entry_set    [ENTRIES];   // set number, one-plane sets above the full ones
   logic         entry_uniform [ENTRIES];
   logic [11:0]  entry_uniform_offset [ENTRIES];
   logic         entry_split  [ENTRIES];
@@ -176,13 +179,17 @@ module lsu_issue #(
   logic         receiving;     // a store has beats still to come
   logic [1:0]   next_beat;
   logic [1:0]   store_size;
-  logic [1:0]   store_set;
+  logic [2:0]   store_set;
 
   // HANDSHAKE
   // Each flow-control register is formed for a store and for a load at the port, and
-  // iss_store selects last (accept_kind).
-  logic       ready_load;      // iss_ready for a load in this cycle
-  logic       ready_store;     // iss_ready for a store beat
+  // iss_store selects last (accept_kind). A load has one register for each size, because a
+  // smaller load may wait longer at C within the hit bound, and a store one for 32-bit first
+  // beats, which may take a one-plane set, and one for the others.
+  logic [2:0] ready_load;      // iss_ready for a load of 32, 64 or 128 bits in this cycle
+  logic [1:0] ready_store;     // iss_ready for a 32-bit store beat, and for a wider one
+  logic       ready_load_now;  // as iss_size selects
+  logic       ready_store_now;
   logic       port_open;
   logic       port_free;
   logic       port_ready;
@@ -194,29 +201,49 @@ module lsu_issue #(
   // The unit's own logic sees the port without the core reset gate. It is in reset itself
   // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
   // request that only the unit sees then is dropped at the next edge.
+  assign ready_load_now  = (iss_size == 2'd0) ? ready_load[0] : ((iss_size == 2'd1) ? ready_load[1] : ready_load[2]);
+  assign ready_store_now = (iss_size == 2'd0) ? ready_store[0] : ready_store[1];
   assign accept         = iss_valid && port_ready;
   assign first_beat     = accept && !receiving;
-  assign accept_kind[0] = iss_valid && port_free && ready_load;
-  assign accept_kind[1] = iss_valid && port_free && ready_store;
+  assign accept_kind[0] = iss_valid && port_free && ready_load_now;
+  assign accept_kind[1] = iss_valid && port_free && ready_store_now;
   assign last_beat  = receiving && (next_beat == ((store_size == 2'd1) ? 2'd1 : 2'd3));
 
   // STORE SETS
-  logic [2:0] set_busy;
-  logic [2:0] set_generated;
-  logic [3:0] set_count [3];  // at most 14: one at C, one at T, twelve parked
-  logic       set_free;
-  logic [1:0] free_set;
+  // Sets 0 to 2 hold four planes and take stores of every size. Sets 3 and 4 hold one plane and
+  // take only 32-bit stores, which prefer them. The slices name sets 3 and 4 as set 3 with the
+  // beat or plane field picking one.
+  localparam int FULL_SETS = 3;
+  localparam int SETS      = 5;
+
+  logic [SETS-1:0] set_busy;
+  logic [SETS-1:0] set_generated;
+  logic [3:0]      set_count [SETS];  // at most 14: one at C, one at T, twelve parked
+  logic            set_free;
+  logic [1:0]      free_set;
+  logic            small_free;        // a one-plane set is free
+  logic            small_choice;      // the one-plane set that a 32-bit first beat takes
+  logic            small_take;        // the request at the port would take it
+  logic [2:0]      claim_id;
+  logic [2:0]      c_set;
+  logic [2:0]      t_set;
 
   always_comb begin
     set_free = 1'b0;
     free_set = 2'd0;
-    for (int s = 2; s >= 0; s--) begin
+    for (int s = FULL_SETS - 1; s >= 0; s--) begin
       if (!set_busy[s]) begin
         set_free = 1'b1;
         free_set = 2'(s);
       end
     end
   end
+
+  assign small_free   = !set_busy[3] || !set_busy[4];
+  assign small_choice = set_busy[3];
+  assign small_take   = small_free && (iss_size == 2'd0);
+  assign c_set        = (c_store_set == 2'd3) ? 3'd3 + {2'd0, c_store_small} : {1'b0, c_store_set};
+  assign t_set        = (t_store_set == 2'd3) ? 3'd3 + {2'd0, t_store_small} : {1'b0, t_store_set};
 
   logic store_op_issued;
 
@@ -267,7 +294,7 @@ module lsu_issue #(
   // A set that a first beat takes behind C now is no longer freed at T.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      last_at_c[s]    <= rst_n && head_pop && entry_store[0] && (entry_set[0] == 2'(s));
+      last_at_c[s]    <= rst_n && head_pop && entry_store[0] && (entry_set[0] == 3'(s));
       release_at_t[s] <= rst_n && (d_store_done ? last_only_done[s] : last_only_kept[s])
                          && !(first_beat && iss_store && claim_behind && (behind_set == 2'(s)));
     end
@@ -278,7 +305,7 @@ module lsu_issue #(
     behind_set  = 2'd0;
     for (int s = 0; s < 3; s++) begin
       last_only_kept[s] = last_at_c[s] && (set_count[s] == 4'd0);
-      last_only_done[s] = last_at_c[s] && (set_count[s] == {3'd0, t_store_set == 2'(s)});
+      last_only_done[s] = last_at_c[s] && (set_count[s] == {3'd0, t_set == 3'(s)});
       if (release_at_t[s]) release_set = 2'(s);
       if (last_at_c[s]) behind_set = 2'(s);
     end
@@ -287,9 +314,10 @@ module lsu_issue #(
   assign release_busy = release_at_t != 3'b000;
   assign behind_kept  = miss_quiet && (last_only_kept != 3'b000);
   assign behind_done  = miss_quiet && (last_only_done != 3'b000);
-  assign claim_busy   = !set_free;
+  assign claim_busy   = !set_free && !small_take;
   assign claim_behind = claim_busy && !release_busy;
   assign claim_set    = set_free ? free_set : (release_busy ? release_set : behind_set);
+  assign claim_id     = small_take ? 3'd3 + {2'd0, small_choice} : {1'b0, claim_set};
   assign claim_holds  = claim_behind ? (t_quiet && (d_store_done ? behind_done : behind_kept)) : d_store_done;
   assign claim_fail   = first_beat && iss_store && claim_busy && !claim_holds;
   assign wait_claim   = beat_waiting && (set_count[store_set] == 4'd0);
@@ -313,28 +341,28 @@ module lsu_issue #(
 
   logic                  claim_ready;     // a store beat at the port would be a first beat
   logic                  store_arriving;
-  logic [3*SET_BITS-1:0] sets_kept     [2];   // index: a store beat arrives
-  logic [3*SET_BITS-1:0] sets_done     [2];
-  logic [3*SET_BITS-1:0] sets_port_kept;
-  logic [3*SET_BITS-1:0] sets_port_done;
-  logic [3*SET_BITS-1:0] sets_next;
+  logic [SETS*SET_BITS-1:0] sets_kept     [2];   // index: a store beat arrives
+  logic [SETS*SET_BITS-1:0] sets_done     [2];
+  logic [SETS*SET_BITS-1:0] sets_port_kept;
+  logic [SETS*SET_BITS-1:0] sets_port_done;
+  logic [SETS*SET_BITS-1:0] sets_next;
 
-  assign claim_ready    = port_free && ready_store && !receiving;
+  assign claim_ready    = port_free && ready_store_now && !receiving;
   assign store_arriving = iss_valid && iss_store;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         logic [3:0] count_kept;
         logic [3:0] count_done;
         logic       claim;
         logic       generated_next;
         logic       release_kept;
         logic       release_done;
-        count_kept     = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))};
-        count_done     = (t_store_set == 2'(s)) ? count_kept - 4'd1 : count_kept;
-        claim          = (c == 1) && claim_ready && (claim_set == 2'(s));
-        generated_next = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
+        count_kept     = set_count[s] + {3'd0, store_op_issued && (c_set == 3'(s))};
+        count_done     = (t_set == 3'(s)) ? count_kept - 4'd1 : count_kept;
+        claim          = (c == 1) && claim_ready && (claim_id == 3'(s));
+        generated_next = set_generated[s] || (store_op_issued && c_final && (c_set == 3'(s)));
         release_kept   = !claim && set_busy[s] && generated_next && (count_kept == 4'd0);
         release_done   = !claim && set_busy[s] && generated_next && (count_done == 4'd0);
         sets_kept[c][SET_BITS*s +: SET_BITS] = {count_kept,
@@ -348,7 +376,7 @@ module lsu_issue #(
   end
 
   lsu_late_select #(
-    .WIDTH (3 * SET_BITS)
+    .WIDTH (SETS * SET_BITS)
   ) u_set_port_kept (
     .select    (store_arriving),
     .when_low  (sets_kept[0]),
@@ -357,7 +385,7 @@ module lsu_issue #(
   );
 
   lsu_late_select #(
-    .WIDTH (3 * SET_BITS)
+    .WIDTH (SETS * SET_BITS)
   ) u_set_port_done (
     .select    (store_arriving),
     .when_low  (sets_done[0]),
@@ -366,7 +394,7 @@ module lsu_issue #(
   );
 
   lsu_late_select #(
-    .WIDTH (3 * SET_BITS)
+    .WIDTH (SETS * SET_BITS)
   ) u_set_select (
     .select    (d_store_done),
     .when_low  (sets_port_kept),
@@ -376,19 +404,19 @@ module lsu_issue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_busy      <= 3'b000;
-      set_generated <= 3'b000;
-      for (int s = 0; s < 3; s++) begin
+      set_busy      <= '0;
+      set_generated <= '0;
+      for (int s = 0; s < SETS; s++) begin
         set_count[s] <= 4'd0;
       end
     end else begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         {set_count[s], set_busy[s], set_generated[s]} <= sets_next[SET_BITS*s +: SET_BITS];
       end
     end
   end
 
-  assign store_idle = (set_busy == 3'b000);
+  assign store_idle = (set_busy == '0);
 
 `ifndef SYNTHESIS
   // ASSERTION START
@@ -408,7 +436,7 @@ module lsu_issue #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         assert (set_count[s] <= 4'd14);
       end
     end
@@ -416,15 +444,15 @@ module lsu_issue #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         logic       claim;
         logic       generated;
         logic       release_now;
         logic [3:0] count_next;
-        claim       = first_beat && iss_store && (claim_set == 2'(s));
-        generated   = set_generated[s] || (store_op_issued && c_final && (c_store_set == 2'(s)));
-        count_next  = set_count[s] + {3'd0, store_op_issued && (c_store_set == 2'(s))}
-                      - {3'd0, d_store_done && (t_store_set == 2'(s))};
+        claim       = first_beat && iss_store && (claim_id == 3'(s));
+        generated   = set_generated[s] || (store_op_issued && c_final && (c_set == 3'(s)));
+        count_next  = set_count[s] + {3'd0, store_op_issued && (c_set == 3'(s))}
+                      - {3'd0, d_store_done && (t_set == 3'(s))};
         release_now = !claim && set_busy[s] && generated && (count_next == 4'd0);
         assert (sets_next[SET_BITS*s +: SET_BITS] == {count_next,
                                                      claim || (set_busy[s] && !release_now),
@@ -440,12 +468,12 @@ module lsu_issue #(
 
   always_comb begin
     set_release_done = 1'b0;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < FULL_SETS; s++) begin
       logic issued;
       logic count_one;
-      issued    = store_op_issued && (c_store_set == 2'(s));
+      issued    = store_op_issued && (c_set == 3'(s));
       count_one = issued ? (set_count[s] == 4'd0) : (set_count[s] == 4'd1);
-      if (t_store_set == 2'(s)) begin
+      if (t_set == 3'(s)) begin
         set_release_done = set_busy[s] && (set_generated[s] || (issued && c_final)) && count_one;
       end
     end
@@ -454,9 +482,9 @@ module lsu_issue #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (set_release_done == ((t_store_set != 2'd3) && set_busy[t_store_set]
-                                   && (set_generated[t_store_set] || (store_op_issued && c_final && (c_store_set == t_store_set)))
-                                   && ((set_count[t_store_set] + {3'd0, store_op_issued && (c_store_set == t_store_set)}) == 4'd1)));
+      assert (set_release_done == ((t_set < 3'(FULL_SETS)) && set_busy[t_set]
+                                   && (set_generated[t_set] || (store_op_issued && c_final && (c_set == t_set)))
+                                   && ((set_count[t_set] + {3'd0, store_op_issued && (c_set == t_set)}) == 4'd1)));
     end
   end
 
@@ -474,10 +502,10 @@ module lsu_issue #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       if (taken_behind) begin
-        assert (d_store_done && (t_store_set == taken_set));
+        assert (d_store_done && (t_set == {1'b0, taken_set}));
       end
       if (first_beat && iss_store && claim_busy && !claim_behind && !claim_fail) begin
-        assert (set_release_done && (t_store_set == release_set));
+        assert (set_release_done && (t_set == {1'b0, release_set}));
       end
       if (first_beat && iss_store && claim_behind) begin
         assert (last_at_c != 3'b000);
@@ -487,7 +515,7 @@ module lsu_issue #(
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && beat_waiting) begin
-      assert (!ready_load && !ready_store);
+      assert (ready_load == 3'b000 && ready_store == 2'b00);
     end
   end
 `endif
@@ -515,8 +543,8 @@ module lsu_issue #(
   logic [ENTRIES-1:0]   valid_hold [3];
   logic [ENTRIES-1:0]   valid_next;
 
-  assign first_ready[0] = port_free && ready_load && !receiving;
-  assign first_ready[1] = port_free && ready_store && !receiving;
+  assign first_ready[0] = port_free && ready_load_now && !receiving;
+  assign first_ready[1] = port_free && ready_store_now && !receiving;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -566,13 +594,13 @@ module lsu_issue #(
 
   // The free entry takes the issue inputs in every cycle and becomes valid only with a first
   // beat, so that iss_valid drives the valid bits alone and not the wide entry registers.
-  localparam int REQUEST_BITS = 74;
+  localparam int REQUEST_BITS = 75;
 
   logic [REQUEST_BITS-1:0] arriving;
   logic [REQUEST_BITS-1:0] held         [ENTRIES];
   logic [REQUEST_BITS-1:0] next_request [ENTRIES];
 
-  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, claim_set};
+  assign arriving = {iss_store, iss_size, iss_mask, iss_base, load_free_id, claim_id};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -627,9 +655,9 @@ module lsu_issue #(
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      fresh_load[e]  = iss_valid && !receiving && port_free && ready_load
+      fresh_load[e]  = iss_valid && !receiving && port_free && ready_load_now
                        && (head_pop ? append_pop[e] : append_hold[e]);
-      fresh_store[e] = iss_valid && !receiving && port_free && ready_store
+      fresh_store[e] = iss_valid && !receiving && port_free && ready_store_now
                        && (head_pop ? append_pop[e] : append_hold[e]);
     end
   end
@@ -710,7 +738,8 @@ module lsu_issue #(
   assign head_base      = entry_base[0];
   assign head_offset    = offset;
   assign head_load      = entry_load[0];
-  assign head_store_set = entry_set[0];
+  assign head_store_set   = (entry_set[0] >= 3'd3) ? 2'd3 : entry_set[0][1:0];
+  assign head_store_small = (entry_set[0] == 3'd4);
   assign head_uniform   = uniform_seen[0];
   assign head_uniform_ready = uniform_ready[0];
   assign head_uniform_offset  = entry_uniform_offset[0];
@@ -778,7 +807,7 @@ module lsu_issue #(
   always_ff @(posedge clk) begin
     if (first_beat) begin
       store_size <= iss_size;
-      store_set  <= claim_set;
+      store_set  <= claim_id;
     end
   end
 
@@ -792,7 +821,7 @@ module lsu_issue #(
   logic          data_valid;
   logic [1:0]    data_beat;
   logic [1:0]    data_size;
-  logic [1:0]    data_set;
+  logic [2:0]    data_set;
   logic [1023:0] data;
   logic          data_clock;
 
@@ -807,7 +836,7 @@ module lsu_issue #(
   always_ff @(posedge clk) begin
     data_beat <= (receiving && !beat_waiting) ? next_beat : 2'd0;
     data_size <= (receiving || beat_waiting) ? store_size : iss_size;
-    data_set  <= (receiving || beat_waiting) ? store_set : claim_set;
+    data_set  <= (receiving || beat_waiting) ? store_set : claim_id;
   end
 
   cell_icg u_data_gate (
@@ -836,8 +865,8 @@ module lsu_issue #(
   end
 
   assign st_valid_next = data_valid;
-  assign st_set_next   = data_set;
-  assign st_beat_next  = data_beat;
+  assign st_set_next   = (data_set >= 3'd3) ? 2'd3 : data_set[1:0];
+  assign st_beat_next  = (data_set >= 3'd3) ? {1'b0, data_set == 3'd4} : data_beat;
   assign st_size_next  = data_size;
 
   // READINESS FOR A NEW REQUEST
@@ -855,7 +884,7 @@ module lsu_issue #(
   // only that select on its way to iss_ready. The unit's own select shares no gate with it.
   logic ready_kind;
 
-  assign ready_kind      = iss_store ? ready_store : ready_load;
+  assign ready_kind      = iss_store ? ready_store_now : ready_load_now;
   assign port_free       = !(offset_keep && !receiving);
   assign port_open       = port_rst_n && port_free;
   assign port_ready      = port_free && ready_kind;
@@ -864,8 +893,8 @@ module lsu_issue #(
     .WIDTH (1)
   ) u_ready_select (
     .select    (iss_store),
-    .when_low  (port_open && ready_load),
-    .when_high (port_open && ready_store),
+    .when_low  (port_open && ready_load_now),
+    .when_high (port_open && ready_store_now),
     .result    (iss_ready)
   );
   // C reads the readiness from kept copies of its three flip-flops, which stand beside the
@@ -882,7 +911,7 @@ module lsu_issue #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && offset_held) begin
-      assert (!port_free || beat_waiting || (ready_load && ready_store));
+      assert (!port_free || beat_waiting || (ready_load == 3'b111 && ready_store == 2'b11));
     end
   end
 `endif
@@ -986,14 +1015,18 @@ module lsu_issue #(
   assign release_room_idle  = (queue_free_next >= 5'(c_may_park) + 5'd1);
 
   // Sets for a first beat in the next cycle, without and with a release at T. A set whose last
-  // operation is at C counts, because it is freed at T1 in the next cycle, and so does a store
-  // head's set when the head pops, because its last operation is then at C. These are distinct
-  // sets, so each set is marked open on its own and the marks are counted flat. A store taken
-  // now takes one of the sets counted.
+  // operation is at C counts, because it is released at T in the next cycle if that operation
+  // completes, and a first beat that then finds it not released waits for it (claim_fail). A
+  // store head's set counts when the head pops and no miss can stop its last operation, because
+  // that operation is then at C and its set is taken behind it. These are distinct sets, so
+  // each set is marked open on its own and the marks are counted flat. A store taken now takes
+  // one of the sets counted, unless it is a 32-bit store that finds a one-plane set free.
   logic [1:0] set_one;
   logic [1:0] set_two;
   logic [1:0] set_one_pop;
   logic [1:0] set_two_pop;
+  logic       small_one;     // a one-plane set is free now
+  logic       small_two;     // both are
 
   function automatic logic two_of(logic [2:0] marks);
     two_of = (marks[0] && marks[1]) || (marks[0] && marks[2]) || (marks[1] && marks[2]);
@@ -1004,15 +1037,15 @@ module lsu_issue #(
     logic [2:0] open_done;
     logic [2:0] open_kept_pop;
     logic [2:0] open_done_pop;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < FULL_SETS; s++) begin
       logic free_now;
       logic head_here;
       free_now         = !set_busy[s];
-      head_here        = miss_quiet && entry_valid[0] && entry_store[0] && (entry_set[0] == 2'(s)) && set_busy[s];
-      open_kept[s]     = free_now || (miss_quiet && last_only_kept[s]);
-      open_done[s]     = free_now || (set_release_done && (t_store_set == 2'(s))) || (miss_quiet && last_only_done[s]);
+      head_here        = miss_quiet && entry_valid[0] && entry_store[0] && (entry_set[0] == 3'(s)) && set_busy[s];
+      open_kept[s]     = free_now || last_only_kept[s];
+      open_done[s]     = free_now || (set_release_done && (t_set == 3'(s))) || last_only_done[s];
       open_kept_pop[s] = open_kept[s] || (head_here && (set_count[s] == 4'd0));
-      open_done_pop[s] = open_done[s] || (head_here && (set_count[s] == {3'd0, t_store_set == 2'(s)}));
+      open_done_pop[s] = open_done[s] || (head_here && (set_count[s] == {3'd0, t_set == 3'(s)}));
     end
     set_one     = {|open_done, |open_kept};
     set_two     = {two_of(open_done), two_of(open_kept)};
@@ -1020,38 +1053,72 @@ module lsu_issue #(
     set_two_pop = {two_of(open_done_pop), two_of(open_kept_pop)};
   end
 
+  assign small_one = small_free;
+  assign small_two = !set_busy[3] && !set_busy[4];
+
   // Holes are kept out of C while a request may be accepted, and a hole wanted now holds
   // the port in the next cycle, so that holes wait at most one cycle.
   assign base_ok = !walk_block_ahead && !hole_wanted;
 
   // ONE OUTCOME
-  // Bits: load, load after a dropped beat, store, store after a release at T.
-  function automatic logic [3:0] outcome_ok(logic [3:0] ahead, logic [3:0] at_c, logic [2:0] beats_c_next,
-                                            logic [2:0] beats_head_next, logic releasing, logic second_next,
-                                            logic third_next, logic load_slot, logic [1:0] set_slot);
+  // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same after a dropped beat; 6 and 7: a wide
+  // store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may queue
+  // behind the head and up to two more requests, whose slots it waits for and whose beats go
+  // ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size, and
+  // beat 0 of the head, the requests between and its own fit by edge 14. A store may take the
+  // last entry.
+  localparam int OUTCOME_BITS = 10;
+
+  function automatic logic [OUTCOME_BITS-1:0] outcome_ok(logic [3:0] ahead, logic [3:0] at_c,
+                                                          logic [2:0] beats_c_next, logic [2:0] beats_head_next,
+                                                          logic releasing, logic last_next,
+                                                          logic [4:0] between_slots, logic [3:0] between_beats,
+                                                          logic load_slot, logic [1:0] set_slot, logic small_slot);
     logic [3:0] after;
-    logic [3:0] tail;
+    logic [4:0] load_after;
+    logic [5:0] tail;
     logic       room_ok;
-    logic       load_ok;
+    logic       load_base;
+    logic [2:0] load_ok;
     logic       store_ok;
     after      = (releasing && (ahead != 4'd0)) ? ahead - 4'd1 : ahead;
-    tail       = {1'b0, beats_c_next} + {1'b0, beats_head_next};
+    load_after = {1'b0, after} + between_slots;
+    tail       = {3'b0, beats_c_next} + {3'b0, beats_head_next} + {2'b0, between_beats};
     room_ok    = base_ok && room_open && ({1'b0, at_c} <= room_limit);
-    load_ok    = room_ok && load_slot && !second_next && (after <= 4'd2)
-                 && (({1'b0, beats_head_next} + after) <= 4'd6);
-    store_ok   = room_ok && !third_next;
-    outcome_ok = {store_ok && set_slot[1],
+    load_base  = room_ok && load_slot && !last_next
+                 && (({1'b0, at_c} + between_slots) <= room_limit)
+                 && (({1'b0, load_after} + {3'b0, beats_head_next} + {2'b0, between_beats}) <= 6'd6);
+    load_ok    = {load_base && (load_after <= 5'd2), load_base && (load_after <= 5'd4), load_base && (load_after <= 5'd5)};
+    store_ok   = room_ok && !last_next;
+    outcome_ok = {store_ok && (set_slot[1] || small_slot),
+                  store_ok && (set_slot[0] || small_slot),
+                  store_ok && set_slot[1],
                   store_ok && set_slot[0],
-                  load_ok && tail_open_dropped && (tail <= tail_limit_dropped),
-                  load_ok && tail_open_kept && (tail <= tail_limit_kept)};
+                  load_ok & {3{tail_open_dropped && (tail <= {2'b0, tail_limit_dropped})}},
+                  load_ok & {3{tail_open_kept && (tail <= {2'b0, tail_limit_kept})}}};
   endfunction
 
+  // REQUESTS BETWEEN THE HEAD AND A NEW ONE
+  // The third entry's request is counted as uniform when fresh, like the first two, and a store
+  // there as splitting lane pairs.
+  logic       uniform_third;
+  logic [4:0] slots_between_take;   // entries 1 and 2, which stay behind the head
+  logic [3:0] beats_between_take;
+  logic [2:0] third_slots;
+  logic [2:0] third_beats;
+
+  assign uniform_third      = fresh[2] || entry_uniform[2];
+  assign third_slots        = slots_of(uniform_third, entry_store[2], entry_size[2]);
+  assign third_beats        = !entry_store[2] ? planes_of(entry_size[2]) : 3'd0;
+  assign slots_between_take = (entry_valid[1] ? {2'b0, second_slots} : 5'd0) + (entry_valid[2] ? {2'b0, third_slots} : 5'd0);
+  assign beats_between_take = (entry_valid[1] ? {1'b0, second_beats} : 4'd0) + (entry_valid[2] ? {1'b0, third_beats} : 4'd0);
+
   // OUTCOMES WITHOUT A NEW REQUEST
-  logic [3:0] pop_alone;
-  logic [3:0] take_alone;
-  logic [3:0] idle_alone;
-  logic [3:0] head_after_take;
-  logic [3:0] head_after_pop;
+  logic [OUTCOME_BITS-1:0] pop_alone;
+  logic [OUTCOME_BITS-1:0] take_alone;
+  logic [OUTCOME_BITS-1:0] idle_alone;
+  logic [3:0]              head_after_take;
+  logic [3:0]              head_after_pop;
 
   assign head_after_take = (ahead_ready == 3'd7) ? 4'd7 : {1'b0, ahead_ready} - 4'd1;
   assign head_after_pop  = entry_valid[1] ? {1'b0, second_slots} + {3'd0, head_split_ready} : {3'd0, head_split_ready};
@@ -1059,37 +1126,57 @@ module lsu_issue #(
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
                                  head_split_ready || (release_room_taken && entry_valid[1] && uniform_ready[1]),
-                                 entry_valid[2], 1'b0, load_free, set_one_pop);
+                                 1'b0, (entry_valid[2] ? {2'b0, third_slots} : 5'd0) + (entry_valid[3] ? 5'd7 : 5'd0),
+                                 entry_valid[2] ? {1'b0, third_beats} : 4'd0, load_free, set_one_pop, small_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                  head_split_ready || (release_room_taken && uniform_ready[0]),
-                                 entry_valid[1], entry_valid[2], load_free, set_one);
+                                 entry_valid[3], slots_between_take, beats_between_take,
+                                 load_free, set_one, small_one);
   assign idle_alone = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
                                  entry_valid[0] && release_room_idle && uniform_ready[0],
-                                 entry_valid[1], entry_valid[2], load_free, set_one);
+                                 entry_valid[3], slots_between_take, beats_between_take,
+                                 load_free, set_one, small_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
-  // Index: the request is a store.
-  logic [3:0] pop_behind  [2];
-  logic [3:0] take_behind [2];
-  logic [3:0] idle_behind [2];
+  // Index: 3 * store + class, as for the size classes below. A store of 64 or 128 bits takes a
+  // four-plane set, and a 32-bit store a one-plane set if one is free.
+  logic [OUTCOME_BITS-1:0] pop_behind  [6];
+  logic [OUTCOME_BITS-1:0] take_behind [6];
+  logic [OUTCOME_BITS-1:0] idle_behind [6];
 
-  for (genvar kind = 0; kind < 2; kind++) begin : g_behind
+  for (genvar class_index = 0; class_index < 6; class_index++) begin : g_behind
+    localparam logic       STORE = class_index >= 3;
+    localparam logic [1:0] SIZE  = 2'(class_index % 3);
+
     logic       load_slot;
     logic [1:0] set_slot;
     logic [1:0] set_slot_pop;
+    logic       small_slot;
+    logic       full_taken;
+    logic [4:0] new_slots;
+    logic [3:0] new_beats;
 
-    assign load_slot         = (kind == 1) ? load_free : load_free_two;
-    assign set_slot          = (kind == 1) ? set_two : set_one;
-    assign set_slot_pop      = (kind == 1) ? set_two_pop : set_one_pop;
-    assign pop_behind[kind]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
-                                          head_split_ready || (release_room_taken && uniform_ready[1]),
-                                          1'b1, entry_valid[2], load_slot, set_slot_pop);
-    assign take_behind[kind] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
-                                          head_split_ready || (release_room_taken && uniform_ready[0]),
-                                          1'b1, entry_valid[1], load_slot, set_slot);
-    assign idle_behind[kind] = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
-                                          release_room_idle && uniform_ready[0],
-                                          1'b1, entry_valid[1], load_slot, set_slot);
+    assign full_taken   = STORE && ((SIZE != 2'd0) || !small_one);
+    assign load_slot    = STORE ? load_free : load_free_two;
+    assign set_slot     = full_taken ? set_two : set_one;
+    assign set_slot_pop = full_taken ? set_two_pop : set_one_pop;
+    assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
+    assign new_slots    = {2'b0, slots_of(1'b1, STORE, SIZE)};
+    assign new_beats    = STORE ? 4'd0 : {1'b0, planes_of(SIZE)};
+    assign pop_behind[class_index]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
+                                                 head_split_ready || (release_room_taken && uniform_ready[1]),
+                                                 entry_valid[3],
+                                                 (entry_valid[2] ? {2'b0, third_slots} : 5'd0) + new_slots,
+                                                 (entry_valid[2] ? {1'b0, third_beats} : 4'd0) + new_beats,
+                                                 load_slot, set_slot_pop, small_slot);
+    assign take_behind[class_index] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
+                                                 head_split_ready || (release_room_taken && uniform_ready[0]),
+                                                 entry_valid[2], slots_between_take + new_slots,
+                                                 beats_between_take + new_beats, load_slot, set_slot, small_slot);
+    assign idle_behind[class_index] = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
+                                                 release_room_idle && uniform_ready[0],
+                                                 entry_valid[2], slots_between_take + new_slots,
+                                                 beats_between_take + new_beats, load_slot, set_slot, small_slot);
   end
 
   // OUTCOMES WITH A NEW REQUEST AS THE HEAD
@@ -1097,8 +1184,8 @@ module lsu_issue #(
   // for each kind and size, and iss_store and iss_size only select. A store is counted as
   // splitting lane pairs, because the split test of the mask is too slow for this path.
   // Index: {store, size}.
-  logic [3:0] pop_new  [8];
-  logic [3:0] idle_new [8];
+  logic [OUTCOME_BITS-1:0] pop_new  [8];
+  logic [OUTCOME_BITS-1:0] idle_new [8];
 
   for (genvar class_index = 0; class_index < 8; class_index++) begin : g_new
     localparam logic       STORE = class_index[2];
@@ -1110,18 +1197,23 @@ module lsu_issue #(
     logic       load_slot;
     logic [1:0] set_slot;
     logic [1:0] set_slot_pop;
+    logic       small_slot;
+    logic       full_taken;
 
+    assign full_taken   = STORE && ((SIZE != 2'd0) || !small_one);
     assign slots        = {1'b0, slots_of(1'b1, STORE, SIZE)};
     assign slots_popped = (slots + {3'd0, head_split_ready} > 4'd7) ? 4'd7 : slots + {3'd0, head_split_ready};
     assign beats        = STORE ? 3'd0 : planes_of(SIZE);
     assign load_slot    = STORE ? load_free : load_free_two;
-    assign set_slot     = STORE ? set_two : set_one;
-    assign set_slot_pop = STORE ? set_two_pop : set_one_pop;
+    assign set_slot     = full_taken ? set_two : set_one;
+    assign set_slot_pop = full_taken ? set_two_pop : set_one_pop;
+    assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
 
     assign pop_new[class_index]  = outcome_ok(slots_popped, slots_popped + 4'd1, head_beats, beats,
-                                              head_split_ready || release_room_taken, 1'b0, 1'b0, load_slot, set_slot_pop);
+                                              head_split_ready || release_room_taken, 1'b0, 5'd0, 4'd0,
+                                              load_slot, set_slot_pop, small_slot);
     assign idle_new[class_index] = outcome_ok(slots, slots, 3'd0, beats, release_room_idle,
-                                              1'b0, 1'b0, load_slot, set_slot);
+                                              1'b0, 5'd0, 4'd0, load_slot, set_slot, small_slot);
   end
 
   // LATE SELECT
@@ -1130,21 +1222,18 @@ module lsu_issue #(
   // choose by a one-hot code in a module of its own. Synthesis otherwise moves these signals
   // deep into the outcome logic, because it does not see that they arrive late, and a chain of
   // two-way selects puts a gate for each of them behind the outcomes.
-  logic       last_due;          // the head's last beat arrives if iss_valid is high
-  logic       take_idle;         // the take with iss_valid low
-  logic       take_valid;        // the take with iss_valid high
-  logic [3:0] without_idle;
-  logic [3:0] without_valid;
-  logic [1:0] first_open;        // a load or a store would be a first beat through a free port
-  logic [3:0] outcome_class   [6];
-  logic       receiving_class [6];
+  logic                    last_due;          // the head's last beat arrives if iss_valid is high
+  logic                    take_idle;         // the take with iss_valid low
+  logic                    take_valid;        // the take with iss_valid high
+  logic [OUTCOME_BITS-1:0] without_idle;
+  logic [OUTCOME_BITS-1:0] without_valid;
+  logic [OUTCOME_BITS-1:0] outcome_class   [6];
+  logic                    receiving_class [6];
+  logic                    busy_class      [6];   // a store of the class now takes a busy set
 
   assign last_due   = receiving && !beat_waiting && last_valid && last_beat;
   assign take_idle  = head_free_ready && head_complete;
   assign take_valid = head_free_ready && (head_complete || last_due);
-
-  assign first_open[0] = ready_load && !receiving;
-  assign first_open[1] = ready_store && !receiving;
 
   always_comb begin
     if (head_pop_ready) begin
@@ -1160,27 +1249,34 @@ module lsu_issue #(
   // Index: 3 * store + class, with the classes 32, 64 and 128 bits. A size of 3 falls in the
   // last class, whose outcomes and beats it shares.
   for (genvar class_index = 0; class_index < 6; class_index++) begin : g_class
-    localparam int         KIND = class_index / 3;
-    localparam logic [1:0] SIZE = 2'(class_index % 3);
+    localparam int         KIND   = class_index / 3;
+    localparam logic [1:0] SIZE   = 2'(class_index % 3);
 
-    logic [3:0] with_new;
+    logic [OUTCOME_BITS-1:0] with_new;
+    logic                    ready_here;
+    logic                    first_open;      // a request of the class would be a first beat through a free port
+
+    assign ready_here = (KIND == 1) ? ready_store[(SIZE == 2'd0) ? 0 : 1] : ready_load[SIZE];
+    assign first_open = ready_here && !receiving;
 
     always_comb begin
       if (head_pop_ready) begin
-        with_new = entry_valid[1] ? pop_behind[KIND] : pop_new[{1'(KIND), SIZE}];
+        with_new = entry_valid[1] ? pop_behind[class_index] : pop_new[{1'(KIND), SIZE}];
       end else if (take_valid) begin
-        with_new = take_behind[KIND];
+        with_new = take_behind[class_index];
       end else begin
-        with_new = entry_valid[0] ? idle_behind[KIND] : idle_new[{1'(KIND), SIZE}];
+        with_new = entry_valid[0] ? idle_behind[class_index] : idle_new[{1'(KIND), SIZE}];
       end
     end
 
-    assign outcome_class[class_index] = first_open[KIND] ? with_new : without_valid;
+    assign outcome_class[class_index] = first_open ? with_new : without_valid;
 
     if (KIND == 1) begin : g_store
-      assign receiving_class[class_index] = receiving ? !(ready_store && last_beat) : (first_open[1] && (SIZE != 2'd0));
+      assign receiving_class[class_index] = receiving ? !(ready_here && last_beat) : (first_open && (SIZE != 2'd0));
+      assign busy_class[class_index]      = first_open && !set_free && !((SIZE == 2'd0) && small_free);
     end else begin : g_load
-      assign receiving_class[class_index] = receiving && !(ready_load && last_beat);
+      assign receiving_class[class_index] = receiving && !(ready_here && last_beat);
+      assign busy_class[class_index]      = 1'b0;
     end
   end
 
@@ -1197,14 +1293,13 @@ module lsu_issue #(
   logic [13:0] load_code;
   logic [2:0]  size_class;
   logic        port_hold;
-  logic        busy_open;          // a store taken now would take a busy set
-  logic [6:0]  store_choices [4];  // index: {d_store_done, quiet T1}
-  logic [6:0]  load_waiting;
-  logic [6:0]  load_taken;
-  logic [3:0]  ready_store_ways;
-  logic [1:0]  ready_store_quiet;  // index: d_store_done
-  logic        ready_store_next;
-  logic        ready_load_next;
+  logic [6:0]  store_choices [2][4];  // index: 32-bit or wider store, {d_store_done, quiet T1}
+  logic [6:0]  load_waiting  [3];     // index: load size
+  logic [6:0]  load_taken    [3];
+  logic [3:0]  ready_store_ways  [2];
+  logic [1:0]  ready_store_quiet [2];  // index: d_store_done
+  logic [1:0]  ready_store_next;
+  logic [2:0]  ready_load_next;
 
   assign size_class = {iss_size[1], iss_size == 2'd1, iss_size == 2'd0};
   assign port_code  = {7{rst_n}} & {{3{iss_valid && port_free && iss_store}} & size_class,
@@ -1212,86 +1307,104 @@ module lsu_issue #(
                                     !(iss_valid && port_free)};
   assign load_code  = {port_code & {7{ret_ready}}, port_code & {7{!ret_ready}}};
   assign port_hold  = beat_waiting && !wait_claim;
-  assign busy_open  = first_open[1] && claim_busy;
 
   always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      store_choices[v][0] = !port_hold && (receiving || without_idle[(v >= 2) ? 3 : 2]);
+    for (int w = 0; w < 2; w++) begin
+      int kept;
+      kept = (w == 0) ? 8 : 6;
+      for (int v = 0; v < 4; v++) begin
+        store_choices[w][v][0] = !port_hold && (receiving || without_idle[kept + ((v >= 2) ? 1 : 0)]);
+      end
     end
-    load_waiting[0] = !port_hold && (receiving || (drop_possible ? without_idle[1] : without_idle[0]));
-    load_taken[0]   = !port_hold && (receiving || without_idle[0]);
+    for (int z = 0; z < 3; z++) begin
+      load_waiting[z][0] = !port_hold && (receiving || (drop_possible ? without_idle[3 + z] : without_idle[z]));
+      load_taken[z][0]   = !port_hold && (receiving || without_idle[z]);
+    end
     for (int c = 0; c < 6; c++) begin
       logic busy;
       logic holds [4];
-      busy     = (c >= 3) && busy_open;
+      busy     = busy_class[c];
       holds[0] = 1'b0;
       holds[1] = claim_behind && behind_kept;
       holds[2] = !claim_behind;
       holds[3] = !claim_behind || behind_done;
-      for (int v = 0; v < 4; v++) begin
-        store_choices[v][c + 1] = !port_hold && (receiving_class[c] || outcome_class[c][(v >= 2) ? 3 : 2])
-                                  && !(busy && !holds[v]);
+      for (int w = 0; w < 2; w++) begin
+        int kept;
+        kept = (w == 0) ? 8 : 6;
+        for (int v = 0; v < 4; v++) begin
+          store_choices[w][v][c + 1] = !port_hold && (receiving_class[c] || outcome_class[c][kept + ((v >= 2) ? 1 : 0)])
+                                       && !(busy && !holds[v]);
+        end
       end
-      load_waiting[c + 1] = !port_hold && !busy && (receiving_class[c] || (drop_possible ? outcome_class[c][1] : outcome_class[c][0]));
-      load_taken[c + 1]   = !port_hold && !busy && (receiving_class[c] || outcome_class[c][0]);
+      for (int z = 0; z < 3; z++) begin
+        load_waiting[z][c + 1] = !port_hold && !busy
+                                 && (receiving_class[c] || (drop_possible ? outcome_class[c][3 + z] : outcome_class[c][z]));
+        load_taken[z][c + 1]   = !port_hold && !busy && (receiving_class[c] || outcome_class[c][z]);
+      end
     end
   end
 
   // The late signals of T1 select last, behind the port's code.
-  for (genvar v = 0; v < 4; v++) begin : g_store_ways
+  for (genvar w = 0; w < 2; w++) begin : g_store_width
+    for (genvar v = 0; v < 4; v++) begin : g_store_ways
+      lsu_one_hot_select #(
+        .WAYS (7)
+      ) u_store_way_select (
+        .select  (port_code),
+        .choices (store_choices[w][v]),
+        .result  (ready_store_ways[w][v])
+      );
+    end
+
+    for (genvar v = 0; v < 2; v++) begin : g_store_quiet
+      lsu_late_select u_store_quiet_select (
+        .select    (t_quiet),
+        .when_low  (ready_store_ways[w][2 * v]),
+        .when_high (ready_store_ways[w][2 * v + 1]),
+        .result    (ready_store_quiet[w][v])
+      );
+    end
+
+    lsu_late_select u_store_select (
+      .select    (d_store_done),
+      .when_low  (ready_store_quiet[w][0]),
+      .when_high (ready_store_quiet[w][1]),
+      .result    (ready_store_next[w])
+    );
+  end
+
+  for (genvar z = 0; z < 3; z++) begin : g_load_size
     lsu_one_hot_select #(
-      .WAYS (7)
-    ) u_store_way_select (
-      .select  (port_code),
-      .choices (store_choices[v]),
-      .result  (ready_store_ways[v])
+      .WAYS (14)
+    ) u_load_select (
+      .select  (load_code),
+      .choices ({load_taken[z], load_waiting[z]}),
+      .result  (ready_load_next[z])
     );
   end
-
-  for (genvar v = 0; v < 2; v++) begin : g_store_quiet
-    lsu_late_select u_store_quiet_select (
-      .select    (t_quiet),
-      .when_low  (ready_store_ways[2 * v]),
-      .when_high (ready_store_ways[2 * v + 1]),
-      .result    (ready_store_quiet[v])
-    );
-  end
-
-  lsu_late_select u_store_select (
-    .select    (d_store_done),
-    .when_low  (ready_store_quiet[0]),
-    .when_high (ready_store_quiet[1]),
-    .result    (ready_store_next)
-  );
-
-  lsu_one_hot_select #(
-    .WAYS (14)
-  ) u_load_select (
-    .select  (load_code),
-    .choices ({load_taken, load_waiting}),
-    .result  (ready_load_next)
-  );
 
   // The outcome as the port, C and the return register resolve it in this cycle
-  logic       drop_now;
-  logic [3:0] outcome_now;
+  logic                    drop_now;
+  logic [OUTCOME_BITS-1:0] outcome_now;
 
   assign drop_now = drop_possible && !ret_ready;
 
   always_comb begin
-    logic [3:0] without_now;
-    logic [3:0] with_now;
-    logic [2:0] class_now;
-    class_now = {iss_store, iss_size};
+    logic [OUTCOME_BITS-1:0] without_now;
+    logic [OUTCOME_BITS-1:0] with_now;
+    logic [2:0]              class_now;
+    int                      behind_now;
+    class_now  = {iss_store, iss_size};
+    behind_now = 3 * int'(iss_store) + ((iss_size == 2'd3) ? 2 : int'(iss_size));
     if (head_pop_ready) begin
       without_now = pop_alone;
-      with_now    = entry_valid[1] ? pop_behind[iss_store] : pop_new[class_now];
+      with_now    = entry_valid[1] ? pop_behind[behind_now] : pop_new[class_now];
     end else if (head_free_ready && (head_complete || head_last_arriving)) begin
       without_now = take_alone;
-      with_now    = take_behind[iss_store];
+      with_now    = take_behind[behind_now];
     end else begin
       without_now = idle_alone;
-      with_now    = entry_valid[0] ? idle_behind[iss_store] : idle_new[class_now];
+      with_now    = entry_valid[0] ? idle_behind[behind_now] : idle_new[class_now];
     end
     outcome_now = first_beat ? with_now : without_now;
   end
@@ -1301,10 +1414,16 @@ module lsu_issue #(
     if (rst_n && reset_seen) begin
       logic busy_now;
       busy_now = first_beat && iss_store && claim_busy;
-      assert (ready_store_next == (!port_hold && !claim_fail
-                                   && (receiving_next || (d_store_done ? outcome_now[3] : outcome_now[2]))));
-      assert (ready_load_next == (!port_hold && !busy_now
-                                  && (receiving_next || (drop_now ? outcome_now[1] : outcome_now[0]))));
+      for (int w = 0; w < 2; w++) begin
+        int kept;
+        kept = (w == 0) ? 8 : 6;
+        assert (ready_store_next[w] == (!port_hold && !claim_fail
+                                        && (receiving_next || (d_store_done ? outcome_now[kept + 1] : outcome_now[kept]))));
+      end
+      for (int z = 0; z < 3; z++) begin
+        assert (ready_load_next[z] == (!port_hold && !busy_now
+                                       && (receiving_next || (drop_now ? outcome_now[3 + z] : outcome_now[z]))));
+      end
     end
   end
 `endif
@@ -1317,8 +1436,8 @@ module lsu_issue #(
   // READINESS COPIES FOR C
   (* keep *)
   always_ff @(posedge clk) begin
-    ready_load_copy  <= ready_load_next;
-    ready_store_copy <= ready_store_next;
+    ready_load_copy  <= |ready_load_next;
+    ready_store_copy <= |ready_store_next;
   end
 
   (* keep *)
@@ -1333,8 +1452,8 @@ module lsu_issue #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (ready_load_copy === ready_load);
-      assert (ready_store_copy === ready_store);
+      assert (ready_load_copy === |ready_load);
+      assert (ready_store_copy === |ready_store);
       assert (receiving_copy === receiving);
     end
   end

@@ -43,6 +43,7 @@ module lsu_slice (
 
   localparam int STAGE_DEPTH = lsu_pkg::STAGE_DEPTH;
   localparam int STORE_SETS  = 3;
+  localparam int SMALL_SETS  = 2;   // one-plane sets of 32-bit stores, named by set STORE_SETS
 
   // SCAN
   // Chains are stitched after synthesis, so the RTL ties the outputs low.
@@ -94,7 +95,8 @@ module lsu_slice (
   // decoded select from one register pair needed two buffer levels to reach them. Each data
   // SRAM therefore takes a one-hot select register of its own, decoded ahead of the input edge.
   // The copies are kept, so that synthesis does not merge them.
-  localparam int STORE_SELECTS = 4 * STORE_SETS;
+  // A 32-bit store in a one-plane set names it by its plane field.
+  localparam int STORE_SELECTS = 4 * STORE_SETS + SMALL_SETS;
 
   logic [STORE_SELECTS-1:0]        store_select;
   logic [3:0][STORE_SELECTS-1:0]   store_select_q;
@@ -104,6 +106,9 @@ module lsu_slice (
       for (int k = 0; k < 4; k++) begin
         store_select[4*t + k] = int'(op_store_set) == t && int'(op_plane) == k;
       end
+    end
+    for (int j = 0; j < SMALL_SETS; j++) begin
+      store_select[4*STORE_SETS + j] = int'(op_store_set) == STORE_SETS && int'(op_plane) == j;
     end
   end
 
@@ -140,6 +145,10 @@ module lsu_slice (
           for (int k = 0; k < 4; k++) begin
             assert (store_select_flat[STORE_SELECTS*p + 4*t + k] == (int'(op_store_set_q) == t && int'(op_plane_q) == k));
           end
+        end
+        for (int j = 0; j < SMALL_SETS; j++) begin
+          assert (store_select_flat[STORE_SELECTS*p + 4*STORE_SETS + j]
+                  == (int'(op_store_set_q) == STORE_SETS && int'(op_plane_q) == j));
         end
       end
     end
@@ -294,7 +303,8 @@ module lsu_slice (
   logic [255:0] store_plane;
 
   slice_store_assembly #(
-    .STORE_SETS (STORE_SETS)
+    .STORE_SETS (STORE_SETS),
+    .SMALL_SETS (SMALL_SETS)
   ) u_store_assembly (
     .clk         (clk),
     .scan_en     (scan_en),

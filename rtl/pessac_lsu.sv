@@ -145,6 +145,7 @@ module pessac_lsu (
   logic [383:0]  head_offset;
   logic [3:0]    head_load;
   logic [1:0]    head_store_set;
+  logic          head_store_small;
   logic          head_uniform;
   logic [11:0]   head_uniform_offset;
   logic          head_uniform_split;
@@ -349,6 +350,7 @@ module pessac_lsu (
     .head_offset        (head_offset),
     .head_load          (head_load),
     .head_store_set     (head_store_set),
+    .head_store_small   (head_store_small),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
     .head_fresh         (head_fresh),
@@ -369,9 +371,11 @@ module pessac_lsu (
     .c_replay           (c_replay),
     .c_final            (c_final),
     .c_store_set        (c_store_set),
+    .c_store_small      (c_plane[0]),
     .c_finish_beats     (c_finish_beats),
     .d_store_done       (d_store_done),
     .t_store_set        (t_store_set),
+    .t_store_small      (t_plane[0]),
     .t_size             (t_size),
     .t_load_may_finish  (t_load_may_finish),
     .entries_used       (entries_used),
@@ -416,6 +420,7 @@ module pessac_lsu (
     .head_offset        (head_offset),
     .head_load          (head_load),
     .head_store_set     (head_store_set),
+    .head_store_small   (head_store_small),
     .head_uniform       (head_uniform),
     .head_uniform_offset (head_uniform_offset),
     .head_fresh         (head_fresh),

@@ -1,6 +1,7 @@
 // Store assembly sets, which turn store beats into the four planes of a store.
 module slice_store_assembly #(
-  parameter int STORE_SETS = 3
+  parameter int STORE_SETS = 3,
+  parameter int SMALL_SETS = 2
 ) (
   input  logic         clk,
   input  logic         scan_en,
@@ -11,7 +12,7 @@ module slice_store_assembly #(
   input  logic [1:0]   write_size,
   input  logic [255:0] write_data,   // plane order
 
-  input  logic [3:0][4*STORE_SETS-1:0] read_select,  // one-hot set and plane, per pair
+  input  logic [3:0][4*STORE_SETS+SMALL_SETS-1:0] read_select,  // one-hot set and plane, per pair
   output logic [255:0] read_data     // local lane d in dword d
 );
 
@@ -70,20 +71,50 @@ module slice_store_assembly #(
     end
   end
 
+  // ONE-PLANE SETS
+  // Set number STORE_SETS names the one-plane sets, which only 32-bit stores take, and the beat
+  // field picks one of them. A 32-bit store reads plane 0 alone, so these sets keep no copies.
+  logic [256*SMALL_SETS-1:0] stored_small;  // set j, pair p at bits 256j + 64p
+
+  for (genvar small_index = 0; small_index < SMALL_SETS; small_index++) begin : g_small
+    for (genvar pair_index = 0; pair_index < 4; pair_index++) begin : g_pair
+      logic        pair_clock;
+      logic [63:0] pair_word;
+
+      cell_icg u_gate (
+        .clk     (clk),
+        .enable  (write_valid && write_set == 2'(STORE_SETS) && write_beat == 2'(small_index)),
+        .scan_en (scan_en),
+        .gclk    (pair_clock)
+      );
+
+      always_ff @(posedge pair_clock) begin
+        pair_word <= write_data[64*pair_index +: 64];
+      end
+
+      assign stored_small[256*small_index + 64*pair_index +: 64] = pair_word;
+    end
+  end
+
   // PLANE READ
   // The select is read through a flat copy, because Icarus does not elaborate a variable index
   // into a packed array of two dimensions.
-  logic [16*STORE_SETS-1:0] select_flat;
+  localparam int SELECTS = 4 * STORE_SETS + SMALL_SETS;
+
+  logic [4*SELECTS-1:0] select_flat;
 
   assign select_flat = read_select;
 
   always_comb begin
     read_data = '0;
-    for (int t = 0; t < STORE_SETS; t++) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int p = 0; p < 4; p++) begin
-          read_data[64*p +: 64] |= {64{select_flat[4*STORE_SETS*p + 4*t + k]}} & stored[1024*t + 256*p + 64*k +: 64];
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < STORE_SETS; t++) begin
+        for (int k = 0; k < 4; k++) begin
+          read_data[64*p +: 64] |= {64{select_flat[SELECTS*p + 4*t + k]}} & stored[1024*t + 256*p + 64*k +: 64];
         end
+      end
+      for (int j = 0; j < SMALL_SETS; j++) begin
+        read_data[64*p +: 64] |= {64{select_flat[SELECTS*p + 4*STORE_SETS + j]}} & stored_small[256*j + 64*p +: 64];
       end
     end
   end
