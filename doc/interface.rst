@@ -95,16 +95,18 @@ loads in flight may share a tag.
 refuses may be changed or withdrawn before its first beat is taken. It is low
 while ``rst_n`` is asserted, during the 64-cycle tag clear that follows every
 core reset, and during a flush or invalidate walk. It does not depend on
-``iss_valid``, but it may depend on ``iss_store`` in the same cycle: a load
-can be refused in a cycle in which a store beat would be taken, because a load
-must not queue behind more than two line operations.
+``iss_valid``, but it may depend on ``iss_store`` and ``iss_size`` in the same
+cycle: a load can be refused in a cycle in which a store beat or a smaller load
+would be taken, because its first line operation must reach the tag compare
+in time for the hit latency, and a store beat of more than 32 bits can be
+refused where a 32-bit one would be taken.
 
-This dependence is kept on purpose. A ready common to both kinds would refuse a
-store beat in every cycle in which a load would be refused, and the sustained
-all-hit workload of the testbench then reaches 91% of the line rate instead of
-95%. Inside the block the path from ``iss_store`` to ``iss_ready`` is a single
-select between two registered readiness bits. It must be placed at the pins to
-fit the 200 ps that the two issue budgets leave of the cycle.
+This dependence is kept on purpose. A ready common to every kind and size would
+refuse a request in every cycle in which the most constrained one would be
+refused, and all-hit traffic would then fall below the line rate figure.
+Inside the block the path from ``iss_store`` and ``iss_size`` to ``iss_ready``
+is a select among five registered readiness bits. It must be placed at the pins
+to fit the 200 ps that the two issue budgets leave of the cycle.
 
 Lanes whose mask bit is 0 are not read or written. A store changes exactly the
 dwords of its masked lanes' elements. The block never writes a dword that no

@@ -55,7 +55,8 @@ slice port registers     spine   every register that launches into a slice or ca
                                  from it, about 1,100 in front of each slice
 APB registers            spine   registers on ``pclk`` and their synchronizers
 input registers          slice   every input captured at the slice edge (stage X)
-store assembly           slice   three sets of four 256-bit plane quarters
+store assembly           slice   three sets of four 256-bit plane quarters, and two sets
+                                 of one plane quarter for 32-bit stores
 data array               slice   four 256x64 SRAMs, read-modify-write of split lane pairs
 fill staging             slice   ``STAGE_DEPTH`` line quarters of 256 bits with a valid bit
                                  per dword, where store data and fill data of a miss merge
@@ -102,8 +103,10 @@ The hit latency follows from the table:
   it returns at edge 10.
 - A 128-bit hit has four operations in C at edges 1 to 4, and beat 0 returns
   at edge 12.
-- The specification's bound is 14, so the first operation of an accepted load
-  may wait at C for at most two cycles. Nothing else may delay it.
+- The specification's bound is 14, so the first operation of an accepted
+  128-bit load may wait at C for at most two cycles, of a 64-bit load four and
+  of a 32-bit load five. Nothing else may delay it, apart from the beats of
+  earlier loads at the return port.
 
 Coalescing at C must finish within one cycle for a coalesced request, which
 has a single group of lanes. The issue register therefore records, as each
@@ -122,28 +125,38 @@ Flow control
 
 Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 
-- A load is accepted only when at most two operations or holes wait for C ahead
-  of it, a transpose slot group is free, and the replay queue has room for
-  every operation that may still reach T1, its own included. Its first
-  operation then enters C within two cycles.
+- The request queue has four entries: the head, which C coalesces, and three
+  behind it. A load may take the first or second entry behind the head, a
+  store first beat any of the three.
+- A load of E dwords is accepted only when its first operation is certain to
+  enter C within 6 - E cycles (5, 4 or 2), counting the operations and holes
+  of the head and of the requests between, a transpose slot group is free, and
+  the replay queue has room for every operation that may still reach T1, its
+  own included. Beat 0 of the head and of every load between must also fit:
+  with W the operations waiting ahead of the load, ``W + B <= 6``, where B
+  counts the beats of the head and of the loads between. Beat 0 then returns
+  by edge 14.
 - A store's beats carry no latency bound. Its first beat is accepted only when a
   store assembly set is free or is freed at that edge, and later beats are
   accepted while earlier operations flow. ``iss_ready`` therefore depends on
-  ``iss_store`` in the same cycle (never on ``iss_valid``), and that pin-to-pin
-  path has the 200 ps that the two issue budgets leave of the cycle.
+  ``iss_store`` and ``iss_size`` in the same cycle (never on ``iss_valid``), and
+  that pin-to-pin path has the 200 ps that the two issue budgets leave of the
+  cycle.
 - The readiness for each kind of request is registered. Each flip-flop is set
   only when the limits above are certain to hold in the next cycle, whatever C,
   the return register and the store operation at T do in this one. The
   candidates are formed from flip-flops for every outcome of C and for each
   state of the port (no request, or a load or a store of each size). The
   port, ``ret_ready``, the store's outcome at T and whether the operation at T1
-  parks or evicts then only choose among them, right at the two flip-flops. A request that the offset hold turns away
-  counts as no request. ``iss_ready`` is a select by ``iss_store`` between the
-  two flip-flops. A new request that becomes the head is counted as uniform,
+  parks or evicts then only choose among them, right at the flip-flops. There
+  are five: a load of each size, a 32-bit store beat and a wider one. A request
+  that the offset hold turns away counts as no request. ``iss_ready`` is a
+  select by ``iss_store`` and ``iss_size`` among the five. A new request that
+  becomes the head is counted as uniform,
   and a store as splitting lane pairs. A request taken at the last edge is also
   counted as uniform, both in the queue and in C's take, pop and slot count as
   the readiness reads them. If it is divergent, the port is closed in the next
-  cycle unless a store beat is still due, and that beat sets both flip-flops
+  cycle unless a store beat is still due, and that beat sets every flip-flop
   anyway (once a waiting first beat has its set), so only the hole test at C
   sees the difference, for that one cycle.
 - A request whose masked lanes have more than one offset is the last request
@@ -161,22 +174,33 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 - A store's line operations enter C only after its last beat has been
   accepted, so no operation can write a plane that a late beat has not yet
   filled.
-- A first beat may take a set that is freed at the same edge. This is the set
-  whose last operation completes at T1 in that cycle, or else the set whose
-  last operation is at C. That operation reads the set at D, at the edge at
-  which the new beat is written, so the set behind C is taken only while the
-  operation is certain to complete at T1: the replay queue and the miss table
-  are empty, the evict slot is free, at least three line-out credits are left
-  and the operation at T1 neither parks nor evicts. The readiness counts a set
-  one cycle ahead, when its last operation enters C or is at C. If the claim
-  then fails, the set is taken all the same, and the first beat is held in the
-  issue data register, with ``iss_ready`` low, until every operation of the
-  set's previous store has completed at T1.
-- With these claims three store assembly sets keep 32-bit stores streaming at
-  one line operation a cycle. Stores of mixed sizes reach about 97% of it,
-  because the operations of a 128-bit store wait at C for its last beat, so
-  that C runs up to three cycles behind the port and the sets of the stores
-  that follow stay busy for those cycles.
+- A store takes one of five store assembly sets at its first beat. Sets 0 to
+  2 hold four planes and take stores of every size. Sets 3 and 4 hold plane 0
+  alone and take only 32-bit stores, which prefer them. A one-plane set is
+  taken only when it is free, and is free again from the edge after its last
+  operation has completed at T1.
+- A first beat may also take a four-plane set that is freed at the same edge.
+  This is the set whose last operation completes at T1 in that cycle, or else
+  the set whose last operation is at C. That operation reads the set at D, at
+  the edge at which the new beat is written, so the set behind C is taken
+  only while the operation is certain to complete at T1: the replay queue and
+  the miss table are empty, the evict slot is free, at least three line-out
+  credits are left and the operation at T1 neither parks nor evicts. If a
+  claim then fails, the set is taken all the same, and the first beat is held
+  in the issue data register, with ``iss_ready`` low, until every operation of
+  the set's previous store has completed at T1.
+- The readiness counts a four-plane set one cycle ahead. A set whose last
+  operation is at C counts whatever the credits, for the release at T in the
+  next cycle, whose failure only holds the beat as above. A store head's set
+  counts when the head pops, for the claim behind C, only under that claim's
+  conditions.
+- C runs up to three cycles behind the port after a 128-bit store, because the
+  store's operations wait at C for its last beat. A 128-bit store then holds
+  its set for seven cycles, and each 32-bit store behind it for four, so the
+  repeating mix of two 32-bit stores and a 128-bit store has four stores in
+  flight. With the one-plane sets every mix of loads and stores of whole lane
+  pairs runs at one line operation a cycle, also while the L1 holds every
+  line-out credit.
 - C releases an operation only when the replay queue can take every operation
   that may still reach T1.
 - The second cycle of a read-modify-write (a store whose mask holds exactly one
@@ -245,10 +269,10 @@ Hits to other lines go on while misses are outstanding and return as they
 complete.
 
 A store assembly set stays allocated until every operation of its store has
-completed at T1, parked operations included, or until its last operation is at
-C under the rule in Flow control. A new store's beat is never written into it
-before then. ``iss_ready`` is low for a store's first beat while no set is free
-or freed at the next edge.
+completed at T1, parked operations included, or, for a four-plane set, until
+its last operation is at C under the rule in Flow control. A new store's beat
+is never written into it before then. ``iss_ready`` is low for a store's first
+beat while no set that it may take is free or freed at the next edge.
 
 Both directions of the line port count credits for the receiver's buffer. The
 line-out count starts at the L1's request depth and the line-in count at
@@ -333,14 +357,16 @@ port               dir   bits  use
 ``op_way``         in    2     data-array way
 ``op_set``         in    6     data-array set
 ``op_mask``        in    8     local lane mask of the operation
-``op_plane``       in    2     dword index k of the operation
+``op_plane``       in    2     dword index k of the operation; for a store in
+                                 set 3, the one-plane set
 ``op_size``        in    2     element size code of the request
 ``op_slot``        in    6     transpose slot written by a load
 ``op_entry``       in    3     staging entry
-``op_store_set``   in    2     store assembly set holding the store's data
+``op_store_set``   in    2     store assembly set holding the store's data (0 to 2),
+                                 or 3 for the one-plane sets
 ``st_valid``       in    1     a store beat quarter
-``st_set``         in    2     store assembly set to write
-``st_beat``        in    2     beat number
+``st_set``         in    2     store assembly set to write (3: a one-plane set)
+``st_beat``        in    2     beat number; for set 3, the one-plane set
 ``st_size``        in    2     element size code
 ``st_data``        in    256   store quarter in plane order (below)
 ``fill_valid``     in    1     fill data for a staging entry
@@ -397,7 +423,8 @@ it at the same edge. Every dword is valid afterwards.
 
 Store data. ``st_data`` is in plane order: dword position ``k*(8/E) + i``
 carries dword k of local lane ``(8/E)*st_beat + i``. The slice captures it at
-its edge and writes it into set ``st_set`` one edge later.
+its edge and writes it into set ``st_set`` one edge later. A 32-bit beat for
+set 3 carries the one-plane set in ``st_beat`` and writes plane 0 of that set.
 
 Transpose buffer. Each slot holds one plane of the 8 local lanes in four
 64x64 1R1W banks. Plane k of local pair p is stored in bank
@@ -483,7 +510,9 @@ kit's Liberty areas, taking every flip-flop as the scan flip-flop ``SDFHx1``
 (0.3645 um²) and 0.09 um² for an average logic cell, between ``NAND2xp5``
 (0.058 um²) and ``AO22x1`` (0.131 um²). The flip-flops are the three store
 sets (3,072), the staging entries (4 x 264), about 580 input registers and
-about 600 pipeline and control flops.
+about 600 pipeline and control flops. This first estimate predates the two
+one-plane store sets (512 flip-flops), which were added within the outline
+set at RTL freeze.
 
 =============================== ======= ================= ============
 item                            count   area each (um²)   area (um²)
