@@ -192,10 +192,10 @@ later group.
 
 A line operation is the work on one line for one dword index k. All-hit
 traffic of coalesced loads and stores whose masks cover both lanes of every
-lane pair (lanes 2j and 2j+1) or neither sustains one line operation per
-cycle while ``ret_ready`` is high and no miss is outstanding. A store whose
-mask holds exactly one lane of some pair takes two cycles for each of its line
-operations.
+lane pair (lanes 2j and 2j+1) or neither, offered while ``ret_ready`` is high
+and no miss is outstanding, is the traffic of the line rate figure. A store
+whose mask holds exactly one lane of some pair takes two cycles for each of its
+line operations.
 
 Hits go on while misses are outstanding, at a lower rate. ``iss_ready`` is
 held low until the replay queue has room for every operation that may still

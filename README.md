@@ -187,8 +187,9 @@ The misses of sign-off checks and target scripts are listed in
   alone (`doc/design_review.rst`, V1 to V9). None is fixed yet. A probe on the
   RTL (`probe_review_a`, outside the tree) found V1 to hold at 14 cycles but
   V2 real: all-hit traffic of some repeating mixes with 128-bit stores runs
-  at 0.75 to 0.88 line operations a cycle, against the interface's one a
-  cycle and the 95% target, which the workload's random mix (96%) meets. V3
+  at 0.75 to 0.88 line operations a cycle, against the line rate of at
+  least 0.95 line operations a cycle over 2,500 cycles (interface
+  specification, Performance), which the workload's random mix (96%) meets. V3
   to V9 are gaps of the documents, and V3 needs a check of the slice.
 - The top's timing after extraction. The tree and global-route stages sized
   the line-in port delay cells on estimates that put the capture clock 28 to
