@@ -257,9 +257,9 @@ is not repeated by ``make``. No row is fixed yet.
        port, so the row is open as a document fault.
      - ``probe_review_a``, no bench part
    * - V2
-     - All-hit traffic with whole lane pairs runs below one line operation a
-       cycle for some repeating mixes, against the interface's Performance
-       sentence and the line rate target of at least 95%.
+     - For some repeating mixes, all-hit traffic with whole lane pairs runs
+       below the line rate of at least 0.95 line operations a cycle over 2,500
+       cycles (interface specification, Performance).
      - serious
      - Open. The probe measured 0.86 for stores of 32, 32 and 128 bits, 0.88
        for 32, 32, 32 and 128, 0.86 for a 128-bit store, a 32-bit load and a

@@ -181,9 +181,12 @@ E lines are all in the cache with no miss in flight for them, whatever
 requests precede it. A miss is in flight from the acceptance of the request
 that misses until the first rising edge after the one at which
 ``line_in_credit`` returns the credit of its fill. A store that writes every
-dword of a line misses without a fill, and its miss is in flight until the
-return port first offers beat 0 of a load of that line accepted after the
-store.
+dword of a line misses without a fill. Its miss is in flight until the return
+port first offers beat 0 of a load of that line accepted after the store, or
+until 64 consecutive cycles have passed after the store's last beat in which no
+request was offered, no load was waiting for its beats, no fill request was
+open, ``line_out_valid`` was low and every line-out credit had come back,
+whichever comes first.
 
 A request whose masked lanes have k distinct offsets
 makes k*E line operations. Its groups of lanes that share an offset are found

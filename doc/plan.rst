@@ -289,12 +289,86 @@ ports marks its ``STAGE``. A load of the line accepted after the store reaches
 T1 behind the store's operation, parks behind it while it is parked, and hits
 only once the line's ``STAGE`` has passed T1. The port is then held as above
 until the line's queue is empty, so a load accepted after the first beat of
-that load finds nothing of the line in the queue. A count of cycles from the
-store's last beat would not hold. The store's operations on lines whose victims
-are dirty take the single evict slot one after another, so a 128-bit store can
-allocate its last line more than 20 cycles after its last beat, and a miss
-accepted behind it can take the miss-table entry that a parked operation of the
-store waits for.
+that load finds nothing of the line in the queue.
+
+A count of cycles from the store's last beat would not hold, because the
+store's operations can wait for events at the ports that take any time. Its
+operations on lines whose victims are dirty take the single evict slot one
+after another, so a 128-bit store can allocate its last line more than 20
+cycles after its last beat. A parked operation can wait for a miss-table entry
+that a fill miss holds until its fill comes, and a miss accepted behind the
+store can take that entry first. The interface specification therefore also
+ends the miss after 64 consecutive cycles in which no request is offered, no
+load waits for its beats, no fill request is open, no line-out message is sent
+and every line-out credit is back. Any such event starts the count again.
+
+Inside the count no operation waits for the ports for more than four cycles. A
+message that is queued when the count starts leaves within three cycles (an
+evict waits for its victim read) and shows on ``line_out_valid`` in the next
+cycle. An allocation that sends a fill request or an evict shows there three or
+four cycles after its T1. An operation that finds the evict slot busy waits for
+an evict that ends the count within four cycles, and one that waits for
+line-out credits waits for credits that have not come back. Until the count
+ends, only whole-line stores over clean victims allocate, and they need neither
+credits nor the evict slot. A miss-table entry is then held only until its
+``STAGE`` passes T1, because a fill miss waits for its fill and only a load in
+the replay queue pins an entry, and neither can happen inside the count.
+
+We bound the cycles of the count that can pass before every operation of the
+store has allocated, its last ``STAGE`` has passed T1 and nothing of its lines
+is left in the replay queue. Cycle 1 is the first cycle of the count, the
+depth is ``STAGE_DEPTH``, and a pass is a replay or an operation taken from the
+request queue at C.
+
+- Start, 4 cycles. The last fill can arrive in cycle 1, and its entry is ready
+  for its ``STAGE`` in cycle 3. The issue port may still be open in cycle 3,
+  because its readiness was formed while no hole was wanted, and a store taken
+  from the request queue then can hold C in cycle 4 for a read-modify-write.
+- Held entries, one cycle each. Every entry may be held at the start, and their
+  ``STAGE`` operations go ahead of any pass, one a cycle. A blocked operation
+  may pass from the cycle after the first of them reaches T1.
+- Operations, 24 cycles. The issue flow control keeps room in the replay queue
+  for every operation that may still reach T1, so at most 12 operations of the
+  three store sets are left. Each takes at most two cycles of C. A whole-line
+  allocation takes its pass and its ``STAGE``, and a store that merges or hits
+  takes its pass and, if it splits a lane pair, the second cycle of its
+  read-modify-write.
+- Failed passes, 8 cycles at a depth of 2 and none above. A pass at C in cycle
+  c reaches T1 in cycle c+2. An entry allocated before cycle c was ready for its
+  ``STAGE`` by then, and since a ``STAGE`` goes ahead of a pass, that ``STAGE``
+  has passed T1 by cycle c+1. Only the entries allocated at T1 in cycles c and
+  c+1 can still be held, so at a depth of 3 or more every pass finds an entry
+  and a free way. At a depth of 2 a pass fails only when both cycles allocated.
+  Failed passes are then at least three cycles apart and each follows two
+  allocations, which allows six failed passes of one cycle among twelve
+  whole-line operations, or four of two cycles when a store that splits lane
+  pairs holds the third set.
+- Waits, 4 cycles at a depth of 2 and 2 above. C has no hole for two cycles
+  between the last allocation and its ``STAGE``. At a depth of 2 it also has
+  none for one cycle after the two held ``STAGE`` operations, and for one cycle
+  after the two that follow the last failed pass, until the first of them
+  reaches T1.
+- Port and read-modify-write, 2 cycles each time C gets a hole after a cycle
+  without one. The port may then be open for a cycle, in which C can take an
+  operation from the request queue that fails or splits a lane pair. This
+  happens after each wait above and at the end of each run of operations taken
+  from the request queue, at most one run for each of the three stores, so six
+  times at a depth of 2 and four times above it.
+- End, 2 cycles for the last ``STAGE`` to reach T1.
+
+======= ======= ======= ======= =========== ======= ======= ======= =======
+depth   start   held    waits   operations  failed  port    end     bound
+======= ======= ======= ======= =========== ======= ======= ======= =======
+2       4       2       4       24          8       12      2       56
+3       4       3       2       24          0       8       2       43
+4       4       4       2       24          0       8       2       44
+5       4       5       2       24          0       8       2       45
+6       4       6       2       24          0       8       2       46
+======= ======= ======= ======= =========== ======= ======= ======= =======
+
+The bound is largest at a depth of 2, and the interface specification takes 64
+cycles, a margin of 8 there and of 19 at the depth of 5 that the RTL is built
+with.
 
 Slice interface
 ---------------

@@ -81,7 +81,8 @@ consecutive beats                   a load's beats have a gap while ``ret_ready`
                                     its beat 0 was offered
 hit latency                         a timed hit takes more than 14 cycles
 line rate                           any of the three windows of all-hit traffic in ``workload``
-                                    reaches less than 95 percent of one line operation a cycle
+                                    falls below the line rate of at least 0.95 line operations a
+                                    cycle over 2,500 cycles (interface specification, Performance)
 line-out credits                    a message arrives while the L1 holds 8 uncredited messages
 line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
 line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
@@ -491,9 +492,9 @@ offers the window's requests back to back, so only ``iss_ready`` can open gaps.
 ``FIGURE store_rate_pct`` and ``FIGURE store_mix_rate_pct`` are measured the
 same way over the two later windows of ``workload``: back-to-back 32-bit
 stores, and stores of all three sizes. Both are all-hit traffic of the kind
-that the interface specification (Performance) holds to one line operation a
-cycle, so the run fails below 95 on either. Each window is closed by one more
-store of its stream.
+that must reach at least 0.95 line operations a cycle over 2,500 cycles
+(interface specification, Performance), so the run fails below 95 on either.
+Each window is closed by one more store of its stream.
 
 ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns`` are the times of
 the two acceptances that bound the first window. Both sign-off configurations name them as the window of
