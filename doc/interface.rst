@@ -183,9 +183,12 @@ E lines are all in the cache with no miss in flight for them, whatever
 requests precede it. A miss is in flight from the acceptance of the request
 that misses until the first rising edge after the one at which
 ``line_in_credit`` returns the credit of its fill. A store that writes every
-dword of a line misses without a fill, and its miss is in flight until the
-return port first offers beat 0 of a load of that line accepted after the
-store.
+dword of a line misses without a fill. Its miss is in flight until the return
+port first offers beat 0 of a load of that line accepted after the store, or
+until 64 consecutive cycles have passed after the store's last beat in which no
+request was offered, no load was waiting for its beats, no fill request was
+open, ``line_out_valid`` was low and every line-out credit had come back,
+whichever comes first.
 
 A request whose masked lanes have k distinct offsets
 makes k*E line operations. Its groups of lanes that share an offset are found
@@ -194,10 +197,10 @@ later group.
 
 A line operation is the work on one line for one dword index k. All-hit
 traffic of coalesced loads and stores whose masks cover both lanes of every
-lane pair (lanes 2j and 2j+1) or neither sustains one line operation per
-cycle while ``ret_ready`` is high and no miss is outstanding. A store whose
-mask holds exactly one lane of some pair takes two cycles for each of its line
-operations.
+lane pair (lanes 2j and 2j+1) or neither, offered while ``ret_ready`` is high
+and no miss is outstanding, is the traffic of the line rate figure. A store
+whose mask holds exactly one lane of some pair takes two cycles for each of its
+line operations.
 
 Hits go on while misses are outstanding, at a lower rate. ``iss_ready`` is
 held low until the replay queue has room for every operation that may still

@@ -87,8 +87,9 @@ consecutive beats                   a load's beats have a gap while ``ret_ready`
 hit latency                         a timed hit takes more than 14 cycles
 line rate                           any window of all-hit traffic (three windows and every repeated
                                     mix in ``workload``, every count of kept line-out credits in
-                                    ``core_reset``) reaches less than 95 percent of one line
-                                    operation a cycle
+                                    ``core_reset``) falls below the line rate of at least 0.95 line
+                                    operations a cycle over 2,500 cycles (interface specification,
+                                    Performance)
 line-out credits                    a message arrives while the L1 holds 8 uncredited messages
 line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
 line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
@@ -569,9 +570,9 @@ offers the window's requests back to back, so only ``iss_ready`` can open gaps.
 ``FIGURE store_rate_pct`` and ``FIGURE store_mix_rate_pct`` are measured the
 same way over the two later windows of ``workload``: back-to-back 32-bit
 stores, and stores of all three sizes. Both are all-hit traffic of the kind
-that the interface specification (Performance) holds to one line operation a
-cycle, so the run fails below 95 on either. Each window is closed by one more
-store of its stream.
+that must reach at least 0.95 line operations a cycle over 2,500 cycles
+(interface specification, Performance), so the run fails below 95 on either.
+Each window is closed by one more store of its stream.
 
 ``FIGURE line_rate_mix_min_pct`` is the worst of the repeated mixes of
 ``workload``, and ``FIGURE store_rate_credits_min_pct`` the worst round of kept
