@@ -331,3 +331,66 @@ streams of one size, the conditions of a claim behind C and the held beat
 after a failed claim, the fill timeline and port hold after a fill, the lookup
 of older queue entries only, the whole-line store rule, the 9, 10, 12 and 14
 cycle hit figures, and that each line operation is counted once apart from V4.
+
+Review of the line-rate repair
+------------------------------
+
+The repair of the line rate (loads admitted by size behind up to three
+requests, four queue entries, five readiness registers, two one-plane store
+sets in each slice, and the release at T counted without the credit condition)
+was reviewed against the requirements, the plan and the interface document,
+and then against the RTL of a22b0db with stimulus of the reviewer's own
+outside the tree. About 20,000 timed hits of random and enumerated mixes,
+misses, replays, held credits and core resets were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Hits on warm lines: 32-bit loads at edges 0 and 1, a 128-bit load at 2,
+       a 128-bit load at 4, ``ret_ready`` low at edge 10 alone, a 32-bit load
+       at 10 and one at 11, ``ret_ready`` high from 11. The beats in flight are
+       dropped and read again, and beat 0 of the load taken at 11 leaves at 26,
+       15 cycles after acceptance. The load readiness for edge 11 used the
+       limit of the dropped-beat outcome, which allows one beat too many. The
+       RTL of 455d6d1 does the same. The bench times a hit only after
+       ``ret_ready`` has been high for a drain time, so it never saw this.
+     - serious
+     - Open. Not part of the line-rate repair. A change of the dropped-beat
+       limit in the issue unit (one fewer beat, and the dropped outcome
+       whenever ``ret_ready`` is low) passed about 16,000 timed hits of the
+       reviewer's runs, but it is not in the tree.
+     - none yet; the bench's hit timing must drop the drain time
+   * - W2
+     - The plan counted only the beats of the head and of the loads between
+       it and a new load. Three 128-bit loads replay on one line, and a 32-bit
+       hit accepted two edges after the last replay finds the queue empty,
+       but its beat 0 cannot leave before the other loads' 12 beats. The RTL
+       refuses it through limits on beats past the queue.
+     - minor
+     - The plan (Flow control) states those limits.
+     - reviewer's runs (40 cases, worst 14)
+   * - W3
+     - The plan said that return beats are scheduled at C, so that a hit's
+       beats never wait for another load's. A 32-bit hit right behind a
+       128-bit one returns after the 128-bit load's four beats.
+     - minor
+     - The plan states the order at T1 and the bound through the admission
+       limits.
+     - ``+test=workload``, ``+test=latency``
+
+The review found sound: the plan's admission rule for every order of up to
+five requests of every kind and size with ``ret_ready`` high, the one-plane
+sets (taken only when free, freed when the last operation completes at T1,
+kept by parked operations, counted for every group of a divergent 32-bit
+store, named through the replay queue), the four-plane set counted open
+without the credit condition (18 to 37 failed releases a run with 40% misses,
+no data lost), the fourth queue entry with a held beat and divergent
+requests, core resets in mid-traffic, and ``ret_ready`` low for up to 16
+cycles apart from W1.

@@ -134,8 +134,12 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   the replay queue has room for every operation that may still reach T1, its
   own included. Beat 0 of the head and of every load between must also fit:
   with W the operations waiting ahead of the load, ``W + B <= 6``, where B
-  counts the beats of the head and of the loads between. Beat 0 then returns
-  by edge 14.
+  counts the beats of the head and of the loads between.
+- The beats of loads that have left the queue count as well. With B, the beats
+  of a load whose last operation is at C may be at most 8, with those of a
+  load at T at most 9, and with the beats that wait at the return port at
+  most 10. B alone may be at most 7. Beat 0 then returns by edge 14 while
+  ``ret_ready`` stays high.
 - A store's beats carry no latency bound. Its first beat is accepted only when a
   store assembly set is free or is freed at that edge, and later beats are
   accepted while earlier operations flow. ``iss_ready`` therefore depends on
@@ -209,8 +213,9 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 - Staging writes, replays, walk steps and the tag clear after reset get their
   cycles as holes at C. A hole is made by holding ``iss_ready`` low, never by
   delaying an accepted request.
-- Return beats are scheduled at C together with the planes that feed them, so
-  the beats of a hit never wait for another load's beats.
+- Return beats leave in the order in which loads complete at T1. A hit's beats
+  may wait for the beats of earlier loads, and the admission limits above
+  bound that wait.
 - The return path never stalls the pipeline. A slot group is kept until the
   load's last beat is accepted at the port, and beats in flight while
   ``ret_valid`` waits for ``ret_ready`` are dropped and read again.
