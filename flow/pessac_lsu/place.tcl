@@ -290,10 +290,12 @@ foreach region [$block getRegions] {
 }
 
 # PIN-TO-PIN SELECT
-# iss_ready is a select by iss_store, and the two issue budgets leave that path 170 ps of the
-# cycle. Its other inputs come from a cone too large for the edge band, so the placer puts the
-# select beside them, 60 um into the spine. The cells that lie on both the fan-out of iss_store
-# and the fan-in of iss_ready are moved beside the two pins, and the legalizer spreads them there.
+# iss_ready is a select by iss_store and iss_size, and the two issue budgets leave that path
+# 170 ps of the cycle. Its other inputs come from a cone too large for the edge band, so the
+# placer puts the select beside them, 60 um into the spine. The cells that lie on both the
+# fan-out of iss_store or iss_size and the fan-in of iss_ready are moved beside the pins, and
+# the legalizer spreads them there. Without the iss_size selects, placement repair ended at
+# -162 ps on iss_ready (run top_place_t18).
 proc port_cone {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   set forward [expr {[$bterm getIoType] eq "INPUT"}]
@@ -323,15 +325,23 @@ proc port_cone {port_name} {
   return $cone
 }
 
+set select_ports {iss_store}
+foreach bterm [$block getBTerms] {
+  if {[string match {iss_size*} [$bterm getName]]} {
+    lappend select_ports [$bterm getName]
+  }
+}
 set select_cells {}
 set behind [port_cone iss_ready]
-foreach inst [port_cone iss_store] {
-  if {$inst in $behind} {
-    lappend select_cells $inst
+foreach port_name $select_ports {
+  foreach inst [port_cone $port_name] {
+    if {$inst in $behind && $inst ni $select_cells} {
+      lappend select_cells $inst
+    }
   }
 }
 if {[llength $select_cells] == 0} {
-  utl::error FLW 55 "no cell lies between iss_store and iss_ready"
+  utl::error FLW 55 "no cell lies between iss_store or iss_size and iss_ready"
 }
 
 # The buffers of the cone only carried its nets into the spine, so they are taken out before
@@ -371,14 +381,14 @@ set select_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys 1]) / 2}]
 foreach inst $select_cells {
   $inst setLocation $select_x $select_y
 }
-utl::info FLW 56 [format "%d select cells moved beside iss_store and iss_ready at (%.2f, %.2f) um, %d buffers removed" \
+utl::info FLW 56 [format "%d select cells moved beside iss_store, iss_size and iss_ready at (%.2f, %.2f) um, %d buffers removed" \
   [llength $select_cells] [expr {$select_x / double($dbu)}] [expr {$select_y / double($dbu)}] $removed]
 
 # Synthesis lets the select's nets feed other loads as well, up to 74 um into the spine. Those
 # loads get a buffer of their own beside the select, which then drives their wire instead of
 # the select.
 set select_names [lmap inst $select_cells {$inst getName}]
-set select_nets [list [[$block findBTerm iss_store] getNet]]
+set select_nets [lmap port_name $select_ports {[$block findBTerm $port_name] getNet}]
 foreach inst $select_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
