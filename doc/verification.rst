@@ -165,7 +165,9 @@ run              contents                                                       
                  with dirty victims, load misses and their fills, full-line stores,
                  a store to a line whose load miss waits, and divergent loads. Then
                  200 128-bit loads back to back, one in ten a miss, so that
-                 replayed loads and hits finish together.
+                 replayed loads and hits finish together. Last, 40 rounds of two
+                 128-bit load misses and twelve 128-bit and 32-bit hits (Return
+                 beats behind a 128-bit hit below).
 ``dirty``        Partial and full-line stores over many lines of eight sets, with   R1
                  slow fills and slow line-out credits, then loads of every line and
                  a flush. Then, in 16 other sets, a store hit right in front of a
@@ -775,6 +777,19 @@ slice       28 of 30      17 of 20      244 s  three kinds of extra data SRAM
                                                read, the transpose write enable
 =========== ============= ============= ====== ===================================
 
+On the RTL of commit a22b0db, which admits loads by size behind up to three
+requests, ``signoff run signoff/pessac_lsu.toml --only mutants`` caught 24 of 30
+and 16 of 20. One survivor of the first draw, in the finishing beats of a head
+load, changes the return-port count of a 128-bit load at C and now fails the
+last part of ``latency`` (Return beats behind a 128-bit hit below). With that
+part ``signoff run signoff/pessac_lsu.toml --only design,bench,mutants -j 2``
+took the mutants 1,262 s and caught 25 of 30 and 16 of 20, so the draw over all
+modules stays below its bar of 85 %. The other five survivors are rows of the
+last table below. Two of them change no signal that reaches a port (a constant
+stuck at its own value, and the clear walk's tag bit), and three change only the
+cycles in which ``iss_ready`` is high, after a split store or while a miss is in
+flight.
+
 Each survivor was answered first with a search for a check written from the
 specification that sees it, and none was found. Every survivor is a row of
 the last table below, which now argues each one from the RTL. For the five top
@@ -797,6 +812,8 @@ store readiness after a failed claim ``store_gap``   ``load 334 (item 1743, tag 
                                                      dword 0 is 1ed30ee5, expected 954bd51d``
 claim behind C with a miss in flight ``store_gap``   ``load 278 (item 1495, tag 22) beat 0: lane 0
                                                      dword 0 is 03c8c4ca, expected 1daf2266``
+finishing beats of a head load       ``latency``     ``hit latency of load 482 (tag 34) is 16
+                                                     cycles``
 ==================================== =============== ==============================================
 
 Store set claims. The mutant check on the RTL of commit 730df92 caught 27 of
@@ -863,6 +880,26 @@ and above in ``divergent`` had shown a store at entry 8 and a younger load of
 the same line and lanes at entry 9, so the two entries can hold different
 requests of one line once lower entries have freed.
 
+Return beats behind a 128-bit hit. The mutant inverts the size test of the
+finishing beats that C registers for a head load (``lsu_coalesce`` line 475),
+so a 128-bit load counts two beats and a 64-bit load four while its last
+operation is at C and at T. The 64-bit case only lowers the readiness. The
+128-bit case raises the limit of the beats that may wait ahead of a new load
+at the return port by two, and a load is then taken whose beat 0 comes after
+the 14th cycle. That needs return beats still waiting while the 128-bit hit
+finishes, which no earlier part gives. The repeated mixes of ``workload`` have
+only hits, whose load bound (at most six operations and beats ahead) holds
+first, and the 200 loads of ``latency`` are all of 128 bits, which may wait
+only two cycles at C. The last part of ``latency`` therefore sends 40 rounds of
+two 128-bit load misses with any mask, followed at once by twelve hits of 128
+or 32 bits on pinned lines, with the L1 answering in two to six cycles. The
+replayed misses return their beats while the hits flow, and every hit is
+timed. On a copy of the RTL with the line changed by hand the run fails at
+cycle 3,940 with ``hit latency of load 482 (tag 34) is 16 cycles``, and on
+signoff's mutated netlist at cycle 3,965 with the same load. The RTL returns
+all 790 timed hits of the run within 14 cycles. Eight other seeds of the part
+all failed on the copy, each within its first 17 rounds.
+
 ========================================== ==========================================================
 survivor                                   why no run catches it
 ========================================== ==========================================================
@@ -892,7 +929,7 @@ target compare of the blocked flags        loaded when an operation parked in en
                                            11,391 to 11,551).
 ``lsu_miss``: a constant bit of the entry  Queue entry 9 then never finds its wait for miss-table
 compare in the registered eligibility      entry 4 pending (``lsu_miss`` line 528), so an operation
-(aa3f155, 713a78c, 730df92)                there that waits for entry 4 replays at once and at every
+(aa3f155, 713a78c, 730df92, a22b0db)       there that waits for entry 4 replays at once and at every
                                            chance after. It misses at T1 on the line that entry 4
                                            still allocates and parks again. On 730df92 the RTL offers
                                            such an operation from the cycle after entry 4's ``STAGE``
@@ -914,7 +951,11 @@ compare in the registered eligibility      entry 4 pending (``lsu_miss`` line 52
                                            730df92 every run passes, with every timed hit after a
                                            fill in ``replay_order`` within 14 cycles, and nine change
                                            their cycle count (``divergent`` 51,751 to 51,401,
-                                           ``replay_order`` 63,783 to 63,693).
+                                           ``replay_order`` 63,783 to 63,693). On a copy of a22b0db
+                                           with the line changed by hand, entry 9 replays before
+                                           entry 4's ``STAGE`` 510 times in ``replay_order``, 219 in
+                                           ``divergent`` and 23 in ``store_gap``, and every run
+                                           passes.
 ``lsu_tag_pipe``: the row write enable     Rows are then written back unchanged after operations
 held on (aa3f155)                          that neither hit nor allocate, which changes no value.
                                            The row that T1 holds is read with the bypasses of every
@@ -947,10 +988,10 @@ replay queue flags inverted (line 429)     an operation that does not park rewri
                                            or a second fill request for the line, which the
                                            specification allows.
 ``lsu_tag_pipe``: one tag bit of the clear The tag SRAMs are written by a staging write, which
-walk set (aa3f155; bit 10 in 713a78c)      writes the whole tag with the valid bit set, and by the
-                                           steps of the tag clear and the invalidate walk, whose
+walk set (aa3f155; bit 10 in 713a78c and   writes the whole tag with the valid bit set, and by the
+a22b0db)                                   steps of the tag clear and the invalidate walk, whose
                                            write data the mutant changes (``lsu_tag_pipe`` line
-                                           116) and which clear the valid bit. A tag is read in
+                                           118) and which clear the valid bit. A tag is read in
                                            three places. The tag compare needs the valid bit, and
                                            the evict line of an allocation's victim or of a flush
                                            step is used only when that way's dirty bit is set. A
@@ -984,6 +1025,54 @@ beats of a head load held at 1 (479b63a,   then counts 3 or 5 beats instead of 2
                                            returns every beat at the RTL's edge. The specification
                                            lets ``iss_ready`` fall at any time and gives no figure
                                            that a later acceptance with unchanged beats breaks.
+``lsu_issue``: bit 0 of the sum of         The bound ``W + B <= 6`` of the plan (Flow control) is
+operations and beats ahead inverted in the formed for each outcome of C. The mutant changes it in the
+outcome with C idle and a 32-bit load      outcome in which C takes nothing and a 32-bit load is
+taken behind the head (a22b0db, line 1090) taken behind the head, so a sum of 7 passes and a sum of 6
+                                           fails. A load is taken while C is idle only in the cycle
+                                           after a split store's operation, because holes wait while
+                                           issue may accept, a divergent request closes the port, a
+                                           store that is still receiving beats holds it, and a head
+                                           that waits for replay queue room has closed it too. In
+                                           that cycle ``ahead_ready`` still counts the empty cycle
+                                           (``lsu_coalesce`` line 515), so W is one higher than the
+                                           operations that wait after the release in the next cycle.
+                                           A sum of 7 then stands for 6, and a load taken on it meets
+                                           the bound, while a sum of 6 only makes the next load wait
+                                           a cycle. On a copy of the RTL with the line changed by
+                                           hand, 504 rounds of a split store, a 64-bit load and a
+                                           32-bit store with a pair mask in either order, and two
+                                           loads, gave 288 loads taken a cycle earlier than on the
+                                           RTL, none with a latency above 13 cycles. The 243 repeated
+                                           mixes of four requests with one split store take the same
+                                           cycles on the copy as on the RTL, or one more, with each
+                                           split operation counted as two cycles. The specification
+                                           gives the line rate only for masks that cover both lanes
+                                           of every pair.
+``lsu_issue``: select bit 4 (a 32-bit      The readiness of a 32-bit store beat is chosen by the
+store at the port) of the 32-bit store way port's one-hot code for each outcome at T. The mutant
+select for ``d_store_done`` low and a T1   inverts the bit in the outcome in which the operation at
+that is not quiet inverted (a22b0db,       T1 parks or evicts without completing a store. An
+``lsu_one_hot_select`` line 15)            operation that parks behind its line holds the port in the
+                                           next cycle anyway, and a flush step comes only during a
+                                           walk, so the mutant counts only behind a load that
+                                           allocates or an operation that finds no miss resource,
+                                           with a miss in flight. With a 32-bit store at the port the
+                                           next 32-bit store is refused for a cycle. With another
+                                           request there, the outcome of a taken 32-bit store is
+                                           added to its own. That outcome is stricter in the store
+                                           sets and differs otherwise only in the replay queue room
+                                           of a new head, which counts two slots for the store
+                                           instead of four for a 128-bit load, and C keeps any head
+                                           until the queue has room. Only the cycles in which a store
+                                           is accepted change, and the specification gives no rate
+                                           while misses are outstanding. A copy of the readiness with
+                                           the mutant beside the RTL's shows such cycles in every
+                                           run, and the mutant passes all twelve runs.
+``lsu_issue``: the busy flag of the 64-bit The busy flag of every load class is the constant 0
+load class stuck at 0 (a22b0db, line 1336) (``g_load``), because only a store takes a set, so the
+                                           mutant changes no signal. The tool gave up its proof of
+                                           this within its time.
 ``lsu_slice``: extra data SRAM reads (the  The write enables are unchanged, so only reads are added
 read enable forced on for a lane pair, for and no stored word changes. A data SRAM's read data
 every load or for every operation; in      change at the edge after each enabled cycle and are used

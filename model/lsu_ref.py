@@ -626,6 +626,16 @@ def latency():
         run.access(STORE, line, 0, run.any_mask())
         run.access(LOAD, run.pinned_line(size), size, run.any_mask())
         run.access(LOAD, line, 0, FULL_MASK)
+    # 128-bit and 32-bit hits behind pairs of 128-bit load misses, so that the replayed beats
+    # still wait at the return port while the last operation of a 128-bit hit is at C
+    run.barrier()
+    run.l1_mode(2, 6, 1, 2)
+    for _ in range(40):
+        for _ in range(2):
+            run.access(LOAD, run.free_line(miss_tags, 2), 2, run.any_mask())
+        for _ in range(12):
+            size = run.rng.choice((2, 0))
+            run.access(LOAD, run.pinned_line(size), size, run.rng.choice((FULL_MASK, run.any_mask())))
     run.barrier()
     run.end()
     return run
