@@ -841,7 +841,11 @@ below.
   288), so a claim behind C holds while a miss is outstanding and T1 is quiet.
   The new beat is written into the set of the store at C, which then parks
   behind the miss and, when it replays, writes the new store's data into the
-  missed line.
+  missed line. On the RTL of a22b0db this mutant is drawn again (112 of the
+  control draw) and survives every run. The readiness there counts a set
+  behind C only while the miss table and the replay queue are empty, so the
+  inverted flag mostly turns such a claim into a failed one, whose beat waits
+  in the issue data register, and no run showed lost data.
 
 With the RTL's assertions on, the copies stop at an assertion of ``lsu_issue``
 first: the store readiness (line 1304) on the first, and on the second the
