@@ -428,3 +428,55 @@ so the replay repair, which adds the hole of a parked operation to the
 readiness, costs the last 39 ps. The tree stage repairs setup again; a change
 of the readiness's RTL has not been made. The tap report of this run reads a
 spread of 0.3 ps at SS and 0.2 ps at FF (``runs/pessac_lsu_taps.rpt``).
+
+Placement and tree of the line-rate repair
+------------------------------------------
+
+The line-rate repair (a22b0db) selects ``iss_ready`` by ``iss_size`` as well
+as ``iss_store``, among five readiness registers, and the spine synthesizes
+to 50,554 cells (47,907 before). The top was placed on the views of the old
+slice, whose pins the repair does not move, and its tree was built on the
+early views of the new slice.
+
+The first run (``top_place_t18a``) stopped in the stage's repair at::
+
+    Iter | Removed | Resized | Inserted | ... |    WNS   |   StTNS    | ... | Endpoint
+     850*|       2 |     615 |       65 | ... | -161.973 |   -21472.6 | ... | iss_ready
+
+The placement stage moves to the issue pins only the cells that lie between
+``iss_store`` and ``iss_ready``. The ``iss_size`` selects stayed 60 um into the
+spine. In commit 2800a20 the cells between either pin and ``iss_ready`` are
+moved (12 cells, 7 nets split for their other loads), and the second run
+(``top_place_t18``) ends at::
+
+    [INFO FLW-0049] placed: 59241 cells, 9082 um2 of cells, SLVT 0.1%
+    [INFO FLW-0050] placed at SS: WNS -47.5 ps, TNS -111 ps; hold at FF with ideal clocks 1.8 ps
+
+The worst path is still ``iss_size[1]`` to ``iss_ready``: input buffer, NOR2,
+NOR2, AO21, AOI211, the select's AND2 and AO21, and the output buffer, 217 ps
+against the 170 ps that the two issue budgets leave. After the tree
+(``top_cts_t18``) the worst three endpoints all start at ``iss_size``::
+
+    -56.9 ps   iss_size[0] -> iss_ready
+    -47.4 ps   iss_size[0] -> u_issue.ready_store_copy
+    -44.6 ps   iss_size[0] -> u_issue.u_data_gate.u_icg
+
+The second runs through the claim of a busy set, which now depends on the size
+at the port, into the store readiness's choices; the third through the size
+select into the issue data register's clock gate. The readiness registers are
+ordered by size (a 32-bit load is never refused where a 64-bit one is taken,
+and so on), so ``iss_size`` can select by one gate level, and the choices of
+a class that claims a busy set do not need the size at all. That change has
+been tried on the bench outside the tree (all twelve runs pass, with the
+RTL's assertions on) but is not in the RTL that this layout was built from.
+
+============================== =============== ===============
+figure                         top_place_t17   top_place_t18
+============================== =============== ===============
+spine cells at synthesis       47,907          50,554
+placed cells                   56,431          59,241
+setup at SS after placement    -39.1 ps        -47.5 ps
+worst endpoint                 ready_load_copy iss_ready
+setup at SS after the tree     0.0 ps          -56.9 ps
+hold at FF after the tree      3.1 ps          2.9 ps
+============================== =============== ===============

@@ -30,7 +30,15 @@ The slice is signed off; the top is not, so the design is not signed off.
   until after its operation had passed T1 (b613500), and a hit waited behind
   same-line replays long after its line's fill (71707de). Each has a bench
   part that fails on the frozen RTL and passes now, and the three are merged
-  at 730df92. The slice RTL is unchanged.
+  at 730df92. All-hit mixes with 128-bit stores, and 32-bit stores while the
+  L1 held six or more line-out credits, ran at 0.75 to 0.88 line operations a
+  cycle. Commit a22b0db admits loads by size behind up to three requests in a
+  four-entry queue, gives each slice two one-plane store sets for 32-bit
+  stores, and counts a set at C for the next first beat whatever the credits
+  (`runs/rtl_line_rate_mixes.rst`). The worst of 143 repeated mixes and of
+  the credit rounds is now 1.00, with bench parts that fail on 455d6d1. This
+  changes the slice, so the slice's sign-off of `slice_signoff_m` no longer
+  applies to the current RTL.
 - Slice. One whole sign-off run reads SIGNOFF PASS, 27 checks, on the layout
   of `slice_route_sd6_a` with the RTL of 730df92 (run `slice_signoff_m`):
   setup +14.8 ps at SS, hold +5.5 ps at FF, static drop 0.58% on VDD, and
@@ -58,24 +66,24 @@ The slice is signed off; the top is not, so the design is not signed off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, 287 timed loads in `replay_order` among them, hits right after fills included | bench, `top_function_f17` | 730df92 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 96%, over the window of 1,472 to 3,953 ns that also gives the activity for power | bench `+test=workload`, `top_function_f17` | 730df92 |
-| line rate, all-hit stores | at least 0.95, as above, for stores whose masks cover whole lane pairs | 100% for 32-bit stores, 97% for stores of all sizes (2,400 line operations each); repeating mixes with 128-bit stores run at 0.75 to 0.88 in a probe (`probe_review_a`, review row V2, open) | bench `+test=workload`, `top_function_f17`, `probe_review_a` | 730df92, 8f37e33 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only design,bench,coverage,mutants` (`top_function_f17`) | 730df92 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,828 of 1,828) and 99.4% (779 of 784) | `top_function_f17` | 730df92 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 28 of 30, 17 of 20; the five survivors are argued from the RTL in `doc/verification.rst` (27 of 30 and 16 of 20 in `top_function_f17`, before the two `store_gap` parts for the store set claims) | `top_mutants_a`, `top_function_f17` | c79d4ee, 730df92 |
-| RTL coverage and mutants, slice | as above | 100% (209 of 209) and 98.2% (55 of 56); mutants 28 of 30, 17 of 20, five survivors that change nothing at the ports | `slice_signoff_m` | 730df92 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18` | a22b0db, 31f9193 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18` | a22b0db |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a` | a22b0db |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only design,bench,coverage,mutants` (`top_function_t18`) | a22b0db, 31f9193 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (815 of 820) | `top_function_t18` | a22b0db |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 25 of 30 (open) and 16 of 20; of the five survivors two are equivalent and three change only acceptance or replay cycles (`doc/verification.rst`) | `m31_mut` | a22b0db, 31f9193 |
+| RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 31 min on 3 cores | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 3ced927 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_m` on `slice_route_sd6_a`, `runs/lsu_slice_signoff.rst` | 730df92 |
 | slice detailed routing | no violation | 0 after 12 iterations | `slice_route_sd6_a` | e48acd9 |
 | slice setup and hold, extracted | met | setup +14.8 ps (output +9.4 ps) at SS, hold +5.5 ps at FF | `slice_signoff_m` | 730df92 |
 | slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_m` | 730df92 |
 | slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_m` | 730df92 |
-| slice cells at synthesis | about 21,000 | 21,169 | `runs/synthesis_stage_depth.rst` | 36dd0c3 |
+| slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t17b`) | e0a2127 |
 | H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
-| slice utilization, placed | 54 +- 1% | 53.29% placed (55.73% routed, reported beside) | `make target-slice-utilization` on `slice_route_sd6_a` | e48acd9 |
+| slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
 | slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 343.5 and 56.6 ps (slice alone) | `slice_route_sd6_a` | e48acd9 |
 | slice hold cells | under 8% of cell area | 2.29% (869 cells) | `make target-hold-slice` on `slice_route_sd6_a` | e48acd9 |
@@ -184,13 +192,26 @@ The misses of sign-off checks and target scripts are listed in
 
 - Review of the repairs. The three rules that changed after the freeze were
   reviewed against the requirements, the plan and the interface document
-  alone (`doc/design_review.rst`, V1 to V9). None is fixed yet. A probe on the
-  RTL (`probe_review_a`, outside the tree) found V1 to hold at 14 cycles but
-  V2 real: all-hit traffic of some repeating mixes with 128-bit stores runs
-  at 0.75 to 0.88 line operations a cycle, against the line rate of at
-  least 0.95 line operations a cycle over 2,500 cycles (interface
-  specification, Performance), which the workload's random mix (96%) meets. V3
-  to V9 are gaps of the documents, and V3 needs a check of the slice.
+  alone (`doc/design_review.rst`, V1 to V9). V2, the line rate of repeated
+  mixes, is fixed. V1 holds at 14 cycles in a probe. V3 to V9 are gaps of the
+  documents, and V3 needs a check of the slice.
+- Review of the line-rate repair (`doc/design_review.rst`, W1 to W3). W1 is
+  serious and open: a hit accepted one edge after a single edge of
+  `ret_ready` low returns beat 0 after 15 cycles, on 455d6d1 as well, because
+  the dropped-beat readiness allows one beat too many. The bench times hits
+  only after `ret_ready` has been high for a drain time, so it does not see
+  it. W2 and W3 were fixed in the plan.
+- The timing cost of the line-rate repair. `iss_ready` now selects by
+  `iss_size` as well as `iss_store`, and the paths from `iss_size` are the
+  worst of the placed and tree stages: -56.9 ps into `iss_ready` after the
+  tree, -47.4 ps into the store readiness copy and -44.6 ps into the issue
+  data gate (`top_cts_t18`). The readiness registers are ordered by size (a
+  smaller load or store is never refused where a larger one is taken), so a
+  select with one gate level from `iss_size` is possible. It is not made yet.
+- Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
+  when each split operation counts two cycles, as the interface allows. Such
+  stores are outside the traffic of the line rate figure, so this is noted,
+  not judged.
 - The top's timing after extraction. The tree and global-route stages sized
   the line-in port delay cells on estimates that put the capture clock 28 to
   35 ps behind the port reference at FF, where extraction gives 7 to 19 ps.
