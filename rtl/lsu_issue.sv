@@ -185,7 +185,9 @@ module lsu_issue #(
   // Each flow-control register is formed for a store and for a load at the port, and
   // iss_store selects last (accept_kind). A load has one register for each size, because a
   // smaller load may wait longer at C within the hit bound, and a store one for 32-bit first
-  // beats, which may take a one-plane set, and one for the others.
+  // beats, which may take a one-plane set, and one for the others. A smaller request is never
+  // refused where a larger one would be taken, so iss_size selects by one gate level: a
+  // register for a larger size is enough on its own.
   logic [2:0] ready_load;      // iss_ready for a load of 32, 64 or 128 bits in this cycle
   logic [1:0] ready_store;     // iss_ready for a 32-bit store beat, and for a wider one
   logic       ready_load_now;  // as iss_size selects
@@ -201,8 +203,11 @@ module lsu_issue #(
   // The unit's own logic sees the port without the core reset gate. It is in reset itself
   // whenever that gate is closed, but for the cycle in which the core reset is asserted, so a
   // request that only the unit sees then is dropped at the next edge.
-  assign ready_load_now  = (iss_size == 2'd0) ? ready_load[0] : ((iss_size == 2'd1) ? ready_load[1] : ready_load[2]);
-  assign ready_store_now = (iss_size == 2'd0) ? ready_store[0] : ready_store[1];
+  logic small_request;  // a 32-bit request
+
+  assign small_request   = (iss_size == 2'd0);
+  assign ready_load_now  = ready_load[2] || (ready_load[1] && !iss_size[1]) || (ready_load[0] && small_request);
+  assign ready_store_now = ready_store[1] || (ready_store[0] && small_request);
   assign accept         = iss_valid && port_ready;
   assign first_beat     = accept && !receiving;
   assign accept_kind[0] = iss_valid && port_free && ready_load_now;
@@ -889,12 +894,18 @@ module lsu_issue #(
   assign port_open       = port_rst_n && port_free;
   assign port_ready      = port_free && ready_kind;
 
+  logic [2:0] load_open;
+  logic [1:0] store_open;
+
+  assign load_open  = {3{port_open}} & ready_load;
+  assign store_open = {2{port_open}} & ready_store;
+
   lsu_late_select #(
     .WIDTH (1)
   ) u_ready_select (
     .select    (iss_store),
-    .when_low  (port_open && ready_load_now),
-    .when_high (port_open && ready_store_now),
+    .when_low  (load_open[2] || (load_open[1] && !iss_size[1]) || (load_open[0] && small_request)),
+    .when_high (store_open[1] || (store_open[0] && small_request)),
     .result    (iss_ready)
   );
   // C reads the readiness from kept copies of its three flip-flops, which stand beside the
@@ -1325,9 +1336,9 @@ module lsu_issue #(
       logic holds [4];
       busy     = busy_class[c];
       holds[0] = 1'b0;
-      holds[1] = claim_behind && behind_kept;
-      holds[2] = !claim_behind;
-      holds[3] = !claim_behind || behind_done;
+      holds[1] = !release_busy && behind_kept;
+      holds[2] = release_busy;
+      holds[3] = release_busy || behind_done;
       for (int w = 0; w < 2; w++) begin
         int kept;
         kept = (w == 0) ? 8 : 6;
@@ -1453,6 +1464,8 @@ module lsu_issue #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (ready_load_copy === |ready_load);
+      assert ((!ready_load[2] || ready_load[1]) && (!ready_load[1] || ready_load[0]));
+      assert (!ready_store[1] || ready_store[0]);
       assert (ready_store_copy === |ready_store);
       assert (receiving_copy === receiving);
     end
