@@ -791,6 +791,21 @@ stuck at its own value, and the clear walk's tag bit), and three change only the
 cycles in which ``iss_ready`` is high, after a split store or while a miss is in
 flight.
 
+On the RTL of commit d1af3f5, which selects the readiness by ``iss_size``
+through one gate level, the same command with ``coverage`` took a new draw and
+caught 26 of 30 and 16 of 20, so both bars are met. Its survivors are the
+admission sum, the clear walk's tag bit, the 32-bit store way behind a parked
+operation and the entry compare of the registered eligibility over all
+modules, and the finishing beats of a head load, the park-target compare, the
+replay split flag and ``miss_quiet`` in ``behind_kept`` in the control draw,
+all rows of the tables below. The slice draw on a22b0db caught 27 of 30 and 17
+of 20. Its six survivors are a data SRAM's enable held on, a pair's transpose
+write enable held on, the clock of a one-plane set's pair inverted, and in the
+control draw a data SRAM's enable held on by the read-modify-write flag and the
+evict read held on at two points. From the RTL each only adds SRAM reads or
+transpose writes that no beat uses, or moves a one-plane set's write half a
+cycle, which a zero-delay simulation cannot see. No run was made for them.
+
 Each survivor was answered first with a search for a check written from the
 specification that sees it, and none was found. Every survivor is a row of
 the last table below, which now argues each one from the RTL. For the five top

@@ -21,7 +21,7 @@ the routed slice of `slice_route_sd6_a` is `runs/lsu_slice_route.png`.
 
 ## Status
 
-The slice is signed off; the top is not, so the design is not signed off.
+Neither level is signed off on the current RTL, so the design is not signed off.
 
 - RTL. The RTL was frozen at commit 713a78c. Three faults of the spine found
   after the freeze are mended: `HITS` counted the replay of a load that had
@@ -39,55 +39,56 @@ The slice is signed off; the top is not, so the design is not signed off.
   the credit rounds is now 1.00, with bench parts that fail on 455d6d1. This
   changes the slice, so the slice's sign-off of `slice_signoff_m` no longer
   applies to the current RTL.
-- Slice. One whole sign-off run reads SIGNOFF PASS, 27 checks, on the layout
-  of `slice_route_sd6_a` with the RTL of 730df92 (run `slice_signoff_m`):
-  setup +14.8 ps at SS, hold +5.5 ps at FF, static drop 0.58% on VDD, and
-  2.29% hold cells against 8%. Hold repair now keeps the setup margin of the
-  setup pass (commit e48acd9), which removed the 7.4 ps setup failure of the
-  earlier layout with few hold cells. The slice's repair after extraction
-  (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) is not needed by this layout
-  and is outside its chain and CI; it last ran at commit a64e6ea (runs
-  `slice_eco_d` and `slice_eco_e`), where its router did not converge.
-- Top. The top is built again from the synthesis of the repaired RTL on the
-  views of `slice_route_sd6_a` and routed to GDS (runs `top_place_t17`,
-  `top_cts_t17`, `top_route_t17c`, `top_droute_t17c`, `top_final_t17c`).
-  Its whole sign-off run reads SIGNOFF OPEN, 21 checks pass and 7 are open
-  with their figures in `signoff/pending` (`top_signoff_t17b`, commit
-  1c077a6, `runs/pessac_lsu_signoff.rst`): 54 router violations beside one
-  slice corner, 2 shorts at LVS, DRC markers from those violations and 118 on
-  wide M7, setup -53.4 ps at SS on line-in inputs, hold -11.3 ps at FF, port
-  skew 57.0 ps against 50, 169 slew pins and a VSS drop of 2.149% against 2%.
-  The bench, coverage, mutants, gate simulation, equivalence, crossings,
-  power and levels checks pass on it. Flat timing with the routed slice
-  (`flat_timing_t17`) reads setup -68.4 ps at SS, hold -11.1 ps at FF and a
-  flat skew of 115.0 ps against 100, with the boundary paths met. The scan
-  shift and four-state simulations pass on its netlists. The top is not
-  signed off.
+- Slice. The one-plane store sets change the slice, which was laid out again
+  from synthesis on the RTL of a22b0db (`slice_place_t18`, `slice_cts_t18`,
+  `slice_route_t18`): placed utilization 55.02% against 54 +- 1, 2 router
+  violations left (metal spacing against VSS on M3 and M4), and setup
+  -20.8 ps at SS after extraction, from the staging entry select into a data
+  SRAM's write data, with hold +2.7 ps at FF. Its whole sign-off run
+  (`slice_signoff_t18`) is open on routing, slack and two slew pins (below).
+  The slice of 730df92 was signed off (`slice_signoff_m`, SIGNOFF PASS on
+  `slice_route_sd6_a`), but that layout lacks the one-plane sets. The slice's
+  repair after extraction (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) is
+  outside its chain and CI; it last ran at commit a64e6ea (runs `slice_eco_d`
+  and `slice_eco_e`), where its router did not converge.
+- Top. The top of a22b0db was synthesized and placed again, with the
+  `iss_size` selects of `iss_ready` placed at the issue pins (commit 2800a20,
+  `top_place_t18`), and its tree built on the new slice (`top_cts_t18`).
+  Setup after the tree is -56.9 ps at SS, on paths from `iss_size` into
+  `iss_ready`, the store readiness and the issue data gate
+  (`runs/pessac_lsu_place.rst`). The global-route stage (`top_route_t18`)
+  stopped in its second repair round on congestion in the west edge band
+  (GRT-0232), so this top is not routed and has no sign-off run. Commit
+  d1af3f5 selects the readiness by `iss_size` through one gate level; its
+  placement is TOP_T18B. The last routed top with a whole sign-off run is
+  that of 1c077a6 (`top_droute_t17c`, `top_signoff_t17b`, SIGNOFF OPEN, 21
+  checks pass and 7 are open), and the table's top figures come from it
+  unless a row names a t18 run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18` | a22b0db, 31f9193 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18` | a22b0db |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a` | a22b0db |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only design,bench,coverage,mutants` (`top_function_t18`) | a22b0db, 31f9193 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (815 of 820) | `top_function_t18` | a22b0db |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 25 of 30 (open) and 16 of 20; of the five survivors two are equivalent and three change only acceptance or replay cycles (`doc/verification.rst`) | `m31_mut` | a22b0db, 31f9193 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18b` | d1af3f5 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18b` | d1af3f5 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a`, `top_function_t18b` | a22b0db, d1af3f5 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`) | d1af3f5 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 31 min on 3 cores | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 3ced927 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (DRC, LVS, routing, slack, slew, IR, clocks and the rest) | `slice_signoff_m` on `slice_route_sd6_a`, `runs/lsu_slice_signoff.rst` | 730df92 |
-| slice detailed routing | no violation | 0 after 12 iterations | `slice_route_sd6_a` | e48acd9 |
-| slice setup and hold, extracted | met | setup +14.8 ps (output +9.4 ps) at SS, hold +5.5 ps at FF | `slice_signoff_m` | 730df92 |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_m` | 730df92 |
-| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_m` | 730df92 |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the layout with the one-plane sets: 24 checks pass (DRC, LVS, IR, clocks, gate simulation and the rest); routing (2 spacing violations), slack (-20.8 ps at SS) and electrical (2 slew pins) fail, and the record is written again (open); SIGNOFF PASS, 27 checks, on the layout of 730df92 (`slice_signoff_m`) | `slice_signoff_t18` on `slice_route_t18`, `runs/lsu_slice_signoff.rst` | a22b0db, d1af3f5 |
+| slice detailed routing | no violation | 2 metal spacing violations against VSS after 14 passes (open); 0 after 12 on 730df92 (`slice_route_sd6_a`) | `slice_route_t18` | a22b0db |
+| slice setup and hold, extracted | met | setup -20.8 ps at SS over 12 of 12,477 endpoints, staging entry select into a data SRAM's write data (open), output +25.7 ps; hold +4.3 ps at FF | `slice_signoff_t18` | a22b0db |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_t18` | a22b0db |
+| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t18` | a22b0db |
 | slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t17b`) | e0a2127 |
 | H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
 | slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 343.5 and 56.6 ps (slice alone) | `slice_route_sd6_a` | e48acd9 |
-| slice hold cells | under 8% of cell area | 2.29% (869 cells) | `make target-hold-slice` on `slice_route_sd6_a` | e48acd9 |
-| SLVT cells | at most 25% | 0.0% slice (0 of 22,969 cells, `slice_route_sd6_a`), 0.07% top (43 of 62,864, routed top of `top_droute_t17c`) | `make target-slvt-slice`, `target-slvt-top` | e48acd9, 8962fe4 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.3 and 55.2 ps (slice alone) | `slice_route_t18` | a22b0db |
+| slice hold cells | under 8% of cell area | 2.5% | `make target-hold-slice` on `slice_route_t18` | a22b0db |
+| SLVT cells | at most 25% | 0.0% slice (`slice_route_t18`), 0.07% top (43 of 62,864, routed top of `top_droute_t17c`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, 8962fe4 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 498.1 and 115.0 ps flat over 34,030 flip-flops, extracted (skew open); 465.7 and 88.2 ps after the tree on estimated wires (`top_cts_t17`) | `flat_timing_t17`, `top_cts_t17` | 1c077a6, 730df92 |
