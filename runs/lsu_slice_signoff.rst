@@ -369,3 +369,41 @@ latency 14), and the power check counts the activity from 1,472 to 3,953 ns of
 ``workload``. The lock check reads N/A in both runs because they were made in
 a working copy without the lock folder. ``runs/signoff.csv`` holds the 18
 figures of ``slice_signoff_m`` in place of those of ``slice_signoff_i``.
+
+Sign-off of the layout with the one-plane store sets
+----------------------------------------------------
+
+The slice laid out again with the two one-plane store sets of a22b0db
+(``slice_route_t18``) went through one whole run with four threads on the RTL
+of d1af3f5 (``slice_signoff_t18``, 21 min)::
+
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M3: 1 ...: VSS and net5035 at 81.893 37.243 um
+            fail rules/Metal_Spacing/M4: 1 ...: VSS and _08140_ at 81.840 35.658 um
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst place2118/A 0.3479 ns (at most 0.32), _27201_/C 0.3442 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.020791 ns (at least 0), op_entry_q[2]$_DFF_P_/QN to u_data_array.g_sram[0].u_sram.u_macro/wd_in[22]; 12 of 12477 endpoints miss, by 0.1236 ns in all
+    SIGNOFF FAIL lsu_slice (not signed off): 24 passed; failed: routing, slack, electrical, record
+
+The record check failed because the run did not write ``runs/signoff.csv``,
+whose figures were those of ``slice_signoff_m``. A second run with
+``--record`` on the same layout writes them.
+
+=============================== ==================== ====================
+figure                          ``slice_signoff_m``  ``slice_signoff_t18``
+=============================== ==================== ====================
+setup at SS                     +14.8 ps             -20.8 ps (12 endpoints)
+output setup at SS              +9.4 ps              +25.7 ps
+hold at FF                      +5.5 ps              +4.3 ps
+router violations               0                    2
+slew pins over at SS            0                    2
+static drop, VDD and VSS        0.58%, 0.53%         0.58%, 0.53%
+gate simulation                 22 of 22             22 of 22
+power (typical SRAM views)      58.96 mW             59.42 mW
+=============================== ==================== ====================
+
+The three misses are listed in ``signoff/pending``. The worst setup path
+leaves the staging entry register and passes the staging and store plane
+selects into a data SRAM's write data, and the one-plane sets widened the
+store plane select from 12 to 14 ways. No repair after extraction was run.

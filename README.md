@@ -17,7 +17,7 @@ The picture is the routed top of run `top_droute_t17c` in `runs/runs.csv`
 west to east over the band, the channel between the columns with the clock
 pin at its foot, and the edge bands of port registers at the west and east
 ends. The placed top of `top_place_t17` is `runs/pessac_lsu_place.png`, and
-the routed slice of `slice_route_sd6_a` is `runs/lsu_slice_route.png`.
+the routed slice of `slice_route_t18` is `runs/lsu_slice_route.png`.
 
 ## Status
 
