@@ -388,7 +388,9 @@ of d1af3f5 (``slice_signoff_t18``, 21 min)::
 
 The record check failed because the run did not write ``runs/signoff.csv``,
 whose figures were those of ``slice_signoff_m``. A second run with
-``--record`` on the same layout writes them.
+``--record`` on the same layout (``slice_signoff_t18b``) read the same three
+failures and wrote the 22 figures of the slice in place of those of
+``slice_signoff_m``.
 
 =============================== ==================== ====================
 figure                          ``slice_signoff_m``  ``slice_signoff_t18``

@@ -1,22 +1,24 @@
 name,figure,value
 lsu_slice,bench_hit_latency_cycles,14
-lsu_slice,bench_line_rate_pct,96
-lsu_slice,bench_store_mix_rate_pct,97
+lsu_slice,bench_line_rate_mix_min_pct,100
+lsu_slice,bench_line_rate_pct,99
+lsu_slice,bench_store_mix_rate_pct,99
+lsu_slice,bench_store_rate_credits_min_pct,100
 lsu_slice,bench_store_rate_pct,100
-lsu_slice,bench_sustained_end_ns,3953
+lsu_slice,bench_sustained_end_ns,3878
 lsu_slice,bench_sustained_start_ns,1472
-lsu_slice,cell_area_um2,3867.2
+lsu_slice,cell_area_um2,4156.9
 lsu_slice,core_area_um2,13702.4
 lsu_slice,die_area_um2,14123.7
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,1
-lsu_slice,hold_slack_ns,0.005532
+lsu_slice,hold_slack_ns,0.004342
 lsu_slice,period_ns,1
-lsu_slice,power_mw,58.9569
-lsu_slice,setup_slack_ns,0.009387
-lsu_slice,synth_cells,19206
-lsu_slice,timed_endpoints,23878
-lsu_slice,wire_length_um,290434
+lsu_slice,power_mw,59.4162
+lsu_slice,setup_slack_ns,-0.020791
+lsu_slice,synth_cells,20474
+lsu_slice,timed_endpoints,25974
+lsu_slice,wire_length_um,310138
 pessac_lsu,bench_hit_latency_cycles,14
 pessac_lsu,bench_line_rate_pct,96
 pessac_lsu,bench_store_mix_rate_pct,97
