@@ -339,7 +339,7 @@ The repair of the line rate (loads admitted by size behind up to three
 requests, four queue entries, five readiness registers, two one-plane store
 sets in each slice, and the release at T counted without the credit condition)
 was reviewed against the requirements, the plan and the interface document,
-and then against the RTL of a22b0db with stimulus of the reviewer's own
+and then against the RTL of a22b0db with stimulus written for the review
 outside the tree. About 20,000 timed hits of random and enumerated mixes,
 misses, replays, held credits and core resets were run.
 
@@ -365,7 +365,7 @@ misses, replays, held credits and core resets were run.
      - Open. Not part of the line-rate repair. A change of the dropped-beat
        limit in the issue unit (one fewer beat, and the dropped outcome
        whenever ``ret_ready`` is low) passed about 16,000 timed hits of the
-       reviewer's runs, but it is not in the tree.
+       review's runs, but it is not in the tree.
      - none yet; the bench's hit timing must drop the drain time
    * - W2
      - The plan counted only the beats of the head and of the loads between
@@ -375,7 +375,7 @@ misses, replays, held credits and core resets were run.
        refuses it through limits on beats past the queue.
      - minor
      - The plan (Flow control) states those limits.
-     - reviewer's runs (40 cases, worst 14)
+     - the review's runs (40 cases, worst 14)
    * - W3
      - The plan said that return beats are scheduled at C, so that a hit's
        beats never wait for another load's. A 32-bit hit right behind a
