@@ -480,3 +480,31 @@ worst endpoint                 ready_load_copy iss_ready
 setup at SS after the tree     0.0 ps          -56.9 ps
 hold at FF after the tree      3.1 ps          2.9 ps
 ============================== =============== ===============
+
+With the readiness selected by ``iss_size`` through one gate level (d1af3f5),
+the top was synthesized, placed and given its tree again on the routed views
+of ``slice_route_t18`` (runs ``top_place_t18b`` and ``top_cts_t18b``)::
+
+    [INFO FLW-0049] placed: 58776 cells, 9022 um2 of cells, SLVT 0.1%
+    [INFO FLW-0050] placed at SS: WNS -38.2 ps, TNS -103 ps; hold at FF with ideal clocks 1.7 ps
+    [INFO FLW-0084] after the tree: WNS -72.0 ps, TNS -273 ps at SS; hold 1.7 ps at FF
+
+The ``iss_size`` paths are no longer the worst: into ``iss_ready`` -10.9 ps
+after placement and -5.7 ps after the tree, and into the issue data gate
++4.4 ps. The worst paths after the tree run from the queue entries' uniform
+and split flags into the load readiness (-72.0 ps into
+``u_issue.ready_load_copy``, -50.0 ps into ``ready_load[1]``), through the
+slot counts of the requests between the head and a new load that the
+admission now adds, and from ``iss_offset`` into the uniform test (-49.9 ps).
+Insertion is 472.1 ps and skew 94.4 ps at SS, 273.3 and 68.8 ps at FF.
+
+============================== =============== =============== ===============
+figure                         top_place_t17   top_place_t18   top_place_t18b
+============================== =============== =============== ===============
+RTL                            730df92         a22b0db         d1af3f5
+placed cells                   56,431          59,241          58,776
+setup at SS after placement    -39.1 ps        -47.5 ps        -38.2 ps
+iss_size to iss_ready, placed  n/a             -47.5 ps        -10.9 ps
+setup at SS after the tree     0.0 ps          -56.9 ps        -72.0 ps
+worst endpoint after the tree  met             iss_ready       ready_load_copy
+============================== =============== =============== ===============

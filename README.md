@@ -23,7 +23,8 @@ the routed slice of `slice_route_t18` is `runs/lsu_slice_route.png`.
 
 Neither level is signed off on the current RTL, so the design is not signed off.
 
-- RTL. The RTL was frozen at commit 713a78c. Three faults of the spine found
+- RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
+  d1af3f5. Three faults of the spine found
   after the freeze are mended: `HITS` counted the replay of a load that had
   allocated a second time (commit 11fd21c), a stream of 32-bit stores ran at
   0.75 line operations a cycle because a store held its store assembly set
@@ -38,7 +39,8 @@ Neither level is signed off on the current RTL, so the design is not signed off.
   (`runs/rtl_line_rate_mixes.rst`). The worst of 143 repeated mixes and of
   the credit rounds is now 1.00, with bench parts that fail on 455d6d1. This
   changes the slice, so the slice's sign-off of `slice_signoff_m` no longer
-  applies to the current RTL.
+  applies to the current RTL. Commit d1af3f5 then selects the readiness by
+  `iss_size` through one gate level, for the timing of the issue pins.
 - Slice. The one-plane store sets change the slice, which was laid out again
   from synthesis on the RTL of a22b0db (`slice_place_t18`, `slice_cts_t18`,
   `slice_route_t18`): placed utilization 55.02% against 54 +- 1, 2 router
@@ -59,8 +61,11 @@ Neither level is signed off on the current RTL, so the design is not signed off.
   (`runs/pessac_lsu_place.rst`). The global-route stage (`top_route_t18`)
   stopped in its second repair round on congestion in the west edge band
   (GRT-0232), so this top is not routed and has no sign-off run. Commit
-  d1af3f5 selects the readiness by `iss_size` through one gate level; its
-  placement is TOP_T18B. The last routed top with a whole sign-off run is
+  d1af3f5 selects the readiness by `iss_size` through one gate level. Its
+  top (`top_place_t18b`, `top_cts_t18b`) reads -38.2 ps at SS after placement
+  and -72.0 ps after the tree, now on the load readiness's count of the
+  requests between the head and a new load, with `iss_size` into `iss_ready`
+  at -5.7 ps. The last routed top with a whole sign-off run is
   that of 1c077a6 (`top_droute_t17c`, `top_signoff_t17b`, SIGNOFF OPEN, 21
   checks pass and 7 are open), and the table's top figures come from it
   unless a row names a t18 run.
@@ -91,6 +96,7 @@ Neither level is signed off on the current RTL, so the design is not signed off.
 | SLVT cells | at most 25% | 0.0% slice (`slice_route_t18`), 0.07% top (43 of 62,864, routed top of `top_droute_t17c`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, 8962fe4 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
+| top setup at placement and after the tree, current RTL, SS | met | -38.2 ps after placement and -72.0 ps after the tree, on estimated wires, worst into the load readiness (open); `iss_size` to `iss_ready` -5.7 ps after the tree; hold +1.7 ps at FF; insertion 472.1 ps and skew 94.4 ps at SS | `top_place_t18b`, `top_cts_t18b` | d1af3f5 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 498.1 and 115.0 ps flat over 34,030 flip-flops, extracted (skew open); 465.7 and 88.2 ps after the tree on estimated wires (`top_cts_t17`) | `flat_timing_t17`, `top_cts_t17` | 1c077a6, 730df92 |
 | top hold, FF | met | -11.3 ps over 48 endpoints, extracted, on the routed top (line port fill register into the spine's slice port registers, open); +0.03 ps at global route | `top_signoff_t17b`, `top_route_t17c` | 1c077a6, 8962fe4 |
 | top hold cells | under 10% of cell area | 5.11% (4,902 cells with the port buffers made delay cells) on the routed top | `make target-hold-top` on `top_droute_t17c` | 8962fe4 |
@@ -202,13 +208,23 @@ The misses of sign-off checks and target scripts are listed in
   the dropped-beat readiness allows one beat too many. The bench times hits
   only after `ret_ready` has been high for a drain time, so it does not see
   it. W2 and W3 were fixed in the plan.
-- The timing cost of the line-rate repair. `iss_ready` now selects by
-  `iss_size` as well as `iss_store`, and the paths from `iss_size` are the
-  worst of the placed and tree stages: -56.9 ps into `iss_ready` after the
-  tree, -47.4 ps into the store readiness copy and -44.6 ps into the issue
-  data gate (`top_cts_t18`). The readiness registers are ordered by size (a
-  smaller load or store is never refused where a larger one is taken), so a
-  select with one gate level from `iss_size` is possible. It is not made yet.
+- The timing cost of the line-rate repair. On a22b0db the paths from
+  `iss_size` were the worst after the tree (-56.9 ps into `iss_ready`,
+  `top_cts_t18`). With the select of d1af3f5 they are -5.7 ps, and the worst
+  is -72.0 ps, from the queue entries' flags through the slot counts of the
+  requests between the head and a new load into the load readiness, with
+  -49.9 ps from `iss_offset` into the uniform test (`top_cts_t18b`). The
+  readiness needs another cut before the top can close
+  (`runs/pessac_lsu_place.rst`).
+- The top's global-route stage on a22b0db stopped in its second repair round
+  on congestion in the west edge band (GRT-0232, `top_route_t18`), after 769
+  slew buffers and hold repair from -21.3 ps on slice port store registers.
+  The top of the current RTL is not routed, has no sign-off run and no flat
+  timing; the routed top, sign-off and flat timing figures below are those
+  of 1c077a6.
+- The slice with the one-plane store sets (`slice_signoff_t18`): 2 router
+  spacing violations, setup -20.8 ps at SS into a data SRAM's write data, 2
+  slew pins, and 55.02% placed utilization against 54 +- 1.
 - Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
   when each split operation counts two cycles, as the interface allows. Such
   stores are outside the traffic of the line rate figure, so this is noted,
