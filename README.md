@@ -170,10 +170,14 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   sign-off run, flat timing, the target scripts and the scan shift
   simulation (`top_signoff_t17b`, `flat_timing_t17`, `scan_top_t17`), and its
   hand-off views are built (`handoff_top_a`).
-- The slice is signed off: one whole sign-off run on the layout of
-  `slice_route_sd6_a` with the RTL of 730df92 reads SIGNOFF PASS
-  (`slice_signoff_m`, 27 checks, with `runs/signoff.csv` recorded), with
-  2.29% hold cells against 8%.
+- The slice of 730df92 was signed off: one whole sign-off run on the layout
+  of `slice_route_sd6_a` reads SIGNOFF PASS (`slice_signoff_m`, 27 checks),
+  with 2.29% hold cells against 8%. The slice of the current RTL, with the
+  one-plane store sets, is not (`slice_signoff_t18`).
+- The line rate of every repeated mix of loads and stores of whole lane
+  pairs, and of 32-bit stores while the L1 holds line-out credits, meets the
+  figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts that
+  fail on the RTL before it.
 - Three faults of the spine RTL found after the freeze are mended (`HITS`
   counting, the rate of 32-bit stores, hits after a fill behind same-line
   replays), each with a bench part that fails on the frozen RTL
