@@ -79,7 +79,7 @@ Neither level is signed off on the current RTL, so the design is not signed off.
 | RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 31 min on 3 cores | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores | 3ced927 |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 40 min on 3 cores; on d1af3f5 the top's function checks, synthesis and early sign-off pass again (`top_function_t18b`, `top_early_t18b`) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t18`) | 9b0c959, d1af3f5 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the layout with the one-plane sets: 24 checks pass (DRC, LVS, IR, clocks, gate simulation and the rest); routing (2 spacing violations), slack (-20.8 ps at SS) and electrical (2 slew pins) fail, and its figures are recorded in `runs/signoff.csv`; SIGNOFF PASS, 27 checks, on the layout of 730df92 (`slice_signoff_m`) | `slice_signoff_t18` on `slice_route_t18`, `runs/lsu_slice_signoff.rst` | a22b0db, d1af3f5 |
 | slice detailed routing | no violation | 2 metal spacing violations against VSS after 14 passes (open); 0 after 12 on 730df92 (`slice_route_sd6_a`) | `slice_route_t18` | a22b0db |
 | slice setup and hold, extracted | met | setup -20.8 ps at SS over 12 of 12,477 endpoints, staging entry select into a data SRAM's write data (open), output +25.7 ps; hold +4.3 ps at FF | `slice_signoff_t18` | a22b0db |
