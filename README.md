@@ -65,7 +65,10 @@ Neither level is signed off on the current RTL, so the design is not signed off.
   top (`top_place_t18b`, `top_cts_t18b`) reads -38.2 ps at SS after placement
   and -72.0 ps after the tree, now on the load readiness's count of the
   requests between the head and a new load, with `iss_size` into `iss_ready`
-  at -5.7 ps. The last routed top with a whole sign-off run is
+  at -5.7 ps. Its global-route stage (`top_route_t18b`) ends without
+  overflow at -85.9 ps setup at SS and +3.2 ps hold at FF, on the same load
+  readiness paths, and it has not been detail-routed. The last routed top
+  with a whole sign-off run is
   that of 1c077a6 (`top_droute_t17c`, `top_signoff_t17b`, SIGNOFF OPEN, 21
   checks pass and 7 are open), and the table's top figures come from it
   unless a row names a t18 run.
@@ -96,7 +99,7 @@ Neither level is signed off on the current RTL, so the design is not signed off.
 | SLVT cells | at most 25% | 0.0% slice (`slice_route_t18`), 0.07% top (43 of 62,864, routed top of `top_droute_t17c`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, 8962fe4 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
-| top setup at placement and after the tree, current RTL, SS | met | -38.2 ps after placement and -72.0 ps after the tree, on estimated wires, worst into the load readiness (open); `iss_size` to `iss_ready` -5.7 ps after the tree; hold +1.7 ps at FF; insertion 472.1 ps and skew 94.4 ps at SS | `top_place_t18b`, `top_cts_t18b` | d1af3f5 |
+| top setup at placement, after the tree and at global route, current RTL, SS | met | -38.2, -72.0 and -85.9 ps on estimated and global-route parasitics, worst into the load readiness (open); `iss_size` to `iss_ready` -5.7 ps after the tree; hold +1.7 and +3.2 ps at FF; no global-route overflow; insertion 472.1 ps and skew 94.4 ps at SS after the tree | `top_place_t18b`, `top_cts_t18b`, `top_route_t18b` | d1af3f5 |
 | top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 498.1 and 115.0 ps flat over 34,030 flip-flops, extracted (skew open); 465.7 and 88.2 ps after the tree on estimated wires (`top_cts_t17`) | `flat_timing_t17`, `top_cts_t17` | 1c077a6, 730df92 |
 | top hold, FF | met | -11.3 ps over 48 endpoints, extracted, on the routed top (line port fill register into the spine's slice port registers, open); +0.03 ps at global route | `top_signoff_t17b`, `top_route_t17c` | 1c077a6, 8962fe4 |
 | top hold cells | under 10% of cell area | 5.11% (4,902 cells with the port buffers made delay cells) on the routed top | `make target-hold-top` on `top_droute_t17c` | 8962fe4 |
@@ -223,9 +226,10 @@ The misses of sign-off checks and target scripts are listed in
 - The top's global-route stage on a22b0db stopped in its second repair round
   on congestion in the west edge band (GRT-0232, `top_route_t18`), after 769
   slew buffers and hold repair from -21.3 ps on slice port store registers.
-  The top of the current RTL is not routed, has no sign-off run and no flat
-  timing; the routed top, sign-off and flat timing figures below are those
-  of 1c077a6.
+  On d1af3f5 the stage ran through without overflow (`top_route_t18b`), so
+  the cause is not known. The top of the current RTL is not detail-routed,
+  has no sign-off run and no flat timing; the routed top, sign-off and flat
+  timing figures below are those of 1c077a6.
 - The slice with the one-plane store sets (`slice_signoff_t18`): 2 router
   spacing violations, setup -20.8 ps at SS into a data SRAM's write data, 2
   slew pins, and 55.02% placed utilization against 54 +- 1.
