@@ -11,7 +11,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SESSION := flow/common/session.tcl flow/lsu_slice/lsu_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-congestion slice-check slice-views slice-picture
-.PHONY: slice-cts slice-groute slice-route slice-eco slice-final slice-early-views
+.PHONY: slice-cts slice-groute slice-route slice-repair slice-vt slice-eco slice-final slice-early-views
 
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -55,14 +55,35 @@ $(SLICE)/6_groute.odb: $(SLICE)/5_cts.odb flow/lsu_slice/groute.tcl flow/lsu_sli
 $(SLICE)/6_route.odb: $(SLICE)/6_groute.odb flow/lsu_slice/route.tcl $(SLICE_SESSION)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/route.tcl RUN_LOG_NAME_STEM=6_route
 
+# ROUTING AGAIN
+# The nets of the router's last violations lose their wires and are routed again, with the rest
+# of the routing in place (flow/lsu_slice/route_repair.tcl).
+slice-repair: $(SLICE)/6_repair.odb
+
+$(SLICE)/6_repair.odb: $(SLICE)/6_route.odb flow/lsu_slice/route_repair.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/route_repair.tcl RUN_LOG_NAME_STEM=6_repair
+
+# THRESHOLD-VOLTAGE SWAP
+# The routed slice is extracted in a session of its own, and cells on failing setup paths and
+# the drivers of nets over the slew limit take the SLVT flavour of their master, which has the
+# same outline and pins, so no wire changes (flow/common/vt_swap.tcl).
+slice-vt: $(SLICE)/6_vt.odb
+
+$(SLICE)/6_route.spef: $(SLICE)/6_repair.odb flow/lsu_slice/vt_extract.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/vt_extract.tcl RUN_LOG_NAME_STEM=6_vt_extract
+
+$(SLICE)/6_vt.odb: $(SLICE)/6_route.spef flow/lsu_slice/vt_eco.tcl flow/common/vt_swap.tcl $(SLICE_SESSION)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco
+
 # FINAL DATABASE AND GDS
-# The final stage starts from the routed database. The repair stage after extraction is not in
-# this chain, because its router has not yet written a database (see slice-eco below).
+# The final stage starts from the routed database after the threshold-voltage swap. The repair
+# stage after extraction (slice-eco below) is not in this chain, because its router has not yet
+# written a database.
 # The final stage writes its DEF among the ORFS results, where the GDS merge finds the LEFs, and
 # draws runs/lsu_slice_route.png without a display. The transpose banks have no layout, like the
 # data SRAMs, so the merge must accept both as empty. The setting is made here because every
 # stage from synthesis on depends on the configuration file.
-$(SLICE)/6_final.gds: $(SLICE)/6_route.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
+$(SLICE)/6_final.gds: $(SLICE)/6_vt.odb flow/lsu_slice/final.tcl $(SLICE_SESSION)
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsu_slice/final.tcl RUN_LOG_NAME_STEM=6_final
 	convert runs/lsu_slice_route.png -colors 64 runs/lsu_slice_route.png
 	$(SLICE_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'

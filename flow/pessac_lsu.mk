@@ -11,7 +11,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc flow/pessac_lsu/fastroute.tcl
 TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-final top-congestion top-image top-check top-functional
+.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-vt top-final top-congestion top-image top-check top-functional
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -21,6 +21,7 @@ top-htree: $(TOP)/5_1_htree.odb
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_groute.odb
 top-route: $(TOP)/6_route.odb
+top-vt: $(TOP)/6_vt.odb
 top-final: $(TOP)/6_final.gds
 top-congestion: $(TOP)/reports/4_place_congestion.rpt
 top-image: runs/pessac_lsu_place.png
@@ -67,10 +68,20 @@ $(TOP)/6_groute.odb: $(TOP)/5_cts.odb flow/pessac_lsu/groute.tcl flow/pessac_lsu
 $(TOP)/6_route.odb: $(TOP)/6_groute.odb flow/pessac_lsu/route.tcl $(TOP_SESSION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/route.tcl RUN_LOG_NAME_STEM=6_route
 
+# THRESHOLD-VOLTAGE SWAP
+# The routed top is extracted in a session of its own, and cells take the flavour of their master
+# that repairs slew, setup and hold, which has the same outline and pins, so no wire changes
+# (flow/common/vt_swap.tcl). The slice's routed views stand in its timing.
+$(TOP)/6_route.spef: $(TOP)/6_route.odb flow/pessac_lsu/vt_extract.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/vt_extract.tcl RUN_LOG_NAME_STEM=6_vt_extract
+
+$(TOP)/6_vt.odb: $(TOP)/6_route.spef $(TOP_SLICE_VIEWS) flow/pessac_lsu/vt_eco.tcl flow/common/vt_swap.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco
+
 # FINAL DATABASE AND GDS
-# The merge reads the slice's abstract and GDS beside the platform's. The tag SRAMs have no
+# The final stage starts from the routed database after the threshold-voltage swap. The merge reads the slice's abstract and GDS beside the platform's. The tag SRAMs have no
 # layout, so it must accept them as empty.
-$(TOP)/6_final.gds: $(TOP)/6_route.odb build/lsu_slice/6_final.gds flow/pessac_lsu/final.tcl $(TOP_SESSION)
+$(TOP)/6_final.gds: $(TOP)/6_vt.odb build/lsu_slice/6_final.gds flow/pessac_lsu/final.tcl $(TOP_SESSION)
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(TOP_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' GDS_MERGE=1
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@

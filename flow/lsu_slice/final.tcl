@@ -1,6 +1,6 @@
 source flow/common/session.tcl
 read_corners
-read_db build/lsu_slice/6_route.odb
+read_db build/lsu_slice/6_vt.odb
 set ::clock_tree_built 1
 read_constraints flow/lsu_slice/lsu_slice.sdc
 source $::env(SET_RC_TCL)
