@@ -9,6 +9,7 @@
 
 namespace eval vt_swap {
   variable swapped {}
+  variable faster {}
   variable spef {}
 }
 
@@ -58,10 +59,10 @@ proc vt_swap::is_clock_cell {inst} {
   return 0
 }
 
-# The worst hold slack at FF over the cell's pins.
-proc vt_swap::hold_slack {inst} {
+# The worst hold slack at FF over the pins of a cell, given as an OpenSTA instance.
+proc vt_swap::hold_slack {cell} {
   set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+  foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -70,10 +71,23 @@ proc vt_swap::hold_slack {inst} {
   return $worst
 }
 
-# The worst setup slack at SS over the cell's pins.
-proc vt_swap::setup_slack {inst} {
+# The worst hold slack at FF over the output pins of a cell: the paths that a faster driver
+# shortens.
+proc vt_swap::output_hold_slack {cell} {
   set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The worst setup slack at SS over the pins of a cell, given as an OpenSTA instance.
+proc vt_swap::setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -110,23 +124,28 @@ proc vt_swap::swap {inst direction} {
     set first [lindex [dict get $swapped $name] 0]
   }
   dict set swapped $name [list $first [$target getName]]
+  if {$direction eq "faster"} {
+    variable faster
+    dict set faster $name 1
+  }
   $inst swapMaster $target
   return 1
 }
 
-# The cells on the data paths of path ends, read before any other query, because a later search
-# or a swap frees the paths that find_timing_paths returned.
+# The cells on the data paths of path ends, as OpenSTA instances, read before any other query,
+# because a later search or a swap frees the paths that find_timing_paths returned.
 proc vt_swap::path_cells {ends} {
-  set names {}
+  set cells {}
   foreach end $ends {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {![get_property $pin is_port]} {
-        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
       }
     }
   }
-  return [dict keys $names]
+  return [dict values $cells]
 }
 
 # Cells on the data paths of every endpoint with setup slack at SS below the margin move to SLVT,
@@ -142,15 +161,15 @@ proc vt_swap::repair_setup {margin hold_guard rounds} {
     }
     set worst [get_property [lindex $ends 0] slack]
     set endpoints [llength $ends]
-    set names [path_cells $ends]
+    set cells [path_cells $ends]
     unset ends
     set count 0
-    foreach inst_name $names {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_clock_cell $inst]} {
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} {
         continue
       }
-      if {[hold_slack $inst] < $hold_guard} {
+      if {[hold_slack $cell] < $hold_guard} {
         continue
       }
       incr count [swap $inst faster]
@@ -178,15 +197,15 @@ proc vt_swap::repair_hold {margin setup_guard rounds} {
     }
     set worst [get_property [lindex $ends 0] slack]
     set endpoints [llength $ends]
-    set names [path_cells $ends]
+    set cells [path_cells $ends]
     unset ends
     set count 0
-    foreach inst_name $names {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_clock_cell $inst]} {
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} {
         continue
       }
-      if {[setup_slack $inst] < $setup_guard} {
+      if {[setup_slack $cell] < $setup_guard} {
         continue
       }
       incr count [swap $inst slower]
@@ -200,8 +219,10 @@ proc vt_swap::repair_hold {margin setup_guard rounds} {
   }
 }
 
-# The driver of every net with a pin over the slew limit at SS moves to SLVT. The violators are
-# read from OpenSTA's own report, and a line of it that cannot be read stops the stage.
+# The driver of every net with a pin over the slew limit at SS moves to SLVT, unless the hold
+# slack at FF of the paths through its output is within the guard. Its own input pins may then
+# meet another hold time, which the revert pass below checks. The violators are read from
+# OpenSTA's own report, and a line of it that cannot be read stops the stage.
 proc vt_swap::repair_slew {hold_guard} {
   set block [ord::get_db_block]
   utl::teeStringBegin
@@ -214,21 +235,25 @@ proc vt_swap::repair_slew {hold_guard} {
     if {$line eq "" || [regexp {^(max slew|Pin|-+)} $line]} {
       continue
     }
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
       utl::error FLW 133 "unread line of the slew report: $line"
     }
     incr pins
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 134 "no instance $inst_name"
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[llength $pin] != 1} {
+      utl::error FLW 134 "no pin or port $pin_name"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "slew: $pin_name has [llength $drivers] cell drivers and keeps its flavour"
       continue
     }
-    set driver_inst [$driver getInst]
-    if {[[$driver_inst getMaster] isBlock] || [is_clock_cell $driver_inst] || [hold_slack $driver_inst] < $hold_guard} {
+    set driver_cell [get_cells -of_objects [lindex $drivers 0]]
+    set driver_inst [sta::sta_to_db_inst $driver_cell]
+    if {[[$driver_inst getMaster] isBlock] || [is_clock_cell $driver_inst] || [output_hold_slack $driver_cell] < $hold_guard} {
       puts "slew: [$driver_inst getName] ([[$driver_inst getMaster] getName]) keeps its flavour"
       continue
     }
@@ -237,6 +262,42 @@ proc vt_swap::repair_slew {hold_guard} {
   read_parasitics
   utl::info FLW 135 "slew: $pins pins over the limit at SS, $count drivers to SLVT"
   return $count
+}
+
+# A cell made faster by this stage that lies on a path with hold slack at FF below the floor
+# takes its first master again, round by round.
+proc vt_swap::revert_hold {floor rounds} {
+  variable swapped
+  variable faster
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $floor -sort_by_slack]
+    if {[llength $ends] == 0} {
+      utl::info FLW 146 "revert: no endpoint below the hold floor of $floor ps after [expr {$round - 1}] rounds"
+      return
+    }
+    set endpoints [llength $ends]
+    set cells [path_cells $ends]
+    unset ends
+    set count 0
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set name [$inst getName]
+      if {![dict exists $faster $name]} {
+        continue
+      }
+      set first [[ord::get_db] findMaster [lindex [dict get $swapped $name] 0]]
+      $inst swapMaster $first
+      dict unset swapped $name
+      dict unset faster $name
+      incr count
+    }
+    read_parasitics
+    utl::info FLW 147 "revert round $round: $endpoints endpoints below the hold floor, $count cells back to their first master"
+    if {$count == 0} {
+      return
+    }
+  }
 }
 
 # FIGURES
