@@ -12,13 +12,13 @@ lsu_slice,core_area_um2,13702.4
 lsu_slice,die_area_um2,14123.7
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,1
-lsu_slice,hold_slack_ns,0.004342
+lsu_slice,hold_slack_ns,0.004092
 lsu_slice,period_ns,1
-lsu_slice,power_mw,59.4162
-lsu_slice,setup_slack_ns,-0.020791
+lsu_slice,power_mw,59.4262
+lsu_slice,setup_slack_ns,0.019203
 lsu_slice,synth_cells,20474
 lsu_slice,timed_endpoints,25974
-lsu_slice,wire_length_um,310138
+lsu_slice,wire_length_um,310218
 pessac_lsu,bench_hit_latency_cycles,14
 pessac_lsu,bench_line_rate_pct,96
 pessac_lsu,bench_store_mix_rate_pct,97
