@@ -11,7 +11,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_SESSION := flow/common/session.tcl flow/pessac_lsu/pessac_lsu.sdc flow/pessac_lsu/fastroute.tcl
 TOP_SLICE_VIEWS := $(foreach view,lsu_slice.lef lsu_slice_slow.lib lsu_slice_fast.lib,build/lsu_slice/views/$(view))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-vt top-final top-congestion top-image top-check top-functional
+.PHONY: top-synth top-floorplan top-pdn top-place top-htree top-cts top-groute top-route top-vt top-eco top-final top-congestion top-image top-check top-functional
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -78,9 +78,21 @@ $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/pessac_lsu/vt_extract.tcl $(TOP_SES
 $(TOP)/6_vt.odb: $(TOP)/6_route.spef $(TOP_SLICE_VIEWS) flow/pessac_lsu/vt_eco.tcl flow/common/vt_swap.tcl $(TOP_SESSION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco
 
+# REPAIR AFTER THE SWAP
+# Slew and hold misses that no flavour mends get buffers and delay cells on the extracted
+# parasitics; the new and moved cells are legalized with every other cell locked, and the changed
+# nets are routed again with the rest of the routing in place (flow/pessac_lsu/eco.tcl). The stage
+# is outside the chain: on the top of d1af3f5 it routed clean but left 11 slew pins and a setup
+# miss where the swapped layout had 7 and none (run top_eco_t19a, runs/pessac_lsu_route.rst).
+top-eco: $(TOP)/6_eco.odb
+
+$(TOP)/6_eco.odb: $(TOP)/6_vt.odb $(TOP)/6_route.spef $(TOP_SLICE_VIEWS) flow/pessac_lsu/eco.tcl $(TOP_SESSION)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
 # FINAL DATABASE AND GDS
-# The final stage starts from the routed database after the threshold-voltage swap. The merge reads the slice's abstract and GDS beside the platform's. The tag SRAMs have no
-# layout, so it must accept them as empty.
+# The final stage starts from the routed database after the threshold-voltage swap. The merge
+# reads the slice's abstract and GDS beside the platform's. The tag SRAMs have no layout, so it
+# must accept them as empty.
 $(TOP)/6_final.gds: $(TOP)/6_vt.odb build/lsu_slice/6_final.gds flow/pessac_lsu/final.tcl $(TOP_SESSION)
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(TOP_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' GDS_MERGE=1
