@@ -589,8 +589,9 @@ barriers and the drain at the end of the run. In the sign-off runs on commit
 730df92 (``top_function_f17`` and ``slice_signoff_m``) the window runs from
 1,472 to 3,953 ns, and on the slice's layout of ``slice_route_sd6_a`` the power
 check reads ``activity is counted from 1472 to 3953 ns of the run's 9379.5``
-and 58.96 mW. The top has no routed database of this RTL, so its power check
-has not read the window yet.
+and 58.96 mW. On the current RTL (d1af3f5) the window runs from 1,472 to
+3,878 ns: the slice's sign-off run (``slice_signoff_t19``) reads 59.43 mW, and
+the top's (``top_signoff_t19``) 278.9 mW with each slice at that figure.
 
 Running
 -------
@@ -611,12 +612,14 @@ are those of the four slices together, reached through the top-level bench.
 =============== ======================= ======================= =======
 level           lines                   branches                bar
 =============== ======================= ======================= =======
-``pessac_lsu``  1,828 of 1,828 (100 %)  779 of 784 (99.4 %)     90 %
-``lsu_slice``   209 of 209 (100 %)      55 of 56 (98.2 %)       90 %
+``pessac_lsu``  1,872 of 1,872 (100 %)  809 of 814 (99.4 %)     90 %
+``lsu_slice``   218 of 218 (100 %)      55 of 56 (98.2 %)       90 %
 =============== ======================= ======================= =======
 
-The figures come from the sign-off runs on commit 730df92, the RTL with the
-three repairs after the freeze (``top_function_f17`` and ``slice_signoff_m``).
+The figures come from the sign-off runs on the current RTL, commit d1af3f5
+with the slice of a22b0db (``top_signoff_t19`` and ``slice_signoff_t19``). On
+commit 730df92 they were 1,828 of 1,828 and 779 of 784 at the top, and 209 of
+209 and 55 of 56 in the slice.
 
 No exclusion is used. An exclusion matches the text of a line, so it would take
 out both arms of a decision, the arm that runs included. The points below stay

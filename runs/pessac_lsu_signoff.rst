@@ -75,3 +75,57 @@ of the grid breaks the rule. The VSS drop peaks inside ``u_slice3``.
 Not checked here: the top's own scan shift and four-state simulations, which
 are the project's scripts (``scan_top_t17`` and ``xcheck_t17b``, both pass),
 and flat timing (``runs/runs.csv``, ``flat_timing_t17``).
+
+Sign-off of the top of d1af3f5
+------------------------------
+
+The routed top of d1af3f5 after its threshold-voltage swap (``top_final_t19``,
+``runs/pessac_lsu_route.rst``) went through one whole run with the
+signed-off slice of ``slice_vt_t19`` (``top_signoff_t19``, ``-j 10 --record``,
+38 min), after the pending rows for routing and LVS had been removed::
+
+    SIGNOFF OPEN pessac_lsu (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+================ ============================================================
+check            result
+================ ============================================================
+design, bench    pass, 16 of 16 bench items, hit latency 14, line rate 99%,
+                 repeated mixes and credit rounds 100%
+coverage         pass
+mutants          pass, 2 of 2 draws, the survivors of ``top_function_t18b``
+gatesim          pass, 24 of 24
+equiv, rtl       pass
+crossings, sdc   pass
+levels           pass (``slice_signoff_t19``)
+power            pass, 278.9 mW, each slice at 59.43 mW of its own run
+routing          pass, no router violation
+lvs              pass, no short and no open
+slack            open: setup met at every corner (+8.8 ps at SS); hold
+                 -10.1 ps at FF over 2 endpoints, -3.0 ps at TT over 1
+clocks           open: port skew 51.7 ps at SS against 50
+electrical       open: 7 pins over the 320 ps slew limit at SS
+ir               open: VSS 2.166% against the top share of 2%, VDD within it
+drc              open: M7.W.2 118 (186 of 930 windows)
+================ ============================================================
+
+The two hold misses are ``scan_in[17]`` and ``scan_in[18]`` into the scan
+inputs of slice port registers of ``u_port2``, each through one RVT input
+buffer, which no flavour makes slower; they need a delay cell. Three of the
+seven slew pins are scan stitches between registers far apart, such as
+``u_line_port.fill_data_next[1011]`` into ``u_port3.ld_held[5]``, whose
+drivers the swap kept because of their hold slack. The port skew comes from
+the issue capture registers, whose clock gates end 30 ps ahead of the spine
+target by design: ``u_issue.data[620]`` at 358 ps against a mean of 409.8 ps,
+45 of 5,015 port registers over. The M7 width markers and the VSS drop are
+those of the grid of cae9617, which this layout keeps; narrower M7 straps
+change the grid and need the top placed again. The LVS shorts and the M4
+markers of ``top_signoff_t17b`` came from router violations, and both are
+gone.
+
+Flat timing of the two sign-off runs (``flat_timing_t19``,
+``scripts/flat_timing.py``, 13 min) fails: setup -16.6 ps at SS on
+``line_in_data`` and ``iss_mask`` port paths, which the top alone meets by
+8.8 ps (the difference was not traced); boundary setup -3.6 ps at SS (``scan_in[2]`` into a slice input register); and
+clock skew 121.2 ps over 36,223 flip-flops against 100, with insertion
+505.1 ps. Hold is +0.4 ps at FF in both modes. The scan shift and four-state
+simulations were not part of this run.

@@ -20,21 +20,23 @@ lsu_slice,synth_cells,20474
 lsu_slice,timed_endpoints,25974
 lsu_slice,wire_length_um,310218
 pessac_lsu,bench_hit_latency_cycles,14
-pessac_lsu,bench_line_rate_pct,96
-pessac_lsu,bench_store_mix_rate_pct,97
+pessac_lsu,bench_line_rate_mix_min_pct,100
+pessac_lsu,bench_line_rate_pct,99
+pessac_lsu,bench_store_mix_rate_pct,99
+pessac_lsu,bench_store_rate_credits_min_pct,100
 pessac_lsu,bench_store_rate_pct,100
-pessac_lsu,bench_sustained_end_ns,3953
+pessac_lsu,bench_sustained_end_ns,3878
 pessac_lsu,bench_sustained_start_ns,1472
-pessac_lsu,cell_area_um2,9507.53
+pessac_lsu,cell_area_um2,9737.22
 pessac_lsu,core_area_um2,89213.6
 pessac_lsu,die_area_um2,89213.6
 pessac_lsu,excepted_endpoints,308
 pessac_lsu,exceptions,8
-pessac_lsu,hold_slack_ns,-0.011308
+pessac_lsu,hold_slack_ns,-0.010093
 pessac_lsu,max_delays_ns,1
 pessac_lsu,period_ns,1
-pessac_lsu,power_mw,275.961
-pessac_lsu,setup_slack_ns,-0.053445
-pessac_lsu,synth_cells,48517
-pessac_lsu,timed_endpoints,61554
-pessac_lsu,wire_length_um,1.11183e+06
+pessac_lsu,power_mw,278.881
+pessac_lsu,setup_slack_ns,0.008844
+pessac_lsu,synth_cells,50481
+pessac_lsu,timed_endpoints,62006
+pessac_lsu,wire_length_um,1.1064e+06

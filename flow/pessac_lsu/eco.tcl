@@ -53,11 +53,23 @@ foreach net [$block getNets] {
 # buffer or a larger size, and hold misses at FF a delay cell, with the RVT delay cells as in the
 # earlier stages. The resizer estimates the nets that it changes from placement. The drawn
 # H-tree keeps its fixed wires.
+# ECO_REPAIR names the repairs: "slew hold" (the default) or "hold" alone, with no margin, for
+# the few hold misses that sign-off reads.
+set repairs {slew hold}
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repairs $::env(ECO_REPAIR)
+}
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10
+if {"slew" in $repairs} {
+  repair_design -slew_margin 10
+}
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
-repair_timing -hold -hold_margin 3 -setup_margin 10 -verbose
+if {$repairs eq "hold"} {
+  repair_timing -hold -hold_margin 0 -setup_margin 10 -verbose
+} else {
+  repair_timing -hold -hold_margin 3 -setup_margin 10 -verbose
+}
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 
 # LEGALIZATION

@@ -11,17 +11,18 @@ miss handling, return control, the line port and the APB registers.
 
 ![Routed top level](runs/pessac_lsu_route.png)
 
-The picture is the routed top of run `top_droute_t17c` in `runs/runs.csv`
-(commit 8962fe4, the repaired RTL): the four slices drawn as their abstracts
+The picture is the routed top of run `top_final_t19` in `runs/runs.csv`
+(RTL of d1af3f5, routed by `top_droute_t18b`): the four slices drawn as their abstracts
 (pink), the 100 um spine band between their rows with its M6 buses running
 west to east over the band, the channel between the columns with the clock
 pin at its foot, and the edge bands of port registers at the west and east
 ends. The placed top of `top_place_t17` is `runs/pessac_lsu_place.png`, and
-the routed slice of `slice_route_t18` is `runs/lsu_slice_route.png`.
+the routed slice of `slice_vt_t19` is `runs/lsu_slice_route.png`.
 
 ## Status
 
-Neither level is signed off on the current RTL, so the design is not signed off.
+The slice is signed off on the current RTL; the top is not, so the design is
+not signed off.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
   d1af3f5. Three faults of the spine found
@@ -37,41 +38,36 @@ Neither level is signed off on the current RTL, so the design is not signed off.
   four-entry queue, gives each slice two one-plane store sets for 32-bit
   stores, and counts a set at C for the next first beat whatever the credits
   (`runs/rtl_line_rate_mixes.rst`). The worst of 143 repeated mixes and of
-  the credit rounds is now 1.00, with bench parts that fail on 455d6d1. This
-  changes the slice, so the slice's sign-off of `slice_signoff_m` no longer
-  applies to the current RTL. Commit d1af3f5 then selects the readiness by
-  `iss_size` through one gate level, for the timing of the issue pins.
-- Slice. The one-plane store sets change the slice, which was laid out again
-  from synthesis on the RTL of a22b0db (`slice_place_t18`, `slice_cts_t18`,
-  `slice_route_t18`): placed utilization 55.02% against 54 +- 1, 2 router
-  violations left (metal spacing against VSS on M3 and M4), and setup
-  -20.8 ps at SS after extraction, from the staging entry select into a data
-  SRAM's write data, with hold +2.7 ps at FF. Its whole sign-off run
-  (`slice_signoff_t18`) is open on routing, slack and two slew pins (below).
-  The slice of 730df92 was signed off (`slice_signoff_m`, SIGNOFF PASS on
-  `slice_route_sd6_a`), but that layout lacks the one-plane sets. The slice's
-  repair after extraction (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) is
-  outside its chain and CI; it last ran at commit a64e6ea (runs `slice_eco_d`
-  and `slice_eco_e`), where its router did not converge.
-- Top. The top of a22b0db was synthesized and placed again, with the
-  `iss_size` selects of `iss_ready` placed at the issue pins (commit 2800a20,
-  `top_place_t18`), and its tree built on the new slice (`top_cts_t18`).
-  Setup after the tree is -56.9 ps at SS, on paths from `iss_size` into
-  `iss_ready`, the store readiness and the issue data gate
-  (`runs/pessac_lsu_place.rst`). The global-route stage (`top_route_t18`)
-  stopped in its second repair round on congestion in the west edge band
-  (GRT-0232), so this top is not routed and has no sign-off run. Commit
-  d1af3f5 selects the readiness by `iss_size` through one gate level. Its
-  top (`top_place_t18b`, `top_cts_t18b`) reads -38.2 ps at SS after placement
-  and -72.0 ps after the tree, now on the load readiness's count of the
-  requests between the head and a new load, with `iss_size` into `iss_ready`
-  at -5.7 ps. Its global-route stage (`top_route_t18b`) ends without
-  overflow at -85.9 ps setup at SS and +3.2 ps hold at FF, on the same load
-  readiness paths, and it has not been detail-routed. The last routed top
-  with a whole sign-off run is
-  that of 1c077a6 (`top_droute_t17c`, `top_signoff_t17b`, SIGNOFF OPEN, 21
-  checks pass and 7 are open), and the table's top figures come from it
-  unless a row names a t18 run.
+  the credit rounds is now 1.00, with bench parts that fail on 455d6d1.
+  Commit d1af3f5 then selects the readiness by `iss_size` through one gate
+  level, for the timing of the issue pins; it does not change the slice.
+- Slice. The slice with the one-plane store sets (RTL of a22b0db) was laid
+  out from synthesis (`slice_route_t18`), the two nets of its last router
+  violations were routed again (`make slice-repair`, `slice_repair_t19`), and
+  79 cells on failing setup paths and slew drivers took the SLVT flavour of
+  their master on the extracted parasitics, which moves no wire
+  (`make slice-vt`, `slice_vt_t19`). One whole sign-off run on that layout
+  reads SIGNOFF PASS, 27 checks (`slice_signoff_t19`): no router violation,
+  setup +19.2 ps at SS, hold +4.1 ps at FF, no slew pin over, DRC, LVS, IR
+  0.58% and gate simulation 22 of 22 (`runs/lsu_slice_signoff.rst`). Its
+  placed utilization of 55.02% against 54 +- 1 stays open; sign-off does not
+  judge it.
+- Top. The top of d1af3f5 (`top_place_t18b`, `top_cts_t18b`,
+  `top_route_t18b`) was detail-routed to no violation (`top_droute_t18b`),
+  and 1,122 cells changed flavour on its extracted parasitics
+  (`make top-vt`, `top_vt_t19`): setup went from -90.9 ps to no endpoint below
+  10 ps at SS, and slew pins from 195 to 7 (`runs/pessac_lsu_route.rst`). Its
+  whole sign-off run with the signed-off slice (`top_signoff_t19`) reads
+  SIGNOFF OPEN: 23 checks pass, among them routing, LVS, setup at every
+  corner, gate simulation 24 of 24 and the bench; open are hold (-10.1 ps at
+  FF on two scan inputs into slice port registers), electrical (7 slew pins),
+  clocks (port skew 51.7 ps at SS against 50), IR (VSS 2.166% against 2%)
+  and DRC (118 markers of M7 wider than 640 nm on the grid's straps). A
+  repair stage after the swap (`make top-eco`, outside the chain, run
+  `top_eco_t19a` at f329ef4) routed clean but left more slew pins and a setup
+  miss, so the final stage reads the swapped layout. Flat timing of the two
+  sign-off runs (`flat_timing_t19`) reads setup -16.6 ps at SS on input port
+  paths and clock skew 121.2 ps over 36,223 flip-flops against 100.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -83,38 +79,38 @@ Neither level is signed off on the current RTL, so the design is not signed off.
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 40 min on 3 cores; on d1af3f5 the top's function checks, synthesis and early sign-off pass again (`top_function_t18b`, `top_early_t18b`) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t18`) | 9b0c959, d1af3f5 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the layout with the one-plane sets: 24 checks pass (DRC, LVS, IR, clocks, gate simulation and the rest); routing (2 spacing violations), slack (-20.8 ps at SS) and electrical (2 slew pins) fail, and its figures are recorded in `runs/signoff.csv`; SIGNOFF PASS, 27 checks, on the layout of 730df92 (`slice_signoff_m`) | `slice_signoff_t18` on `slice_route_t18`, `runs/lsu_slice_signoff.rst` | a22b0db, d1af3f5 |
-| slice detailed routing | no violation | 2 metal spacing violations against VSS after 14 passes (open); 0 after 12 on 730df92 (`slice_route_sd6_a`) | `slice_route_t18` | a22b0db |
-| slice setup and hold, extracted | met | setup -20.8 ps at SS over 12 of 12,477 endpoints, staging entry select into a data SRAM's write data (open), output +25.7 ps; hold +4.3 ps at FF | `slice_signoff_t18` | a22b0db |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_t18` | a22b0db |
-| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t18` | a22b0db |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t19` on `slice_vt_t19`, `runs/lsu_slice_signoff.rst` | a22b0db, 3402f57 |
+| slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t18`) | `slice_repair_t19` | a22b0db, 78625e9 |
+| slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.8 ps before the swap of 79 cells to SLVT), output setup +25.4 ps; hold +4.1 ps at FF | `slice_signoff_t19` | a22b0db, 3402f57 |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_t19` | a22b0db |
+| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t19` | a22b0db |
 | slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t17b`) | e0a2127 |
 | H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
 | slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.3 and 55.2 ps (slice alone) | `slice_route_t18` | a22b0db |
-| slice hold cells | under 8% of cell area | 2.5% | `make target-hold-slice` on `slice_route_t18` | a22b0db |
-| SLVT cells | at most 25% | 0.0% slice (`slice_route_t18`), 0.07% top (43 of 62,864, routed top of `top_droute_t17c`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, 8962fe4 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.7 and 55.4 ps (slice alone); port skew 18.6 ps at SS against 50 | `slice_vt_t19`, `slice_signoff_t19` | a22b0db |
+| slice hold cells | under 8% of cell area | 2.5% | `make target-hold-slice` on `slice_vt_t19` | a22b0db |
+| SLVT cells | at most 25% | 0.33% slice (80 of 24,507, `slice_vt_t19`), 1.60% top (1,036 of 64,847, `top_vt_t19`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, d1af3f5 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
 | top setup at placement, after the tree and at global route, current RTL, SS | met | -38.2, -72.0 and -85.9 ps on estimated and global-route parasitics, worst into the load readiness (open); `iss_size` to `iss_ready` -5.7 ps after the tree; hold +1.7 and +3.2 ps at FF; no global-route overflow; insertion 472.1 ps and skew 94.4 ps at SS after the tree | `top_place_t18b`, `top_cts_t18b`, `top_route_t18b` | d1af3f5 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 498.1 and 115.0 ps flat over 34,030 flip-flops, extracted (skew open); 465.7 and 88.2 ps after the tree on estimated wires (`top_cts_t17`) | `flat_timing_t17`, `top_cts_t17` | 1c077a6, 730df92 |
-| top hold, FF | met | -11.3 ps over 48 endpoints, extracted, on the routed top (line port fill register into the spine's slice port registers, open); +0.03 ps at global route | `top_signoff_t17b`, `top_route_t17c` | 1c077a6, 8962fe4 |
-| top hold cells | under 10% of cell area | 5.11% (4,902 cells with the port buffers made delay cells) on the routed top | `make target-hold-top` on `top_droute_t17c` | 8962fe4 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 505.1 and 121.2 ps flat over 36,223 flip-flops, extracted (skew open); 472.1 and 94.4 ps after the tree on estimated wires (`top_cts_t18b`) | `flat_timing_t19`, `top_cts_t18b` | d1af3f5 |
+| top hold, FF | met | -10.1 ps at FF over 2 endpoints, `scan_in[17]` and `scan_in[18]` into slice port registers of `u_port2` through one RVT input buffer (open); +0.4 ps at FF in flat timing of the functional mode | `top_signoff_t19`, `flat_timing_t19` | d1af3f5 |
+| top hold cells | under 10% of cell area | 4.48% (4,421 cells) on the routed top | `make target-hold-top` on `top_final_t19` | d1af3f5 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
 | top global-route overflow | none | 0 at the first global route after the tree and after each of the stage's three repair rounds, which end at setup +5.05 ps at SS and hold +0.03 ps at FF on global-route parasitics, 5.1% hold cells (`top_route_t17c`); on the frozen RTL 0 with ten extra iterations (`top_route_o_c`) | `top_route_t17c`, `top_route_o_c` | 8962fe4, c609ac3 |
-| top static IR drop | 2% of the 3% share | VSS 2.149% at a point inside `u_slice3` (open), VDD within 2%, on the grid of cae9617 | `top_signoff_t17b` | 1c077a6 |
+| top static IR drop | 2% of the 3% share | VSS 2.166% at a point inside `u_slice3` (open), VDD within 2%, on the grid of cae9617 | `top_signoff_t19` | d1af3f5 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks and electrical open with their figures (not signed off) | `top_signoff_t17b` on the layout of `top_droute_t17c`, `runs/pessac_lsu_signoff.rst` | 1c077a6 |
-| top setup and hold, extracted, SS and FF | met | setup -53.4 ps at SS over 78 of 28,620 endpoints (`line_in_data` into the line port's fill register through two HB4xp67 cells), hold -11.3 ps at FF over 48 (open) | `top_signoff_t17b` | 1c077a6 |
-| flat timing, routed top and slices | met at SS and FF | setup -68.4 ps at SS, hold -11.1 ps at FF, boundary setup +45.7 ps at SS and hold +47.7 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t17`) | 1c077a6 |
-| top detailed routing | no violation | 54 after twenty iterations (8 after iteration 16), 53 in the east edge band beside the corner of `u_slice3`; LVS finds 2 shorts and no open (open) | `top_droute_t17c`, `top_signoff_t17b` | 8962fe4, 1c077a6 |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, LVS, equiv, bench 16 of 16, gate simulation 24 of 24, setup at every corner and the rest); hold, electrical, clocks, IR and DRC open with their figures (not signed off) | `top_signoff_t19` on the layout of `top_final_t19`, `runs/pessac_lsu_signoff.rst` | d1af3f5, ac4d768 |
+| top setup and hold, extracted, SS and FF | met | setup +8.8 ps at SS (-90.9 ps before the threshold-voltage swap), hold -10.1 ps at FF over 2 scan inputs (open) | `top_signoff_t19` | d1af3f5 |
+| flat timing, routed top and slices | met at SS and FF | setup -16.6 ps at SS in `func` on `line_in_data` and `iss_mask` port paths, hold +0.4 ps at FF, boundary setup -3.6 ps at SS (`scan_in[2]` into a slice input register) and hold +35.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t19`) | d1af3f5 |
+| top detailed routing | no violation | 0 after twelve iterations, no antenna violation; LVS passes | `top_droute_t18b`, `top_signoff_t19` | d1af3f5 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd6_a`); routed top with routed slices, 21 chains, 34,111 registers of 34,111 (`scan_top_t17`) | `make scan-sim-slice`, `make scan-sim-top` | e48acd9, e0a2127 |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
-| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make target-top-channel`, `target-top-keepout` on `top_droute_t17c` | 8962fe4 |
+| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make target-top-channel`, `target-top-keepout` on `top_final_t19` | d1af3f5 |
 
 Figures come from the run named in each row, at the commit given, and are
 recorded in `runs/`. Timing at placement and global route uses estimated
@@ -173,10 +169,14 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   sign-off run, flat timing, the target scripts and the scan shift
   simulation (`top_signoff_t17b`, `flat_timing_t17`, `scan_top_t17`), and its
   hand-off views are built (`handoff_top_a`).
-- The slice of 730df92 was signed off: one whole sign-off run on the layout
-  of `slice_route_sd6_a` reads SIGNOFF PASS (`slice_signoff_m`, 27 checks),
-  with 2.29% hold cells against 8%. The slice of the current RTL, with the
-  one-plane store sets, is not (`slice_signoff_t18`).
+- The slice of the current RTL, with the one-plane store sets, is signed
+  off: one whole sign-off run reads SIGNOFF PASS (`slice_signoff_t19`, 27
+  checks) after the second routing of its last violations and a
+  threshold-voltage swap on the routed database. The slice of 730df92 had
+  been signed off before (`slice_signoff_m`).
+- The top of the current RTL is detail-routed to no violation
+  (`top_droute_t18b`), and its sign-off run passes routing, LVS and setup at
+  every corner (`top_signoff_t19`).
 - The line rate of every repeated mix of loads and stores of whole lane
   pairs, and of 32-bit stores while the L1 holds line-out credits, meets the
   figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts that
@@ -215,53 +215,47 @@ The misses of sign-off checks and target scripts are listed in
   the dropped-beat readiness allows one beat too many. The bench times hits
   only after `ret_ready` has been high for a drain time, so it does not see
   it. W2 and W3 were fixed in the plan.
-- The timing cost of the line-rate repair. On a22b0db the paths from
-  `iss_size` were the worst after the tree (-56.9 ps into `iss_ready`,
-  `top_cts_t18`). With the select of d1af3f5 they are -5.7 ps, and the worst
-  is -72.0 ps, from the queue entries' flags through the slot counts of the
-  requests between the head and a new load into the load readiness, with
-  -49.9 ps from `iss_offset` into the uniform test (`top_cts_t18b`). The
-  readiness needs another cut before the top can close
-  (`runs/pessac_lsu_place.rst`).
-- The top's global-route stage on a22b0db stopped in its second repair round
-  on congestion in the west edge band (GRT-0232, `top_route_t18`), after 769
-  slew buffers and hold repair from -21.3 ps on slice port store registers.
-  On d1af3f5 the stage ran through without overflow (`top_route_t18b`), so
-  the cause is not known. The top of the current RTL is not detail-routed,
-  has no sign-off run and no flat timing; the routed top, sign-off and flat
-  timing figures below are those of 1c077a6.
-- The slice with the one-plane store sets (`slice_signoff_t18`): 2 router
-  spacing violations, setup -20.8 ps at SS into a data SRAM's write data, 2
-  slew pins, and 55.02% placed utilization against 54 +- 1.
+- The timing of the load readiness. The readiness of d1af3f5 counts the
+  slots of the requests between the head and a new load through about twenty
+  logic levels: -38.2 ps after placement, -72.0 ps after the tree, -85.9 ps at
+  global route and -90.9 ps once extracted, all into the load readiness
+  registers. On the routed top, 1,122 cells changed flavour (959 to SLVT,
+  1.60% of cells) meet it by +8.8 ps at SS at sign-off, so the margin is thin
+  and no RTL cut was made. The global-route stop of a22b0db (GRT-0232 in the
+  west edge band, `top_route_t18`) did not recur on d1af3f5, and its cause is
+  not known.
+- The slice's placed utilization is 55.02% against 54 +- 1 with the
+  one-plane store sets (53.29% before them).
 - Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
   when each split operation counts two cycles, as the interface allows. Such
   stores are outside the traffic of the line rate figure, so this is noted,
   not judged.
-- The top's timing after extraction. The tree and global-route stages sized
-  the line-in port delay cells on estimates that put the capture clock 28 to
-  35 ps behind the port reference at FF, where extraction gives 7 to 19 ps.
-  Two HB4xp67 cells an input then cost 337 ps at SS, and setup misses by
-  53.4 ps on 78 inputs. The hold of the line port's fill register into the
-  spine's slice port registers misses by 11.3 ps at FF. The next change is to
-  the tree and global-route stages (no HB4xp67 as a port delay cell, one delay
-  cell an input, estimates of the branch wire and the drawn tree that agree
-  with extraction), and it has not been made (`runs/pessac_lsu_route.rst`).
-- The top's detailed route leaves 54 violations after its twenty iterations,
-  53 of them in the east edge band beside the corner of `u_slice3`, which give
-  the 2 LVS shorts and 8 DRC markers. Running the router again on the routed
-  database stops on a pin without an access point (DRT-1231), as the slice's
-  repair router did.
-- The top's port skew is 57.0 ps at SS against 50, from the issue capture
+- The top's hold misses by 10.1 ps at FF on two scan inputs
+  (`scan_in[17]`, `scan_in[18]`) into slice port registers of `u_port2`, each
+  through one RVT input buffer, and 7 pins are over the slew limit at SS,
+  three of them scan stitches between registers far apart. Both need new
+  cells and wires. The repair stage after the swap (`make top-eco`,
+  `flow/pessac_lsu/eco.tcl`, run `top_eco_t19a` at commit f329ef4) mended the
+  hold but left 11 slew pins and -9.9 ps setup, because some of the 568 nets
+  it routed again came out longer, so the final stage stays on the swapped
+  database.
+- Flat timing of the routed top with the routed slices fails: setup -16.6 ps
+  at SS on `line_in_data` and `iss_mask` port paths that the top alone meets,
+  boundary setup -3.6 ps on a scan input into a slice, and clock skew 121.2 ps
+  over 36,223 flip-flops against 100 (`flat_timing_t19`). The difference from
+  the top's own timing was not traced. The tree and global-route stages still
+  size the line-in port delay cells on estimates that differ from extraction
+  (`runs/pessac_lsu_route.rst`); that change has not been made.
+- The top's port skew is 51.7 ps at SS against 50, from the issue capture
   registers, whose clock gates end 30 ps ahead of the spine target by design.
 - DRC finds 118 markers of M7 wider than 640 nm (rule M7.W.2). They lie on
   the top grid's M7 straps, which are 1.088 um wide since commit cae9617, in
   the windows the deck drew, so every such strap breaks the rule. Narrower
   straps change the grid and its IR drop, and the top must be placed again.
-- The top's VSS drop is 2.149% against its 2% share, at a point inside
-  `u_slice3`, and 169 pins are over the slew limit at SS.
-- The placed setup of the repaired RTL is -39.1 ps at one endpoint after the
-  stage's repair, on a path of 21 logic levels into the load readiness that
-  the replay repair lengthened. It is met after the tree.
+- The top's VSS drop is 2.166% against its 2% share, at a point inside
+  `u_slice3`.
+- The scan shift and four-state simulations last ran on the layouts of
+  1c077a6 (`scan_top_t17`, `xcheck_t17b`).
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 
@@ -291,13 +285,16 @@ check of the placed slice, the top's synthesis and `signoff run --early` on the
 top's netlist. It prints `N passed, N failed` at the end.
 
 Other targets: `make sim` (bench runs), `make model`, `make slice-place`,
-`make slice-groute`, `make slice-route`, `make slice-final` (GDS),
+`make slice-groute`, `make slice-route`, `make slice-repair` (the nets of
+the router's last violations routed again), `make slice-vt` (the
+threshold-voltage swap on the extracted slice), `make slice-final` (GDS),
 `make slice-views` (abstract and one timing view per corner from the routed
 slice), `make slice-early-views` (timing views of the global-routed slice, so
 that the top's tree can start early), `make top-synth`, `make top-place`,
 `make top-functional` (placed setup with `scan_en` set aside),
 `make top-congestion`, `make top-htree`, `make top-cts`, `make top-groute`,
-`make top-route`, `make top-final` (GDS), `make slice-check`,
+`make top-route`, `make top-vt` (the threshold-voltage swap on the
+extracted top), `make top-final` (GDS), `make slice-check`,
 `make top-check`, `make targets` (the targets that `signoff` does not measure,
 flat timing included), `make signoff` (every level to GDS, sign-off and the
 project's own checks, outside CI) and `make handoff` (below).
