@@ -53,8 +53,10 @@ foreach net [$block getNets] {
 # buffer or a larger size, and hold misses at FF a delay cell, with the RVT delay cells as in the
 # earlier stages. The resizer estimates the nets that it changes from placement. The drawn
 # H-tree keeps its fixed wires.
-# ECO_REPAIR names the repairs: "slew hold" (the default) or "hold" alone, with no margin, for
-# the few hold misses that sign-off reads.
+# ECO_REPAIR names the repairs: "slew hold" (the default) or "hold" alone, for the few hold
+# misses that sign-off reads. Sign-off read hold at FF 1.1 ps below this extraction on the swapped
+# top, so hold alone takes a margin of 5 ps: with none (run top_eco_t19b) the final stage read
+# +0.4 ps.
 set repairs {slew hold}
 if {[info exists ::env(ECO_REPAIR)]} {
   set repairs $::env(ECO_REPAIR)
@@ -66,7 +68,7 @@ if {"slew" in $repairs} {
 }
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 if {$repairs eq "hold"} {
-  repair_timing -hold -hold_margin 0 -setup_margin 10 -verbose
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 } else {
   repair_timing -hold -hold_margin 3 -setup_margin 10 -verbose
 }

@@ -107,7 +107,7 @@ not signed off.
 | top setup and hold, extracted, SS and FF | met | setup +8.8 ps at SS (-90.9 ps before the threshold-voltage swap), hold -10.1 ps at FF over 2 scan inputs (open) | `top_signoff_t19` | d1af3f5 |
 | flat timing, routed top and slices | met at SS and FF | setup -16.6 ps at SS in `func` on `line_in_data` and `iss_mask` port paths, hold +0.4 ps at FF, boundary setup -3.6 ps at SS (`scan_in[2]` into a slice input register) and hold +35.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t19`) | d1af3f5 |
 | top detailed routing | no violation | 0 after twelve iterations, no antenna violation; LVS passes | `top_droute_t18b`, `top_signoff_t19` | d1af3f5 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,261 registers (`slice_route_sd6_a`); routed top with routed slices, 21 chains, 34,111 registers of 34,111 (`scan_top_t17`) | `make scan-sim-slice`, `make scan-sim-top` | e48acd9, e0a2127 |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,781 registers of 5,781; routed top with routed slices, 21 chains, 36,304 registers of 36,304; nearest edge 10.000 ns after a `scan_en` change | `make scan-sim-slice`, `make scan-sim-top` on `slice_vt_t19` and `top_final_t19` (`scan_t19`) | d1af3f5 |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
 | top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make target-top-channel`, `target-top-keepout` on `top_final_t19` | d1af3f5 |
@@ -254,8 +254,8 @@ The misses of sign-off checks and target scripts are listed in
   straps change the grid and its IR drop, and the top must be placed again.
 - The top's VSS drop is 2.166% against its 2% share, at a point inside
   `u_slice3`.
-- The scan shift and four-state simulations last ran on the layouts of
-  1c077a6 (`scan_top_t17`, `xcheck_t17b`).
+- The four-state reset simulation last ran on the netlists of e0a2127
+  (`xcheck_t17b`).
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 
@@ -332,10 +332,11 @@ with the slice's layout. No check compares with the layout the top's abstract, t
 views of either level, the netlists, the SPEF files or the written SDC. Flat
 timing (`make flat-timing`) is the only check of what the Liberty views hide.
 
-Both levels' views have been built from their routed databases, the slice's
-from `slice_route_sd6_a` (`handoff_slice_d`, 5 min at 2 threads) and the
-top's from `top_droute_t17c` (`handoff_top_a`). The top is not signed off, so its views
-carry the open items above.
+The slice's views have been built from its signed-off layout of
+`slice_vt_t19` (`handoff_slice_t19`, 2 threads). The top's views were last
+built from `top_droute_t17c` (`handoff_top_a`), a layout of 1c077a6 that the
+current top replaces; they have not been built from the current top, which is
+not signed off.
 
 ## Layout
 
