@@ -79,21 +79,23 @@ $(TOP)/6_vt.odb: $(TOP)/6_route.spef $(TOP_SLICE_VIEWS) flow/pessac_lsu/vt_eco.t
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco
 
 # REPAIR AFTER THE SWAP
-# Slew and hold misses that no flavour mends get buffers and delay cells on the extracted
-# parasitics; the new and moved cells are legalized with every other cell locked, and the changed
-# nets are routed again with the rest of the routing in place (flow/pessac_lsu/eco.tcl). The stage
-# is outside the chain: on the top of d1af3f5 it routed clean but left 11 slew pins and a setup
-# miss where the swapped layout had 7 and none (run top_eco_t19a, runs/pessac_lsu_route.rst).
+# Misses that no flavour mends get new cells on the extracted parasitics; the new and moved cells
+# are legalized with every other cell locked, and the changed nets are routed again with the rest
+# of the routing in place (flow/pessac_lsu/eco.tcl). The chain repairs hold alone, with a 5 ps
+# margin. ECO_REPAIR="slew hold" also repairs slew: on the top of d1af3f5 (run top_eco_t19a, at
+# commit f329ef4) that routed 568 nets again, some came out longer, and it left 11 slew pins and a
+# setup miss where the swapped layout had 7 and none.
+ECO_REPAIR ?= hold
 top-eco: $(TOP)/6_eco.odb
 
 $(TOP)/6_eco.odb: $(TOP)/6_vt.odb $(TOP)/6_route.spef $(TOP_SLICE_VIEWS) flow/pessac_lsu/eco.tcl $(TOP_SESSION)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REPAIR="$(ECO_REPAIR)"
 
 # FINAL DATABASE AND GDS
-# The final stage starts from the routed database after the threshold-voltage swap. The merge
+# The final stage starts from the routed database after the swap and the repair. The merge
 # reads the slice's abstract and GDS beside the platform's. The tag SRAMs have no layout, so it
 # must accept them as empty.
-$(TOP)/6_final.gds: $(TOP)/6_vt.odb build/lsu_slice/6_final.gds flow/pessac_lsu/final.tcl $(TOP_SESSION)
+$(TOP)/6_final.gds: $(TOP)/6_eco.odb build/lsu_slice/6_final.gds flow/pessac_lsu/final.tcl $(TOP_SESSION)
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pessac_lsu/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(TOP_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' GDS_MERGE=1
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@

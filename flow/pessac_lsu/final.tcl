@@ -1,6 +1,6 @@
 source flow/common/session.tcl
 read_corners
-read_db build/pessac_lsu/6_vt.odb
+read_db build/pessac_lsu/6_eco.odb
 source $::env(SET_RC_TCL)
 
 # CHECKS

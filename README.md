@@ -71,14 +71,14 @@ not signed off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18b` | d1af3f5 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18b` | d1af3f5 |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a`, `top_function_t18b` | a22b0db, d1af3f5 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`) | d1af3f5 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a`, `top_function_t18b`, `top_signoff_t19` | a22b0db, d1af3f5 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`), whole run `top_signoff_t19` | d1af3f5 |
 | RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 40 min on 3 cores; on d1af3f5 the top's function checks, synthesis and early sign-off pass again (`top_function_t18b`, `top_early_t18b`) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t18`) | 9b0c959, d1af3f5 |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 37 min on 3 cores | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`) | 4127933 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t19` on `slice_vt_t19`, `runs/lsu_slice_signoff.rst` | a22b0db, 3402f57 |
 | slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t18`) | `slice_repair_t19` | a22b0db, 78625e9 |
 | slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.8 ps before the swap of 79 cells to SLVT), output setup +25.4 ps; hold +4.1 ps at FF | `slice_signoff_t19` | a22b0db, 3402f57 |
@@ -86,7 +86,7 @@ not signed off.
 | slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t19` | a22b0db |
 | slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
-| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t17b`) | e0a2127 |
+| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t19`) | d1af3f5 |
 | H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
 | slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
@@ -254,8 +254,6 @@ The misses of sign-off checks and target scripts are listed in
   straps change the grid and its IR drop, and the top must be placed again.
 - The top's VSS drop is 2.166% against its 2% share, at a point inside
   `u_slice3`.
-- The four-state reset simulation last ran on the netlists of e0a2127
-  (`xcheck_t17b`).
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 
