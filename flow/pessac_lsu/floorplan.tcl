@@ -407,14 +407,13 @@ place_side_pins right $east_controls \
   [concat [bus_bits line_out_data 0 511] [bus_bits line_in_data 0 511]] \
   [concat [bus_bits line_out_data 512 1023] [bus_bits line_in_data 512 1023]]
 
-# The die grid's M7 strap pairs (two 1.088 um straps 0.128 um apart, at a 5.4 um pitch from 2.7
-# um, in the power grid stage) cover 43% of M7, and the one nearest the channel's middle came
-# within 0.2 um of clk, so that the trunk could not rise from the pin (FLW-0066 in the tree stage
-# of the grid of commit cae9617). clk takes the middle of the free gap between two pairs that lies
-# nearest the channel's middle.
+# The die grid's M7 strap pairs (two 0.544 um straps 0.128 um apart, at a 2.7 um pitch from 2.7
+# um, in the power grid stage) cover 43% of M7. A pair that comes within 0.2 um of clk keeps the
+# trunk from rising from the pin (FLW-0066 in the tree stage of the grid of commit cae9617), so
+# clk takes the middle of the free gap between two pairs that lies nearest the channel's middle.
 set channel_middle [expr {($slice_width + $east_x) / 2}]
-set pair_width [expr {round((2 * 1.088 + 0.128) * $dbu)}]
-set strap_pitch [expr {round(5.4 * $dbu)}]
+set pair_width [expr {round((2 * 0.544 + 0.128) * $dbu)}]
+set strap_pitch [expr {round(2.7 * $dbu)}]
 set strap_offset [expr {round(2.7 * $dbu)}]
 set gap_centre_offset [expr {$strap_offset + $pair_width + ($strap_pitch - $pair_width) / 2}]
 set gap [expr {round(double($channel_middle - $gap_centre_offset) / $strap_pitch)}]

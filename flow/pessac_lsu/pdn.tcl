@@ -10,13 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # DIE GRID
 # M8 and M9 carry the supply over the whole die. M7 and M6 step it down to the slices' M5 pins
 # and to the spine's own M5 straps, which feed the M1 and M2 rails. M7 carries almost no signal,
-# so its straps are wide and at half the M6 pitch.
+# so its straps cover 43% of it, at a quarter of the M6 pitch. Each strap is 0.544 um wide,
+# within the deck's 640 nm maximum width of M7 (rule M7.W.2).
 define_pdn_grid -name die -voltage_domains CORE
 add_pdn_stripe -grid die -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid die -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid die -layer M7 -width 1.088 -spacing 0.128 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 2.7
 add_pdn_stripe -grid die -layer M8 -width 2.0 -spacing 0.8 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid die -layer M9 -width 2.0 -spacing 0.8 -pitch 21.6 -offset 10.8
 add_pdn_connect -grid die -layers {M1 M2}
