@@ -409,9 +409,10 @@ update_parasitics
 # The issue data and line-in data registers take their D straight from the ports, through the
 # port buffers only. Their hold against the port's zero minimum delay is short by the OCV of the
 # whole insertion, which took two delay cells an input in the edge bands. Their clock gates end
-# 30 ps ahead of the spine target, inside the 50 ps that the port registers may stand from the
-# mean arrival, and the paths that they launch into the spine gain the same.
-set input_lead 30.0
+# 25 ps ahead of the spine target, inside the 50 ps that the port registers may stand from the
+# mean arrival, and the paths that they launch into the spine gain the same. Extraction and the
+# early and late split of sign-off widened a lead of 30 ps to 51.7 ps (run top_signoff_t19).
+set input_lead 25.0
 
 proc from_port {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
