@@ -211,6 +211,36 @@ foreach net [$block getNets] {
 }
 utl::info FLW 153 "[dict size $split_pins] pins under a wire split on a gcell line"
 
+# NETS OF THE ROUTER'S LAST VIOLATIONS
+# The detailed router of the routing stage stops after a fixed number of iterations and may leave
+# a few violations. Every signal net named in its report is routed again too. A line of the
+# report that cannot be read stops the stage.
+set report [open build/pessac_lsu/reports/6_route_drc.rpt]
+set violation_nets {}
+while {[gets $report line] >= 0} {
+  if {[regexp {^violation type: } $line] || [regexp {^\s*bbox = } $line]} {
+    continue
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    utl::error FLW 157 "unread line of the router's report: $line"
+  }
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 158 "the router's report names $name, which is not a net"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set violation_nets $name 1
+      dict set changed $name $net
+    }
+  }
+}
+close $report
+utl::info FLW 159 "[dict size $violation_nets] nets in the routing stage's violations: [join [dict keys $violation_nets] {, }]"
+
 dict for {name net} $changed {
   if {[$net getWireType] eq "FIXED"} {
     utl::error FLW 154 "the repair changed the drawn tree net $name"
