@@ -453,3 +453,20 @@ The worst setup path is now ``st_data[145]`` into its input register, and the
 worst hold at FF ``fill_data_q[171]`` into a staging dword register. The
 placed utilization of 55.02% against 54 +- 1 stays open; sign-off does not
 judge it.
+
+Sign-off of the rebuilt slice
+-----------------------------
+
+The slice was laid out again from synthesis on a new machine from the
+committed files (``slice_route_t20``, ``slice_repair_t20``,
+``slice_vt_t20``, ``runs/pessac_lsu_route.rst``), and one whole run with
+``--record`` in ``/work/main``, with the lock folder beside it
+(``slice_signoff_t20``, ``signoff run -j 6 signoff/lsu_slice.toml``,
+23 min)::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock check passes in this run. The 20 figures that it wrote to
+``runs/signoff.csv`` equal those of ``slice_signoff_t19`` (setup +19.2 ps at
+SS, hold +4.1 ps at FF, 59.43 mW), and the drop is 0.58% on VDD and 0.53% on
+VSS, at a transpose bank. DRC ran on 36 of the die's 150 windows.
