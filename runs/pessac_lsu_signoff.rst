@@ -129,3 +129,54 @@ Flat timing of the two sign-off runs (``flat_timing_t19``,
 clock skew 121.2 ps over 36,223 flip-flops against 100, with insertion
 505.1 ps. Hold is +0.4 ps at FF in both modes. The scan shift and four-state
 simulations were not part of this run.
+
+Sign-off of the rebuilt top
+---------------------------
+
+The top of d1af3f5 laid out again on a new machine, with the M7 straps
+0.544 um wide (``top_final_t20``, ``runs/pessac_lsu_route.rst``), went
+through one whole run with the slice of ``slice_signoff_t20``
+(``top_signoff_t20``, ``signoff run -j 13 signoff/pessac_lsu.toml
+--record``)::
+
+    SIGNOFF FAIL pessac_lsu (not signed off): 24 passed; failed: macros, ir, lvs; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================ ============================================================
+check            result
+================ ============================================================
+design, bench    pass, 16 of 16 bench items
+coverage         pass
+mutants          pass, 2 of 2 draws
+gatesim          pass, 24 of 24
+equiv, rtl       pass
+crossings        pass
+power            pass
+routing          pass, no router violation
+slack            pass at every corner and mode: setup +5.6 ps at SS
+                 (``u_slice0`` into ``scan_out[2]``), hold +5.0 ps at FF
+                 (``u_port1.ev_held[81]`` into ``u_port1.fill_data[70]``)
+drc              pass: no M7.W.2 marker with the 0.544 um straps
+electrical       open: 2 pins over the 320 ps slew limit at SS, 322.1 and
+                 321.8 ps
+ir               fail: VSS 2.0725% at ``u_slice3`` against 2%; its pending
+                 row had been removed after a run of ``ir`` alone
+                 (``top_pre_t20``) read 1.54%
+macros           fail: the slice's abstract differs from the one the layout
+                 was made with, in the obstruction of every layer
+lvs              fail: 2 shorts, ``net22979`` to ``net22990`` inside
+                 ``u_slice2`` and ``net22982`` inside ``u_slice3``
+clocks           open: port skew 62.9 ps at SS against 50 on the west issue
+                 data registers (1,016 of 5,016 port registers over), and
+                 one clock pin at 84.7 ps of slew at TT against 60
+================ ============================================================
+
+The top was placed and routed on an abstract written by hand from the
+global-routed slice, to save the slice's routing time. Its obstruction on
+every layer ends at 93.969 um, the routed slice's at 94.403 um, and the
+three nets of the LVS shorts reach slice pins through that strip, where the
+routed slice has wires of its own. Both failures come from that abstract,
+not from the flow's scripts: ``make`` builds the top on the routed slice's
+abstract, and the top must be laid out again from placement on it. The
+pending rows for ``macros``, ``lvs`` and ``ir`` were written after this run.
+Flat timing of the two runs (``flat_timing_t20``) fails on setup -7.5 ps at
+SS on input port paths and clock skew 132.8 ps.

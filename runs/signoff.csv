@@ -27,16 +27,16 @@ pessac_lsu,bench_store_rate_credits_min_pct,100
 pessac_lsu,bench_store_rate_pct,100
 pessac_lsu,bench_sustained_end_ns,3878
 pessac_lsu,bench_sustained_start_ns,1472
-pessac_lsu,cell_area_um2,9737.22
+pessac_lsu,cell_area_um2,9722.66
 pessac_lsu,core_area_um2,89213.6
 pessac_lsu,die_area_um2,89213.6
 pessac_lsu,excepted_endpoints,308
 pessac_lsu,exceptions,8
-pessac_lsu,hold_slack_ns,-0.010093
+pessac_lsu,hold_slack_ns,0.005039
 pessac_lsu,max_delays_ns,1
 pessac_lsu,period_ns,1
-pessac_lsu,power_mw,278.881
-pessac_lsu,setup_slack_ns,0.008844
+pessac_lsu,power_mw,278.86
+pessac_lsu,setup_slack_ns,0.00564
 pessac_lsu,synth_cells,50481
 pessac_lsu,timed_endpoints,62006
-pessac_lsu,wire_length_um,1.1064e+06
+pessac_lsu,wire_length_um,1.11266e+06

@@ -11,18 +11,20 @@ miss handling, return control, the line port and the APB registers.
 
 ![Routed top level](runs/pessac_lsu_route.png)
 
-The picture is the routed top of run `top_final_t19` in `runs/runs.csv`
-(RTL of d1af3f5, routed by `top_droute_t18b`): the four slices drawn as their abstracts
-(pink), the 100 um spine band between their rows with its M6 buses running
-west to east over the band, the channel between the columns with the clock
-pin at its foot, and the edge bands of port registers at the west and east
-ends. The placed top of `top_place_t17` is `runs/pessac_lsu_place.png`, and
-the routed slice of `slice_vt_t19` is `runs/lsu_slice_route.png`.
+The picture is the routed top of run `top_final_t20` in `runs/runs.csv`
+(RTL of d1af3f5, routed by `top_droute_t20` and repaired by `top_eco_t20`):
+the four slices drawn as their abstracts (pink, with the top grid's M7 straps
+over them), the 100 um spine band between their rows with its M6 buses
+running west to east over the band, the channel between the columns with the
+clock pin at its foot, and the edge bands of port registers at the west and
+east ends. The placed top of `top_place_t17` is `runs/pessac_lsu_place.png`, and
+the routed slice of `slice_vt_t20` is `runs/lsu_slice_route.png`.
 
 ## Status
 
 The slice is signed off on the current RTL; the top is not, so the design is
-not signed off.
+not signed off. The figures below come from commit c0079fa and the runs
+named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
   d1af3f5. Three faults of the spine found
@@ -42,32 +44,47 @@ not signed off.
   Commit d1af3f5 then selects the readiness by `iss_size` through one gate
   level, for the timing of the issue pins; it does not change the slice.
 - Slice. The slice with the one-plane store sets (RTL of a22b0db) was laid
-  out from synthesis (`slice_route_t18`), the two nets of its last router
-  violations were routed again (`make slice-repair`, `slice_repair_t19`), and
-  79 cells on failing setup paths and slew drivers took the SLVT flavour of
-  their master on the extracted parasitics, which moves no wire
-  (`make slice-vt`, `slice_vt_t19`). One whole sign-off run on that layout
-  reads SIGNOFF PASS, 27 checks (`slice_signoff_t19`): no router violation,
-  setup +19.2 ps at SS, hold +4.1 ps at FF, no slew pin over, DRC, LVS, IR
-  0.58% and gate simulation 22 of 22 (`runs/lsu_slice_signoff.rst`). Its
-  placed utilization of 55.02% against 54 +- 1 stays open; sign-off does not
-  judge it.
-- Top. The top of d1af3f5 (`top_place_t18b`, `top_cts_t18b`,
-  `top_route_t18b`) was detail-routed to no violation (`top_droute_t18b`),
-  and 1,122 cells changed flavour on its extracted parasitics
-  (`make top-vt`, `top_vt_t19`): setup went from -90.9 ps to no endpoint below
-  10 ps at SS, and slew pins from 195 to 7 (`runs/pessac_lsu_route.rst`). Its
-  whole sign-off run with the signed-off slice (`top_signoff_t19`) reads
-  SIGNOFF OPEN: 23 checks pass, among them routing, LVS, setup at every
-  corner, gate simulation 24 of 24 and the bench; open are hold (-10.1 ps at
-  FF on two scan inputs into slice port registers), electrical (7 slew pins),
-  clocks (port skew 51.7 ps at SS against 50), IR (VSS 2.166% against 2%)
-  and DRC (118 markers of M7 wider than 640 nm on the grid's straps). A
-  repair stage after the swap (`make top-eco`, outside the chain, run
-  `top_eco_t19a` at f329ef4) routed clean but left more slew pins and a setup
-  miss, so the final stage reads the swapped layout. Flat timing of the two
-  sign-off runs (`flat_timing_t19`) reads setup -16.6 ps at SS on input port
-  paths and clock skew 121.2 ps over 36,223 flip-flops against 100.
+  out again from synthesis on a new machine from the committed files
+  (`slice_route_t20`, `make slice-route`, `slice-repair` and `slice-views`):
+  global route, the router's 2 last violations after 14 passes, the second
+  routing of their nets to none and the swap of 79 cells to SLVT came out as
+  in the earlier runs (`slice_route_t18`, `slice_repair_t19`,
+  `slice_vt_t19`). Its whole sign-off run reads SIGNOFF PASS, 28 checks
+  (`slice_signoff_t20`): no router violation, setup +19.2 ps at SS, hold
+  +4.1 ps at FF, no slew pin over, DRC, LVS, IR 0.58% and gate simulation 22
+  of 22 (`runs/lsu_slice_signoff.rst`). Its placed utilization of 55.02%
+  against 54 +- 1 stays open; sign-off does not judge it.
+- Top. The top of d1af3f5 was laid out again from synthesis
+  (`top_place_t20` to `top_final_t20`) with two changes of the flow: the die
+  grid's M7 straps are 0.544 um wide at a 2.7 um pitch, within the deck's
+  640 nm maximum width, and the input capture clock gates lead the spine
+  target by 25 ps instead of 30. Its placement and tree used the timing views
+  of the global-routed slice, and so did the threshold-voltage swap and the
+  hold repair, because the routed slice's views came later; the final stage
+  and sign-off read the routed slice's views. The router left 7 violations
+  on three `iss_data` pins at the west edge under an M6 VSS strap
+  (`top_droute_t20`); the swap (`top_vt_t20`) took setup from -79.6 ps to no
+  endpoint below 10 ps at SS and slew pins from 159 to none in the flow's
+  extraction; the hold repair (`top_eco_t20`) put 6 delay cells and routed
+  126 nets again, those three among them, to no violation. The final stage
+  reads setup 0.0 ps at SS and hold +5.0 ps at FF (`top_final_t20`).
+  The whole sign-off run of that layout with the slice of
+  `slice_signoff_t20` (`top_signoff_t20`) reads SIGNOFF FAIL with 24 checks passing: routing,
+  DRC (no M7 width marker with the narrower straps), slack at every corner
+  and mode (setup +5.6 ps at SS, hold +5.0 ps at FF), gate simulation 24 of
+  24 and the bench pass; `macros` and LVS fail because the top was laid out
+  on an abstract of the global-routed slice (open items below), IR fails at
+  2.0725% on VSS against 2%, electrical is open with 2 slew pins, and
+  clocks is open (port skew 62.9 ps at SS against 50 on the west issue data
+  registers, and one clock pin at 84.7 ps of slew at TT against 60). Flat timing of the two runs fails (`flat_timing_t20`).
+- Layout stages outside the chain. The slice's repair after extraction
+  (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) last ran at commit a64e6ea
+  (runs `slice_eco_d` and `slice_eco_e`), where its router did not converge;
+  the slice now routes its last violations again and swaps flavours instead.
+  The top's repair stage with slew repair as well
+  (`make top-eco ECO_REPAIR="slew hold"`) ran at commit f329ef4
+  (`top_eco_t19a`) and left more slew pins and a setup miss, so the chain
+  repairs hold alone.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -78,39 +95,39 @@ not signed off.
 | RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass, 37 min on 3 cores | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`) | 4127933 |
-| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t19` on `slice_vt_t19`, `runs/lsu_slice_signoff.rst` | a22b0db, 3402f57 |
-| slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t18`) | `slice_repair_t19` | a22b0db, 78625e9 |
-| slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.8 ps before the swap of 79 cells to SLVT), output setup +25.4 ps; hold +4.1 ps at FF | `slice_signoff_t19` | a22b0db, 3402f57 |
-| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_t19` | a22b0db |
-| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t19` | a22b0db |
+| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass on 3 cores (37 min on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`, `ci_t20`) | 4127933, 4df0a14 |
+| whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, c0079fa |
+| slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t20`, 3 h 7 min at 4 threads) | `slice_repair_t20` | a22b0db, 4df0a14 |
+| slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.9 ps before the swap of 79 cells to SLVT); hold +4.1 ps at FF | `slice_signoff_t20` | a22b0db, c0079fa |
+| slice gate simulation, synthesized and routed | all runs pass | 22 of 22 | `slice_signoff_t20` | a22b0db |
+| slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t20` | a22b0db |
 | slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
 | four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t19`) | d1af3f5 |
-| H-tree tap spread | at most 20 ps | 0.3 ps at SS, 0.2 ps at FF (100 um spine) | `make top-htree` on `top_place_t17`, `runs/pessac_lsu_taps.rpt` | 730df92 |
+| H-tree tap spread | at most 20 ps | 2.1 ps at SS, 1.8 ps at FF, with the drops on the free M7 tracks between the 2.7 um strap pairs (0.3 and 0.2 ps on the grid of cae9617) | `make top-htree` in `top_cts_t20`, `make target-tap-spread` (`targets_t20`), `runs/pessac_lsu_taps.rpt` | 2b97630 |
 | slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
-| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.7 and 55.4 ps (slice alone); port skew 18.6 ps at SS against 50 | `slice_vt_t19`, `slice_signoff_t19` | a22b0db |
-| slice hold cells | under 8% of cell area | 2.5% | `make target-hold-slice` on `slice_vt_t19` | a22b0db |
-| SLVT cells | at most 25% | 0.33% slice (80 of 24,507, `slice_vt_t19`), 1.60% top (1,036 of 64,847, `top_vt_t19`) | `make target-slvt-slice`, `target-slvt-top` | a22b0db, d1af3f5 |
+| slice clock insertion and skew at SS, extracted | at most 595 and 100 ps | 352.7 and 55.4 ps (slice alone) | `slice_vt_t20`, `slice_signoff_t20` | a22b0db |
+| slice hold cells | under 8% of cell area | 2.5% (1,017 cells) | `make target-hold-slice` on `slice_vt_t20` (`targets_t20`) | a22b0db |
+| SLVT cells | at most 25% | 0.33% slice (80 of 24,507, `slice_vt_t20`), 1.35% top (870 of 64,673, `top_final_t20`) | `make target-slvt-slice`, `target-slvt-top` (`targets_t20`) | a22b0db, d1af3f5 |
 | top functional setup at placement, SS, ideal clocks | WNS no worse than about -50 ps | -39.1 ps at one endpoint (launch pointer into the load readiness) after the stage's setup repair, -205.1 ps over 267 endpoints before it; 0.0 ps on the frozen RTL (`top_place_rtl11_b`) | `top_place_t17`, `make top-functional` | 730df92 |
 | top setup after the tree, SS, flow SDC | met | 0.0 ps after the stage's repair (-305.3 ps over 152 endpoints before it, worst at a clock gate enable), on estimated wires; -3.2 ps on the frozen RTL (`top_cts_o`) | `top_cts_t17` | 730df92 |
-| top setup at placement, after the tree and at global route, current RTL, SS | met | -38.2, -72.0 and -85.9 ps on estimated and global-route parasitics, worst into the load readiness (open); `iss_size` to `iss_ready` -5.7 ps after the tree; hold +1.7 and +3.2 ps at FF; no global-route overflow; insertion 472.1 ps and skew 94.4 ps at SS after the tree | `top_place_t18b`, `top_cts_t18b`, `top_route_t18b` | d1af3f5 |
-| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 505.1 and 121.2 ps flat over 36,223 flip-flops, extracted (skew open); 472.1 and 94.4 ps after the tree on estimated wires (`top_cts_t18b`) | `flat_timing_t19`, `top_cts_t18b` | d1af3f5 |
-| top hold, FF | met | -10.1 ps at FF over 2 endpoints, `scan_in[17]` and `scan_in[18]` into slice port registers of `u_port2` through one RVT input buffer (open); +0.4 ps at FF in flat timing of the functional mode | `top_signoff_t19`, `flat_timing_t19` | d1af3f5 |
-| top hold cells | under 10% of cell area | 4.48% (4,421 cells) on the routed top | `make target-hold-top` on `top_final_t19` | d1af3f5 |
+| top setup at placement, after the tree and at global route, current RTL, SS | met | -30.5, -54.0 and -64.6 ps on estimated and global-route parasitics (open; -38.2, -72.0 and -85.9 ps in `top_place_t18b` to `top_route_t18b`); hold +1.8, +3.2 and +5.0 ps at FF; no global-route overflow; insertion 467.7 ps and skew 90.8 ps at SS after the tree | `top_place_t20`, `top_cts_t20`, `top_route_t20` | d1af3f5, 4df0a14 |
+| top clock insertion and skew at SS, spine and slices | at most 595 and 100 ps | 506.4 and 132.8 ps flat over 36,223 flip-flops, extracted (skew open); 467.7 and 90.8 ps after the tree on estimated wires (`top_cts_t20`) | `flat_timing_t20`, `top_cts_t20` | d1af3f5 |
+| top hold, FF | met | +5.0 ps at FF, `u_port1.ev_held[81]` into `u_port1.fill_data[70]`, after 6 delay cells of the hold repair (-1.5 ps after the swap in the flow's extraction, with the global-routed slice's views) | `top_signoff_t20` | d1af3f5 |
+| top hold cells | under 10% of cell area | 4.04% (4,004 cells) on the routed top | `make target-hold-top` on `top_final_t20` (`targets_t20`) | d1af3f5 |
 | spine band utilization after placement | 47% planned | about 28% on a 100 um band | `top_route_i` | 46cfdc2 |
 | top global-route overflow | none | 0 at the first global route after the tree and after each of the stage's three repair rounds, which end at setup +5.05 ps at SS and hold +0.03 ps at FF on global-route parasitics, 5.1% hold cells (`top_route_t17c`); on the frozen RTL 0 with ten extra iterations (`top_route_o_c`) | `top_route_t17c`, `top_route_o_c` | 8962fe4, c609ac3 |
-| top static IR drop | 2% of the 3% share | VSS 2.166% at a point inside `u_slice3` (open), VDD within 2%, on the grid of cae9617 | `top_signoff_t19` | d1af3f5 |
+| top static IR drop | 2% of the 3% share | VSS 2.0725% at a point inside `u_slice3` (open; 2.166% with the 1.088 um M7 straps in `top_signoff_t19`), VDD within 2%; a run of `ir` alone read 1.54% (`top_pre_t20`) | `top_signoff_t20` | d1af3f5, 2b97630 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, LVS, equiv, bench 16 of 16, gate simulation 24 of 24, setup at every corner and the rest); hold, electrical, clocks, IR and DRC open with their figures (not signed off) | `top_signoff_t19` on the layout of `top_final_t19`, `runs/pessac_lsu_signoff.rst` | d1af3f5, ac4d768 |
-| top setup and hold, extracted, SS and FF | met | setup +8.8 ps at SS (-90.9 ps before the threshold-voltage swap), hold -10.1 ps at FF over 2 scan inputs (open) | `top_signoff_t19` | d1af3f5 |
-| flat timing, routed top and slices | met at SS and FF | setup -16.6 ps at SS in `func` on `line_in_data` and `iss_mask` port paths, hold +0.4 ps at FF, boundary setup -3.6 ps at SS (`scan_in[2]` into a slice input register) and hold +35.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t19`) | d1af3f5 |
-| top detailed routing | no violation | 0 after twelve iterations, no antenna violation; LVS passes | `top_droute_t18b`, `top_signoff_t19` | d1af3f5 |
-| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,781 registers of 5,781; routed top with routed slices, 21 chains, 36,304 registers of 36,304; nearest edge 10.000 ns after a `scan_en` change | `make scan-sim-slice`, `make scan-sim-top` on `slice_vt_t19` and `top_final_t19` (`scan_t19`) | d1af3f5 |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass: routing, DRC, slack, equiv, bench 16 of 16, gate simulation 24 of 24 and the rest pass; `macros` and LVS fail on the hand-written abstract of the global-routed slice, IR fails at 2.0725%, electrical open with 2 slew pins, clocks open with port skew 62.9 ps (not signed off) | `top_signoff_t20` on the layout of `top_final_t20`, `runs/pessac_lsu_signoff.rst` | d1af3f5, c0079fa |
+| top setup and hold, extracted, SS and FF | met | setup +5.6 ps at SS (`u_slice0` into `scan_out[2]`; -79.6 ps before the threshold-voltage swap), hold +5.0 ps at FF, met at every corner in both modes | `top_signoff_t20` | d1af3f5 |
+| flat timing, routed top and slices | met at SS and FF | setup -7.5 ps at SS in `func` on `iss_offset[110]` into `accepted_uniform` (TNS -11.1 ps over three input port paths), hold +4.3 ps at FF, boundary setup +9.1 ps at SS and hold +34.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t20`) | d1af3f5, c0079fa |
+| top detailed routing | no violation | 7 after nineteen iterations (three `iss_data` pins at the west edge), 0 after the hold repair routed 126 nets again, those three among them; LVS finds 2 shorts from the hand-written abstract of the global-routed slice (open) | `top_droute_t20`, `top_eco_t20`, `top_signoff_t20` | d1af3f5, c0079fa |
+| scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,781 registers of 5,781; routed top with routed slices, 21 chains, 36,304 registers of 36,304; nearest edge 10.000 ns after a `scan_en` change | `make scan-sim-slice`, `make scan-sim-top` on `slice_vt_t20` and `top_final_t20` (`scan_t20`) | d1af3f5, c0079fa |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
-| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make target-top-channel`, `target-top-keepout` on `top_final_t19` | d1af3f5 |
+| top channel, keep-out | at most 12 um, clear | 10.152 um, no intrusion (routed top) | `make target-top-channel`, `target-top-keepout` on `top_final_t20` (`targets_t20`) | d1af3f5 |
 
 Figures come from the run named in each row, at the commit given, and are
 recorded in `runs/`. Timing at placement and global route uses estimated
@@ -174,9 +191,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   checks) after the second routing of its last violations and a
   threshold-voltage swap on the routed database. The slice of 730df92 had
   been signed off before (`slice_signoff_m`).
-- The top of the current RTL is detail-routed to no violation
-  (`top_droute_t18b`), and its sign-off run passes routing, LVS and setup at
-  every corner (`top_signoff_t19`).
+- The top of the current RTL was detail-routed to no violation and passed
+  routing and LVS in a whole sign-off run (`top_droute_t18b`,
+  `top_signoff_t19`, a layout lost with its machine), and its rebuilt layout
+  passes routing and slack at every corner and mode (`top_signoff_t20`).
 - The line rate of every repeated mix of loads and stores of whole lane
   pairs, and of 32-bit stores while the L1 holds line-out credits, meets the
   figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts that
@@ -217,43 +235,44 @@ The misses of sign-off checks and target scripts are listed in
   it. W2 and W3 were fixed in the plan.
 - The timing of the load readiness. The readiness of d1af3f5 counts the
   slots of the requests between the head and a new load through about twenty
-  logic levels: -38.2 ps after placement, -72.0 ps after the tree, -85.9 ps at
-  global route and -90.9 ps once extracted, all into the load readiness
-  registers. On the routed top, 1,122 cells changed flavour (959 to SLVT,
-  1.60% of cells) meet it by +8.8 ps at SS at sign-off, so the margin is thin
-  and no RTL cut was made. The global-route stop of a22b0db (GRT-0232 in the
-  west edge band, `top_route_t18`) did not recur on d1af3f5, and its cause is
-  not known.
+  logic levels: on the top of `top_place_t20` to `top_vt_t20`, -30.5 ps
+  after placement, -54.0 ps after the tree, -64.6 ps at global route and
+  -79.6 ps once extracted. 870 cells of SLVT (1.35% of cells) meet it at
+  sign-off (`top_signoff_t20`), and flat timing reads `ret_ready` into
+  `ready_load_copy` at -1.2 ps, so the margin is thin and no RTL cut was
+  made.
 - The slice's placed utilization is 55.02% against 54 +- 1 with the
   one-plane store sets (53.29% before them).
 - Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
   when each split operation counts two cycles, as the interface allows. Such
   stores are outside the traffic of the line rate figure, so this is noted,
   not judged.
-- The top's hold misses by 10.1 ps at FF on two scan inputs
-  (`scan_in[17]`, `scan_in[18]`) into slice port registers of `u_port2`, each
-  through one RVT input buffer, and 7 pins are over the slew limit at SS,
-  three of them scan stitches between registers far apart. Both need new
-  cells and wires. The repair stage after the swap (`make top-eco`,
-  `flow/pessac_lsu/eco.tcl`, run `top_eco_t19a` at commit f329ef4) mended the
-  hold but left 11 slew pins and -9.9 ps setup, because some of the 568 nets
-  it routed again came out longer, so the final stage stays on the swapped
-  database.
-- Flat timing of the routed top with the routed slices fails: setup -16.6 ps
-  at SS on `line_in_data` and `iss_mask` port paths that the top alone meets,
-  boundary setup -3.6 ps on a scan input into a slice, and clock skew 121.2 ps
-  over 36,223 flip-flops against 100 (`flat_timing_t19`). The difference from
-  the top's own timing was not traced. The tree and global-route stages still
-  size the line-in port delay cells on estimates that differ from extraction
-  (`runs/pessac_lsu_route.rst`); that change has not been made.
-- The top's port skew is 51.7 ps at SS against 50, from the issue capture
-  registers, whose clock gates end 30 ps ahead of the spine target by design.
-- DRC finds 118 markers of M7 wider than 640 nm (rule M7.W.2). They lie on
-  the top grid's M7 straps, which are 1.088 um wide since commit cae9617, in
-  the windows the deck drew, so every such strap breaks the rule. Narrower
-  straps change the grid and its IR drop, and the top must be placed again.
-- The top's VSS drop is 2.166% against its 2% share, at a point inside
-  `u_slice3`.
+- The top of `top_final_t20` was placed, its tree built and routed on an
+  abstract of the global-routed slice written by hand, to save the slice's
+  routing time. Its obstruction ends at 93.969 um where the routed slice's
+  ends at 94.403 um, so sign-off's `macros` check fails the top's layout for
+  the abstract, and three top nets reach slice pins through that strip and
+  short to the slice's own wires there (LVS, 2 shorts). `make` builds the
+  top on the routed slice's abstract; the top must be laid out again from
+  placement on it. The timing views of the global-routed slice, which the
+  flow allows for the tree, are not the cause.
+- The top has 2 pins over the slew limit at SS, 322.1 and 321.8 ps against
+  320, which the flow's own extraction after the swap read under the limit.
+- Flat timing of the routed top with the routed slices fails: setup -7.5 ps
+  at SS on `iss_offset[110]` into `accepted_uniform`, with two more input
+  port paths below zero, which the top alone meets, and clock skew
+  132.8 ps over 36,223 flip-flops against 100 (`flat_timing_t20`). The
+  difference from the top's own timing was not traced.
+- The top's port skew is 62.9 ps at SS against 50 (`top_signoff_t20`), on
+  the west issue data registers: after the tree their branch stood 51.2 ps
+  ahead of the spine mean against its lead of 25 ps, because the nearest
+  node of its chain was 26 ps off its target (`top_cts_t20`); the smaller
+  lead did not reach the branch. A delay on the branch would close it. One
+  clock pin, `u_port1.rd_mask[0]`, has 84.7 ps of slew at TT against 60.
+- The top's VSS drop is 2.0725% against its 2% share, at a point inside
+  `u_slice3`, with the narrower M7 straps (2.166% before). A run of `ir`
+  alone on the same layout read 1.54% and passed; the difference was not
+  traced.
 - Capture in scan mode is not simulated, so no capture edge has been checked
   against the `scan_en` rule. Sign-off ties `scan_en` in both modes.
 
@@ -292,7 +311,8 @@ that the top's tree can start early), `make top-synth`, `make top-place`,
 `make top-functional` (placed setup with `scan_en` set aside),
 `make top-congestion`, `make top-htree`, `make top-cts`, `make top-groute`,
 `make top-route`, `make top-vt` (the threshold-voltage swap on the
-extracted top), `make top-final` (GDS), `make slice-check`,
+extracted top), `make top-eco` (the hold repair after the swap),
+`make top-final` (GDS), `make slice-check`,
 `make top-check`, `make targets` (the targets that `signoff` does not measure,
 flat timing included), `make signoff` (every level to GDS, sign-off and the
 project's own checks, outside CI) and `make handoff` (below).
