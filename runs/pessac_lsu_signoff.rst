@@ -170,8 +170,8 @@ clocks           open: port skew 62.9 ps at SS against 50 on the west issue
                  one clock pin at 84.7 ps of slew at TT against 60
 ================ ============================================================
 
-The top was placed and routed on an abstract written by hand from the
-global-routed slice, to save the slice's routing time. Its obstruction on
+The top was placed and routed on an abstract written from the global-routed
+slice outside the make chain, to save the slice's routing time. Its obstruction on
 every layer ends at 93.969 um, the routed slice's at 94.403 um, and the
 three nets of the LVS shorts reach slice pins through that strip, where the
 routed slice has wires of its own. Both failures come from that abstract,

@@ -120,10 +120,10 @@ named in each row.
 | top global-route overflow | none | 0 at the first global route after the tree and after each of the stage's three repair rounds, which end at setup +5.05 ps at SS and hold +0.03 ps at FF on global-route parasitics, 5.1% hold cells (`top_route_t17c`); on the frozen RTL 0 with ten extra iterations (`top_route_o_c`) | `top_route_t17c`, `top_route_o_c` | 8962fe4, c609ac3 |
 | top static IR drop | 2% of the 3% share | VSS 2.0725% at a point inside `u_slice3` (open; 2.166% with the 1.088 um M7 straps in `top_signoff_t19`), VDD within 2%; a run of `ir` alone read 1.54% (`top_pre_t20`) | `top_signoff_t20` | d1af3f5, 2b97630 |
 | top `rtl` check | pass | 0 of 13,243 registers, 0 of 2,132 outputs and 0 of 2,500 slice inputs differ (4,953 registers before the synthesis change) | `top_rtl_d` on `top_place_rtl11_c` | baa4db4 |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass: routing, DRC, slack, equiv, bench 16 of 16, gate simulation 24 of 24 and the rest pass; `macros` and LVS fail on the hand-written abstract of the global-routed slice, IR fails at 2.0725%, electrical open with 2 slew pins, clocks open with port skew 62.9 ps (not signed off) | `top_signoff_t20` on the layout of `top_final_t20`, `runs/pessac_lsu_signoff.rst` | d1af3f5, c0079fa |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass: routing, DRC, slack, equiv, bench 16 of 16, gate simulation 24 of 24 and the rest pass; `macros` and LVS fail on the abstract of the global-routed slice written outside the make chain, IR fails at 2.0725%, electrical open with 2 slew pins, clocks open with port skew 62.9 ps (not signed off) | `top_signoff_t20` on the layout of `top_final_t20`, `runs/pessac_lsu_signoff.rst` | d1af3f5, c0079fa |
 | top setup and hold, extracted, SS and FF | met | setup +5.6 ps at SS (`u_slice0` into `scan_out[2]`; -79.6 ps before the threshold-voltage swap), hold +5.0 ps at FF, met at every corner in both modes | `top_signoff_t20` | d1af3f5 |
 | flat timing, routed top and slices | met at SS and FF | setup -7.5 ps at SS in `func` on `iss_offset[110]` into `accepted_uniform` (TNS -11.1 ps over three input port paths), hold +4.3 ps at FF, boundary setup +9.1 ps at SS and hold +34.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t20`) | d1af3f5, c0079fa |
-| top detailed routing | no violation | 7 after nineteen iterations (three `iss_data` pins at the west edge), 0 after the hold repair routed 126 nets again, those three among them; LVS finds 2 shorts from the hand-written abstract of the global-routed slice (open) | `top_droute_t20`, `top_eco_t20`, `top_signoff_t20` | d1af3f5, c0079fa |
+| top detailed routing | no violation | 7 after nineteen iterations (three `iss_data` pins at the west edge), 0 after the hold repair routed 126 nets again, those three among them; LVS finds 2 shorts from the abstract of the global-routed slice written outside the make chain (open) | `top_droute_t20`, `top_eco_t20`, `top_signoff_t20` | d1af3f5, c0079fa |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,781 registers of 5,781; routed top with routed slices, 21 chains, 36,304 registers of 36,304; nearest edge 10.000 ns after a `scan_en` change | `make scan-sim-slice`, `make scan-sim-top` on `slice_vt_t20` and `top_final_t20` (`scan_t20`) | d1af3f5, c0079fa |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
@@ -248,7 +248,7 @@ The misses of sign-off checks and target scripts are listed in
   stores are outside the traffic of the line rate figure, so this is noted,
   not judged.
 - The top of `top_final_t20` was placed, its tree built and routed on an
-  abstract of the global-routed slice written by hand, to save the slice's
+  abstract of the global-routed slice written outside the make chain, to save the slice's
   routing time. Its obstruction ends at 93.969 um where the routed slice's
   ends at 94.403 um, so sign-off's `macros` check fails the top's layout for
   the abstract, and three top nets reach slice pins through that strip and
