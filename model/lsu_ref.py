@@ -36,6 +36,7 @@ FILL_AT = 36
 SETTLE = 37
 REPEAT = 38
 KEEP_CREDITS = 39
+RET_LOW = 45
 
 # Line-rate windows of the workload run
 LINE_WINDOW = 0
@@ -290,6 +291,11 @@ class Run:
         """The L1 answers the fill request of the line so that its fill is sampled at that cycle."""
         self.control(FILL_AT, line, line >> 32, cycle)
 
+    def ret_low(self, cycle, edges=1):
+        """ret_ready is sampled low at that cycle of the schedule and the edges after it, `edges`
+        in all. The first cycle must be 1 or later."""
+        self.control(RET_LOW, cycle, edges)
+
     def repeat(self, passes, block):
         """The requests that block() writes are offered `passes` times in a row. Every pass must
         return the same data, so no load of the block may read a dword that a later store of the
@@ -463,6 +469,7 @@ CONTROL_NAMES = {
     CORE_RESET: "core reset", APB_RESET: "APB reset", APB_WAIT: "APB reset done", L1_CHECK: "L1 check",
     HOLD_LINE: "hold line", APB_RELEASED: "APB reset released", COUNTERS: "counters",
     SCHEDULE: "schedule", FILL_AT: "fill at", SETTLE: "settle", REPEAT: "repeat", KEEP_CREDITS: "keep credits",
+    RET_LOW: "ret_ready low",
 }
 
 
@@ -881,6 +888,7 @@ def ret_stall():
     run.l1_mode(5, 30, 1, 4)
     pin_tag = run.rng.randrange(1 << 26)
     run.warm(pin_tag, 4, 0, 32)
+    ready_low_hits(run)
     miss_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
     for percent in (50, 10, 90, 30):
         run.ret_mode(percent)
@@ -894,15 +902,43 @@ def ret_stall():
             else:
                 line = run.pinned_line(size) if run.rng.random() < 0.5 else run.free_line(miss_tags, size)
                 run.access(STORE, line, size, run.any_mask())
-    # timed hits once the port has drained
+    # hits right after the stalls
     run.ret_mode(100)
-    run.barrier()
-    run.wait(300)
     for _ in range(12):
         size = run.size()
         run.access(LOAD, run.pinned_line(size), size, run.any_mask())
     run.end()
     return run
+
+
+# Sizes of the four loads at cycles 0, 1, 2 and 4, and of the loads from the last low edge on
+READY_LOW_ROUNDS = [((0, 0, 2, 2), (0, 0, 2, 1)), ((2, 2, 1, 1), (1, 1, 1, 1))]
+
+
+def ready_low_round(run, sizes, first, edges, after):
+    """Hits on pinned lines at cycles 0, 1, 2 and 4 of a schedule, ret_ready low for `edges` edges
+    from cycle `first`, and then a load at each cycle from the last low edge on."""
+    run.schedule()
+    run.ret_low(first, edges)
+    last = first + edges - 1
+    cycles = [0, 1, 2, 4] + list(range(last, last + len(after)))
+    for size, cycle in zip(sizes + after, cycles):
+        run.access(LOAD, run.pinned_line(size), size, FULL_MASK, at=cycle)
+    run.barrier(2)
+    run.schedule(False)
+
+
+def ready_low_hits(run):
+    """ret_ready low for one to three edges while the beats of four hits are in flight, with hits
+    taken at the edges right after it. The first round has ret_ready low at cycle 10 alone and
+    loads at cycles 10 and 11. The sweep starts one edge before the first beat and covers the
+    beats of the four loads."""
+    ready_low_round(run, (0, 0, 2, 2), 10, 1, (0, 0))
+    for sizes, after in READY_LOW_ROUNDS:
+        first_beat = 8 + beats_of(sizes[0])
+        for first in range(first_beat - 1, first_beat + sum(beats_of(size) for size in sizes) + 2):
+            for edges in (1, 2, 3):
+                ready_low_round(run, sizes, first, edges, after)
 
 
 def store_gap():

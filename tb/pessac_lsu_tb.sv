@@ -14,7 +14,6 @@ module pessac_lsu_tb;
   localparam int RUN_LIMIT_CYCLES = 2000000;
   localparam int APB_TIMEOUT = 64;
   localparam int POLL_LIMIT = 500;
-  localparam int DRAIN_CYCLES = 300;        // longer than 64 loads of four beats
   localparam int FILL_SETTLE_CYCLES = 1;    // a miss is in flight until this many edges after its credit
   localparam logic [31:0] ID_VALUE = 32'h4C53_5501;
 
@@ -45,6 +44,7 @@ module pessac_lsu_tb;
   localparam int SETTLE = 37;
   localparam int REPEAT = 38;
   localparam int KEEP_CREDITS = 39;
+  localparam int RET_LOW = 45;
 
   localparam int EVICT_COUNT = 1;
   localparam int FILL_COUNT = 2;
@@ -657,7 +657,7 @@ module pessac_lsu_tb;
   longint tag_accept [64];
   bit     tag_timed [64];
   bit     tag_started [64];
-  bit     tag_alone [64];               // no other load was in flight when it was accepted
+  bit     tag_scheduled [64];           // accepted in a schedule, reported
   bit     tag_settle [64];              // timed by the lines' misses, reported
   longint tag_first_beat [64];          // edge at which beat 0 was first offered
   int     loads_outstanding = 0;
@@ -670,6 +670,7 @@ module pessac_lsu_tb;
   logic [1023:0] held_data;
   int     ret_percent = 100;
   longint ready_low_cycle = -1;
+  bit     ready_low_at [longint];       // edges at which a schedule holds ret_ready low
   int     latency_count = 0;
   int     latency_max = 0;
 
@@ -688,6 +689,7 @@ module pessac_lsu_tb;
   task automatic check_return();
     int tag;
     int latency;
+    bit timed;
     if (return_held) begin
       if (!ret_valid || ret_tag != held_tag || ret_beat != held_beat || ret_last != held_last || ret_data != held_data)
         fail("return outputs changed while ret_valid was high and ret_ready low");
@@ -715,14 +717,14 @@ module pessac_lsu_tb;
       tag_started[tag] = 1'b1;
       tag_first_beat[tag] = cycle;
       latency = int'(cycle - 1 - tag_accept[tag]);
+      // A hit is timed when ret_ready was high at every edge from its acceptance to the one at
+      // which beat 0 rose, whatever beats were still waiting from earlier stalls.
+      timed = tag_timed[tag] && ready_low_cycle < tag_accept[tag];
       note_first_beat(tag_item[tag], tag_accept[tag]);
-      if (tag_settle[tag])
+      if (tag_settle[tag] || tag_scheduled[tag])
         $display("load %0d accepted at cycle %0d of the schedule: beat 0 after %0d cycles%s", tag_load[tag],
-                 tag_accept[tag] - schedule_mark, latency, tag_timed[tag] ? ", timed" : "");
-      // Beats that waited for ret_ready may still be queued ahead of a hit, so a hit is timed only
-      // when ret_ready stayed high from its acceptance and the port had time to drain before.
-      if (tag_timed[tag] && ready_low_cycle < tag_accept[tag]
-          && (tag_alone[tag] || ready_low_cycle + DRAIN_CYCLES < tag_accept[tag])) begin
+                 tag_accept[tag] - schedule_mark, latency, timed ? ", timed" : "");
+      if (timed) begin
         if (latency > HIT_LATENCY_LIMIT)
           fail($sformatf("hit latency of load %0d (tag %0d) is %0d cycles", tag_load[tag], tag, latency));
         latency_count++;
@@ -765,9 +767,9 @@ module pessac_lsu_tb;
     cycle <= cycle + 1;
     edge_cycle = cycle;
     sampled_accept = iss_valid && iss_ready && rst_n;
-    ret_ready <= $urandom_range(99) < ret_percent;
-    if (!ret_ready)
-      ready_low_cycle = cycle;
+    ret_ready <= $urandom_range(99) < ret_percent && !ready_low_at.exists(cycle + 1);
+    if (ready_low_at.exists(cycle + 1))
+      ready_low_at.delete(cycle + 1);
     if (!finished && cycle - last_progress > WATCHDOG_CYCLES)
       fail($sformatf("no progress for %0d cycles (%0d loads in flight, %0d L1 messages, %0d fills pending, %0d line-in credits)",
                      WATCHDOG_CYCLES, loads_outstanding, l1_queue.size(), fills.size(), l1_credits));
@@ -809,6 +811,9 @@ module pessac_lsu_tb;
       else
         quiet_cycles = 0;
     end
+    // The return checker reads the last low edge before this one.
+    if (!ret_ready)
+      ready_low_cycle = cycle;
     -> clk_sampled;
   end
 
@@ -1180,7 +1185,7 @@ module pessac_lsu_tb;
       end
       note_touch(index);
       tag_started[tag] = 1'b0;
-      tag_alone[tag] = loads_outstanding == 0;
+      tag_scheduled[tag] = schedule_mark >= 0;
       loads_outstanding++;
       loads_issued++;
       count_window(index, accepted);
@@ -1492,9 +1497,18 @@ module pessac_lsu_tb;
       else begin
         if (fill_at.size() != 0)
           fail("bench: the schedule ends before all its fills were sent");
+        if (ready_low_at.size() != 0)
+          fail("bench: the schedule ends before all its edges of ret_ready low");
         schedule_mark = -1;
       end
       FILL_AT: fill_at[{argument(index, 1)[0], argument(index, 0)}] = int'(argument(index, 2));
+      // The value for an edge is driven at the edge before, so the first cycle must lie ahead.
+      RET_LOW: begin
+        if (schedule_mark < 0 || schedule_mark + longint'(argument(index, 0)) < edge_cycle + 2)
+          fail($sformatf("bench: ret_ready low at cycle %0d of the schedule is out of reach", argument(index, 0)));
+        for (int i = 0; i < int'(argument(index, 1)); i++)
+          ready_low_at[schedule_mark + longint'(argument(index, 0)) + longint'(i)] = 1'b1;
+      end
       SETTLE: begin
         settle_on = argument(index, 0)[0];
         settle_from.delete();
