@@ -132,14 +132,24 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   enter C within 6 - E cycles (5, 4 or 2), counting the operations and holes
   of the head and of the requests between, a transpose slot group is free, and
   the replay queue has room for every operation that may still reach T1, its
-  own included. Beat 0 of the head and of every load between must also fit:
-  with W the operations waiting ahead of the load, ``W + B <= 6``, where B
-  counts the beats of the head and of the loads between.
-- The beats of loads that have left the queue count as well. With B, the beats
-  of a load whose last operation is at C may be at most 8, with those of a
-  load at T at most 9, and with the beats that wait at the return port at
-  most 10. B alone may be at most 7. Beat 0 then returns by edge 14 while
-  ``ret_ready`` stays high.
+  own included.
+- Beat 0 of each load ahead of the new one leaves 8 edges after that load's
+  last operation enters C, and the beats of the loads behind it follow in
+  order. The limit is therefore checked once for the head and once for each
+  request between: with W the operations waiting up to and including that
+  request's last one and B the beats of that request and of the loads between
+  it and the new load, ``W + B <= 6``. A store counts its operations in W and
+  no beats.
+- The beats of loads that have left the queue count as well. With B, now the
+  beats of the head and of every load between, the beats of a load whose last
+  operation is at C may be at most 8, with those of a load at T at most 9,
+  and with the beats that wait at the return port at most 10. B alone may be
+  at most 7. Beat 0 then returns by edge 14 while ``ret_ready`` stays high.
+- While ``ret_valid`` waits for ``ret_ready``, the launch of a load's first
+  beat is held for a cycle, and a beat that arrives is dropped and launched
+  again with every beat behind it. A load accepted right after such a cycle
+  finds the waiting beats one cycle late, so the last limit is 9 for the
+  readiness formed with ``ret_ready`` low and ``ret_valid`` high.
 - A store's beats carry no latency bound. Its first beat is accepted only when a
   store assembly set is free or is freed at that edge, and later beats are
   accepted while earlier operations flow. ``iss_ready`` therefore depends on
@@ -202,9 +212,11 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   store's operations wait at C for its last beat. A 128-bit store then holds
   its set for seven cycles, and each 32-bit store behind it for four, so the
   repeating mix of two 32-bit stores and a 128-bit store has four stores in
-  flight. With the one-plane sets every mix of loads and stores of whole lane
-  pairs runs at one line operation a cycle, also while the L1 holds every
-  line-out credit.
+  flight. A load behind such a store is let in as soon as the beats ahead of
+  it allow under the limit above, so the queue keeps C busy. With the
+  one-plane sets, every repeating mix of one to five loads and stores of
+  whole lane pairs runs at one line operation a cycle in the testbench, also
+  while the L1 holds every line-out credit.
 - C releases an operation only when the replay queue can take every operation
   that may still reach T1.
 - The second cycle of a read-modify-write (a store whose mask holds exactly one
@@ -213,9 +225,10 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 - Staging writes, replays, walk steps and the tag clear after reset get their
   cycles as holes at C. A hole is made by holding ``iss_ready`` low, never by
   delaying an accepted request.
-- Return beats leave in the order in which loads complete at T1. A hit's beats
-  may wait for the beats of earlier loads, and the admission limits above
-  bound that wait.
+- Return beats leave in the order in which loads complete at T1, and the four
+  beats of a load are consecutive. A hit's beats may wait for the beats of
+  earlier loads, so a 32-bit load right behind a 128-bit one waits three
+  cycles for its beat, and the admission limits above bound that wait.
 - The return path never stalls the pipeline. A slot group is kept until the
   load's last beat is accepted at the port, and beats in flight while
   ``ret_valid`` waits for ``ret_ready`` are dropped and read again.

@@ -80,8 +80,8 @@ module lsu_issue #(
   input  logic          c_may_park,
   input  logic          load_free_two,
   input  logic [6:0]    waiting_kept,
-  input  logic [6:0]    waiting_dropped,
-  input  logic          drop_possible,
+  input  logic [6:0]    waiting_held,
+  input  logic          hold_possible,
   input  logic          ret_ready,
   input  logic          hole_wanted,
   input  logic          walk_block_ahead,
@@ -958,9 +958,9 @@ module lsu_issue #(
   logic [2:0] beats_t;
   logic [2:0] t_finish_beats;
   logic [3:0] tail_limit_kept;
-  logic [3:0] tail_limit_dropped;
+  logic [3:0] tail_limit_held;
   logic       tail_open_kept;
-  logic       tail_open_dropped;
+  logic       tail_open_held;
   logic [4:0] room_limit;
   logic       room_open;
   logic       base_ok;
@@ -989,26 +989,28 @@ module lsu_issue #(
   end
 `endif
 
-  // The beats at C and at the head together may be at most the tail limit.
+  // The beats at C and at the head together may be at most the tail limit. A low ret_ready
+  // while ret_valid is high holds the launch of a first beat for one cycle, and a beat that
+  // arrives then is dropped and launched again, so the beats waiting then have one cycle less.
   always_comb begin
     logic [7:0] ahead_t;
     logic [7:0] ahead_finishing;
     logic [7:0] ahead_kept;
-    logic [7:0] ahead_dropped;
+    logic [7:0] ahead_held;
     logic [7:0] limit_common;
     ahead_t         = {5'd0, beats_c};
     ahead_finishing = ahead_t + {5'd0, beats_t};
     ahead_kept      = ahead_finishing + {1'b0, waiting_kept};
-    ahead_dropped   = ahead_finishing + {1'b0, waiting_dropped};
+    ahead_held      = ahead_finishing + {1'b0, waiting_held};
     limit_common    = 8'd7;
     if (8'd8 - ahead_t < limit_common) limit_common = 8'd8 - ahead_t;
     if (8'd9 - ahead_finishing < limit_common) limit_common = 8'd9 - ahead_finishing;
-    tail_open_kept     = (ahead_kept <= 8'd10);
-    tail_open_dropped  = (ahead_dropped <= 8'd10);
-    tail_limit_kept    = 4'(limit_common);
-    tail_limit_dropped = 4'(limit_common);
+    tail_open_kept  = (ahead_kept <= 8'd10);
+    tail_open_held  = (ahead_held <= 8'd9);
+    tail_limit_kept = 4'(limit_common);
+    tail_limit_held = 4'(limit_common);
     if (tail_open_kept && (8'd10 - ahead_kept < limit_common)) tail_limit_kept = 4'(8'd10 - ahead_kept);
-    if (tail_open_dropped && (8'd10 - ahead_dropped < limit_common)) tail_limit_dropped = 4'(8'd10 - ahead_dropped);
+    if (tail_open_held && (8'd9 - ahead_held < limit_common)) tail_limit_held = 4'(8'd9 - ahead_held);
   end
 
   // Room in the replay queue for the operations at C and at the head, beside the four of
@@ -1072,57 +1074,73 @@ module lsu_issue #(
   assign base_ok = !walk_block_ahead && !hole_wanted;
 
   // ONE OUTCOME
-  // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same after a dropped beat; 6 and 7: a wide
-  // store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may queue
+  // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same with the return register held; 6 and
+  // 7: a wide store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may queue
   // behind the head and up to two more requests, whose slots it waits for and whose beats go
-  // ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size, and
-  // beat 0 of the head, the requests between and its own fit by edge 14. A store may take the
-  // last entry.
+  // ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size. Beat 0
+  // of each load ahead of it follows that load's last operation into C, and the beats of the
+  // loads after it follow in turn, so the limit is checked once for the head and once for each
+  // request between, the inner one behind the head and the outer one ahead of the new load. A store may take the last entry.
   localparam int OUTCOME_BITS = 10;
 
   function automatic logic [OUTCOME_BITS-1:0] outcome_ok(logic [3:0] ahead, logic [3:0] at_c,
                                                           logic [2:0] beats_c_next, logic [2:0] beats_head_next,
                                                           logic releasing, logic last_next,
-                                                          logic [4:0] between_slots, logic [3:0] between_beats,
+                                                          logic [2:0] inner_slots, logic [2:0] inner_beats,
+                                                          logic [2:0] outer_slots, logic [2:0] outer_beats,
                                                           logic load_slot, logic [1:0] set_slot, logic small_slot);
     logic [3:0] after;
+    logic [4:0] between_slots;
+    logic [3:0] between_beats;
     logic [4:0] load_after;
     logic [5:0] tail;
+    logic [5:0] head_return;
+    logic [5:0] inner_return;
+    logic [5:0] outer_return;
     logic       room_ok;
     logic       load_base;
     logic [2:0] load_ok;
     logic       store_ok;
-    after      = (releasing && (ahead != 4'd0)) ? ahead - 4'd1 : ahead;
-    load_after = {1'b0, after} + between_slots;
-    tail       = {3'b0, beats_c_next} + {3'b0, beats_head_next} + {2'b0, between_beats};
-    room_ok    = base_ok && room_open && ({1'b0, at_c} <= room_limit);
-    load_base  = room_ok && load_slot && !last_next
-                 && (({1'b0, at_c} + between_slots) <= room_limit)
-                 && (({1'b0, load_after} + {3'b0, beats_head_next} + {2'b0, between_beats}) <= 6'd6);
-    load_ok    = {load_base && (load_after <= 5'd2), load_base && (load_after <= 5'd4), load_base && (load_after <= 5'd5)};
-    store_ok   = room_ok && !last_next;
-    outcome_ok = {store_ok && (set_slot[1] || small_slot),
-                  store_ok && (set_slot[0] || small_slot),
-                  store_ok && set_slot[1],
-                  store_ok && set_slot[0],
-                  load_ok & {3{tail_open_dropped && (tail <= {2'b0, tail_limit_dropped})}},
-                  load_ok & {3{tail_open_kept && (tail <= {2'b0, tail_limit_kept})}}};
+    after         = (releasing && (ahead != 4'd0)) ? ahead - 4'd1 : ahead;
+    between_slots = {2'b0, inner_slots} + {2'b0, outer_slots};
+    between_beats = {1'b0, inner_beats} + {1'b0, outer_beats};
+    load_after    = {1'b0, after} + between_slots;
+    tail          = {3'b0, beats_c_next} + {3'b0, beats_head_next} + {2'b0, between_beats};
+    head_return   = {2'b0, after} + {3'b0, beats_head_next} + {2'b0, between_beats};
+    inner_return  = {2'b0, after} + {3'b0, inner_slots} + {2'b0, between_beats};
+    outer_return  = {1'b0, load_after} + {3'b0, outer_beats};
+    room_ok       = base_ok && room_open && ({1'b0, at_c} <= room_limit);
+    load_base     = room_ok && load_slot && !last_next
+                    && (({1'b0, at_c} + between_slots) <= room_limit)
+                    && (head_return <= 6'd6) && (inner_return <= 6'd6) && (outer_return <= 6'd6);
+    load_ok       = {load_base && (load_after <= 5'd2), load_base && (load_after <= 5'd4), load_base && (load_after <= 5'd5)};
+    store_ok      = room_ok && !last_next;
+    outcome_ok    = {store_ok && (set_slot[1] || small_slot),
+                     store_ok && (set_slot[0] || small_slot),
+                     store_ok && set_slot[1],
+                     store_ok && set_slot[0],
+                     load_ok & {3{tail_open_held && (tail <= {2'b0, tail_limit_held})}},
+                     load_ok & {3{tail_open_kept && (tail <= {2'b0, tail_limit_kept})}}};
   endfunction
 
   // REQUESTS BETWEEN THE HEAD AND A NEW ONE
   // The third entry's request is counted as uniform when fresh, like the first two, and a store
   // there as splitting lane pairs.
   logic       uniform_third;
-  logic [4:0] slots_between_take;   // entries 1 and 2, which stay behind the head
-  logic [3:0] beats_between_take;
   logic [2:0] third_slots;
   logic [2:0] third_beats;
+  logic [2:0] second_slots_held;   // zero when the entry is empty
+  logic [2:0] second_beats_held;
+  logic [2:0] third_slots_held;
+  logic [2:0] third_beats_held;
 
-  assign uniform_third      = fresh[2] || entry_uniform[2];
-  assign third_slots        = slots_of(uniform_third, entry_store[2], entry_size[2]);
-  assign third_beats        = !entry_store[2] ? planes_of(entry_size[2]) : 3'd0;
-  assign slots_between_take = (entry_valid[1] ? {2'b0, second_slots} : 5'd0) + (entry_valid[2] ? {2'b0, third_slots} : 5'd0);
-  assign beats_between_take = (entry_valid[1] ? {1'b0, second_beats} : 4'd0) + (entry_valid[2] ? {1'b0, third_beats} : 4'd0);
+  assign uniform_third     = fresh[2] || entry_uniform[2];
+  assign third_slots       = slots_of(uniform_third, entry_store[2], entry_size[2]);
+  assign third_beats       = !entry_store[2] ? planes_of(entry_size[2]) : 3'd0;
+  assign second_slots_held = entry_valid[1] ? second_slots : 3'd0;
+  assign second_beats_held = entry_valid[1] ? second_beats : 3'd0;
+  assign third_slots_held  = entry_valid[2] ? third_slots : 3'd0;
+  assign third_beats_held  = entry_valid[2] ? third_beats : 3'd0;
 
   // OUTCOMES WITHOUT A NEW REQUEST
   logic [OUTCOME_BITS-1:0] pop_alone;
@@ -1137,16 +1155,16 @@ module lsu_issue #(
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
                                  head_split_ready || (release_room_taken && entry_valid[1] && uniform_ready[1]),
-                                 1'b0, (entry_valid[2] ? {2'b0, third_slots} : 5'd0) + (entry_valid[3] ? 5'd7 : 5'd0),
-                                 entry_valid[2] ? {1'b0, third_beats} : 4'd0, load_free, set_one_pop, small_one);
+                                 1'b0, third_slots_held, third_beats_held, entry_valid[3] ? 3'd7 : 3'd0, 3'd0,
+                                 load_free, set_one_pop, small_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                  head_split_ready || (release_room_taken && uniform_ready[0]),
-                                 entry_valid[3], slots_between_take, beats_between_take,
-                                 load_free, set_one, small_one);
+                                 entry_valid[3], second_slots_held, second_beats_held, third_slots_held,
+                                 third_beats_held, load_free, set_one, small_one);
   assign idle_alone = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
                                  entry_valid[0] && release_room_idle && uniform_ready[0],
-                                 entry_valid[3], slots_between_take, beats_between_take,
-                                 load_free, set_one, small_one);
+                                 entry_valid[3], second_slots_held, second_beats_held, third_slots_held,
+                                 third_beats_held, load_free, set_one, small_one);
 
   // OUTCOMES WITH A NEW REQUEST BEHIND THE HEAD
   // Index: 3 * store + class, as for the size classes below. A store of 64 or 128 bits takes a
@@ -1164,30 +1182,28 @@ module lsu_issue #(
     logic [1:0] set_slot_pop;
     logic       small_slot;
     logic       full_taken;
-    logic [4:0] new_slots;
-    logic [3:0] new_beats;
+    logic [2:0] new_slots;
+    logic [2:0] new_beats;
 
     assign full_taken   = STORE && ((SIZE != 2'd0) || !small_one);
     assign load_slot    = STORE ? load_free : load_free_two;
     assign set_slot     = full_taken ? set_two : set_one;
     assign set_slot_pop = full_taken ? set_two_pop : set_one_pop;
     assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
-    assign new_slots    = {2'b0, slots_of(1'b1, STORE, SIZE)};
-    assign new_beats    = STORE ? 4'd0 : {1'b0, planes_of(SIZE)};
+    assign new_slots    = slots_of(1'b1, STORE, SIZE);
+    assign new_beats    = STORE ? 3'd0 : planes_of(SIZE);
     assign pop_behind[class_index]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
                                                  head_split_ready || (release_room_taken && uniform_ready[1]),
-                                                 entry_valid[3],
-                                                 (entry_valid[2] ? {2'b0, third_slots} : 5'd0) + new_slots,
-                                                 (entry_valid[2] ? {1'b0, third_beats} : 4'd0) + new_beats,
+                                                 entry_valid[3], third_slots_held, third_beats_held, new_slots, new_beats,
                                                  load_slot, set_slot_pop, small_slot);
     assign take_behind[class_index] = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                                  head_split_ready || (release_room_taken && uniform_ready[0]),
-                                                 entry_valid[2], slots_between_take + new_slots,
-                                                 beats_between_take + new_beats, load_slot, set_slot, small_slot);
+                                                 entry_valid[2], second_slots_held, second_beats_held, new_slots, new_beats,
+                                                 load_slot, set_slot, small_slot);
     assign idle_behind[class_index] = outcome_ok({1'b0, ahead_ready}, {1'b0, ahead_ready}, 3'd0, head_beats,
                                                  release_room_idle && uniform_ready[0],
-                                                 entry_valid[2], slots_between_take + new_slots,
-                                                 beats_between_take + new_beats, load_slot, set_slot, small_slot);
+                                                 entry_valid[2], second_slots_held, second_beats_held, new_slots, new_beats,
+                                                 load_slot, set_slot, small_slot);
   end
 
   // OUTCOMES WITH A NEW REQUEST AS THE HEAD
@@ -1221,10 +1237,10 @@ module lsu_issue #(
     assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
 
     assign pop_new[class_index]  = outcome_ok(slots_popped, slots_popped + 4'd1, head_beats, beats,
-                                              head_split_ready || release_room_taken, 1'b0, 5'd0, 4'd0,
+                                              head_split_ready || release_room_taken, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0,
                                               load_slot, set_slot_pop, small_slot);
     assign idle_new[class_index] = outcome_ok(slots, slots, 3'd0, beats, release_room_idle,
-                                              1'b0, 5'd0, 4'd0, load_slot, set_slot, small_slot);
+                                              1'b0, 3'd0, 3'd0, 3'd0, 3'd0, load_slot, set_slot, small_slot);
   end
 
   // LATE SELECT
@@ -1328,7 +1344,7 @@ module lsu_issue #(
       end
     end
     for (int z = 0; z < 3; z++) begin
-      load_waiting[z][0] = !port_hold && (receiving || (drop_possible ? without_idle[3 + z] : without_idle[z]));
+      load_waiting[z][0] = !port_hold && (receiving || (hold_possible ? without_idle[3 + z] : without_idle[z]));
       load_taken[z][0]   = !port_hold && (receiving || without_idle[z]);
     end
     for (int c = 0; c < 6; c++) begin
@@ -1349,7 +1365,7 @@ module lsu_issue #(
       end
       for (int z = 0; z < 3; z++) begin
         load_waiting[z][c + 1] = !port_hold && !busy
-                                 && (receiving_class[c] || (drop_possible ? outcome_class[c][3 + z] : outcome_class[c][z]));
+                                 && (receiving_class[c] || (hold_possible ? outcome_class[c][3 + z] : outcome_class[c][z]));
         load_taken[z][c + 1]   = !port_hold && !busy && (receiving_class[c] || outcome_class[c][z]);
       end
     end
@@ -1395,10 +1411,10 @@ module lsu_issue #(
   end
 
   // The outcome as the port, C and the return register resolve it in this cycle
-  logic                    drop_now;
+  logic                    hold_now;
   logic [OUTCOME_BITS-1:0] outcome_now;
 
-  assign drop_now = drop_possible && !ret_ready;
+  assign hold_now = hold_possible && !ret_ready;
 
   always_comb begin
     logic [OUTCOME_BITS-1:0] without_now;
@@ -1433,7 +1449,7 @@ module lsu_issue #(
       end
       for (int z = 0; z < 3; z++) begin
         assert (ready_load_next[z] == (!port_hold && !busy_now
-                                       && (receiving_next || (drop_now ? outcome_now[3 + z] : outcome_now[z]))));
+                                       && (receiving_next || (hold_now ? outcome_now[3 + z] : outcome_now[z]))));
       end
     end
   end
