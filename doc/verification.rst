@@ -47,7 +47,8 @@ and it may hold back the fills of single lines until it releases them, or
 answer the fill of a line at a given cycle of a part. A run may also have the
 L1 keep back the line-out credits of its next few messages, and it must have
 kept exactly that many when the run returns them. The L1
-starts from ``STAGE_DEPTH`` (5) line-in credits after every core reset. The run
+starts from ``STAGE_DEPTH`` line-in credits after every core reset, a value
+that the bench takes from ``lsu_pkg`` (5). The run
 selects the delays, so that some runs keep the block short of credits for long
 stretches. After a reset the L1 can also send one fill with no open request,
 driven between two edges so that the block samples it at a chosen ``clk``
@@ -87,9 +88,9 @@ consecutive beats                   a load's beats have a gap while ``ret_ready`
 hit latency                         a timed hit takes more than 14 cycles
 line rate                           any window of all-hit traffic (three windows and every repeated
                                     mix in ``workload``, every count of kept line-out credits in
-                                    ``core_reset``) falls below the line rate of at least 0.95 line
-                                    operations a cycle over 2,500 cycles (interface specification,
-                                    Performance)
+                                    ``core_reset``, every mix in ``mixes`` and ``mixes_pairs``) falls
+                                    below the line rate of at least 0.95 line operations a cycle over
+                                    2,500 cycles (interface specification, Performance)
 line-out credits                    a message arrives while the L1 holds 8 uncredited messages
 line-in credits                     ``line_in_credit`` lifts the L1's count above ``STAGE_DEPTH``
 line-out contents                   an evict has a nonzero id, or a fill request has nonzero data, an
@@ -149,7 +150,8 @@ Runs
 ----
 
 Each run is one ``+test=NAME``. The review cases R1 to R11 and S1 to S5 are those
-of the design review.
+of the design review. Sign-off runs the first twelve. ``mixes`` and
+``mixes_pairs`` are too long for its list, so ``make sim-mixes`` runs them.
 
 ================ ================================================================== ==============
 run              contents                                                           review cases
@@ -236,6 +238,11 @@ run              contents                                                       
                  must replay in order. Then the three parts of Hits after a
                  fill below, which time hits to lines from their misses to
                  about 60 cycles after their fills.
+``mixes``        Every repeating mix of one to four requests with full masks, the   none
+                 eleven slow mixes, and the two slow mixes of four requests while
+                 the L1 keeps all eight line-out credits (Repeated mixes below).
+``mixes_pairs``  Every repeating mix of one to four requests with random pair       none
+                 masks.
 ================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
@@ -489,15 +496,42 @@ each repeating mix on its warm lines:
 - a 128-bit store followed by three 32-bit requests, loads or stores, in every
   order (8 mixes)
 - the 44 mixes with a 128-bit store once more, with random pair masks instead
-  of all 32 lanes.
+  of all 32 lanes
+- the eleven slow mixes of four and five requests in the last table below,
+  with full masks.
 
-Each mix is a block of 12 requests on random lines, which the driver offers
-back to back until the window holds at least 2,500 line operations. Stores
-write the first two tags of the warm lines and loads read the other two, so
-that the block can be repeated. A barrier comes before each window, and one
-more request of the mix closes it. The log gives the operations and cycles of
-every mix, and the run fails below 95 percent on the worst. The loads are
+Each mix is a block of whole periods of the mix, at least 12 requests, on
+random lines, which the driver offers back to back until the window holds at
+least 2,500 line operations. Stores write the first two tags of the warm lines
+and loads read the other two, so that the block can be repeated. A barrier
+comes before each window, and one more request of the mix closes it. The log
+gives the operations and cycles of every mix, and a line that starts with
+``below the line rate`` for each mix under 0.95. The run goes on to its end and
+then fails on the worst mix, with the number of windows below. The loads are
 timed hits, so the hit latency is checked in these windows too.
+
+Two longer runs cover every order of up to four requests. ``mixes`` offers
+each of the 406 repeating mixes of one to four requests (6, 15, 70 and 315),
+each counted once over its rotations and written from its smallest one, with
+full masks. The eleven slow mixes follow, and then the two of four requests
+again while the L1 keeps all eight line-out credits, taken by eight coalesced
+32-bit load misses in sets 48 to 55 that have finished. ``mixes_pairs`` offers
+the 406 mixes with random pair masks. Both runs warm 192 lines in sets 0 to 47
+and end with a 128-bit load of each. Each is about 1.1 million cycles and
+20,000 stimulus words, within the 2,000,000-cycle limit and the 32,768 words
+of the bench. ``make sim-mixes`` runs the two side by side and passes only when
+both end with ``BENCH PASS``. It prints each run's time and every line below
+the line rate.
+
+The bench takes ``STAGE_DEPTH`` from ``lsu_pkg``. ``make sim-depth2`` builds a
+second bench on a copy of the package with ``STAGE_DEPTH`` = 2, the lowest
+value that the plan accepts, and repeats ``mixes``, ``mixes_pairs`` and
+``workload`` there. Their stimulus does not depend on the depth. The other runs
+are not repeated at depth 2: ``divergent``, ``store_gap``, ``replay_order`` and
+``apb`` size their miss bursts or their ``STATUS`` reads for five entries
+(``PARKING_MISSES`` and ``STAGE_DEPTH`` in the model). At depth 2 ``apb``
+fails on the ``STATUS`` read with three misses held, and ``replay_order`` on a
+fill that its schedule places before the request.
 
 On the RTL of commit 455d6d1 ``workload`` fails with ``line_rate_mix_min_pct 75
 on all-hit traffic (store 128, load 32, load 32 with full masks), below 95``.
@@ -524,6 +558,31 @@ store 128, store 64, load 32             0.875
 store 128, load 32, store 32, store 32   0.875
 store 128, store 32, store 32, store 32  0.875
 ======================================== =======================
+
+On the RTL of commit d1af3f5 ``workload`` fails with ``line_rate_mix_min_pct 90
+on all-hit traffic (load 32, load 32, store 128, load 128 with full masks),
+below 95 in 11 of 154 windows``. ``mixes`` fails on the same mixes, 15 of 419
+windows, and ``mixes_pairs`` on the two of four requests, 2 of 406 windows.
+The slow mixes are below, written from their smallest rotation. The two of four
+requests give the same figures with pair masks and with eight line-out credits
+kept, and every figure is the same at ``STAGE_DEPTH`` = 2. Every other mix of
+up to four requests reaches 0.95, and no timed hit takes more than 14 cycles.
+
+=============================================== =======================
+mix                                             line operations a cycle
+=============================================== =======================
+load 32, load 32, store 128, load 128           0.909
+load 32, store 128, load 128, load 64           0.917
+load 32, load 32, load 32, store 128, load 128  0.917
+load 32, load 32, store 128, load 32, load 128  0.917
+load 32, load 32, store 128, store 32, load 128 0.917
+load 32, load 32, store 128, load 128, store 32 0.917
+load 32, load 32, store 128, load 128, load 64  0.923
+load 32, load 32, store 128, load 64, load 128  0.923
+load 32, store 128, load 64, load 128, load 64  0.929
+load 32, load 32, store 128, load 128, load 128 0.934
+load 32, store 128, load 128, load 128, load 64 0.938
+=============================================== =======================
 
 Kept line-out credits
 ---------------------

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import pathlib
 import random
 
@@ -519,6 +520,22 @@ def workload():
 MIX_KINDS = [(LOAD, 0), (LOAD, 1), (LOAD, 2), (STORE, 0), (STORE, 1), (STORE, 2)]
 MIX_OPERATIONS = 2500
 MIX_BLOCK = 12
+MIX_SETS = 48                       # warm sets of the mixes runs, the rest take the misses
+
+# Mixes below 0.95 line operations a cycle on the RTL of commit d1af3f5, from their smallest rotation
+SLOW_MIXES = [
+    (1, 1, 6, 3),
+    (1, 6, 3, 2),
+    (1, 1, 1, 6, 3),
+    (1, 1, 6, 1, 3),
+    (1, 1, 6, 4, 3),
+    (1, 1, 6, 3, 4),
+    (1, 1, 6, 3, 2),
+    (1, 1, 6, 2, 3),
+    (1, 6, 2, 3, 2),
+    (1, 1, 6, 3, 3),
+    (1, 6, 3, 3, 2),
+]
 
 
 def mix_patterns():
@@ -538,33 +555,104 @@ def mix_patterns():
     return patterns
 
 
+def mix_necklaces(longest=4):
+    """Every repeating order of one to `longest` requests, each once over its rotations and written
+    from its smallest one: 6, 15, 70 and 315 orders of one to four requests."""
+    patterns = []
+    for length in range(1, longest + 1):
+        for codes in itertools.product(range(1, len(MIX_KINDS) + 1), repeat=length):
+            rotations = [codes[i:] + codes[:i] for i in range(length)]
+            if codes == min(rotations) and len(set(rotations)) == length:
+                patterns.append(codes)
+    return patterns
+
+
+def repeated_mix(run, first_tag, codes, masks, sets=64, kept=0):
+    """One mix offered back to back for at least 2,500 line operations on the warm lines of the
+    first `sets` sets, in its own opening of the mix window. The block holds whole periods of the
+    mix, at least 12 requests. Stores write the first two tags and loads read the other two, so
+    that the block can be repeated. One more request of the mix closes the window. kept is the
+    number of line-out credits that the L1 keeps, for the label of the window."""
+    periods = -(-MIX_BLOCK // len(codes))
+    requests = [MIX_KINDS[code - 1] for code in codes] * periods
+    operations = sum(beats_of(size) for _, size in requests)
+    passes = -(-MIX_OPERATIONS // operations)
+
+    def block():
+        for kind, size in requests:
+            tag = first_tag + run.rng.randrange(2) + (2 if kind == LOAD else 0)
+            line = tag << 6 | run.rng.randrange(0, sets - beats_of(size) + 1)
+            run.access(kind, line, size, run.pair_mask() if masks else FULL_MASK)
+
+    pattern = sum(code << 4 * i for i, code in enumerate(codes))
+    run.barrier()
+    run.control(WINDOW_START, MIX_WINDOW, pattern, masks, kept)
+    run.repeat(passes, block)
+    run.control(WINDOW_END, MIX_WINDOW)
+    kind, size = requests[0]
+    tag = first_tag + (2 if kind == LOAD else 0)
+    run.access(kind, tag << 6, size, FULL_MASK)
+
+
 def repeated_mixes(run, first_tag):
-    """Every mix is offered back to back for at least 2,500 line operations on the warm lines, in its
-    own opening of the mix window, with full masks. The mixes with a 128-bit store follow again
-    with pair masks. Stores write the first two tags and loads read the other two, so that a
-    block of requests can be repeated."""
+    """The mixes of mix_patterns with full masks, those with a 128-bit store again with pair
+    masks, and last the slow mixes with full masks."""
     for masks in (0, 1):
         for codes in mix_patterns():
             if masks and 6 not in codes:
                 continue
-            requests = [MIX_KINDS[codes[i % len(codes)] - 1] for i in range(MIX_BLOCK)]
-            operations = sum(beats_of(size) for _, size in requests)
-            passes = -(-MIX_OPERATIONS // operations)
+            repeated_mix(run, first_tag, codes, masks)
+    for codes in SLOW_MIXES:
+        repeated_mix(run, first_tag, codes, 0)
 
-            def block():
-                for kind, size in requests:
-                    tag = first_tag + run.rng.randrange(2) + (2 if kind == LOAD else 0)
-                    line = tag << 6 | run.rng.randrange(0, 64 - beats_of(size) + 1)
-                    run.access(kind, line, size, run.pair_mask() if masks else FULL_MASK)
 
-            pattern = sum(code << 4 * i for i, code in enumerate(codes))
-            run.barrier()
-            run.control(WINDOW_START, MIX_WINDOW, pattern, masks)
-            run.repeat(passes, block)
-            run.control(WINDOW_END, MIX_WINDOW)
-            kind, size = requests[0]
-            tag = first_tag + (2 if kind == LOAD else 0)
-            run.access(kind, tag << 6, size, FULL_MASK)
+def mix_sweep(run, masks):
+    """Every mix of one to four requests, with full masks or with pair masks, on 192 warm lines in
+    sets 0 to 47. Returns the first warm tag."""
+    run.l1_mode(2, 6, 1, 2)
+    first_tag = run.rng.randrange(1 << 20, (1 << 27) - 4)
+    run.warm(first_tag, 4, 0, MIX_SETS)
+    for codes in mix_necklaces():
+        repeated_mix(run, first_tag, codes, masks, MIX_SETS)
+    return first_tag
+
+
+def load_warm_lines(run, first_tag):
+    run.barrier()
+    for tag in range(first_tag, first_tag + 4):
+        for first in range(0, MIX_SETS, 4):
+            run.access(LOAD, tag << 6 | first, 2, FULL_MASK)
+
+
+def mixes():
+    """The sweep with full masks and the slow mixes, then the slow mixes of four requests again
+    while the L1 keeps all eight line-out credits. Eight coalesced 32-bit load misses in sets 48
+    to 55 take those credits, and these mixes start once the fills are in."""
+    run = Run("mixes", 1313)
+    first_tag = mix_sweep(run, 0)
+    for codes in SLOW_MIXES:
+        repeated_mix(run, first_tag, codes, 0, MIX_SETS)
+    kept = 8
+    miss_tag = run.rng.randrange(1 << 27)
+    run.keep_credits(kept)
+    for index in range(kept):
+        run.access(LOAD, miss_tag << 6 | MIX_SETS + index, 0, FULL_MASK)
+    run.barrier()
+    for codes in SLOW_MIXES:
+        if len(codes) == 4:
+            repeated_mix(run, first_tag, codes, 0, MIX_SETS, kept)
+    run.keep_credits(0)
+    load_warm_lines(run, first_tag)
+    run.end()
+    return run
+
+
+def mixes_pairs():
+    run = Run("mixes_pairs", 1414)
+    first_tag = mix_sweep(run, 1)
+    load_warm_lines(run, first_tag)
+    run.end()
+    return run
 
 
 def latency():
@@ -1499,7 +1587,8 @@ def settled_traffic(run):
 
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
-    for build in (workload, latency, dirty, divergent, masks, ret_stall, store_gap, apb, core_reset, apb_reset, mix, replay_order):
+    for build in (workload, latency, dirty, divergent, masks, ret_stall, store_gap, apb, core_reset, apb_reset, mix, replay_order,
+                  mixes, mixes_pairs):
         run = build()
         run.write()
         print(f"{run.name}: {len(run.words)} words, {run.timed_loads} timed loads")

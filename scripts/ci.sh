@@ -1,5 +1,5 @@
 #!/bin/bash
-# Continuous integration sequence: function checks, slice flow to placement, early sign-off, floorplan check.
+# Continuous integration sequence: function checks, long bench runs, slice flow to placement, early sign-off, floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,6 +29,9 @@ step() {
 # FUNCTION
 step top_function signoff run -j "$jobs" signoff/pessac_lsu.toml --only lock,design,bench,mutants,coverage --out "$out/top_function"
 step slice_function signoff run -j "$jobs" signoff/lsu_slice.toml --only lock,design,bench,mutants,coverage --out "$out/slice_function"
+
+# LONG BENCH RUNS
+step bench_long make -j 2 -O sim-mixes sim-depth2
 
 # SLICE FLOW TO PLACEMENT
 step slice_place make slice-place NUM_CORES="$jobs"

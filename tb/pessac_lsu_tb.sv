@@ -3,7 +3,7 @@
 module pessac_lsu_tb;
 
   // CONSTANTS
-  localparam int STAGE_DEPTH = 5;
+  localparam int STAGE_DEPTH = lsu_pkg::STAGE_DEPTH;
   localparam int LINE_OUT_CREDITS = 8;
   localparam int HIT_LATENCY_LIMIT = 14;
   localparam int LINE_RATE_MIN = 95;        // percent of one line operation a cycle
@@ -1038,6 +1038,8 @@ module pessac_lsu_tb;
   longint window_start [WINDOWS] = '{default: -1};
   int     window_operations [WINDOWS];
   int     line_rate [WINDOWS];
+  int     windows_closed [WINDOWS];
+  int     windows_below [WINDOWS];
   string  window_label [WINDOWS];
   string  worst_label [WINDOWS];
   realtime window_start_time;
@@ -1116,6 +1118,7 @@ module pessac_lsu_tb;
         end
         window_closing[w] = 1'b0;
         window_done[w] = 1'b1;
+        windows_closed[w]++;
         if (w < 3)
           $display("%s: %0d line operations in %0d cycles", window_figure(w), window_operations[w],
                    accepted - window_start[w]);
@@ -1123,6 +1126,12 @@ module pessac_lsu_tb;
           $display("line rate of %s: %0d line operations in %0d cycles, %0.3f a cycle", window_label[w],
                    window_operations[w], accepted - window_start[w],
                    real'(window_operations[w]) / real'(accepted - window_start[w]));
+        // The run goes on, so that the log names every window below the rate.
+        if (w >= 3 && rate < LINE_RATE_MIN) begin
+          windows_below[w]++;
+          $display("below the line rate: %s, %0.3f a cycle", window_label[w],
+                   real'(window_operations[w]) / real'(accepted - window_start[w]));
+        end
       end
       if (window_open[w]) begin
         if (window_start[w] < 0) begin
@@ -1394,9 +1403,11 @@ module pessac_lsu_tb;
       if (window_done[w])
         $display("FIGURE %s %0d", window_figure(w), line_rate[w]);
     for (int w = 0; w < WINDOWS; w++)
-      if (window_done[w] && line_rate[w] < LINE_RATE_MIN)
-        fail($sformatf("%s %0d on all-hit traffic%s, below %0d", window_figure(w), line_rate[w],
-                       w < 3 ? "" : {" (", worst_label[w], ")"}, LINE_RATE_MIN));
+      if (window_done[w] && line_rate[w] < LINE_RATE_MIN && w < 3)
+        fail($sformatf("%s %0d on all-hit traffic, below %0d", window_figure(w), line_rate[w], LINE_RATE_MIN));
+      else if (window_done[w] && line_rate[w] < LINE_RATE_MIN)
+        fail($sformatf("%s %0d on all-hit traffic (%s), below %0d in %0d of %0d windows", window_figure(w),
+                       line_rate[w], worst_label[w], LINE_RATE_MIN, windows_below[w], windows_closed[w]));
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -1436,7 +1447,10 @@ module pessac_lsu_tb;
         window_open[argument(index, 0)] = 1'b1;
         window_start[argument(index, 0)] = -1;
         window_operations[argument(index, 0)] = 0;
-        if (argument(index, 0) == 3)
+        if (argument(index, 0) == 3 && argument(index, 3) != 0)
+          window_label[3] = $sformatf("%s, %0d line-out credits kept", mix_label(argument(index, 1), argument(index, 2)),
+                                      argument(index, 3));
+        else if (argument(index, 0) == 3)
           window_label[3] = mix_label(argument(index, 1), argument(index, 2));
         else if (argument(index, 0) == 4)
           window_label[4] = $sformatf("32-bit stores with %0d line-out credits kept", argument(index, 1));

@@ -43,6 +43,12 @@ named in each row.
   the credit rounds is now 1.00, with bench parts that fail on 455d6d1.
   Commit d1af3f5 then selects the readiness by `iss_size` through one gate
   level, for the timing of the issue pins; it does not change the slice.
+  Eleven repeated mixes of four and five requests, each with a 32-bit load,
+  a 128-bit store and a 128-bit load, still run at 0.909 to 0.938 on the RTL
+  of d1af3f5. The two of four requests are the only mixes below 0.95 in a
+  sweep of every repeating mix of up to four requests (`make sim-mixes`).
+  `workload` now offers all eleven and fails on them (`doc/verification.rst`,
+  Repeated mixes).
 - Slice. The slice with the one-plane store sets (RTL of a22b0db) was laid
   out again from synthesis on a new machine from the committed files
   (`slice_route_t20`, `make slice-route`, `slice-repair` and `slice-views`):
@@ -90,8 +96,8 @@ named in each row.
 |---|---|---|---|---|
 | hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
 | line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.00 at worst over 143 repeated mixes (every order of one to three loads and stores of 32, 64 and 128 bits, and more) and over 32-bit stores with 6, 7 and 8 line-out credits held; also 1.00 with `STAGE_DEPTH` = 2 in a scratch build (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `rtl_line_rate_a`, `top_function_t18b`, `top_signoff_t19` | a22b0db, d1af3f5 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`), whole run `top_signoff_t19` | d1af3f5 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 0.909 at worst (load 32, load 32, store 128, load 128), fail: eleven mixes of four and five requests from 0.909 to 0.938, the two of four requests also with pair masks and with all 8 line-out credits held, the same at `STAGE_DEPTH` = 2; every other mix of up to four requests and 32-bit stores with 6, 7 and 8 credits held 1.00 (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `make sim-mixes`, `make sim-depth2` | d1af3f5 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; 11 of 12 once `workload` has the eleven slow mixes, which it fails | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`), whole run `top_signoff_t19`, `make sim` | d1af3f5 |
 | RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
@@ -195,10 +201,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   routing and LVS in a whole sign-off run (`top_droute_t18b`,
   `top_signoff_t19`, a layout lost with its machine), and its rebuilt layout
   passes routing and slack at every corner and mode (`top_signoff_t20`).
-- The line rate of every repeated mix of loads and stores of whole lane
-  pairs, and of 32-bit stores while the L1 holds line-out credits, meets the
-  figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts that
-  fail on the RTL before it.
+- The line rate of every repeated mix of one to three loads and stores of
+  whole lane pairs, and of 32-bit stores while the L1 holds line-out credits,
+  meets the figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts
+  that fail on the RTL before it.
 - Three faults of the spine RTL found after the freeze are mended (`HITS`
   counting, the rate of 32-bit stores, hits after a fill behind same-line
   replays), each with a bench part that fails on the frozen RTL
@@ -222,6 +228,10 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 The misses of sign-off checks and target scripts are listed in
 `signoff/pending` with their figures.
 
+- Line rate of longer mixes. Eleven repeated mixes of four and five requests,
+  each with a 32-bit load, a 128-bit store and a 128-bit load, run at 0.909
+  to 0.938 line operations a cycle on the RTL of d1af3f5, at `STAGE_DEPTH` 5
+  and 2. `workload`, `mixes` and `mixes_pairs` fail on them.
 - Review of the repairs. The three rules that changed after the freeze were
   reviewed against the requirements, the plan and the interface document
   alone (`doc/design_review.rst`, V1 to V9). V2, the line rate of repeated
@@ -295,13 +305,17 @@ CI runs `.ci/run`, which checks the tools and then runs
     make ci
 
 That target runs, on both levels, `signoff run --only lock,design,bench,mutants,coverage`,
-then the slice flow through placement (which stops on an unconstrained
-endpoint, a constraint that matches nothing, a misplaced macro or an
-unconnected supply), `signoff run --early` on the placed slice, the floorplan
-check of the placed slice, the top's synthesis and `signoff run --early` on the
-top's netlist. It prints `N passed, N failed` at the end.
+then `make sim-mixes` and `make sim-depth2` (below), the slice flow through
+placement (which stops on an unconstrained endpoint, a constraint that matches
+nothing, a misplaced macro or an unconnected supply), `signoff run --early` on
+the placed slice, the floorplan check of the placed slice, the top's synthesis
+and `signoff run --early` on the top's netlist. It prints `N passed, N failed`
+at the end.
 
-Other targets: `make sim` (bench runs), `make model`, `make slice-place`,
+Other targets: `make sim` (bench runs), `make sim-mixes` (the runs `mixes`
+and `mixes_pairs`, every repeating mix of up to four requests, which are too
+long for sign-off's list), `make sim-depth2` (those two and `workload` on a
+second bench built with `STAGE_DEPTH` = 2), `make model`, `make slice-place`,
 `make slice-groute`, `make slice-route`, `make slice-repair` (the nets of
 the router's last violations routed again), `make slice-vt` (the
 threshold-voltage swap on the extracted slice), `make slice-final` (GDS),
