@@ -362,11 +362,12 @@ misses, replays, held credits and core resets were run.
        RTL of 455d6d1 does the same. The bench times a hit only after
        ``ret_ready`` has been high for a drain time, so it never saw this.
      - serious
-     - Open. Not part of the line-rate repair. A change of the dropped-beat
-       limit in the issue unit (one fewer beat, and the dropped outcome
-       whenever ``ret_ready`` is low) passed about 16,000 timed hits of the
-       review's runs, but it is not in the tree.
-     - none yet; the bench's hit timing must drop the drain time
+     - Fixed. The load readiness formed with ``ret_ready`` low and
+       ``ret_valid`` high counts the beats that wait (the dropped count when a
+       beat arrives) against a limit of 9 instead of 10, because the launch
+       of a first beat is then held for a cycle (plan, Flow control).
+     - ``+test=ret_stall``, which times every hit while ``ret_ready`` is high
+       from its acceptance
    * - W2
      - The plan counted only the beats of the head and of the loads between
        it and a new load. Three 128-bit loads replay on one line, and a 32-bit

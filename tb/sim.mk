@@ -54,7 +54,7 @@ sim-mixes: $(SIM_DIR)/bench
 # The bench takes STAGE_DEPTH from lsu_pkg, so a copy of the package with the lowest accepted
 # depth builds a second bench. The runs that fill the miss table assume depth 5 and are left out.
 DEPTH2_DIR := $(BUILD)/sim_depth2
-DEPTH2_TESTS := $(SIM_LONG_TESTS) workload
+DEPTH2_TESTS := $(SIM_LONG_TESTS) workload latency ret_stall
 
 $(DEPTH2_DIR)/lsu_pkg.sv: rtl/lsu_pkg.sv
 	mkdir -p $(DEPTH2_DIR)
