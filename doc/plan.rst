@@ -214,9 +214,10 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   repeating mix of two 32-bit stores and a 128-bit store has four stores in
   flight. A load behind such a store is let in as soon as the beats ahead of
   it allow under the limit above, so the queue keeps C busy. With the
-  one-plane sets, every repeating mix of one to five loads and stores of
-  whole lane pairs runs at one line operation a cycle in the testbench, also
-  while the L1 holds every line-out credit.
+  one-plane sets, every repeating mix of up to four loads and stores of whole
+  lane pairs runs at one line operation a cycle in the testbench, and so do
+  the mixes of five with a 128-bit load behind a 128-bit store, also while
+  the L1 holds every line-out credit.
 - C releases an operation only when the replay queue can take every operation
   that may still reach T1.
 - The second cycle of a read-modify-write (a store whose mask holds exactly one

@@ -191,8 +191,13 @@ run              contents                                                       
 ``masks``        Three partial stores with split pairs, two of them missing, then   R3, S2
                  loads of all three. Single-lane stores and sparse loads on hits,
                  and the 32-bit load with lanes 0 and 1 one line apart.
-``ret_stall``    Loads of every size, hits and misses, with ``ret_ready`` high 10   R4
-                 to 90 percent of the time.
+``ret_stall``    First, 85 rounds of four hits at cycles 0, 1, 2 and 4 of a         R4, W1
+                 schedule with ``ret_ready`` low for one to three edges at every
+                 offset across their beats, and hits taken at each edge from the
+                 last low one on: 32, 32, 128 and 128 bits with ``ret_ready`` low
+                 at edge 10 alone and hits at 10 and 11, then two sweeps of sizes.
+                 Then loads of every size, hits and misses, with ``ret_ready``
+                 high 10 to 90 percent of the time, and 12 hits right after.
 ``store_gap``    Gaps between store beats, a 128-bit store with up to 20 cycles     S1, S3, S4, S5
                  before its last beat, stores behind a waiting load miss, a full
                  miss table with a store that parks, a hit store and a third store,
@@ -525,64 +530,34 @@ the line rate.
 
 The bench takes ``STAGE_DEPTH`` from ``lsu_pkg``. ``make sim-depth2`` builds a
 second bench on a copy of the package with ``STAGE_DEPTH`` = 2, the lowest
-value that the plan accepts, and repeats ``mixes``, ``mixes_pairs`` and
-``workload`` there. Their stimulus does not depend on the depth. The other runs
-are not repeated at depth 2: ``divergent``, ``store_gap``, ``replay_order`` and
-``apb`` size their miss bursts or their ``STATUS`` reads for five entries
-(``PARKING_MISSES`` and ``STAGE_DEPTH`` in the model). At depth 2 ``apb``
+value that the plan accepts, and repeats ``mixes``, ``mixes_pairs``,
+``workload``, ``latency`` and ``ret_stall`` there. Their stimulus does not
+depend on the depth. The other runs are not repeated at depth 2:
+``divergent``, ``store_gap``, ``replay_order`` and ``apb`` size their miss
+bursts or their ``STATUS`` reads for five entries (``PARKING_MISSES`` and
+``STAGE_DEPTH`` in the model). At depth 2 ``apb``
 fails on the ``STATUS`` read with three misses held, and ``replay_order`` on a
 fill that its schedule places before the request.
 
-On the RTL of commit 455d6d1 ``workload`` fails with ``line_rate_mix_min_pct 75
-on all-hit traffic (store 128, load 32, load 32 with full masks), below 95``.
-The 16 mixes below 0.95 there are listed below, each with the same figure
-under both kinds of mask. Every other mix reaches 1.000.
+On the current RTL every window of ``workload``, ``mixes`` and
+``mixes_pairs`` reaches 1.000 line operations a cycle or more at both depths,
+and no timed hit takes more than 14 cycles. ``workload`` fails on the RTL of
+commit 455d6d1 with 16 mixes at 0.750 to 0.875
+(``runs/rtl_line_rate_mixes.rst``), and the three runs fail on the RTL of
+commit d1af3f5 with the eleven slow mixes at 0.909 to 0.938
+(``runs/rtl_readiness_limits.rst``). The slow mixes are:
 
-======================================== =======================
-mix                                      line operations a cycle
-======================================== =======================
-store 128, load 32, load 32              0.750
-store 128, store 32, load 32             0.750
-store 128, load 32, load 32, load 32     0.778
-store 128, load 32, load 32, store 32    0.778
-store 128, load 32, store 32, load 32    0.778
-store 128, store 32, load 32, load 32    0.778
-store 128, store 32, load 32, store 32   0.778
-store 128, store 32, store 32, load 32   0.778
-store 128, load 32, store 32             0.857
-store 128, store 32, store 32            0.857
-store 128, load 32, load 64              0.875
-store 128, load 64, load 32              0.875
-store 128, store 32, load 64             0.875
-store 128, store 64, load 32             0.875
-store 128, load 32, store 32, store 32   0.875
-store 128, store 32, store 32, store 32  0.875
-======================================== =======================
-
-On the RTL of commit d1af3f5 ``workload`` fails with ``line_rate_mix_min_pct 90
-on all-hit traffic (load 32, load 32, store 128, load 128 with full masks),
-below 95 in 11 of 154 windows``. ``mixes`` fails on the same mixes, 15 of 419
-windows, and ``mixes_pairs`` on the two of four requests, 2 of 406 windows.
-The slow mixes are below, written from their smallest rotation. The two of four
-requests give the same figures with pair masks and with eight line-out credits
-kept, and every figure is the same at ``STAGE_DEPTH`` = 2. Every other mix of
-up to four requests reaches 0.95, and no timed hit takes more than 14 cycles.
-
-=============================================== =======================
-mix                                             line operations a cycle
-=============================================== =======================
-load 32, load 32, store 128, load 128           0.909
-load 32, store 128, load 128, load 64           0.917
-load 32, load 32, load 32, store 128, load 128  0.917
-load 32, load 32, store 128, load 32, load 128  0.917
-load 32, load 32, store 128, store 32, load 128 0.917
-load 32, load 32, store 128, load 128, store 32 0.917
-load 32, load 32, store 128, load 128, load 64  0.923
-load 32, load 32, store 128, load 64, load 128  0.923
-load 32, store 128, load 64, load 128, load 64  0.929
-load 32, load 32, store 128, load 128, load 128 0.934
-load 32, store 128, load 128, load 128, load 64 0.938
-=============================================== =======================
+- load 32, load 32, store 128, load 128
+- load 32, store 128, load 128, load 64
+- load 32, load 32, load 32, store 128, load 128
+- load 32, load 32, store 128, load 32, load 128
+- load 32, load 32, store 128, store 32, load 128
+- load 32, load 32, store 128, load 128, store 32
+- load 32, load 32, store 128, load 128, load 64
+- load 32, load 32, store 128, load 64, load 128
+- load 32, store 128, load 64, load 128, load 64
+- load 32, load 32, store 128, load 128, load 128
+- load 32, store 128, load 128, load 128, load 64
 
 Kept line-out credits
 ---------------------
@@ -615,10 +590,9 @@ follow misses, a load of lines that an earlier request of the part brought in
 is timed instead when no miss of its lines is in flight at its acceptance, by
 the rule of the interface specification (Performance). The bench takes the
 first request of the part that touches a line as its miss, and pairs each
-``line_in_credit`` with the fills in the order in which it sent them. When other loads
-were in flight at its acceptance, ``ret_ready`` must also have been high for the
-300 cycles before, so that beats queued by earlier stalls have drained. The
-latency counts from the accepting edge to the edge after which ``ret_valid`` is
+``line_in_credit`` with the fills in the order in which it sent them. Beats
+queued by earlier stalls may still wait ahead of a timed hit, and the bound
+holds all the same. The latency counts from the accepting edge to the edge after which ``ret_valid`` is
 high with beat 0 of its tag.
 
 ``FIGURE line_rate_pct`` comes from the ``workload`` run. The model writes the
