@@ -43,12 +43,14 @@ named in each row.
   the credit rounds is now 1.00, with bench parts that fail on 455d6d1.
   Commit d1af3f5 then selects the readiness by `iss_size` through one gate
   level, for the timing of the issue pins; it does not change the slice.
-  Eleven repeated mixes of four and five requests, each with a 32-bit load,
-  a 128-bit store and a 128-bit load, still run at 0.909 to 0.938 on the RTL
-  of d1af3f5. The two of four requests are the only mixes below 0.95 in a
-  sweep of every repeating mix of up to four requests (`make sim-mixes`).
-  `workload` now offers all eleven and fails on them (`doc/verification.rst`,
-  Repeated mixes).
+  Commit d946d80 checks the limit on beat 0 once for the head and once for
+  each request between it and a new load, instead of once over all of them,
+  and counts one beat fewer while `ret_valid` waits for `ret_ready`
+  (`runs/rtl_readiness_limits.rst`). Eleven mixes of four and five requests
+  with a 128-bit load behind a 128-bit store, which ran at 0.909 to 0.938,
+  now reach 1.000 like every other mix of up to four requests, and a hit
+  right after `ret_ready` was low no longer takes 15 cycles (design review,
+  W1). It changes the spine only.
 - Slice. The slice with the one-plane store sets (RTL of a22b0db) was laid
   out again from synthesis on a new machine from the committed files
   (`slice_route_t20`, `make slice-route`, `slice-repair` and `slice-views`):
@@ -94,12 +96,12 @@ named in each row.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run that times hits, hits right after fills and behind replayed beats included; one case with `ret_ready` low for a single edge just before acceptance reaches 15 (review row W1, open) | bench, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,878 ns that also gives the activity for power | bench `+test=workload`, `top_function_t18b`, `top_signoff_t19` | d1af3f5 |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 0.909 at worst (load 32, load 32, store 128, load 128), fail: eleven mixes of four and five requests from 0.909 to 0.938, the two of four requests also with pair masks and with all 8 line-out credits held, the same at `STAGE_DEPTH` = 2; every other mix of up to four requests and 32-bit stores with 6, 7 and 8 credits held 1.00 (0.75 on 455d6d1) | bench `+test=workload`, `+test=core_reset`, `make sim-mixes`, `make sim-depth2` | d1af3f5 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; 11 of 12 once `workload` has the eleven slow mixes, which it fails | `signoff run ... --only lock,design,bench,coverage,mutants` (`top_function_t18b`), whole run `top_signoff_t19`, `make sim` | d1af3f5 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,872 of 1,872) and 99.4% (809 of 814) | `top_function_t18b` | d1af3f5 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 16 of 20; the survivors are argued from the RTL in `doc/verification.rst` (25 of 30 on a22b0db, `m31_mut`) | `top_function_t18b` | d1af3f5 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_b`), `make sim-depth2`, `top_function_t21` | d946d80 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,874 ns in sign-off's build, which also gives the activity for power (1,463 to 3,865 ns in `make sim`) | bench `+test=workload` (`top_function_t21`, `rtl_readiness_b`) | d946d80 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.000 at worst over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven mixes of five requests with a 128-bit load behind a 128-bit store, the two slow mixes of four with all 8 line-out credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2 (0.909 on d1af3f5); the 1,554 mixes of five in a scratch run as well | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_readiness_b`), `rtl_readiness_scratch` | d946d80 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_b`), `top_function_t21` | d946d80 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,887 of 1,887) and 99.4% (819 of 824) | `top_function_t21` | d946d80 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21` | d946d80 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass on 3 cores (37 min on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`, `ci_t20`) | 4127933, 4df0a14 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, c0079fa |
@@ -201,10 +203,15 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
   routing and LVS in a whole sign-off run (`top_droute_t18b`,
   `top_signoff_t19`, a layout lost with its machine), and its rebuilt layout
   passes routing and slack at every corner and mode (`top_signoff_t20`).
-- The line rate of every repeated mix of one to three loads and stores of
-  whole lane pairs, and of 32-bit stores while the L1 holds line-out credits,
-  meets the figure (a22b0db, `runs/rtl_line_rate_mixes.rst`), with bench parts
-  that fail on the RTL before it.
+- The line rate of every repeated mix of up to four loads and stores of
+  whole lane pairs, of the five-request mixes with a 128-bit load behind a
+  128-bit store, and of 32-bit stores while the L1 holds line-out credits,
+  meets the figure at `STAGE_DEPTH` 5 and 2 (a22b0db and d946d80,
+  `runs/rtl_line_rate_mixes.rst`, `runs/rtl_readiness_limits.rst`), with
+  bench parts that fail on the RTL before each.
+- Every hit meets 14 cycles while `ret_ready` is high from its acceptance,
+  right after `ret_ready` was low included (d946d80, design review W1, fixed
+  with W2 and W3), and the bench times every such hit.
 - Three faults of the spine RTL found after the freeze are mended (`HITS`
   counting, the rate of 32-bit stores, hits after a fill behind same-line
   replays), each with a bench part that fails on the frozen RTL
@@ -228,21 +235,11 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 The misses of sign-off checks and target scripts are listed in
 `signoff/pending` with their figures.
 
-- Line rate of longer mixes. Eleven repeated mixes of four and five requests,
-  each with a 32-bit load, a 128-bit store and a 128-bit load, run at 0.909
-  to 0.938 line operations a cycle on the RTL of d1af3f5, at `STAGE_DEPTH` 5
-  and 2. `workload`, `mixes` and `mixes_pairs` fail on them.
 - Review of the repairs. The three rules that changed after the freeze were
   reviewed against the requirements, the plan and the interface document
   alone (`doc/design_review.rst`, V1 to V9). V2, the line rate of repeated
   mixes, is fixed. V1 holds at 14 cycles in a probe. V3 to V9 are gaps of the
   documents, and V3 needs a check of the slice.
-- Review of the line-rate repair (`doc/design_review.rst`, W1 to W3). W1 is
-  serious and open: a hit accepted one edge after a single edge of
-  `ret_ready` low returns beat 0 after 15 cycles, on 455d6d1 as well, because
-  the dropped-beat readiness allows one beat too many. The bench times hits
-  only after `ret_ready` has been high for a drain time, so it does not see
-  it. W2 and W3 were fixed in the plan.
 - The timing of the load readiness. The readiness of d1af3f5 counts the
   slots of the requests between the head and a new load through about twenty
   logic levels: on the top of `top_place_t20` to `top_vt_t20`, -30.5 ps
