@@ -1075,12 +1075,13 @@ module lsu_issue #(
 
   // ONE OUTCOME
   // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same with the return register held; 6 and
-  // 7: a wide store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may queue
-  // behind the head and up to two more requests, whose slots it waits for and whose beats go
-  // ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size. Beat 0
-  // of each load ahead of it follows that load's last operation into C, and the beats of the
-  // loads after it follow in turn, so the limit is checked once for the head and once for each
-  // request between, the inner one behind the head and the outer one ahead of the new load. A store may take the last entry.
+  // 7: a wide store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may
+  // queue behind the head and up to two more requests, whose slots it waits for and whose beats
+  // go ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size.
+  // Beat 0 of each load ahead of it follows that load's last operation into C, and the beats of
+  // the loads after it follow in turn, so the limit is checked once for the head and once for
+  // each request between, the inner one behind the head and the outer one ahead of the new load.
+  // A store may take the last entry.
   localparam int OUTCOME_BITS = 10;
 
   function automatic logic [OUTCOME_BITS-1:0] outcome_ok(logic [3:0] ahead, logic [3:0] at_c,
