@@ -80,7 +80,8 @@ module lsu_issue #(
   input  logic          c_may_park,
   input  logic          load_free_two,
   input  logic [6:0]    waiting_kept,
-  input  logic [6:0]    waiting_held,
+  input  logic [6:0]    waiting_dropped,
+  input  logic          drop_possible,
   input  logic          hold_possible,
   input  logic          ret_ready,
   input  logic          hole_wanted,
@@ -959,8 +960,10 @@ module lsu_issue #(
   logic [2:0] t_finish_beats;
   logic [3:0] tail_limit_kept;
   logic [3:0] tail_limit_held;
+  logic [3:0] tail_limit_dropped;
   logic       tail_open_kept;
   logic       tail_open_held;
+  logic       tail_open_dropped;
   logic [4:0] room_limit;
   logic       room_open;
   logic       base_ok;
@@ -992,25 +995,30 @@ module lsu_issue #(
   // The beats at C and at the head together may be at most the tail limit. A low ret_ready
   // while ret_valid is high holds the launch of a first beat for one cycle, and a beat that
   // arrives then is dropped and launched again, so the beats waiting then have one cycle less.
+  // The readiness for that cycle counts them against 9, kept or dropped, and the drop and the
+  // held register choose at the readiness selects.
   always_comb begin
     logic [7:0] ahead_t;
     logic [7:0] ahead_finishing;
     logic [7:0] ahead_kept;
-    logic [7:0] ahead_held;
+    logic [7:0] ahead_dropped;
     logic [7:0] limit_common;
     ahead_t         = {5'd0, beats_c};
     ahead_finishing = ahead_t + {5'd0, beats_t};
     ahead_kept      = ahead_finishing + {1'b0, waiting_kept};
-    ahead_held      = ahead_finishing + {1'b0, waiting_held};
+    ahead_dropped   = ahead_finishing + {1'b0, waiting_dropped};
     limit_common    = 8'd7;
     if (8'd8 - ahead_t < limit_common) limit_common = 8'd8 - ahead_t;
     if (8'd9 - ahead_finishing < limit_common) limit_common = 8'd9 - ahead_finishing;
-    tail_open_kept  = (ahead_kept <= 8'd10);
-    tail_open_held  = (ahead_held <= 8'd9);
-    tail_limit_kept = 4'(limit_common);
-    tail_limit_held = 4'(limit_common);
+    tail_open_kept     = (ahead_kept <= 8'd10);
+    tail_open_held     = (ahead_kept <= 8'd9);
+    tail_open_dropped  = (ahead_dropped <= 8'd9);
+    tail_limit_kept    = 4'(limit_common);
+    tail_limit_held    = 4'(limit_common);
+    tail_limit_dropped = 4'(limit_common);
     if (tail_open_kept && (8'd10 - ahead_kept < limit_common)) tail_limit_kept = 4'(8'd10 - ahead_kept);
-    if (tail_open_held && (8'd9 - ahead_held < limit_common)) tail_limit_held = 4'(8'd9 - ahead_held);
+    if (tail_open_held && (8'd9 - ahead_kept < limit_common)) tail_limit_held = 4'(8'd9 - ahead_kept);
+    if (tail_open_dropped && (8'd9 - ahead_dropped < limit_common)) tail_limit_dropped = 4'(8'd9 - ahead_dropped);
   end
 
   // Room in the replay queue for the operations at C and at the head, beside the four of
@@ -1074,15 +1082,20 @@ module lsu_issue #(
   assign base_ok = !walk_block_ahead && !hole_wanted;
 
   // ONE OUTCOME
-  // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same with the return register held; 6 and
-  // 7: a wide store, and after a release at T; 8 and 9: the same for a 32-bit store. A load may
+  // Bits 2:0: a load of 32, 64 or 128 bits; 5:3: the same after a dropped beat; 8:6: the same
+  // with the return register held and no beat dropped; 9 and 10: a wide store, and after a
+  // release at T; 11 and 12: the same for a 32-bit store. A load may
   // queue behind the head and up to two more requests, whose slots it waits for and whose beats
   // go ahead of its own. Its first operation may then wait at C for 5, 4 or 2 cycles by size.
   // Beat 0 of each load ahead of it follows that load's last operation into C, and the beats of
   // the loads after it follow in turn, so the limit is checked once for the head and once for
   // each request between, the inner one behind the head and the outer one ahead of the new load.
   // A store may take the last entry.
-  localparam int OUTCOME_BITS = 10;
+  localparam int OUTCOME_BITS = 13;
+  localparam int LOAD_DROPPED = 3;
+  localparam int LOAD_HELD    = 6;
+  localparam int STORE_WIDE   = 9;
+  localparam int STORE_SMALL  = 11;
 
   function automatic logic [OUTCOME_BITS-1:0] outcome_ok(logic [3:0] ahead, logic [3:0] at_c,
                                                           logic [2:0] beats_c_next, logic [2:0] beats_head_next,
@@ -1121,6 +1134,7 @@ module lsu_issue #(
                      store_ok && set_slot[1],
                      store_ok && set_slot[0],
                      load_ok & {3{tail_open_held && (tail <= {2'b0, tail_limit_held})}},
+                     load_ok & {3{tail_open_dropped && (tail <= {2'b0, tail_limit_dropped})}},
                      load_ok & {3{tail_open_kept && (tail <= {2'b0, tail_limit_kept})}}};
   endfunction
 
@@ -1339,13 +1353,14 @@ module lsu_issue #(
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       int kept;
-      kept = (w == 0) ? 8 : 6;
+      kept = (w == 0) ? STORE_SMALL : STORE_WIDE;
       for (int v = 0; v < 4; v++) begin
         store_choices[w][v][0] = !port_hold && (receiving || without_idle[kept + ((v >= 2) ? 1 : 0)]);
       end
     end
     for (int z = 0; z < 3; z++) begin
-      load_waiting[z][0] = !port_hold && (receiving || (hold_possible ? without_idle[3 + z] : without_idle[z]));
+      load_waiting[z][0] = !port_hold && (receiving || (drop_possible ? without_idle[LOAD_DROPPED + z]
+                                                      : (hold_possible ? without_idle[LOAD_HELD + z] : without_idle[z])));
       load_taken[z][0]   = !port_hold && (receiving || without_idle[z]);
     end
     for (int c = 0; c < 6; c++) begin
@@ -1358,7 +1373,7 @@ module lsu_issue #(
       holds[3] = release_busy || behind_done;
       for (int w = 0; w < 2; w++) begin
         int kept;
-        kept = (w == 0) ? 8 : 6;
+        kept = (w == 0) ? STORE_SMALL : STORE_WIDE;
         for (int v = 0; v < 4; v++) begin
           store_choices[w][v][c + 1] = !port_hold && (receiving_class[c] || outcome_class[c][kept + ((v >= 2) ? 1 : 0)])
                                        && !(busy && !holds[v]);
@@ -1366,7 +1381,9 @@ module lsu_issue #(
       end
       for (int z = 0; z < 3; z++) begin
         load_waiting[z][c + 1] = !port_hold && !busy
-                                 && (receiving_class[c] || (hold_possible ? outcome_class[c][3 + z] : outcome_class[c][z]));
+                                 && (receiving_class[c] || (drop_possible ? outcome_class[c][LOAD_DROPPED + z]
+                                                            : (hold_possible ? outcome_class[c][LOAD_HELD + z]
+                                                                             : outcome_class[c][z])));
         load_taken[z][c + 1]   = !port_hold && !busy && (receiving_class[c] || outcome_class[c][z]);
       end
     end
@@ -1412,9 +1429,11 @@ module lsu_issue #(
   end
 
   // The outcome as the port, C and the return register resolve it in this cycle
+  logic                    drop_now;
   logic                    hold_now;
   logic [OUTCOME_BITS-1:0] outcome_now;
 
+  assign drop_now = drop_possible && !ret_ready;
   assign hold_now = hold_possible && !ret_ready;
 
   always_comb begin
@@ -1444,13 +1463,13 @@ module lsu_issue #(
       busy_now = first_beat && iss_store && claim_busy;
       for (int w = 0; w < 2; w++) begin
         int kept;
-        kept = (w == 0) ? 8 : 6;
+        kept = (w == 0) ? STORE_SMALL : STORE_WIDE;
         assert (ready_store_next[w] == (!port_hold && !claim_fail
                                         && (receiving_next || (d_store_done ? outcome_now[kept + 1] : outcome_now[kept]))));
       end
       for (int z = 0; z < 3; z++) begin
         assert (ready_load_next[z] == (!port_hold && !busy_now
-                                       && (receiving_next || (hold_now ? outcome_now[3 + z] : outcome_now[z]))));
+                                       && (receiving_next || (drop_now ? outcome_now[LOAD_DROPPED + z] : (hold_now ? outcome_now[LOAD_HELD + z] : outcome_now[z])))));
       end
     end
   end

@@ -42,8 +42,9 @@ module lsu_return (
 
   // ISSUE FLOW CONTROL
   output logic [6:0]    waiting_kept,      // beats waiting in the next cycle, for each outcome
-  output logic [6:0]    waiting_held,      // of the port handshake
-  output logic          hold_possible,
+  output logic [6:0]    waiting_dropped,   // of the port handshake
+  output logic          drop_possible,
+  output logic          hold_possible,     // a low ret_ready holds the launch of a first beat
   output logic          return_idle
 );
 
@@ -488,13 +489,10 @@ module lsu_return (
   // arrives late in the cycle, only selects between them.
   logic [4:0] pointer_if_kept;
   logic [1:0] beat_if_kept;
-  logic [6:0] waiting_dropped;
-  logic       drop_possible;
 
   assign waiting_dropped = waiting_in_flight + pushed_beats;
   assign waiting_kept    = beats_waiting + pushed_beats - {6'd0, launch};
   assign drop_possible   = arrived && ret_valid;
-  assign waiting_held    = drop_possible ? waiting_dropped : waiting_kept;
   assign hold_possible   = ret_valid;
 
   always_comb begin

@@ -322,7 +322,8 @@ module pessac_lsu (
   logic          store_idle;
   logic          return_idle;
   logic [6:0]    waiting_kept;
-  logic [6:0]    waiting_held;
+  logic [6:0]    waiting_dropped;
+  logic          drop_possible;
   logic          hold_possible;
 
   // ISSUE
@@ -394,7 +395,8 @@ module pessac_lsu (
     .c_may_park         (may_park_copy),
     .load_free_two      (load_free_two),
     .waiting_kept       (waiting_kept),
-    .waiting_held       (waiting_held),
+    .waiting_dropped    (waiting_dropped),
+    .drop_possible      (drop_possible),
     .hold_possible      (hold_possible),
     .ret_ready          (ret_ready),
     .hole_wanted        (stage_valid || replay_valid || d_park_line),
@@ -691,7 +693,8 @@ module pessac_lsu (
     .ret_last           (ret_last),
     .ret_data           (ret_data),
     .waiting_kept       (waiting_kept),
-    .waiting_held       (waiting_held),
+    .waiting_dropped    (waiting_dropped),
+    .drop_possible      (drop_possible),
     .hold_possible      (hold_possible),
     .return_idle        (return_idle)
   );
