@@ -38,7 +38,8 @@ next edge found them one cycle late.
 Fix
 ---
 
-Commit d946d80 changes ``rtl/lsu_issue.sv`` and ``rtl/lsu_return.sv``:
+Commits d946d80 and f54fbc6 change ``rtl/lsu_issue.sv`` and
+``rtl/lsu_return.sv``:
 
 - The limit on beat 0 is checked once for the head and once for each request
   between the head and the new load, with W the operations up to and
@@ -47,8 +48,15 @@ Commit d946d80 changes ``rtl/lsu_issue.sv`` and ``rtl/lsu_return.sv``:
   operations (5, 4 or 2 by size) and on the beats past the queue stay.
 - The readiness formed with ``ret_ready`` low and ``ret_valid`` high counts
   the waiting beats (the dropped count when a beat arrives, the kept count
-  otherwise) against 9. The return unit gives ``waiting_held`` and
-  ``hold_possible`` to the issue unit.
+  otherwise) against 9. The return unit also gives ``hold_possible``
+  (``ret_valid``) to the issue unit.
+
+Commit d946d80 chose between the dropped and the kept count in the return unit,
+ahead of the readiness sums. The placed top then started its repair at
+-236.7 ps from ``u_return.finishing_valid`` into ``ready_load_copy``, about one
+select deeper than before (run ``top_place_t21``, stopped). Commit f54fbc6
+forms the limit for each count and lets ``drop_possible`` and
+``hold_possible`` choose at the readiness selects, with the same behaviour.
 
 Results
 -------
@@ -70,7 +78,9 @@ the three runs above at ``STAGE_DEPTH`` = 2         90, fail 100
 runs of ``make sim`` passing                        10 of 12 12 of 12
 =================================================== ======== ========
 
-``mixes`` fails in 15 of its 419 windows and ``mixes_pairs`` in 2 of 406.
+``mixes`` fails in 15 of its 419 windows and ``mixes_pairs`` in 2 of 406. The
+RTL of f54fbc6 gives the figures of d946d80 in every row (run
+``rtl_readiness_c``).
 
 A scratch build of the bench outside the tree, with ``ret_ready`` driven low
 by a mask of edges of each schedule, also ran:

@@ -43,10 +43,10 @@ named in each row.
   the credit rounds is now 1.00, with bench parts that fail on 455d6d1.
   Commit d1af3f5 then selects the readiness by `iss_size` through one gate
   level, for the timing of the issue pins; it does not change the slice.
-  Commit d946d80 checks the limit on beat 0 once for the head and once for
-  each request between it and a new load, instead of once over all of them,
-  and counts one beat fewer while `ret_valid` waits for `ret_ready`
-  (`runs/rtl_readiness_limits.rst`). Eleven mixes of four and five requests
+  Commits d946d80 and f54fbc6 check the limit on beat 0 once for the head
+  and once for each request between it and a new load, instead of once over
+  all of them, and count one beat fewer while `ret_valid` waits for
+  `ret_ready` (`runs/rtl_readiness_limits.rst`). Eleven mixes of four and five requests
   with a 128-bit load behind a 128-bit store, which ran at 0.909 to 0.938,
   now reach 1.000 like every other mix of up to four requests, and a hit
   right after `ret_ready` was low no longer takes 15 cycles (design review,
@@ -96,10 +96,10 @@ named in each row.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_b`), `make sim-depth2`, `top_function_t21` | d946d80 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_c`), `make sim-depth2`, `top_function_t21` | f54fbc6 |
 | line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,874 ns in sign-off's build, which also gives the activity for power (1,463 to 3,865 ns in `make sim`) | bench `+test=workload` (`top_function_t21`, `rtl_readiness_b`) | d946d80 |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.000 at worst over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven mixes of five requests with a 128-bit load behind a 128-bit store, the two slow mixes of four with all 8 line-out credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2 (0.909 on d1af3f5); the 1,554 mixes of five in a scratch run as well | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_readiness_b`), `rtl_readiness_scratch` | d946d80 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_b`), `top_function_t21` | d946d80 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.000 at worst over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven mixes of five requests with a 128-bit load behind a 128-bit store, the two slow mixes of four with all 8 line-out credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2 (0.909 on d1af3f5); the 1,554 mixes of five in a scratch run as well | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_readiness_c`), `rtl_readiness_scratch` | f54fbc6 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_c`), `top_function_t21` | f54fbc6 |
 | RTL coverage, top | 90% of lines and branches | 100% (1,887 of 1,887) and 99.4% (819 of 824) | `top_function_t21` | d946d80 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21` | d946d80 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
@@ -206,11 +206,11 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - The line rate of every repeated mix of up to four loads and stores of
   whole lane pairs, of the five-request mixes with a 128-bit load behind a
   128-bit store, and of 32-bit stores while the L1 holds line-out credits,
-  meets the figure at `STAGE_DEPTH` 5 and 2 (a22b0db and d946d80,
+  meets the figure at `STAGE_DEPTH` 5 and 2 (a22b0db and f54fbc6,
   `runs/rtl_line_rate_mixes.rst`, `runs/rtl_readiness_limits.rst`), with
   bench parts that fail on the RTL before each.
 - Every hit meets 14 cycles while `ret_ready` is high from its acceptance,
-  right after `ret_ready` was low included (d946d80, design review W1, fixed
+  right after `ret_ready` was low included (f54fbc6, design review W1, fixed
   with W2 and W3), and the bench times every such hit.
 - Three faults of the spine RTL found after the freeze are mended (`HITS`
   counting, the rate of 32-bit stores, hits after a fill behind same-line
