@@ -842,10 +842,11 @@ evict read held on at two points. From the RTL each only adds SRAM reads or
 transpose writes that no beat uses, or moves a one-plane set's write half a
 cycle, which a zero-delay simulation cannot see. No run was made for them.
 
-On the RTL of commit d946d80, which checks the limit on beat 0 behind each
-request ahead of a new load, the same command (``top_function_t21``) took the
-mutants 1,349 s and caught 27 of 30 and 17 of 20, with lines covered 1,887 of
-1,887 and branches 819 of 824. Its survivors are of kinds that the tables
+On the RTL of commit f54fbc6, which checks the limit on beat 0 behind each
+request ahead of a new load, the same command (``top_function_t21b``) took the
+mutants 1,399 s and caught 27 of 30 and 17 of 20, with lines covered 1,890 of
+1,890 and branches 819 of 824. The RTL of d946d80 gave the same draw, counts
+and survivors (``top_function_t21``). Its survivors are of kinds that the tables
 below already hold: the clear walk's tag bit (bit 10 again), select bit 4 of
 a 32-bit store way of the store readiness and the entry compare of the
 registered eligibility over all modules, and the park-target compare, the

@@ -96,12 +96,12 @@ named in each row.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_c`), `make sim-depth2`, `top_function_t21` | f54fbc6 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,874 ns in sign-off's build, which also gives the activity for power (1,463 to 3,865 ns in `make sim`) | bench `+test=workload` (`top_function_t21`, `rtl_readiness_b`) | d946d80 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_c`), `make sim-depth2`, `top_function_t21b` | f54fbc6 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,874 ns in sign-off's build, which also gives the activity for power (1,463 to 3,865 ns in `make sim`) | bench `+test=workload` (`top_function_t21b`, `rtl_readiness_c`) | f54fbc6 |
 | line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.000 at worst over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven mixes of five requests with a 128-bit load behind a 128-bit store, the two slow mixes of four with all 8 line-out credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2 (0.909 on d1af3f5); the 1,554 mixes of five in a scratch run as well | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_readiness_c`), `rtl_readiness_scratch` | f54fbc6 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_c`), `top_function_t21` | f54fbc6 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,887 of 1,887) and 99.4% (819 of 824) | `top_function_t21` | d946d80 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21` | d946d80 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_c`), `top_function_t21b` | f54fbc6 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `top_function_t21b` | f54fbc6 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21b` | f54fbc6 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
 | function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass on 3 cores (37 min on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`, `ci_t20`) | 4127933, 4df0a14 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, c0079fa |
