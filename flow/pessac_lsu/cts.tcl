@@ -414,12 +414,6 @@ update_parasitics
 # early and late split of sign-off widened a lead of 30 ps to 51.7 ps (run top_signoff_t19).
 set input_lead 25.0
 
-# The chain's nodes stand 50 ps or more apart once their branches load them, so the nearest node
-# can leave an input gate twice its lead ahead (51 ps on the issue data gate, run top_cts_t20).
-# An input gate therefore takes the next later node while its arrival would stand more than
-# input_lead_limit ahead of the group's target, which keeps it inside sign-off's port skew.
-set input_lead_limit 35.0
-
 proc from_port {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -477,11 +471,6 @@ if {[llength $input_gates] == 0} {
   utl::error FLW 88 "no clock gate of input registers found"
 }
 
-proc too_early {name iterm arrival} {
-  global targets input_lead_limit input_gates
-  expr {$iterm in $input_gates && $arrival < [dict get $targets $name] - $input_lead_limit}
-}
-
 proc branch_target {name iterm} {
   global targets sram_lead input_lead input_gates
   set target [dict get $targets $name]
@@ -513,10 +502,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
           set choice $index
         }
       }
-      while {$choice + 1 < [llength $nodes]
-             && [too_early $name $iterm [expr {[lindex $node_arrivals $choice] + [dict get $delays $iterm]}]]} {
-        incr choice
-      }
       move_branch $iterm [lindex $nodes $choice]
     }
   }
@@ -526,9 +511,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm $branches {
       set arrival [mean_arrival [registers_below $iterm]]
       set error [expr {abs($arrival - [branch_target $name $iterm])}]
-      if {[too_early $name $iterm $arrival]} {
-        set error [expr {$error + 1000.0}]
-      }
       utl::info FLW 116 [format "pass %d: %s at %.1f ps, target %.1f ps" $pass [iterm_name $iterm] $arrival \
         [branch_target $name $iterm]]
       if {![dict exists $best $iterm] || $error < [lindex [dict get $best $iterm] 1]} {
