@@ -414,6 +414,19 @@ update_parasitics
 # early and late split of sign-off widened a lead of 30 ps to 51.7 ps (run top_signoff_t19).
 set input_lead 25.0
 
+# The chain's nodes stand about 47 ps apart once their branches load them, so an input gate lands
+# either about 50 ps or about 5 ps ahead of the spine. The later node takes away the lead that
+# the input hold relies on: hold repair then put 2,504 delay cells after the tree instead of
+# 1,512, mostly at the west issue data pins, and global route overflowed there (run
+# top_groute_t21). An input gate therefore never takes a node that lands it more than 5 ps after
+# its target.
+set input_late_limit 5.0
+
+proc too_late {iterm arrival target} {
+  global input_gates input_late_limit
+  expr {$iterm in $input_gates && $arrival > $target + $input_late_limit}
+}
+
 proc from_port {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -502,6 +515,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
           set choice $index
         }
       }
+      while {$choice > 0 && [too_late $iterm [expr {[lindex $node_arrivals $choice] + [dict get $delays $iterm]}] \
+                               [branch_target $name $iterm]]} {
+        incr choice -1
+      }
       move_branch $iterm [lindex $nodes $choice]
     }
   }
@@ -511,6 +528,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm $branches {
       set arrival [mean_arrival [registers_below $iterm]]
       set error [expr {abs($arrival - [branch_target $name $iterm])}]
+      if {[too_late $iterm $arrival [branch_target $name $iterm]]} {
+        set error [expr {$error + 1000.0}]
+      }
       utl::info FLW 116 [format "pass %d: %s at %.1f ps, target %.1f ps" $pass [iterm_name $iterm] $arrival \
         [branch_target $name $iterm]]
       if {![dict exists $best $iterm] || $error < [lindex [dict get $best $iterm] 1]} {
