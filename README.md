@@ -23,12 +23,13 @@ the routed slice of `slice_vt_t20` is `runs/lsu_slice_route.png`.
 ## Status
 
 The slice is signed off on the current RTL; the top is not, so the design is
-not signed off. The figures below come from commit c0079fa and the runs
-named in each row.
+not signed off. The current RTL (f54fbc6) has no routed top yet: its layout
+stopped in global route (below), so every figure of a routed or signed-off
+top in the table is that of the RTL of d1af3f5 (runs `*_t20`, commit
+c0079fa). The other figures come from the runs and commits named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
-  d1af3f5. Three faults of the spine found
-  after the freeze are mended: `HITS` counted the replay of a load that had
+  f54fbc6. Three faults of the spine found after the freeze are mended: `HITS` counted the replay of a load that had
   allocated a second time (commit 11fd21c), a stream of 32-bit stores ran at
   0.75 line operations a cycle because a store held its store assembly set
   until after its operation had passed T1 (b613500), and a hit waited behind
@@ -46,11 +47,11 @@ named in each row.
   Commits d946d80 and f54fbc6 check the limit on beat 0 once for the head
   and once for each request between it and a new load, instead of once over
   all of them, and count one beat fewer while `ret_valid` waits for
-  `ret_ready` (`runs/rtl_readiness_limits.rst`). Eleven mixes of four and five requests
-  with a 128-bit load behind a 128-bit store, which ran at 0.909 to 0.938,
-  now reach 1.000 like every other mix of up to four requests, and a hit
-  right after `ret_ready` was low no longer takes 15 cycles (design review,
-  W1). It changes the spine only.
+  `ret_ready` (`runs/rtl_readiness_limits.rst`). Eleven mixes of four and
+  five requests with a 128-bit load behind a 128-bit store, which ran at
+  0.909 to 0.938, now reach 1.000 like every other mix of up to four
+  requests, and a hit right after `ret_ready` was low no longer takes 15
+  cycles (design review, W1). They change the spine only.
 - Slice. The slice with the one-plane store sets (RTL of a22b0db) was laid
   out again from synthesis on a new machine from the committed files
   (`slice_route_t20`, `make slice-route`, `slice-repair` and `slice-views`):
@@ -60,31 +61,32 @@ named in each row.
   `slice_vt_t19`). Its whole sign-off run reads SIGNOFF PASS, 28 checks
   (`slice_signoff_t20`): no router violation, setup +19.2 ps at SS, hold
   +4.1 ps at FF, no slew pin over, DRC, LVS, IR 0.58% and gate simulation 22
-  of 22 (`runs/lsu_slice_signoff.rst`). Its placed utilization of 55.02%
+  of 22 (`runs/lsu_slice_signoff.rst`). The slice's bench and gate
+  simulation run the spine's RTL, so the whole run was repeated on the same
+  layout with the RTL of d946d80 and the new bench: SIGNOFF PASS, 28 checks
+  (`slice_signoff_t21`). Its placed utilization of 55.02%
   against 54 +- 1 stays open; sign-off does not judge it.
-- Top. The top of d1af3f5 was laid out again from synthesis
-  (`top_place_t20` to `top_final_t20`) with two changes of the flow: the die
-  grid's M7 straps are 0.544 um wide at a 2.7 um pitch, within the deck's
-  640 nm maximum width, and the input capture clock gates lead the spine
-  target by 25 ps instead of 30. Its placement and tree used the timing views
-  of the global-routed slice, and so did the threshold-voltage swap and the
-  hold repair, because the routed slice's views came later; the final stage
-  and sign-off read the routed slice's views. The router left 7 violations
-  on three `iss_data` pins at the west edge under an M6 VSS strap
-  (`top_droute_t20`); the swap (`top_vt_t20`) took setup from -79.6 ps to no
-  endpoint below 10 ps at SS and slew pins from 159 to none in the flow's
-  extraction; the hold repair (`top_eco_t20`) put 6 delay cells and routed
-  126 nets again, those three among them, to no violation. The final stage
-  reads setup 0.0 ps at SS and hold +5.0 ps at FF (`top_final_t20`).
-  The whole sign-off run of that layout with the slice of
-  `slice_signoff_t20` (`top_signoff_t20`) reads SIGNOFF FAIL with 24 checks passing: routing,
-  DRC (no M7 width marker with the narrower straps), slack at every corner
-  and mode (setup +5.6 ps at SS, hold +5.0 ps at FF), gate simulation 24 of
-  24 and the bench pass; `macros` and LVS fail because the top was laid out
-  on an abstract of the global-routed slice (open items below), IR fails at
-  2.0725% on VSS against 2%, electrical is open with 2 slew pins, and
-  clocks is open (port skew 62.9 ps at SS against 50 on the west issue data
-  registers, and one clock pin at 84.7 ps of slew at TT against 60). Flat timing of the two runs fails (`flat_timing_t20`).
+- Top. The top of f54fbc6 was laid out again from synthesis with plain
+  `make` on the routed slice's views and abstract (`top_place_t21`,
+  `top_cts_t21` and `top_groute_t21`, `runs/pessac_lsu_route.rst`).
+  Placement ends at -43.1 ps at SS on the load readiness (-30.5 ps on
+  d1af3f5), the tree at -44.5 ps with insertion 473.7 ps and skew 97.2 ps
+  at SS and 1,647 hold buffers.
+  The input capture gates keep the node that leaves them about 50 ps ahead
+  of the spine (commit 1133149): on the later node hold repair put 2,504
+  delay cells at the west issue data pins and global route overflowed there
+  (`top_groute_t21a`), so the port skew of those registers stays open.
+  Global route of that tree then had no overflow at its first pass, but its
+  second repair round found 1,041 hold endpoints and put 1,020 hold buffers,
+  and its incremental route stopped on congestion (GRT-0232) at the west
+  edge at the foot of the spine band (`top_groute_t21`). Routing, the swap,
+  the repair, the final stage, sign-off and flat timing of f54fbc6 are still
+  to run. The whole sign-off run of the previous top (RTL of d1af3f5,
+  `top_signoff_t20`) read SIGNOFF FAIL with 24 checks passing: `macros` and
+  LVS failed on an abstract of the global-routed slice written outside the
+  make chain, IR failed at 2.0725% on VSS against 2%, and clocks (port skew
+  62.9 ps at SS against 50) and electrical (2 slew pins) were open. Flat
+  timing of that layout failed (`flat_timing_t20`).
 - Layout stages outside the chain. The slice's repair after extraction
   (`make slice-eco`, `flow/lsu_slice/eco*.tcl`) last ran at commit a64e6ea
   (runs `slice_eco_d` and `slice_eco_e`), where its router did not converge;
@@ -103,7 +105,7 @@ named in each row.
 | RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `top_function_t21b` | f54fbc6 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21b` | f54fbc6 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
-| function checks and early sign-off in CI, both levels | pass | 7 of 7 steps pass on 3 cores (37 min on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME, 3 cores (`ci_t19`, `ci_t20`) | 4127933, 4df0a14 |
+| function checks, long bench runs and early sign-off in CI, both levels | pass | 8 of 8 steps pass on 3 cores (52.6 min on 122f0dc beside a layout run; 37 min for 7 steps on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t21`, `ci_t19`) | 122f0dc, 4127933 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, c0079fa |
 | slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t20`, 3 h 7 min at 4 threads) | `slice_repair_t20` | a22b0db, 4df0a14 |
 | slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.9 ps before the swap of 79 cells to SLVT); hold +4.1 ps at FF | `slice_signoff_t20` | a22b0db, c0079fa |
@@ -240,14 +242,21 @@ The misses of sign-off checks and target scripts are listed in
   alone (`doc/design_review.rst`, V1 to V9). V2, the line rate of repeated
   mixes, is fixed. V1 holds at 14 cycles in a probe. V3 to V9 are gaps of the
   documents, and V3 needs a check of the slice.
-- The timing of the load readiness. The readiness of d1af3f5 counts the
-  slots of the requests between the head and a new load through about twenty
-  logic levels: on the top of `top_place_t20` to `top_vt_t20`, -30.5 ps
-  after placement, -54.0 ps after the tree, -64.6 ps at global route and
-  -79.6 ps once extracted. 870 cells of SLVT (1.35% of cells) meet it at
-  sign-off (`top_signoff_t20`), and flat timing reads `ret_ready` into
-  `ready_load_copy` at -1.2 ps, so the margin is thin and no RTL cut was
-  made.
+- The timing of the load readiness. The worst path runs about twenty logic
+  levels from `u_return.finishing_valid` into `ready_load_copy`. On the top
+  of d1af3f5 (`top_place_t20` to `top_vt_t20`) it read -30.5 ps after
+  placement, -54.0 ps after the tree, -64.6 ps at global route and -79.6 ps
+  once extracted, and 870 cells of SLVT (1.35% of cells) met it at sign-off
+  (`top_signoff_t20`); flat timing read `ret_ready` into `ready_load_copy` at
+  -1.2 ps. On f54fbc6 it reads -43.1 ps after placement, -44.5 ps after the
+  tree and -60.3 ps in global route before the stage stopped
+  (`top_place_t21` to `top_groute_t21`). No RTL cut was made.
+- Layout of the top of f54fbc6. Global route stops in its second repair
+  round on congestion at the west edge, after 1,020 hold buffers
+  (`top_groute_t21`, `runs/pessac_lsu_route.rst`); why that round needs
+  about twice the cells of `top_route_t20` was not traced. Routing, the
+  swap, the repair, the final stage, sign-off of the top and flat timing are
+  to run on f54fbc6.
 - The slice's placed utilization is 55.02% against 54 +- 1 with the
   one-plane store sets (53.29% before them).
 - Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
@@ -260,9 +269,9 @@ The misses of sign-off checks and target scripts are listed in
   ends at 94.403 um, so sign-off's `macros` check fails the top's layout for
   the abstract, and three top nets reach slice pins through that strip and
   short to the slice's own wires there (LVS, 2 shorts). `make` builds the
-  top on the routed slice's abstract; the top must be laid out again from
-  placement on it. The timing views of the global-routed slice, which the
-  flow allows for the tree, are not the cause.
+  top on the routed slice's abstract, as the runs `*_t21` did up to global
+  route. The timing views of the global-routed slice, which the flow allows
+  for the tree, are not the cause.
 - The top has 2 pins over the slew limit at SS, 322.1 and 321.8 ps against
   320, which the flow's own extraction after the swap read under the limit.
 - Flat timing of the routed top with the routed slices fails: setup -7.5 ps
