@@ -470,3 +470,18 @@ The lock check passes in this run. The 20 figures that it wrote to
 ``runs/signoff.csv`` equal those of ``slice_signoff_t19`` (setup +19.2 ps at
 SS, hold +4.1 ps at FF, 59.43 mW), and the drop is 0.58% on VDD and 0.53% on
 VSS, at a transpose bank. DRC ran on 36 of the die's 150 windows.
+
+With the readiness repair of the spine
+--------------------------------------
+
+The slice's bench and gate simulation run the top-level bench with the
+spine's RTL, so the readiness repair and its new bench parts change the
+slice's sign-off inputs but not its layout. Two whole runs with ``--record``
+on the layout of ``slice_vt_t20`` read::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``slice_signoff_t21`` (spine RTL of d946d80, ``-j 4``, 35.5 min) moved the
+end of the sustained window in ``runs/signoff.csv`` from 3,878 to 3,874 ns
+and the power from 59.43 to 59.44 mW. ``slice_signoff_t21b`` (spine RTL of
+f54fbc6, ``-j 8``, 22 min) wrote the same figures.
