@@ -254,10 +254,13 @@ The misses of sign-off checks and target scripts are listed in
   (`top_place_t21` to `top_groute_t21`). No RTL cut was made.
 - Layout of the top of f54fbc6. Global route stops in its second repair
   round on congestion at the west edge, after 1,020 hold buffers
-  (`top_groute_t21`, `runs/pessac_lsu_route.rst`); why that round needs
-  about twice the cells of `top_route_t20` was not traced. Routing, the
-  swap, the repair, the final stage, sign-off of the top and flat timing are
-  to run on f54fbc6.
+  (`top_groute_t21`, `runs/pessac_lsu_route.rst`). A probe of the first
+  round found 361 hold misses of up to 4.76 ps, 359 of them at the issue
+  data registers that capture the west `iss_data` pins through their port
+  delay cells, which the tree stage sizes for 5 ps of hold on placement
+  parasitics. Why the same flow stayed within its routing resources on
+  `top_route_t20` was not traced. Routing, the swap, the repair, the final
+  stage, sign-off of the top and flat timing are to run on f54fbc6.
 - The slice's placed utilization is 55.02% against 54 +- 1 with the
   one-plane store sets (53.29% before them).
 - Repeated mixes with a 128-bit store that splits lane pairs reach 0.933
