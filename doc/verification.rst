@@ -222,8 +222,10 @@ run              contents                                                       
                  setup phase of a ``STATUS`` read. Last, a third reset and a
                  coalesced 64-bit load of all lanes on two lines, after which
                  ``MISSES`` must read 2 and ``HITS`` 0. Each reset is asserted
-                 while a load is offered. The run ends with store hits while the
-                 L1 keeps line-out credits (Kept line-out credits below).
+                 while a load is offered. Then store hits while the L1 keeps
+                 line-out credits (Kept line-out credits below). Last, a fourth
+                 reset asserted in a cycle in which ``line_out_valid`` is high,
+                 while store misses still send fill requests.
 ``apb_reset``    Three APB resets in mid-traffic, each cutting a core register      none
                  access short. The first access after the release has its setup
                  phase in the ``pclk`` cycle of the release (``ERROR``, then
@@ -262,7 +264,11 @@ Each reset is asserted alone, most of them in mid-traffic. The first two core
 resets of ``core_reset`` come while misses, evicts or return beats are in
 flight, and the third on a quiet block. At each of them a load with random
 fields is offered from the edge before the assertion and held through the
-reset, so ``iss_ready`` must refuse it from the first edge. Four of the six APB
+reset, so ``iss_ready`` must refuse it from the first edge. The fourth waits
+for a cycle in which ``line_out_valid`` is high and is asserted in it, with its
+load offered from the assertion, so that the message of that cycle is the last
+one and ``line_out_valid`` must be low from the second edge of the reset. The
+bench fails the run when no such cycle comes within 2,000 cycles. Four of the six APB
 resets of ``apb_reset`` come while requests flow at the issue port, three of
 them in the access phase of a core-register read.
 
@@ -301,7 +307,15 @@ check                   wrong expectation             first failure
                         the reset cleared             00000061, expected 00000051``
 ``ERROR``, APB reset    ``00000071``, another id      ``apb_reset``: ``APB read of 010 returns
                                                       00000061, expected 00000071``
+reset on line-out valid a message within 2,000 cycles ``core_reset``: ``bench: no line-out message
+                        of an APB read with 24 stores in 2000 cycles to assert the core reset
+                        and the L1 answering in 1 to  on``
+                        4 cycles
 ======================= ============================= ================================================
+
+The fourth reset therefore comes after 32 stores, with the L1 delays of the
+first reset (10 to 30 cycles to take a message and 20 to 60 more to send a
+fill).
 
 Review cases
 ------------
@@ -913,6 +927,17 @@ first: the store readiness (line 1304) on the first, and on the second the
 check that a set taken behind C is given up at T1 in the next cycle (line
 477).
 
+Line-out valid in a core reset. With the reset of the line-out valid register
+taken out (``lsu_line_port`` line 62), the register keeps its value through a
+core reset and takes ``send_valid`` again only when the line port leaves
+reset. No earlier reset came in a cycle with a line-out message, so every
+run passed. A copy of the RTL with that line removed now fails the fourth
+reset of ``core_reset`` at its second edge (``ret_valid 0 line_out_valid 1
+line_in_credit 0 while rst_n is asserted``), and the other eleven runs pass.
+The four-state simulation of that copy fails too, because the register keeps
+its unknown start value through the power-up reset (``line_out_valid unknown
+in 3 samples``), so ``make xcheck-sim-rtl`` now runs in CI as well.
+
 Late core reset read. The APB port answers a core-register access with
 ``apb_pslverr`` at once when its own copy of the core reset, synchronized into
 ``pclk``, shows the core in reset. The second reset of ``core_reset`` is
@@ -1233,6 +1258,10 @@ resets of ``ret_last`` and        ``line_out_write`` unknown transfer and have n
 toggle handshake                  ``line_out_valid`` and     the APB handshake have no reset
                                   ``ret_valid`` (5 of 30
                                   outputs at power-up)
+``xcheck-sim``, RTL with the      fail: ``line_out_valid``   the register keeps its unknown start
+reset of the line-out valid       unknown in 3 samples after value through the reset and takes
+removed                           power-up                   ``send_valid`` at the fourth edge
+                                                             after the release
 ``xcheck-sim``, RTL               pass, three phases         none
 ``xcheck-sim-netlist``            pass, three phases         none
 ================================= ========================== ======================================

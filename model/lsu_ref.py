@@ -354,12 +354,15 @@ class Run:
         """At a quiet point, the L1 must hold the last stored value of every dword of the line."""
         self.control(L1_CHECK, line, line >> 32)
 
-    def core_reset(self, wait_cycles, hold_cycles, late_read=False, release_fill=None, fill_edge=1):
+    def core_reset(self, wait_cycles, hold_cycles, late_read=False, release_fill=None, fill_edge=1,
+                   on_line_out=False):
         """With late_read, the release comes just after a STATUS read has started, which must
         still end with apb_pslverr. With release_fill, the L1 sends a fill with that id and no
-        open request, sampled at clk edge fill_edge after the release."""
+        open request, sampled at clk edge fill_edge after the release. With on_line_out, the
+        reset is asserted in the next cycle in which line_out_valid is high."""
         fill = 0 if release_fill is None else 8 | release_fill
-        self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch, int(late_read), fill, fill_edge)
+        self.control(CORE_RESET, wait_cycles, hold_cycles, self.scratch, int(late_read), fill, fill_edge,
+                     int(on_line_out))
         self.model.drop()
         self.operations = 0
 
@@ -1375,6 +1378,18 @@ def core_reset():
     run.apb_read(MISSES, run.operations)
     run.apb_read(HITS, 0)
     kept_credits(run)
+    # Last, a fourth reset is asserted in a cycle in which a line-out message is sent, while store
+    # misses still send fill requests. line_out_valid must fall at the first edge of the reset.
+    run.l1_mode(20, 60, 10, 30)
+    stream_tags = [run.rng.randrange(1 << 27) for _ in range(6)]
+    for _ in range(32):
+        size = run.size()
+        run.access(STORE, run.free_line(stream_tags, size, range(0, 32)), size, run.pair_mask())
+    run.core_reset(0, 8, on_line_out=True)
+    run.access(LOAD, run.rng.randrange(1 << 27) << 6 | 8, 2, FULL_MASK)
+    run.barrier()
+    run.apb_read(MISSES, run.operations)
+    run.apb_read(HITS, 0)
     run.end(fills_checked=True)
     return run
 

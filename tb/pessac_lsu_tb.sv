@@ -14,6 +14,7 @@ module pessac_lsu_tb;
   localparam int RUN_LIMIT_CYCLES = 2000000;
   localparam int APB_TIMEOUT = 64;
   localparam int POLL_LIMIT = 500;
+  localparam int LINE_OUT_WAIT_CYCLES = 2000;
   localparam int FILL_SETTLE_CYCLES = 1;    // a miss is in flight until this many edges after its credit
   localparam logic [31:0] ID_VALUE = 32'h4C53_5501;
 
@@ -1299,8 +1300,10 @@ module pessac_lsu_tb;
   // With late_read, rst_n is released 10 ps after the pclk edge that ends the setup phase of a
   // STATUS read, so that the read starts while the core is in reset and must end with
   // apb_pslverr, although the core is out of reset before the request could reach it.
+  // With on_line_out, the reset is asserted in the first cycle from then on in which
+  // line_out_valid is high, so the valid must fall at the first edge of the reset.
   task automatic core_reset(int wait_cycles, int hold_cycles, logic [31:0] scratch, bit late_read,
-                            logic [3:0] release_fill, int fill_edge);
+                            logic [3:0] release_fill, int fill_edge, bit on_line_out);
     issue_idle();
     fork
       begin
@@ -1311,6 +1314,17 @@ module pessac_lsu_tb;
     join_none
     wait (apb_penable);
     repeat (wait_cycles) @(clk_sampled);
+    if (on_line_out) begin
+      int waited = 0;
+      #(period_ns * 0.37);
+      while (!line_out_valid) begin
+        if (waited == LINE_OUT_WAIT_CYCLES)
+          fail($sformatf("bench: no line-out message in %0d cycles to assert the core reset on", waited));
+        waited++;
+        @(posedge clk);
+        #(period_ns * 0.37);
+      end
+    end
 
     // A load with random fields is offered in the cycle of the assertion and held through the
     // reset. iss_ready must refuse it from the first edge.
@@ -1318,7 +1332,8 @@ module pessac_lsu_tb;
     iss_store <= 1'b0;
     iss_mask <= $urandom | 32'd1;
     iss_size <= 2'($urandom_range(2));
-    #(period_ns * 0.37);
+    if (!on_line_out)
+      #(period_ns * 0.37);
     rst_n = 1'b0;
     drop_core_state();
     apb_check(1'b0, STATUS, '0, 1'b1, 1'b0);
@@ -1481,7 +1496,8 @@ module pessac_lsu_tb;
           @(clk_sampled);
       end
       CORE_RESET: core_reset(int'(argument(index, 0)), int'(argument(index, 1)), argument(index, 2),
-                             argument(index, 3)[0], argument(index, 4)[3:0], int'(argument(index, 5)));
+                             argument(index, 3)[0], argument(index, 4)[3:0], int'(argument(index, 5)),
+                             argument(index, 6)[0]);
       // The scenario is marked as running before it is forked, so that an APB_WAIT right after it
       // waits for it.
       APB_RESET: begin
