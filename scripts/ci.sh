@@ -1,5 +1,5 @@
 #!/bin/bash
-# Continuous integration sequence: function checks, long bench runs, slice flow to placement, early sign-off, floorplan check.
+# Continuous integration sequence: function checks, long bench runs, four-state reset simulation, slice flow to placement, early sign-off, floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +32,9 @@ step slice_function signoff run -j "$jobs" signoff/lsu_slice.toml --only lock,de
 
 # LONG BENCH RUNS
 step bench_long make -j 2 -O sim-mixes sim-depth2
+
+# FOUR-STATE RESET SIMULATION
+step xcheck_rtl make xcheck-sim-rtl
 
 # SLICE FLOW TO PLACEMENT
 step slice_place make slice-place NUM_CORES="$jobs"
