@@ -102,11 +102,11 @@ c0079fa). The other figures come from the runs and commits named in each row.
 | hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | bench (`rtl_readiness_c`), `make sim-depth2`, `top_function_t21b` | f54fbc6 |
 | line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 99%, over the window of 1,472 to 3,874 ns in sign-off's build, which also gives the activity for power (1,463 to 3,865 ns in `make sim`) | bench `+test=workload` (`top_function_t21b`, `rtl_readiness_c`) | f54fbc6 |
 | line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs | 1.000 at worst over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven mixes of five requests with a 128-bit load behind a 128-bit store, the two slow mixes of four with all 8 line-out credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2 (0.909 on d1af3f5); the 1,554 mixes of five in a scratch run as well | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_readiness_c`), `rtl_readiness_scratch` | f54fbc6 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_readiness_c`), `top_function_t21b` | f54fbc6 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `top_function_t21b` | f54fbc6 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `top_function_t21b` | f54fbc6 |
-| RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports | `slice_function_t18` | a22b0db |
-| function checks, long bench runs and early sign-off in CI, both levels | pass | 8 of 8 steps pass (53.1 min on 4 cores on f00865a and 52.6 min on 3 cores on 122f0dc, each beside other runs; 37 min for 7 steps on 4127933) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t21b`, `ci_t21`, `ci_t19`) | f00865a, 122f0dc |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued, `core_reset` with a reset in a cycle with a line-out message; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim` (`bench_reset_t22`), `make sim-mixes`, `make sim-depth2`, `ci_t22` | f54fbc6, bac8fc7 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `ci_t22` | f54fbc6, bac8fc7 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `ci_t22` | f54fbc6, bac8fc7 |
+| RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports; the same counts with the bench of bac8fc7 | `slice_function_t18`, `ci_t22` | a22b0db, bac8fc7 |
+| function checks, long bench runs, four-state reset simulation and early sign-off in CI, both levels | pass | 9 of 9 steps pass in 33.9 min on 8 cores (8 of 8 before the four-state step, 53.1 min on 4 cores on f00865a beside other runs) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t22`, `ci_t21b`) | bac8fc7, f00865a |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`, and again with the spine RTL of f54fbc6 in its bench and gate simulation; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t21b` and `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, f54fbc6 |
 | slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t20`, 3 h 7 min at 4 threads) | `slice_repair_t20` | a22b0db, 4df0a14 |
 | slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.9 ps before the swap of 79 cells to SLVT); hold +4.1 ps at FF | `slice_signoff_t20` | a22b0db, c0079fa |
@@ -114,7 +114,7 @@ c0079fa). The other figures come from the runs and commits named in each row.
 | slice static IR drop | 1% of the 3% share | 0.58% on VDD, 0.53% on VSS | `slice_signoff_t20` | a22b0db |
 | slice cells at synthesis | about 21,000 | 20,482 with the one-plane store sets (21,169 at the first synthesis, `runs/synthesis_stage_depth.rst`) | `slice_place_t18` | a22b0db |
 | spine cells at synthesis | about 48,000 in the corrected plan (18,000 first estimated) | 47,907 | `top_place_rtl7_b` | 479b63a |
-| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset | `make xcheck-sim` (`xcheck_t19`) | d1af3f5 |
+| four-state reset simulation, RTL and synthesized netlists | no unknown control output | none unknown, 30 outputs after power-up, core reset and APB reset; the RTL run again on f54fbc6 and in CI | `make xcheck-sim` (`xcheck_t19`), `make xcheck-sim-rtl` (`bench_reset_t22`) | d1af3f5, f54fbc6 |
 | H-tree tap spread | at most 20 ps | 2.1 ps at SS, 1.8 ps at FF, with the drops on the free M7 tracks between the 2.7 um strap pairs (0.3 and 0.2 ps on the grid of cae9617) | `make top-htree` in `top_cts_t20`, `make target-tap-spread` (`targets_t20`), `runs/pessac_lsu_taps.rpt` | 2b97630 |
 | slice utilization, placed | 54 +- 1% | 55.02% placed with the one-plane store sets (open; 53.29% on `slice_route_sd6_a` before them) | `layout_targets.py slice_utilization` on `slice_place_t18` | a22b0db |
 | slice outline | about 1.5:1 | 148.608 x 95.04 um, 1.564:1 | `make target-slice-aspect` | 499a6d5 |
@@ -229,6 +229,11 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - The top's `rtl` check passes on the frozen RTL once synthesis keeps every
   flip-flop's RTL name and encoding (run `top_rtl_c` on the floorplan of the
   new synthesis, `runs/pessac_lsu_rtl_check.rst`).
+- A core reset asserted in a cycle in which `line_out_valid` is high ends
+  `core_reset`, and the four-state reset simulation of the RTL runs in CI.
+  Each fails on a copy of the RTL whose line-out valid register keeps its
+  value through a core reset, which passed every earlier run
+  (`runs/bench_line_out_reset.rst`).
 - The `scan_en` multicycle of both flow SDCs has a testbench assertion: the
   scan shift simulation lowers and raises `scan_en` once in mid-shift with the
   clock stopped, and fails on any clock edge less than 10 ns after a change.
@@ -315,7 +320,8 @@ CI runs `.ci/run`, which checks the tools and then runs
     make ci
 
 That target runs, on both levels, `signoff run --only lock,design,bench,mutants,coverage`,
-then `make sim-mixes` and `make sim-depth2` (below), the slice flow through
+then `make sim-mixes` and `make sim-depth2` (below), the four-state reset
+simulation of the RTL (`make xcheck-sim-rtl`), the slice flow through
 placement (which stops on an unconstrained endpoint, a constraint that matches
 nothing, a misplaced macro or an unconnected supply), `signoff run --early` on
 the placed slice, the floorplan check of the placed slice, the top's synthesis
