@@ -548,6 +548,28 @@ SLOW_MIXES = [
 ]
 
 
+# Mixes of six and more requests below 0.95 on the RTL of commit f54fbc6: a 128-bit store with
+# 32-bit requests around it
+LONG_SLOW_MIXES = [
+    (4, 4, 4, 4, 4, 6),
+    (1, 1, 1, 1, 6, 2),
+    (1, 1, 4, 1, 6, 2),
+    (1, 1, 1, 6, 2, 4),
+    (1, 4, 4, 1, 6, 2),
+    (1, 4, 1, 6, 2, 4),
+    (1, 1, 6, 2, 1, 4),
+    (1, 6, 2, 4, 4, 4),
+    (4, 4, 5, 4, 4, 6),
+    (1, 4, 1, 6, 3, 4),
+    (1, 1, 6, 3, 4, 4),
+    (1, 1, 1, 6, 3, 4),
+    (1, 6, 3, 4, 4, 4),
+    (2, 1, 1, 1, 1, 6, 4),
+    (4, 4, 4, 4, 4, 6, 2),
+    (4, 4, 6, 1, 5, 4, 4, 4),
+]
+
+
 def mix_patterns():
     """Every repeating order of one to three requests, and of a 128-bit store with three 32-bit
     requests. A pattern is written from its greatest rotation, so a 128-bit store comes first."""
@@ -612,7 +634,7 @@ def repeated_mixes(run, first_tag):
             if masks and 6 not in codes:
                 continue
             repeated_mix(run, first_tag, codes, masks)
-    for codes in SLOW_MIXES:
+    for codes in SLOW_MIXES + LONG_SLOW_MIXES:
         repeated_mix(run, first_tag, codes, 0)
 
 
@@ -634,23 +656,32 @@ def load_warm_lines(run, first_tag):
             run.access(LOAD, tag << 6 | first, 2, FULL_MASK)
 
 
-def mixes():
-    """The sweep with full masks and the slow mixes, then the slow mixes of four requests again
-    while the L1 keeps all eight line-out credits. Eight coalesced 32-bit load misses in sets 48
-    to 55 take those credits, and these mixes start once the fills are in."""
-    run = Run("mixes", 1313)
-    first_tag = mix_sweep(run, 0)
-    for codes in SLOW_MIXES:
-        repeated_mix(run, first_tag, codes, 0, MIX_SETS)
-    kept = 8
+def hold_credits(run, kept):
+    """The L1 keeps `kept` line-out credits: as many coalesced 32-bit load misses in sets 48 and
+    up take them, and the mixes that follow start once the fills are in."""
     miss_tag = run.rng.randrange(1 << 27)
     run.keep_credits(kept)
     for index in range(kept):
         run.access(LOAD, miss_tag << 6 | MIX_SETS + index, 0, FULL_MASK)
     run.barrier()
+
+
+def mixes():
+    """The sweep with full masks and the slow mixes, then the slow mixes of four requests again
+    while the L1 keeps all eight line-out credits, and the slow mixes of six and more while it
+    keeps six."""
+    run = Run("mixes", 1313)
+    first_tag = mix_sweep(run, 0)
+    for codes in SLOW_MIXES + LONG_SLOW_MIXES:
+        repeated_mix(run, first_tag, codes, 0, MIX_SETS)
+    hold_credits(run, 8)
     for codes in SLOW_MIXES:
         if len(codes) == 4:
-            repeated_mix(run, first_tag, codes, 0, MIX_SETS, kept)
+            repeated_mix(run, first_tag, codes, 0, MIX_SETS, 8)
+    run.keep_credits(0)
+    hold_credits(run, 6)
+    for codes in LONG_SLOW_MIXES:
+        repeated_mix(run, first_tag, codes, 0, MIX_SETS, 6)
     run.keep_credits(0)
     load_warm_lines(run, first_tag)
     run.end()
@@ -660,6 +691,8 @@ def mixes():
 def mixes_pairs():
     run = Run("mixes_pairs", 1414)
     first_tag = mix_sweep(run, 1)
+    for codes in LONG_SLOW_MIXES:
+        repeated_mix(run, first_tag, codes, 1, MIX_SETS)
     load_warm_lines(run, first_tag)
     run.end()
     return run
