@@ -247,7 +247,6 @@ module lsu_issue #(
 
   assign small_free   = !set_busy[3] || !set_busy[4];
   assign small_choice = set_busy[3];
-  assign small_take   = small_free && (iss_size == 2'd0);
   assign c_set        = (c_store_set == 2'd3) ? 3'd3 + {2'd0, c_store_small} : {1'b0, c_store_set};
   assign t_set        = (t_store_set == 2'd3) ? 3'd3 + {2'd0, t_store_small} : {1'b0, t_store_set};
 
@@ -260,22 +259,27 @@ module lsu_issue #(
   // operation at T if that operation completes and is the last one of its set, or else the set
   // whose last operation is at C. The operation at C reads its set at D, at the edge at which
   // the beat is written, so it must not park at T1. It completes for certain while the replay
-  // queue and the miss table are empty, the evict slot is free, three line-out credits are
-  // left and the operation now at T1 neither parks nor evicts. The set is taken in either case,
-  // but a beat whose claim fails waits in the issue data register (beat_waiting), with the port
-  // closed, until every operation of the set's previous store has passed T1. Every flag below
-  // comes from a flip-flop, so that C's outputs stay off these paths.
-  logic       miss_quiet;      // no parked operation, miss or evict, three credits left
-  logic       t_quiet;         // the operation at T1 neither parks nor evicts
-  logic [2:0] last_at_c;       // the operation at C is the last one of the set's store
-  logic [2:0] last_only_kept;  // and the set waits for no other one after this edge
-  logic [2:0] last_only_done;  // the same after a completion at T
-  logic [2:0] release_at_t;    // the operation at T is the last one the set waits for
-  logic       release_busy;
+  // queue and the miss table are empty, the evict slot is free, two line-out credits are left
+  // for its fill request and evict, and the operation now at T1 neither parks, evicts nor
+  // allocates. The set is taken in either case, but a beat whose claim fails waits in the issue
+  // data register (beat_waiting), with the port closed, until every operation of the set's
+  // previous store has passed T1. Every flag below comes from a flip-flop, so that C's outputs
+  // stay off these paths.
+  logic       miss_quiet;      // no parked operation, miss or evict, two credits left
+  logic       t_quiet;         // the operation at T1 neither parks, evicts nor allocates
+  logic [SETS-1:0] last_at_c;       // the operation at C is the last one of the set's store
+  logic [SETS-1:0] last_only_kept;  // and the set waits for no other one after this edge
+  logic [SETS-1:0] last_only_done;  // the same after a completion at T
+  logic [SETS-1:0] release_at_t;    // the operation at T is the last one the set waits for
+  logic       release_busy;    // a four-plane set is released at T
+  logic       release_small;   // a one-plane set is released at T
+  logic       release_small_choice;
   logic [1:0] release_set;
   logic [1:0] behind_set;
   logic       behind_kept;
   logic       behind_done;
+  logic       small_behind_kept;
+  logic       small_behind_done;
   logic [1:0] claim_set;
   logic       claim_busy;      // a first beat now takes a busy set
   logic       claim_behind;    // that set is the one behind C
@@ -291,40 +295,75 @@ module lsu_issue #(
       miss_quiet <= 1'b0;
     end else begin
       miss_quiet <= (queue_free_next == 5'(QUEUE_DEPTH - 1)) && (entries_used == 3'd0) && evict_free
-                    && (credits_free >= 4'd3) && !d_park && !d_evict && !d_allocate;
+                    && (credits_free >= 4'd2) && !d_park && !d_evict && !d_allocate;
     end
   end
 
-  assign t_quiet = !d_park && !d_evict;
+  assign t_quiet = !d_park && !d_evict && !d_allocate;
 
   // A set that a first beat takes behind C now is no longer freed at T.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       last_at_c[s]    <= rst_n && head_pop && entry_store[0] && (entry_set[0] == 3'(s));
       release_at_t[s] <= rst_n && (d_store_done ? last_only_done[s] : last_only_kept[s])
-                         && !(first_beat && iss_store && claim_behind && (behind_set == 2'(s)));
+                         && !(first_beat && iss_store && claim_behind && (claim_id == 3'(s)));
     end
   end
 
   always_comb begin
     release_set = 2'd0;
     behind_set  = 2'd0;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       last_only_kept[s] = last_at_c[s] && (set_count[s] == 4'd0);
       last_only_done[s] = last_at_c[s] && (set_count[s] == {3'd0, t_set == 3'(s)});
+    end
+    for (int s = 0; s < FULL_SETS; s++) begin
       if (release_at_t[s]) release_set = 2'(s);
       if (last_at_c[s]) behind_set = 2'(s);
     end
   end
 
-  assign release_busy = release_at_t != 3'b000;
-  assign behind_kept  = miss_quiet && (last_only_kept != 3'b000);
-  assign behind_done  = miss_quiet && (last_only_done != 3'b000);
-  assign claim_busy   = !set_free && !small_take;
-  assign claim_behind = claim_busy && !release_busy;
-  assign claim_set    = set_free ? free_set : (release_busy ? release_set : behind_set);
-  assign claim_id     = small_take ? 3'd3 + {2'd0, small_choice} : {1'b0, claim_set};
-  assign claim_holds  = claim_behind ? (t_quiet && (d_store_done ? behind_done : behind_kept)) : d_store_done;
+  assign release_busy         = release_at_t[2:0] != 3'b000;
+  assign release_small        = release_at_t[4:3] != 2'b00;
+  assign release_small_choice = release_at_t[4];
+  assign behind_kept  = miss_quiet && (last_only_kept[2:0] != 3'b000);
+  assign behind_done  = miss_quiet && (last_only_done[2:0] != 3'b000);
+  assign small_behind_kept = miss_quiet && (last_only_kept[4:3] != 2'b00);
+  assign small_behind_done = miss_quiet && (last_only_done[4:3] != 2'b00);
+
+  // CHOICE OF A SET
+  // A 32-bit store takes a free one-plane set, then a free four-plane set, then a busy set,
+  // one-plane first. Two exceptions apply while a claim behind C can hold (miss_quiet). A free
+  // four-plane set goes first when two four-plane sets are free or freed at T in this cycle or
+  // the next, and a busy one-plane set goes ahead of the last free four-plane set. In a run of
+  // 32-bit stores the first ones then hold four-plane sets, the run turns over on the sets that
+  // it holds, and a four-plane set is left for a wider store behind it. Wider stores take a
+  // free set, then the set released at T, then the set behind C.
+  logic small_request_now;
+  logic full_avail_two;      // two four-plane sets are free or freed at T now or in the next cycle
+  logic small_pick;          // a 32-bit store now takes a one-plane set
+  logic full_last_free;      // one four-plane set alone is free
+  logic small_claimable;     // a one-plane set is freed at T, or its last operation is at C
+  logic small_choose;
+  logic small_reuse;         // and that set is busy, freed at T or behind C
+
+  assign small_request_now = (iss_size == 2'd0);
+  assign full_avail_two = two_of(~set_busy[2:0] | release_at_t[2:0] | last_only_kept[2:0] | last_only_done[2:0]);
+  assign full_last_free  = set_free && !two_of(~set_busy[2:0]);
+  assign small_claimable = release_small || (miss_quiet && (last_at_c[4:3] != 2'b00));
+  assign small_pick      = (small_free && !(miss_quiet && set_free && full_avail_two))
+                           || (!small_free && small_claimable && (!set_free || (miss_quiet && full_last_free)));
+  assign small_choose   = small_request_now && small_pick;
+  assign small_take     = small_choose && small_free;
+  assign small_reuse    = small_choose && !small_free;
+  assign claim_busy     = small_reuse || (!small_choose && !set_free);
+  assign claim_behind   = small_reuse ? !release_small : (claim_busy && !release_busy);
+  assign claim_set      = set_free ? free_set : (release_busy ? release_set : behind_set);
+  assign claim_id       = small_reuse ? 3'd3 + {2'd0, release_small ? release_small_choice : last_at_c[4]}
+                                      : (small_take ? 3'd3 + {2'd0, small_choice} : {1'b0, claim_set});
+  assign claim_holds  = !claim_behind ? d_store_done
+                        : (t_quiet && (small_reuse ? (d_store_done ? small_behind_done : small_behind_kept)
+                                                   : (d_store_done ? behind_done : behind_kept)));
   assign claim_fail   = first_beat && iss_store && claim_busy && !claim_holds;
   assign wait_claim   = beat_waiting && (set_count[store_set] == 4'd0);
 
@@ -498,23 +537,23 @@ module lsu_issue #(
   // taken at T by the operation there. The readiness counts a busy set only when one of the two
   // is there to take.
   logic       taken_behind;
-  logic [1:0] taken_set;
+  logic [2:0] taken_set;
 
   always_ff @(posedge clk) begin
     taken_behind <= rst_n && first_beat && iss_store && claim_behind && !claim_fail;
-    taken_set    <= claim_set;
+    taken_set    <= claim_id;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       if (taken_behind) begin
-        assert (d_store_done && (t_set == {1'b0, taken_set}));
+        assert (d_store_done && (t_set == taken_set));
       end
       if (first_beat && iss_store && claim_busy && !claim_behind && !claim_fail) begin
-        assert (set_release_done && (t_set == {1'b0, release_set}));
+        assert (d_store_done && (t_set == claim_id) && release_at_t[claim_id]);
       end
       if (first_beat && iss_store && claim_behind) begin
-        assert (last_at_c != 3'b000);
+        assert (last_at_c[claim_id]);
       end
     end
   end
@@ -1041,13 +1080,16 @@ module lsu_issue #(
   // store head's set counts when the head pops and no miss can stop its last operation, because
   // that operation is then at C and its set is taken behind it. These are distinct sets, so
   // each set is marked open on its own and the marks are counted flat. A store taken now takes
-  // one of the sets counted, unless it is a 32-bit store that finds a one-plane set free.
+  // one of the sets counted, unless it is a 32-bit store that takes a one-plane set. The two
+  // one-plane sets are marked in the same way, without the store head's pop.
   logic [1:0] set_one;
   logic [1:0] set_two;
   logic [1:0] set_one_pop;
   logic [1:0] set_two_pop;
-  logic       small_one;     // a one-plane set is free now
-  logic       small_two;     // both are
+  logic [1:0] small_one;     // a one-plane set is open in the next cycle, without and with a release at T
+  logic [1:0] small_two;     // both are
+  logic       small_taken;   // a 32-bit store taken now takes a one-plane set
+  logic       full_taken_small;  // or a four-plane one
 
   function automatic logic two_of(logic [2:0] marks);
     two_of = (marks[0] && marks[1]) || (marks[0] && marks[2]) || (marks[1] && marks[2]);
@@ -1074,8 +1116,19 @@ module lsu_issue #(
     set_two_pop = {two_of(open_done_pop), two_of(open_kept_pop)};
   end
 
-  assign small_one = small_free;
-  assign small_two = !set_busy[3] && !set_busy[4];
+  always_comb begin
+    logic [1:0] small_kept;
+    logic [1:0] small_done;
+    for (int s = 0; s < 2; s++) begin
+      small_kept[s] = !set_busy[3 + s] || last_only_kept[3 + s];
+      small_done[s] = !set_busy[3 + s] || release_at_t[3 + s] || last_only_done[3 + s];
+    end
+    small_one = {|small_done, |small_kept};
+    small_two = {&small_done, &small_kept};
+  end
+
+  assign small_taken      = small_pick;
+  assign full_taken_small = !small_taken;
 
   // Holes are kept out of C while a request may be accepted, and a hole wanted now holds
   // the port in the next cycle, so that holes wait at most one cycle.
@@ -1102,7 +1155,7 @@ module lsu_issue #(
                                                           logic releasing, logic last_next,
                                                           logic [2:0] inner_slots, logic [2:0] inner_beats,
                                                           logic [2:0] outer_slots, logic [2:0] outer_beats,
-                                                          logic load_slot, logic [1:0] set_slot, logic small_slot);
+                                                          logic load_slot, logic [1:0] set_slot, logic [1:0] small_slot);
     logic [3:0] after;
     logic [4:0] between_slots;
     logic [3:0] between_beats;
@@ -1129,8 +1182,8 @@ module lsu_issue #(
                     && (head_return <= 6'd6) && (inner_return <= 6'd6) && (outer_return <= 6'd6);
     load_ok       = {load_base && (load_after <= 5'd2), load_base && (load_after <= 5'd4), load_base && (load_after <= 5'd5)};
     store_ok      = room_ok && !last_next;
-    outcome_ok    = {store_ok && (set_slot[1] || small_slot),
-                     store_ok && (set_slot[0] || small_slot),
+    outcome_ok    = {store_ok && (set_slot[1] || small_slot[1]),
+                     store_ok && (set_slot[0] || small_slot[0]),
                      store_ok && set_slot[1],
                      store_ok && set_slot[0],
                      load_ok & {3{tail_open_held && (tail <= {2'b0, tail_limit_held})}},
@@ -1152,6 +1205,13 @@ module lsu_issue #(
   assign uniform_third     = fresh[2] || entry_uniform[2];
   assign third_slots       = slots_of(uniform_third, entry_store[2], entry_size[2]);
   assign third_beats       = !entry_store[2] ? planes_of(entry_size[2]) : 3'd0;
+  logic       uniform_fourth;
+  logic [2:0] fourth_slots_held;
+  logic [2:0] fourth_beats_held;
+
+  assign uniform_fourth    = fresh[3] || entry_uniform[3];
+  assign fourth_slots_held = entry_valid[3] ? slots_of(uniform_fourth, entry_store[3], entry_size[3]) : 3'd0;
+  assign fourth_beats_held = (entry_valid[3] && !entry_store[3]) ? planes_of(entry_size[3]) : 3'd0;
   assign second_slots_held = entry_valid[1] ? second_slots : 3'd0;
   assign second_beats_held = entry_valid[1] ? second_beats : 3'd0;
   assign third_slots_held  = entry_valid[2] ? third_slots : 3'd0;
@@ -1170,7 +1230,7 @@ module lsu_issue #(
   assign pop_alone  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats,
                                  entry_valid[1] ? second_beats : 3'd0,
                                  head_split_ready || (release_room_taken && entry_valid[1] && uniform_ready[1]),
-                                 1'b0, third_slots_held, third_beats_held, entry_valid[3] ? 3'd7 : 3'd0, 3'd0,
+                                 1'b0, third_slots_held, third_beats_held, fourth_slots_held, fourth_beats_held,
                                  load_free, set_one_pop, small_one);
   assign take_alone = outcome_ok(head_after_take, head_after_take + 4'd1, 3'd0, head_beats,
                                  head_split_ready || (release_room_taken && uniform_ready[0]),
@@ -1195,16 +1255,16 @@ module lsu_issue #(
     logic       load_slot;
     logic [1:0] set_slot;
     logic [1:0] set_slot_pop;
-    logic       small_slot;
+    logic [1:0] small_slot;
     logic       full_taken;
     logic [2:0] new_slots;
     logic [2:0] new_beats;
 
-    assign full_taken   = STORE && ((SIZE != 2'd0) || !small_one);
+    assign full_taken   = STORE && ((SIZE != 2'd0) || full_taken_small);
     assign load_slot    = STORE ? load_free : load_free_two;
     assign set_slot     = full_taken ? set_two : set_one;
     assign set_slot_pop = full_taken ? set_two_pop : set_one_pop;
-    assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
+    assign small_slot   = (STORE && (SIZE == 2'd0) && small_taken) ? small_two : small_one;
     assign new_slots    = slots_of(1'b1, STORE, SIZE);
     assign new_beats    = STORE ? 3'd0 : planes_of(SIZE);
     assign pop_behind[class_index]  = outcome_ok(head_after_pop, head_after_pop + 4'd1, head_beats, second_beats,
@@ -1239,17 +1299,17 @@ module lsu_issue #(
     logic       load_slot;
     logic [1:0] set_slot;
     logic [1:0] set_slot_pop;
-    logic       small_slot;
+    logic [1:0] small_slot;
     logic       full_taken;
 
-    assign full_taken   = STORE && ((SIZE != 2'd0) || !small_one);
+    assign full_taken   = STORE && ((SIZE != 2'd0) || full_taken_small);
     assign slots        = {1'b0, slots_of(1'b1, STORE, SIZE)};
     assign slots_popped = (slots + {3'd0, head_split_ready} > 4'd7) ? 4'd7 : slots + {3'd0, head_split_ready};
     assign beats        = STORE ? 3'd0 : planes_of(SIZE);
     assign load_slot    = STORE ? load_free : load_free_two;
     assign set_slot     = full_taken ? set_two : set_one;
     assign set_slot_pop = full_taken ? set_two_pop : set_one_pop;
-    assign small_slot   = (STORE && (SIZE == 2'd0)) ? small_two : small_one;
+    assign small_slot   = (STORE && (SIZE == 2'd0) && small_taken) ? small_two : small_one;
 
     assign pop_new[class_index]  = outcome_ok(slots_popped, slots_popped + 4'd1, head_beats, beats,
                                               head_split_ready || release_room_taken, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0,
@@ -1315,7 +1375,11 @@ module lsu_issue #(
 
     if (KIND == 1) begin : g_store
       assign receiving_class[class_index] = receiving ? !(ready_here && last_beat) : (first_open && (SIZE != 2'd0));
-      assign busy_class[class_index]      = first_open && !set_free && !((SIZE == 2'd0) && small_free);
+      if (SIZE == 2'd0) begin : g_small
+        assign busy_class[class_index] = first_open && (small_taken ? !small_free : !set_free);
+      end else begin : g_wide
+        assign busy_class[class_index] = first_open && !set_free;
+      end
     end else begin : g_load
       assign receiving_class[class_index] = receiving && !(ready_here && last_beat);
       assign busy_class[class_index]      = 1'b0;
@@ -1366,11 +1430,13 @@ module lsu_issue #(
     for (int c = 0; c < 6; c++) begin
       logic busy;
       logic holds [4];
+      logic released;
       busy     = busy_class[c];
+      released = ((c == 3) && small_taken) ? release_small : release_busy;
       holds[0] = 1'b0;
-      holds[1] = !release_busy && behind_kept;
-      holds[2] = release_busy;
-      holds[3] = release_busy || behind_done;
+      holds[1] = !released && (((c == 3) && small_taken) ? small_behind_kept : behind_kept);
+      holds[2] = released;
+      holds[3] = released || (((c == 3) && small_taken) ? small_behind_done : behind_done);
       for (int w = 0; w < 2; w++) begin
         int kept;
         kept = (w == 0) ? STORE_SMALL : STORE_WIDE;
