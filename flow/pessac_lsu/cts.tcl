@@ -580,7 +580,11 @@ foreach name [array names ::clock_arrival::chosen] {
 # late clock at FF, so hold repair put one delay cell beside nearly every port buffer of the issue
 # and line-in data (1,024 east and 944 west in run top_route_f), and the edge bands filled up.
 # Where the input has setup slack to spare, the port buffer itself becomes the smallest delay cell
-# that meets hold, so the delay costs no cell of its own.
+# that meets hold, so the delay costs no cell of its own. It is sized for 15 ps of hold on
+# placement parasitics. Sized for 5 ps, the west issue data inputs fell to -4.8 ps of hold slack
+# on global routes (run top_groute_t21), and the second repair round of global route, with its
+# own 5 ps margin, put a hold cell beside most of them until the west edge band overflowed.
+set port_hold_margin 15
 set delay_masters [lmap size {1 2 3 4} {[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R}]
 set port_delays 0
 foreach bterm [$block getBTerms] {
@@ -593,12 +597,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set output [get_pins [$buffer getName]/Y]
-  if {[get_property $output slack_min] >= 5 || [get_property $output slack_max] < 200} {
+  if {[get_property $output slack_min] >= $port_hold_margin || [get_property $output slack_max] < 200} {
     continue
   }
   foreach master $delay_masters {
     $buffer swapMaster $master
-    if {[get_property $output slack_min] >= 5} {
+    if {[get_property $output slack_min] >= $port_hold_margin} {
       break
     }
   }
