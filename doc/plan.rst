@@ -126,8 +126,10 @@ Flow control
 Nothing stalls after C. Every wait happens at issue or at C, under these rules:
 
 - The request queue has four entries: the head, which C coalesces, and three
-  behind it. A load may take the first or second entry behind the head, a
-  store first beat any of the three.
+  behind it. A new request takes the first free entry. A load is taken only
+  with at most two requests between it and the head, which may put it in the
+  last entry when the head leaves the queue at the same edge. A store first
+  beat may take any entry.
 - A load of E dwords is accepted only when its first operation is certain to
   enter C within 6 - E cycles (5, 4 or 2), counting the operations and holes
   of the head and of the requests between, a transpose slot group is free, and
@@ -190,34 +192,54 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   filled.
 - A store takes one of five store assembly sets at its first beat. Sets 0 to
   2 hold four planes and take stores of every size. Sets 3 and 4 hold plane 0
-  alone and take only 32-bit stores, which prefer them. A one-plane set is
-  taken only when it is free, and is free again from the edge after its last
-  operation has completed at T1.
-- A first beat may also take a four-plane set that is freed at the same edge.
-  This is the set whose last operation completes at T1 in that cycle, or else
-  the set whose last operation is at C. That operation reads the set at D, at
-  the edge at which the new beat is written, so the set behind C is taken
-  only while the operation is certain to complete at T1: the replay queue and
-  the miss table are empty, the evict slot is free, at least three line-out
-  credits are left and the operation at T1 neither parks nor evicts. If a
-  claim then fails, the set is taken all the same, and the first beat is held
-  in the issue data register, with ``iss_ready`` low, until every operation of
-  the set's previous store has completed at T1.
-- The readiness counts a four-plane set one cycle ahead. A set whose last
-  operation is at C counts whatever the credits, for the release at T in the
-  next cycle, whose failure only holds the beat as above. A store head's set
-  counts when the head pops, for the claim behind C, only under that claim's
-  conditions.
+  alone and take only 32-bit stores. A set is free again from the edge after
+  its last operation has completed at T1.
+- A first beat may also take a set that is freed at the same edge. This is
+  the set whose last operation completes at T1 in that cycle, or else the set
+  whose last operation is at C. That operation reads the set
+  at D, at the edge at which the new beat is written, so the set behind C is
+  taken only while the operation is certain to complete at T1: the replay
+  queue and the miss table are empty, the evict slot is free, at least two
+  line-out credits are left for its evict and fill request, and the operation
+  at T1 neither parks, evicts nor allocates. If a claim then fails, the set is
+  taken all the same, and the first beat is held in the issue data register,
+  with ``iss_ready`` low, until every operation of the set's previous store
+  has completed at T1.
+- A wider store takes a free four-plane set, then the four-plane set freed at
+  T1, then the one behind C. A 32-bit store takes a free one-plane set, then a
+  free four-plane set, then a set freed at T1 or behind C, one-plane first.
+  While the set behind C may be taken, two exceptions apply: a free
+  four-plane set goes first when two four-plane sets are free, freed at T1 in
+  that cycle or have their last operation at C, and a one-plane set freed at
+  T1 or behind C goes ahead of the last free four-plane set. In a run of
+  32-bit stores the first ones then hold four-plane sets, the run turns over
+  on the four sets that it holds, and the fifth, a four-plane set, is left for
+  a wider store behind the run.
+- The readiness counts the four-plane and the one-plane sets one cycle ahead,
+  each group on its own. A set whose last operation is at C counts whatever
+  the credits, for the release at T in the next cycle, whose failure only
+  holds the beat as above. A store head's four-plane set counts when the head
+  pops, for the claim behind C, only under that claim's conditions.
 - C runs up to three cycles behind the port after a 128-bit store, because the
   store's operations wait at C for its last beat. A 128-bit store then holds
-  its set for seven cycles, and each 32-bit store behind it for four, so the
-  repeating mix of two 32-bit stores and a 128-bit store has four stores in
-  flight. A load behind such a store is let in as soon as the beats ahead of
-  it allow under the limit above, so the queue keeps C busy. With the
-  one-plane sets, every repeating mix of up to four loads and stores of whole
-  lane pairs runs at one line operation a cycle in the testbench, and so do
-  the mixes of five with a 128-bit load behind a 128-bit store, also while
-  the L1 holds every line-out credit.
+  its set for seven cycles, and each 32-bit store behind it for four, or
+  eight and five cycles while the set behind C may not be taken. A load
+  behind such a store is let in as soon as the beats ahead of it allow under
+  the limit above, so the queue keeps C busy.
+- Every repeating mix of loads and stores of whole lane pairs that the
+  testbench and the scratch sweeps of Repeated mixes (verification plan) have
+  offered runs at one line operation a cycle while the L1 holds at most six of
+  its eight line-out credits. With seven or eight held, fewer than two are left
+  for an operation at C that misses, so a set passes to the next store only at
+  T1, and a run of five or more 32-bit stores holds all five sets. A wider
+  store behind the run then finds a four-plane set only if the store that
+  frees its set at that edge held one. Five 32-bit stores and a 128-bit store
+  need the first 32-bit store in a four-plane set, and a 32-bit store, a
+  64-bit store and a 128-bit store need it in a one-plane set, with the same
+  sets busy when it arrives, so no choice made at the port serves both. The
+  block keeps the choice without the exceptions above in that case, and mixes
+  such as the first then run at 0.82 line operations a cycle, below the line
+  rate of the interface specification.
 - C releases an operation only when the replay queue can take every operation
   that may still reach T1.
 - The second cycle of a read-modify-write (a store whose mask holds exactly one

@@ -246,10 +246,11 @@ run              contents                                                       
                  fill below, which time hits to lines from their misses to
                  about 60 cycles after their fills.
 ``mixes``        Every repeating mix of one to four requests with full masks, the   none
-                 eleven slow mixes, and the two slow mixes of four requests while
-                 the L1 keeps all eight line-out credits (Repeated mixes below).
-``mixes_pairs``  Every repeating mix of one to four requests with random pair       none
-                 masks.
+                 27 slow mixes, the two slow mixes of four requests while the L1
+                 keeps all eight line-out credits, and the 16 slow mixes of six to
+                 eight requests while it keeps six (Repeated mixes below).
+``mixes_pairs``  Every repeating mix of one to four requests and the 16 slow mixes  none
+                 of six to eight requests, with random pair masks.
 ================ ================================================================== ==============
 
 Every run ends at a quiet point, where all loads have returned and the L1 holds
@@ -516,8 +517,8 @@ each repeating mix on its warm lines:
   order (8 mixes)
 - the 44 mixes with a 128-bit store once more, with random pair masks instead
   of all 32 lanes
-- the eleven slow mixes of four and five requests in the last table below,
-  with full masks.
+- the 27 slow mixes in the last two tables below, eleven of four and five
+  requests and 16 of six to eight, with full masks.
 
 Each mix is a block of whole periods of the mix, at least 12 requests, on
 random lines, which the driver offers back to back until the window holds at
@@ -532,13 +533,14 @@ timed hits, so the hit latency is checked in these windows too.
 Two longer runs cover every order of up to four requests. ``mixes`` offers
 each of the 406 repeating mixes of one to four requests (6, 15, 70 and 315),
 each counted once over its rotations and written from its smallest one, with
-full masks. The eleven slow mixes follow, and then the two of four requests
-again while the L1 keeps all eight line-out credits, taken by eight coalesced
-32-bit load misses in sets 48 to 55 that have finished. ``mixes_pairs`` offers
-the 406 mixes with random pair masks. Both runs warm 192 lines in sets 0 to 47
-and end with a 128-bit load of each. Each is about 1.1 million cycles and
-20,000 stimulus words, within the 2,000,000-cycle limit and the 32,768 words
-of the bench. ``make sim-mixes`` runs the two side by side and passes only when
+full masks. The 27 slow mixes follow, then the two of four requests again
+while the L1 keeps all eight line-out credits, taken by eight coalesced 32-bit
+load misses in sets 48 to 55 that have finished, and then the 16 slow mixes
+of six to eight requests while it keeps six. ``mixes_pairs`` offers the 406
+mixes and the 16 slow mixes of six to eight requests with random pair masks.
+Both runs warm 192 lines in sets 0 to 47 and end with a 128-bit load of each.
+Each is about 1.2 million cycles and 20,000 to 21,500 stimulus words, within
+the 2,000,000-cycle limit and the 32,768 words of the bench. ``make sim-mixes`` runs the two side by side and passes only when
 both end with ``BENCH PASS``. It prints each run's time and every line below
 the line rate.
 
@@ -557,9 +559,13 @@ On the current RTL every window of ``workload``, ``mixes`` and
 ``mixes_pairs`` reaches 1.000 line operations a cycle or more at both depths,
 and no timed hit takes more than 14 cycles. ``workload`` fails on the RTL of
 commit 455d6d1 with 16 mixes at 0.750 to 0.875
-(``runs/rtl_line_rate_mixes.rst``), and the three runs fail on the RTL of
-commit d1af3f5 with the eleven slow mixes at 0.909 to 0.938
-(``runs/rtl_readiness_limits.rst``). The slow mixes are:
+(``runs/rtl_line_rate_mixes.rst``), the three runs fail on the RTL of
+commit d1af3f5 with the eleven slow mixes of four and five requests at 0.909
+to 0.938 (``runs/rtl_readiness_limits.rst``), and on the RTL of commit
+f54fbc6 with the 16 slow mixes of six to eight requests at 0.900 to 0.924,
+and at 0.819 to 0.924 in ``mixes`` while the L1 keeps six credits
+(``runs/rtl_line_rate_long_mixes.rst``). The slow mixes of four and five
+requests are:
 
 - load 32, load 32, store 128, load 128
 - load 32, store 128, load 128, load 64
@@ -572,6 +578,32 @@ commit d1af3f5 with the eleven slow mixes at 0.909 to 0.938
 - load 32, store 128, load 64, load 128, load 64
 - load 32, load 32, store 128, load 128, load 128
 - load 32, store 128, load 128, load 128, load 64
+
+and those of six to eight requests:
+
+- store 32, store 32, store 32, store 32, store 32, store 128
+- load 32, load 32, load 32, load 32, store 128, load 64
+- load 32, load 32, store 32, load 32, store 128, load 64
+- load 32, load 32, load 32, store 128, load 64, store 32
+- load 32, store 32, store 32, load 32, store 128, load 64
+- load 32, store 32, load 32, store 128, load 64, store 32
+- load 32, load 32, store 128, load 64, load 32, store 32
+- load 32, store 128, load 64, store 32, store 32, store 32
+- store 32, store 32, store 64, store 32, store 32, store 128
+- load 32, store 32, load 32, store 128, load 128, store 32
+- load 32, load 32, store 128, load 128, store 32, store 32
+- load 32, load 32, load 32, store 128, load 128, store 32
+- load 32, store 128, load 128, store 32, store 32, store 32
+- load 64, load 32, load 32, load 32, load 32, store 128, store 32
+- store 32, store 32, store 32, store 32, store 32, store 128, load 64
+- store 32, store 32, store 128, load 32, store 64, store 32, store 32, store 32
+
+The testbench offers only these mixes beyond four requests. A scratch sweep
+outside the tree (a copy of the model writing many stimulus files, and the
+bench built from the same RTL) offered every repeating mix of one to six
+requests with full masks, each once over its rotations (9,695), and 900
+random mixes of seven, eight and ten, with windows of 1,000 line operations
+instead of 2,500. Its figures are in ``runs/rtl_line_rate_long_mixes.rst``.
 
 Kept line-out credits
 ---------------------
@@ -593,6 +625,17 @@ traffic (32-bit stores with 6 line-out credits kept), below 95``. A trial of
 the same rounds with 0, 4 and 5 credits kept gave 1.000. A scratch build of
 the bench and RTL with ``STAGE_DEPTH`` = 2 gives the same figures in both
 parts, every mix included.
+
+``mixes`` holds credits for mixes too: the two slow mixes of four requests
+run while the L1 keeps all eight, and the 16 slow mixes of six to eight
+requests while it keeps six, which leaves two, enough for the claim of a
+store assembly set behind C (plan, Flow control). With seven or eight kept, a
+set passes to the next store only at T1, and the plan shows two mixes that
+need opposite choices of set from the same state. The scratch sweep found six
+mixes of six requests below 0.95 with seven or eight credits kept, from five
+32-bit stores and a 128-bit store at 0.820 up
+(``runs/rtl_line_rate_long_mixes.rst``). They are not in the testbench, and
+the miss is open (README).
 
 Figures
 -------
