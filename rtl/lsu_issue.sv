@@ -335,10 +335,12 @@ module lsu_issue #(
   // A 32-bit store takes a free one-plane set, then a free four-plane set, then a busy set,
   // one-plane first. Two exceptions apply while a claim behind C can hold (miss_quiet). A free
   // four-plane set goes first when two four-plane sets are free or freed at T in this cycle or
-  // the next, and a busy one-plane set goes ahead of the last free four-plane set. In a run of
-  // 32-bit stores the first ones then hold four-plane sets, the run turns over on the sets that
-  // it holds, and a four-plane set is left for a wider store behind it. Wider stores take a
-  // free set, then the set released at T, then the set behind C.
+  // the next, and a one-plane set freed at T goes ahead of the last free four-plane set. A claim
+  // at T always holds then, but one behind C fails if the operation at T1 is not quiet, and
+  // its beat would wait while a set is free. In a run of 32-bit stores the first ones then hold
+  // four-plane sets, the run turns over on the sets that it holds, and a four-plane set is left
+  // for a wider store behind it. Wider stores take a free set, then the set released at T, then
+  // the set behind C.
   logic small_request_now;
   logic full_avail_two;      // two four-plane sets are free or freed at T now or in the next cycle
   logic small_pick;          // a 32-bit store now takes a one-plane set
@@ -352,7 +354,7 @@ module lsu_issue #(
   assign full_last_free  = set_free && !two_of(~set_busy[2:0]);
   assign small_claimable = release_small || (miss_quiet && (last_at_c[4:3] != 2'b00));
   assign small_pick      = (small_free && !(miss_quiet && set_free && full_avail_two))
-                           || (!small_free && small_claimable && (!set_free || (miss_quiet && full_last_free)));
+                           || (!small_free && ((!set_free && small_claimable) || (miss_quiet && full_last_free && release_small)));
   assign small_choose   = small_request_now && small_pick;
   assign small_take     = small_choose && small_free;
   assign small_reuse    = small_choose && !small_free;
