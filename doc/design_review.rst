@@ -395,3 +395,51 @@ without the credit condition (18 to 37 failed releases a run with 40% misses,
 no data lost), the fourth queue entry with a held beat and divergent
 requests, core resets in mid-traffic, and ``ret_ready`` low for up to 16
 cycles apart from W1.
+
+Review of the long-mix repair
+-----------------------------
+
+The repair of the line rate of mixes of six and more requests (the last queue
+entry counted by its own operations, the one-plane sets claimed at T1 and
+behind C and counted one cycle ahead, the choice of set for 32-bit stores, and
+the claim behind C with two line-out credits) was reviewed against the
+requirements, the plan and the RTL of 3880fe5, and then run with random
+stimulus written for the review outside the tree: 70 runs with split and
+divergent requests, beat gaps, ``ret_ready`` throttling, misses and five to
+eight line-out credits held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The L1 holds six credits. Sets 0, 2, 3 and 4 are busy and set 1 is
+       free, a 32-bit store's only operation is at C in one-plane set 3, and
+       a store's last operation at T1 allocates with a dirty victim, so T1 is
+       not quiet. A 32-bit store's first beat took set 3 behind C, ahead of
+       the free four-plane set. The claim failed, the store at C parked for
+       want of credits, and the beat waited 31 cycles with ``iss_ready`` low,
+       so a hit load behind it was accepted 33 cycles after the store instead
+       of 5. No data was lost and no hit broke 14 cycles from acceptance, but
+       a hit waited while no table was full.
+     - medium
+     - A one-plane set behind C is taken only when no set is free. Ahead of
+       the last free four-plane set, a 32-bit store takes only a one-plane
+       set freed at T1, whose claim always holds while a claim behind C can.
+       On the review's stimulus the load is accepted 5 cycles after the store
+       again.
+     - the review's run (seed 327), no bench part
+
+The review found sound: a claimed one-plane set is never written before the
+operation that holds it has read it at D, a claim behind C holds only for a
+new store operation with the replay queue and miss table empty and two
+credits left, two credits cover the evict and fill request of the operation at
+C, every set that the readiness counts is one that the port may take, no two
+first beats take one set, and a load counted behind the last entry keeps its
+first beat within 14 cycles, behind a 128-bit store or a divergent request
+there too.

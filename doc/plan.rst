@@ -211,7 +211,9 @@ Nothing stalls after C. Every wait happens at issue or at C, under these rules:
   While the set behind C may be taken, two exceptions apply: a free
   four-plane set goes first when two four-plane sets are free, freed at T1 in
   that cycle or have their last operation at C, and a one-plane set freed at
-  T1 or behind C goes ahead of the last free four-plane set. In a run of
+  T1 goes ahead of the last free four-plane set. A one-plane set behind C is
+  not taken while a set is free, because that claim fails when the operation
+  at T1 parks, evicts or allocates, and the beat would then wait. In a run of
   32-bit stores the first ones then hold four-plane sets, the run turns over
   on the four sets that it holds, and the fifth, a four-plane set, is left for
   a wider store behind the run.
@@ -310,8 +312,8 @@ Hits to other lines go on while misses are outstanding and return as they
 complete.
 
 A store assembly set stays allocated until every operation of its store has
-completed at T1, parked operations included, or, for a four-plane set, until
-its last operation is at C under the rule in Flow control. A new store's beat
+completed at T1, parked operations included, or until its last operation is
+at C under the rule in Flow control. A new store's beat
 is never written into it before then. ``iss_ready`` is low for a store's first
 beat while no set that it may take is free or freed at the next edge.
 

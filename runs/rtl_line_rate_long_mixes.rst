@@ -31,7 +31,7 @@ tree).
 Fix
 ---
 
-Commit 3880fe5 changes ``rtl/lsu_issue.sv`` only:
+Commits 3880fe5 and ee62ea6 change ``rtl/lsu_issue.sv`` only:
 
 - The readiness for the cycle after a pop counts the last entry by its own
   slots and beats, like the two before it, so a load may take the last entry
@@ -41,12 +41,18 @@ Commit 3880fe5 changes ``rtl/lsu_issue.sv`` only:
 - A 32-bit store takes a free one-plane set, then a free four-plane set, then
   a busy set, one-plane first. While a claim behind C can hold, a free
   four-plane set goes first when two four-plane sets are free or freed at T
-  in that cycle or the next, and a busy one-plane set goes ahead of the last
-  free four-plane set. A run of 32-bit stores then turns over on four sets
-  and leaves a four-plane set for the wider store behind it.
+  in that cycle or the next, and a one-plane set freed at T goes ahead of the
+  last free four-plane set. A run of 32-bit stores then turns over on four
+  sets and leaves a four-plane set for the wider store behind it.
 - The claim behind C needs two free line-out credits instead of three, with
   the operation at T1 neither parking, evicting nor allocating. Two are what
   the operation at C takes if it misses (its evict and fill request).
+
+In 3880fe5 a busy one-plane set behind C also went ahead of the last free
+four-plane set. The review of the repair (design review, X1) showed that such
+a claim fails when the operation at T1 is not quiet, and the beat then held
+the port for 31 cycles with a set free; ee62ea6 takes a one-plane set behind
+C only when no set is free.
 
 Two choices were tried first in the same scratch build and dropped. A 32-bit
 store that always took the set freed at T first left the ten-cycle pattern of
@@ -61,11 +67,12 @@ Results
 
 The bench of 181bd62, whose workload, ``mixes`` and ``mixes_pairs`` take the
 16 slow mixes of six to eight requests, and ``mixes`` also while the L1 keeps
-six line-out credits (runs ``rtl_long_mixes_a`` and ``rtl_long_mixes_b`` in
-``runs/runs.csv``):
+six line-out credits (runs ``rtl_long_mixes_a``, ``rtl_long_mixes_b`` and
+``rtl_long_mixes_c`` in ``runs/runs.csv``). The RTL of 3880fe5 and that of
+ee62ea6 give the same figures in every row of both tables:
 
 ================================================ ============ ============
-figure                                           f54fbc6      3880fe5
+figure                                           f54fbc6      ee62ea6
 ================================================ ============ ============
 ``workload``, worst of 170 repeated mixes        0.900, fail  1.000
 ``mixes``, worst of 451 windows                  0.819, fail  1.000
@@ -87,7 +94,7 @@ seven, eight and ten, in windows of 1,000 line operations, on benches built
 from the same RTL:
 
 ======================================== ========== ================ ================
-mixes                                    credits    f54fbc6          3880fe5
+mixes                                    credits    f54fbc6          ee62ea6
                                          kept
 ======================================== ========== ================ ================
 one to five (1,960)                      0, 8       none below       none below

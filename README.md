@@ -29,7 +29,7 @@ top in the table is that of the RTL of d1af3f5 (runs `*_t20`, commit
 c0079fa). The other figures come from the runs and commits named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
-  3880fe5. Three faults of the spine found after the freeze are mended: `HITS` counted the replay of a load that had
+  ee62ea6. Three faults of the spine found after the freeze are mended: `HITS` counted the replay of a load that had
   allocated a second time (commit 11fd21c), a stream of 32-bit stores ran at
   0.75 line operations a cycle because a store held its store assembly set
   until after its operation had passed T1 (b613500), and a hit waited behind
@@ -51,11 +51,12 @@ c0079fa). The other figures come from the runs and commits named in each row.
   five requests with a 128-bit load behind a 128-bit store, which ran at
   0.909 to 0.938, now reach 1.000 like every other mix of up to four
   requests, and a hit right after `ret_ready` was low no longer takes 15
-  cycles (design review, W1). Commit 3880fe5 counts a load behind the last
-  queue entry by that entry's own operations, tracks the one-plane store
-  sets like the four-plane ones, and lets a run of 32-bit stores leave a
-  four-plane set for the wider store behind it
-  (`runs/rtl_line_rate_long_mixes.rst`). Sixteen mixes of six to eight
+  cycles (design review, W1). Commits 3880fe5 and ee62ea6 count a load
+  behind the last queue entry by that entry's own operations, track the
+  one-plane store sets like the four-plane ones, and let a run of 32-bit
+  stores leave a four-plane set for the wider store behind it
+  (`runs/rtl_line_rate_long_mixes.rst`; ee62ea6 answers the review of the
+  repair, design review X1). Sixteen mixes of six to eight
   requests with a 128-bit store among 32-bit requests, which ran at 0.900 to
   0.924 (0.819 with six line-out credits held), now reach 1.000. These
   commits change the spine only.
@@ -106,10 +107,10 @@ c0079fa). The other figures come from the runs and commits named in each row.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_long_mixes_b`) | 3880fe5 |
-| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 100%, over the window of 1,463 to 3,864 ns in `make sim`, which also gives the activity for power | bench `+test=workload` (`rtl_long_mixes_b`) | 3880fe5 |
-| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs, whatever line-out credits the L1 holds | 1.000 at worst in the bench over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven slow mixes of four and five requests, the 16 of six to eight (also with pair masks, and with 6 line-out credits held; 0.900 on f54fbc6, 0.819 with the credits held), the two slow mixes of four with all 8 credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2. A scratch sweep of every mix of one to six requests and 900 random ones of seven to ten, in windows of 1,000 operations: none below 0.95 with 0 or 6 credits held, or at depth 2; with 8 held, every mix of up to five passes, and five 32-bit stores and a 128-bit store run at 0.819 (open) | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_long_mixes_b`), `rtl_long_mixes_scratch` | 3880fe5 |
-| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued, `core_reset` with a reset in a cycle with a line-out message; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_long_mixes_b`) | 3880fe5 |
+| hit latency | at most 14 cycles, for a load with no miss in flight for its lines (interface specification, Performance) | 14 cycles in every run, with every hit timed while `ret_ready` is high from its acceptance, right after one to three edges of `ret_ready` low included (15 on d1af3f5), and at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_long_mixes_c`) | ee62ea6 |
+| line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 100%, over the window of 1,463 to 3,864 ns in `make sim`, which also gives the activity for power | bench `+test=workload` (`rtl_long_mixes_c`) | ee62ea6 |
+| line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs, whatever line-out credits the L1 holds | 1.000 at worst in the bench over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven slow mixes of four and five requests, the 16 of six to eight (also with pair masks, and with 6 line-out credits held; 0.900 on f54fbc6, 0.819 with the credits held), the two slow mixes of four with all 8 credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2. A scratch sweep of every mix of one to six requests and 900 random ones of seven to ten, in windows of 1,000 operations: none below 0.95 with 0 or 6 credits held, or at depth 2; with 8 held, every mix of up to five passes, and five 32-bit stores and a 128-bit store run at 0.819 (open) | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_long_mixes_c`), `rtl_long_mixes_scratch` | ee62ea6 |
+| bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued, `core_reset` with a reset in a cycle with a line-out message; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_long_mixes_c`) | ee62ea6 |
 | RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `ci_t22` | f54fbc6, bac8fc7 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `ci_t22` | f54fbc6, bac8fc7 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports; the same counts with the bench of bac8fc7 | `slice_function_t18`, `ci_t22` | a22b0db, bac8fc7 |
@@ -216,7 +217,7 @@ but the drawn tree, and are not comparable (`runs/pessac_lsu_route.rst`).
 - The line rate of every repeated mix of up to four loads and stores of
   whole lane pairs, of the slow mixes of five to eight requests, and of
   32-bit stores while the L1 holds line-out credits, meets the figure at
-  `STAGE_DEPTH` 5 and 2 (a22b0db, f54fbc6 and 3880fe5,
+  `STAGE_DEPTH` 5 and 2 (a22b0db, f54fbc6 and ee62ea6,
   `runs/rtl_line_rate_mixes.rst`, `runs/rtl_readiness_limits.rst`,
   `runs/rtl_line_rate_long_mixes.rst`), with bench parts that fail on the
   RTL before each. Every mix of up to six requests and 900 random mixes of
