@@ -485,3 +485,23 @@ on the layout of ``slice_vt_t20`` read::
 end of the sustained window in ``runs/signoff.csv`` from 3,878 to 3,874 ns
 and the power from 59.43 to 59.44 mW. ``slice_signoff_t21b`` (spine RTL of
 f54fbc6, ``-j 8``, 22 min) wrote the same figures.
+
+With the long-mix repair of the spine
+-------------------------------------
+
+The slice was laid out again from synthesis on another new machine with
+``make slice-views NUM_CORES=8`` (``slice_route_t23``, 2 h 37 min from
+synthesis to the views, 1 h 35 min of it in detailed routing). The router
+left the same 2 violations after 14 passes as at four threads, their second
+routing took the same passes to none, and the swap turned the same 79 cells
+to SLVT, so the figures of ``slice_vt_t20`` came out again. One whole run with
+``--record`` on that layout, with the spine RTL of ee62ea6 and the bench of
+181bd62 in its bench and gate simulation (``slice_signoff_t23``, ``signoff
+run -j 6``, 21 min), reads::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It moved ``bench_line_rate_pct`` and ``bench_store_mix_rate_pct`` in
+``runs/signoff.csv`` from 99 to 100 and the end of the sustained window from
+3,874 to 3,873 ns. The layout figures (setup +19.2 ps at SS, hold +4.1 ps at
+FF, 59.44 mW) are those of ``slice_signoff_t21b``.

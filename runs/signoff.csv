@@ -1,11 +1,11 @@
 name,figure,value
 lsu_slice,bench_hit_latency_cycles,14
 lsu_slice,bench_line_rate_mix_min_pct,100
-lsu_slice,bench_line_rate_pct,99
-lsu_slice,bench_store_mix_rate_pct,99
+lsu_slice,bench_line_rate_pct,100
+lsu_slice,bench_store_mix_rate_pct,100
 lsu_slice,bench_store_rate_credits_min_pct,100
 lsu_slice,bench_store_rate_pct,100
-lsu_slice,bench_sustained_end_ns,3874
+lsu_slice,bench_sustained_end_ns,3873
 lsu_slice,bench_sustained_start_ns,1472
 lsu_slice,cell_area_um2,4156.9
 lsu_slice,core_area_um2,13702.4
@@ -14,7 +14,7 @@ lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,1
 lsu_slice,hold_slack_ns,0.004092
 lsu_slice,period_ns,1
-lsu_slice,power_mw,59.4417
+lsu_slice,power_mw,59.4403
 lsu_slice,setup_slack_ns,0.019203
 lsu_slice,synth_cells,20474
 lsu_slice,timed_endpoints,25974

@@ -72,9 +72,12 @@ c0079fa). The other figures come from the runs and commits named in each row.
   of 22 (`runs/lsu_slice_signoff.rst`). The slice's bench and gate
   simulation run the spine's RTL, so the whole run was repeated on the same
   layout with the current RTL (f54fbc6) and bench: SIGNOFF PASS, 28 checks
-  (`slice_signoff_t21b`; also on d946d80 in `slice_signoff_t21`). Its
-  placed utilization of 55.02% against 54 +- 1 stays open; sign-off does not
-  judge it.
+  (`slice_signoff_t21b`; also on d946d80 in `slice_signoff_t21`). The
+  layout was built once more from synthesis on this machine at eight
+  threads (`slice_route_t23`, `make slice-views`) with the same figures, and
+  its whole run with the spine RTL of ee62ea6 reads SIGNOFF PASS, 28 checks
+  (`slice_signoff_t23`). Its placed utilization of 55.02% against 54 +- 1
+  stays open; sign-off does not judge it.
 - Top. The top of f54fbc6 was laid out again from synthesis with plain
   `make` on the routed slice's views and abstract (`top_place_t21`,
   `top_cts_t21` and `top_groute_t21`, `runs/pessac_lsu_route.rst`).
