@@ -909,6 +909,15 @@ a 32-bit store way of the store readiness and the entry compare of the
 registered eligibility over all modules, and the park-target compare, the
 replay split flag and ``miss_quiet`` in ``behind_kept`` in the control draw.
 
+On the RTL of ee62ea6, with the bench of 181bd62, CI's mutant check
+(``ci_t23b``) drew again and caught 26 of 30 and 18 of 20, with lines covered
+1,906 of 1,906 and branches 829 of 834; the RTL of 3880fe5 gave the same draw
+and counts (``ci_t23``). Five survivors are of the kinds above: the clear
+walk's tag bit, select bit 4 of a 32-bit store way and the entry compare of
+the registered eligibility, and the park-target compare and the replay split
+flag in the control draw. The sixth holds set 4 busy in the one-plane marks
+of the readiness (last table below).
+
 Each survivor was answered first with a search for a check written from the
 specification that sees it, and none was found. Every survivor is a row of
 the last table below, which now argues each one from the RTL. For the five top
@@ -1203,6 +1212,19 @@ that is not quiet inverted (a22b0db,       T1 parks or evicts without completing
                                            while misses are outstanding. A copy of the readiness with
                                            the mutant beside the RTL's shows such cycles in every
                                            run, and the mutant passes all twelve runs.
+``lsu_issue``: one-plane set 4 held busy   In the readiness marks (ee62ea6, line 1126) the mutant
+                                           marks set 4 open for the next cycle only when its last
+                                           operation is at C or at T, and no longer when it is free.
+                                           The readiness of a 32-bit store is the four-plane marks or
+                                           the one-plane marks, so the mutant refuses a 32-bit store
+                                           only in a cycle in which set 4 alone is open, and the
+                                           port's choice of set is unchanged. Only the cycles in
+                                           which a store is accepted change. A bench built on a copy
+                                           of the RTL of 3880fe5 with the mutant ran the scratch
+                                           sweep of Repeated mixes: every mix of up to six requests
+                                           with no credit kept and of up to five with 6 and 8 kept
+                                           reaches 1.000, as on the RTL, so the line rate of the
+                                           specification does not see it.
 ``lsu_issue``: the busy flag of the 64-bit The busy flag of every load class is the constant 0
 load class stuck at 0 (a22b0db, line 1336) (``g_load``), because only a store takes a set, so the
                                            mutant changes no signal. The tool gave up its proof of

@@ -114,9 +114,9 @@ c0079fa). The other figures come from the runs and commits named in each row.
 | line rate, all-hit workload | at least 0.95 line operations a cycle over 2,500 cycles (interface specification, Performance) | 100%, over the window of 1,463 to 3,864 ns in `make sim`, which also gives the activity for power | bench `+test=workload` (`rtl_long_mixes_c`) | ee62ea6 |
 | line rate, repeated mixes and stores with credits held | at least 0.95, as above, for every mix of loads and stores whose masks cover whole lane pairs, whatever line-out credits the L1 holds | 1.000 at worst in the bench over the 406 repeating mixes of one to four requests with full and with pair masks, the eleven slow mixes of four and five requests, the 16 of six to eight (also with pair masks, and with 6 line-out credits held; 0.900 on f54fbc6, 0.819 with the credits held), the two slow mixes of four with all 8 credits held and 32-bit stores with 6, 7 and 8 held, also at `STAGE_DEPTH` = 2. A scratch sweep of every mix of one to six requests and 900 random ones of seven to ten, in windows of 1,000 operations: none below 0.95 with 0 or 6 credits held, or at depth 2; with 8 held, every mix of up to five passes, and five 32-bit stores and a 128-bit store run at 0.819 (open) | `make sim-mixes`, `make sim-depth2`, bench `+test=workload` and `+test=core_reset` (`rtl_long_mixes_c`), `rtl_long_mixes_scratch` | ee62ea6 |
 | bench runs | all pass | 12 of 12 pass (16 of 16 bench items), each ending with a check of `HITS` plus `MISSES` against the line operations issued, `core_reset` with a reset in a cycle with a line-out message; `mixes` and `mixes_pairs` pass, and five runs at `STAGE_DEPTH` = 2 | `make sim`, `make sim-mixes`, `make sim-depth2` (`rtl_long_mixes_c`) | ee62ea6 |
-| RTL coverage, top | 90% of lines and branches | 100% (1,890 of 1,890) and 99.4% (819 of 824) | `ci_t22` | f54fbc6, bac8fc7 |
-| mutants, top | 26 of 30 of all, 14 of 20 of control | 27 of 30 and 17 of 20; the survivors are argued from the RTL in `doc/verification.rst` | `ci_t22` | f54fbc6, bac8fc7 |
-| RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports; the same counts with the bench of bac8fc7 | `slice_function_t18`, `ci_t22` | a22b0db, bac8fc7 |
+| RTL coverage, top | 90% of lines and branches | 100% (1,906 of 1,906) and 99.4% (829 of 834) | `ci_t23b` | ee62ea6 |
+| mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 18 of 20 on a new draw; the survivors are argued from the RTL in `doc/verification.rst` | `ci_t23b` (the same on 3880fe5, `ci_t23`) | ee62ea6 |
+| RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports; the same counts with the bench of 181bd62 | `slice_function_t18`, `ci_t23b` | a22b0db, ee62ea6 |
 | function checks, long bench runs, four-state reset simulation and early sign-off in CI, both levels | pass | 9 of 9 steps pass in 33.9 min on 8 cores (8 of 8 before the four-state step, 53.1 min on 4 cores on f00865a beside other runs) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t22`, `ci_t21b`) | bac8fc7, f00865a |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`, and again with the spine RTL of f54fbc6 in its bench and gate simulation; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t21b` and `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, f54fbc6 |
 | slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t20`, 3 h 7 min at 4 threads) | `slice_repair_t20` | a22b0db, 4df0a14 |
