@@ -117,7 +117,7 @@ c0079fa). The other figures come from the runs and commits named in each row.
 | RTL coverage, top | 90% of lines and branches | 100% (1,906 of 1,906) and 99.4% (829 of 834) | `ci_t23b` | ee62ea6 |
 | mutants, top | 26 of 30 of all, 14 of 20 of control | 26 of 30 and 18 of 20 on a new draw; the survivors are argued from the RTL in `doc/verification.rst` | `ci_t23b` (the same on 3880fe5, `ci_t23`) | ee62ea6 |
 | RTL coverage and mutants, slice | as above | 100% (218 of 218) and 98.2% (55 of 56); mutants 27 of 30, 17 of 20, six survivors that change nothing at the ports; the same counts with the bench of 181bd62 | `slice_function_t18`, `ci_t23b` | a22b0db, ee62ea6 |
-| function checks, long bench runs, four-state reset simulation and early sign-off in CI, both levels | pass | 9 of 9 steps pass in 33.9 min on 8 cores (8 of 8 before the four-state step, 53.1 min on 4 cores on f00865a beside other runs) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t22`, `ci_t21b`) | bac8fc7, f00865a |
+| function checks, long bench runs, four-state reset simulation and early sign-off in CI, both levels | pass | 9 of 9 steps pass in 39.5 min on 4 cores beside the top's placement (33.9 min on 8 cores on bac8fc7) | `.ci/run` on a clean clone, an empty environment and HOME (`ci_t23b`, `ci_t22`) | ee62ea6, bac8fc7 |
 | whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (routing, DRC, LVS, slack, electrical, IR, clocks, gate simulation and the rest) on the layout with the one-plane sets after its second routing and the threshold-voltage swap, rebuilt from the committed files with the figures of `slice_signoff_t19`, and again with the spine RTL of f54fbc6 in its bench and gate simulation; its figures are recorded in `runs/signoff.csv` | `slice_signoff_t21b` and `slice_signoff_t20` on `slice_vt_t20`, `runs/lsu_slice_signoff.rst` | a22b0db, f54fbc6 |
 | slice detailed routing | no violation | 0 after the nets of the router's last 2 violations and 54 split-pin nets were routed again (2 after 14 passes in `slice_route_t20`, 3 h 7 min at 4 threads) | `slice_repair_t20` | a22b0db, 4df0a14 |
 | slice setup and hold, extracted | met | setup +19.2 ps at SS (-20.9 ps before the swap of 79 cells to SLVT); hold +4.1 ps at FF | `slice_signoff_t20` | a22b0db, c0079fa |
