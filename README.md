@@ -17,16 +17,18 @@ the four slices drawn as their abstracts (pink, with the top grid's M7 straps
 over them), the 100 um spine band between their rows with its M6 buses
 running west to east over the band, the channel between the columns with the
 clock pin at its foot, and the edge bands of port registers at the west and
-east ends. The placed top of `top_place_t17` is `runs/pessac_lsu_place.png`, and
-the routed slice of `slice_vt_t20` is `runs/lsu_slice_route.png`.
+east ends. The placed top of `top_place_t23` (RTL of ee62ea6) is
+`runs/pessac_lsu_place.png`, and the routed slice of `slice_route_t23` is
+`runs/lsu_slice_route.png`.
 
 ## Status
 
 The slice is signed off on the current RTL; the top is not, so the design is
-not signed off. The current RTL (f54fbc6) has no routed top yet: its layout
-stopped in global route (below), so every figure of a routed or signed-off
-top in the table is that of the RTL of d1af3f5 (runs `*_t20`, commit
-c0079fa). The other figures come from the runs and commits named in each row.
+not signed off. The current RTL (ee62ea6) has no routed top yet: its layout
+has been placed and given its tree, and its global route is the next stage
+(below), so every figure of a routed or signed-off top in the table is that
+of the RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
+from the runs and commits named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
   ee62ea6. Three faults of the spine found after the freeze are mended: `HITS` counted the replay of a load that had
@@ -78,9 +80,15 @@ c0079fa). The other figures come from the runs and commits named in each row.
   its whole run with the spine RTL of ee62ea6 reads SIGNOFF PASS, 28 checks
   (`slice_signoff_t23`). Its placed utilization of 55.02% against 54 +- 1
   stays open; sign-off does not judge it.
-- Top. The top of f54fbc6 was laid out again from synthesis with plain
-  `make` on the routed slice's views and abstract (`top_place_t21`,
-  `top_cts_t21` and `top_groute_t21`, `runs/pessac_lsu_route.rst`).
+- Top. The top of ee62ea6 was laid out from synthesis with plain `make` on
+  the views and abstract of the routed slice of `slice_route_t23`: placement
+  ends at -39.5 ps at SS on the load readiness and the tree at -40.5 ps,
+  with insertion 473.7 ps and skew 95.8 ps at SS and 1,656 hold buffers
+  (`top_place_t23`, `top_cts_t23`). The tree stage now sizes the port delay
+  cells for 15 ps of hold instead of 5 (commit ce16762), for the global
+  route of f54fbc6 below. Before that, the top of f54fbc6 was laid out
+  (`top_place_t21`, `top_cts_t21` and `top_groute_t21`,
+  `runs/pessac_lsu_route.rst`).
   Placement ends at -43.1 ps at SS on the load readiness (-30.5 ps on
   d1af3f5), the tree at -44.5 ps with insertion 473.7 ps and skew 97.2 ps
   at SS and 1,647 hold buffers.
@@ -91,9 +99,7 @@ c0079fa). The other figures come from the runs and commits named in each row.
   Global route of that tree then had no overflow at its first pass, but its
   second repair round found 1,041 hold endpoints and put 1,020 hold buffers,
   and its incremental route stopped on congestion (GRT-0232) at the west
-  edge at the foot of the spine band (`top_groute_t21`). Routing, the swap,
-  the repair, the final stage, sign-off and flat timing of f54fbc6 are still
-  to run. The whole sign-off run of the previous top (RTL of d1af3f5,
+  edge at the foot of the spine band (`top_groute_t21`). The whole sign-off run of the previous top (RTL of d1af3f5,
   `top_signoff_t20`) read SIGNOFF FAIL with 24 checks passing: `macros` and
   LVS failed on an abstract of the global-routed slice written outside the
   make chain, IR failed at 2.0725% on VSS against 2%, and clocks (port skew
@@ -268,18 +274,23 @@ The misses of sign-off checks and target scripts are listed in
   placement, -54.0 ps after the tree, -64.6 ps at global route and -79.6 ps
   once extracted, and 870 cells of SLVT (1.35% of cells) met it at sign-off
   (`top_signoff_t20`); flat timing read `ret_ready` into `ready_load_copy` at
-  -1.2 ps. On f54fbc6 it reads -43.1 ps after placement, -44.5 ps after the
+  -1.2 ps. On f54fbc6 it read -43.1 ps after placement, -44.5 ps after the
   tree and -60.3 ps in global route before the stage stopped
-  (`top_place_t21` to `top_groute_t21`). No RTL cut was made.
-- Layout of the top of f54fbc6. Global route stops in its second repair
-  round on congestion at the west edge, after 1,020 hold buffers
-  (`top_groute_t21`, `runs/pessac_lsu_route.rst`). A probe of the first
-  round found 361 hold misses of up to 4.76 ps, 359 of them at the issue
-  data registers that capture the west `iss_data` pins through their port
-  delay cells, which the tree stage sizes for 5 ps of hold on placement
-  parasitics. Why the same flow stayed within its routing resources on
-  `top_route_t20` was not traced. Routing, the swap, the repair, the final
-  stage, sign-off of the top and flat timing are to run on f54fbc6.
+  (`top_place_t21` to `top_groute_t21`), and on ee62ea6 it reads -39.5 ps
+  after placement and -40.5 ps after the tree (`top_place_t23`,
+  `top_cts_t23`). No RTL cut was made.
+- Layout of the top of ee62ea6. It is placed and through its tree
+  (`top_place_t23`, `top_cts_t23`); global route, routing, the swap, the
+  repair, the final stage, sign-off of the top and flat timing at both
+  corners are still to run on it. The global route of f54fbc6 had stopped in
+  its second repair round on congestion at the west edge, after 1,020 hold
+  buffers (`top_groute_t21`, `runs/pessac_lsu_route.rst`): a probe of the
+  first round found 361 hold misses of up to 4.76 ps, 359 of them at the
+  issue data registers that capture the west `iss_data` pins through their
+  port delay cells, which the tree stage then sized for 5 ps of hold on
+  placement parasitics. They are now sized for 15 ps (ce16762). Why the
+  same flow stayed within its routing resources on `top_route_t20` was not
+  traced.
 - The slice's placed utilization is 55.02% against 54 +- 1 with the
   one-plane store sets (53.29% before them).
 - The line rate while the L1 holds seven or eight of its eight line-out
