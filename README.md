@@ -25,9 +25,9 @@ east ends. The placed top of `top_place_t23` (RTL of ee62ea6) is
 
 The slice is signed off on the current RTL; the top is not, so the design is
 not signed off. The current RTL (ee62ea6) has no routed top yet: its layout
-has been placed and given its tree, and its global route is the next stage
-(below), so every figure of a routed or signed-off top in the table is that
-of the RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
+has been placed, given its tree and globally routed with no overflow (below),
+so every figure of a routed or signed-off top in the table is that of the
+RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
 from the runs and commits named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
@@ -86,7 +86,10 @@ from the runs and commits named in each row.
   with insertion 473.7 ps and skew 95.8 ps at SS and 1,656 hold buffers
   (`top_place_t23`, `top_cts_t23`). The tree stage now sizes the port delay
   cells for 15 ps of hold instead of 5 (commit ce16762), for the global
-  route of f54fbc6 below. Before that, the top of f54fbc6 was laid out
+  route of f54fbc6 below, and the global route of ee62ea6 ends with no
+  overflow after repair rounds that found 284, 169 and 2 hold endpoints, at
+  -49.6 ps of setup at SS and +5.0 ps of hold at FF, with 4.4% hold cells
+  (`top_groute_t23`). Before that, the top of f54fbc6 was laid out
   (`top_place_t21`, `top_cts_t21` and `top_groute_t21`,
   `runs/pessac_lsu_route.rst`).
   Placement ends at -43.1 ps at SS on the load readiness (-30.5 ps on
@@ -277,12 +280,12 @@ The misses of sign-off checks and target scripts are listed in
   -1.2 ps. On f54fbc6 it read -43.1 ps after placement, -44.5 ps after the
   tree and -60.3 ps in global route before the stage stopped
   (`top_place_t21` to `top_groute_t21`), and on ee62ea6 it reads -39.5 ps
-  after placement and -40.5 ps after the tree (`top_place_t23`,
-  `top_cts_t23`). No RTL cut was made.
-- Layout of the top of ee62ea6. It is placed and through its tree
-  (`top_place_t23`, `top_cts_t23`); global route, routing, the swap, the
-  repair, the final stage, sign-off of the top and flat timing at both
-  corners are still to run on it. The global route of f54fbc6 had stopped in
+  after placement, -40.5 ps after the tree and -49.6 ps at global route
+  (`top_place_t23` to `top_groute_t23`). No RTL cut was made.
+- Layout of the top of ee62ea6. It is placed, through its tree and globally
+  routed (`top_place_t23`, `top_cts_t23`, `top_groute_t23`); detailed
+  routing, the swap, the repair, the final stage, sign-off of the top and
+  flat timing at both corners are still to run on it. The global route of f54fbc6 had stopped in
   its second repair round on congestion at the west edge, after 1,020 hold
   buffers (`top_groute_t21`, `runs/pessac_lsu_route.rst`): a probe of the
   first round found 361 hold misses of up to 4.76 ps, 359 of them at the
