@@ -24,10 +24,11 @@ east ends. The placed top of `top_place_t23` (RTL of ee62ea6) is
 ## Status
 
 The slice is signed off on the current RTL; the top is not, so the design is
-not signed off. The current RTL (ee62ea6) has no routed top yet: its layout
-has been placed, given its tree and globally routed with no overflow (below),
-so every figure of a routed or signed-off top in the table is that of the
-RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
+not signed off. The current RTL (ee62ea6) has no signed-off top yet: its
+layout has been placed, given its tree, routed to 7 violations and swapped
+to meet setup (below), and its repair, final stage, sign-off and flat timing
+are still to run, so every figure of a finished or signed-off top in the
+table is that of the RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
 from the runs and commits named in each row.
 
 - RTL. The RTL was frozen at commit 713a78c, and the current RTL is that of
@@ -89,7 +90,10 @@ from the runs and commits named in each row.
   route of f54fbc6 below, and the global route of ee62ea6 ends with no
   overflow after repair rounds that found 284, 169 and 2 hold endpoints, at
   -49.6 ps of setup at SS and +5.0 ps of hold at FF, with 4.4% hold cells
-  (`top_groute_t23`). Before that, the top of f54fbc6 was laid out
+  (`top_groute_t23`). Detailed routing left 7 violations, six at two west
+  edge pins under the M6 straps as on d1af3f5 (`top_droute_t23`), and the
+  swap on the extracted layout ends at WNS 0.0 ps at SS, hold -1.1 ps at FF
+  and 3 slew pins, with 1.15% SLVT cells (`top_vt_t23`). Before that, the top of f54fbc6 was laid out
   (`top_place_t21`, `top_cts_t21` and `top_groute_t21`,
   `runs/pessac_lsu_route.rst`).
   Placement ends at -43.1 ps at SS on the load readiness (-30.5 ps on
@@ -282,10 +286,10 @@ The misses of sign-off checks and target scripts are listed in
   (`top_place_t21` to `top_groute_t21`), and on ee62ea6 it reads -39.5 ps
   after placement, -40.5 ps after the tree and -49.6 ps at global route
   (`top_place_t23` to `top_groute_t23`). No RTL cut was made.
-- Layout of the top of ee62ea6. It is placed, through its tree and globally
-  routed (`top_place_t23`, `top_cts_t23`, `top_groute_t23`); detailed
-  routing, the swap, the repair, the final stage, sign-off of the top and
-  flat timing at both corners are still to run on it. The global route of f54fbc6 had stopped in
+- Layout of the top of ee62ea6. It is placed, through its tree, routed and
+  swapped (`top_place_t23` to `top_vt_t23`); the repair of its last route
+  violations and hold, the final stage, sign-off of the top and flat timing
+  at both corners are still to run on it. The global route of f54fbc6 had stopped in
   its second repair round on congestion at the west edge, after 1,020 hold
   buffers (`top_groute_t21`, `runs/pessac_lsu_route.rst`): a probe of the
   first round found 361 hold misses of up to 4.76 ps, 359 of them at the
