@@ -11,8 +11,8 @@ miss handling, return control, the line port and the APB registers.
 
 ![Routed top level](runs/pessac_lsu_route.png)
 
-The picture is the routed top of run `top_final_t20` in `runs/runs.csv`
-(RTL of d1af3f5, routed by `top_droute_t20` and repaired by `top_eco_t20`):
+The picture is the routed top of run `top_final_t23` in `runs/runs.csv`
+(RTL of ee62ea6, routed by `top_droute_t23` and repaired by `top_eco_t23`):
 the four slices drawn as their abstracts (pink, with the top grid's M7 straps
 over them), the 100 um spine band between their rows with its M6 buses
 running west to east over the band, the channel between the columns with the
@@ -24,10 +24,9 @@ east ends. The placed top of `top_place_t23` (RTL of ee62ea6) is
 ## Status
 
 The slice is signed off on the current RTL; the top is not, so the design is
-not signed off. The current RTL (ee62ea6) has no signed-off top yet: its
-layout has been placed, given its tree, routed to 7 violations and swapped
-to meet setup (below), and its repair, final stage, sign-off and flat timing
-are still to run, so every figure of a finished or signed-off top in the
+not signed off. The top of the current RTL (ee62ea6) is laid out to GDS by
+the make chain with one router violation left (below), and its sign-off and
+flat timing are still to run, so every figure of a signed-off top in the
 table is that of the RTL of d1af3f5 (runs `*_t20`, commit c0079fa). The other figures come
 from the runs and commits named in each row.
 
@@ -93,7 +92,11 @@ from the runs and commits named in each row.
   (`top_groute_t23`). Detailed routing left 7 violations, six at two west
   edge pins under the M6 straps as on d1af3f5 (`top_droute_t23`), and the
   swap on the extracted layout ends at WNS 0.0 ps at SS, hold -1.1 ps at FF
-  and 3 slew pins, with 1.15% SLVT cells (`top_vt_t23`). Before that, the top of f54fbc6 was laid out
+  and 3 slew pins, with 1.15% SLVT cells (`top_vt_t23`). The hold repair
+  routed 155 nets again, the violations' nets among them, and left one M2
+  spacing violation of a spine net to the keep-out's obstruction
+  (`top_eco_t23`). The final stage reads WNS 0.0 ps at SS and hold +5.0 ps
+  at FF on extracted parasitics, with 2.2% hold buffers (`top_final_t23`). Before that, the top of f54fbc6 was laid out
   (`top_place_t21`, `top_cts_t21` and `top_groute_t21`,
   `runs/pessac_lsu_route.rst`).
   Placement ends at -43.1 ps at SS on the load readiness (-30.5 ps on
@@ -286,10 +289,11 @@ The misses of sign-off checks and target scripts are listed in
   (`top_place_t21` to `top_groute_t21`), and on ee62ea6 it reads -39.5 ps
   after placement, -40.5 ps after the tree and -49.6 ps at global route
   (`top_place_t23` to `top_groute_t23`). No RTL cut was made.
-- Layout of the top of ee62ea6. It is placed, through its tree, routed and
-  swapped (`top_place_t23` to `top_vt_t23`); the repair of its last route
-  violations and hold, the final stage, sign-off of the top and flat timing
-  at both corners are still to run on it. The global route of f54fbc6 had stopped in
+- Layout of the top of ee62ea6. It is laid out to GDS by the make chain
+  (`top_place_t23` to `top_final_t23`) with one router violation left: net
+  `_38612_` on M2 at (97.25, 145.75) um, too near the keep-out's
+  obstruction. Sign-off of the top and flat timing at both corners are still
+  to run on it. The global route of f54fbc6 had stopped in
   its second repair round on congestion at the west edge, after 1,020 hold
   buffers (`top_groute_t21`, `runs/pessac_lsu_route.rst`): a probe of the
   first round found 361 hold misses of up to 4.76 ps, 359 of them at the
