@@ -161,7 +161,7 @@ from the runs and commits named in each row.
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass: routing, DRC, slack, equiv, bench 16 of 16, gate simulation 24 of 24 and the rest pass; `macros` and LVS fail on the abstract of the global-routed slice written outside the make chain, IR fails at 2.0725%, electrical open with 2 slew pins, clocks open with port skew 62.9 ps (not signed off) | `top_signoff_t20` on the layout of `top_final_t20`, `runs/pessac_lsu_signoff.rst` | d1af3f5, c0079fa |
 | top setup and hold, extracted, SS and FF | met | setup +5.6 ps at SS (`u_slice0` into `scan_out[2]`; -79.6 ps before the threshold-voltage swap), hold +5.0 ps at FF, met at every corner in both modes | `top_signoff_t20` | d1af3f5 |
 | flat timing, routed top and slices | met at SS and FF | setup -7.5 ps at SS in `func` on `iss_offset[110]` into `accepted_uniform` (TNS -11.1 ps over three input port paths), hold +4.3 ps at FF, boundary setup +9.1 ps at SS and hold +34.9 ps at FF over 4,388 bits (open) | `make flat-timing` (`flat_timing_t20`) | d1af3f5, c0079fa |
-| top detailed routing | no violation | 7 after nineteen iterations (three `iss_data` pins at the west edge), 0 after the hold repair routed 126 nets again, those three among them; LVS finds 2 shorts from the abstract of the global-routed slice written outside the make chain (open) | `top_droute_t20`, `top_eco_t20`, `top_signoff_t20` | d1af3f5, c0079fa |
+| top detailed routing | no violation | 7 after nineteen iterations (six at two `iss_data` and `iss_offset` pins at the west edge, one M2 spacing to the keep-out), 1 after the hold repair routed 155 nets again, the M2 spacing of `_38612_` to the keep-out's obstruction (open); 0 on the top of d1af3f5 (`top_eco_t20`) | `top_droute_t23`, `top_eco_t23` | ee62ea6 |
 | scan shift simulation | every chain shifts, `scan_en` 10 ns ahead of every edge | routed slice, 4 chains, 5,781 registers of 5,781; routed top with routed slices, 21 chains, 36,304 registers of 36,304; nearest edge 10.000 ns after a `scan_en` change | `make scan-sim-slice`, `make scan-sim-top` on `slice_vt_t20` and `top_final_t20` (`scan_t20`) | d1af3f5, c0079fa |
 | floorplan check of the placed top | all items | 74 of 74 on the 100 um spine | `make top-check` on `top_place_rtl11_b` | 2dc733b |
 | floorplan check of the placed slice | all items | 26 of 26 | `make slice-check` in CI | eb3fbbd |
